@@ -1,0 +1,289 @@
+==========================
+Beauly-DME verification
+==========================
+
+.. sectnum::
+   :depth: 2
+
+Chip testbench
+==============
+
+The chip testbench ``beauly_chip_tb`` (``tb/beauly_chip_tb.sv``) drives the pins of
+``beauly_chip`` as the scanner would: it feeds converter levels to the converter model, pulses
+the index, acts as the ring host and as the board, and checks every record, register read and
+status pin against the reference model. It was written from the interface specification and
+the unit specifications. The instance ``dut`` is driven only at its pins, with no hierarchical
+reference, no DPI and no file output.
+
+Each run is selected by ``+test=NAME`` and reads three files that
+``tests/cases/gen_cases.py`` generates from the reference model. The converter model takes its
+levels from the package ``beauly_adc_pkg`` (``tb/beauly_adc_pkg.sv``), which the testbench
+fills before the first conversion. The parts of the testbench are listed below.
+
+=====================  =======================================================================
+Part                   Function
+=====================  =======================================================================
+clocks                 ``clk_core`` from ``+period_ns`` (default 8.695 ns), ``clk_out`` 20 ns
+                       from 3.1 ns, ``clk_ring`` 40 ns from 7.3 ns
+converter levels       run-length lines expanded into ``level_a`` and ``level_b``, one entry
+                       per conversion number
+index and gate         ``stage_index`` rises a quarter period after the edge that made the
+                       first conversion of a revolution and stays high 4 cycles;
+                       ``stage_gate`` changes with the same alignment
+ring host              40-bit frames, load cycles and idle cycles, inputs changed 10 ns after
+                       the ``clk_ring`` edge, ``ring_sdo`` read at the same time
+board receiver         ``out_ready`` patterns changed 5 ns after the ``clk_out`` edge, word
+                       counter, record assembly and the handshake rules
+record checker         received records against the expected list, in order
+script                 one command per line, run in order (section 2.3)
+watchdog               the limit that the script sets, 2 ms by default
+=====================  =======================================================================
+
+The core clock halves are whole picoseconds that add up to the period, so that the measured
+throughput is not biased by rounding. The core clock can be held low by the script, which keeps
+a configuration transfer in flight as the interface specification allows.
+
+Stimulus and expected results
+=============================
+
+Generator
+---------
+
+``tests/cases/gen_cases.py`` builds each run as a converter timeline, a command script and an
+expected record list. The timeline gives the two levels, the index mark and the gate of every
+conversion. The expected records come from ``model/beauly.py``, which chains the sample path
+model, the track linker model and the finisher model. The linker model is given the sample
+path's horizon after every sample, so that it closes objects when the chip does. This moves
+no record, and it gives the conversion at which each object closes. The generator uses those
+conversions to place the final counter reads, and to decide which records may be lost around
+a reset.
+
+Every conversion that follows a converter start is used from the third on, as the interface
+specification states. After a pad or core reset the model is run again from the restart, and
+the generator checks that the records do not change when the restart moves by 40 conversions.
+
+The generator also checks its own cases: each R1 shape and the R14 particle give exactly one
+record, the particles placed in the first revolution after a core reset give none, the tables
+case fills both tables, and the range case saturates samples. ``python3
+tests/cases/gen_cases.py`` rewrites all files in about half a minute, and names given on the
+command line rewrite only those runs.
+
+Files
+-----
+
+Each run reads the files listed below, all in ``tests/cases``. Each file starts with a comment
+line that names the generator.
+
+========================  ===================================================================
+File                      Content, one hexadecimal word a line
+========================  ===================================================================
+``NAME_levels.hex``       [63:48] repeat count, [33] gate, [32] index mark on the first
+                          conversion, [31:16] level B, [15:0] level A; a count of 0 ends it
+``NAME_script.hex``       [63:56] command, [55:48] small operand, [47:0] value
+``NAME_records.hex``      [135:128] tag, [127:0] record; tag 0xFF ends the list
+========================  ===================================================================
+
+The record tags are given below.
+
+=====  =========  ============================================================================
+Tag    Name       Meaning
+=====  =========  ============================================================================
+0x00   must       the record must arrive, in this place
+0x01   may        the record may be missing, and each missing one is counted as lost
+0x02   barrier    the point of a pad reset, where every record not yet received is lost
+=====  =========  ============================================================================
+
+Commands
+--------
+
+The script commands are listed below. A command that waits has no timeout of its own, so the
+watchdog ends a run that hangs.
+
+==========  ==================  ===============================================================
+Code        Command             Action
+==========  ==================  ===============================================================
+0x00        END                 check the lost count against the value, exact when sub bit 0
+0x01        WAIT_CONV           wait for a conversion number; late arrival fails when sub bit 0
+0x02        WAIT_CORE           wait a number of core cycles
+0x03        WAIT_RECORDS        wait until that many records have been received
+0x04        WAIT_OUT            wait a number of board cycles
+0x05        WAIT_STALL          wait until the port holds the word set by READY
+0x06        WAIT_BOUNDARY       wait for the end of the record on the bus, at most one record
+0x0F        LIMIT               watchdog limit in microseconds
+0x10        FRAME               shift a 40-bit frame and capture the 40 bits shifted out
+0x11        LOAD                one load cycle
+0x12        EXPECT              compare the captured frame, data under the mask
+0x13        MASK                data mask for the next EXPECT
+0x15        MARK                keep the captured value and the time of the last SNAPSHOT load
+0x16        FIGURE_RATE         print ``FIGURE msamples_per_s`` from marks 0 and 1
+0x17        EXPECT_SAMPLES      captured SAMPLES against the conversions since the last start
+0x18        EXPECT_LOST         captured counter equal to the records lost so far
+0x19        RING_IDLE           ring cycles with load low
+0x20        READY               ``out_ready`` high, low, random of a density, or held at a word
+0x30        RESET_ASSERT        ``rst_n`` low after a delay in picoseconds
+0x31        RESET_RELEASE       ``rst_n`` high after a delay in picoseconds
+0x32        EXPECT_FROZEN       no conversion for a number of core cycles
+0x33        EXPECT_RUNNING      a conversion at every core edge for a number of cycles
+0x34        EXPECT_PINS         ``status_active`` and ``status_error`` under a mask
+0x35        EXPECT_QUIET        ``out_valid`` low for a number of board cycles
+0x40        CORE_CLOCK          hold ``clk_core`` low (1) or run it (0)
+==========  ==================  ===============================================================
+
+A load leaves its result in the shift register, so the result of a load is checked when the
+next frame shifts it out. The ring domain leaves reset after two ``clk_ring`` edges, and the
+first frame of every run starts one idle cycle after ``rst_n`` rises.
+
+Checks
+======
+
+The testbench applies the checks below in every run. A run passes when its last line is
+``BENCH PASS``. Any failed check prints ``BENCH FAIL`` with the time and the values, and the
+run ends with ``BENCH FAIL``.
+
+===========================  ==================================================================
+Check                        Rule
+===========================  ==================================================================
+records                      each record equals the next expected one; a ``may`` record that
+                             does not match is skipped and counted lost
+missing records              at the end every ``must`` record has arrived
+board handshake              ``out_valid`` and ``out_data`` hold until the word is taken
+pad reset at the port        ``out_valid`` low from the second ``clk_out`` edge of a reset
+converter in pad reset       no conversion later than two core cycles after ``rst_n`` falls
+output reset                 at most one record completes after ``out_reset`` is taken, then
+                             ``out_valid`` stays low
+ring                         every captured frame as the register model gives it
+counters                     read after a SNAPSHOT write and equal to the model's
+SAMPLES                      within 8 of the conversions since the last converter start
+lost records                 equal to DROP_FIFO where the FIFO is overfilled, exact after a
+                             pad reset, bounded after a core reset
+status pins                  ``status_active`` and ``status_error`` as the counters give them
+===========================  ==================================================================
+
+The sustained workload also prints ``FIGURE msamples_per_s``. It writes SNAPSHOT and reads
+SAMPLES at the start and the end of a window of 26,000 core cycles, and divides the increase by
+the time between the two SNAPSHOT loads. Every run prints ``FIGURE cycles`` with the core cycles
+that it simulated.
+
+Runs
+====
+
+The twelve runs are listed below with the review findings that they cover at chip level and
+their result on the RTL as it stands. All twelve take about 5 to 10 seconds together, after a
+build of about 40 seconds.
+
+================  ===========================================================  ===========  ======
+Run               Cases                                                        Findings     Result
+================  ===========================================================  ===========  ======
+workload          30 revolutions of 1024 samples with 9 defects a revolution,  R12          pass
+                  forty objects split in two prongs so that segments come
+                  every 8 cycles and closes every 16, random ``out_ready`` at
+                  7/8, the throughput window; 232 records
+resets_pad        ``rst_n`` with records queued and the port held at word 3,    R7           pass
+                  no conversion and no ``out_valid`` in reset, a ring write
+                  in reset ignored, a frame from the first ring edge after
+                  the release, a fresh start; 8 records lost exactly as
+                  queued
+reset_core        ``core_reset`` twice in mid-traffic with records queued, a   R5, R7, R13  pass
+                  THRESHOLD write during the reset used after it, the
+                  converter held while the bit is set, SAMPLES counted from
+                  the first cycle after the release, releases in mid
+                  revolution and 410 samples before an index, no record from
+                  the revolution after a release
+reset_out         ``out_reset`` with the port held at each of the eight        R6, R7       pass
+                  words, then eight times while a backlog streams,
+                  ``out_valid`` low in reset, 199 records whole and in order
+linker            R1 disc growing 6 samples a revolution over 8 revolutions    R1           pass
+                  and two arms joined by one run at a tolerance of 4 samples,
+                  a fork, a comb of teeth bridged pairwise, tilted defects
+interleave        tolerance of one sample: R1 unchanged chord, six columns of  R1, R4       pass
+                  A B A segments 8 samples apart, a merge followed by a
+                  segment of the survivor
+envelope          reset values: rows of segments every 4 cycles over three     R4, R12      fail
+                  revolutions, the bridging pattern with a merge in every
+                  segment, 30 objects closing within 300 cycles; no drop
+                  counter may move
+tables            512 isolated defects in one 8800-sample revolution, then 8   R8           pass
+                  new defects with no free object and 840 segments, 512 of
+                  them stored
+backpressure      ``out_ready`` low until 100 records wait, released; then     R7           pass
+                  held until the FIFO overflows, lost records equal to
+                  DROP_FIFO; random ``out_ready`` at 1/2
+ring              reset values, RUN normalization with 1 and 1 (R14), unused   R5, R14      pass
+                  bits, unknown addresses, read-only registers, a transfer
+                  and a snapshot held in flight by stopping ``clk_core``
+                  with STATUS bits 2 and 3, consecutive loads, every
+                  configuration register changed before a run of defects
+range             levels above 4095 on one channel or both, the range loop,    none         pass
+                  SATURATED, baseline, weights and threshold changed, noise,
+                  ``stage_gate`` low over whole defects
+coord             revolutions 1 and 200 samples longer than the one before     R3, R14      pass
+                  and shorter ones, radius 0x300 and pitch 0x8000, lines
+                  along, across and diagonal to the track, a 2-sample defect
+                  across the index, runs cut by the index and by ``max_run``
+                  of 16, a defect over five revolutions at the index
+================  ===========================================================  ===========  ======
+
+The envelope run fails because the linker takes one segment per 8 cycles on average, as the
+track linker specification states in its section on throughput, where the plan allows one
+every 4. On the RTL the rows of segments every 4 cycles lose 5 segments (DROP_QUEUE 5,
+SEGMENTS 217 of 222), and the records that follow differ. The 30 closes in 300 cycles pass on
+their own.
+
+Review findings
+===============
+
+The findings of the design review that have a test are listed below with the place where each
+is covered. A finding that is best shown inside a unit is left to that unit's testbench.
+
+========  ==================================================================================
+Finding   Covered by
+========  ==================================================================================
+R1        chip runs linker and interleave; linker unit bench (``r1_*`` cases)
+R2        cordic_rot unit bench, 1,380,000-sample revolution at 12, 16 and 18 iterations
+R3        coord unit bench (periods up to 2\ :sup:`24`); chip run coord at short periods
+R4        linker unit bench (bank contents after every write); chip runs interleave and
+          envelope
+R5        chip runs reset_core and ring; ringif unit bench
+R6        chip run reset_out; outpath unit bench
+R7        chip runs reset_out, reset_core, resets_pad and backpressure; outpath unit bench
+          for the 16 release phases and ``core_reset`` on each load cycle
+R8        chip run tables; linker unit bench
+R12       chip runs workload and envelope; finisher unit bench (record interval)
+R13       chip run reset_core; frontend unit bench in Icarus with ``dout`` unknown
+R14       chip runs ring and coord; segbuild unit bench
+========  ==================================================================================
+
+Unit testbenches
+================
+
+Each unit owner keeps a Verilator testbench and a run script under ``tests/unit``. They are
+listed below as their specifications describe them.
+
+====================  ============================================================================
+Testbench             Cases
+====================  ============================================================================
+frontend              four configurations of 3,000 samples, range changes, saturation, gate, and
+                      the Icarus run with unknown converter data in reset
+coord                 the R3 periods, revolutions 1 and 200 samples longer, varied periods
+cordic_rot            4,096 vectors at 12, 16 and 18 iterations and the R2 revolution
+segbuild              34 scenarios of gaps, ``min_run``, ``max_run``, index cuts (R14) and random
+                      streams
+samplepath            the four sample path units chained as in ``beauly_core``
+linker                token streams from the model, closed objects and bank operations compared
+finisher              511 objects against the model, record interval, FIFO drops
+outpath               FIFO, port and reset generator: ``out_reset`` at each word, release phases,
+                      ``core_reset`` on load cycles, back-pressure, ``rst_n`` in mid-record
+ringif                614 generated frames, a transfer held in flight, snapshot, every reset
+====================  ============================================================================
+
+Running
+=======
+
+``tb/run_bench.sh`` builds the testbench with Verilator into ``build/bench`` and runs the
+listed runs, or all twelve, with ``+period_ns=8.695``, and prints a table of results. Verilator
+needs ``FUNCTIONAL`` defined for the kit's SRAM models, and ``-Wno-ASSIGNIN`` for the kit's
+input pad model, whose pad pin is an inout on a chip input. The build uses two threads.
+
+Gate-level runs, coverage and mutants are run by the sign-off command and were not run for
+this document. The testbench holds all its variables at defined values from time zero, and
+judges no output before the power-up reset has acted.
