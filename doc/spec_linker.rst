@@ -1,0 +1,534 @@
+Track linker
+============
+
+1. Function
+-----------
+
+The track linker ``linker`` groups the segments of the segment builder into
+objects that span several revolutions. Every segment is matched against the
+segments of the previous revolution that lie within the tolerance of it in
+angle. A segment that matches nothing opens a new object. A segment that
+matches one object adds its moments to that object, and a segment that matches
+several objects merges them into one. An object closes once the walker has
+passed its last segment of the previous revolution and no segment of the
+current revolution continued it. A closed object is handed to the finisher.
+
+The linker holds up to 512 open objects. Their moment records live in five
+object banks, their links and the free list in a link memory, and the segments
+of the current and previous revolution in two segment tables. The reference
+model ``model/linker.py`` follows the rules below bit for bit. Its
+entry point ``link(cfg, tokens)`` returns the closed objects in close order and
+the counters.
+
+2. Ports
+--------
+
+The linker runs on ``clk`` and is reset by ``rst_n`` (the combined core reset).
+Its ports are listed below. The segment stream and the horizon are those of the
+segment builder.
+
+======================  =====  =====  ==================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ==================================================
+``cfg_tolerance``       in     24     overlap tolerance in angle LSB
+``seg_valid``           in     1      segment token in this cycle
+``seg_start``           in     24     angle of the first sample
+``seg_end``             in     24     angle of the last sample
+``seg_x0``, ``seg_y0``  in     21     coordinates of the first sample, signed
+``seg_m0``              in     22     sum of *w*
+``seg_mx``, ``seg_my``  in     34     first moments, signed
+``seg_mxx``             in     44     second moment in x
+``seg_myy``             in     44     second moment in y
+``seg_mxy``             in     45     mixed moment, signed
+``seg_peak``            in     12     largest *w*
+``seg_count``           in     10     samples in the part
+``seg_sat``             in     1      a saturated sample is in the part
+``seg_ovf``             in     1      a coordinate offset was clamped
+``seg_join``            in     1      the part continues the previous token's object
+``rev_valid``           in     1      index token
+``hz_angle``            in     24     horizon
+``hz_valid``            in     1      angles are valid
+``cls_valid``           out    1      a closed object is offered
+``cls_ready``           in     1      the finisher takes it
+``cls_id``              out    9      object ID
+``cls_obj``             out    320    banks 4 to 0 of the object, bank 0 in bits 63 to 0
+``cnt_segments``        out    32     segments accepted into the queue, wraps
+``cnt_drop_queue``      out    16     DROP_QUEUE, saturating
+``cnt_drop_nofree``     out    16     DROP_NOFREE, saturating
+``cnt_drop_table``      out    16     DROP_TABLE, saturating
+``cnt_drop_close``      out    16     DROP_CLOSE, saturating
+``cnt_drop_seam``       out    16     DROP_SEAM, saturating
+``linker_ready``        out    1      the free list is built
+======================  =====  =====  ==================================================
+
+A segment token and an index token never arrive in the same cycle.
+
+3. Memories and records
+-----------------------
+
+3.1 Segment tables
+~~~~~~~~~~~~~~~~~~
+
+The two tables ``u_seg0`` and ``u_seg1`` swap roles at every index token. The
+current table is only written, in the order in which segments are stored, and
+the previous table is only read, by the walker. An entry holds the start angle
+in bits 23 to 0, the end angle in bits 47 to 24 and the object ID under which
+the segment was stored in bits 56 to 48. The other bits are 0. The table
+address of an entry is its index.
+
+3.2 Object banks
+~~~~~~~~~~~~~~~~
+
+The object record is 320 bits in the banks ``u_obj0`` to ``u_obj4``, addressed by
+object ID, with the layout of the unit contract. Moments are relative to the
+object's anchor, the first sample of its first segment with bit 0 of x and y
+cleared. The anchor of an object never changes. The two bookkeeping fields are
+used as follows.
+
+==========  =========  ====================================================
+Bank        Bits       Content
+==========  =========  ====================================================
+1           63 to 56   0
+4           63 to 61   revolution tag of the newest segment added
+==========  =========  ====================================================
+
+The revolution tag is the linker's revolution count modulo 8. The flag ``cut``
+(bank 4 bit 60) is set when a part with ``seg_join`` is added, and ``merged``
+(bit 59) when the object absorbs another one. The flag ``ovf`` (bit 58) is set by
+a segment's own ``seg_ovf``, by a clamped anchor offset, and by any field that
+saturates, including ``count`` and ``revs``.
+
+3.3 Link memory
+~~~~~~~~~~~~~~~
+
+The link memory ``u_link`` holds one 16-bit word per object ID. Its kinds are
+given below. Bits 13 and 12 are always 0.
+
+========  ==========  =================  ==================================
+Kind      Bits 15:14  Bits 11:9          Bits 8:0
+========  ==========  =================  ==================================
+free      00          0                  next ID in the free list
+root      01          tag of last entry  table index of last entry
+absorbed  10          tag of the merge   survivor ID
+========  ==========  =================  ==================================
+
+The last entry of a root is the newest table entry that names it, or for a root
+continued only by unstored segments the newest entry of it or of the objects it
+absorbed. A closed root keeps its root word until the ID is reused.
+
+3.4 Free list
+~~~~~~~~~~~~~
+
+The free list is a FIFO linked through the link words, with head, tail and a
+count in registers. After reset the linker writes the 512 words in 512 cycles
+(``linker_ready`` is low meanwhile), giving the order 0, 1, ..., 511. An
+allocation takes the head, and the head's successor is read ahead into a
+register. A freed ID is appended at the tail. Because the order of frees and
+allocations follows the token stream (section 5.6), the ID that an object gets
+is the same in the RTL and in the model.
+
+4. Walker
+---------
+
+4.1 Frame and previous track
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During revolution *R* the walker compares angles in a frame that runs from
+-2\ :sup:`24` to 2\ :sup:`24`. The previous track is the list of unresolved
+entries in walk order: first the seam entries of revolution *R* - 2, at their
+angle less 2\ :sup:`24`, then the previous table of revolution *R* - 1 at its
+own angle. Every entry carries its revolution tag and table index.
+
+The walker keeps the first four entries of the previous track in a window of
+registers, each with the root of its object and that root's last entry. The
+next entry of the previous table waits in a look-ahead register. A loader moves
+it into the window through a root lookup, which reads the link word of the
+stored ID and follows survivor links until it reaches a root word. The loader
+works beside the controller and reads the link memory in cycles that the
+controller leaves free. A link word that the controller writes while the loader
+reads it is read again, so the window never holds a stale root.
+
+4.2 Resolution and horizon
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry *e* is resolved, and leaves the window, when *e*.end + tolerance < *H*.
+The horizon *H* is the following, and every value is a lower bound on the start
+of any later segment in the frame.
+
+==============================  ==============================================
+Queue head                      *H*
+==============================  ==============================================
+a segment                       its ``seg_start``
+an index token                  2\ :sup:`24`
+empty, ``hz_valid`` high        ``hz_angle`` of the previous cycle
+empty, ``hz_valid`` low         no resolution
+==============================  ==============================================
+
+``hz_angle`` is taken as 0 in the cycle after an index token. Resolving on the
+horizon while the queue is empty only brings a resolution forward. It always
+falls between the same two tokens as without it, so the records, their order
+and the object IDs do not depend on it.
+
+4.3 Overlap
+~~~~~~~~~~~
+
+A segment *s* overlaps an unresolved entry *e* when
+*e*.start - tolerance ≤ *s*.end. After resolution the overlapped entries are a
+prefix of the window. When all four window entries and the look-ahead entry
+overlap *s*, *s* is matched against the four window entries only and DROP_SEAM
+counts one. The comparisons are in 27-bit two's complement, so no angle wraps.
+
+4.4 Index and seam
+~~~~~~~~~~~~~~~~~~
+
+An index token resolves every entry with end + tolerance < 2\ :sup:`24`. The
+entries left are the tail of the previous table whose tolerance reaches past
+the index. While more than four are left, the first one in walk order is
+resolved at once and DROP_SEAM counts one. The remaining entries become seam
+entries (their frame angles drop by 2\ :sup:`24`), the tables swap, and the
+revolution count rises by one. A seam entry is matched by the first segments of
+the new revolution and is resolved during it, at the latest by the next index
+token. So a defect whose track crosses the index within the tolerance gives
+one object, and the previous table is never read after it has become the
+current table.
+
+A segment near the end of a revolution is not matched against the start of its
+own revolution, which is one track inward of it across the index. A defect
+whose section on one track lies just after the index while its section on the
+next track lies just before it therefore gives two records.
+
+5. Segment processing
+---------------------
+
+5.1 Roots and survivor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The roots of a segment are, in order, the join object when ``seg_join`` is set
+and the previous token created or continued an object, then the roots of the
+overlapped window entries in walk order, each root taken once. The first root
+is the survivor *T*. A segment with ``seg_join`` whose first part was dropped is
+processed as a plain segment.
+
+5.2 Cases
+~~~~~~~~~
+
+The outcome depends on the roots and the table state as follows.
+
+=====================  ===================  =======================================
+Roots                  Condition            Outcome
+=====================  ===================  =======================================
+none                   free count 0         dropped, DROP_NOFREE
+none                   current table full   dropped, DROP_TABLE
+none                   otherwise            new object at the free-list head, stored
+one or more            table not full       update of *T*, merges, stored under *T*
+one or more            current table full   update of *T*, merges, not stored, DROP_TABLE
+=====================  ===================  =======================================
+
+A new object's anchor is (``seg_x0``, ``seg_y0``) with bit 0 of each cleared.
+Storing writes the entry at index *j* of the current table and sets the root
+word of *T* to (current tag, *j*). An unstored segment leaves the last entry of
+*T* at the newest of the last entries of *T* and of the objects it absorbed, so
+*T* closes, with the unstored moments, when that entry is resolved. A dropped
+segment clears the join state.
+
+5.3 Update and merge
+~~~~~~~~~~~~~~~~~~~~
+
+An update adds a segment to *T*, and a merge adds an absorbed object *A* to *T*.
+Both shift the source moments from the source reference *P* to the anchor of
+*T*. For a segment *P* is (``seg_x0``, ``seg_y0``), and for *A* it is the anchor
+of *A*. With *d* = *P* - anchor of *T*, each axis clamped to -32768 to 32767, the
+shifted source moments are the following.
+
+* mx' = mx + m0·dx and my' = my + m0·dy
+* mxx' = mxx + 2·dx·mx + m0·dx², and myy' likewise
+* mxy' = mxy + dx·my + dy·mx + m0·dx·dy
+
+Each moment of *T* becomes the exact sum of its old value and the shifted
+source moment, saturated to its field. ``count`` adds and saturates at 1023, and
+``peak`` takes the larger value. The flags ``sat``, ``ovf`` and ``cut`` are ORed.
+An update raises ``revs`` by one when the bank 4 tag differs from the current
+tag and then sets the tag. A merge sets ``revs`` to the larger of the two values,
+keeps the tag of *T* and sets ``merged``. The link word of *A* becomes
+(absorbed, current tag, *T*), and every window entry whose root is *A* takes
+root *T* in the same cycle.
+
+5.4 Close rule
+~~~~~~~~~~~~~~
+
+When an entry *e* is resolved and the last entry of its root *r* is *e*, the
+object *r* closes. Otherwise nothing happens. The closed ID is appended to the
+free list and put into the close queue. Closes happen in walk order of the
+resolved entries, which is the order of the records.
+
+5.5 Close path
+~~~~~~~~~~~~~~
+
+The close queue holds four IDs. Its head is read from the banks (a close read)
+once no operation on that ID is in flight, and the record is offered on
+``cls_valid`` with ``cls_id`` and ``cls_obj``, which hold until ``cls_ready``.
+The output holds two records, the one offered and the next one, so the next
+record is offered in the cycle after a transfer when it was read in time. A
+close read is requested while the two output registers and the reads in
+flight hold at most one record. A close that finds the close queue full waits
+while the token queue has room. Once the token queue is full as well, the
+object is not recorded, DROP_CLOSE counts one and the walker goes on. An
+allocation waits while the free-list head is still in the close queue.
+
+5.6 Retirement of absorbed IDs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An absorbed ID stays reserved while table entries name it. After every
+segment token the walker examines one link word, in ID order, wrapping after
+511. An absorbed word whose merge tag is three or more revolutions old is
+written free and appended to the free list. By then every entry stored under
+that ID, or under an ID linked to it, has been resolved.
+
+A sweeper reads the next word ahead and holds it. A held word that the
+controller writes is read again. Only a merge turns a word into an absorbed
+word, and it gives the word the current tag, so the outcome of a step does not
+depend on when the word was read. A close, an allocation and an index swap
+wait until the sweeper has finished the steps of all earlier segments, which
+keeps the order of the free list equal to that of the model.
+
+6. Bank pipeline
+----------------
+
+6.1 Operations and stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks run four kinds of operation. An update reads *T*, an allocation reads
+nothing, a merge reads *A* and a close read reads the closing ID. The
+controller and the close path request at most one operation per cycle. The
+request is registered, and the read follows in the next cycle (age 0), so no
+logic of the controller drives the macro pins. A read is not requested for a
+cycle in which age 7 writes. The stages by age in cycles after the read are
+given below.
+
+=====  ============================================================================
+Age    Work
+=====  ============================================================================
+0      read access, operation enters the pipeline
+1      SRAM access
+2      read register, anchor of *T* and reference *P*, offset *d* with clamp
+3      products m0·dx and m0·dy, sums mx + m0·dx and 2·mx + m0·dx (and for y)
+4      products dx·(2·mx + m0·dx), dy·(2·my + m0·dy), dx·my, dy·(mx + m0·dx)
+5      shifted moments, each saturated one bit wider than its field
+6      add to the old value, saturation, result register
+7      write of the result register to the five banks
+=====  ============================================================================
+
+A close read goes from the read register into the close output register at
+age 2 and takes no further part.
+
+6.2 Forwarding and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The old value at the add is the result register when the datapath operation
+issued just before had the same target. Otherwise it is the value read at age
+0, or zero for an allocation. A merge is always issued right after the update
+or merge of its survivor, so it always forwards. A forwarded operation cancels
+the pending writes of older operations on its target at ages 1 to 6, which
+keeps a segment with one merge and one close to four bank accesses.
+
+The anchor of *T* at age 2 is that of the youngest operation on *T* at ages 3
+to 9, since the banks do not yet hold it. Otherwise it is the read register, or
+for a merge the result register. This covers the second part of a cut run,
+whose object may have been allocated two cycles earlier.
+
+An operation is held at its request in the cases below. The operations in
+the issue register and at ages 1 to 6 are those whose write will not yet be
+visible to its read.
+
+=============  =============================================================
+Operation      Held while
+=============  =============================================================
+update         *T* is such a target and the update does not forward
+merge          *A* is such a target
+close read     the closing ID is such a target, or the output has no room
+allocation     never
+=============  =============================================================
+
+Root lookups cannot see a stale link, because the controller writes the
+absorbed link and renames the window roots in the cycle in which it issues the
+merge, and the loader reads again a link written during its lookup.
+
+The merge hold cannot act on a stream in contract order. A later segment that
+overlaps an entry *f* before an entry *e* in walk order also overlaps *e*, so
+an earlier segment that updated the root of *e* without overlapping *f* cannot
+exist, and the survivor of the later segment is the root that the earlier one
+updated. The hold is kept as a guard. The update hold
+does act, for example in the sequence A, B, A, C, A of consecutive segments.
+
+7. Controller and throughput
+----------------------------
+
+The controller takes one step per cycle. The loader and the sweeper run beside
+it. They share the link memory, where the controller comes first. The loader
+comes next, unless the controller waits for the free-list read-ahead or for a
+sweep step, which then go first. The steps are listed below.
+
+===========================  ======  ===================================================
+Step                         Cycles  Work
+===========================  ======  ===================================================
+resolve                      1       head entry leaves the window, close check and append
+segment decision             1       roots and survivor, update issued, store when no
+                                     merge, and a passed head entry resolved if it
+                                     closes nothing
+update                       1       update issued when the decision had to wait
+merge                        1       merge issued, absorbed link written
+store after merges           1       table and link writes
+allocation                   1       allocation, table and link writes
+forced resolve               1       at an index with more than four tail entries
+index swap                   1       window aged, tables swapped
+===========================  ======  ===================================================
+
+A segment that continues one object takes one controller cycle. The loader
+needs three cycles for each entry that it moves into the window. The link
+memory is the limit. A segment that continues an object uses three accesses
+(lookup, store and sweep read), and one that opens an object and closes
+another uses five (lookup, link write of the new root, read-ahead of the free
+list, close append and sweep read). An allocation does not wait for a pending
+sweep step while three or more IDs are free, since a step can only append at
+the tail. The bank pipeline is not the limit, since it takes an update, a
+merge and a close read in four cycles.
+
+The unit testbench measures the sustained rate with two token patterns that
+run for three revolutions. The results are the following.
+
+=======================================================  =========  =========  =========
+Pattern (a segment every 3, 4 or 5 cycles)               3          4          5
+=======================================================  =========  =========  =========
+each segment continues one object                        510 lost   no drop    no drop
+each segment opens or merges objects and closes one      not run    212 lost   no drop
+=======================================================  =========  =========  =========
+
+The envelope inside which nothing is dropped is thus an average of one segment
+every four cycles over any window longer than four tokens for segments that
+continue objects, and one every five cycles for segments that each open or
+merge an object and close another. Each further previous entry that a segment
+passes costs three loader cycles. Closes must not outrun the finisher by more
+than the four entries of the close queue. A segment that carries one merge
+and one close every four cycles, which the architecture allows for the banks,
+needs more link accesses than the single port of the link memory gives.
+
+7.1 Registers
+~~~~~~~~~~~~~
+
+A generic Yosys synthesis without cell mapping counts about 7,700 flop bits in
+the linker. The largest groups are given below. They are well above the share
+of the linker in the first chip estimate, and the old-value delay and the
+second output register are the first candidates for removal.
+
+===============================================  ==========
+Group                                            Flop bits
+===============================================  ==========
+token queue, four entries of 339 bits            1,356
+read register, result register                   640
+old value carried from age 2 to age 6            1,280
+segment payload at ages 0 to 2                   870
+operands, products and anchors at ages 3 to 9    about 1,800
+close output, offered and next record            658
+window, look-ahead, loader and control           about 1,000
+===============================================  ==========
+
+8. Counters
+-----------
+
+The counters are listed below. Each drop counter saturates at 65535.
+
+================  ===============================================================
+Counter           Counts
+================  ===============================================================
+DROP_QUEUE        segments that found the token queue full
+DROP_NOFREE       segments that needed a new object while the free list was empty
+DROP_TABLE        segments not stored because the current table held 512 entries
+DROP_CLOSE        closed objects not recorded while both queues were full
+DROP_SEAM         forced resolutions at an index and segments with a window overflow
+================  ===============================================================
+
+An index token that finds the queue full is held in a flag and enters the
+queue first when space frees, so an index is never lost. Segments that arrive
+while it waits are dropped. DROP_QUEUE and DROP_CLOSE depend on timing and are
+always 0 in the model. The other counters, the records, their order and the
+object IDs do not.
+
+9. Reset
+--------
+
+A reset clears the queue, the window, the table counts, the counters, the
+pipeline and the close path, and restarts the free-list build. While ``rst_n``
+is low, ``cls_valid`` is low and tokens are ignored. Tokens that arrive during
+the 512 cycles of the free-list build wait in the queue and are dropped once it
+is full. The SRAM contents are not cleared and are never read before they are
+written.
+
+10. Verification
+----------------
+
+The unit testbench ``tests/unit/linker/linker_tb.sv`` runs the RTL with the
+SRAM models of the PDK. Its run script builds it with Verilator and runs every
+case twice, with ``cls_ready`` always high and with ``cls_ready`` low in about
+half of the cycles. The token streams and the expected results are written by
+``tests/cases/linker/gen_linker_cases.py`` with the model. Every case compares
+each closed record and its ID in order, the value written by every bank
+operation in order, and the counters at the end. The cases are listed below.
+
+=====================  ===========================================================
+Case                   Content
+=====================  ===========================================================
+basic                  two objects over three revolutions
+r1_disc                disc growing 6 samples a revolution for eight revolutions,
+                       tolerance 4 samples, one record
+r1_arms                two arms joined by one run, one record
+r1_chord               unchanged chord at tolerance 1, one record
+r4_alternate           objects A and B alternating over revolutions
+r4_merge_survivor      merge followed by segments of the survivor
+r4_hold                A, B, A, C, A back to back, update hold and forwarding
+join                   cut runs at max_run and at the index, reused IDs
+murphi                 token sequences of the pipeline model-checking findings
+seam                   defect across the index within the tolerance, one record,
+                       and six tail entries at an index (two forced resolutions)
+saturate               moments and offsets that saturate and clamp
+retire                 sixty merges and the retirement of the absorbed IDs
+loader_race            a root looked up while the controller writes its last entry
+unstored_close         full table, an object continued by an unstored segment and
+                       closed by the next token, so its close read must wait
+burst                  twelve segments and an index token on consecutive cycles,
+                       checked by sums only (DROP_QUEUE, no lost index)
+r8_particles           512 particles in one revolution, then new ones at the
+                       next start (DROP_NOFREE), then reused IDs
+r8_dense               820 segments in a revolution of 8192 samples, with
+                       DROP_NOFREE, DROP_TABLE and objects continued by
+                       unstored segments
+random1 to random3     random blobs over twelve revolutions, with bursts
+rate_continue          a segment every four cycles, each continuing one object
+rate_mixed             a segment every five cycles with allocations, merges and
+                       closes
+=====================  ===========================================================
+
+All 44 runs pass. The runs count the forwarded operations, holds, merges,
+forwarded anchors and retirements, and each of these occurs in at least one
+case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since the model does
+not predict them, except in the burst case.
+
+Faults put into a scratch copy of the RTL were found by the cases as follows.
+A fault that no case finds is a gap of the testbench.
+
+==================================================  ==========================
+Fault                                               Result
+==================================================  ==========================
+no forwarding of the old value                      found
+no forwarding of the anchor                         found
+no update hold                                      found (r4_hold)
+window keeps a stale last entry after a store       found
+head entry that closes resolved with the decision   found
+loader does not read a written link again           found (loader_race)
+close read not held for an operation in flight      found (unstored_close)
+close does not wait for pending sweep steps         not found
+allocation near an empty free list does not wait
+for pending sweep steps                             not found
+hazard check misses the issue register              not found, unreachable
+no cancellation of superseded writes                not found, no effect
+==================================================  ==========================
+

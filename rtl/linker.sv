@@ -1,0 +1,1312 @@
+// ----------------------------------------------------------------------------
+// linker.sv : track linker, walker, free list and close path
+// ----------------------------------------------------------------------------
+module linker (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [23:0]  cfg_tolerance,
+
+  input  logic         seg_valid,
+  input  logic [23:0]  seg_start,
+  input  logic [23:0]  seg_end,
+  input  logic [20:0]  seg_x0,
+  input  logic [20:0]  seg_y0,
+  input  logic [21:0]  seg_m0,
+  input  logic [33:0]  seg_mx,
+  input  logic [33:0]  seg_my,
+  input  logic [43:0]  seg_mxx,
+  input  logic [43:0]  seg_myy,
+  input  logic [44:0]  seg_mxy,
+  input  logic [11:0]  seg_peak,
+  input  logic [9:0]   seg_count,
+  input  logic         seg_sat,
+  input  logic         seg_ovf,
+  input  logic         seg_join,
+  input  logic         rev_valid,
+  input  logic [23:0]  hz_angle,
+  input  logic         hz_valid,
+
+  output logic         cls_valid,
+  input  logic         cls_ready,
+  output logic [8:0]   cls_id,
+  output logic [319:0] cls_obj,
+
+  output logic [31:0]  cnt_segments,
+  output logic [15:0]  cnt_drop_queue,
+  output logic [15:0]  cnt_drop_nofree,
+  output logic [15:0]  cnt_drop_table,
+  output logic [15:0]  cnt_drop_close,
+  output logic [15:0]  cnt_drop_seam,
+  output logic         linker_ready
+);
+
+  localparam logic [1:0] KIND_ALLOC  = 2'd0;
+  localparam logic [1:0] KIND_UPDATE = 2'd1;
+  localparam logic [1:0] KIND_MERGE  = 2'd2;
+  localparam logic [1:0] KIND_CLOSE  = 2'd3;
+
+  localparam logic [1:0] WORD_FREE     = 2'b00;
+  localparam logic [1:0] WORD_ROOT     = 2'b01;
+  localparam logic [1:0] WORD_ABSORBED = 2'b10;
+
+  localparam int TOKEN_WIDTH = 339;
+
+  // --------------------------------------------------------------------------
+  // Token queue
+  // --------------------------------------------------------------------------
+  logic                   queue_push;
+  logic [TOKEN_WIDTH-1:0] queue_push_data;
+  logic                   queue_pop;
+  logic [TOKEN_WIDTH-1:0] queue_head;
+  logic                   queue_empty;
+  logic                   queue_full;
+  logic                   rev_pending;
+  logic                   drop_queue_event;
+
+  linker_queue #(.WIDTH(TOKEN_WIDTH)) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (queue_push),
+    .push_data (queue_push_data),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .empty     (queue_empty),
+    .full      (queue_full)
+  );
+
+  // An index token that finds the queue full waits in rev_pending and goes in first.
+  always_comb begin
+    queue_push       = 1'b0;
+    queue_push_data  = {1'b0, seg_join, seg_ovf, seg_sat, seg_count, seg_peak, seg_mxy, seg_myy,
+                        seg_mxx, seg_my, seg_mx, seg_m0, seg_y0, seg_x0, seg_end, seg_start};
+    drop_queue_event = 1'b0;
+    if (rev_pending) begin
+      queue_push      = !queue_full;
+      queue_push_data = {1'b1, 338'd0};
+      drop_queue_event = seg_valid;
+    end else if (rev_valid) begin
+      queue_push      = !queue_full;
+      queue_push_data = {1'b1, 338'd0};
+    end else if (seg_valid) begin
+      queue_push       = !queue_full;
+      drop_queue_event = queue_full;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rev_pending <= 1'b0;
+    end else if (rev_pending) begin
+      rev_pending <= queue_full;
+    end else begin
+      rev_pending <= rev_valid && queue_full;
+    end
+  end
+
+  logic               head_rev;
+  logic               head_join;
+  logic               head_ovf;
+  logic               head_sat;
+  logic [9:0]         head_count;
+  logic [11:0]        head_peak;
+  logic [44:0]        head_mxy;
+  logic [43:0]        head_myy;
+  logic [43:0]        head_mxx;
+  logic [33:0]        head_my;
+  logic [33:0]        head_mx;
+  logic [21:0]        head_m0;
+  logic [20:0]        head_y0;
+  logic [20:0]        head_x0;
+  logic [23:0]        head_end;
+  logic [23:0]        head_start;
+
+  assign {head_rev, head_join, head_ovf, head_sat, head_count, head_peak, head_mxy, head_myy,
+          head_mxx, head_my, head_mx, head_m0, head_y0, head_x0, head_end, head_start} = queue_head;
+
+  // Horizon, zero in the cycle after an index token
+  logic [23:0] horizon_angle;
+  logic        horizon_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horizon_angle <= '0;
+      horizon_valid <= 1'b0;
+    end else begin
+      horizon_angle <= rev_valid ? 24'd0 : hz_angle;
+      horizon_valid <= hz_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Controller state
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    STATE_INIT,
+    STATE_IDLE,
+    STATE_ALLOC,
+    STATE_UPDATE,
+    STATE_MERGE,
+    STATE_STORE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    LOADER_IDLE,
+    LOADER_READ,
+    LOADER_WAIT,
+    LOADER_CHECK
+  } loader_t;
+
+  typedef enum logic [2:0] {
+    SWEEPER_FETCH,
+    SWEEPER_WAIT,
+    SWEEPER_HOLD,
+    SWEEPER_FREE,
+    SWEEPER_APPEND
+  } sweeper_t;
+
+  state_t     state;
+  loader_t    loader;
+  sweeper_t   sweeper;
+  logic [9:0] init_count;
+  logic [2:0] revolution_tag;
+  logic [2:0] sweeps_owed;
+
+  assign linker_ready = (state != STATE_INIT);
+
+  function automatic logic [2:0] tag_age(input logic [2:0] current, input logic [2:0] tag);
+    tag_age = current - tag;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Segment tables
+  // --------------------------------------------------------------------------
+  logic        current_select;
+  logic [9:0]  current_count;
+  logic [9:0]  previous_count;
+  logic [9:0]  read_index;
+  logic        fill_busy;
+  logic        peek_valid;
+  logic [23:0] peek_start;
+  logic [23:0] peek_end;
+  logic [8:0]  peek_id;
+  logic [8:0]  peek_index;
+  logic        fill_read;
+  logic        store_now;
+  logic [63:0] store_entry;
+  logic [63:0] table_rdata [2];
+  logic        table_enable [2];
+  logic        table_write  [2];
+  logic [8:0]  table_address [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    assign table_enable[t]  = (current_select == t) ? store_now : fill_read;
+    assign table_write[t]   = (current_select == t);
+    assign table_address[t] = (current_select == t) ? current_count[8:0] : read_index[8:0];
+  end
+
+  sram_sp_512x64 u_seg0 (
+    .clk   (clk),
+    .en    (table_enable[0]),
+    .we    (table_write[0]),
+    .addr  (table_address[0]),
+    .wdata (store_entry),
+    .rdata (table_rdata[0])
+  );
+
+  sram_sp_512x64 u_seg1 (
+    .clk   (clk),
+    .en    (table_enable[1]),
+    .we    (table_write[1]),
+    .addr  (table_address[1]),
+    .wdata (store_entry),
+    .rdata (table_rdata[1])
+  );
+
+  logic        loader_busy;
+  logic        more_entries;
+  logic [23:0] load_start_angle;
+  logic load_take;
+  logic swap_now;
+
+  assign loader_busy  = (loader != LOADER_IDLE);
+  assign more_entries = peek_valid || fill_busy || loader_busy || (read_index != previous_count);
+  assign fill_read    = linker_ready && !peek_valid && !fill_busy && (read_index != previous_count);
+
+  // Look-ahead register at the table pins
+  logic [63:0] previous_rdata;
+  assign previous_rdata = current_select ? table_rdata[0] : table_rdata[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_busy  <= 1'b0;
+      peek_valid <= 1'b0;
+      peek_start <= '0;
+      peek_end   <= '0;
+      peek_id    <= '0;
+      peek_index <= '0;
+      read_index <= '0;
+    end else begin
+      fill_busy <= fill_read;
+      if (fill_read) begin
+        read_index <= read_index + 10'd1;
+        peek_index <= read_index[8:0];
+      end
+      if (fill_busy) begin
+        peek_valid <= 1'b1;
+        peek_start <= previous_rdata[23:0];
+        peek_end   <= previous_rdata[47:24];
+        peek_id    <= previous_rdata[56:48];
+      end else if (load_take) begin
+        peek_valid <= 1'b0;
+      end
+      if (swap_now) begin
+        read_index <= '0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window of previous-track entries
+  // --------------------------------------------------------------------------
+  logic [2:0]  window_count;
+  logic [23:0] window_start    [4];
+  logic [23:0] window_end      [4];
+  logic        window_aged     [4];
+  logic [2:0]  window_tag      [4];
+  logic [8:0]  window_index    [4];
+  logic [8:0]  window_root     [4];
+  logic [2:0]  window_last_tag [4];
+  logic [8:0]  window_last     [4];
+
+  logic signed [26:0] tolerance;
+  logic signed [26:0] frame_start [4];
+  logic signed [26:0] frame_end   [4];
+  assign tolerance = $signed({3'd0, cfg_tolerance});
+
+  for (genvar w = 0; w < 4; w++) begin : g_frame
+    assign frame_start[w] = $signed({3'd0, window_start[w]}) - (window_aged[w] ? 27'sh1000000 : 27'sd0);
+    assign frame_end[w]   = $signed({3'd0, window_end[w]}) - (window_aged[w] ? 27'sh1000000 : 27'sd0);
+  end
+
+  // Horizon of the walker
+  logic signed [26:0] horizon;
+  logic               horizon_usable;
+
+  always_comb begin
+    horizon        = $signed({3'd0, horizon_angle});
+    horizon_usable = horizon_valid;
+    if (!queue_empty) begin
+      horizon_usable = 1'b1;
+      horizon        = head_rev ? 27'sh1000000 : $signed({3'd0, head_start});
+    end
+  end
+
+  logic head_resolvable;
+  logic head_closes;
+  assign head_resolvable = (window_count != 3'd0) && horizon_usable
+                        && (frame_end[0] + tolerance < horizon);
+  assign head_closes = (window_last_tag[0] == window_tag[0]) && (window_last[0] == window_index[0]);
+
+  // A head entry that closes nothing may leave the window in the cycle of the decision
+  logic second_resolvable;
+  logic pass_head;
+  logic [2:0] window_effective;
+  assign second_resolvable = (window_count > 3'd1) && horizon_usable
+                          && (frame_end[1] + tolerance < horizon);
+  assign pass_head = head_resolvable && !head_closes && !second_resolvable && !queue_empty && !head_rev;
+  assign window_effective = window_count - {2'd0, pass_head};
+
+  // --------------------------------------------------------------------------
+  // Matching of the queue head
+  // --------------------------------------------------------------------------
+  logic       match [4];
+  logic       window_complete;
+  logic       overflow;
+
+  for (genvar w = 0; w < 4; w++) begin : g_match
+    assign match[w] = (w < window_count) && (frame_start[w] - tolerance <= $signed({3'd0, head_end}));
+  end
+
+  // The entry after the window is the one in the loader, else the look-ahead entry
+  logic        next_known;
+  logic [23:0] next_start;
+  logic        next_match;
+  logic        window_all_match;
+
+  assign next_known = loader_busy || peek_valid;
+  assign next_start = loader_busy ? load_start_angle : peek_start;
+  assign next_match = $signed({3'd0, next_start}) - tolerance <= $signed({3'd0, head_end});
+  assign window_all_match = (window_effective == 3'd0) || match[window_count[1:0] - 2'd1];
+
+  // Every entry that the head overlaps is in the window, and the overflow is known
+  always_comb begin
+    if (!window_all_match || !more_entries) begin
+      window_complete = 1'b1;
+    end else if (window_effective == 3'd4) begin
+      window_complete = next_known;
+    end else begin
+      window_complete = next_known && !next_match;
+    end
+  end
+
+  assign overflow = (window_effective == 3'd4) && match[3] && next_known && next_match;
+
+  // Join state
+  logic       join_valid;
+  logic [8:0] join_id;
+  logic [2:0] join_last_tag;
+  logic [8:0] join_last;
+
+  // Candidates, join first, then window roots in walk order
+  logic       candidate_valid    [5];
+  logic [8:0] candidate_id       [5];
+  logic [2:0] candidate_last_tag [5];
+  logic [8:0] candidate_last     [5];
+
+  always_comb begin
+    candidate_valid[0]    = head_join && join_valid;
+    candidate_id[0]       = join_id;
+    candidate_last_tag[0] = join_last_tag;
+    candidate_last[0]     = join_last;
+    for (int w = 0; w < 4; w++) begin
+      candidate_valid[w+1]    = match[w] && !(w == 0 && pass_head);
+      candidate_id[w+1]       = window_root[w];
+      candidate_last_tag[w+1] = window_last_tag[w];
+      candidate_last[w+1]     = window_last[w];
+    end
+  end
+
+  logic [8:0] root_id [5];
+  logic [2:0] root_count;
+  logic [2:0] latest_tag;
+  logic [8:0] latest;
+
+  // Distinct roots in order, and the newest last entry among them
+  always_comb begin
+    logic duplicate;
+    root_count = '0;
+    latest_tag = '0;
+    latest     = '0;
+    for (int k = 0; k < 5; k++) begin
+      root_id[k] = '0;
+    end
+    for (int k = 0; k < 5; k++) begin
+      duplicate = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        if (j < k && candidate_valid[j] && candidate_id[j] == candidate_id[k]) begin
+          duplicate = 1'b1;
+        end
+      end
+      if (candidate_valid[k] && !duplicate) begin
+        root_id[root_count] = candidate_id[k];
+        if (root_count == 3'd0
+            || tag_age(revolution_tag, candidate_last_tag[k]) < tag_age(revolution_tag, latest_tag)
+            || (candidate_last_tag[k] == latest_tag && candidate_last[k] > latest)) begin
+          latest_tag = candidate_last_tag[k];
+          latest     = candidate_last[k];
+        end
+        root_count = root_count + 3'd1;
+      end
+    end
+  end
+
+  // Registered decision
+  logic [8:0] survivor;
+  logic [8:0] absorbed [4];
+  logic [2:0] merge_count;
+  logic [2:0] merge_index;
+  logic       table_full;
+  logic [2:0] unstored_tag;
+  logic [8:0] unstored_last;
+
+  // --------------------------------------------------------------------------
+  // Free list
+  // --------------------------------------------------------------------------
+  logic [8:0] free_head;
+  logic [8:0] free_tail;
+  logic [9:0] free_count;
+  logic [8:0] head_next;
+  logic       head_next_valid;
+  logic       prefetch_needed;
+  logic       head_in_close_queue;
+
+  // --------------------------------------------------------------------------
+  // Close queue and close path
+  // --------------------------------------------------------------------------
+  logic [8:0] close_queue [4];
+  logic [1:0] close_read_pointer;
+  logic [1:0] close_write_pointer;
+  logic [2:0] close_level;
+  logic [1:0] close_inflight;
+  logic       close_push;
+  logic [8:0] close_push_id;
+  logic       close_issue;
+
+  always_comb begin
+    head_in_close_queue = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < close_level && close_queue[close_read_pointer + 2'(k)] == free_head) begin
+        head_in_close_queue = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank pipeline
+  // --------------------------------------------------------------------------
+  logic         issue_valid;
+  logic [1:0]   issue_kind;
+  logic [8:0]   issue_target;
+  logic [8:0]   issue_source;
+  logic         issue_forward;
+  logic         control_issue;
+  logic [1:0]   control_kind;
+  logic [8:0]   control_target;
+  logic [8:0]   control_source;
+  logic         busy_control;
+  logic         busy_close;
+  logic         write_next;
+  logic         close_valid;
+  logic [8:0]   close_id;
+  logic [319:0] close_data;
+  logic         last_op_valid;
+  logic [8:0]   last_op_target;
+  logic [8:0]   hazard_id;
+  logic         hazard_forward;
+
+  assign issue_valid   = control_issue || close_issue;
+  assign issue_kind    = control_issue ? control_kind : KIND_CLOSE;
+  assign issue_target  = control_issue ? control_target : close_queue[close_read_pointer];
+  assign issue_source  = control_issue ? control_source : close_queue[close_read_pointer];
+  assign issue_forward = control_issue && last_op_valid && (last_op_target == issue_target);
+
+  // The survivor of the segment is the hazard ID, except a merge, which checks its absorbed ID
+  always_comb begin
+    case (state)
+      STATE_IDLE:  hazard_id = root_id[0];
+      STATE_MERGE: hazard_id = absorbed[merge_index[1:0]];
+      default:     hazard_id = survivor;
+    endcase
+  end
+  assign hazard_forward = last_op_valid && (last_op_target == hazard_id);
+
+  linker_banks u_banks (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .issue_valid   (issue_valid),
+    .issue_kind    (issue_kind),
+    .issue_target  (issue_target),
+    .issue_source  (issue_source),
+    .issue_forward (issue_forward),
+    .issue_tag     (revolution_tag),
+    .issue_x0      (head_x0),
+    .issue_y0      (head_y0),
+    .issue_m0      (head_m0),
+    .issue_mx      (head_mx),
+    .issue_my      (head_my),
+    .issue_mxx     (head_mxx),
+    .issue_myy     (head_myy),
+    .issue_mxy     (head_mxy),
+    .issue_peak    (head_peak),
+    .issue_count   (head_count),
+    .issue_sat     (head_sat),
+    .issue_ovf     (head_ovf),
+    .issue_join    (head_join),
+    .query_a       (hazard_id),
+    .busy_a        (busy_control),
+    .query_b       (close_queue[close_read_pointer]),
+    .busy_b        (busy_close),
+    .write_next    (write_next),
+    .close_valid   (close_valid),
+    .close_id      (close_id),
+    .close_data    (close_data)
+  );
+
+  // The output holds two records, so the next one is read while the finisher works
+  logic         next_valid;
+  logic [8:0]   next_id;
+  logic [319:0] next_obj;
+  logic         output_room;
+
+  assign output_room = ({1'b0, cls_valid} + {1'b0, next_valid} + close_inflight) <= 2'd1;
+  assign close_issue = !control_issue && (close_level != 3'd0) && output_room && !busy_close
+                    && !write_next;
+
+  // --------------------------------------------------------------------------
+  // Link memory, shared by controller, free-list read-ahead, sweeper and loader in that order
+  // --------------------------------------------------------------------------
+  logic        link_enable;
+  logic        link_write;
+  logic [8:0]  link_address;
+  logic [15:0] link_wdata;
+  logic [15:0] link_rdata;
+  logic [15:0] link_word;
+  logic        prefetch_1;
+  logic        prefetch_2;
+  logic        control_link;
+  logic [8:0]  control_link_address;
+  logic [15:0] control_link_wdata;
+  logic        sweeper_link;
+  logic        sweeper_link_write;
+  logic [8:0]  sweeper_link_address;
+  logic [15:0] sweeper_link_wdata;
+  logic        loader_link;
+  logic        prefetch_issue;
+  logic [8:0]  lookup_id;
+  logic [8:0]  sweep_pointer;
+
+  // The loader goes ahead of the read-ahead and the sweeper unless the controller waits on them
+  logic sweeper_request;
+  logic sweeper_urgent;
+  logic prefetch_urgent;
+  logic loader_request;
+  logic port_after_urgent;
+
+  assign prefetch_urgent   = prefetch_needed && (state == STATE_ALLOC);
+  assign sweeper_urgent    = sweeper_request && (sweeps_owed != 3'd0)
+                          && ((state == STATE_ALLOC) || (head_resolvable && head_closes)
+                              || (!queue_empty && head_rev));
+  assign loader_request    = (loader == LOADER_READ) || load_take;
+  assign port_after_urgent = !control_link && !prefetch_urgent && !sweeper_urgent;
+  assign loader_link       = port_after_urgent && loader_request;
+  assign prefetch_issue    = !control_link && prefetch_needed
+                          && (prefetch_urgent || (!sweeper_urgent && !loader_request));
+  assign sweeper_link      = !control_link && sweeper_request && !prefetch_urgent
+                          && (sweeper_urgent || (!loader_request && !prefetch_needed));
+  assign link_enable    = control_link || sweeper_link || loader_link || prefetch_issue;
+  assign link_write     = control_link || (sweeper_link && sweeper_link_write);
+
+  always_comb begin
+    if (control_link) begin
+      link_address = control_link_address;
+      link_wdata   = control_link_wdata;
+    end else if (prefetch_issue) begin
+      link_address = free_head;
+      link_wdata   = '0;
+    end else if (sweeper_link) begin
+      link_address = sweeper_link_address;
+      link_wdata   = sweeper_link_wdata;
+    end else begin
+      link_address = (loader == LOADER_READ) ? lookup_id : peek_id;
+      link_wdata   = '0;
+    end
+  end
+
+  sram_sp_512x16 u_link (
+    .clk   (clk),
+    .en    (link_enable),
+    .we    (link_write),
+    .addr  (link_address),
+    .wdata (link_wdata),
+    .rdata (link_rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_word  <= '0;
+      prefetch_1 <= 1'b0;
+      prefetch_2 <= 1'b0;
+    end else begin
+      link_word  <= link_rdata;
+      prefetch_1 <= prefetch_issue;
+      prefetch_2 <= prefetch_1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free-list append, from a close or a retirement
+  // --------------------------------------------------------------------------
+  logic       append_now;
+  logic [8:0] append_id;
+
+  // --------------------------------------------------------------------------
+  // Loader: root lookup of the look-ahead entry
+  // --------------------------------------------------------------------------
+  logic [23:0] load_end_angle;
+  logic [8:0]  load_index;
+  logic        load_retry;
+  logic        load_stale;
+  logic        load_push;
+
+  assign load_stale = load_retry || (control_link && control_link_address == lookup_id);
+  assign load_push  = (loader == LOADER_CHECK) && !load_stale && (link_word[15:14] != WORD_ABSORBED);
+
+  // The next entry is taken when the loader is idle, or as the current one is pushed
+  always_comb begin
+    load_take = 1'b0;
+    if (peek_valid) begin
+      if (loader == LOADER_IDLE) begin
+        load_take = (window_count != 3'd4);
+      end else if (load_push) begin
+        load_take = (window_count < 3'd3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loader           <= LOADER_IDLE;
+      lookup_id        <= '0;
+      load_start_angle <= '0;
+      load_end_angle   <= '0;
+      load_index       <= '0;
+      load_retry       <= 1'b0;
+    end else begin
+      if (loader_link) begin
+        load_retry <= 1'b0;
+      end
+      if (load_take) begin
+        lookup_id        <= peek_id;
+        load_start_angle <= peek_start;
+        load_end_angle   <= peek_end;
+        load_index       <= peek_index;
+      end
+      case (loader)
+        LOADER_READ: begin
+          if (loader_link) begin
+            loader <= LOADER_WAIT;
+          end
+        end
+
+        LOADER_WAIT: begin
+          if (control_link && control_link_address == lookup_id) begin
+            load_retry <= 1'b1;
+          end
+          loader <= LOADER_CHECK;
+        end
+
+        LOADER_CHECK: begin
+          // A link written after the read is read again
+          if (load_stale) begin
+            loader <= LOADER_READ;
+          end else if (link_word[15:14] == WORD_ABSORBED) begin
+            lookup_id <= link_word[8:0];
+            loader    <= LOADER_READ;
+          end else if (load_take && loader_link) begin
+            loader <= LOADER_WAIT;
+          end else if (load_take) begin
+            loader <= LOADER_READ;
+          end else begin
+            loader <= LOADER_IDLE;
+          end
+        end
+
+        default: begin
+          if (load_take && loader_link) begin
+            loader <= LOADER_WAIT;
+          end else if (load_take) begin
+            loader <= LOADER_READ;
+          end
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweeper: one link word per segment, retires absorbed IDs
+  // --------------------------------------------------------------------------
+  // The next word is read ahead and held. A held word can only change by a
+  // controller write, which makes the sweeper read it again.
+  logic        sweep_first;
+  logic        sweep_stale;
+  logic [15:0] sweep_word;
+  logic [15:0] sweep_data;
+  logic        sweep_written;
+  logic        sweep_finish;
+  logic        retire_ripe;
+
+  assign sweep_written = control_link && (control_link_address == sweep_pointer);
+  assign sweep_data    = sweep_first ? link_word : sweep_word;
+  assign retire_ripe   = (sweep_data[15:14] == WORD_ABSORBED)
+                      && (tag_age(revolution_tag, sweep_data[11:9]) >= 3'd3);
+
+  always_comb begin
+    sweeper_request      = 1'b0;
+    sweeper_link_write   = 1'b0;
+    sweeper_link_address = sweep_pointer;
+    sweeper_link_wdata   = '0;
+    sweep_finish         = 1'b0;
+    case (sweeper)
+      SWEEPER_FETCH: begin
+        sweeper_request = linker_ready;
+      end
+      SWEEPER_HOLD: begin
+        sweep_finish = (sweeps_owed != 3'd0) && !sweep_stale && !sweep_written && !retire_ripe;
+      end
+      SWEEPER_FREE: begin
+        sweeper_request      = 1'b1;
+        sweeper_link_write   = 1'b1;
+        sweeper_link_wdata   = {WORD_FREE, 14'd0};
+      end
+      SWEEPER_APPEND: begin
+        sweeper_request      = (free_count != 10'd0);
+        sweeper_link_write   = 1'b1;
+        sweeper_link_address = free_tail;
+        sweeper_link_wdata   = {WORD_FREE, 5'd0, sweep_pointer};
+        sweep_finish         = sweeper_link || (free_count == 10'd0);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeper       <= SWEEPER_FETCH;
+      sweep_pointer <= '0;
+      sweep_first   <= 1'b0;
+      sweep_stale   <= 1'b0;
+      sweep_word    <= '0;
+    end else begin
+      sweep_first <= 1'b0;
+      if (sweep_first) begin
+        sweep_word <= link_word;
+      end
+      if (sweep_finish) begin
+        sweep_pointer <= sweep_pointer + 9'd1;
+      end
+      case (sweeper)
+        SWEEPER_FETCH: begin
+          if (sweeper_link && linker_ready) begin
+            sweep_stale <= 1'b0;
+            sweeper     <= SWEEPER_WAIT;
+          end
+        end
+        SWEEPER_WAIT: begin
+          if (sweep_written) begin
+            sweep_stale <= 1'b1;
+          end
+          sweep_first <= 1'b1;
+          sweeper     <= SWEEPER_HOLD;
+        end
+        SWEEPER_HOLD: begin
+          if (sweep_stale || sweep_written) begin
+            sweeper <= SWEEPER_FETCH;
+          end else if (sweeps_owed != 3'd0 && retire_ripe) begin
+            sweeper <= SWEEPER_FREE;
+          end else if (sweeps_owed != 3'd0) begin
+            sweeper <= SWEEPER_FETCH;
+          end
+        end
+        SWEEPER_FREE: begin
+          if (sweeper_link) begin
+            sweeper <= SWEEPER_APPEND;
+          end
+        end
+        SWEEPER_APPEND: begin
+          if (sweep_finish) begin
+            sweeper <= SWEEPER_FETCH;
+          end
+        end
+        default: begin
+          sweeper <= SWEEPER_FETCH;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Controller
+  // --------------------------------------------------------------------------
+  logic       resolve_now;
+  logic       force_now;
+  logic       decide_now;
+  logic       alloc_drop_nofree;
+  logic       alloc_drop_table;
+  logic       alloc_now;
+  logic       merge_now;
+  logic       store_step;
+  logic       segment_done;
+  logic [8:0] active_survivor;
+  logic       active_table_full;
+  logic [2:0] active_unstored_tag;
+  logic [8:0] active_unstored_last;
+  logic       close_blocked;
+
+  // Free-list events wait for the sweeps owed by earlier segments. A close also waits
+  // for room in the close queue, and is dropped only once the token queue is full.
+  assign close_blocked = head_closes && ((sweeps_owed != 3'd0) || (close_level == 3'd4 && !queue_full));
+
+  always_comb begin
+    resolve_now          = 1'b0;
+    force_now            = 1'b0;
+    decide_now           = 1'b0;
+    swap_now             = 1'b0;
+    alloc_drop_nofree    = 1'b0;
+    alloc_drop_table     = 1'b0;
+    alloc_now            = 1'b0;
+    merge_now            = 1'b0;
+    store_step           = 1'b0;
+    segment_done         = 1'b0;
+    control_issue        = 1'b0;
+    control_kind         = KIND_UPDATE;
+    control_target       = survivor;
+    control_source       = survivor;
+    control_link         = 1'b0;
+    control_link_address = '0;
+    control_link_wdata   = '0;
+    store_now            = 1'b0;
+    store_entry          = {7'd0, survivor, head_end, head_start};
+    queue_pop            = 1'b0;
+    active_survivor      = survivor;
+    active_table_full    = table_full;
+    active_unstored_tag  = unstored_tag;
+    active_unstored_last = unstored_last;
+
+    case (state)
+      STATE_INIT: begin
+        control_link         = 1'b1;
+        control_link_address = init_count[8:0];
+        control_link_wdata   = {WORD_FREE, 5'd0, 9'(init_count + 10'd1)};
+      end
+
+      STATE_IDLE: begin
+        if (head_resolvable && !(pass_head && window_complete && sweeps_owed < 3'd6)) begin
+          resolve_now = !close_blocked;
+        end else if (!queue_empty && head_rev) begin
+          if (window_count == 3'd4 && more_entries) begin
+            force_now = !close_blocked;
+          end else if (!more_entries && sweeps_owed == 3'd0) begin
+            swap_now  = 1'b1;
+            queue_pop = 1'b1;
+          end
+        end else if (!queue_empty && window_complete && sweeps_owed < 3'd6) begin
+          decide_now           = 1'b1;
+          resolve_now          = pass_head;
+          active_survivor      = root_id[0];
+          active_table_full    = current_count[9];
+          active_unstored_tag  = latest_tag;
+          active_unstored_last = latest;
+          if (root_count != 3'd0 && !write_next && (hazard_forward || !busy_control)) begin
+            control_issue  = 1'b1;
+            control_target = root_id[0];
+            if (root_count == 3'd1) begin
+              store_step   = 1'b1;
+              segment_done = 1'b1;
+            end
+          end
+        end
+      end
+
+      STATE_ALLOC: begin
+        // A pending sweep can only append at the tail, so it matters only near an empty list
+        if (sweeps_owed == 3'd0 || free_count >= 10'd3) begin
+          if (free_count == 10'd0) begin
+            alloc_drop_nofree = 1'b1;
+            segment_done      = 1'b1;
+          end else if (table_full) begin
+            alloc_drop_table = 1'b1;
+            segment_done     = 1'b1;
+          end else if ((free_count == 10'd1 || head_next_valid) && !head_in_close_queue) begin
+            alloc_now            = 1'b1;
+            segment_done         = 1'b1;
+            control_issue        = 1'b1;
+            control_kind         = KIND_ALLOC;
+            control_target       = free_head;
+            control_link         = 1'b1;
+            control_link_address = free_head;
+            control_link_wdata   = {WORD_ROOT, 2'd0, revolution_tag, current_count[8:0]};
+            store_now            = 1'b1;
+            store_entry          = {7'd0, free_head, head_end, head_start};
+          end
+        end
+      end
+
+      STATE_UPDATE: begin
+        if (!write_next && (hazard_forward || !busy_control)) begin
+          control_issue = 1'b1;
+          if (merge_count == 3'd0) begin
+            store_step   = 1'b1;
+            segment_done = 1'b1;
+          end
+        end
+      end
+
+      STATE_MERGE: begin
+        if (!write_next && !busy_control) begin
+          merge_now            = 1'b1;
+          control_issue        = 1'b1;
+          control_kind         = KIND_MERGE;
+          control_source       = absorbed[merge_index[1:0]];
+          control_link         = 1'b1;
+          control_link_address = absorbed[merge_index[1:0]];
+          control_link_wdata   = {WORD_ABSORBED, 2'd0, revolution_tag, survivor};
+        end
+      end
+
+      STATE_STORE: begin
+        store_step   = 1'b1;
+        segment_done = 1'b1;
+      end
+
+      default: begin
+      end
+    endcase
+
+    // Store of the segment under the survivor
+    if (store_step) begin
+      control_link         = 1'b1;
+      control_link_address = active_survivor;
+      if (active_table_full) begin
+        control_link_wdata = {WORD_ROOT, 2'd0, active_unstored_tag, active_unstored_last};
+      end else begin
+        control_link_wdata = {WORD_ROOT, 2'd0, revolution_tag, current_count[8:0]};
+        store_now          = 1'b1;
+        store_entry        = {7'd0, active_survivor, head_end, head_start};
+      end
+    end
+
+    if (segment_done) begin
+      queue_pop = 1'b1;
+    end
+
+    // Close of the resolved head appends it to the free list
+    if ((resolve_now || force_now) && head_closes && free_count != 10'd0) begin
+      control_link         = 1'b1;
+      control_link_address = free_tail;
+      control_link_wdata   = {WORD_FREE, 5'd0, window_root[0]};
+    end
+  end
+
+  always_comb begin
+    append_now = 1'b0;
+    append_id  = window_root[0];
+    if ((resolve_now || force_now) && head_closes) begin
+      append_now = 1'b1;
+    end
+    if (sweeper == SWEEPER_APPEND && sweep_finish) begin
+      append_now = 1'b1;
+      append_id  = sweep_pointer;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Controller registers
+  // --------------------------------------------------------------------------
+  logic [15:0] drop_queue_count;
+  logic [15:0] drop_nofree_count;
+  logic [15:0] drop_table_count;
+  logic [15:0] drop_close_count;
+  logic [15:0] drop_seam_count;
+  logic [31:0] segment_count;
+
+  function automatic logic [15:0] bump(input logic [15:0] value, input logic event_now);
+    bump = (event_now && value != 16'hffff) ? value + 16'd1 : value;
+  endfunction
+
+  logic [2:0] stored_tag;
+  logic [8:0] stored_last;
+  assign stored_tag  = active_table_full ? active_unstored_tag : revolution_tag;
+  assign stored_last = active_table_full ? active_unstored_last : current_count[8:0];
+
+  // Window roots and last entries after this cycle's merge or store
+  logic [8:0] root_update     [4];
+  logic [2:0] last_tag_update [4];
+  logic [8:0] last_update     [4];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      root_update[w]     = window_root[w];
+      last_tag_update[w] = window_last_tag[w];
+      last_update[w]     = window_last[w];
+      if (merge_now && window_root[w] == absorbed[merge_index[1:0]]) begin
+        root_update[w] = survivor;
+      end
+      if (store_step && window_root[w] == active_survivor) begin
+        last_tag_update[w] = stored_tag;
+        last_update[w]     = stored_last;
+      end
+    end
+  end
+
+  // Window count after this cycle's pop and push
+  logic       window_pop;
+  logic [1:0] push_slot;
+  logic [2:0] window_count_next;
+  assign window_pop        = resolve_now || force_now;
+  assign push_slot         = 2'(window_count - {2'd0, window_pop});
+  assign window_count_next = window_count - {2'd0, window_pop} + {2'd0, load_push};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= STATE_INIT;
+      init_count      <= '0;
+      revolution_tag  <= '0;
+      sweeps_owed     <= '0;
+      current_select  <= 1'b0;
+      current_count   <= '0;
+      previous_count  <= '0;
+      window_count    <= '0;
+      for (int w = 0; w < 4; w++) begin
+        window_start[w]    <= '0;
+        window_end[w]      <= '0;
+        window_aged[w]     <= 1'b0;
+        window_tag[w]      <= '0;
+        window_index[w]    <= '0;
+        window_root[w]     <= '0;
+        window_last_tag[w] <= '0;
+        window_last[w]     <= '0;
+        absorbed[w]        <= '0;
+      end
+      join_valid      <= 1'b0;
+      join_id         <= '0;
+      join_last_tag   <= '0;
+      join_last       <= '0;
+      survivor        <= '0;
+      merge_count     <= '0;
+      merge_index     <= '0;
+      table_full      <= 1'b0;
+      unstored_tag    <= '0;
+      unstored_last   <= '0;
+      free_head       <= '0;
+      free_tail       <= '0;
+      free_count      <= '0;
+      head_next       <= '0;
+      head_next_valid <= 1'b0;
+      prefetch_needed <= 1'b0;
+      last_op_valid   <= 1'b0;
+      last_op_target  <= '0;
+      for (int k = 0; k < 4; k++) begin
+        close_queue[k] <= '0;
+      end
+      close_read_pointer  <= '0;
+      close_write_pointer <= '0;
+      close_level         <= '0;
+      close_inflight      <= '0;
+      cls_valid           <= 1'b0;
+      cls_id              <= '0;
+      cls_obj             <= '0;
+      next_valid          <= 1'b0;
+      next_id             <= '0;
+      next_obj            <= '0;
+      drop_queue_count    <= '0;
+      drop_nofree_count   <= '0;
+      drop_table_count    <= '0;
+      drop_close_count    <= '0;
+      drop_seam_count     <= '0;
+      segment_count       <= '0;
+    end else begin
+
+      // Counters
+      drop_queue_count  <= bump(drop_queue_count, drop_queue_event);
+      drop_nofree_count <= bump(drop_nofree_count, alloc_drop_nofree);
+      drop_table_count  <= bump(drop_table_count, alloc_drop_table || (store_step && active_table_full));
+      drop_close_count  <= bump(drop_close_count, close_push && close_level == 3'd4);
+      drop_seam_count   <= bump(drop_seam_count, force_now || (decide_now && overflow));
+      if (seg_valid && !rev_pending && !rev_valid && !queue_full) begin
+        segment_count <= segment_count + 32'd1;
+      end
+
+      // Sweeps owed, one per segment token processed
+      sweeps_owed <= sweeps_owed + {2'd0, segment_done} - {2'd0, sweep_finish};
+
+      // Free-list prefetch
+      if (prefetch_issue) begin
+        prefetch_needed <= 1'b0;
+      end
+      if (prefetch_2) begin
+        head_next       <= link_word[8:0];
+        head_next_valid <= 1'b1;
+      end
+
+      // Last datapath operation, for forwarding
+      if (control_issue) begin
+        last_op_valid  <= 1'b1;
+        last_op_target <= control_target;
+      end
+
+      case (state)
+        STATE_INIT: begin
+          init_count <= init_count + 10'd1;
+          if (init_count == 10'd511) begin
+            state           <= STATE_IDLE;
+            free_head       <= 9'd0;
+            free_tail       <= 9'd511;
+            free_count      <= 10'd512;
+            head_next       <= 9'd1;
+            head_next_valid <= 1'b1;
+          end
+        end
+
+        STATE_IDLE: begin
+          if (decide_now) begin
+            survivor <= root_id[0];
+            for (int k = 0; k < 4; k++) begin
+              absorbed[k] <= root_id[k+1];
+            end
+            merge_count   <= (root_count == 3'd0) ? 3'd0 : root_count - 3'd1;
+            merge_index   <= '0;
+            table_full    <= current_count[9];
+            unstored_tag  <= latest_tag;
+            unstored_last <= latest;
+            if (root_count == 3'd0) begin
+              state <= STATE_ALLOC;
+            end else if (!control_issue) begin
+              state <= STATE_UPDATE;
+            end else if (root_count != 3'd1) begin
+              state <= STATE_MERGE;
+            end
+          end
+          if (swap_now) begin
+            for (int w = 0; w < 4; w++) begin
+              window_aged[w] <= 1'b1;
+            end
+            current_select <= !current_select;
+            previous_count <= current_count;
+            current_count  <= '0;
+            revolution_tag <= revolution_tag + 3'd1;
+          end
+        end
+
+        STATE_ALLOC: begin
+          if (alloc_drop_nofree || alloc_drop_table) begin
+            join_valid <= 1'b0;
+            state      <= STATE_IDLE;
+          end else if (alloc_now) begin
+            current_count <= current_count + 10'd1;
+            join_valid    <= 1'b1;
+            join_id       <= free_head;
+            join_last_tag <= revolution_tag;
+            join_last     <= current_count[8:0];
+            state         <= STATE_IDLE;
+          end
+        end
+
+        STATE_UPDATE: begin
+          if (control_issue) begin
+            merge_index <= '0;
+            if (merge_count == 3'd0) begin
+              state <= STATE_IDLE;
+            end else begin
+              state <= STATE_MERGE;
+            end
+          end
+        end
+
+        STATE_MERGE: begin
+          if (merge_now) begin
+            merge_index <= merge_index + 3'd1;
+            if (merge_index + 3'd1 == merge_count) begin
+              state <= STATE_STORE;
+            end
+          end
+        end
+
+        STATE_STORE: begin
+          state <= STATE_IDLE;
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+
+      // Store under the survivor
+      if (store_step) begin
+        if (!active_table_full) begin
+          current_count <= current_count + 10'd1;
+        end
+        join_valid    <= 1'b1;
+        join_id       <= active_survivor;
+        join_last_tag <= stored_tag;
+        join_last     <= stored_last;
+      end
+
+      // Window: renames and last entries, then pop and push
+      for (int w = 0; w < 4; w++) begin
+        window_root[w]     <= root_update[w];
+        window_last_tag[w] <= last_tag_update[w];
+        window_last[w]     <= last_update[w];
+      end
+      if (window_pop) begin
+        for (int w = 0; w < 3; w++) begin
+          window_start[w]    <= window_start[w+1];
+          window_end[w]      <= window_end[w+1];
+          window_aged[w]     <= window_aged[w+1];
+          window_tag[w]      <= window_tag[w+1];
+          window_index[w]    <= window_index[w+1];
+          window_root[w]     <= root_update[w+1];
+          window_last_tag[w] <= last_tag_update[w+1];
+          window_last[w]     <= last_update[w+1];
+        end
+      end
+      if (load_push) begin
+        window_start[push_slot]    <= load_start_angle;
+        window_end[push_slot]      <= load_end_angle;
+        window_aged[push_slot]     <= 1'b0;
+        window_tag[push_slot]      <= revolution_tag - 3'd1;
+        window_index[push_slot]    <= load_index;
+        window_root[push_slot]     <= lookup_id;
+        window_last_tag[push_slot] <= link_word[11:9];
+        window_last[push_slot]     <= link_word[8:0];
+      end
+      window_count <= window_count_next;
+
+      // Close of the resolved head
+      if (window_pop && head_closes && join_valid && join_id == window_root[0]) begin
+        join_valid <= 1'b0;
+      end
+
+      // Free list: allocation and append
+      if (alloc_now) begin
+        free_count <= free_count - 10'd1;
+        if (free_count >= 10'd2) begin
+          free_head       <= head_next;
+          head_next_valid <= 1'b0;
+          prefetch_needed <= (free_count >= 10'd3);
+        end
+      end
+      if (append_now) begin
+        free_count <= free_count + 10'd1;
+        free_tail  <= append_id;
+        if (free_count == 10'd0) begin
+          free_head <= append_id;
+        end
+        if (free_count == 10'd1) begin
+          head_next       <= append_id;
+          head_next_valid <= 1'b1;
+        end
+      end
+
+      // Close queue
+      if (close_push && close_level != 3'd4) begin
+        close_queue[close_write_pointer] <= close_push_id;
+        close_write_pointer <= close_write_pointer + 2'd1;
+      end
+      if (close_issue) begin
+        close_read_pointer <= close_read_pointer + 2'd1;
+      end
+      close_inflight <= close_inflight + {1'b0, close_issue} - {1'b0, close_valid};
+      close_level <= close_level + {2'd0, close_push && close_level != 3'd4} - {2'd0, close_issue};
+      if (cls_valid && cls_ready) begin
+        cls_valid  <= next_valid || close_valid;
+        cls_id     <= next_valid ? next_id : close_id;
+        cls_obj    <= next_valid ? next_obj : close_data;
+        next_valid <= next_valid && close_valid;
+        if (close_valid) begin
+          next_id  <= close_id;
+          next_obj <= close_data;
+        end
+      end else if (close_valid && !cls_valid) begin
+        cls_valid <= 1'b1;
+        cls_id    <= close_id;
+        cls_obj   <= close_data;
+      end else if (close_valid) begin
+        next_valid <= 1'b1;
+        next_id    <= close_id;
+        next_obj   <= close_data;
+      end
+    end
+  end
+
+  assign close_push    = window_pop && head_closes;
+  assign close_push_id = window_root[0];
+
+  assign cnt_segments    = segment_count;
+  assign cnt_drop_queue  = drop_queue_count;
+  assign cnt_drop_nofree = drop_nofree_count;
+  assign cnt_drop_table  = drop_table_count;
+  assign cnt_drop_close  = drop_close_count;
+  assign cnt_drop_seam   = drop_seam_count;
+
+endmodule

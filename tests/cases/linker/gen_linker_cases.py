@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_linker_cases.py : token streams and expected results for the linker
+# ----------------------------------------------------------------------------
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', '..'))
+
+from model.linker import link  # noqa: E402
+
+REVOLUTION = 1 << 24
+SAMPLE = 2048                 # angle LSB per sample at 2^13 samples a revolution
+DEFAULT_GAP = 14
+
+KIND_SEGMENT = 0
+KIND_INDEX = 1
+KIND_HORIZON = 2
+KIND_END = 15
+
+
+# ----------------------------------------------------------------------------
+# Token builders
+# ----------------------------------------------------------------------------
+def segment(first, last, x0=0, y0=0, weight=40, join=0, gap=DEFAULT_GAP, rng=None, big=False):
+    count = max(1, last - first + 1)
+    m0 = weight * count
+    if rng is None:
+        mx, my, mxx, myy, mxy, peak = 3 * m0, -2 * m0, 9 * m0, 5 * m0, -m0, weight + 7
+    else:
+        mx = rng.randint(-40, 40) * m0
+        my = rng.randint(-40, 40) * m0
+        mxx = rng.randint(0, 1600) * m0
+        myy = rng.randint(0, 1600) * m0
+        mxy = rng.randint(-1600, 1600) * m0
+        peak = rng.randint(1, 4095)
+        if big:
+            m0 = rng.randint(1 << 20, (1 << 22) - 1)
+            mx = rng.randint(-(1 << 33), (1 << 33) - 1)
+            my = rng.randint(-(1 << 33), (1 << 33) - 1)
+            mxx = rng.randint(1 << 42, (1 << 44) - 1)
+            myy = rng.randint(1 << 42, (1 << 44) - 1)
+            mxy = rng.randint(-(1 << 44), (1 << 44) - 1)
+    return {'kind': 'seg', 'start': first * SAMPLE, 'end': last * SAMPLE, 'x0': x0, 'y0': y0,
+            'm0': m0, 'mx': mx, 'my': my, 'mxx': mxx, 'myy': myy, 'mxy': mxy, 'peak': peak,
+            'count': min(count, 1023), 'sat': 0, 'ovf': 0, 'join': join, 'gap': gap}
+
+
+def index(gap=DEFAULT_GAP):
+    return {'kind': 'rev', 'gap': gap}
+
+
+def horizon(sample, gap=DEFAULT_GAP):
+    return {'kind': 'hz', 'angle': sample * SAMPLE, 'gap': gap}
+
+
+def finish(tokens, revolutions=3):
+    return tokens + [index(40) for _ in range(revolutions)]
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def case_basic():
+    tokens = [segment(100, 110, 1001, 2001), segment(300, 305, -5000, 700), index(),
+              segment(102, 112, 1003, 2009), segment(400, 405, 40, 40), index(),
+              segment(104, 111, 1011, 2013)]
+    return 4 * SAMPLE, finish(tokens)
+
+
+def case_r1_disc():
+    tokens = []
+    for revolution in range(8):
+        half = 3 * revolution + 2
+        tokens.append(segment(1000 - half, 1000 + half, 500 - 4 * half, 800 + revolution * 6))
+        tokens.append(index())
+    return 4 * SAMPLE, finish(tokens)
+
+
+def case_r1_arms():
+    tokens = []
+    for revolution in range(3):
+        tokens += [segment(2000, 2006, 100, 100 + 6 * revolution),
+                   segment(2030, 2036, 180, 100 + 6 * revolution), index()]
+    tokens += [segment(2000, 2036, 100, 118), index()]
+    tokens += [segment(2010, 2030, 130, 124), index()]
+    return 4 * SAMPLE, finish(tokens)
+
+
+def case_r1_chord():
+    tokens = []
+    for revolution in range(6):
+        tokens += [segment(3000, 3020, -300, 50 + 6 * revolution), index()]
+    return 1, finish(tokens)
+
+
+def case_r4_alternate():
+    tokens = [segment(500, 520, 10, 10), segment(600, 620, 400, 10), index()]
+    for revolution in range(3):
+        tokens += [segment(500, 520, 12, 16 + revolution, gap=40),
+                   segment(600, 620, 402, 16 + revolution, gap=1), index(gap=1)]
+    tokens += [segment(500, 520, 14, 30, gap=40)]
+    return 0, finish(tokens)
+
+
+def case_r4_merge_survivor():
+    tokens = [segment(500, 510, 10, 10), segment(515, 525, 300, 10), index(),
+              segment(500, 510, 12, 16), segment(515, 525, 302, 16), index(),
+              segment(503, 512, 14, 22, gap=40), segment(514, 520, 305, 22, gap=1),
+              segment(522, 530, 350, 22, gap=1), index(gap=1),
+              segment(503, 530, 16, 28, gap=40)]
+    return 2 * SAMPLE, finish(tokens)
+
+
+def case_r4_hold():
+    # Object A covers three spans with gaps, so A, B, A, C, A arrive back to back
+    tokens = [segment(100, 130, 0, 0), index(),
+              segment(100, 105, 0, 6), segment(110, 115, 20, 6), segment(120, 125, 40, 6), index()]
+    tokens += [segment(100, 103, 0, 12, gap=40), segment(107, 108, 14, 12, gap=1),
+               segment(110, 113, 20, 12, gap=1), segment(117, 118, 34, 12, gap=1),
+               segment(120, 123, 40, 12, gap=1)]
+    tokens += [index(gap=40), segment(100, 125, 0, 18, gap=40), segment(200, 201, 0, 0, gap=1)]
+    return 0, finish(tokens)
+
+
+def case_join():
+    tokens = []
+    # A first owner of low IDs closes, so that the cut run reuses a written ID
+    tokens += [segment(10, 20, -9000, -9000), index(), index(), index()]
+    for revolution in range(3):
+        tokens += [segment(700, 707, 900, 40 + 6 * revolution),
+                   segment(708, 712, 916, 40 + 6 * revolution, join=1, gap=1), index()]
+    tokens += [segment(8180, 8191, 3000, 3000), index(gap=1),
+               segment(0, 4, 3020, 3000, join=1, gap=1), segment(8180, 8191, 3000, 3006),
+               index(gap=1), segment(0, 4, 3020, 3006, join=1, gap=1)]
+    return 2 * SAMPLE, finish(tokens)
+
+
+def case_murphi():
+    tokens = [segment(113, 120, 200, 0), index(),
+              segment(100, 110, 0, 6), segment(113, 120, 200, 6), index(),
+              segment(100, 104, 0, 12, gap=1), segment(107, 116, 100, 12, gap=1), index()]
+    tokens += [index(), index()]
+    tokens += [segment(100, 110, 0, 0), segment(113, 120, 200, 0), index(),
+               segment(107, 116, 100, 6, gap=1), segment(119, 125, 230, 6, gap=1), index()]
+    tokens += [index(), index()]
+    tokens += [segment(100, 107, 50, 50), segment(108, 111, 66, 50, join=1, gap=1)]
+    return 0, finish(tokens)
+
+
+def case_seam():
+    tokens = [segment(8170, 8181, 500, 500), segment(8184, 8190, 700, 500), index()]
+    tokens += [index()]
+    tokens += [segment(2, 6, 520, 512), segment(200, 204, -800, 0), index()]
+    # Six tail entries past the index force two resolutions
+    tail = [segment(8160 + 5 * k, 8163 + 5 * k, 100 * k, 0) for k in range(6)]
+    tokens += tail + [index()] + [segment(1, 3, 0, 6)]
+    return 40 * SAMPLE, finish(tokens)
+
+
+def case_r8_particles():
+    tokens = [segment(64 + 15 * k, 65 + 15 * k, k, 2 * k, gap=12) for k in range(512)]
+    tokens += [segment(7900, 7901, 99, 99)]
+    tokens += [index()]
+    tokens += [segment(4 * k + 1, 4 * k + 2, 5000 + k, 0, gap=12) for k in range(8)]
+    tokens += [horizon(200)]
+    for k in range(20):
+        tokens += [segment(300 + 32 * k, 301 + 32 * k, -40 * k, -k, gap=30),
+                   segment(302 + 32 * k, 303 + 32 * k, -40 * k + 4, -k, join=1, gap=1)]
+    return 2 * SAMPLE, finish(tokens)
+
+
+def case_r8_dense():
+    tokens = [segment(4100 + 26 * k, 4115 + 26 * k, k, k, gap=12) for k in range(150)]
+    tokens += [index()]
+    tokens += [segment(10 * k, 10 * k + 3, 3 * k, k, gap=12) for k in range(820)]
+    tokens += [index()]
+    tokens += [segment(20 * k, 20 * k + 2, k, 7 * k, gap=12) for k in range(100)]
+    return 1 * SAMPLE, finish(tokens)
+
+
+def case_saturate():
+    rng = random.Random(7)
+    tokens = []
+    for revolution in range(6):
+        tokens += [segment(900, 905, 1 << 19, -(1 << 19), rng=rng, big=True),
+                   segment(1000, 1005, -(1 << 19) + 64 * revolution, 1 << 19, rng=rng, big=True),
+                   index()]
+    tokens += [segment(900, 1005, 0, 0, rng=rng, big=True)]
+    return 0, finish(tokens)
+
+
+def case_random(seed, revolutions=12, burst=False):
+    rng = random.Random(seed)
+    tolerance = rng.choice([0, 1, SAMPLE, 3 * SAMPLE])
+    blobs = []
+    for _ in range(14):
+        centre = rng.randint(0, 8191)
+        blobs.append({'centre': centre, 'width': rng.randint(1, 30), 'start': rng.randint(0, revolutions - 1),
+                      'life': rng.randint(1, 6), 'drift': rng.randint(-3, 3),
+                      'x': rng.randint(-(1 << 20), (1 << 20) - 1), 'y': rng.randint(-(1 << 20), (1 << 20) - 1)})
+    tokens = []
+    for revolution in range(revolutions):
+        runs = []
+        for blob in blobs:
+            if blob['start'] <= revolution < blob['start'] + blob['life']:
+                age = revolution - blob['start']
+                first = blob['centre'] + age * blob['drift']
+                width = max(1, blob['width'] + rng.randint(-2, 2))
+                pieces = rng.choice([1, 1, 1, 2])
+                for piece in range(pieces):
+                    start = first + piece * (width + 3)
+                    runs.append((start, start + width, blob))
+            if rng.random() < 0.5:
+                noise = rng.randint(0, 8100)
+                runs.append((noise, noise + rng.randint(0, 4), None))
+        runs.sort(key=lambda run: run[0])
+        last_end = -10
+        for start, end, blob in runs:
+            start = max(start, last_end + 2)
+            end = max(end, start)
+            if end > 8191:
+                continue
+            x = (blob['x'] if blob else rng.randint(-(1 << 20), (1 << 20) - 1)) + rng.randint(-40, 40)
+            y = (blob['y'] if blob else rng.randint(-(1 << 20), (1 << 20) - 1)) + 6 * revolution
+            x = max(-(1 << 20), min((1 << 20) - 1, x))
+            y = max(-(1 << 20), min((1 << 20) - 1, y))
+            gap = rng.randint(1, 4) if burst and rng.random() < 0.3 else rng.randint(10, 20)
+            tokens.append(segment(start, end, x, y, rng=rng, gap=gap))
+            last_end = end
+            if rng.random() < 0.1:
+                tokens.append(horizon(end + 1, gap=0))
+        tokens.append(index())
+    return tolerance, finish(tokens)
+
+
+def case_retire():
+    # Sixty merges, then enough segments for the sweep to retire the absorbed IDs
+    tokens = []
+    for revolution in range(2):
+        tokens += [segment(100 * k + dk, 100 * k + dk + 4, 10 * k + dk, revolution)
+                   for k in range(60) for dk in (0, 20)]
+        tokens.append(index())
+    tokens += [segment(100 * k, 100 * k + 24, 10 * k, 2) for k in range(60)] + [index()]
+    for revolution in range(3, 8):
+        tokens += [segment(100 * k, 100 * k + 24, 10 * k, revolution, gap=8) for k in range(60)]
+        tokens += [segment(100 * k + 50 + revolution, 100 * k + 52 + revolution, -k, revolution, gap=8)
+                   for k in range(60) for _ in range(1)]
+        tokens += [segment(6100 + 5 * k, 6101 + 5 * k, k, -revolution, gap=8) for k in range(300)]
+        tokens = tokens[:-420] + sorted(tokens[-420:], key=lambda token: token["start"])
+        tokens.append(index())
+    # Enough new objects to wrap the free list over the retired IDs
+    for revolution in range(8, 11):
+        tokens += [segment(18 * k + 6 * (revolution % 3), 18 * k + 6 * (revolution % 3) + 1, k, revolution,
+                           gap=12) for k in range(450)]
+        tokens.append(index())
+    return 0, finish(tokens)
+
+
+def case_loader_race():
+    # Objects of two joined parts, continued through their first part only, so the loader
+    # reads a root while the controller writes its last entry
+    rng = random.Random(11)
+    tokens = []
+    for k in range(40):
+        for part in range(2):
+            tokens.append(segment(200 * k + 3 * part, 200 * k + 3 * part + 2, 10 * k, 0,
+                                  join=int(part > 0), gap=(12 if part == 0 else 4)))
+    tokens.append(index())
+    for revolution in range(1, 4):
+        for k in range(40):
+            tokens.append(segment(200 * k, 200 * k + 1, 10 * k, revolution, gap=rng.randint(4, 12)))
+        tokens.append(index())
+    return 0, finish(tokens)
+
+
+def case_unstored_close():
+    # The table fills, A is continued by an unstored segment, and the next token closes A
+    # a few cycles later, so the close read must wait for A's update
+    tokens = [segment(0, 5000, 0, 0), segment(6000, 6001, 300, 300), segment(6100, 6101, 400, 400),
+              index()]
+    tokens += [segment(9 * k, 9 * k + 1, 3 * k, 6, gap=8) for k in range(512)]
+    tokens += [segment(6000, 6001, 302, 306, gap=40), segment(6010, 6011, 500, 500, gap=1),
+               segment(6100, 6101, 402, 406, gap=40), segment(6200, 6201, 600, 600, gap=0)]
+    return 0, finish(tokens)
+
+
+def case_burst():
+    # Twelve isolated particles and an index token on consecutive cycles
+    tokens = [segment(100 + 10 * k, 101 + 10 * k, k, 0, gap=(40 if k == 0 else 0)) for k in range(12)]
+    tokens += [index(0), segment(50, 51, 0, 0, gap=0), segment(60, 61, 0, 0, gap=0)]
+    tokens += [segment(500 + 10 * k, 501 + 10 * k, k, 0, gap=30) for k in range(4)]
+    return 0, finish(tokens)
+
+
+def case_rate_continue(gap):
+    # Every segment continues one object and brings one previous entry
+    tokens = [segment(4 * k, 4 * k + 1, k, k, gap=gap) for k in range(500)] + [index(gap)]
+    for revolution in range(2):
+        tokens += [segment(4 * k, 4 * k + 1, k, k + revolution, gap=gap) for k in range(500)]
+        tokens += [index(gap)]
+    return 0, finish(tokens)
+
+
+def case_rate_mixed(gap):
+    # Isolated particles that close one revolution later, with merges of pairs
+    tokens = []
+    for revolution in range(4):
+        for k in range(300):
+            base = 8 * k + (revolution % 2) * 4
+            if k % 3 == 0 and revolution % 2 == 1:
+                tokens.append(segment(base - 4, base + 4, k, revolution, gap=gap))
+            else:
+                tokens.append(segment(base, base + 1, k, revolution, gap=gap))
+        tokens.append(index(gap))
+    return 0, finish(tokens)
+
+
+CASES = {
+    'basic': case_basic,
+    'r1_disc': case_r1_disc,
+    'r1_arms': case_r1_arms,
+    'r1_chord': case_r1_chord,
+    'r4_alternate': case_r4_alternate,
+    'r4_merge_survivor': case_r4_merge_survivor,
+    'r4_hold': case_r4_hold,
+    'join': case_join,
+    'murphi': case_murphi,
+    'seam': case_seam,
+    'r8_particles': case_r8_particles,
+    'r8_dense': case_r8_dense,
+    'saturate': case_saturate,
+    'random1': lambda: case_random(1),
+    'random2': lambda: case_random(2),
+    'random3': lambda: case_random(3, burst=True),
+    'retire': case_retire,
+    'burst': case_burst,
+    'unstored_close': case_unstored_close,
+    'loader_race': case_loader_race,
+    'rate_continue': lambda: case_rate_continue(3),
+    'rate_mixed': lambda: case_rate_mixed(4),
+}
+
+# Rate sweeps, written only when named on the command line
+RATE_CASES = {}
+for rate_gap in range(2, 9):
+    RATE_CASES['rate_continue_%d' % rate_gap] = lambda gap=rate_gap: case_rate_continue(gap)
+    RATE_CASES['rate_mixed_%d' % rate_gap] = lambda gap=rate_gap: case_rate_mixed(gap)
+
+
+# ----------------------------------------------------------------------------
+# Vector files
+# ----------------------------------------------------------------------------
+def bits(value, width):
+    return value & ((1 << width) - 1)
+
+
+def token_word(token):
+    kind = {'seg': KIND_SEGMENT, 'rev': KIND_INDEX, 'hz': KIND_HORIZON}[token['kind']]
+    payload = 0
+    if token['kind'] == 'seg':
+        fields = [(token['join'], 1), (token['ovf'], 1), (token['sat'], 1), (token['count'], 10),
+                  (token['peak'], 12), (token['mxy'], 45), (token['myy'], 44), (token['mxx'], 44),
+                  (token['my'], 34), (token['mx'], 34), (token['m0'], 22), (token['y0'], 21),
+                  (token['x0'], 21), (token['end'], 24), (token['start'], 24)]
+        for value, width in fields:
+            payload = payload << width | bits(value, width)
+    elif token['kind'] == 'hz':
+        payload = token['angle']
+    return kind << 356 | bits(token['gap'], 16) << 340 | payload
+
+
+def record_word(ident, words):
+    value = ident
+    for word in reversed(words):
+        value = value << 64 | word
+    return value
+
+
+def check_order(name, tokens):
+    last_end = -1
+    for token in tokens:
+        if token['kind'] == 'rev':
+            last_end = -1
+        elif token['kind'] == 'seg':
+            assert token['start'] > last_end and token['end'] >= token['start'], name
+            last_end = token['end']
+
+
+def write_case(name, tolerance, tokens):
+    check_order(name, tokens)
+    ops = []
+    closed, counters = link({'tolerance': tolerance}, tokens, ops=ops)
+    header = '// generated by tests/cases/linker/gen_linker_cases.py, case %s\n' % name
+    with open(os.path.join(HERE, name + '.tokens.hex'), 'w') as handle:
+        handle.write(header)
+        for token in tokens:
+            handle.write('%090x\n' % token_word(token))
+        handle.write('%090x\n' % (KIND_END << 356))
+    with open(os.path.join(HERE, name + '.closed.hex'), 'w') as handle:
+        handle.write(header)
+        for ident, fields in closed:
+            handle.write('%084x\n' % record_word(ident, fields['words']))
+        handle.write('%084x\n' % (0xFFFF << 320))
+    with open(os.path.join(HERE, name + '.ops.hex'), 'w') as handle:
+        handle.write(header)
+        for kind, target, words in ops:
+            handle.write('%084x\n' % record_word(target, words))
+        handle.write('%084x\n' % (0xFFFF << 320))
+    with open(os.path.join(HERE, name + '.expect.hex'), 'w') as handle:
+        handle.write(header)
+        value = 0
+        for key, width in [('segments', 32), ('drop_queue', 16), ('drop_nofree', 16),
+                           ('drop_table', 16), ('drop_close', 16), ('drop_seam', 16)]:
+            value = value << width | counters[key]
+        value = value << 24 | tolerance
+        handle.write('%034x\n' % value)
+    return closed, counters
+
+
+def main():
+    names = sys.argv[1:] or sorted(CASES)
+    for name in names:
+        tolerance, tokens = CASES[name]() if name in CASES else RATE_CASES[name]()
+        closed, counters = write_case(name, tolerance, tokens)
+        print('%-18s tokens %5d  closed %4d  %s' % (name, len(tokens), len(closed),
+              ' '.join('%s=%d' % item for item in counters.items())))
+
+
+if __name__ == '__main__':
+    main()
