@@ -335,8 +335,9 @@ queued record is lost.
 Size
 ----
 
-The units were read by Yosys 0.69 (``read_slang``) and mapped to the slow-corner standard-cell
-library with ``abc`` before placement, with the SRAM as a black box. The counts below are
+The units were read by Yosys 0.69 (``read_slang``), mapped to the slow-corner standard-cell
+library with ``dfflibmap`` and ``abc`` at a target of 8695 ps, and counted before placement,
+with the SRAM as a black box. This mapping inserts no buffers or ties. The counts below are
 estimates that the layout flow replaces.
 
 .. list-table:: Cell counts before placement
@@ -347,11 +348,11 @@ estimates that the layout flow replaces.
      - flops
      - area (um2)
    * - ``finisher``
-     - 13091
-     - 1236
-     - 182700
+     - 12557
+     - 1267
+     - 177800
    * - ``recfifo``
-     - 713
+     - 711
      - 193
      - 14200
    * - ``outport``
@@ -360,14 +361,21 @@ estimates that the layout flow replaces.
      - 20600
 
 The 25 x 25 multiplier takes about 4100 cells of the finisher, and the reciprocal and shape
-phases about 1600 and 1800.
+phases about 1600 and 1700. The multiplier is busy in eight of the sixteen steps of the moment
+phase. A multiplier of half the width would need all sixteen steps for the same exact products,
+and the central moments, normalization and scaling that follow the last product would no longer
+fit within the record's sixteen cycles. The full-width multiplier is therefore kept.
+
+The shape phase adds the seven terms of the CORDIC gain divisor one per rotation step, from
+the normalized sum that the moment phase holds until late in its next record. The moment
+phase uses its operand shifter also to scale the three second moments about the anchor.
 
 Verification
 ------------
 
 The unit benches under ``tests/unit`` run under Verilator with the kit's SRAM model, compiled
 with ``FUNCTIONAL`` defined. Each run script builds into ``build/unit/<bench>`` (or
-``$BUILD_DIR``) and ends with ``PASS`` or ``FAIL``. The finisher bench reads objects and
+``$BUILD_DIR``), prints ``PASS`` or ``FAIL``, and exits with a non-zero status on failure. The finisher bench reads objects and
 expected records that ``tests/cases/finisher/gen_finisher.py`` writes from the reference
 model. The cases of each bench and the review findings that they cover are listed below.
 

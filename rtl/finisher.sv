@@ -166,17 +166,20 @@ module finisher (
   // --------------------------------------------------------------------------
   // Operand scaling
   // --------------------------------------------------------------------------
-  // One shifter serves the five multiplier operands and the three shape inputs
-  function automatic logic signed [24:0] scale(input logic signed [47:0] value,
-                                               input logic signed [7:0]  amount);
-    logic signed [71:0] shifted;
-    logic [5:0]         distance;
-    distance = 6'(amount + 8'sd24);
-    shifted  = $signed({value, 24'd0}) >>> distance;
-    if (shifted[71:24] == {48{shifted[24]}}) begin
-      scale = shifted[24:0];
+  // One shifter serves the five multiplier operands, the three second moments
+  // about the anchor and the three shape inputs
+  function automatic logic signed [73:0] shift_wide(input logic signed [49:0] value,
+                                                    input logic signed [7:0]  amount);
+    logic [5:0] distance;
+    distance   = 6'(amount + 8'sd24);
+    shift_wide = $signed({value, 24'd0}) >>> distance;
+  endfunction
+
+  function automatic logic signed [24:0] saturate_operand(input logic signed [73:0] shifted);
+    if (shifted[73:24] == {50{shifted[24]}}) begin
+      saturate_operand = shifted[24:0];
     end else begin
-      scale = shifted[71] ? 25'sh100_0000 : 25'sh0FF_FFFF;
+      saturate_operand = shifted[73] ? 25'sh100_0000 : 25'sh0FF_FFFF;
     end
   endfunction
 
@@ -188,9 +191,9 @@ module finisher (
     end
   endfunction
 
-  function automatic logic [5:0] bit_length(input logic [44:0] value);
+  function automatic logic [5:0] bit_length(input logic [46:0] value);
     bit_length = 6'd0;
-    for (int i = 0; i < 45; i++) begin
+    for (int i = 0; i < 47; i++) begin
       if (value[i]) begin
         bit_length = 6'(i + 1);
       end
@@ -200,8 +203,9 @@ module finisher (
   logic signed [7:0]  mean_shift;
   logic signed [7:0]  moment_shift;
   logic [5:0]         product_shift;
-  logic signed [47:0] scale_value;
+  logic signed [49:0] scale_value;
   logic signed [7:0]  scale_amount;
+  logic signed [73:0] shifted;
   logic signed [24:0] scaled;
 
   assign mean_shift    = 8'(exponent) + 8'(half) - 8'sd23;
@@ -216,8 +220,8 @@ module finisher (
   logic signed [49:0] product;
   logic signed [23:0] mean_x;
   logic signed [23:0] mean_y;
-  logic signed [45:0] cxx;
-  logic signed [45:0] cyy;
+  logic signed [47:0] cxx;
+  logic signed [47:0] cyy;
   logic signed [47:0] cxy;
   logic signed [7:0]  norm_shift;
   logic               norm_zero;
@@ -230,36 +234,36 @@ module finisher (
     scale_amount = '0;
     case (moment_step)
       4'd0: begin
-        scale_value  = 48'(mx);
+        scale_value  = 50'(mx);
         scale_amount = mean_shift;
       end
       4'd1: begin
-        scale_value  = 48'(my);
+        scale_value  = 50'(my);
         scale_amount = mean_shift;
       end
       4'd2: begin
-        scale_value  = {4'd0, mxx};
+        scale_value  = {6'd0, mxx};
         scale_amount = moment_shift;
       end
       4'd3: begin
-        scale_value  = {4'd0, myy};
+        scale_value  = {6'd0, myy};
         scale_amount = moment_shift;
       end
       4'd4: begin
-        scale_value  = 48'(mxy);
+        scale_value  = 50'(mxy);
         scale_amount = moment_shift;
       end
-      4'd12: begin
-        scale_value  = 48'(cyy);
+      4'd5, 4'd6, 4'd7: begin
+        scale_value  = product;
+        scale_amount = 8'(product_shift);
+      end
+      4'd12, 4'd14: begin
+        scale_value  = 50'(cyy);
         scale_amount = norm_shift;
       end
       4'd13: begin
-        scale_value  = cxy;
+        scale_value  = 50'(cyy);
         scale_amount = norm_shift - 8'sd1;
-      end
-      4'd14: begin
-        scale_value  = 48'(cxx);
-        scale_amount = norm_shift;
       end
       default: begin
         scale_value  = '0;
@@ -268,7 +272,8 @@ module finisher (
     endcase
   end
 
-  assign scaled = scale(scale_value, scale_amount);
+  assign shifted = shift_wide(scale_value, scale_amount);
+  assign scaled  = saturate_operand(shifted);
 
   always_comb begin
     multiplier_a = '0;
@@ -310,12 +315,17 @@ module finisher (
   // --------------------------------------------------------------------------
   // Means and central moments
   // --------------------------------------------------------------------------
-  logic signed [49:0] product_scaled;
   logic signed [47:0] moment_less;
+  logic signed [47:0] clamped_xx;
+  logic signed [47:0] clamped_yy;
 
-  assign product_scaled = product >>> product_shift;
-  assign moment_less    = ((moment_step == 4'd8) ? 48'(cxx) : 48'(cyy)) - product[47:0];
+  assign moment_less    = cxx - product[47:0];
+  assign clamped_xx     = cxx[47] ? 48'sd0 : cxx;
+  assign clamped_yy     = cyy[47] ? 48'sd0 : cyy;
 
+  // Steps 8 and 9 subtract from cxx and swap it with cyy, so that the
+  // subtractor has one fixed input. Steps 12 to 14 scale cyy and rotate
+  // Cxy and S into it for the same reason.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mean_x     <= '0;
@@ -332,22 +342,30 @@ module finisher (
       case (moment_step)
         4'd3:  mean_x <= product[48:25];
         4'd4:  mean_y <= product[48:25];
-        4'd5:  cxx    <= 46'(product_scaled);
-        4'd6:  cyy    <= 46'(product_scaled);
-        4'd7:  cxy    <= 48'(product_scaled);
-        4'd8:  cxx    <= moment_less[47] ? 46'sd0 : moment_less[45:0];
-        4'd9:  cyy    <= moment_less[47] ? 46'sd0 : moment_less[45:0];
+        4'd5:  cxx    <= shifted[47:0];
+        4'd6:  cyy    <= shifted[47:0];
+        4'd7:  cxy    <= shifted[47:0];
+        4'd8, 4'd9: begin
+          cxx <= cyy;
+          cyy <= moment_less;
+        end
         4'd10: begin
           cxy <= cxy - product[47:0];
-          cxx <= cxx + cyy;
-          cyy <= cxx - cyy;
+          cxx <= clamped_xx + clamped_yy;
+          cyy <= clamped_xx - clamped_yy;
         end
         4'd11: begin
-          norm_shift <= 8'(bit_length(cxx[44:0])) - 8'sd15;
-          norm_zero  <= (cxx == 46'sd0);
+          norm_shift <= 8'(bit_length(cxx[46:0])) - 8'sd15;
+          norm_zero  <= (cxx == 48'sd0);
         end
-        4'd12: norm_u <= narrow(scaled);
-        4'd13: norm_v <= narrow(scaled);
+        4'd12: begin
+          norm_u <= narrow(scaled);
+          cyy    <= cxy;
+        end
+        4'd13: begin
+          norm_v <= narrow(scaled);
+          cyy    <= cxx;
+        end
         4'd14: norm_s <= scaled[14:0];
         default: begin
         end
@@ -358,41 +376,42 @@ module finisher (
   // --------------------------------------------------------------------------
   // Centroid
   // --------------------------------------------------------------------------
-  function automatic logic signed [23:0] centroid(input logic signed [19:0] anchor,
-                                                  input logic signed [23:0] mean,
-                                                  input logic [4:0]         half_scale);
-    logic [4:0]         distance;
-    logic signed [26:0] rounding;
-    logic signed [26:0] offset;
-    logic signed [27:0] sum;
-    distance = 5'd22 - half_scale;
-    rounding = (distance == 5'd0) ? 27'sd0 : (27'sd1 <<< (distance - 5'd1));
-    offset   = ((27'(mean) <<< 2) + rounding) >>> distance;
-    sum      = (28'(anchor) <<< 3) + 28'(offset);
-    if (sum[27:23] == {5{sum[23]}}) begin
-      centroid = sum[23:0];
-    end else begin
-      centroid = sum[27] ? 24'sh80_0000 : 24'sh7F_FFFF;
-    end
-  endfunction
-
+  // Rounding as ((8 mean >> q) + 1) >> 1, with the anchor added before the
+  // last halving, so each step needs one shifter or one adder
+  logic [4:0]         center_distance;
+  logic signed [23:0] center_mean;
+  logic signed [27:0] center_shifted;
+  logic signed [19:0] center_anchor;
+  logic signed [28:0] center_sum;
+  logic               center_fits;
+  logic signed [23:0] center;
   logic signed [23:0] center_x;
   logic signed [23:0] center_y;
-  logic signed [23:0] center;
-  logic               center_first;
 
-  // x in step 4, y in step 5, through one adder
-  assign center_first = (moment_step == 4'd4);
-  assign center       = centroid(center_first ? anchor_x : anchor_y, center_first ? mean_x : mean_y, half);
+  assign center_distance = 5'd22 - half;
+  assign center_mean     = (moment_step == 4'd4) ? mean_x : mean_y;
+  assign center_anchor   = (moment_step == 4'd5) ? anchor_x : anchor_y;
+  assign center_sum      = ((29'(center_anchor) <<< 4) + 29'(center_shifted)) >>> 1;
 
+  assign center_fits = (center_sum[28:23] == {6{center_sum[23]}});
+  assign center      = center_fits ? center_sum[23:0] : (center_sum[28] ? 24'sh80_0000 : 24'sh7F_FFFF);
+
+  // Mean x shifted in step 4 and added in step 5, mean y one step later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      center_x <= '0;
-      center_y <= '0;
-    end else if (moment_busy & (moment_step == 4'd4)) begin
-      center_x <= center;
-    end else if (moment_busy & (moment_step == 4'd5)) begin
-      center_y <= center;
+      center_shifted <= '0;
+      center_x       <= '0;
+      center_y       <= '0;
+    end else if (moment_busy) begin
+      if ((moment_step == 4'd4) | (moment_step == 4'd5)) begin
+        center_shifted <= ((28'(center_mean) <<< 3) >>> center_distance) + 28'sd1;
+      end
+      if (moment_step == 4'd5) begin
+        center_x <= center;
+      end
+      if (moment_step == 4'd6) begin
+        center_y <= center;
+      end
     end
   end
 

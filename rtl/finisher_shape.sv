@@ -21,7 +21,7 @@ module finisher_shape (
   logic signed [18:0] x;
   logic signed [18:0] y;
   logic [15:0]        z;
-  logic [16:0]        gain_sum;
+  logic [14:0]        gain_term;
   logic [16:0]        divisor;
   logic [18:0]        divisor_triple;
   logic [7:0]         quotient;
@@ -40,11 +40,22 @@ module finisher_shape (
   logic [19:0]        less_three;
 
   // --------------------------------------------------------------------------
-  // Start values
+  // Gain of ten steps
   // --------------------------------------------------------------------------
-  // CORDIC gain of ten steps, 1.64673, as a sum of shifted divisors
-  assign gain_sum = 17'(s) + 17'(s >> 1) + 17'(s >> 3) + 17'(s >> 6) + 17'(s >> 8)
-                  + 17'(s >> 9) + 17'(s >> 12);
+  // The divisor s (1 + 1/2 + 1/8 + 1/64 + 1/256 + 1/512 + 1/4096), a gain of
+  // 1.64673, is summed one term per rotation step. s holds still meanwhile,
+  // since the moment phase writes it again only late in its next record.
+  always_comb begin
+    case (step)
+      4'd0:    gain_term = s >> 1;
+      4'd1:    gain_term = s >> 3;
+      4'd2:    gain_term = s >> 6;
+      4'd3:    gain_term = s >> 8;
+      4'd4:    gain_term = s >> 9;
+      4'd5:    gain_term = s >> 12;
+      default: gain_term = 15'd0;
+    endcase
+  end
 
   // --------------------------------------------------------------------------
   // Angle table, 2^16 steps per turn
@@ -93,7 +104,7 @@ module finisher_shape (
       x              <= u[16] ? -19'(u) : 19'(u);
       y              <= u[16] ? -19'(v) : 19'(v);
       z              <= u[16] ? 16'h8000 : 16'h0000;
-      divisor        <= gain_sum;
+      divisor        <= 17'(s);
       divisor_triple <= '0;
       quotient       <= '0;
       saturated      <= 1'b0;
@@ -112,6 +123,7 @@ module finisher_shape (
         y <= y + x_shifted;
         z <= z - angle;
       end
+      divisor        <= divisor + 17'(gain_term);
       divisor_triple <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
       rotating       <= (step != 4'(ITERATIONS - 1));
       dividing       <= (step == 4'(ITERATIONS - 1));

@@ -16,4 +16,5 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   { tail -n 30 "$BUILD/build.log"; exit 1; }
 
 timeout 60 "$BUILD/finisher_tb" | tee "$BUILD/run.log" | tail -n 20
-tail -n 1 "$BUILD/run.log" | grep -q "^PASS"
+# Verilator prints its own summary after $finish, so the verdict is not the last line
+grep -qx "PASS" "$BUILD/run.log" && ! grep -q "^FAIL" "$BUILD/run.log"
