@@ -1,0 +1,21 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run.sh : build and run the ringif bench
+# ----------------------------------------------------------------------------
+set -e
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD_DIR:-$ROOT/build/unit/ringif}
+mkdir -p "$BUILD"
+cd "$ROOT"
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module ringif_tb --Mdir "$BUILD" -o ringif_tb \
+  rtl/sync2.sv rtl/rstgen.sv rtl/ringif.sv tests/unit/ringif/ringif_tb.sv >"$BUILD/build.log" 2>&1 ||
+  { tail -n 30 "$BUILD/build.log"; exit 1; }
+
+timeout 60 "$BUILD/ringif_tb" > "$BUILD/run.log" 2>&1 || true
+
+# Lines that start with "- " are the simulator's own report
+grep -v "^- " "$BUILD/run.log" | tail -n 20
+grep -v "^- " "$BUILD/run.log" | tail -n 1 | grep -q "^BENCH PASS"
