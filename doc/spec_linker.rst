@@ -14,7 +14,7 @@ passed its last segment of the previous revolution and no segment of the
 current revolution continued it. A closed object is handed to the finisher.
 
 The linker holds up to 512 open objects. Their moment records live in five
-object banks, their links and the free list in a link memory, and the segments
+object banks, their links and the free IDs in a link memory, and the segments
 of the current and previous revolution in two segment tables. The reference
 model ``model/linker.py`` follows the rules below bit for bit. Its
 entry point ``link(cfg, tokens)`` returns the closed objects in close order and
@@ -58,7 +58,7 @@ Port                    Dir    Width  Function
 ``cnt_drop_table``      out    16     DROP_TABLE, saturating
 ``cnt_drop_close``      out    16     DROP_CLOSE, saturating
 ``cnt_drop_seam``       out    16     DROP_SEAM, saturating
-``linker_ready``        out    1      the free list is built
+``linker_ready``        out    1      high from the first cycle after reset
 ======================  =====  =====  ==================================================
 
 A segment token and an index token never arrive in the same cycle.
@@ -107,25 +107,37 @@ given below. Bits 13 and 12 are always 0.
 ========  ==========  =================  ==================================
 Kind      Bits 15:14  Bits 11:9          Bits 8:0
 ========  ==========  =================  ==================================
-free      00          0                  next ID in the free list
+free      00          0                  ID below it in the free stack
 root      01          tag of last entry  table index of last entry
 absorbed  10          tag of the merge   survivor ID
 ========  ==========  =================  ==================================
 
 The last entry of a root is the newest table entry that names it, or for a root
 continued only by unstored segments the newest entry of it or of the objects it
-absorbed. A closed root keeps its root word until the ID is reused.
+absorbed. A closed root keeps its root word until the ID is reused. The word
+of an ID that was never allocated is never written and is not read for any
+decision.
 
-3.4 Free list
-~~~~~~~~~~~~~
+3.4 Free IDs
+~~~~~~~~~~~~
 
-The free list is a FIFO linked through the link words, with head, tail and a
-count in registers. After reset the linker writes the 512 words in 512 cycles
-(``linker_ready`` is low meanwhile), giving the order 0, 1, ..., 511. An
-allocation takes the head, and the head's successor is read ahead into a
-register. A freed ID is appended at the tail. Because the order of frees and
-allocations follows the token stream (section 5.6), the ID that an object gets
-is the same in the RTL and in the model.
+A free ID is in one of three places. IDs that were never allocated are
+handed out first, in the order 0, 1, ..., 511, from a counter. An ID that is
+released, by a close or by a retirement (section 5.6), enters a quarantine of
+four entries. When a fifth ID is released, the oldest one leaves the
+quarantine for the top of the free stack. An allocation takes the next never
+used ID, else the top of the stack, else the oldest ID in the quarantine. The
+free count is the sum of the three.
+
+The top four entries of the stack are held in registers, and the rest is
+linked through the free link words. The stack moves one ID between the
+registers and the link memory in a free port cycle when four are held (spill)
+or fewer than two (fill), so an allocation that follows a release touches no
+link word. The quarantine keeps a closed ID from being handed out again before
+its close read has been issued (section 5.5). The order of releases and
+allocations follows the token stream, so the ID that an object gets is the
+same in the RTL and in the model. No free list is built after reset, and
+``linker_ready`` is high from the first cycle after reset.
 
 4. Walker
 ---------
@@ -219,7 +231,7 @@ Roots                  Condition            Outcome
 =====================  ===================  =======================================
 none                   free count 0         dropped, DROP_NOFREE
 none                   current table full   dropped, DROP_TABLE
-none                   otherwise            new object at the free-list head, stored
+none                   otherwise            new object with a free ID, stored
 one or more            table not full       update of *T*, merges, stored under *T*
 one or more            current table full   update of *T*, merges, not stored, DROP_TABLE
 =====================  ===================  =======================================
@@ -257,8 +269,8 @@ root *T* in the same cycle.
 ~~~~~~~~~~~~~~
 
 When an entry *e* is resolved and the last entry of its root *r* is *e*, the
-object *r* closes. Otherwise nothing happens. The closed ID is appended to the
-free list and put into the close queue. Closes happen in walk order of the
+object *r* closes. Otherwise nothing happens. The closed ID is released
+(section 3.4) and put into the close queue. Closes happen in walk order of the
 resolved entries, which is the order of the records.
 
 5.5 Close path
@@ -266,30 +278,41 @@ resolved entries, which is the order of the records.
 
 The close queue holds four IDs. Its head is read from the banks (a close read)
 once no operation on that ID is in flight, and the record is offered on
-``cls_valid`` with ``cls_id`` and ``cls_obj``, which hold until ``cls_ready``.
-The output holds two records, the one offered and the next one, so the next
-record is offered in the cycle after a transfer when it was read in time. A
-close read is requested while the two output registers and the reads in
-flight hold at most one record. A close that finds the close queue full waits
+``cls_valid`` with ``cls_id`` and ``cls_obj`` straight from the read register,
+three cycles after the read is requested. A record that the finisher does not
+take at once is held in one output register, and ``cls_valid``, ``cls_id`` and
+``cls_obj`` hold until ``cls_ready``. One close read is in flight at a time, and
+the next one may be requested in the cycle in which a record arrives. A record
+that arrives while the output still holds another one is discarded and read
+again later. The ID leaves the close queue only when its record is taken into
+the output, so its bank word cannot have been reused. With a finisher that
+takes every record at once, the close path delivers one record every three
+cycles. A close that finds the close queue full waits
 while the token queue has room. Once the token queue is full as well, the
-object is not recorded, DROP_CLOSE counts one and the walker goes on. An
-allocation waits while the free-list head is still in the close queue.
+object is not recorded, DROP_CLOSE counts one and the walker goes on. Its ID
+is released like that of a recorded close. An allocation waits while the ID
+that it would take is still in the close queue, which only happens after such
+a drop or with fewer than five free IDs.
 
 5.6 Retirement of absorbed IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An absorbed ID stays reserved while table entries name it. After every
-segment token the walker examines one link word, in ID order, wrapping after
-511. An absorbed word whose merge tag is three or more revolutions old is
-written free and appended to the free list. By then every entry stored under
-that ID, or under an ID linked to it, has been resolved.
+An absorbed ID stays reserved while table entries name it. After every plain
+segment, one that updates a single object without a merge, and after every
+dropped segment, the walker examines one link word, in ID order, wrapping
+after 511. Segments that open an object or merge objects take no step, because
+their link writes leave no port cycle for it. An absorbed word whose merge tag
+is three or more revolutions old is written free and its ID is released. By
+then every entry stored under that ID, or under an ID linked to it, has been
+resolved.
 
 A sweeper reads the next word ahead and holds it. A held word that the
 controller writes is read again. Only a merge turns a word into an absorbed
 word, and it gives the word the current tag, so the outcome of a step does not
-depend on when the word was read. A close, an allocation and an index swap
-wait until the sweeper has finished the steps of all earlier segments, which
-keeps the order of the free list equal to that of the model.
+depend on when the word was read. A close, an index swap and, once the never
+used IDs are gone, an allocation wait until the sweeper has finished the steps
+of all earlier segments, which keeps the order of releases equal to that of
+the model.
 
 6. Bank pipeline
 ----------------
@@ -314,12 +337,19 @@ Age    Work
 3      products m0·dx and m0·dy, sums mx + m0·dx and 2·mx + m0·dx (and for y)
 4      products dx·(2·mx + m0·dx), dy·(2·my + m0·dy), dx·my, dy·(mx + m0·dx)
 5      shifted moments, each saturated one bit wider than its field
-6      add to the old value, saturation, result register
+6      add to the old value or the result register, saturation, result register
 7      write of the result register to the five banks
 =====  ============================================================================
 
-A close read goes from the read register into the close output register at
-age 2 and takes no further part.
+A close read goes from the read register to the output at age 2 and takes no
+further part.
+
+An update that does not forward adds the sums m0, mxx, myy and mxy that it
+read to those of the segment at age 2, since no product needs them, and only
+its remaining fields are carried to the add at age 6. The sum is exact and is
+saturated to the field at the add. Saturating the shifted moment one bit wider
+first, as the other operations do, gives the same value and the same ``ovf``
+flag, because the old value always lies within its field.
 
 6.2 Forwarding and hold
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,7 +362,8 @@ the pending writes of older operations on its target at ages 1 to 6, which
 keeps a segment with one merge and one close to four bank accesses.
 
 The anchor of *T* at age 2 is that of the youngest operation on *T* at ages 3
-to 9, since the banks do not yet hold it. Otherwise it is the read register, or
+to 8, since the banks do not yet hold it. An operation at age 9 wrote in the
+cycle of the read, which the port rule excludes. Otherwise it is the read register, or
 for a merge the result register. This covers the second part of a cut run,
 whose object may have been allocated two cycles earlier.
 
@@ -363,15 +394,15 @@ does act, for example in the sequence A, B, A, C, A of consecutive segments.
 7. Controller and throughput
 ----------------------------
 
-The controller takes one step per cycle. The loader and the sweeper run beside
-it. They share the link memory, where the controller comes first. The loader
-comes next, unless the controller waits for the free-list read-ahead or for a
-sweep step, which then go first. The steps are listed below.
+The controller takes one step per cycle. The loader, the free stack and the
+sweeper run beside it. They share the link memory, where the controller comes
+first. The loader comes next, unless the controller waits for a stack fill, a
+stack spill or a sweep step, which then go first. The steps are listed below.
 
 ===========================  ======  ===================================================
 Step                         Cycles  Work
 ===========================  ======  ===================================================
-resolve                      1       head entry leaves the window, close check and append
+resolve                      1       head entry leaves the window, close check, release
 segment decision             1       roots and survivor, update issued, store when no
                                      merge, and a passed head entry resolved if it
                                      closes nothing
@@ -385,52 +416,82 @@ index swap                   1       window aged, tables swapped
 
 A segment that continues one object takes one controller cycle. The loader
 needs three cycles for each entry that it moves into the window. The link
-memory is the limit. A segment that continues an object uses three accesses
-(lookup, store and sweep read), and one that opens an object and closes
-another uses five (lookup, link write of the new root, read-ahead of the free
-list, close append and sweep read). An allocation does not wait for a pending
-sweep step while three or more IDs are free, since a step can only append at
-the tail. The bank pipeline is not the limit, since it takes an update, a
-merge and a close read in four cycles.
+memory has one port, and its accesses are counted below.
 
-The unit testbench measures the sustained rate with two token patterns that
-run for three revolutions. The results are the following.
+=================================  ==========================================
+Work                               Link accesses
+=================================  ==========================================
+previous entry loaded              1 lookup, plus 1 for each absorbed link
+segment that opens an object       1 write of the new root
+segment stored under a survivor    1 write of the root
+merge                              1 write of the absorbed link
+plain or dropped segment           1 sweep read
+retirement                         1 write of the free word
+stack spill or fill                1, only when releases and allocations
+                                   do not balance
+=================================  ==========================================
 
-=======================================================  =========  =========  =========
-Pattern (a segment every 3, 4 or 5 cycles)               3          4          5
-=======================================================  =========  =========  =========
-each segment continues one object                        510 lost   no drop    no drop
-each segment opens or merges objects and closes one      not run    212 lost   no drop
-=======================================================  =========  =========  =========
+A close costs no access, since the released ID waits in the quarantine and
+the stack registers. Over a window of *N* segment tokens at one every four
+cycles the horizon passes at most about *N* previous entries, and each of them
+is continued, merged or closed. The link memory then serves at most about 3\ *N*
+accesses in the 4\ *N* cycles, and the rest covers absorbed links, loader
+retries and the stack. The bank pipeline takes an update, a merge and a close
+read within four cycles.
 
-The envelope inside which nothing is dropped is thus an average of one segment
-every four cycles over any window longer than four tokens for segments that
-continue objects, and one every five cycles for segments that each open or
-merge an object and close another. Each further previous entry that a segment
-passes costs three loader cycles. Closes must not outrun the finisher by more
-than the four entries of the close queue. A segment that carries one merge
-and one close every four cycles, which the architecture allows for the banks,
-needs more link accesses than the single port of the link memory gives.
+The unit testbench measures the sustained rate with four token patterns that
+run over several revolutions, with more than 512 allocations where objects
+open. The results are the following.
 
-7.1 Registers
-~~~~~~~~~~~~~
+==============================================  ===========  =========  =========
+Pattern (a segment every 3, 4 or 5 cycles)      3            4          5
+==============================================  ===========  =========  =========
+each segment continues one object               no drop      no drop    no drop
+each segment opens an object and one closes     50 lost      no drop    no drop
+opens, merges of pairs and closes, mixed        106 lost     no drop    no drop
+each segment bridges two objects                no drop      no drop    no drop
+==============================================  ===========  =========  =========
 
-A generic Yosys synthesis without cell mapping counts about 7,700 flop bits in
-the linker. The largest groups are given below. They are well above the share
-of the linker in the first chip estimate, and the old-value delay and the
-second output register are the first candidates for removal.
+The envelope inside which nothing is dropped is an average of one segment
+every four cycles over any window longer than the four tokens of the queue,
+whether the segments continue, open or merge objects, with one close per
+segment. Each absorbed link on a lookup adds three loader cycles. Closes must
+not outrun the finisher by more than the four entries of the close queue, so
+at the chip level a close every four cycles holds only for a burst of about
+six closes, and sustained closes are bound by the finisher's rate.
+
+7.1 Registers and cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register groups of the linker are given below, counted from the RTL.
 
 ===============================================  ==========
 Group                                            Flop bits
 ===============================================  ==========
 token queue, four entries of 339 bits            1,356
 read register, result register                   640
-old value carried from age 2 to age 6            1,280
+old fields carried from age 2 to age 6           452
 segment payload at ages 0 to 2                   870
-operands, products and anchors at ages 3 to 9    about 1,800
-close output, offered and next record            658
-window, look-ahead, loader and control           about 1,000
+operands, products and anchors at ages 3 to 8    about 1,800
+close output, one record                         330
+window, look-ahead, loader, free IDs, control    about 1,100
 ===============================================  ==========
+
+A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library)
+gives the following totals. Buffers and ties are not counted.
+
+=====================================  ==========  ==========
+Figure                                 Before      After
+=====================================  ==========  ==========
+flops                                  7,454       6,547
+cells, flops included                  45,007      44,696
+cell area in um2                       756,765     715,980
+=====================================  ==========  ==========
+
+The first column is the design with a free list, a two-record output and the
+full old value carried to the add. The six shift multipliers, with 3,536
+partial-product bits, make up most of the remaining cells, and the controller's
+decision logic most of the rest.
 
 8. Counters
 -----------
@@ -441,7 +502,7 @@ The counters are listed below. Each drop counter saturates at 65535.
 Counter           Counts
 ================  ===============================================================
 DROP_QUEUE        segments that found the token queue full
-DROP_NOFREE       segments that needed a new object while the free list was empty
+DROP_NOFREE       segments that needed a new object while no ID was free
 DROP_TABLE        segments not stored because the current table held 512 entries
 DROP_CLOSE        closed objects not recorded while both queues were full
 DROP_SEAM         forced resolutions at an index and segments with a window overflow
@@ -457,11 +518,11 @@ object IDs do not.
 --------
 
 A reset clears the queue, the window, the table counts, the counters, the
-pipeline and the close path, and restarts the free-list build. While ``rst_n``
-is low, ``cls_valid`` is low and tokens are ignored. Tokens that arrive during
-the 512 cycles of the free-list build wait in the queue and are dropped once it
-is full. The SRAM contents are not cleared and are never read before they are
-written.
+pipeline, the close path and the free IDs, so that every ID counts as never
+used. While ``rst_n`` is low, ``cls_valid`` is low and tokens are ignored. Tokens
+are taken from the first cycle after reset. The SRAM contents are not cleared.
+Only the sweeper reads link words that may not have been written, and it
+ignores the words of IDs that were never allocated.
 
 10. Verification
 ----------------
@@ -502,18 +563,27 @@ r8_dense               820 segments in a revolution of 8192 samples, with
                        DROP_NOFREE, DROP_TABLE and objects continued by
                        unstored segments
 random1 to random3     random blobs over twelve revolutions, with bursts
+stack                  512 objects close at one index, so their IDs go down the
+                       free stack into the link memory, then 600 new segments
+                       take them back one every four cycles
 rate_continue          a segment every four cycles, each continuing one object
-rate_mixed             a segment every five cycles with allocations, merges and
-                       closes
+rate_mixed             a segment every four cycles with allocations, merges of
+                       pairs and closes
+rate_open_close        a segment every four cycles, each opening an object while
+                       one closes, 1,500 allocations
+rate_merge_chain       a segment every four cycles at a tolerance of one sample,
+                       each bridging two objects
 =====================  ===========================================================
 
-All 44 runs pass. The runs count the forwarded operations, holds, merges,
+All 50 runs pass. The runs count the forwarded operations, holds, merges,
 forwarded anchors and retirements, and each of these occurs in at least one
 case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since the model does
 not predict them, except in the burst case.
 
 Faults put into a scratch copy of the RTL were found by the cases as follows.
-A fault that no case finds is a gap of the testbench.
+A fault that no case finds is a gap of the testbench. The first nine faults
+were put into the design with a free list, and the rest into the present
+free stack.
 
 ==================================================  ==========================
 Fault                                               Result
@@ -525,10 +595,15 @@ window keeps a stale last entry after a store       found
 head entry that closes resolved with the decision   found
 loader does not read a written link again           found (loader_race)
 close read not held for an operation in flight      found (unstored_close)
-close does not wait for pending sweep steps         not found
-allocation near an empty free list does not wait
-for pending sweep steps                             not found
 hazard check misses the issue register              not found, unreachable
 no cancellation of superseded writes                not found, no effect
+spill writes a wrong link word                      found (retire, rate_mixed,
+                                                    stack)
+sweeper acts on words of never used IDs             found (retire,
+                                                    rate_continue)
+close does not wait for pending sweep steps         not found
+allocation does not wait for pending sweep steps    not found
+allocation takes an ID still in the close queue     not found
+second fill before the first has returned           not found
 ==================================================  ==========================
 

@@ -9,17 +9,20 @@ The finisher (``finisher``) computes the record in the core domain, the record F
 Finisher
 --------
 
-The finisher works on three records at once in three phases. The reciprocal phase computes
+The finisher works on three records at once in three phases. An input register holds the
+object taken from the linker while the reciprocal phase works on it. The reciprocal phase computes
 the reciprocal of the zeroth moment with a radix-4 divider. The moment phase forms the means
 and the central second moments on one shared 25 x 25 multiplier. The shape phase runs a
 vectoring CORDIC and a short divider for elongation and orientation, and offers the finished
 record to the FIFO. Each phase hands its record to the next when the next is free.
 
-The reciprocal phase starts on the object that the linker presents, before the handshake. The
-linker holds ``cls_id`` and ``cls_obj`` stable from ``cls_valid`` until the transfer, so the
-finisher reads ``m0`` early and raises ``cls_ready`` only when the reciprocal is ready and the
-moment phase is free. The object then moves into the moment phase in one cycle. The phases
-take the following numbers of core cycles.
+An object moves at a rising edge of ``clk_core`` at which ``cls_valid`` and ``cls_ready`` are
+both high. ``cls_ready`` is a flop that is high whenever the input register is free, so the
+transfer is a plain valid and ready handshake and ``cls_obj`` is read only into registers.
+``cls_ready`` is low in reset and in the first cycle after it. The reciprocal phase starts on
+the held ``m0`` in the cycle after the transfer. The object moves into the moment phase when
+its reciprocal is ready and the moment phase is free, and ``cls_ready`` rises in the next
+cycle. The phases take the following numbers of core cycles.
 
 .. list-table:: Finisher phases
    :header-rows: 1
@@ -27,6 +30,9 @@ take the following numbers of core cycles.
    * - phase
      - cycles
      - work
+   * - input
+     - 1
+     - object taken into the input register
    * - reciprocal
      - 13
      - normalize ``m0``, twelve radix-4 steps
@@ -38,9 +44,8 @@ take the following numbers of core cycles.
      - ten CORDIC steps, four radix-4 steps of the elongation quotient, record out
 
 A record therefore leaves every 16 cycles when objects wait in the linker's close path, as
-long as the linker presents the next object within three cycles of a transfer. ``cls_ready``
-is high for one cycle per object. The latency from ``cls_valid`` to ``rec_valid`` is 44
-cycles when every phase is free.
+long as the linker transfers the next object within two cycles of ``cls_ready`` rising. The
+latency from the transfer to ``rec_valid`` is 45 cycles when every phase is free.
 
 The multiplier is pipelined in two stages. The first stage forms three partial products of
 the 25-bit operand with 8, 8 and 9-bit slices of the other operand, and the second adds
@@ -201,10 +206,14 @@ rising edge of ``clk_core``, as the table below gives. A drop increments ``DROP_
      - 0
      - record held, the FIFO is writing the previous record
 
-``rec_full`` is high when 128 records are queued, counted against the synchronized read
-pointer, and while the write side is in reset. A record freed by the read side is seen after
-the synchronizer, so the FIFO can report full for up to three ``clk_core`` cycles longer than
-needed. The FIFO takes one record every five cycles at most. The ports of ``recfifo`` are
+``rec_full`` and ``rec_ready`` are flops. ``rec_full`` is high when 128 records are queued,
+counted against the read pointer as synchronized one cycle earlier, and it is high while the
+write side is in reset and in the first cycle after it. ``rec_ready`` is low in the same
+cycles. A record offered in that first cycle is therefore dropped, which the finisher never
+does because it shares the reset and needs at least 45 cycles for a record. A record freed
+by the read side is seen after the synchronizer and one more register, so the FIFO can
+report full for up to four ``clk_core`` cycles longer than needed. The FIFO takes one record
+every five cycles at most. The ports of ``recfifo`` are
 listed below.
 
 .. list-table:: recfifo ports
@@ -264,17 +273,26 @@ listed below.
 Output port
 -----------
 
-The output port sends a record from a 128-bit shift register, whose top word drives
-``out_data``. ``out_valid`` is a flop. A word moves at a rising edge of ``clk_out`` at which
-``out_valid`` and ``out_ready`` are both high. Word 0 is record bits 127 to 112.
+A word moves at a rising edge of ``clk_out`` at which ``out_valid`` and ``out_ready`` are
+both high. Word 0 is record bits 127 to 112. ``out_data`` and ``out_valid`` are flops.
+
+The port sends a record from a 128-bit send register through a two-register output stage.
+The send register passes its top word on whenever the skid register is empty, so it works
+from registered state only. The output register takes the skid word, or else the word that
+the send register passes on, whenever it is empty or its word is accepted. A word passed on
+while the output register holds a refused word waits in the skid register. ``out_ready``
+arrives 13 ns into the 20 ns cycle, so it only chooses between holding and advancing 20
+flops (the output register, its valid and last-word flags, the skid flag, the open-record
+flag and ``fifo_release``).
 
 The next record is loaded while the current one is sent. A load reads the four words of the
-record at ``fifo_head + p`` on four consecutive cycles into a prefetch buffer, where ``p`` is
-the number of records the port holds (0 to 2). The load counts once its fourth word is
-captured. When the eighth word of a record is accepted, the buffer moves into the shift
-register at the same edge, so the port sends one record every eight cycles while
-``out_ready`` stays high. At that edge the port also releases the record, which advances the
-FIFO read pointer and decrements ``p``. The ports of ``outport`` are listed below.
+record at ``fifo_head + p`` on four consecutive cycles and shifts them into a prefetch
+buffer, where ``p`` is the number of records the port holds (0 to 3). The load counts once
+its fourth word is captured. When the send register passes on the eighth word of a record,
+the buffer moves into the send register at the same edge, so the port sends one record every
+eight cycles while ``out_ready`` stays high. The port releases a record one cycle after its
+eighth word is accepted, which advances the FIFO read pointer and decrements ``p``. The
+ports of ``outport`` are listed below.
 
 .. list-table:: outport ports
    :header-rows: 1
@@ -291,6 +309,10 @@ FIFO read pointer and decrements ``p``. The ports of ``outport`` are listed belo
      - out
      - 16, 1
      - board word and valid, from flops
+   * - ``fifo_release``
+     - out
+     - 1
+     - the head record is sent, from a flop
    * - ``out_ready``
      - in
      - 1
@@ -321,13 +343,15 @@ record in the finisher, or accepted by the FIFO but not yet published, is lost a
 counted. The read side is not affected, and the port keeps sending.
 
 ``out_reset`` is taken between records by a handshake with ``rstgen``. While
-``out_reset_request`` is high the port starts no load and moves no record to the shift
-register. It finishes the record on the bus and any load in flight, and then raises
-``out_reset_accept``. From then on the port stays idle until it is reset, even if the request
-falls. ``rstgen`` must reset the output domain whenever it samples ``out_reset_accept`` high,
+``out_reset_request`` is high the port starts no load, moves no record to the send register
+and presents no first word of a record. It finishes the record on the bus and any load in
+flight, and raises ``out_reset_accept`` once that record's release has been made. A record
+whose first word waits in the send or skid register is not on the bus. From then on the
+port stays idle until it is reset, even if the request falls. ``rstgen`` must reset the output domain whenever it samples ``out_reset_accept`` high,
 and holds it in reset while the request stays high. After the reset ``p`` is 0, so the port
-loads again from ``fifo_head``. A record that was prefetched but not sent is therefore sent
-after the reset, since the read pointer advances only when a record's eighth word is accepted.
+loads again from ``fifo_head``. A record that was prefetched, or waited in the send or skid
+register, is therefore sent after the reset, since the read pointer advances only after a
+record's eighth word is accepted.
 
 ``rst_n`` resets both sides and both pointers at once. A record on the bus is cut, and every
 queued record is lost.
@@ -335,10 +359,11 @@ queued record is lost.
 Size
 ----
 
-The units were read by Yosys 0.69 (``read_slang``), mapped to the slow-corner standard-cell
-library with ``dfflibmap`` and ``abc`` at a target of 8695 ps, and counted before placement,
-with the SRAM as a black box. This mapping inserts no buffers or ties. The counts below are
-estimates that the layout flow replaces.
+The units were mapped by ``scripts/timing/unit_sta.sh``, which reads them with Yosys 0.69
+(``read_slang``), maps adders as the flow does and runs ``abc`` on the slow-corner library
+at a target of 7200 ps. The cells exclude buffers and ties, while the area includes the
+buffers. The SRAM is a black box. The counts below are estimates that the layout flow
+replaces.
 
 .. list-table:: Cell counts before placement
    :header-rows: 1
@@ -348,17 +373,17 @@ estimates that the layout flow replaces.
      - flops
      - area (um2)
    * - ``finisher``
-     - 12557
-     - 1267
-     - 177800
+     - 13651
+     - 1601
+     - 209600
    * - ``recfifo``
-     - 711
-     - 193
-     - 14200
+     - 832
+     - 195
+     - 15700
    * - ``outport``
-     - 725
-     - 270
-     - 20600
+     - 897
+     - 308
+     - 23900
 
 The 25 x 25 multiplier takes about 4100 cells of the finisher, and the reciprocal and shape
 phases about 1600 and 1700. The multiplier is busy in eight of the sixteen steps of the moment
@@ -368,7 +393,9 @@ fit within the record's sixteen cycles. The full-width multiplier is therefore k
 
 The shape phase adds the seven terms of the CORDIC gain divisor one per rotation step, from
 the normalized sum that the moment phase holds until late in its next record. The moment
-phase uses its operand shifter also to scale the three second moments about the anchor.
+phase uses its operand shifter also to scale the three second moments about the anchor. The
+shifter's input and amount are registered one step ahead of their use, so no step decode
+lies in front of it.
 
 Verification
 ------------
@@ -398,7 +425,7 @@ model. The cases of each bench and the review findings that they cover are liste
        ``out_reset`` at 16 phases of the 16-cycle write cadence; a prefetched record kept
        through ``out_reset``; ``core_reset`` on each of the four load cycles and 0 to 5 cycles
        after a record is accepted; the FIFO filled by back-pressure, with drops, then the rate
-       of one record per eight board cycles; ``rst_n`` in mid-record and a write in the first
-       cycle after it. Every record at the board must be whole, in order, and every published
-       record must arrive.
+       of one record per eight board cycles; ``rst_n`` in mid-record, the write side full and
+       not ready in the first cycle after it and ready in the second. Every record at the
+       board must be whole, in order, and every published record must arrive.
      - R6, R7

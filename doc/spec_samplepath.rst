@@ -260,20 +260,66 @@ Stage  Registered result
 
 ``cordic_rot`` rotates (*r*, 0) by the angle. The parameter
 ``CORDIC_ITERATIONS`` (*N*) is 16 by default and may be 12 to 18. The pipeline
-has a quadrant stage, *N* iteration stages, a gain stage and a residual stage.
-Each stage is one register, so the latency is *N* + 3 and a result leaves every
-cycle. A sideband of ``SIDEBAND_WIDTH`` bits travels with the sample.
+has *N* + 3 stages of one register each, so a result leaves every cycle. A
+sideband of ``SIDEBAND_WIDTH`` bits travels with the sample.
 
-The quadrant stage adds an eighth of a revolution (2\ :sup:`21`) to the angle.
-Its top two bits select a start vector of (r, 0), (0, r), (−r, 0) or (0, −r),
-and the remaining 22 bits less 2\ :sup:`21` give the residual angle, within an
-eighth of a revolution either way.
+The gain is applied to the radius before the rotation, so one constant product
+serves both coordinates. Iteration 0 turns the start vector by 45 degrees, and
+both components of its result carry the scaled radius. The angle path runs one
+stage ahead of *x* and *y*, so the residual angle is converted to radians in
+parallel with the last iteration. The stages are listed below.
+
+=============  ==============================================================
+Stage          Registered result
+=============  ==============================================================
+1              gain terms of *r* in carry-save form, signs of the start
+               vector, *z* after iteration 0
+2              *x* and *y* after iteration 0, *z* after iteration 1
+*k*, 3 to *N*  *x* and *y* after iteration *k* − 2, *z* after iteration
+               *k* − 1
+*N* + 1        *x* and *y* after iteration *N* − 1, residual in radians
+*N* + 2        residual turn products, *x* and *y* plus half an output LSB
+*N* + 3        ``out_x``, ``out_y``
+=============  ==============================================================
 
 The ports are ``in_radius`` (20 bits), ``in_angle`` (24 bits) and
 ``in_sideband`` in, and ``out_x``, ``out_y`` (21 bits, signed) and
 ``out_sideband`` out.
 
-4.2 Number formats
+4.2 Quadrant and gain
+~~~~~~~~~~~~~~~~~~~~~
+
+An eighth of a revolution (2\ :sup:`21`) is added to the angle. Its top two
+bits give the quadrant *q*, and the remaining 22 bits less 2\ :sup:`21` give
+the residual angle, within an eighth of a revolution either way. This residual
+is the low 22 bits of the angle read as a signed number.
+
+The gain constant round(K\ :sub:`N` · 2\ :sup:`26`) is written in canonical
+signed digits *d*\ :sub:`p` ∈ {−1, 0, 1}, ten of them nonzero at 13 to 18
+iterations and nine at 12. The scaled radius, with 6 guard bits, is
+
+.. math::
+
+   v = \left\lfloor \frac{1}{4} \sum_p d_p \left\lfloor r \cdot 2^{p-18} \right\rfloor \right\rfloor
+
+so every term is truncated two bits below the guard bits. The sum is exact
+modulo 2\ :sup:`29` and below 2\ :sup:`28`.
+
+Iteration 0 turns by ±45 degrees toward *z* = 0, which gives
+(*x*, *y*) = (±*v*, ±*v*). A negative component is the bitwise inverse
+−*v* − 1, one guard LSB below −*v*. The signs follow from the quadrant and the
+sign of the residual angle as shown below.
+
+=====  ==============  ==============
+*q*    *z* ≥ 0         *z* < 0
+=====  ==============  ==============
+0      (+, +)          (+, −)
+1      (−, +)          (+, +)
+2      (−, −)          (−, +)
+3      (+, −)          (−, −)
+=====  ==============  ==============
+
+4.3 Number formats
 ~~~~~~~~~~~~~~~~~~
 
 The formats below hold at every iteration count.
@@ -281,10 +327,12 @@ The formats below hold at every iteration count.
 =================  ======  ======================================================
 Value              Bits    Format
 =================  ======  ======================================================
-x, y in stages     27      signed, 5 fraction bits below 0.25 um
-z in stages        28−i    signed, 2\ :sup:`-28` of a revolution, 27 at the input
+x, y in stages     27      signed, 6 fraction bits below 0.25 um
+z in stages        28−i    signed, 2\ :sup:`-28` of a revolution, 27 after
+                           iteration 0
 arctangent *i*     27      round(atan(2\ :sup:`-i`) · 2\ :sup:`28` / 2π)
 gain               26      round(K\ :sub:`N` · 2\ :sup:`26`), K\ :sub:`N` = Π 1/√(1 + 2\ :sup:`-2i`)
+gain sum           29      modulo 2\ :sup:`29`, 8 fraction bits below 0.25 um
 residual *z*       29−N    radians, 26 fraction bits, z · round(2π · 2\ :sup:`14`) / 2\ :sup:`16`
 out_x, out_y       21      signed, 0.25 um
 =================  ======  ======================================================
@@ -292,33 +340,33 @@ out_x, out_y       21      signed, 0.25 um
 Iteration *i* turns by ±atan(2\ :sup:`-i`) toward *z* = 0, with arithmetic
 right shifts (rounding toward minus infinity). After iteration *i* the residual
 is below the sum of the remaining arctangents, about 2\ :sup:`1−i` rad, so it is
-kept in 28 − *i* bits. The gain stage multiplies x and y by the gain and
-shifts them right by 26. In the same stage *z* is converted to radians.
+kept in 28 − *i* bits.
 
-4.3 Residual stage
-~~~~~~~~~~~~~~~~~~
+4.4 Residual stages
+~~~~~~~~~~~~~~~~~~~
 
 After *N* iterations the residual angle is below atan(2\ :sup:`1−N`), and the
-last stage applies it to first order:
+last two stages apply it to first order:
 
 .. math::
 
-   x' = x - \lfloor y_t z / 2^{28-N} \rfloor, \qquad
-   y' = y + \lfloor x_t z / 2^{28-N} \rfloor
+   x' = \left\lfloor \frac{x + 32 - \lfloor y_t z / 2^{27-N} \rfloor}{64} \right\rfloor, \qquad
+   y' = \left\lfloor \frac{y + 32 + \lfloor x_t z / 2^{27-N} \rfloor}{64} \right\rfloor
 
-where *x*\ :sub:`t` and *y*\ :sub:`t` are *x* and *y* shifted right by *N* − 2.
-The product is (29 − *N*) by (29 − *N*) bits, 13 by 13 at the default. The
-result is rounded to the nearest 0.25 um (half up) and saturated to 21 bits.
-This stage makes the precision independent of the iteration count. Without it
-the rotation could give only about 2\ :sup:`N+2` distinct results per
-revolution.
+where *x*\ :sub:`t` and *y*\ :sub:`t` are *x* and *y* shifted right by *N* − 1.
+The product is (28 − *N*) by (29 − *N*) bits, 12 by 13 at the default, and is
+registered before the sum. The result is rounded to the nearest 0.25 um (half
+up) and saturated to 21 bits. This correction makes the precision independent
+of the iteration count. Without it the rotation could give only about
+2\ :sup:`N+2` distinct results per revolution.
 
-4.4 Accuracy
+4.5 Accuracy
 ~~~~~~~~~~~~
 
-Over a revolution of 1,380,000 samples at 150 mm (r = 600,000) and at random
-radii, the model's results lie within 0.66 LSB of *r* cos θ and *r* sin θ at 12,
-16 and 18 iterations, and every sample of that revolution moves.
+Over a revolution of 1,380,000 samples at 150 mm (r = 600,000) the results lie
+within 0.632, 0.627 and 0.654 LSB of *r* cos θ and *r* sin θ at 12, 16 and 18
+iterations, and every sample of that revolution moves. Over 100,000 random
+radii and angles the model stays within 0.65 LSB at each of these counts.
 
 5. Segment builder
 ------------------
@@ -490,7 +538,7 @@ The benches and their last results are listed below.
      - 4,096 vectors at 12, 16 and 18 iterations, bit for bit, and the
        review finding R2 revolution of 1,380,000 samples at r = 600,000 against real sine and
        cosine.
-     - Pass at all three, worst error 0.659 LSB, every sample moves
+     - Pass at all three, worst error 0.654 LSB, every sample moves
    * - segbuild
      - 35 scenarios with gaps, ``min_run``, ``max_run`` cuts, index cuts and
        moves (review finding R14), unknown angles, clamps, a part of 1,023
@@ -506,8 +554,9 @@ The benches and their last results are listed below.
 
 Revolutions of 2\ :sup:`20` samples and more are not simulated in full. Their
 bench runs the first 300 samples after each index (divider and reload
-included), then writes the period counter and phase to the values of the
-sample 400 before the index and runs the rest. The model is given the same
+included), then writes the period counter, the phase and the register that
+holds its upper half plus one to the values of the sample 400 before the index
+and runs the rest. The model is given the same
 values. The output of the sample before each jump is not compared.
 
 Not covered at unit level are a stall in ``sample_valid`` after the first used
@@ -517,21 +566,23 @@ simulation.
 7. Size
 -------
 
-A trial synthesis of each unit with Yosys (``synth``, then mapping to the
-SG13G2 slow library with ``dfflibmap`` and ``abc``) gave the figures below. They
-are estimates from a generic script, not from the flow.
+Each unit was mapped alone to the SG13G2 slow library by
+``scripts/timing/unit_sta.sh``, with the flow's adder map, and gave the figures
+below. The cells exclude buffers and ties, and the area includes them. They
+are estimates from that script, not from the flow.
 
 =====================  ======  =====  ==========
 Unit                   Cells   Flops  Area (mm²)
 =====================  ======  =====  ==========
-frontend               1,896   195    0.027
-coord                  5,387   618    0.079
-cordic_rot, N = 16     15,329  1,334  0.214
-cordic_rot, N = 12     14,611  1,064  0.195
-segbuild               10,446  1,188  0.153
-Total at N = 16        33,058  3,335  0.472
+frontend               1,962   195    0.028
+coord                  6,309   698    0.092
+cordic_rot, N = 16     11,956  2,132  0.210
+cordic_rot, N = 12     11,501  1,710
+cordic_rot, N = 18     12,502  2,337
+segbuild               10,763  1,188  0.158
+Total at N = 16        30,990  4,213  0.488
 =====================  ======  =====  ==========
 
-Note that the total is above the estimate of 31,000 cells for the whole chip. The CORDIC carries the 40-bit sample sideband through *N* + 3 registers
-(about 750 flops at *N* = 16), and its gain stage holds two 27 by 26 bit
-constant products.
+The CORDIC is mapped with the 40-bit sideband of the core, which takes 760
+flops over its *N* + 3 stages. Note that the sample path alone is close to the
+estimate of 31,000 cells for the whole chip.

@@ -64,7 +64,10 @@ the generator checks that the records do not change when the restart moves by 40
 
 The generator also checks its own cases: each R1 shape and the R14 particle give exactly one
 record, the particles placed in the first revolution after a core reset give none, the tables
-case fills both tables, and the range case saturates samples. ``python3
+case fills both tables and saturates the area and count of its heaviest object, the range case
+saturates samples, and the coord case mixes clamped and exact records, forces two resolutions
+at one index and gives no shape to an object at the wafer centre. Where a run restarts the core
+with a new configuration, no object may close within 150 conversions of the reset. ``python3
 tests/cases/gen_cases.py`` rewrites all files in about half a minute, and names given on the
 command line rewrite only those runs.
 
@@ -168,8 +171,8 @@ Runs
 ====
 
 The twelve runs are listed below with the review findings that they cover at chip level and
-their result on the RTL as it stands. All twelve take about 5 to 10 seconds together, after a
-build of about 40 seconds.
+their result on the RTL as it stands. All twelve take about 3 seconds of simulation together, after
+a build of about 40 seconds.
 
 ================  ===========================================================  ===========  ======
 Run               Cases                                                        Findings     Result
@@ -194,17 +197,25 @@ reset_out         ``out_reset`` with the port held at each of the eight        R
                   ``out_valid`` low in reset, 199 records whole and in order
 linker            R1 disc growing 6 samples a revolution over 8 revolutions    R1           pass
                   and two arms joined by one run at a tolerance of 4 samples,
-                  a fork, a comb of teeth bridged pairwise, tilted defects
+                  a fork, a comb of teeth bridged pairwise, three defects
+                  joined by one run, tilted defects
 interleave        tolerance of one sample: R1 unchanged chord, six columns of  R1, R4       pass
                   A B A segments 8 samples apart, a merge followed by a
                   segment of the survivor
-envelope          reset values: rows of segments every 4 cycles over three     R4, R12      fail
+envelope          reset values: rows of segments every 4 cycles over three     R4, R12      pass
                   revolutions, the bridging pattern with a merge in every
-                  segment, 30 objects closing within 300 cycles; no drop
-                  counter may move
-tables            512 isolated defects in one 8800-sample revolution, then 8   R8           pass
-                  new defects with no free object and 840 segments, 512 of
-                  them stored
+                  segment, three bursts of 30 objects closing within 300
+                  cycles; behind two of the bursts the segments A, B, A
+                  (update hold) and two passed prongs of one object; no
+                  drop counter may move
+tables            an object in two prongs with two objects between them, 508   R8           pass
+                  isolated defects in one 8800-sample revolution, then 8
+                  new defects with no free object and 828 segments, 512 of
+                  them stored, a merge that is not stored, a run across
+                  the index whose first part finds the table full; one
+                  object of 8196 samples (area and count saturated); 512
+                  objects again, with allocations waiting for IDs in the
+                  close queue
 backpressure      ``out_ready`` low until 100 records wait, released; then     R7           pass
                   held until the FIFO overflows, lost records equal to
                   DROP_FIFO; random ``out_ready`` at 1/2
@@ -220,14 +231,17 @@ coord             revolutions 1 and 200 samples longer than the one before     R
                   and shorter ones, radius 0x300 and pitch 0x8000, lines
                   along, across and diagonal to the track, a 2-sample defect
                   across the index, runs cut by the index and by ``max_run``
-                  of 16, a defect over five revolutions at the index
+                  of 16, a defect over five revolutions at the index; then
+                  three phases, each after a core reset with a new
+                  configuration: offsets past their clamps with six tail
+                  entries at one index, the radius at its limit, and the
+                  wafer centre with a revolution of 480 samples
 ================  ===========================================================  ===========  ======
 
-The envelope run fails because the linker takes one segment per 8 cycles on average, as the
-track linker specification states in its section on throughput, where the plan allows one
-every 4. On the RTL the rows of segments every 4 cycles lose 5 segments (DROP_QUEUE 5,
-SEGMENTS 217 of 222), and the records that follow differ. The 30 closes in 300 cycles pass on
-their own.
+The close bursts of the envelope run fill the linker's close queue while the finisher takes one
+record every 16 cycles, so the walker waits and the segments behind the burst are queued. The
+walker then takes them on consecutive cycles, which is the only way to bring two updates of one
+object within the bank pipeline's write latency from the pins.
 
 Review findings
 ===============
@@ -242,16 +256,137 @@ R1        chip runs linker and interleave; linker unit bench (``r1_*`` cases)
 R2        cordic_rot unit bench, 1,380,000-sample revolution at 12, 16 and 18 iterations
 R3        coord unit bench (periods up to 2\ :sup:`24`); chip run coord at short periods
 R4        linker unit bench (bank contents after every write); chip runs interleave and
-          envelope
+          envelope (update hold behind a close burst)
 R5        chip runs reset_core and ring; ringif unit bench
 R6        chip run reset_out; outpath unit bench
 R7        chip runs reset_out, reset_core, resets_pad and backpressure; outpath unit bench
           for the 16 release phases and ``core_reset`` on each load cycle
-R8        chip run tables; linker unit bench
+R8        chip run tables (full tables, unstored merge, allocations near an empty
+          free list); linker unit bench
 R12       chip runs workload and envelope; finisher unit bench (record interval)
 R13       chip run reset_core; frontend unit bench in Icarus with ``dout`` unknown
 R14       chip runs ring and coord; segbuild unit bench
 ========  ==================================================================================
+
+Mutants and coverage
+====================
+
+Mutants
+-------
+
+The mutant check was run as ``signoff run signoff/beauly_chip.toml --only mutants -j 4``, under
+the run name ``mutants``. On the repository as it stands the check stops with an error, because
+its black-box step cannot read the package import in the header of the converter model
+(``syntax error, unexpected TOK_IMPORT``). It was therefore run on a copy of the project in
+which that import is moved into the module body, with no other change, and the figures below
+come from that copy. The check draws 30 mutants over all modules and 20 more in control logic.
+A mutant that is proved to change no output is replaced by another one.
+
+The outcome before and after the cases that this section describes is given below.
+
+=================  ======================  ======================  ======================
+Draw               Required                Before                  After
+=================  ======================  ======================  ======================
+all modules        26 of 30                23 of 30                26 of 30
+control logic      14 of 20                14 of 20                16 of 20
+=================  ======================  ======================  ======================
+
+The survivors of the first run that a new case now catches are listed below, with the run that
+fails on each.
+
+===========================================  ===========  =============================================
+Mutant                                       Run          Case
+===========================================  ===========  =============================================
+hazard compare of the bank pipeline blind    envelope     segments A, B, A of object 118 held behind a
+to bit 5 of the target ID                                 close burst, so that the update hold acts
+second window entry never resolvable while   envelope     a segment behind a close burst passes both
+the window holds two or three entries                     prongs of another object
+join state kept after a dropped allocation   tables       a run across the index whose first part
+                                                          finds the table full
+horizon of an empty queue taken as usable    envelope     the close bursts
+finisher ``ovf`` captured in every cycle     coord        clamped and exact records alternating in
+                                                          a burst of closes
+===========================================  ===========  =============================================
+
+The mutants that still survive are listed below with the reason.
+
+===========================================  ==================================================
+Mutant                                       Reason
+===========================================  ==================================================
+window ``aged`` flag without reset           A window slot always takes its flag from the push
+                                             or the index swap before it is read, so the reset
+                                             value is never used.
+saturation value of the normalized           The difference of the central moments never
+difference ``u`` in the finisher             exceeds their sum, so ``u`` cannot saturate.
+one trial bit of the radix-4 reciprocal      The wrong digit changes the reciprocal by one LSB,
+                                             and only where a trial remainder lies within 64 of
+                                             three divisors. A search found no zeroth moment
+                                             below 2\ :sup:`22` that does so. The heaviest
+                                             object of the tables run
+                                             meets such a step, and the rounding of the record
+                                             hides the difference.
+test input of the output clock multiplexer   It acts in test mode only, which no run selects.
+latest tag of an unstored merge              Only the tag is taken from the last root, so the
+(control)                                    mutant shows only when the roots' last entries carry
+                                             different revolution tags. The tables case has
+                                             equal tags.
+age test of the retirement sweep inverted    The sweeper must reach an absorbed ID within three
+(control)                                    revolutions of its merge, before another entry of
+                                             it is looked up. No case places the sweep pointer
+                                             so.
+allocation wait for an ID in the close       The tables run makes allocations wait, but the
+queue (control)                              close read has been issued by then, so an
+                                             allocation without the wait changes no record.
+holding register of RADIUS0 loaded while     It differs only while a transfer is held in
+no transfer starts (control)                 flight, and the second transfer replaces the core
+                                             copy before any sample uses it.
+===========================================  ==================================================
+
+Coverage
+--------
+
+The coverage check was run on the same copy as ``signoff run signoff/beauly_chip.toml --only
+coverage -j 4``, under the run name ``coverage``. Its figures before and after the new cases are
+given below. The RTL changed between the two runs, so the totals differ.
+
+============  ========================  ========================
+Measure       Before                    After
+============  ========================  ========================
+lines         97.1 % (2134 of 2198)     99.0 % (2224 of 2246)
+branches      93.2 % (740 of 794)       96.9 % (801 of 827)
+============  ========================  ========================
+
+The cases added for coverage follow the specification: the saturated radius and the carry of
+the pitch into the upper base, a revolution of 480 samples (largest increment), objects at the
+wafer centre (no shape), a clamped anchor offset, a forced resolution at the index, a segment
+with two merges, a part of one hot sample that reaches ``max_run``, the saturated area and
+count, and the unstored merge. The points still missed are listed below. No exclusion was
+added, and the only one in use is that of the test-mode arms of ``rstgen``.
+
+===========================================  ==================================================
+Point                                        Reason
+===========================================  ==================================================
+period counter at its limit (``coord``)      It needs a revolution of 2\ :sup:`25` samples.
+                                             The coord unit bench covers periods up to
+                                             2\ :sup:`24`.
+saturation of ``u`` and ``v``, and of the    Not reachable from the pins. The normalized
+centroid (``finisher``)                      differences never exceed the sum, and a centroid
+                                             of an anchor within 21 bits stays within 24 bits.
+second central moment clamped at 0           It needs a rounding that makes the mean square
+(``finisher``)                               exceed the second moment. The finisher unit bench
+                                             covers it with arbitrary bank contents.
+index token held for a full queue            The queue is full at an index only when closes
+(``linker``)                                 are dropped, which the model does not predict.
+                                             The linker unit bench (burst) covers it.
+root lookup through an absorbed link, the    Not built at chip level. The linker unit bench
+sweeper's reread and retirement, an          covers them (retire, loader_race).
+allocation that waits for owed sweeps
+saturation of ``m0``, ``mx``, ``my``,        They need more than 2\ :sup:`26` of weight in
+``mxx`` and ``revs`` at the add, and a       one object, 256 revolutions, or offsets and sums
+signed field below its range                 near their limits. The linker unit bench covers
+(``linker_banks``)                           them (saturate).
+``default`` arms of case statements          No state or kind reaches them.
+===========================================  ==================================================
 
 Unit testbenches
 ================
@@ -284,6 +419,6 @@ listed runs, or all twelve, with ``+period_ns=8.695``, and prints a table of res
 needs ``FUNCTIONAL`` defined for the kit's SRAM models, and ``-Wno-ASSIGNIN`` for the kit's
 input pad model, whose pad pin is an inout on a chip input. The build uses two threads.
 
-Gate-level runs, coverage and mutants are run by the sign-off command and were not run for
-this document. The testbench holds all its variables at defined values from time zero, and
-judges no output before the power-up reset has acted.
+Gate-level runs are run by the sign-off command and were not run for this document. The
+testbench holds all its variables at defined values from time zero, and judges no output before
+the power-up reset has acted.

@@ -9,6 +9,7 @@ TABLE_DEPTH = 512
 WINDOW_DEPTH = 4
 TAG_MODULUS = 8
 RIPE_AGE = 3
+QUARANTINE_DEPTH = 4
 
 # ----------------------------------------------------------------------------
 # Field widths and saturation
@@ -155,7 +156,9 @@ class Linker:
         self.kind = ['free'] * IDS
         self.word_tag = [0] * IDS
         self.word_pointer = [0] * IDS
-        self.free = deque(range(IDS))
+        self.fresh = 0
+        self.stack = []
+        self.quarantine = deque()
         self.track = []
         self.current = []
         self.join_valid = False
@@ -186,6 +189,23 @@ class Linker:
     def last(self, root):
         return (self.word_tag[root], self.word_pointer[root])
 
+    # Free IDs: never used ones first, then a stack fed through the quarantine
+    def free_count(self):
+        return IDS - self.fresh + len(self.stack) + len(self.quarantine)
+
+    def release(self, ident):
+        self.quarantine.append(ident)
+        if len(self.quarantine) > QUARANTINE_DEPTH:
+            self.stack.append(self.quarantine.popleft())
+
+    def allocate(self):
+        if self.fresh < IDS:
+            self.fresh += 1
+            return self.fresh - 1
+        if self.stack:
+            return self.stack.pop()
+        return self.quarantine.popleft()
+
     def record_op(self, kind, target):
         if self.ops is not None:
             self.ops.append((kind, target, pack(self.banks[target])))
@@ -200,7 +220,7 @@ class Linker:
             return
         self.closed.append((root, dict(unpack(pack(self.banks[root])), words=pack(self.banks[root]))))
         self.kind[root] = 'closed'
-        self.free.append(root)
+        self.release(root)
         if self.join_valid and self.join_id == root:
             self.join_valid = False
 
@@ -233,14 +253,16 @@ class Linker:
         anchor_y = segment['y0'] & ~1
 
         if not roots:
-            if not self.free:
+            if not self.free_count():
                 self.count('drop_nofree')
                 self.join_valid = False
+                self.sweep_step()
             elif table_full:
                 self.count('drop_table')
                 self.join_valid = False
+                self.sweep_step()
             else:
-                target = self.free.popleft()
+                target = self.allocate()
                 record = empty_record()
                 record['anchor_x'] = anchor_x
                 record['anchor_y'] = anchor_y
@@ -250,7 +272,6 @@ class Linker:
                 self.store(segment, target)
                 self.join_valid = True
                 self.join_id = target
-            self.sweep_step()
             return
 
         target = roots[0]
@@ -274,7 +295,10 @@ class Linker:
             self.store(segment, target)
         self.join_valid = True
         self.join_id = target
-        self.sweep_step()
+
+        # Sweep step after a plain update only
+        if len(roots) == 1:
+            self.sweep_step()
 
     def store(self, segment, target):
         index = len(self.current)
@@ -289,7 +313,7 @@ class Linker:
         self.sweep = (self.sweep + 1) % IDS
         if self.kind[word] == 'absorbed' and self.age(self.word_tag[word]) >= RIPE_AGE:
             self.kind[word] = 'free'
-            self.free.append(word)
+            self.release(word)
 
     # Index
     def index(self):

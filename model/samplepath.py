@@ -19,9 +19,10 @@ REVOLUTION_MAX  = (1 << 16) - 1
 DELTA_MIN       = -2048
 DELTA_MAX       = 2047
 
-GUARD_BITS      = 5            # CORDIC x and y fraction bits
+GUARD_BITS      = 6            # CORDIC x and y fraction bits
 ANGLE_FRACTION  = 4            # CORDIC z fraction bits below the angle LSB
 GAIN_BITS       = 26
+GAIN_FRACTION   = 2            # fraction bits of the gain terms below the guard bits
 RESIDUAL_BITS   = 26           # fraction bits of the residual angle in radians
 TWO_PI_BITS     = 16
 
@@ -194,6 +195,32 @@ def gain_constant(iterations):
     return int(round(gain * 2 ** GAIN_BITS))
 
 
+def signed_digits(value):
+    """Canonical signed digits of a constant, as (position, +1 or -1)."""
+    digits = []
+    position = 0
+    while value:
+        if value & 1:
+            digit = 2 - (value & 3)
+            digits.append((position, digit))
+            value -= digit
+        value >>= 1
+        position += 1
+    return digits
+
+
+def scaled_radius(r, iterations):
+    """r times the CORDIC gain, with GUARD_BITS fraction bits, floored.
+    Each signed digit of the gain adds r shifted to GAIN_FRACTION bits
+    below the guard bits, truncated."""
+    total = 0
+    for position, digit in signed_digits(gain_constant(iterations)):
+        shift = position - (GAIN_BITS - GUARD_BITS - GAIN_FRACTION)
+        term = r << shift if shift >= 0 else r >> -shift
+        total += digit * term
+    return total >> GAIN_FRACTION
+
+
 TWO_PI_CONSTANT = int(round(2 * math.pi * 2 ** (RESIDUAL_BITS - 24 - ANGLE_FRACTION + TWO_PI_BITS)))
 
 
@@ -203,32 +230,39 @@ def cordic_stages(r, angle, iterations):
     shifted = (angle + (1 << 21)) & 0xFFFFFF
     quadrant = shifted >> 22
     z = ((shifted & 0x3FFFFF) - (1 << 21)) << ANGLE_FRACTION
-    scaled = r << GUARD_BITS
-    x, y = [(scaled, 0), (0, scaled), (-scaled, 0), (0, -scaled)][quadrant]
-    stages = [('quadrant', x, y, z)]
-    for i in range(iterations):
+
+    # gain on the radius, then the start vector after iteration 0, negated by inversion
+    scaled = scaled_radius(r, iterations)
+    positive = z >= 0
+    x_negative = quadrant == 2 or (quadrant == 1 and positive) or (quadrant == 3 and not positive)
+    y_negative = quadrant == 3 or (quadrant == 0 and not positive) or (quadrant == 2 and positive)
+    x = -scaled - 1 if x_negative else scaled
+    y = -scaled - 1 if y_negative else scaled
+    z = z - arctangent[0] if positive else z + arctangent[0]
+    stages = [('start', x, y, z)]
+
+    for i in range(1, iterations):
         if z >= 0:
             x, y, z = x - (y >> i), y + (x >> i), z - arctangent[i]
         else:
             x, y, z = x + (y >> i), y - (x >> i), z + arctangent[i]
         stages.append(('iteration', x, y, z))
-    gain = gain_constant(iterations)
-    x = (x * gain) >> GAIN_BITS
-    y = (y * gain) >> GAIN_BITS
-    z = (z * TWO_PI_CONSTANT) >> TWO_PI_BITS
-    stages.append(('gain', x, y, z))
+
+    residual = (z * TWO_PI_CONSTANT) >> TWO_PI_BITS
+    stages.append(('residual', x, y, residual))
+
     top_shift = GUARD_BITS + iterations - 7
     product_shift = RESIDUAL_BITS - top_shift
     x_top = x >> top_shift
     y_top = y >> top_shift
-    x_fine = x - ((y_top * z) >> product_shift)
-    y_fine = y + ((x_top * z) >> product_shift)
-    x_out = (x_fine + (1 << (GUARD_BITS - 1))) >> GUARD_BITS
-    y_out = (y_fine + (1 << (GUARD_BITS - 1))) >> GUARD_BITS
+    x_round = x + (1 << (GUARD_BITS - 1)) - ((y_top * residual) >> product_shift)
+    y_round = y + (1 << (GUARD_BITS - 1)) + ((x_top * residual) >> product_shift)
+    x_out = x_round >> GUARD_BITS
+    y_out = y_round >> GUARD_BITS
     limit = (1 << 20) - 1
     x_out = max(min(x_out, limit), -limit - 1)
     y_out = max(min(y_out, limit), -limit - 1)
-    stages.append(('residual', x_out, y_out, 0))
+    stages.append(('output', x_out, y_out, 0))
     return stages
 
 

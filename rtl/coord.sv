@@ -75,12 +75,15 @@ module coord (
   logic [24:0] divider_period;
   logic [24:0] divider_remainder;
   logic [38:0] divider_quotient;
+  logic        divider_small;
   logic [25:0] remainder_shifted;
+  logic [26:0] remainder_less;
   logic        remainder_fits;
   logic        reload;
 
   assign remainder_shifted = {divider_remainder, 1'b0};
-  assign remainder_fits    = remainder_shifted >= {1'b0, divider_period};
+  assign remainder_less    = {1'b0, remainder_shifted} - {2'b0, divider_period};
+  assign remainder_fits    = !remainder_less[26];
   assign reload            = sample_valid && !index && period == RELOAD_SAMPLE && divider_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,6 +96,7 @@ module coord (
       divider_period    <= '0;
       divider_remainder <= '0;
       divider_quotient  <= '0;
+      divider_small     <= 1'b0;
     end else if (index) begin
       started <= 1'b1;
       period  <= 25'd1;
@@ -103,6 +107,7 @@ module coord (
         divider_period    <= period;
         divider_remainder <= 25'd512;
         divider_quotient  <= '0;
+        divider_small     <= period <= PERIOD_SMALL;
       end
     end else if (sample_valid) begin
       if (period != PERIOD_MAX) begin
@@ -112,7 +117,7 @@ module coord (
         divider_ready <= 1'b0;
       end
       if (divider_busy) begin
-        divider_remainder <= remainder_fits ? 25'(remainder_shifted - {1'b0, divider_period}) : remainder_shifted[24:0];
+        divider_remainder <= remainder_fits ? remainder_less[24:0] : remainder_shifted[24:0];
         divider_quotient  <= {divider_quotient[37:0], remainder_fits};
         divider_count     <= divider_count + 6'd1;
         if (divider_count == DIVIDER_STEPS - 6'd1) begin
@@ -127,38 +132,78 @@ module coord (
   // Phase accumulator
   // ----------------------------------------------------------------------------
   logic [38:0] increment;
+  logic [15:0] increment_carry;
   logic [38:0] increment_new;
   logic [47:0] phase;
+  logic [24:0] phase_carry;
+  logic [24:0] phase_low;
+  logic [24:0] high_plain;
+  logic [24:0] high_carry;
+  logic [24:0] high_double;
   logic [48:0] phase_sum;
+  logic [24:0] phase_sum_carry;
   logic [47:0] phase_reload;
+  logic [24:0] reload_carry;
+  logic        reload_above;
   logic [47:0] phase_next;
+  logic [24:0] phase_carry_next;
 
-  assign increment_new = divider_period <= PERIOD_SMALL ? INCREMENT_MAX : divider_quotient;
-  assign phase_sum     = {1'b0, phase} + {10'd0, increment};
-  assign phase_reload  = {3'd0, increment_new, 6'd0};
+  assign increment_new = divider_small ? INCREMENT_MAX : divider_quotient;
+
+  // Carry-select phase. The upper half plus one and the upper increment plus
+  // one are kept in registers, so that ABC cannot fold the two upper adders
+  // back into one behind the carry of the lower half.
+  assign phase_low       = {1'b0, phase[23:0]} + {1'b0, increment[23:0]};
+  assign high_plain      = {1'b0, phase[47:24]} + {10'd0, increment[38:24]};
+  assign high_carry      = phase_carry + {10'd0, increment[38:24]};
+  assign high_double     = phase_carry + {9'd0, increment_carry};
+  assign phase_sum       = {phase_low[24] ? high_carry : high_plain, phase_low[23:0]};
+  assign phase_sum_carry = phase_low[24] ? high_double : high_carry;
+
+  // Reload compare by halves
+  assign phase_reload = {3'd0, increment_new, 6'd0};
+  assign reload_above = phase_reload[47:24] > phase[47:24]
+                     || (phase_reload[47:24] == phase[47:24] && phase_reload[23:0] > phase[23:0]);
 
   always_comb begin
     if (index) begin
-      phase_next = '0;
+      phase_next       = '0;
+      phase_carry_next = 25'd1;
     end else if (reload) begin
-      phase_next = phase_reload > phase ? phase_reload : phase;
+      phase_next       = reload_above ? phase_reload : phase;
+      phase_carry_next = reload_above ? reload_carry : phase_carry;
     end else if (phase_sum[48]) begin
-      phase_next = PHASE_MAX;
+      phase_next       = PHASE_MAX;
+      phase_carry_next = 25'h1000000;
     end else begin
-      phase_next = phase_sum[47:0];
+      phase_next       = phase_sum[47:0];
+      phase_carry_next = phase_sum_carry;
+    end
+  end
+
+  // The quotient is final 25 samples before the reload, so its copy plus one is ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_carry <= '0;
+    end else begin
+      reload_carry <= {1'b0, phase_reload[47:24]} + 25'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      increment   <= '0;
-      phase       <= '0;
-      angle_valid <= 1'b0;
+      increment       <= '0;
+      increment_carry <= 16'd1;
+      phase           <= '0;
+      phase_carry     <= 25'd1;
+      angle_valid     <= 1'b0;
     end else if (sample_valid) begin
-      phase <= phase_next;
+      phase       <= phase_next;
+      phase_carry <= phase_carry_next;
       if (reload) begin
-        increment   <= increment_new;
-        angle_valid <= 1'b1;
+        increment       <= increment_new;
+        increment_carry <= {1'b0, increment_new[38:24]} + 16'd1;
+        angle_valid     <= 1'b1;
       end
     end
   end
@@ -167,14 +212,26 @@ module coord (
   // Revolution counter and radius base
   // ----------------------------------------------------------------------------
   logic [39:0] base;
+  logic [15:0] base_carry;
+  logic [24:0] base_low;
+  logic [15:0] base_high;
+
+  // The upper 16 bits only take the carry. Their increment is registered for
+  // the same reason as the phase's, and two indexes are never one cycle apart.
+  assign base_low  = {1'b0, base[23:0]} + {1'b0, cfg_pitch};
+  assign base_high = base_low[24] ? base_carry : base[39:24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       revolutions <= '0;
       base        <= '0;
-    end else if (index && angle_valid && revolutions != REVOLUTION_MAX) begin
-      revolutions <= revolutions + 16'd1;
-      base        <= base + {16'd0, cfg_pitch};
+      base_carry  <= 16'd1;
+    end else begin
+      base_carry <= base[39:24] + 16'd1;
+      if (index && angle_valid && revolutions != REVOLUTION_MAX) begin
+        revolutions <= revolutions + 16'd1;
+        base        <= {base_high, base_low[23:0]};
+      end
     end
   end
 

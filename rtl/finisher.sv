@@ -23,33 +23,70 @@ module finisher (
 );
 
   // --------------------------------------------------------------------------
-  // Object fields
+  // Input register
   // --------------------------------------------------------------------------
-  logic [25:0]        obj_m0;
-  logic signed [37:0] obj_mx;
-  logic signed [37:0] obj_my;
-  logic [9:0]         obj_count;
-  logic [7:0]         obj_revs;
-  logic [43:0]        obj_mxx;
-  logic signed [19:0] obj_anchor_x;
-  logic [43:0]        obj_myy;
-  logic signed [19:0] obj_anchor_y;
-  logic signed [44:0] obj_mxy;
-  logic [11:0]        obj_peak;
-  logic               obj_ovf;
+  // The object is taken whole into registers as soon as they are free, so
+  // cls_ready comes from a flop and cls_obj reaches registers only.
+  logic               held;
+  logic               capture;
+  logic               move;
+  logic [25:0]        held_m0;
+  logic signed [37:0] held_mx;
+  logic signed [37:0] held_my;
+  logic [9:0]         held_count;
+  logic [7:0]         held_revs;
+  logic [43:0]        held_mxx;
+  logic signed [19:0] held_anchor_x;
+  logic [43:0]        held_myy;
+  logic signed [19:0] held_anchor_y;
+  logic signed [44:0] held_mxy;
+  logic [11:0]        held_peak;
+  logic               held_ovf;
+  logic [8:0]         held_id;
 
-  assign obj_m0       = cls_obj[25:0];
-  assign obj_mx       = cls_obj[63:26];
-  assign obj_my       = cls_obj[101:64];
-  assign obj_count    = cls_obj[111:102];
-  assign obj_revs     = cls_obj[119:112];
-  assign obj_mxx      = cls_obj[171:128];
-  assign obj_anchor_x = cls_obj[191:172];
-  assign obj_myy      = cls_obj[235:192];
-  assign obj_anchor_y = cls_obj[255:236];
-  assign obj_mxy      = cls_obj[300:256];
-  assign obj_peak     = cls_obj[312:301];
-  assign obj_ovf      = cls_obj[314];
+  assign capture = cls_valid & cls_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held      <= 1'b0;
+      cls_ready <= 1'b0;
+    end else begin
+      held      <= capture | (held & ~move);
+      cls_ready <= ~capture & ~(held & ~move);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_m0       <= '0;
+      held_mx       <= '0;
+      held_my       <= '0;
+      held_count    <= '0;
+      held_revs     <= '0;
+      held_mxx      <= '0;
+      held_anchor_x <= '0;
+      held_myy      <= '0;
+      held_anchor_y <= '0;
+      held_mxy      <= '0;
+      held_peak     <= '0;
+      held_ovf      <= 1'b0;
+      held_id       <= '0;
+    end else if (capture) begin
+      held_m0       <= cls_obj[25:0];
+      held_mx       <= cls_obj[63:26];
+      held_my       <= cls_obj[101:64];
+      held_count    <= cls_obj[111:102];
+      held_revs     <= cls_obj[119:112];
+      held_mxx      <= cls_obj[171:128];
+      held_anchor_x <= cls_obj[191:172];
+      held_myy      <= cls_obj[235:192];
+      held_anchor_y <= cls_obj[255:236];
+      held_mxy      <= cls_obj[300:256];
+      held_peak     <= cls_obj[312:301];
+      held_ovf      <= cls_obj[314];
+      held_id       <= cls_id;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Reciprocal phase
@@ -60,17 +97,15 @@ module finisher (
   logic [4:0]  recip_exponent;
   logic [5:0]  recip_width;
   logic [4:0]  recip_half;
-  logic        capture;
 
-  // The reciprocal starts on the held object before the handshake
   finisher_reciprocal u_reciprocal (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (cls_valid & ~recip_busy),
-    .taken    (capture),
-    .m0       (obj_m0),
-    .mxx      (obj_mxx),
-    .myy      (obj_myy),
+    .start    (held & ~recip_busy),
+    .taken    (move),
+    .m0       (held_m0),
+    .mxx      (held_mxx),
+    .myy      (held_myy),
     .busy     (recip_busy),
     .done     (recip_done),
     .recip    (recip),
@@ -105,15 +140,14 @@ module finisher (
   logic [5:0]         width;
   logic [4:0]         half;
 
-  assign handoff   = moment_busy & (moment_step == 4'd15) & ~shape_busy;
-  assign cls_ready = recip_done & (~moment_busy | handoff);
-  assign capture   = cls_valid & cls_ready;
+  assign handoff = moment_busy & (moment_step == 4'd15) & ~shape_busy;
+  assign move    = held & recip_done & (~moment_busy | handoff);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       moment_busy <= 1'b0;
       moment_step <= 4'd0;
-    end else if (capture) begin
+    end else if (move) begin
       moment_busy <= 1'b1;
       moment_step <= 4'd0;
     end else if (handoff) begin
@@ -142,24 +176,26 @@ module finisher (
       exponent     <= '0;
       width        <= '0;
       half         <= '0;
-    end else if (capture) begin
-      mx           <= obj_mx;
-      my           <= obj_my;
-      mxx          <= obj_mxx;
-      myy          <= obj_myy;
-      mxy          <= obj_mxy;
-      anchor_x     <= obj_anchor_x;
-      anchor_y     <= obj_anchor_y;
-      area         <= (obj_m0[25:24] != 2'd0) ? 24'hFF_FFFF : obj_m0[23:0];
-      sample_count <= obj_count;
-      revolutions  <= obj_revs;
-      peak         <= obj_peak;
-      overflow     <= obj_ovf;
-      object_id    <= cls_id;
+    end else if (move) begin
+      mx           <= held_mx;
+      my           <= held_my;
+      mxx          <= held_mxx;
+      myy          <= held_myy;
+      mxy          <= held_mxy;
+      anchor_x     <= held_anchor_x;
+      anchor_y     <= held_anchor_y;
+      area         <= (held_m0[25:24] != 2'd0) ? 24'hFF_FFFF : held_m0[23:0];
+      sample_count <= held_count;
+      revolutions  <= held_revs;
+      peak         <= held_peak;
+      overflow     <= held_ovf;
+      object_id    <= held_id;
       reciprocal   <= recip;
       exponent     <= recip_exponent;
       width        <= recip_width;
       half         <= recip_half;
+    end else if (moment_busy & (moment_step == 4'd4)) begin
+      anchor_x     <= anchor_y;
     end
   end
 
@@ -200,15 +236,15 @@ module finisher (
     end
   endfunction
 
-  logic signed [7:0]  mean_shift;
   logic signed [7:0]  moment_shift;
   logic [5:0]         product_shift;
   logic signed [49:0] scale_value;
   logic signed [7:0]  scale_amount;
+  logic               scale_product;
+  logic signed [49:0] scale_input;
   logic signed [73:0] shifted;
   logic signed [24:0] scaled;
 
-  assign mean_shift    = 8'(exponent) + 8'(half) - 8'sd23;
   assign moment_shift  = 8'(width) - 8'sd24;
   assign product_shift = 6'(6'd4 + {half, 1'b0} + 6'(exponent) - width);
 
@@ -223,57 +259,66 @@ module finisher (
   logic signed [47:0] cxx;
   logic signed [47:0] cyy;
   logic signed [47:0] cxy;
+  logic signed [47:0] clamped_yy;
   logic signed [7:0]  norm_shift;
   logic               norm_zero;
   logic signed [16:0] norm_u;
   logic signed [16:0] norm_v;
   logic [14:0]        norm_s;
 
-  always_comb begin
-    scale_value  = '0;
-    scale_amount = '0;
-    case (moment_step)
-      4'd0: begin
-        scale_value  = 50'(mx);
-        scale_amount = mean_shift;
-      end
-      4'd1: begin
-        scale_value  = 50'(my);
-        scale_amount = mean_shift;
-      end
-      4'd2: begin
-        scale_value  = {6'd0, mxx};
-        scale_amount = moment_shift;
-      end
-      4'd3: begin
-        scale_value  = {6'd0, myy};
-        scale_amount = moment_shift;
-      end
-      4'd4: begin
-        scale_value  = 50'(mxy);
-        scale_amount = moment_shift;
-      end
-      4'd5, 4'd6, 4'd7: begin
-        scale_value  = product;
-        scale_amount = 8'(product_shift);
-      end
-      4'd12, 4'd14: begin
-        scale_value  = 50'(cyy);
-        scale_amount = norm_shift;
-      end
-      4'd13: begin
-        scale_value  = 50'(cyy);
-        scale_amount = norm_shift - 8'sd1;
-      end
-      default: begin
-        scale_value  = '0;
-        scale_amount = '0;
-      end
-    endcase
+  // The sums are kept as nets of their own, so that logic mapping does not
+  // merge them with the register multiplexers and lose the fast carry tree.
+  (* keep *) logic signed [47:0] less_xx;
+  (* keep *) logic signed [47:0] less_xy;
+  (* keep *) logic signed [47:0] sum_s;
+  (* keep *) logic signed [47:0] difference_u;
+
+  // The shifter input and amount are registered one step ahead of their use.
+  // In steps 5 to 7 the shifter reads the product register instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_value   <= '0;
+      scale_amount  <= '0;
+      scale_product <= 1'b0;
+    end else if (move) begin
+      scale_value   <= 50'(held_mx);
+      scale_amount  <= 8'(recip_exponent) + 8'(recip_half) - 8'sd23;
+      scale_product <= 1'b0;
+    end else if (moment_busy) begin
+      case (moment_step)
+        4'd0: scale_value <= 50'(my);
+        4'd1: begin
+          scale_value  <= {6'd0, mxx};
+          scale_amount <= moment_shift;
+        end
+        4'd2: scale_value <= {6'd0, myy};
+        4'd3: scale_value <= 50'(mxy);
+        4'd4: begin
+          scale_amount  <= 8'(product_shift);
+          scale_product <= 1'b1;
+        end
+        4'd7: scale_product <= 1'b0;
+        4'd11: begin
+          scale_value  <= 50'(difference_u);
+          scale_amount <= 8'(bit_length(cxx[46:0])) - 8'sd15;
+        end
+        4'd12: begin
+          scale_value  <= 50'(cxy);
+          scale_amount <= norm_shift - 8'sd1;
+        end
+        4'd13: begin
+          scale_value  <= 50'(cxx);
+          scale_amount <= norm_shift;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
-  assign shifted = shift_wide(scale_value, scale_amount);
-  assign scaled  = saturate_operand(shifted);
+  assign scale_input = scale_product ? product : scale_value;
+  assign shifted     = shift_wide(scale_input, scale_amount);
+  assign scaled      = saturate_operand(shifted);
 
   always_comb begin
     multiplier_a = '0;
@@ -315,17 +360,15 @@ module finisher (
   // --------------------------------------------------------------------------
   // Means and central moments
   // --------------------------------------------------------------------------
-  logic signed [47:0] moment_less;
-  logic signed [47:0] clamped_xx;
-  logic signed [47:0] clamped_yy;
-
-  assign moment_less    = cxx - product[47:0];
-  assign clamped_xx     = cxx[47] ? 48'sd0 : cxx;
-  assign clamped_yy     = cyy[47] ? 48'sd0 : cyy;
+  assign clamped_yy   = cyy[47] ? 48'sd0 : cyy;
+  assign less_xx      = cxx - product[47:0];
+  assign less_xy      = cxy - product[47:0];
+  assign sum_s        = cxx + clamped_yy;
+  assign difference_u = cxx - (cyy <<< 1);
 
   // Steps 8 and 9 subtract from cxx and swap it with cyy, so that the
-  // subtractor has one fixed input. Steps 12 to 14 scale cyy and rotate
-  // Cxy and S into it for the same reason.
+  // subtractor has fixed inputs. Cxx is clamped as it moves back, and the
+  // difference U is formed in step 11 as S - 2 Cyy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mean_x     <= '0;
@@ -345,27 +388,25 @@ module finisher (
         4'd5:  cxx    <= shifted[47:0];
         4'd6:  cyy    <= shifted[47:0];
         4'd7:  cxy    <= shifted[47:0];
-        4'd8, 4'd9: begin
+        4'd8: begin
           cxx <= cyy;
-          cyy <= moment_less;
+          cyy <= less_xx;
+        end
+        4'd9: begin
+          cxx <= cyy[47] ? 48'sd0 : cyy;
+          cyy <= less_xx;
         end
         4'd10: begin
-          cxy <= cxy - product[47:0];
-          cxx <= clamped_xx + clamped_yy;
-          cyy <= clamped_xx - clamped_yy;
+          cxy <= less_xy;
+          cxx <= sum_s;
+          cyy <= clamped_yy;
         end
         4'd11: begin
           norm_shift <= 8'(bit_length(cxx[46:0])) - 8'sd15;
           norm_zero  <= (cxx == 48'sd0);
         end
-        4'd12: begin
-          norm_u <= narrow(scaled);
-          cyy    <= cxy;
-        end
-        4'd13: begin
-          norm_v <= narrow(scaled);
-          cyy    <= cxx;
-        end
+        4'd12: norm_u <= narrow(scaled);
+        4'd13: norm_v <= narrow(scaled);
         4'd14: norm_s <= scaled[14:0];
         default: begin
         end
@@ -377,11 +418,10 @@ module finisher (
   // Centroid
   // --------------------------------------------------------------------------
   // Rounding as ((8 mean >> q) + 1) >> 1, with the anchor added before the
-  // last halving, so each step needs one shifter or one adder
+  // last halving, so each step needs one shifter or one adder. The means are
+  // taken from the product register, and anchor_y moves into anchor_x.
   logic [4:0]         center_distance;
-  logic signed [23:0] center_mean;
   logic signed [27:0] center_shifted;
-  logic signed [19:0] center_anchor;
   logic signed [28:0] center_sum;
   logic               center_fits;
   logic signed [23:0] center;
@@ -389,27 +429,25 @@ module finisher (
   logic signed [23:0] center_y;
 
   assign center_distance = 5'd22 - half;
-  assign center_mean     = (moment_step == 4'd4) ? mean_x : mean_y;
-  assign center_anchor   = (moment_step == 4'd5) ? anchor_x : anchor_y;
-  assign center_sum      = ((29'(center_anchor) <<< 4) + 29'(center_shifted)) >>> 1;
+  assign center_sum      = ((29'(anchor_x) <<< 4) + 29'(center_shifted)) >>> 1;
 
   assign center_fits = (center_sum[28:23] == {6{center_sum[23]}});
   assign center      = center_fits ? center_sum[23:0] : (center_sum[28] ? 24'sh80_0000 : 24'sh7F_FFFF);
 
-  // Mean x shifted in step 4 and added in step 5, mean y one step later
+  // Mean x shifted in step 3 and added in step 4, mean y one step later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       center_shifted <= '0;
       center_x       <= '0;
       center_y       <= '0;
     end else if (moment_busy) begin
-      if ((moment_step == 4'd4) | (moment_step == 4'd5)) begin
-        center_shifted <= ((28'(center_mean) <<< 3) >>> center_distance) + 28'sd1;
+      if ((moment_step == 4'd3) | (moment_step == 4'd4)) begin
+        center_shifted <= ((28'($signed(product[48:25])) <<< 3) >>> center_distance) + 28'sd1;
       end
-      if (moment_step == 4'd5) begin
+      if (moment_step == 4'd4) begin
         center_x <= center;
       end
-      if (moment_step == 4'd6) begin
+      if (moment_step == 4'd5) begin
         center_y <= center;
       end
     end

@@ -24,6 +24,7 @@ module finisher_reciprocal (
   logic [25:0] divisor;
   logic [27:0] divisor_triple;
   logic [25:0] normalized;
+  logic [27:0] tripled;
   logic [25:0] remainder;
   logic [27:0] trial;
   logic [28:0] less_one;
@@ -34,10 +35,11 @@ module finisher_reciprocal (
   logic signed [7:0] spread;
 
   // --------------------------------------------------------------------------
-  // Normalization, taken from the object the linker holds
+  // Normalization
   // --------------------------------------------------------------------------
+  // The larger second moment has the bit length of the two ORed together
   assign m0_used = (m0 == 26'd0) ? 26'd1 : m0;
-  assign larger  = (mxx > myy) ? mxx : myy;
+  assign larger  = mxx | myy;
 
   always_comb begin
     m0_exponent = 5'd0;
@@ -57,7 +59,9 @@ module finisher_reciprocal (
     end
   end
 
+  // Three times m0 is formed beside the priority encoder and shifted with it
   assign normalized = m0_used << (5'd25 - m0_exponent);
+  assign tripled    = 28'({2'b0, m0_used} + {1'b0, m0_used, 1'b0}) << (5'd25 - m0_exponent);
 
   // --------------------------------------------------------------------------
   // Radix-4 steps on the dividend 2^49 - 1
@@ -83,7 +87,7 @@ module finisher_reciprocal (
       done           <= 1'b0;
       step           <= 4'd0;
       divisor        <= normalized;
-      divisor_triple <= {2'b0, normalized} + {1'b0, normalized, 1'b0};
+      divisor_triple <= tripled;
       remainder      <= 26'h1FF_FFFF;
       recip          <= '0;
       exponent       <= m0_exponent;

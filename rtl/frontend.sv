@@ -140,6 +140,8 @@ module frontend (
   // ----------------------------------------------------------------------------
   logic [13:0] normal_a;
   logic [13:0] normal_b;
+  logic [14:0] below_a;
+  logic [14:0] below_b;
   logic [13:0] difference_a;
   logic [13:0] difference_b;
   logic        saturated;
@@ -148,6 +150,8 @@ module frontend (
 
   assign normal_a  = tag_a ? {capture_a, 2'b00} : {2'b00, capture_a};
   assign normal_b  = tag_b ? {capture_b, 2'b00} : {2'b00, capture_b};
+  assign below_a   = {1'b0, normal_a} - {1'b0, cfg_baseline_a};
+  assign below_b   = {1'b0, normal_b} - {1'b0, cfg_baseline_b};
   assign saturated = (tag_a && capture_a == CODE_MAX) || (tag_b && capture_b == CODE_MAX);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,8 +161,8 @@ module frontend (
       used_1       <= 1'b0;
       saturated_1  <= 1'b0;
     end else begin
-      difference_a <= normal_a > cfg_baseline_a ? normal_a - cfg_baseline_a : 14'd0;
-      difference_b <= normal_b > cfg_baseline_b ? normal_b - cfg_baseline_b : 14'd0;
+      difference_a <= below_a[14] ? 14'd0 : below_a[13:0];
+      difference_b <= below_b[14] ? 14'd0 : below_b[13:0];
       used_1       <= capture_used;
       saturated_1  <= capture_used && saturated;
     end
@@ -201,8 +205,9 @@ module frontend (
   assign weighted_sum = {1'b0, product_sum[22:7]};
   assign excess       = weighted_sum - {1'b0, cfg_threshold};
 
+  // The excess borrows when the sum is below the threshold
   always_comb begin
-    if (!gate_2 || weighted_sum <= {1'b0, cfg_threshold}) begin
+    if (!gate_2 || excess[16] || excess == 17'd0) begin
       weight = 12'd0;
     end else if (excess > 17'd4095) begin
       weight = 12'd4095;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// linker.sv : track linker, walker, free list and close path
+// linker.sv : track linker, walker, free IDs and close path
 // ----------------------------------------------------------------------------
 module linker (
   input  logic         clk,
@@ -141,7 +141,6 @@ module linker (
   // Controller state
   // --------------------------------------------------------------------------
   typedef enum logic [2:0] {
-    STATE_INIT,
     STATE_IDLE,
     STATE_ALLOC,
     STATE_UPDATE,
@@ -161,17 +160,22 @@ module linker (
     SWEEPER_WAIT,
     SWEEPER_HOLD,
     SWEEPER_FREE,
-    SWEEPER_APPEND
+    SWEEPER_RELEASE
   } sweeper_t;
 
   state_t     state;
   loader_t    loader;
   sweeper_t   sweeper;
-  logic [9:0] init_count;
   logic [2:0] revolution_tag;
   logic [2:0] sweeps_owed;
 
-  assign linker_ready = (state != STATE_INIT);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linker_ready <= 1'b0;
+    end else begin
+      linker_ready <= 1'b1;
+    end
+  end
 
   function automatic logic [2:0] tag_age(input logic [2:0] current, input logic [2:0] tag);
     tag_age = current - tag;
@@ -420,15 +424,56 @@ module linker (
   logic [8:0] unstored_last;
 
   // --------------------------------------------------------------------------
-  // Free list
+  // Free IDs: never used ones, then a stack fed through the quarantine
   // --------------------------------------------------------------------------
-  logic [8:0] free_head;
-  logic [8:0] free_tail;
+  // The stack keeps its top in registers and the rest linked through free link
+  // words. An ID leaves the quarantine only after four later releases, by which
+  // time its close read has been issued, so reuse rarely waits for the finisher.
   logic [9:0] free_count;
-  logic [8:0] head_next;
-  logic       head_next_valid;
-  logic       prefetch_needed;
-  logic       head_in_close_queue;
+  logic [9:0] fresh_next;
+  logic [8:0] quarantine [4];
+  logic [2:0] quarantine_level;
+  logic [8:0] cache [4];
+  logic [2:0] cache_count;
+  logic [8:0] memory_top;
+  logic [9:0] memory_count;
+  logic       memory_top_valid;
+  logic       fill_1;
+  logic       fill_2;
+  logic       fill_issue;
+  logic       spill_issue;
+  logic       release_now;
+  logic [8:0] release_id;
+  logic       release_room;
+  logic       cache_push;
+  logic       cache_pop;
+  logic       quarantine_pop;
+  logic       alloc_now;
+  logic       alloc_known;
+  logic [8:0] alloc_id;
+  logic       alloc_in_close_queue;
+
+  assign release_room = (quarantine_level != 3'd4) || (cache_count != 3'd4);
+  assign cache_push   = release_now && (quarantine_level == 3'd4);
+
+  // Source of the next allocation
+  always_comb begin
+    alloc_known    = 1'b1;
+    alloc_id       = fresh_next[8:0];
+    quarantine_pop = 1'b0;
+    cache_pop      = 1'b0;
+    if (!fresh_next[9]) begin
+      alloc_id = fresh_next[8:0];
+    end else if (cache_count != 3'd0) begin
+      alloc_id  = cache[0];
+      cache_pop = 1'b1;
+    end else if (memory_count != 10'd0) begin
+      alloc_known = 1'b0;
+    end else begin
+      alloc_id       = quarantine[0];
+      quarantine_pop = 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Close queue and close path
@@ -441,12 +486,13 @@ module linker (
   logic       close_push;
   logic [8:0] close_push_id;
   logic       close_issue;
+  logic [8:0] close_head;
 
   always_comb begin
-    head_in_close_queue = 1'b0;
+    alloc_in_close_queue = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if (3'(k) < close_level && close_queue[close_read_pointer + 2'(k)] == free_head) begin
-        head_in_close_queue = 1'b1;
+      if (3'(k) < close_level && close_queue[close_read_pointer + 2'(k)] == alloc_id) begin
+        alloc_in_close_queue = 1'b1;
       end
     end
   end
@@ -476,8 +522,8 @@ module linker (
 
   assign issue_valid   = control_issue || close_issue;
   assign issue_kind    = control_issue ? control_kind : KIND_CLOSE;
-  assign issue_target  = control_issue ? control_target : close_queue[close_read_pointer];
-  assign issue_source  = control_issue ? control_source : close_queue[close_read_pointer];
+  assign issue_target  = control_issue ? control_target : close_head;
+  assign issue_source  = control_issue ? control_source : close_head;
   assign issue_forward = control_issue && last_op_valid && (last_op_target == issue_target);
 
   // The survivor of the segment is the hazard ID, except a merge, which checks its absorbed ID
@@ -514,7 +560,7 @@ module linker (
     .issue_join    (head_join),
     .query_a       (hazard_id),
     .busy_a        (busy_control),
-    .query_b       (close_queue[close_read_pointer]),
+    .query_b       (close_head),
     .busy_b        (busy_close),
     .write_next    (write_next),
     .close_valid   (close_valid),
@@ -522,18 +568,26 @@ module linker (
     .close_data    (close_data)
   );
 
-  // The output holds two records, so the next one is read while the finisher works
-  logic         next_valid;
-  logic [8:0]   next_id;
-  logic [319:0] next_obj;
-  logic         output_room;
+  // A record is offered straight from the read register and held only while the
+  // finisher waits. The next close read starts without waiting for room. A record
+  // that arrives while another is still held is discarded and read again, which is
+  // safe because the ID stays in the close queue until its record is taken in.
+  logic         hold_valid;
+  logic [8:0]   hold_id;
+  logic [319:0] hold_obj;
+  logic         close_accept;
 
-  assign output_room = ({1'b0, cls_valid} + {1'b0, next_valid} + close_inflight) <= 2'd1;
-  assign close_issue = !control_issue && (close_level != 3'd0) && output_room && !busy_close
+  assign cls_valid    = hold_valid || close_valid;
+  assign cls_id       = hold_valid ? hold_id : close_id;
+  assign cls_obj      = hold_valid ? hold_obj : close_data;
+  assign close_accept = close_valid && (!hold_valid || cls_ready);
+  assign close_head   = close_queue[close_read_pointer + {1'b0, close_accept}];
+  assign close_issue  = !control_issue && (close_level > {2'd0, close_accept})
+                     && (close_inflight == {1'b0, close_valid}) && !busy_close
                     && !write_next;
 
   // --------------------------------------------------------------------------
-  // Link memory, shared by controller, free-list read-ahead, sweeper and loader in that order
+  // Link memory, shared by controller, free stack, sweeper and loader
   // --------------------------------------------------------------------------
   logic        link_enable;
   logic        link_write;
@@ -541,8 +595,6 @@ module linker (
   logic [15:0] link_wdata;
   logic [15:0] link_rdata;
   logic [15:0] link_word;
-  logic        prefetch_1;
-  logic        prefetch_2;
   logic        control_link;
   logic [8:0]  control_link_address;
   logic [15:0] control_link_wdata;
@@ -551,38 +603,56 @@ module linker (
   logic [8:0]  sweeper_link_address;
   logic [15:0] sweeper_link_wdata;
   logic        loader_link;
-  logic        prefetch_issue;
   logic [8:0]  lookup_id;
   logic [8:0]  sweep_pointer;
 
-  // The loader goes ahead of the read-ahead and the sweeper unless the controller waits on them
+  // The loader goes ahead of the free stack and the sweeper unless the controller waits on them
   logic sweeper_request;
   logic sweeper_urgent;
-  logic prefetch_urgent;
+  logic fill_wanted;
+  logic fill_urgent;
+  logic spill_wanted;
+  logic spill_urgent;
   logic loader_request;
-  logic port_after_urgent;
+  logic port_urgent;
 
-  assign prefetch_urgent   = prefetch_needed && (state == STATE_ALLOC);
-  assign sweeper_urgent    = sweeper_request && (sweeps_owed != 3'd0)
-                          && ((state == STATE_ALLOC) || (head_resolvable && head_closes)
-                              || (!queue_empty && head_rev));
-  assign loader_request    = (loader == LOADER_READ) || load_take;
-  assign port_after_urgent = !control_link && !prefetch_urgent && !sweeper_urgent;
-  assign loader_link       = port_after_urgent && loader_request;
-  assign prefetch_issue    = !control_link && prefetch_needed
-                          && (prefetch_urgent || (!sweeper_urgent && !loader_request));
-  assign sweeper_link      = !control_link && sweeper_request && !prefetch_urgent
-                          && (sweeper_urgent || (!loader_request && !prefetch_needed));
-  assign link_enable    = control_link || sweeper_link || loader_link || prefetch_issue;
-  assign link_write     = control_link || (sweeper_link && sweeper_link_write);
+  // The stack registers move only in cycles without a possible release, judged from
+  // registers alone, to keep the controller's decision off this path
+  logic release_possible;
+
+  assign release_possible = (state == STATE_IDLE && window_count != 3'd0 && head_closes
+                             && release_room) || (sweeper == SWEEPER_RELEASE);
+  assign fill_wanted    = fresh_next[9] && (memory_count != 10'd0) && memory_top_valid
+                       && !release_possible && (cache_count <= 3'd1);
+  assign fill_urgent    = fill_wanted && (cache_count == 3'd0) && (state == STATE_ALLOC);
+  assign spill_wanted   = memory_top_valid && !release_possible && (cache_count == 3'd4);
+  assign spill_urgent   = spill_wanted && (quarantine_level == 3'd4);
+  assign sweeper_urgent = sweeper_request && (sweeps_owed != 3'd0)
+                       && ((state == STATE_ALLOC) || (head_resolvable && head_closes)
+                           || (!queue_empty && head_rev));
+  assign loader_request = (loader == LOADER_READ) || load_take;
+  assign port_urgent    = fill_urgent || spill_urgent || sweeper_urgent;
+
+  assign fill_issue   = !control_link && fill_wanted
+                     && (fill_urgent || (!port_urgent && !loader_request));
+  assign spill_issue  = !control_link && spill_wanted
+                     && (spill_urgent || (!port_urgent && !loader_request));
+  assign loader_link  = !control_link && !port_urgent && loader_request;
+  assign sweeper_link = !control_link && sweeper_request && !fill_urgent && !spill_urgent
+                     && (sweeper_urgent || (!loader_request && !fill_wanted && !spill_wanted));
+  assign link_enable  = control_link || sweeper_link || loader_link || fill_issue || spill_issue;
+  assign link_write   = control_link || spill_issue || (sweeper_link && sweeper_link_write);
 
   always_comb begin
     if (control_link) begin
       link_address = control_link_address;
       link_wdata   = control_link_wdata;
-    end else if (prefetch_issue) begin
-      link_address = free_head;
+    end else if (fill_issue) begin
+      link_address = memory_top;
       link_wdata   = '0;
+    end else if (spill_issue) begin
+      link_address = cache[cache_count[1:0] - 2'd1];
+      link_wdata   = {WORD_FREE, 5'd0, memory_top};
     end else if (sweeper_link) begin
       link_address = sweeper_link_address;
       link_wdata   = sweeper_link_wdata;
@@ -603,21 +673,91 @@ module linker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_word  <= '0;
-      prefetch_1 <= 1'b0;
-      prefetch_2 <= 1'b0;
+      link_word <= '0;
+      fill_1    <= 1'b0;
+      fill_2    <= 1'b0;
     end else begin
-      link_word  <= link_rdata;
-      prefetch_1 <= prefetch_issue;
-      prefetch_2 <= prefetch_1;
+      link_word <= link_rdata;
+      fill_1    <= fill_issue;
+      fill_2    <= fill_1;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Free-list append, from a close or a retirement
+  // Free-ID registers
   // --------------------------------------------------------------------------
-  logic       append_now;
-  logic [8:0] append_id;
+  // A release and an allocation from the stack or the quarantine never meet in
+  // one cycle, because both wait for the sweeps owed once the fresh IDs are gone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count       <= 10'd512;
+      fresh_next       <= '0;
+      quarantine_level <= '0;
+      cache_count      <= '0;
+      memory_top       <= '0;
+      memory_count     <= '0;
+      memory_top_valid <= 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        quarantine[k] <= '0;
+        cache[k]      <= '0;
+      end
+    end else begin
+      free_count <= free_count + {9'd0, release_now} - {9'd0, alloc_now};
+
+      // Never used IDs
+      if (alloc_now && !fresh_next[9]) begin
+        fresh_next <= fresh_next + 10'd1;
+      end
+
+      // Quarantine
+      if (release_now && quarantine_level == 3'd4) begin
+        for (int k = 0; k < 3; k++) begin
+          quarantine[k] <= quarantine[k+1];
+        end
+        quarantine[3] <= release_id;
+      end else if (release_now) begin
+        quarantine[quarantine_level[1:0]] <= release_id;
+        quarantine_level <= quarantine_level + 3'd1;
+      end else if (alloc_now && quarantine_pop) begin
+        for (int k = 0; k < 3; k++) begin
+          quarantine[k] <= quarantine[k+1];
+        end
+        quarantine_level <= quarantine_level - 3'd1;
+      end
+
+      // Stack top in registers, top at entry 0
+      if (cache_push) begin
+        cache[0] <= quarantine[0];
+        for (int k = 1; k < 4; k++) begin
+          cache[k] <= cache[k-1];
+        end
+        cache_count <= cache_count + 3'd1;
+      end else if (alloc_now && cache_pop) begin
+        for (int k = 0; k < 3; k++) begin
+          cache[k] <= cache[k+1];
+        end
+        cache_count <= cache_count - 3'd1;
+      end else if (fill_issue) begin
+        cache[cache_count[1:0]] <= memory_top;
+        cache_count <= cache_count + 3'd1;
+      end else if (spill_issue) begin
+        cache_count <= cache_count - 3'd1;
+      end
+
+      // Stack below the registers, linked through free link words
+      if (fill_issue) begin
+        memory_count     <= memory_count - 10'd1;
+        memory_top_valid <= 1'b0;
+      end else if (spill_issue) begin
+        memory_count <= memory_count + 10'd1;
+        memory_top   <= cache[cache_count[1:0] - 2'd1];
+      end
+      if (fill_2) begin
+        memory_top       <= link_word[8:0];
+        memory_top_valid <= 1'b1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Loader: root lookup of the look-ahead entry
@@ -703,10 +843,11 @@ module linker (
   end
 
   // --------------------------------------------------------------------------
-  // Sweeper: one link word per segment, retires absorbed IDs
+  // Sweeper: one link word per plain segment, retires absorbed IDs
   // --------------------------------------------------------------------------
   // The next word is read ahead and held. A held word can only change by a
-  // controller write, which makes the sweeper read it again.
+  // controller write, which makes the sweeper read it again. Words of IDs that
+  // were never allocated have never been written and are ignored.
   logic        sweep_first;
   logic        sweep_stale;
   logic [15:0] sweep_word;
@@ -718,7 +859,8 @@ module linker (
   assign sweep_written = control_link && (control_link_address == sweep_pointer);
   assign sweep_data    = sweep_first ? link_word : sweep_word;
   assign retire_ripe   = (sweep_data[15:14] == WORD_ABSORBED)
-                      && (tag_age(revolution_tag, sweep_data[11:9]) >= 3'd3);
+                      && (tag_age(revolution_tag, sweep_data[11:9]) >= 3'd3)
+                      && ({1'b0, sweep_pointer} < fresh_next);
 
   always_comb begin
     sweeper_request      = 1'b0;
@@ -738,12 +880,8 @@ module linker (
         sweeper_link_write   = 1'b1;
         sweeper_link_wdata   = {WORD_FREE, 14'd0};
       end
-      SWEEPER_APPEND: begin
-        sweeper_request      = (free_count != 10'd0);
-        sweeper_link_write   = 1'b1;
-        sweeper_link_address = free_tail;
-        sweeper_link_wdata   = {WORD_FREE, 5'd0, sweep_pointer};
-        sweep_finish         = sweeper_link || (free_count == 10'd0);
+      SWEEPER_RELEASE: begin
+        sweep_finish = release_room;
       end
       default: begin
       end
@@ -790,10 +928,10 @@ module linker (
         end
         SWEEPER_FREE: begin
           if (sweeper_link) begin
-            sweeper <= SWEEPER_APPEND;
+            sweeper <= SWEEPER_RELEASE;
           end
         end
-        SWEEPER_APPEND: begin
+        SWEEPER_RELEASE: begin
           if (sweep_finish) begin
             sweeper <= SWEEPER_FETCH;
           end
@@ -813,19 +951,20 @@ module linker (
   logic       decide_now;
   logic       alloc_drop_nofree;
   logic       alloc_drop_table;
-  logic       alloc_now;
   logic       merge_now;
   logic       store_step;
   logic       segment_done;
+  logic       sweep_due;
   logic [8:0] active_survivor;
   logic       active_table_full;
   logic [2:0] active_unstored_tag;
   logic [8:0] active_unstored_last;
   logic       close_blocked;
 
-  // Free-list events wait for the sweeps owed by earlier segments. A close also waits
+  // Free-ID events wait for the sweeps owed by earlier segments. A close also waits
   // for room in the close queue, and is dropped only once the token queue is full.
-  assign close_blocked = head_closes && ((sweeps_owed != 3'd0) || (close_level == 3'd4 && !queue_full));
+  assign close_blocked = head_closes && ((sweeps_owed != 3'd0) || !release_room
+                                         || (close_level == 3'd4 && !queue_full));
 
   always_comb begin
     resolve_now          = 1'b0;
@@ -838,6 +977,7 @@ module linker (
     merge_now            = 1'b0;
     store_step           = 1'b0;
     segment_done         = 1'b0;
+    sweep_due            = 1'b0;
     control_issue        = 1'b0;
     control_kind         = KIND_UPDATE;
     control_target       = survivor;
@@ -854,12 +994,6 @@ module linker (
     active_unstored_last = unstored_last;
 
     case (state)
-      STATE_INIT: begin
-        control_link         = 1'b1;
-        control_link_address = init_count[8:0];
-        control_link_wdata   = {WORD_FREE, 5'd0, 9'(init_count + 10'd1)};
-      end
-
       STATE_IDLE: begin
         if (head_resolvable && !(pass_head && window_complete && sweeps_owed < 3'd6)) begin
           resolve_now = !close_blocked;
@@ -883,31 +1017,34 @@ module linker (
             if (root_count == 3'd1) begin
               store_step   = 1'b1;
               segment_done = 1'b1;
+              sweep_due    = 1'b1;
             end
           end
         end
       end
 
       STATE_ALLOC: begin
-        // A pending sweep can only append at the tail, so it matters only near an empty list
-        if (sweeps_owed == 3'd0 || free_count >= 10'd3) begin
+        // A pending sweep step can release an ID, which matters once the fresh IDs are gone
+        if (sweeps_owed == 3'd0 || !fresh_next[9]) begin
           if (free_count == 10'd0) begin
             alloc_drop_nofree = 1'b1;
             segment_done      = 1'b1;
+            sweep_due         = 1'b1;
           end else if (table_full) begin
             alloc_drop_table = 1'b1;
             segment_done     = 1'b1;
-          end else if ((free_count == 10'd1 || head_next_valid) && !head_in_close_queue) begin
+            sweep_due        = 1'b1;
+          end else if (alloc_known && !alloc_in_close_queue) begin
             alloc_now            = 1'b1;
             segment_done         = 1'b1;
             control_issue        = 1'b1;
             control_kind         = KIND_ALLOC;
-            control_target       = free_head;
+            control_target       = alloc_id;
             control_link         = 1'b1;
-            control_link_address = free_head;
+            control_link_address = alloc_id;
             control_link_wdata   = {WORD_ROOT, 2'd0, revolution_tag, current_count[8:0]};
             store_now            = 1'b1;
-            store_entry          = {7'd0, free_head, head_end, head_start};
+            store_entry          = {7'd0, alloc_id, head_end, head_start};
           end
         end
       end
@@ -918,6 +1055,7 @@ module linker (
           if (merge_count == 3'd0) begin
             store_step   = 1'b1;
             segment_done = 1'b1;
+            sweep_due    = 1'b1;
           end
         end
       end
@@ -959,24 +1097,18 @@ module linker (
     if (segment_done) begin
       queue_pop = 1'b1;
     end
-
-    // Close of the resolved head appends it to the free list
-    if ((resolve_now || force_now) && head_closes && free_count != 10'd0) begin
-      control_link         = 1'b1;
-      control_link_address = free_tail;
-      control_link_wdata   = {WORD_FREE, 5'd0, window_root[0]};
-    end
   end
 
+  // Release of a closed or retired ID
   always_comb begin
-    append_now = 1'b0;
-    append_id  = window_root[0];
+    release_now = 1'b0;
+    release_id  = window_root[0];
     if ((resolve_now || force_now) && head_closes) begin
-      append_now = 1'b1;
+      release_now = 1'b1;
     end
-    if (sweeper == SWEEPER_APPEND && sweep_finish) begin
-      append_now = 1'b1;
-      append_id  = sweep_pointer;
+    if (sweeper == SWEEPER_RELEASE && sweep_finish) begin
+      release_now = 1'b1;
+      release_id  = sweep_pointer;
     end
   end
 
@@ -1029,8 +1161,7 @@ module linker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= STATE_INIT;
-      init_count      <= '0;
+      state           <= STATE_IDLE;
       revolution_tag  <= '0;
       sweeps_owed     <= '0;
       current_select  <= 1'b0;
@@ -1058,12 +1189,6 @@ module linker (
       table_full      <= 1'b0;
       unstored_tag    <= '0;
       unstored_last   <= '0;
-      free_head       <= '0;
-      free_tail       <= '0;
-      free_count      <= '0;
-      head_next       <= '0;
-      head_next_valid <= 1'b0;
-      prefetch_needed <= 1'b0;
       last_op_valid   <= 1'b0;
       last_op_target  <= '0;
       for (int k = 0; k < 4; k++) begin
@@ -1073,12 +1198,9 @@ module linker (
       close_write_pointer <= '0;
       close_level         <= '0;
       close_inflight      <= '0;
-      cls_valid           <= 1'b0;
-      cls_id              <= '0;
-      cls_obj             <= '0;
-      next_valid          <= 1'b0;
-      next_id             <= '0;
-      next_obj            <= '0;
+      hold_valid          <= 1'b0;
+      hold_id             <= '0;
+      hold_obj            <= '0;
       drop_queue_count    <= '0;
       drop_nofree_count   <= '0;
       drop_table_count    <= '0;
@@ -1097,17 +1219,8 @@ module linker (
         segment_count <= segment_count + 32'd1;
       end
 
-      // Sweeps owed, one per segment token processed
-      sweeps_owed <= sweeps_owed + {2'd0, segment_done} - {2'd0, sweep_finish};
-
-      // Free-list prefetch
-      if (prefetch_issue) begin
-        prefetch_needed <= 1'b0;
-      end
-      if (prefetch_2) begin
-        head_next       <= link_word[8:0];
-        head_next_valid <= 1'b1;
-      end
+      // Sweeps owed, one per plain or dropped segment
+      sweeps_owed <= sweeps_owed + {2'd0, sweep_due} - {2'd0, sweep_finish};
 
       // Last datapath operation, for forwarding
       if (control_issue) begin
@@ -1116,18 +1229,6 @@ module linker (
       end
 
       case (state)
-        STATE_INIT: begin
-          init_count <= init_count + 10'd1;
-          if (init_count == 10'd511) begin
-            state           <= STATE_IDLE;
-            free_head       <= 9'd0;
-            free_tail       <= 9'd511;
-            free_count      <= 10'd512;
-            head_next       <= 9'd1;
-            head_next_valid <= 1'b1;
-          end
-        end
-
         STATE_IDLE: begin
           if (decide_now) begin
             survivor <= root_id[0];
@@ -1165,7 +1266,7 @@ module linker (
           end else if (alloc_now) begin
             current_count <= current_count + 10'd1;
             join_valid    <= 1'b1;
-            join_id       <= free_head;
+            join_id       <= alloc_id;
             join_last_tag <= revolution_tag;
             join_last     <= current_count[8:0];
             state         <= STATE_IDLE;
@@ -1247,54 +1348,22 @@ module linker (
         join_valid <= 1'b0;
       end
 
-      // Free list: allocation and append
-      if (alloc_now) begin
-        free_count <= free_count - 10'd1;
-        if (free_count >= 10'd2) begin
-          free_head       <= head_next;
-          head_next_valid <= 1'b0;
-          prefetch_needed <= (free_count >= 10'd3);
-        end
-      end
-      if (append_now) begin
-        free_count <= free_count + 10'd1;
-        free_tail  <= append_id;
-        if (free_count == 10'd0) begin
-          free_head <= append_id;
-        end
-        if (free_count == 10'd1) begin
-          head_next       <= append_id;
-          head_next_valid <= 1'b1;
-        end
-      end
-
       // Close queue
       if (close_push && close_level != 3'd4) begin
         close_queue[close_write_pointer] <= close_push_id;
         close_write_pointer <= close_write_pointer + 2'd1;
       end
-      if (close_issue) begin
+      if (close_accept) begin
         close_read_pointer <= close_read_pointer + 2'd1;
       end
       close_inflight <= close_inflight + {1'b0, close_issue} - {1'b0, close_valid};
-      close_level <= close_level + {2'd0, close_push && close_level != 3'd4} - {2'd0, close_issue};
-      if (cls_valid && cls_ready) begin
-        cls_valid  <= next_valid || close_valid;
-        cls_id     <= next_valid ? next_id : close_id;
-        cls_obj    <= next_valid ? next_obj : close_data;
-        next_valid <= next_valid && close_valid;
-        if (close_valid) begin
-          next_id  <= close_id;
-          next_obj <= close_data;
-        end
-      end else if (close_valid && !cls_valid) begin
-        cls_valid <= 1'b1;
-        cls_id    <= close_id;
-        cls_obj   <= close_data;
-      end else if (close_valid) begin
-        next_valid <= 1'b1;
-        next_id    <= close_id;
-        next_obj   <= close_data;
+      close_level <= close_level + {2'd0, close_push && close_level != 3'd4} - {2'd0, close_accept};
+      if (close_accept && (hold_valid || !cls_ready)) begin
+        hold_valid <= 1'b1;
+        hold_id    <= close_id;
+        hold_obj   <= close_data;
+      end else if (cls_ready) begin
+        hold_valid <= 1'b0;
       end
     end
   end

@@ -41,7 +41,7 @@ module linker_banks (
   localparam logic [1:0] KIND_MERGE  = 2'd2;
   localparam logic [1:0] KIND_CLOSE  = 2'd3;
 
-  localparam int LAST_AGE = 9;
+  localparam int LAST_AGE = 8;
 
   // --------------------------------------------------------------------------
   // Saturation helpers
@@ -293,8 +293,9 @@ module linker_banks (
   assign merge_age2 = stage_kind[2] == KIND_MERGE;
   assign alloc_age2 = stage_kind[2] == KIND_ALLOC;
 
-  // The anchor of the target comes from the youngest operation on it at ages 3 to 9,
-  // because a write of those ages may land after this operation's read.
+  // The anchor of the target comes from the youngest operation on it at ages 3 to 8,
+  // because a write of those ages lands after this operation's read. An operation at
+  // age 9 wrote in the cycle of that read, which the port never allows.
   always_comb begin
     anchor_x_age2 = merge_age2 ? result_words[191:172] : read_words[191:172];
     anchor_y_age2 = merge_age2 ? result_words[255:236] : read_words[255:236];
@@ -315,20 +316,38 @@ module linker_banks (
   assign offset_x = $signed({reference_x[20], reference_x}) - $signed({anchor_x_age2[19], anchor_x_age2, 1'b0});
   assign offset_y = $signed({reference_y[20], reference_y}) - $signed({anchor_y_age2[19], anchor_y_age2, 1'b0});
 
+  // An update that does not forward adds the value read at once to the source sums
+  // that no product needs. The exact sum is saturated only at the add, which gives
+  // the same result and flag as saturating the shifted moment first.
+  localparam int OLD = 38 + 38 + 10 + 8 + 12 + 4 + 3;
+
+  logic               fold_age2;
+  logic [25:0]        base_m0;
+  logic [43:0]        base_mxx;
+  logic [43:0]        base_myy;
+  logic signed [44:0] base_mxy;
+
+  assign fold_age2 = stage_kind[2] == KIND_UPDATE && !stage_forward[2];
+  assign base_m0   = fold_age2 ? read_words[25:0] : '0;
+  assign base_mxx  = fold_age2 ? read_words[171:128] : '0;
+  assign base_myy  = fold_age2 ? read_words[235:192] : '0;
+  assign base_mxy  = fold_age2 ? read_words[300:256] : '0;
+
   logic signed [15:0] dx_age3;
   logic signed [15:0] dy_age3;
   logic               clamp_age3;
   logic [25:0]        m0_age3;
+  logic [26:0]        sum_m0_age3;
   logic signed [37:0] mx_age3;
   logic signed [37:0] my_age3;
-  logic [43:0]        mxx_age3;
-  logic [43:0]        myy_age3;
-  logic signed [44:0] mxy_age3;
+  logic [44:0]        mxx_age3;
+  logic [44:0]        myy_age3;
+  logic signed [45:0] mxy_age3;
   logic [9:0]         count_age3;
   logic [7:0]         revs_age3;
   logic [11:0]        peak_age3;
   logic [2:0]         flags_age3;
-  logic [319:0]       old_age3;
+  logic [OLD-1:0]     old_age3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,6 +355,7 @@ module linker_banks (
       dy_age3    <= '0;
       clamp_age3 <= 1'b0;
       m0_age3    <= '0;
+      sum_m0_age3 <= '0;
       mx_age3    <= '0;
       my_age3    <= '0;
       mxx_age3   <= '0;
@@ -371,29 +391,33 @@ module linker_banks (
       // Source operand
       if (merge_age2) begin
         m0_age3    <= read_words[25:0];
+        sum_m0_age3 <= {1'b0, read_words[25:0]};
         mx_age3    <= read_words[63:26];
         my_age3    <= read_words[101:64];
         count_age3 <= read_words[111:102];
         revs_age3  <= read_words[119:112];
-        mxx_age3   <= read_words[171:128];
-        myy_age3   <= read_words[235:192];
-        mxy_age3   <= read_words[300:256];
+        mxx_age3   <= {1'b0, read_words[171:128]};
+        myy_age3   <= {1'b0, read_words[235:192]};
+        mxy_age3   <= 46'($signed(read_words[300:256]));
         peak_age3  <= read_words[312:301];
         flags_age3 <= {read_words[316], read_words[314], read_words[313]};
       end else begin
         m0_age3    <= {4'd0, segment_m0};
+        sum_m0_age3 <= {5'd0, segment_m0} + {1'b0, base_m0};
         mx_age3    <= 38'(segment_mx);
         my_age3    <= 38'(segment_my);
         count_age3 <= segment_count;
         revs_age3  <= '0;
-        mxx_age3   <= segment_mxx;
-        myy_age3   <= segment_myy;
-        mxy_age3   <= segment_mxy;
+        mxx_age3   <= {1'b0, segment_mxx} + {1'b0, base_mxx};
+        myy_age3   <= {1'b0, segment_myy} + {1'b0, base_myy};
+        mxy_age3   <= 46'(segment_mxy) + 46'(base_mxy);
         peak_age3  <= segment_peak;
         flags_age3 <= {segment_join, segment_ovf, segment_sat};
       end
 
-      old_age3 <= alloc_age2 ? '0 : read_words;
+      // Old fields that are not folded, in bank order
+      old_age3 <= fold_age2 ? {read_words[319:313], read_words[312:301], read_words[119:102],
+                               read_words[101:64], read_words[63:26]} : '0;
       stage_anchor_x[3] <= anchor_x_age2;
       stage_anchor_y[3] <= anchor_y_age2;
     end
@@ -419,15 +443,15 @@ module linker_banks (
   logic signed [43:0] twice_x_age4;
   logic signed [43:0] twice_y_age4;
   logic signed [37:0] my_age4;
-  logic [25:0]        m0_age4;
-  logic [43:0]        mxx_age4;
-  logic [43:0]        myy_age4;
-  logic signed [44:0] mxy_age4;
+  logic [26:0]        m0_age4;
+  logic [44:0]        mxx_age4;
+  logic [44:0]        myy_age4;
+  logic signed [45:0] mxy_age4;
   logic [9:0]         count_age4;
   logic [7:0]         revs_age4;
   logic [11:0]        peak_age4;
   logic [3:0]         flags_age4;
-  logic [319:0]       old_age4;
+  logic [OLD-1:0]     old_age4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -457,7 +481,7 @@ module linker_banks (
       twice_x_age4 <= (44'(mx_age3) <<< 1) + 44'(m0_dx_age3);
       twice_y_age4 <= (44'(my_age3) <<< 1) + 44'(m0_dy_age3);
       my_age4      <= my_age3;
-      m0_age4      <= m0_age3;
+      m0_age4      <= sum_m0_age3;
       mxx_age4     <= mxx_age3;
       myy_age4     <= myy_age3;
       mxy_age4     <= mxy_age3;
@@ -480,15 +504,15 @@ module linker_banks (
   logic signed [59:0] dy_sum_age5;
   logic signed [43:0] sum_x_age5;
   logic signed [43:0] sum_y_age5;
-  logic [25:0]        m0_age5;
-  logic [43:0]        mxx_age5;
-  logic [43:0]        myy_age5;
-  logic signed [44:0] mxy_age5;
+  logic [26:0]        m0_age5;
+  logic [44:0]        mxx_age5;
+  logic [44:0]        myy_age5;
+  logic signed [45:0] mxy_age5;
   logic [9:0]         count_age5;
   logic [7:0]         revs_age5;
   logic [11:0]        peak_age5;
   logic [3:0]         flags_age5;
-  logic [319:0]       old_age5;
+  logic [OLD-1:0]     old_age5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -541,11 +565,11 @@ module linker_banks (
 
   assign full_x_age5  = 64'(sum_x_age5);
   assign full_y_age5  = 64'(sum_y_age5);
-  assign full_xx_age5 = $signed({20'd0, mxx_age5}) + 64'(dx_twice_age5);
-  assign full_yy_age5 = $signed({20'd0, myy_age5}) + 64'(dy_twice_age5);
+  assign full_xx_age5 = $signed({19'd0, mxx_age5}) + 64'(dx_twice_age5);
+  assign full_yy_age5 = $signed({19'd0, myy_age5}) + 64'(dy_twice_age5);
   assign full_xy_age5 = 64'(mxy_age5) + 64'(dx_my_age5) + 64'(dy_sum_age5);
 
-  logic [25:0]        shift_m0_age6;
+  logic [26:0]        shift_m0_age6;
   logic signed [38:0] shift_mx_age6;
   logic signed [38:0] shift_my_age6;
   logic signed [44:0] shift_mxx_age6;
@@ -556,7 +580,7 @@ module linker_banks (
   logic [7:0]         revs_age6;
   logic [11:0]        peak_age6;
   logic [3:0]         flags_age6;
-  logic [319:0]       old_age6;
+  logic [OLD-1:0]     old_age6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,7 +637,19 @@ module linker_banks (
   logic               old_cut;
   logic [2:0]         old_tag;
 
-  assign old_words = stage_forward[6] ? result_words : old_age6;
+  // Folded fields read as zero unless the operation forwards
+  logic [319:0] old_carried;
+
+  always_comb begin
+    old_carried          = '0;
+    old_carried[63:26]   = old_age6[37:0];
+    old_carried[101:64]  = old_age6[75:38];
+    old_carried[119:102] = old_age6[93:76];
+    old_carried[312:301] = old_age6[105:94];
+    old_carried[319:313] = old_age6[112:106];
+  end
+
+  assign old_words = stage_forward[6] ? result_words : old_carried;
   assign old_m0     = old_words[25:0];
   assign old_mx     = old_words[63:26];
   assign old_my     = old_words[101:64];
@@ -629,12 +665,19 @@ module linker_banks (
   assign old_cut    = old_words[316];
   assign old_tag    = old_words[319:317];
 
-  logic signed [63:0] total_m0;
-  logic signed [63:0] total_mx;
-  logic signed [63:0] total_my;
-  logic signed [63:0] total_mxx;
-  logic signed [63:0] total_myy;
-  logic signed [63:0] total_mxy;
+  // Sums at their exact widths, where the top bits tell an overflow
+  logic [27:0]        total_m0;
+  logic signed [39:0] total_mx;
+  logic signed [39:0] total_my;
+  logic signed [45:0] total_mxx;
+  logic signed [45:0] total_myy;
+  logic signed [46:0] total_mxy;
+  logic               over_m0;
+  logic               over_mx;
+  logic               over_my;
+  logic               over_mxx;
+  logic               over_myy;
+  logic               over_mxy;
   logic [10:0]        total_count;
   logic [8:0]         total_revs;
   logic               merge_age6;
@@ -643,12 +686,19 @@ module linker_banks (
   assign merge_age6 = stage_kind[6] == KIND_MERGE;
   assign alloc_age6 = stage_kind[6] == KIND_ALLOC;
 
-  assign total_m0  = 64'($signed({1'b0, old_m0})) + 64'($signed({1'b0, shift_m0_age6}));
-  assign total_mx  = 64'(old_mx) + 64'(shift_mx_age6);
-  assign total_my  = 64'(old_my) + 64'(shift_my_age6);
-  assign total_mxx = 64'($signed({1'b0, old_mxx})) + 64'(shift_mxx_age6);
-  assign total_myy = 64'($signed({1'b0, old_myy})) + 64'(shift_myy_age6);
-  assign total_mxy = 64'(old_mxy) + 64'(shift_mxy_age6);
+  assign total_m0  = {2'b00, old_m0} + {1'b0, shift_m0_age6};
+  assign total_mx  = 40'(old_mx) + 40'(shift_mx_age6);
+  assign total_my  = 40'(old_my) + 40'(shift_my_age6);
+  assign total_mxx = $signed({2'b00, old_mxx}) + 46'(shift_mxx_age6);
+  assign total_myy = $signed({2'b00, old_myy}) + 46'(shift_myy_age6);
+  assign total_mxy = 47'(old_mxy) + 47'(shift_mxy_age6);
+
+  assign over_m0  = total_m0[27:26] != 2'b00;
+  assign over_mx  = total_mx[39:37] != {3{total_mx[39]}};
+  assign over_my  = total_my[39:37] != {3{total_my[39]}};
+  assign over_mxx = total_mxx[45:44] != 2'b00;
+  assign over_myy = total_myy[45:44] != 2'b00;
+  assign over_mxy = total_mxy[46:44] != {3{total_mxy[46]}};
   assign total_count = {1'b0, old_count} + {1'b0, count_age6};
 
   always_comb begin
@@ -664,23 +714,21 @@ module linker_banks (
   logic         add_hit;
   logic [319:0] next_words;
 
-  assign add_hit = clipped(total_m0, 26, 1'b0) || clipped(total_mx, 38, 1'b1)
-                || clipped(total_my, 38, 1'b1) || clipped(total_mxx, 44, 1'b0)
-                || clipped(total_myy, 44, 1'b0) || clipped(total_mxy, 45, 1'b1)
-                || total_count > 11'd1023 || total_revs > 9'd255;
+  assign add_hit = over_m0 || over_mx || over_my || over_mxx || over_myy || over_mxy
+                || total_count[10] || total_revs[8];
 
   always_comb begin
     next_words          = '0;
-    next_words[25:0]    = 26'(clip(total_m0, 26, 1'b0));
-    next_words[63:26]   = 38'(clip(total_mx, 38, 1'b1));
-    next_words[101:64]  = 38'(clip(total_my, 38, 1'b1));
-    next_words[111:102] = total_count > 11'd1023 ? 10'd1023 : total_count[9:0];
-    next_words[119:112] = total_revs > 9'd255 ? 8'd255 : total_revs[7:0];
-    next_words[171:128] = 44'(clip(total_mxx, 44, 1'b0));
+    next_words[25:0]    = over_m0 ? {26{1'b1}} : total_m0[25:0];
+    next_words[63:26]   = over_mx ? {total_mx[39], {37{!total_mx[39]}}} : total_mx[37:0];
+    next_words[101:64]  = over_my ? {total_my[39], {37{!total_my[39]}}} : total_my[37:0];
+    next_words[111:102] = total_count[10] ? 10'd1023 : total_count[9:0];
+    next_words[119:112] = total_revs[8] ? 8'd255 : total_revs[7:0];
+    next_words[171:128] = over_mxx ? {44{!total_mxx[45]}} : total_mxx[43:0];
     next_words[191:172] = stage_anchor_x[6];
-    next_words[235:192] = 44'(clip(total_myy, 44, 1'b0));
+    next_words[235:192] = over_myy ? {44{!total_myy[45]}} : total_myy[43:0];
     next_words[255:236] = stage_anchor_y[6];
-    next_words[300:256] = 45'(clip(total_mxy, 45, 1'b1));
+    next_words[300:256] = over_mxy ? {total_mxy[46], {44{!total_mxy[46]}}} : total_mxy[44:0];
     next_words[312:301] = (old_peak > peak_age6) ? old_peak : peak_age6;
     next_words[313]     = old_sat | flags_age6[0];
     next_words[314]     = old_ovf | flags_age6[1] | flags_age6[3] | shift_hit_age6 | add_hit;
@@ -696,8 +744,6 @@ module linker_banks (
       stage_anchor_y[7] <= '0;
       stage_anchor_x[8] <= '0;
       stage_anchor_y[8] <= '0;
-      stage_anchor_x[9] <= '0;
-      stage_anchor_y[9] <= '0;
     end else begin
       if (stage_valid[6] && stage_kind[6] != KIND_CLOSE) begin
         result_words <= next_words;
@@ -706,8 +752,6 @@ module linker_banks (
       stage_anchor_y[7] <= stage_anchor_y[6];
       stage_anchor_x[8] <= stage_anchor_x[7];
       stage_anchor_y[8] <= stage_anchor_y[7];
-      stage_anchor_x[9] <= stage_anchor_x[8];
-      stage_anchor_y[9] <= stage_anchor_y[8];
     end
   end
 

@@ -25,16 +25,26 @@ module outport (
 
   logic [127:0] send;
   logic [2:0]   send_word;
+  logic         send_valid;
+  logic         out_last;
+  logic [15:0]  skid_data;
+  logic         skid_valid;
+  logic         skid_first;
+  logic         skid_last;
+  logic         bus_open;
   logic [127:0] buffer;
   logic         buffer_full;
   logic         loading;
   logic [1:0]   load_word;
   logic         capturing;
-  logic [1:0]   capture_word;
+  logic         capture_last;
   logic [1:0]   held;
 
-  logic         transfer;
-  logic         last_word;
+  logic         fresh;
+  logic         push;
+  logic         push_last;
+  logic         advance;
+  logic         blocked;
   logic         send_free;
   logic         halted;
   logic         move;
@@ -44,30 +54,90 @@ module outport (
   // --------------------------------------------------------------------------
   // Send register
   // --------------------------------------------------------------------------
-  assign transfer  = out_valid & out_ready;
-  assign last_word = transfer & (send_word == 3'd7);
-  assign send_free = ~out_valid | last_word;
+  // The send register feeds the output stage whenever the skid register is
+  // empty, so it never waits on out_ready. A record whose first word has not
+  // left yet waits while the port is halted, and is loaded again after the
+  // soft reset.
+  assign fresh     = send_valid & (send_word == 3'd0);
+  assign push      = send_valid & ~skid_valid & ~(fresh & halted);
+  assign push_last = push & (send_word == 3'd7);
+  assign send_free = ~send_valid | push_last;
   assign halted    = out_reset_request | out_reset_accept;
   assign move      = buffer_full & send_free & ~halted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send      <= '0;
-      send_word <= 3'd0;
-      out_valid <= 1'b0;
+      send       <= '0;
+      send_word  <= 3'd0;
+      send_valid <= 1'b0;
     end else if (move) begin
-      send      <= buffer;
-      send_word <= 3'd0;
-      out_valid <= 1'b1;
-    end else if (transfer) begin
-      send      <= {send[111:0], 16'd0};
-      send_word <= send_word + 3'd1;
-      out_valid <= ~last_word;
+      send       <= buffer;
+      send_word  <= 3'd0;
+      send_valid <= 1'b1;
+    end else if (push) begin
+      send       <= {send[111:0], 16'd0};
+      send_word  <= send_word + 3'd1;
+      send_valid <= ~push_last;
     end
   end
 
-  assign out_data     = send[127:112];
-  assign fifo_release = last_word;
+  // --------------------------------------------------------------------------
+  // Output stage
+  // --------------------------------------------------------------------------
+  // out_ready only chooses between holding and advancing the output and skid
+  // flags, because it arrives 13 ns into the 20 ns cycle. A word that the
+  // board refuses waits in the skid register, and the send register stops one
+  // cycle later. The first word of a record stays in the skid register while
+  // the port is halted, so that record has not reached the bus.
+  assign advance = ~out_valid | out_ready;
+  assign blocked = skid_valid & skid_first & halted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data  <= '0;
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+      bus_open  <= 1'b0;
+    end else if (advance) begin
+      out_data  <= skid_valid ? skid_data : send[127:112];
+      out_valid <= (skid_valid | push) & ~blocked;
+      out_last  <= skid_valid ? skid_last : (send_word == 3'd7);
+      if ((skid_valid | push) & ~blocked) begin
+        bus_open <= skid_valid ? ~skid_last : (send_word != 3'd7);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (advance & ~blocked) begin
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data  <= '0;
+      skid_first <= 1'b0;
+      skid_last  <= 1'b0;
+    end else if (push) begin
+      skid_data  <= send[127:112];
+      skid_first <= fresh;
+      skid_last  <= (send_word == 3'd7);
+    end
+  end
+
+  // Release one cycle after the eighth word is accepted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_release <= 1'b0;
+    end else begin
+      fifo_release <= out_valid & out_ready & out_last;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Prefetch from the FIFO
@@ -77,7 +147,7 @@ module outport (
   assign start_load   = ~loading & ~capturing & ~buffer_full & ~halted & (fifo_count > {6'd0, held});
   assign fifo_read    = loading;
   assign fifo_address = {fifo_head + {5'd0, held}, load_word};
-  assign loaded       = capturing & (capture_word == 2'd3);
+  assign loaded       = capturing & capture_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,24 +165,19 @@ module outport (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capturing    <= 1'b0;
-      capture_word <= 2'd0;
+      capture_last <= 1'b0;
     end else begin
       capturing    <= loading;
-      capture_word <= load_word;
+      capture_last <= (load_word == 2'd3);
     end
   end
 
-  // SRAM output straight into the buffer
+  // Every SRAM output bit has the one buffer flop as its load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer <= '0;
     end else if (capturing) begin
-      case (capture_word)
-        2'd0:    buffer[127:96] <= fifo_data;
-        2'd1:    buffer[95:64]  <= fifo_data;
-        2'd2:    buffer[63:32]  <= fifo_data;
-        default: buffer[31:0]   <= fifo_data;
-      endcase
+      buffer <= {buffer[95:0], fifo_data};
     end
   end
 
@@ -126,12 +191,12 @@ module outport (
     end
   end
 
-  // Records held in the buffer or the send register
+  // Records held in the buffer, the send register or the output stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 2'd0;
     end else begin
-      held <= held + {1'b0, loaded} - {1'b0, last_word};
+      held <= held + {1'b0, loaded} - {1'b0, fifo_release};
     end
   end
 
@@ -141,7 +206,7 @@ module outport (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_reset_accept <= 1'b0;
-    end else if (out_reset_request & ~out_valid & ~loading & ~capturing) begin
+    end else if (out_reset_request & ~bus_open & ~out_valid & ~fifo_release & ~loading & ~capturing) begin
       out_reset_accept <= 1'b1;
     end
   end

@@ -27,12 +27,15 @@ module recfifo (
   logic [1:0]   write_word;
   logic         take;
   logic         last_write;
+  logic         writing_next;
+  logic [7:0]   written;
+  logic [7:0]   queued_next;
+  logic         full;
 
   logic [7:0]   write_pointer;
   logic [7:0]   write_gray;
   logic [7:0]   read_gray_sync;
   logic [7:0]   read_pointer_sync;
-  logic [7:0]   queued;
 
   logic [7:0]   read_pointer;
   logic [7:0]   read_gray;
@@ -43,11 +46,25 @@ module recfifo (
   // --------------------------------------------------------------------------
   // Write control
   // --------------------------------------------------------------------------
-  assign queued     = write_pointer - read_pointer_sync;
-  assign rec_full   = queued[7] | ~wrst_n;
-  assign rec_ready  = ~writing & ~rec_full;
-  assign take       = rec_valid & rec_ready;
-  assign last_write = writing & (write_word == 2'd3);
+  assign take         = rec_valid & rec_ready;
+  assign last_write   = writing & (write_word == 2'd3);
+  assign writing_next = take | (writing & ~last_write);
+  assign written      = write_pointer + {7'd0, last_write};
+  assign queued_next  = written - read_pointer_sync;
+  assign rec_full     = full;
+
+  // Both flags are registered, so no path runs from the reset net into the
+  // finisher. They hold their reset values for the first cycle after the
+  // reset, and full counts against a read pointer one cycle old.
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      full      <= 1'b1;
+      rec_ready <= 1'b0;
+    end else begin
+      full      <= queued_next[7];
+      rec_ready <= ~writing_next & ~queued_next[7];
+    end
+  end
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin

@@ -39,6 +39,32 @@ module segbuild (
   output logic               hz_valid
 );
 
+  // Kogge-Stone add, written out so that the carry tree does not depend on
+  // how synthesis maps adders. ABC turns a plain adder of this width into a
+  // ripple chain that misses the period.
+  function automatic logic [44:0] prefix_add(input logic [44:0] a, input logic [44:0] b);
+    logic [44:0] generate_bits;
+    logic [44:0] propagate_bits;
+
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 45; span = span * 2) begin
+      generate_bits  = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & ((propagate_bits << span) | ((45'd1 << span) - 45'd1));
+    end
+    return a ^ b ^ (generate_bits << 1);
+  endfunction
+
+  // Accumulator plus both halves of a product, carry-saved into one add
+  function automatic logic [44:0] accumulate(input logic [44:0] sum, input logic [44:0] high, input logic [44:0] low);
+    logic [44:0] saved;
+    logic [44:0] carries;
+
+    saved   = sum ^ high ^ low;
+    carries = (sum & high) | (sum & low) | (high & low);
+    return prefix_add(saved, {carries[43:0], 1'b0});
+  endfunction
+
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     PART = 2'd1,
@@ -508,13 +534,18 @@ module segbuild (
   // ----------------------------------------------------------------------------
   // Stage 4 accumulators and token
   // ----------------------------------------------------------------------------
-  logic signed [37:0] wxx_3;
-  logic signed [37:0] wyy_3;
-  logic signed [37:0] wxy_3;
+  logic [44:0] mx_base;
+  logic [44:0] my_base;
+  logic [44:0] mxx_base;
+  logic [44:0] myy_base;
+  logic [44:0] mxy_base;
 
-  assign wxx_3 = (38'(wxx_high_3) <<< 12) + 38'(wxx_low_3);
-  assign wyy_3 = (38'(wyy_high_3) <<< 12) + 38'(wyy_low_3);
-  assign wxy_3 = (38'(wxy_high_3) <<< 12) + 38'(wxy_low_3);
+  // A new part starts from zero
+  assign mx_base  = load_3 ? '0 : 45'(seg_mx);
+  assign my_base  = load_3 ? '0 : 45'(seg_my);
+  assign mxx_base = load_3 ? '0 : 45'(seg_mxx);
+  assign myy_base = load_3 ? '0 : 45'(seg_myy);
+  assign mxy_base = load_3 ? '0 : seg_mxy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -527,26 +558,23 @@ module segbuild (
       seg_peak <= '0;
       seg_sat  <= 1'b0;
       seg_ovf  <= 1'b0;
-    end else if (load_3) begin
-      seg_m0   <= {10'd0, w_3};
-      seg_mx   <= 34'(wdx_3);
-      seg_my   <= 34'(wdy_3);
-      seg_mxx  <= 44'(wxx_3);
-      seg_myy  <= 44'(wyy_3);
-      seg_mxy  <= 45'(wxy_3);
-      seg_peak <= w_3;
-      seg_sat  <= sat_3;
-      seg_ovf  <= ovf_3;
     end else begin
-      seg_m0   <= seg_m0 + {10'd0, w_3};
-      seg_mx   <= seg_mx + 34'(wdx_3);
-      seg_my   <= seg_my + 34'(wdy_3);
-      seg_mxx  <= seg_mxx + 44'(wxx_3);
-      seg_myy  <= seg_myy + 44'(wyy_3);
-      seg_mxy  <= seg_mxy + 45'(wxy_3);
-      seg_peak <= w_3 > seg_peak ? w_3 : seg_peak;
-      seg_sat  <= seg_sat || sat_3;
-      seg_ovf  <= seg_ovf || ovf_3;
+      seg_mx  <= 34'(prefix_add(mx_base, 45'(wdx_3)));
+      seg_my  <= 34'(prefix_add(my_base, 45'(wdy_3)));
+      seg_mxx <= 44'(accumulate(mxx_base, 45'(wxx_high_3) <<< 12, 45'(wxx_low_3)));
+      seg_myy <= 44'(accumulate(myy_base, 45'(wyy_high_3) <<< 12, 45'(wyy_low_3)));
+      seg_mxy <= accumulate(mxy_base, 45'(wxy_high_3) <<< 12, 45'(wxy_low_3));
+      if (load_3) begin
+        seg_m0   <= {10'd0, w_3};
+        seg_peak <= w_3;
+        seg_sat  <= sat_3;
+        seg_ovf  <= ovf_3;
+      end else begin
+        seg_m0   <= seg_m0 + {10'd0, w_3};
+        seg_peak <= w_3 > seg_peak ? w_3 : seg_peak;
+        seg_sat  <= seg_sat || sat_3;
+        seg_ovf  <= seg_ovf || ovf_3;
+      end
     end
   end
 

@@ -103,3 +103,327 @@ adder map. The remaining paths under it are the 48-bit subtractions of the
 moment phase (``cxx`` to ``cyy``) and the three partial products of the
 multiplier. The FIFO and the port were not timed by the project script,
 since it has one clock of 8.695 ns. Hold was not judged before layout.
+
+2. Sample path
+--------------
+
+2.1 Run
+~~~~~~~
+
+Each of the four sample path units was synthesized alone and timed by
+``scripts/timing/unit_sta.sh UNIT``, with the setup of section 1 and every
+path held to 1.2 ns of slack. The CORDIC was mapped as the core instantiates
+it, with 16 iterations and a 40-bit sideband. ABC maps for 7.2 ns and buffers
+large fanouts with the platform's driver and load, because unbuffered register
+outputs gave clock-to-output times of 4 ns that layout never sees.
+
+The first figures were taken with Yosys's own carry chains. The script now
+maps carry chains with the flow's Kogge-Stone map, because section 1 found for
+the finisher that the flow builds adders about 2 ns faster. Both sets of
+figures are given. The units were changed against the first, slower mapping.
+
+2.2 Cause and fix
+~~~~~~~~~~~~~~~~~
+
+ABC rebuilt every inferred adder above about 30 bits as a ripple chain of
+about 0.2 ns per bit, and merged a carry-select pair back into one adder
+behind the lower carry. The long paths were the 48-bit phase accumulator of
+the coordinate unit, the residual stage of the CORDIC and the 44-bit moment
+accumulators of the segment builder. The first run reported::
+
+    SUMMARY coord, slack in ns, margin 1.2
+      register   -0.288  phase[1]_reg/Q -> phase[35]_reg/D
+    SUMMARY cordic_rot, slack in ns, margin 1.2
+      register   -2.236  residual[3]_reg/Q -> out_x[0]_reg/D
+    SUMMARY segbuild, slack in ns, margin 1.2
+      register   -0.604  wxy_low_3[1]_reg/Q -> seg_mxy[44]_reg/D
+
+The phase now adds its halves by carry select. The upper half plus one and
+the upper increment plus one are kept in registers, so ABC cannot fold the
+two upper adders into one. Saturation is taken from the carry of the selected
+half. The small-period test of the divider is registered when the divider
+starts, and the reload compare is made by halves. The radius base takes the
+carry into a registered copy of its upper 16 bits plus one, which is safe
+because two indexes are never one cycle apart.
+
+The CORDIC's residual stage now forms its two products in one stage and adds,
+rounds and saturates in the next. The stage this needs comes from the gain,
+which moved onto the radius (section 2.4). The output adders and the gain sum
+are written as Kogge-Stone adders.
+
+Each segment accumulator now adds the two halves of its product and its own
+value in one carry-save step and one Kogge-Stone adder, instead of two adders
+in a row. The front end was not changed for timing.
+
+None of these changes moved a latency, and the coordinate unit and the
+segment builder give the same results as before. After the changes the
+script reports::
+
+    SUMMARY coord, slack in ns, margin 1.2
+      register    2.284  phase[25]_reg/Q -> phase[32]_reg/D
+    SUMMARY cordic_rot, slack in ns, margin 1.2
+      register    2.095  residual[5]_reg/Q -> x_turn[24]_reg/D
+    SUMMARY segbuild, slack in ns, margin 1.2
+      register    1.649  load_3_reg/Q -> seg_myy[42]_reg/D
+
+2.3 Results
+~~~~~~~~~~~
+
+The worst register-to-register slack in ns of each unit is given below. The
+first two columns use Yosys's carry chains and the last the flow's map.
+
+==========  ==========  ==========  ===============
+Unit        Before      After       After, flow map
+==========  ==========  ==========  ===============
+frontend    +2.373      +2.237      +2.663
+coord       −0.288      +1.719      +2.284
+cordic_rot  −2.236      +1.639      +2.095
+segbuild    −0.604      +1.439      +1.649
+==========  ==========  ==========  ===============
+
+Before the changes the coordinate unit also missed the margin from an input,
+with +0.577 ns from ``cfg_pitch`` to the radius base. Under the flow map every
+input and output path of the four units now keeps more than 3 ns.
+
+2.4 Area
+~~~~~~~~
+
+The gain stage of the CORDIC held two 27 by 26 bit constant products, about
+4,500 cells. The gain is now applied to the radius in the first stage, as a
+carry-save sum of the ten signed digits of the gain constant, completed by one
+29-bit adder in the second stage. Iteration 0 then only sets the signs of the
+two components. The iterations now work on values 0.61 times as large, so
+each truncation weighs about 1.6 times more in the result. The guard bits
+therefore went from 5 to 6, and *x* and *y* keep their 27 bits. The worst
+error over the 1,380,000 sample revolution is now 0.654 LSB at 12, 16 and 18
+iterations, against 0.659 before.
+
+Yosys built each conditional add or subtract of the iterations as two adders
+and a multiplexer. Each iteration output now adds the shifted operand, inverted
+for a subtraction, with the direction as carry, and the angle path selects the
+arctangent constant before its single adder. This saved about 1,000 cells. The
+front end and the divider take their clamps and compares from the sign of the
+subtraction that they already need.
+
+The number of cells of each unit without buffers and ties follows.
+
+==========  ===========  ==========  ===============
+Unit        Before       After       After, flow map
+==========  ===========  ==========  ===============
+frontend    1,896        1,882       1,962
+coord       5,387        5,949       6,309
+cordic_rot  16,019       11,025      11,956
+segbuild    10,446       10,644      10,763
+Total       33,748       29,500      30,990
+==========  ===========  ==========  ===============
+
+The earlier figure of 15,329 cells for the CORDIC was taken with a 1-bit
+sideband. The core's 40-bit sideband takes 760 flops over the 19 stages and
+carries only fields that the segment builder reads. The timing fixes cost
+about 560 cells in the coordinate unit and 200 in the segment builder.
+
+2.5 Not checked
+~~~~~~~~~~~~~~~
+
+The CORDIC before the changes was not mapped with the flow's adder map,
+because ABC had not finished after 20 minutes. Hold was not judged. The cell
+counts come from this script and not from the flow, which maps full adders to
+their own cells. The chip testbench records depend on the CORDIC's results and
+must be regenerated from the model before the chip bench can pass again.
+
+2. Track linker
+---------------
+
+2.1 Run
+~~~~~~~
+
+The linker was synthesized alone by ``scripts/timing/unit_sta.sh linker`` and
+timed by OpenSTA with the same clock, uncertainty, derate, boundaries and
+1.2 ns margin as the sample path units. The script gained a ``linker`` entry,
+which also reads the slow Liberty views of the two SRAM macros that the linker
+instantiates. The same steps were run by hand with the flow's Booth
+multipliers and Kogge-Stone adder map (``synth -booth -extra-map
+lcu_kogge_stone.v``), because the script's plain mapping builds the shift
+multipliers as ripple arrays that the flow never produces.
+
+2.2 Cause and fix
+~~~~~~~~~~~~~~~~~
+
+Under the plain mapping the worst path was a shift multiplier at age 4, a
+16 by 44 bit product formed in one stage::
+
+    SUMMARY linker, slack in ns, margin 1.2
+      register   -6.152  u_banks.dy_age4[5]_reg/Q -> u_banks.dy_sum_age5[58]_reg/D
+
+Under the flow's mapping the multipliers meet the margin, and the worst paths
+are the controller's. One controller step compares the queue head with the
+window entries (a 27-bit subtraction of the tolerance and a comparison),
+resolves or passes the head entry, removes duplicate roots, picks the newest
+last entry, checks the bank hazards and then drives the link memory, the
+window registers and the free IDs. The path below runs through all of it::
+
+    SUMMARY linker, slack in ns, margin 1.2
+      register   -4.430  window_end[73]_reg/Q -> memory_count[9]_reg/D
+
+The add at age 6 formed each sum in 64 bits and saturated it by comparisons
+with constants. It now adds at the exact width of each field and takes the
+overflow from the top bits, which gives the same results, and its logic after
+the forwarding multiplexer takes about 2.4 ns. The free-ID stack moved only in
+cycles without a release, judged from the controller's decision. It now uses a
+condition taken from registers, so one branch of the controller path ends
+earlier.
+
+2.3 Results
+~~~~~~~~~~~
+
+The worst register-to-register slack in ns is given below for each setup.
+
+=========================  ==========  ==========
+Setup                      Before      After
+=========================  ==========  ==========
+``unit_sta.sh`` Tcl        BEFORE_SCRIPT  AFTER_SCRIPT
+flow Booth and adder map   -4.430      -4.695
+=========================  ==========  ==========
+
+The first column of the flow mapping is the linker after the throughput and
+area changes but before the two timing changes. The difference between the
+two columns of that row lies within the spread of ABC's mapping, since the
+path is the controller's in both. After the change the worst paths per group
+of registers under the flow's mapping are the following.
+
+==================================  ==========
+Registers at the end of the path    Slack (ns)
+==================================  ==========
+free-ID stack and counts            -4.540
+window roots and last entries       -4.397
+link memory enable                  -4.109
+bank result register                -4.161
+join state                          -4.156
+loader                              -2.942
+token queue                         -1.986
+==================================  ==========
+
+The bank result register appears only because ABC buffers the forwarding
+select, which drives 320 multiplexers, as a chain of 33 buffers. The
+architecture's per-slice copies of that select, which the RTL does not have
+yet, remove it.
+
+2.4 Not checked
+~~~~~~~~~~~~~~~
+
+The controller paths miss the margin by about 5.9 ns and were not fixed. The
+remedy is to register the window's overlap and resolution flags and the
+distinct roots one cycle ahead of the decision, as the loader already does
+for the root lookup, and to register the controller's link-memory request
+like the bank request. That moves the decision of a segment one cycle earlier
+in its pipeline and needs the Murphi pipeline model to be run again. Paths
+into the SRAM pins other than the link enable, hold and the SRAM output paths
+were not judged.
+
+4. Output path after the first placement
+----------------------------------------
+
+4.1 Cause
+~~~~~~~~~
+
+The first placement of the chip (slow corner, placement parasitics, ideal clocks) failed in
+the output path, and the worst path of each kind is listed below. Its netlist predates the
+changes of section 1.
+
+==================================  ==================================  ============
+Startpoint                          Endpoint                            Slack (ns)
+==================================  ==================================  ============
+``rst_n``                           ``u_finisher.count_records[25]/D``  -13.51
+``u_finisher.u_shape.rotating/Q``   ``u_linker.cls_obj[4]/D``           -13.47
+``rst_n``                           ``u_recfifo.hold[19]/D``            -10.90
+``u_finisher.moment_step[0]/Q``     ``u_finisher.norm_v[10]/D``         -9.78
+``out_ready``                       ``u_outport.send[45]/D``            -5.03
+``u_outport.out_valid/Q``           ``u_outport.send[45]/D``            -2.70
+``u_rec.u_macro/B_DOUT[6]``         ``u_outport.buffer[38]/D``          -0.15
+==================================  ==================================  ============
+
+The reset paths ran through ``rec_full``, which included ``~wrst_n``. The reset net has
+about 13,500 loads, so that term reached ``rec_ready``, the 128 enables of the FIFO's holding
+register and the finisher's counters late. ``cls_ready`` was an AND of three phase states of
+the finisher and fed the 320 enables of the linker's close register. ``out_ready`` and the
+pad flop ``out_valid`` steered all 128 bits of the send register. Every SRAM output bit drove
+four slices of the prefetch buffer.
+
+4.2 Fix
+~~~~~~~
+
+``rec_full`` and ``rec_ready`` are now flops of the FIFO's write side. They keep their reset
+values for the first cycle after the reset, because no registered state of the domain can
+tell that cycle from the reset itself. The finisher takes each object whole into an input
+register, ``cls_ready`` is a flop that is high while that register is free, and the
+reciprocal starts from the registered ``m0``. The record rate stays at one per 16 cycles.
+
+The output port has a two-register output stage. The send register passes a word on whenever
+the skid register is empty, and ``out_ready`` only chooses between holding and advancing the
+output register, its flags and the registered ``fifo_release``. The SRAM word shifts into the
+prefetch buffer, so each output bit has one load.
+
+In the finisher the shared operand shifter now reads a value and amount registered one step
+ahead, in place of a seven-way multiplexer decoded from ``moment_step``. The centroid reads
+the means from the product register, and the difference ``U`` is formed as ``S - 2 Cyy`` one
+step later, which leaves one fixed input on each adder of the central moments. The four
+48-bit sums of the central moments are kept as nets of their own (``keep``), because ABC
+otherwise merged each with its register multiplexer into a long carry chain. A lone
+registered 48-bit subtraction keeps 2.02 ns under the script, and the same subtraction
+behind a two-way register multiplexer kept 0.67 ns without the attribute and 1.38 ns with it.
+
+4.3 Results
+~~~~~~~~~~~
+
+Each unit was timed by ``scripts/timing/unit_sta.sh``, which now covers the three units.
+The output port is timed on a 20 ns ``clk_out`` with ``out_ready`` arriving 13.1 ns after the
+edge (12 ns at the pad and 1.1 ns through it), and the FIFO on both clocks with the 8 ns
+bound between them. The worst slack in ns and the counts are given below before and after
+the changes. The margin is 1.2 ns.
+
+========  ==========================================  =========  =========
+Unit      Check                                       Before     After
+========  ==========================================  =========  =========
+finisher  worst register path                         -0.136     +0.532
+finisher  endpoints under the margin                  175        26
+finisher  ``moment_step`` to ``norm_u``, ``norm_v``   +0.093     above 1.2
+finisher  input port to register                      +1.471     +2.888
+recfifo   worst register path                         +4.343     +5.386
+recfifo   data endpoints reached from ``wrst_n``      133        0
+outport   ``out_ready`` to register                   +4.255     +5.295
+outport   endpoints reached from ``out_ready``        136        21
+outport   endpoints reached from ``fifo_data``        128        32
+outport   worst register path                         +16.984    +17.029
+========  ==========================================  =========  =========
+
+The finisher's worst path after the change is::
+
+      register    0.532  cxx[1]_reg/Q -> cyy[46]_reg/D
+
+The remaining paths under the margin are the subtraction into ``cyy`` (6 endpoints), the sum
+``S`` into ``cxx`` (2), the subtraction of the product into ``cxy`` (2), the multiplier
+(14), and ``S - 2 Cyy`` into the shifter register (2). ABC maps these sums as carry chains
+of complex gates whatever the carry tree it is given. Mapped at 6000 ps in place of 7200 ps,
+the finisher as it stood before the attribute was added kept the same slacks on these
+paths. Small changes elsewhere in the unit move them by 0.1 to 0.4 ns from one mapping to
+the next, and the removal of one unused net moved the worst path from +0.617 to +0.532 ns.
+
+The size of each unit follows, with cells that exclude buffers and ties.
+
+==========  ============  ===========  ============  ===========
+Unit        Cells before  Cells after  Flops before  Flops after
+==========  ============  ===========  ============  ===========
+finisher    13069         13651        1267          1601
+recfifo     713           832          193           195
+outport     725           897          270           308
+==========  ============  ===========  ============  ===========
+
+The finisher's input register adds 317 flops, and the finisher grows from 186,400 to
+209,600 um2 with the buffers that ABC inserts.
+
+4.4 Not checked
+~~~~~~~~~~~~~~~
+
+The finisher misses the 1.2 ns margin on the paths listed above. The changes have not been
+through placement, so the placed figures of section 4.1 are not yet replaced. Hold was not
+judged, and the path from the ``out_data`` flops to the pads is not in the unit check.

@@ -698,6 +698,13 @@ def case_linker():
         comb.run(starts[9] + 404 + 8 * k, 6, 700)
     shapes.append(("comb", comb))
 
+    # Three defects joined by one run, two merges in one segment
+    three = timeline.blank()
+    for k in range(3):
+        three.run(starts[10] + 560 + 12 * k, 4, 700)
+    three.run(starts[11] + 560, 28, 700)
+    shapes.append(("three", three))
+
     for name, shape in shapes:
         one_record(shape, config, name)
         timeline.overlay(shape)
@@ -764,8 +771,8 @@ def case_envelope():
     """The plan's rates at reset values: a segment every 4 cycles, bridging merges, 30 closes
     in 300 cycles; every record is expected and no drop counter may move."""
     period = 1024
-    timeline, starts = layout(period, 14)
-    script = Script(limit_us=240)
+    timeline, starts = layout(period, 16)
+    script = Script(limit_us=260)
     records = Records()
 
     config = ring.config_from_registers(script.registers)
@@ -782,9 +789,28 @@ def case_envelope():
     for j in range(24):
         timeline.run(starts[7] + 201 + 8 * j, 4, 600)
 
-    # Thirty single-revolution defects whose objects close within 300 cycles
-    for k in range(30):
-        timeline.run(starts[9] + 200 + 10 * k, 3, 900)
+    # Thirty single-revolution defects whose objects close within 300 cycles, three times
+    for revolution in (9, 11, 14):
+        for k in range(30):
+            timeline.run(starts[revolution] + 200 + 10 * k, 3, 900)
+
+    # Object A in one run, then in two prongs, with object B between the prongs from revolution
+    # 11. The segments A, B, A of revolution 12 wait behind the closes, so that the walker
+    # takes them on consecutive cycles and the second update of A is held for the first.
+    timeline.run(starts[9] + 520, 10, 650)
+    for k in (10, 11, 12):
+        timeline.run(starts[k] + 520, 2, 650)
+        timeline.run(starts[k] + 528, 2, 650)
+    for k in (11, 12):
+        timeline.run(starts[k] + 524, 2, 650)
+
+    # Object U in one run, then in two prongs. Segments on either side of the prongs wait
+    # behind the closes, and the walker must resolve both prongs before the second segment.
+    timeline.run(starts[13] + 530, 10, 650)
+    timeline.run(starts[14] + 530, 2, 650)
+    timeline.run(starts[14] + 538, 2, 650)
+    timeline.run(starts[15] + 524, 2, 650)
+    timeline.run(starts[15] + 546, 2, 650)
 
     expected, counters, closes = model(timeline, config, 0, len(timeline))
     records.must(expected)
@@ -794,39 +820,96 @@ def case_envelope():
     return timeline, script, records
 
 
+def radix4_margins(m0):
+    """How far each radix-4 step's trial remainder lies below three divisors, in the reciprocal
+    of m0 that the finisher specification gives (dividend 2^49 - 1, m0 normalized to 26 bits)."""
+    divisor = m0 << (25 - (m0.bit_length() - 1))
+    remainder = (1 << 25) - 1
+    margins = []
+    for _ in range(12):
+        trial = remainder << 2 | 3
+        margins.append(3 * divisor - trial)
+        remainder = trial - min(trial // divisor, 3) * divisor
+    return margins
+
+
 def case_tables():
-    """512 open objects in one revolution, then 840 segments and new defects with none free.
+    """512 open objects and a full segment table with a merge that is not stored, one object
+    whose zeroth moment passes 2^25, then 512 open objects again with closes and allocations
+    close together.
 
     The revolution is 8800 samples so that the 512 closes come no faster than one every 17
     cycles, inside the finisher's rate.
     """
     period = 8800
-    timeline, starts = layout(period, 4, tail=6000)
-    script = Script(limit_us=420)
+    timeline, starts = layout(period, 11, tail=1500)
+    script = Script(limit_us=1000)
     records = Records()
 
     config = script.configure(track_writes(period, tolerance=1))
 
-    # Revolution 1: 512 isolated defects, every object in use
-    positions = [72 + 17 * k for k in range(512)]
-    for position in positions:
-        timeline.run(starts[1] + position, 7, 600)
+    # Object A in one run, then in two prongs, with objects B and C between the prongs of
+    # revolution 3
+    timeline.run(starts[1] + 8740, 20, 650)
+    for k in (2, 3):
+        timeline.run(starts[k] + 8740, 2, 650)
+        timeline.run(starts[k] + 8758, 2, 650)
+    timeline.run(starts[3] + 8747, 2, 650)
+    timeline.run(starts[3] + 8752, 2, 650)
 
-    # Revolution 2: new defects at the start, and 832 segments continuing the objects
+    # Revolution 3: 508 isolated defects, so that with A, B and C the table holds 512 entries
+    # and 511 objects are open
+    positions = [72 + 17 * k for k in range(508)]
+    for position in positions:
+        timeline.run(starts[3] + position, 7, 600)
+
+    # Revolution 4: new defects at the start, and 828 segments continuing the objects
     for k in range(8):
-        timeline.run(starts[2] + 2 + 8 * k, 2, 600)
+        timeline.run(starts[4] + 2 + 8 * k, 2, 600)
     for k, position in enumerate(positions):
-        base = starts[2] + position
+        base = starts[4] + position
         if k < 320:
             timeline.run(base, 2, 700)
             timeline.run(base + 5, 2, 700)
         else:
             timeline.run(base, 7, 700)
 
+    # With the table full, a segment joins the first prong of A to B, so A must close after C,
+    # with its second prong, whose entry is newer than that of B
+    timeline.run(starts[4] + 8740, 9, 700)
+    timeline.run(starts[4] + 8758, 2, 700)
+
+    # A run across the index whose first part finds the table full, so its second part opens
+    # an object of its own
+    timeline.run(starts[5] - 6, 12, 700)
+
+    # Revolution 6: 8196 samples of one object, with a zeroth moment at which a radix-4 step of
+    # the reciprocal finds its trial remainder less than 64 below three divisors
+    heavy = 8195 * 4095 + 1700
+    timeline.run(starts[6] + 100, 4000, 2200)
+    timeline.set(starts[6] + 4100, 978, 978)
+    timeline.run(starts[6] + 4101, 4195, 2200)
+
+    # Revolution 8: 512 objects open again. Eight of them close together in revolution 9, and
+    # six new objects right behind them take IDs that are still in the close queue.
+    cluster = [72 + 5 * k for k in range(8)]
+    spread = [160 + 17 * k for k in range(504)]
+    for position in cluster + spread:
+        timeline.run(starts[8] + position, 2, 600)
+    for position in spread:
+        timeline.run(starts[9] + position, 2, 700)
+    for k in range(6):
+        timeline.run(starts[9] + 116 + 5 * k, 2, 700)
+
     expected, counters, closes = model(timeline, config, 0, len(timeline))
     records.must(expected)
     if not counters["DROP_NOFREE"] or not counters["DROP_TABLE"]:
         raise ValueError("tables case does not fill the tables: %r" % counters)
+    if not any((record >> 56) & 0xFFFFFF == 0xFFFFFF and (record >> 18) & 0x3FF == 1023
+               for record in expected):
+        raise ValueError("the heavy object does not saturate its area and count")
+    if not any(0 < margin <= 64 for margin in radix4_margins(heavy)):
+        raise ValueError("no radix-4 step of the reciprocal of %d is near a digit boundary" % heavy)
 
     final_counters(script, timeline, closes, counters)
     script.end()
@@ -991,13 +1074,41 @@ def case_range():
     return timeline, script, records
 
 
+def phase_records(timeline, config, restart, cut, margin=150):
+    """Records of a phase from a converter start to a core reset at cut.
+
+    No object may close near the cut, and the records must not move with the start.
+    """
+    records, _, closes = model(timeline, config, restart, cut)
+    if any(close > cut - margin for close in closes):
+        raise ValueError("an object closes within %d conversions of the reset at %d" % (margin, cut))
+    for other in (restart - 40, restart + 40):
+        if model(timeline, config, other, cut)[0] != records:
+            raise ValueError("records depend on the restart point near %d" % restart)
+    return records
+
+
+def restart_with(script, writes, at):
+    """Core reset at conversion at, with configuration writes while the core is in reset."""
+    script.wait_conversion(at - 190)
+
+    def configure():
+        for name, data in writes.items():
+            script.write(name, data)
+
+    restart = core_reset(script, 30, configure)
+    return restart, ring.config_from_registers(script.registers)
+
+
 def case_coord():
-    """Revolutions of changing length, elongated defects, runs cut at the index and at max_run."""
+    """Revolutions of changing length, elongated defects, runs cut at the index and at max_run,
+    then the radius at its limits, a short revolution and a seam with too many tail entries."""
     lengths = [1024, 1024, 1025, 1225, 1225, 1024, 1023, 1100, 1300, 1300, 1300, 1300]
-    lengths += [1024] * 14
+    lengths += [1024] * 33
+    lengths[41] = 480
     timeline = Timeline(160 + sum(lengths) + 1500)
     starts = timeline.revolutions(160, lengths)
-    script = Script(limit_us=400)
+    script = Script(limit_us=720)
     records = Records()
 
     config = script.configure({"RADIUS0": 0x00300, "PITCH": 0x008000, "RUN": 0x0010_0202,
@@ -1037,8 +1148,61 @@ def case_coord():
     timeline.run(starts[seam + 13] - 12, 6, 650)
     timeline.run(starts[seam + 13] + 2, 6, 650)
 
-    expected, counters, closes = model(timeline, config, 0, len(timeline))
-    records.must(expected)
+    # ------------------------------------------------------------------------
+    # Offsets past their clamps, and six tail entries at one index
+    # ------------------------------------------------------------------------
+    # About 670 LSB between samples, so a run of two is exact and one of six clamps
+    # its offsets. The 70-sample run spans more than 32768 LSB from its anchor.
+    first_cut = starts[26] + 500
+    records.must(phase_records(timeline, config, 0, first_cut))
+    restart, config = restart_with(script, {"RADIUS0": 0x17E00, "PITCH": 0xFFF000,
+                                            "TOLERANCE": angle_samples(32, 1024)}, first_cut)
+    for j in range(20):
+        timeline.run(starts[28] + 200 + 12 * j, 6 if j % 2 else 2, 900 + 10 * j)
+    timeline.run(starts[28] + 600, 70, 700)
+    for j in range(6):
+        timeline.run(starts[30] - 24 + 4 * j, 2, 800)
+    timeline.run(starts[30] + 2, 2, 800)
+
+    second_cut = starts[32] + 500
+    phase = phase_records(timeline, config, restart, second_cut)
+    if len({record & 1 for record in phase}) != 2:
+        raise ValueError("offset phase does not mix clamped and exact records")
+    records.must(phase)
+    _, counters, _ = model(timeline, config, restart, starts[31] + 230)
+    if counters["DROP_SEAM"] != 2:
+        raise ValueError("tail entries give %d forced resolutions" % counters["DROP_SEAM"])
+    script.wait_conversion(starts[31] + 40)
+    script.counters({"DROP_SEAM": counters["DROP_SEAM"], "RECORDS": counters["RECORDS"]})
+
+    # ------------------------------------------------------------------------
+    # Radius at its limit, with the pitch carried into the upper base
+    # ------------------------------------------------------------------------
+    restart, config = restart_with(script, {"RADIUS0": 0xFF800, "PITCH": 0xFFF000,
+                                            "TOLERANCE": angle_samples(4, 1024)}, second_cut)
+    for k in range(34, 37):
+        timeline.run(starts[k] + 256, 3, 800)
+        timeline.run(starts[k] + 768, 3, 800)
+        timeline.run(starts[k] + 900 + 10 * (k - 34), 4, 800)
+
+    third_cut = starts[38] + 500
+    records.must(phase_records(timeline, config, restart, third_cut))
+
+    # ------------------------------------------------------------------------
+    # Wafer centre, and a revolution of 480 samples
+    # ------------------------------------------------------------------------
+    # A part of one hot sample spans max_run before its run ends, and is dropped
+    restart, config = restart_with(script, {"RADIUS0": 0x00000, "PITCH": 0x000000,
+                                            "RUN": 0x0004_0602}, third_cut)
+    for k in range(40, 44):
+        timeline.run(starts[k] + 100, 2 + k % 3, 700 + 40 * k)
+        timeline.run(starts[k] + 300 - 4 * (k % 2), 6, 900)
+        timeline.set(starts[k] + 200, 900, 900)
+    timeline.run(starts[42] + 700, 5, 800)
+    after, counters, closes = steady_start(timeline, config, restart)
+    if any(record >> 40 & 0xFFFF for record in after):
+        raise ValueError("an object at the wafer centre has a shape")
+    records.must(after)
 
     final_counters(script, timeline, closes, counters)
     script.end()

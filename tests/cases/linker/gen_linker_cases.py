@@ -318,6 +318,32 @@ def case_rate_mixed(gap):
     return 0, finish(tokens)
 
 
+def case_stack():
+    # 512 objects close at one index, so their IDs go down the free stack into the link
+    # memory, and new objects then take them back one every four cycles
+    tokens = [segment(64 + 15 * k, 65 + 15 * k, k, 0, gap=12) for k in range(512)]
+    tokens += [index(), index()]
+    tokens += [segment(8 * k, 8 * k + 1, k, 2, gap=(3000 if k == 0 else 3)) for k in range(600)]
+    return 0, finish(tokens)
+
+
+def case_rate_open_close(gap):
+    # Every segment opens an object and the one before it in the last revolution closes
+    tokens = []
+    for revolution in range(6):
+        offset = (revolution % 2) * 4
+        tokens += [segment(8 * k + offset, 8 * k + offset + 1, k, revolution, gap=gap) for k in range(250)]
+        tokens.append(index(gap))
+    return 0, finish(tokens)
+
+
+def case_rate_merge_chain(gap):
+    # At a tolerance of one sample every segment bridges two objects of the last revolution
+    tokens = [segment(4 * k, 4 * k + 1, k, 0, gap=gap) for k in range(300)] + [index(gap)]
+    tokens += [segment(4 * k + 2, 4 * k + 3, k, 1, gap=gap) for k in range(300)] + [index(gap)]
+    return SAMPLE, finish(tokens)
+
+
 CASES = {
     'basic': case_basic,
     'r1_disc': case_r1_disc,
@@ -340,7 +366,10 @@ CASES = {
     'unstored_close': case_unstored_close,
     'loader_race': case_loader_race,
     'rate_continue': lambda: case_rate_continue(3),
-    'rate_mixed': lambda: case_rate_mixed(4),
+    'stack': case_stack,
+    'rate_mixed': lambda: case_rate_mixed(3),
+    'rate_open_close': lambda: case_rate_open_close(3),
+    'rate_merge_chain': lambda: case_rate_merge_chain(3),
 }
 
 # Rate sweeps, written only when named on the command line
@@ -348,6 +377,8 @@ RATE_CASES = {}
 for rate_gap in range(2, 9):
     RATE_CASES['rate_continue_%d' % rate_gap] = lambda gap=rate_gap: case_rate_continue(gap)
     RATE_CASES['rate_mixed_%d' % rate_gap] = lambda gap=rate_gap: case_rate_mixed(gap)
+    RATE_CASES['rate_open_close_%d' % rate_gap] = lambda gap=rate_gap: case_rate_open_close(gap)
+    RATE_CASES['rate_merge_chain_%d' % rate_gap] = lambda gap=rate_gap: case_rate_merge_chain(gap)
 
 
 # ----------------------------------------------------------------------------

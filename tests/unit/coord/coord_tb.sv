@@ -121,8 +121,9 @@ module coord_tb;
         stage_index = index_pulse(cycle, count);
         if (cycle >= 0 && cycle < count) begin
           if (sample_force[cycle] != 0) begin
-            dut.period = 25'(sample_period[cycle]);
-            dut.phase  = 48'(sample_phase[cycle]);
+            dut.period      = 25'(sample_period[cycle]);
+            dut.phase       = 48'(sample_phase[cycle]);
+            dut.phase_carry = 25'((sample_phase[cycle] >> 24) + 1);
           end
           sample_valid = 1'b1;
           sample_w     = 12'(sample_weight[cycle]);

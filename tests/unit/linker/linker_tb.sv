@@ -115,8 +115,8 @@ module linker_tb;
       forwards += int'(dut.issue_valid && dut.issue_forward);
       holds += int'((dut.state == dut.STATE_UPDATE || dut.state == dut.STATE_MERGE) && !dut.control_issue);
       merges += int'(dut.merge_now);
-      retires += int'(dut.sweeper == dut.SWEEPER_APPEND && dut.sweep_finish);
-      for (int age = 3; age <= 9; age++) begin
+      retires += int'(dut.sweeper == dut.SWEEPER_RELEASE && dut.sweep_finish);
+      for (int age = 3; age <= 8; age++) begin
         if (dut.u_banks.stage_valid[age] && dut.u_banks.stage_valid[2] && dut.u_banks.stage_kind[2] != 2'd3
             && dut.u_banks.stage_kind[age] != 2'd3 && dut.u_banks.stage_target[age] == dut.u_banks.stage_target[2]) begin
           anchor_forwards++;
@@ -259,7 +259,7 @@ module linker_tb;
     while (quiet < 200) begin
       @(posedge clk);
       if (dut.queue_empty && dut.state == dut.STATE_IDLE && !cls_valid && dut.close_level == 3'd0
-          && dut.close_inflight == 2'd0 && !dut.next_valid) begin
+          && dut.close_inflight == 2'd0) begin
         quiet++;
       end else begin
         quiet = 0;

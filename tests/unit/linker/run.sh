@@ -7,7 +7,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/unit/linker}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CASES=${CASES:-"basic r1_disc r1_arms r1_chord r4_alternate r4_merge_survivor r4_hold join murphi seam saturate retire burst loader_race unstored_close r8_particles r8_dense random1 random2 random3 rate_continue rate_mixed"}
+CASES=${CASES:-"basic r1_disc r1_arms r1_chord r4_alternate r4_merge_survivor r4_hold join murphi seam saturate retire burst loader_race unstored_close r8_particles r8_dense random1 random2 random3 stack rate_continue rate_mixed rate_open_close rate_merge_chain"}
 
 # Build
 mkdir -p "$BUILD"

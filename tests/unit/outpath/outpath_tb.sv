@@ -185,8 +185,9 @@ module outpath_tb;
       since_offer <= 0;
     end
 
-    // Same-edge checks of the write port
-    if (!rst_core_n && (rec_ready || !rec_full)) begin
+    // Same-edge checks of the write port. The reset net starts low without an
+    // edge, so the flops take their reset values only at the first clock edge.
+    if (core_cycle > 0 && !rst_core_n && (rec_ready || !rec_full)) begin
       fail("write side takes records while in reset");
     end
   end
@@ -468,11 +469,16 @@ module outpath_tb;
     in_flight = -1;
     #30;
     rst_n = 1'b1;
+    // The write side reports full for one more cycle, then takes records
     while (!rst_core_n) begin
       @(posedge clk_core);
     end
-    if (!rec_ready) begin
-      fail("record not taken in the first cycle after the write side reset");
+    if (rec_ready || !rec_full) begin
+      fail("write side open in the first cycle after its reset");
+    end
+    @(posedge clk_core);
+    if (!rec_ready || rec_full) begin
+      fail("write side not open in the second cycle after its reset");
     end
     core_cycles(400);
     drain();

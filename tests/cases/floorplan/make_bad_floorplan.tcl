@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# make_bad_floorplan.tcl : placed design with one fault per floorplan target
+# ----------------------------------------------------------------------------
+
+# Generates the bad input of the floorplan check from the placed database.
+# Each fault below must show in the check's report under the name listed in
+# bad_floorplan.expected.
+read_db $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# orientation: u_obj2 turned so that its pins face the north edge
+foreach inst [$block getInsts] {
+  if { [regexp {(^|[./])u_obj2([./]|$)} [$inst getName]] } {
+    $inst setOrient R0
+  }
+}
+
+# keepout: one cell moved into the converter's halo
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "beauly_adc" } {
+    set converter [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isCore] } {
+    $inst setLocation [expr { [$converter xMax] + 10 * $dbu }] [$converter yMin]
+    break
+  }
+}
+
+# chain: the scan data input of the second flop on chain 2 left open
+set net [[[$block findInst u_pad_scan_in_2] findITerm p2c] getNet]
+foreach iterm [$net getITerms] {
+  if { [[$iterm getMTerm] getName] eq "SCD" } {
+    set first [$iterm getInst]
+  }
+}
+foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+  if { [[$iterm getMTerm] getName] eq "SCD" } {
+    $iterm disconnect
+    break
+  }
+}
+
+# pin_side: the scan_en pin moved to the north edge
+set pin [lindex [[$block findBTerm scan_en] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set rect [list [$box xMin] [expr { [[$block getDieArea] yMax] - 100 * $dbu }] [$box xMax] \
+  [expr { [[$block getDieArea] yMax] - 30 * $dbu }]]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create [$block findBTerm scan_en]]
+odb::dbBox_create $pin $layer {*}$rect
+$pin setPlacementStatus FIRM
+
+write_db $::env(BAD_ODB)
