@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# converter_straps.tcl : converter supply straps and analog pad straps
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set top1  [$tech findLayer TopMetal1]
+set top2  [$tech findLayer TopMetal2]
+set via   [$tech findVia TopVia2EWNS]
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "beauly_adc" } {
+    set converter $inst
+  }
+}
+set box [$converter getBBox]
+
+proc um { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Pin rectangles of a converter terminal on one layer, in die coordinates.
+# The converter is always placed R0, so its pins only shift.
+proc pin_boxes { iterm layer } {
+  lassign [[$iterm getInst] getLocation] x y
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if { [$shape getTechLayer] eq $layer } {
+        lappend boxes [list [expr { $x + [$shape xMin] }] [expr { $y + [$shape yMin] }] \
+                            [expr { $x + [$shape xMax] }] [expr { $y + [$shape yMax] }]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# ----------------------------------------------------------------------------
+# Digital supply straps
+# ----------------------------------------------------------------------------
+
+# The TopMetal2 stripes of the core grid end at the halo. Each one that lies
+# in front of dvdd or dvss on its own net is carried across the halo, and a
+# TopMetal1 stub from the pin meets it just outside the macro.
+set stub_end [expr { [$box xMax] + [um 12] }]
+set straps 0
+foreach pin {dvdd dvss} {
+  set iterm [$converter findITerm $pin]
+  set net   [$iterm getNet]
+  set swire [odb::dbSWire_create $net ROUTED]
+  lassign [lindex [pin_boxes $iterm $top1] 0] pin_x0 pin_y0 pin_x1 pin_y1
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if { [$shape isVia] || [$shape getTechLayer] ne $top2 || [$shape getDX] < [$shape getDY] } {
+        continue
+      }
+      if { [$shape yMin] < $pin_y0 || [$shape yMax] > $pin_y1 || [$shape xMin] < [$box xMax] } {
+        continue
+      }
+      if { [$shape xMin] > [$box xMax] + [um [expr { 2 * $::env(CONVERTER_HALO) }]] } {
+        continue
+      }
+      set y0 [$shape yMin]
+      set y1 [$shape yMax]
+      odb::dbSBox_create $swire $top2 [expr { [$box xMax] + [um 2] }] $y0 [$shape xMin] $y1 STRIPE
+      odb::dbSBox_create $swire $top1 $pin_x0 $y0 $stub_end $y1 STRIPE
+      for { set x [expr { [$box xMax] + [um 4] }] } { $x <= $stub_end - [um 2] } { incr x [um 2.2] } {
+        for { set y [expr { $y0 + [um 1.2] }] } { $y <= $y1 - [um 1.2] } { incr y [um 2.2] } {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+      }
+      incr straps
+    }
+  }
+}
+puts "Converter supply: $straps straps to dvdd and dvss"
+
+# ----------------------------------------------------------------------------
+# Analog straps
+# ----------------------------------------------------------------------------
+
+# Each bond pad of the converter span is joined to its pin by a TopMetal2
+# strap. Pads and pins are both in pin order, so straps that jog further
+# from the centre turn closer to the macro and none cross.
+set width [um 20]
+set pads  {}
+foreach inst [$block getInsts] {
+  if { [string match u_pad_adc_* [$inst getName]] } {
+    lappend pads [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set pads [lsort -integer -index 0 $pads]
+set i 0
+foreach entry $pads {
+  set pad   [lindex $entry 1]
+  set iterm [$pad findITerm pad]
+  set net   [$iterm getNet]
+  set target ""
+  foreach candidate [$net getITerms] {
+    if { [$candidate getInst] eq $converter } {
+      set target $candidate
+    }
+  }
+  lassign [lindex [pin_boxes $target $top2] 0] pin_x0 pin_y0 pin_x1 pin_y1
+  set pad_box [$pad getBBox]
+  set pad_y   [expr { ([$pad_box yMin] + [$pad_box yMax]) / 2 }]
+  set pin_y   [expr { ($pin_y0 + $pin_y1) / 2 }]
+  set turn    [expr { [$pad_box xMax] + [um 20] + abs($i - 4) * [um 30] }]
+  set swire   [odb::dbSWire_create $net FIXED]
+  odb::dbSBox_create $swire $top2 [expr { [$pad_box xMax] - [um 10] }] [expr { $pad_y - $width / 2 }] \
+    [expr { $turn + $width / 2 }] [expr { $pad_y + $width / 2 }] STRIPE
+  odb::dbSBox_create $swire $top2 [expr { $turn - $width / 2 }] [expr { min($pad_y, $pin_y) - $width / 2 }] \
+    [expr { $turn + $width / 2 }] [expr { max($pad_y, $pin_y) + $width / 2 }] STRIPE
+  odb::dbSBox_create $swire $top2 [expr { $turn - $width / 2 }] [expr { $pin_y - $width / 2 }] \
+    $pin_x1 [expr { $pin_y + $width / 2 }] STRIPE
+  incr i
+}
+puts "Converter analog: $i straps from bond pads to pins"

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# cts.mk : clock tree and post-tree repair settings
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+
+# Timing is repaired in the hook, once the SDC is read on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+export FLOW_SDC               = $(SDC_FILE)
+export POST_CTS_TCL           = $(FLOW_TCL)/post_cts.tcl

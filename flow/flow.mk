@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# flow.mk : ORFS stages into build/flow, restarted by content hash
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_DIR  ?= build/flow
+NUM_CORES ?= 6
+PLATFORM   = ihp-sg13g2
+WORK       = $(abspath $(FLOW_DIR))
+RESULTS    = $(WORK)/results/$(PLATFORM)/beauly_chip/base
+LOGS       = $(WORK)/logs/$(PLATFORM)/beauly_chip/base
+OBJECTS    = $(WORK)/objects/$(PLATFORM)/beauly_chip/base
+STAMPS     = $(WORK)/stamps
+
+# Overrides given on the command line reach ORFS and the stamps alike
+OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($(name))))
+ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+             WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
+
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad picture final clean FORCE
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+SYNTH_INPUTS     = flow/config.mk flow/synth.mk $(sort $(wildcard $(or $(RTL_DIR),rtl)/*.sv)) \
+                   $(wildcard constraints/*.sdc) $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lib) \
+                   $(SDC_FILE)
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/floorplan_hooks.tcl \
+                   flow/macros.tcl flow/macro_rows.tcl flow/scan_swap.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
+                   $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
+PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
+FINAL_INPUTS     = flow/cts.mk flow/route.mk flow/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of its stage's inputs and of the stage before. It is
+# rewritten only when that hash changes, so make's dates follow content.
+define stamp
+@mkdir -p $(STAMPS)
+@cat $(2) | sha256sum > $(1).new
+@echo '$(OVERRIDES)' >> $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS) $<)
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stamp,$@,$(PLACE_INPUTS) $<)
+
+$(STAMPS)/final.hash: $(STAMPS)/place.hash FORCE
+	$(call stamp,$@,$(FINAL_INPUTS) $<)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth:     $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb
+final:     $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	rm -f $(RESULTS)/1_*
+	$(ORFS) synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts do-route do-finish
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+check-place: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=check_place
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(RESULTS)/3_place.odb
+
+# The bad floorplan must fail the check on every fault that it carries. Its
+# routing layer fault is a setting, so it is given on the command line.
+check-floorplan-bad: place
+	$(ORFS) run RUN_SCRIPT=$(abspath tests/cases/floorplan/make_bad_floorplan.tcl) \
+	  RUN_LOG_NAME_STEM=make_bad_floorplan BAD_ODB=$(RESULTS)/bad_floorplan.odb
+	! $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_bad_floorplan \
+	  CHECK_ODB=$(RESULTS)/bad_floorplan.odb MAX_ROUTING_LAYER=TopMetal2
+	@for check in $$(cat tests/cases/floorplan/bad_floorplan.expected); do \
+	  grep -q "^FAIL $$check " $(LOGS)/check_bad_floorplan.log || { echo "missed fault: $$check"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every fault was found"
+
+picture: place
+	$(ORFS) 3_place.odb.def $(OBJECTS)/klayout.lyt
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_place.odb.def $(OBJECTS)/klayout.lyt \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp $(RESULTS)/3_place.png
+
+clean:
+	rm -rf $(WORK)
+
+FORCE:

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# place.mk : global and detailed placement settings
+# ----------------------------------------------------------------------------
+
+# Scan is stitched after global placement, so timing-driven placement would
+# judge paths that are still being rewired.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Hooks
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/post_detail_place.tcl
