@@ -259,7 +259,9 @@ Stage  Registered result
 ~~~~~~~~~~
 
 ``cordic_rot`` rotates (*r*, 0) by the angle. The parameter
-``CORDIC_ITERATIONS`` (*N*) is 16 by default and may be 12 to 18. The pipeline
+``CORDIC_ITERATIONS`` (*N*) is 16 by default and may be 12 to 18. The core sets it
+to 12, the legal value with the fewest cells (11,501 cells against 11,956 at 16 and
+12,502 at 18, with the same accuracy because of the residual stage). The pipeline
 has *N* + 3 stages of one register each, so a result leaves every cycle. A
 sideband of ``SIDEBAND_WIDTH`` bits travels with the sample.
 

@@ -8,6 +8,9 @@ import linker
 import ring
 import samplepath
 
+# Stages of the CORDIC, as beauly_core sets them
+CORDIC_ITERATIONS = 12
+
 DROP_COUNTERS = ("DROP_QUEUE", "DROP_NOFREE", "DROP_TABLE", "DROP_CLOSE", "DROP_FIFO", "DROP_SEAM")
 
 
@@ -51,7 +54,7 @@ def run(config, samples, timed=False):
     each a dict with the converter levels a and b, index and gate. With timed set, the used
     sample at which each record's object closes is returned as well.
     """
-    tokens, sample_counters, trace = samplepath.run_samples(config, samples)
+    tokens, sample_counters, trace = samplepath.run_samples(config, samples, CORDIC_ITERATIONS)
     closed, link_counters, close_samples = link_timed(config, with_horizon(tokens, trace))
     records = []
     for object_id, fields in closed:

@@ -40,7 +40,7 @@ module beauly_core (
   output logic        status_error
 );
 
-  localparam int CORDIC_ITERATIONS = 16;
+  localparam int CORDIC_ITERATIONS = 12;
   localparam int SIDEBAND_WIDTH    = 40;
 
   // --------------------------------------------------------------------------
