@@ -321,7 +321,7 @@ below.
    * - Merge and close of one object
      - A close read waits while any update or merge of that object is in flight, so the record holds them all. An absorbed object is never closed itself, and its ID is freed later.
    * - Close queue full
-     - The object is freed without a record, and DROP_CLOSE counts it.
+     - The close waits, holding the linker, while the token queue has room. Only when both queues are full is the object freed without a record, and DROP_CLOSE counts it.
    * - Linker queue full
      - The segment is dropped, and DROP_QUEUE counts it. An index token is never lost.
    * - Record FIFO full
