@@ -6,7 +6,7 @@ interface ``ringif`` holds the register file on ``clk_ring`` and hands configura
 core and counters back to the ring. The reset generator ``rstgen`` derives the reset of every
 domain. ``beauly_core`` joins the units, and ``beauly_chip`` adds the pad ring and the
 converter. The register map, the ring frames and the reset behaviour at the pins are given in
-the interface specification.
+the interface specification (sections 2 and 3).
 
 Ring interface
 --------------
@@ -50,7 +50,7 @@ ring L + 3 or L + 4       transfer complete, a pending write starts the next one
 
 The holding register is static from the request toggle to the acknowledge, which covers the
 core's sampling of it. The copy into ``cfg_*`` is the only path from the holding register, so
-a ring write can never change the configuration in the middle of a copy. The holding register
+a ring write cannot change the configuration in the middle of a copy. The holding register
 takes 154 flops and the core copy another 154.
 
 Snapshot handshake
@@ -64,11 +64,21 @@ read multiplexer. They are static from the acknowledge to the next request, and 
 multiplexer gives 0 for addresses 0x10 to 0x1F while STATUS bit 3 is set, so no ring flop
 samples them while they can change.
 
+Clock gating of the copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration copy and the counter copy change only when a handshake arrives, so each
+is clocked through a ``clkgate`` whose enable is the pending copy (request differs from
+acknowledge). The gate's test enable is ``scan_en``, so scan shift clocks every copy flop.
+Both gates also stay open from a reset to the first clock edge after it, which makes the
+copies load their reset values in a simulation that starts in reset. ``clkgate`` is an
+enable latch, open while the clock is low, and an AND gate.
+
 Crossings
 ~~~~~~~~~
 
-The crossings of ``ringif`` are listed below. Each is bounded in the constraints by a maximum
-delay of 8 ns without clock latency, with no hold check.
+The crossings of ``ringif`` are listed below. Each is bounded in the constraints by the
+crossing bound of section 10, without clock latency and with no hold check.
 
 ===================================  ============  ============  ==============================================
 Signals                              From          To            Scheme
@@ -132,7 +142,7 @@ Output              Domain        Built from
 handshakes, the soft-reset synchronizers and the FIFO write pointer. ``rst_out_ptr_n`` resets
 the FIFO read pointer, its synchronizer, the ``out_reset`` synchronizer and
 ``out_reset_taken``. ``core_reset`` reaches ``rst_core_n`` four core edges after it changes in
-the ring domain, and the core domain never leaves reset while the bit is set.
+the ring domain, and the core domain stays in reset while the bit is set.
 
 The output domain is reset only between records. The synchronized ``out_reset`` level is
 passed to the output port as ``out_reset_request``. The port finishes its record and then
@@ -174,11 +184,10 @@ Instance        Module          Clock            Reset
 ``u_outport``   ``outport``     output           ``rst_out_n``
 ==============  ==============  ===============  =====================================================
 
-The CORDIC runs 16 iterations. Its sideband carries the sample fields (valid, index, angle
+The CORDIC runs 12 iterations (``CORDIC_ITERATIONS``). Its sideband carries the sample fields (valid, index, angle
 valid, saturation, weight and angle, 40 bits) alongside the rotation. The converter's clock
 pin is driven from ``clk_core`` in the core, so that it is a sink of the core tree.
-``status_active`` is a core register set while angles are valid and the linker's free list is
-built. ``status_error`` is a core register set while any of the six drop counters is non-zero,
+``status_active`` is a core register set while angles are valid. ``status_error`` is a core register set while any of the six drop counters is non-zero,
 and both are cleared by ``rst_core_n``. ``scan_out`` is tied to 0 in the RTL, since the chains
 are stitched in the layout flow.
 

@@ -132,6 +132,7 @@ module beauly_core (
     .ctrl_out_reset    (ctrl_out_reset),
     .clk_core          (clk_core),
     .rst_core_cfg_n    (rst_core_cfg_n),
+    .scan_en           (scan_en),
     .status_active     (status_active),
     .status_error      (status_error),
     .count_samples     (count_samples),

@@ -8,12 +8,18 @@ module clkgate (
   output logic gclk
 );
 
-  // Kit latch-based gate, so the tree builder sees one gating cell
-  sg13g2_slgcp_1 u_gate (
-    .CLK  (clk),
-    .GATE (enable),
-    .SCE  (test_enable),
-    .GCLK (gclk)
-  );
+  logic enable_latched;
+
+  // Enable latch, open while the clock is low, so the gated clock cannot glitch.
+  // Written as a latch and a gate rather than the kit's gating cell, whose Verilog
+  // model drives its output from the timing checks' delayed clock and stays low
+  // in a simulator that ignores specify blocks.
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gclk = clk & enable_latched;
 
 endmodule

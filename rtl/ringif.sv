@@ -14,6 +14,7 @@ module ringif (
   // Core domain
   input  logic        clk_core,
   input  logic        rst_core_cfg_n,
+  input  logic        scan_en,
   input  logic        status_active,
   input  logic        status_error,
 
@@ -411,8 +412,44 @@ module ringif (
     .q     ({config_request_core, snapshot_request_core})
   );
 
-  // Configuration copy
+  // Copy clocks
+  // The copies change only when a handshake arrives, so their clocks are gated
+  // off between transfers, and scan shift opens the gates. The gates also stay
+  // open through a reset and the first edge after it, so that a simulation that
+  // starts in reset, with no falling reset edge, still loads the reset values.
+  logic copy_reset;
+  logic config_copy;
+  logic snapshot_copy;
+  logic clk_config;
+  logic clk_snapshot;
+
   always_ff @(posedge clk_core or negedge rst_core_cfg_n) begin
+    if (!rst_core_cfg_n) begin
+      copy_reset <= 1'b1;
+    end else begin
+      copy_reset <= 1'b0;
+    end
+  end
+
+  assign config_copy   = config_request_core != config_ack;
+  assign snapshot_copy = snapshot_request_core != snapshot_ack;
+
+  clkgate u_config_gate (
+    .clk         (clk_core),
+    .enable      (config_copy | copy_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_config)
+  );
+
+  clkgate u_snapshot_gate (
+    .clk         (clk_core),
+    .enable      (snapshot_copy | copy_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_snapshot)
+  );
+
+  // Configuration copy
+  always_ff @(posedge clk_config or negedge rst_core_cfg_n) begin
     if (!rst_core_cfg_n) begin
       config_ack     <= 1'b0;
       cfg_baseline_a <= RESET_BASELINE;
@@ -426,7 +463,7 @@ module ringif (
       cfg_tolerance  <= RESET_TOLERANCE;
       cfg_r0         <= RESET_R0;
       cfg_pitch      <= RESET_PITCH;
-    end else if (config_request_core != config_ack) begin
+    end else if (config_copy) begin
       config_ack     <= config_request_core;
       cfg_baseline_a <= hold_baseline_a;
       cfg_baseline_b <= hold_baseline_b;
@@ -443,7 +480,7 @@ module ringif (
   end
 
   // Counter snapshot
-  always_ff @(posedge clk_core or negedge rst_core_cfg_n) begin
+  always_ff @(posedge clk_snapshot or negedge rst_core_cfg_n) begin
     if (!rst_core_cfg_n) begin
       snapshot_ack     <= 1'b0;
       snap_samples     <= '0;
@@ -457,7 +494,7 @@ module ringif (
       snap_drop_fifo   <= '0;
       snap_saturated   <= '0;
       snap_drop_seam   <= '0;
-    end else if (snapshot_request_core != snapshot_ack) begin
+    end else if (snapshot_copy) begin
       snapshot_ack     <= snapshot_request_core;
       snap_samples     <= count_samples;
       snap_segments    <= count_segments;

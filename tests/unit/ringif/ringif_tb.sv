@@ -95,6 +95,7 @@ module ringif_tb;
     .ctrl_out_reset    (ctrl_out_reset),
     .clk_core          (clk_core),
     .rst_core_cfg_n    (rst_core_cfg_n),
+    .scan_en           (1'b0),
     .status_active     (status_active),
     .status_error      (status_error),
     .count_samples     (count_samples),

@@ -9,9 +9,13 @@ BUILD=${BUILD_DIR:-$ROOT/build/unit/ringif}
 mkdir -p "$BUILD"
 cd "$ROOT"
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+# Kit cells behind the clock gate wrapper
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --top-module ringif_tb --Mdir "$BUILD" -o ringif_tb \
-  rtl/sync2.sv rtl/rstgen.sv rtl/ringif.sv tests/unit/ringif/ringif_tb.sv >"$BUILD/build.log" 2>&1 ||
+  "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
+  rtl/sync2.sv rtl/clkgate.sv rtl/rstgen.sv rtl/ringif.sv tests/unit/ringif/ringif_tb.sv >"$BUILD/build.log" 2>&1 ||
   { tail -n 30 "$BUILD/build.log"; exit 1; }
 
 timeout 60 "$BUILD/ringif_tb" > "$BUILD/run.log" 2>&1 || true
