@@ -2,21 +2,23 @@
 Beauly-DME design review of the plan
 =====================================
 
-1. Scope
-========
+.. sectnum::
+   :depth: 1
+
+Scope
+=====
 
 The plan was reviewed against the requirements before design work started. Each finding
-below was worked through as a concrete case. The table keeps the failing case, its severity,
-the fix that the design carries, and the test or run that covers it. A second reading of the
-plan raised five more cases (S1 to S5), which were settled in the specification and the
-reference model and are listed in section 3.
+below was worked through as a concrete case. The tables keep the failing case, its severity,
+the fix that the design carries, and the test or run that covers it. The plan as changed by
+the design work was reviewed again, which gave five more cases (S1 to S5, section 3).
 
-2. Findings of the first review
-===============================
+Findings of the first review
+============================
 
 The first review gave the following findings.
 
-.. list-table::
+.. list-table:: Findings of the first review
    :header-rows: 1
    :widths: 6 30 8 30 26
 
@@ -34,7 +36,8 @@ The first review gave the following findings.
      - The walker resolves a previous segment only when the horizon (start angle of the open
        run, or the newest angle when none is open) has passed its end plus the tolerance.
        The horizon travels with the segments. ``MAX_RUN`` bounds how far it can lag.
-     - linker unit cases ``r1_disc``, ``r1_arms``, ``r1_chord``; chip run ``linker``
+     - linker unit cases ``r1_disc``, ``r1_arms`` and ``r1_chord``, chip runs ``linker`` and
+       ``interleave``
    * - R2
      - Twelve to eighteen CORDIC iterations cannot separate neighbouring samples of a
        1,380,000-sample revolution at 150 mm, so small defects get wrong second moments.
@@ -48,7 +51,8 @@ The first review gave the following findings.
      - serious
      - 25-bit period counter, increment 2^48/P, 48-bit phase held at its end until the
        index.
-     - coordinate unit bench at P = 1,025, 2^20 + 1, 1,380,000, 2^23 + 1 and 2^24, and with revolutions 1 and 200 samples longer
+     - coordinate unit bench at P = 1,025, 2^20 + 1, 1,380,000, 2^23 + 1 and 2^24, each with
+       revolutions 1 and 200 samples longer, chip run ``coord`` at short periods
    * - R4
      - The anchor shift makes the write lag the read by about five cycles, so the sequence
        A, B, A reads stale sums of A, and a merge counted as three slots drops segments of a
@@ -57,32 +61,35 @@ The first review gave the following findings.
      - Forwarding from the add's own result, a hold while the segment's root matches a
        read-modify-write in flight, a merge as one extra read, and an envelope stated in bank
        accesses.
-     - linker unit cases ``r4_alternate``, ``r4_hold``, ``r4_merge_survivor``, ``rate_*``; chip run ``envelope``
+     - linker unit cases ``r4_alternate``, ``r4_hold``, ``r4_merge_survivor`` and ``rate_*``, chip
+       runs ``interleave`` and ``envelope``
    * - R5
      - A core soft reset silently restores the reset configuration while the ring still reads
        back the programmed values.
      - serious
      - The core's copy of the configuration, both handshakes and the soft-reset
        synchronizers are reset by ``rst_n`` only.
-     - ring unit bench; chip runs ``reset_core`` and ``ring``
+     - ring unit bench, chip runs ``reset_core`` and ``ring``
    * - R6
      - ``out_reset`` in the middle of a record leaves the board misaligned for good.
      - serious
      - ``out_reset`` acts between records, or at once when the port is idle.
-     - output-path unit bench (``out_reset`` after each of the eight words, ``out_ready`` high and low); chip run ``reset_out``
+     - output-path unit bench (``out_reset`` after each of the eight words, ``out_ready`` high and
+       low), chip run ``reset_out``
    * - R7
      - Resetting one side of the record FIFO publishes a torn record on the other side.
      - serious
      - Pointers and their synchronizers are reset by ``rst_n`` only, pointers are published
        per complete record, and the write side reports full while in reset.
-     - output-path unit bench (release at 16 phases, ``core_reset`` on each load cycle); chip runs ``reset_core`` and ``reset_out``
+     - output-path unit bench (release at 16 phases, ``core_reset`` on each load cycle), chip runs
+       ``reset_core``, ``reset_out``, ``resets_pad`` and ``backpressure``
    * - R8
      - Neither the segment table nor the object table has a rule for running full, so a
        513th segment overwrites entry 0.
      - serious
      - Free count checked on allocation, drops counted, a full current table still updates a
        continued object, a close that finds the queue full returns the object at once.
-     - linker unit cases ``r8_particles``, ``r8_dense``; chip run ``tables``
+     - linker unit cases ``r8_particles`` and ``r8_dense``, chip run ``tables``
    * - R9
      - No output pad meets the 10 pF board load within its Liberty limits.
      - serious
@@ -93,44 +100,47 @@ The first review gave the following findings.
      - The first cell-area estimate of 0.55 mm2 does not cover the units.
      - serious
      - Estimate raised to 0.75 mm2 and replaced by the cell count of the first synthesis.
-     - first synthesis count in the run record ``synth_full_rtl``; floorplan check on the placed design
+     - first synthesis count in the run record ``synth_full_rtl``, floorplan check on the placed
+       design
    * - R11
      - The floorplan stack leaves the north channel nearly impassable.
      - minor
      - 20 um SRAM halos, ``u_obj2`` and ``u_obj3`` about 120 um apart, core height derived
        from the stack.
-     - floorplan check (halos, utilization); global-route usage over N2 not run yet
+     - floorplan check (halos, utilization), with the global-route usage over N2 not run yet
    * - R12
      - One sequential divider cannot deliver a record every 16 cycles.
      - minor
      - One radix-4 reciprocal per record, multiplications for the rest, and the vectoring
        CORDIC overlapped with the next reciprocal.
-     - finisher unit bench (one record every 16 cycles back to back); chip run ``envelope``
+     - finisher unit bench (one record every 16 cycles back to back), chip runs ``workload`` and
+       ``envelope``
    * - R13
      - After a reset the core uses samples and angles that are not yet valid.
      - minor
      - Samples are used from the third edge after ``en``, and angles only after one whole
        revolution has been timed.
-     - four-state Icarus run ``scripts/fourstate/run.sh``; chip run ``coord``
+     - four-state Icarus run ``scripts/fourstate/run.sh``, chip run ``reset_core``
    * - R14
      - ``MIN_RUN`` and ``MIN_GAP`` can be written below the bank budget, and short parts of an
        index-cut run are lost.
      - minor
      - ``MIN_RUN + MIN_GAP`` is raised to 4 on write, and ``MIN_RUN`` applies to the joined run.
-     - segment-builder unit bench (R14 case); chip runs ``ring`` (RUN read-back) and ``linker``
+     - segment-builder unit bench (R14 case), chip runs ``ring`` (RUN read-back) and ``coord``
+       (2-sample defect across the index)
    * - R15
      - Converter capture hold fails at the fast corner with a 0 ns early arc.
      - minor
      - Hold delay is allowed on the 24 capture paths.
      - fast-corner hold report after the clock tree, not run yet
 
-3. Cases of the second reading
-==============================
+Cases of the second review
+==========================
 
-The second reading gave five cases. Each was settled in the specification and the reference model,
+The second review gave five cases. Each was settled in the specification and the reference model,
 and each has a test that fails when the rule is taken out.
 
-.. list-table::
+.. list-table:: Cases of the second review
    :header-rows: 1
    :widths: 6 32 8 30 24
 
@@ -147,33 +157,35 @@ and each has a test that fails when the rule is taken out.
      - A merging segment waits while its absorbed root matches any operation in flight, forwarding
        one included. The link is written when the merge issues and the window's roots are renamed
        in the same cycle, so no later lookup is stale.
-     - Murphi pipeline model (both halves); linker unit case ``murphi``
+     - Murphi pipeline model (both halves), linker unit case ``murphi``
    * - S2
      - An object continued only by a segment that found the current table full is never closed,
        and its ID is lost.
      - serious
      - An object counts as continued only when a segment of it is stored. Otherwise it closes, with
        the added moments, when its last previous-track entry is resolved.
-     - Murphi objects model; linker unit case ``unstored_close``; chip run ``tables``
+     - Murphi objects model, linker unit case ``unstored_close``, chip run ``tables``
    * - S3
      - The second part of a cut run reads its new ID before the first write and is shifted to the
        anchor of the ID's former owner.
      - serious
-     - The shift stage takes the anchor of the operation ahead when the IDs match.
-     - Murphi pipeline model; linker unit case ``join``
+     - The shift stage takes the anchor of the youngest operation on the same ID that is still in
+       the pipeline (ages 3 to 8).
+     - Murphi pipeline model, linker unit case ``join``
    * - S4
      - A previous-track entry whose tolerance reaches past the index can only be resolved in the
        revolution after next, when its table is being overwritten.
      - serious
      - Up to four such tail entries are carried as seam entries into the next revolution and
-       resolved there; more are resolved at the index and counted in DROP_SEAM. A defect whose
+       resolved there. More are resolved at the index and counted in DROP_SEAM. A defect whose
        section on one track lies just after the index and on the next track just before it still
        gives two records, which is listed as open.
-     - linker unit case ``seam``; chip run ``coord``
+     - linker unit case ``seam``, chip run ``coord``
    * - S5
      - ``out_reset`` clears a record that the port had prefetched after the read pointer moved past
        it, so the record is lost without a count.
      - serious
      - The read pointer moves only when a record's eighth word is accepted. A separate prefetch
        address restarts from it after ``out_reset``.
-     - output-path unit bench (second-review case, with a planted fault that it catches)
+     - output-path unit bench (prefetched record kept through ``out_reset``), which fails when the
+       read pointer moves at the load

@@ -12,44 +12,45 @@ Beauly-DME is a defect moment engine in a 68-lead QFN. It takes two 12-bit sampl
 clock from its on-die converter, groups the samples above threshold into objects, and sends one
 128-bit record per closed object over a 16-bit board port. It is configured and read over a
 daisy-chained serial register ring. The die carries 59 ring pads and the converter's nine bond
-pads.
+pads. The design behind the pins is described in the Beauly-DME defect moment engine datasheet,
+called the datasheet below.
 
 Signal pins
 -----------
 
 Every digital input passes an ``sg13g2_IOPadIn`` and every output an ``sg13g2_IOPadOut30mA``.
 Pad instances are named ``u_pad_<pin>``, with the bit appended for a bus
-(``u_pad_out_data_7``), and their order along each edge is given in the floorplan
-specification, section "Pad ring". The signal pins are listed below by edge.
+(``u_pad_out_data_7``), and their bond order along each edge is given in the datasheet
+(section 9.3, Pad ring). The signal pins are listed below by edge.
 
 ===============  =====  ====  ======================================================
 Pin              Dir    Edge  Function
 ===============  =====  ====  ======================================================
-clk_ring         in     N     register ring clock, 25 MHz
+clk_ring         in     N     register ring clock
 ring_sdi         in     N     ring serial data in
 ring_load        in     N     ring load strobe
 ring_sdo         out    N     ring serial data out
 stage_index      in     N     spindle index pulse, asynchronous
-stage_gate       in     N     stage gate, asynchronous, low blocks new runs
+stage_gate       in     N     stage gate, asynchronous, low holds samples below threshold
 rst_n            in     N     chip reset, active low, asynchronous
 status_active    out    N     core out of reset and angles valid
 status_error     out    N     a drop counter is non-zero since the last core reset
-clk_out          in     E     board port clock, 50 MHz
+clk_out          in     E     board port clock
 out_data[15:0]   out    E     board port data
 out_valid        out    E     board port word valid
 out_ready        in     E     board ready
 scan_in[3:0]     in     S     scan chain inputs
 scan_out[3:0]    out    S     scan chain outputs
-scan_en          in     S     scan shift enable, 0 in functional use
-test_mode        in     S     test mode, 0 in functional use
-clk_core         in     W     core and converter clock, 115 MHz
+scan_en          in     S     scan shift enable
+test_mode        in     S     test mode, selects the test clocks and resets
+clk_core         in     W     core and converter clock
 ===============  =====  ====  ======================================================
 
 Analog and supply pins
 ----------------------
 
 The nine converter pins are bare 70 um bond pads in the converter's span of the west edge,
-strapped to the macro on TopMetal2. The supply pads are placed on every edge as follows.
+strapped to the macro on TopMetal2. The analog and supply pins are listed below.
 
 ============================================  =====  ==========================================
 Pins                                          Edge   Function
@@ -73,60 +74,58 @@ Pins                       Clock       Timing at the pads
 clk_core                   8.695 ns    period, 50% duty cycle
 clk_out                    20 ns       period
 clk_ring                   40 ns       period
+clk_core in shift mode     40 ns       period of ``scan_clk``
 out_data, out_valid        clk_out     valid within 12 ns of the rising edge
 out_ready                  clk_out     valid by 12 ns after the rising edge, held 2 ns
                                        after the next
 ring_sdi, ring_load        clk_ring    valid by 20 ns after the rising edge, held 2 ns
                                        after the next
 ring_sdo                   clk_ring    valid within 20 ns of the rising edge
-scan_in, scan_en           clk_core    in shift mode, valid by 10 ns after the edge,
+scan_in                    clk_core    in shift mode, valid by 10 ns after the edge,
                                        held 2 ns
 scan_out                   clk_core    in shift mode, valid within 20 ns
+scan_en, test_mode         none        static, 1 in shift mode and 0 in functional use
 stage_index, stage_gate    none        asynchronous, each level held 3 core cycles or more
-status_active and _error    none        registered levels in the core domain
+status_active, _error      none        registered levels in the core domain
 =========================  ==========  =================================================
 
 In test mode (``test_mode`` = 1) the ``clk_core`` pad clocks all three domains, and scan shift
-runs at 25 MHz through four chains from ``scan_in`` to ``scan_out``.
+runs through four chains from ``scan_in`` to ``scan_out``.
 
 Resets
 ======
 
-``rst_n`` asserts asynchronously in all three domains and is released in each domain after two
-edges of its own clock. A domain whose clock is stopped stays in reset. In test mode the
-release synchronizers are bypassed and ``rst_n`` acts on every flop directly.
+``rst_n`` asserts asynchronously in all three domains, and each domain leaves reset two edges
+of its own clock after ``rst_n`` rises. A domain whose clock is stopped stays in reset. In test
+mode ``rst_n`` acts on every flop directly. The register ``CTRL`` holds two soft resets, each a
+level that holds its own domain in reset while it is set. The state that each reset clears is
+given in the datasheet (section 2.2). The effects at the pins are listed below.
 
-The register ``CTRL`` holds two soft resets. Each is a level that holds its domain in reset for
-as long as it is set. The table below gives what each reset clears.
+.. list-table:: Resets at the pins
+   :header-rows: 1
+   :widths: 14 50 36
 
-===============================================  =======  ============  ===========
-State                                            rst_n    core_reset    out_reset
-===============================================  =======  ============  ===========
-ring shift register and register file            yes      no            no
-core copy of the configuration                   yes      no            no
-configuration and snapshot handshakes            yes      no            no
-record FIFO pointers                             yes      no            no
-sample path, linker, finisher, counters, status  yes      yes           no
-output port                                      yes      no            yes
-===============================================  =======  ============  ===========
-
-The resets act at the pins as follows.
-
-* ``rst_n`` low sets ``out_valid``, ``ring_sdo``, ``status_active`` and ``status_error`` low and
-  the converter enable low at once. A record on the board port is cut, and every queued record
-  is lost. Loads on the ring are ignored until the ring domain leaves reset, and the first ring
-  edge after that shifts normally.
-* ``core_reset`` asserts 4 to 5 core cycles after the load that sets it and releases 4 to 5 core
-  cycles after the load that clears it. It keeps the configuration and the queued records. A
-  record that the finisher has not yet published to the FIFO is lost and not counted. The
-  counters restart from 0, and ``status_active`` stays low until angles are valid again, which
-  takes two index pulses.
-* ``out_reset`` is taken between records. The port loads no further record. Once the record on
-  the bus is complete (its eighth word accepted), or at once when the port is idle, the port
-  accepts the reset, and the output domain enters reset a few ``clk_out`` cycles later and
-  stays there until the bit is cleared. ``out_valid`` is low from the end of the record. Queued
-  records stay queued and are sent, complete and in order, after the release. A bit that is
-  cleared again before the port has accepted has no effect.
+   * - reset
+     - while asserted
+     - release
+   * - ``rst_n``
+     - ``out_valid``, ``ring_sdo``, ``status_active``, ``status_error`` and the converter enable
+       go low at once. A record on the board port is cut, and every queued record is lost. Ring
+       loads are ignored.
+     - The first ring edge after the ring domain leaves reset shifts normally.
+   * - ``core_reset``
+     - The core enters reset 4 to 5 core cycles after the load that sets the bit. The converter
+       enable and both status pins go low and the core counters restart from 0, which the ring
+       shows after the next snapshot. The configuration and the queued records are kept. A
+       record that the finisher has not yet published to the FIFO is lost and not counted.
+     - The core leaves reset 4 to 5 core cycles after the load that clears the bit.
+       ``status_active`` stays low until angles are valid again (section 4).
+   * - ``out_reset``
+     - The port loads no further record. Once the record on the bus is complete (its eighth word
+       accepted), or at once when the port is idle, the port accepts the reset, and the output
+       domain enters reset a few ``clk_out`` cycles later. ``out_valid`` is low from the end of
+       the record. A bit that is cleared again before the port has accepted has no effect.
+     - The queued records are sent complete and in order, from the oldest unsent one.
 
 Register ring
 =============
@@ -162,9 +161,9 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses 
 0 and ignore writes, and writes to read-only registers are ignored. The register map is given
 below with the reset values.
 
-=======  ============  ======  ===============================================  ==============
+=======  ============  ======  ===============================================  ===========
 Address  Register      Access  Fields                                           Reset
-=======  ============  ======  ===============================================  ==============
+=======  ============  ======  ===============================================  ===========
 0x00     ID            RO      chip identifier                                  0x4245_0001
 0x01     CTRL          RW      [0] core_reset, [1] out_reset                    0x0000_0000
 0x02     STATUS        RO      [0] active, [1] error, [2] configuration busy,   0x0000_0000
@@ -177,22 +176,22 @@ Address  Register      Access  Fields                                           
 0x09     RADIUS0       RW      [19:0] radius at revolution 0, 0.25 um           0x0000_1000
 0x0A     PITCH         RW      [23:0] track pitch, 0.25 um / 4096               0x0000_4000
 0x0B     SNAPSHOT      WO      a write copies every counter, reads 0            0x0000_0000
-0x10     SAMPLES       RO      samples processed, wrapping                      0
-0x11     SEGMENTS      RO      segments accepted by the linker, wrapping        0
-0x12     RECORDS       RO      records written to the FIFO, wrapping            0
-0x13     REVOLUTIONS   RO      [15:0] index pulses since the first valid        0
+0x10     SAMPLES       RO      samples processed, wrapping                      0x0000_0000
+0x11     SEGMENTS      RO      segments accepted by the linker, wrapping        0x0000_0000
+0x12     RECORDS       RO      records written to the FIFO, wrapping            0x0000_0000
+0x13     REVOLUTIONS   RO      [15:0] index pulses since the first valid        0x0000_0000
                                revolution
-0x14     DROP_QUEUE    RO      [15:0] segments dropped, linker queue full       0
-0x15     DROP_NOFREE   RO      [15:0] segments dropped, no free object          0
-0x16     DROP_TABLE    RO      [15:0] segments not stored, table full           0
-0x17     DROP_CLOSE    RO      [15:0] objects not recorded, close queue full    0
-0x18     DROP_FIFO     RO      [15:0] records dropped, FIFO full                0
-0x19     SATURATED     RO      saturated samples, wrapping                      0
-0x1A     DROP_SEAM     RO      [15:0] forced resolutions, window overflows      0
-=======  ============  ======  ===============================================  ==============
+0x14     DROP_QUEUE    RO      [15:0] segments dropped, linker queue full       0x0000_0000
+0x15     DROP_NOFREE   RO      [15:0] segments dropped, no free object          0x0000_0000
+0x16     DROP_TABLE    RO      [15:0] segments not stored, table full           0x0000_0000
+0x17     DROP_CLOSE    RO      [15:0] objects not recorded, close queue full    0x0000_0000
+0x18     DROP_FIFO     RO      [15:0] records dropped, FIFO full                0x0000_0000
+0x19     SATURATED     RO      saturated samples, wrapping                      0x0000_0000
+0x1A     DROP_SEAM     RO      [15:0] forced resolutions, window overflows      0x0000_0000
+=======  ============  ======  ===============================================  ===========
 
-REVOLUTIONS and the drop counters saturate at 65535. STATUS bits 0 and 1 are ``status_active`` and
-``status_error`` passed through a two-register synchronizer in the ring domain.
+REVOLUTIONS saturates at 65535. STATUS bits 0 and 1 are ``status_active`` and ``status_error``
+passed through a two-register synchronizer in the ring domain.
 
 A write to RUN is normalized before it is stored, and reads back normalized. The rules are
 applied in this order:
@@ -202,6 +201,50 @@ applied in this order:
 3. ``max_run`` = max(``max_run``, ``min_run``, 2).
 
 A write of 0x0000_0101 therefore reads back 0x0002_0301.
+
+Drop rules
+----------
+
+Every table and queue of the core has a rule for running full, and each loss is counted in one
+of the drop counters. A drop counter saturates at 65535, and any non-zero drop counter holds
+``status_error`` high until the next core or pad reset. The rules are listed below.
+
+.. list-table:: Drop rules
+   :header-rows: 1
+   :widths: 20 16 48 16
+
+   * - table or queue
+     - size
+     - when full
+     - counter
+   * - linker token queue
+     - 4 tokens
+     - The segment is dropped. An index token waits in a flag and is never lost.
+     - DROP_QUEUE
+   * - free object IDs
+     - 512 objects
+     - A segment that needs a new object is dropped.
+     - DROP_NOFREE
+   * - current segment table
+     - 512 segments per revolution
+     - A segment that continues an object still updates it but is not stored, and that object
+       closes when its last previous-track entry is resolved. A segment that would open an
+       object is dropped.
+     - DROP_TABLE
+   * - seam entries
+     - 4 entries
+     - Further tail entries are resolved at the index. A segment that overlaps four window
+       entries and the next entry is matched against the four only.
+     - DROP_SEAM
+   * - close queue
+     - 4 objects
+     - The close waits while the token queue has room. Only when both are full is the object
+       returned to the free list without a record.
+     - DROP_CLOSE
+   * - record FIFO
+     - 128 records
+     - The record is dropped.
+     - DROP_FIFO
 
 Configuration transfer
 ----------------------
@@ -226,23 +269,23 @@ bit 3, and 2 to 3 core cycles after the next ring edge the core copies every cou
 cycle into a held copy. Reads of the counter registers return that copy, so the values read
 belong to one core cycle however long the reads take. STATUS bit 3 clears from the fifth ring
 edge after the load. A read of a counter register while STATUS bit 3 is set returns 0. A host
-that shifts a whole frame after the SNAPSHOT load never sees this.
+that shifts a whole frame after the SNAPSHOT load does not see this.
 
 Converter and stage inputs
 ==========================
 
 The converter ``u_adc`` samples on ``clk_core``. Its enable is held low in core reset and
 rises at the first core edge after the release. The first two conversions after it rises are
-discarded, so the first sample processed is the third. A range select changed at edge *k*
-applies to the conversion made at edge *k* + 1. Its analog pins, timing and the assumptions made
-for it are given in the integration notes.
+discarded, so the first sample processed is the third. A range select sampled by the converter
+at edge *k* applies to the conversion made at edge *k* + 1. The converter's analog pins, its
+timing and the assumptions made for it are given in the converter integration notes.
 
 ``stage_index`` and ``stage_gate`` pass two-register synchronizers. A rising edge of
 ``stage_index`` seen by the first synchronizer register at core edge E marks the sample
 captured from the converter at edge E as the first sample of a revolution. ``stage_gate``
-takes effect with the same alignment. Angles, and so ``status_active``, become valid in the
-revolution that starts at the second index pulse after a core reset. The sample path
-specification gives the processing rules.
+takes effect with the same alignment. Angles, and so ``status_active``, become valid at sample
+64 of the revolution that starts at the second index pulse after a core reset. The datasheet
+(section 3, Sample path) gives the processing rules.
 
 Board output port
 =================
@@ -269,7 +312,7 @@ Bits       Width  Field
 0          1      overflow, a moment or offset was clamped or saturated
 =========  =====  =================================================================
 
-The output path specification gives the arithmetic of each field.
+The datasheet (section 6.2, Arithmetic) gives the arithmetic of each field.
 
 Handshake
 ---------
@@ -282,9 +325,8 @@ moves, so it sends one record every 8 ``clk_out`` cycles while ``out_ready`` sta
 board resynchronizes to a record boundary only through ``rst_n``, since the words carry no
 framing.
 
-Records queue in a FIFO of 128 records between the core and the port. A record that finds the
-FIFO full is dropped and counted in DROP_FIFO. Records leave in the order in which objects
-close.
+Records queue in a FIFO of 128 records between the core and the port, and leave in the order
+in which their objects close.
 
 Concurrent requests
 ===================
@@ -292,14 +334,16 @@ Concurrent requests
 Where two requests meet on one register, object or queue, the outcome is fixed as listed
 below.
 
-.. list-table::
+.. list-table:: Outcome of concurrent requests
    :header-rows: 1
    :widths: 35 65
 
    * - Case
      - Outcome
    * - Ring write while the core copies the configuration
-     - The core copies the holding register, which does not change during a transfer. The new value is written to the ring register, and a second transfer follows the acknowledge. The core sees the old set, then the new set, never a mix.
+     - The core copies the holding register, which does not change during a transfer. The new value
+       is written to the ring register, and a second transfer follows the acknowledge. The core sees
+       the old set, then the new set, never a mix.
    * - Two writes within one transfer
      - Both land in the ring registers. One further transfer carries the newest values.
    * - SNAPSHOT write while a snapshot is busy
@@ -315,23 +359,24 @@ below.
    * - ``core_reset`` during a configuration transfer
      - Independent. The copy is made in core reset and used after it.
    * - Segment of an object whose bank update is in flight
-     - The update takes the running sum forwarded from the update just before it, or waits at issue until the earlier write is visible. No update is lost (track linker specification, bank pipeline).
+     - The update takes the running sum forwarded from the update just before it, or waits at issue
+       until the earlier write is visible. No update is lost (datasheet, section 4.6, Bank
+       pipeline).
    * - Merge of an object that has an update in flight
-     - The merge waits until the absorbed object's write is visible. The survivor is written once with both sums.
+     - The merge waits until the absorbed object's write is visible. The survivor is written once
+       with both sums.
    * - Merge and close of one object
-     - A close read waits while any update or merge of that object is in flight, so the record holds them all. An absorbed object is never closed itself, and its ID is freed later.
-   * - Close queue full
-     - The close waits, holding the linker, while the token queue has room. Only when both queues are full is the object freed without a record, and DROP_CLOSE counts it.
-   * - Linker queue full
-     - The segment is dropped, and DROP_QUEUE counts it. An index token is never lost.
-   * - Record FIFO full
-     - The record is dropped, and DROP_FIFO counts it.
+     - A close read waits while any update or merge of that object is in flight, so the record holds
+       them all. An absorbed object is never closed itself, and its ID is freed later.
+   * - A segment, close or record that finds its table or queue full
+     - The drop rule of section 3.3 applies, and its counter counts the loss.
    * - ``core_reset`` while the finisher writes a record
      - The record is lost and not counted. Published records stay queued.
    * - ``out_reset`` in the middle of a record
      - The record completes, then the port resets.
    * - ``out_reset`` with a record prefetched
-     - The prefetched record is sent from its first word after the release. No record is lost or repeated.
+     - The prefetched record is sent from its first word after the release. No record is lost or
+       repeated.
    * - ``rst_n`` in the middle of a record
      - The record is cut and the FIFO is emptied.
 

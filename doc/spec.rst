@@ -3,7 +3,7 @@ Beauly-DME defect moment engine datasheet
 ==========================================
 
 .. sectnum::
-   :depth: 2
+   :depth: 3
 
 Overview
 ========
@@ -39,7 +39,7 @@ are listed below in data-flow order.
      - 1 sample per cycle
    * - ``cordic_rot``
      - rotation of (r, 0) by the angle with a residual stage
-     - iterations + 3
+     - 15, ``CORDIC_ITERATIONS`` + 3
      - 1 sample per cycle
    * - ``segbuild``
      - runs, moments relative to the first sample, cuts, horizon
@@ -47,7 +47,7 @@ are listed below in data-flow order.
      - 1 segment per 4 cycles at most
    * - ``linker``
      - walker, root lookup, object banks, merges, closes
-     - 8 per bank operation
+     - 8, from a bank request to its write
      - 1 bank access per cycle
    * - ``finisher``
      - reciprocal, centroid, central moments, elongation, orientation
@@ -76,26 +76,27 @@ Clocks, resets and modes
 Clocks
 ------
 
-The chip has three functional clocks, each on the pad of the same name. They are asynchronous
-to each other.
+The chip has three functional clocks, each entering on the pad of the same name and each
+starting its own tree. They are asynchronous to each other. Their periods and the pin timing
+are given in the interface specification (section 1.3). The domains are listed below.
 
-.. list-table:: Clocks
+.. list-table:: Clock domains
    :header-rows: 1
 
    * - clock
-     - period
+     - pad edge
      - domain
    * - ``clk_core``
-     - 8.695 ns (115.01 MHz)
+     - west, beside the converter
      - converter, sample path, linker, finisher, FIFO write side, core side of the handshakes
    * - ``clk_out``
-     - 20 ns (50 MHz)
+     - east
      - FIFO read side and output port
    * - ``clk_ring``
-     - 40 ns (25 MHz)
+     - north
      - ring shift register and register file
    * - ``scan_clk``
-     - 40 ns (25 MHz), on the ``clk_core`` pad
+     - west, the ``clk_core`` pad
      - every flop, in the ``shift`` mode
 
 The converter's sample clock is ``clk_core`` itself. Its clock pin is a sink of the core tree
@@ -114,7 +115,7 @@ every flop directly.
 
 The ring register ``CTRL`` holds two soft resets, ``core_reset`` and ``out_reset``. Each is a
 level, synchronized into its own domain and combined there with the pad reset. The ring domain
-is reset by the pad only. The table below gives what each reset clears.
+is reset by the pad only. The table below gives the state that each reset clears.
 
 .. list-table:: State and the resets that clear it
    :header-rows: 1
@@ -127,7 +128,7 @@ is reset by the pad only. The table below gives what each reset clears.
      - yes
      - no
      - no
-   * - core copy of the configuration, configuration and snapshot handshakes
+   * - core copy of the configuration, configuration and snapshot handshakes, counter snapshot
      - yes
      - no
      - no
@@ -150,21 +151,21 @@ is reset by the pad only. The table below gives what each reset clears.
 
 A soft reset therefore keeps the configuration, and a ring load made during a core reset is
 applied when the core leaves it. Records already published to the FIFO stay queued through
-either soft reset. ``core_reset`` discards only the record that the finisher has not yet
-published. ``out_reset`` takes effect between records: the port loads no further record and
-the output domain enters reset once the current record's eighth word is accepted, or at once
-when the port is idle. ``rst_n`` cuts a record at once, and the board is reset with the chip.
+either soft reset. ``out_reset`` takes effect only between records, so that the board is not
+left with a torn record.
 
 No port accepts a transfer while the logic behind it is in reset. The converter enable is low,
-``out_valid`` is low, and ring loads are ignored.
+``out_valid`` is low, and ring loads are ignored. The effects of each reset at the pins, with
+their timing, are given in the interface specification (section 2).
 
 Modes
 -----
 
 Two timing modes are signed off. In ``func`` the case analysis holds ``test_mode`` and
-``scan_en`` at 0. In ``shift`` they are held at 1 and ``scan_clk`` runs at 25 MHz on the
-``clk_core`` pad through four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``.
-Clock gates take ``scan_en`` as their test enable. SRAM and converter outputs are not scanned.
+``scan_en`` at 0. In ``shift`` both are held at 1 and ``scan_clk`` runs on the ``clk_core``
+pad through four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The core
+instantiates no clock gate, so ``scan_en`` reaches no clock path. SRAM and converter outputs
+are not scanned.
 
 .. include:: spec_samplepath.rst
 
@@ -174,70 +175,25 @@ Clock gates take ``scan_en`` as their test enable. SRAM and converter outputs ar
 
 .. include:: spec_output.rst
 
-Rates, drop rules and envelope
-==============================
-
-Sample rate
------------
+Rates and envelope
+==================
 
 The front end, the coordinate unit, the CORDIC and the segment builder take one sample in every
-core cycle, 115.01 Msample/s, and never stall. The segment builder emits at most one token per
-cycle and, with ``MIN_RUN + MIN_GAP`` held at 4 or more, at most one segment in four cycles over any
-run of samples. The ring raises a lower pair of writes to 4 and reads back the raised values.
+core cycle and do not stall. The segment builder emits at most one token per cycle. Because the
+ring holds ``MIN_RUN + MIN_GAP`` at 4 or more, it emits at most one segment in four cycles over
+any run of samples.
 
-Drop rules
-----------
+Every table and queue has a rule for running full, and each drop is counted in a ring register.
+The rules and their counters are given in the interface specification (section 3.3). The
+envelope of the track linker, inside which nothing is dropped, is stated in segments per window
+in section 4.7 (Controller and throughput). The objects open at an index are those
+of the last revolution, those within the tolerance of it, and those in the close path, at most
+512 in all.
 
-Every table and queue has a rule for running full. Each drop is counted in a ring counter, and any
-non-zero drop counter raises ``status_error`` until the next core reset. The rules are listed below.
-
-.. list-table:: Drop rules
-   :header-rows: 1
-
-   * - table or queue
-     - size
-     - when full
-     - counter
-   * - linker token queue
-     - 4 tokens
-     - the segment is dropped; an index token waits in a flag and is never lost
-     - DROP_QUEUE
-   * - free object IDs
-     - 512 objects
-     - a segment that needs a new object is dropped
-     - DROP_NOFREE
-   * - current segment table
-     - 512 segments per revolution
-     - the segment still updates an object it continues but is not stored, and that object
-       closes when its last previous-track entry is resolved
-     - DROP_TABLE
-   * - seam entries
-     - 4 entries
-     - further tail entries are resolved at the index
-     - DROP_SEAM
-   * - close queue
-     - 4 objects
-     - the close waits while the token queue has room, and the object is returned to the free
-       list unrecorded only when both are full
-     - DROP_CLOSE
-   * - record FIFO
-     - 128 records
-     - the record is dropped
-     - DROP_FIFO
-
-Envelope
---------
-
-Nothing is dropped while the segments average no more than one every four cycles over any window
-longer than the four tokens of the queue, whether they continue, open or merge objects, with one
-close per segment, and while closes do not outrun the finisher (one record in 16 cycles) by more
-than the four entries of the close queue. Each absorbed link met on a root lookup costs three
-cycles of the window loader. At the output, the port drains one record in 8 board cycles (160 ns,
-18.4 core cycles), so the finisher's sustained rate of one record in 16 core cycles can outrun it,
-and the 128-record FIFO absorbs the difference for about 1,000 records before it fills. The
-objects open at an index are those of the last revolution, those within the tolerance of it, and
-those in the close path, at most 512 in all.
-
+At the output the port drains one record in 8 board cycles (160 ns, or 18.4 core cycles). The
+finisher's sustained rate of one record in 16 core cycles (139 ns) can therefore outrun the
+port, by 0.13 records for every record made. The 128-record FIFO absorbs that difference for a
+burst of about 1,000 records before it fills.
 
 .. include:: spec_control.rst
 
@@ -256,13 +212,13 @@ The main sizes of the design follow from the rates and the record. They are list
      - derivation
    * - segment tables
      - 2 x 512 x 64 bits
-     - one revolution of segments each, swapped at the index
+     - one revolution of up to 512 segments each, swapped at the index
    * - object banks
      - 5 x 512 x 64 bits
      - 512 open objects of 320 bits, split by field so that each bank has its own slice
    * - record FIFO
      - 128 records of 4 x 32 bits
-     - one 512 x 32 two-port SRAM
+     - one 512 x 32 two-port SRAM, which holds a burst of about 1,000 records (section 7)
    * - object moments
      - m0 26, mx and my 38, mxx and myy 44, mxy 45 bits
      - w below 2\ :sup:`12`, offsets clamped to 2\ :sup:`15`, sums saturating with the overflow flag
@@ -271,36 +227,34 @@ The main sizes of the design follow from the rates and the record. They are list
      - revolutions of 2\ :sup:`10` to 2\ :sup:`24` samples, the angle within one LSB at the index
    * - coordinates
      - 21 bits signed, 0.25 um
-     - a 150 mm wafer radius is 600,000 LSB
+     - a 150 mm wafer radius is 600,000 LSB, below 2\ :sup:`20`
 
-The timing margins at the chip's boundaries are derived below, at the slow corner with 5% derate
-and 3% setup uncertainty.
+The margins at the converter's pins are derived in the converter integration notes (section
+1.2). The other timing margins at the chip's boundaries are derived below, at the slow corner
+with 5% derate and 3% setup uncertainty. Every budget counts from the pad edge of its clock.
 
-.. list-table:: Margins
+.. list-table:: Margins at the board and ring pins
    :header-rows: 1
 
    * - interface
      - budget
      - derivation
-   * - converter outputs to the capture registers
-     - 2.22 ns
-     - 8.695 ns less the converter's 5.65 ns derated by 10% (6.22 ns) less 0.261 ns uncertainty,
-       for the wire across the 40 um halo and the register's setup
-   * - capture and range registers to the converter inputs
-     - 2.22 ns
-     - the same 5.65 ns of setup at the converter's pins, derated alike
    * - board outputs
      - 12 ns
-     - the output pad into 10 pF (about 4.1 ns at the slow corner), the test clock mux and the tree
-       from the ``clk_out`` pad, and the register's clock-to-output
+     - The output pad into 10 pF takes about 4.1 ns at the slow corner. The input pad, the test
+       clock multiplexer, the ``clk_out`` tree and the register's clock-to-output take the rest,
+       about 6 to 7 ns in all, so about 5 ns is left.
    * - ``out_ready``
      - 8 ns less 0.6 ns uncertainty
-     - arrives 12 ns after the ``clk_out`` pad edge, about 1.1 ns through the input pad, then selects
-       hold or advance on the output registers only
-   * - ring inputs and ``ring_sdo``
-     - 20 ns of the 40 ns cycle
-     - inputs valid 20 ns after the ``clk_ring`` pad edge; ``ring_sdo`` straight from a flop
+     - The pin is valid 12 ns after the ``clk_out`` pad edge and takes about 1.1 ns through the
+       input pad. It then only selects hold or advance on the output registers.
+   * - ring inputs
+     - 20 ns less 1.2 ns uncertainty
+     - The inputs are valid 20 ns after the ``clk_ring`` pad edge and go straight into the shift
+       register and the load decode.
+   * - ``ring_sdo``
+     - 20 ns
+     - The pin comes straight from bit 39 of the shift register.
    * - crossings and asynchronous inputs
      - 8 ns
-     - every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 8 ns
-
+     - Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 8 ns.

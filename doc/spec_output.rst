@@ -60,7 +60,8 @@ range of an ``n``-bit signed number. The object fields are those of the object b
 ``mx``, ``my``, ``mxx``, ``myy``, ``mxy``, the anchor ``ax``, ``ay`` with bit 0 clear).
 
 The reciprocal is taken of ``m0`` normalized to 26 bits. An object with ``m0`` = 0 cannot
-occur, and is computed as if ``m0`` were 1 while its area field reads 0.
+occur, and is computed as if ``m0`` were 1 while its area field reads 0. The quantities of the
+reciprocal phase are defined below.
 
 .. list-table:: Reciprocal phase
    :header-rows: 1
@@ -81,7 +82,8 @@ occur, and is computed as if ``m0`` were 1 while its area field reads 0.
 
 The moment phase scales every object to its own size. The bit length ``a`` of the larger of
 ``mxx`` and ``myy`` sets ``h``, which is at least the base-2 logarithm of the object's spread,
-so that means and second moments fill the multiplier whatever the object's size.
+so that means and second moments fill the multiplier whatever the object's size. The
+quantities of the moment phase are defined below.
 
 .. list-table:: Moment phase
    :header-rows: 1
@@ -95,9 +97,11 @@ so that means and second moments fill the multiplier whatever the object's size.
    * - ``h``
      - ``max(0, (a - e + 1) >> 1)``
      - 0 to 22
-   * - operands
-     - ``sat(mx >> (e + h - 23), 25)``, same for ``my``; ``mxx >> (a - 24)``, ``myy >> (a - 24)``,
-       ``sat(mxy >> (a - 24), 25)``
+   * - first-moment operands
+     - ``sat(mx >> (e + h - 23), 25)``, and the same for ``my``
+     - 25 signed
+   * - second-moment operands
+     - ``mxx >> (a - 24)``, ``myy >> (a - 24)`` and ``sat(mxy >> (a - 24), 25)``
      - 25 signed
    * - means ``Mx``, ``My``
      - ``(operand * r) >> 25``, the mean times 2^(22 - h)
@@ -132,7 +136,8 @@ modulo 2^16 per turn.
 The angles ``A(i)`` are ``atan(2^-i)`` in units of 2^-16 turn, rounded to the nearest integer:
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41 and 20. The CORDIC gain is removed from the
 divisor, which is ``g = s + (s >> 1) + (s >> 3) + (s >> 6) + (s >> 8) + (s >> 9) + (s >> 12)``
-(a gain of 1.64673 against 1.64676 for ten steps).
+(a gain of 1.64673 against 1.64676 for ten steps). The two shape fields of the record are
+defined below.
 
 .. list-table:: Shape results
    :header-rows: 1
@@ -140,42 +145,17 @@ divisor, which is ``g = s + (s >> 1) + (s >> 3) + (s >> 6) + (s >> 8) + (s >> 9)
    * - field
      - definition
    * - elongation
-     - 255 when ``x >= g``, else ``floor(256 x / g)``; 0 when ``S`` = 0
+     - ``floor(256 x / g)``, or 255 when ``x >= g``, and 0 when ``S`` = 0
    * - orientation
-     - ``((z + 128) >> 8) mod 256``; 0 when ``S`` = 0
+     - ``((z + 128) >> 8) mod 256``, and 0 when ``S`` = 0
 
 Record format
 -------------
 
-The record holds the fields below, word 0 of the port being bits 127 to 112. Bit 0 carries the
-object's ``ovf`` flag, which is set when a moment or a coordinate offset was clamped or
-saturated, so the centroid and shape of such a record are approximate.
-
-.. list-table:: Record fields
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 127:104
-     - centroid x, signed, 0.0625 um
-   * - 103:80
-     - centroid y, signed, 0.0625 um
-   * - 79:56
-     - area, ``m0`` saturated at 2^24 - 1
-   * - 55:48
-     - elongation, Q0.8
-   * - 47:40
-     - orientation of the major axis, 256 steps over 180 degrees, counter-clockwise from +x
-   * - 39:28
-     - peak
-   * - 27:18
-     - sample count
-   * - 17:10
-     - revolutions
-   * - 9:1
-     - object ID
-   * - 0
-     - ``ovf``
+The finisher packs the fields in the order of the record table of the interface specification
+(section 5.1). Bit 0 carries the object's ``ovf`` flag, which is set when a moment or a
+coordinate offset was clamped or saturated, so the centroid and shape of such a record are
+approximate.
 
 Record FIFO
 -----------
@@ -183,12 +163,12 @@ Record FIFO
 The FIFO stores a record as four 32-bit words at SRAM addresses 4n to 4n + 3, word 0 being
 record bits 127 to 96. Its write and read pointers are 8-bit record counts, Gray coded,
 each crossing through a two-register synchronizer (``sync2``). The write pointer advances,
-and is published, only at the edge that writes the fourth word, so the read side never sees a
+and is published, only at the edge that writes the fourth word, so the read side does not see a
 part of a record. The read pointer advances only when the output port releases a record.
 
 The finisher offers a record with ``rec_valid`` and holds it until one of two outcomes at a
-rising edge of ``clk_core``, as the table below gives. A drop increments ``DROP_FIFO``
-(16 bits, saturating), a write increments ``RECORDS`` (32 bits, wrapping).
+rising edge of ``clk_core``, as the table below gives. A drop counts in DROP_FIFO and a write
+in RECORDS.
 
 .. list-table:: Record handshake
    :header-rows: 1
@@ -209,12 +189,11 @@ rising edge of ``clk_core``, as the table below gives. A drop increments ``DROP_
 ``rec_full`` and ``rec_ready`` are flops. ``rec_full`` is high when 128 records are queued,
 counted against the read pointer as synchronized one cycle earlier, and it is high while the
 write side is in reset and in the first cycle after it. ``rec_ready`` is low in the same
-cycles. A record offered in that first cycle is therefore dropped, which the finisher never
-does because it shares the reset and needs at least 45 cycles for a record. A record freed
+cycles. A record offered in that first cycle would be dropped, but the finisher cannot offer
+one then, because it shares the reset and needs at least 45 cycles for a record. A record freed
 by the read side is seen after the synchronizer and one more register, so the FIFO can
 report full for up to four ``clk_core`` cycles longer than needed. The FIFO takes one record
-every five cycles at most. The ports of ``recfifo`` are
-listed below.
+every five cycles at most. The ports of ``recfifo`` are listed below.
 
 .. list-table:: recfifo ports
    :header-rows: 1
@@ -273,9 +252,6 @@ listed below.
 Output port
 -----------
 
-A word moves at a rising edge of ``clk_out`` at which ``out_valid`` and ``out_ready`` are
-both high. Word 0 is record bits 127 to 112. ``out_data`` and ``out_valid`` are flops.
-
 The port sends a record from a 128-bit send register through a two-register output stage.
 The send register passes its top word on whenever the skid register is empty, so it works
 from registered state only. The output register takes the skid word, or else the word that
@@ -333,10 +309,9 @@ ports of ``outport`` are listed below.
 Resets of the output path
 -------------------------
 
-The pointers and their synchronizers are reset by ``rst_n`` alone. The soft resets clear the
-rest of their own domain, and records already published stay queued through either of them.
-Each soft reset asserts at a clock edge of its domain, so the pointers see a whole cycle from
-the reset to their inputs.
+The FIFO pointers keep their values through both soft resets (section 2.2). Each soft reset
+asserts at a clock edge of its domain, so the pointers see a whole cycle from the reset to
+their inputs.
 
 ``core_reset`` clears the finisher, the holding register and the write word counter. A
 record in the finisher, or accepted by the FIFO but not yet published, is lost and not
@@ -347,14 +322,11 @@ counted. The read side is not affected, and the port keeps sending.
 and presents no first word of a record. It finishes the record on the bus and any load in
 flight, and raises ``out_reset_accept`` once that record's release has been made. A record
 whose first word waits in the send or skid register is not on the bus. From then on the
-port stays idle until it is reset, even if the request falls. ``rstgen`` must reset the output domain whenever it samples ``out_reset_accept`` high,
-and holds it in reset while the request stays high. After the reset ``p`` is 0, so the port
-loads again from ``fifo_head``. A record that was prefetched, or waited in the send or skid
-register, is therefore sent after the reset, since the read pointer advances only after a
-record's eighth word is accepted.
-
-``rst_n`` resets both sides and both pointers at once. A record on the bus is cut, and every
-queued record is lost.
+port stays idle until it is reset, even if the request falls. ``rstgen`` must reset the output
+domain whenever it samples ``out_reset_accept`` high, and holds it in reset while the request
+stays high. After the reset ``p`` is 0, so the port loads again from ``fifo_head``. A record
+that was prefetched, or waited in the send or skid register, is therefore sent after the
+reset, since the read pointer advances only after a record's eighth word is accepted.
 
 Size
 ----
@@ -373,20 +345,20 @@ replaces.
      - flops
      - area (um2)
    * - ``finisher``
-     - 13651
-     - 1601
-     - 209600
+     - 13,651
+     - 1,601
+     - 209,600
    * - ``recfifo``
      - 832
      - 195
-     - 15700
+     - 15,700
    * - ``outport``
      - 897
      - 308
-     - 23900
+     - 23,900
 
-The 25 x 25 multiplier takes about 4100 cells of the finisher, and the reciprocal and shape
-phases about 1600 and 1700. The multiplier is busy in eight of the sixteen steps of the moment
+The 25 x 25 multiplier takes about 4,100 cells of the finisher, and the reciprocal and shape
+phases about 1,600 and 1,700. The multiplier is busy in eight of the sixteen steps of the moment
 phase. A multiplier of half the width would need all sixteen steps for the same exact products,
 and the central moments, normalization and scaling that follow the last product would no longer
 fit within the record's sixteen cycles. The full-width multiplier is therefore kept.
@@ -402,9 +374,10 @@ Verification
 
 The unit benches under ``tests/unit`` run under Verilator with the kit's SRAM model, compiled
 with ``FUNCTIONAL`` defined. Each run script builds into ``build/unit/<bench>`` (or
-``$BUILD_DIR``), prints ``PASS`` or ``FAIL``, and exits with a non-zero status on failure. The finisher bench reads objects and
-expected records that ``tests/cases/finisher/gen_finisher.py`` writes from the reference
-model. The cases of each bench and the review findings that they cover are listed below.
+``$BUILD_DIR``), prints ``PASS`` or ``FAIL``, and exits with a non-zero status on failure. The
+finisher bench reads objects and expected records that ``tests/cases/finisher/gen_finisher.py``
+writes from the reference model. The cases of each bench and the review findings that they
+cover are listed below.
 
 .. list-table:: Unit benches of the output path
    :header-rows: 1
@@ -413,19 +386,20 @@ model. The cases of each bench and the review findings that they cover are liste
      - cases
      - covers
    * - ``tests/unit/finisher/run.sh``
-     - 511 objects against the model: sampled objects of 1 to 60 samples and up to 30000 LSB
-       across, lines, single samples, ``m0`` = 0, saturated sums, anchors at the coordinate
-       limits, arbitrary bank contents; back-to-back objects with the record interval
-       measured; random gaps, a busy FIFO, and drops with ``rec_full`` high against
-       ``RECORDS`` and ``DROP_FIFO``
+     - 511 objects against the model. They include sampled objects of 1 to 60 samples and up to
+       30,000 LSB across, lines, single samples, ``m0`` = 0, saturated sums, anchors at the
+       coordinate limits and arbitrary bank contents. Back-to-back objects measure the record
+       interval, and random gaps, a busy FIFO and drops with ``rec_full`` high are checked
+       against RECORDS and DROP_FIFO.
      - R12
    * - ``tests/unit/outpath/run.sh``
-     - ``recfifo``, ``outport`` and ``rstgen``: a stream with random ``out_ready``;
-       ``out_reset`` after each of the eight words with ``out_ready`` high and low; release of
-       ``out_reset`` at 16 phases of the 16-cycle write cadence; a prefetched record kept
-       through ``out_reset``; ``core_reset`` on each of the four load cycles and 0 to 5 cycles
-       after a record is accepted; the FIFO filled by back-pressure, with drops, then the rate
-       of one record per eight board cycles; ``rst_n`` in mid-record, the write side full and
-       not ready in the first cycle after it and ready in the second. Every record at the
-       board must be whole, in order, and every published record must arrive.
-     - R6, R7
+     - ``recfifo``, ``outport`` and ``rstgen`` with a stream under random ``out_ready``. The
+       cases are ``out_reset`` after each of the eight words with ``out_ready`` high and low, the
+       release of ``out_reset`` at 16 phases of the 16-cycle write cadence, a prefetched record
+       kept through ``out_reset``, ``core_reset`` on each of the four load cycles and 0 to 5
+       cycles after a record is accepted, and the FIFO filled by back-pressure, with drops,
+       followed by the rate of one record per eight board cycles. ``rst_n`` is applied in
+       mid-record, and the write side must be full and not ready in the first cycle after it
+       and ready in the second. Every record at the board must be whole and in order, and every
+       published record must arrive.
+     - R6, R7, S5

@@ -15,7 +15,7 @@ Models
 Each model is run at the smallest size at which requests collide. The sizes and the results of
 the runs with the rules as specified are given below. Run times are for two threads.
 
-.. list-table::
+.. list-table:: Model sizes and runs
    :header-rows: 1
    :widths: 18 42 22 18
 
@@ -53,7 +53,7 @@ Properties
 The properties below are checked in every reachable state. A violation stops the run with the
 shortest trace that leads to it.
 
-.. list-table::
+.. list-table:: Checked properties
    :header-rows: 1
    :widths: 14 56 30
 
@@ -92,7 +92,7 @@ Decisions
 ---------
 
 The plan leaves several points open that the models had to fix. The choices below agree with
-the track linker section unless stated.
+the track linker section (section 4) unless stated.
 
 * A merge writes the absorbed object's link when it issues, and cached roots of later segments
   are renamed in the same cycle.
@@ -114,7 +114,7 @@ Each rule of the plan that was changed was put back in turn, and each gave the c
 below (``make planned``). The cycle numbers are those of the shortest trace. The linker's unit
 bench repeats every case as a token sequence.
 
-.. list-table::
+.. list-table:: Counterexamples of the planned rules
    :header-rows: 1
    :widths: 24 50 26
 
@@ -162,8 +162,9 @@ The models are small, and the following parts of the track linker are not covere
   entry is resolved before the index.
 * The walker's window caches the root and last entry of four entries. The models look roots up
   in the cycle they are used, so a cache that misses a rename or a store is not found.
-* Access conflicts on the link-memory port, the sweep that retires absorbed IDs and the free
-  list build after reset are not modelled.
+* Access conflicts on the link-memory port and the sweep that retires absorbed IDs are not
+  modelled. The free IDs are one list, without the never-used counter, the register top of the
+  free stack and the quarantine of the track linker.
 * The five bank slices are one word, and saturation, field widths and the ``revs`` count are
   not modelled.
 * The segment and close queues hold 2 and 1 entries instead of 4, and there are 3 IDs instead

@@ -1,8 +1,8 @@
 Sample path
 ===========
 
-1. Overview
------------
+Overview
+--------
 
 The sample path turns the two converter channels into a stream of run segments
 with intensity-weighted moments. It is four units in a row, each accepting one
@@ -16,24 +16,15 @@ enabled and settled. Every rule below counts used samples, so the path holds no
 state for cycles without one. The reference model (``model/samplepath.py``)
 follows the same rules bit for bit.
 
-The latencies below are counted from the edge at which a register of the unit
-captures its input to the edge at which the unit's output register holds the
-result.
+The unit latencies in the table of section 1 are counted from the edge at which a register of
+the unit captures its input to the edge at which the unit's output register holds the result.
+The front end counts from the capture edge.
 
-=============  ==========================  ===================================
-Unit           Module                      Latency (cycles)
-=============  ==========================  ===================================
-Front end      ``frontend``                3 (capture edge to output)
-Coordinates    ``coord``                   4
-CORDIC         ``cordic_rot``              ``CORDIC_ITERATIONS`` + 3
-Segments       ``segbuild``                4
-=============  ==========================  ===================================
+Front end
+---------
 
-2. Front end
-------------
-
-2.1 Ports
-~~~~~~~~~
+Ports
+~~~~~
 
 The front end has the ports below besides ``clk`` and ``rst_n``.
 
@@ -54,11 +45,11 @@ count_samples        out    32      SAMPLES counter
 count_saturated      out    32      SATURATED counter
 ===================  =====  ======  ================================================
 
-2.2 Capture and range loop
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Capture and range loop
+~~~~~~~~~~~~~~~~~~~~~~
 
 The capture registers take ``adc_dout_a`` and ``adc_dout_b`` on every edge with
-no logic between pin and register. Each channel has a range loop of exactly
+no logic between pin and register. Each channel has a range loop of
 three registers: the capture register, the request register and the range
 register that drives ``adc_range_a`` or ``adc_range_b``. A range pin at 1
 selects the low-gain range, in which the converter returns a quarter of the
@@ -84,8 +75,8 @@ A capture that is not used leaves the request unchanged. This keeps codes from
 a disabled converter, which the converter's model drives unknown, away from the
 range pins.
 
-2.3 Enable and settling
-~~~~~~~~~~~~~~~~~~~~~~~
+Enable and settling
+~~~~~~~~~~~~~~~~~~~
 
 ``adc_en`` is a register that is set at the first edge after reset and stays
 high. The converter makes conversion 0 at the next edge. The captures of
@@ -93,8 +84,8 @@ conversions 0 and 1 are discarded for settling, so the first used sample is
 conversion 2, captured four edges after ``adc_en`` was set. Used sample *j* is
 conversion *j* + 2 from then on.
 
-2.4 Weighting and threshold
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Weighting and threshold
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each code is first normalized to 14 bits in high-gain units, by a shift of two
 places when its tag is low gain. The baseline is subtracted with the result
@@ -112,8 +103,8 @@ run starts and an open run sees a gap.
 A used sample is saturated when either channel has a low-gain tag and code 4095.
 Saturation is carried to the segment flags whatever the weight.
 
-2.5 Pipeline and counters
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Pipeline and counters
+~~~~~~~~~~~~~~~~~~~~~
 
 The front end has the following stages.
 
@@ -128,22 +119,23 @@ E+3    ``sample_valid``, ``sample_w``, ``sample_sat``
 
 ``stage_gate`` passes a ``sync2`` synchronizer. A change seen by its first
 register at edge E applies to the sample captured at edge E, the same alignment
-as the index (section 3.2).
+as the index (section 3.3.2).
 
-The front end keeps the two counters below. Both reset with the core.
+The front end keeps the SAMPLES and SATURATED counters of the register map, which are defined
+below. Both reset with the core.
 
-================  ======  =============================================
-Counter           Width   Counts
-================  ======  =============================================
-SAMPLES           32      used samples, wrapping
-SATURATED         32      used samples that are saturated, wrapping
-================  ======  =============================================
+================  =============================================
+Counter           Counts
+================  =============================================
+SAMPLES           used samples
+SATURATED         used samples that are saturated
+================  =============================================
 
-3. Coordinate unit
-------------------
+Coordinate unit
+---------------
 
-3.1 Ports
-~~~~~~~~~
+Ports
+~~~~~
 
 The coordinate unit takes the front end output and passes its weight and
 saturation flag along with the coordinates. Its other ports are listed below.
@@ -164,8 +156,8 @@ revolutions          out    16      REVOLUTIONS counter
 angle_valid          out    1       angles valid, for ``status_active``
 ===================  =====  ======  ================================================
 
-3.2 Index
-~~~~~~~~~
+Index
+~~~~~
 
 ``stage_index`` passes a ``sync2`` synchronizer and a rising-edge detector. A
 rising edge seen by the first synchronizer register at edge E marks the sample
@@ -173,8 +165,8 @@ captured at edge E as sample 0 of a revolution. The detector output is delayed
 by two registers to meet that sample at the front end output. An index on a
 cycle without a used sample is ignored.
 
-3.3 Period and increment
-~~~~~~~~~~~~~~~~~~~~~~~~
+Period and increment
+~~~~~~~~~~~~~~~~~~~~
 
 The 25-bit period counter is set to 1 at the index sample and counts every
 later sample, saturating at 2\ :sup:`25` − 1. At an index it therefore holds *P*,
@@ -191,8 +183,8 @@ The increment is
 
 An index that arrives while the divider runs restarts it with the new period.
 
-3.4 Phase and angle
-~~~~~~~~~~~~~~~~~~~
+Phase and angle
+~~~~~~~~~~~~~~~
 
 The 48-bit phase of the index sample is 0. Every later sample adds the
 increment, and the sum saturates at 2\ :sup:`48` − 1, so a revolution longer than
@@ -207,8 +199,8 @@ the phase
 
    \phi_{64} = \max(64 \cdot \mathit{inc}_{new},\ \phi_{63})
 
-which places it where the new increment would have put it, and never behind the
-sample before. The angle therefore never decreases within a revolution, and
+which places it where the new increment would have put it, and not behind the
+sample before. The angle therefore does not decrease within a revolution, and
 consecutive samples can repeat an angle only after a period change or in the
 hold at the end.
 
@@ -222,8 +214,8 @@ least 2\ :sup:`24` − 1 for every *P* from 2\ :sup:`10` to 2\ :sup:`24`, becaus
 *P* · ⌊2\ :sup:`48`/*P*⌋ > 2\ :sup:`48` − *P*. A revolution shorter than the one
 before it ends early by the difference, and its angle steps to 0 at the index.
 
-3.5 Radius
-~~~~~~~~~~
+Radius
+~~~~~~
 
 The revolution counter is 16 bits and saturates. It is 0 in the first valid
 revolution and steps at every later index. A 40-bit base register adds
@@ -237,8 +229,8 @@ pitch. The radius in 0.25 um units is
 with the base *B*, the pitch *p* and the angle *a*. The product of pitch and
 angle is split into four 12 by 12 bit products over two stages.
 
-3.6 Pipeline
-~~~~~~~~~~~~
+Pipeline
+~~~~~~~~
 
 The coordinate unit has the following stages after its input, which is the
 front end output.
@@ -252,16 +244,16 @@ Stage  Registered result
 4      ``point_radius`` and the delayed sample fields
 =====  =========================================================================
 
-4. CORDIC rotation
-------------------
+CORDIC rotation
+---------------
 
-4.1 Stages
-~~~~~~~~~~
+Stages
+~~~~~~
 
 ``cordic_rot`` rotates (*r*, 0) by the angle. The parameter
 ``CORDIC_ITERATIONS`` (*N*) is 16 by default and may be 12 to 18. The core sets it
-to 12, the legal value with the fewest cells (11,501 cells against 11,956 at 16 and
-12,502 at 18, with the same accuracy because of the residual stage). The pipeline
+to 12, the legal value with the fewest cells (section 3.7), since the residual stage gives
+the same accuracy at every count. The pipeline
 has *N* + 3 stages of one register each, so a result leaves every cycle. A
 sideband of ``SIDEBAND_WIDTH`` bits travels with the sample.
 
@@ -288,8 +280,8 @@ The ports are ``in_radius`` (20 bits), ``in_angle`` (24 bits) and
 ``in_sideband`` in, and ``out_x``, ``out_y`` (21 bits, signed) and
 ``out_sideband`` out.
 
-4.2 Quadrant and gain
-~~~~~~~~~~~~~~~~~~~~~
+Quadrant and gain
+~~~~~~~~~~~~~~~~~
 
 An eighth of a revolution (2\ :sup:`21`) is added to the angle. Its top two
 bits give the quadrant *q*, and the remaining 22 bits less 2\ :sup:`21` give
@@ -321,8 +313,8 @@ sign of the residual angle as shown below.
 3      (+, −)          (−, −)
 =====  ==============  ==============
 
-4.3 Number formats
-~~~~~~~~~~~~~~~~~~
+Number formats
+~~~~~~~~~~~~~~
 
 The formats below hold at every iteration count.
 
@@ -344,8 +336,8 @@ right shifts (rounding toward minus infinity). After iteration *i* the residual
 is below the sum of the remaining arctangents, about 2\ :sup:`1−i` rad, so it is
 kept in 28 − *i* bits.
 
-4.4 Residual stages
-~~~~~~~~~~~~~~~~~~~
+Residual stages
+~~~~~~~~~~~~~~~
 
 After *N* iterations the residual angle is below atan(2\ :sup:`1−N`), and the
 last two stages apply it to first order:
@@ -362,27 +354,27 @@ up) and saturated to 21 bits. This correction makes the precision independent
 of the iteration count. Without it the rotation could give only about
 2\ :sup:`N+2` distinct results per revolution.
 
-4.5 Accuracy
-~~~~~~~~~~~~
+Accuracy
+~~~~~~~~
 
 Over a revolution of 1,380,000 samples at 150 mm (r = 600,000) the results lie
 within 0.632, 0.627 and 0.654 LSB of *r* cos θ and *r* sin θ at 12, 16 and 18
 iterations, and every sample of that revolution moves. Over 100,000 random
 radii and angles the model stays within 0.65 LSB at each of these counts.
 
-5. Segment builder
-------------------
+Segment builder
+---------------
 
-5.1 Inputs
-~~~~~~~~~~
+Inputs
+~~~~~~
 
 The builder takes the CORDIC output (``in_x``, ``in_y``) and the sample fields
 that travelled in its sideband (``in_valid``, ``in_index``, ``in_angle``,
 ``in_angle_valid``, ``in_w``, ``in_sat``), with ``cfg_min_run`` (8 bits),
 ``cfg_min_gap`` (8 bits) and ``cfg_max_run`` (10 bits).
 
-5.2 Runs and parts
-~~~~~~~~~~~~~~~~~~
+Runs and parts
+~~~~~~~~~~~~~~
 
 A sample is *hot* when its weight is above 0 and its angle is valid. A run
 starts at a hot sample and ends once ``min_gap`` samples in a row are not hot.
@@ -415,8 +407,8 @@ if it comes before the gap reaches ``min_gap``, opens a part with ``seg_join``
 set. A cut part is always kept, so the joined run has reached ``min_run``
 before its second part exists.
 
-5.3 Index
-~~~~~~~~~
+Index
+~~~~~
 
 The builder sees the index flag one sample ahead, so it resolves an index at
 the sample before it (the last sample of the revolution). A part that is open
@@ -435,8 +427,8 @@ Every segment token of the old revolution precedes it and every token of the
 new one follows it. The index that starts the first valid revolution produces
 no token.
 
-5.4 Moments
-~~~~~~~~~~~
+Moments
+~~~~~~~
 
 Each hot sample adds its weight and its products relative to the part's first
 sample, with *dx* = *x* − *x*\ :sub:`0` and *dy* = *y* − *y*\ :sub:`0` each
@@ -445,8 +437,8 @@ weight and ``seg_sat`` is set when a hot sample of the part is saturated. The
 sums cannot overflow, because a part has at most 1023 samples and
 1023 · 4095 · 2048\ :sup:`2` is below 2\ :sup:`44`.
 
-5.5 Tokens and horizon
-~~~~~~~~~~~~~~~~~~~~~~
+Tokens and horizon
+~~~~~~~~~~~~~~~~~~
 
 The builder presents at most one token per cycle and has no ready input. The
 outputs are listed below.
@@ -483,8 +475,8 @@ earlier than the next sample, and with ``max_run`` of 2 or more that part
 cannot close at its first sample unless the index follows it. The index token
 then takes the index sample's cycle, which no part can claim.
 
-5.6 Pipeline
-~~~~~~~~~~~~
+Pipeline
+~~~~~~~~
 
 The builder has the following stages after its input register, which holds
 the sample whose run state is decided.
@@ -502,8 +494,8 @@ The accumulators drive the ``seg_`` outputs directly. They keep the closed
 part through the token's cycle, since the next part loads them no earlier than
 one cycle later.
 
-6. Verification
----------------
+Verification
+------------
 
 Each unit has a Verilator testbench in ``tests/unit/<unit>`` and a run script,
 ``tests/unit/<unit>/run.sh``, which regenerates its vectors from the model with
@@ -515,7 +507,7 @@ conversion made at the next), not by the converter's own black-box model.
 
 The benches and their last results are listed below.
 
-.. list-table::
+.. list-table:: Sample path unit benches
    :header-rows: 1
    :widths: 12 62 26
 
@@ -529,8 +521,8 @@ The benches and their last results are listed below.
        that no control output is unknown after reset.
      - 12,000 samples match, pass in Verilator and Icarus
    * - coord
-     - Review finding R3 periods 1,025, 2\ :sup:`20` + 1, 1,380,000, 2\ :sup:`23` + 1 and
-       2\ :sup:`24`, each with revolutions 1 and 200 samples longer than the
+     - The periods of review finding R3 (1,025, 2\ :sup:`20` + 1, 1,380,000,
+       2\ :sup:`23` + 1 and 2\ :sup:`24`), each with revolutions 1 and 200 samples longer than the
        one before, a run with varied periods, and a run with periods of 512
        and below and of 40 samples, which are outside the supported range.
        The generator checks on the model that the angle never decreases and
@@ -538,8 +530,8 @@ The benches and their last results are listed below.
      - 50,888 samples match, pass
    * - cordic_rot
      - 4,096 vectors at 12, 16 and 18 iterations, bit for bit, and the
-       review finding R2 revolution of 1,380,000 samples at r = 600,000 against real sine and
-       cosine.
+       1,380,000-sample revolution of review finding R2 at r = 600,000, against
+       real sine and cosine.
      - Pass at all three, worst error 0.654 LSB, every sample moves
    * - segbuild
      - 35 scenarios with gaps, ``min_run``, ``max_run`` cuts, index cuts and
@@ -558,15 +550,15 @@ Revolutions of 2\ :sup:`20` samples and more are not simulated in full. Their
 bench runs the first 300 samples after each index (divider and reload
 included), then writes the period counter, the phase and the register that
 holds its upper half plus one to the values of the sample 400 before the index
-and runs the rest. The model is given the same
-values. The output of the sample before each jump is not compared.
+and runs the rest. The model is given the same values. The output of the sample
+before each jump is not compared.
 
 Not covered at unit level are a stall in ``sample_valid`` after the first used
 sample (it cannot occur), configuration changes during a run, and gate-level
 simulation.
 
-7. Size
--------
+Size
+----
 
 Each unit was mapped alone to the SG13G2 slow library by
 ``scripts/timing/unit_sta.sh``, with the flow's adder map, and gave the figures
@@ -583,6 +575,7 @@ cordic_rot, N = 12     11,501  1,710
 cordic_rot, N = 18     12,502  2,337
 segbuild               10,763  1,188  0.158
 Total at N = 16        30,990  4,213  0.488
+Total at N = 12        30,535  3,791
 =====================  ======  =====  ==========
 
 The CORDIC is mapped with the 40-bit sideband of the core, which takes 760

@@ -154,24 +154,24 @@ and the bench. ``FUNCTIONAL`` selects the SRAM models without timing checks.
 
 With ``--bad`` the script copies ``rtl`` into the build folder, applies every patch in
 ``tests/cases/fourstate`` and runs the same bench on the copy. The patch
-``range_request_reset.patch`` is a deliberate test bug. It removes the reset of the
-channel a range request in ``frontend``, so ``range_a`` stays unknown after reset. The run
-must end in ``FOURSTATE FAIL`` with exit status 1.
+``range_request_reset.patch`` carries one planted fault. It removes the reset of the channel A
+range request in ``frontend``, so ``range_a`` stays unknown after reset. The run must end in
+``FOURSTATE FAIL`` with exit status 1.
 
 Results
 =======
 
-The results below were taken on the RTL of this checkout. The normal run passes every check in
+The results below were taken on the RTL as it stands. The normal run passes every check in
 about 20 s, and its release lines are listed below.
 
 ================  =================  ==================================  ==================================
 Release           Rose at sample     First segment after second index    First record after second index
 ================  =================  ==================================  ==================================
 ``rst_n``         48                 0.32 revolutions                    1.39 revolutions
-``core_reset``    615                0.40 revolutions                    1.47 revolutions
+``core_reset``    615                0.39 revolutions                    1.47 revolutions
 ``core_reset``    1020               0.35 revolutions                    1.42 revolutions
 ``core_reset``    5                  0.32 revolutions                    1.39 revolutions
-``core_reset``    301                0.29 revolutions                    1.36 revolutions
+``core_reset``    301                0.28 revolutions                    1.36 revolutions
 ================  =================  ==================================  ==================================
 
 The converter drove unknown codes on 3232 core cycles, and ``range_a`` switched to low gain
