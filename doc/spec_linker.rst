@@ -1,8 +1,8 @@
 Track linker
 ============
 
-1. Function
------------
+Function
+--------
 
 The track linker ``linker`` groups the segments of the segment builder into
 objects that span several revolutions. Every segment is matched against the
@@ -20,8 +20,8 @@ model ``model/linker.py`` follows the rules below bit for bit. Its
 entry point ``link(cfg, tokens)`` returns the closed objects in close order and
 the counters.
 
-2. Ports
---------
+Ports
+-----
 
 The linker runs on ``clk`` and is reset by ``rst_n`` (the combined core reset).
 Its ports are listed below. The segment stream and the horizon are those of the
@@ -63,11 +63,11 @@ Port                    Dir    Width  Function
 
 A segment token and an index token never arrive in the same cycle.
 
-3. Memories and records
------------------------
+Memories and records
+--------------------
 
-3.1 Segment tables
-~~~~~~~~~~~~~~~~~~
+Segment tables
+~~~~~~~~~~~~~~
 
 The two tables ``u_seg0`` and ``u_seg1`` swap roles at every index token. The
 current table is only written, in the order in which segments are stored, and
@@ -76,30 +76,42 @@ in bits 23 to 0, the end angle in bits 47 to 24 and the object ID under which
 the segment was stored in bits 56 to 48. The other bits are 0. The table
 address of an entry is its index.
 
-3.2 Object banks
-~~~~~~~~~~~~~~~~
+Object banks
+~~~~~~~~~~~~
 
 The object record is 320 bits in the banks ``u_obj0`` to ``u_obj4``, addressed by
-object ID, with the layout of the unit contract. Moments are relative to the
-object's anchor, the first sample of its first segment with bit 0 of x and y
-cleared. The anchor of an object never changes. The two bookkeeping fields are
-used as follows.
+object ID. Its fields are listed below. Moments are relative to the object's
+anchor, the first sample of its first segment with bit 0 of x and y cleared.
+The anchor of an object never changes.
 
 ==========  =========  ====================================================
-Bank        Bits       Content
+Bank        Bits       Field
 ==========  =========  ====================================================
+0           25 to 0    m0, unsigned, saturating
+0           63 to 26   mx, 38 bits signed, saturating
+1           37 to 0    my, 38 bits signed, saturating
+1           47 to 38   count of samples, saturating at 1023
+1           55 to 48   revs, revolutions with a segment, saturating at 255
 1           63 to 56   0
+2           43 to 0    mxx, unsigned, saturating
+2           63 to 44   bits 20 to 1 of the anchor's x
+3           43 to 0    myy, unsigned, saturating
+3           63 to 44   bits 20 to 1 of the anchor's y
+4           44 to 0    mxy, 45 bits signed, saturating
+4           56 to 45   peak, the largest *w*
+4           57         ``sat``, a saturated sample was added
+4           58         ``ovf``, a clamp or a saturation occurred
+4           59         ``merged``, the object absorbed another one
+4           60         ``cut``, a part with ``seg_join`` was added
 4           63 to 61   revolution tag of the newest segment added
 ==========  =========  ====================================================
 
-The revolution tag is the linker's revolution count modulo 8. The flag ``cut``
-(bank 4 bit 60) is set when a part with ``seg_join`` is added, and ``merged``
-(bit 59) when the object absorbs another one. The flag ``ovf`` (bit 58) is set by
-a segment's own ``seg_ovf``, by a clamped anchor offset, and by any field that
-saturates, including ``count`` and ``revs``.
+The revolution tag is the linker's revolution count modulo 8. The flag ``ovf``
+is set by a segment's own ``seg_ovf``, by a clamped anchor offset, and by any
+field that saturates, including ``count`` and ``revs``.
 
-3.3 Link memory
-~~~~~~~~~~~~~~~
+Link memory
+~~~~~~~~~~~
 
 The link memory ``u_link`` holds one 16-bit word per object ID. Its kinds are
 given below. Bits 13 and 12 are always 0.
@@ -118,12 +130,12 @@ absorbed. A closed root keeps its root word until the ID is reused. The word
 of an ID that was never allocated is never written and is not read for any
 decision.
 
-3.4 Free IDs
-~~~~~~~~~~~~
+Free IDs
+~~~~~~~~
 
 A free ID is in one of three places. IDs that were never allocated are
 handed out first, in the order 0, 1, ..., 511, from a counter. An ID that is
-released, by a close or by a retirement (section 5.6), enters a quarantine of
+released, by a close or by a retirement (section 4.5.6), enters a quarantine of
 four entries. When a fifth ID is released, the oldest one leaves the
 quarantine for the top of the free stack. An allocation takes the next never
 used ID, else the top of the stack, else the oldest ID in the quarantine. The
@@ -134,16 +146,16 @@ linked through the free link words. The stack moves one ID between the
 registers and the link memory in a free port cycle when four are held (spill)
 or fewer than two (fill), so an allocation that follows a release touches no
 link word. The quarantine keeps a closed ID from being handed out again before
-its close read has been issued (section 5.5). The order of releases and
+its close read has been issued (section 4.5.5). The order of releases and
 allocations follows the token stream, so the ID that an object gets is the
 same in the RTL and in the model. No free list is built after reset, and
 ``linker_ready`` is high from the first cycle after reset.
 
-4. Walker
----------
+Walker
+------
 
-4.1 Frame and previous track
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Frame and previous track
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 During revolution *R* the walker compares angles in a frame that runs from
 -2\ :sup:`24` to 2\ :sup:`24`. The previous track is the list of unresolved
@@ -160,8 +172,8 @@ works beside the controller and reads the link memory in cycles that the
 controller leaves free. A link word that the controller writes while the loader
 reads it is read again, so the window never holds a stale root.
 
-4.2 Resolution and horizon
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Resolution and horizon
+~~~~~~~~~~~~~~~~~~~~~~
 
 An entry *e* is resolved, and leaves the window, when *e*.end + tolerance < *H*.
 The horizon *H* is the following, and every value is a lower bound on the start
@@ -181,8 +193,8 @@ horizon while the queue is empty only brings a resolution forward. It always
 falls between the same two tokens as without it, so the records, their order
 and the object IDs do not depend on it.
 
-4.3 Overlap
-~~~~~~~~~~~
+Overlap
+~~~~~~~
 
 A segment *s* overlaps an unresolved entry *e* when
 *e*.start - tolerance ≤ *s*.end. After resolution the overlapped entries are a
@@ -190,8 +202,8 @@ prefix of the window. When all four window entries and the look-ahead entry
 overlap *s*, *s* is matched against the four window entries only and DROP_SEAM
 counts one. The comparisons are in 27-bit two's complement, so no angle wraps.
 
-4.4 Index and seam
-~~~~~~~~~~~~~~~~~~
+Index and seam
+~~~~~~~~~~~~~~
 
 An index token resolves every entry with end + tolerance < 2\ :sup:`24`. The
 entries left are the tail of the previous table whose tolerance reaches past
@@ -209,11 +221,11 @@ own revolution, which is one track inward of it across the index. A defect
 whose section on one track lies just after the index while its section on the
 next track lies just before it therefore gives two records.
 
-5. Segment processing
----------------------
+Segment processing
+------------------
 
-5.1 Roots and survivor
-~~~~~~~~~~~~~~~~~~~~~~
+Roots and survivor
+~~~~~~~~~~~~~~~~~~
 
 The roots of a segment are, in order, the join object when ``seg_join`` is set
 and the previous token created or continued an object, then the roots of the
@@ -221,8 +233,8 @@ overlapped window entries in walk order, each root taken once. The first root
 is the survivor *T*. A segment with ``seg_join`` whose first part was dropped is
 processed as a plain segment.
 
-5.2 Cases
-~~~~~~~~~
+Cases
+~~~~~
 
 The outcome depends on the roots and the table state as follows.
 
@@ -243,8 +255,8 @@ word of *T* to (current tag, *j*). An unstored segment leaves the last entry of
 *T* closes, with the unstored moments, when that entry is resolved. A dropped
 segment clears the join state.
 
-5.3 Update and merge
-~~~~~~~~~~~~~~~~~~~~
+Update and merge
+~~~~~~~~~~~~~~~~
 
 An update adds a segment to *T*, and a merge adds an absorbed object *A* to *T*.
 Both shift the source moments from the source reference *P* to the anchor of
@@ -265,16 +277,16 @@ keeps the tag of *T* and sets ``merged``. The link word of *A* becomes
 (absorbed, current tag, *T*), and every window entry whose root is *A* takes
 root *T* in the same cycle.
 
-5.4 Close rule
-~~~~~~~~~~~~~~
+Close rule
+~~~~~~~~~~
 
 When an entry *e* is resolved and the last entry of its root *r* is *e*, the
 object *r* closes. Otherwise nothing happens. The closed ID is released
-(section 3.4) and put into the close queue. Closes happen in walk order of the
+(section 4.3.4) and put into the close queue. Closes happen in walk order of the
 resolved entries, which is the order of the records.
 
-5.5 Close path
-~~~~~~~~~~~~~~
+Close path
+~~~~~~~~~~
 
 The close queue holds four IDs. Its head is read from the banks (a close read)
 once no operation on that ID is in flight, and the record is offered on
@@ -294,8 +306,8 @@ is released like that of a recorded close. An allocation waits while the ID
 that it would take is still in the close queue, which only happens after such
 a drop or with fewer than five free IDs.
 
-5.6 Retirement of absorbed IDs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Retirement of absorbed IDs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An absorbed ID stays reserved while table entries name it. After every plain
 segment, one that updates a single object without a merge, and after every
@@ -314,11 +326,11 @@ used IDs are gone, an allocation wait until the sweeper has finished the steps
 of all earlier segments, which keeps the order of releases equal to that of
 the model.
 
-6. Bank pipeline
-----------------
+Bank pipeline
+-------------
 
-6.1 Operations and stages
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Operations and stages
+~~~~~~~~~~~~~~~~~~~~~
 
 The banks run four kinds of operation. An update reads *T*, an allocation reads
 nothing, a merge reads *A* and a close read reads the closing ID. The
@@ -351,8 +363,8 @@ saturated to the field at the add. Saturating the shifted moment one bit wider
 first, as the other operations do, gives the same value and the same ``ovf``
 flag, because the old value always lies within its field.
 
-6.2 Forwarding and hold
-~~~~~~~~~~~~~~~~~~~~~~~
+Forwarding and hold
+~~~~~~~~~~~~~~~~~~~
 
 The old value at the add is the result register when the datapath operation
 issued just before had the same target. Otherwise it is the value read at age
@@ -384,15 +396,16 @@ Root lookups cannot see a stale link, because the controller writes the
 absorbed link and renames the window roots in the cycle in which it issues the
 merge, and the loader reads again a link written during its lookup.
 
-The merge hold cannot act on a stream in contract order. A later segment that
-overlaps an entry *f* before an entry *e* in walk order also overlaps *e*, so
+The merge hold cannot act on a stream in the order that the segment builder
+guarantees. A later segment that overlaps an entry *f* before an entry *e* in
+walk order also overlaps *e*, so
 an earlier segment that updated the root of *e* without overlapping *f* cannot
 exist, and the survivor of the later segment is the root that the earlier one
 updated. The hold is kept as a guard. The update hold
 does act, for example in the sequence A, B, A, C, A of consecutive segments.
 
-7. Controller and throughput
-----------------------------
+Controller and throughput
+-------------------------
 
 The controller takes one step per cycle. The loader, the free stack and the
 sweeper run beside it. They share the link memory, where the controller comes
@@ -441,7 +454,9 @@ read within four cycles.
 
 The unit testbench measures the sustained rate with four token patterns that
 run over several revolutions, with more than 512 allocations where objects
-open. The results are the following.
+open. The results with ``cls_ready`` always high are given below. With
+``cls_ready`` low in about half of the cycles nothing is lost at four and five
+cycles either.
 
 ==============================================  ===========  =========  =========
 Pattern (a segment every 3, 4 or 5 cycles)      3            4          5
@@ -460,8 +475,8 @@ not outrun the finisher by more than the four entries of the close queue, so
 at the chip level a close every four cycles holds only for a burst of about
 six closes, and sustained closes are bound by the finisher's rate.
 
-7.1 Registers and cells
-~~~~~~~~~~~~~~~~~~~~~~~
+Registers and cells
+~~~~~~~~~~~~~~~~~~~
 
 The register groups of the linker are given below, counted from the RTL.
 
@@ -484,8 +499,8 @@ gives the following totals. Buffers and ties are not counted.
 Figure                                 Before      After
 =====================================  ==========  ==========
 flops                                  7,454       6,547
-cells, flops included                  45,007      44,696
-cell area in um2                       756,765     715,980
+cells, flops included                  45,007      43,109
+cell area in um2                       756,765     715,679
 =====================================  ==========  ==========
 
 The first column is the design with a free list, a two-record output and the
@@ -493,20 +508,13 @@ full old value carried to the add. The six shift multipliers, with 3,536
 partial-product bits, make up most of the remaining cells, and the controller's
 decision logic most of the rest.
 
-8. Counters
------------
+Counters
+--------
 
-The counters are listed below. Each drop counter saturates at 65535.
-
-================  ===============================================================
-Counter           Counts
-================  ===============================================================
-DROP_QUEUE        segments that found the token queue full
-DROP_NOFREE       segments that needed a new object while no ID was free
-DROP_TABLE        segments not stored because the current table held 512 entries
-DROP_CLOSE        closed objects not recorded while both queues were full
-DROP_SEAM         forced resolutions at an index and segments with a window overflow
-================  ===============================================================
+The drop rules and counters of the core are given in the interface
+specification, section 3.3. The linker counts DROP_QUEUE, DROP_NOFREE,
+DROP_TABLE, DROP_CLOSE and DROP_SEAM, the last for forced resolutions at an
+index and for segments with a window overflow (sections 4.4.3 and 4.4.4).
 
 An index token that finds the queue full is held in a flag and enters the
 queue first when space frees, so an index is never lost. Segments that arrive
@@ -514,8 +522,8 @@ while it waits are dropped. DROP_QUEUE and DROP_CLOSE depend on timing and are
 always 0 in the model. The other counters, the records, their order and the
 object IDs do not.
 
-9. Reset
---------
+Reset
+-----
 
 A reset clears the queue, the window, the table counts, the counters, the
 pipeline, the close path and the free IDs, so that every ID counts as never
@@ -524,8 +532,8 @@ are taken from the first cycle after reset. The SRAM contents are not cleared.
 Only the sweeper reads link words that may not have been written, and it
 ignores the words of IDs that were never allocated.
 
-10. Verification
-----------------
+Verification
+------------
 
 The unit testbench ``tests/unit/linker/linker_tb.sv`` runs the RTL with the
 SRAM models of the PDK. Its run script builds it with Verilator and runs every

@@ -75,18 +75,19 @@ module linker (
   );
 
   // An index token that finds the queue full waits in rev_pending and goes in first.
+  // The payload of an index token is not used.
+  assign queue_push_data = {rev_pending || rev_valid, seg_join, seg_ovf, seg_sat, seg_count,
+                            seg_peak, seg_mxy, seg_myy, seg_mxx, seg_my, seg_mx, seg_m0, seg_y0,
+                            seg_x0, seg_end, seg_start};
+
   always_comb begin
     queue_push       = 1'b0;
-    queue_push_data  = {1'b0, seg_join, seg_ovf, seg_sat, seg_count, seg_peak, seg_mxy, seg_myy,
-                        seg_mxx, seg_my, seg_mx, seg_m0, seg_y0, seg_x0, seg_end, seg_start};
     drop_queue_event = 1'b0;
     if (rev_pending) begin
-      queue_push      = !queue_full;
-      queue_push_data = {1'b1, 338'd0};
+      queue_push       = !queue_full;
       drop_queue_event = seg_valid;
     end else if (rev_valid) begin
-      queue_push      = !queue_full;
-      queue_push_data = {1'b1, 338'd0};
+      queue_push = !queue_full;
     end else if (seg_valid) begin
       queue_push       = !queue_full;
       drop_queue_event = queue_full;

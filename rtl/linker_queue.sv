@@ -23,12 +23,14 @@ module linker_queue #(
   assign empty = (level == 3'd0);
   assign full  = (level == 3'd4);
 
+  // The free slot at the write pointer takes the input in every cycle, so the
+  // write enables depend on the queue's own registers and not on the push.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         slot[i] <= '0;
       end
-    end else if (push && !full) begin
+    end else if (!full) begin
       slot[write_pointer] <= push_data;
     end
   end

@@ -231,94 +231,98 @@ counts come from this script and not from the flow, which maps full adders to
 their own cells. The chip testbench records depend on the CORDIC's results and
 must be regenerated from the model before the chip bench can pass again.
 
-2. Track linker
+3. Track linker
 ---------------
 
-2.1 Run
+3.1 Run
 ~~~~~~~
 
-The linker was synthesized alone by ``scripts/timing/unit_sta.sh linker`` and
-timed by OpenSTA with the same clock, uncertainty, derate, boundaries and
-1.2 ns margin as the sample path units. The script gained a ``linker`` entry,
-which also reads the slow Liberty views of the two SRAM macros that the linker
-instantiates. The same steps were run by hand with the flow's Booth
+The linker was synthesized alone with the two SRAM macros that it
+instantiates read as their slow Liberty views, and timed by OpenSTA with the
+clock, uncertainty, derate, boundaries and 1.2 ns margin of
+``scripts/timing/unit_sta.sh``, which gained a ``linker`` entry for it. The
+figures below come from the script's steps run with the flow's Booth
 multipliers and Kogge-Stone adder map (``synth -booth -extra-map
-lcu_kogge_stone.v``), because the script's plain mapping builds the shift
-multipliers as ripple arrays that the flow never produces.
+lcu_kogge_stone.v``), which is how the flow maps the unit. The script itself
+mapped the shift multipliers as ripple arrays at first, and since it gained
+the Kogge-Stone map its ABC step did not finish on the linker within 40
+minutes.
 
-2.2 Cause and fix
+3.2 Cause and fix
 ~~~~~~~~~~~~~~~~~
 
-Under the plain mapping the worst path was a shift multiplier at age 4, a
-16 by 44 bit product formed in one stage::
+Under the script's first, plain mapping the worst path was a shift multiplier
+at age 4, a 16 by 44 bit product formed in one stage::
 
     SUMMARY linker, slack in ns, margin 1.2
       register   -6.152  u_banks.dy_age4[5]_reg/Q -> u_banks.dy_sum_age5[58]_reg/D
 
-Under the flow's mapping the multipliers meet the margin, and the worst paths
+Under the flow's mapping the multipliers keep the margin, and the worst paths
 are the controller's. One controller step compares the queue head with the
 window entries (a 27-bit subtraction of the tolerance and a comparison),
 resolves or passes the head entry, removes duplicate roots, picks the newest
 last entry, checks the bank hazards and then drives the link memory, the
-window registers and the free IDs. The path below runs through all of it::
+window registers and the free IDs. About 55 gates lie on that path::
 
     SUMMARY linker, slack in ns, margin 1.2
-      register   -4.430  window_end[73]_reg/Q -> memory_count[9]_reg/D
+      register   -4.432  window_end[49]_reg/Q -> cache[34]_reg/D
 
-The add at age 6 formed each sum in 64 bits and saturated it by comparisons
-with constants. It now adds at the exact width of each field and takes the
-overflow from the top bits, which gives the same results, and its logic after
-the forwarding multiplexer takes about 2.4 ns. The free-ID stack moved only in
-cycles without a release, judged from the controller's decision. It now uses a
-condition taken from registers, so one branch of the controller path ends
-earlier.
+The worst bank path ends at the result register. ABC buffers the forwarding
+select, which drives 320 multiplexers, as a chain of about 30 buffers, and
+that chain takes most of the path. The architecture's per-slice copies of the
+select, which the RTL does not have yet, remove it.
 
-2.3 Results
+Three changes shortened paths without changing behaviour. The add at age 6
+formed each sum in 64 bits and saturated it by comparisons with constants. It
+now adds at the exact width of each field and takes the overflow from the top
+bits, which cut about 1,600 cells. The free-ID stack moved only in cycles
+without a release, judged from the controller's decision, and now uses a
+condition taken from registers. The free slot at the token queue's write
+pointer now takes the input in every cycle, so the enables of its 1,356 flops
+no longer depend on ``seg_valid``.
+
+3.3 Results
 ~~~~~~~~~~~
 
-The worst register-to-register slack in ns is given below for each setup.
+The worst slack in ns under the flow's mapping is given below for groups of
+registers at the end of the path. The first column is the linker before this
+work, with a free list, a two-record output and the whole old value carried to
+the add.
 
-=========================  ==========  ==========
-Setup                      Before      After
-=========================  ==========  ==========
-``unit_sta.sh`` Tcl        BEFORE_SCRIPT  AFTER_SCRIPT
-flow Booth and adder map   -4.430      -4.695
-=========================  ==========  ==========
+==================================  ==========  ==========
+Registers at the end of the path    Before      After
+==================================  ==========  ==========
+bank result register                -5.456      -3.176
+window roots and last entries       -4.797      -4.392
+free IDs and their counts           -4.888      -4.432
+sweeper                             -4.855      -3.597
+link memory enable or write enable  -3.960      -3.565
+join state                          -4.478      -4.209
+loader                              -3.230      -2.522
+token queue                         -1.941      -1.534
+==================================  ==========  ==========
 
-The first column of the flow mapping is the linker after the throughput and
-area changes but before the two timing changes. The difference between the
-two columns of that row lies within the spread of ABC's mapping, since the
-path is the controller's in both. After the change the worst paths per group
-of registers under the flow's mapping are the following.
+The size of the linker under the flow's mapping follows. Cells exclude buffers
+and ties.
 
-==================================  ==========
-Registers at the end of the path    Slack (ns)
-==================================  ==========
-free-ID stack and counts            -4.540
-window roots and last entries       -4.397
-link memory enable                  -4.109
-bank result register                -4.161
-join state                          -4.156
-loader                              -2.942
-token queue                         -1.986
-==================================  ==========
+==========  ============  ===========
+Figure      Before        After
+==========  ============  ===========
+cells       42,774        40,807
+flops       7,454         6,547
+==========  ============  ===========
 
-The bank result register appears only because ABC buffers the forwarding
-select, which drives 320 multiplexers, as a chain of 33 buffers. The
-architecture's per-slice copies of that select, which the RTL does not have
-yet, remove it.
-
-2.4 Not checked
+3.4 Not checked
 ~~~~~~~~~~~~~~~
 
-The controller paths miss the margin by about 5.9 ns and were not fixed. The
+The controller paths miss the margin by about 5.6 ns and were not fixed. The
 remedy is to register the window's overlap and resolution flags and the
 distinct roots one cycle ahead of the decision, as the loader already does
 for the root lookup, and to register the controller's link-memory request
 like the bank request. That moves the decision of a segment one cycle earlier
-in its pipeline and needs the Murphi pipeline model to be run again. Paths
-into the SRAM pins other than the link enable, hold and the SRAM output paths
-were not judged.
+and needs the Murphi pipeline model to be run again. The bank result path was
+not judged apart from its buffer chain. Paths into the SRAM pins other than
+the enables, hold and the SRAM output paths were not judged.
 
 4. Output path after the first placement
 ----------------------------------------
