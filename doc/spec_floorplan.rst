@@ -56,6 +56,10 @@ forwarding mux and adders of one 64-bit bank) at 53%, the cells need about
 to edge. The south channel uses the same height for ``u_obj4``, the segment
 tables and the record FIFO.
 
+Placement repair adds buffers before the utilization is measured, so the
+cell area is grown by ``PLACE_AREA_GROWTH`` (7%, measured on the first
+placement) before the core is sized.
+
 The die adds a fixed margin on every side. The margin is set by the pad ring
 and rounded up to 30.24 um, the smallest length that is a whole number of
 both the site width (0.48 um) and the row height (3.78 um), so that the core
@@ -159,7 +163,9 @@ TopMetal2   stripes       5.0        40.0        horizontal
 TopMetal1/2 core ring     10.0       (2.0 gap)   around the core
 ==========  ============  =========  ==========  ===========================
 
-The rails connect straight to TopMetal1. Metal5 stripes among the standard
+Rows are cut back by the 20 um halo around every macro, so no rail piece is
+left between two abutting halos where no TopMetal1 stripe would reach it. The
+rails connect straight to TopMetal1. Metal5 stripes among the standard
 cells left the rails near them without vias, so Metal5 is used over the SRAMs
 only, where it crosses their upright Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and is tied to TopMetal1 above.
@@ -210,8 +216,31 @@ so it holds the bit during the high phase.
 8. Figures of the current netlist
 ---------------------------------
 
-The figures below are measured by ``scripts/check_floorplan.tcl`` on the
-placed database.
+The netlist is far larger than the plan's estimate (282,513 cells with
+14,154 flops, 2.06 mm2 of standard cells at scan area before placement), so
+the cell area sets the core, and the macro stack leaves a middle band much
+taller than the converter band. The figures below are measured by
+``scripts/check_floorplan.tcl`` on the first placed database, before the
+core was sized with the placement growth.
+
+================================  ==============
+Figure                            Value
+================================  ==============
+Core side                         2419.2 um
+Die side                          3144.96 um
+Standard-cell area, placed        2.21 mm2
+Free row area                     4.02 mm2
+Utilization of the free rows      55.0%
+Gap between u_obj2 and u_obj3     120.32 um
+Cells in halos                    0
+Scan chain lengths                3539, 3552, 3525, 3538
+Lockup latches                    2
+================================  ==============
+
+Placement repair added 7.3% to the cell area, which put the utilization two
+points over the target. The core is therefore sized on the cell area grown
+by ``PLACE_AREA_GROWTH`` (7%), which gives a core of about 2460 um for this
+netlist.
 
 9. Checks
 ---------

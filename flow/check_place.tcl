@@ -27,17 +27,58 @@ set file [open $::env(REPORTS_DIR)/check_place_setup.rpt w]
 puts $file $report
 close $file
 
+# The converter's analog ports carry no timing, so they are no endpoints
+set analog_ports {}
+foreach bterm [$block getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm getSigType] eq "ANALOG" } {
+      lappend analog_ports [$bterm getName]
+    }
+  }
+}
+
+set listing ""
+set endpoints {}
 foreach line [split $report "\n"] {
   if { [regexp {STA-\d+\].*(not found|no valid objects)} $line] } {
     fail constraint [string trim $line]
   }
-  if { [regexp {There (is|are) (\d+) unconstrained endpoint} $line -> verb count] } {
-    set examples [lrange [regexp -all -inline -line {^  \S+$} [string range $report [string first $line $report] end]] 0 2]
-    fail endpoint "$count unconstrained endpoints, such as [join [lmap name $examples { string trim $name }] {, }]"
+  if { [regexp {^\s\s(\S+)$} $line -> name] } {
+    if { $listing eq "endpoint" && $name ni $analog_ports } {
+      lappend endpoints $name
+    }
+    continue
+  }
+  set listing ""
+  if { [regexp {unconstrained endpoint} $line] } {
+    set listing endpoint
   }
   if { [regexp {There (is|are) (\d+) register/latch pins? with no clock} $line -> verb count] } {
     fail endpoint "$count register clock pins without a clock"
   }
+}
+# check_setup also lists pins timed only by a set_max_delay from an input
+# without input delay (the synchronizers of the asynchronous inputs), which
+# sign-off counts as timed, so a pin with a constrained path is kept out. In
+# func scan_en is held at 0, so the scan data pins are no endpoints there.
+set unconstrained {}
+foreach name $endpoints {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    lappend unconstrained $name
+    continue
+  }
+  if { [llength [find_timing_paths -to $pin -path_delay max]] } {
+    continue
+  }
+  if { $::env(CHECK_MODE) eq "func" && [get_full_name [get_lib_pins -of_objects $pin]] ne ""
+       && [get_name [get_lib_pins -of_objects $pin]] eq "SCD" } {
+    continue
+  }
+  lappend unconstrained $name
+}
+if { [llength $unconstrained] } {
+  fail endpoint "[llength $unconstrained] unconstrained endpoints: [join [lrange $unconstrained 0 5] {, }]"
 }
 
 # ----------------------------------------------------------------------------

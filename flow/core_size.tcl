@@ -61,8 +61,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Side from utilization, macro stack and row width
 # ----------------------------------------------------------------------------
+# Placement repair adds buffers before the utilization is measured, by the
+# share that PLACE_AREA_GROWTH gives in percent.
 set utilization [expr { $::env(CORE_TARGET_UTILIZATION) / 100.0 }]
-set side_cells  [expr { sqrt($cell_area / $utilization + $blocked) }]
+set placed_area [expr { $cell_area * (1.0 + $::env(PLACE_AREA_GROWTH) / 100.0) }]
+set side_cells  [expr { sqrt($placed_area / $utilization + $blocked) }]
 
 # Each half holds an edge row, a channel, an inner row and the converter's
 # half height with its halo.

@@ -27,7 +27,7 @@ ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspat
 SYNTH_INPUTS     = flow/config.mk flow/synth.mk $(sort $(wildcard $(or $(RTL_DIR),rtl)/*.sv)) \
                    $(wildcard constraints/*.sdc) $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lib) \
                    $(SDC_FILE)
-FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/floorplan_hooks.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/floorplan_hooks.tcl flow/rows.tcl \
                    flow/macros.tcl flow/macro_rows.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
                    $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
@@ -83,8 +83,12 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
+# Each sign-off mode's SDC is read afresh on the placed design
 check-place: place
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=check_place
+	@for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=check_place_$$mode \
+	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc CHECK_MODE=$$mode || exit 1; \
+	done
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \

@@ -10,30 +10,39 @@ set chains 4
 # ----------------------------------------------------------------------------
 
 # A flop's tree is named by the clock mux or pad that starts it. Buffers,
-# inverters and clock gates are passed through.
+# inverters and clock gates are passed through. Each net is traced once,
+# since a clock net has thousands of sinks.
 proc clock_root { iterm } {
-  set net [$iterm getNet]
+  global clock_roots
+  set net  [$iterm getNet]
+  set path {}
+  set root ""
   while { $net ne "NULL" } {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
+    if { [info exists clock_roots($net)] } {
+      set root $clock_roots($net)
+      break
     }
-    if { $driver eq "" } {
-      return [$net getName]
+    lappend path $net
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      set root [$net getName]
+      break
     }
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master] } {
+    if { [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate\w*)_} $master] } {
       set net [[$inst findITerm A] getNet]
     } elseif { [regexp {^sg13g2_s?lgcp_} $master] } {
       set net [[$inst findITerm CLK] getNet]
     } else {
-      return [$inst getName]
+      set root [$inst getName]
+      break
     }
   }
-  return ""
+  foreach net $path {
+    set clock_roots($net) $root
+  }
+  return $root
 }
 
 set flops {}

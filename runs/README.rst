@@ -37,15 +37,15 @@ unless the record says otherwise.
      - not judged
      - none
      - none
-     - 2.06 cells
+     - 2.01 cells
    * - `place_first <place_first.rst>`_
      - detailed placement
-     - PLACE_WNS
-     - PLACE_TNS
-     - PLACE_HOLD
-     - PLACE_OVERFLOW
+     - -21.14
+     - -62,697
+     - -0.57
+     - 365 (6.6%)
      - none
-     - PLACE_AREA
+     - 2.21 cells
 
 2. Rebuilding
 -------------

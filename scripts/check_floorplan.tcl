@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
 }
 figure cells_in_halos $intruders
 
-# Routing blockages over the converter on every layer, leaving only its pin strips
+# Routing blockages over the converter on every layer, open only at its pins
 foreach layer [$tech getLayers] {
   if { [$layer getType] ne "ROUTING" } {
     continue
@@ -184,9 +184,19 @@ foreach layer [$tech getLayers] {
       }
     }
   }
-  set share [expr { 100.0 * $covered / (double($cx1 - $cx0) * ($cy1 - $cy0)) }]
+  set pins 0.0
+  foreach mterm [[$converter getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if { [$shape getTechLayer] eq $layer } {
+          set pins [expr { $pins + double([$shape getDX] + [um 1]) * ([$shape getDY] + [um 1]) }]
+        }
+      }
+    }
+  }
+  set share [expr { 100.0 * ($covered + $pins) / (double($cx1 - $cx0) * ($cy1 - $cy0)) }]
   if { $share < 99.0 } {
-    fail keepout "routing blockage covers [format %.1f $share]% of u_adc on [$layer getName]"
+    fail keepout "routing blockage and pins cover [format %.1f $share]% of u_adc on [$layer getName]"
   }
 }
 
@@ -318,17 +328,24 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# A flop's tree is named by the clock mux or pad that starts it. Buffers,
+# inverters and clock gates are passed through. Each net is traced once,
+# since a clock net has thousands of sinks.
 proc clock_root { iterm } {
-  set net [$iterm getNet]
+  global clock_roots
+  set net  [$iterm getNet]
+  set path {}
+  set root ""
   while { $net ne "NULL" } {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
+    if { [info exists clock_roots($net)] } {
+      set root $clock_roots($net)
+      break
     }
-    if { $driver eq "" } {
-      return [$net getName]
+    lappend path $net
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      set root [$net getName]
+      break
     }
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -337,10 +354,14 @@ proc clock_root { iterm } {
     } elseif { [regexp {^sg13g2_s?lgcp_} $master] } {
       set net [[$inst findITerm CLK] getNet]
     } else {
-      return [$inst getName]
+      set root [$inst getName]
+      break
     }
   }
-  return ""
+  foreach net $path {
+    set clock_roots($net) $root
+  }
+  return $root
 }
 
 # The element of the chain that a scan data net feeds, through buffers
@@ -376,16 +397,11 @@ foreach inst [$block getInsts] {
 
 proc buffered_from { net source } {
   while { $net ne "NULL" && $net ne $source } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return [expr { $net eq $source }]
 }

@@ -12,7 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # orientation: u_obj2 turned so that its pins face the north edge
 foreach inst [$block getInsts] {
   if { [regexp {(^|[./])u_obj2([./]|$)} [$inst getName]] } {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
   }
 }
 
@@ -29,16 +31,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chain: the scan data input of the second flop on chain 2 left open
-set net [[[$block findInst u_pad_scan_in_2] findITerm p2c] getNet]
-foreach iterm [$net getITerms] {
-  if { [[$iterm getMTerm] getName] eq "SCD" } {
-    set first [$iterm getInst]
+# chain: one scan data input inside a chain left open
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
   }
-}
-foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-  if { [[$iterm getMTerm] getName] eq "SCD" } {
-    $iterm disconnect
+  set net [[$inst findITerm SCD] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]] } {
+    [$inst findITerm SCD] disconnect
     break
   }
 }
