@@ -34,6 +34,9 @@ ring host              40-bit frames, load cycles and idle cycles, inputs change
                        the ``clk_ring`` edge, ``ring_sdo`` read at the same time
 board receiver         ``out_ready`` patterns changed 5 ns after the ``clk_out`` edge, word
                        counter, record assembly and the handshake rules
+test mode              ``test_mode`` changed only while ``rst_n`` is low, ``clk_out`` and
+                       ``clk_ring`` stopped, ring host and board receiver on ``clk_core``
+                       with inputs changed a quarter period after its edge
 record checker         received records against the expected list, in order
 script                 one command per line, run in order (section 2.3)
 watchdog               the limit that the script sets, 2 ms by default
@@ -42,6 +45,10 @@ watchdog               the limit that the script sets, 2 ms by default
 The core clock halves are whole picoseconds that add up to the period, so that the measured
 throughput is not biased by rounding. The core clock can be held low by the script, which keeps
 a configuration transfer in flight as the interface specification allows.
+
+In test mode the ``clk_core`` pad clocks all three domains, so the testbench stops the other two
+clock pads. A domain that still ran on its own pad would then stop, and the run would end at the
+watchdog.
 
 Stimulus and expected results
 =============================
@@ -130,6 +137,7 @@ Code        Command             Action
 0x34        EXPECT_PINS         ``status_active`` and ``status_error`` under a mask
 0x35        EXPECT_QUIET        ``out_valid`` low for a number of board cycles
 0x40        CORE_CLOCK          hold ``clk_core`` low (1) or run it (0)
+0x41        TEST_MODE           ``test_mode`` high (1) or low (0), only while ``rst_n`` is low
 ==========  ==================  ===============================================================
 
 A load leaves its result in the shift register, so the result of a load is checked when the
@@ -160,7 +168,15 @@ SAMPLES                      within 8 of the conversions since the last converte
 lost records                 equal to DROP_FIFO where the FIFO is overfilled, exact after a
                              pad reset, bounded after a core reset
 status pins                  ``status_active`` and ``status_error`` as the counters give them
+output timing                ``out_data``, ``out_valid``, ``ring_sdo`` and the status pins
+                             change only while the clock of their domain is high, outside
+                             ``rst_n``
 ===========================  ==================================================================
+
+Every output except ``scan_out`` comes from a flop, so in the zero-delay simulation it changes
+at the rising edge of its clock and never while that clock is low. An output that moves at a
+falling edge shows a domain that runs on an inverted clock, which the record checks alone would
+not find when the handshake still lines up.
 
 The sustained workload also prints ``FIGURE msamples_per_s``. It writes SNAPSHOT and reads
 SAMPLES at the start and the end of a window of 26,000 core cycles, and divides the increase by
@@ -171,8 +187,8 @@ Runs
 ====
 
 The twelve runs are listed below with the review findings that they cover at chip level and
-their result on the RTL as it stands. All twelve take about 3 seconds of simulation together, after
-a build of about 40 seconds.
+their result on the RTL as it stands. All twelve take about 6 seconds together, after a build of
+about 20 seconds.
 
 ================  ===========================================================  ===========  ======
 Run               Cases                                                        Findings     Result
@@ -181,11 +197,14 @@ workload          30 revolutions of 1024 samples with 9 defects a revolution,  R
                   forty objects split in two prongs so that segments come
                   every 8 cycles and closes every 16, random ``out_ready`` at
                   7/8, the throughput window; 232 records
-resets_pad        ``rst_n`` with records queued and the port held at word 3,    R7           pass
+resets_pad        ``rst_n`` with records queued and the port held at word 3,   R7           pass
                   no conversion and no ``out_valid`` in reset, a ring write
                   in reset ignored, a frame from the first ring edge after
                   the release, a fresh start; 8 records lost exactly as
-                  queued
+                  queued; then ``test_mode`` set during a second ``rst_n``,
+                  ring frames and a stream of records with random
+                  ``out_ready`` at 5/8, all on ``clk_core`` with the other
+                  clock pads stopped
 reset_core        ``core_reset`` twice in mid-traffic with records queued, a   R5, R7, R13  pass
                   THRESHOLD write during the reset used after it, the
                   converter held while the bit is set, SAMPLES counted from
@@ -209,13 +228,16 @@ envelope          reset values: rows of segments every 4 cycles over three     R
                   (update hold) and two passed prongs of one object; no
                   drop counter may move
 tables            an object in two prongs with two objects between them, 508   R8           pass
-                  isolated defects in one 8800-sample revolution, then 8
-                  new defects with no free object and 828 segments, 512 of
-                  them stored, a merge that is not stored, a run across
-                  the index whose first part finds the table full; one
-                  object of 8196 samples (area and count saturated); 512
-                  objects again, with allocations waiting for IDs in the
-                  close queue
+                  isolated defects in one 8800-sample revolution, then 8 new
+                  defects with no free object and 828 segments, 512 of them
+                  stored, a merge that is not stored, a run across the index
+                  whose first part finds the table full; one object of 8196
+                  samples (area and count saturated, a reciprocal digit near
+                  its boundary); 512 objects again, the last free ID and the
+                  last table entry taken by the first part of a cut run whose
+                  second part joins Q unstored; a burst of six closes with
+                  six allocations right behind it; an ID retired by the sweep
+                  and allocated again
 backpressure      ``out_ready`` low until 100 records wait, released; then     R7           pass
                   held until the FIFO overflows, lost records equal to
                   DROP_FIFO; random ``out_ready`` at 1/2
@@ -242,6 +264,20 @@ The close bursts of the envelope run fill the linker's close queue while the fin
 record every 16 cycles, so the walker waits and the segments behind the burst are queued. The
 walker then takes them on consecutive cycles, which is the only way to bring two updates of one
 object within the bank pipeline's write latency from the pins.
+
+The tables run reaches several rules that show only with full tables. In revolution 8 every ID
+is taken, and the last free one goes to the first part of a run that ``max_run`` cuts, which also
+fills the segment table. The second part joins object Q to it without being stored, so the
+survivor's last entry must stay that of its own first part, which is newer than Q's. In
+revolution 9 six objects close in a burst while the finisher is busy, and six new objects right
+behind them take the released IDs, so allocations wait until the close reads of their IDs have
+been issued. The sweep then retires the ID that the merge of revolution 4 left, and a new object
+after the spread takes it. The heavy object's zeroth moment of 8195 · 4095 + 690 puts one
+radix-4 step of the reciprocal less than 64 below three divisors with bit 6 of the trial clear,
+and its centroid lies close enough to a rounding step that a wrong digit there shows in the
+record. The generator checks each of these on the model: the record list must change when the
+reciprocal's test against three divisors slips by 64, when a segment takes the last entry of its
+last root instead of the newest, and when the sweep retires nothing.
 
 Review findings
 ===============
@@ -274,25 +310,26 @@ Mutants and coverage
 Mutants
 -------
 
-The mutant check was run as ``signoff run signoff/beauly_chip.toml --only mutants -j 4``, under
-the run name ``mutants``. On the repository as it stands the check stops with an error, because
-its black-box step cannot read the package import in the header of the converter model
-(``syntax error, unexpected TOK_IMPORT``). It was therefore run on a copy of the project in
-which that import is moved into the module body, with no other change, and the figures below
-come from that copy. The check draws 30 mutants over all modules and 20 more in control logic.
-A mutant that is proved to change no output is replaced by another one.
+The mutant check was run on the committed RTL, with the testbench and cases as they stand, as
+``signoff run signoff/beauly_chip.toml --only design,bench,mutants -j 4``. It draws 30 mutants
+over all modules and 20 more in control logic, and a mutant that a proof shows to change no
+output is replaced by another one. The draw follows the text of each expression, so it moves
+when the RTL changes.
 
-The outcome before and after the cases that this section describes is given below.
+The outcome before and after the cases of this section is given below. The first run is on the
+RTL before the linker was reduced and the copy clocks were gated, with the earlier cases. The
+second is on the present RTL, whose draw differs in part.
 
-=================  ======================  ======================  ======================
-Draw               Required                Before                  After
-=================  ======================  ======================  ======================
-all modules        26 of 30                23 of 30                26 of 30
-control logic      14 of 20                14 of 20                16 of 20
-=================  ======================  ======================  ======================
+=================  ==========  ======================  ======================
+Draw               Required    Before                  After
+=================  ==========  ======================  ======================
+all modules        26 of 30    25 of 30                27 of 30
+control logic      14 of 20    16 of 20                19 of 20
+=================  ==========  ======================  ======================
 
-The survivors of the first run that a new case now catches are listed below, with the run that
-fails on each.
+The survivors of the first run that a new case catches were also put by hand into a scratch copy
+of the present RTL, and each fails its run there. The survivors of this and of earlier runs that
+a case now catches are listed below, with the run that fails on each.
 
 ===========================================  ===========  =============================================
 Mutant                                       Run          Case
@@ -301,11 +338,19 @@ hazard compare of the bank pipeline blind    envelope     segments A, B, A of ob
 to bit 5 of the target ID                                 close burst, so that the update hold acts
 second window entry never resolvable while   envelope     a segment behind a close burst passes both
 the window holds two or three entries                     prongs of another object
-join state kept after a dropped allocation   tables       a run across the index whose first part
-                                                          finds the table full
+join state kept after a dropped allocation   tables       a run across the index whose first part finds
+                                                          the table full
 horizon of an empty queue taken as usable    envelope     the close bursts
-finisher ``ovf`` captured in every cycle     coord        clamped and exact records alternating in
-                                                          a burst of closes
+finisher ``ovf`` captured in every cycle     coord        clamped and exact records alternating in a
+                                                          burst of closes
+test clock input of ``u_clkmux_out``         resets_pad   test-mode phase, where ``out_data`` then
+inverted                                                  moves at a falling edge of ``clk_core``
+trial bit 6 stuck at 1 in the test against   tables       the heavy object, whose reciprocal has a step
+three divisors of the reciprocal                          within 64 of three divisors
+latest tag taken from the first window root  tables       the second part of a cut run joins Q without
+after the join object (control)                           being stored, so its object never closes
+age test of the retirement sweep inverted    tables       the new object after the spread of revolution
+(control)                                                 9 takes a different ID
 ===========================================  ===========  =============================================
 
 The mutants that still survive are listed below with the reason.
@@ -317,43 +362,41 @@ window ``aged`` flag without reset           A window slot always takes its flag
                                              or the index swap before it is read, so the reset
                                              value is never used.
 saturation value of the normalized           The difference of the central moments never
-difference ``u`` in the finisher             exceeds their sum, so ``u`` cannot saturate.
-one trial bit of the radix-4 reciprocal      The wrong digit changes the reciprocal by one LSB,
-                                             and only where a trial remainder lies within 64 of
-                                             three divisors. A search found no zeroth moment
-                                             below 2\ :sup:`22` that does so. The heaviest
-                                             object of the tables run
-                                             meets such a step, and the rounding of the record
-                                             hides the difference.
-test input of the output clock multiplexer   It acts in test mode only, which no run selects.
-latest tag of an unstored merge              Only the tag is taken from the last root, so the
-(control)                                    mutant shows only when the roots' last entries carry
-                                             different revolution tags. The tables case has
-                                             equal tags.
-age test of the retirement sweep inverted    The sweeper must reach an absorbed ID within three
-(control)                                    revolutions of its merge, before another entry of
-                                             it is looked up. No case places the sweep pointer
-                                             so.
-allocation wait for an ID in the close       The tables run makes allocations wait, but the
-queue (control)                              close read has been issued by then, so an
-                                             allocation without the wait changes no record.
-holding register of RADIUS0 loaded while     It differs only while a transfer is held in
-no transfer starts (control)                 flight, and the second transfer replaces the core
-                                             copy before any sample uses it.
+difference ``u`` in the finisher             exceeds their sum, so ``u`` stays within 32768
+                                             of 0 and never saturates.
+bank enable of the object banks raised for   The allocation then reads the banks at the address
+an allocation                                of its source. The read register takes that word,
+                                             but an allocation adds to zero and takes its
+                                             anchor from the segment, so no output uses it.
+record moved into the send register of the   The first word of that record is still held back
+output port while it is halted (control)     while the port is halted, and the reset reloads
+                                             the record from the FIFO head. Only after a
+                                             withdrawn ``out_reset`` does the next record start
+                                             one ``clk_out`` cycle earlier, and the interface
+                                             specification does not fix that delay.
+allocation wait for an ID at the third       An allocation takes the top of the free stack,
+entry of the close queue only (control,      else the oldest ID in the quarantine, which closed
+first draw)                                  before every younger ID in the close queue. Its ID
+                                             can stand third in the queue only when three
+                                             retirements or unrecorded closes follow its close
+                                             while the two older closes still wait, which no
+                                             case builds. With the wait disabled at every
+                                             entry, the tables run fails.
 ===========================================  ==================================================
 
 Coverage
 --------
 
-The coverage check was run on the same copy as ``signoff run signoff/beauly_chip.toml --only
-coverage -j 4``, under the run name ``coverage``. Its figures before and after the new cases are
-given below. The RTL changed between the two runs, so the totals differ.
+The coverage check was run on the committed RTL with the present cases as ``signoff run
+signoff/beauly_chip.toml --only coverage -j 4``. Its figures are given below beside those of the
+earlier run, on the RTL before the linker was reduced. The RTL changed between the two runs, so
+the totals differ.
 
 ============  ========================  ========================
 Measure       Before                    After
 ============  ========================  ========================
-lines         97.1 % (2134 of 2198)     99.0 % (2224 of 2246)
-branches      93.2 % (740 of 794)       96.9 % (801 of 827)
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)
+branches      96.9 % (801 of 827)       96.6 % (828 of 857)
 ============  ========================  ========================
 
 The cases added for coverage follow the specification: the saturated radius and the carry of

@@ -119,11 +119,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis, and test_mode only selects the scan clock and reset paths"
 
-[[coverage.exclude]]
-module = "rstgen"
-text   = ["test_mode ?"]
-reason = "test-mode bypass of the reset synchronizers, which the functional bench never selects and the scan shift simulation drives"
-
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

@@ -46,6 +46,7 @@ module beauly_chip_tb;
   localparam logic [7:0] OP_EXPECT_PINS    = 8'h34;
   localparam logic [7:0] OP_EXPECT_QUIET   = 8'h35;
   localparam logic [7:0] OP_CORE_CLOCK     = 8'h40;
+  localparam logic [7:0] OP_TEST_MODE      = 8'h41;
 
   // Ready patterns
   localparam int READY_HIGH   = 0;
@@ -171,9 +172,13 @@ module beauly_chip_tb;
     end
   end
 
+  // In test mode the clk_core pad clocks every domain, so the other two
+  // clock pads stop to show that nothing runs on them
   initial begin
     #(PHASE_OUT_NS);
     forever begin
+      while (test_mode)
+        #(PERIOD_OUT_NS);
       clk_out = 1'b1;
       #(PERIOD_OUT_NS / 2.0);
       clk_out = 1'b0;
@@ -184,6 +189,8 @@ module beauly_chip_tb;
   initial begin
     #(PHASE_RING_NS);
     forever begin
+      while (test_mode)
+        #(PERIOD_RING_NS);
       clk_ring = 1'b1;
       #(PERIOD_RING_NS / 2.0);
       clk_ring = 1'b0;
@@ -193,6 +200,24 @@ module beauly_chip_tb;
 
   always @(posedge clk_core)
     core_cycles <= core_cycles + 1;
+
+  // Clocks of the board port and the ring as the chip selects them
+  logic port_clock;
+  logic ring_clock;
+  assign port_clock = test_mode ? clk_core : clk_out;
+  assign ring_clock = test_mode ? clk_core : clk_ring;
+
+  function automatic real ready_drive_ns();
+    return test_mode ? period_ns / 4.0 : READY_DRIVE_NS;
+  endfunction
+
+  function automatic real ring_drive_ns();
+    return test_mode ? period_ns / 4.0 : RING_DRIVE_NS;
+  endfunction
+
+  function automatic real ring_period_ns();
+    return test_mode ? period_ns : PERIOD_RING_NS;
+  endfunction
 
   // ==========================================================================
   // Converter levels, index and gate
@@ -366,7 +391,7 @@ module beauly_chip_tb;
     end
   endfunction
 
-  always @(posedge clk_out) begin
+  always @(posedge port_clock) begin
     // A reset net that starts low in simulation acts only at the first edge,
     // so the port is judged from the second edge of a reset
     if (!rst_n) begin
@@ -395,7 +420,7 @@ module beauly_chip_tb;
     end
 
     // Ready pattern for the next edge
-    #(READY_DRIVE_NS);
+    #(ready_drive_ns());
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
     case (ready_mode)
       READY_HIGH:   out_ready = 1'b1;
@@ -405,6 +430,26 @@ module beauly_chip_tb;
       default:      out_ready = 1'b1;
     endcase
   end
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+  // Every output but the scan outputs comes from a flop, so it may change
+  // only at a rising edge of its own clock, while that clock is high. An
+  // output that moves on a falling edge shows an inverted clock.
+  logic powered_up = 1'b0;
+
+  always @(out_data or out_valid)
+    if (powered_up && rst_n)
+      check(port_clock, "out_data or out_valid changed while the port clock is low");
+
+  always @(ring_sdo)
+    if (powered_up && rst_n)
+      check(ring_clock, "ring_sdo changed while the ring clock is low");
+
+  always @(status_active or status_error)
+    if (powered_up && rst_n)
+      check(clk_core, "a status pin changed while clk_core is low");
 
   // ==========================================================================
   // Ring driver
@@ -420,8 +465,8 @@ module beauly_chip_tb;
 
   // One ring cycle: read ring_sdo and drive the next bit after the edge
   task automatic ring_step(input logic data, input logic load, output logic data_out);
-    @(posedge clk_ring);
-    #(RING_DRIVE_NS);
+    @(posedge ring_clock);
+    #(ring_drive_ns());
     data_out  = ring_sdo;
     ring_sdi  = data;
     ring_load = load;
@@ -443,7 +488,7 @@ module beauly_chip_tb;
 
     ring_step(1'b0, 1'b1, bit_out);
     if (ring_shifted[39] && ring_shifted[38:32] == 7'h0B) begin
-      snapshot_ns          = $realtime - RING_DRIVE_NS + PERIOD_RING_NS;
+      snapshot_ns          = $realtime - ring_drive_ns() + ring_period_ns();
       snapshot_conversions = beauly_adc_pkg::conversions;
     end
   endtask
@@ -508,22 +553,22 @@ module beauly_chip_tb;
 
         OP_WAIT_RECORDS:
           while (records_seen < int'(value))
-            @(posedge clk_out);
+            @(posedge port_clock);
 
         OP_WAIT_OUT:
-          repeat (value) @(posedge clk_out);
+          repeat (value) @(posedge port_clock);
 
         OP_WAIT_STALL: begin
           while (!(port_stalled && words_seen % 8 == ready_stall_at))
-            @(posedge clk_out);
+            @(posedge port_clock);
         end
 
         // The record on the bus completes, and no further record may start
         OP_WAIT_BOUNDARY: begin
           boundary_records = records_seen;
-          @(posedge clk_out);
+          @(posedge port_clock);
           while (words_seen % 8 != 0 || out_valid)
-            @(posedge clk_out);
+            @(posedge port_clock);
           check(records_seen - boundary_records <= 1,
                 $sformatf("%0d records sent after out_reset was taken",
                           records_seen - boundary_records));
@@ -620,9 +665,16 @@ module beauly_chip_tb;
         OP_CORE_CLOCK:
           core_clock_held = value[0];
 
+        // The mode is static in use, so it changes only while rst_n holds
+        // every domain in reset
+        OP_TEST_MODE: begin
+          check(!rst_n, "test_mode changed while rst_n is high");
+          test_mode = value[0];
+        end
+
         OP_EXPECT_QUIET: begin
           for (longint i = 0; i < longint'(value); i++) begin
-            @(posedge clk_out);
+            @(posedge port_clock);
             check(!out_valid, "out_valid high while the output domain is in reset");
           end
         end
@@ -661,6 +713,7 @@ module beauly_chip_tb;
     #1.0;
     rst_n             = 1'b0;
     reset_assert_time = $realtime;
+    powered_up        = 1'b1;
     #(10.0 * period_ns + 0.3);
     rst_n = 1'b1;
 

@@ -35,6 +35,7 @@ OP = {
     "FIGURE_RATE": 0x16, "EXPECT_SAMPLES": 0x17, "EXPECT_LOST": 0x18, "RING_IDLE": 0x19,
     "READY": 0x20, "RESET_ASSERT": 0x30, "RESET_RELEASE": 0x31, "EXPECT_FROZEN": 0x32,
     "EXPECT_RUNNING": 0x33, "EXPECT_PINS": 0x34, "EXPECT_QUIET": 0x35, "CORE_CLOCK": 0x40,
+    "TEST_MODE": 0x41,
 }
 
 READY_HIGH = 0
@@ -177,6 +178,8 @@ class Script:
         self.frozen_since = None
         self.registers = ring.reset_registers()
         self.captures = []
+        self.ring_ns = PERIOD_RING_NS
+        self.out_ns = PERIOD_OUT_NS
         self.add("LIMIT", limit_us)
         self.idle(RING_SYNC_CYCLES)
 
@@ -214,7 +217,7 @@ class Script:
 
     def wait_out(self, cycles):
         self.add("WAIT_OUT", cycles)
-        self.ns += cycles * PERIOD_OUT_NS
+        self.ns += cycles * self.out_ns
 
     def wait_records(self, count):
         self.add("WAIT_RECORDS", count)
@@ -222,19 +225,19 @@ class Script:
     # Ring
     def frame(self, value):
         self.words.append((OP["FRAME"] << 56) | value)
-        self.ns += ring.FRAME_BITS * PERIOD_RING_NS
+        self.ns += ring.FRAME_BITS * self.ring_ns
         captures, self.captures = self.captures, []
         for op, operand, sub in captures:
             self.add(op, operand, sub)
 
     def load(self, captures=()):
         self.add("LOAD")
-        self.ns += PERIOD_RING_NS
+        self.ns += self.ring_ns
         self.captures = list(captures)
 
     def idle(self, cycles):
         self.add("RING_IDLE", cycles)
-        self.ns += cycles * PERIOD_RING_NS
+        self.ns += cycles * self.ring_ns
 
     def write(self, name, data, check=True):
         """Write a register and check the value that the load leaves in the frame."""
@@ -257,6 +260,12 @@ class Script:
                 checks.append(("MASK", mask, 0))
             checks.append(("EXPECT", ring.frame(0, ring.ADDRESS[name], value & mask), 0))
         self.load(checks)
+
+    def test_mode(self, on):
+        """Test mode, set while rst_n is low: the clk_core pad then clocks the ring and the port."""
+        self.add("TEST_MODE", 1 if on else 0)
+        self.ring_ns = PERIOD_CORE_NS if on else PERIOD_RING_NS
+        self.out_ns = PERIOD_CORE_NS if on else PERIOD_OUT_NS
 
     def configure(self, writes):
         for name, data in writes.items():
@@ -464,11 +473,12 @@ def case_workload():
 
 
 def case_resets_pad():
-    """rst_n in mid-traffic with a record cut on the bus, then a fresh start."""
+    """rst_n in mid-traffic with a record cut on the bus, then a fresh start, then a run in test
+    mode entered during a second pad reset."""
     period = 1024
-    timeline, starts = layout(period, 14)
+    timeline, starts = layout(period, 24)
     rng = random.Random(23)
-    script = Script(limit_us=260)
+    script = Script(limit_us=300)
     records = Records()
 
     config = script.configure(track_writes(period))
@@ -512,6 +522,37 @@ def case_resets_pad():
     script.ready(READY_HIGH)
 
     scatter(timeline, starts, rng, range(8, 11), 7, spans=(1, 3))
+    second_at = starts[17] + 400
+    fresh = phase_records(timeline, config, restart, second_at)
+    records.must(fresh)
+    _, counters, _ = model(timeline, config, restart, starts[14] + 600)
+    script.wait_conversion(starts[14] + 250)
+    script.counters({name: counters[name] for name in ALL_COUNTERS}, samples_tolerance=8)
+    script.pins(active=1, error=0)
+
+    # ------------------------------------------------------------------------
+    # Test mode
+    # ------------------------------------------------------------------------
+    # The clk_core pad clocks the ring and the board port, whose own clock pads stop, and rst_n
+    # acts on every flop directly. Ring frames and the board handshake follow clk_core.
+    script.wait_records(len(delivered) + len(fresh))
+    script.wait_conversion(second_at)
+    script.add("RESET_ASSERT", 2300)
+    records.barrier()
+    restart = script.conversion_now()
+    script.freeze()
+    script.test_mode(True)
+    script.add("EXPECT_FROZEN", 20)
+    script.add("RESET_RELEASE", 2900)
+    script.thaw()
+
+    script.idle(RING_SYNC_CYCLES)
+    script.registers = ring.reset_registers()
+    script.read("ID", ring.CHIP_ID)
+    config = script.configure(track_writes(period, tolerance=2))
+    script.ready(READY_RANDOM, density=160)
+
+    scatter(timeline, starts, rng, range(19, 22), 7, spans=(1, 3))
     after, counters, closes = steady_start(timeline, config, restart)
     records.must(after)
 
@@ -820,17 +861,44 @@ def case_envelope():
     return timeline, script, records
 
 
-def radix4_margins(m0):
-    """How far each radix-4 step's trial remainder lies below three divisors, in the reciprocal
-    of m0 that the finisher specification gives (dividend 2^49 - 1, m0 normalized to 26 bits)."""
-    divisor = m0 << (25 - (m0.bit_length() - 1))
+def slipped_reciprocal(m0, slip=64):
+    """The finisher's radix-4 reciprocal, except that the test against three divisors adds slip
+    to a trial remainder whose slip bit is clear. Returns the exponent and the reciprocal."""
+    m0 = max(m0, 1)
+    exponent = m0.bit_length() - 1
+    divisor = m0 << (25 - exponent)
     remainder = (1 << 25) - 1
-    margins = []
+    quotient = 0
     for _ in range(12):
         trial = remainder << 2 | 3
-        margins.append(3 * divisor - trial)
-        remainder = trial - min(trial // divisor, 3) * divisor
-    return margins
+        if (trial | slip) >= 3 * divisor:
+            digit = 3
+            remainder = ((trial | slip) - 3 * divisor) & ((1 << 26) - 1)
+        else:
+            digit = min(trial // divisor, 2)
+            remainder = trial - digit * divisor
+        quotient = quotient << 2 | digit
+    return exponent, quotient & ((1 << 24) - 1)
+
+
+def records_with(timeline, config, reciprocal=None, later=None, sweep_step=None):
+    """Records of the whole timeline with a step of the model replaced, or None where the
+    linker model then reaches a state that its own checks reject."""
+    linker = beauly.linker.Linker
+    saved = beauly.finisher.reciprocal, linker.later, linker.sweep_step
+    beauly.finisher.reciprocal = reciprocal or saved[0]
+    linker.later = later or saved[1]
+    linker.sweep_step = sweep_step or saved[2]
+    try:
+        return model(timeline, config, 0, len(timeline))[0]
+    except AssertionError:
+        return None
+    finally:
+        beauly.finisher.reciprocal, linker.later, linker.sweep_step = saved
+
+
+def sweep_without_retirement(state):
+    state.sweep = (state.sweep + 1) % len(state.kind)
 
 
 def case_tables():
@@ -883,23 +951,38 @@ def case_tables():
     # an object of its own
     timeline.run(starts[5] - 6, 12, 700)
 
-    # Revolution 6: 8196 samples of one object, with a zeroth moment at which a radix-4 step of
-    # the reciprocal finds its trial remainder less than 64 below three divisors
-    heavy = 8195 * 4095 + 1700
+    # Revolution 6: 8196 samples of one object. At its zeroth moment a radix-4 step of the
+    # reciprocal finds its trial remainder less than 64 below three divisors, and the centroid
+    # is close enough to a rounding step that a wrong digit there shows in the record.
     timeline.run(starts[6] + 100, 4000, 2200)
-    timeline.set(starts[6] + 4100, 978, 978)
+    timeline.set(starts[6] + 4100, 473, 473)
     timeline.run(starts[6] + 4101, 4195, 2200)
 
-    # Revolution 8: 512 objects open again. Eight of them close together in revolution 9, and
-    # six new objects right behind them take IDs that are still in the close queue.
-    cluster = [72 + 5 * k for k in range(8)]
-    spread = [160 + 17 * k for k in range(504)]
+    # Revolution 7: objects P and Q
+    timeline.run(starts[7] + 8300, 28, 650)
+    timeline.run(starts[7] + 8678, 10, 650)
+
+    # Revolution 8: 508 new objects and three prongs of P. A run of 265 samples is cut at
+    # max_run. Its first part opens object J with the last free ID and fills the table, and its
+    # second part joins Q to J without being stored. J's last entry is then its own, which is
+    # newer than Q's.
+    cluster = [72 + 4 * k for k in range(6)]
+    spread = [130, 145] + [160 + 4 * k for k in range(199)] + [1000 + 17 * k for k in range(301)]
     for position in cluster + spread:
         timeline.run(starts[8] + position, 2, 600)
+    for position in (8300, 8310, 8320):
+        timeline.run(starts[8] + position, 3, 650)
+    timeline.run(starts[8] + 8420, 265, 650)
+
+    # Revolution 9: the cluster closes in a burst of six while the finisher is busy, and six
+    # new objects right behind it take the released IDs, some of which are still in the close
+    # queue. The sweep then retires the ID that B or C left in revolution 4, and a new object
+    # after the spread takes it. P and J close.
     for position in spread:
         timeline.run(starts[9] + position, 2, 700)
     for k in range(6):
-        timeline.run(starts[9] + 116 + 5 * k, 2, 700)
+        timeline.run(starts[9] + 96 + 4 * k, 2, 700)
+    timeline.run(starts[9] + 6200, 2, 700)
 
     expected, counters, closes = model(timeline, config, 0, len(timeline))
     records.must(expected)
@@ -908,8 +991,12 @@ def case_tables():
     if not any((record >> 56) & 0xFFFFFF == 0xFFFFFF and (record >> 18) & 0x3FF == 1023
                for record in expected):
         raise ValueError("the heavy object does not saturate its area and count")
-    if not any(0 < margin <= 64 for margin in radix4_margins(heavy)):
-        raise ValueError("no radix-4 step of the reciprocal of %d is near a digit boundary" % heavy)
+    if records_with(timeline, config, reciprocal=slipped_reciprocal) == expected:
+        raise ValueError("no record depends on a digit of the reciprocal near its boundary")
+    if records_with(timeline, config, later=lambda state, first, second: second) == expected:
+        raise ValueError("no record depends on the newest last entry of an unstored part")
+    if records_with(timeline, config, sweep_step=sweep_without_retirement) == expected:
+        raise ValueError("no record depends on the retirement of an absorbed ID")
 
     final_counters(script, timeline, closes, counters)
     script.end()
