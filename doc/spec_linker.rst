@@ -143,9 +143,11 @@ free count is the sum of the three.
 
 The top four entries of the stack are held in registers, and the rest is
 linked through the free link words. The stack moves one ID between the
-registers and the link memory in a free port cycle when four are held (spill)
-or fewer than two (fill), so an allocation that follows a release touches no
-link word. The quarantine keeps a closed ID from being handed out again before
+registers and the link memory when four are held (spill) or fewer than two
+(fill), so an allocation that follows a release touches no link word. A move
+takes the port only while the controller is idle, or for a fill that an
+allocation waits for, because the controller writes no link in those cycles
+and the choice then depends on registers alone. The quarantine keeps a closed ID from being handed out again before
 its close read has been issued (section 4.5.5). The order of releases and
 allocations follows the token stream, so the ID that an object gets is the
 same in the RTL and in the model. No free list is built after reset, and
@@ -192,6 +194,15 @@ empty, ``hz_valid`` low         no resolution
 horizon while the queue is empty only brings a resolution forward. It always
 falls between the same two tokens as without it, so the records, their order
 and the object IDs do not depend on it.
+
+The comparisons of every window entry, of the loader's entry and of the
+look-ahead entry with the head token are registered one cycle before the
+controller uses them. They are formed against the head and against the token
+behind it, and the flags follow their entries when the window pops or pushes,
+so they are valid for the head of the next cycle. The controller waits one
+cycle after a token enters an empty queue and after an index swap, because
+the flags are then stale. With an empty queue the horizon of the flags is one
+cycle old, which only delays a resolution.
 
 Overlap
 ~~~~~~~
@@ -371,7 +382,10 @@ issued just before had the same target. Otherwise it is the value read at age
 0, or zero for an allocation. A merge is always issued right after the update
 or merge of its survivor, so it always forwards. A forwarded operation cancels
 the pending writes of older operations on its target at ages 1 to 6, which
-keeps a segment with one merge and one close to four bank accesses.
+keeps a segment with one merge and one close to four bank accesses. Each
+bank slice takes the forwarding select and the enable of its result register
+from its own copy, registered at age 5, and synthesis keeps the five copies
+apart.
 
 The anchor of *T* at age 2 is that of the youngest operation on *T* at ages 3
 to 8, since the banks do not yet hold it. An operation at age 9 wrote in the
@@ -416,10 +430,10 @@ stack spill or a sweep step, which then go first. The steps are listed below.
 Step                         Cycles  Work
 ===========================  ======  ===================================================
 resolve                      1       head entry leaves the window, close check, release
-segment decision             1       roots and survivor, update issued, store when no
-                                     merge, and a passed head entry resolved if it
-                                     closes nothing
-update                       1       update issued when the decision had to wait
+segment decision             1       roots, survivor and newest last entry registered,
+                                     and a passed head entry resolved if it closes
+                                     nothing
+update                       1       update issued, store when no merge
 merge                        1       merge issued, absorbed link written
 store after merges           1       table and link writes
 allocation                   1       allocation, table and link writes
@@ -427,7 +441,9 @@ forced resolve               1       at an index with more than four tail entrie
 index swap                   1       window aged, tables swapped
 ===========================  ======  ===================================================
 
-A segment that continues one object takes one controller cycle. The loader
+A segment that continues one object takes two controller cycles, the
+decision and the update, which are never in the same cycle. The bank hazard
+check and the link write therefore start from registered roots. The loader
 needs three cycles for each entry that it moves into the window. The link
 memory has one port, and its accesses are counted below.
 
@@ -461,10 +477,10 @@ cycles either.
 ==============================================  ===========  =========  =========
 Pattern (a segment every 3, 4 or 5 cycles)      3            4          5
 ==============================================  ===========  =========  =========
-each segment continues one object               no drop      no drop    no drop
-each segment opens an object and one closes     50 lost      no drop    no drop
-opens, merges of pairs and closes, mixed        106 lost     no drop    no drop
-each segment bridges two objects                no drop      no drop    no drop
+each segment continues one object               166 lost     no drop    no drop
+each segment opens an object and one closes     82 lost      no drop    no drop
+opens, merges of pairs and closes, mixed        235 lost     no drop    no drop
+each segment bridges two objects                217 lost     no drop    no drop
 ==============================================  ===========  =========  =========
 
 The envelope inside which nothing is dropped is an average of one segment
@@ -553,7 +569,8 @@ r1_arms                two arms joined by one run, one record
 r1_chord               unchanged chord at tolerance 1, one record
 r4_alternate           objects A and B alternating over revolutions
 r4_merge_survivor      merge followed by segments of the survivor
-r4_hold                A, B, A, C, A back to back, update hold and forwarding
+r4_hold                A, B, A, C, A back to back, update hold and forwarding,
+                       with ID 0 held by another object
 join                   cut runs at max_run and at the index, reused IDs
 murphi                 token sequences of the pipeline model-checking findings
 seam                   defect across the index within the tolerance, one record,
@@ -590,8 +607,8 @@ not predict them, except in the burst case.
 
 Faults put into a scratch copy of the RTL were found by the cases as follows.
 A fault that no case finds is a gap of the testbench. The first nine faults
-were put into the design with a free list, and the rest into the present
-free stack.
+were put into the design with a free list, the next six into the free stack,
+and the last eight into the controller with registered flags.
 
 ==================================================  ==========================
 Fault                                               Result
@@ -613,5 +630,14 @@ close does not wait for pending sweep steps         not found
 allocation does not wait for pending sweep steps    not found
 allocation takes an ID still in the close queue     not found
 second fill before the first has returned           not found
+flags used in the cycle after a head change         found
+flags not moved with a window pop                   found
+pushed entry keeps the flags of its slot            found
+flags formed against the head only                  found
+look-ahead flag used while its entry is read        found (murphi, random3)
+loader flag not taken from the look-ahead entry     found (murphi, random3)
+update hold checks the last segment's survivor      found (r4_hold)
+merge hold checks the survivor                      found (rate_mixed,
+                                                    rate_merge_chain)
 ==================================================  ==========================
 

@@ -160,8 +160,9 @@ The models are small, and the following parts of the track linker are not covere
 
 * The seam of the revolution tables, seam entries and DROP_SEAM are left out. Every previous
   entry is resolved before the index.
-* The walker's window caches the root and last entry of four entries. The models look roots up
-  in the cycle they are used, so a cache that misses a rename or a store is not found.
+* The walker's window caches the root and last entry of four entries, and their overlap and
+  resolution flags one cycle ahead. The models look roots up and compare angles in the cycle
+  they are used, so a cache that misses a rename, a store or a change of the head is not found.
 * Access conflicts on the link-memory port and the sweep that retires absorbed IDs are not
   modelled. The free IDs are one list, without the never-used counter, the register top of the
   free stack and the quarantine of the track linker.

@@ -58,6 +58,8 @@ module linker (
   logic [TOKEN_WIDTH-1:0] queue_push_data;
   logic                   queue_pop;
   logic [TOKEN_WIDTH-1:0] queue_head;
+  logic [TOKEN_WIDTH-1:0] queue_second;
+  logic                   queue_several;
   logic                   queue_empty;
   logic                   queue_full;
   logic                   rev_pending;
@@ -70,6 +72,8 @@ module linker (
     .push_data (queue_push_data),
     .pop       (queue_pop),
     .head      (queue_head),
+    .second    (queue_second),
+    .several   (queue_several),
     .empty     (queue_empty),
     .full      (queue_full)
   );
@@ -230,6 +234,7 @@ module linker (
   logic        loader_busy;
   logic        more_entries;
   logic [23:0] load_start_angle;
+  logic [23:0] load_end_angle;
   logic load_take;
   logic swap_now;
 
@@ -306,18 +311,100 @@ module linker (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Overlap and resolution flags, registered one cycle ahead
+  // --------------------------------------------------------------------------
+  // The flags of every window entry are compared against the head and against
+  // the token behind it, so they are ready for whichever is the head in the
+  // next cycle, and they follow the entries through a pop or a push. They are
+  // stale for one cycle after a token enters an empty queue or the tables
+  // swap, and the controller then waits. An empty queue's horizon is one cycle
+  // old, which only delays a resolution that cannot change the records.
+  logic signed [26:0] load_frame_start;
+  logic signed [26:0] load_frame_end;
+  logic signed [26:0] peek_frame_start;
+  logic signed [26:0] candidate_horizon [2];
+  logic signed [26:0] candidate_end     [2];
+  logic               passed_now        [2][4];
+  logic               overlaps_now      [2][4];
+  logic               load_passed_now   [2];
+  logic               load_overlaps_now [2];
+  logic               peek_overlaps_now [2];
+  logic               passed       [4];
+  logic               overlaps     [4];
+  logic               load_overlaps;
+  logic               peek_overlaps;
+  logic               peek_settled;
+  logic               usable;
+  logic               flags_fresh;
+  logic               head_moves;
+  logic               window_pop;
+  logic               load_push;
+  logic [1:0]         push_slot;
+
+  assign load_frame_start     = $signed({3'd0, load_start_angle});
+  assign load_frame_end       = $signed({3'd0, load_end_angle});
+  assign peek_frame_start     = $signed({3'd0, peek_start});
+  assign candidate_horizon[0] = horizon;
+  assign candidate_end[0]     = $signed({3'd0, head_end});
+  assign candidate_horizon[1] = queue_second[TOKEN_WIDTH-1] ? 27'sh1000000 : $signed({3'd0, queue_second[23:0]});
+  assign candidate_end[1]     = $signed({3'd0, queue_second[47:24]});
+
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    assign load_passed_now[c]   = load_frame_end + tolerance < candidate_horizon[c];
+    assign load_overlaps_now[c] = load_frame_start - tolerance <= candidate_end[c];
+    assign peek_overlaps_now[c] = peek_frame_start - tolerance <= candidate_end[c];
+    for (genvar w = 0; w < 4; w++) begin : g_entry
+      assign passed_now[c][w]   = frame_end[w] + tolerance < candidate_horizon[c];
+      assign overlaps_now[c][w] = frame_start[w] - tolerance <= candidate_end[c];
+    end
+  end
+
+  // The token behind the head becomes the head
+  assign head_moves = queue_pop && queue_several;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 4; w++) begin
+        passed[w]   <= 1'b0;
+        overlaps[w] <= 1'b0;
+      end
+      load_overlaps <= 1'b0;
+      peek_overlaps <= 1'b0;
+      peek_settled  <= 1'b0;
+      usable        <= 1'b0;
+      flags_fresh   <= 1'b0;
+    end else begin
+      for (int w = 0; w < 4; w++) begin
+        if (load_push && push_slot == 2'(w)) begin
+          passed[w]   <= load_passed_now[head_moves];
+          overlaps[w] <= load_overlaps_now[head_moves];
+        end else if (window_pop && w < 3) begin
+          passed[w]   <= passed_now[head_moves][(w < 3) ? w + 1 : w];
+          overlaps[w] <= overlaps_now[head_moves][(w < 3) ? w + 1 : w];
+        end else begin
+          passed[w]   <= passed_now[head_moves][w];
+          overlaps[w] <= overlaps_now[head_moves][w];
+        end
+      end
+      load_overlaps <= load_take ? peek_overlaps_now[head_moves] : load_overlaps_now[head_moves];
+      peek_overlaps <= peek_overlaps_now[head_moves];
+      peek_settled  <= !fill_busy;
+      usable        <= horizon_usable;
+      flags_fresh   <= !((queue_pop && !queue_several) || (queue_empty && queue_push) || swap_now);
+    end
+  end
+
   logic head_resolvable;
   logic head_closes;
-  assign head_resolvable = (window_count != 3'd0) && horizon_usable
-                        && (frame_end[0] + tolerance < horizon);
+  assign head_resolvable = flags_fresh && (window_count != 3'd0) && usable && passed[0];
   assign head_closes = (window_last_tag[0] == window_tag[0]) && (window_last[0] == window_index[0]);
 
   // A head entry that closes nothing may leave the window in the cycle of the decision
   logic second_resolvable;
   logic pass_head;
   logic [2:0] window_effective;
-  assign second_resolvable = (window_count > 3'd1) && horizon_usable
-                          && (frame_end[1] + tolerance < horizon);
+  assign second_resolvable = (window_count > 3'd1) && usable && passed[1];
   assign pass_head = head_resolvable && !head_closes && !second_resolvable && !queue_empty && !head_rev;
   assign window_effective = window_count - {2'd0, pass_head};
 
@@ -329,18 +416,16 @@ module linker (
   logic       overflow;
 
   for (genvar w = 0; w < 4; w++) begin : g_match
-    assign match[w] = (w < window_count) && (frame_start[w] - tolerance <= $signed({3'd0, head_end}));
+    assign match[w] = (w < window_count) && overlaps[w];
   end
 
   // The entry after the window is the one in the loader, else the look-ahead entry
   logic        next_known;
-  logic [23:0] next_start;
   logic        next_match;
   logic        window_all_match;
 
-  assign next_known = loader_busy || peek_valid;
-  assign next_start = loader_busy ? load_start_angle : peek_start;
-  assign next_match = $signed({3'd0, next_start}) - tolerance <= $signed({3'd0, head_end});
+  assign next_known = loader_busy || (peek_valid && peek_settled);
+  assign next_match = loader_busy ? load_overlaps : peek_overlaps;
   assign window_all_match = (window_effective == 3'd0) || match[window_count[1:0] - 2'd1];
 
   // Every entry that the head overlaps is in the window, and the overflow is known
@@ -386,31 +471,57 @@ module linker (
   logic [2:0] latest_tag;
   logic [8:0] latest;
 
-  // Distinct roots in order, and the newest last entry among them
+  // Distinct roots in order
+  logic       distinct [5];
+  logic [2:0] position [5];
+
   always_comb begin
-    logic duplicate;
-    root_count = '0;
+    for (int k = 0; k < 5; k++) begin
+      distinct[k] = candidate_valid[k];
+      for (int j = 0; j < k; j++) begin
+        if (candidate_valid[j] && candidate_id[j] == candidate_id[k]) begin
+          distinct[k] = 1'b0;
+        end
+      end
+    end
+    position[0] = '0;
+    for (int k = 1; k < 5; k++) begin
+      position[k] = position[k-1] + {2'd0, distinct[k-1]};
+    end
+    root_count = position[4] + {2'd0, distinct[4]};
+    for (int n = 0; n < 5; n++) begin
+      root_id[n] = '0;
+      for (int k = n; k < 5; k++) begin
+        if (distinct[k] && position[k] == 3'(n)) begin
+          root_id[n] = root_id[n] | candidate_id[k];
+        end
+      end
+    end
+  end
+
+  // Newest last entry among the distinct roots. Candidates that tie carry the
+  // same entry, so the newest ones are ORed together without a priority.
+  logic [2:0] candidate_age [5];
+  logic       newest [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      candidate_age[k] = tag_age(revolution_tag, candidate_last_tag[k]);
+    end
     latest_tag = '0;
     latest     = '0;
     for (int k = 0; k < 5; k++) begin
-      root_id[k] = '0;
-    end
-    for (int k = 0; k < 5; k++) begin
-      duplicate = 1'b0;
+      newest[k] = distinct[k];
       for (int j = 0; j < 5; j++) begin
-        if (j < k && candidate_valid[j] && candidate_id[j] == candidate_id[k]) begin
-          duplicate = 1'b1;
+        if (j != k && distinct[j]
+            && (candidate_age[j] < candidate_age[k]
+                || (candidate_last_tag[j] == candidate_last_tag[k] && candidate_last[j] > candidate_last[k]))) begin
+          newest[k] = 1'b0;
         end
       end
-      if (candidate_valid[k] && !duplicate) begin
-        root_id[root_count] = candidate_id[k];
-        if (root_count == 3'd0
-            || tag_age(revolution_tag, candidate_last_tag[k]) < tag_age(revolution_tag, latest_tag)
-            || (candidate_last_tag[k] == latest_tag && candidate_last[k] > latest)) begin
-          latest_tag = candidate_last_tag[k];
-          latest     = candidate_last[k];
-        end
-        root_count = root_count + 3'd1;
+      if (newest[k]) begin
+        latest_tag = latest_tag | candidate_last_tag[k];
+        latest     = latest | candidate_last[k];
       end
     end
   end
@@ -489,14 +600,28 @@ module linker (
   logic       close_issue;
   logic [8:0] close_head;
 
+  // Both sources that can hold a closed ID are compared with the close queue
+  // at once, and the source then selects. A never used ID is never queued.
+  logic cache_in_close_queue;
+  logic quarantine_in_close_queue;
+
   always_comb begin
-    alloc_in_close_queue = 1'b0;
+    cache_in_close_queue      = 1'b0;
+    quarantine_in_close_queue = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if (3'(k) < close_level && close_queue[close_read_pointer + 2'(k)] == alloc_id) begin
-        alloc_in_close_queue = 1'b1;
+      if ({1'b0, 2'(k) - close_read_pointer} < close_level) begin
+        if (close_queue[k] == cache[0]) begin
+          cache_in_close_queue = 1'b1;
+        end
+        if (close_queue[k] == quarantine[0]) begin
+          quarantine_in_close_queue = 1'b1;
+        end
       end
     end
   end
+
+  assign alloc_in_close_queue = (cache_pop && cache_in_close_queue)
+                             || (quarantine_pop && quarantine_in_close_queue);
 
   // --------------------------------------------------------------------------
   // Bank pipeline
@@ -520,6 +645,8 @@ module linker (
   logic [8:0]   last_op_target;
   logic [8:0]   hazard_id;
   logic         hazard_forward;
+  logic         decide_now;
+  logic         merge_now;
 
   assign issue_valid   = control_issue || close_issue;
   assign issue_kind    = control_issue ? control_kind : KIND_CLOSE;
@@ -527,13 +654,18 @@ module linker (
   assign issue_source  = control_issue ? control_source : close_head;
   assign issue_forward = control_issue && last_op_valid && (last_op_target == issue_target);
 
-  // The survivor of the segment is the hazard ID, except a merge, which checks its absorbed ID
-  always_comb begin
-    case (state)
-      STATE_IDLE:  hazard_id = root_id[0];
-      STATE_MERGE: hazard_id = absorbed[merge_index[1:0]];
-      default:     hazard_id = survivor;
-    endcase
+  // The survivor of the segment is the hazard ID, except a merge, which checks
+  // its absorbed ID. The ID is registered for the step that uses it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hazard_id <= '0;
+    end else if (decide_now) begin
+      hazard_id <= root_id[0];
+    end else if (state == STATE_UPDATE && control_issue) begin
+      hazard_id <= absorbed[0];
+    end else if (merge_now) begin
+      hazard_id <= absorbed[merge_index[1:0] + 2'd1];
+    end
   end
   assign hazard_forward = last_op_valid && (last_op_target == hazard_id);
 
@@ -615,6 +747,7 @@ module linker (
   logic spill_wanted;
   logic spill_urgent;
   logic loader_request;
+  logic loader_early;
   logic port_urgent;
 
   // The stack registers move only in cycles without a possible release, judged from
@@ -634,10 +767,16 @@ module linker (
   assign loader_request = (loader == LOADER_READ) || load_take;
   assign port_urgent    = fill_urgent || spill_urgent || sweeper_urgent;
 
-  assign fill_issue   = !control_link && fill_wanted
-                     && (fill_urgent || (!port_urgent && !loader_request));
-  assign spill_issue  = !control_link && spill_wanted
-                     && (spill_urgent || (!port_urgent && !loader_request));
+  // The free stack takes the port only in cycles that the controller cannot
+  // use, judged from registers, to keep the hazard check off the stack's path.
+  // The controller never writes a link in the idle state, nor in an
+  // allocation that waits for a fill. The loader's request is taken wide.
+  assign loader_early = (loader == LOADER_READ)
+                     || (peek_valid && (loader == LOADER_IDLE || loader == LOADER_CHECK));
+  assign fill_issue   = fill_wanted
+                     && (fill_urgent || (state == STATE_IDLE && !port_urgent && !loader_early));
+  assign spill_issue  = spill_wanted && state == STATE_IDLE
+                     && (spill_urgent || (!port_urgent && !loader_early));
   assign loader_link  = !control_link && !port_urgent && loader_request;
   assign sweeper_link = !control_link && sweeper_request && !fill_urgent && !spill_urgent
                      && (sweeper_urgent || (!loader_request && !fill_wanted && !spill_wanted));
@@ -763,11 +902,9 @@ module linker (
   // --------------------------------------------------------------------------
   // Loader: root lookup of the look-ahead entry
   // --------------------------------------------------------------------------
-  logic [23:0] load_end_angle;
   logic [8:0]  load_index;
   logic        load_retry;
   logic        load_stale;
-  logic        load_push;
 
   assign load_stale = load_retry || (control_link && control_link_address == lookup_id);
   assign load_push  = (loader == LOADER_CHECK) && !load_stale && (link_word[15:14] != WORD_ABSORBED);
@@ -949,17 +1086,11 @@ module linker (
   // --------------------------------------------------------------------------
   logic       resolve_now;
   logic       force_now;
-  logic       decide_now;
   logic       alloc_drop_nofree;
   logic       alloc_drop_table;
-  logic       merge_now;
   logic       store_step;
   logic       segment_done;
   logic       sweep_due;
-  logic [8:0] active_survivor;
-  logic       active_table_full;
-  logic [2:0] active_unstored_tag;
-  logic [8:0] active_unstored_last;
   logic       close_blocked;
 
   // Free-ID events wait for the sweeps owed by earlier segments. A close also waits
@@ -989,14 +1120,12 @@ module linker (
     store_now            = 1'b0;
     store_entry          = {7'd0, survivor, head_end, head_start};
     queue_pop            = 1'b0;
-    active_survivor      = survivor;
-    active_table_full    = table_full;
-    active_unstored_tag  = unstored_tag;
-    active_unstored_last = unstored_last;
 
     case (state)
       STATE_IDLE: begin
-        if (head_resolvable && !(pass_head && window_complete && sweeps_owed < 3'd6)) begin
+        if (!flags_fresh) begin
+          // stale flags, wait
+        end else if (head_resolvable && !(pass_head && window_complete && sweeps_owed < 3'd6)) begin
           resolve_now = !close_blocked;
         end else if (!queue_empty && head_rev) begin
           if (window_count == 3'd4 && more_entries) begin
@@ -1006,21 +1135,8 @@ module linker (
             queue_pop = 1'b1;
           end
         end else if (!queue_empty && window_complete && sweeps_owed < 3'd6) begin
-          decide_now           = 1'b1;
-          resolve_now          = pass_head;
-          active_survivor      = root_id[0];
-          active_table_full    = current_count[9];
-          active_unstored_tag  = latest_tag;
-          active_unstored_last = latest;
-          if (root_count != 3'd0 && !write_next && (hazard_forward || !busy_control)) begin
-            control_issue  = 1'b1;
-            control_target = root_id[0];
-            if (root_count == 3'd1) begin
-              store_step   = 1'b1;
-              segment_done = 1'b1;
-              sweep_due    = 1'b1;
-            end
-          end
+          decide_now  = 1'b1;
+          resolve_now = pass_head;
         end
       end
 
@@ -1085,13 +1201,13 @@ module linker (
     // Store of the segment under the survivor
     if (store_step) begin
       control_link         = 1'b1;
-      control_link_address = active_survivor;
-      if (active_table_full) begin
-        control_link_wdata = {WORD_ROOT, 2'd0, active_unstored_tag, active_unstored_last};
+      control_link_address = survivor;
+      if (table_full) begin
+        control_link_wdata = {WORD_ROOT, 2'd0, unstored_tag, unstored_last};
       end else begin
         control_link_wdata = {WORD_ROOT, 2'd0, revolution_tag, current_count[8:0]};
         store_now          = 1'b1;
-        store_entry        = {7'd0, active_survivor, head_end, head_start};
+        store_entry        = {7'd0, survivor, head_end, head_start};
       end
     end
 
@@ -1129,8 +1245,8 @@ module linker (
 
   logic [2:0] stored_tag;
   logic [8:0] stored_last;
-  assign stored_tag  = active_table_full ? active_unstored_tag : revolution_tag;
-  assign stored_last = active_table_full ? active_unstored_last : current_count[8:0];
+  assign stored_tag  = table_full ? unstored_tag : revolution_tag;
+  assign stored_last = table_full ? unstored_last : current_count[8:0];
 
   // Window roots and last entries after this cycle's merge or store
   logic [8:0] root_update     [4];
@@ -1145,7 +1261,7 @@ module linker (
       if (merge_now && window_root[w] == absorbed[merge_index[1:0]]) begin
         root_update[w] = survivor;
       end
-      if (store_step && window_root[w] == active_survivor) begin
+      if (store_step && window_root[w] == survivor) begin
         last_tag_update[w] = stored_tag;
         last_update[w]     = stored_last;
       end
@@ -1153,8 +1269,6 @@ module linker (
   end
 
   // Window count after this cycle's pop and push
-  logic       window_pop;
-  logic [1:0] push_slot;
   logic [2:0] window_count_next;
   assign window_pop        = resolve_now || force_now;
   assign push_slot         = 2'(window_count - {2'd0, window_pop});
@@ -1213,7 +1327,7 @@ module linker (
       // Counters
       drop_queue_count  <= bump(drop_queue_count, drop_queue_event);
       drop_nofree_count <= bump(drop_nofree_count, alloc_drop_nofree);
-      drop_table_count  <= bump(drop_table_count, alloc_drop_table || (store_step && active_table_full));
+      drop_table_count  <= bump(drop_table_count, alloc_drop_table || (store_step && table_full));
       drop_close_count  <= bump(drop_close_count, close_push && close_level == 3'd4);
       drop_seam_count   <= bump(drop_seam_count, force_now || (decide_now && overflow));
       if (seg_valid && !rev_pending && !rev_valid && !queue_full) begin
@@ -1243,10 +1357,8 @@ module linker (
             unstored_last <= latest;
             if (root_count == 3'd0) begin
               state <= STATE_ALLOC;
-            end else if (!control_issue) begin
+            end else begin
               state <= STATE_UPDATE;
-            end else if (root_count != 3'd1) begin
-              state <= STATE_MERGE;
             end
           end
           if (swap_now) begin
@@ -1305,11 +1417,11 @@ module linker (
 
       // Store under the survivor
       if (store_step) begin
-        if (!active_table_full) begin
+        if (!table_full) begin
           current_count <= current_count + 10'd1;
         end
         join_valid    <= 1'b1;
-        join_id       <= active_survivor;
+        join_id       <= survivor;
         join_last_tag <= stored_tag;
         join_last     <= stored_last;
       end

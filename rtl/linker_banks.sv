@@ -281,7 +281,6 @@ module linker_banks (
   // --------------------------------------------------------------------------
   // Age 2: anchor, reference point, offset and operand
   // --------------------------------------------------------------------------
-  logic               merge_age2;
   logic               alloc_age2;
   logic [19:0]        anchor_x_age2;
   logic [19:0]        anchor_y_age2;
@@ -290,15 +289,33 @@ module linker_banks (
   logic signed [21:0] offset_x;
   logic signed [21:0] offset_y;
 
-  assign merge_age2 = stage_kind[2] == KIND_MERGE;
   assign alloc_age2 = stage_kind[2] == KIND_ALLOC;
+
+  // The operand selects of age 2 drive every bit of the read word, so each bank
+  // slice decodes them from its own copy, registered at age 1 and kept through
+  // synthesis. One decode for all slices was buffered into a long chain.
+  logic merge_slice [5];
+  logic fold_slice  [5];
+
+  for (genvar b = 0; b < 5; b++) begin : g_age2
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        merge_slice[b] <= 1'b0;
+        fold_slice[b]  <= 1'b0;
+      end else begin
+        merge_slice[b] <= stage_kind[1] == KIND_MERGE;
+        fold_slice[b]  <= stage_kind[1] == KIND_UPDATE && !stage_forward[1];
+      end
+    end
+  end
 
   // The anchor of the target comes from the youngest operation on it at ages 3 to 8,
   // because a write of those ages lands after this operation's read. An operation at
   // age 9 wrote in the cycle of that read, which the port never allows.
   always_comb begin
-    anchor_x_age2 = merge_age2 ? result_words[191:172] : read_words[191:172];
-    anchor_y_age2 = merge_age2 ? result_words[255:236] : read_words[255:236];
+    anchor_x_age2 = merge_slice[2] ? result_words[191:172] : read_words[191:172];
+    anchor_y_age2 = merge_slice[3] ? result_words[255:236] : read_words[255:236];
     for (int age = LAST_AGE; age >= 3; age--) begin
       if (stage_valid[age] && stage_kind[age] != KIND_CLOSE && stage_target[age] == stage_target[2]) begin
         anchor_x_age2 = stage_anchor_x[age];
@@ -311,8 +328,8 @@ module linker_banks (
     end
   end
 
-  assign reference_x = merge_age2 ? $signed({read_words[191:172], 1'b0}) : segment_x0;
-  assign reference_y = merge_age2 ? $signed({read_words[255:236], 1'b0}) : segment_y0;
+  assign reference_x = merge_slice[2] ? $signed({read_words[191:172], 1'b0}) : segment_x0;
+  assign reference_y = merge_slice[3] ? $signed({read_words[255:236], 1'b0}) : segment_y0;
   assign offset_x = $signed({reference_x[20], reference_x}) - $signed({anchor_x_age2[19], anchor_x_age2, 1'b0});
   assign offset_y = $signed({reference_y[20], reference_y}) - $signed({anchor_y_age2[19], anchor_y_age2, 1'b0});
 
@@ -321,17 +338,15 @@ module linker_banks (
   // the same result and flag as saturating the shifted moment first.
   localparam int OLD = 38 + 38 + 10 + 8 + 12 + 4 + 3;
 
-  logic               fold_age2;
   logic [25:0]        base_m0;
   logic [43:0]        base_mxx;
   logic [43:0]        base_myy;
   logic signed [44:0] base_mxy;
 
-  assign fold_age2 = stage_kind[2] == KIND_UPDATE && !stage_forward[2];
-  assign base_m0   = fold_age2 ? read_words[25:0] : '0;
-  assign base_mxx  = fold_age2 ? read_words[171:128] : '0;
-  assign base_myy  = fold_age2 ? read_words[235:192] : '0;
-  assign base_mxy  = fold_age2 ? read_words[300:256] : '0;
+  assign base_m0  = fold_slice[0] ? read_words[25:0] : '0;
+  assign base_mxx = fold_slice[2] ? read_words[171:128] : '0;
+  assign base_myy = fold_slice[3] ? read_words[235:192] : '0;
+  assign base_mxy = fold_slice[4] ? read_words[300:256] : '0;
 
   logic signed [15:0] dx_age3;
   logic signed [15:0] dy_age3;
@@ -388,36 +403,24 @@ module linker_banks (
       clamp_age3 <= (offset_x > 22'sd32767) || (offset_x < -22'sd32768)
                  || (offset_y > 22'sd32767) || (offset_y < -22'sd32768);
 
-      // Source operand
-      if (merge_age2) begin
-        m0_age3    <= read_words[25:0];
-        sum_m0_age3 <= {1'b0, read_words[25:0]};
-        mx_age3    <= read_words[63:26];
-        my_age3    <= read_words[101:64];
-        count_age3 <= read_words[111:102];
-        revs_age3  <= read_words[119:112];
-        mxx_age3   <= {1'b0, read_words[171:128]};
-        myy_age3   <= {1'b0, read_words[235:192]};
-        mxy_age3   <= 46'($signed(read_words[300:256]));
-        peak_age3  <= read_words[312:301];
-        flags_age3 <= {read_words[316], read_words[314], read_words[313]};
-      end else begin
-        m0_age3    <= {4'd0, segment_m0};
-        sum_m0_age3 <= {5'd0, segment_m0} + {1'b0, base_m0};
-        mx_age3    <= 38'(segment_mx);
-        my_age3    <= 38'(segment_my);
-        count_age3 <= segment_count;
-        revs_age3  <= '0;
-        mxx_age3   <= {1'b0, segment_mxx} + {1'b0, base_mxx};
-        myy_age3   <= {1'b0, segment_myy} + {1'b0, base_myy};
-        mxy_age3   <= 46'(segment_mxy) + 46'(base_mxy);
-        peak_age3  <= segment_peak;
-        flags_age3 <= {segment_join, segment_ovf, segment_sat};
-      end
+      // Source operand, a merge's from the read word, else the segment's
+      m0_age3     <= merge_slice[0] ? read_words[25:0] : {4'd0, segment_m0};
+      sum_m0_age3 <= merge_slice[0] ? {1'b0, read_words[25:0]} : {5'd0, segment_m0} + {1'b0, base_m0};
+      mx_age3     <= merge_slice[0] ? read_words[63:26] : 38'(segment_mx);
+      my_age3     <= merge_slice[1] ? read_words[101:64] : 38'(segment_my);
+      count_age3  <= merge_slice[1] ? read_words[111:102] : segment_count;
+      revs_age3   <= merge_slice[1] ? read_words[119:112] : '0;
+      mxx_age3    <= merge_slice[2] ? {1'b0, read_words[171:128]} : {1'b0, segment_mxx} + {1'b0, base_mxx};
+      myy_age3    <= merge_slice[3] ? {1'b0, read_words[235:192]} : {1'b0, segment_myy} + {1'b0, base_myy};
+      mxy_age3    <= merge_slice[4] ? 46'($signed(read_words[300:256])) : 46'(segment_mxy) + 46'(base_mxy);
+      peak_age3   <= merge_slice[4] ? read_words[312:301] : segment_peak;
+      flags_age3  <= merge_slice[4] ? {read_words[316], read_words[314], read_words[313]}
+                                    : {segment_join, segment_ovf, segment_sat};
 
       // Old fields that are not folded, in bank order
-      old_age3 <= fold_age2 ? {read_words[319:313], read_words[312:301], read_words[119:102],
-                               read_words[101:64], read_words[63:26]} : '0;
+      old_age3[112:94] <= fold_slice[4] ? {read_words[319:313], read_words[312:301]} : '0;
+      old_age3[93:38]  <= fold_slice[1] ? {read_words[119:102], read_words[101:64]} : '0;
+      old_age3[37:0]   <= fold_slice[0] ? read_words[63:26] : '0;
       stage_anchor_x[3] <= anchor_x_age2;
       stage_anchor_y[3] <= anchor_y_age2;
     end
@@ -649,7 +652,26 @@ module linker_banks (
     old_carried[319:313] = old_age6[112:106];
   end
 
-  assign old_words = stage_forward[6] ? result_words : old_carried;
+  // One registered copy of the forwarding select and the result enable per
+  // bank slice, kept through synthesis. A single select for all 320 bits was
+  // buffered into a long chain.
+  logic forward_slice     [5];
+  logic result_load_slice [5];
+
+  for (genvar b = 0; b < 5; b++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        forward_slice[b]     <= 1'b0;
+        result_load_slice[b] <= 1'b0;
+      end else begin
+        forward_slice[b]     <= stage_forward[5];
+        result_load_slice[b] <= stage_valid[5] && stage_kind[5] != KIND_CLOSE;
+      end
+    end
+
+    assign old_words[64*b +: 64] = forward_slice[b] ? result_words[64*b +: 64] : old_carried[64*b +: 64];
+  end
   assign old_m0     = old_words[25:0];
   assign old_mx     = old_words[63:26];
   assign old_my     = old_words[101:64];
@@ -745,8 +767,10 @@ module linker_banks (
       stage_anchor_x[8] <= '0;
       stage_anchor_y[8] <= '0;
     end else begin
-      if (stage_valid[6] && stage_kind[6] != KIND_CLOSE) begin
-        result_words <= next_words;
+      for (int b = 0; b < 5; b++) begin
+        if (result_load_slice[b]) begin
+          result_words[64*b +: 64] <= next_words[64*b +: 64];
+        end
       end
       stage_anchor_x[7] <= stage_anchor_x[6];
       stage_anchor_y[7] <= stage_anchor_y[6];

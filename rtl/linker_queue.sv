@@ -10,7 +10,9 @@ module linker_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
+  output logic [WIDTH-1:0] second,
   output logic             empty,
+  output logic             several,
   output logic             full
 );
 
@@ -19,9 +21,43 @@ module linker_queue #(
   logic [1:0]       write_pointer;
   logic [2:0]       level;
 
-  assign head  = slot[read_pointer];
-  assign empty = (level == 3'd0);
-  assign full  = (level == 3'd4);
+  // Copies of the read pointer, one per 64 bits of the head and one for the
+  // token behind it, kept through synthesis. One pointer for all the head and
+  // second multiplexers was buffered into a long chain.
+  localparam int COPIES = (WIDTH + 63) / 64;
+
+  logic [1:0] head_pointer [COPIES];
+  logic [1:0] second_pointer;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_head
+    localparam int LOW  = 64 * c;
+    localparam int HIGH = (64 * c + 63 < WIDTH) ? 64 * c + 63 : WIDTH - 1;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_pointer[c] <= '0;
+      end else if (pop && !empty) begin
+        head_pointer[c] <= head_pointer[c] + 2'd1;
+      end
+    end
+
+    assign head[HIGH:LOW] = slot[head_pointer[c]][HIGH:LOW];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pointer <= 2'd1;
+    end else if (pop && !empty) begin
+      second_pointer <= second_pointer + 2'd1;
+    end
+  end
+
+  assign second = slot[second_pointer];
+  assign empty   = (level == 3'd0);
+  assign full    = (level == 3'd4);
+  assign several = (level > 3'd1);
 
   // The free slot at the write pointer takes the input in every cycle, so the
   // write enables depend on the queue's own registers and not on the push.

@@ -257,20 +257,19 @@ at age 4, a 16 by 44 bit product formed in one stage::
     SUMMARY linker, slack in ns, margin 1.2
       register   -6.152  u_banks.dy_age4[5]_reg/Q -> u_banks.dy_sum_age5[58]_reg/D
 
-Under the flow's mapping the multipliers keep the margin, and the worst paths
-are the controller's. One controller step compares the queue head with the
-window entries (a 27-bit subtraction of the tolerance and a comparison),
-resolves or passes the head entry, removes duplicate roots, picks the newest
-last entry, checks the bank hazards and then drives the link memory, the
-window registers and the free IDs. About 55 gates lie on that path::
+Under the flow's mapping the worst paths were the controller's. One
+controller step compared the queue head with the window entries (a 27-bit
+subtraction of the tolerance and a comparison), resolved or passed the head
+entry, removed duplicate roots, picked the newest last entry, checked the bank
+hazards and then drove the link memory, the window registers and the free IDs.
+About 55 gates lay on that path::
 
     SUMMARY linker, slack in ns, margin 1.2
       register   -4.432  window_end[49]_reg/Q -> cache[34]_reg/D
 
-The worst bank path ends at the result register. ABC buffers the forwarding
-select, which drives 320 multiplexers, as a chain of about 30 buffers, and
-that chain takes most of the path. The architecture's per-slice copies of the
-select, which the RTL does not have yet, remove it.
+The worst bank path ended at the result register. ABC buffered the
+forwarding select, which drives 320 multiplexers, as a chain of about 30
+buffers, and that chain took most of the path.
 
 Three changes shortened paths without changing behaviour. The add at age 6
 formed each sum in 64 bits and saturated it by comparisons with constants. It
@@ -281,48 +280,85 @@ condition taken from registers. The free slot at the token queue's write
 pointer now takes the input in every cycle, so the enables of its 1,356 flops
 no longer depend on ``seg_valid``.
 
-3.3 Results
+3.3 Pipelined controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller now decides from registers. The overlap and resolution flags
+of the window entries, the loader's entry and the look-ahead entry are formed
+one cycle ahead, against the queue head and against the token behind it, and
+follow their entries through pops and pushes. The decision registers the
+roots, the survivor and the newest last entry. The update follows in the next
+cycle, with the bank hazard check on a registered hazard ID, the store and the
+link write. Duplicate roots and the newest last entry are found by parallel
+comparisons. The free stack takes the link port only while the controller is
+idle, and an allocation compares the two possible sources with the close queue
+at once. The datasheet gives the new steps and rates in sections 4.4.2 and 4.7.
+
+ABC had also buffered three other wide fanouts into chains of 10 to 30 single
+buffers: the token queue's read pointer, the result enable at age 6 and the
+operand selects at age 2. These and the forwarding select now have registered
+copies, one per 64 bits of the queue head and one per bank slice, which are
+kept apart through synthesis. The controller's worst path now starts at an
+SRAM output, and the linker's worst paths are those of the bank datapath::
+
+    SUMMARY linker, slack in ns, margin 1.2
+      register   -1.740  u_banks.sum_x_age4[2]_reg/Q -> u_banks.dy_sum_age5[58]_reg/D
+      input       1.301  cfg_tolerance[1] -> load_overlaps_reg/D
+
+The full synthesis takes about 13 minutes. The controller was therefore also
+timed with the bank datapath cut away and its control pipeline kept, which
+takes 20 seconds. In that run every controller path kept the margin, the worst
+at 1.254 ns from ``u_seg0`` to the look-ahead register. In the full run the
+registered flags kept only 0.951 ns, because ABC mapped the 27-bit
+subtraction of the tolerance and the comparison behind it as ripple chains.
+
+3.4 Results
 ~~~~~~~~~~~
 
 The worst slack in ns under the flow's mapping is given below for groups of
-registers at the end of the path. The first column is the linker before this
-work, with a free list, a two-record output and the whole old value carried to
-the add.
+registers at the end of the path. The first column is the linker with a free
+list, a two-record output and the whole old value carried to the add, the
+second is after the changes of section 3.2, and the third after the
+pipelining of section 3.3.
 
-==================================  ==========  ==========
-Registers at the end of the path    Before      After
-==================================  ==========  ==========
-bank result register                -5.456      -3.176
-window roots and last entries       -4.797      -4.392
-free IDs and their counts           -4.888      -4.432
-sweeper                             -4.855      -3.597
-link memory enable or write enable  -3.960      -3.565
-join state                          -4.478      -4.209
-loader                              -3.230      -2.522
-token queue                         -1.941      -1.534
-==================================  ==========  ==========
+==================================  ==========  ==========  ==========
+Registers at the end of the path    First       Shorter     Pipelined
+==================================  ==========  ==========  ==========
+bank result register                -5.456      -3.176      -0.932
+bank products and sums, age 3 to 6  not given   not given   -1.740
+window roots and last entries       -4.797      -4.392      2.551
+free IDs and their counts           -4.888      -4.432      1.555
+sweeper                             -4.855      -3.597      2.300
+link memory enable or write enable  -3.960      -3.565      2.078
+join state                          -4.478      -4.209      3.931
+loader                              -3.230      -2.522      2.702
+token queue                         -1.941      -1.534      2.461
+registered flags                                            0.951
+look-ahead register                                         1.254
+==================================  ==========  ==========  ==========
 
 The size of the linker under the flow's mapping follows. Cells exclude buffers
 and ties.
 
-==========  ============  ===========
-Figure      Before        After
-==========  ============  ===========
-cells       42,774        40,807
-flops       7,454         6,547
-==========  ============  ===========
+==========  ============  ===========  ===========
+Figure      First         Shorter      Pipelined
+==========  ============  ===========  ===========
+cells       42,774        40,807       42,653
+flops       7,454         6,547        6,598
+==========  ============  ===========  ===========
 
-3.4 Not checked
+3.5 Not checked
 ~~~~~~~~~~~~~~~
 
-The controller paths miss the margin by about 5.6 ns and were not fixed. The
-remedy is to register the window's overlap and resolution flags and the
-distinct roots one cycle ahead of the decision, as the loader already does
-for the root lookup, and to register the controller's link-memory request
-like the bank request. That moves the decision of a segment one cycle earlier
-and needs the Murphi pipeline model to be run again. The bank result path was
-not judged apart from its buffer chain. Paths into the SRAM pins other than
-the enables, hold and the SRAM output paths were not judged.
+The bank datapath misses the margin by up to 2.9 ns at every stage from age 3
+to age 6. Each stage holds a product and a sum, or a three-input sum with
+saturation, or the add with forwarding, and ABC maps their carries as ripple
+chains. Meeting the margin needs further stages in the bank pipeline, which
+moves the add and the write and with them the hazard ages, the anchor
+forwarding and the Murphi pipeline model. The registered flags need the
+tolerance added to the angles when the entries are loaded, so that each flag
+is one comparison. Hold, the SRAM output paths other than the look-ahead
+register, and the flow's own synthesis of the new RTL were not checked.
 
 4. Output path after the first placement
 ----------------------------------------

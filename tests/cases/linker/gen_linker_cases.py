@@ -115,8 +115,9 @@ def case_r4_merge_survivor():
 
 
 def case_r4_hold():
-    # Object A covers three spans with gaps, so A, B, A, C, A arrive back to back
-    tokens = [segment(100, 130, 0, 0), index(),
+    # Object A covers three spans with gaps, so A, B, A, C, A arrive back to back.
+    # A short object ahead of A takes ID 0, so A's hold cannot pass on a check of ID 0.
+    tokens = [segment(20, 25, -5000, -5000), segment(100, 130, 0, 0), index(),
               segment(100, 105, 0, 6), segment(110, 115, 20, 6), segment(120, 125, 40, 6), index()]
     tokens += [segment(100, 103, 0, 12, gap=40), segment(107, 108, 14, 12, gap=1),
                segment(110, 113, 20, 12, gap=1), segment(117, 118, 34, 12, gap=1),
