@@ -19,7 +19,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad picture final clean FORCE
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad picture congestion final clean FORCE
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -110,6 +110,9 @@ picture: place
 	$(ORFS) 3_place.odb.def $(OBJECTS)/klayout.lyt
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_place.odb.def $(OBJECTS)/klayout.lyt \
 	  $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp $(RESULTS)/3_place.png
+
+congestion: place
+	openroad -python -no_init flow/congestion.py $(RESULTS)/3_place.odb $(RESULTS)/3_place_rudy.png
 
 clean:
 	rm -rf $(WORK)

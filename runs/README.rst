@@ -46,8 +46,42 @@ unless the record says otherwise.
      - 365 (6.6%)
      - none
      - 2.21 cells
+   * - `place_second <place_second.rst>`_
+     - detailed placement
+     - -24.64
+     - -48,385
+     - not judged
+     - 12,412 tiles (7.0%)
+     - none
+     - 1.88 cells
+   * - `place_repair <place_repair.rst>`_
+     - setup repair on place_second
+     - -10.71
+     - -37,298
+     - not judged
+     - not judged
+     - none
+     - 1.89 cells
+   * - `place_third <place_third.rst>`_
+     - detailed placement
+     - -9.87
+     - -55,463
+     - not judged
+     - 11,189 tiles (6.1%)
+     - none
+     - 1.92 cells
 
-2. Rebuilding
+2. Other records
+----------------
+
+Two records follow the RTL rather than the layout. ``cell_count.rst`` gives
+the cell count of the first synthesis by unit and the choice of
+``CORDIC_ITERATIONS``. ``pre_layout_timing.rst`` gives each unit's worst path
+before layout (``scripts/timing/unit_sta.sh``) before and after its fixes.
+The congestion picture of the third placement, a RUDY map of wiring demand
+made by ``flow/congestion.py``, is ``place_third_rudy.png``.
+
+3. Rebuilding
 -------------
 
 Each run is rebuilt from a clean checkout with the make rules of the flow,
@@ -59,3 +93,4 @@ which restart from the saved database of the first stage whose inputs changed.
     make -f flow/flow.mk check-place      # constraints, macros, supplies
     make -f flow/flow.mk check-floorplan  # floorplan and scan targets
     make -f flow/flow.mk picture          # placed layout as a PNG
+    make -f flow/flow.mk congestion       # RUDY map of the placed design as a PNG
