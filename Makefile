@@ -62,7 +62,7 @@ synth floorplan place final check-place check-floorplan:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 signoff-bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) -j $(CORES) --out build/signoff/ci_bench

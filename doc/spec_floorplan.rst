@@ -1,8 +1,8 @@
 Floorplan, pad ring, power grid and clocks
 ==========================================
 
-1. Floorplan
-------------
+Floorplan
+---------
 
 Beauly-DME is laid out flat as one square die. Data flows from west to east.
 The converter stands at mid-height on the west edge of the core, with the
@@ -17,8 +17,8 @@ OpenROAD-flow-scripts. Every macro and pad is found by its instance name or
 its master, and every position is computed from the die, the core and the
 macro sizes. No coordinate is typed in from a run.
 
-2. Core and die size
---------------------
+Core and die size
+-----------------
 
 The core is square and sized by the larger of three lengths. The first comes
 from the starting cell-row utilization of 53%, which is the standard-cell area
@@ -76,11 +76,11 @@ Margin, rounded             362.88      12 x 30.24 um
 ==========================  ==========  ==============================================
 
 The east edge carries 21 pads of 80 um between two corners of 180 um, so the
-die must be at least 2320 um wide. The figures of the current netlist are
-given in section 8.
+die must be at least 2320 um wide. The figures of the current netlist are listed
+under its own heading below.
 
-3. Pad ring
------------
+Pad ring
+--------
 
 The pads are placed by edge from the lists in ``flow/pad_ring.tcl``, spread
 evenly between the corners. North and south run from west to east, east and
@@ -113,8 +113,8 @@ order, and a strap that travels further turns nearer the converter, so that no
 two straps cross. The analog nets are special nets, so the router leaves them
 alone.
 
-4. Macros
----------
+Macros
+------
 
 The converter ``u_adc`` is placed R0 with its west edge on the core's west
 boundary and its centre at mid-height, which puts its digital pins on the east
@@ -129,15 +129,15 @@ rows stand one channel inside them. Rows are centred on the core, except S2,
 where ``u_rec`` closes the row at the east end. Every SRAM has its pins on
 the bottom edge in R0, so the orientations turn the pins toward the channels.
 
-=====  ======================  ===========  =====================================
-Row    Macros, west to east    Orient.      Position
-=====  ======================  ===========  =====================================
-N1     u_obj0, u_obj1          R0           against the north edge, pins down
-N2     u_obj2, u_obj3          MX           one channel below N1, 120 um apart
-Middle u_link                  R0           below N2 at 62% of the core width
-S2     u_obj4, u_rec           R0           one channel above S1, east end
-S1     u_seg0, u_seg1          MX           against the south edge, pins up
-=====  ======================  ===========  =====================================
+======  ======================  ===========  =====================================
+Row     Macros, west to east    Orient.      Position
+======  ======================  ===========  =====================================
+N1      u_obj0, u_obj1          R0           against the north edge, pins down
+N2      u_obj2, u_obj3          MX           one channel below N1, 120 um apart
+Middle  u_link                  R0           below N2 at 62% of the core width
+S2      u_obj4, u_rec           R0           one channel above S1, east end
+S1      u_seg0, u_seg1          MX           against the south edge, pins up
+======  ======================  ===========  =====================================
 
 ``u_obj2`` and ``u_obj3`` stand 120 um apart, so that the north channel
 reaches the middle band on Metal2 to Metal4 and not only on TopMetal1 over the
@@ -146,22 +146,22 @@ down. Each SRAM has a 20 um hard placement halo. All macros are snapped to the
 placement grid and fixed in the floorplan step, so the macro placer that
 follows finds no unfixed macro and leaves them (MPL-0017).
 
-5. Power grid
--------------
+Power grid
+----------
 
 The core supply ``VDD``/``VSS`` is distributed by the grid below. A core ring
 on TopMetal1 and TopMetal2 surrounds the core and is joined to every core
 supply pad of the ring.
 
-==========  ============  =========  ==========  ===========================
-Layer       Use           Width um   Pitch um    Direction
-==========  ============  =========  ==========  ===========================
-Metal1      rails         0.44       3.78        horizontal, along the rows
-Metal5      SRAM straps   2.0        15.12       horizontal, over the SRAMs
-TopMetal1   stripes       5.0        40.0        vertical
-TopMetal2   stripes       5.0        40.0        horizontal
-TopMetal1/2 core ring     10.0       (2.0 gap)   around the core
-==========  ============  =========  ==========  ===========================
+============  ============  =========  ==========  ===========================
+Layer         Use           Width um   Pitch um    Direction
+============  ============  =========  ==========  ===========================
+Metal1        rails         0.44       3.78        horizontal, along the rows
+Metal5        SRAM straps   2.0        15.12       horizontal, over the SRAMs
+TopMetal1     stripes       5.0        40.0        vertical
+TopMetal2     stripes       5.0        40.0        horizontal
+TopMetal1/2   core ring     10.0       (2.0 gap)   around the core
+============  ============  =========  ==========  ===========================
 
 Rows are cut back by the 20 um halo around every macro, so no rail piece is
 left between two abutting halos where no TopMetal1 stripe would reach it. The
@@ -177,8 +177,8 @@ and a TopMetal1 stub from the pin meets it just outside the macro, with an
 array of TopVia2 cuts. The static drop at these pins is judged by sign-off
 against the 2% limit and is not derived here.
 
-6. Clock structure
-------------------
+Clock structure
+---------------
 
 Each clock tree starts at its pad. ``clk_core`` enters on the west edge next to
 the converter, so the root of the core tree lies beside the capture registers
@@ -195,8 +195,8 @@ within 0.6 ns, the converter's clock pin included. After the tree is built the
 SDC is read again, so that the port budgets count from the mean clock arrival,
 and timing is repaired.
 
-7. Scan
--------
+Scan
+----
 
 Every flop is replaced by its scan twin in the floorplan step, before the
 power grid is built, and every scan enable is tied to ``scan_en``. After global
@@ -213,8 +213,8 @@ passes from one clock tree to another, a lockup latch ``sg13g2_dllrq_1`` with
 its reset tied high is inserted. It is open while the launching clock is low,
 so it holds the bit during the high phase.
 
-8. Figures of the current netlist
----------------------------------
+Figures of the current netlist
+------------------------------
 
 The netlist is far larger than the plan's estimate (282,513 cells with
 14,154 flops, 2.06 mm2 of standard cells at scan area before placement), so
@@ -242,8 +242,8 @@ points over the target. The core is therefore sized on the cell area grown
 by ``PLACE_AREA_GROWTH`` (7%), which gives a core of about 2460 um for this
 netlist.
 
-9. Checks
----------
+Checks
+------
 
 ``flow/check_place.tcl`` runs after placement and fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an

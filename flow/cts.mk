@@ -11,3 +11,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 export FLOW_SDC               = $(SDC_FILE)
 export POST_CTS_TCL           = $(FLOW_TCL)/post_cts.tcl
+
+# Bounded setup repair in the hook (see post_cts.tcl)
+export POST_CTS_SETUP_SEQUENCE = unbuffer,sizeup,swap,buffer
+export POST_CTS_SETUP_PASSES   = 3
+export POST_CTS_SETUP_TNS_PCT  = 10

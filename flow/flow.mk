@@ -19,7 +19,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad picture congestion final clean FORCE
+.PHONY: synth floorplan place cts route check-place check-floorplan check-floorplan-bad picture congestion final clean FORCE
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -32,7 +32,9 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/f
                    flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
                    $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
-FINAL_INPUTS     = flow/cts.mk flow/route.mk flow/post_cts.tcl
+CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl
+ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl
+FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -56,7 +58,13 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stamp,$@,$(PLACE_INPUTS) $<)
 
-$(STAMPS)/final.hash: $(STAMPS)/place.hash FORCE
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call stamp,$@,$(CTS_INPUTS) $<)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS) $<)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$@,$(FINAL_INPUTS) $<)
 
 # ----------------------------------------------------------------------------
@@ -65,7 +73,9 @@ $(STAMPS)/final.hash: $(STAMPS)/place.hash FORCE
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
-final:     $(RESULTS)/6_final.odb
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(RESULTS)/6_sealed.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	rm -f $(RESULTS)/1_*
@@ -77,8 +87,17 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
-$(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/3_place.odb
-	$(ORFS) do-cts do-route do-finish
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
+# copy of it, in the same top cell, by the project's own step.
+$(RESULTS)/6_sealed.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+	flow/seal_fill.sh $(RESULTS)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
 # Checks and picture

@@ -11,7 +11,7 @@ results = "build/flow/results/ihp-sg13g2/beauly_chip/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/6_sealed.gds"
 
 # ----------------------------------------------------------------------------
 # Corners and modes
