@@ -13,10 +13,12 @@ ADC        := ip/beauly_adc
 RTL        := $(sort $(wildcard rtl/*.sv))
 UNIT_RUNS  := $(sort $(wildcard tests/unit/*/run.sh))
 UNITS      := $(patsubst tests/unit/%/run.sh,%,$(UNIT_RUNS))
+OWN_CHECKS := fourstate scan-shift floorplan-figures keepout pad-list clock-tree converter-timing ir-converter
+BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
-.PHONY: all rtl-lint unit bench cases model synth floorplan place final early \
-        check-place check-floorplan fourstate signoff-bench signoff ci clean \
-        $(addprefix unit-,$(UNITS))
+.PHONY: all rtl-lint unit bench cases model synth floorplan place cts route final early \
+        check-place check-floorplan signoff-bench signoff own-checks bad-inputs ci clean \
+        extract seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
 
 all: rtl-lint unit bench
 
@@ -55,11 +57,11 @@ model:
 # ----------------------------------------------------------------------------
 # Layout flow
 # ----------------------------------------------------------------------------
-synth floorplan place final check-place check-floorplan:
+synth floorplan place cts route final check-place check-floorplan:
 	$(MAKE) -f flow/flow.mk $@
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Sign-off in CI
 # ----------------------------------------------------------------------------
 
 BENCH_CHECKS := lock,design,bench,mutants,coverage
@@ -70,25 +72,137 @@ signoff-bench:
 early: place
 	signoff run $(CONFIG) --early $(PLACED) -j $(CORES)
 
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Each check has a bad input that it must fail on (tests/cases/ under its name).
+# The database checks take the final database unless LAYOUT_DB names another.
+LAYOUT_DB     ?= $(RESULTS)/6_final.odb
+PAD_LIST      ?= build/checks/pad_list.rst
+SIGNOFF_OUT   := build/signoff/beauly_chip
+SIGNOFF_CORES := 12
+CHECKS        := build/checks
+
+own-checks: $(OWN_CHECKS)
+
+bad-inputs: $(BAD_INPUTS)
+
 # No control output may be unknown after reset
 fourstate:
 	bash scripts/fourstate/run.sh
 
-signoff: final fourstate
-	signoff run $(CONFIG) -j $(CORES)
+fourstate-bad:
+	! bash scripts/fourstate/run.sh --bad
+
+# Every chain shifts its own length in test mode
+scan-shift:
+	scripts/scan/run.sh $(LAYOUT_DB) $(CHECKS)/scan
+
+# The damaged copy breaks each of the four chains once
+scan-shift-bad:
+	mkdir -p $(CHECKS)
+	SCAN_DATABASE=$(LAYOUT_DB) SCAN_DAMAGED=$(CHECKS)/scan_damaged.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/scan/damage.tcl
+	! scripts/scan/run.sh $(CHECKS)/scan_damaged.odb $(CHECKS)/scan_bad
+	grep -q '^SCAN FAIL (4 failures)' $(CHECKS)/scan_bad/report.txt
+
+# Starting utilization is judged on the placed database
+floorplan-figures:
+	scripts/layout/floorplan_figures.tcl $(PLACED) flow/floorplan.mk
+
+floorplan-figures-bad:
+	mkdir -p $(CHECKS)
+	tests/cases/floorplan_figures/make_bad_floorplan_figures.tcl $(PLACED) flow/floorplan.mk \
+	  $(CHECKS)/bad_figures.odb $(CHECKS)/bad_figures.mk
+	! scripts/layout/floorplan_figures.tcl $(CHECKS)/bad_figures.odb $(CHECKS)/bad_figures.mk
+
+keepout:
+	scripts/layout/keepout.tcl $(LAYOUT_DB)
+
+keepout-bad:
+	mkdir -p $(CHECKS)
+	tests/cases/keepout/make_bad_keepout.tcl $(LAYOUT_DB) $(CHECKS)/bad_keepout.odb
+	! scripts/layout/keepout.tcl $(CHECKS)/bad_keepout.odb
+
+pad-list:
+	mkdir -p $(CHECKS)
+	scripts/layout/pad_list.tcl $(LAYOUT_DB) doc/spec_floorplan.rst $(PAD_LIST)
+
+pad-list-bad:
+	mkdir -p $(CHECKS)
+	tests/cases/pad_list/make_bad_pad_list.tcl $(LAYOUT_DB) $(CHECKS)/bad_pads.odb
+	! scripts/layout/pad_list.tcl $(CHECKS)/bad_pads.odb doc/spec_floorplan.rst $(CHECKS)/bad_pads.rst
+
+# Clock and converter timing read the extracted layout, at slow, typical
+# and fast RC (extract.tcl), or placement parasitics when SPEF_DIR is -placement
+SPEF_DIR ?= $(CHECKS)/spef
+
+extract:
+	scripts/layout/extract.tcl $(LAYOUT_DB) $(SPEF_DIR)
+
+clock-tree: $(if $(filter -placement,$(SPEF_DIR)),,extract)
+	scripts/layout/clock_tree.tcl $(LAYOUT_DB) constraints/func.sdc $(CHECKS)/clock_tree.rpt $(SPEF_DIR)
+
+converter-timing: $(if $(filter -placement,$(SPEF_DIR)),,extract)
+	scripts/layout/converter_timing.tcl $(LAYOUT_DB) constraints/func.sdc $(CHECKS)/converter_timing.rpt $(SPEF_DIR)
+
+# The bad runs must fail on every item that their inputs break
+clock-tree-bad converter-timing-bad: %-bad:
+	mkdir -p $(CHECKS)
+	tests/cases/$(subst -,_,$*)/make_bad_$(subst -,_,$*).tcl $(LAYOUT_DB) $(CHECKS)/bad_$*.odb
+	! scripts/layout/$(subst -,_,$*).tcl $(CHECKS)/bad_$*.odb constraints/func.sdc $(CHECKS)/bad_$*.rpt \
+	  -placement > $(CHECKS)/bad_$*.log
+	for item in $$(cat tests/cases/$(subst -,_,$*)/bad_$(subst -,_,$*).expected); do \
+	  grep -qF "FAIL $$item " $(CHECKS)/bad_$*.log || { echo "missed $$item"; exit 1; }; \
+	done
+
+# Static drop at the converter, from the sign-off run's grid results
+ir-converter:
+	scripts/layout/ir_converter.py $(SIGNOFF_OUT)/ir
+
+ir-converter-bad:
+	mkdir -p $(CHECKS)
+	tests/cases/ir_converter/make_ir_cases.py --damage $(SIGNOFF_OUT)/ir $(CHECKS)/bad_ir
+	! scripts/layout/ir_converter.py $(CHECKS)/bad_ir
+
+# The seal ring and fill step seals a small chip and refuses three bad ones
+seal-fill-bad:
+	mkdir -p $(CHECKS)/seal_fill
+	$(PYTHON_EXE) tests/cases/seal_fill/make_chip.py $(CHECKS)/seal_fill/good.gds good
+	flow/seal_fill.sh $(CHECKS)/seal_fill/good.gds $(CHECKS)/seal_fill/good_sealed.gds
+	for kind in no_die sealed no_lef; do \
+	  rm -f $(CHECKS)/seal_fill/bad_sealed.gds; \
+	  $(PYTHON_EXE) tests/cases/seal_fill/make_chip.py $(CHECKS)/seal_fill/bad.gds $$kind || exit 1; \
+	  ! flow/seal_fill.sh $(CHECKS)/seal_fill/bad.gds $(CHECKS)/seal_fill/bad_sealed.gds || exit 1; \
+	  [ ! -e $(CHECKS)/seal_fill/bad_sealed.gds ] || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run, then the own checks, which read some of its results. Give
+# SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks bad-inputs PAD_LIST=runs/pad_list.rst || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every step runs even after a failure, so one CI run reports them all
-CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan $(addprefix unit-,$(UNITS))
+# Every step runs even after a failure, so one CI run reports them all. The
+# database checks take the placed database, since CI ends at placement.
+CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
+            fourstate fourstate-bad floorplan-figures floorplan-figures-bad keepout keepout-bad \
+            pad-list pad-list-bad scan-shift scan-shift-bad seal-fill-bad $(addprefix unit-,$(UNITS))
 
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step LAYOUT_DB=$(PLACED); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; \

@@ -1,0 +1,773 @@
+========================
+Beauly-DME layout checks
+========================
+
+.. sectnum::
+   :depth: 2
+
+The project's own layout checks cover the targets of the chip that the sign-off command does
+not measure. Each check is a short script under ``scripts/`` that prints a ``PASS`` or ``FAIL``
+line for every item and exits with status 1 on any failure, a missing input included. Each has a
+bad input under ``tests/cases/``, under the check's name, on which it must fail. The make targets
+are listed below. The database checks take the final database unless ``LAYOUT_DB`` names
+another, and CI runs the cheaper ones on the placed database.
+
+Database checks
+===============
+
+Four scripts of the project hold the layout to the floorplan, pad ring, keep-out and supply
+targets that the sign-off command does not measure. Each prints one ``PASS`` or ``FAIL`` line
+for every item, ends with a summary line and exits with 1 when any item fails. A database,
+settings file, table or results folder that cannot be read gives a ``FAIL`` line of its own
+(``fp_read``, ``keepout_read``, ``pad_read`` or ``ir_read``) and exit 1, so a check that cannot
+run never passes. The Tcl scripts run in OpenROAD on two threads and take under ten seconds each
+on the full chip.
+
+The figures below were measured on the placed database of the base flow (``3_place.odb``).
+The floorplan figures, the keep-out and the pad list were also run on the database after clock
+tree synthesis (``4_cts.odb``). No routed database and no whole sign-off run existed when they
+were taken, so the drop check was run on its own test folders only.
+
+Each check has a bad-input generator in ``tests/cases/`` under the check's name, with a README
+that gives the commands. A generator copies a real database or results folder and breaks it in
+the ways listed below, and the check is expected to fail on every item that it breaks. The
+output of each failing run is quoted.
+
+Floorplan figures
+-----------------
+
+The starting utilization is the standard-cell area of the placed scan netlist over the free
+row area. Every standard cell but fill counts, so tie cells, clock buffers and repair buffers
+are included. The free row area is the row area less the parts of the rows under a macro grown
+by its halo or under a hard placement blockage. The halos (40 um for the converter, 20 um for
+the SRAMs) are read from the flow's floorplan settings. The script also checks that the die
+and the core are square and that the die follows from the core rather than from the pads.
+
+The die follows from the core when its four margins are equal and each is the depth of the pad
+ring plus the core ring clearance, rounded up to 30.24 um. The depth of the pad ring is taken
+from the die edge to the inner edge of the corner cells, and 30.24 um is the smallest length
+that holds whole sites (0.48 um) and whole rows (3.78 um). An edge needs the widths of its pad
+cells, or on the west edge the converter's bond pads at their pitch as well, plus two corner
+cells. The items and their limits are listed below.
+
+====================  ========================================================================
+Item                  Limit
+====================  ========================================================================
+``fp_target``         the flow sizes the core for ``CORE_TARGET_UTILIZATION`` = 53
+``fp_utilization``    53 +- 2% of the free rows
+``fp_square``         die and core square
+``fp_die_from_core``  four equal margins, at least the pad ring depth plus
+                      ``CORE_PAD_CLEARANCE`` and less than that plus 30.24 um
+``fp_core_limited``   the length needed by the fullest edge below the die side
+====================  ========================================================================
+
+The check is run on a placed database with the flow's floorplan settings::
+
+   scripts/layout/floorplan_figures.tcl 3_place.odb flow/floorplan.mk
+
+The results on both databases are given below.
+
+====================  ======================================  ======================================
+Item                  ``3_place.odb``                         ``4_cts.odb``
+====================  ======================================  ======================================
+``fp_target``         pass, 53%                               pass, 53%
+``fp_utilization``    pass, 51.5% (1.921 mm2 over             fail, 56.8% (2.116 mm2 over
+                      3.728 mm2)                              3.728 mm2)
+``fp_square``         pass, die 3084.48 um, core 2358.72 um   pass, the same
+``fp_die_from_core``  pass, margins 362.88 um against         pass, the same
+                      320.48 + 40 um
+``fp_core_limited``   pass, 2320.96 um needed on the east     pass, the same
+                      edge (21 pads), die 3084.48 um
+====================  ======================================  ======================================
+
+The 53% target is the starting utilization and is judged on the placed database, where it is
+51.5%. The clock tree and the setup repair that follows it added 10.2% to the cell area, which
+brings the free rows to 56.8% on ``4_cts.odb``. That figure is recorded for routing and is not
+a miss of the starting target. The die is core-limited with 763.52 um to spare on the fullest
+edge.
+
+The bad input is a copy of ``3_place.odb`` with the die cut to 2200 um wide and every second
+row removed (461 of 922), and a copy of the floorplan settings with
+``CORE_TARGET_UTILIZATION = 60``. The check failed on every item::
+
+   FAIL fp_target the flow sizes the core for CORE_TARGET_UTILIZATION = 60%, target 53%
+   FAIL fp_utilization 101.2% of the free rows (1.921 mm2 of cells over 1.898 mm2), target 53 +- 2%
+   FAIL fp_square die 2200.00 x 3084.48 um, core 2358.72 x 2358.72 um
+   FAIL fp_die_from_core margins 362.88/362.88/-521.60/362.88 um (west/south/east/north), pad ring 320.00 um and clearance 40 um rounded up to 30.24 um, 4 corner cells
+   FAIL fp_core_limited the pads need a side of 4120.00 um (31 pads on the east edge), the die side is 2200.00 um
+   floorplan_figures: 5 of 5 items fail on .../bad_floorplan_figures.odb
+
+Converter keep-out
+------------------
+
+The converter ``u_adc`` needs a 40 um halo free of cells, no signal routing over the macro and
+the power grid ending at its edge. The halo is the converter's outline grown by 40 um and cut
+at the core boundary, since the converter's west edge lies on it. Pin shapes are read in die
+coordinates from the placed instance, and each is grown by the 0.5 um that the LEF leaves open
+around it. A shape over the outline may only lie on a pin of its own net. The items and their
+limits are listed below, the strap items as the least count.
+
+==========================  ==================================================================  =======
+Item                        Counted                                                             Limit
+==========================  ==================================================================  =======
+``keepout_cells``           standard cells, fill included, that overlap the halo                0
+``keepout_routing``         wire and special-wire shapes of any net but ``VDD`` and ``VSS``     0
+                            over the outline and off the net's own pins
+``keepout_grid_outline``    ``VDD`` and ``VSS`` shapes inside the outline other than the        0
+                            stubs on ``dvdd`` and ``dvss``
+``keepout_grid_halo``       ``VDD`` and ``VSS`` shapes above Metal1 in the halo that are not    0
+                            straps level with ``dvdd`` or ``dvss``
+``keepout_strap_dvdd``      ``VDD`` shapes that land on ``dvdd``                                1
+``keepout_strap_dvss``      ``VSS`` shapes that land on ``dvss``                                1
+==========================  ==================================================================  =======
+
+The check is run on any database from the floorplan on::
+
+   scripts/layout/keepout.tcl 3_place.odb
+
+Every item passed on both databases, with the counts below.
+
+==========================  ======================================  ======================================
+Item                        ``3_place.odb``                         ``4_cts.odb``
+==========================  ======================================  ======================================
+``keepout_cells``           0 of 133,838 cells                      0 of 139,834 cells
+``keepout_routing``         0 off the pins, 9 on the pins           0 off the pins, 9 on the pins
+``keepout_grid_outline``    0                                       0
+``keepout_grid_halo``       0, with 180 Metal1 rail pieces          0, with 180 Metal1 rail pieces
+``keepout_strap_dvdd``      4 ``VDD`` shapes                        4 ``VDD`` shapes
+``keepout_strap_dvss``      3 ``VSS`` shapes                        3 ``VSS`` shapes
+==========================  ======================================  ======================================
+
+The nine shapes on the pins are the TopMetal2 straps of the analog pins. No signal net is
+routed at these stages, so ``keepout_routing`` covered only the special nets and must be run
+again on the routed database. The rows stop 20 um from every macro, so Metal1 rails reach into
+the converter's 40 um halo. They carry no cell, because a hard placement blockage covers the
+halo, and they are counted but not judged.
+
+The bad input is a copy of ``3_place.odb`` with one cell moved 10 um east of the converter, a
+Metal4 wire of a signal net drawn across it, a TopMetal2 ``VDD`` stripe into it, a Metal5 ``VSS``
+stripe in its north halo, and the three ``VSS`` stubs on ``dvss`` removed. The check failed on
+the five items that were broken::
+
+   FAIL keepout_cells 1 of 133838 standard cells within 40 um of u_adc, limit 0, first: _230446_
+   FAIL keepout_routing 1 wire shapes over u_adc off its own pins, limit 0 (9 land on its pins, 1 routed signal nets), first: _000027_ on Metal4 at 412.78 1539.74
+   FAIL keepout_grid_outline 1 supply shapes inside u_adc besides the stubs on its pins, limit 0, first: VDD on TopMetal2 at 662.88 1439.84
+   FAIL keepout_grid_halo 1 stripe shapes in the halo off the dvdd and dvss straps, limit 0, 180 Metal1 rail pieces in the halo, first: VSS on Metal5 at 462.88 1849.84
+   PASS keepout_strap_dvdd 4 grid shapes of VDD land on u_adc/dvdd, at least 1
+   FAIL keepout_strap_dvss 0 grid shapes of VSS land on u_adc/dvss, at least 1
+   keepout: 5 of 6 items fail on .../bad_keepout.odb
+
+Pad list
+--------
+
+The pad list script writes the 68 bond pads in bond order as a table and checks the pad ring
+against the pad ring table of the specification (Floorplan, pad ring, power grid and clocks,
+section Pad ring). Bond 1 is the first pad east of the north-west corner, and the count runs
+clockwise. Each ring pad is placed at its own bond pad, whose centre gives the position. The
+converter's nine bond pads stand alone in its span. In the specification's table, the converter
+span stands for these bond pads in the order of the converter's analog pins up its west edge.
+The items and their limits are listed below.
+
+=====================  ============================================================================
+Item                   Limit
+=====================  ============================================================================
+``pad_count``          68 bond pads, 59 of them ring pads and 9 the converter's, and no ring pad
+                       without a bond pad
+``pad_nets``           every pad on the port or supply of its name
+``pad_order_EDGE``     the pads of each edge in the order of the specification's table (north and
+                       south from west to east, east and west from south to north)
+=====================  ============================================================================
+
+The check and the pad list are run from a placed database::
+
+   scripts/layout/pad_list.tcl 3_place.odb doc/spec_floorplan.rst runs/pad_list.rst
+
+Every item passed on ``3_place.odb`` and on ``4_cts.odb``, and both gave the same list. The
+edges fall on the bond numbers below.
+
+=====  ===========  ==================================================================
+Edge   Bonds        First and last pad
+=====  ===========  ==================================================================
+North  1 to 15      ``vdd_0`` to ``vss_1``
+East   16 to 36     ``out_ready`` to ``out_data[0]``
+South  37 to 52     ``vss_3`` to ``vdd_2``
+West   53 to 68     ``iovdd_3`` to ``vss_5``, with the converter span at bonds 57 to 65
+=====  ===========  ==================================================================
+
+The bad input is a copy of ``3_place.odb`` in which ``ring_sdi`` and ``ring_load`` (with their
+bond pads) and the converter's bond pads of ``ina`` and ``refp`` have traded places, and
+``test_mode`` has lost its bond pad. The check failed on the four items that were broken::
+
+   FAIL pad_count 67 bond pads (58 ring pads, 9 converter pads), limit 68 (59 and 9), without a bond pad: u_pad_test_mode
+   PASS pad_nets 0 pads on a net other than their name's
+   FAIL pad_order_north 15 pads on the north edge against 15 in the datasheet, first difference at place 4: layout u_pad_ring_load, datasheet u_pad_ring_sdi
+   PASS pad_order_east 21 pads on the east edge against 21 in the datasheet
+   FAIL pad_order_south 15 pads on the south edge against 16 in the datasheet, first difference at place 10: layout u_pad_scan_out_0, datasheet u_pad_test_mode
+   FAIL pad_order_west 16 pads on the west edge against 16 in the datasheet, first difference at place 10: layout u_pad_adc_ina, datasheet u_pad_adc_refp
+   pad_list: 4 of 6 items fail on .../bad_pad_list.odb
+
+Static drop at the converter's supply pins
+------------------------------------------
+
+The converter's digital supply draws 8 mA, and the static drop at its pins ``dvdd`` and ``dvss``
+must stay within 2% of the supply, the ``ir_drop_pct`` of the chip's limits, which the script
+reads from the limits file. The script reads the ``ir`` folder of a whole sign-off run. It holds
+one voltage file for each supply net, with a row for every instance pin (columns ``Instance``,
+``Terminal``, ``Layer``, ``X location``, ``Y location``, ``Voltage``), and one current file with
+every grid segment (``Node0`` and ``Node1`` layer and location, ``Current`` in A). Sign-off solves
+the grid at the typical corner by default, so the supply is 1.2 V and the limit is 24 mV. A power
+net that peaks above its supply or below 90% of it, or a ground net below 0 V, means the folder
+was solved at another supply, and the script stops with ``ir_read``.
+
+The current items check the load that the solver applied at each pin. The pin joins the grid as
+a strip of nodes on one vertical line through the point that the voltage file gives, and the
+currents of the segments that leave that strip are summed. The items and their limits are
+listed below.
+
+========================================  ===================================================
+Item                                      Limit
+========================================  ===================================================
+``ir_dvdd``, ``ir_dvss``                  24.0 mV (2% of 1.2 V) from the pin's rail
+``ir_current_dvdd``, ``ir_current_dvss``  8 mA +- 10% into the pin
+========================================  ===================================================
+
+The check is run after a whole sign-off run, and ``--supply`` gives another corner's supply::
+
+   scripts/layout/ir_converter.py build/signoff/beauly_chip/ir
+
+Note that the converter's power may be counted twice in that run. Its Liberty carries the 8 mA
+as 9.6 mW of leakage, which OpenSTA reports for ``u_adc`` (9.60e-03 W on ``2_floorplan.odb``),
+and the sign-off command's help states that the configuration's ``macro_mw.beauly_adc`` of
+9.6 mW is added to each instance of the macro. The solver would then draw 19.2 mW (16 mA) through the converter's pins,
+the current items would fail, and the drop items would be judged on that larger load.
+
+No sign-off run existed, so the check was not run on a real folder, and on the missing folder it
+failed as it must::
+
+   FAIL ir_read no NET.voltage.csv in build/signoff/beauly_chip/ir
+
+The generator's synthetic folder holds a ``VDD`` and a ``VSS`` file with the converter pin at
+its place in the layout, 6 mV from its rail, fed by two stubs of 4 mA, next to a cell and a pad.
+The check passed on it::
+
+   PASS ir_dvdd 6.00 mV (0.50% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 24.0 mV (2%)
+   PASS ir_dvss 6.00 mV (0.50% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 24.0 mV (2%)
+   PASS ir_current_dvdd 8.00 mA into u_adc/dvdd over 2 segments, expected 8 mA +- 10%
+   PASS ir_current_dvss 8.00 mA into u_adc/dvss over 2 segments, expected 8 mA +- 10%
+
+The bad input is a copy of a results folder with ``dvdd`` moved 30 mV down, ``dvss`` 30 mV up
+and every current doubled, as when the converter's power is counted twice. Made from the
+synthetic folder, it failed on every item::
+
+   FAIL ir_dvdd 36.00 mV (3.00% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 24.0 mV (2%)
+   FAIL ir_dvss 36.00 mV (3.00% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 24.0 mV (2%)
+   FAIL ir_current_dvdd 16.00 mA into u_adc/dvdd over 2 segments, expected 8 mA +- 10%
+   FAIL ir_current_dvss 16.00 mA into u_adc/dvss over 2 segments, expected 8 mA +- 10%
+   ir_converter: 4 of 4 items fail on .../ir/bad
+
+Limitations
+-----------
+
+The pad order is read from the specification's pad ring table. The script finds it by its
+heading (``Edge``, ``Pads in order``) and assumes the directions stated above, so a change of
+that table's heading or direction must be made in the script as well.
+
+The keep-out reads the converter's pins in any orientation, but it takes the supply straps as
+horizontal, level with ``dvdd`` and ``dvss``. This holds while the converter stands R0 or MX with
+its supply pins on a vertical edge.
+
+The current items assume that only the converter draws from the strip of nodes at its pin, and
+the strip tracing has been run only on the synthetic folder. The drop items do not depend on
+it.
+
+Clock insertion and skew
+========================
+
+``scripts/layout/clock_tree.tcl`` measures the three clock trees at the slow, typical and fast
+corners of the kit (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the
+SRAMs at ``fast_1p32V_m55C``). It reads the functional constraints with the clocks propagated
+and takes, at every clock pin of a flop, latch or macro, the latest arrival of the rising clock
+edge from the clock pad. ``clk_out`` and ``clk_ring`` are timed from their own pads through
+the test clock muxes, which the constraints hold in their functional position. Arrivals include
+the late derate of 5%. A clock pin that is tied to a constant is left out and counted.
+
+The insertion delay of a clock is its latest arrival, and its skew is the spread of the latest
+arrivals over all of its sinks. The converter's clock pin ``u_adc/clk`` and the SRAM clock pins
+count as sinks of ``clk_core`` like any register. The items and their limits are listed below.
+
+==============================  ===============================================================
+Item                            Limit
+==============================  ===============================================================
+``sinks/CORNER``                every clock pin that is not tied off is reached by a clock
+``converter_sink``              ``u_adc/clk`` is a sink of ``clk_core`` at every corner
+``insertion/CLOCK/CORNER``      at most 3.5 ns from the clock pad
+``skew/CLOCK/CORNER``           at most 0.6 ns
+``parasitics/CORNER``           every driver in the clock trees has parasitics (SPEF only)
+==============================  ===============================================================
+
+The check runs on a database with a clock tree, with parasitics either estimated from the
+placement or read from one SPEF per corner (``slow.spef``, ``typ.spef`` and ``fast.spef`` in one
+folder, as written by ``scripts/layout/extract.tcl``)::
+
+   scripts/layout/clock_tree.tcl 4_cts.odb constraints/func.sdc clock_tree.rpt -placement
+   scripts/layout/clock_tree.tcl 6_final.odb constraints/func.sdc clock_tree.rpt SPEF_FOLDER
+
+A SPEF whose net names do not match the database would leave tree nets without wires and make
+the tree look fast. With SPEF files the check therefore fails on any driver in a clock tree
+that has no parasitics. The nets from the clock ports to their pads are bond pads and are left
+out, as are the open outputs of the tree builder's dummy loads. The report lists each clock at
+each corner, the arrival at every macro clock pin, and the five earliest and five latest sinks.
+The check takes about two minutes on the chip.
+
+The check was run on the database after clock tree synthesis and the repair that follows it
+(``4_cts.odb`` of the base flow), with placement parasitics. It failed on seven items. The
+figures are listed below in ns.
+
+=========  ======  ======  ========  ======  ======  ==============================
+Clock      Corner  Sinks   Earliest  Latest  Skew    Items
+=========  ======  ======  ========  ======  ======  ==============================
+clk_core   slow    12549   2.230     4.026   1.796   insertion and skew fail
+clk_core   typ     12549   1.635     2.922   1.287   skew fails
+clk_core   fast    12549   1.277     2.291   1.014   skew fails
+clk_out    slow    348     1.998     3.029   1.031   skew fails
+clk_out    typ     348     1.424     2.120   0.696   skew fails
+clk_out    fast    348     1.081     1.594   0.513   pass
+clk_ring   slow    365     2.542     3.332   0.791   skew fails
+clk_ring   typ     365     1.879     2.409   0.530   pass
+clk_ring   fast    365     1.480     1.866   0.386   pass
+=========  ======  ======  ========  ======  ======  ==============================
+
+Every one of the 13,262 clock pins is reached by its clock, and ``u_adc/clk`` is a sink of
+``clk_core`` at all three corners. The skew comes from the macros and the lockup latches. The
+tree builder gives the macro clock pins a tree of their own, and the nine SRAM clock pins and
+``u_adc/clk`` arrive 1.3 to 1.8 ns before the latest flops at the slow corner (``u_adc/clk``
+at 2.396 ns). With the macro pins and the lockup latches left out, the same database gives a
+skew of 0.403, 0.426 and 0.428 ns on ``clk_core``, 0.134 to 0.137 ns on ``clk_out`` and 0.029 to
+0.033 ns on ``clk_ring``. That run was made with a copy of the script for diagnosis only. The
+insertion of ``clk_core`` at the slow corner misses its limit on the flops alone.
+
+The bad input is a copy of ``4_cts.odb`` with twelve ``sg13g2_dlygate4sd3_1`` cells in front of
+``u_adc/clk`` and an open clock pin on ``u_core.u_linker.u_banks.u_obj0.u_macro``. The check
+failed on every item that the faults touch and exited with 1::
+
+   FAIL sinks/slow 13262 clock pins, 0 tied off, 1 reached by no clock u_core.u_linker.u_banks.u_obj0.u_macro/A_CLK
+   FAIL sinks/typ 13262 clock pins, 0 tied off, 1 reached by no clock u_core.u_linker.u_banks.u_obj0.u_macro/A_CLK
+   FAIL sinks/fast 13262 clock pins, 0 tied off, 1 reached by no clock u_core.u_linker.u_banks.u_obj0.u_macro/A_CLK
+   FAIL insertion/clk_core/slow 9.683 ns at u_adc/clk, limit 3.5 ns
+   FAIL skew/clk_core/slow 7.467 ns from u_core.u_linker.u_banks.u_obj2.u_macro/A_CLK to u_adc/clk, limit 0.6 ns
+   FAIL insertion/clk_core/typ 6.406 ns at u_adc/clk, limit 3.5 ns
+   FAIL skew/clk_core/typ 4.791 ns from u_core.u_linker.u_banks.u_obj2.u_macro/A_CLK to u_adc/clk, limit 0.6 ns
+   FAIL insertion/clk_core/fast 4.603 ns at u_adc/clk, limit 3.5 ns
+   FAIL skew/clk_core/fast 3.343 ns from u_core.u_linker.u_banks.u_obj2.u_macro/A_CLK to u_adc/clk, limit 0.6 ns
+
+The failures of the good database on ``clk_out`` and ``clk_ring`` were printed again.
+
+Converter interface timing
+==========================
+
+``scripts/layout/converter_timing.tcl`` judges the interface timing at the 27 digital pins of
+``u_adc`` at the slow and fast corners. The outputs ``dout_a`` and ``dout_b`` are judged at the
+registers that capture them, and the inputs ``en``, ``range_a`` and ``range_b`` at the
+converter's own setup and hold arcs. Both sides are timed against the ``clk_core`` arrival at
+``u_adc/clk``, so the skew between the converter's clock pin and the registers is included.
+The timer takes the converter's figures from its Liberty views, and the constraints derate
+those arcs by 10%, so data leave the converter 6.215 ns after its clock pin in the setup check.
+The items and their limits are listed below.
+
+==============================  ===============================================================
+Item                            Limit
+==============================  ===============================================================
+``liberty``                     every late clock-to-output arc at least 5.65 ns, every setup
+                                arc of ``en``, ``range_a`` and ``range_b`` at least 5.65 ns
+``setup/CORNER/PIN``            slack of the worst path through the pin at least 0
+``hold/CORNER/PIN``             slack of the worst path through the pin at least 0
+``parasitics``                  every driver on the judged paths has parasitics (SPEF only)
+==============================  ===============================================================
+
+A pin that does not exist, or has no timed path, fails its item. The check is run like the
+clock check, with a folder that holds ``slow.spef`` and ``fast.spef`` for the routed chip::
+
+   scripts/layout/converter_timing.tcl 4_cts.odb constraints/func.sdc converter_timing.rpt -placement
+   scripts/layout/converter_timing.tcl 6_final.odb constraints/func.sdc converter_timing.rpt SPEF_FOLDER
+
+The report gives the setup and hold slack of every pin at both corners, with the register at
+the other end of the path. The check takes about two minutes on the chip.
+
+The check was run on ``4_cts.odb`` of the base flow with placement parasitics. The Liberty arcs
+match the requirement. It failed on three items, and the worst slack of each group is listed
+below in ns.
+
+======================  ==================  ==================  ==================  ===================
+Pins                    Setup, slow         Setup, fast         Hold, slow          Hold, fast
+======================  ==================  ==================  ==================  ===================
+``dout_a``, ``dout_b``  0.943 (dout_a[4])   1.550 (dout_a[11])  -0.003 (dout_b[0])  0.020 (dout_b[0])
+``en``                  -2.004              0.837               3.536               1.290
+``range_a``             -0.053              1.593               2.035               0.721
+``range_b``             0.037               1.636               1.966               0.689
+======================  ==================  ==================  ==================  ===================
+
+The ``en`` pin is driven by ``u_core.u_cordic.g_angle[4].z_in[0]``, a CORDIC register that
+synthesis merged with the enable register. Its output reaches ``en`` through two
+``sg13g2_buf_1`` fanout buffers that take 2.6 ns at the slow corner. The range registers stand
+about 680 um from the converter's pins, against the 60 um of the floorplan. The clocks of all
+three registers arrive about 1.4 ns after the clock of ``u_adc/clk``, which is the macro skew
+of the clock check above. These paths must be fixed in the RTL or the flow and judged again on
+the routed chip.
+
+The bad input is a copy of ``4_cts.odb`` with six ``sg13g2_dlygate4sd3_1`` cells, placed 1 mm
+east of the converter, between ``u_adc/dout_a[5]`` and its capture register, and with
+``u_adc/range_b`` left open. The check failed on every item that the faults touch and exited
+with 1::
+
+   FAIL setup/slow/dout_a[5] slack -4.305 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
+   FAIL setup/slow/range_b no timed path
+   FAIL hold/slow/range_b no timed path
+   FAIL setup/fast/dout_a[5] slack -0.826 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
+   FAIL setup/fast/range_b no timed path
+   FAIL hold/fast/range_b no timed path
+
+The three failures of the good database were printed again. The ``liberty`` item has no bad
+input, since the converter views are read from the project's own folder.
+
+Parasitic extraction
+====================
+
+``scripts/layout/extract.tcl`` writes the parasitics of the routed chip for the two timing
+checks above. It extracts the routed database with OpenRCX and the platform's rules
+(``rcx_patterns.rules``), and writes one SPEF per corner into a folder::
+
+   scripts/layout/extract.tcl 6_final.odb SPEF_FOLDER
+
+The kit's rules describe the typical process only. The slow and fast files therefore scale
+every resistance and capacitance as listed below, which is about the spread that sign-off
+takes for its RC corners.
+
+=============  =======  ==================================
+File           Factor   Used at
+=============  =======  ==================================
+``typ.spef``   1.00     typical corner
+``slow.spef``  1.11     slow corner, setup and insertion
+``fast.spef``  0.89     fast corner, hold
+=============  =======  ==================================
+
+The script fails on a database that holds no routed signal wire, and on an empty SPEF file.
+The extraction reads a copy of the database and writes nothing back to it.
+
+No routed database of the chip existed when the figures above were taken. The extraction, and
+the SPEF branch of both timing checks, have therefore not been run on the chip, and the
+interface timing and the clock figures are still open for the extracted layout.
+
+Scan shift simulation
+=====================
+
+Every flop of the chip is on one of four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``.
+The chains are stitched by location after global placement, and a lockup latch is inserted
+wherever a chain passes from one clock tree to another. The scan shift simulation takes a layout
+database, traces each chain from its scan input pad to its scan output pad, and then shifts a
+pseudo-random pattern through all four chains in test mode. The simulation uses the kit's Verilog
+cell models, the kit's SRAM models and the converter's black-box model. The check runs on the
+placed database and again on every later one, since the clock tree adds clock buffers and hold
+buffers inside the chains and routing repair can add more.
+
+Trace
+-----
+
+The trace reads the database in OpenROAD. From the net of each ``scan_in`` port it follows the
+scan data through pad cells, buffers and delay cells to the next chain element, which is the scan
+input (``SCD``) of a scan flop, the data input of a lockup latch or a ``scan_out`` port. It then
+continues from the output of that element. The trace of a chain fails in the cases listed below.
+
+======================  ===========================================================================
+Case                    Condition
+======================  ===========================================================================
+break                   no chain element follows a net, or an element's output is open
+fork                    more than one chain element follows a net
+loop                    the chain reaches an element that it has already passed
+wrong end               the chain ends on the ``scan_out`` port of another chain
+tree change             two flops in a row start from different clock trees and no lockup latch
+                        stands between them
+lockup phase            the gate (``GATE_N``) of a lockup latch is not on the launching flop's
+                        clock tree, or is on its inverted clock
+======================  ===========================================================================
+
+A clock tree is named by the cell or port that starts it, passing buffers, inverters and clock
+gates, as the stitch names it. The tree builder clones the test clock muxes, so two root cells of
+the same type on the same inputs are taken as one tree. A lockup latch on the launching clock is
+open while that clock is low, so it holds the launched bit through the high phase until the edge
+of the capturing tree. A zero-delay simulation cannot tell this from a latch on the capturing
+clock, which is why the phase is checked on the connections.
+
+The trace also counts the flops on the four chains against every flop in the database. A flop on
+no chain fails the check by itself only when every chain passes, because a broken chain leaves its
+own tail off the chain.
+
+Shift netlist
+-------------
+
+The netlist that is simulated is the database's own, reduced to the cells that can reach a
+clock, reset, scan enable or scan data pin of a flop, any input of a latch, or a ``scan_out``
+pad. No other cell can change the shift. The functional data input (``D``) of every flop is left
+open, so it reads unknown, and a flop that takes its data input during the shift turns its chain
+unknown. On the globally placed database a shift of 6,688 cycles took 17 minutes 43 seconds in
+Icarus with the whole netlist (120,839 cells) and 2 minutes 37 seconds with the reduced one
+(13,293 cells).
+
+Testbench
+---------
+
+The testbench ``scan_shift_tb`` holds the chip in shift mode with the pin values below.
+
+===================  =============================================================================
+Pin                  Value
+===================  =============================================================================
+``test_mode``        1
+``scan_en``          1
+``rst_n``            1, so no flop is reset and every flop starts unknown
+``clk_core``         25 MHz (40 ns), first rising edge at 20 ns
+``clk_out``,         0, since the test clock muxes take ``clk_core`` for every tree
+``clk_ring``
+``scan_in[n]``       unknown until the first bit, then a new bit 10 ns after each rising edge
+``scan_out[n]``      sampled 35 ns after each rising edge
+other inputs         0
+===================  =============================================================================
+
+Each chain gets its own 31-bit maximal-length sequence (x\ :sup:`31` + x\ :sup:`28` + 1) with its
+own seed. The shift lasts the longest traced chain plus 512 cycles, so every chain is filled once
+and then shifts out at least 512 bits, each of which has passed through every stage of the chain.
+A chain of traced length L passes when both conditions below hold.
+
+- The first known bit at ``scan_out[n]`` is sampled exactly L cycles after the first bit is
+  driven. This is the length check, and it relies on the flops starting unknown.
+- Every bit sampled from then on equals the bit driven L cycles earlier.
+
+For a chain that fails, or that has no traced length because its trace failed, the testbench
+reports the cycle of the first known bit and the delay at which ``scan_out`` repeats ``scan_in``,
+if there is one.
+
+Running the check
+-----------------
+
+The check is run as ``scripts/scan/run.sh DATABASE.odb WORK_DIR``. A database that a running flow
+may still be writing is copied out first. The script writes ``report.txt``, the logs and the
+reduced netlist into the work folder, and exits with status 0 on ``SCAN PASS`` and 1 on
+``SCAN FAIL``. OpenROAD runs with two threads, and Icarus with one. A missing tool, model or
+database, a trace or build that stops, a simulation that ends before its report or reports fewer
+than four chains, and a time-out are failures. The lines of the report are listed below.
+
+=======================  ==========================================================================
+Line                     Meaning
+=======================  ==========================================================================
+``trace_n``              trace of chain n, with its flops, lockup latches and buffers, or the
+                         case that breaks it
+``flops``                flops on the four chains against every flop in the database
+``netlist``              cells kept for the shift and cells cut
+``shift_n``              shift of chain n: bits compared, or bits wrong with what ``scan_out``
+                         shows
+``time``                 seconds for the trace, the build and the shift, and the cycles shifted
+``SCAN PASS``,           verdict, with the number of ``FAIL`` lines
+``SCAN FAIL``
+=======================  ==========================================================================
+
+Results
+-------
+
+The check was run on the placed and the clock-tree databases of the same flow run. Both pass.
+The figures are given below. Run times were taken with four checks and the flow sharing the
+machine. A later run on ``3_place.odb`` alone beside the flow took 2 minutes 14 seconds in all
+(trace 17 s, build 3 s, shift 114 s).
+
+==========================  =========================  =========================
+Figure                      ``3_place.odb``            ``4_cts.odb``
+==========================  =========================  =========================
+Chain lengths (flops)       3311, 3312, 3311, 3311     3311, 3312, 3311, 3311
+Lockup latches              0, 0, 0, 4                 0, 0, 0, 4
+Buffers on the chains       211, 257, 241, 222         280, 259, 249, 266
+Flops on the chains         13,245 of 13,245           13,245 of 13,245
+Cells kept for the shift    18,927 of 134,249          22,861 of 140,245
+Bits compared per chain     512 or 513                 512 or 513
+Cycles shifted              3824                       3824
+Trace, build, shift (s)     16, 3, 96                  18, 4, 157
+Result                      ``SCAN PASS``              ``SCAN PASS``
+==========================  =========================  =========================
+
+The clock-tree stage added 123 buffers to the chains, 69 of them on chain 0 and 44 on chain 3,
+and 10 of the buffers on the chains are now delay cells. The tree builder cloned the test clock
+muxes, which put ``scan_lockup_1`` on the clone of the ring clock mux while its launching flop
+stays on the original. The trace takes the two as one tree.
+
+Bad input
+---------
+
+``tests/cases/scan/damage.tcl`` writes a copy of a database with one fault in every chain, as
+listed below.
+
+=======  ====================================================================  =================
+Chain    Fault                                                                 Found by
+=======  ====================================================================  =================
+0        the tenth flop takes its own output at its scan input                 trace (break)
+1        the fifth flop is clocked through an added inverter                   shift
+2        the twentieth flop has its scan enable tied low                       shift
+3        the first lockup latch is gated by the clock of the flop after it     trace (phase)
+=======  ====================================================================  =================
+
+The check was run on the damaged copy of ``3_place.odb`` and fails with exactly one ``FAIL`` line
+for each chain. The damaged copy of ``4_cts.odb`` gives the same four lines. The report of the
+first run follows.
+
+.. code-block:: text
+
+   FAIL trace_0 chain 0 breaks after u_core.u_finisher.u_shape.y\[17\]$_DFFE_PN0P_, as no scan input follows (9 flops from scan_in[0])
+   PASS trace_1 3312 flops, 0 lockup latches and 257 buffers from scan_in[1] to scan_out[1]
+   PASS trace_2 3311 flops, 0 lockup latches and 241 buffers from scan_in[2] to scan_out[2]
+   FAIL trace_3 chain 3 has lockup latch scan_lockup_0 on the tree of u_core.u_clkmux_ring.u_mux, but the launching flop u_core.u_finisher.u_shape.divisor_triple\[18\]$_DFFE_PN0P_ is on that of u_pad_clk_core
+   NOTE flops 9943 of 13245 flops on the four chains
+   NOTE netlist 18929 cells kept for the shift, 115322 cut
+   NOTE shift_0 no traced length, scan_out stays unknown
+   FAIL shift_1 length 3312, 278 of 512 bits wrong, scan_out is known from cycle 3311 and repeats scan_in 3311 cycles later
+   FAIL shift_2 length 3311, 513 of 513 bits wrong, scan_out stays unknown
+   NOTE shift_3 no traced length, scan_out is known from cycle 3311 and repeats scan_in 3311 cycles later
+   NOTE time trace 16 s, build 4 s, shift 66 s, 3824 cycles
+   SCAN FAIL (4 failures)
+
+The inverted clock makes chain 1 shift one cycle short, and the tied scan enable lets the
+unknown data input into chain 2. The misplaced lockup latch of chain 3 shifts correctly in the
+simulation, which shows why the trace checks its phase.
+
+Limits
+------
+
+The simulation has no delays, so it shows the order of the chains and the logic of shift mode,
+not their timing at 25 MHz, which the sign-off timing check covers in the ``shift`` mode. Capture
+cycles, the ``scan_en`` transition and the functional logic are not simulated. The check has not
+yet been run on the routed database ``6_final.odb``.
+
+Seal ring and fill
+==================
+
+The flow's GDS (``6_final.gds``) holds the cells and wires of ``beauly_chip``. The step
+``flow/seal_fill.sh`` reads it and writes ``6_sealed.gds`` with the kit's seal ring and the
+density fill added. Every added shape is drawn in the top cell ``beauly_chip`` itself, so the
+result holds the cells of the database in the same places, with no wrapper and no new cell. The
+step runs in KLayout with the kit's technology (``klayout -n sg13g2``) on two threads
+(``SEAL_FILL_THREADS`` sets another count). ``make -f flow/flow.mk final`` starts it after
+``do-gds``::
+
+   flow/seal_fill.sh INPUT.gds OUTPUT.gds
+
+The step fails and leaves no output when the top cell holds no die area (189/4), when the GDS
+already holds a seal ring, when a cell has neither a layout nor a LEF size, when the kit's PCell
+library is not loaded, and when a fill layer receives no square at all.
+
+Seal ring
+---------
+
+The seal ring is the ``sealring`` PCell of the kit's ``SG13_dev`` library. It is sized so that its
+EdgeSeal boundary (39/4) is the die area, 3084.48 um square, which puts the ring between 32.2 um
+and 36.4 um inside the die edge. Its shapes are moved into the top cell. The bond pads begin
+70 um inside the die edge, so 33.6 um lie between ring and pads, where Pad.dR recommends 25 um.
+
+Fill patterns
+-------------
+
+Fill squares are drawn on the filler datatype (22) of each layer, on a grid that starts at the
+die's lower left corner. The GatPoly square covers the Activ square with 0.2 um to spare on every
+side (GFil.j asks 0.18 um), so the two are drawn together. On the metals a second, smaller square
+takes the room that the first leaves between wires. The small Metal1 squares repeat at the row
+height of 3.78 um, which places one between the rails of each row wherever filler cells leave
+2.0 um free. The rows lie on that grid because the die margin is a whole number of rows. The
+patterns are listed below.
+
+================  ===========  ==========  ============  ============  ==============
+Layer             Square (um)  Pitch (um)  Second (um)   Pitch (um)    From wires (um)
+================  ===========  ==========  ============  ============  ==============
+Activ             4.6          5.8
+GatPoly           5.0          5.8
+Metal1            4.0          5.6         2.0           2.8 by 3.78   0.6
+Metal2 to Metal5  4.0          5.6         2.0           2.8           0.6
+TopMetal1, 2      8.0          11.2        5.0           8.2           3.2
+================  ===========  ==========  ============  ============  ==============
+
+Top metal squares stand 3.2 um apart. The kit's own fill script uses 3.05 um rather than the
+minimum of 3.0 um (TM1Fil.b), which it found to give stray markers.
+
+Keep-outs
+---------
+
+Fill is drawn only inside the seal ring and at least 5 um from its inner edge. Each placed cell
+(standard cell, SRAM, I/O cell, corner or bond pad) is taken as one box per fill layer, drawn
+around everything of the cell that the fill must keep clear of. A cell that holds no more than
+two shapes on a metal, as the filler cells hold their rails on Metal1, is taken shape by shape
+there. Metal fill therefore enters the standard-cell rows on Metal1 only between filler rails,
+stays off the SRAMs on Metal1 to Metal4 and off the I/O cells on every metal, and covers the
+SRAMs on Metal5 and above. The wires and vias of the top cell are kept clear of shape by shape.
+The keep-outs are listed below with the rule or reason for each.
+
+=====================================  ==================  =============  ===============================
+Keep-out                               Fill layers         Distance (um)  Rule or reason
+=====================================  ==================  =============  ===============================
+seal ring, inner edge                  all                 5.0            Seal.b (4.9)
+own layer, drawn, pin and slit         Metal1 to Metal5    0.6            MFil.c (0.42)
+own layer, drawn, pin and slit         TopMetal1, 2        3.2            TM1Fil.c, TM2Fil.c (3.0)
+TRANS                                  Metal1 to Metal5    1.0            MFil.d
+TRANS                                  TopMetal1, 2        4.9            TM1Fil.d, TM2Fil.d
+NoMetFiller, nofill of the layer       each                0
+Activ, GatPoly, Cont, pSD, nSD:block,  Activ, GatPoly      1.1            AFil.c, AFil.d, AFil.e, GFil.d,
+SalBlock, NWell, nBuLay, TRANS                                            GFil.e, GFil.f
+PWell:block                            Activ, GatPoly      1.5            AFil.i
+outline of every cell                  Activ, GatPoly      0.5            no device layer over a cell
+bond pad opening (dfpad)               Activ, GatPoly      11.2           Pad.d1R
+bond pad opening (dfpad)               metals              as wires       no fill under a pad
+converter ``u_adc``, outline           all                 as wires       routing blockage on every layer
+converter ``u_adc``, halo              Activ, GatPoly      40             halo free of cells
+analog straps of the converter span    all                 5.0            no tap or filler cell under
+                                                                          the strap path
+=====================================  ==================  =============  ===============================
+
+The converter rows follow the integration rules of the Beauly-DME converter integration notes
+(section Integration rules). The converter has no layout in the GDS, so its outline is read from
+``ip/beauly_adc/beauly_adc.lef`` and the halo from ``CONVERTER_HALO`` in ``flow/floorplan.mk``.
+The analog straps are the TopMetal2 wires of the top cell that reach into the macro.
+
+Results
+-------
+
+The routed database was not ready, so the step was run on the clock-tree database of the current
+netlist (``4_cts.odb``, 140,245 cells) with filler cells added to every row as the routing stage
+adds them (605,178 cells in all), streamed by ORFS ``do-gds``. It holds no signal wiring. The step
+took 131 s and 2.4 GB on two threads and added 1.25 million squares, which took the GDS from
+95 MB to 177 MB. The densities below were measured on the result by the kit's density deck
+(``run_drc.py --density_only``).
+
+=========  ========  ===========  ================  ==========================
+Layer      Fill (%)  Density (%)  Global limit (%)  800 um windows
+=========  ========  ===========  ================  ==========================
+Activ      7.3       37.3         35 to 55          3 below 25 (AFil.g2)
+GatPoly    8.6       19.0         15 or more        no rule
+Metal1     12.7      40.8         35 to 60          1 below 25 (M1Fil.h)
+Metal2     30.0      41.3         35 to 60          pass
+Metal3     25.3      50.2         35 to 60          pass
+Metal4     25.4      51.0         35 to 60          pass
+Metal5     27.4      50.7         35 to 60          pass
+TopMetal1  8.1       42.2         25 to 70          no rule
+TopMetal2  9.6       39.9         25 to 70          no rule
+=========  ========  ===========  ================  ==========================
+
+Every failing window contains the converter. The macro is an empty box of 400 um by 600 um in
+this GDS and takes no fill, so the windows over it reach 11.5%, 19.9% and 23.5% of Activ and
+18.4% of Metal1. They can pass only once the converter's own layout, with its fill, is in the
+GDS.
+
+The kit's main deck, restricted to its filler and seal ring tables (AFil, GFil, MFil, TM1Fil,
+TM2Fil and Seal rules), found no marker on the whole die in 21 minutes. The extra rule deck
+(``sg13g2_maximal.drc``) was run on three clips of the result: 700 um by 600 um at the west edge
+(span pads, straps, converter corner), 1000 um by 800 um at the south-west corner and 400 um
+square in the core. Its filler and seal ring rules marked only squares that the clip edge cuts.
+
+Not checked
+-----------
+
+- The figures carry no signal wiring. Wiring takes room from the Metal2 to TopMetal1 fill and
+  adds to the density, and the run time grows with the number of wires.
+- The extra rule deck ran on the three clips only, not on the whole die.
+- No LVS was run with the fill in place.
+- The 800 um windows of AFil.g2 and M1Fil.h over the converter fail, as stated above.

@@ -1,0 +1,53 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# make_bad_converter_timing.tcl : slow converter output and an open input
+# ----------------------------------------------------------------------------
+# OpenROAD passes no arguments to a script, so the shell restarts this file
+# in OpenROAD with them in the environment. \
+exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
+
+set arguments [split [string trim [expr {[info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : ""}]] \n]
+if {[llength $arguments] != 2} {
+  puts "usage: make_bad_converter_timing.tcl GOOD.odb BAD.odb"
+  exit 1
+}
+lassign $arguments good bad
+
+read_db $good
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# ----------------------------------------------------------------------------
+# Detour on u_adc/dout_a[5]
+# ----------------------------------------------------------------------------
+# Six delay cells 1 mm east of the pin, between the pin and its capture
+# register, take more than the setup margin of that bit at both corners.
+set pin  [$block findITerm {u_adc/dout_a[5]}]
+set load [$pin getNet]
+lassign [$pin getAvgXY] found x y
+$pin disconnect
+
+set net [odb::dbNet_create $block bad_detour_net_0]
+$pin connect $net
+for {set stage 0} {$stage < 6} {incr stage} {
+  set cell [odb::dbInst_create $block $delay bad_detour_$stage]
+  $cell setLocation [expr {$x + 1000 * $dbu}] $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  if {$stage < 5} {
+    set net [odb::dbNet_create $block bad_detour_net_[expr {$stage + 1}]]
+  } else {
+    set net $load
+  }
+  [$cell findITerm X] connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Open range_b input
+# ----------------------------------------------------------------------------
+[$block findITerm u_adc/range_b] disconnect
+
+write_db $bad
+puts "make_bad_converter_timing: 6 delay cells after u_adc/dout_a\[5\], u_adc/range_b open, written to $bad"
+exit 0

@@ -1,0 +1,47 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# make_bad_pad_list.tcl : pads swapped and a bond pad lost
+# ----------------------------------------------------------------------------
+# OpenROAD passes no arguments to a script, so the shell restarts this file
+# in OpenROAD with them in the environment. \
+exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
+
+set arguments [split [string trim [expr { [info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : "" }]] \n]
+if { [llength $arguments] != 2 } {
+  puts "usage: make_bad_pad_list.tcl GOOD.odb BAD.odb"
+  exit 2
+}
+lassign $arguments good bad
+read_db $good
+set block [ord::get_db_block]
+
+# Swaps the places of two instances
+proc swap { first second } {
+  set block [ord::get_db_block]
+  set a [$block findInst $first]
+  set b [$block findInst $second]
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  foreach inst [list $a $b] {
+    $inst setPlacementStatus PLACED
+  }
+  $a setLocation $bx $by
+  $b setLocation $ax $ay
+  foreach inst [list $a $b] {
+    $inst setPlacementStatus FIRM
+  }
+  puts "swapped $first and $second"
+}
+
+# pad_order_north: two ring inputs with their bond pads
+swap u_pad_ring_sdi u_pad_ring_load
+swap IO_BOND_u_pad_ring_sdi IO_BOND_u_pad_ring_load
+
+# pad_order_west: two bond pads of the converter span
+swap u_pad_adc_ina u_pad_adc_refp
+
+# pad_count: one ring pad without its bond pad
+odb::dbInst_destroy [$block findInst IO_BOND_u_pad_test_mode]
+puts "removed IO_BOND_u_pad_test_mode"
+
+write_db $bad
