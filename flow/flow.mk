@@ -6,7 +6,8 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_DIR  ?= build/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
+ROUTE_CORES ?= 13
 PLATFORM   = ihp-sg13g2
 WORK       = $(abspath $(FLOW_DIR))
 RESULTS    = $(WORK)/results/$(PLATFORM)/beauly_chip/base
@@ -19,7 +20,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place cts route check-place check-floorplan check-floorplan-bad picture congestion final clean FORCE
+.PHONY: synth floorplan place cts route check-place check-floorplan check-floorplan-bad picture picture-final congestion final clean FORCE
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -91,12 +92,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
 # copy of it, in the same top cell, by the project's own step.
+# The converter's layout is the analog team's and is not in the kit, so its
+# cell stays empty in the flow's GDS, as the SRAMs' bit-cell kits do.
+GDS_ALLOW_EMPTY = beauly_adc|RM_IHPSG13_[0-9]P_BITKIT_16x2_.*
+
 $(RESULTS)/6_sealed.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish
+	$(ORFS) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' do-gds
 	flow/seal_fill.sh $(RESULTS)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
@@ -129,6 +135,11 @@ picture: place
 	$(ORFS) 3_place.odb.def $(OBJECTS)/klayout.lyt
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_place.odb.def $(OBJECTS)/klayout.lyt \
 	  $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp $(RESULTS)/3_place.png
+
+picture-final: final
+	$(ORFS) $(OBJECTS)/klayout.lyt
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_sealed.gds $(OBJECTS)/klayout.lyt \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp $(RESULTS)/6_sealed.png
 
 congestion: place
 	openroad -python -no_init flow/congestion.py $(RESULTS)/3_place.odb $(RESULTS)/3_place_rudy.png

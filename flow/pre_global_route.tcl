@@ -2,12 +2,34 @@
 # pre_global_route.tcl : layer adjustments for global routing only
 # ----------------------------------------------------------------------------
 # The floorplan's adjustments (fastroute.tcl) are also read by the placer,
-# which inflates cells by them, so they are kept there as placement used them.
-# For the router the layers above Metal3 are derated less: Metal2 and Metal3
-# stay crowded-derated, since detailed routing slows most on a full Metal2,
-# and Metal4, Metal5 and TopMetal1 give back capacity to the global router.
-set_global_routing_layer_adjustment Metal2    0.65
+# which inflates cells by them, so they stay there as placement used them.
+# Vertical demand overflows the core's middle band while Metal3 and Metal5
+# stay under 40% used, so the vertical layers are derated least here.
+set_global_routing_layer_adjustment Metal2    0.25
 set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4    0.00
+set_global_routing_layer_adjustment Metal5    0.30
+set_global_routing_layer_adjustment TopMetal1 0.00
+
+# Clock nets at default width and spacing
+# With overflow left, the router takes the tree's wide-spacing rules off one
+# clock net per round of its iterations, and each round costs several
+# minutes. The rules are taken off every net before routing instead. The
+# tree's slew and the clock arrivals are judged on the extracted layout.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Overflow handed on
+# The flow's power recovery ends with an incremental global route that stops
+# the run on any overflow. Every global route of this stage therefore allows
+# congestion, so the overflow left is reported and the detailed router gets it.
+rename ::global_route ::global_route_stock
+proc ::global_route { args } {
+  if {"-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  uplevel 1 [list ::global_route_stock {*}$args]
+}

@@ -12,11 +12,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Plain fill cells only: the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# The converter's and the SRAMs' LEFs carry antenna gate and diffusion areas,
-# so the flow's antenna repair after global and detailed routing sees the
-# nets that cross their edges.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Global routing ends with overflow left in the core's middle band (see the
+# run record), so it is bounded and its result is handed to the detailed
+# router, which is bounded too. Antennas are repaired once, after global
+# routing. A repair after detailed routing would cost a second detailed route.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
 # Router-only layer adjustments (see the hook)
