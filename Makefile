@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 
 CONFIG     := signoff/beauly_chip.toml
+PYTHON_EXE ?= python3
 CORES      := 4
 RESULTS    := build/flow/results/ihp-sg13g2/beauly_chip/base
 PLACED     := $(RESULTS)/3_place.odb

@@ -9,8 +9,26 @@ The project's own layout checks cover the targets of the chip that the sign-off 
 not measure. Each check is a short script under ``scripts/`` that prints a ``PASS`` or ``FAIL``
 line for every item and exits with status 1 on any failure, a missing input included. Each has a
 bad input under ``tests/cases/``, under the check's name, on which it must fail. The make targets
-are listed below. The database checks take the final database unless ``LAYOUT_DB`` names
-another, and CI runs the cheaper ones on the placed database.
+are listed below. ``make own-checks`` runs every check and ``make bad-inputs`` every bad input.
+The database checks take the final database unless ``LAYOUT_DB`` names another, and CI runs
+the four-state run, the floorplan figures, the keep-out, the pad list and the scan shift, with
+their bad inputs, on the placed database.
+
+=========================  ==========================================================  ==============
+Target                     Check                                                       Input
+=========================  ==========================================================  ==============
+``fourstate``              no control output unknown after reset (four-state run)      RTL
+``scan-shift``             every chain shifts exactly its length in test mode          database
+``floorplan-figures``      starting utilization, square and core-limited die           placed database
+``keepout``                converter halo, routing and grid at its edge                database
+``pad-list``               bond pads in bond order against the specification           database
+``clock-tree``             clock insertion and skew at three corners                   extracted layout
+``converter-timing``       setup and hold at the converter's pins, slow and fast       extracted layout
+``ir-converter``           static drop and current at the converter's supply pins      sign-off run
+=========================  ==========================================================  ==============
+
+Each target has a bad-input target of the same name with ``-bad`` added. The four-state run is
+described in the document Beauly-DME four-state reset simulation.
 
 Database checks
 ===============

@@ -14,11 +14,15 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global routing ends with overflow left in the core's middle band (see the
 # run record), so it is bounded and its result is handed to the detailed
-# router, which is bounded too. Antennas are repaired once, after global
-# routing. A repair after detailed routing would cost a second detailed route.
+# router, which is bounded to two iterations.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export DETAILED_ROUTE_END_ITERATION = 2
+
+# Antenna repair is off. On the congested guide, the global router's repair
+# inserted its jumpers and diodes and then spent over half an hour finding
+# the nets near each overflowed edge, and the detailed router's repair would
+# cost a second detailed route.
+export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
