@@ -14,7 +14,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global routing ends with overflow left in the core's middle band (see the
 # run record), so it is bounded and its result is handed to the detailed
-# router, which is bounded to two iterations.
+# router, which ends after its iteration 2 (three iterations in all).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 2
 

@@ -70,6 +70,14 @@ unless the record says otherwise.
      - 11,189 tiles (6.1%)
      - none
      - 1.92 cells
+   * - `route_first <route_first.rst>`_
+     - detailed routing, third iteration not finished
+     - -4.26 (tree)
+     - -3,045 (tree)
+     - +0.05 (tree)
+     - 13,278 (global route)
+     - 144,687 after two iterations
+     - 2.12 cells (tree)
 
 2. Other records
 ----------------
@@ -81,7 +89,18 @@ before layout (``scripts/timing/unit_sta.sh``) before and after its fixes.
 The congestion picture of the third placement, a RUDY map of wiring demand
 made by ``flow/congestion.py``, is ``place_third_rudy.png``.
 
-3. Rebuilding
+3. RTL freeze
+-------------
+
+The RTL is frozen at commit 52a7828, the RTL of ``place_third`` and
+``route_first``. At freeze the chip testbench covers 99.03% of the RTL's
+lines (2,348 of 2,371) and 96.60% of its branches (882 of 913), as the
+sign-off coverage check measured it, and CI runs that check. From here on an
+RTL change needs a reason from a report, a review or a failing test. The
+setup misses of ``route_first`` in the linker banks, the linker controller
+and the segment builder are such reasons, and are left for a later pass.
+
+4. Rebuilding
 -------------
 
 Each run is rebuilt from a clean checkout with the make rules of the flow,
@@ -94,3 +113,6 @@ which restart from the saved database of the first stage whose inputs changed.
     make -f flow/flow.mk check-floorplan  # floorplan and scan targets
     make -f flow/flow.mk picture          # placed layout as a PNG
     make -f flow/flow.mk congestion       # RUDY map of the placed design as a PNG
+    make -f flow/flow.mk cts route final  # tree, routing, GDS with seal ring and fill
+    make -f flow/flow.mk picture-final    # routed layout as a PNG
+    make signoff SIGNOFF_FLAGS=--record   # whole sign-off run and the own checks
