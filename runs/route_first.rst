@@ -146,6 +146,12 @@ was written, so no routed database exists for this pass.
   own checks ran on the placed and tree databases only (``doc/layout_checks.rst``),
   and the seal ring and fill step ran on a GDS streamed from the tree database.
 
+The picture ``tree_sealed.png`` shows the tree database, with filler cells
+placed and streamed by the flow's GDS step in a work folder of its own, after
+``flow/seal_fill.sh``. It holds the seal ring and the fill but no signal
+wiring. It was drawn with the layer colours of the platform, as
+``flow/picture.py`` draws, at 900 pixels.
+
 6. Next pass
 ------------
 
