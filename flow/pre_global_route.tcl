@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pre_global_route.tcl : layer adjustments for global routing only
+# pre_global_route.tcl : router layers, clock rules and overflow
 # ----------------------------------------------------------------------------
 # The floorplan's adjustments (fastroute.tcl) are also read by the placer,
 # which inflates cells by them, so they stay there as placement used them.
