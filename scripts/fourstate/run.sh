@@ -30,20 +30,8 @@ for tool in iverilog vvp timeout; do
 done
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$kit/sg13g2_sram/verilog
-models=(
-  tb/beauly_adc_pkg.sv
-  ip/beauly_adc/beauly_adc.sv
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_io/verilog/sg13g2_io.v"
-)
+source scripts/sim_models.sh || fail "file scripts/sim_models.sh not found"
+
 bench=scripts/fourstate/fourstate_tb.sv
 for file in "${models[@]}" "$bench" rtl/beauly_chip.sv; do
   [ -f "$file" ] || fail "file $file not found"

@@ -33,20 +33,7 @@ done
 [ -f "$database" ] || fail "database $database not found"
 [ -n "${PDK_ROOT:-}" ] || fail "models PDK_ROOT is not set"
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$kit/sg13g2_sram/verilog
-models=(
-  "$root/tb/beauly_adc_pkg.sv"
-  "$root/ip/beauly_adc/beauly_adc.sv"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_io/verilog/sg13g2_io.v"
-)
+source "$root/scripts/sim_models.sh" || fail "models $root/scripts/sim_models.sh not found"
 for file in "${models[@]}" "$here/chains.tcl" "$here/scan_shift_tb.sv"; do
   [ -f "$file" ] || fail "models $file not found"
 done

@@ -6,14 +6,8 @@
 # in OpenROAD with them in the environment. \
 exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
-set arguments [split [string trim [expr {[info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : ""}]] \n]
-if {[llength $arguments] != 2} {
-  puts "usage: make_bad_converter_timing.tcl GOOD.odb BAD.odb"
-  exit 1
-}
-lassign $arguments good bad
-
-read_db $good
+source [file join [file dirname [info script]] .. bad_input_common.tcl]
+lassign [read_good_database make_bad_converter_timing.tcl 1] good bad
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]

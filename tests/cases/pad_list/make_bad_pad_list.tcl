@@ -6,13 +6,8 @@
 # in OpenROAD with them in the environment. \
 exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
-set arguments [split [string trim [expr { [info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : "" }]] \n]
-if { [llength $arguments] != 2 } {
-  puts "usage: make_bad_pad_list.tcl GOOD.odb BAD.odb"
-  exit 2
-}
-lassign $arguments good bad
-read_db $good
+source [file join [file dirname [info script]] .. bad_input_common.tcl]
+lassign [read_good_database make_bad_pad_list.tcl 2] good bad
 set block [ord::get_db_block]
 
 # Swaps the places of two instances
