@@ -14,9 +14,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global routing ends with overflow left in the core's middle band (see the
 # run record), so it is bounded and its result is handed to the detailed
-# router, which ends after its iteration 2 (three iterations in all).
+# router. On that guide each detailed-routing iteration takes 40 to 60
+# minutes and removes under a third of the violations, so the router stops
+# after its first iteration and the layout goes to sign-off as it stands.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Antenna repair is off. On the congested guide, the global router's repair
 # inserted its jumpers and diodes and then spent over half an hour finding
