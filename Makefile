@@ -14,7 +14,8 @@ ADC        := ip/beauly_adc
 RTL        := $(sort $(wildcard rtl/*.sv))
 UNIT_RUNS  := $(sort $(wildcard tests/unit/*/run.sh))
 UNITS      := $(patsubst tests/unit/%/run.sh,%,$(UNIT_RUNS))
-OWN_CHECKS := fourstate scan-shift floorplan-figures keepout pad-list clock-tree converter-timing ir-converter
+OWN_CHECKS := fourstate scan-shift floorplan-figures keepout analog-straps pad-list clock-tree converter-timing \
+              ir-converter
 BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: all rtl-lint unit bench cases model synth floorplan place cts route final early \
@@ -125,6 +126,18 @@ keepout-bad:
 	tests/cases/keepout/make_bad_keepout.tcl $(LAYOUT_DB) $(CHECKS)/bad_keepout.odb
 	! scripts/layout/keepout.tcl $(CHECKS)/bad_keepout.odb
 
+# Each analog net's strap joins its bond pad to its converter pin
+analog-straps:
+	scripts/layout/analog_straps.tcl $(LAYOUT_DB)
+
+# The bad copy must fail on exactly the straps that it breaks
+analog-straps-bad:
+	mkdir -p $(CHECKS)
+	tests/cases/analog_straps/make_bad_analog_straps.tcl $(LAYOUT_DB) $(CHECKS)/bad_analog_straps.odb
+	! scripts/layout/analog_straps.tcl $(CHECKS)/bad_analog_straps.odb > $(CHECKS)/bad_analog_straps.log
+	diff <(sed -n 's/^FAIL \([^ ]*\) .*/\1/p' $(CHECKS)/bad_analog_straps.log | sort) \
+	  <(sort tests/cases/analog_straps/bad_analog_straps.expected)
+
 pad-list:
 	mkdir -p $(CHECKS)
 	scripts/layout/pad_list.tcl $(LAYOUT_DB) doc/spec_floorplan.rst $(PAD_LIST)
@@ -197,6 +210,7 @@ signoff: final
 # database checks take the placed database, since CI ends at placement.
 CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
             fourstate fourstate-bad floorplan-figures floorplan-figures-bad keepout keepout-bad \
+            analog-straps analog-straps-bad \
             pad-list pad-list-bad scan-shift scan-shift-bad seal-fill-bad $(addprefix unit-,$(UNITS))
 
 ci:
