@@ -52,7 +52,6 @@ OUTPUT_DIFF_AREA_UM2 = 0.50
 CLOCK_TO_OUTPUT_NS = 5.65
 SETUP_NS = 5.65
 HOLD_NS = 0.0
-SUPPLY_CURRENT_MA = 8.0
 
 CORNERS = {
     "slow": ("slow_1p08V_125C", 1.08, 125.0),
@@ -259,7 +258,6 @@ def output_bus(name):
 
 def write_lib(corner):
     condition, voltage, temperature = CORNERS[corner]
-    power_mw = SUPPLY_CURRENT_MA * 1.2
     lines = [
         f"/* {HEADER} */",
         f"library (beauly_adc_{corner}) {{",
@@ -307,7 +305,9 @@ def write_lib(corner):
         "    is_macro_cell : true ;",
         "    dont_touch : true ;",
         "    dont_use : true ;",
-        f"    cell_leakage_power : {power_mw:.3f} ;",
+        # The 8 mA of the digital supply reaches sign-off as the macro's power
+        # in the limits, so the view carries none, to avoid counting it twice.
+        "    cell_leakage_power : 0.000 ;",
         "    pg_pin (dvdd) {",
         "      voltage_name : dvdd ;",
         "      pg_type : primary_power ;",
