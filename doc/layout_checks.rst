@@ -11,8 +11,9 @@ line for every item and exits with status 1 on any failure, a missing input incl
 bad input under ``tests/cases/``, under the check's name, on which it must fail. The make targets
 are listed below. ``make own-checks`` runs every check and ``make bad-inputs`` every bad input.
 The database checks take the final database unless ``LAYOUT_DB`` names another, and CI runs
-the four-state run, the floorplan figures, the keep-out, the pad list and the scan shift, with
-their bad inputs, on the placed database.
+the four-state run, the floorplan figures, the keep-out, the analog straps, the pad list and the
+scan shift, with their bad inputs, on the placed database. The results of every check on the
+final database are given in the last section.
 
 =========================  ==========================================================  ==============
 Target                     Check                                                       Input
@@ -21,6 +22,7 @@ Target                     Check                                                
 ``scan-shift``             every chain shifts exactly its length in test mode          database
 ``floorplan-figures``      starting utilization, square and core-limited die           placed database
 ``keepout``                converter halo, routing and grid at its edge                database
+``analog-straps``          each analog strap joins its bond pad to its converter pin   database
 ``pad-list``               bond pads in bond order against the specification           database
 ``clock-tree``             clock insertion and skew at three corners                   extracted layout
 ``converter-timing``       setup and hold at the converter's pins, slow and fast       extracted layout
@@ -33,11 +35,11 @@ described in the document Beauly-DME four-state reset simulation.
 Database checks
 ===============
 
-Four scripts of the project hold the layout to the floorplan, pad ring, keep-out and supply
+Five scripts of the project hold the layout to the floorplan, pad ring, keep-out, strap and supply
 targets that the sign-off command does not measure. Each prints one ``PASS`` or ``FAIL`` line
 for every item, ends with a summary line and exits with 1 when any item fails. A database,
 settings file, table or results folder that cannot be read gives a ``FAIL`` line of its own
-(``fp_read``, ``keepout_read``, ``pad_read`` or ``ir_read``) and exit 1, so a check that cannot
+(``fp_read``, ``keepout_read``, ``strap_read``, ``pad_read`` or ``ir_read``) and exit 1, so a check that cannot
 run never passes. The Tcl scripts run in OpenROAD on two threads and take under ten seconds each
 on the full chip.
 
@@ -174,6 +176,40 @@ the five items that were broken::
    PASS keepout_strap_dvdd 4 grid shapes of VDD land on u_adc/dvdd, at least 1
    FAIL keepout_strap_dvss 0 grid shapes of VSS land on u_adc/dvss, at least 1
    keepout: 5 of 6 items fail on .../bad_keepout.odb
+
+Analog straps
+-------------
+
+The nine analog nets, from ``adc_ina`` to ``adc_avss1``, are joined to their bond pads by
+TopMetal2 straps drawn as special wiring. The sign-off command's extraction reads no special
+wiring, so its parasitics check finds no parasitics on these nets, and
+``scripts/layout/analog_straps.tcl`` reads the straps from the database instead. Item
+``strap_NET`` passes when the net's special-wire shapes form one connected piece, joined where
+they touch or overlap on a shared layer or through a via, and that piece lands on both the net's
+bond pad and its converter pin (``u_adc/ina`` for ``adc_ina``). A missing net, strap or pin, or
+contact with a strap or pin of the other eight nets, fails the item. Each line also gives the
+strap's centre-line length and narrowest width. The check is run on any database from the
+floorplan on::
+
+   scripts/layout/analog_straps.tcl 6_final.odb
+
+Every item passed on ``2_floorplan.odb``, ``3_place.odb`` and ``6_final.odb``. Each strap is
+three shapes in one piece, 20 um wide, from 235.04 um (``adc_vcm``) to 308.37 um
+(``adc_avdd0``) long.
+
+The bad input is a copy of the database in which the strap of ``adc_avdd1`` is removed, the
+jog of ``adc_avdd0`` is removed so that its two runs stand 55 um apart, and the strap of
+``adc_vcm`` is moved 30 um north, where it still lands on its bond pad but misses its converter
+pin. The check failed on exactly those three items, as ``bad_analog_straps.expected`` lists::
+
+   FAIL strap_adc_vcm 3 shapes in 1 piece, length 235.04 um, narrowest 20.00 um, misses u_adc/vcm
+   FAIL strap_adc_avdd0 2 shapes in 2 pieces, length 272.88 um, narrowest 20.00 um, limit 1 piece
+   FAIL strap_adc_avdd1 no special wire shapes on adc_avdd1
+   analog_straps: 3 of 9 items fail on bad.odb
+
+The length counts the long sides of the wire shapes less the overlap at each joint, so a stub
+off the path is counted too. Spacing, via cut coverage and contact with nets other than the
+nine analog nets are left to the sign-off decks.
 
 Pad list
 --------
