@@ -825,3 +825,58 @@ Not checked
 - The extra rule deck ran on the three clips only, not on the whole die.
 - No LVS was run with the fill in place.
 - The 800 um windows of AFil.g2 and M1Fil.h over the converter fail, as stated above.
+
+Results on the final database
+=============================
+
+The own checks were run on the first routed layout (``6_final.odb`` of the run ``signoff_first``,
+layout of flow commit 847bc57), with ``make -k own-checks bad-inputs``, and the clock and converter
+checks on the project's extraction of it at the three RC corners. The floorplan figures are judged
+on the placed database of the same run. Every bad input failed on the items that it breaks. The
+results of the good runs are listed below.
+
+====================  ========  ==============================================================
+Check                 Result    Figures
+====================  ========  ==============================================================
+``fourstate``         pass      every control output known after reset
+``scan-shift``        pass      3311, 3312, 3311 and 3311 flops, each chain shifts its length
+``floorplan-figures`` pass      51.5% of the free rows, die 3084.48 um square
+``keepout``           fail      105 signal wire shapes over the converter, off its pins
+``analog-straps``     pass      nine straps, 235.04 to 308.37 um long, 20 um wide
+``pad-list``          pass      68 bond pads in the specification's order
+``clock-tree``        fail      7 items, listed below
+``converter-timing``  fail      8 items, listed below
+``ir-converter``      fail      16.00 mA into each supply pin, drop 1.18% at ``dvdd``
+====================  ========  ==============================================================
+
+The wire shapes over the converter lie along its south edge, on nets of the linker's queue and
+the coordinate unit. The converter's LEF obstructs every routing layer there, so these are shorts
+that the detailed router left on the overflowed guide, and the sign-off routing check counts them
+among its markers.
+
+The clock figures are given below, in ns, from the extracted layout.
+
+==========  =======  ==========  ======
+Clock       Corner   Insertion   Skew
+==========  =======  ==========  ======
+clk_core    slow     4.972       2.673
+clk_core    typ      3.333       1.835
+clk_core    fast     2.341       1.320
+clk_out     slow     3.023       1.001
+clk_out     typ      1.945       0.644
+clk_out     fast     1.319       0.450
+clk_ring    slow     3.392       0.782
+clk_ring    typ      2.221       0.504
+clk_ring    fast     1.513       0.347
+==========  =======  ==========  ======
+
+The skew of ``clk_core`` runs from the SRAM clock pins of the macro tree to the latest flop in
+the linker's banks, and the skew of ``clk_out`` and ``clk_ring`` from a lockup latch to the latest
+flop. At the converter's pins, ``en`` misses setup by 2.395 ns, ``range_a`` by 0.238 ns and
+``range_b`` by 0.193 ns at the slow corner, and ``dout_a[3]``, ``dout_b[0]`` and ``dout_b[1]``
+miss hold by 0.008 to 0.051 ns. Every other data bit meets setup with about 1 ns to spare.
+
+The drop check read the sign-off run's results, in which the converter's supply current was
+counted twice, once from the Liberty views' leakage and once from the limits' macro power. With
+the views' leakage set to zero (commit 45397da), the same check on ``signoff run --only power,ir``
+of the same layout passes with 8.00 mA into each pin and 0.93% drop at ``dvdd``.

@@ -140,6 +140,8 @@ picture-final: final
 	$(ORFS) $(OBJECTS)/klayout.lyt
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_sealed.gds $(OBJECTS)/klayout.lyt \
 	  $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp $(RESULTS)/6_sealed.png
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_sealed.gds $(OBJECTS)/klayout.lyt \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp $(RESULTS)/6_sealed_small.png 500
 
 congestion: place
 	openroad -python -no_init flow/congestion.py $(RESULTS)/3_place.odb $(RESULTS)/3_place_rudy.png

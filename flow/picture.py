@@ -7,6 +7,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 layout_file, tech_file, layer_file, png_file = sys.argv[1:5]
+pixels = int(sys.argv[5]) if len(sys.argv) > 5 else 1600
 
 # A DEF's LEF paths count from its folder, as the technology gives them
 view = lay.LayoutView()
@@ -20,4 +21,4 @@ view.load_layer_props(layer_file)
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1600, 1600)
+view.save_image(png_file, pixels, pixels)

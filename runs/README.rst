@@ -78,6 +78,14 @@ unless the record says otherwise.
      - 13,278 (global route)
      - 144,687 after two iterations
      - 2.12 cells (tree)
+   * - `signoff_first <signoff_first.rst>`_
+     - routed, sealed and filled GDS; whole sign-off run
+     - -12.20 (sign-off)
+     - -7,873 (sign-off)
+     - -0.31 (sign-off)
+     - 13,278 (global route)
+     - 58,224 router markers; 35,903 DRC markers
+     - 2.12 cells
 
 2. Other records
 ----------------
@@ -88,6 +96,11 @@ the cell count of the first synthesis by unit and the choice of
 before layout (``scripts/timing/unit_sta.sh``) before and after its fixes.
 The congestion picture of the third placement, a RUDY map of wiring demand
 made by ``flow/congestion.py``, is ``place_third_rudy.png``.
+``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
+and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
+``make -f flow/flow.mk picture-final``.
+``signoff.csv`` holds the figures of each whole sign-off run, written by the
+sign-off command's ``--record`` option.
 
 3. RTL freeze
 -------------

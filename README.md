@@ -8,17 +8,17 @@ span several revolutions of the spiral scan, and sends one 128-bit record for ea
 chip is one flat level, `beauly_chip`: a 59-pad ring, the converter span of nine bond pads, the
 converter macro and the core with nine SRAM macros.
 
-![placed chip](runs/place_third_small.png)
+![routed, sealed and filled chip](runs/route_sealed_small.png)
 
 **Status.** The chip is not signed off. The RTL is frozen at commit 52a7828 (`runs/README.rst`,
-section RTL freeze). The flow now runs past placement through the clock tree and its repair, global
-routing and a bounded detailed route, and has a finishing stage that streams the GDS and draws the
-seal ring and fill (`flow/seal_fill.py`, run on the tree database only). No routed GDS and no whole
-`signoff run` exist yet: global routing leaves overflow in the core's middle band, and the bounded
-detailed route of that guide still had 144,687 violations after two of its three iterations (`runs/route_first.rst`). The
-project's own checks are in place and have run on the placed and tree databases. The figures below
-come from commit 5e3ce83 (RTL of 52a7828) unless a row names another. The chip is one flat level,
-so the sign-off command's timing, once run, is the flat timing of the whole chip.
+section RTL freeze). The flow runs from synthesis to a routed, sealed and filled GDS
+(`6_sealed.gds`), and one whole `signoff run` has been made on it, with the project's own checks
+(`runs/signoff_first.rst`). The run ended with `SIGNOFF FAIL`, and every failing item is listed in
+`signoff/pending` with its figure. The layout is far from clean: global routing leaves overflow in
+the core's middle band, the detailed route stops after one iteration with 58,224 markers, and
+setup misses by 12.2 ns. The figures below come from that run, on the layout built by the flow of
+commit 847bc57 (RTL of 52a7828), unless a row names another. The chip is one flat level, so the
+sign-off command's timing is the flat timing of the whole chip.
 
 ## Targets and results
 
@@ -31,19 +31,22 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage` in CI | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 96.60% of branches | same run | met |
-| setup, after the clock tree | no negative slack | -4.26 ns, 4,620 endpoints, in the linker banks | `runs/route_first.rst` (tree stage, placement parasitics) | missed |
-| setup and hold at slow and fast, signed off | no negative slack | not run (no routed database) | whole sign-off run | open |
-| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup | `en` -2.00 ns, `range_a` -0.05 ns setup, `dout_b[0]` -0.003 ns hold at slow (placement parasitics) | `scripts/layout/converter_timing.tcl` on the tree database | missed |
-| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` included | `clk_core` 4.03 ns and 1.80 ns at slow (placement parasitics) | `scripts/layout/clock_tree.tcl` on the tree database | missed |
-| scan shift | four balanced chains, shifting | 3311, 3312, 3311 and 3311 flops, 4 lockup latches, every chain shifts its length | `scripts/scan/run.sh` on the tree database | chains met; shift timing at 25 MHz open (needs the routed sign-off run) |
+| setup and hold, signed off | no negative slack | setup -12.20 ns (4,441 endpoints), recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | whole sign-off run | missed |
+| slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | whole sign-off run | missed |
+| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup | `en` -2.40 ns, `range_a` -0.24 ns, `range_b` -0.19 ns setup, `dout_a[3]` -0.05 ns hold at slow | `scripts/layout/converter_timing.tcl`, extracted final layout | missed |
+| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` included | `clk_core` 4.97 ns and 2.67 ns at slow | `scripts/layout/clock_tree.tcl`, extracted final layout | missed |
+| scan shift | four balanced chains, shifting | 3311, 3312, 3311 and 3311 flops, 4 lockup latches, every chain shifts its length | `scripts/scan/run.sh` on the final database | chains met; shift-mode timing missed (recovery) |
 | die and utilization | square, core-limited, 53% | die 3084.48 um square, core 2358.72 um, 51.5% of the free rows | `scripts/layout/floorplan_figures.tcl` on the placed database | within 53 +- 2% |
-| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | no cell in the halo, grid ending at its edge; signal wires not yet routed | `scripts/layout/keepout.tcl` on the tree database | met before routing |
-| pad list | bond order as in the specification | 68 bond pads, `runs/pad_list.rst` | `scripts/layout/pad_list.tcl` | met |
+| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | no cell in the halo, grid ending at its edge; 105 signal wire shapes over the macro's south edge | `scripts/layout/keepout.tcl` on the final database | missed |
+| analog straps | nine bond pads joined to the converter | every strap joins its pad to its pin | `scripts/layout/analog_straps.tcl` on the final database | met |
+| pad list | bond order as in the specification | 68 bond pads, `runs/pad_list.rst` | `scripts/layout/pad_list.tcl` on the final database | met |
 | layers | signals Metal1 to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals on Metal2 to TopMetal1, grid as required | flow settings | met |
-| routing | no overflow, no DRC | global overflow 13,278; 144,687 violations after two detailed iterations | `runs/route_first.rst` | missed |
-| seal ring and fill | present | kit seal ring, fill on Activ, GatPoly, Metal1 to TopMetal2 on the tree database's GDS; 800 um density windows around the converter fail | `flow/seal_fill.py`, `doc/layout_checks.rst` | step done, not yet on a routed GDS |
-| static IR drop | within 2% per rail, 8 mA at the converter | not run (needs the whole sign-off run) | whole sign-off run and `scripts/layout/ir_converter.py` | open |
-| cell count | about 31,000 cells (locked ceiling 62,000) | 118,624 cells without buffers and ties | `runs/cell_count.rst` | missed |
+| routing | no overflow, no DRC, no antenna | global overflow 13,278; 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers over 38 rules | whole sign-off run | missed |
+| LVS | clean | no opens, 2,993 shorts | whole sign-off run | missed |
+| seal ring and fill | present, density rules met | kit seal ring and fill on every layer; density windows of Metal1 to Metal5 and Activ below 25% in the core | `flow/seal_fill.py`, sign-off `drc` | present; density missed |
+| power | no limit stated | 168.3 mW in `func` at typical | `signoff run --only power,ir` after commit 45397da | measured |
+| static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met |
+| cell count | about 31,000 cells (locked ceiling 62,000) | 118,620 cells without buffers and ties | whole sign-off run, `runs/cell_count.rst` | missed |
 
 ## What is closed and what is open
 
@@ -58,28 +61,32 @@ Closed:
 - Chip testbench with twelve runs against the model, nine unit benches, the four-state reset check,
   coverage in CI.
 - SDC for `func` and `shift`; sign-off configuration; `signoff run --early` passes on the placed design.
-- Layout flow from synthesis through clock tree, routing and finishing, with a saved database per
-  stage.
+- Layout flow from synthesis to a routed GDS with seal ring and fill, with a saved database per
+  stage, and one whole sign-off run on it.
 - The project's own checks, each with a bad input that it fails on: scan shift simulation,
   four-state reset run, clock insertion and skew, converter interface timing, floorplan figures,
-  converter keep-out, pad list in bond order, static drop at the converter.
+  converter keep-out, analog straps, pad list in bond order, static drop at the converter.
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 4.26 ns after the tree, in the linker banks, the linker controller and the
-  segment builder, which were already about 2 ns short before layout.
-- The macro clock tree (SRAMs and `u_adc/clk`) is not balanced against the register tree, so
-  clock skew and insertion miss their limits and the converter's `en` and `range_a` miss setup.
-- Global routing does not converge: the vertical layers overflow between the north and south SRAM
-  rows, mostly on the linker's nets. The detailed route of this pass is dirty and antenna repair is
-  off, so no routed GDS, no whole `signoff run` and no own check on a routed database exist yet.
-- The converter's supply current is counted twice in the sign-off run's power (its Liberty
-  carries the 9.6 mW that the limits' `macro_mw` adds again).
 - The design is about 3.8 times the planned cell count and above the locked ceiling, so the sign-off
-  check `size` fails (`runs/cell_count.rst`).
+  check `size` fails (`runs/cell_count.rst`). The linker's bank datapath is the largest part, and
+  its nets are the main cause of the routing overflow and of the setup misses.
+- Global routing does not converge, and the detailed route of one iteration leaves 58,224 router
+  markers, 2,993 LVS shorts and the DRC markers of `runs/signoff_first.rst`. Antenna repair is off.
+- Setup misses by 12.2 ns after routing; the reset distribution misses recovery in both modes; slew
+  and capacitance miss at thousands of pins; hold misses at a few dozen endpoints.
+- The macro clock tree (SRAMs and `u_adc/clk`) is not balanced against the register tree, so
+  clock skew and insertion miss their limits, and the converter's `en` and `range_a`/`range_b`
+  miss setup.
+- The nine analog nets are straps (special wiring), which the sign-off extraction does not read,
+  so its `parasitics` check fails on them. This row is the sign-off command's limit (`tool:` in
+  `signoff/pending`), and `scripts/layout/analog_straps.tcl` stands in for it.
+- The fill leaves the core's 800 um density windows under 25% on Metal1 to Metal5 and Activ.
+- The converter has no layout, so DRC and LVS see it as a black box.
 - A defect whose section on one track lies just after the index and on the next track just before it
   gives two records (`doc/design_review.rst`, case S4).
-- CI takes about an hour, above its 20-minute aim.
+- CI takes about 40 minutes, above its 20-minute aim.
 
 ## Building and testing
 
