@@ -6,16 +6,9 @@
 # in OpenROAD with them in the environment. \
 exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
-set arguments [split [string trim [expr { [info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : "" }]] \n]
-if { [llength $arguments] != 1 } {
-  puts "usage: keepout.tcl DATABASE.odb"
-  exit 2
-}
-set database [lindex $arguments 0]
-if { ![file readable $database] || [catch { read_db $database }] } {
-  puts "FAIL keepout_read cannot read $database"
-  exit 1
-}
+source [file join [file dirname [info script]] check_database.tcl]
+set database [check_arguments "keepout.tcl DATABASE.odb"]
+read_checked_database $database keepout_read
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]

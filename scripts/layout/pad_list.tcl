@@ -6,16 +6,9 @@
 # in OpenROAD with them in the environment. \
 exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
-set arguments [split [string trim [expr { [info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : "" }]] \n]
-if { [llength $arguments] != 3 } {
-  puts "usage: pad_list.tcl DATABASE.odb DATASHEET.rst PAD_LIST.rst"
-  exit 2
-}
-lassign $arguments database datasheet output
-if { ![file readable $database] || [catch { read_db $database }] } {
-  puts "FAIL pad_read cannot read $database"
-  exit 1
-}
+source [file join [file dirname [info script]] check_database.tcl]
+lassign [check_arguments "pad_list.tcl DATABASE.odb DATASHEET.rst PAD_LIST.rst"] database datasheet output
+read_checked_database $database pad_read
 if { [catch { open $datasheet } channel] } {
   puts "FAIL pad_read cannot read $datasheet"
   exit 1
