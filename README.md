@@ -79,14 +79,16 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The macro clock tree (SRAMs and `u_adc/clk`) is not balanced against the register tree, so
   clock skew and insertion miss their limits, and the converter's `en` and `range_a`/`range_b`
   miss setup.
-- The nine analog nets are straps (special wiring), which the sign-off extraction does not read,
-  so its `parasitics` check fails on them. This row is the sign-off command's limit (`tool:` in
-  `signoff/pending`), and `scripts/layout/analog_straps.tcl` stands in for it.
+- The nine analog nets are straps (special wiring) on TopMetal2, the layer of the converter's
+  analog pins. The sign-off extraction does not read special wiring, so its `parasitics` check
+  fails on them, and its `routing` check counts them as signal nets above TopMetal1 although they
+  are listed as analog ports. Both rows are the sign-off command's limits (`tool:` in
+  `signoff/pending`), and `scripts/layout/analog_straps.tcl` stands in for them.
 - The fill leaves the core's 800 um density windows under 25% on Metal1 to Metal5 and Activ.
 - The converter has no layout, so DRC and LVS see it as a black box.
 - A defect whose section on one track lies just after the index and on the next track just before it
   gives two records (`doc/design_review.rst`, case S4).
-- CI takes about 40 minutes, above its 20-minute aim.
+- CI takes about 25 minutes (23.5 on a fresh clone of commit 798903c), above its 20-minute aim.
 
 ## Building and testing
 
