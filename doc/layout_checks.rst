@@ -830,24 +830,24 @@ Results on the final database
 =============================
 
 The own checks were run on the first routed layout (``6_final.odb`` of the run ``signoff_first``,
-layout of flow commit 847bc57), with ``make -k own-checks bad-inputs``, and the clock and converter
+layout of flow commit 847bc57), with the own-check and bad-input targets, and the clock and converter
 checks on the project's extraction of it at the three RC corners. The floorplan figures are judged
 on the placed database of the same run. Every bad input failed on the items that it breaks. The
 results of the good runs are listed below.
 
-====================  ========  ==============================================================
-Check                 Result    Figures
-====================  ========  ==============================================================
-``fourstate``         pass      every control output known after reset
-``scan-shift``        pass      3311, 3312, 3311 and 3311 flops, each chain shifts its length
-``floorplan-figures`` pass      51.5% of the free rows, die 3084.48 um square
-``keepout``           fail      105 signal wire shapes over the converter, off its pins
-``analog-straps``     pass      nine straps, 235.04 to 308.37 um long, 20 um wide
-``pad-list``          pass      68 bond pads in the specification's order
-``clock-tree``        fail      7 items, listed below
-``converter-timing``  fail      8 items, listed below
-``ir-converter``      fail      16.00 mA into each supply pin, drop 1.18% at ``dvdd``
-====================  ========  ==============================================================
+======================  ========  ==============================================================
+Check                   Result    Figures
+======================  ========  ==============================================================
+``fourstate``           pass      every control output known after reset
+``scan-shift``          pass      3311, 3312, 3311 and 3311 flops, each chain shifts its length
+``floorplan-figures``   pass      51.5% of the free rows, die 3084.48 um square
+``keepout``             fail      105 signal wire shapes over the converter, off its pins
+``analog-straps``       pass      nine straps, 235.04 to 308.37 um long, 20 um wide
+``pad-list``            pass      68 bond pads in the specification's order
+``clock-tree``          fail      7 items, listed below
+``converter-timing``    fail      8 items, listed below
+``ir-converter``        fail      16.00 mA into each supply pin, drop 1.18% at ``dvdd``
+======================  ========  ==============================================================
 
 The wire shapes over the converter lie along its south edge, on nets of the linker's queue and
 the coordinate unit. The converter's LEF obstructs every routing layer there, so these are shorts
