@@ -13,20 +13,9 @@ read_checked_database $database strap_read
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set converter [$block findInst u_adc]
-set failures  0
 if { $converter eq "NULL" || [[$converter getMaster] getName] ne "beauly_adc" } {
   puts "FAIL strap_read no instance u_adc of beauly_adc in $database"
   exit 1
-}
-
-proc report { name passed text } {
-  global failures
-  puts "[expr { $passed ? {PASS} : {FAIL} }] $name $text"
-  incr failures [expr { !$passed }]
-}
-
-proc um { value } {
-  return [format %.2f [expr { $value / double($::dbu) }]]
 }
 
 proc box_of { shape } {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_database.tcl : arguments and database of a layout check
+# check_database.tcl : arguments, database and items of a layout check
 # ----------------------------------------------------------------------------
 
 # Returns the check's arguments, or prints the usage and exits with 2 when
@@ -19,4 +19,20 @@ proc read_checked_database { database item } {
     puts "FAIL $item cannot read $database"
     exit 1
   }
+}
+
+# One PASS or FAIL line per item, with up to five examples
+set failures 0
+proc report { name passed text {examples {}} } {
+  global failures
+  if { [llength $examples] } {
+    append text ", first: [join [lrange $examples 0 4] {, }]"
+  }
+  puts "[expr { $passed ? {PASS} : {FAIL} }] $name $text"
+  incr failures [expr { !$passed }]
+}
+
+# Database units to um, once the check has set dbu
+proc um { value } {
+  return [format %.2f [expr { $value / double($::dbu) }]]
 }

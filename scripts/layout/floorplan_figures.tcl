@@ -6,16 +6,9 @@
 # in OpenROAD with them in the environment. \
 exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
-set arguments [split [string trim [expr { [info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : "" }]] \n]
-if { [llength $arguments] != 2 } {
-  puts "usage: floorplan_figures.tcl PLACED.odb flow/floorplan.mk"
-  exit 2
-}
-lassign $arguments database settings_file
-if { ![file readable $database] || [catch { read_db $database }] } {
-  puts "FAIL fp_read cannot read $database"
-  exit 1
-}
+source [file join [file dirname [info script]] check_database.tcl]
+lassign [check_arguments "floorplan_figures.tcl PLACED.odb flow/floorplan.mk"] database settings_file
+read_checked_database $database fp_read
 
 # Flow settings
 if { [catch { open $settings_file } channel] } {
@@ -41,18 +34,6 @@ set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]
 set core     [$block getCoreArea]
-set failures 0
-
-proc report { name passed text } {
-  global failures
-  puts "[expr { $passed ? {PASS} : {FAIL} }] $name $text"
-  incr failures [expr { !$passed }]
-}
-
-proc um { value } {
-  global dbu
-  return [format %.2f [expr { $value / double($dbu) }]]
-}
 
 # ----------------------------------------------------------------------------
 # Utilization of the free rows

@@ -13,16 +13,6 @@ read_checked_database $database keepout_read
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set halo_width 40
-set failures   0
-
-proc report { name passed text {examples {}} } {
-  global failures
-  if { [llength $examples] } {
-    append text ", first: [join [lrange $examples 0 4] {, }]"
-  }
-  puts "[expr { $passed ? {PASS} : {FAIL} }] $name $text"
-  incr failures [expr { !$passed }]
-}
 
 proc overlap { a b } {
   lassign $a ax0 ay0 ax1 ay1

@@ -19,13 +19,6 @@ close $channel
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]
-set failures 0
-
-proc report { name passed text } {
-  global failures
-  puts "[expr { $passed ? {PASS} : {FAIL} }] $name $text"
-  incr failures [expr { !$passed }]
-}
 
 # ----------------------------------------------------------------------------
 # Pads and their bond pads
