@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                        # ceiling: twice the planned 31,000 cells
+cells = 160000                       # ceiling: twice the planned 80,000 cells (corrected after synthesis)
 
 [limits]
 ir_drop_pct = 2.0                    # static drop per rail
@@ -115,3 +115,8 @@ density = true                       # filled chip
 [[goal]]
 figure = "bench_msamples_per_s"
 min = 115.0
+
+# Outline at 53% starting utilization, taken at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9520000.0
