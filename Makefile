@@ -20,7 +20,7 @@ BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: all rtl-lint unit bench cases model synth floorplan place cts route final early \
         check-place check-floorplan signoff-bench signoff own-checks bad-inputs ci clean \
-        extract seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
+        extract handoff seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
 
 all: rtl-lint unit bench
 
@@ -201,6 +201,32 @@ signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks bad-inputs PAD_LIST=runs/pad_list.rst || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Sealed GDS, netlist, abstract, parasitics, a Liberty view per corner and
+# the constraints of each mode from the final database, with the converter's
+# views and the pad list in bond order.
+HANDOFF    := build/handoff
+FINAL_DB   := $(RESULTS)/6_final.odb
+
+handoff: final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/beauly_adc
+	cp $(RESULTS)/6_sealed.gds $(HANDOFF)/beauly_chip.gds
+	scripts/handoff/views.tcl $(FINAL_DB) $(HANDOFF)
+	scripts/layout/extract.tcl $(FINAL_DB) $(HANDOFF)/spef
+	for corner in slow typ fast; do \
+	  scripts/handoff/timing_model.tcl $(FINAL_DB) constraints/func.sdc $(HANDOFF)/beauly_chip_$$corner.lib \
+	    $(HANDOFF)/spef || exit 1; \
+	done
+	for mode in func shift; do \
+	  scripts/handoff/timing_model.tcl $(FINAL_DB) constraints/$$mode.sdc $(HANDOFF)/beauly_chip_$$mode.sdc \
+	    $(HANDOFF)/spef || exit 1; \
+	done
+	cp $(ADC)/beauly_adc.lef $(ADC)/beauly_adc.sv $(ADC)/beauly_adc_*.lib $(HANDOFF)/beauly_adc/
+	scripts/layout/pad_list.tcl $(FINAL_DB) doc/spec_floorplan.rst $(HANDOFF)/pad_list.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -8,10 +8,12 @@ Beauly-DME design review of the plan
 Scope
 =====
 
-The plan was reviewed against the requirements before design work started. Each finding
-below was worked through as a concrete case. The tables keep the failing case, its severity,
-the fix that the design carries, and the test or run that covers it. The plan as changed by
-the design work was reviewed again, which gave five more cases (S1 to S5, section 3).
+The plan was reviewed against the requirements before design work started. Each finding below
+was worked through as a concrete case. The tables keep the failing case, its severity, the fix
+that the design carries, and the test or run that covers it. The plan as changed by the design
+work was reviewed again, which gave five more cases (S1 to S5, section 3). The first routed pass
+showed six faults (F1 to F6, section 4), and the corrected plan was read once more (V1 to V4,
+section 5).
 
 Findings of the first review
 ============================
@@ -189,3 +191,120 @@ and each has a test that fails when the rule is taken out.
        address restarts from it after ``out_reset``.
      - output-path unit bench (prefetched record kept through ``out_reset``), which fails when the
        read pointer moves at the load
+
+Faults of the first routed pass
+===============================
+
+The first routed layout and its whole sign-off run (run record of the first sign-off) showed
+six faults of the plan or of its first implementation. Each row gives the failing case from that
+run, the fix that the design now carries, and the run that covers it.
+
+.. list-table:: Faults of the first routed pass
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The object banks were split across the core: ``u_obj0`` to ``u_obj3`` in the north rows
+       and ``u_obj4`` in the south, with the linker's datapath, queue and controller in the middle
+       band. Every 320-bit bank operation crossed 2.36 mm. Global overflow was 13,278 and setup
+       -12.20 ns from the queue head to the loader.
+     - serious
+     - The five banks and ``u_link`` form one cluster with the linker between them, each 64-bit
+       slice at its own bank's pins, and the units stand in data-flow order.
+     - placed congestion map and global route with no overflow; placed setup within 5% of the
+       period
+   * - F2
+     - The analog straps and the converter's analog pins were on TopMetal2, so sign-off
+       ``routing:top_layer`` failed, and the straps were special wiring, which the sign-off
+       extraction does not read, so ``parasitics`` failed.
+     - serious
+     - Analog pins and straps on TopMetal1, drawn as ordinary wiring, crossing the core ring on
+       Metal5 or through an opening of the ring across the converter span.
+     - sign-off ``routing`` and ``parasitics``; the own strap check
+   * - F3
+     - The planned size was far below what the specified arithmetic needs: 118,624 cells against
+       31,000, with the linker's shift products neither shared between update and merge nor
+       spread over the segment envelope.
+     - serious
+     - Planned size 80,000 cells with a ceiling of 160,000; the linker's shift products
+       time-shared over the envelope; die area bounded by its outline at RTL freeze.
+     - flow synthesis and unit counts in the cell-count record; sign-off ``size`` and the
+       die-area goal
+   * - F4
+     - The clock gate was a discrete latch and AND. The tree builder treated the latch as a leaf
+       and the AND as a node, so the enable reached the AND after its clock (gating setup
+       -1.82 ns at slow).
+     - serious
+     - The kit's integrated clock-gating cell stands in the netlist behind the wrapper, with a
+       behavioural model for simulation only.
+     - sign-off ``slack:gating_setup`` at every corner; chip bench and gate-level scan run
+   * - F5
+     - The scan stitcher did not pass through the project's clock gates, so the flops behind the
+       ring interface's two gates counted as separate trees, and the lockup latches on cloned
+       test-multiplexer nets gave 1.00 ns and 0.78 ns of skew on ``clk_out`` and ``clk_ring``.
+     - minor
+     - The stitcher and the floorplan check pass through every clock gate, and lockups stand only
+       where a chain changes tree.
+     - scan-shift simulation; own clock-tree check on ``clk_out`` and ``clk_ring``
+   * - F6
+     - The reset distribution was not a tree. Single-strength buffers carried the core reset's
+       release to 13,245 flops (one drove 562 fF in 2.4 ns), so recovery failed by 2.46 ns in
+       ``func`` and 7.64 ns in ``shift``.
+     - serious
+     - A buffered reset tree from each release register, and from the ``rst_n`` pad through the
+       test-mode bypass.
+     - sign-off ``slack:recovery`` in both modes
+
+Review of the corrected plan
+============================
+
+The corrected floorplan, converter and sign-off sections were read once more against the
+budgets and the geometry. The review gave four findings.
+
+.. list-table:: Review of the corrected plan
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - The cell setting no longer limits growth. The sign-off size check allows 1.5 times the
+       setting, so 160,000 lets 240,000 cells pass, while the locked outline holds about 122,000
+       cells at 53%.
+     - serious
+     - No change to the setting, which stays twice the planned size. The die-area ceiling is the
+       bound that binds.
+     - sign-off ``size`` and the die-area goal; the own utilization check
+   * - V2
+     - The corrected estimate did not follow from its parts. The flow's synthesis mapped 40% more
+       cells than the unit syntheses (135,973 against 97,374), and sharing the shift products
+       alone leaves the linker above 27,000 cells.
+     - serious
+     - The estimate is stated in unit-synthesis terms with the measured flow ratio. The linker's
+       25,000 cells need its products spread over the envelope and a narrower pipeline as well as
+       sharing.
+     - per-unit and flow counts in the cell-count record after the linker rework
+   * - V3
+     - Five banks cannot face one channel. Three 512x64 banks with halos need 2,433 um of a
+       2,359 um core row, so a channel faces at most four.
+     - serious
+     - Rows N1 and N2 face the north channel with four slices. ``u_obj4`` and ``u_link`` stand
+       in row N3 beside the linker control, and ``u_obj4`` holds the fields whose update needs
+       no other bank's read data.
+     - placed congestion map and global route with no overflow; setup of the bank paths at
+       placement
+   * - V4
+     - A Metal5 jumper under the ring is tight at the converter edge: 4.0 um between the ring's
+       inner edge and the converter's west edge leave 1.24 um for the return via to TopMetal1.
+     - minor
+     - The floorplan script may open the ring across the converter span instead. The own strap
+       check covers the crossing either way.
+     - own strap check; sign-off DRC
