@@ -25,13 +25,14 @@ ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspat
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
+# The synthesized database carries the macro LEFs, so the converter's LEF
+# restarts the flow from synthesis.
 SYNTH_INPUTS     = flow/config.mk flow/synth.mk $(sort $(wildcard $(or $(RTL_DIR),rtl)/*.sv)) \
                    $(wildcard constraints/*.sdc) $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lib) \
-                   $(SDC_FILE)
+                   $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef) $(SDC_FILE)
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/floorplan_hooks.tcl flow/rows.tcl \
                    flow/macros.tcl flow/macro_rows.tcl flow/scan_swap.tcl flow/tracks.tcl \
-                   flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
-                   $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
+                   flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl

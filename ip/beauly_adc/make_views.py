@@ -32,7 +32,7 @@ SUPPLY_PINS = {
     "dvss": (390.0, 30.0, 400.0, 170.0),
 }
 
-# Analog pins on TopMetal2, west edge, north to south
+# Analog pins on TopMetal1, west edge, north to south
 ANALOG_PINS = ["avdd0", "avss0", "ina", "refp", "vcm", "refn", "inb", "avss1", "avdd1"]
 ANALOG_SIZE = 20.0
 
@@ -83,13 +83,15 @@ def analog_pin_shapes():
         center = HEIGHT - (index + 0.5) * pitch
         center = round(center, 2)
         rect = (0.0, center - ANALOG_SIZE / 2.0, ANALOG_SIZE, center + ANALOG_SIZE / 2.0)
-        shapes.append((name, "TopMetal2", rect))
+        shapes.append((name, "TopMetal1", rect))
     return shapes
 
 
-def column_obstruction(x_low, x_high, pin_rects, clearance):
+def column_obstruction(x_low, x_high, pins):
     """Rectangles over one column of the outline with gaps around the pins."""
-    spans = sorted((rect[1] - clearance, rect[3] + clearance) for rect in pin_rects)
+    if x_high <= x_low:
+        return []
+    spans = sorted((rect[1] - clearance, rect[3] + clearance) for rect, clearance in pins)
     rects = []
     y = 0.0
     for low, high in spans:
@@ -102,18 +104,18 @@ def column_obstruction(x_low, x_high, pin_rects, clearance):
 
 
 def obstruction(layer, digital, analog):
-    pins = [rect for _, pin_layer, rect in digital + analog if pin_layer == layer]
+    """Rectangles over the outline on one layer, open around its pins."""
+    pins = [(rect, PIN_CLEARANCE) for _, pin_layer, rect in digital if pin_layer == layer]
+    pins += [(rect, SUPPLY_CLEARANCE) for _, pin_layer, rect in analog if pin_layer == layer]
     if layer == "TopMetal1":
-        pins = list(SUPPLY_PINS.values())
-        edge = min(rect[0] for rect in pins) - SUPPLY_CLEARANCE
-        return [(0.0, 0.0, edge, HEIGHT)] + column_obstruction(edge, WIDTH, pins, SUPPLY_CLEARANCE)
-    if layer == "TopMetal2":
-        edge = ANALOG_SIZE + SUPPLY_CLEARANCE
-        return [(edge, 0.0, WIDTH, HEIGHT)] + column_obstruction(0.0, edge, pins, SUPPLY_CLEARANCE)
-    if pins:
-        edge = WIDTH - DIGITAL_LENGTH - PIN_CLEARANCE
-        return [(0.0, 0.0, edge, HEIGHT)] + column_obstruction(edge, WIDTH, pins, PIN_CLEARANCE)
-    return [(0.0, 0.0, WIDTH, HEIGHT)]
+        pins += [(rect, SUPPLY_CLEARANCE) for rect in SUPPLY_PINS.values()]
+    west = [pin for pin in pins if pin[0][0] == 0.0]
+    east = [pin for pin in pins if pin[0][2] == WIDTH]
+    west_edge = max((rect[2] + clearance for rect, clearance in west), default=0.0)
+    east_edge = min((rect[0] - clearance for rect, clearance in east), default=WIDTH)
+    return ([(west_edge, 0.0, east_edge, HEIGHT)]
+            + column_obstruction(0.0, west_edge, west)
+            + column_obstruction(east_edge, WIDTH, east))
 
 
 def rect_text(rect):
