@@ -76,14 +76,61 @@ foreach pin {dvdd dvss} {
 puts "Converter supply: $straps straps to dvdd and dvss"
 
 # ----------------------------------------------------------------------------
+# Core ring at the converter
+# ----------------------------------------------------------------------------
+
+# The analog straps cross the ring's west side on TopMetal1, so both ring
+# rails are cut along the converter's west edge. Only 4 um lie between the
+# ring and the macro, too little for a Metal5 jumper's return via array.
+set cut_low  [$box yMin]
+set cut_high [$box yMax]
+set cuts 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] || [$shape getTechLayer] ne $top1 || [$shape getWireShapeType] ne "RING" } {
+        continue
+      }
+      if { [$shape getDX] > [$shape getDY] || [$shape xMax] > [$box xMin] || [$shape yMax] <= $cut_low
+           || [$shape yMin] >= $cut_high } {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      odb::dbSBox_destroy $shape
+      if { $y0 < $cut_low } {
+        odb::dbSBox_create $swire $top1 $x0 $y0 $x1 $cut_low RING
+      }
+      if { $y1 > $cut_high } {
+        odb::dbSBox_create $swire $top1 $x0 $cut_high $x1 $y1 RING
+      }
+      incr cuts
+    }
+  }
+}
+puts "Converter ring: $cuts TopMetal1 ring sides cut from [expr { $cut_low / double($dbu) }]\
+  to [expr { $cut_high / double($dbu) }] um"
+
+# ----------------------------------------------------------------------------
 # Analog straps
 # ----------------------------------------------------------------------------
 
-# Each bond pad of the converter span is joined to its pin by a TopMetal2
-# strap. Pads and pins are both in pin order, so straps that jog further
-# from the centre turn closer to the macro and none cross.
+# Each bond pad of the converter span is joined to its pin by a 20 um
+# TopMetal1 strap. The strap is a fixed wire of its net, so both routers keep
+# it and extraction reads it. Pads and pins are both in pin order, so straps
+# that jog further from the centre turn closer to the macro and none cross.
 set width [um 20]
-set pads  {}
+set rule  [$block findNonDefaultRule analog_strap]
+if { $rule eq "NULL" } {
+  set rule [odb::dbTechNonDefaultRule_create $block analog_strap]
+}
+set strap_rule [odb::dbTechLayerRule_create $rule $top1]
+$strap_rule setWidth $width
+$strap_rule setSpacing [$top1 getSpacing]
+
+set pads {}
 foreach inst [$block getInsts] {
   if { [string match u_pad_adc_* [$inst getName]] } {
     lappend pads [list [[$inst getBBox] yMin] $inst]
@@ -101,18 +148,25 @@ foreach entry $pads {
       set target $candidate
     }
   }
-  lassign [lindex [pin_boxes $target $top2] 0] pin_x0 pin_y0 pin_x1 pin_y1
+  lassign [lindex [pin_boxes $target $top1] 0] pin_x0 pin_y0 pin_x1 pin_y1
   set pad_box [$pad getBBox]
   set pad_y   [expr { ([$pad_box yMin] + [$pad_box yMax]) / 2 }]
   set pin_y   [expr { ($pin_y0 + $pin_y1) / 2 }]
   set turn    [expr { [$pad_box xMax] + [um 20] + abs($i - 4) * [um 30] }]
-  set swire   [odb::dbSWire_create $net FIXED]
-  odb::dbSBox_create $swire $top2 [expr { [$pad_box xMax] - [um 10] }] [expr { $pad_y - $width / 2 }] \
-    [expr { $turn + $width / 2 }] [expr { $pad_y + $width / 2 }] STRIPE
-  odb::dbSBox_create $swire $top2 [expr { $turn - $width / 2 }] [expr { min($pad_y, $pin_y) - $width / 2 }] \
-    [expr { $turn + $width / 2 }] [expr { max($pad_y, $pin_y) + $width / 2 }] STRIPE
-  odb::dbSBox_create $swire $top2 [expr { $turn - $width / 2 }] [expr { $pin_y - $width / 2 }] \
-    $pin_x1 [expr { $pin_y + $width / 2 }] STRIPE
+  set bterm   [$block findBTerm [$net getName]]
+
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $top1 FIXED $strap_rule
+  $encoder addPoint [expr { [$pad_box xMax] - $width / 2 }] $pad_y
+  $encoder addITerm $iterm
+  $encoder addPoint [$pad_box xMax] $pad_y
+  $encoder addBTerm $bterm
+  $encoder addPoint $turn $pad_y
+  $encoder addPoint $turn $pin_y
+  $encoder addPoint [expr { $pin_x1 - $width / 2 }] $pin_y
+  $encoder addITerm $target
+  $encoder end
   incr i
 }
-puts "Converter analog: $i straps from bond pads to pins"
+puts "Converter analog: $i TopMetal1 straps from bond pads to pins"

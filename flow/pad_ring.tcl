@@ -144,9 +144,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Converter bond pads stand in the bond pad column, one per analog port, and
-# carry the port's pin. Their nets are special, since the converter's pins
-# lie on TopMetal2 above the signal layers and are strapped by script.
+# Converter bond pads stand in the bond pad column, one per analog port. The
+# nets are strapped by script after the grid, and the resizer leaves them.
 set bond_master [[ord::get_db] findMaster $::env(IO_BONDPAD_NAME)]
 set size        [expr { round($::env(IO_BONDPAD_SIZE) * $dbu) }]
 set x           [expr { round($::env(IO_SEALRING_OFFSET) * $dbu) }]
@@ -158,14 +157,20 @@ foreach port $converter_pads {
   $pad setLocation $x $y
   $pad setPlacementStatus FIRM
   [$pad findITerm pad] connect $net
-  $net setSpecial
+  $net setDoNotTouch 1
 
+  # The port pin is a 20 um square across the pad's east edge, where the
+  # strap leaves it. Extraction stops on a port pin wholly inside the pad's.
   set bterm [$block findBTerm adc_$port]
   foreach pin [$bterm getBPins] {
     odb::dbBPin_destroy $pin
   }
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $pin_layer $x $y [expr { $x + $size }] [expr { $y + $size }]
+  set pin_x [expr { $x + $size }]
+  set pin_y [expr { $y + $size / 2 }]
+  set half  [expr { round(10 * $dbu) }]
+  odb::dbBox_create $pin $pin_layer [expr { $pin_x - $half }] [expr { $pin_y - $half }] \
+    [expr { $pin_x + $half }] [expr { $pin_y + $half }]
   $pin setPlacementStatus FIRM
   incr i
 }
