@@ -170,3 +170,136 @@ foreach entry $pads {
   incr i
 }
 puts "Converter analog: $i TopMetal1 straps from bond pads to pins"
+
+# ----------------------------------------------------------------------------
+# Converter span
+# ----------------------------------------------------------------------------
+
+# Global routing with overflow once used the free span between the die edge
+# and the converter as a bypass, and entered the macro through gcells across
+# its west edge. Routing blockages fill the span on Metal2 to TopMetal1,
+# kept 2 um clear of the bond pads, straps and supply metal already there.
+set clearance [um 2]
+set span_low  [[[lindex $pads 0 1] getBBox] yMin]
+set span_high [[[lindex $pads end 1] getBBox] yMax]
+set span      [list [[$block getDieArea] xMin] $span_low [$box xMin] $span_high]
+
+proc overlaps { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr { $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 }]
+}
+
+# Metal already in the span, as {layer box}, a via on both its layers
+set metal {}
+foreach entry $pads {
+  set pad_box [[lindex $entry 1] getBBox]
+  foreach layer [$tech getLayers] {
+    lappend metal [list [$layer getName] [list [$pad_box xMin] [$pad_box yMin] [$pad_box xMax] [$pad_box yMax]]]
+  }
+}
+foreach net [$block getNets] {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    lappend shapes {*}[$swire getWires]
+  }
+  if { [$net getWire] ne "NULL" } {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $step] } {
+        lappend shapes [odb::dbWirePathShape_shape_get $step]
+      }
+    }
+  }
+  foreach shape $shapes {
+    set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if { ![overlaps $shape_box $span] } {
+      continue
+    }
+    if { [$shape isVia] } {
+      set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia] }]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    foreach layer $layers {
+      lappend metal [list $layer $shape_box]
+    }
+  }
+}
+
+# Free boxes of an area among obstacles, in horizontal slabs, each box
+# carried up while the next slab leaves the same span free
+proc free_boxes { area obstacles } {
+  lassign $area ax0 ay0 ax1 ay1
+  set ys [list $ay0 $ay1]
+  foreach obstacle $obstacles {
+    foreach y [lmap index {1 3} { lindex $obstacle $index }] {
+      if { $y > $ay0 && $y < $ay1 } {
+        lappend ys $y
+      }
+    }
+  }
+  set ys    [lsort -integer -unique $ys]
+  set done  {}
+  set open  [dict create]
+  foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+    set spans {}
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if { $y0 < $high && $y1 > $low } {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set free {}
+    set x $ax0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if { $x0 > $x } {
+        lappend free [list $x [expr { min($x0, $ax1) }]]
+      }
+      set x [expr { max($x, $x1) }]
+    }
+    if { $x < $ax1 } {
+      lappend free [list $x $ax1]
+    }
+    set next [dict create]
+    foreach span $free {
+      dict set next $span [expr { [dict exists $open $span] ? [dict get $open $span] : $low }]
+    }
+    dict for {span bottom} $open {
+      if { ![dict exists $next $span] } {
+        lappend done [list [lindex $span 0] $bottom [lindex $span 1] $low]
+      }
+    }
+    set open $next
+  }
+  dict for {span bottom} $open {
+    lappend done [list [lindex $span 0] $bottom [lindex $span 1] $ay1]
+  }
+  return $done
+}
+
+set blockages 0
+foreach layer [$tech getLayers] {
+  if { [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > [$top1 getRoutingLevel] } {
+    continue
+  }
+  set obstacles {}
+  foreach entry $metal {
+    lassign $entry metal_layer metal_box
+    if { $metal_layer eq [$layer getName] } {
+      lassign $metal_box x0 y0 x1 y1
+      lappend obstacles [list [expr { $x0 - $clearance }] [expr { $y0 - $clearance }] \
+                              [expr { $x1 + $clearance }] [expr { $y1 + $clearance }]]
+    }
+  }
+  foreach free [free_boxes $span $obstacles] {
+    odb::dbObstruction_create $block $layer {*}$free
+    incr blockages
+  }
+}
+puts "Converter span: $blockages routing blockages from the die edge to the converter"
