@@ -48,17 +48,47 @@ proc joins_any { shapes others } {
   return 0
 }
 
-proc strap_shapes { net } {
+# Layers of a wire shape, a via on its bottom and top layers
+proc layers_of { shape } {
+  if { ![$shape isVia] } {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia] }]
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# The same for a special wire shape
+proc special_layers { shape } {
+  if { ![$shape isVia] } {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia] }]
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc wire_shapes { net } {
+  set shapes {}
+  if { [$net getWire] eq "NULL" } {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set step  [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $step] } {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      lappend shapes [list [layers_of $shape] [box_of $shape]]
+    }
+  }
+  return $shapes
+}
+
+proc special_shapes { net } {
   set shapes {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if { [$shape isVia] } {
-        set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia] }]
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      lappend shapes [list $layers [box_of $shape]]
+      lappend shapes [list [special_layers $shape] [box_of $shape]]
     }
   }
   return $shapes
@@ -99,13 +129,15 @@ proc pieces { shapes } {
 # ----------------------------------------------------------------------------
 
 # Converter pins carry the port name without its adc_ prefix. The pad side
-# is any pad or bond pad pin on the net.
+# is the bond pad on the net, and the port's own pin.
 set analog_nets {adc_ina adc_inb adc_refp adc_refn adc_vcm adc_avdd0 adc_avss0 adc_avdd1 adc_avss1}
 foreach name $analog_nets {
   set net [$block findNet $name]
-  set strap($name)     [expr { $net eq "NULL" ? {} : [strap_shapes $net] }]
+  set strap($name)     [expr { $net eq "NULL" ? {} : [wire_shapes $net] }]
+  set special($name)   [expr { $net eq "NULL" ? {} : [special_shapes $net] }]
   set pad_name($name)  ""
   set pad_pins($name)  {}
+  set port_pins($name) {}
   set adc_name($name)  "u_adc/[string range $name 4 end]"
   set adc_pins($name)  {}
   if { $net eq "NULL" } {
@@ -118,22 +150,75 @@ foreach name $analog_nets {
       lappend pad_pins($name) {*}[pin_shapes $iterm]
     }
   }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach pin_box [$pin getBoxes] {
+        lappend port_pins($name) [list [list [[$pin_box getTechLayer] getName]] [box_of $pin_box]]
+      }
+    }
+  }
   set iterm [$converter findITerm [string range $name 4 end]]
   if { $iterm ne "NULL" && [$iterm getNet] eq $net } {
     set adc_pins($name) [pin_shapes $iterm]
   }
 }
 
+# Supply metal near the straps, to hold them apart from the core ring
+set reach [expr { 10 * $dbu }]
+set near  {}
+foreach name $analog_nets {
+  foreach shape $strap($name) {
+    lappend near [lindex $shape 1]
+  }
+}
+set supply {}
+if { [llength $near] } {
+  set low_x  [expr { [tcl::mathfunc::min {*}[lmap box $near { lindex $box 0 }]] - $reach }]
+  set low_y  [expr { [tcl::mathfunc::min {*}[lmap box $near { lindex $box 1 }]] - $reach }]
+  set high_x [expr { [tcl::mathfunc::max {*}[lmap box $near { lindex $box 2 }]] + $reach }]
+  set high_y [expr { [tcl::mathfunc::max {*}[lmap box $near { lindex $box 3 }]] + $reach }]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if { [$shape xMin] < $high_x && [$shape xMax] > $low_x && [$shape yMin] < $high_y && [$shape yMax] > $low_y } {
+          lappend supply [list [$net getName] [special_layers $shape] [box_of $shape]]
+        }
+      }
+    }
+  }
+}
+
+# Closest approach, in um, of two boxes
+proc distance { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr { max(0, max($ax0, $bx0) - min($ax1, $bx1)) }]
+  set dy [expr { max(0, max($ay0, $by0) - min($ay1, $by1)) }]
+  return [expr { hypot($dx, $dy) / $::dbu }]
+}
+
 # ----------------------------------------------------------------------------
 # One item per strap
 # ----------------------------------------------------------------------------
+set top_level [[[[ord::get_db] getTech] findLayer TopMetal1] getRoutingLevel]
 foreach name $analog_nets {
   set item strap_$name
-  if { [$block findNet $name] eq "NULL" } {
+  set net  [$block findNet $name]
+  if { $net eq "NULL" } {
     report $item 0 "no net $name in $database"
     continue
-  } elseif { ![llength $strap($name)] } {
-    report $item 0 "no special wire shapes on $name"
+  }
+  set faults {}
+  if { [llength $special($name)] } {
+    set special_layers [lsort -unique [concat {*}[lmap shape $special($name) { lindex $shape 0 }]]]
+    lappend faults "[llength $special($name)] special wire shapes on [join $special_layers {, }],\
+      which extraction does not read"
+  }
+  if { ![llength $strap($name)] } {
+    report $item 0 "no wire on $name[expr { [llength $faults] ? ", [join $faults {, }]" : {} }]"
     continue
   }
 
@@ -142,9 +227,15 @@ foreach name $analog_nets {
   set wires  {}
   set widths {}
   set length 0
+  set above  {}
   foreach shape $strap($name) {
     lassign $shape layers box
     lassign $box x0 y0 x1 y1
+    foreach layer $layers {
+      if { [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel] > $top_level } {
+        lappend above $layer
+      }
+    }
     if { [llength $layers] == 1 } {
       lappend wires $shape
       lappend widths [expr { min($x1 - $x0, $y1 - $y0) }]
@@ -165,15 +256,22 @@ foreach name $analog_nets {
     }
   }
 
-  set count  [pieces $strap($name)]
-  set faults {}
+  set count [pieces $strap($name)]
   if { $count != 1 } {
     lappend faults "limit 1 piece"
+  }
+  if { [llength $above] } {
+    lappend faults "on [join [lsort -unique $above] {, }] above TopMetal1"
   }
   if { $pad_name($name) eq "" } {
     lappend faults "no pad pin on $name"
   } elseif { ![joins_any $strap($name) $pad_pins($name)] } {
     lappend faults "misses $pad_name($name)"
+  }
+  if { ![llength $port_pins($name)] } {
+    lappend faults "no port pin $name"
+  } elseif { ![joins_any $strap($name) $port_pins($name)] } {
+    lappend faults "misses port pin $name"
   }
   if { ![llength $adc_pins($name)] } {
     lappend faults "no pin $adc_name($name) on $name"
@@ -186,12 +284,40 @@ foreach name $analog_nets {
     }
   }
 
-  set figures "[llength $strap($name)] shapes in $count piece[expr { $count == 1 ? {} : {s} }],\
+  # Spacing to the supply on each layer of the strap, by the layer's rule
+  set closest {}
+  foreach shape $strap($name) {
+    lassign $shape layers box
+    foreach entry $supply {
+      lassign $entry supply_net supply_layers supply_box
+      foreach layer $layers {
+        if { $layer ni $supply_layers } {
+          continue
+        }
+        set rule [expr { [[[[ord::get_db] getTech] findLayer $layer] getSpacing] / double($dbu) }]
+        set gap  [distance $box $supply_box]
+        if { $closest eq "" || $gap - $rule < [lindex $closest 0] - [lindex $closest 3] } {
+          set closest [list $gap $supply_net $layer $rule]
+        }
+      }
+    }
+  }
+  set clear "no supply within [um $reach] um"
+  if { $closest ne "" } {
+    lassign $closest gap supply_net layer rule
+    set clear [format "%.2f um from %s on %s, rule %.2f um" $gap $supply_net $layer $rule]
+    if { $gap < $rule } {
+      lappend faults $clear
+    }
+  }
+
+  set figures "[llength $strap($name)] wire shapes in $count piece[expr { $count == 1 ? {} : {s} }],\
     length [um $length] um, narrowest [um [expr { [llength $widths] ? [tcl::mathfunc::min {*}$widths] : 0 }]] um"
   if { [llength $faults] } {
     report $item 0 "$figures, [join $faults {, }]"
   } else {
-    report $item 1 "$figures, joins $pad_name($name) to $adc_name($name), touches no other analog net"
+    report $item 1 "$figures, joins $pad_name($name) and port $name to $adc_name($name), $clear,\
+      touches no other analog net"
   }
 }
 
