@@ -156,6 +156,45 @@ report keepout_routing [expr { [llength $crossed] == 0 }] \
    $routed routed signal nets)" $crossed
 
 # ----------------------------------------------------------------------------
+# Wires in the converter span
+# ----------------------------------------------------------------------------
+
+# Between the die edge and the converter, across its bond pads, only the
+# analog nets of those pads may run.
+set span_pads {}
+foreach inst [$block getInsts] {
+  if { [string match u_pad_adc_* [$inst getName]] } {
+    lappend span_pads $inst
+  }
+}
+set in_span {}
+if { [llength $span_pads] } {
+  set analog {}
+  foreach pad $span_pads {
+    set iterm [$pad findITerm pad]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      lappend analog [[$iterm getNet] getName]
+    }
+  }
+  set span [list [[$block getDieArea] xMin] [tcl::mathfunc::min {*}[lmap pad $span_pads { [$pad getBBox] yMin }]] \
+                 [lindex $outline 0] [tcl::mathfunc::max {*}[lmap pad $span_pads { [$pad getBBox] yMax }]]]
+  foreach net [$block getNets] {
+    if { [$net getWire] eq "NULL" || [$net getName] in $analog } {
+      continue
+    }
+    foreach shape [shapes_of $net] {
+      lassign $shape layer box
+      if { [overlap $box $span] } {
+        lappend in_span [place_of [$net getName] $layer $box]
+      }
+    }
+  }
+}
+report keepout_span [expr { [llength $span_pads] && [llength $in_span] == 0 }] \
+  "[llength $in_span] wire shapes of other nets between the die edge and u_adc across its\
+   [llength $span_pads] bond pads, limit 0" $in_span
+
+# ----------------------------------------------------------------------------
 # Supply grid at the converter
 # ----------------------------------------------------------------------------
 
@@ -217,7 +256,7 @@ foreach pin {dvdd dvss} {
 }
 
 if { $failures } {
-  puts "keepout: $failures of 6 items fail on $database"
+  puts "keepout: $failures of 7 items fail on $database"
   exit 1
 }
 puts "keepout: every item passes on $database"

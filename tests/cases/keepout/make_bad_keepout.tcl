@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# make_bad_keepout.tcl : converter keep-out broken five ways
+# make_bad_keepout.tcl : converter keep-out broken six ways
 # ----------------------------------------------------------------------------
 # OpenROAD passes no arguments to a script, so the shell restarts this file
 # in OpenROAD with them in the environment. \
@@ -32,8 +32,13 @@ foreach net [$block getNets] {
     $encoder newPath [$tech findLayer Metal4] ROUTED
     $encoder addPoint [expr { [$box xMin] + 50 * $dbu }] [expr { [$box yMin] + 300 * $dbu }]
     $encoder addPoint [expr { [$box xMax] + 60 * $dbu }] [expr { [$box yMin] + 300 * $dbu }]
+
+    # keepout_span: the same net on Metal3 between the bond pads and u_adc
+    $encoder newPath [$tech findLayer Metal3] ROUTED
+    $encoder addPoint [expr { [$box xMin] - 150 * $dbu }] [expr { [$box yMin] + 330 * $dbu }]
+    $encoder addPoint [expr { [$box xMin] - 50 * $dbu }] [expr { [$box yMin] + 330 * $dbu }]
     $encoder end
-    puts "routed [$net getName] across u_adc"
+    puts "routed [$net getName] across u_adc and through its span"
     break
   }
 }
