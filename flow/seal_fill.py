@@ -217,13 +217,13 @@ if lef_sizes and not analog_boxes:
 note(f"{len(cells)} kinds of cell, {placed} placed, {len(analog_boxes)} converter, "
      f"at {time.time() - started:.0f} s")
 
-# Analog straps are the TopMetal2 wires of the top cell that reach into the
-# converter. Nothing is filled under or beside them.
+# Analog straps are the TopMetal1 wires of the top cell that join a bond pad
+# to the converter. Nothing is filled under or beside them.
 analog = boxes_of(analog_boxes)
-straps = pya.Region(top.shapes(layer(METALS["TopMetal2"]))).merged().interacting(analog)
+pads = pya.Region(top.begin_shapes_rec(layer(DFPAD))).merged()
+straps = pya.Region(top.shapes(layer(METALS["TopMetal1"]))).merged().interacting(analog).interacting(pads)
 note(f"{straps.count()} analog straps")
 analog_keepout = straps.sized(um(STRAP_CLEARANCE)) + analog
-pads = pya.Region(top.begin_shapes_rec(layer(DFPAD))).merged()
 
 # ----------------------------------------------------------------------------
 # Tiled fill

@@ -70,10 +70,10 @@ for side in range(4):
         count += 1
         position += 100
 
-# Converter without layout, its span of bond pads and the TopMetal2 straps
+# Converter without layout, its span of bond pads and the TopMetal1 straps
 converter = layout.create_cell("beauly_adc")
 place("beauly_adc", core0, die / 2 - 300, instance_name="u_adc")
-straps = top.shapes(layout.layer(134, 0))
+straps = top.shapes(layout.layer(126, 0))
 for index in range(6):
     pad_y = span[0] + 40 + index * 80
     pin_y = die / 2 - 250 + index * 100
@@ -114,7 +114,7 @@ for number, horizontal in ((10, True), (30, False), (50, True)):
         shapes.insert(db.Box(um(x), um(y), um(x + length), um(y + 0.2)) if horizontal
                       else db.Box(um(x), um(y), um(x + 0.2), um(y + length)))
 
-# TopMetal grid and core ring, the ring open at the converter span on TopMetal2
+# TopMetal grid and core ring, the ring open on TopMetal1 along the converter
 for number, horizontal in ((126, False), (134, True)):
     shapes = top.shapes(layout.layer(number, 0))
     for index in range(int((core1 - core0 - 440) / 40)):
@@ -123,8 +123,8 @@ for number, horizontal in ((126, False), (134, True)):
                       else db.Box(um(position), um(core0), um(position + 5), um(core1)))
     ring = db.Region(db.Box(um(core0 - 26), um(core0 - 26), um(core1 + 26), um(core1 + 26)))
     ring -= db.Region(db.Box(um(core0 - 16), um(core0 - 16), um(core1 + 16), um(core1 + 16)))
-    if number == 134:
-        ring -= db.Region(db.Box(um(core0 - 30), um(span[0]), um(core0), um(span[1])))
+    if number == 126:
+        ring -= db.Region(db.Box(um(core0 - 30), um(die / 2 - 300), um(core0), um(die / 2 + 300)))
     shapes.insert(ring)
 
 for cell in list(layout.top_cells()):
