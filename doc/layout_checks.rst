@@ -133,6 +133,8 @@ Item                        Counted                                             
 ``keepout_cells``           standard cells, fill included, that overlap the halo                0
 ``keepout_routing``         wire and special-wire shapes of any net but ``VDD`` and ``VSS``     0
                             over the outline and off the net's own pins
+``keepout_span``            wire shapes of nets other than the nine analog nets between the     0
+                            die's west edge and the outline, across the converter's bond pads
 ``keepout_grid_outline``    ``VDD`` and ``VSS`` shapes inside the outline other than the        0
                             stubs on ``dvdd`` and ``dvss``
 ``keepout_grid_halo``       ``VDD`` and ``VSS`` shapes above Metal1 in the halo that are not    0
@@ -160,56 +162,76 @@ Item                        ``3_place.odb``                         ``4_cts.odb`
 
 The nine shapes on the pins are the TopMetal2 straps of the analog pins. No signal net is
 routed at these stages, so ``keepout_routing`` covered only the special nets and must be run
-again on the routed database. The rows stop 20 um from every macro, so Metal1 rails reach into
+again on the routed database. Item ``keepout_span`` was added after the first routed layout,
+whose wires over the converter had all come through that span. On the floorplan database of
+the TopMetal1 straps (run record ``analog_straps_tm1``) every item passed, and
+``keepout_routing`` counted the nine TopMetal1 straps on the pins. The rows stop 20 um from every macro, so Metal1 rails reach into
 the converter's 40 um halo. They carry no cell, because a hard placement blockage covers the
 halo, and they are counted but not judged.
 
-The bad input is a copy of ``3_place.odb`` with one cell moved 10 um east of the converter, a
-Metal4 wire of a signal net drawn across it, a TopMetal2 ``VDD`` stripe into it, a Metal5 ``VSS``
-stripe in its north halo, and the three ``VSS`` stubs on ``dvss`` removed. The check failed on
-the five items that were broken::
+The bad input is a copy of the database with one cell moved 10 um east of the converter, a
+Metal4 wire of a signal net drawn across it and a Metal3 wire of the same net in its span, a
+TopMetal2 ``VDD`` stripe into it, a Metal5 ``VSS`` stripe in its north halo, and the three
+``VSS`` stubs on ``dvss`` removed. On the floorplan database of the TopMetal1 straps the check
+failed on the six items that were broken::
 
-   FAIL keepout_cells 1 of 133838 standard cells within 40 um of u_adc, limit 0, first: _230446_
-   FAIL keepout_routing 1 wire shapes over u_adc off its own pins, limit 0 (9 land on its pins, 1 routed signal nets), first: _000027_ on Metal4 at 412.78 1539.74
+   FAIL keepout_cells 1 of 120424 standard cells within 40 um of u_adc, limit 0, first: _230446_
+   FAIL keepout_routing 1 wire shapes over u_adc off its own pins, limit 0 (9 land on its pins, 10 routed signal nets), first: _000027_ on Metal4 at 412.78 1539.74
+   FAIL keepout_span 1 wire shapes of other nets between the die edge and u_adc across its 9 bond pads, limit 0, first: _000027_ on Metal3 at 212.78 1569.74
    FAIL keepout_grid_outline 1 supply shapes inside u_adc besides the stubs on its pins, limit 0, first: VDD on TopMetal2 at 662.88 1439.84
    FAIL keepout_grid_halo 1 stripe shapes in the halo off the dvdd and dvss straps, limit 0, 180 Metal1 rail pieces in the halo, first: VSS on Metal5 at 462.88 1849.84
    PASS keepout_strap_dvdd 4 grid shapes of VDD land on u_adc/dvdd, at least 1
    FAIL keepout_strap_dvss 0 grid shapes of VSS land on u_adc/dvss, at least 1
-   keepout: 5 of 6 items fail on .../bad_keepout.odb
+   keepout: 6 of 7 items fail on .../bad_keepout.odb
 
 Analog straps
 -------------
 
-The nine analog nets, from ``adc_ina`` to ``adc_avss1``, are joined to their bond pads by
-TopMetal2 straps drawn as special wiring. The sign-off command's extraction reads no special
-wiring, so its parasitics check finds no parasitics on these nets, and
-``scripts/layout/analog_straps.tcl`` reads the straps from the database instead. Item
-``strap_NET`` passes when the net's special-wire shapes form one connected piece, joined where
-they touch or overlap on a shared layer or through a via, and that piece lands on both the net's
-bond pad and its converter pin (``u_adc/ina`` for ``adc_ina``). A missing net, strap or pin, or
-contact with a strap or pin of the other eight nets, fails the item. Each line also gives the
-strap's centre-line length and narrowest width. The check is run on any database from the
-floorplan on::
+The nine analog nets, from ``adc_ina`` to ``adc_avss1``, are joined to their bond pads by 20 um
+TopMetal1 straps, drawn as fixed ordinary wires of their nets so that the extraction reads them
+(Beauly-DME converter integration notes, section Analog pins).
+``scripts/layout/analog_straps.tcl`` reads each strap from the net's wire. Item ``strap_NET``
+passes when the following hold.
+
+- The net has a wire and no special wire shapes.
+- No shape of the wire lies above TopMetal1.
+- The wire's shapes form one connected piece, joined where they touch or overlap on a shared
+  layer or through a via.
+- That piece lands on the net's bond pad, on the port's own pin and on its converter pin
+  (``u_adc/ina`` for ``adc_ina``).
+- It touches no strap or pin of the other eight nets.
+- On every layer that it uses, it stands at least that layer's spacing (1.64 um on TopMetal1)
+  from every ``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS`` shape within 10 um of the straps. A strap
+  that crosses the core ring where the ring is not opened fails here.
+
+Each line also gives the strap's centre-line length, narrowest width and nearest supply shape.
+The check is run on any database from the floorplan on::
 
    scripts/layout/analog_straps.tcl 6_final.odb
 
-Every item passed on ``2_floorplan.odb``, ``3_place.odb`` and ``6_final.odb``. Each strap is
-three shapes in one piece, 20 um wide, from 235.04 um (``adc_vcm``) to 308.37 um
-(``adc_avdd0``) long.
+On the floorplan database of the TopMetal1 straps (run record ``analog_straps_tm1``) every item
+passed. Each strap is four wire shapes in one piece, 20 um wide, from 245.04 um (``adc_vcm``)
+to 318.37 um (``adc_avdd0``) long. The nearest supply shapes are the cut ends of the ring, 23.33
+um from ``adc_avdd0`` and ``adc_avdd1``.
 
-The bad input is a copy of the database in which the strap of ``adc_avdd1`` is removed, the
-jog of ``adc_avdd0`` is removed so that its two runs stand 55 um apart, and the strap of
-``adc_vcm`` is moved 30 um north, where it still lands on its bond pad but misses its converter
-pin. The check failed on exactly those three items, as ``bad_analog_straps.expected`` lists::
+The bad input is a copy of the database in which five straps are broken. The wire of
+``adc_avdd1`` is removed. The jog of ``adc_avdd0`` is removed, so that its two runs stand 55 um
+apart. The strap of ``adc_vcm`` is moved 30 um north, where it still lands on its bond pad but
+misses its port pin and its converter pin. The strap of ``adc_refn`` is drawn again as special
+wiring on TopMetal2, as in the first layout. A piece of the ``VDD`` ring is put back across the
+strap of ``adc_inb``. The check failed on exactly those five items, as
+``bad_analog_straps.expected`` lists::
 
-   FAIL strap_adc_vcm 3 shapes in 1 piece, length 235.04 um, narrowest 20.00 um, misses u_adc/vcm
-   FAIL strap_adc_avdd0 2 shapes in 2 pieces, length 272.88 um, narrowest 20.00 um, limit 1 piece
-   FAIL strap_adc_avdd1 no special wire shapes on adc_avdd1
-   analog_straps: 3 of 9 items fail on bad.odb
+   FAIL strap_adc_inb 4 wire shapes in 1 piece, length 287.39 um, narrowest 20.00 um, 0.00 um from VDD on TopMetal1, rule 1.64 um
+   FAIL strap_adc_refn no wire on adc_refn, 4 special wire shapes on TopMetal2, which extraction does not read
+   FAIL strap_adc_vcm 4 wire shapes in 1 piece, length 245.04 um, narrowest 20.00 um, misses port pin adc_vcm, misses u_adc/vcm
+   FAIL strap_adc_avdd0 3 wire shapes in 2 pieces, length 282.88 um, narrowest 20.00 um, limit 1 piece
+   FAIL strap_adc_avdd1 no wire on adc_avdd1
+   analog_straps: 5 of 9 items fail on bad.odb
 
 The length counts the long sides of the wire shapes less the overlap at each joint, so a stub
-off the path is counted too. Spacing, via cut coverage and contact with nets other than the
-nine analog nets are left to the sign-off decks.
+off the path is counted too. Spacing among the straps, via cut coverage and contact with signal
+nets are left to the sign-off decks, and the span's routing blockages keep signal nets out.
 
 Pad list
 --------
@@ -780,7 +802,7 @@ analog straps of the converter span    all                 5.0            no tap
 The converter rows follow the integration rules of the Beauly-DME converter integration notes
 (section Integration rules). The converter has no layout in the GDS, so its outline is read from
 ``ip/beauly_adc/beauly_adc.lef`` and the halo from ``CONVERTER_HALO`` in ``flow/floorplan.mk``.
-The analog straps are the TopMetal2 wires of the top cell that reach into the macro.
+The analog straps are the TopMetal1 wires of the top cell that join a bond pad to the macro.
 
 Results
 -------
@@ -849,10 +871,15 @@ Check                   Result    Figures
 ``ir-converter``        fail      16.00 mA into each supply pin, drop 1.18% at ``dvdd``
 ======================  ========  ==============================================================
 
-The wire shapes over the converter lie along its south edge, on nets of the linker's queue and
-the coordinate unit. The converter's LEF obstructs every routing layer there, so these are shorts
-that the detailed router left on the overflowed guide, and the sign-off routing check counts them
-among its markers.
+Of the 105 wire shapes over the converter, 103 lie at its south-west and north-west corners, on
+19 nets of the linker and the coordinate unit. Every one of these nets came through the free
+span between the die edge and the converter, where the overflowed global route had sent it
+around the macro, and its guide crossed the gcells that straddle the macro's west edge. The
+converter's LEF obstructs every routing layer there, so these are shorts that the detailed
+router left on that guide, and the sign-off routing check counts them among its markers. The
+span is now closed by routing blockages (run record ``analog_straps_tm1``). The other two are
+a Metal2 jog of ``adc_dout_b[9]`` that reaches 0.19 um past the 0.5 um opening around its pin,
+left by the single detailed-routing iteration.
 
 The clock figures are given below, in ns, from the extracted layout.
 

@@ -107,11 +107,15 @@ rails end at both sides of the span. The clock pad ``clk_core`` abuts the
 north end of the span.
 
 Every port pin is placed on TopMetal1 of its bond pad, since signals stay on
-TopMetal1 and below. Each analog pin of the converter is joined to its bond
-pad by a 20 um TopMetal2 strap that turns once. The straps are drawn in pin
-order, and a strap that travels further turns nearer the converter, so that no
-two straps cross. The analog nets are special nets, so the router leaves them
-alone.
+TopMetal1 and below. Each analog pin of the converter lies on TopMetal1 and is
+joined to its bond pad by a 20 um TopMetal1 strap that turns once. The straps
+are drawn in pin order, and a strap that travels further turns nearer the
+converter, so that no two straps cross. Each strap is a fixed wire of its net,
+which the routers keep and the extraction reads, and the analog port's pin
+stands on the strap at the pad's edge. The core ring's TopMetal1 rails are cut
+along the converter's west edge, where the straps pass. Routing blockages on
+Metal2 to TopMetal1 fill the rest of the span between the die edge and the
+converter, so no signal passes the converter there.
 
 Macros
 ------
