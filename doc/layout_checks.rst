@@ -874,12 +874,13 @@ Check                   Result    Figures
 Of the 105 wire shapes over the converter, 103 lie at its south-west and north-west corners, on
 19 nets of the linker and the coordinate unit. Every one of these nets came through the free
 span between the die edge and the converter, where the overflowed global route had sent it
-around the macro, and its guide crossed the gcells that straddle the macro's west edge. The
-converter's LEF obstructs every routing layer there, so these are shorts that the detailed
-router left on that guide, and the sign-off routing check counts them among its markers. The
-span is now closed by routing blockages (run record ``analog_straps_tm1``). The other two are
-a Metal2 jog of ``adc_dout_b[9]`` that reaches 0.19 um past the 0.5 um opening around its pin,
-left by the single detailed-routing iteration.
+around the macro, and its guide cut the macro's corners through gcells that the obstruction
+leaves without capacity. The converter's LEF obstructs every routing layer there, so these are
+shorts that the detailed router left on that guide, and the sign-off routing check counts them
+among its markers. The other two are a Metal2 jog of ``adc_dout_b[9]`` that reaches 0.19 um
+past the 0.5 um opening around its pin, left by the single detailed-routing iteration. The span
+is now closed by routing blockages, and an overflowed global route then cuts the macro's east
+corners instead (run record ``analog_straps_tm1``).
 
 The clock figures are given below, in ns, from the extracted layout.
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# converter_straps.tcl : converter supply straps and analog pad straps
+# converter_straps.tcl : converter supply straps, analog straps, span blockages
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -175,10 +175,9 @@ puts "Converter analog: $i TopMetal1 straps from bond pads to pins"
 # Converter span
 # ----------------------------------------------------------------------------
 
-# Global routing with overflow once used the free span between the die edge
-# and the converter as a bypass, and entered the macro through gcells across
-# its west edge. Routing blockages fill the span on Metal2 to TopMetal1,
-# kept 2 um clear of the bond pads, straps and supply metal already there.
+# Signal nets stay out of the span between the die edge and the converter, so
+# that none passes under or beside the analog straps and bond pads. Routing
+# blockages fill it on Metal2 to TopMetal1, 2 um clear of the metal in it.
 set clearance [um 2]
 set span_low  [[[lindex $pads 0 1] getBBox] yMin]
 set span_high [[[lindex $pads end 1] getBBox] yMax]
