@@ -86,6 +86,14 @@ unless the record says otherwise.
      - 13,278 (global route)
      - 58,224 router markers; 35,903 DRC markers
      - 2.12 cells
+   * - `analog_straps_tm1 <analog_straps_tm1.rst>`_
+     - detailed placement; global route trial on it
+     - not judged
+     - not judged
+     - not judged
+     - 18,326 (trial)
+     - none
+     - 1.92 cells
 
 2. Other records
 ----------------
