@@ -50,7 +50,7 @@ Analog and supply pins
 ----------------------
 
 The nine converter pins are bare 70 um bond pads in the converter's span of the west edge,
-strapped to the macro on TopMetal2. The analog and supply pins are listed below.
+strapped to the macro on TopMetal1. The analog and supply pins are listed below.
 
 ============================================  =====  ==========================================
 Pins                                          Edge   Function

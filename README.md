@@ -79,11 +79,11 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The macro clock tree (SRAMs and `u_adc/clk`) is not balanced against the register tree, so
   clock skew and insertion miss their limits, and the converter's `en` and `range_a`/`range_b`
   miss setup.
-- The nine analog nets are straps (special wiring) on TopMetal2, the layer of the converter's
-  analog pins. The sign-off extraction does not read special wiring, so its `parasitics` check
-  fails on them, and its `routing` check counts them as signal nets above TopMetal1 although they
-  are listed as analog ports. Both rows are the sign-off command's limits (`tool:` in
-  `signoff/pending`), and `scripts/layout/analog_straps.tcl` stands in for them.
+- The nine analog straps were special wiring on TopMetal2 in the first routed layout, so the
+  sign-off `parasitics` and `routing` checks failed on them. Pins and straps are now ordinary
+  TopMetal1 wiring (`runs/analog_straps_tm1.rst`), but no routed layout has been judged with them,
+  so both rows stay in `signoff/pending`. A global route left with overflow still cuts the
+  converter's corners through its obstruction.
 - The fill leaves the core's 800 um density windows under 25% on Metal1 to Metal5 and Activ.
 - The converter has no layout, so DRC and LVS see it as a black box.
 - A defect whose section on one track lies just after the index and on the next track just before it
