@@ -160,8 +160,8 @@ Item                        ``3_place.odb``                         ``4_cts.odb`
 ``keepout_strap_dvss``      3 ``VSS`` shapes                        3 ``VSS`` shapes
 ==========================  ======================================  ======================================
 
-The nine shapes on the pins are the TopMetal2 straps of the analog pins. No signal net is
-routed at these stages, so ``keepout_routing`` covered only the special nets and must be run
+In those databases the nine shapes on the pins were the TopMetal2 straps of the analog pins.
+No signal net is routed at these stages, so ``keepout_routing`` covered only the special nets and must be run
 again on the routed database. Item ``keepout_span`` was added after the first routed layout,
 whose wires over the converter had all come through that span. On the floorplan database of
 the TopMetal1 straps (run record ``analog_straps_tm1``) every item passed, and
