@@ -163,9 +163,9 @@ Modes
 
 Two timing modes are signed off. In ``func`` the case analysis holds ``test_mode`` and
 ``scan_en`` at 0. In ``shift`` both are held at 1 and ``scan_clk`` runs on the ``clk_core``
-pad through four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The core
-instantiates no clock gate, so ``scan_en`` reaches no clock path. SRAM and converter outputs
-are not scanned.
+pad through four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``scan_en`` is
+the test enable of the two clock gates of the ring unit, so shift clocks every flop behind
+them. SRAM and converter outputs are not scanned.
 
 .. include:: spec_samplepath.rst
 

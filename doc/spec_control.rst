@@ -71,8 +71,11 @@ The configuration copy and the counter copy change only when a handshake arrives
 is clocked through a ``clkgate`` whose enable is the pending copy (request differs from
 acknowledge). The gate's test enable is ``scan_en``, so scan shift clocks every copy flop.
 Both gates also stay open from a reset to the first clock edge after it, which makes the
-copies load their reset values in a simulation that starts in reset. ``clkgate`` is an
-enable latch, open while the clock is low, and an AND gate.
+copies load their reset values in a simulation that starts in reset. ``clkgate`` holds the
+kit's gating cell with test enable (``sg13g2_slgcp_1``): an enable latch, open while the clock
+is low, ahead of an AND gate, in one cell that the clock tree and the timer treat as a gate.
+Simulations take the cell from the model ``tb/cells/sg13g2_slgcp_1.v``, since the kit's own
+model drives its output from the delayed clock of its timing checks.
 
 Crossings
 ~~~~~~~~~

@@ -8,18 +8,14 @@ module clkgate (
   output logic gclk
 );
 
-  logic enable_latched;
-
-  // Enable latch, open while the clock is low, so the gated clock cannot glitch.
-  // Written as a latch and a gate rather than the kit's gating cell, whose Verilog
-  // model drives its output from the timing checks' delayed clock and stays low
-  // in a simulator that ignores specify blocks.
-  always_latch begin
-    if (!clk) begin
-      enable_latched = enable | test_enable;
-    end
-  end
-
-  assign gclk = clk & enable_latched;
+  // Kit gating cell, so that the tree builder sees one clock gate and the
+  // timer checks the enable against the cell's own clock pin. Synthesis keeps
+  // it off its cell list, so it is instantiated here.
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
 
 endmodule

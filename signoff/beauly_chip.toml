@@ -124,11 +124,6 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
-[[allow]]
-what   = "latch"
-names  = ["u_core.u_ringif.u_config_gate.enable_latched", "u_core.u_ringif.u_snapshot_gate.enable_latched"]
-reason = "enable latches of the clock gates on the core's configuration and snapshot copies, open while the clock is low"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

@@ -23,7 +23,8 @@ pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 # ============================================================================
 # FUNCTIONAL selects the kit SRAM models without timing checks. The kit input
 # pad drives its core pin from an inout pad pin, which Verilator reports as an
-# assignment to an input unless ASSIGNIN is waived.
+# assignment to an input unless ASSIGNIN is waived. Kit cells are read as a
+# library, so that the gating cell model takes precedence over the kit's.
 mkdir -p "$build"
 verilator --binary --timing --threads 2 -j 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
@@ -35,7 +36,7 @@ verilator --binary --timing --threads 2 -j 2 \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$pads" \
+  -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" tb/cells/sg13g2_slgcp_1.v "$pads" \
   rtl/*.sv tb/beauly_chip_tb.sv > "$build/build.log" 2>&1 \
   || { tail -40 "$build/build.log"; exit 1; }
 

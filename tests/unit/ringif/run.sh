@@ -9,12 +9,12 @@ BUILD=${BUILD_DIR:-$ROOT/build/unit/ringif}
 mkdir -p "$BUILD"
 cd "$ROOT"
 
-# Kit cells behind the clock gate wrapper
+# Kit cells as a library, so that the gating cell model takes precedence
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --top-module ringif_tb --Mdir "$BUILD" -o ringif_tb \
-  "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
+  -v "$CELLS/sg13g2_udp.v" -v "$CELLS/sg13g2_stdcell.v" tb/cells/sg13g2_slgcp_1.v \
   rtl/sync2.sv rtl/clkgate.sv rtl/rstgen.sv rtl/ringif.sv tests/unit/ringif/ringif_tb.sv >"$BUILD/build.log" 2>&1 ||
   { tail -n 30 "$BUILD/build.log"; exit 1; }
 
