@@ -144,7 +144,10 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set tree ""
   foreach inst $members {
     # A lockup latch, open while the launching clock is low, holds the bit
-    # where the chain passes from one clock tree to the next.
+    # where the chain passes from one clock tree to the next. It stands at
+    # the launching flop, among the sinks of its own tree. Placed at the next
+    # flop, it was the one far sink of the test clock mux, and the tree builder
+    # gave it a clone of the mux of its own, unbalanced against the tree.
     if { $tree ne "" && $root($inst) ne $tree } {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
       set tie   [odb::dbInst_create $block $tie_master scan_lockup_tie_$latches]
@@ -154,7 +157,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
       set source [odb::dbNet_create $block scan_lockup_q_$latches]
       [$latch findITerm Q] connect $source
-      lassign [$inst getLocation] x y
+      lassign [$last getLocation] x y
       $latch setLocation $x $y
       $tie setLocation $x $y
       $latch setPlacementStatus PLACED

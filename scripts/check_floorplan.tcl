@@ -448,8 +448,12 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       set net [[$inst findITerm Q] getNet]
       continue
     }
-    if { $last ne "" && [clock_root [$inst findITerm CLK]] ne [clock_root [$last findITerm CLK]] && !$latched } {
+    set changed [expr { $last ne "" && [clock_root [$inst findITerm CLK]] ne [clock_root [$last findITerm CLK]] }]
+    if { $changed && !$latched } {
       fail chain "chain $chain changes clock tree at [$inst getName] without a lockup latch"
+    }
+    if { $latched && !$changed } {
+      fail lockup "chain $chain has a lockup latch ahead of [$inst getName] but stays on one clock tree"
     }
     set latched 0
     set last $inst

@@ -47,6 +47,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# lockup: a lockup latch between the first two flops of chains 0 and 1, which
+# share a clock net. Two chains, so that the open scan input above cannot
+# hide both.
+proc next_flop { net } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      return $inst
+    } elseif { [regexp {^sg13g2_(buf|dlygate\w*)_} $master] && [[$iterm getMTerm] getName] eq "A" } {
+      return [next_flop [[$inst findITerm X] getNet]]
+    }
+  }
+  return ""
+}
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master   [[ord::get_db] findMaster sg13g2_tiehi]
+foreach chain {0 1} {
+  set first  [next_flop [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]]
+  set second [next_flop [[$first findITerm Q] getNet]]
+  if { [[$first findITerm CLK] getNet] ne [[$second findITerm CLK] getNet] } {
+    puts "chain $chain starts on two clock nets, no lockup fault"
+    continue
+  }
+  set latch [odb::dbInst_create $block $latch_master bad_lockup_$chain]
+  set tie   [odb::dbInst_create $block $tie_master bad_lockup_tie_$chain]
+  [$tie findITerm L_HI] connect [odb::dbNet_create $block bad_lockup_reset_$chain]
+  [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+  [$latch findITerm GATE_N] connect [[$first findITerm CLK] getNet]
+  set scan_data [$second findITerm SCD]
+  [$latch findITerm D] connect [$scan_data getNet]
+  $scan_data disconnect
+  $scan_data connect [odb::dbNet_create $block bad_lockup_q_$chain]
+  [$latch findITerm Q] connect [$scan_data getNet]
+  lassign [$first getLocation] x y
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+
 # pin_side: the scan_en pin moved to the north edge
 set pin [lindex [[$block findBTerm scan_en] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
