@@ -155,9 +155,11 @@ extract:
 	scripts/layout/extract.tcl $(LAYOUT_DB) $(SPEF_DIR)
 
 clock-tree: $(if $(filter -placement,$(SPEF_DIR)),,extract)
+	mkdir -p $(CHECKS)
 	scripts/layout/clock_tree.tcl $(LAYOUT_DB) constraints/func.sdc $(CHECKS)/clock_tree.rpt $(SPEF_DIR)
 
 converter-timing: $(if $(filter -placement,$(SPEF_DIR)),,extract)
+	mkdir -p $(CHECKS)
 	scripts/layout/converter_timing.tcl $(LAYOUT_DB) constraints/func.sdc $(CHECKS)/converter_timing.rpt $(SPEF_DIR)
 
 # The bad runs must fail on every item that their inputs break

@@ -519,7 +519,8 @@ The chains are stitched by location after global placement, and a lockup latch i
 wherever a chain passes from one clock tree to another. The scan shift simulation takes a layout
 database, traces each chain from its scan input pad to its scan output pad, and then shifts a
 pseudo-random pattern through all four chains in test mode. The simulation uses the kit's Verilog
-cell models, the kit's SRAM models and the converter's black-box model. The check runs on the
+cell models, except for the gating cell ``sg13g2_slgcp_1``, which takes the model in ``tb/cells``,
+the kit's SRAM models and the converter's black-box model. The check runs on the
 placed database and again on every later one, since the clock tree adds clock buffers and hold
 buffers inside the chains and routing repair can add more.
 

@@ -189,11 +189,32 @@ each pass the test clock mux (``u_core.u_clkmux_out.u_mux`` and
 ``u_core.u_clkmux_ring.u_mux``) ahead of their trees.
 
 The tree builder uses clusters of at most 8 sinks, because the kit's Liberty
-fanout limit of 8 binds clock nets too, and a buffer distance of 100 um at the
-root. The insertion delay must stay within 3.5 ns of the pad and the skew
-within 0.6 ns, the converter's clock pin included. After the tree is built the
-SDC is read again, so that the port budgets count from the mean clock arrival,
-and timing is repaired.
+fanout limit of 8 binds clock nets too, and a buffer distance of 300 um at the
+root. At 100 um the core tree had 18 or more buffers from root to leaf and an
+insertion delay of 4.0 ns at the slow corner. The insertion delay must stay
+within 3.5 ns of the pad and the skew within 0.6 ns, the SRAM clock pins and
+the converter's clock pin included.
+
+The tree builder gives the macro clock pins a tree of their own, which is
+balanced only among them and reached them 1.3 to 1.8 ns before the latest
+flops. Once the tree is built, each macro clock pin is therefore moved onto a
+net of the register tree of the same root that drives fewer than 8 loads and
+whose buffer stands within 200 um of the pin, and the emptied macro tree is
+removed (``flow/macro_clock_pins.tcl``). Each SRAM takes the leaf or inner net
+whose clock arrives closest to 0.5 ns before the latest register at the slow
+corner, so that it lands at the early end of the skew limit, because a late
+SRAM clock shortens the read path (6.5 ns of the 8.695 ns cycle). The
+converter takes the leaf net that the clock reaches last, because the setup
+of ``en``, ``range_a`` and ``range_b`` at its pins binds, while its data
+outputs have time to spare. Arrivals are read with ``test_mode`` at 0.
+
+The two clock gates of the ring unit (``u_config_gate`` and
+``u_snapshot_gate``) are the kit's gating cell with test enable
+(``sg13g2_slgcp_1``), so the tree builder passes through each gate and times
+its enable against the gate's own clock pin.
+
+After the tree is built the SDC is read again, so that the port budgets count
+from the mean clock arrival, and timing is repaired.
 
 Scan
 ----
@@ -202,16 +223,19 @@ Every flop is replaced by its scan twin in the floorplan step, before the
 power grid is built, and every scan enable is tied to ``scan_en``. After global
 placement the flops are stitched into four chains from ``scan_in[3:0]`` to
 ``scan_out[3:0]``. The flops are grouped by clock tree (named by the clock mux
-or pad that starts it), largest tree first, and ordered in each tree along
-50 um bands of rows, alternately west and east. The order is split into four
-chains of equal length.
+or pad that starts it, through buffers, inverters and clock gates), largest
+tree first, and ordered in each tree along 50 um bands of rows, alternately
+west and east. The order is split into four chains of equal length.
 
 A flop whose output feeds only the data input of one other flop on the same
 tree, as the first stage of a synchronizer does, is always followed by that
 flop, so no chain ends on the first stage of a synchronizer. Where a chain
 passes from one clock tree to another, a lockup latch ``sg13g2_dllrq_1`` with
 its reset tied high is inserted. It is open while the launching clock is low,
-so it holds the bit during the high phase.
+so it holds the bit during the high phase. The latch is placed at the
+launching flop, among the sinks of its own tree. Placed at the next flop, it
+was the only distant sink of a test clock mux, and the tree builder gave it a
+copy of the mux of its own, outside the balanced tree.
 
 Figures of the current netlist
 ------------------------------
@@ -251,7 +275,8 @@ unconnected supply pin. ``scripts/check_floorplan.tcl`` holds the placed
 design and the flow's settings to the targets of this section: utilization
 within two points of 53%, cells outside every halo, routing blockages over the
 converter, the grid ending at its halo, pin sides, macro orientations and
-positions, the four chains with their lockup latches, and the routing layers.
+positions, the four chains with a lockup latch at every change of clock tree
+and at no other place, and the routing layers.
 The bad input in ``tests/cases/floorplan`` carries one fault for each target
 and must fail the check on every one (``make -f flow/flow.mk
 check-floorplan-bad``).

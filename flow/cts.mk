@@ -2,9 +2,10 @@
 # cts.mk : clock tree and post-tree repair settings
 # ----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree too
+# Liberty's fanout limit of 8 binds the tree too. Buffers 100 um apart gave
+# 18 levels and 4.0 ns of insertion at the slow corner, above the 3.5 ns limit.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 300
 
 # Timing is repaired in the hook, once the SDC is read on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/f
                    flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
                    $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
-CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl
+CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 

@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Macro clock pins
+source $::env(FLOW_TCL)/macro_clock_pins.tcl
+estimate_parasitics -placement
+
 # Setup repair is bounded in passes and in the share of failing endpoints it
 # works on (cts.mk), since the design misses its period by several ns and an
 # unbounded repair does not end in a usable time. Hold is then repaired even
