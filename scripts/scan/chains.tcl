@@ -328,6 +328,40 @@ puts "NOTE netlist [array size keep] cells kept for the shift, $removed cut"
 
 write_verilog $::env(SCAN_WORK)/netlist.v
 
+# The simulation has no delays, so every buffer of a clock tree delays the
+# edge by one simulator step. A flop whose clock passes more buffers than that
+# of the flop before it in the chain then takes that flop's new bit, which a
+# tree with leaves at several depths does at dozens of flops. Every flop and
+# latch output therefore reaches its net 10 ps after the cell, which orders
+# each capture ahead of the launch that it races. The tree's timing in shift
+# is judged by the shift mode of sign-off.
+set handle [open $::env(SCAN_WORK)/netlist.v]
+set text [read $handle]
+close $handle
+set delayed {}
+set lines {}
+set cell ""
+foreach line [split $text \n] {
+  if { [regexp {^\s*(sg13g2_\w+)\s} $line -> master] } {
+    set cell $master
+  }
+  if { ([regexp $flop_pattern $cell] || [regexp $latch_pattern $cell])
+       && [regexp {^(.*\.Q\()(\\\S+ |[^\s()]+)(\).*)$} $line -> head net tail] } {
+    set name scan_q_[llength $delayed]
+    lappend delayed "  assign #0.01 $net = $name;"
+    set line "$head$name$tail"
+  }
+  if { [string match "endmodule*" [string trim $line]] } {
+    lappend lines {*}$delayed
+  }
+  lappend lines $line
+}
+set handle [open $::env(SCAN_WORK)/netlist.v w]
+puts $handle "`timescale 1ns/1ps"
+puts -nonewline $handle [join $lines \n]
+close $handle
+puts "NOTE delay [llength $delayed] flop and latch outputs 10 ps after their cells"
+
 set handle [open $::env(SCAN_WORK)/lengths.txt w]
 puts $handle [join $lengths " "]
 puts $handle [expr { ([llength $flops] + $chains - 1) / $chains }]
