@@ -416,6 +416,28 @@ failed on every item that the faults touch and exited with 1::
 
 The failures of the good database on ``clk_out`` and ``clk_ring`` were printed again.
 
+The check was run again on the tree database of the run ``tree_second``, in which the macro
+clock pins stand on the register tree, the lockup latches at their launching flops and the tree
+buffers 300 um apart. Every item passed. The figures are listed below in ns.
+
+=========  ======  ======  ========  ======  ======
+Clock      Corner  Sinks   Earliest  Latest  Skew
+=========  ======  ======  ========  ======  ======
+clk_core   slow    12546   2.808     3.369   0.561
+clk_core   typ     12546   1.971     2.473   0.503
+clk_core   fast    12546   1.484     1.950   0.466
+clk_out    slow    347     1.718     2.051   0.333
+clk_out    typ     347     1.169     1.456   0.287
+clk_out    fast    347     0.842     1.102   0.259
+clk_ring   slow    365     2.077     2.232   0.154
+clk_ring   typ     365     1.488     1.595   0.107
+clk_ring   fast    365     1.129     1.212   0.083
+=========  ======  ======  ========  ======  ======
+
+The SRAM clock pins arrive between 2.882 and 3.197 ns at the slow corner and ``u_adc/clk`` at
+3.077 ns, inside the register arrivals. The earliest sink of ``clk_out`` is the clock pin of the
+record FIFO's read port. The bad input made from this database failed on the same nine items.
+
 Converter interface timing
 ==========================
 
@@ -482,6 +504,12 @@ with 1::
 
 The three failures of the good database were printed again. The ``liberty`` item has no bad
 input, since the converter views are read from the project's own folder.
+
+On the tree database of the run ``tree_second``, with ``u_adc/clk`` on the latest leaf net near
+it, the check failed only on ``setup/slow/en`` (-0.354 ns). ``range_a`` and ``range_b`` meet
+setup by 1.059 and 1.182 ns at the slow corner, and every data bit meets setup by at least
+1.517 ns and hold by at least 0.130 ns there (0.020 ns at the fast corner). The ``en`` pin is still driven by the merged CORDIC
+register through fanout buffers.
 
 Parasitic extraction
 ====================
@@ -567,6 +595,13 @@ unknown. On the globally placed database a shift of 6,688 cycles took 17 minutes
 Icarus with the whole netlist (120,839 cells) and 2 minutes 37 seconds with the reduced one
 (13,293 cells).
 
+Every flop and latch output reaches its net 10 ps after the cell. Without it the simulation
+races. Each buffer of a clock tree delays the edge by one simulator step, so a flop whose clock
+passes more buffers than that of the flop before it takes that flop's new bit. On the tree
+database with buffers 300 um apart, whose leaves stand at several depths, three chains lost
+between 1 and 169 bits in this way. The tree's timing in shift is judged by the ``shift`` mode
+of sign-off, not here.
+
 Testbench
 ---------
 
@@ -649,6 +684,11 @@ The clock-tree stage added 123 buffers to the chains, 69 of them on chain 0 and 
 and 10 of the buffers on the chains are now delay cells. The tree builder cloned the test clock
 muxes, which put ``scan_lockup_1`` on the clone of the ring clock mux while its launching flop
 stays on the original. The trace takes the two as one tree.
+
+The check was run again on the placed and tree databases of the run ``tree_second``, in which
+the chains pass through the clock gates and each lockup latch stands at its launching flop. Both
+pass, with chains of 3311, 3313, 3312 and 3309 flops, two lockup latches in chain 3 and 512 to
+516 bits compared per chain. The tree builder made no clone of either clock mux in that run.
 
 Bad input
 ---------

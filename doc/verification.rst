@@ -460,7 +460,9 @@ Running
 ``tb/run_bench.sh`` builds the testbench with Verilator into ``build/bench`` and runs the
 listed runs, or all twelve, with ``+period_ns=8.695``, and prints a table of results. Verilator
 needs ``FUNCTIONAL`` defined for the kit's SRAM models, and ``-Wno-ASSIGNIN`` for the kit's
-input pad model, whose pad pin is an inout on a chip input. The build uses two threads.
+input pad model, whose pad pin is an inout on a chip input. The kit's cell files are read as
+libraries, so that the gating cell ``sg13g2_slgcp_1`` of ``clkgate`` takes its model from
+``tb/cells``. The build uses two threads.
 
 Gate-level runs are run by the sign-off command and were not run for this document. The
 testbench holds all its variables at defined values from time zero, and judges no output before

@@ -150,7 +150,9 @@ The script prints one PASS or FAIL line per check and a last line ``FOURSTATE PA
 elaboration, or a simulation that runs past 60 s is a failure. The chip is elaborated with
 ``iverilog -g2012 -DFUNCTIONAL`` from ``tb/beauly_adc_pkg.sv``, ``ip/beauly_adc/beauly_adc.sv``,
 the kit's SRAM, standard-cell and I/O models under ``$PDK_ROOT/ihp-sg13g2/libs.ref``, ``rtl/*.sv``
-and the bench. ``FUNCTIONAL`` selects the SRAM models without timing checks.
+and the bench. ``FUNCTIONAL`` selects the SRAM models without timing checks. The gating cell
+``sg13g2_slgcp_1`` takes its model from ``tb/cells``, and the standard-cell models are read from
+a copy without it in ``build/sim_models``, since Icarus reads no library file.
 
 With ``--bad`` the script copies ``rtl`` into the build folder, applies every patch in
 ``tests/cases/fourstate`` and runs the same bench on the copy. The patch

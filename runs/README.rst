@@ -87,6 +87,15 @@ unless the record says otherwise.
      - 58,224 router markers; 35,903 DRC markers
      - 2.12 cells
 
+   * - `tree_second <tree_second.rst>`_
+     - clock tree and repair
+     - -4.94 (tree)
+     - -2,501 (tree)
+     - +0.05 (tree)
+     - not judged
+     - not judged
+     - 2.10 cells (tree)
+
 2. Other records
 ----------------
 
