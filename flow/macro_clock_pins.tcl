@@ -1,18 +1,16 @@
 # ----------------------------------------------------------------------------
 # macro_clock_pins.tcl : macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
-# The tree builder gives the SRAM and converter clock pins a tree of their own,
-# balanced only among themselves, which reached them 1.3 to 1.8 ns before the
-# latest flops. Each macro clock pin is therefore moved onto a net of the
-# register tree of the same root, and the emptied macro tree is removed.
+# The tree builder balances the SRAM and converter clock pins only among
+# themselves, 1.3 to 1.8 ns ahead of the latest flops. Each macro clock pin is
+# moved onto a register tree net of the same root, and the emptied macro tree
+# is removed.
 #
-# An SRAM clocked with the flops loses the time by which its own tree led
-# them, and a read takes 6.5 ns of the 8.695 ns cycle at the slow corner.
-# Each SRAM therefore takes the tree net near its pin, leaf or inner, whose
-# clock arrives closest to early_lead before the latest register, so that it
-# lands at the early end of the skew limit. The converter takes the latest
-# leaf net near its pin instead, because its own setup of 5.65 ns on en and
-# range binds, while its data outputs have about 1 ns to spare.
+# An SRAM loses read time when it is clocked late (a read takes 6.5 ns of the
+# 8.695 ns cycle at the slow corner), so it takes the nearby tree net, leaf or
+# inner, whose clock arrives closest to early_lead before the latest register.
+# The converter takes the latest nearby leaf instead, because the setup of en
+# and range at its pins binds while its data outputs have time to spare.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
