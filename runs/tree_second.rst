@@ -191,7 +191,10 @@ to ``u_linker.overlaps[2]``), as before, on a new placement. The hold miss
 at the fast corner is one path into ``u_ringif.cfg_min_gap[2]``, which the
 flow's repair margin of 0.05 ns left at -7 ps under ``func``. The
 converter's ``en`` is still driven by a CORDIC register that synthesis
-merged with the enable register, 2.6 ns of buffers from the pin.
+merged with the enable register, 2.6 ns of buffers from the pin. The leaf
+nets near the converter arrive at about 3.0 to 3.1 ns, and letting
+``u_adc/clk`` reach 400 um in place of 200 um found one 0.06 ns later, which
+gained 0.035 ns on ``en``, so the reach was left at 200 um.
 ``range_a`` and ``range_b`` meet setup by 1.06 and 1.18 ns, and every data
 bit meets setup and hold.
 
