@@ -48,6 +48,17 @@ The first pass missed by 1.82 ns at the slow corner on its routed layout.
 The figures here rest on placement parasitics, so the sign-off item
 ``slack:gating_setup`` is still to be judged on a routed layout.
 
+Simulations take the cell from a model of the project
+(``tb/cells/sg13g2_slgcp_1.v``). The ring unit bench, the twelve chip runs
+(``make bench``), the four-state run and the nine unit benches pass with it.
+The sign-off command, which builds its own models from Liberty, passed
+``design`` and ``bench`` (``signoff run --only design,bench``), and
+``gatesim`` passed all twelve runs on the synthesized netlist. Its runs on the
+final netlist could not start, since no routed layout exists for this RTL::
+
+    ERROR gatesim      12 of 13 items passed, 160 s
+            error final/build: files.odb: there is no file build/flow/results/ihp-sg13g2/beauly_chip/base/6_final.odb
+
 3. Lockup latches
 -----------------
 
