@@ -22,8 +22,9 @@ corner per session with ``constraints/func.sdc``::
     make converter-timing LAYOUT_DB=4_cts.odb SPEF_DIR=-placement
     make scan-shift LAYOUT_DB=4_cts.odb
 
-The first pass (``route_first``, tree database of flow commit 847bc57 and
-RTL 52a7828, checked the same way) is the reference below.
+The tree database of the first pass (``route_first``, RTL 52a7828,
+``4_cts.odb`` with md5 6670c55f2ba8f3e1490b52c303bf5146), checked the same
+way, is the reference below.
 
 2. Clock gates
 --------------
@@ -53,11 +54,16 @@ Simulations take the cell from a model of the project
 (``make bench``), the four-state run and the nine unit benches pass with it.
 The sign-off command, which builds its own models from Liberty, passed
 ``design`` and ``bench`` (``signoff run --only design,bench``), and
-``gatesim`` passed all twelve runs on the synthesized netlist. Its runs on the
-final netlist could not start, since no routed layout exists for this RTL::
+``gatesim`` passed all twelve runs on the synthesized netlist. Its runs on
+the final netlist could not start, since no routed layout exists for this
+RTL::
 
     ERROR gatesim      12 of 13 items passed, 160 s
             error final/build: files.odb: there is no file build/flow/results/ihp-sg13g2/beauly_chip/base/6_final.odb
+
+Coverage (``signoff run --only coverage``) is 99.03% of lines (2,345 of
+2,368) and 96.60% of branches (880 of 911), the latch's lines and branch
+having left the RTL.
 
 3. Lockup latches
 -----------------
@@ -72,7 +78,8 @@ lockup latches. Each latch stood at the first flop of the next tree, far from
 the flops of the test clock mux that clocks it. The tree builder copied the
 mux for that one distant sink (``CTS-0041`` on ``clonenet_1_u_core.clk_out_muxed``
 and ``clonenet_1_u_core.clk_ring_muxed``), so the latch's gate stood on a net
-of its own outside the balanced tree, 0.9 ns ahead of the latest flop. The
+of its own outside the balanced tree, about 1 ns ahead of the latest flop
+(``clk_out`` skew 1.031 ns at the slow corner). The
 stitch now places each latch at the launching flop. The tree builder made no
 copy of either mux in this run, and both latches are sinks of the balanced
 trees.
@@ -162,8 +169,9 @@ clock arrives closest to 0.5 ns before the latest register. That gains 0.04
 to 0.13 ns on every read path over the nearest leaf and cuts the hold misses
 at the SRAM inputs by 47. It cannot go further, because the earliest tree net
 within reach of a pin arrives 0 to 0.31 ns after that aim (2.826 ns in the
-flow's run), and an inner net leads its leaves by one buffer only. Useful skew on the
-capture registers was tried in the same session: moving each failing
+flow's run), and an inner net leads its leaves by one buffer only.
+
+Useful skew on the capture registers was tried in the same session: moving each failing
 ``peek_end`` and ``peek_id`` register onto the latest leaf net within 200 um
 delayed its clock by 0.008 to 0.047 ns only, since those leaves are balanced
 with its own, and the paths that start at ``peek_end`` already miss by 0.13
@@ -200,7 +208,8 @@ Cell area                               2.116 mm2            2.101 mm2
 The worst setup path is in the linker (``u_linker.u_queue.head_pointer[10]``
 to ``u_linker.overlaps[2]``), as before, on a new placement. The hold miss
 at the fast corner is one path into ``u_ringif.cfg_min_gap[2]``, which the
-flow's repair margin of 0.05 ns left at -7 ps under ``func``. The
+flow's hold repair, made with the flow's constraints, left at -7 ps under
+``func``. The
 converter's ``en`` is still driven by a CORDIC register that synthesis
 merged with the enable register, 2.6 ns of buffers from the pin. The leaf
 nets near the converter arrive at about 3.0 to 3.1 ns, and letting
