@@ -171,14 +171,15 @@ at the SRAM inputs by 47. It cannot go further, because the earliest tree net
 within reach of a pin arrives 0 to 0.31 ns after that aim (2.826 ns in the
 flow's run), and an inner net leads its leaves by one buffer only.
 
-Useful skew on the capture registers was tried in the same session: moving each failing
-``peek_end`` and ``peek_id`` register onto the latest leaf net within 200 um
-delayed its clock by 0.008 to 0.047 ns only, since those leaves are balanced
-with its own, and the paths that start at ``peek_end`` already miss by 0.13
-ns, so a delay cell would only move the miss. The step was not kept. The
-read paths of ``u_seg0`` and ``u_seg1`` need the SRAM outputs registered at
-the pins ahead of the select, as the memory section of the architecture
-requires, which is a change of the linker RTL.
+Useful skew on the capture registers was tried in the same session. Each
+of the 15 failing ``peek_end`` and ``peek_id`` registers with a later leaf
+net within 200 um was moved onto it, which delayed its clock by 0.008 to
+0.047 ns only, since those leaves are balanced with its own. The paths that
+start at ``peek_end`` already miss by 0.13 ns, so a delay cell would only
+move the miss, and the step was not kept. The read paths of ``u_seg0`` and
+``u_seg1`` need the SRAM outputs registered at the pins ahead of the select,
+as the memory section of the architecture requires, which is a change of the
+linker RTL.
 
 6. Timing and cells
 -------------------
