@@ -63,7 +63,8 @@ RTL::
 
 Coverage (``signoff run --only coverage``) is 99.03% of lines (2,345 of
 2,368) and 96.60% of branches (880 of 911), the latch's lines and branch
-having left the RTL.
+having left the RTL, and the mutants check (``--only mutants``) caught 26 of
+30 mutants and 18 of 20 in control logic.
 
 3. Lockup latches
 -----------------
