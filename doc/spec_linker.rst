@@ -51,7 +51,7 @@ Port                    Dir    Width  Function
 ``cls_valid``           out    1      a closed object is offered
 ``cls_ready``           in     1      the finisher takes it
 ``cls_id``              out    9      object ID
-``cls_obj``             out    320    banks 4 to 0 of the object, bank 0 in bits 63 to 0
+``cls_obj``             out    320    the object in the record layout (section 4.3.2)
 ``cnt_segments``        out    32     segments accepted into the queue, wraps
 ``cnt_drop_queue``      out    16     DROP_QUEUE, saturating
 ``cnt_drop_nofree``     out    16     DROP_NOFREE, saturating
@@ -79,36 +79,68 @@ address of an entry is its index.
 Object banks
 ~~~~~~~~~~~~
 
-The object record is 320 bits in the banks ``u_obj0`` to ``u_obj4``, addressed by
-object ID. Its fields are listed below. Moments are relative to the object's
-anchor, the first sample of its first segment with bit 0 of x and y cleared.
-The anchor of an object never changes.
+The object record holds 312 bits. Moments are relative to the object's anchor,
+the first sample of its first segment with bit 0 of x and y cleared. The anchor
+of an object never changes. The record reaches the finisher on ``cls_obj`` in
+the record layout below, which the finisher's specification reads.
 
-==========  =========  ====================================================
-Bank        Bits       Field
-==========  =========  ====================================================
-0           25 to 0    m0, unsigned, saturating
-0           63 to 26   mx, 38 bits signed, saturating
-1           37 to 0    my, 38 bits signed, saturating
-1           47 to 38   count of samples, saturating at 1023
-1           55 to 48   revs, revolutions with a segment, saturating at 255
-1           63 to 56   0
-2           43 to 0    mxx, unsigned, saturating
-2           63 to 44   bits 20 to 1 of the anchor's x
-3           43 to 0    myy, unsigned, saturating
-3           63 to 44   bits 20 to 1 of the anchor's y
-4           44 to 0    mxy, 45 bits signed, saturating
-4           56 to 45   peak, the largest *w*
-4           57         ``sat``, a saturated sample was added
-4           58         ``ovf``, a clamp or a saturation occurred
-4           59         ``merged``, the object absorbed another one
-4           60         ``cut``, a part with ``seg_join`` was added
-4           63 to 61   revolution tag of the newest segment added
-==========  =========  ====================================================
+==========  ====================================================
+Bits        Field
+==========  ====================================================
+25:0        m0, unsigned, saturating
+63:26       mx, 38 bits signed, saturating
+101:64      my, 38 bits signed, saturating
+111:102     count of samples, saturating at 1023
+119:112     revs, revolutions with a segment, saturating at 255
+127:120     0
+171:128     mxx, unsigned, saturating
+191:172     bits 20 to 1 of the anchor's x
+235:192     myy, unsigned, saturating
+255:236     bits 20 to 1 of the anchor's y
+300:256     mxy, 45 bits signed, saturating
+312:301     peak, the largest *w*
+313         ``sat``, a saturated sample was added
+314         ``ovf``, a clamp or a saturation occurred
+315         ``merged``, the object absorbed another one
+316         ``cut``, a part with ``seg_join`` was added
+319:317     revolution tag of the newest segment added
+==========  ====================================================
 
 The revolution tag is the linker's revolution count modulo 8. The flag ``ovf``
 is set by a segment's own ``seg_ovf``, by a clamped anchor offset, and by any
 field that saturates, including ``count`` and ``revs``.
+
+In the banks ``u_obj0`` to ``u_obj4``, addressed by object ID, the fields are
+arranged as given below. Each bank has its own datapath slice (section 4.6.1),
+and the arrangement keeps the data that a slice needs from other banks small.
+The five moments other than m0 are each wider than 32 bits, so no two of them
+share a bank and every bank holds one of them. Bank 4 holds m0 and mx, the
+only moments whose update needs no other bank's read data, and it stands
+beside the controller. Banks 0 to 3 face one channel. The anchor's halves lie
+beside the second moment of the same axis, where the offsets are formed.
+
+======  =========  ====================================================
+Bank    Bits       Field
+======  =========  ====================================================
+0       43:0       mxx
+0       63:44      bits 20 to 1 of the anchor's x
+1       43:0       myy
+1       63:44      bits 20 to 1 of the anchor's y
+2       37:0       my
+2       47:38      count
+2       55:48      revs
+2       58:56      revolution tag
+2       63:59      0
+3       44:0       mxy
+3       56:45      peak
+3       57         ``sat``
+3       58         ``ovf``
+3       59         ``merged``
+3       60         ``cut``
+3       63:61      0
+4       25:0       m0
+4       63:26      mx
+======  =========  ====================================================
 
 Link memory
 ~~~~~~~~~~~
@@ -166,7 +198,8 @@ angle less 2\ :sup:`24`, then the previous table of revolution *R* - 1 at its
 own angle. Every entry carries its revolution tag and table index.
 
 The walker keeps the first four entries of the previous track in a window of
-registers, each with the root of its object and that root's last entry. The
+registers, each with the root of its object and that root's last entry, and
+the first two entries of the current table as wrap entries (section 4.4.5). The
 next entry of the previous table waits in a look-ahead register. A loader moves
 it into the window through a root lookup, which reads the link word of the
 stored ID and follows survivor links until it reaches a root word. The loader
@@ -195,9 +228,9 @@ horizon while the queue is empty only brings a resolution forward. It always
 falls between the same two tokens as without it, so the records, their order
 and the object IDs do not depend on it.
 
-The comparisons of every window entry, of the loader's entry and of the
-look-ahead entry with the head token are registered one cycle before the
-controller uses them. They are formed against the head and against the token
+The comparisons of every window entry, of every wrap entry, of the loader's
+entry and of the look-ahead entry with the head token are registered one cycle
+before the controller uses them. They are formed against the head and against the token
 behind it, and the flags follow their entries when the window pops or pushes,
 so they are valid for the head of the next cycle. The controller waits one
 cycle after a token enters an empty queue and after an index swap, because
@@ -227,10 +260,26 @@ token. So a defect whose track crosses the index within the tolerance gives
 one object, and the previous table is never read after it has become the
 current table.
 
-A segment near the end of a revolution is not matched against the start of its
-own revolution, which is one track inward of it across the index. A defect
-whose section on one track lies just after the index while its section on the
-next track lies just before it therefore gives two records.
+Wrap entries
+~~~~~~~~~~~~
+
+A segment near the end of revolution *R* lies one track outward of the start of
+the same revolution, across the index. The first two entries of the current
+table are therefore wrap entries, at their angle plus 2\ :sup:`24` in the
+frame. A segment *s* overlaps a wrap entry *e* when
+*e*.start + 2\ :sup:`24` - tolerance ≤ *s*.end. Entries are stored in angle
+order, so the overlapped wrap entries are a prefix. When both wrap entries and
+the third entry of the current table overlap *s*, *s* is matched against the
+two wrap entries only and DROP_SEAM counts one.
+
+A wrap entry is never resolved in its own revolution. At the index it becomes
+an entry of the previous table, and it is walked and resolved as any other in
+revolution *R* + 1. Every object named by a current-table entry is still open
+during *R*, because its last entry lies in that table. A wrap entry holds its
+start angle, the root of its object and that root's last entry, which follow
+merges and stores as those of the window do. So a defect whose section on one
+track lies just after the index and on the next track just before it gives one
+record.
 
 Segment processing
 ------------------
@@ -240,7 +289,8 @@ Roots and survivor
 
 The roots of a segment are, in order, the join object when ``seg_join`` is set
 and the previous token created or continued an object, then the roots of the
-overlapped window entries in walk order, each root taken once. The first root
+overlapped window entries in walk order, then those of the overlapped wrap
+entries in table order, each root taken once. The first root
 is the survivor *T*. A segment with ``seg_join`` whose first part was dropped is
 processed as a plain segment.
 
@@ -282,11 +332,11 @@ shifted source moments are the following.
 Each moment of *T* becomes the exact sum of its old value and the shifted
 source moment, saturated to its field. ``count`` adds and saturates at 1023, and
 ``peak`` takes the larger value. The flags ``sat``, ``ovf`` and ``cut`` are ORed.
-An update raises ``revs`` by one when the bank 4 tag differs from the current
+An update raises ``revs`` by one when the tag of *T* differs from the current
 tag and then sets the tag. A merge sets ``revs`` to the larger of the two values,
 keeps the tag of *T* and sets ``merged``. The link word of *A* becomes
-(absorbed, current tag, *T*), and every window entry whose root is *A* takes
-root *T* in the same cycle.
+(absorbed, current tag, *T*), and every window and wrap entry whose root is *A*
+takes root *T* in the same cycle.
 
 Close rule
 ~~~~~~~~~~
@@ -340,62 +390,135 @@ the model.
 Bank pipeline
 -------------
 
-Operations and stages
+Operations and slices
 ~~~~~~~~~~~~~~~~~~~~~
 
 The banks run four kinds of operation. An update reads *T*, an allocation reads
-nothing, a merge reads *A* and a close read reads the closing ID. The
-controller and the close path request at most one operation per cycle. The
-request is registered, and the read follows in the next cycle (age 0), so no
-logic of the controller drives the macro pins. A read is not requested for a
-cycle in which age 7 writes. The stages by age in cycles after the read are
-given below.
+nothing, a merge reads *A* and a close read reads the closing ID. Updates,
+allocations and merges are datapath operations. The controller and the close
+path request at most one operation per cycle, and a datapath operation is
+never requested in the cycle after another one, because each shift product
+takes two cycles of its multiplier.
+
+Every bank has a slice of its own at its macro pins. A slice holds the request
+register that drives the macro, the read register, the operands, multipliers,
+adders and saturation of its own fields, and its result register. The signals
+between the controller, the token queue and the slices are listed below. The
+operation is the only signal that every slice takes, and each slice has its own
+registered copy of it. The source operands are the only wide transfers,
+because every shifted moment needs the source's m0 and a first moment.
+
+==========================================  =====  =====================  ==========  ===
+Signal                                      Width  From                   To          Age
+==========================================  =====  =====================  ==========  ===
+operation, one copy per slice               15     controller             each slice  0
+revolution tag                              3      controller             2           1
+dx and its clamp                            17     slice 0                0, 3, 4     3
+dy and its clamp                            17     slice 1                1, 3        3
+source m0 and mx                            64     queue slot, or bank 4  0, 1, 4     3
+source my                                   38     queue slot, or bank 2  1, 2, 3     3
+segment fields of the slice                 each   queue slot             own slice   3
+mx + m0·dx of the source                    43     slice 0                3           5
+m0·dy of the source                         42     slice 1                2           5
+saturation and clamp hits                   1      slices 0, 1, 2, 4      3           7
+==========================================  =====  =====================  ==========  ===
+
+The operation holds its kind, the forwarding select, the enables, the address
+and the payload slot. The age is that of the register that takes the signal.
+The offsets are formed
+from the read registers of banks 0 and 1 at age 2 and registered in every
+slice that uses them. Between slices there is no logic other than a
+multiplexer, and each transfer starts and ends at a register. A segment's
+fields reach the slices from its queue slot, so the pipeline carries no
+segment payload before age 3.
+
+Stages
+~~~~~~
+
+The request is registered in each slice, and the read follows in the next
+cycle (age 0), so no logic of the controller drives the macro pins. A read is
+not requested for a cycle in which age 7 writes. An offset *d* is split as
+256·\ *d*\ :sub:`h` + *d*\ :sub:`l`, with *d*\ :sub:`l` its unsigned low byte
+and *d*\ :sub:`h` its signed high byte, and a product *X*·\ *d* is formed as
+*X*·\ *d*\ :sub:`l` in one cycle with 256·\ *X*·\ *d*\ :sub:`h` added in the
+next. The stages by age in cycles after the read are given below.
 
 =====  ============================================================================
 Age    Work
 =====  ============================================================================
-0      read access, operation enters the pipeline
+0      bank access, a read of the operation or the write of age 7
 1      SRAM access
-2      read register, anchor of *T* and reference *P*, offset *d* with clamp
-3      products m0·dx and m0·dy, sums mx + m0·dx and 2·mx + m0·dx (and for y)
-4      products dx·(2·mx + m0·dx), dy·(2·my + m0·dy), dx·my, dy·(mx + m0·dx)
-5      shifted moments, each saturated one bit wider than its field
-6      add to the old value or the result register, saturation, result register
+2      read register; in slices 0 and 1 the anchor of *T*, the reference *P*
+       and the offset, clamped; in every slice the source fields and the base
+       value
+3      low digit of the first products: m0·dx in slices 0 and 4, m0·dy in
+       slice 1, my·dx in slice 3
+4      high digit of the first products; slice 0 forms 2·mx + m0·dx and
+       mx + m0·dx, slice 1 forms 2·my + m0·dy and m0·dy, slice 3 adds
+       my·dx to its base, slice 4 adds m0·dx to its base
+5      low digit of the second products, dx·(2·mx + m0·dx) in slice 0,
+       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3, added
+       to the base and the old value; slice 2 adds m0·dy and the old value,
+       slice 4 the old value
+6      high digit of the second products, small fields, saturation, result
+       register and hit bits
 7      write of the result register to the five banks
 =====  ============================================================================
 
 A close read goes from the read register to the output at age 2 and takes no
-further part.
+further part. The multipliers per slice and their partial-product bits are
+given below. Each multiplier is used in two consecutive cycles by one
+operation, so an operation every other cycle keeps every one of them busy.
 
-An update that does not forward adds the sums m0, mxx, myy and mxy that it
-read to those of the segment at age 2, since no product needs them, and only
-its remaining fields are carried to the add at age 6. The sum is exact and is
-saturated to the field at the add. Saturating the shifted moment one bit wider
-first, as the other operations do, gives the same value and the same ``ovf``
-flag, because the old value always lies within its field.
+=====  ======================  ======================  =========================
+Slice  Ages 3 and 4            Ages 5 and 6            Partial-product bits
+=====  ======================  ======================  =========================
+0      m0 by 8 bits, 26 x 8    43 x 8                  552
+1      26 x 8                  43 x 8                  552
+2      none                    none                    0
+3      my by 8 bits, 38 x 8    43 x 8                  648
+4      26 x 8                  none                    208
+=====  ======================  ======================  =========================
+
+The 1,960 partial-product bits serve updates and merges alike, against 3,536
+in six full multipliers before.
+
+An update that does not forward adds the fields that it read to those of the
+segment at age 2: the moments exactly, ``count`` and the flags as the add does,
+``revs`` by one when the tag read differs from the current tag, and ``peak`` as
+the larger. The old value at age 5 is then zero. An operation that forwards
+adds the result register at age 5 instead, and combines its small fields with
+those of the result register at age 6. Every moment is formed as the exact sum
+of the old value, the source moment and the products and saturated once, at
+age 6, which is the rule of section 4.5.3.
+
+Each slice sets a hit bit at age 6 when one of its fields saturates, and slices
+0 and 1 when their offset was clamped. The ``ovf`` bit of bank 3, as written
+and as forwarded, is the OR of the result register's ``ovf`` and the hit bits
+of its operation, which are registered beside each result register.
 
 Forwarding and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The old value at the add is the result register when the datapath operation
-issued just before had the same target. Otherwise it is the value read at age
-0, or zero for an allocation. A merge is always issued right after the update
-or merge of its survivor, so it always forwards. A forwarded operation cancels
-the pending writes of older operations on its target at ages 1 to 6, which
-keeps a segment with one merge and one close to four bank accesses. Each
-bank slice takes the forwarding select and the enable of its result register
-from its own copy, registered at age 5, and synthesis keeps the five copies
-apart.
+The old value at age 5 is the result register when the datapath operation
+requested just before had the same target and is not an allocation.
+Otherwise it is zero. A merge is always requested after the update or merge of
+its survivor, so it always forwards. Datapath operations are at least two
+cycles apart, so the operation before has left age 6 when the next reaches
+age 5. A forwarded operation cancels the pending writes of older operations on
+its target at ages 0 to 6, which keeps a segment with one merge and one close
+to four bank accesses. Each slice takes the forwarding select and the enable
+of its result register from its own copy of the operation.
 
-The anchor of *T* at age 2 is that of the youngest operation on *T* at ages 3
-to 8, since the banks do not yet hold it. An operation at age 9 wrote in the
-cycle of the read, which the port rule excludes. Otherwise it is the read register, or
-for a merge the result register. This covers the second part of a cut run,
-whose object may have been allocated two cycles earlier.
+The anchor of *T* at age 2 is the following. An operation that forwards takes
+the anchor of the datapath operation before it, which slices 0 and 1 hold in
+a register from that operation's age 2. An allocation takes its own reference
+point. An update that does not forward takes the read register, because it is
+held until every write to *T* is visible. This covers the second part of a cut
+run, whose object may have been allocated two cycles earlier.
 
-An operation is held at its request in the cases below. The operations in
-the issue register and at ages 1 to 6 are those whose write will not yet be
-visible to its read.
+An operation is held at its request in the cases below. The operations at
+ages 0 to 6 are those whose write will not yet be visible to its read.
 
 =============  =============================================================
 Operation      Held while
@@ -404,19 +527,21 @@ update         *T* is such a target and the update does not forward
 merge          *A* is such a target
 close read     the closing ID is such a target, or the output has no room
 allocation     never
+any            the read would meet the write of age 7
+datapath       a datapath operation was requested in the cycle before
 =============  =============================================================
 
 Root lookups cannot see a stale link, because the controller writes the
-absorbed link and renames the window roots in the cycle in which it issues the
-merge, and the loader reads again a link written during its lookup.
+absorbed link and renames the window and wrap roots in the cycle in which it
+issues the merge, and the loader reads again a link written during its lookup.
 
 The merge hold cannot act on a stream in the order that the segment builder
 guarantees. A later segment that overlaps an entry *f* before an entry *e* in
-walk order also overlaps *e*, so
-an earlier segment that updated the root of *e* without overlapping *f* cannot
-exist, and the survivor of the later segment is the root that the earlier one
-updated. The hold is kept as a guard. The update hold
-does act, for example in the sequence A, B, A, C, A of consecutive segments.
+walk order also overlaps *e*, so an earlier segment that updated the root of
+*e* without overlapping *f* cannot exist, and the survivor of the later segment
+is the root that the earlier one updated. The hold is kept as a guard. The
+update hold does act, for example in the sequence A, B, A, C, A of consecutive
+segments.
 
 Controller and throughput
 -------------------------
@@ -434,18 +559,36 @@ segment decision             1       roots, survivor and newest last entry regis
                                      and a passed head entry resolved if it closes
                                      nothing
 update                       1       update issued, store when no merge
-merge                        1       merge issued, absorbed link written
-store after merges           1       table and link writes
+store before merges          1       table and link writes of *T*
+merge                        1       merge issued, absorbed link written, renamed
+                                     entries take the last entry of *T*
+wait                         1       between two merges
 allocation                   1       allocation, table and link writes
 forced resolve               1       at an index with more than four tail entries
 index swap                   1       window aged, tables swapped
 ===========================  ======  ===================================================
 
 A segment that continues one object takes two controller cycles, the
-decision and the update, which are never in the same cycle. The bank hazard
-check and the link write therefore start from registered roots. The loader
-needs three cycles for each entry that it moves into the window. The link
-memory has one port, and its accesses are counted below.
+decision and the update, which are never in the same cycle. A segment that
+also merges one object takes four: the decision, the update, the store and
+the merge. The store lies between the update and the merge, in the cycle that
+the spacing of datapath operations leaves free, so it writes the root word of
+*T* before any absorbed link. A window or wrap entry that the merge renames
+takes the last entry of *T* that the store set. The bank hazard check and the
+link writes start from registered roots.
+
+The token queue has two parts. The start and end angles, ``seg_join``, the
+index flag and the payload slot of each token form a four-entry shift register
+whose entry 0 is the head. The controller and the registered flags therefore
+read the head and the token behind it from fixed registers, and no path of the
+walker starts at a queue pointer. The payload of a segment (289 bits) stays in
+one of four slots from its push until its update or allocation has passed age
+2, where the slices read it. A segment without a bank operation frees its slot
+when it leaves the queue. A push needs the slot at the write pointer to be
+free, and the queue is full otherwise.
+
+The loader needs three cycles for each entry that it moves into the window.
+The link memory has one port, and its accesses are counted below.
 
 =================================  ==========================================
 Work                               Link accesses
@@ -465,8 +608,17 @@ the stack registers. Over a window of *N* segment tokens at one every four
 cycles the horizon passes at most about *N* previous entries, and each of them
 is continued, merged or closed. The link memory then serves at most about 3\ *N*
 accesses in the 4\ *N* cycles, and the rest covers absorbed links, loader
-retries and the stack. The bank pipeline takes an update, a merge and a close
-read within four cycles.
+retries and the stack.
+
+The bank port takes an update, a merge and a close read within four cycles.
+Counted from the request of a segment's update in cycle 0, the update reads
+in cycle 1, the merge is requested in cycle 2 and reads in cycle 3, and the
+merge writes in cycle 10, which is cycle 2 of a later segment. The update's
+write is cancelled by the merge. A close read requested in the decision cycle
+of the next segment reads in cycle 4. The reads of a segment lie two cycles
+apart and every write seven cycles after its read, an odd number, so the four
+accesses of consecutive segments never meet. A segment without a merge writes
+in cycle 8, where the next segment's update does not read.
 
 The unit testbench measures the sustained rate with four token patterns that
 run over several revolutions, with more than 512 allocations where objects
@@ -530,7 +682,8 @@ Counters
 The drop rules and counters of the core are given in the interface
 specification, section 3.3. The linker counts DROP_QUEUE, DROP_NOFREE,
 DROP_TABLE, DROP_CLOSE and DROP_SEAM, the last for forced resolutions at an
-index and for segments with a window overflow (sections 4.4.3 and 4.4.4).
+index and for segments with a window or wrap overflow (sections 4.4.3 to
+4.4.5).
 
 An index token that finds the queue full is held in a flag and enters the
 queue first when space frees, so an index is never lost. Segments that arrive

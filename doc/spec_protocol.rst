@@ -28,17 +28,19 @@ the runs with the rules as specified are given below. Run times are for two thre
      - 5,705
      - under 1 s
    * - ``linker_pipeline``
-     - 3 IDs, 5 segments, 2 queue entries, 1 close-queue entry, pipeline ages 0 to 8
-     - 1,979,255
-     - about 90 s
+     - 3 IDs, 5 segments, 2 queue entries, 1 close-queue entry, pipeline ages 0 to 7
+     - 737,200
+     - about 13 s
 
 The object model also passes at 4 IDs, 3 table entries and 9 segments (541,545 states, about
 10 s). The rules as first planned are run with ``make planned``, which takes about a minute and
 fails unless every one of them gives a counterexample.
 
 In the pipeline model an update reads its target at issue, a merge reads the absorbed object at
-issue and always forwards the survivor's running sum, the anchor is chosen at age 2, the add is
-at age 6 and the write at age 7. The walker is left free. Segments arrive in any cycle, continue
+issue and always forwards the survivor's running sum, the anchor is chosen at age 2, the old value
+is added at age 5 and the write is at age 7. Datapath operations are at least two cycles apart,
+and an operation that forwards takes the anchor of the datapath operation before it. The walker
+is left free. Segments arrive in any cycle, continue
 or bridge any live object, follow their first part as a cut run, and any object that no queued
 segment refers to can be closed at any time. This covers every schedule of the sequential
 controller and every horizon.
@@ -122,26 +124,27 @@ bench repeats every case as a token sequence.
      - shortest case
      - fix
    * - No hold on the segment's root (review finding R4).
-     - A and B are allocated, then a segment of A is issued at cycle 7 and reads A before
-       A's allocation is written at cycle 9. A loses its first segment.
+     - A is allocated at cycle 2 and updated by its second part at cycle 5. B is allocated at
+       cycle 9, and a segment of A issued at cycle 11 reads A before the update of cycle 5 is
+       written at cycle 13. A loses that segment.
      - Hold an update while its target is in flight, unless it forwards.
    * - The hold checks only the survivor and exempts the forwarded update.
-     - A and B are allocated on consecutive cycles. A segment that bridges B and A updates B
-       at cycle 5 and merges A at cycle 6, three cycles before A's first write. The survivor
+     - B and A are allocated at cycles 9 and 11. A segment that bridges B and A updates B at
+       cycle 13 and merges A at cycle 15, four cycles before A's first write. The survivor
        loses A's segment.
      - Hold a merge while the absorbed object is the target of any operation in flight.
    * - The link is written with the survivor's bank word.
-     - A segment looked up at cycle 10, while the merge of A into B is still in the pipeline,
+     - A segment looked up at cycle 21, while the merge of A into B is still in the pipeline,
        finds root A and updates the absorbed ID, so its segment is lost.
      - Write the link and rename cached roots when the merge issues.
    * - The shift uses the anchor from the read register.
-     - The second part of a cut run is issued one cycle after its first part's allocation. It
-       forwards the running sum but shifts its moments to the anchor of the word's former
-       owner.
-     - Take the anchor of the youngest operation on the target at ages 3 to 8.
+     - The second part of a cut run is issued at cycle 4, two cycles after its first part's
+       allocation. It forwards the running sum but shifts its moments to the anchor of the
+       word's former owner.
+     - An operation that forwards takes the anchor of the datapath operation before it.
    * - Nothing orders a close read after writes.
-     - An object is closed one cycle after its last update issues, and the close read returns
-       the word without that update.
+     - An object is closed right after its allocation issues at cycle 2, and the close read of
+       cycle 3 returns the word without the allocation.
      - Hold a close read while its ID is the target of an operation in flight.
    * - A segment that is not stored still marks its object continued.
      - With the current table full, an object continued only by an unstored segment is
@@ -158,8 +161,8 @@ What the models leave out
 
 The models are small, and the following parts of the track linker are not covered by them.
 
-* The seam of the revolution tables, seam entries and DROP_SEAM are left out. Every previous
-  entry is resolved before the index.
+* The seam of the revolution tables, seam entries, wrap entries and DROP_SEAM are left out.
+  Every previous entry is resolved before the index.
 * The walker's window caches the root and last entry of four entries, and their overlap and
   resolution flags one cycle ahead. The models look roots up and compare angles in the cycle
   they are used, so a cache that misses a rename, a store or a change of the head is not found.
@@ -167,7 +170,10 @@ The models are small, and the following parts of the track linker are not covere
   modelled. The free IDs are one list, without the never-used counter, the register top of the
   free stack and the quarantine of the track linker.
 * The five bank slices are one word, and saturation, field widths and the ``revs`` count are
-  not modelled.
+  not modelled. The two-cycle products appear only as the spacing of datapath operations, and
+  the folding of the read fields at age 2 is not modelled.
+* The token queue's payload slots, which stay taken until a segment's operation has passed
+  age 2, are not modelled. A segment's payload is part of its token.
 * The segment and close queues hold 2 and 1 entries instead of 4, and there are 3 IDs instead
   of 512. The finisher takes a close record at once.
 * Throughput, the envelope and the drop counters are not checked. Resets are not modelled.

@@ -7,6 +7,7 @@ REVOLUTION = 1 << 24
 IDS = 512
 TABLE_DEPTH = 512
 WINDOW_DEPTH = 4
+WRAP_DEPTH = 2
 TAG_MODULUS = 8
 RIPE_AGE = 3
 QUARANTINE_DEPTH = 4
@@ -50,7 +51,7 @@ def to_signed(value, width):
 
 
 # ----------------------------------------------------------------------------
-# Object record and bank packing
+# Object record, its 320-bit record layout and its bank words
 # ----------------------------------------------------------------------------
 def empty_record():
     return {'m0': 0, 'mx': 0, 'my': 0, 'mxx': 0, 'myy': 0, 'mxy': 0,
@@ -68,6 +69,19 @@ def pack(record):
     bank4 = (bits(record['mxy'], 45) | record['peak'] << 45 | record['sat'] << 57
              | record['ovf'] << 58 | record['merged'] << 59 | record['cut'] << 60
              | record['tag'] << 61)
+    return [bank0, bank1, bank2, bank3, bank4]
+
+
+def bank_words(record):
+    def bits(value, width):
+        return value & ((1 << width) - 1)
+    bank0 = bits(record['mxx'], 44) | bits(record['anchor_x'] >> 1, 20) << 44
+    bank1 = bits(record['myy'], 44) | bits(record['anchor_y'] >> 1, 20) << 44
+    bank2 = (bits(record['my'], 38) | record['count'] << 38 | record['revs'] << 48
+             | record['tag'] << 56)
+    bank3 = (bits(record['mxy'], 45) | record['peak'] << 45 | record['sat'] << 57
+             | record['ovf'] << 58 | record['merged'] << 59 | record['cut'] << 60)
+    bank4 = bits(record['m0'], 26) | bits(record['mx'], 38) << 26
     return [bank0, bank1, bank2, bank3, bank4]
 
 
@@ -208,7 +222,7 @@ class Linker:
 
     def record_op(self, kind, target):
         if self.ops is not None:
-            self.ops.append((kind, target, pack(self.banks[target])))
+            self.ops.append((kind, target, bank_words(self.banks[target])))
 
     # Resolution and close
     def count(self, name):
@@ -239,10 +253,17 @@ class Linker:
             self.count('drop_seam')
             overlapping = overlapping[:WINDOW_DEPTH]
 
+        # The first entries of this revolution lie one track inward across the index
+        wrapping = [entry for entry in self.current[:WRAP_DEPTH + 1]
+                    if entry['start'] + REVOLUTION - self.tolerance <= segment['end']]
+        if len(wrapping) > WRAP_DEPTH:
+            self.count('drop_seam')
+            wrapping = wrapping[:WRAP_DEPTH]
+
         roots = []
         if segment['join'] and self.join_valid:
             roots.append(self.join_id)
-        for entry in overlapping:
+        for entry in overlapping + wrapping:
             root = self.find(entry['id'])
             if root not in roots:
                 roots.append(root)

@@ -13,9 +13,9 @@ const
   CLOSE_ENTRIES  : 1;
 
   ANCHOR_STAGE   : 2;
-  ADD_STAGE      : 6;
+  ADD_STAGE      : 5;
   WRITE_STAGE    : 7;
-  LAST_STAGE     : 8;
+  LAST_STAGE     : 7;
 
   -- Each switch set to false removes one ordering rule, and each removal
   -- gives a counterexample.
@@ -92,6 +92,7 @@ var
   close_count   : 0..CLOSE_ENTRIES;
   merge_next    : pending_merge;
   last_datapath : object_reference;
+  last_anchor   : anchor_value;
   last_object   : object_reference;
   pipe          : array [stage] of operation;
   result        : record
@@ -261,6 +262,13 @@ begin
   return !(pipe[WRITE_STAGE-1].valid & pipe[WRITE_STAGE-1].writes);
 end;
 
+-- Each shift product takes two cycles of its multiplier, so datapath
+-- operations are at least two cycles apart.
+function spaced() : boolean;
+begin
+  return !pipe[0].valid;
+end;
+
 function head_kind() : operation_kind;
 begin
   if queue[0].kind = fresh then
@@ -272,6 +280,9 @@ end;
 function head_ready() : boolean;
 begin
   if merge_next.valid | queue_count = 0 | !queue[0].looked_up then
+    return false;
+  endif;
+  if !spaced() then
     return false;
   endif;
   if queue[0].kind = fresh then
@@ -286,7 +297,7 @@ end;
 
 function merge_ready() : boolean;
 begin
-  return merge_next.valid & port_free()
+  return merge_next.valid & port_free() & spaced()
          & !(HOLD_ABSORBED_ROOT & target_in_flight(merge_next.absorbed));
 end;
 
@@ -300,27 +311,20 @@ end;
 -- Pipeline stages
 -- ----------------------------------------------------------------------------
 
+-- An operation that forwards takes the anchor of the datapath operation
+-- before it, which passed this stage at least two cycles earlier.
 procedure select_anchor();
-var found : boolean;
 begin
   alias op : pipe[ANCHOR_STAGE] do
-    if op.valid & op.kind != allocate then
-      found := false;
-      if FORWARD_ANCHOR | op.kind = merge then
-        for a := ANCHOR_STAGE+1 to LAST_STAGE do
-          if !found & pipe[a].valid & pipe[a].target = op.target then
-            found := true;
-            op.anchor := pipe[a].anchor;
-          endif;
-        end;
+    if op.valid then
+      if op.kind = allocate then
+        -- the anchor was set at issue
+      elsif op.forward & (FORWARD_ANCHOR | op.kind = merge) then
+        op.anchor := last_anchor;
+      else
+        op.anchor := op.own.anchor;
       endif;
-      if !found then
-        if op.kind = update then
-          op.anchor := op.own.anchor;
-        else
-          op.anchor := result.value.anchor;
-        endif;
-      endif;
+      last_anchor := op.anchor;
     endif;
   end;
 end;
@@ -725,6 +729,7 @@ begin
   merge_next.valid := false;
   undefine last_datapath;
   last_datapath.valid := false;
+  undefine last_anchor;
   undefine last_object;
   last_object.valid := false;
   for a : stage do
@@ -772,8 +777,8 @@ cover "update forwards a running sum"
 cover "older write cancelled"
   exists a : stage do pipe[a].valid & a < WRITE_STAGE & !pipe[a].writes end;
 cover "second part follows its allocation"
-  pipe[0].valid & pipe[0].kind = update & pipe[1].valid & pipe[1].kind = allocate
-  & pipe[0].target = pipe[1].target;
+  pipe[0].valid & pipe[0].kind = update & pipe[2].valid & pipe[2].kind = allocate
+  & pipe[0].target = pipe[2].target;
 cover "close held behind a write"
   close_count > 0 & target_in_flight(close_queue[0]);
 cover "returned ID allocated again"
