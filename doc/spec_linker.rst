@@ -500,9 +500,9 @@ of its operation, which are registered beside each result register.
 Forwarding and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The old value at age 5 is the result register when the datapath operation
-requested just before had the same target and is not an allocation.
-Otherwise it is zero. A merge is always requested after the update or merge of
+The old value at age 5 of an update or merge is the result register when the
+datapath operation requested just before had the same target. Otherwise it is
+zero, as it always is for an allocation. A merge is always requested after the update or merge of
 its survivor, so it always forwards. Datapath operations are at least two
 cycles apart, so the operation before has left age 6 when the next reaches
 age 5. A forwarded operation cancels the pending writes of older operations on
