@@ -37,8 +37,10 @@ LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
 export TIMING_UNIT TIMING_FILES TIMING_PARAMETERS TIMING_BUILD LIBERTY TIMING_MACROS
 mkdir -p "$TIMING_BUILD"
 
-# Synthesis
-yosys -q -l "$TIMING_BUILD/yosys.log" -c scripts/timing/unit_synth.tcl > /dev/null
+# Synthesis, skipped with TIMING_REUSE=1 to time the last netlist again
+if [ "${TIMING_REUSE:-0}" != 1 ] || [ ! -f "$TIMING_BUILD/$unit.v" ]; then
+  yosys -q -l "$TIMING_BUILD/yosys.log" -c scripts/timing/unit_synth.tcl > /dev/null
+fi
 
 # Cells without buffers and ties
 cells=$(awk '$2 == "cells" || $3 == "cells" { total = $1 }

@@ -33,6 +33,16 @@ if {[file exists $constraints]} {
 }
 set inputs [all_inputs -no_clocks]
 
+# A wire-load model of the slow library stands in for placed wires when
+# TIMING_WIRE_LOAD names one. The margin below already allows for layout, so
+# a run with a wire load is read against zero slack.
+set wire_load none
+if {[info exists env(TIMING_WIRE_LOAD)] && $env(TIMING_WIRE_LOAD) ne ""} {
+  set wire_load $env(TIMING_WIRE_LOAD)
+  set_wire_load_mode top
+  set_wire_load_model -name $wire_load
+}
+
 # ============================================================================
 # Reports
 # ============================================================================
@@ -52,7 +62,7 @@ report_checks -path_delay max -to [all_outputs] -digits 3 -format end -group_pat
 set margin 1.2
 set failed 0
 
-puts "SUMMARY $unit, slack in ns, margin $margin"
+puts "SUMMARY $unit, slack in ns, margin $margin, wire load $wire_load"
 foreach {kind from to} [list register $registers_in $registers_out input $inputs {} output {} [all_outputs]] {
   set options [list -path_delay max -group_path_count 1]
   if {$from ne {}} { lappend options -from $from }
