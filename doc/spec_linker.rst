@@ -166,9 +166,8 @@ Free IDs
 ~~~~~~~~
 
 A free ID is in one of three places. IDs that were never allocated are
-handed out first, in the order 0, 1, ..., 511, from a counter. An ID that is
-released, by a close or by a retirement (section 4.5.6), enters a quarantine of
-four entries. When a fifth ID is released, the oldest one leaves the
+handed out first, in the order 0, 1, ..., 511, from a counter. An ID released by a
+close enters a quarantine of four entries. When a fifth ID is released, the oldest one leaves the
 quarantine for the top of the free stack. An allocation takes the next never
 used ID, else the top of the stack, else the oldest ID in the quarantine. The
 free count is the sum of the three.
@@ -292,7 +291,10 @@ and the previous token created or continued an object, then the roots of the
 overlapped window entries in walk order, then those of the overlapped wrap
 entries in table order, each root taken once. The first root
 is the survivor *T*. A segment with ``seg_join`` whose first part was dropped is
-processed as a plain segment.
+processed as a plain segment. A close of the join object, recorded, dropped at
+the close queue or forced at an index, clears the join state, so a later part
+with ``seg_join`` is processed as a plain segment as well. A close is a resolve
+step of its own, so the clear reaches the decision of the next token.
 
 Cases
 ~~~~~
@@ -371,10 +373,13 @@ Retirement of absorbed IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An absorbed ID stays reserved while table entries name it. After every plain
-segment, one that updates a single object without a merge, and after every
-dropped segment, the walker examines one link word, in ID order, wrapping
-after 511. Segments that open an object or merge objects take no step, because
-their link writes leave no port cycle for it. An absorbed word whose merge tag
+segment, one that updates a single object without a merge, after every segment
+that opens an object and after every dropped segment, the walker examines one
+link word, in ID order, wrapping after 511. A segment that opens an object
+looks up no previous entry, so its link budget has room for the step. Segments
+that merge objects take no step, because their link writes leave no port cycle
+for it. A stream in which every segment opens or merges objects therefore still
+retires absorbed IDs, at one step for every opening. An absorbed word whose merge tag
 is three or more revolutions old is written free and its ID is released. By
 then every entry stored under that ID, or under an ID linked to it, has been
 resolved.
@@ -412,7 +417,7 @@ because every shifted moment needs the source's m0 and a first moment.
 Signal                                      Width  From                   To          Age
 ==========================================  =====  =====================  ==========  ===
 operation, one copy per slice               15     controller             each slice  0
-revolution tag                              3      controller             2           1
+revolution tag, with the operation          3      controller             2           0
 dx and its clamp                            17     slice 0                0, 3, 4     3
 dy and its clamp                            17     slice 1                1, 3        3
 source m0 and mx                            64     queue slot, or bank 4  0, 1, 4     3
@@ -425,12 +430,18 @@ saturation and clamp hits                   1      slices 0, 1, 2, 4      3     
 
 The operation holds its kind, the forwarding select, the enables, the address
 and the payload slot. The age is that of the register that takes the signal.
-The offsets are formed
-from the read registers of banks 0 and 1 at age 2 and registered in every
-slice that uses them. Between slices there is no logic other than a
-multiplexer, and each transfer starts and ends at a register. A segment's
+A segment's
 fields reach the slices from its queue slot, so the pipeline carries no
-segment payload before age 3.
+segment payload before age 3. The source operands, the revolution tag and the
+hit bits pass between registers with at most a multiplexer on the way. Three
+transfers have logic on their path and are timed as such. The offsets leave
+slices 0 and 1 after the anchor multiplexer, a 22-bit subtraction and the clamp
+of age 2, which take about 2.5 ns of the 8.43 ns (period less setup
+uncertainty) at the slow corner, so the wire to slice 4 in the row below the
+channel has about 5 ns. The shifted terms mx + m0·dx and m0·dy leave slices 0
+and 1 from registers of age 5 and enter the 43 x 8 multiplier of slice 3 and
+the add of slice 2, whose paths take about 5 ns, so the wire within the channel
+has about 3 ns. The unit timing check covers all three with a wire-load model.
 
 Stages
 ~~~~~~
@@ -535,13 +546,11 @@ Root lookups cannot see a stale link, because the controller writes the
 absorbed link and renames the window and wrap roots in the cycle in which it
 issues the merge, and the loader reads again a link written during its lookup.
 
-The merge hold cannot act on a stream in the order that the segment builder
-guarantees. A later segment that overlaps an entry *f* before an entry *e* in
-walk order also overlaps *e*, so an earlier segment that updated the root of
-*e* without overlapping *f* cannot exist, and the survivor of the later segment
-is the root that the earlier one updated. The hold is kept as a guard. The
-update hold does act, for example in the sequence A, B, A, C, A of consecutive
-segments.
+Both holds act. The update hold acts, for example, in the sequence A, B, A,
+C, A of consecutive segments. The merge hold acts when the survivor is the join
+object, which comes before every window root: a segment updates P, the first
+part of a cut run opens J, and the second part overlaps an entry of P, so J
+absorbs P while the update of P is still in flight.
 
 Controller and throughput
 -------------------------
@@ -581,7 +590,7 @@ The token queue has two parts. The start and end angles, ``seg_join``, the
 index flag and the payload slot of each token form a four-entry shift register
 whose entry 0 is the head. The controller and the registered flags therefore
 read the head and the token behind it from fixed registers, and no path of the
-walker starts at a queue pointer. The payload of a segment (289 bits) stays in
+walker starts at a queue pointer. The payload of a segment (290 bits) stays in
 one of four slots from its push until its update or allocation has passed age
 2, where the slices read it. A segment without a bank operation frees its slot
 when it leaves the queue. A push needs the slot at the write pointer to be
@@ -610,15 +619,18 @@ is continued, merged or closed. The link memory then serves at most about 3\ *N*
 accesses in the 4\ *N* cycles, and the rest covers absorbed links, loader
 retries and the stack.
 
-The bank port takes an update, a merge and a close read within four cycles.
-Counted from the request of a segment's update in cycle 0, the update reads
-in cycle 1, the merge is requested in cycle 2 and reads in cycle 3, and the
-merge writes in cycle 10, which is cycle 2 of a later segment. The update's
-write is cancelled by the merge. A close read requested in the decision cycle
-of the next segment reads in cycle 4. The reads of a segment lie two cycles
-apart and every write seven cycles after its read, an odd number, so the four
-accesses of consecutive segments never meet. A segment without a merge writes
-in cycle 8, where the next segment's update does not read.
+The bank port serves the controller first. The close path requests a read in
+a cycle in which the controller requests none and the read meets no write.
+Counted from the request of a segment's update in cycle 0, a segment without a
+merge reads in cycle 1 and writes in cycle 8. With such segments four cycles
+apart, the reads fall in cycles 1 and the writes in cycles 0 modulo 4, so a
+close read requested in cycle 1 or 2 reads in cycle 2 or 3. A segment with a
+merge requests it in cycle 2, which reads in cycle 3 and writes in cycle 10,
+and its update's write is cancelled. With such segments four cycles apart the
+reads fall in cycles 1 and 3 and the writes in cycles 2 modulo 4, so a close
+read requested in the next decision cycle reads in cycle 0. A segment takes at
+most three of its four port cycles, so one close read fits each segment,
+though it may slip by a few cycles where segments of both kinds alternate.
 
 The unit testbench measures the sustained rate with four token patterns that
 run over several revolutions, with more than 512 allocations where objects
@@ -637,8 +649,16 @@ each segment bridges two objects                217 lost     no drop    no drop
 
 The envelope inside which nothing is dropped is an average of one segment
 every four cycles over any window longer than the four tokens of the queue,
-whether the segments continue, open or merge objects, with one close per
-segment. Each absorbed link on a lookup adds three loader cycles. Closes must
+where each segment continues, opens or merges objects and carries at most one
+merge or one close. A segment that merges one object while another closes takes
+five controller cycles (the closing resolve, the decision, the update, the
+store and the merge), so such segments stay inside the envelope at one every
+five cycles. Each absorbed link on a lookup adds three loader cycles. The
+parts of a run cut at ``max_run`` come every ``max_run`` samples, so below six
+samples they can arrive faster than one every four cycles on average, and the
+queue then drops them with DROP_QUEUE. The count of free IDs must also cover
+the absorbed IDs that are not yet retired, at most those of the last three
+revolutions. Closes must
 not outrun the finisher by more than the four entries of the close queue, so
 at the chip level a close every four cycles holds only for a burst of about
 six closes, and sustained closes are bound by the finisher's rate.

@@ -29,18 +29,20 @@ the runs with the rules as specified are given below. Run times are for two thre
      - under 1 s
    * - ``linker_pipeline``
      - 3 IDs, 5 segments, 2 queue entries, 1 close-queue entry, pipeline ages 0 to 7
-     - 737,200
-     - about 13 s
+     - 2,836,379
+     - about 61 s
 
 The object model also passes at 4 IDs, 3 table entries and 9 segments (541,545 states, about
-10 s). The rules as first planned are run with ``make planned``, which takes about a minute and
+10 s), and the pipeline model at 3 queue entries and 2 close-queue entries (2,431,995 states,
+about 54 s). The rules as first planned are run with ``make planned``, which takes about a minute and
 fails unless every one of them gives a counterexample.
 
 In the pipeline model an update reads its target at issue, a merge reads the absorbed object at
 issue and always forwards the survivor's running sum, the anchor is chosen at age 2, the old value
 is added at age 5 and the write is at age 7. Datapath operations are at least two cycles apart,
-and an operation that forwards takes the anchor of the datapath operation before it. The walker
-is left free. Segments arrive in any cycle, continue
+and an operation that forwards takes the anchor of the datapath operation before it. A close read
+is a pipeline operation of its own, which may fall between an update and its merge and touches
+neither the anchor nor the result register. The walker is left free. Segments arrive in any cycle, continue
 or bridge any live object, follow their first part as a cut run, and any object that no queued
 segment refers to can be closed at any time. This covers every schedule of the sequential
 controller and every horizon.
@@ -87,8 +89,9 @@ shortest trace that leads to it.
        free list once segments stop.
      - both
 
-Cover points confirm that merges, forwarding, cancelled writes, a second part behind its
-allocation, a held close read and the reuse of a returned ID are all reached.
+Cover points confirm that merges, forwarding, cancelled writes, a close read between an update
+and its merge, a second part behind its allocation, a held close read and the reuse of a
+returned ID are all reached.
 
 Decisions
 ---------
@@ -163,9 +166,12 @@ The models are small, and the following parts of the track linker are not covere
 
 * The seam of the revolution tables, seam entries, wrap entries and DROP_SEAM are left out.
   Every previous entry is resolved before the index.
-* The walker's window caches the root and last entry of four entries, and their overlap and
-  resolution flags one cycle ahead. The models look roots up and compare angles in the cycle
-  they are used, so a cache that misses a rename, a store or a change of the head is not found.
+* The walker's window caches the root and last entry of four entries, the wrap entries do the
+  same for two, and their overlap and resolution flags are formed one cycle ahead. The models
+  look roots up and compare angles in the cycle they are used, so a cache that misses a rename,
+  a store or a change of the head is not found. The loader's re-read of a written link, the
+  join state and its clear at a close are not modelled either. The unit testbench covers them
+  (cases ``loader_race``, ``s4_mirror``, ``join_close`` and ``merge_hold_join``).
 * Access conflicts on the link-memory port and the sweep that retires absorbed IDs are not
   modelled. The free IDs are one list, without the never-used counter, the register top of the
   free stack and the quarantine of the track linker.

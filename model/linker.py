@@ -207,7 +207,11 @@ class Linker:
     def free_count(self):
         return IDS - self.fresh + len(self.stack) + len(self.quarantine)
 
-    def release(self, ident):
+    # A retired ID has no close read pending, so it skips the quarantine
+    def release(self, ident, retired=False):
+        if retired:
+            self.stack.append(ident)
+            return
         self.quarantine.append(ident)
         if len(self.quarantine) > QUARANTINE_DEPTH:
             self.stack.append(self.quarantine.popleft())
@@ -293,6 +297,7 @@ class Linker:
                 self.store(segment, target)
                 self.join_valid = True
                 self.join_id = target
+                self.sweep_step()
             return
 
         target = roots[0]
@@ -317,7 +322,7 @@ class Linker:
         self.join_valid = True
         self.join_id = target
 
-        # Sweep step after a plain update only
+        # Sweep step after a plain update, an allocation or a drop, never after a merge
         if len(roots) == 1:
             self.sweep_step()
 
@@ -334,7 +339,7 @@ class Linker:
         self.sweep = (self.sweep + 1) % IDS
         if self.kind[word] == 'absorbed' and self.age(self.word_tag[word]) >= RIPE_AGE:
             self.kind[word] = 'free'
-            self.release(word)
+            self.release(word, retired=True)
 
     # Index
     def index(self):

@@ -51,7 +51,7 @@ type
     second_root : object_id;
   end;
 
-  operation_kind : enum { allocate, update, merge };
+  operation_kind : enum { allocate, update, merge, close_read };
 
   operation : record
     valid    : boolean;
@@ -247,7 +247,7 @@ end;
 function target_in_flight(id : object_id) : boolean;
 begin
   return exists a : 0..WRITE_STAGE-1 do
-    pipe[a].valid & pipe[a].target = id
+    pipe[a].valid & pipe[a].kind != close_read & pipe[a].target = id
   end;
 end;
 
@@ -266,7 +266,7 @@ end;
 -- operations are at least two cycles apart.
 function spaced() : boolean;
 begin
-  return !pipe[0].valid;
+  return !(pipe[0].valid & pipe[0].kind != close_read);
 end;
 
 function head_kind() : operation_kind;
@@ -316,7 +316,7 @@ end;
 procedure select_anchor();
 begin
   alias op : pipe[ANCHOR_STAGE] do
-    if op.valid then
+    if op.valid & op.kind != close_read then
       if op.kind = allocate then
         -- the anchor was set at issue
       elsif op.forward & (FORWARD_ANCHOR | op.kind = merge) then
@@ -333,7 +333,7 @@ procedure add();
 var running : bank_word;
 begin
   alias op : pipe[ADD_STAGE] do
-    if op.valid then
+    if op.valid & op.kind != close_read then
       if op.forward then
         running := result.value;
       elsif op.kind = allocate then
@@ -517,21 +517,26 @@ begin
   merge_next.valid := false;
 end;
 
-procedure issue_close();
+-- A close read passes through the pipeline without touching the anchor or the
+-- result register of the datapath operations around it.
+procedure issue_close(var op : operation);
 var id : object_id;
 var entry : 0..CLOSE_ENTRIES;
 begin
   id := close_queue[0];
   assert bank[id] = expected[id] "close read differs from the object";
+  op.valid := true;
+  op.kind := close_read;
+  op.target := id;
   owner[id] := free;
   undefine expected[id];
   push_free(id);
   entry := 1;
-  while entry < CLOSE_ENTRIES do
+  while entry < close_count do
     close_queue[entry-1] := close_queue[entry];
     entry := entry + 1;
   end;
-  undefine close_queue[CLOSE_ENTRIES-1];
+  undefine close_queue[close_count-1];
   close_count := close_count - 1;
 end;
 
@@ -552,7 +557,7 @@ begin
   case 2:
     issue_merge(op);
   case 3:
-    issue_close();
+    issue_close(op);
   endswitch;
 
   -- Edge
@@ -562,7 +567,11 @@ begin
   pipe[0] := op;
 
   -- Forwarding and cancelled writes
-  if op.valid then
+  if op.valid & op.kind = close_read then
+    op.forward := false;
+    op.writes := false;
+    pipe[0] := op;
+  elsif op.valid then
     op.forward := op.kind != allocate & forwards(op.target);
     op.writes := true;
     if op.kind = update then
@@ -572,7 +581,7 @@ begin
     endif;
     if op.forward then
       for a := 1 to WRITE_STAGE-1 do
-        if pipe[a].valid & pipe[a].target = op.target then
+        if pipe[a].valid & pipe[a].kind != close_read & pipe[a].target = op.target then
           pipe[a].writes := false;
         endif;
       end;
@@ -775,7 +784,12 @@ cover "merge issued" pipe[0].valid & pipe[0].kind = merge;
 cover "update forwards a running sum"
   pipe[0].valid & pipe[0].kind = update & pipe[0].forward;
 cover "older write cancelled"
-  exists a : stage do pipe[a].valid & a < WRITE_STAGE & !pipe[a].writes end;
+  exists a : stage do
+    pipe[a].valid & pipe[a].kind != close_read & a < WRITE_STAGE & !pipe[a].writes
+  end;
+cover "close read between an update and its merge"
+  pipe[0].valid & pipe[0].kind = merge & pipe[1].valid & pipe[1].kind = close_read
+  & pipe[2].valid & pipe[2].kind = update & pipe[2].target = pipe[0].target;
 cover "second part follows its allocation"
   pipe[0].valid & pipe[0].kind = update & pipe[2].valid & pipe[2].kind = allocate
   & pipe[0].target = pipe[2].target;

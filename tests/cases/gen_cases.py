@@ -15,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import beauly  # noqa: E402
+import linker  # noqa: E402
 import ring  # noqa: E402
 
 # ----------------------------------------------------------------------------
@@ -697,7 +698,8 @@ def one_record(timeline, config, name):
 
 
 def case_linker():
-    """Horizon cases at a tolerance of 4 samples, merges, forks and overlapping defects."""
+    """Horizon cases at a tolerance of 4 samples, merges, forks, overlapping defects and a defect
+    on either side of the index one track apart."""
     period = 1024
     timeline, starts = layout(period, 16)
     rng = random.Random(53)
@@ -745,6 +747,17 @@ def case_linker():
         three.run(starts[10] + 560 + 12 * k, 4, 700)
     three.run(starts[11] + 560, 28, 700)
     shapes.append(("three", three))
+
+    # Just after the index on one track and just before it on the next
+    mirror = timeline.blank()
+    mirror.run(starts[13] + 1, 4, 700)
+    mirror.run(starts[14] - 4, 4, 700)
+    shapes.append(("mirror", mirror))
+    unmatched = linker.WRAP_DEPTH
+    linker.WRAP_DEPTH = 0
+    if len(model(mirror, config, 0, len(mirror))[0]) != 2:
+        raise ValueError("mirror case does not need the wrap entries")
+    linker.WRAP_DEPTH = unmatched
 
     for name, shape in shapes:
         one_record(shape, config, name)

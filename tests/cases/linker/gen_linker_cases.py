@@ -18,6 +18,7 @@ DEFAULT_GAP = 14
 KIND_SEGMENT = 0
 KIND_INDEX = 1
 KIND_HORIZON = 2
+KIND_READY = 3
 KIND_END = 15
 
 
@@ -54,6 +55,11 @@ def index(gap=DEFAULT_GAP):
 
 def horizon(sample, gap=DEFAULT_GAP):
     return {'kind': 'hz', 'angle': sample * SAMPLE, 'gap': gap}
+
+
+def ready(high, gap=DEFAULT_GAP):
+    # The finisher's ready held low, or released, from this token on
+    return {'kind': 'ready', 'high': high, 'gap': gap}
 
 
 def finish(tokens, revolutions=3):
@@ -159,6 +165,94 @@ def case_seam():
     tail = [segment(8160 + 5 * k, 8163 + 5 * k, 100 * k, 0) for k in range(6)]
     tokens += tail + [index()] + [segment(1, 3, 0, 6)]
     return 40 * SAMPLE, finish(tokens)
+
+
+def case_join_close():
+    # The join object closes between two parts, at a resolve and at an index, so the
+    # later parts must not join it (the table is full, so the parts are not stored)
+    fill = [segment(k, k, k, 6, gap=8) for k in range(512)]
+    tokens = [segment(0, 900, 0, 0), segment(1000, 1005, 500, 0), index()]
+    tokens += fill + [segment(1000, 1100, 502, 6), segment(1101, 1200, 560, 6, join=1, gap=4),
+                      index(), segment(1201, 1300, 620, 12, join=1), index(), index(), index()]
+    tokens += [segment(0, 900, 0, 30), segment(8100, 8105, 900, 30), index()]
+    tokens += [segment(k + 10, k + 10, k, 36, gap=8) for k in range(512)]
+    tokens += [segment(8101, 8191, 902, 36), index(gap=0),
+                      segment(0, 5, 950, 36, join=1, gap=0)]
+    return 4 * SAMPLE, finish(tokens)
+
+
+def case_merge_hold_join():
+    # The join object survives and absorbs P while the update of P is in flight
+    tokens = [segment(10, 30, 0, 0), index(), segment(10, 11, 0, 6), segment(24, 25, 20, 6), index(),
+              segment(10, 11, 0, 12, gap=40), segment(14, 19, 8, 12, gap=0),
+              segment(20, 25, 18, 12, join=1, gap=0)]
+    return 0, finish(tokens)
+
+
+def case_sweep_opens():
+    # Objects open and are merged pairwise, and no segment is plain, so only the sweep
+    # steps of the openings retire the absorbed IDs
+    tokens = []
+    for pair in range(16):
+        offset = 7 * (pair % 3)
+        tokens += [segment(100 * j + offset, 100 * j + offset + 5, j, pair, gap=6) for j in range(64)]
+        tokens.append(index())
+        tokens += [segment(200 * i + offset, 200 * i + offset + 105, 2 * i, pair, gap=6)
+                   for i in range(32)]
+        tokens += [index(), index()]
+    return 4 * SAMPLE, finish(tokens)
+
+
+def case_retire_ready():
+    # Every ID is used, ID 7 is absorbed and retires while five closed IDs wait for a
+    # finisher that is not ready, so the allocation after it must not take a closed ID
+    tokens = [segment(64 + 15 * k, 65 + 15 * k, k, 0, gap=12) for k in range(512)] + [index()]
+    tokens += [segment(154, 170, 6, 6)] + [index(), index()]
+    tokens += [segment(100 + 20 * k, 101 + 20 * k, k, 20) for k in range(5)] + [index()]
+    tokens += [ready(0, gap=40)]
+    tokens += [segment(5000 + 10 * k, 5001 + 10 * k, k, 30, gap=3) for k in range(8)]
+    tokens += [ready(1, gap=40), index()]
+    return 0, finish(tokens)
+
+
+def case_tag_index():
+    # The first part of a run cut at the index is followed at once by the index token, so
+    # its write must carry the tag of its own revolution
+    tokens = [segment(8180, 8185, 0, 0), index(), segment(8182, 8191, 2, 6, gap=40), index(gap=0),
+              segment(0, 5, 4, 6, join=1, gap=0), index(gap=0), segment(8183, 8191, 6, 12, gap=0),
+              index(gap=0), segment(0, 3, 8, 12, join=1, gap=0)]
+    return 4 * SAMPLE, finish(tokens)
+
+
+def case_rate_cut(gap):
+    # A long scratch cut every six samples, over a previous track of the same parts
+    tokens = []
+    for revolution in range(3):
+        tokens += [segment(6 * k, 6 * k + 5, 3 * k, revolution, join=int(k > 0), gap=gap)
+                   for k in range(300)]
+        tokens.append(index(gap))
+    return 0, finish(tokens)
+
+
+def case_rate_continue_close(gap):
+    # Every segment continues one object while the object beside it closes
+    tokens = []
+    for revolution in range(6):
+        if revolution % 2 == 0:
+            tokens += [segment(8 * k + dk, 8 * k + dk + 1, k, revolution, gap=gap)
+                       for k in range(250) for dk in (0, 4)]
+        else:
+            tokens += [segment(8 * k, 8 * k + 1, k, revolution, gap=gap) for k in range(250)]
+        tokens.append(index(gap))
+    return 0, finish(tokens)
+
+
+def case_rate_merge_close(gap):
+    # Every segment bridges two objects of the last revolution while a third one closes
+    tokens = [segment(12 * k + dk, 12 * k + dk + 1, k, 0, gap=gap) for k in range(170)
+              for dk in (0, 3, 8)] + [index(gap)]
+    tokens += [segment(12 * k, 12 * k + 4, k, 1, gap=gap) for k in range(170)] + [index(gap)]
+    return SAMPLE, finish(tokens)
 
 
 def case_r8_particles():
@@ -371,6 +465,14 @@ CASES = {
     'rate_mixed': lambda: case_rate_mixed(3),
     'rate_open_close': lambda: case_rate_open_close(3),
     'rate_merge_chain': lambda: case_rate_merge_chain(3),
+    'join_close': case_join_close,
+    'merge_hold_join': case_merge_hold_join,
+    'sweep_opens': case_sweep_opens,
+    'retire_ready': case_retire_ready,
+    'tag_index': case_tag_index,
+    'rate_cut': lambda: case_rate_cut(5),
+    'rate_continue_close': lambda: case_rate_continue_close(3),
+    'rate_merge_close': lambda: case_rate_merge_close(4),
 }
 
 # Rate sweeps, written only when named on the command line
@@ -380,6 +482,9 @@ for rate_gap in range(2, 9):
     RATE_CASES['rate_mixed_%d' % rate_gap] = lambda gap=rate_gap: case_rate_mixed(gap)
     RATE_CASES['rate_open_close_%d' % rate_gap] = lambda gap=rate_gap: case_rate_open_close(gap)
     RATE_CASES['rate_merge_chain_%d' % rate_gap] = lambda gap=rate_gap: case_rate_merge_chain(gap)
+    RATE_CASES['rate_cut_%d' % rate_gap] = lambda gap=rate_gap: case_rate_cut(gap)
+    RATE_CASES['rate_continue_close_%d' % rate_gap] = lambda gap=rate_gap: case_rate_continue_close(gap)
+    RATE_CASES['rate_merge_close_%d' % rate_gap] = lambda gap=rate_gap: case_rate_merge_close(gap)
 
 
 # ----------------------------------------------------------------------------
@@ -390,7 +495,8 @@ def bits(value, width):
 
 
 def token_word(token):
-    kind = {'seg': KIND_SEGMENT, 'rev': KIND_INDEX, 'hz': KIND_HORIZON}[token['kind']]
+    kind = {'seg': KIND_SEGMENT, 'rev': KIND_INDEX, 'hz': KIND_HORIZON,
+            'ready': KIND_READY}[token['kind']]
     payload = 0
     if token['kind'] == 'seg':
         fields = [(token['join'], 1), (token['ovf'], 1), (token['sat'], 1), (token['count'], 10),
@@ -401,6 +507,8 @@ def token_word(token):
             payload = payload << width | bits(value, width)
     elif token['kind'] == 'hz':
         payload = token['angle']
+    elif token['kind'] == 'ready':
+        payload = token['high']
     return kind << 356 | bits(token['gap'], 16) << 340 | payload
 
 
@@ -424,7 +532,8 @@ def check_order(name, tokens):
 def write_case(name, tolerance, tokens):
     check_order(name, tokens)
     ops = []
-    closed, counters = link({'tolerance': tolerance}, tokens, ops=ops)
+    linked = [token for token in tokens if token['kind'] != 'ready']
+    closed, counters = link({'tolerance': tolerance}, linked, ops=ops)
     header = '// generated by tests/cases/linker/gen_linker_cases.py, case %s\n' % name
     with open(os.path.join(HERE, name + '.tokens.hex'), 'w') as handle:
         handle.write(header)

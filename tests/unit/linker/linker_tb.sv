@@ -5,9 +5,9 @@
 
 module linker_tb;
 
-  localparam int MAX_TOKENS  = 4096;
+  localparam int MAX_TOKENS  = 8192;
   localparam int MAX_RECORDS = 4096;
-  localparam int MAX_OPS     = 8192;
+  localparam int MAX_OPS     = 16384;
   localparam int WATCHDOG    = 400000;
 
   logic clk = 1'b0;
@@ -107,7 +107,9 @@ module linker_tb;
   always @(posedge clk) begin
     lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
   end
-  assign cls_ready = (stall == 0) || (lfsr[3:0] >= 4'(stall));
+  // A ready token of the case holds the finisher off until the next one
+  logic ready_held = 1'b0;
+  assign cls_ready = !ready_held && ((stall == 0) || (lfsr[3:0] >= 4'(stall)));
 
   // Coverage of the hazard paths
   always @(posedge clk) begin
@@ -247,6 +249,8 @@ module linker_tb;
         @(posedge clk);
         #1;
         idle_inputs();
+      end else if (kind == 4'd3) begin
+        ready_held = !payload[0];
       end else begin
         hz_angle = payload[23:0];
       end
