@@ -14,6 +14,10 @@
     "rtl/cordic_rot.sv",
     "rtl/segbuild.sv",
     "rtl/linker_queue.sv",
+    "rtl/linker_slice_square.sv",
+    "rtl/linker_slice_first.sv",
+    "rtl/linker_slice_cross.sv",
+    "rtl/linker_slice_zero.sv",
     "rtl/linker_banks.sv",
     "rtl/linker.sv",
     "rtl/finisher_reciprocal.sv",

@@ -278,14 +278,19 @@ class Linker:
         anchor_y = segment['y0'] & ~1
 
         if not roots:
+            # Once the never used IDs are gone an opening takes a step, first, so
+            # that a retirement can serve its allocation
+            exhausted = self.fresh >= IDS
+            if exhausted:
+                self.sweep_step()
             if not self.free_count():
                 self.count('drop_nofree')
                 self.join_valid = False
-                self.sweep_step()
             elif table_full:
                 self.count('drop_table')
                 self.join_valid = False
-                self.sweep_step()
+                if not exhausted:
+                    self.sweep_step()
             else:
                 target = self.allocate()
                 record = empty_record()
@@ -297,7 +302,6 @@ class Linker:
                 self.store(segment, target)
                 self.join_valid = True
                 self.join_id = target
-                self.sweep_step()
             return
 
         target = roots[0]

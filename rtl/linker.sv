@@ -49,40 +49,53 @@ module linker (
   localparam logic [1:0] WORD_ROOT     = 2'b01;
   localparam logic [1:0] WORD_ABSORBED = 2'b10;
 
-  localparam int TOKEN_WIDTH = 339;
+  localparam int CONTROL = 50;
+  localparam int PAYLOAD = 290;
 
   // --------------------------------------------------------------------------
   // Token queue
   // --------------------------------------------------------------------------
-  logic                   queue_push;
-  logic [TOKEN_WIDTH-1:0] queue_push_data;
-  logic                   queue_pop;
-  logic [TOKEN_WIDTH-1:0] queue_head;
-  logic [TOKEN_WIDTH-1:0] queue_second;
-  logic                   queue_several;
-  logic                   queue_empty;
-  logic                   queue_full;
-  logic                   rev_pending;
-  logic                   drop_queue_event;
+  logic               queue_push;
+  logic [CONTROL-1:0] queue_push_control;
+  logic [PAYLOAD-1:0] queue_push_payload;
+  logic               queue_pop;
+  logic               queue_claim;
+  logic [CONTROL-1:0] queue_head;
+  logic [1:0]         queue_head_slot;
+  logic [CONTROL-1:0] queue_second;
+  logic               queue_several;
+  logic               queue_empty;
+  logic               queue_full;
+  logic [PAYLOAD-1:0] slot_payload [4];
+  logic               release_valid;
+  logic [1:0]         release_slot;
+  logic               rev_pending;
+  logic               drop_queue_event;
 
-  linker_queue #(.WIDTH(TOKEN_WIDTH)) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (queue_push),
-    .push_data (queue_push_data),
-    .pop       (queue_pop),
-    .head      (queue_head),
-    .second    (queue_second),
-    .several   (queue_several),
-    .empty     (queue_empty),
-    .full      (queue_full)
+  linker_queue #(.CONTROL(CONTROL), .PAYLOAD(PAYLOAD)) u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (queue_push),
+    .push_control  (queue_push_control),
+    .push_payload  (queue_push_payload),
+    .pop           (queue_pop),
+    .claim         (queue_claim),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .head          (queue_head),
+    .head_slot     (queue_head_slot),
+    .second        (queue_second),
+    .empty         (queue_empty),
+    .several       (queue_several),
+    .full          (queue_full),
+    .slot_payload  (slot_payload)
   );
 
   // An index token that finds the queue full waits in rev_pending and goes in first.
   // The payload of an index token is not used.
-  assign queue_push_data = {rev_pending || rev_valid, seg_join, seg_ovf, seg_sat, seg_count,
-                            seg_peak, seg_mxy, seg_myy, seg_mxx, seg_my, seg_mx, seg_m0, seg_y0,
-                            seg_x0, seg_end, seg_start};
+  assign queue_push_control = {rev_pending || rev_valid, seg_join, seg_end, seg_start};
+  assign queue_push_payload = {seg_join, seg_ovf, seg_sat, seg_count, seg_peak, seg_mxy, seg_myy,
+                               seg_mxx, seg_my, seg_mx, seg_m0, seg_y0, seg_x0};
 
   always_comb begin
     queue_push       = 1'b0;
@@ -108,25 +121,12 @@ module linker (
     end
   end
 
-  logic               head_rev;
-  logic               head_join;
-  logic               head_ovf;
-  logic               head_sat;
-  logic [9:0]         head_count;
-  logic [11:0]        head_peak;
-  logic [44:0]        head_mxy;
-  logic [43:0]        head_myy;
-  logic [43:0]        head_mxx;
-  logic [33:0]        head_my;
-  logic [33:0]        head_mx;
-  logic [21:0]        head_m0;
-  logic [20:0]        head_y0;
-  logic [20:0]        head_x0;
-  logic [23:0]        head_end;
-  logic [23:0]        head_start;
+  logic        head_rev;
+  logic        head_join;
+  logic [23:0] head_end;
+  logic [23:0] head_start;
 
-  assign {head_rev, head_join, head_ovf, head_sat, head_count, head_peak, head_mxy, head_myy,
-          head_mxx, head_my, head_mx, head_m0, head_y0, head_x0, head_end, head_start} = queue_head;
+  assign {head_rev, head_join, head_end, head_start} = queue_head;
 
   // Horizon, zero in the cycle after an index token
   logic [23:0] horizon_angle;
@@ -347,7 +347,7 @@ module linker (
   assign peek_frame_start     = $signed({3'd0, peek_start});
   assign candidate_horizon[0] = horizon;
   assign candidate_end[0]     = $signed({3'd0, head_end});
-  assign candidate_horizon[1] = queue_second[TOKEN_WIDTH-1] ? 27'sh1000000 : $signed({3'd0, queue_second[23:0]});
+  assign candidate_horizon[1] = queue_second[CONTROL-1] ? 27'sh1000000 : $signed({3'd0, queue_second[23:0]});
   assign candidate_end[1]     = $signed({3'd0, queue_second[47:24]});
 
   for (genvar c = 0; c < 2; c++) begin : g_candidate
@@ -392,6 +392,53 @@ module linker (
       peek_settled  <= !fill_busy;
       usable        <= horizon_usable;
       flags_fresh   <= !((queue_pop && !queue_several) || (queue_empty && queue_push) || swap_now);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Wrap entries: the first two entries of the current table, and the third
+  // one for the overflow, at their angle plus a revolution
+  // --------------------------------------------------------------------------
+  // A wrap entry's flag is formed against the head and the token behind it as
+  // the window's are. An entry stored in this cycle takes the flag of the head's
+  // own start, which is the angle that it stores.
+  logic        wrap_valid    [3];
+  logic [23:0] wrap_start    [3];
+  logic [8:0]  wrap_root     [2];
+  logic [2:0]  wrap_last_tag [2];
+  logic [8:0]  wrap_last     [2];
+  logic        wrap_overlaps [3];
+  logic        wrap_store    [3];
+  logic        wrap_overflow;
+  logic        wrap_old_now  [2][3];
+  logic        wrap_new_now  [2];
+  logic signed [26:0] wrap_key [3];
+  logic signed [26:0] head_key;
+
+  assign head_key = $signed({3'b001, head_start}) - tolerance;
+
+  for (genvar k = 0; k < 3; k++) begin : g_wrap
+    assign wrap_key[k]   = $signed({3'b001, wrap_start[k]}) - tolerance;
+    assign wrap_store[k] = store_now && current_count == 10'(k);
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_wrap_candidate
+    assign wrap_new_now[c] = head_key <= candidate_end[c];
+    for (genvar k = 0; k < 3; k++) begin : g_entry
+      assign wrap_old_now[c][k] = wrap_key[k] <= candidate_end[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        wrap_overlaps[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        wrap_overlaps[k] <= !swap_now && (wrap_store[k] ? wrap_new_now[head_moves]
+                                                        : wrap_valid[k] && wrap_old_now[head_moves][k]);
+      end
     end
   end
 
@@ -447,11 +494,13 @@ module linker (
   logic [2:0] join_last_tag;
   logic [8:0] join_last;
 
-  // Candidates, join first, then window roots in walk order
-  logic       candidate_valid    [5];
-  logic [8:0] candidate_id       [5];
-  logic [2:0] candidate_last_tag [5];
-  logic [8:0] candidate_last     [5];
+  // Candidates, join first, then window roots in walk order, then wrap roots
+  localparam int CANDIDATES = 7;
+
+  logic       candidate_valid    [CANDIDATES];
+  logic [8:0] candidate_id       [CANDIDATES];
+  logic [2:0] candidate_last_tag [CANDIDATES];
+  logic [8:0] candidate_last     [CANDIDATES];
 
   always_comb begin
     candidate_valid[0]    = head_join && join_valid;
@@ -464,19 +513,27 @@ module linker (
       candidate_last_tag[w+1] = window_last_tag[w];
       candidate_last[w+1]     = window_last[w];
     end
+    for (int k = 0; k < 2; k++) begin
+      candidate_valid[k+5]    = wrap_overlaps[k];
+      candidate_id[k+5]       = wrap_root[k];
+      candidate_last_tag[k+5] = wrap_last_tag[k];
+      candidate_last[k+5]     = wrap_last[k];
+    end
   end
 
-  logic [8:0] root_id [5];
+  assign wrap_overflow = wrap_overlaps[0] && wrap_overlaps[1] && wrap_overlaps[2];
+
+  logic [8:0] root_id [CANDIDATES];
   logic [2:0] root_count;
   logic [2:0] latest_tag;
   logic [8:0] latest;
 
   // Distinct roots in order
-  logic       distinct [5];
-  logic [2:0] position [5];
+  logic       distinct [CANDIDATES];
+  logic [2:0] position [CANDIDATES];
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
       distinct[k] = candidate_valid[k];
       for (int j = 0; j < k; j++) begin
         if (candidate_valid[j] && candidate_id[j] == candidate_id[k]) begin
@@ -485,13 +542,13 @@ module linker (
       end
     end
     position[0] = '0;
-    for (int k = 1; k < 5; k++) begin
+    for (int k = 1; k < CANDIDATES; k++) begin
       position[k] = position[k-1] + {2'd0, distinct[k-1]};
     end
-    root_count = position[4] + {2'd0, distinct[4]};
-    for (int n = 0; n < 5; n++) begin
+    root_count = position[CANDIDATES-1] + {2'd0, distinct[CANDIDATES-1]};
+    for (int n = 0; n < CANDIDATES; n++) begin
       root_id[n] = '0;
-      for (int k = n; k < 5; k++) begin
+      for (int k = n; k < CANDIDATES; k++) begin
         if (distinct[k] && position[k] == 3'(n)) begin
           root_id[n] = root_id[n] | candidate_id[k];
         end
@@ -501,18 +558,18 @@ module linker (
 
   // Newest last entry among the distinct roots. Candidates that tie carry the
   // same entry, so the newest ones are ORed together without a priority.
-  logic [2:0] candidate_age [5];
-  logic       newest [5];
+  logic [2:0] candidate_age [CANDIDATES];
+  logic       newest [CANDIDATES];
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
       candidate_age[k] = tag_age(revolution_tag, candidate_last_tag[k]);
     end
     latest_tag = '0;
     latest     = '0;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
       newest[k] = distinct[k];
-      for (int j = 0; j < 5; j++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
         if (j != k && distinct[j]
             && (candidate_age[j] < candidate_age[k]
                 || (candidate_last_tag[j] == candidate_last_tag[k] && candidate_last[j] > candidate_last[k]))) begin
@@ -528,7 +585,7 @@ module linker (
 
   // Registered decision
   logic [8:0] survivor;
-  logic [8:0] absorbed [4];
+  logic [8:0] absorbed [CANDIDATES-1];
   logic [2:0] merge_count;
   logic [2:0] merge_index;
   logic       table_full;
@@ -557,6 +614,9 @@ module linker (
   logic       release_now;
   logic [8:0] release_id;
   logic       release_room;
+  logic       retire_room;
+  logic       close_release;
+  logic       retire_now;
   logic       cache_push;
   logic       cache_pop;
   logic       quarantine_pop;
@@ -565,8 +625,10 @@ module linker (
   logic [8:0] alloc_id;
   logic       alloc_in_close_queue;
 
+  // A retired ID goes straight to the stack top, since no close read is pending for it
   assign release_room = (quarantine_level != 3'd4) || (cache_count != 3'd4);
-  assign cache_push   = release_now && (quarantine_level == 3'd4);
+  assign retire_room  = cache_count != 3'd4;
+  assign cache_push   = (close_release && quarantine_level == 3'd4) || retire_now;
 
   // Source of the next allocation
   always_comb begin
@@ -652,7 +714,8 @@ module linker (
   assign issue_kind    = control_issue ? control_kind : KIND_CLOSE;
   assign issue_target  = control_issue ? control_target : close_head;
   assign issue_source  = control_issue ? control_source : close_head;
-  assign issue_forward = control_issue && last_op_valid && (last_op_target == issue_target);
+  assign issue_forward = control_issue && control_kind != KIND_ALLOC && last_op_valid
+                      && (last_op_target == issue_target);
 
   // The survivor of the segment is the hazard ID, except a merge, which checks
   // its absorbed ID. The ID is registered for the step that uses it.
@@ -664,12 +727,12 @@ module linker (
     end else if (state == STATE_UPDATE && control_issue) begin
       hazard_id <= absorbed[0];
     end else if (merge_now) begin
-      hazard_id <= absorbed[merge_index[1:0] + 2'd1];
+      hazard_id <= absorbed[merge_index + 3'd1];
     end
   end
   assign hazard_forward = last_op_valid && (last_op_target == hazard_id);
 
-  linker_banks u_banks (
+  linker_banks #(.PAYLOAD(PAYLOAD)) u_banks (
     .clk           (clk),
     .rst_n         (rst_n),
     .issue_valid   (issue_valid),
@@ -677,20 +740,11 @@ module linker (
     .issue_target  (issue_target),
     .issue_source  (issue_source),
     .issue_forward (issue_forward),
+    .issue_slot    (queue_head_slot),
     .issue_tag     (revolution_tag),
-    .issue_x0      (head_x0),
-    .issue_y0      (head_y0),
-    .issue_m0      (head_m0),
-    .issue_mx      (head_mx),
-    .issue_my      (head_my),
-    .issue_mxx     (head_mxx),
-    .issue_myy     (head_myy),
-    .issue_mxy     (head_mxy),
-    .issue_peak    (head_peak),
-    .issue_count   (head_count),
-    .issue_sat     (head_sat),
-    .issue_ovf     (head_ovf),
-    .issue_join    (head_join),
+    .slot_payload  (slot_payload),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
     .query_a       (hazard_id),
     .busy_a        (busy_control),
     .query_b       (close_head),
@@ -749,23 +803,28 @@ module linker (
   logic loader_request;
   logic loader_early;
   logic port_urgent;
+  logic sweeper_ahead;
+
+  // The sweeper reads its next word ahead of the loader, so that the step of the
+  // next segment finds its word held and a close need not wait for the read
+  assign sweeper_ahead = sweeper_request && (sweeper == SWEEPER_FETCH);
 
   // The stack registers move only in cycles without a possible release, judged from
   // registers alone, to keep the controller's decision off this path
   logic release_possible;
 
   assign release_possible = (state == STATE_IDLE && window_count != 3'd0 && head_closes
-                             && release_room) || (sweeper == SWEEPER_RELEASE);
+                             && release_room) || (sweeper == SWEEPER_RELEASE && retire_room);
   assign fill_wanted    = fresh_next[9] && (memory_count != 10'd0) && memory_top_valid
                        && !release_possible && (cache_count <= 3'd1);
   assign fill_urgent    = fill_wanted && (cache_count == 3'd0) && (state == STATE_ALLOC);
   assign spill_wanted   = memory_top_valid && !release_possible && (cache_count == 3'd4);
-  assign spill_urgent   = spill_wanted && (quarantine_level == 3'd4);
+  assign spill_urgent   = spill_wanted && (quarantine_level == 3'd4 || sweeper == SWEEPER_RELEASE);
   assign sweeper_urgent = sweeper_request && (sweeps_owed != 3'd0)
                        && ((state == STATE_ALLOC) || (head_resolvable && head_closes)
                            || (!queue_empty && head_rev));
   assign loader_request = (loader == LOADER_READ) || load_take;
-  assign port_urgent    = fill_urgent || spill_urgent || sweeper_urgent;
+  assign port_urgent    = fill_urgent || spill_urgent || sweeper_urgent || sweeper_ahead;
 
   // The free stack takes the port only in cycles that the controller cannot
   // use, judged from registers, to keep the hazard check off the stack's path.
@@ -779,7 +838,7 @@ module linker (
                      && (spill_urgent || (!port_urgent && !loader_early));
   assign loader_link  = !control_link && !port_urgent && loader_request;
   assign sweeper_link = !control_link && sweeper_request && !fill_urgent && !spill_urgent
-                     && (sweeper_urgent || (!loader_request && !fill_wanted && !spill_wanted));
+                     && (sweeper_urgent || sweeper_ahead || (!loader_request && !fill_wanted && !spill_wanted));
   assign link_enable  = control_link || sweeper_link || loader_link || fill_issue || spill_issue;
   assign link_write   = control_link || spill_issue || (sweeper_link && sweeper_link_write);
 
@@ -849,13 +908,13 @@ module linker (
         fresh_next <= fresh_next + 10'd1;
       end
 
-      // Quarantine
-      if (release_now && quarantine_level == 3'd4) begin
+      // Quarantine, of closed IDs only
+      if (close_release && quarantine_level == 3'd4) begin
         for (int k = 0; k < 3; k++) begin
           quarantine[k] <= quarantine[k+1];
         end
         quarantine[3] <= release_id;
-      end else if (release_now) begin
+      end else if (close_release) begin
         quarantine[quarantine_level[1:0]] <= release_id;
         quarantine_level <= quarantine_level + 3'd1;
       end else if (alloc_now && quarantine_pop) begin
@@ -867,7 +926,7 @@ module linker (
 
       // Stack top in registers, top at entry 0
       if (cache_push) begin
-        cache[0] <= quarantine[0];
+        cache[0] <= retire_now ? sweep_pointer : quarantine[0];
         for (int k = 1; k < 4; k++) begin
           cache[k] <= cache[k-1];
         end
@@ -984,8 +1043,9 @@ module linker (
   // Sweeper: one link word per plain segment, retires absorbed IDs
   // --------------------------------------------------------------------------
   // The next word is read ahead and held. A held word can only change by a
-  // controller write, which makes the sweeper read it again. Words of IDs that
-  // were never allocated have never been written and are ignored.
+  // controller write, and the sweeper then holds the written word. A write
+  // while the read is in flight makes it read again. Words of IDs that were
+  // never allocated have never been written and are ignored.
   logic        sweep_first;
   logic        sweep_stale;
   logic [15:0] sweep_word;
@@ -1019,7 +1079,7 @@ module linker (
         sweeper_link_wdata   = {WORD_FREE, 14'd0};
       end
       SWEEPER_RELEASE: begin
-        sweep_finish = release_room;
+        sweep_finish = retire_room;
       end
       default: begin
       end
@@ -1035,7 +1095,9 @@ module linker (
       sweep_word    <= '0;
     end else begin
       sweep_first <= 1'b0;
-      if (sweep_first) begin
+      if (sweeper == SWEEPER_HOLD && sweep_written) begin
+        sweep_word <= control_link_wdata;
+      end else if (sweep_first) begin
         sweep_word <= link_word;
       end
       if (sweep_finish) begin
@@ -1056,8 +1118,10 @@ module linker (
           sweeper     <= SWEEPER_HOLD;
         end
         SWEEPER_HOLD: begin
-          if (sweep_stale || sweep_written) begin
+          if (sweep_stale) begin
             sweeper <= SWEEPER_FETCH;
+          end else if (sweep_written) begin
+            sweeper <= SWEEPER_HOLD;
           end else if (sweeps_owed != 3'd0 && retire_ripe) begin
             sweeper <= SWEEPER_FREE;
           end else if (sweeps_owed != 3'd0) begin
@@ -1092,10 +1156,32 @@ module linker (
   logic       segment_done;
   logic       sweep_due;
   logic       close_blocked;
+  logic       datapath_last;
+  logic       last_merge;
 
-  // Free-ID events wait for the sweeps owed by earlier segments. A close also waits
-  // for room in the close queue, and is dropped only once the token queue is full.
-  assign close_blocked = head_closes && ((sweeps_owed != 3'd0) || !release_room
+  // Each shift product takes two cycles of its multiplier, so a datapath
+  // operation is never requested in the cycle after another one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_last <= 1'b0;
+    end else begin
+      datapath_last <= control_issue;
+    end
+  end
+
+  assign last_merge  = merge_index + 3'd1 == merge_count;
+  assign queue_claim = control_issue && control_kind != KIND_MERGE;
+
+  // Free-ID events wait for the sweeps owed by earlier segments, except a step that
+  // ends in this cycle on a held word that releases nothing. A close also waits for
+  // room in the close queue, and is dropped only once the token queue is full.
+  // A write to the held word in this cycle only delays the step by a cycle, and a
+  // written word never retires, so the check leaves the write out.
+  logic sweeps_clear;
+  logic hold_ends;
+  assign hold_ends     = sweeper == SWEEPER_HOLD && sweeps_owed != 3'd0 && !sweep_stale && !retire_ripe;
+  assign sweeps_clear  = sweeps_owed == {2'd0, hold_ends};
+  assign close_blocked = head_closes && (!sweeps_clear || !release_room
                                          || (close_level == 3'd4 && !queue_full));
 
   always_comb begin
@@ -1130,28 +1216,29 @@ module linker (
         end else if (!queue_empty && head_rev) begin
           if (window_count == 3'd4 && more_entries) begin
             force_now = !close_blocked;
-          end else if (!more_entries && sweeps_owed == 3'd0) begin
+          end else if (!more_entries && sweeps_clear) begin
             swap_now  = 1'b1;
             queue_pop = 1'b1;
           end
         end else if (!queue_empty && window_complete && sweeps_owed < 3'd6) begin
           decide_now  = 1'b1;
           resolve_now = pass_head;
+          sweep_due   = root_count == 3'd0 && fresh_next[9];
         end
       end
 
       STATE_ALLOC: begin
-        // A pending sweep step can release an ID, which matters once the fresh IDs are gone
-        if (sweeps_owed == 3'd0 || !fresh_next[9]) begin
+        // The segment's own sweep step comes first, as it can release an ID, which
+        // matters once the fresh IDs are gone
+        if (sweeps_clear || !fresh_next[9]) begin
           if (free_count == 10'd0) begin
             alloc_drop_nofree = 1'b1;
             segment_done      = 1'b1;
-            sweep_due         = 1'b1;
           end else if (table_full) begin
             alloc_drop_table = 1'b1;
             segment_done     = 1'b1;
-            sweep_due        = 1'b1;
-          end else if (alloc_known && !alloc_in_close_queue) begin
+            sweep_due        = !fresh_next[9];
+          end else if (alloc_known && !alloc_in_close_queue && !datapath_last) begin
             alloc_now            = 1'b1;
             segment_done         = 1'b1;
             control_issue        = 1'b1;
@@ -1167,7 +1254,7 @@ module linker (
       end
 
       STATE_UPDATE: begin
-        if (!write_next && (hazard_forward || !busy_control)) begin
+        if (!write_next && !datapath_last && (hazard_forward || !busy_control)) begin
           control_issue = 1'b1;
           if (merge_count == 3'd0) begin
             store_step   = 1'b1;
@@ -1177,21 +1264,23 @@ module linker (
         end
       end
 
+      // The store fills the cycle that the spacing leaves between the update and
+      // its first merge, so the root word of the survivor precedes every absorbed link
+      STATE_STORE: begin
+        store_step = 1'b1;
+      end
+
       STATE_MERGE: begin
-        if (!write_next && !busy_control) begin
+        if (!write_next && !datapath_last && !busy_control) begin
           merge_now            = 1'b1;
           control_issue        = 1'b1;
           control_kind         = KIND_MERGE;
-          control_source       = absorbed[merge_index[1:0]];
+          control_source       = absorbed[merge_index];
           control_link         = 1'b1;
-          control_link_address = absorbed[merge_index[1:0]];
+          control_link_address = absorbed[merge_index];
           control_link_wdata   = {WORD_ABSORBED, 2'd0, revolution_tag, survivor};
+          segment_done         = last_merge;
         end
-      end
-
-      STATE_STORE: begin
-        store_step   = 1'b1;
-        segment_done = 1'b1;
       end
 
       default: begin
@@ -1217,17 +1306,10 @@ module linker (
   end
 
   // Release of a closed or retired ID
-  always_comb begin
-    release_now = 1'b0;
-    release_id  = window_root[0];
-    if ((resolve_now || force_now) && head_closes) begin
-      release_now = 1'b1;
-    end
-    if (sweeper == SWEEPER_RELEASE && sweep_finish) begin
-      release_now = 1'b1;
-      release_id  = sweep_pointer;
-    end
-  end
+  assign close_release = (resolve_now || force_now) && head_closes;
+  assign retire_now    = sweeper == SWEEPER_RELEASE && sweep_finish;
+  assign release_now   = close_release || retire_now;
+  assign release_id    = window_root[0];
 
   // --------------------------------------------------------------------------
   // Controller registers
@@ -1243,27 +1325,63 @@ module linker (
     bump = (event_now && value != 16'hffff) ? value + 16'd1 : value;
   endfunction
 
+  // A segment can overflow its window and its wrap entries at once
+  function automatic logic [15:0] bump_two(input logic [15:0] value, input logic first,
+                                           input logic second);
+    logic [16:0] sum;
+    sum      = {1'b0, value} + {16'd0, first} + {16'd0, second};
+    bump_two = sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
   logic [2:0] stored_tag;
   logic [8:0] stored_last;
   assign stored_tag  = table_full ? unstored_tag : revolution_tag;
   assign stored_last = table_full ? unstored_last : current_count[8:0];
 
-  // Window roots and last entries after this cycle's merge or store
-  logic [8:0] root_update     [4];
-  logic [2:0] last_tag_update [4];
-  logic [8:0] last_update     [4];
+  // Last entry of the survivor as its store set it, for the entries that a later merge renames
+  logic [2:0] survivor_last_tag;
+  logic [8:0] survivor_last;
+
+  // Window and wrap roots and last entries after this cycle's merge or store
+  logic [8:0] root_update          [4];
+  logic [2:0] last_tag_update      [4];
+  logic [8:0] last_update          [4];
+  logic [8:0] wrap_root_update     [2];
+  logic [2:0] wrap_last_tag_update [2];
+  logic [8:0] wrap_last_update     [2];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       root_update[w]     = window_root[w];
       last_tag_update[w] = window_last_tag[w];
       last_update[w]     = window_last[w];
-      if (merge_now && window_root[w] == absorbed[merge_index[1:0]]) begin
-        root_update[w] = survivor;
+      if (merge_now && window_root[w] == absorbed[merge_index]) begin
+        root_update[w]     = survivor;
+        last_tag_update[w] = survivor_last_tag;
+        last_update[w]     = survivor_last;
       end
       if (store_step && window_root[w] == survivor) begin
         last_tag_update[w] = stored_tag;
         last_update[w]     = stored_last;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      wrap_root_update[k]     = wrap_root[k];
+      wrap_last_tag_update[k] = wrap_last_tag[k];
+      wrap_last_update[k]     = wrap_last[k];
+      if (merge_now && wrap_root[k] == absorbed[merge_index]) begin
+        wrap_root_update[k]     = survivor;
+        wrap_last_tag_update[k] = survivor_last_tag;
+        wrap_last_update[k]     = survivor_last;
+      end
+      if (store_step && wrap_root[k] == survivor) begin
+        wrap_last_tag_update[k] = stored_tag;
+        wrap_last_update[k]     = stored_last;
+      end
+      if (wrap_store[k]) begin
+        wrap_root_update[k]     = store_entry[56:48];
+        wrap_last_tag_update[k] = revolution_tag;
+        wrap_last_update[k]     = current_count[8:0];
       end
     end
   end
@@ -1292,7 +1410,9 @@ module linker (
         window_root[w]     <= '0;
         window_last_tag[w] <= '0;
         window_last[w]     <= '0;
-        absorbed[w]        <= '0;
+      end
+      for (int k = 0; k < CANDIDATES - 1; k++) begin
+        absorbed[k] <= '0;
       end
       join_valid      <= 1'b0;
       join_id         <= '0;
@@ -1304,6 +1424,17 @@ module linker (
       table_full      <= 1'b0;
       unstored_tag    <= '0;
       unstored_last   <= '0;
+      survivor_last_tag <= '0;
+      survivor_last     <= '0;
+      for (int k = 0; k < 3; k++) begin
+        wrap_valid[k] <= 1'b0;
+        wrap_start[k] <= '0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        wrap_root[k]     <= '0;
+        wrap_last_tag[k] <= '0;
+        wrap_last[k]     <= '0;
+      end
       last_op_valid   <= 1'b0;
       last_op_target  <= '0;
       for (int k = 0; k < 4; k++) begin
@@ -1329,7 +1460,8 @@ module linker (
       drop_nofree_count <= bump(drop_nofree_count, alloc_drop_nofree);
       drop_table_count  <= bump(drop_table_count, alloc_drop_table || (store_step && table_full));
       drop_close_count  <= bump(drop_close_count, close_push && close_level == 3'd4);
-      drop_seam_count   <= bump(drop_seam_count, force_now || (decide_now && overflow));
+      drop_seam_count   <= bump_two(drop_seam_count, force_now || (decide_now && overflow),
+                                    decide_now && wrap_overflow);
       if (seg_valid && !rev_pending && !rev_valid && !queue_full) begin
         segment_count <= segment_count + 32'd1;
       end
@@ -1347,7 +1479,7 @@ module linker (
         STATE_IDLE: begin
           if (decide_now) begin
             survivor <= root_id[0];
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < CANDIDATES - 1; k++) begin
               absorbed[k] <= root_id[k+1];
             end
             merge_count   <= (root_count == 3'd0) ? 3'd0 : root_count - 3'd1;
@@ -1392,22 +1524,22 @@ module linker (
             if (merge_count == 3'd0) begin
               state <= STATE_IDLE;
             end else begin
-              state <= STATE_MERGE;
-            end
-          end
-        end
-
-        STATE_MERGE: begin
-          if (merge_now) begin
-            merge_index <= merge_index + 3'd1;
-            if (merge_index + 3'd1 == merge_count) begin
               state <= STATE_STORE;
             end
           end
         end
 
         STATE_STORE: begin
-          state <= STATE_IDLE;
+          state <= STATE_MERGE;
+        end
+
+        STATE_MERGE: begin
+          if (merge_now) begin
+            merge_index <= merge_index + 3'd1;
+            if (last_merge) begin
+              state <= STATE_IDLE;
+            end
+          end
         end
 
         default: begin
@@ -1415,8 +1547,25 @@ module linker (
         end
       endcase
 
+      // Wrap entries
+      for (int k = 0; k < 3; k++) begin
+        if (swap_now) begin
+          wrap_valid[k] <= 1'b0;
+        end else if (wrap_store[k]) begin
+          wrap_valid[k] <= 1'b1;
+          wrap_start[k] <= head_start;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        wrap_root[k]     <= wrap_root_update[k];
+        wrap_last_tag[k] <= wrap_last_tag_update[k];
+        wrap_last[k]     <= wrap_last_update[k];
+      end
+
       // Store under the survivor
       if (store_step) begin
+        survivor_last_tag <= stored_tag;
+        survivor_last     <= stored_last;
         if (!table_full) begin
           current_count <= current_count + 10'd1;
         end

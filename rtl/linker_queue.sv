@@ -1,90 +1,121 @@
 // ----------------------------------------------------------------------------
-// linker_queue.sv : four-entry token queue of the track linker
+// linker_queue.sv : token queue of the track linker
 // ----------------------------------------------------------------------------
 module linker_queue #(
-  parameter int WIDTH = 339
+  parameter int CONTROL = 50,
+  parameter int PAYLOAD = 290
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic [WIDTH-1:0] head,
-  output logic [WIDTH-1:0] second,
-  output logic             empty,
-  output logic             several,
-  output logic             full
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               push,
+  input  logic [CONTROL-1:0] push_control,
+  input  logic [PAYLOAD-1:0] push_payload,
+  input  logic               pop,
+  input  logic               claim,
+  input  logic               release_valid,
+  input  logic [1:0]         release_slot,
+
+  output logic [CONTROL-1:0] head,
+  output logic [1:0]         head_slot,
+  output logic [CONTROL-1:0] second,
+  output logic               empty,
+  output logic               several,
+  output logic               full,
+  output logic [PAYLOAD-1:0] slot_payload [4]
 );
 
-  logic [WIDTH-1:0] slot [4];
-  logic [1:0]       read_pointer;
-  logic [1:0]       write_pointer;
-  logic [2:0]       level;
+  // --------------------------------------------------------------------------
+  // Angles and flags, a shift register with the head in entry 0
+  // --------------------------------------------------------------------------
+  logic [CONTROL-1:0] entry_control [4];
+  logic [1:0]         entry_slot    [4];
+  logic [2:0]         level;
+  logic [1:0]         write_slot;
+  logic               push_taken;
+  logic               pop_taken;
+  logic [1:0]         push_position;
 
-  // Copies of the read pointer, one per 64 bits of the head and one for the
-  // token behind it, kept through synthesis. One pointer for all the head and
-  // second multiplexers was buffered into a long chain.
-  localparam int COPIES = (WIDTH + 63) / 64;
+  assign push_taken    = push && !full;
+  assign pop_taken     = pop && !empty;
+  assign push_position = 2'(level - {2'd0, pop_taken});
 
-  logic [1:0] head_pointer [COPIES];
-  logic [1:0] second_pointer;
-
-  for (genvar c = 0; c < COPIES; c++) begin : g_head
-    localparam int LOW  = 64 * c;
-    localparam int HIGH = (64 * c + 63 < WIDTH) ? 64 * c + 63 : WIDTH - 1;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head_pointer[c] <= '0;
-      end else if (pop && !empty) begin
-        head_pointer[c] <= head_pointer[c] + 2'd1;
-      end
-    end
-
-    assign head[HIGH:LOW] = slot[head_pointer[c]][HIGH:LOW];
-  end
-
-  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_pointer <= 2'd1;
-    end else if (pop && !empty) begin
-      second_pointer <= second_pointer + 2'd1;
+      level <= '0;
+      for (int k = 0; k < 4; k++) begin
+        entry_control[k] <= '0;
+        entry_slot[k]    <= '0;
+      end
+    end else begin
+      if (pop_taken) begin
+        for (int k = 0; k < 3; k++) begin
+          entry_control[k] <= entry_control[k+1];
+          entry_slot[k]    <= entry_slot[k+1];
+        end
+      end
+      if (push_taken) begin
+        entry_control[push_position] <= push_control;
+        entry_slot[push_position]    <= write_slot;
+      end
+      level <= level + {2'd0, push_taken} - {2'd0, pop_taken};
     end
   end
 
-  assign second = slot[second_pointer];
-  assign empty   = (level == 3'd0);
-  assign full    = (level == 3'd4);
-  assign several = (level > 3'd1);
+  assign head      = entry_control[0];
+  assign head_slot = entry_slot[0];
+  assign second    = entry_control[1];
+  assign empty     = (level == 3'd0);
+  assign several   = (level > 3'd1);
+
+  // --------------------------------------------------------------------------
+  // Payload slots
+  // --------------------------------------------------------------------------
+  // A slot is taken from its push until its token has left the queue and,
+  // for a segment with a bank operation, until that operation has read it.
+  logic [3:0] queued;
+  logic [3:0] claimed;
+
+  assign full = queued[write_slot] || claimed[write_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued     <= '0;
+      claimed    <= '0;
+      write_slot <= '0;
+    end else begin
+      if (push_taken) begin
+        queued[write_slot] <= 1'b1;
+        write_slot         <= write_slot + 2'd1;
+      end
+      if (pop_taken) begin
+        queued[entry_slot[0]] <= 1'b0;
+      end
+      if (claim) begin
+        claimed[entry_slot[0]] <= 1'b1;
+      end
+      if (release_valid) begin
+        claimed[release_slot] <= 1'b0;
+      end
+    end
+  end
 
   // The free slot at the write pointer takes the input in every cycle, so the
   // write enables depend on the queue's own registers and not on the push.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        slot[i] <= '0;
-      end
-    end else if (!full) begin
-      slot[write_pointer] <= push_data;
-    end
-  end
+  logic [PAYLOAD-1:0] payload [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      level         <= '0;
-    end else begin
-      if (push && !full) begin
-        write_pointer <= write_pointer + 2'd1;
+      for (int k = 0; k < 4; k++) begin
+        payload[k] <= '0;
       end
-      if (pop && !empty) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      level <= level + {2'b00, push && !full} - {2'b00, pop && !empty};
+    end else if (!full) begin
+      payload[write_slot] <= push_payload;
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    assign slot_payload[k] = payload[k];
   end
 
 endmodule

@@ -174,7 +174,7 @@ def case_join_close():
     tokens = [segment(0, 900, 0, 0), segment(1000, 1005, 500, 0), index()]
     tokens += fill + [segment(1000, 1100, 502, 6), segment(1101, 1200, 560, 6, join=1, gap=4),
                       index(), segment(1201, 1300, 620, 12, join=1), index(), index(), index()]
-    tokens += [segment(0, 900, 0, 30), segment(8100, 8105, 900, 30), index()]
+    tokens += [segment(0, 900, 0, 30, gap=3000), segment(8100, 8105, 900, 30), index()]
     tokens += [segment(k + 10, k + 10, k, 36, gap=8) for k in range(512)]
     tokens += [segment(8101, 8191, 902, 36), index(gap=0),
                       segment(0, 5, 950, 36, join=1, gap=0)]
@@ -195,9 +195,10 @@ def case_sweep_opens():
     tokens = []
     for pair in range(16):
         offset = 7 * (pair % 3)
-        tokens += [segment(100 * j + offset, 100 * j + offset + 5, j, pair, gap=6) for j in range(64)]
+        tokens += [segment(100 * j + offset, 100 * j + offset + 5, j, pair, gap=(1500 if j == 0 else 10))
+                   for j in range(64)]
         tokens.append(index())
-        tokens += [segment(200 * i + offset, 200 * i + offset + 105, 2 * i, pair, gap=6)
+        tokens += [segment(200 * i + offset, 200 * i + offset + 105, 2 * i, pair, gap=10)
                    for i in range(32)]
         tokens += [index(), index()]
     return 4 * SAMPLE, finish(tokens)
@@ -207,10 +208,10 @@ def case_retire_ready():
     # Every ID is used, ID 7 is absorbed and retires while five closed IDs wait for a
     # finisher that is not ready, so the allocation after it must not take a closed ID
     tokens = [segment(64 + 15 * k, 65 + 15 * k, k, 0, gap=12) for k in range(512)] + [index()]
-    tokens += [segment(154, 170, 6, 6)] + [index(), index()]
+    tokens += [segment(154, 170, 6, 6, gap=40)] + [index(), index(gap=3000)]
     tokens += [segment(100 + 20 * k, 101 + 20 * k, k, 20) for k in range(5)] + [index()]
     tokens += [ready(0, gap=40)]
-    tokens += [segment(5000 + 10 * k, 5001 + 10 * k, k, 30, gap=3) for k in range(8)]
+    tokens += [segment(5000 + 10 * k, 5001 + 10 * k, k, 30, gap=(20 if k == 1 else 3)) for k in range(8)]
     tokens += [ready(1, gap=40), index()]
     return 0, finish(tokens)
 
@@ -219,7 +220,7 @@ def case_tag_index():
     # The first part of a run cut at the index is followed at once by the index token, so
     # its write must carry the tag of its own revolution
     tokens = [segment(8180, 8185, 0, 0), index(), segment(8182, 8191, 2, 6, gap=40), index(gap=0),
-              segment(0, 5, 4, 6, join=1, gap=0), index(gap=0), segment(8183, 8191, 6, 12, gap=0),
+              segment(0, 5, 4, 6, join=1, gap=0), index(gap=40), segment(8183, 8191, 6, 12, gap=40),
               index(gap=0), segment(0, 3, 8, 12, join=1, gap=0)]
     return 4 * SAMPLE, finish(tokens)
 
@@ -270,7 +271,7 @@ def case_r8_particles():
 def case_r8_dense():
     tokens = [segment(4100 + 26 * k, 4115 + 26 * k, k, k, gap=12) for k in range(150)]
     tokens += [index()]
-    tokens += [segment(10 * k, 10 * k + 3, 3 * k, k, gap=12) for k in range(820)]
+    tokens += [segment(10 * k, min(10 * k + 3, 8191), 3 * k, k, gap=12) for k in range(820)]
     tokens += [index()]
     tokens += [segment(20 * k, 20 * k + 2, k, 7 * k, gap=12) for k in range(100)]
     return 1 * SAMPLE, finish(tokens)
@@ -471,8 +472,8 @@ CASES = {
     'retire_ready': case_retire_ready,
     'tag_index': case_tag_index,
     'rate_cut': lambda: case_rate_cut(5),
-    'rate_continue_close': lambda: case_rate_continue_close(3),
-    'rate_merge_close': lambda: case_rate_merge_close(4),
+    'rate_continue_close': lambda: case_rate_continue_close(6),
+    'rate_merge_close': lambda: case_rate_merge_close(9),
 }
 
 # Rate sweeps, written only when named on the command line
@@ -526,6 +527,7 @@ def check_order(name, tokens):
             last_end = -1
         elif token['kind'] == 'seg':
             assert token['start'] > last_end and token['end'] >= token['start'], name
+            assert token['end'] < REVOLUTION, name
             last_end = token['end']
 
 

@@ -118,13 +118,8 @@ module linker_tb;
       holds += int'((dut.state == dut.STATE_UPDATE || dut.state == dut.STATE_MERGE) && !dut.control_issue);
       merges += int'(dut.merge_now);
       retires += int'(dut.sweeper == dut.SWEEPER_RELEASE && dut.sweep_finish);
-      for (int age = 3; age <= 8; age++) begin
-        if (dut.u_banks.stage_valid[age] && dut.u_banks.stage_valid[2] && dut.u_banks.stage_kind[2] != 2'd3
-            && dut.u_banks.stage_kind[age] != 2'd3 && dut.u_banks.stage_target[age] == dut.u_banks.stage_target[2]) begin
-          anchor_forwards++;
-          break;
-        end
-      end
+      anchor_forwards += int'(dut.u_banks.stage_valid[2] && dut.u_banks.stage_kind[2] != 2'd3
+                              && dut.u_banks.stage_forward[2]);
     end
   end
 

@@ -7,7 +7,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/unit/linker}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CASES=${CASES:-"basic r1_disc r1_arms r1_chord r4_alternate r4_merge_survivor r4_hold join murphi seam saturate retire burst loader_race unstored_close r8_particles r8_dense random1 random2 random3 stack rate_continue rate_mixed rate_open_close rate_merge_chain"}
+CASES=${CASES:-"basic r1_disc r1_arms r1_chord r4_alternate r4_merge_survivor r4_hold join murphi seam s4_mirror saturate retire burst loader_race unstored_close join_close merge_hold_join sweep_opens retire_ready tag_index r8_particles r8_dense random1 random2 random3 stack rate_continue rate_mixed rate_open_close rate_merge_chain rate_cut rate_continue_close rate_merge_close"}
 
 # Build
 mkdir -p "$BUILD"
@@ -16,6 +16,8 @@ verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
   --top-module linker_tb -Mdir "$BUILD" -o linker_tb \
   "$ROOT/tests/unit/linker/linker_tb.sv" \
   "$ROOT/rtl/linker.sv" "$ROOT/rtl/linker_banks.sv" "$ROOT/rtl/linker_queue.sv" \
+  "$ROOT/rtl/linker_slice_square.sv" "$ROOT/rtl/linker_slice_first.sv" "$ROOT/rtl/linker_slice_cross.sv" \
+  "$ROOT/rtl/linker_slice_zero.sv" \
   "$ROOT/rtl/sram_sp_512x64.sv" "$ROOT/rtl/sram_sp_512x16.sv" \
   "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$BUILD/build.log" 2>&1 \
