@@ -755,19 +755,23 @@ module linker (
     .close_data    (close_data)
   );
 
-  // A record is offered straight from the read register and held only while the
-  // finisher waits. The next close read starts without waiting for room. A record
-  // that arrives while another is still held is discarded and read again, which is
-  // safe because the ID stays in the close queue until its record is taken in.
+  // A record is offered straight from the read register and held, in two output
+  // registers, only while the finisher waits. The next close read starts without
+  // waiting for room. A record that arrives while both are full is discarded and
+  // read again, which is safe because the ID stays in the close queue until its
+  // record is taken in.
   logic         hold_valid;
   logic [8:0]   hold_id;
   logic [319:0] hold_obj;
+  logic         spare_valid;
+  logic [8:0]   spare_id;
+  logic [319:0] spare_obj;
   logic         close_accept;
 
   assign cls_valid    = hold_valid || close_valid;
   assign cls_id       = hold_valid ? hold_id : close_id;
   assign cls_obj      = hold_valid ? hold_obj : close_data;
-  assign close_accept = close_valid && (!hold_valid || cls_ready);
+  assign close_accept = close_valid && (!spare_valid || cls_ready);
   assign close_head   = close_queue[close_read_pointer + {1'b0, close_accept}];
   assign close_issue  = !control_issue && (close_level > {2'd0, close_accept})
                      && (close_inflight == {1'b0, close_valid}) && !busy_close
@@ -1447,6 +1451,9 @@ module linker (
       hold_valid          <= 1'b0;
       hold_id             <= '0;
       hold_obj            <= '0;
+      spare_valid         <= 1'b0;
+      spare_id            <= '0;
+      spare_obj           <= '0;
       drop_queue_count    <= '0;
       drop_nofree_count   <= '0;
       drop_table_count    <= '0;
@@ -1620,12 +1627,22 @@ module linker (
       end
       close_inflight <= close_inflight + {1'b0, close_issue} - {1'b0, close_valid};
       close_level <= close_level + {2'd0, close_push && close_level != 3'd4} - {2'd0, close_accept};
-      if (close_accept && (hold_valid || !cls_ready)) begin
+      // Output registers, the first one offered
+      if (cls_ready && hold_valid) begin
+        hold_valid  <= spare_valid || close_accept;
+        hold_id     <= spare_valid ? spare_id : close_id;
+        hold_obj    <= spare_valid ? spare_obj : close_data;
+        spare_valid <= spare_valid && close_accept;
+        spare_id    <= close_id;
+        spare_obj   <= close_data;
+      end else if (close_accept && !cls_ready && !hold_valid) begin
         hold_valid <= 1'b1;
         hold_id    <= close_id;
         hold_obj   <= close_data;
-      end else if (cls_ready) begin
-        hold_valid <= 1'b0;
+      end else if (close_accept && !cls_ready) begin
+        spare_valid <= 1'b1;
+        spare_id    <= close_id;
+        spare_obj   <= close_data;
       end
     end
   end

@@ -35,10 +35,10 @@ module linker_banks #(
   localparam logic [1:0] KIND_MERGE  = 2'd2;
   localparam logic [1:0] KIND_CLOSE  = 2'd3;
 
-  localparam int WRITE_AGE = 7;
+  localparam int WRITE_AGE = 9;
 
   // --------------------------------------------------------------------------
-  // Operation pipeline, ages 0 to 7
+  // Operation pipeline, ages 0 to 9
   // --------------------------------------------------------------------------
   logic       stage_valid   [0:WRITE_AGE];
   logic [1:0] stage_kind    [0:WRITE_AGE];
@@ -51,9 +51,9 @@ module linker_banks #(
   assign datapath_0 = stage_valid[0] && stage_kind[0] != KIND_CLOSE;
 
   // A forwarded operation supersedes older writes of its target
-  logic cancel [1:6];
+  logic cancel [1:WRITE_AGE-1];
   always_comb begin
-    for (int age = 1; age <= 6; age++) begin
+    for (int age = 1; age < WRITE_AGE; age++) begin
       cancel[age] = datapath_0 && stage_forward[0] && stage_target[age] == stage_target[0]
                  && stage_kind[age] != KIND_CLOSE;
     end
@@ -98,7 +98,7 @@ module linker_banks #(
   always_comb begin
     busy_a = datapath_0 && stage_target[0] == query_a;
     busy_b = datapath_0 && stage_target[0] == query_b;
-    for (int age = 1; age <= 6; age++) begin
+    for (int age = 1; age < WRITE_AGE; age++) begin
       if (stage_valid[age] && stage_kind[age] != KIND_CLOSE) begin
         if (stage_target[age] == query_a) begin
           busy_a = 1'b1;
@@ -110,7 +110,7 @@ module linker_banks #(
     end
   end
 
-  assign write_next = stage_valid[6] && stage_write[6] && !cancel[6];
+  assign write_next = stage_valid[WRITE_AGE-1] && stage_write[WRITE_AGE-1] && !cancel[WRITE_AGE-1];
 
   // The payload slot is free once the operation has read it
   assign release_valid = stage_valid[2] && (stage_kind[2] == KIND_ALLOC || stage_kind[2] == KIND_UPDATE);
@@ -130,7 +130,7 @@ module linker_banks #(
   logic         merge_copy [5];
 
   assign access_enable_next  = write_next || (issue_valid && issue_kind != KIND_ALLOC);
-  assign access_address_next = write_next ? stage_target[6]
+  assign access_address_next = write_next ? stage_target[WRITE_AGE-1]
                              : (issue_kind == KIND_UPDATE ? issue_target : issue_source);
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
@@ -369,7 +369,7 @@ module linker_banks #(
   assign hit[3] = 1'b0;
 
   // The ovf bit written and read back also holds the hits of slices 0 and 1,
-  // which are registered with their results at age 6
+  // which are registered with their results at age 8
   always_comb begin
     for (int b = 0; b < 5; b++) begin
       bank_wdata[b] = result_word[b];

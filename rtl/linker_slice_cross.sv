@@ -32,16 +32,16 @@ module linker_slice_cross (
   localparam logic [1:0] KIND_MERGE  = 2'd2;
 
   // --------------------------------------------------------------------------
-  // Operation, ages 0 to 6
+  // Operation, ages 0 to 8
   // --------------------------------------------------------------------------
-  logic       stage_valid   [0:6];
-  logic [1:0] stage_kind    [0:6];
-  logic       stage_forward [0:6];
+  logic       stage_valid   [0:8];
+  logic [1:0] stage_kind    [0:8];
+  logic       stage_forward [0:8];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= 6; age++) begin
+      for (int age = 0; age <= 8; age++) begin
         stage_valid[age]   <= 1'b0;
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
@@ -50,7 +50,7 @@ module linker_slice_cross (
       stage_valid[0]   <= request_valid;
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
-      for (int age = 1; age <= 6; age++) begin
+      for (int age = 1; age <= 8; age++) begin
         stage_valid[age]   <= stage_valid[age-1];
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
@@ -59,13 +59,12 @@ module linker_slice_cross (
   end
 
   // --------------------------------------------------------------------------
-  // Age 2: base and small fields
+  // Age 2: source, old value and small fields
   // --------------------------------------------------------------------------
   logic               merge_2;
   logic               fold_2;
   logic signed [44:0] read_mxy;
   logic [11:0]        read_peak;
-  logic signed [45:0] base_2;
   logic [11:0]        source_peak;
   logic [15:0]        fields_2;
 
@@ -73,7 +72,6 @@ module linker_slice_cross (
   assign fold_2      = stage_kind[2] == KIND_UPDATE && !stage_forward[2];
   assign read_mxy    = read_word[44:0];
   assign read_peak   = read_word[56:45];
-  assign base_2      = 46'(merge_2 ? read_mxy : segment_mxy) + 46'(fold_2 ? read_mxy : 45'sd0);
   assign source_peak = merge_2 ? read_peak : segment_peak;
 
   // Flags in bank order: cut, merged, ovf, sat
@@ -81,117 +79,144 @@ module linker_slice_cross (
     fields_2[11:0] = (fold_2 && read_peak > source_peak) ? read_peak : source_peak;
     fields_2[12]   = (merge_2 ? read_word[57] : segment_sat) || (fold_2 && read_word[57]);
     fields_2[13]   = (merge_2 ? read_word[58] : segment_ovf) || (fold_2 && read_word[58])
-                 || clamped_x || clamped_y;
+                  || clamped_x || clamped_y;
     fields_2[14]   = fold_2 && read_word[59];
     fields_2[15]   = (merge_2 ? read_word[60] : segment_join) || (fold_2 && read_word[60]);
   end
 
-  // --------------------------------------------------------------------------
-  // Ages 3 and 4: dx times my, by bytes
-  // --------------------------------------------------------------------------
-  logic signed [37:0] my_3;
-  logic signed [15:0] dx_3;
-  logic signed [15:0] dy_3;
-  logic signed [45:0] base_3;
-  logic signed [37:0] my_4;
-  logic signed [7:0]  dx_high_4;
-  logic signed [15:0] dy_4;
-  logic signed [47:0] sum_4;
-  logic signed [54:0] sum_5;
-  logic signed [15:0] dy_5;
-  logic signed [56:0] sum_6;
-  logic signed [42:0] shifted_6;
-  logic signed [7:0]  dy_high_6;
-  logic [15:0]        fields [3:6];
-
-  logic signed [46:0] low_product_3;
-  logic signed [45:0] high_product_4;
-  logic signed [51:0] low_product_5;
-  logic signed [50:0] high_product_6;
-  logic signed [44:0] old_5;
-
-  assign low_product_3  = my_3 * $signed({1'b0, dx_3[7:0]});
-  assign high_product_4 = my_4 * dx_high_4;
-  assign low_product_5  = shifted_x * $signed({1'b0, dy_5[7:0]});
-  assign high_product_6 = shifted_6 * dy_high_6;
-  assign old_5          = stage_forward[5] ? $signed(result_word[44:0]) : 45'sd0;
+  logic signed [44:0] source_carry [3:7];
+  logic signed [44:0] old_carry    [3:7];
+  logic [15:0]        fields       [3:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      my_3      <= '0;
-      dx_3      <= '0;
-      dy_3      <= '0;
-      base_3    <= '0;
-      my_4      <= '0;
-      dx_high_4 <= '0;
-      dy_4      <= '0;
-      sum_4     <= '0;
-      sum_5     <= '0;
-      dy_5      <= '0;
-      sum_6     <= '0;
-      shifted_6 <= '0;
-      dy_high_6 <= '0;
-      for (int age = 3; age <= 6; age++) begin
+      for (int age = 3; age <= 7; age++) begin
+        source_carry[age] <= '0;
+        old_carry[age]    <= '0;
+      end
+      for (int age = 3; age <= 8; age++) begin
         fields[age] <= '0;
       end
     end else begin
-      my_3      <= source_my;
-      dx_3      <= offset_x;
-      dy_3      <= offset_y;
-      base_3    <= base_2;
-      fields[3]  <= fields_2;
-      my_4      <= my_3;
-      dx_high_4 <= dx_3[15:8];
-      dy_4      <= dy_3;
-      sum_4     <= 48'(base_3) + 48'(low_product_3);
-      fields[4]  <= fields[3];
-      sum_5     <= 55'(sum_4) + 55'($signed({high_product_4, 8'd0}));
-      dy_5      <= dy_4;
-      fields[5]  <= fields[4];
-      sum_6     <= 57'(sum_5) + 57'(old_5) + 57'(low_product_5);
-      shifted_6 <= shifted_x;
-      dy_high_6 <= dy_5[15:8];
-      fields[6]  <= fields[5];
+      source_carry[3] <= merge_2 ? read_mxy : segment_mxy;
+      old_carry[3]    <= fold_2 ? read_mxy : 45'sd0;
+      fields[3]       <= fields_2;
+      for (int age = 4; age <= 7; age++) begin
+        source_carry[age] <= source_carry[age-1];
+        old_carry[age]    <= old_carry[age-1];
+      end
+      for (int age = 4; age <= 8; age++) begin
+        fields[age] <= fields[age-1];
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Age 6: saturation, flags with the old value and result register
+  // Ages 3 and 4: dx times my, ages 5 and 6: dy times mx + m0 dx, a byte a cycle
+  // --------------------------------------------------------------------------
+  logic signed [37:0] my_held;
+  logic signed [15:0] dx_held;
+  logic signed [15:0] dy_held;
+  logic signed [15:0] dy_second;
+  logic signed [8:0]  digit_1;
+  logic signed [46:0] product_1;
+  logic signed [54:0] shifted_1;
+  logic signed [54:0] cross_acc;
+  logic signed [54:0] cross_next;
+  logic signed [54:0] cross_carry [5:7];
+  logic signed [8:0]  digit_2;
+  logic signed [51:0] product_2;
+  logic signed [51:0] low_2;
+  logic signed [51:0] high_2;
+
+  assign digit_1    = stage_valid[4] ? 9'($signed(dx_held[15:8])) : $signed({1'b0, dx_held[7:0]});
+  assign product_1  = my_held * digit_1;
+  assign shifted_1  = stage_valid[4] ? 55'($signed({product_1, 8'd0})) : 55'(product_1);
+  assign cross_next = (stage_valid[4] ? cross_acc : 55'sd0) + shifted_1;
+  assign digit_2    = stage_valid[6] ? 9'($signed(dy_second[15:8])) : $signed({1'b0, dy_second[7:0]});
+  assign product_2  = shifted_x * digit_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      my_held   <= '0;
+      dx_held   <= '0;
+      dy_held   <= '0;
+      dy_second <= '0;
+      cross_acc <= '0;
+      low_2     <= '0;
+      high_2    <= '0;
+      for (int age = 5; age <= 7; age++) begin
+        cross_carry[age] <= '0;
+      end
+    end else begin
+      if (stage_valid[2]) begin
+        my_held <= source_my;
+        dx_held <= offset_x;
+        dy_held <= offset_y;
+      end
+      if (stage_valid[3] || stage_valid[4]) begin
+        cross_acc <= cross_next;
+      end
+      if (stage_valid[4]) begin
+        dy_second <= dy_held;
+      end
+      if (stage_valid[5]) begin
+        low_2 <= product_2;
+      end
+      if (stage_valid[6]) begin
+        high_2 <= product_2;
+      end
+      cross_carry[5] <= cross_next;
+      cross_carry[6] <= cross_carry[5];
+      cross_carry[7] <= cross_carry[6];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age 7: exact sum, age 8: saturation, flags and result register
   // --------------------------------------------------------------------------
   // The ovf bit collects the saturation hits of slices 2 and 4, registered at
-  // age 5, and of the old value, whose slice 0 and 1 hits are still held
-  logic signed [59:0] total_6;
-  logic               over_6;
-  logic               forward_6;
-  logic [11:0]        peak_6;
-  logic [3:0]         flags_6;
+  // age 7, and of the old value, whose slice 0 and 1 hits are still held
+  logic signed [44:0] old_7;
+  logic signed [60:0] total_7;
+  logic signed [60:0] total_8;
+  logic               over_8;
+  logic               forward_8;
+  logic [11:0]        peak_8;
+  logic [3:0]         flags_8;
 
-  assign total_6   = 60'(sum_6) + 60'($signed({high_product_6, 8'd0}));
-  assign over_6    = total_6[59:44] != {16{total_6[59]}};
-  assign forward_6 = stage_forward[6];
+  assign old_7     = stage_forward[7] ? $signed(result_word[44:0]) : old_carry[7];
+  assign total_7   = 61'(source_carry[7]) + 61'(old_7) + 61'(cross_carry[7]) + 61'(low_2)
+                   + 61'($signed({high_2, 8'd0}));
+  assign over_8    = total_8[60:44] != {17{total_8[60]}};
+  assign forward_8 = stage_forward[8];
 
   always_comb begin
-    peak_6     = fields[6][11:0];
-    flags_6    = fields[6][15:12];
-    flags_6[1] = flags_6[1] || over_6 || hit_early;
-    flags_6[2] = flags_6[2] || stage_kind[6] == KIND_MERGE;
-    if (forward_6) begin
-      peak_6     = (result_word[56:45] > peak_6) ? result_word[56:45] : peak_6;
-      flags_6[0] = flags_6[0] || result_word[57];
-      flags_6[1] = flags_6[1] || result_word[58] || hit_late;
-      flags_6[2] = flags_6[2] || result_word[59];
-      flags_6[3] = flags_6[3] || result_word[60];
+    peak_8     = fields[8][11:0];
+    flags_8    = fields[8][15:12];
+    flags_8[1] = flags_8[1] || over_8 || hit_early;
+    flags_8[2] = flags_8[2] || stage_kind[8] == KIND_MERGE;
+    if (forward_8) begin
+      peak_8     = (result_word[56:45] > peak_8) ? result_word[56:45] : peak_8;
+      flags_8[0] = flags_8[0] || result_word[57];
+      flags_8[1] = flags_8[1] || result_word[58] || hit_late;
+      flags_8[2] = flags_8[2] || result_word[59];
+      flags_8[3] = flags_8[3] || result_word[60];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      total_8     <= '0;
       result_word <= '0;
-    end else if (stage_valid[6]) begin
-      result_word[44:0]  <= over_6 ? {total_6[59], {44{!total_6[59]}}} : total_6[44:0];
-      result_word[56:45] <= peak_6;
-      result_word[60:57] <= flags_6;
-      result_word[63:61] <= '0;
+    end else begin
+      total_8 <= total_7;
+      if (stage_valid[8]) begin
+        result_word[44:0]  <= over_8 ? {total_8[60], {44{!total_8[60]}}} : total_8[44:0];
+        result_word[56:45] <= peak_8;
+        result_word[60:57] <= flags_8;
+        result_word[63:61] <= '0;
+      end
     end
   end
 

@@ -24,17 +24,17 @@ module linker_slice_first (
   localparam logic [1:0] KIND_MERGE  = 2'd2;
 
   // --------------------------------------------------------------------------
-  // Operation and its tag, ages 0 to 5
+  // Operation and its tag, ages 0 to 7
   // --------------------------------------------------------------------------
-  logic       stage_valid   [0:5];
-  logic [1:0] stage_kind    [0:5];
-  logic       stage_forward [0:5];
-  logic [2:0] stage_tag     [0:5];
+  logic       stage_valid   [0:7];
+  logic [1:0] stage_kind    [0:7];
+  logic       stage_forward [0:7];
+  logic [2:0] stage_tag     [0:7];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= 5; age++) begin
+      for (int age = 0; age <= 7; age++) begin
         stage_valid[age]   <= 1'b0;
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
@@ -45,7 +45,7 @@ module linker_slice_first (
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
       stage_tag[0]     <= request_tag;
-      for (int age = 1; age <= 5; age++) begin
+      for (int age = 1; age <= 7; age++) begin
         stage_valid[age]   <= stage_valid[age-1];
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
@@ -78,7 +78,7 @@ module linker_slice_first (
   assign base_count_2 = {1'b0, merge_2 ? read_count : segment_count} + {1'b0, fold_2 ? read_count : 10'd0};
 
   // An allocation counts its first revolution, an update that forwards counts
-  // its own at age 5 against the forwarded tag
+  // its own at age 7 against the forwarded tag
   always_comb begin
     if (merge_2) begin
       base_revs_2 = {1'b0, read_revs};
@@ -91,22 +91,27 @@ module linker_slice_first (
     end
   end
 
-  logic signed [38:0] base_my   [3:5];
-  logic [10:0]        base_count [3:5];
-  logic [8:0]         base_revs  [3:5];
+  logic signed [38:0] base_my   [3:7];
+  logic [10:0]        base_count [3:7];
+  logic [8:0]         base_revs  [3:7];
+  logic signed [42:0] m0_offset_7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 3; age <= 5; age++) begin
+      for (int age = 3; age <= 7; age++) begin
         base_my[age]    <= '0;
         base_count[age] <= '0;
         base_revs[age]  <= '0;
       end
+      m0_offset_7 <= '0;
     end else begin
+      if (stage_valid[6]) begin
+        m0_offset_7 <= m0_offset;
+      end
       base_my[3]    <= base_my_2;
       base_count[3] <= base_count_2;
       base_revs[3]  <= base_revs_2;
-      for (int age = 4; age <= 5; age++) begin
+      for (int age = 4; age <= 7; age++) begin
         base_my[age]    <= base_my[age-1];
         base_count[age] <= base_count[age-1];
         base_revs[age]  <= base_revs[age-1];
@@ -115,10 +120,10 @@ module linker_slice_first (
   end
 
   // --------------------------------------------------------------------------
-  // Age 5: add of m0 dy and the old value, saturation and result register
+  // Age 7: add of m0 dy and the old value, saturation and result register
   // --------------------------------------------------------------------------
-  logic               forward_5;
-  logic               merge_5;
+  logic               forward_7;
+  logic               merge_7;
   logic signed [37:0] old_my;
   logic [9:0]         old_count;
   logic [7:0]         old_revs;
@@ -128,24 +133,24 @@ module linker_slice_first (
   logic [8:0]         total_revs;
   logic               over_my;
 
-  assign forward_5 = stage_forward[5];
-  assign merge_5   = stage_kind[5] == KIND_MERGE;
+  assign forward_7 = stage_forward[7];
+  assign merge_7   = stage_kind[7] == KIND_MERGE;
   assign old_my    = result_word[37:0];
   assign old_count = result_word[47:38];
   assign old_revs  = result_word[55:48];
   assign old_tag   = result_word[58:56];
 
-  assign total_my    = 45'(base_my[5]) + 45'(m0_offset) + 45'(forward_5 ? old_my : 38'sd0);
-  assign total_count = base_count[5] + (forward_5 ? {1'b0, old_count} : 11'd0);
+  assign total_my    = 45'(base_my[7]) + 45'(m0_offset_7) + 45'(forward_7 ? old_my : 38'sd0);
+  assign total_count = base_count[7] + (forward_7 ? {1'b0, old_count} : 11'd0);
   assign over_my     = total_my[44:37] != {8{total_my[44]}};
 
   always_comb begin
-    if (merge_5) begin
-      total_revs = {1'b0, (old_revs > base_revs[5][7:0]) ? old_revs : base_revs[5][7:0]};
-    end else if (forward_5) begin
-      total_revs = {1'b0, old_revs} + {8'd0, old_tag != stage_tag[5]};
+    if (merge_7) begin
+      total_revs = {1'b0, (old_revs > base_revs[7][7:0]) ? old_revs : base_revs[7][7:0]};
+    end else if (forward_7) begin
+      total_revs = {1'b0, old_revs} + {8'd0, old_tag != stage_tag[7]};
     end else begin
-      total_revs = base_revs[5];
+      total_revs = base_revs[7];
     end
   end
 
@@ -153,11 +158,11 @@ module linker_slice_first (
     if (!rst_n) begin
       result_word <= '0;
       hit         <= 1'b0;
-    end else if (stage_valid[5]) begin
+    end else if (stage_valid[7]) begin
       result_word[37:0]  <= over_my ? {total_my[44], {37{!total_my[44]}}} : total_my[37:0];
       result_word[47:38] <= total_count[10] ? 10'd1023 : total_count[9:0];
       result_word[55:48] <= total_revs[8] ? 8'd255 : total_revs[7:0];
-      result_word[58:56] <= merge_5 ? old_tag : stage_tag[5];
+      result_word[58:56] <= merge_7 ? old_tag : stage_tag[7];
       result_word[63:59] <= '0;
       hit                <= over_my || total_count[10] || total_revs[8];
     end

@@ -29,16 +29,16 @@ module linker_slice_square #(
   localparam logic [1:0] KIND_MERGE  = 2'd2;
 
   // --------------------------------------------------------------------------
-  // Operation, ages 0 to 6
+  // Operation, ages 0 to 8
   // --------------------------------------------------------------------------
-  logic       stage_valid   [0:6];
-  logic [1:0] stage_kind    [0:6];
-  logic       stage_forward [0:6];
+  logic       stage_valid   [0:8];
+  logic [1:0] stage_kind    [0:8];
+  logic       stage_forward [0:8];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= 6; age++) begin
+      for (int age = 0; age <= 8; age++) begin
         stage_valid[age]   <= 1'b0;
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
@@ -47,7 +47,7 @@ module linker_slice_square #(
       stage_valid[0]   <= request_valid;
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
-      for (int age = 1; age <= 6; age++) begin
+      for (int age = 1; age <= 8; age++) begin
         stage_valid[age]   <= stage_valid[age-1];
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
@@ -56,7 +56,7 @@ module linker_slice_square #(
   end
 
   // --------------------------------------------------------------------------
-  // Age 2: anchor, offset and base
+  // Age 2: anchor, offset and operands
   // --------------------------------------------------------------------------
   logic               alloc_2;
   logic               merge_2;
@@ -67,7 +67,6 @@ module linker_slice_square #(
   logic [19:0]        anchor_2;
   logic signed [20:0] reference_2;
   logic signed [21:0] difference_2;
-  logic [44:0]        base_2;
 
   assign alloc_2     = stage_kind[2] == KIND_ALLOC;
   assign merge_2     = stage_kind[2] == KIND_MERGE;
@@ -102,131 +101,147 @@ module linker_slice_square #(
     end
   end
 
-  assign base_2 = {1'b0, merge_2 ? read_second : segment_second} + {1'b0, fold_2 ? read_second : 44'd0};
-
   // --------------------------------------------------------------------------
-  // Ages 3 and 4: m0 times the offset, by bytes
+  // Carried to the add: source and read second moment, and the anchor
   // --------------------------------------------------------------------------
-  logic signed [15:0] offset_3;
-  logic [25:0]        m0_3;
-  logic signed [37:0] first_3;
-  logic [44:0]        base_3;
-  logic [19:0]        anchor_3;
-  logic [33:0]        low_3;
-  logic [33:0]        low_4;
-  logic [25:0]        m0_4;
-  logic signed [37:0] first_4;
-  logic signed [15:0] offset_4;
-  logic [44:0]        base_4;
-  logic [19:0]        anchor_4;
-  logic signed [7:0]  high_4;
-  logic signed [34:0] high_product_4;
-  logic signed [41:0] m0_offset_4;
-
-  assign low_3 = m0_3 * offset_3[7:0];
+  logic [43:0] source_carry [3:7];
+  logic [43:0] old_carry    [3:7];
+  logic [19:0] anchor_carry [3:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int age = 3; age <= 7; age++) begin
+        source_carry[age] <= '0;
+        old_carry[age]    <= '0;
+      end
+      for (int age = 3; age <= 8; age++) begin
+        anchor_carry[age] <= '0;
+      end
       last_anchor <= '0;
-      offset_3    <= '0;
-      m0_3        <= '0;
-      first_3     <= '0;
-      base_3      <= '0;
-      anchor_3    <= '0;
-      low_4       <= '0;
-      m0_4        <= '0;
-      first_4     <= '0;
-      offset_4    <= '0;
-      base_4      <= '0;
-      anchor_4    <= '0;
     end else begin
+      source_carry[3] <= merge_2 ? read_second : segment_second;
+      old_carry[3]    <= fold_2 ? read_second : 44'd0;
+      anchor_carry[3] <= anchor_2;
+      for (int age = 4; age <= 7; age++) begin
+        source_carry[age] <= source_carry[age-1];
+        old_carry[age]    <= old_carry[age-1];
+      end
+      for (int age = 4; age <= 8; age++) begin
+        anchor_carry[age] <= anchor_carry[age-1];
+      end
       if (stage_valid[2]) begin
         last_anchor <= anchor_2;
       end
-      offset_3 <= offset;
-      m0_3     <= source_m0;
-      first_3  <= source_first;
-      base_3   <= base_2;
-      anchor_3 <= anchor_2;
-      low_4    <= low_3;
-      m0_4     <= m0_3;
-      first_4  <= first_3;
-      offset_4 <= offset_3;
-      base_4   <= base_3;
-      anchor_4 <= anchor_3;
     end
   end
 
-  assign high_4         = offset_4[15:8];
-  assign high_product_4 = $signed({1'b0, m0_4}) * high_4;
-  assign m0_offset_4    = 42'($signed({8'd0, low_4})) + 42'($signed({high_product_4, 8'd0}));
-
   // --------------------------------------------------------------------------
-  // Ages 5 and 6: the offset times 2 first + m0 offset, by bytes
+  // Ages 3 and 4: m0 times the offset, one byte a cycle on one multiplier
   // --------------------------------------------------------------------------
-  logic signed [42:0] twice_5;
-  logic signed [42:0] term_5;
-  logic signed [15:0] offset_5;
-  logic [44:0]        base_5;
-  logic [19:0]        anchor_5;
-  logic [43:0]        old_5;
-  logic signed [52:0] sum_5;
-  logic signed [52:0] sum_6;
-  logic signed [42:0] twice_6;
-  logic signed [7:0]  high_6;
-  logic [19:0]        anchor_6;
-  logic signed [8:0]  low_5;
-  logic signed [51:0] low_product_5;
-  logic signed [50:0] high_product_6;
-  logic signed [59:0] total_6;
+  // The operands are held for both cycles, since operations come at most
+  // every other cycle. The accumulators start from 2 first (and first) in the
+  // low byte's cycle, so they hold 2 first + m0 offset and first + m0 offset.
+  logic [25:0]        m0_held;
+  logic signed [15:0] offset_held;
+  logic signed [37:0] first_held;
+  logic signed [8:0]  digit_1;
+  logic signed [35:0] product_1;
+  logic signed [43:0] shifted_1;
+  logic signed [42:0] twice_acc;
+  logic signed [42:0] term_acc;
+  logic signed [42:0] twice_next;
+  logic signed [42:0] term_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      twice_5  <= '0;
-      term_5   <= '0;
-      offset_5 <= '0;
-      base_5   <= '0;
-      anchor_5 <= '0;
-      sum_6    <= '0;
-      twice_6  <= '0;
-      high_6   <= '0;
-      anchor_6 <= '0;
+  assign digit_1   = stage_valid[4] ? 9'($signed(offset_held[15:8])) : $signed({1'b0, offset_held[7:0]});
+  assign product_1 = $signed({1'b0, m0_held}) * digit_1;
+  assign shifted_1 = stage_valid[4] ? $signed({product_1, 8'd0}) : 44'(product_1);
+
+  always_comb begin
+    if (stage_valid[4]) begin
+      twice_next = twice_acc + 43'(shifted_1);
+      term_next  = term_acc + 43'(shifted_1);
     end else begin
-      twice_5  <= 43'(first_4) * 43'sd2 + 43'(m0_offset_4);
-      term_5   <= AXIS == 0 ? 43'(first_4) + 43'(m0_offset_4) : 43'(m0_offset_4);
-      offset_5 <= offset_4;
-      base_5   <= base_4;
-      anchor_5 <= anchor_4;
-      sum_6    <= sum_5;
-      twice_6  <= twice_5;
-      high_6   <= offset_5[15:8];
-      anchor_6 <= anchor_5;
+      twice_next = 43'(first_held) * 43'sd2 + 43'(shifted_1);
+      term_next  = (AXIS == 0 ? 43'(first_held) : 43'sd0) + 43'(shifted_1);
     end
   end
 
-  assign term    = term_5;
-  assign old_5   = stage_forward[5] ? result_word[43:0] : 44'd0;
-  assign low_5          = $signed({1'b0, offset_5[7:0]});
-  assign low_product_5  = twice_5 * low_5;
-  assign sum_5          = $signed({8'd0, base_5}) + $signed({9'd0, old_5}) + 53'(low_product_5);
-  assign high_product_6 = twice_6 * high_6;
-  assign total_6        = 60'(sum_6) + 60'($signed({high_product_6, 8'd0}));
-
   // --------------------------------------------------------------------------
-  // Result register, saturated to the unsigned field
+  // Ages 5 and 6: the offset times 2 first + m0 offset, one byte a cycle
   // --------------------------------------------------------------------------
-  logic over_6;
+  logic signed [42:0] twice_held;
+  logic signed [42:0] term_held;
+  logic signed [15:0] offset_second;
+  logic signed [8:0]  digit_2;
+  logic signed [51:0] product_2;
+  logic signed [51:0] low_2;
+  logic signed [51:0] high_2;
 
-  assign over_6 = total_6[59] || (total_6[58:44] != '0);
+  assign digit_2   = stage_valid[6] ? 9'($signed(offset_second[15:8])) : $signed({1'b0, offset_second[7:0]});
+  assign product_2 = twice_held * digit_2;
+  assign term      = term_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      m0_held       <= '0;
+      offset_held   <= '0;
+      first_held    <= '0;
+      twice_acc     <= '0;
+      term_acc      <= '0;
+      twice_held    <= '0;
+      term_held     <= '0;
+      offset_second <= '0;
+      low_2         <= '0;
+      high_2        <= '0;
+    end else begin
+      if (stage_valid[2]) begin
+        m0_held     <= source_m0;
+        offset_held <= offset;
+        first_held  <= source_first;
+      end
+      if (stage_valid[3] || stage_valid[4]) begin
+        twice_acc <= twice_next;
+        term_acc  <= term_next;
+      end
+      if (stage_valid[4]) begin
+        twice_held    <= twice_next;
+        term_held     <= term_next;
+        offset_second <= offset_held;
+      end
+      if (stage_valid[5]) begin
+        low_2 <= product_2;
+      end
+      if (stage_valid[6]) begin
+        high_2 <= product_2;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age 7: exact sum, age 8: saturation to the unsigned field
+  // --------------------------------------------------------------------------
+  logic signed [60:0] total_7;
+  logic signed [60:0] total_8;
+  logic [43:0]        old_7;
+  logic               over_8;
+
+  assign old_7   = stage_forward[7] ? result_word[43:0] : old_carry[7];
+  assign total_7 = $signed({17'd0, source_carry[7]}) + $signed({17'd0, old_7}) + 61'(low_2)
+                 + 61'($signed({high_2, 8'd0}));
+  assign over_8  = total_8[60] || (total_8[59:44] != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_8     <= '0;
       result_word <= '0;
       hit         <= 1'b0;
-    end else if (stage_valid[6]) begin
-      result_word[63:44] <= anchor_6;
-      result_word[43:0]  <= total_6[59] ? 44'd0 : (over_6 ? {44{1'b1}} : total_6[43:0]);
-      hit                <= over_6;
+    end else begin
+      total_8 <= total_7;
+      if (stage_valid[8]) begin
+        result_word[63:44] <= anchor_carry[8];
+        result_word[43:0]  <= total_8[60] ? 44'd0 : (over_8 ? {44{1'b1}} : total_8[43:0]);
+        hit                <= over_8;
+      end
     end
   end
 

@@ -150,8 +150,8 @@ module linker_tb;
   logic         op_done;
   logic [8:0]   op_target;
   logic [319:0] op_words;
-  assign op_done   = dut.u_banks.stage_valid[7] && dut.u_banks.stage_kind[7] != 2'd3;
-  assign op_target = dut.u_banks.stage_target[7];
+  assign op_done   = dut.u_banks.stage_valid[9] && dut.u_banks.stage_kind[9] != 2'd3;
+  assign op_target = dut.u_banks.stage_target[9];
   assign op_words  = dut.u_banks.result_words;
 
   always @(posedge clk) begin
