@@ -11,7 +11,9 @@ Scope
 The plan was reviewed against the requirements before design work started. Each finding
 below was worked through as a concrete case. The tables keep the failing case, its severity,
 the fix that the design carries, and the test or run that covers it. The plan as changed by
-the design work was reviewed again, which gave five more cases (S1 to S5, section 3).
+the design work was reviewed again, which gave five more cases (S1 to S5, section 3), and the
+rework of the track linker after the first routed pass was reviewed from its specification,
+which gave ten more (L1 to L10, section 4).
 
 Findings of the first review
 ============================
@@ -169,18 +171,19 @@ and each has a test that fails when the rule is taken out.
      - The second part of a cut run reads its new ID before the first write and is shifted to the
        anchor of the ID's former owner.
      - serious
-     - The shift stage takes the anchor of the youngest operation on the same ID that is still in
-       the pipeline (ages 3 to 8).
+     - An operation that forwards takes the anchor of the datapath operation before it; the
+       first design took that of the youngest operation on the same ID in the pipeline.
      - Murphi pipeline model, linker unit case ``join``
    * - S4
      - A previous-track entry whose tolerance reaches past the index can only be resolved in the
        revolution after next, when its table is being overwritten.
      - serious
      - Up to four such tail entries are carried as seam entries into the next revolution and
-       resolved there. More are resolved at the index and counted in DROP_SEAM. A defect whose
-       section on one track lies just after the index and on the next track just before it still
-       gives two records, which is listed as open.
-     - linker unit case ``seam``, chip run ``coord``
+       resolved there. More are resolved at the index and counted in DROP_SEAM. For the mirror
+       case, a defect whose section on one track lies just after the index and on the next track
+       just before it, the first two entries of the current table are matched as wrap entries at
+       their angle plus a revolution, so it gives one record.
+     - linker unit cases ``seam`` and ``s4_mirror``, chip runs ``coord`` and ``linker``
    * - S5
      - ``out_reset`` clears a record that the port had prefetched after the read pointer moved past
        it, so the record is lost without a count.
@@ -189,3 +192,86 @@ and each has a test that fails when the rule is taken out.
        address restarts from it after ``out_reset``.
      - output-path unit bench (prefetched record kept through ``out_reset``), which fails when the
        read pointer moves at the load
+
+Cases of the review of the linker rework
+========================================
+
+The reworked track linker specification was reviewed from the requirements and the
+specification alone. Each case below was settled in the specification, the reference model or
+the RTL, and each has a unit case unless the table says otherwise.
+
+.. list-table:: Cases of the review of the linker rework
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - With ``max_run`` at 2 a long run sends a part every 2 cycles, faster than the linker's
+       envelope of one segment every four cycles.
+     - serious
+     - The linker's envelope states that parts of a run cut below six samples can exceed it and
+       are counted in DROP_QUEUE. Raising ``max_run`` to 6 belongs to the ring and the segment
+       builder and is open.
+     - linker unit case ``rate_cut``; the ring change is not made
+   * - L2
+     - The join object closes between two parts of a cut run, and a later part joins the
+       released ID.
+     - serious
+     - A close of the join object, recorded, dropped or forced at an index, clears the join
+       state. The model already did so.
+     - linker unit case ``join_close``, which fails when the clear is taken out
+   * - L3
+     - Segments that only open or merge objects never step the sweeper, so absorbed IDs pile up
+       and the free count runs out with 64 objects open.
+     - serious
+     - Once the never used IDs are gone, a segment without roots takes a sweep step before its
+       allocation.
+     - linker unit case ``sweep_opens`` (DROP_NOFREE 22 before, 0 after)
+   * - L4
+     - The merge hold was called a guard, but it acts when the survivor is the join object.
+     - minor
+     - The specification states that the hold acts and gives the case.
+     - linker unit case ``merge_hold_join``, which fails when the hold is taken out
+   * - L5
+     - A retired ID pushes a closed ID out of the quarantine, so an allocation waits for the
+       finisher with hundreds of IDs free.
+     - minor
+     - A retired ID goes straight to the top of the free stack, and only closed IDs pass the
+       quarantine.
+     - linker unit case ``retire_ready`` with ``cls_ready`` held low
+   * - L6
+     - The port schedule claimed that the accesses of consecutive segments never meet, and the
+       priority of close reads was not stated.
+     - minor
+     - The controller has the port first; close reads take a cycle in which the controller
+       requests none and the read meets no write. The slots are stated.
+     - linker unit case ``rate_continue_close``
+   * - L7
+     - A segment that merges while another object closes needs five controller cycles and three
+       previous entries, outside the stated envelope.
+     - minor
+     - The envelope counts previous entries per segment and states such segments at one every
+       ten cycles.
+     - linker unit case ``rate_merge_close`` and its rate sweep
+   * - L8
+     - The pipeline model could not take a second close-queue entry, left close reads out of the
+       pipeline and had no walker.
+     - minor
+     - Close reads are pipeline operations and the close-queue shift is bounded. No walker model
+       was written; unit cases cover the walker.
+     - Murphi pipeline model; linker unit cases ``loader_race``, ``s4_mirror``, ``join_close``
+   * - L9
+     - The revolution tag reached slice 2 from the controller rather than with the operation.
+     - minor
+     - The tag is taken with the operation at its request.
+     - linker unit case ``tag_index``
+   * - L10
+     - Transfers between slices were said to run from register to register, but the offsets and
+       mx + m0·dx have logic on their path.
+     - minor
+     - The specification names both as timed paths.
+     - unit timing check; placed timing not run

@@ -355,11 +355,11 @@ The close queue holds four IDs. Its head is read from the banks (a close read)
 once no operation on that ID is in flight, and the record is offered on
 ``cls_valid`` with ``cls_id`` and ``cls_obj`` straight from the read register,
 three cycles after the read is requested. A record that the finisher does not
-take at once is held in one output register, and ``cls_valid``, ``cls_id`` and
-``cls_obj`` hold until ``cls_ready``. One close read is in flight at a time, and
-the next one may be requested in the cycle in which a record arrives. A record
-that arrives while the output still holds another one is discarded and read
-again later. The ID leaves the close queue only when its record is taken into
+take at once is held in one of two output registers, and ``cls_valid``,
+``cls_id`` and ``cls_obj`` hold until ``cls_ready``. One close read is in flight
+at a time, and the next one may be requested in the cycle in which a record
+arrives. A record that arrives while both output registers are full is
+discarded and read again later. The ID leaves the close queue only when its record is taken into
 the output, so its bank word cannot have been reused. With a finisher that
 takes every record at once, the close path delivers one record every three
 cycles. A close that finds the close queue full waits
@@ -372,25 +372,30 @@ a drop or with fewer than five free IDs.
 Retirement of absorbed IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An absorbed ID stays reserved while table entries name it. After every plain
-segment, one that updates a single object without a merge, after every segment
-that opens an object and after every dropped segment, the walker examines one
-link word, in ID order, wrapping after 511. A segment that opens an object
-looks up no previous entry, so its link budget has room for the step. Segments
-that merge objects take no step, because their link writes leave no port cycle
-for it. A stream in which every segment opens or merges objects therefore still
-retires absorbed IDs, at one step for every opening. An absorbed word whose merge tag
+An absorbed ID stays reserved while table entries name it. The walker examines
+one link word, in ID order, wrapping after 511, in a sweep step after every
+plain segment (one that updates a single object without a merge) and after
+every segment dropped at a full table while never used IDs remain. Once the
+never used IDs are gone, a segment with no roots takes its step before its free
+count is checked, so that a retirement can serve its allocation. Segments that
+merge objects take no step, because their link writes leave no port cycle for
+it. A stream in which every segment opens or merges objects therefore still
+retires absorbed IDs, at one step for every opening, and while never used IDs
+remain no retirement is needed. An absorbed word whose merge tag
 is three or more revolutions old is written free and its ID is released. By
 then every entry stored under that ID, or under an ID linked to it, has been
 resolved.
 
-A sweeper reads the next word ahead and holds it. A held word that the
-controller writes is read again. Only a merge turns a word into an absorbed
-word, and it gives the word the current tag, so the outcome of a step does not
-depend on when the word was read. A close, an index swap and, once the never
-used IDs are gone, an allocation wait until the sweeper has finished the steps
-of all earlier segments, which keeps the order of releases equal to that of
-the model.
+A sweeper reads the next word ahead and holds it, and its read goes ahead of
+the loader's. A held word that the controller writes is replaced by the
+written word, and a word written while its read is in flight is read again.
+Only a merge turns a word into an absorbed word, and it gives the word the
+current tag, so the outcome of a step does not depend on when the word was
+read. A close, an index swap and, once the never used IDs are gone, an
+allocation wait until the sweeper has finished the steps of all earlier
+segments, which keeps the order of releases equal to that of the model. A
+step that ends in the same cycle on a held word that retires nothing does not
+hold them up.
 
 Bank pipeline
 -------------
@@ -423,57 +428,59 @@ dy and its clamp                            17     slice 1                1, 3  
 source m0 and mx                            64     queue slot, or bank 4  0, 1, 4     3
 source my                                   38     queue slot, or bank 2  1, 2, 3     3
 segment fields of the slice                 each   queue slot             own slice   3
-mx + m0·dx of the source                    43     slice 0                3           5
-m0·dy of the source                         42     slice 1                2           5
-saturation and clamp hits                   1      slices 0, 1, 2, 4      3           7
+mx + m0·dx of the source                    43     slice 0                3           5, 6
+m0·dy of the source                         42     slice 1                2           6
+saturation hits                             1      slices 2, 4            3           8
+saturation hits                             1      slices 0, 1            bank 3      9
 ==========================================  =====  =====================  ==========  ===
 
 The operation holds its kind, the forwarding select, the enables, the address
-and the payload slot. The age is that of the register that takes the signal.
-A segment's
-fields reach the slices from its queue slot, so the pipeline carries no
-segment payload before age 3. The source operands, the revolution tag and the
-hit bits pass between registers with at most a multiplexer on the way. Three
-transfers have logic on their path and are timed as such. The offsets leave
-slices 0 and 1 after the anchor multiplexer, a 22-bit subtraction and the clamp
-of age 2, which take about 2.5 ns of the 8.43 ns (period less setup
-uncertainty) at the slow corner, so the wire to slice 4 in the row below the
-channel has about 5 ns. The shifted terms mx + m0·dx and m0·dy leave slices 0
-and 1 from registers of age 5 and enter the 43 x 8 multiplier of slice 3 and
-the add of slice 2, whose paths take about 5 ns, so the wire within the channel
-has about 3 ns. The unit timing check covers all three with a wire-load model.
+and the payload slot. The age is that at which the receiving slice uses the
+signal. A segment's fields reach the slices from its queue slot, so the
+pipeline carries no segment payload before age 3. The source operands, the
+revolution tag, m0·dy and the hit bits pass between registers with at most a
+multiplexer or an OR on the way. Two transfers have logic on their path and
+are timed as such: the offsets, which leave slices 0 and 1 after the anchor
+multiplexer, a 22-bit subtraction and the clamp of age 2, and mx + m0·dx,
+which leaves slice 0 from a register and enters the multiplier of slice 3 at
+ages 5 and 6. The unit timing check measures both, with and without a
+wire-load model (section 4.7.1).
 
 Stages
 ~~~~~~
 
 The request is registered in each slice, and the read follows in the next
 cycle (age 0), so no logic of the controller drives the macro pins. A read is
-not requested for a cycle in which age 7 writes. An offset *d* is split as
+not requested for a cycle in which age 9 writes. An offset *d* is split as
 256·\ *d*\ :sub:`h` + *d*\ :sub:`l`, with *d*\ :sub:`l` its unsigned low byte
-and *d*\ :sub:`h` its signed high byte, and a product *X*·\ *d* is formed as
-*X*·\ *d*\ :sub:`l` in one cycle with 256·\ *X*·\ *d*\ :sub:`h` added in the
-next. The stages by age in cycles after the read are given below.
+and *d*\ :sub:`h` its signed high byte. A product *X*·\ *d* is formed on one
+multiplier of *X* by a 9-bit signed digit, *X*·\ *d*\ :sub:`l` in one cycle and
+*X*·\ *d*\ :sub:`h` in the next, with the operands held for both cycles. The
+stages by age in cycles after the read are given below.
 
 =====  ============================================================================
 Age    Work
 =====  ============================================================================
-0      bank access, a read of the operation or the write of age 7
+0      bank access, a read of the operation or the write of age 9
 1      SRAM access
 2      read register; in slices 0 and 1 the anchor of *T*, the reference *P*
-       and the offset, clamped; in every slice the source fields and the base
-       value
-3      low digit of the first products: m0·dx in slices 0 and 4, m0·dy in
-       slice 1, my·dx in slice 3
-4      high digit of the first products; slice 0 forms 2·mx + m0·dx and
-       mx + m0·dx, slice 1 forms 2·my + m0·dy and m0·dy, slice 3 adds
-       my·dx to its base, slice 4 adds m0·dx to its base
+       and the offset, clamped; in every slice the source fields and the old
+       value read, and the multiplier operands taken into held registers
+3      low digit of the first products, accumulated: 2·mx + m0·dx and
+       mx + m0·dx in slice 0, 2·my + m0·dy and m0·dy in slice 1, my·dx in
+       slice 3, mx (with the old mx folded in) + m0·dx in slice 4
+4      high digit of the first products, accumulated, and the results held
+       for ages 5 and 6
 5      low digit of the second products, dx·(2·mx + m0·dx) in slice 0,
-       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3, added
-       to the base and the old value; slice 2 adds m0·dy and the old value,
-       slice 4 the old value
-6      high digit of the second products, small fields, saturation, result
-       register and hit bits
-7      write of the result register to the five banks
+       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3, each
+       registered as it is
+6      high digit of the second products, registered as it is
+7      exact sum of the source moment, the old value and the products in
+       slices 0, 1 and 3; in slices 2 and 4 the sum, its saturation, the small
+       fields and the result register
+8      saturation, small fields, result register and hit bits in slices 0,
+       1 and 3
+9      write of the result registers to the five banks
 =====  ============================================================================
 
 A close read goes from the read register to the output at age 2 and takes no
@@ -484,41 +491,45 @@ operation, so an operation every other cycle keeps every one of them busy.
 =====  ======================  ======================  =========================
 Slice  Ages 3 and 4            Ages 5 and 6            Partial-product bits
 =====  ======================  ======================  =========================
-0      m0 by 8 bits, 26 x 8    43 x 8                  552
-1      26 x 8                  43 x 8                  552
+0      m0 by a digit, 27 x 9   43 x 9                  630
+1      27 x 9                  43 x 9                  630
 2      none                    none                    0
-3      my by 8 bits, 38 x 8    43 x 8                  648
-4      26 x 8                  none                    208
+3      my by a digit, 38 x 9   43 x 9                  729
+4      27 x 9                  none                    243
 =====  ======================  ======================  =========================
 
-The 1,960 partial-product bits serve updates and merges alike, against 3,536
+The 2,232 partial-product bits serve updates and merges alike, against 3,536
 in six full multipliers before.
 
-An update that does not forward adds the fields that it read to those of the
-segment at age 2: the moments exactly, ``count`` and the flags as the add does,
-``revs`` by one when the tag read differs from the current tag, and ``peak`` as
-the larger. The old value at age 5 is then zero. An operation that forwards
-adds the result register at age 5 instead, and combines its small fields with
-those of the result register at age 6. Every moment is formed as the exact sum
-of the old value, the source moment and the products and saturated once, at
-age 6, which is the rule of section 4.5.3.
+An update that does not forward takes the fields that it read as its old value
+and carries them to the add: the moments to age 7, and in slices 2 and 3
+``count``, ``revs`` (raised by one when the tag read differs from the current
+tag), ``peak`` and the flags combined with the segment's at age 2. An operation
+that forwards takes the result register as its old value at age 7 instead, and
+combines its small fields with those of the result register there. An
+allocation's old value is zero. Every moment is formed as the exact sum of the
+old value, the source moment and the products and saturated once, which is
+the rule of section 4.5.3.
 
-Each slice sets a hit bit at age 6 when one of its fields saturates, and slices
-0 and 1 when their offset was clamped. The ``ovf`` bit of bank 3, as written
-and as forwarded, is the OR of the result register's ``ovf`` and the hit bits
-of its operation, which are registered beside each result register.
+Each slice sets a hit bit when one of its fields saturates, slices 2 and 4 at
+age 7 and slices 0, 1 and 3 at age 8, and the clamp of an offset travels with
+the operation to slice 3. The ``ovf`` bit of bank 3, as written and as
+forwarded, is the OR of the result register's ``ovf`` and the hit bits of slices
+0 and 1, which are registered beside their result registers. Slice 3 takes the
+hits of slices 2 and 4 into its own result at age 8.
 
 Forwarding and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The old value at age 5 of an update or merge is the result register when the
-datapath operation requested just before had the same target. Otherwise it is
-zero, as it always is for an allocation. A merge is always requested after the update or merge of
-its survivor, so it always forwards. Datapath operations are at least two
-cycles apart, so the operation before has left age 6 when the next reaches
-age 5. A forwarded operation cancels the pending writes of older operations on
-its target at ages 0 to 6, which keeps a segment with one merge and one close
-to four bank accesses. Each slice takes the forwarding select and the enable
+An update or merge forwards when the datapath operation requested just before
+had the same target, and its old value at age 7 is then the result register.
+An allocation never forwards. A merge is always requested after the update or
+merge of its survivor, so it always forwards. Datapath operations are at least
+two cycles apart, so the operation before has loaded its result registers, at
+age 7 or 8, when the next reaches age 7, and the next loads its own only after
+the write of age 9. A forwarded operation cancels the pending writes of older
+operations on its target at ages 0 to 8, which keeps a segment with one merge
+and one close to four bank accesses. Each slice takes the forwarding select and the enable
 of its result register from its own copy of the operation.
 
 The anchor of *T* at age 2 is the following. An operation that forwards takes
@@ -529,16 +540,16 @@ held until every write to *T* is visible. This covers the second part of a cut
 run, whose object may have been allocated two cycles earlier.
 
 An operation is held at its request in the cases below. The operations at
-ages 0 to 6 are those whose write will not yet be visible to its read.
+ages 0 to 8 are those whose write will not yet be visible to its read.
 
 =============  =============================================================
 Operation      Held while
 =============  =============================================================
 update         *T* is such a target and the update does not forward
 merge          *A* is such a target
-close read     the closing ID is such a target, or the output has no room
+close read     the closing ID is such a target, or another close read is in flight
 allocation     never
-any            the read would meet the write of age 7
+any            the read would meet the write of age 9
 datapath       a datapath operation was requested in the cycle before
 =============  =============================================================
 
@@ -622,38 +633,56 @@ retries and the stack.
 The bank port serves the controller first. The close path requests a read in
 a cycle in which the controller requests none and the read meets no write.
 Counted from the request of a segment's update in cycle 0, a segment without a
-merge reads in cycle 1 and writes in cycle 8. With such segments four cycles
-apart, the reads fall in cycles 1 and the writes in cycles 0 modulo 4, so a
-close read requested in cycle 1 or 2 reads in cycle 2 or 3. A segment with a
-merge requests it in cycle 2, which reads in cycle 3 and writes in cycle 10,
+merge reads in cycle 1 and writes in cycle 10. With such segments four cycles
+apart, the reads fall in cycles 1 and the writes in cycles 2 modulo 4, so a
+close read requested in cycle 2 or 3 reads in cycle 3 or 0. A segment with a
+merge requests it in cycle 2, which reads in cycle 3 and writes in cycle 12,
 and its update's write is cancelled. With such segments four cycles apart the
-reads fall in cycles 1 and 3 and the writes in cycles 2 modulo 4, so a close
-read requested in the next decision cycle reads in cycle 0. A segment takes at
+reads fall in cycles 1 and 3 and the writes in cycles 0 modulo 4, so a close
+read requested in cycle 1 reads in cycle 2. A segment takes at
 most three of its four port cycles, so one close read fits each segment,
 though it may slip by a few cycles where segments of both kinds alternate.
 
-The unit testbench measures the sustained rate with four token patterns that
-run over several revolutions, with more than 512 allocations where objects
-open. The results with ``cls_ready`` always high are given below. With
-``cls_ready`` low in about half of the cycles nothing is lost at four and five
-cycles either.
+The unit testbench measures the sustained rate with token patterns that run
+over several revolutions, with more than 512 allocations where objects open.
+The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
+rate given, are listed below for the RTL of commit 6140196. They are the same
+with ``cls_ready`` always high and with it low in about half of the cycles.
 
 ==============================================  ===========  =========  =========
 Pattern (a segment every 3, 4 or 5 cycles)      3            4          5
 ==============================================  ===========  =========  =========
-each segment continues one object               166 lost     no drop    no drop
-each segment opens an object and one closes     82 lost      no drop    no drop
-opens, merges of pairs and closes, mixed        235 lost     no drop    no drop
-each segment bridges two objects                217 lost     no drop    no drop
+each segment continues one object               246 lost     no drop    no drop
+each segment opens an object and one closes     249 lost     no drop    no drop
+opens, merges of pairs and closes, mixed        389 lost     no drop    no drop
+each segment bridges two objects                224 lost     no drop    no drop
 ==============================================  ===========  =========  =========
+
+The patterns that pass more previous entries per segment lose tokens up to the
+rate that the loader sets, as given below.
+
+==================================================  ==============================
+Pattern                                             Tokens lost
+==================================================  ==============================
+each segment continues one object while the one     765 at 4 cycles, 600 at 5,
+beside it closes (two previous entries)             none at 6
+each segment bridges two objects while a third      151 at 4 cycles, 146 at 5,
+closes (three previous entries)                     74 at 9, none at 10
+a run cut every six samples over a track of the     none at 6 cycles
+same parts
+==================================================  ==============================
 
 The envelope inside which nothing is dropped is an average of one segment
 every four cycles over any window longer than the four tokens of the queue,
 where each segment continues, opens or merges objects and carries at most one
-merge or one close. A segment that merges one object while another closes takes
-five controller cycles (the closing resolve, the decision, the update, the
-store and the merge), so such segments stay inside the envelope at one every
-five cycles. Each absorbed link on a lookup adds three loader cycles. The
+merge or one close, and the horizon passes at most four previous entries for
+every three segments. The loader moves one previous entry into the window
+every three cycles, and each absorbed link on its lookup adds three more. A
+segment that continues one object while the entry beside it closes passes two
+previous entries, and one that bridges two objects while a third closes passes
+three and takes five controller cycles (the closing resolve, the decision, the
+update, the store and the merge), so such segments stay inside the envelope
+at one every six and one every ten cycles. The
 parts of a run cut at ``max_run`` come every ``max_run`` samples, so below six
 samples they can arrive faster than one every four cycles on average, and the
 queue then drops them with DROP_QUEUE. The count of free IDs must also cover
@@ -663,38 +692,69 @@ not outrun the finisher by more than the four entries of the close queue, so
 at the chip level a close every four cycles holds only for a burst of about
 six closes, and sustained closes are bound by the finisher's rate.
 
-Registers and cells
-~~~~~~~~~~~~~~~~~~~
+Registers, cells and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker are given below, counted from the RTL.
+The register groups of the linker at commit 6140196 are given below, counted
+from the unit synthesis.
 
-===============================================  ==========
-Group                                            Flop bits
-===============================================  ==========
-token queue, four entries of 339 bits            1,356
-read register, result register                   640
-old fields carried from age 2 to age 6           452
-segment payload at ages 0 to 2                   870
-operands, products and anchors at ages 3 to 8    about 1,800
-close output, one record                         330
-window, look-ahead, loader, free IDs, control    about 1,100
-===============================================  ==========
+=====================================================  ==========
+Group                                                  Flop bits
+=====================================================  ==========
+token queue, four angle entries and four payload       1,381
+slots of 290 bits
+bank slices: held operands, accumulators, products,    4,308
+carried source and old values, result registers
+read registers, requests and operation pipeline        481
+close output, two records                              660
+window, wrap entries, look-ahead, loader, free IDs,    about 1,100
+counters and control
+=====================================================  ==========
 
-A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library)
-gives the following totals. Buffers and ties are not counted.
+A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
+buffers and ties not counted) gives the totals below for the RTL before the
+rework (commit c782732) and after it (commit 6140196).
 
 =====================================  ==========  ==========
 Figure                                 Before      After
 =====================================  ==========  ==========
-flops                                  7,454       6,547
-cells, flops included                  45,007      43,109
-cell area in um2                       756,765     715,679
+flops                                  6,598       7,934
+cells, flops included                  44,433      45,276
+bank datapath (``linker_banks``)       32,010      28,769
+token queue                            3,456       3,167
+controller, walker and close path      8,967       13,340
 =====================================  ==========  ==========
 
-The first column is the design with a free list, a two-record output and the
-full old value carried to the add. The six shift multipliers, with 3,536
-partial-product bits, make up most of the remaining cells, and the controller's
-decision logic most of the rest.
+The rework takes about 3,200 cells out of the bank datapath and puts about
+4,400 into the controller (wrap entries and seven root candidates, the second
+output register, the sweeper's read ahead), so the total stays at the size of
+the design before it. The multipliers and adders of the slices still make up
+most of the cells.
+
+The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
+adder map, slow corner, 8.695 ns less 0.261 ns) reports the following worst
+slacks. The check fails.
+
+======================  ==========  ===================================================
+Group                   Slack (ns)  Worst path
+======================  ==========  ===================================================
+register to register    -3.399      digit select of slice 3 through its 38 x 9
+                                    multiplier into the accumulator of age 4
+input to register       1.123       ``cfg_tolerance`` to the look-ahead overlap flag
+register to output      6.949       output register to ``cls_obj``
+======================  ==========  ===================================================
+
+Every failing path lies in the slices: the digit multiplexer, multiplier and
+accumulator of ages 3 and 4 (-3.4 ns), the 43 x 9 product of ages 5 and 6, and
+the sum of age 7 (-3.1 ns). In this mapping a 60-bit two-operand add alone
+takes 7.8 ns and a 43 x 9 product 9.4 ns at the slow corner. No path of the
+controller, the walker or the queue fails. Their worst, from the look-ahead
+register to ``load_overlaps``, keeps 1.01 ns, and no path starts at a queue
+pointer. With the library's wire-load model
+``10k`` the worst slack is -12.0 ns, and with ``200k``, which the library
+selects for the linker's area, it is -328 ns, because the netlist has no buffer
+trees for the digit selects and other high fanouts, so these figures only say
+that those nets need buffering.
 
 Counters
 --------
@@ -748,6 +808,19 @@ join                   cut runs at max_run and at the index, reused IDs
 murphi                 token sequences of the pipeline model-checking findings
 seam                   defect across the index within the tolerance, one record,
                        and six tail entries at an index (two forced resolutions)
+s4_mirror              a defect just after the index on one track and just before
+                       it on the next, one record; three entries near the start
+                       (DROP_SEAM); a wrap entry whose object is absorbed first
+join_close             the join object closes between two parts, at a resolve and
+                       at an index, with the table full
+merge_hold_join        the join object absorbs P while P's update is in flight
+sweep_opens            64 openings and 32 pairwise merges a revolution pair, for
+                       16 pairs, with no plain segment (DROP_NOFREE at 0)
+retire_ready           a retirement while five records wait for a finisher held
+                       off by ready tokens; the next allocation takes the
+                       retired ID
+tag_index              an index token right behind the first part of a run cut
+                       at the index
 saturate               moments and offsets that saturate and clamp
 retire                 sixty merges and the retirement of the absorbed IDs
 loader_race            a root looked up while the controller writes its last entry
@@ -771,17 +844,24 @@ rate_open_close        a segment every four cycles, each opening an object while
                        one closes, 1,500 allocations
 rate_merge_chain       a segment every four cycles at a tolerance of one sample,
                        each bridging two objects
+rate_cut               a run cut every six samples over a track of the same parts
+rate_continue_close    a segment every seven cycles, each continuing one object
+                       while the one beside it closes
+rate_merge_close       a segment every ten cycles, each bridging two objects
+                       while a third closes
 =====================  ===========================================================
 
-All 50 runs pass. The runs count the forwarded operations, holds, merges,
-forwarded anchors and retirements, and each of these occurs in at least one
-case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since the model does
-not predict them, except in the burst case.
+All 68 runs pass at commit 6140196. The runs count the forwarded operations,
+holds, merges, forwarded anchors and retirements, and each of these occurs in
+at least one case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since
+the model does not predict them, except in the burst case. A token of kind 3
+holds ``cls_ready`` low until the next one.
 
 Faults put into a scratch copy of the RTL were found by the cases as follows.
 A fault that no case finds is a gap of the testbench. The first nine faults
 were put into the design with a free list, the next six into the free stack,
-and the last eight into the controller with registered flags.
+the next eight into the controller with registered flags, and the last four
+into the reworked linker.
 
 ==================================================  ==========================
 Fault                                               Result
@@ -812,5 +892,9 @@ loader flag not taken from the look-ahead entry     found (murphi, random3)
 update hold checks the last segment's survivor      found (r4_hold)
 merge hold checks the survivor                      found (rate_mixed,
                                                     rate_merge_chain)
+no merge hold                                       found (merge_hold_join)
+join state kept through a close                     found (join_close)
+no rename of a wrap entry's root at a merge         found (s4_mirror)
+retired ID not pushed onto the stack                found (retire)
 ==================================================  ==========================
 

@@ -28,9 +28,9 @@ the runs with the rules as specified are given below. Run times are for two thre
      - 5,705
      - under 1 s
    * - ``linker_pipeline``
-     - 3 IDs, 5 segments, 2 queue entries, 1 close-queue entry, pipeline ages 0 to 7
-     - 2,836,379
-     - about 61 s
+     - 3 IDs, 5 segments, 2 queue entries, 1 close-queue entry, pipeline ages 0 to 9
+     - 6,563,024
+     - about 190 s
 
 The object model also passes at 4 IDs, 3 table entries and 9 segments (541,545 states, about
 10 s), and the pipeline model at 3 queue entries and 2 close-queue entries (2,431,995 states,
@@ -39,7 +39,7 @@ fails unless every one of them gives a counterexample.
 
 In the pipeline model an update reads its target at issue, a merge reads the absorbed object at
 issue and always forwards the survivor's running sum, the anchor is chosen at age 2, the old value
-is added at age 5 and the write is at age 7. Datapath operations are at least two cycles apart,
+is added at age 7 and the write is at age 9. Datapath operations are at least two cycles apart,
 and an operation that forwards takes the anchor of the datapath operation before it. A close read
 is a pipeline operation of its own, which may fall between an update and its merge and touches
 neither the anchor nor the result register. The walker is left free. Segments arrive in any cycle, continue
@@ -127,18 +127,18 @@ bench repeats every case as a token sequence.
      - shortest case
      - fix
    * - No hold on the segment's root (review finding R4).
-     - A is allocated at cycle 2 and updated by its second part at cycle 5. B is allocated at
-       cycle 9, and a segment of A issued at cycle 11 reads A before the update of cycle 5 is
-       written at cycle 13. A loses that segment.
+     - A is allocated at cycle 2 and updated by the second parts of its cut run at cycles 4
+       and 6. B is allocated at cycle 8, and a segment of A issued at cycle 10 reads A before the
+       update of cycle 6 is written at cycle 16. A loses that update.
      - Hold an update while its target is in flight, unless it forwards.
    * - The hold checks only the survivor and exempts the forwarded update.
-     - B and A are allocated at cycles 9 and 11. A segment that bridges B and A updates B at
-       cycle 13 and merges A at cycle 15, four cycles before A's first write. The survivor
-       loses A's segment.
+     - A and B are allocated at cycles 2 and 4. A segment that bridges B and A updates B at
+       cycle 6 and merges A at cycle 8, before A's allocation is written at cycle 12. The
+       survivor loses A's segment.
      - Hold a merge while the absorbed object is the target of any operation in flight.
    * - The link is written with the survivor's bank word.
-     - A segment looked up at cycle 21, while the merge of A into B is still in the pipeline,
-       finds root A and updates the absorbed ID, so its segment is lost.
+     - A segment looked up at cycle 22, while the merge of A into B of cycle 15 is still in the
+       pipeline, finds root A and updates the absorbed ID, so its segment is lost.
      - Write the link and rename cached roots when the merge issues.
    * - The shift uses the anchor from the read register.
      - The second part of a cut run is issued at cycle 4, two cycles after its first part's

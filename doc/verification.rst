@@ -214,10 +214,11 @@ reset_core        ``core_reset`` twice in mid-traffic with records queued, a   R
 reset_out         ``out_reset`` with the port held at each of the eight        R6, R7       pass
                   words, then eight times while a backlog streams,
                   ``out_valid`` low in reset, 199 records whole and in order
-linker            R1 disc growing 6 samples a revolution over 8 revolutions    R1           pass
+linker            R1 disc growing 6 samples a revolution over 8 revolutions    R1, S4       pass
                   and two arms joined by one run at a tolerance of 4 samples,
                   a fork, a comb of teeth bridged pairwise, three defects
-                  joined by one run, tilted defects
+                  joined by one run, tilted defects, a defect just after the
+                  index on one track and just before it on the next
 interleave        tolerance of one sample: R1 unchanged chord, six columns of  R1, R4       pass
                   A B A segments 8 samples apart, a merge followed by a
                   segment of the survivor
@@ -353,6 +354,15 @@ age test of the retirement sweep inverted    tables       the new object after t
 (control)                                                 9 takes a different ID
 ===========================================  ===========  =============================================
 
+After the rework of the track linker, the run ``signoff run signoff/beauly_chip.toml --only
+lock,design,bench,mutants,coverage -j 4`` on commit 6140196 caught 26 of 30 mutants over all
+modules (3 more proved equivalent) and 17 of 20 in control logic (1 more proved equivalent),
+against the 26 and 14 required. Its linker survivors, which the chip bench does not reach, are
+bit 3 of a window entry's frame start in the overlap test, bit 177 of the token payload (a bit
+of ``myy``), the age of the second wrap candidate, the sweeper's read ahead of the loader (which
+only costs cycles) and the inverted test of the second output register. They have no better
+chip case yet.
+
 The mutants that still survive are listed below with the reason.
 
 ===========================================  ==================================================
@@ -392,12 +402,14 @@ signoff/beauly_chip.toml --only coverage -j 4``. Its figures are given below bes
 earlier run, on the RTL before the linker was reduced. The RTL changed between the two runs, so
 the totals differ.
 
-============  ========================  ========================
-Measure       Before                    After
-============  ========================  ========================
-lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)
-branches      96.9 % (801 of 827)       96.6 % (828 of 857)
-============  ========================  ========================
+============  ========================  ========================  ========================
+Measure       Before                    After                     Linker rework
+============  ========================  ========================  ========================
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2478 of 2501)
+branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.0 % (951 of 980)
+============  ========================  ========================  ========================
+
+The third column is the run on commit 6140196 named in the mutant section.
 
 The cases added for coverage follow the specification: the saturated radius and the carry of
 the pitch into the upper base, a revolution of 480 samples (largest increment), objects at the
@@ -447,7 +459,8 @@ cordic_rot            4,096 vectors at 12, 16 and 18 iterations and the R2 revol
 segbuild              34 scenarios of gaps, ``min_run``, ``max_run``, index cuts (R14) and random
                       streams
 samplepath            the four sample path units chained as in ``beauly_core``
-linker                token streams from the model, closed objects and bank operations compared
+linker                token streams from the model, closed objects and bank operations compared;
+                      34 cases, each with the finisher always ready and ready half the time
 finisher              511 objects against the model, record interval, FIFO drops
 outpath               FIFO, port and reset generator: ``out_reset`` at each word, release phases,
                       ``core_reset`` on load cycles, back-pressure, ``rst_n`` in mid-record

@@ -13,9 +13,9 @@ const
   CLOSE_ENTRIES  : 1;
 
   ANCHOR_STAGE   : 2;
-  ADD_STAGE      : 5;
-  WRITE_STAGE    : 7;
-  LAST_STAGE     : 7;
+  ADD_STAGE      : 7;
+  WRITE_STAGE    : 9;
+  LAST_STAGE     : 9;
 
   -- Each switch set to false removes one ordering rule, and each removal
   -- gives a counterexample.
@@ -242,7 +242,7 @@ end;
 -- Issue rules
 -- ----------------------------------------------------------------------------
 
--- Stages 0 to 6 before the clock edge are ages 1 to 7 when the issued
+-- Stages 0 to 8 before the clock edge are ages 1 to 9 when the issued
 -- operation reads, the operations whose write it cannot yet see.
 function target_in_flight(id : object_id) : boolean;
 begin
@@ -256,7 +256,7 @@ begin
   return last_datapath.valid & last_datapath.target = id;
 end;
 
--- A read never meets the write at age 7.
+-- A read never meets the write at age 9.
 function port_free() : boolean;
 begin
   return !(pipe[WRITE_STAGE-1].valid & pipe[WRITE_STAGE-1].writes);
