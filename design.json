@@ -18,6 +18,7 @@
     "rtl/linker_slice_first.sv",
     "rtl/linker_slice_cross.sv",
     "rtl/linker_slice_zero.sv",
+    "rtl/linker_digit_mac.sv",
     "rtl/linker_banks.sv",
     "rtl/linker.sv",
     "rtl/finisher_reciprocal.sv",

@@ -273,6 +273,7 @@ module linker_banks #(
   logic               clamped_y;
   logic signed [42:0] shifted_x;
   logic signed [42:0] m0_offset_y;
+  logic [63:0]        write_word  [5];
   logic [63:0]        result_word [5];
   logic               hit [5];
 
@@ -292,6 +293,7 @@ module linker_banks #(
     .offset            (offset_x),
     .offset_clamped    (clamped_x),
     .term              (shifted_x),
+    .write_word        (write_word[0]),
     .result_word       (result_word[0]),
     .hit               (hit[0])
   );
@@ -310,6 +312,7 @@ module linker_banks #(
     .offset            (offset_y),
     .offset_clamped    (clamped_y),
     .term              (m0_offset_y),
+    .write_word        (write_word[1]),
     .result_word       (result_word[1]),
     .hit               (hit[1])
   );
@@ -325,6 +328,7 @@ module linker_banks #(
     .segment_my      (segment_my),
     .segment_count   (segment_count),
     .m0_offset       (m0_offset_y),
+    .write_word      (write_word[2]),
     .result_word     (result_word[2]),
     .hit             (hit[2])
   );
@@ -347,8 +351,8 @@ module linker_banks #(
     .offset_y        (offset_y),
     .clamped_y       (clamped_y),
     .shifted_x       (shifted_x),
-    .hit_early       (hit[2] || hit[4]),
-    .hit_late        (hit[0] || hit[1]),
+    .hit_others      (hit[0] || hit[1] || hit[2] || hit[4]),
+    .write_word      (write_word[3]),
     .result_word     (result_word[3])
   );
 
@@ -362,19 +366,19 @@ module linker_banks #(
     .segment_m0      (segment_m0),
     .segment_mx      (segment_mx),
     .offset          (offset_x),
+    .write_word      (write_word[4]),
     .result_word     (result_word[4]),
     .hit             (hit[4])
   );
 
   assign hit[3] = 1'b0;
 
-  // The ovf bit written and read back also holds the hits of slices 0 and 1,
-  // which are registered with their results at age 8
+  // Each slice saturates its exact sum at age 9 straight into the macro's data
+  // pins, and the ovf bit of bank 3 takes the hits of every slice
   always_comb begin
     for (int b = 0; b < 5; b++) begin
-      bank_wdata[b] = result_word[b];
+      bank_wdata[b] = write_word[b];
     end
-    bank_wdata[3][58] = result_word[3][58] || hit[0] || hit[1];
   end
 
   logic [319:0] result_words;

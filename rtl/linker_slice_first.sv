@@ -15,6 +15,7 @@ module linker_slice_first (
   input  logic [9:0]         segment_count,
   input  logic signed [42:0] m0_offset,
 
+  output logic [63:0]        write_word,
   output logic [63:0]        result_word,
   output logic               hit
 );
@@ -24,17 +25,17 @@ module linker_slice_first (
   localparam logic [1:0] KIND_MERGE  = 2'd2;
 
   // --------------------------------------------------------------------------
-  // Operation and its tag, ages 0 to 7
+  // Operation and its tag, ages 0 to 9
   // --------------------------------------------------------------------------
-  logic       stage_valid   [0:7];
-  logic [1:0] stage_kind    [0:7];
-  logic       stage_forward [0:7];
-  logic [2:0] stage_tag     [0:7];
+  logic       stage_valid   [0:9];
+  logic [1:0] stage_kind    [0:9];
+  logic       stage_forward [0:9];
+  logic [2:0] stage_tag     [0:9];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= 7; age++) begin
+      for (int age = 0; age <= 9; age++) begin
         stage_valid[age]   <= 1'b0;
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
@@ -45,7 +46,7 @@ module linker_slice_first (
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
       stage_tag[0]     <= request_tag;
-      for (int age = 1; age <= 7; age++) begin
+      for (int age = 1; age <= 9; age++) begin
         stage_valid[age]   <= stage_valid[age-1];
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
@@ -78,7 +79,7 @@ module linker_slice_first (
   assign base_count_2 = {1'b0, merge_2 ? read_count : segment_count} + {1'b0, fold_2 ? read_count : 10'd0};
 
   // An allocation counts its first revolution, an update that forwards counts
-  // its own at age 7 against the forwarded tag
+  // its own at age 8 against the forwarded tag
   always_comb begin
     if (merge_2) begin
       base_revs_2 = {1'b0, read_revs};
@@ -91,27 +92,30 @@ module linker_slice_first (
     end
   end
 
-  logic signed [38:0] base_my   [3:7];
-  logic [10:0]        base_count [3:7];
-  logic [8:0]         base_revs  [3:7];
+  logic signed [38:0] base_my   [3:8];
+  logic [10:0]        base_count [3:8];
+  logic [8:0]         base_revs  [3:8];
   logic signed [42:0] m0_offset_7;
+  logic signed [42:0] m0_offset_8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 3; age <= 7; age++) begin
+      for (int age = 3; age <= 8; age++) begin
         base_my[age]    <= '0;
         base_count[age] <= '0;
         base_revs[age]  <= '0;
       end
       m0_offset_7 <= '0;
+      m0_offset_8 <= '0;
     end else begin
       if (stage_valid[6]) begin
         m0_offset_7 <= m0_offset;
       end
+      m0_offset_8   <= m0_offset_7;
       base_my[3]    <= base_my_2;
       base_count[3] <= base_count_2;
       base_revs[3]  <= base_revs_2;
-      for (int age = 4; age <= 7; age++) begin
+      for (int age = 4; age <= 8; age++) begin
         base_my[age]    <= base_my[age-1];
         base_count[age] <= base_count[age-1];
         base_revs[age]  <= base_revs[age-1];
@@ -120,10 +124,10 @@ module linker_slice_first (
   end
 
   // --------------------------------------------------------------------------
-  // Age 7: add of m0 dy and the old value, saturation and result register
+  // Age 8: add of m0 dy and the old value, age 9: saturation
   // --------------------------------------------------------------------------
-  logic               forward_7;
-  logic               merge_7;
+  logic               forward_8;
+  logic               merge_8;
   logic signed [37:0] old_my;
   logic [9:0]         old_count;
   logic [7:0]         old_revs;
@@ -131,40 +135,57 @@ module linker_slice_first (
   logic signed [44:0] total_my;
   logic [10:0]        total_count;
   logic [8:0]         total_revs;
+  logic signed [44:0] exact_my_9;
+  logic [10:0]        exact_count_9;
+  logic [8:0]         exact_revs_9;
+  logic [2:0]         tag_9;
   logic               over_my;
 
-  assign forward_7 = stage_forward[7];
-  assign merge_7   = stage_kind[7] == KIND_MERGE;
+  assign forward_8 = stage_forward[8];
+  assign merge_8   = stage_kind[8] == KIND_MERGE;
   assign old_my    = result_word[37:0];
   assign old_count = result_word[47:38];
   assign old_revs  = result_word[55:48];
   assign old_tag   = result_word[58:56];
 
-  assign total_my    = 45'(base_my[7]) + 45'(m0_offset_7) + 45'(forward_7 ? old_my : 38'sd0);
-  assign total_count = base_count[7] + (forward_7 ? {1'b0, old_count} : 11'd0);
-  assign over_my     = total_my[44:37] != {8{total_my[44]}};
+  assign total_my    = 45'(base_my[8]) + 45'(m0_offset_8) + 45'(forward_8 ? old_my : 38'sd0);
+  assign total_count = base_count[8] + (forward_8 ? {1'b0, old_count} : 11'd0);
 
   always_comb begin
-    if (merge_7) begin
-      total_revs = {1'b0, (old_revs > base_revs[7][7:0]) ? old_revs : base_revs[7][7:0]};
-    end else if (forward_7) begin
-      total_revs = {1'b0, old_revs} + {8'd0, old_tag != stage_tag[7]};
+    if (merge_8) begin
+      total_revs = {1'b0, (old_revs > base_revs[8][7:0]) ? old_revs : base_revs[8][7:0]};
+    end else if (forward_8) begin
+      total_revs = {1'b0, old_revs} + {8'd0, old_tag != stage_tag[8]};
     end else begin
-      total_revs = base_revs[7];
+      total_revs = base_revs[8];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      exact_my_9    <= '0;
+      exact_count_9 <= '0;
+      exact_revs_9  <= '0;
+      tag_9         <= '0;
+    end else begin
+      exact_my_9    <= total_my;
+      exact_count_9 <= total_count;
+      exact_revs_9  <= total_revs;
+      tag_9         <= merge_8 ? old_tag : stage_tag[8];
+    end
+  end
+
+  assign over_my    = exact_my_9[44:37] != {8{exact_my_9[44]}};
+  assign hit        = over_my || exact_count_9[10] || exact_revs_9[8];
+  assign write_word = {5'd0, tag_9, exact_revs_9[8] ? 8'd255 : exact_revs_9[7:0],
+                       exact_count_9[10] ? 10'd1023 : exact_count_9[9:0],
+                       over_my ? {exact_my_9[44], {37{!exact_my_9[44]}}} : exact_my_9[37:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_word <= '0;
-      hit         <= 1'b0;
-    end else if (stage_valid[7]) begin
-      result_word[37:0]  <= over_my ? {total_my[44], {37{!total_my[44]}}} : total_my[37:0];
-      result_word[47:38] <= total_count[10] ? 10'd1023 : total_count[9:0];
-      result_word[55:48] <= total_revs[8] ? 8'd255 : total_revs[7:0];
-      result_word[58:56] <= merge_7 ? old_tag : stage_tag[7];
-      result_word[63:59] <= '0;
-      hit                <= over_my || total_count[10] || total_revs[8];
+    end else if (stage_valid[9]) begin
+      result_word <= write_word;
     end
   end
 

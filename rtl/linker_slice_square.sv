@@ -20,6 +20,7 @@ module linker_slice_square #(
   output logic signed [15:0] offset,
   output logic               offset_clamped,
   output logic signed [42:0] term,
+  output logic [63:0]        write_word,
   output logic [63:0]        result_word,
   output logic               hit
 );
@@ -29,16 +30,16 @@ module linker_slice_square #(
   localparam logic [1:0] KIND_MERGE  = 2'd2;
 
   // --------------------------------------------------------------------------
-  // Operation, ages 0 to 8
+  // Operation, ages 0 to 9
   // --------------------------------------------------------------------------
-  logic       stage_valid   [0:8];
-  logic [1:0] stage_kind    [0:8];
-  logic       stage_forward [0:8];
+  logic       stage_valid   [0:9];
+  logic [1:0] stage_kind    [0:9];
+  logic       stage_forward [0:9];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= 8; age++) begin
+      for (int age = 0; age <= 9; age++) begin
         stage_valid[age]   <= 1'b0;
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
@@ -47,7 +48,7 @@ module linker_slice_square #(
       stage_valid[0]   <= request_valid;
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
-      for (int age = 1; age <= 8; age++) begin
+      for (int age = 1; age <= 9; age++) begin
         stage_valid[age]   <= stage_valid[age-1];
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
@@ -102,31 +103,33 @@ module linker_slice_square #(
   end
 
   // --------------------------------------------------------------------------
-  // Carried to the add: source and read second moment, and the anchor
+  // Carried values: the base (source with the read value folded in) and the anchor
   // --------------------------------------------------------------------------
-  logic [43:0] source_carry [3:7];
-  logic [43:0] old_carry    [3:7];
-  logic [19:0] anchor_carry [3:8];
+  logic [43:0] source_3;
+  logic [43:0] read_3;
+  logic [44:0] base_carry   [4:7];
+  logic [19:0] anchor_carry [3:9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 3; age <= 7; age++) begin
-        source_carry[age] <= '0;
-        old_carry[age]    <= '0;
+      source_3 <= '0;
+      read_3   <= '0;
+      for (int age = 4; age <= 7; age++) begin
+        base_carry[age] <= '0;
       end
-      for (int age = 3; age <= 8; age++) begin
+      for (int age = 3; age <= 9; age++) begin
         anchor_carry[age] <= '0;
       end
       last_anchor <= '0;
     end else begin
-      source_carry[3] <= merge_2 ? read_second : segment_second;
-      old_carry[3]    <= fold_2 ? read_second : 44'd0;
+      source_3        <= merge_2 ? read_second : segment_second;
+      read_3          <= fold_2 ? read_second : 44'd0;
+      base_carry[4]   <= {1'b0, source_3} + {1'b0, read_3};
       anchor_carry[3] <= anchor_2;
-      for (int age = 4; age <= 7; age++) begin
-        source_carry[age] <= source_carry[age-1];
-        old_carry[age]    <= old_carry[age-1];
+      for (int age = 5; age <= 7; age++) begin
+        base_carry[age] <= base_carry[age-1];
       end
-      for (int age = 4; age <= 8; age++) begin
+      for (int age = 4; age <= 9; age++) begin
         anchor_carry[age] <= anchor_carry[age-1];
       end
       if (stage_valid[2]) begin
@@ -136,112 +139,131 @@ module linker_slice_square #(
   end
 
   // --------------------------------------------------------------------------
-  // Ages 3 and 4: m0 times the offset, one byte a cycle on one multiplier
+  // Ages 3 and 4: m0 times the offset, high byte first
   // --------------------------------------------------------------------------
-  // The operands are held for both cycles, since operations come at most
-  // every other cycle. The accumulators start from 2 first (and first) in the
-  // low byte's cycle, so they hold 2 first + m0 offset and first + m0 offset.
+  // The operands are held for both cycles, since operations come at most every
+  // other cycle
   logic [25:0]        m0_held;
   logic signed [15:0] offset_held;
   logic signed [37:0] first_held;
-  logic signed [8:0]  digit_1;
-  logic signed [35:0] product_1;
-  logic signed [43:0] shifted_1;
-  logic signed [42:0] twice_acc;
-  logic signed [42:0] term_acc;
-  logic signed [42:0] twice_next;
-  logic signed [42:0] term_next;
+  logic [43:0]        m0_offset_sum;
+  logic [43:0]        m0_offset_carry;
 
-  assign digit_1   = stage_valid[4] ? 9'($signed(offset_held[15:8])) : $signed({1'b0, offset_held[7:0]});
-  assign product_1 = $signed({1'b0, m0_held}) * digit_1;
-  assign shifted_1 = stage_valid[4] ? $signed({product_1, 8'd0}) : 44'(product_1);
-
-  always_comb begin
-    if (stage_valid[4]) begin
-      twice_next = twice_acc + 43'(shifted_1);
-      term_next  = term_acc + 43'(shifted_1);
-    end else begin
-      twice_next = 43'(first_held) * 43'sd2 + 43'(shifted_1);
-      term_next  = (AXIS == 0 ? 43'(first_held) : 43'sd0) + 43'(shifted_1);
-    end
-  end
+  linker_digit_mac #(.WIDTH(44)) u_first_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .first        (stage_valid[3]),
+    .second       (stage_valid[4]),
+    .multiplicand ({18'd0, m0_held}),
+    .offset       (offset_held),
+    .init_a       (44'd0),
+    .init_b       (44'd0),
+    .sum          (m0_offset_sum),
+    .carry        (m0_offset_carry)
+  );
 
   // --------------------------------------------------------------------------
-  // Ages 5 and 6: the offset times 2 first + m0 offset, one byte a cycle
+  // Age 5: 2 first + m0 offset, and first + m0 offset or m0 offset alone
   // --------------------------------------------------------------------------
+  logic [43:0]        first_extended;
+  logic [43:0]        twice_sum_5;
+  logic [43:0]        twice_carry_5;
+  logic [43:0]        term_sum_5;
+  logic [43:0]        term_carry_5;
+  logic [43:0]        term_extra_5;
   logic signed [42:0] twice_held;
   logic signed [42:0] term_held;
+  logic signed [15:0] offset_middle;
   logic signed [15:0] offset_second;
-  logic signed [8:0]  digit_2;
-  logic signed [51:0] product_2;
-  logic signed [51:0] low_2;
-  logic signed [51:0] high_2;
+  logic signed [37:0] first_middle;
 
-  assign digit_2   = stage_valid[6] ? 9'($signed(offset_second[15:8])) : $signed({1'b0, offset_second[7:0]});
-  assign product_2 = twice_held * digit_2;
-  assign term      = term_held;
+  assign first_extended = 44'(first_middle);
+  assign twice_sum_5    = (first_extended << 1) ^ m0_offset_sum ^ m0_offset_carry;
+  assign twice_carry_5  = (((first_extended << 1) & m0_offset_sum) | ((first_extended << 1) & m0_offset_carry)
+                         | (m0_offset_sum & m0_offset_carry)) << 1;
+  assign term_extra_5   = AXIS == 0 ? first_extended : 44'd0;
+  assign term_sum_5     = term_extra_5 ^ m0_offset_sum ^ m0_offset_carry;
+  assign term_carry_5   = ((term_extra_5 & m0_offset_sum) | (term_extra_5 & m0_offset_carry)
+                         | (m0_offset_sum & m0_offset_carry)) << 1;
+  assign term           = term_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m0_held       <= '0;
       offset_held   <= '0;
       first_held    <= '0;
-      twice_acc     <= '0;
-      term_acc      <= '0;
       twice_held    <= '0;
       term_held     <= '0;
+      offset_middle <= '0;
       offset_second <= '0;
-      low_2         <= '0;
-      high_2        <= '0;
+      first_middle  <= '0;
     end else begin
       if (stage_valid[2]) begin
         m0_held     <= source_m0;
         offset_held <= offset;
         first_held  <= source_first;
       end
-      if (stage_valid[3] || stage_valid[4]) begin
-        twice_acc <= twice_next;
-        term_acc  <= term_next;
-      end
-      if (stage_valid[4]) begin
-        twice_held    <= twice_next;
-        term_held     <= term_next;
-        offset_second <= offset_held;
-      end
+      offset_middle <= offset_held;
+      first_middle  <= first_held;
       if (stage_valid[5]) begin
-        low_2 <= product_2;
-      end
-      if (stage_valid[6]) begin
-        high_2 <= product_2;
+        twice_held    <= 43'(twice_sum_5 + twice_carry_5);
+        term_held     <= 43'(term_sum_5 + term_carry_5);
+        offset_second <= offset_middle;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Age 7: exact sum, age 8: saturation to the unsigned field
+  // Ages 6 and 7: the offset times 2 first + m0 offset, high byte first, with
+  // the base added in the low byte's cycle
   // --------------------------------------------------------------------------
-  logic signed [60:0] total_7;
-  logic signed [60:0] total_8;
-  logic [43:0]        old_7;
-  logic               over_8;
+  logic [58:0] total_sum;
+  logic [58:0] total_carry;
+  logic [43:0] old_source;
+  logic [58:0] old_7;
 
-  assign old_7   = stage_forward[7] ? result_word[43:0] : old_carry[7];
-  assign total_7 = $signed({17'd0, source_carry[7]}) + $signed({17'd0, old_7}) + 61'(low_2)
-                 + 61'($signed({high_2, 8'd0}));
-  assign over_8  = total_8[60] || (total_8[59:44] != '0);
+  // An operation that forwards follows the one before it by two cycles or more.
+  // At two, that one is saturating at age 9 now, and its word is taken from
+  // there, else from the result register.
+  assign old_source = stage_valid[9] ? write_word[43:0] : result_word[43:0];
+  assign old_7      = stage_forward[7] ? {15'd0, old_source} : 59'd0;
+
+  linker_digit_mac #(.WIDTH(59)) u_second_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .first        (stage_valid[6]),
+    .second       (stage_valid[7]),
+    .multiplicand (59'(twice_held)),
+    .offset       (offset_second),
+    .init_a       ({14'd0, base_carry[7]}),
+    .init_b       (old_7),
+    .sum          (total_sum),
+    .carry        (total_carry)
+  );
+
+  // --------------------------------------------------------------------------
+  // Age 8: the exact sum, age 9: saturation
+  // --------------------------------------------------------------------------
+  logic signed [58:0] exact_9;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_8     <= '0;
-      result_word <= '0;
-      hit         <= 1'b0;
+      exact_9 <= '0;
     end else begin
-      total_8 <= total_7;
-      if (stage_valid[8]) begin
-        result_word[63:44] <= anchor_carry[8];
-        result_word[43:0]  <= total_8[60] ? 44'd0 : (over_8 ? {44{1'b1}} : total_8[43:0]);
-        hit                <= over_8;
-      end
+      exact_9 <= total_sum + total_carry;
+    end
+  end
+
+  // The bank takes the saturated word at age 9 straight from this logic, and
+  // the result register keeps it for an operation that forwards
+  assign hit          = exact_9[58] || (exact_9[57:44] != '0);
+  assign write_word   = {anchor_carry[9], exact_9[58] ? 44'd0 : (hit ? {44{1'b1}} : exact_9[43:0])};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_word <= '0;
+    end else if (stage_valid[9]) begin
+      result_word <= write_word;
     end
   end
 

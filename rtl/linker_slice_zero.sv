@@ -14,6 +14,7 @@ module linker_slice_zero (
   input  logic signed [33:0] segment_mx,
   input  logic signed [15:0] offset,
 
+  output logic [63:0]        write_word,
   output logic [63:0]        result_word,
   output logic               hit
 );
@@ -23,16 +24,16 @@ module linker_slice_zero (
   localparam logic [1:0] KIND_MERGE  = 2'd2;
 
   // --------------------------------------------------------------------------
-  // Operation, ages 0 to 7
+  // Operation, ages 0 to 9
   // --------------------------------------------------------------------------
-  logic       stage_valid   [0:7];
-  logic [1:0] stage_kind    [0:7];
-  logic       stage_forward [0:7];
+  logic       stage_valid   [0:9];
+  logic [1:0] stage_kind    [0:9];
+  logic       stage_forward [0:9];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= 7; age++) begin
+      for (int age = 0; age <= 9; age++) begin
         stage_valid[age]   <= 1'b0;
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
@@ -41,7 +42,7 @@ module linker_slice_zero (
       stage_valid[0]   <= request_valid;
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
-      for (int age = 1; age <= 7; age++) begin
+      for (int age = 1; age <= 9; age++) begin
         stage_valid[age]   <= stage_valid[age-1];
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
@@ -50,7 +51,7 @@ module linker_slice_zero (
   end
 
   // --------------------------------------------------------------------------
-  // Age 2: source and base
+  // Age 2: source and old value
   // --------------------------------------------------------------------------
   logic               merge_2;
   logic               fold_2;
@@ -67,25 +68,30 @@ module linker_slice_zero (
   assign source_mx = merge_2 ? read_mx : 38'(segment_mx);
 
   // --------------------------------------------------------------------------
-  // Ages 3 and 4: m0 times dx, one byte a cycle on one multiplier
+  // Ages 3 and 4: mx + m0 dx, high byte first, the source and the read mx
+  // added in the low byte's cycle
   // --------------------------------------------------------------------------
   logic [25:0]        m0_held;
   logic signed [15:0] offset_held;
-  logic signed [8:0]  digit;
-  logic signed [35:0] product;
-  logic signed [43:0] shifted;
-  logic signed [43:0] sum_acc;
-  logic signed [43:0] sum_next;
-  logic [26:0]        base_m0 [3:7];
-  logic signed [43:0] sum_carry [5:7];
-
-  assign digit    = stage_valid[4] ? 9'($signed(offset_held[15:8])) : $signed({1'b0, offset_held[7:0]});
-  assign product  = $signed({1'b0, m0_held}) * digit;
-  assign shifted  = stage_valid[4] ? $signed({product, 8'd0}) : 44'(product);
   logic signed [37:0] source_mx_held;
   logic signed [37:0] old_mx_held;
+  logic [43:0]        mx_sum;
+  logic [43:0]        mx_carry;
+  logic [26:0]        base_m0 [3:8];
+  logic [43:0]        mx_carried [6:8];
 
-  assign sum_next = (stage_valid[4] ? sum_acc : 44'(source_mx_held) + 44'(old_mx_held)) + shifted;
+  linker_digit_mac #(.WIDTH(44)) u_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .first        (stage_valid[3]),
+    .second       (stage_valid[4]),
+    .multiplicand ({18'd0, m0_held}),
+    .offset       (offset_held),
+    .init_a       (44'(source_mx_held)),
+    .init_b       (44'(old_mx_held)),
+    .sum          (mx_sum),
+    .carry        (mx_carry)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,12 +99,11 @@ module linker_slice_zero (
       offset_held    <= '0;
       source_mx_held <= '0;
       old_mx_held    <= '0;
-      sum_acc        <= '0;
-      for (int age = 3; age <= 7; age++) begin
+      for (int age = 3; age <= 8; age++) begin
         base_m0[age] <= '0;
       end
-      for (int age = 5; age <= 7; age++) begin
-        sum_carry[age] <= '0;
+      for (int age = 6; age <= 8; age++) begin
+        mx_carried[age] <= '0;
       end
     end else begin
       if (stage_valid[2]) begin
@@ -107,40 +112,50 @@ module linker_slice_zero (
         source_mx_held <= source_mx;
         old_mx_held    <= fold_2 ? read_mx : 38'sd0;
       end
-      if (stage_valid[3] || stage_valid[4]) begin
-        sum_acc <= sum_next;
-      end
       base_m0[3] <= {1'b0, source_m0} + {1'b0, fold_2 ? read_m0 : 26'd0};
-      for (int age = 4; age <= 7; age++) begin
+      for (int age = 4; age <= 8; age++) begin
         base_m0[age] <= base_m0[age-1];
       end
-      sum_carry[5] <= sum_next;
-      sum_carry[6] <= sum_carry[5];
-      sum_carry[7] <= sum_carry[6];
+      mx_carried[6] <= mx_sum + mx_carry;
+      mx_carried[7] <= mx_carried[6];
+      mx_carried[8] <= mx_carried[7];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Age 7: old value, saturation and result register
+  // Age 8: the forwarded old value, age 9: saturation
   // --------------------------------------------------------------------------
   logic [27:0]        total_m0;
   logic signed [44:0] total_mx;
+  logic [27:0]        exact_m0_9;
+  logic signed [44:0] exact_mx_9;
   logic               over_m0;
   logic               over_mx;
 
-  assign total_m0 = {1'b0, base_m0[7]} + {2'd0, stage_forward[7] ? result_word[25:0] : 26'd0};
-  assign total_mx = 45'(sum_carry[7]) + 45'(stage_forward[7] ? $signed(result_word[63:26]) : 38'sd0);
-  assign over_m0  = total_m0[27:26] != 2'b00;
-  assign over_mx  = total_mx[44:37] != {8{total_mx[44]}};
+  assign total_m0 = {1'b0, base_m0[8]} + {2'd0, stage_forward[8] ? result_word[25:0] : 26'd0};
+  assign total_mx = 45'($signed(mx_carried[8])) + 45'(stage_forward[8] ? $signed(result_word[63:26]) : 38'sd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exact_m0_9 <= '0;
+      exact_mx_9 <= '0;
+    end else begin
+      exact_m0_9 <= total_m0;
+      exact_mx_9 <= total_mx;
+    end
+  end
+
+  assign over_m0    = exact_m0_9[27:26] != 2'b00;
+  assign over_mx    = exact_mx_9[44:37] != {8{exact_mx_9[44]}};
+  assign hit        = over_m0 || over_mx;
+  assign write_word = {over_mx ? {exact_mx_9[44], {37{!exact_mx_9[44]}}} : exact_mx_9[37:0],
+                       over_m0 ? {26{1'b1}} : exact_m0_9[25:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_word <= '0;
-      hit         <= 1'b0;
-    end else if (stage_valid[7]) begin
-      result_word[25:0]  <= over_m0 ? {26{1'b1}} : total_m0[25:0];
-      result_word[63:26] <= over_mx ? {total_mx[44], {37{!total_mx[44]}}} : total_mx[37:0];
-      hit                <= over_m0 || over_mx;
+    end else if (stage_valid[9]) begin
+      result_word <= write_word;
     end
   end
 
