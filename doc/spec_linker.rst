@@ -428,10 +428,9 @@ dy and its clamp                            17     slice 1                1, 3  
 source m0 and mx                            64     queue slot, or bank 4  0, 1, 4     3
 source my                                   38     queue slot, or bank 2  1, 2, 3     3
 segment fields of the slice                 each   queue slot             own slice   3
-mx + m0·dx of the source                    43     slice 0                3           5, 6
+mx + m0·dx of the source                    43     slice 0                3           6, 7
 m0·dy of the source                         42     slice 1                2           6
-saturation hits                             1      slices 2, 4            3           8
-saturation hits                             1      slices 0, 1            bank 3      9
+saturation hits                             1      slices 0, 1, 2, 4      3           9
 ==========================================  =====  =====================  ==========  ===
 
 The operation holds its kind, the forwarding select, the enables, the address
@@ -442,8 +441,8 @@ revolution tag, m0·dy and the hit bits pass between registers with at most a
 multiplexer or an OR on the way. Two transfers have logic on their path and
 are timed as such: the offsets, which leave slices 0 and 1 after the anchor
 multiplexer, a 22-bit subtraction and the clamp of age 2, and mx + m0·dx,
-which leaves slice 0 from a register and enters the multiplier of slice 3 at
-ages 5 and 6. The unit timing check measures both, with and without a
+which leaves slice 0 from a register and enters the array of slice 3 at ages
+6 and 7. The unit timing check measures both, with and without a
 wire-load model (section 4.7.1).
 
 Stages
@@ -452,11 +451,14 @@ Stages
 The request is registered in each slice, and the read follows in the next
 cycle (age 0), so no logic of the controller drives the macro pins. A read is
 not requested for a cycle in which age 9 writes. An offset *d* is split as
-256·\ *d*\ :sub:`h` + *d*\ :sub:`l`, with *d*\ :sub:`l` its unsigned low byte
-and *d*\ :sub:`h` its signed high byte. A product *X*·\ *d* is formed on one
-multiplier of *X* by a 9-bit signed digit, *X*·\ *d*\ :sub:`l` in one cycle and
-*X*·\ *d*\ :sub:`h` in the next, with the operands held for both cycles. The
-stages by age in cycles after the read are given below.
+256·\ *d*\ :sub:`h` + *d*\ :sub:`l`, with *d*\ :sub:`h` its signed high byte and
+*d*\ :sub:`l` its unsigned low byte. A product *X*·\ *d* is formed in two
+cycles on one array of 3:2 counters: the rows of *X*·\ *d*\ :sub:`h` in the
+first, then the partial sum times 256 with the rows of *X*·\ *d*\ :sub:`l` and
+up to two further values in the second. The result stays in carry-save form
+(a sum and a carry word) until a value is needed in binary, and the operands
+are held for both cycles. The stages by age in cycles after the read are given
+below.
 
 =====  ============================================================================
 Age    Work
@@ -465,69 +467,67 @@ Age    Work
 1      SRAM access
 2      read register; in slices 0 and 1 the anchor of *T*, the reference *P*
        and the offset, clamped; in every slice the source fields and the old
-       value read, and the multiplier operands taken into held registers
-3      low digit of the first products, accumulated: 2·mx + m0·dx and
-       mx + m0·dx in slice 0, 2·my + m0·dy and m0·dy in slice 1, my·dx in
-       slice 3, mx (with the old mx folded in) + m0·dx in slice 4
-4      high digit of the first products, accumulated, and the results held
-       for ages 5 and 6
-5      low digit of the second products, dx·(2·mx + m0·dx) in slice 0,
-       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3, each
-       registered as it is
-6      high digit of the second products, registered as it is
-7      exact sum of the source moment, the old value and the products in
-       slices 0, 1 and 3; in slices 2 and 4 the sum, its saturation, the small
-       fields and the result register
-8      saturation, small fields, result register and hit bits in slices 0,
-       1 and 3
-9      write of the result registers to the five banks
+       value read, and the operands taken into held registers
+3      high byte of the first products: m0·dx in slices 0 and 4, m0·dy in
+       slice 1, my·dx in slice 3; in slices 0 and 1 the source and the old
+       value read are added
+4      low byte of the first products, with the source and the old value
+       read in slices 3 and 4
+5      first products resolved: 2·mx + m0·dx and mx + m0·dx in slice 0,
+       2·my + m0·dy and m0·dy in slice 1, the sums of slices 3 and 4
+6      high byte of the second products, dx·(2·mx + m0·dx) in slice 0,
+       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3
+7      low byte of the second products, with the base and the forwarded old
+       value
+8      exact sums resolved; in slices 2 and 4 the forwarded old value added
+9      saturation into the banks' write data and the result registers, small
+       fields, and the ``ovf`` bit from the saturation of every slice
 =====  ============================================================================
 
 A close read goes from the read register to the output at age 2 and takes no
-further part. The multipliers per slice and their partial-product bits are
-given below. Each multiplier is used in two consecutive cycles by one
-operation, so an operation every other cycle keeps every one of them busy.
+further part. The arrays per slice and their rows are given below. Each array
+is used in two consecutive cycles by one operation, so an operation every
+other cycle keeps every one of them busy.
 
-=====  ======================  ======================  =========================
-Slice  Ages 3 and 4            Ages 5 and 6            Partial-product bits
-=====  ======================  ======================  =========================
-0      m0 by a digit, 27 x 9   43 x 9                  630
-1      27 x 9                  43 x 9                  630
-2      none                    none                    0
-3      my by a digit, 38 x 9   43 x 9                  729
-4      27 x 9                  none                    243
-=====  ======================  ======================  =========================
+=====  ==========================  ==========================  =====================
+Slice  Ages 3 and 4                Ages 6 and 7                Bits of product rows
+=====  ==========================  ==========================  =====================
+0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  8 x 26 + 8 x 43
+1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  8 x 26 + 8 x 43
+2      none                        none                        0
+3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    8 x 38 + 8 x 43
+4      m0 by a byte, 44 bits wide  none                        8 x 26
+=====  ==========================  ==========================  =====================
 
-The 2,232 partial-product bits serve updates and merges alike, against 3,536
-in six full multipliers before.
+The 1,960 bits of product rows in a cycle serve updates and merges alike,
+against 3,536 partial-product bits in six full multipliers before.
 
-An update that does not forward takes the fields that it read as its old value
-and carries them to the add: the moments to age 7, and in slices 2 and 3
-``count``, ``revs`` (raised by one when the tag read differs from the current
-tag), ``peak`` and the flags combined with the segment's at age 2. An operation
-that forwards takes the result register as its old value at age 7 instead, and
-combines its small fields with those of the result register there. An
-allocation's old value is zero. Every moment is formed as the exact sum of the
-old value, the source moment and the products and saturated once, which is
-the rule of section 4.5.3.
+An update that does not forward takes the fields that it read as its old value:
+the moments enter the sums at ages 3 and 4, and in slices 2 and 3 ``count``,
+``revs`` (raised by one when the tag read differs from the current tag),
+``peak`` and the flags are combined with the segment's at age 2. An operation
+that forwards takes the old value of the operation before it, at age 7 in
+slices 0, 1 and 3 and at age 8 in slices 2 and 4, and combines its small fields
+with those of the result register at age 8. An allocation's old value is zero.
+Every moment is formed as the exact sum of the old value, the source moment and
+the products and saturated once, which is the rule of section 4.5.3.
 
-Each slice sets a hit bit when one of its fields saturates, slices 2 and 4 at
-age 7 and slices 0, 1 and 3 at age 8, and the clamp of an offset travels with
-the operation to slice 3. The ``ovf`` bit of bank 3, as written and as
-forwarded, is the OR of the result register's ``ovf`` and the hit bits of slices
-0 and 1, which are registered beside their result registers. Slice 3 takes the
-hits of slices 2 and 4 into its own result at age 8.
+Each slice sets a hit bit at age 9 when one of its fields saturates, and the
+clamp of an offset travels with the operation to slice 3. The ``ovf`` bit of
+bank 3, as written and as kept in the result register, is the OR of the
+operation's own ``ovf`` and the hits of every slice.
 
 Forwarding and hold
 ~~~~~~~~~~~~~~~~~~~
 
 An update or merge forwards when the datapath operation requested just before
-had the same target, and its old value at age 7 is then the result register.
-An allocation never forwards. A merge is always requested after the update or
+had the same target, and its old value is then the word of that operation. An
+allocation never forwards. A merge is always requested after the update or
 merge of its survivor, so it always forwards. Datapath operations are at least
-two cycles apart, so the operation before has loaded its result registers, at
-age 7 or 8, when the next reaches age 7, and the next loads its own only after
-the write of age 9. A forwarded operation cancels the pending writes of older
+two cycles apart. An operation at age 7 therefore finds the one before it at
+age 9, where it takes the saturated word on its way to the banks, or later, in
+the result registers, which load at age 9 and hold until the next operation's
+age 9. A forwarded operation cancels the pending writes of older
 operations on its target at ages 0 to 8, which keeps a segment with one merge
 and one close to four bank accesses. Each slice takes the forwarding select and the enable
 of its result register from its own copy of the operation.
@@ -646,7 +646,7 @@ though it may slip by a few cycles where segments of both kinds alternate.
 The unit testbench measures the sustained rate with token patterns that run
 over several revolutions, with more than 512 allocations where objects open.
 The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
-rate given, are listed below for the RTL of commit 6140196. They are the same
+rate given, are listed below for the RTL of commit 6c4b3c0. They are the same
 with ``cls_ready`` always high and with it low in about half of the cycles.
 
 ==============================================  ===========  =========  =========
@@ -695,7 +695,7 @@ six closes, and sustained closes are bound by the finisher's rate.
 Registers, cells and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker at commit 6140196 are given below, counted
+The register groups of the linker at commit 6c4b3c0 are given below, counted
 from the unit synthesis.
 
 =====================================================  ==========
@@ -703,9 +703,9 @@ Group                                                  Flop bits
 =====================================================  ==========
 token queue, four angle entries and four payload       1,381
 slots of 290 bits
-bank slices: held operands, accumulators, products,    4,308
-carried source and old values, result registers
-read registers, requests and operation pipeline        481
+bank slices: held operands, carry-save partial sums,   4,148
+carried values, exact sums, result registers
+read registers, requests and operation pipeline        440
 close output, two records                              660
 window, wrap entries, look-ahead, loader, free IDs,    about 1,100
 counters and control
@@ -713,48 +713,44 @@ counters and control
 
 A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
 buffers and ties not counted) gives the totals below for the RTL before the
-rework (commit c782732) and after it (commit 6140196).
+rework (commit c782732) and after it (commit 6c4b3c0).
 
 =====================================  ==========  ==========
 Figure                                 Before      After
 =====================================  ==========  ==========
-flops                                  6,598       7,934
-cells, flops included                  44,433      45,276
-bank datapath (``linker_banks``)       32,010      28,769
+flops                                  6,598       7,729
+cells, flops included                  44,433      47,525
+bank datapath (``linker_banks``)       32,010      30,919
 token queue                            3,456       3,167
-controller, walker and close path      8,967       13,340
+controller, walker and close path      8,967       13,439
 =====================================  ==========  ==========
 
-The rework takes about 3,200 cells out of the bank datapath and puts about
-4,400 into the controller (wrap entries and seven root candidates, the second
-output register, the sweeper's read ahead), so the total stays at the size of
-the design before it. The multipliers and adders of the slices still make up
-most of the cells.
+The rework takes about 1,100 cells out of the bank datapath and puts about
+4,500 into the controller (wrap entries and seven root candidates, the second
+output register, the sweeper's read ahead), so the total grows by 7%. The
+arrays of 3:2 counters and the adders of the slices make up most of the cells.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
-adder map, slow corner, 8.695 ns less 0.261 ns) reports the following worst
-slacks. The check fails.
+adder map, slow corner, 8.695 ns less 0.261 ns, 5% derate) reports the worst
+slacks below. Every path meets the period less the uncertainty. The script
+still reports a failure, because it asks for 1.2 ns more as an allowance for
+layout.
 
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    -3.399      digit select of slice 3 through its 38 x 9
-                                    multiplier into the accumulator of age 4
-input to register       1.123       ``cfg_tolerance`` to the look-ahead overlap flag
-register to output      6.949       output register to ``cls_obj``
+register to register    0.168       carry word of slice 0's second product into the
+                                    exact sum of age 8
+input to register       1.396       ``cfg_tolerance`` to an overlap flag
+register to output      6.961       output register to ``cls_obj``
 ======================  ==========  ===================================================
 
-Every failing path lies in the slices: the digit multiplexer, multiplier and
-accumulator of ages 3 and 4 (-3.4 ns), the 43 x 9 product of ages 5 and 6, and
-the sum of age 7 (-3.1 ns). In this mapping a 60-bit two-operand add alone
-takes 7.8 ns and a 43 x 9 product 9.4 ns at the slow corner. No path of the
-controller, the walker or the queue fails. Their worst, from the look-ahead
-register to ``load_overlaps``, keeps 1.01 ns, and no path starts at a queue
-pointer. With the library's wire-load model
-``10k`` the worst slack is -12.0 ns, and with ``200k``, which the library
-selects for the linker's area, it is -328 ns, because the netlist has no buffer
-trees for the digit selects and other high fanouts, so these figures only say
-that those nets need buffering.
+The worst path of the controller, the walker and the queue, into the free
+count, keeps 0.27 ns, and no path starts at a queue pointer. With the library's
+wire-load model ``10k`` the worst slack is -6.6 ns, and with ``200k``, which the
+library selects for the linker's area, -226 ns, because the netlist has no
+buffer trees for the sweeper's and the slices' selects and other high fanouts.
+These figures only say that those nets need buffering.
 
 Counters
 --------
@@ -851,7 +847,7 @@ rate_merge_close       a segment every ten cycles, each bridging two objects
                        while a third closes
 =====================  ===========================================================
 
-All 68 runs pass at commit 6140196. The runs count the forwarded operations,
+All 68 runs pass at commit 6c4b3c0. The runs count the forwarded operations,
 holds, merges, forwarded anchors and retirements, and each of these occurs in
 at least one case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since
 the model does not predict them, except in the burst case. A token of kind 3

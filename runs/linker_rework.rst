@@ -36,12 +36,13 @@ moment and an anchor half                read data, so bank 4's slice takes only
 five slice modules with their own        each slice can stand at its macro; the operation, the offsets
 request registers, operation copies,     and the source operands are the only signals between them
 operands and result registers
-one multiplier per product level and     one product set serves updates and merges, a byte of the
-slice, used for the two bytes of the     offset per cycle, since a datapath operation comes at most
-offset in consecutive cycles             every other cycle
-exact sum at age 7, saturation at 8,     the sum and the saturation did not fit one cycle; the write
-write at age 9                           stays an odd distance after the read, so the accesses of
-                                         segments four cycles apart never meet
+one array of 3:2 counters per product     one product set serves updates and merges, a byte of the
+level and slice, used for the two        offset per cycle, since a datapath operation comes at most
+bytes of the offset in consecutive       every other cycle; sums stay in carry-save form, because an
+cycles                                   array multiplier with its adder took 9.4 ns and a 60-bit add
+                                         7.8 ns at the slow corner in this mapping
+exact sum at age 8, saturation into      the write stays an odd distance after the read, so the
+the write data at age 9                  accesses of segments four cycles apart never meet
 segment payload kept in its queue slot   the pipeline no longer carries 290 bits through three stages
 until age 2
 token angles in a shift register         the walker's flags and decisions no longer start at a queue
@@ -76,23 +77,35 @@ them new::
 ``make unit`` passes every unit bench, ``make bench`` passes the 12 chip runs
 with ``FIGURE msamples_per_s 115.008``, and ``make rtl-lint`` is clean. The run
 ``signoff run signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage
--j 4 --out build/signoff/bench`` at commit 6140196 ended ``SIGNOFF PARTIAL``
+-j 4 --out build/signoff/bench`` at commit 6c4b3c0 ended ``SIGNOFF PARTIAL``
 with design, bench, coverage and mutants passed::
 
-    figures: bench_msamples_per_s=115.01 lines_percent=99.08 branches_percent=97.04
-             mutants_percent=86.67 control_mutants_percent=85.0
+    PASS  bench        17 of 17 items passed, 15 s
+    PASS  coverage     3 of 3 items passed, 22 s
+    PASS  mutants      2 of 2 items passed, 442 s
+    figures: bench_msamples_per_s=115.01 bench_cycles=33838
+
+Lines are covered at 99.08% (2,485 of 2,508), branches at 97.50% (937 of 961),
+and 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85%) are caught.
+Five linker mutants survive the chip bench, listed in the verification plan.
 
 ``make model`` passes (pipeline model 6,563,024 states, 188 s on two
 threads), and every rule of ``make planned`` still gives a counterexample.
 
-The unit synthesis and timing (``scripts/timing/unit_sta.sh linker``) gave::
+The unit synthesis and timing (``scripts/timing/unit_sta.sh linker``) gave
+the lines below at commit 6c4b3c0. Every path meets the period less the
+uncertainty; the script's failure is its 1.2 ns layout allowance::
 
     SUMMARY linker, slack in ns, margin 1.2, wire load none
-      register   -3.399  u_banks.u_slice3.stage_valid[4]_reg/Q -> u_banks.u_slice3.cross_acc[53]_reg/D
-      input       1.123  cfg_tolerance[0] -> load_overlaps_reg/D
-      output      6.949  hold_valid_reg/Q -> cls_obj[261]
+      register    0.168  u_banks.u_slice0.u_second_product.carry[2]_reg/Q -> u_banks.u_slice0.exact_9[57]_reg/D
+      input       1.396  cfg_tolerance[0] -> overlaps[3]_reg/D
+      output      6.961  hold_valid_reg/Q -> cls_obj[100]
     TIMING FAIL
-    cells 46934 (buffers and ties excluded), flops 7934
+    cells 48515 (buffers and ties excluded), flops 7729
+
+An earlier form of the slices, with array multipliers shared between the two
+bytes (commit 6140196), gave -3.399 ns at 46,934 cells; the carry-save form
+replaced it.
 
 The same script on the RTL before the rework did not finish: ABC ran for 42
 minutes on the six multipliers under the Kogge-Stone adder map and was stopped.
@@ -103,19 +116,19 @@ synthesis and the CORDIC iteration count*.
 4. Before and after
 -------------------
 
-The figures before (commit c782732) and after (commit 6140196) are given
+The figures before (commit c782732) and after (commit 6c4b3c0) are given
 below. The timing before is that of the record *Pre-layout timing of the
 units* (section 3.2), under the script's first plain mapping.
 
 ==============================================  ==================  ==================
 Figure                                          Before              After
 ==============================================  ==================  ==================
-cells, ``synth -flatten`` and ``abc``           44,433              45,276
-flops                                           6,598               7,934
-cells, unit timing script (Kogge-Stone map)     not finished        46,934
-shift partial-product bits                      3,536               2,232
-unit timing, worst register path, slow          -6.152 ns           -3.399 ns
-worst controller path, slow                     not given           1.01 ns
+cells, ``synth -flatten`` and ``abc``           44,433              47,525
+flops                                           6,598               7,729
+cells, unit timing script (Kogge-Stone map)     not finished        48,515
+shift product bits formed in a cycle            3,536               1,960
+unit timing, worst register path, slow          -6.152 ns           0.168 ns
+worst controller path, slow                     not given           0.27 ns
 a segment every 4 cycles, four rate patterns    no drop             no drop
 a segment every 3 cycles, four rate patterns    82 to 235 lost      224 to 389 lost
 S4 mirror defect                                two records         one record
@@ -124,18 +137,17 @@ S4 mirror defect                                two records         one record
 5. What failed or went unchecked
 --------------------------------
 
-- The aim of about 25,000 cells is missed. The bank datapath lost about 3,200
-  cells, but the controller gained about 4,400 (wrap entries and seven root
-  candidates, the second output register, the sweeper's read ahead), and the
-  slices' adders and the carried old values cost more flops than the shared
+- The aim of about 25,000 cells is missed: the linker grew by 7%. The bank
+  datapath lost about 1,100 cells, but the controller gained about 4,500 (wrap
+  entries and seven root candidates, the second output register, the sweeper's
+  read ahead), and the slices carry more values between stages than the shared
   pipeline did.
-- Timing at the slow corner fails in the slices by up to 3.4 ns: the byte
-  multipliers with their accumulate, the 43 x 9 products and the sum of age 7.
-  A 60-bit add alone takes 7.8 ns in this mapping. Carry-save accumulation with
-  one carry-propagate add per stage is the next step. The controller and walker
-  meet the period less the uncertainty with 1.01 ns to spare.
+- Every path meets the period less the uncertainty at the slow corner without
+  wire load, but only by 0.17 ns in the slices, so the 1.2 ns that the unit
+  script allows for layout is not there.
 - The wire-load runs are not a usable measure: with the library's ``200k``
-  model the unbuffered digit selects give -328 ns. No placement was run.
+  model the unbuffered select nets give -226 ns. No placement was run, and the
+  layout was not rebuilt with the new linker.
 - The walker model that the review asked for (window, wrap entries, loader
   rereads, join state) was not written; unit cases cover those parts.
 - The raise of ``max_run`` to 6 in the ring and the segment builder (review
