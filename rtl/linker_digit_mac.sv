@@ -18,29 +18,41 @@ module linker_digit_mac #(
   output logic [WIDTH-1:0] carry
 );
 
-  // The high byte goes first, so its sign row is the only negative one, and
-  // the low byte's cycle shifts the partial sum by eight and adds the two
-  // initial values. Sum and carry are never resolved here, which keeps every
-  // cycle to a short chain of 3:2 counters.
-  localparam int ROWS = 13;
+  // The offset is recoded into eight radix-4 digits, the high four in the first
+  // cycle and the low four in the second, which shifts the partial sum by eight
+  // and adds the two initial values. Sum and carry are never resolved here, so
+  // every cycle is a short chain of 3:2 counters.
+  localparam int ROWS = 9;
 
-  logic [7:0]       digit;
+  logic [8:0]       window;
   logic [WIDTH-1:0] row [ROWS];
   logic [WIDTH-1:0] tree_sum;
   logic [WIDTH-1:0] tree_carry;
 
-  assign digit = first ? offset[15:8] : offset[7:0];
+  assign window = first ? offset[15:7] : {offset[7:0], 1'b0};
 
   always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      row[j] = digit[j] ? (multiplicand << j) : '0;
+    logic [WIDTH-1:0] correction;
+    correction = '0;
+    for (int m = 0; m < 4; m++) begin
+      logic [2:0]       bits;
+      logic             one;
+      logic             two;
+      logic             negative;
+      logic [WIDTH-1:0] selected;
+      bits     = window[2*m +: 3];
+      one      = bits[1] ^ bits[0];
+      two      = (bits == 3'b011) || (bits == 3'b100);
+      negative = bits[2] && (bits != 3'b111);
+      selected = one ? multiplicand : (two ? (multiplicand << 1) : '0);
+      row[m]   = (negative ? ~selected : selected) << (2 * m);
+      correction[2 * m] = negative;
     end
-    row[7]  = digit[7] ? ((multiplicand << 7) ^ {WIDTH{first}}) : '0;
-    row[8]  = WIDTH'(first && digit[7]);
-    row[9]  = first ? '0 : (sum << 8);
-    row[10] = first ? '0 : (carry << 8);
-    row[11] = first ? '0 : init_a;
-    row[12] = first ? '0 : init_b;
+    row[4] = correction;
+    row[5] = first ? '0 : (sum << 8);
+    row[6] = first ? '0 : (carry << 8);
+    row[7] = first ? '0 : init_a;
+    row[8] = first ? '0 : init_b;
   end
 
   // Rows reduced one at a time by 3:2 counters
