@@ -452,10 +452,12 @@ The request is registered in each slice, and the read follows in the next
 cycle (age 0), so no logic of the controller drives the macro pins. A read is
 not requested for a cycle in which age 9 writes. An offset *d* is split as
 256·\ *d*\ :sub:`h` + *d*\ :sub:`l`, with *d*\ :sub:`h` its signed high byte and
-*d*\ :sub:`l` its unsigned low byte. A product *X*·\ *d* is formed in two
-cycles on one array of 3:2 counters: the rows of *X*·\ *d*\ :sub:`h` in the
-first, then the partial sum times 256 with the rows of *X*·\ *d*\ :sub:`l` and
-up to two further values in the second. The result stays in carry-save form
+*d*\ :sub:`l` its unsigned low byte, and recoded into eight radix-4 digits of
+-2 to 2, four for each byte. A product *X*·\ *d* is formed in two cycles on one
+array of 3:2 counters: the four rows of *X*·\ *d*\ :sub:`h` in the first, then
+the partial sum times 256 with the four rows of *X*·\ *d*\ :sub:`l` and up to
+two further values in the second. A row is 0, *X* or 2·\ *X*, inverted for a
+negative digit, and one more row adds the ones that the inversions need. The result stays in carry-save form
 (a sum and a carry word) until a value is needed in binary, and the operands
 are held for both cycles. The stages by age in cycles after the read are given
 below.
@@ -490,17 +492,18 @@ is used in two consecutive cycles by one operation, so an operation every
 other cycle keeps every one of them busy.
 
 =====  ==========================  ==========================  =====================
-Slice  Ages 3 and 4                Ages 6 and 7                Bits of product rows
+Slice  Ages 3 and 4                Ages 6 and 7                Rows in a cycle
 =====  ==========================  ==========================  =====================
-0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  8 x 26 + 8 x 43
-1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  8 x 26 + 8 x 43
-2      none                        none                        0
-3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    8 x 38 + 8 x 43
-4      m0 by a byte, 44 bits wide  none                        8 x 26
+0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  9 and 9
+1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  9 and 9
+2      none                        none                        none
+3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    9 and 9
+4      m0 by a byte, 44 bits wide  none                        9
 =====  ==========================  ==========================  =====================
 
-The 1,960 bits of product rows in a cycle serve updates and merges alike,
-against 3,536 partial-product bits in six full multipliers before.
+Seven arrays, with four product rows of 27 to 44 bits each in a cycle, serve
+updates and merges alike, against six full multipliers with 3,536
+partial-product bits before.
 
 An update that does not forward takes the fields that it read as its old value:
 the moments enter the sums at ages 3 and 4, and in slices 2 and 3 ``count``,
@@ -646,7 +649,7 @@ though it may slip by a few cycles where segments of both kinds alternate.
 The unit testbench measures the sustained rate with token patterns that run
 over several revolutions, with more than 512 allocations where objects open.
 The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
-rate given, are listed below for the RTL of commit 6c4b3c0. They are the same
+rate given, are listed below for the RTL of commit 0e7f1ff. They are the same
 with ``cls_ready`` always high and with it low in about half of the cycles.
 
 ==============================================  ===========  =========  =========
@@ -695,7 +698,7 @@ six closes, and sustained closes are bound by the finisher's rate.
 Registers, cells and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker at commit 6c4b3c0 are given below, counted
+The register groups of the linker at commit 0e7f1ff are given below, counted
 from the unit synthesis.
 
 =====================================================  ==========
@@ -703,7 +706,7 @@ Group                                                  Flop bits
 =====================================================  ==========
 token queue, four angle entries and four payload       1,381
 slots of 290 bits
-bank slices: held operands, carry-save partial sums,   4,148
+bank slices: held operands, carry-save partial sums,   4,144
 carried values, exact sums, result registers
 read registers, requests and operation pipeline        440
 close output, two records                              660
@@ -713,21 +716,21 @@ counters and control
 
 A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
 buffers and ties not counted) gives the totals below for the RTL before the
-rework (commit c782732) and after it (commit 6c4b3c0).
+rework (commit c782732) and after it (commit 0e7f1ff).
 
 =====================================  ==========  ==========
 Figure                                 Before      After
 =====================================  ==========  ==========
-flops                                  6,598       7,729
-cells, flops included                  44,433      47,525
-bank datapath (``linker_banks``)       32,010      30,919
+flops                                  6,598       7,725
+cells, flops included                  44,433      43,459
+bank datapath (``linker_banks``)       32,010      26,928
 token queue                            3,456       3,167
-controller, walker and close path      8,967       13,439
+controller, walker and close path      8,967       13,364
 =====================================  ==========  ==========
 
-The rework takes about 1,100 cells out of the bank datapath and puts about
-4,500 into the controller (wrap entries and seven root candidates, the second
-output register, the sweeper's read ahead), so the total grows by 7%. The
+The rework takes about 5,100 cells out of the bank datapath and puts about
+4,400 into the controller (wrap entries and seven root candidates, the second
+output register, the sweeper's read ahead), so the total falls by 2%. The
 arrays of 3:2 counters and the adders of the slices make up most of the cells.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
@@ -739,18 +742,21 @@ layout.
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    0.168       carry word of slice 0's second product into the
+register to register    0.005       sum word of slice 3's second product into the
                                     exact sum of age 8
-input to register       1.396       ``cfg_tolerance`` to an overlap flag
+input to register       1.382       ``cfg_tolerance`` to a wrap entry's overlap flag
 register to output      6.961       output register to ``cls_obj``
 ======================  ==========  ===================================================
 
-The worst path of the controller, the walker and the queue, into the free
-count, keeps 0.27 ns, and no path starts at a queue pointer. With the library's
-wire-load model ``10k`` the worst slack is -6.6 ns, and with ``200k``, which the
-library selects for the linker's area, -226 ns, because the netlist has no
-buffer trees for the sweeper's and the slices' selects and other high fanouts.
-These figures only say that those nets need buffering.
+ABC maps every path for area up to its target of 7.2 ns, which the timing check
+sees as about 8.2 ns, so the slack of the slices' longest paths is close to
+zero whatever their depth. The worst path of the controller, the walker and
+the queue, into the free stack's registers, keeps 1.05 ns, and no path starts
+at a queue pointer. With the library's wire-load model ``10k`` the worst slack
+is -5.4 ns, and with ``200k``, which the library selects for the linker's
+area, -223 ns, because the netlist has no buffer trees for the selects of the
+free stack, the window and the slices and other high fanouts. These figures
+only say that those nets need buffering.
 
 Counters
 --------
@@ -847,7 +853,7 @@ rate_merge_close       a segment every ten cycles, each bridging two objects
                        while a third closes
 =====================  ===========================================================
 
-All 68 runs pass at commit 6c4b3c0. The runs count the forwarded operations,
+All 68 runs pass at commit 0e7f1ff. The runs count the forwarded operations,
 holds, merges, forwarded anchors and retirements, and each of these occurs in
 at least one case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since
 the model does not predict them, except in the burst case. A token of kind 3

@@ -355,7 +355,7 @@ age test of the retirement sweep inverted    tables       the new object after t
 ===========================================  ===========  =============================================
 
 After the rework of the track linker, the run ``signoff run signoff/beauly_chip.toml --only
-lock,design,bench,mutants,coverage -j 4`` on commit 6c4b3c0 caught 26 of 30 mutants over all
+lock,design,bench,mutants,coverage -j 4`` on commit 0e7f1ff caught 26 of 30 mutants over all
 modules (3 more proved equivalent) and 17 of 20 in control logic (1 more proved equivalent),
 against the 26 and 14 required. Its linker survivors, which the chip bench does not reach, are
 bit 3 of a window entry's frame start in the overlap test, bit 177 of the token payload (a bit
@@ -405,11 +405,11 @@ the totals differ.
 ============  ========================  ========================  ========================
 Measure       Before                    After                     Linker rework
 ============  ========================  ========================  ========================
-lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2485 of 2508)
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2497 of 2520)
 branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (937 of 961)
 ============  ========================  ========================  ========================
 
-The third column is the run on commit 6c4b3c0 named in the mutant section.
+The third column is the run on commit 0e7f1ff named in the mutant section.
 
 The cases added for coverage follow the specification: the saturated radius and the carry of
 the pitch into the upper base, a revolution of 480 samples (largest increment), objects at the
