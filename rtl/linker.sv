@@ -556,31 +556,35 @@ module linker (
     end
   end
 
-  // Newest last entry among the distinct roots. Candidates that tie carry the
-  // same entry, so the newest ones are ORed together without a priority.
-  logic [2:0] candidate_age [CANDIDATES];
-  logic       newest [CANDIDATES];
+  // Newest last entry among the candidates, by a tree of pairwise choices. A
+  // repeated root carries the same entry, so the repeats need not be removed.
+  logic       best_valid [2*CANDIDATES-1];
+  logic [2:0] best_age   [2*CANDIDATES-1];
+  logic [2:0] best_tag   [2*CANDIDATES-1];
+  logic [8:0] best_last  [2*CANDIDATES-1];
 
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
-      candidate_age[k] = tag_age(revolution_tag, candidate_last_tag[k]);
+      best_valid[k] = candidate_valid[k];
+      best_age[k]   = tag_age(revolution_tag, candidate_last_tag[k]);
+      best_tag[k]   = candidate_last_tag[k];
+      best_last[k]  = candidate_last[k];
     end
-    latest_tag = '0;
-    latest     = '0;
-    for (int k = 0; k < CANDIDATES; k++) begin
-      newest[k] = distinct[k];
-      for (int j = 0; j < CANDIDATES; j++) begin
-        if (j != k && distinct[j]
-            && (candidate_age[j] < candidate_age[k]
-                || (candidate_last_tag[j] == candidate_last_tag[k] && candidate_last[j] > candidate_last[k]))) begin
-          newest[k] = 1'b0;
-        end
-      end
-      if (newest[k]) begin
-        latest_tag = latest_tag | candidate_last_tag[k];
-        latest     = latest | candidate_last[k];
-      end
+    for (int n = CANDIDATES; n < 2 * CANDIDATES - 1; n++) begin
+      int  a;
+      int  b;
+      logic take_b;
+      a      = 2 * (n - CANDIDATES);
+      b      = a + 1;
+      take_b = best_valid[b] && (!best_valid[a] || best_age[b] < best_age[a]
+                                 || (best_age[b] == best_age[a] && best_last[b] > best_last[a]));
+      best_valid[n] = best_valid[a] || best_valid[b];
+      best_age[n]   = take_b ? best_age[b] : best_age[a];
+      best_tag[n]   = take_b ? best_tag[b] : best_tag[a];
+      best_last[n]  = take_b ? best_last[b] : best_last[a];
     end
+    latest_tag = best_valid[2*CANDIDATES-2] ? best_tag[2*CANDIDATES-2] : 3'd0;
+    latest     = best_valid[2*CANDIDATES-2] ? best_last[2*CANDIDATES-2] : 9'd0;
   end
 
   // Registered decision
