@@ -649,7 +649,8 @@ though it may slip by a few cycles where segments of both kinds alternate.
 The unit testbench measures the sustained rate with token patterns that run
 over several revolutions, with more than 512 allocations where objects open.
 The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
-rate given, are listed below for the RTL of commit 0e7f1ff. They are the same
+rate given, are listed below for the RTL of commit 0e7f1ff; commit f10f42a changes only
+how the decision finds the newest last entry. They are the same
 with ``cls_ready`` always high and with it low in about half of the cycles.
 
 ==============================================  ===========  =========  =========
@@ -698,7 +699,7 @@ six closes, and sustained closes are bound by the finisher's rate.
 Registers, cells and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker at commit 0e7f1ff are given below, counted
+The register groups of the linker at commit f10f42a are given below, counted
 from the unit synthesis.
 
 =====================================================  ==========
@@ -716,21 +717,21 @@ counters and control
 
 A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
 buffers and ties not counted) gives the totals below for the RTL before the
-rework (commit c782732) and after it (commit 0e7f1ff).
+rework (commit c782732) and after it (commit f10f42a).
 
 =====================================  ==========  ==========
 Figure                                 Before      After
 =====================================  ==========  ==========
 flops                                  6,598       7,725
-cells, flops included                  44,433      43,459
+cells, flops included                  44,433      42,851
 bank datapath (``linker_banks``)       32,010      26,928
 token queue                            3,456       3,167
-controller, walker and close path      8,967       13,364
+controller, walker and close path      8,967       12,756
 =====================================  ==========  ==========
 
 The rework takes about 5,100 cells out of the bank datapath and puts about
-4,400 into the controller (wrap entries and seven root candidates, the second
-output register, the sweeper's read ahead), so the total falls by 2%. The
+3,800 into the controller (wrap entries and seven root candidates, the second
+output register, the sweeper's read ahead), so the total falls by 4%. The
 arrays of 3:2 counters and the adders of the slices make up most of the cells.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
@@ -742,20 +743,20 @@ layout.
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    0.005       sum word of slice 3's second product into the
+register to register    0.037       carry word of slice 3's second product into the
                                     exact sum of age 8
-input to register       1.382       ``cfg_tolerance`` to a wrap entry's overlap flag
-register to output      6.961       output register to ``cls_obj``
+input to register       1.349       ``cfg_tolerance`` to a wrap entry's overlap flag
+register to output      7.043       output register to ``cls_id``
 ======================  ==========  ===================================================
 
 ABC maps every path for area up to its target of 7.2 ns, which the timing check
 sees as about 8.2 ns, so the slack of the slices' longest paths is close to
 zero whatever their depth. The worst path of the controller, the walker and
-the queue, into the free stack's registers, keeps 1.05 ns, and no path starts
-at a queue pointer. With the library's wire-load model ``10k`` the worst slack
-is -5.4 ns, and with ``200k``, which the library selects for the linker's
-area, -223 ns, because the netlist has no buffer trees for the selects of the
-free stack, the window and the slices and other high fanouts. These figures
+the queue, into the free count, keeps 0.21 ns, and no path starts at a queue
+pointer. With the library's wire-load model ``10k`` the worst slack is
+-6.9 ns, and with ``200k``, which the library selects for the linker's area,
+-226 ns, because the netlist has no buffer trees for the selects of the
+sweeper, the close queue and the slices and other high fanouts. These figures
 only say that those nets need buffering.
 
 Counters
@@ -853,7 +854,7 @@ rate_merge_close       a segment every ten cycles, each bridging two objects
                        while a third closes
 =====================  ===========================================================
 
-All 68 runs pass at commit 0e7f1ff. The runs count the forwarded operations,
+All 68 runs pass at commit f10f42a. The runs count the forwarded operations,
 holds, merges, forwarded anchors and retirements, and each of these occurs in
 at least one case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since
 the model does not predict them, except in the burst case. A token of kind 3

@@ -355,12 +355,13 @@ age test of the retirement sweep inverted    tables       the new object after t
 ===========================================  ===========  =============================================
 
 After the rework of the track linker, the run ``signoff run signoff/beauly_chip.toml --only
-lock,design,bench,mutants,coverage -j 4`` on commit 0e7f1ff caught 26 of 30 mutants over all
+lock,design,bench,mutants,coverage -j 4`` on commit f10f42a caught 26 of 30 mutants over all
 modules (3 more proved equivalent) and 17 of 20 in control logic (1 more proved equivalent),
 against the 26 and 14 required. Its linker survivors, which the chip bench does not reach, are
 bit 3 of a window entry's frame start in the overlap test, bit 177 of the token payload (a bit
-of ``myy``), the age of the second wrap candidate, the sweeper's read ahead of the loader (which
-only costs cycles) and the inverted test of the second output register. They have no better
+of ``myy``), a bit of a last-entry index in the search for the newest last entry, the sweeper's
+read ahead of the loader (which only costs cycles) and the inverted test of the second output
+register. They have no better
 chip case yet.
 
 The mutants that still survive are listed below with the reason.
@@ -405,11 +406,11 @@ the totals differ.
 ============  ========================  ========================  ========================
 Measure       Before                    After                     Linker rework
 ============  ========================  ========================  ========================
-lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2497 of 2520)
-branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (937 of 961)
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)
+branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)
 ============  ========================  ========================  ========================
 
-The third column is the run on commit 0e7f1ff named in the mutant section.
+The third column is the run on commit f10f42a named in the mutant section.
 
 The cases added for coverage follow the specification: the saturated radius and the carry of
 the pitch into the upper base, a revolution of 480 samples (largest increment), objects at the

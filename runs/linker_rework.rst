@@ -75,18 +75,18 @@ them new::
     PASS sweep_opens        tokens 1587  records 512  operations 2048  cycles 41784   forwards 512 holds 240 merges 512 anchors 512 retires 256  stall 0
     68 passed, 0 failed
 
-At commit 0e7f1ff ``make unit`` passes every unit bench, ``make bench`` passes the 12 chip runs
+At commit f10f42a ``make unit`` passes every unit bench, ``make bench`` passes the 12 chip runs
 with ``FIGURE msamples_per_s 115.008``, and ``make rtl-lint`` is clean. The run
 ``signoff run signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage
--j 4 --out build/signoff/bench`` at commit 0e7f1ff ended ``SIGNOFF PARTIAL``
+-j 4 --out build/signoff/bench`` at commit f10f42a ended ``SIGNOFF PARTIAL``
 with design, bench, coverage and mutants passed::
 
-    PASS  bench        17 of 17 items passed, 23 s
-    PASS  coverage     3 of 3 items passed, 23 s
-    PASS  mutants      2 of 2 items passed, 441 s
+    PASS  bench        17 of 17 items passed, 18 s
+    PASS  coverage     3 of 3 items passed, 27 s
+    PASS  mutants      2 of 2 items passed, 440 s
     figures: bench_msamples_per_s=115.01 bench_cycles=33838
 
-Lines are covered at 99.09% (2,497 of 2,520), branches at 97.50% (937 of 961),
+Lines are covered at 99.09% (2,502 of 2,525), branches at 97.52% (943 of 967),
 and 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85%) are caught.
 Five linker mutants survive the chip bench, listed in the verification plan.
 
@@ -94,21 +94,23 @@ Five linker mutants survive the chip bench, listed in the verification plan.
 threads), and every rule of ``make planned`` still gives a counterexample.
 
 The unit synthesis and timing (``scripts/timing/unit_sta.sh linker``) gave
-the lines below at commit 0e7f1ff. Every path meets the period less the
+the lines below at commit f10f42a. Every path meets the period less the
 uncertainty; the script's failure is its 1.2 ns layout allowance::
 
     SUMMARY linker, slack in ns, margin 1.2, wire load none
-      register    0.005  u_banks.u_slice3.u_second_product.sum[2]_reg/Q -> u_banks.u_slice3.exact_9[58]_reg/D
-      input       1.382  cfg_tolerance[1] -> wrap_overlaps[2]_reg/D
-      output      6.961  hold_valid_reg/Q -> cls_obj[100]
+      register    0.037  u_banks.u_slice3.u_second_product.carry[2]_reg/Q -> u_banks.u_slice3.exact_9[58]_reg/D
+      input       1.349  cfg_tolerance[1] -> wrap_overlaps[2]_reg/D
+      output      7.043  hold_valid_reg/Q -> cls_id[0]
     TIMING FAIL
-    cells 44632 (buffers and ties excluded), flops 7725
+    cells 44154 (buffers and ties excluded), flops 7725
 
 Two earlier forms of the slices were replaced: array multipliers shared
 between the two bytes (commit 6140196) gave -3.399 ns at 46,934 cells, and
 carry-save arrays with a row for each bit of a byte (commit 6c4b3c0) gave
-+0.168 ns at 48,515 cells. ABC maps every path for area up to its 7.2 ns
-target, so the slack of the longest paths stays near zero in each form.
++0.168 ns at 48,515 cells, and radix-4 arrays with the old search for the
+newest last entry (commit 0e7f1ff) +0.005 ns at 44,632. ABC maps every path
+for area up to its 7.2 ns target, so the slack of the longest paths stays
+near zero in each form.
 
 The same script on the RTL before the rework did not finish: ABC ran for 42
 minutes on the six multipliers under the Kogge-Stone adder map and was stopped.
@@ -119,20 +121,20 @@ synthesis and the CORDIC iteration count*.
 4. Before and after
 -------------------
 
-The figures before (commit c782732) and after (commit 0e7f1ff) are given
+The figures before (commit c782732) and after (commit f10f42a) are given
 below. The timing before is that of the record *Pre-layout timing of the
 units* (section 3.2), under the script's first plain mapping.
 
 ==============================================  ==================  ==================
 Figure                                          Before              After
 ==============================================  ==================  ==================
-cells, ``synth -flatten`` and ``abc``           44,433              43,459
+cells, ``synth -flatten`` and ``abc``           44,433              42,851
 flops                                           6,598               7,725
-cells, unit timing script (Kogge-Stone map)     not finished        44,632
+cells, unit timing script (Kogge-Stone map)     not finished        44,154
 shift products                                  six full            seven radix-4 arrays
                                                 multipliers         of four rows a cycle
-unit timing, worst register path, slow          -6.152 ns           0.005 ns
-worst controller path, slow                     not given           1.05 ns
+unit timing, worst register path, slow          -6.152 ns           0.037 ns
+worst controller path, slow                     not given           0.21 ns
 a segment every 4 cycles, four rate patterns    no drop             no drop
 a segment every 3 cycles, four rate patterns    82 to 235 lost      224 to 389 lost
 S4 mirror defect                                two records         one record
@@ -141,16 +143,16 @@ S4 mirror defect                                two records         one record
 5. What failed or went unchecked
 --------------------------------
 
-- The aim of about 25,000 cells is missed: the linker fell by 2% only. The
-  bank datapath lost about 5,100 cells, but the controller gained about 4,400
+- The aim of about 25,000 cells is missed: the linker fell by 4% only. The
+  bank datapath lost about 5,100 cells, but the controller gained about 3,800
   (wrap entries and seven root candidates, the second output register, the
   sweeper's read ahead), and the slices carry more values between stages than
   the shared pipeline did.
 - Every path meets the period less the uncertainty at the slow corner without
-  wire load, but the slices' longest paths only by 0.005 ns, so the 1.2 ns
+  wire load, but the slices' longest paths only by 0.037 ns, so the 1.2 ns
   that the unit script allows for layout is not there.
 - The wire-load runs are not a usable measure: with the library's ``200k``
-  model the unbuffered select nets give -223 ns. No placement was run, and the
+  model the unbuffered select nets give -226 ns. No placement was run, and the
   layout was not rebuilt with the new linker.
 - The walker model that the review asked for (window, wrap entries, loader
   rereads, join state) was not written; unit cases cover those parts.

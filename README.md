@@ -88,7 +88,7 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The converter has no layout, so DRC and LVS see it as a black box.
 - The reworked linker (`runs/linker_rework.rst`) meets the period less the uncertainty at the
   slow corner in its unit timing check, with no margin left for layout, but stays at about
-  43,500 cells against its aim of about 25,000. The layout has not been rebuilt with it.
+  42,900 cells against its aim of about 25,000. The layout has not been rebuilt with it.
 - CI takes about 25 minutes (23.5 on a fresh clone of commit 798903c), above its 20-minute aim.
 
 ## Building and testing
