@@ -571,8 +571,9 @@ Controller and throughput
 
 The controller takes one step per cycle. The loader, the free stack and the
 sweeper run beside it. They share the link memory, where the controller comes
-first. The loader comes next, unless the controller waits for a stack fill, a
-stack spill or a sweep step, which then go first. The steps are listed below.
+first. The sweeper's read of its next word comes next, then the loader, unless
+the controller waits for a stack fill, a stack spill or a sweep step, which
+then go first. The steps are listed below.
 
 ===========================  ======  ===================================================
 Step                         Cycles  Work
