@@ -34,7 +34,7 @@ the runs with the rules as specified are given below. Run times are for two thre
 
 The object model also passes at 4 IDs, 3 table entries and 9 segments (541,545 states, about
 10 s), and the pipeline model at 3 queue entries and 2 close-queue entries (5,469,802 states,
-about 160 s). The rules as first planned are run with ``make planned``, which takes about a minute and
+about 160 s). The rules as first planned are run with ``make planned``, which takes a few minutes and
 fails unless every one of them gives a counterexample.
 
 In the pipeline model an update reads its target at issue, a merge reads the absorbed object at
