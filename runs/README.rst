@@ -90,10 +90,12 @@ unless the record says otherwise.
 2. Other records
 ----------------
 
-Two records follow the RTL rather than the layout. ``cell_count.rst`` gives
+Three records follow the RTL rather than the layout. ``cell_count.rst`` gives
 the cell count of the first synthesis by unit and the choice of
 ``CORDIC_ITERATIONS``. ``pre_layout_timing.rst`` gives each unit's worst path
 before layout (``scripts/timing/unit_sta.sh``) before and after its fixes.
+``linker_rework.rst`` records the rework of the track linker after
+``route_first``, with its cells, unit timing and rates before and after.
 The congestion picture of the third placement, a RUDY map of wiring demand
 made by ``flow/congestion.py``, is ``place_third_rudy.png``.
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
@@ -111,7 +113,8 @@ lines (2,348 of 2,371) and 96.60% of its branches (882 of 913), as the
 sign-off coverage check measured it, and CI runs that check. From here on an
 RTL change needs a reason from a report, a review or a failing test. The
 setup misses of ``route_first`` in the linker banks, the linker controller
-and the segment builder are such reasons, and are left for a later pass.
+and the segment builder are such reasons. The linker's were taken up in
+``linker_rework.rst``; the segment builder's are left for a later pass.
 
 4. Rebuilding
 -------------
