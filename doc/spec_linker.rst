@@ -51,7 +51,7 @@ Port                    Dir    Width  Function
 ``cls_valid``           out    1      a closed object is offered
 ``cls_ready``           in     1      the finisher takes it
 ``cls_id``              out    9      object ID
-``cls_obj``             out    320    banks 4 to 0 of the object, bank 0 in bits 63 to 0
+``cls_obj``             out    320    the object in the record layout (section 4.3.2)
 ``cnt_segments``        out    32     segments accepted into the queue, wraps
 ``cnt_drop_queue``      out    16     DROP_QUEUE, saturating
 ``cnt_drop_nofree``     out    16     DROP_NOFREE, saturating
@@ -79,36 +79,68 @@ address of an entry is its index.
 Object banks
 ~~~~~~~~~~~~
 
-The object record is 320 bits in the banks ``u_obj0`` to ``u_obj4``, addressed by
-object ID. Its fields are listed below. Moments are relative to the object's
-anchor, the first sample of its first segment with bit 0 of x and y cleared.
-The anchor of an object never changes.
+The object record holds 312 bits. Moments are relative to the object's anchor,
+the first sample of its first segment with bit 0 of x and y cleared. The anchor
+of an object never changes. The record reaches the finisher on ``cls_obj`` in
+the record layout below, which the finisher's specification reads.
 
-==========  =========  ====================================================
-Bank        Bits       Field
-==========  =========  ====================================================
-0           25 to 0    m0, unsigned, saturating
-0           63 to 26   mx, 38 bits signed, saturating
-1           37 to 0    my, 38 bits signed, saturating
-1           47 to 38   count of samples, saturating at 1023
-1           55 to 48   revs, revolutions with a segment, saturating at 255
-1           63 to 56   0
-2           43 to 0    mxx, unsigned, saturating
-2           63 to 44   bits 20 to 1 of the anchor's x
-3           43 to 0    myy, unsigned, saturating
-3           63 to 44   bits 20 to 1 of the anchor's y
-4           44 to 0    mxy, 45 bits signed, saturating
-4           56 to 45   peak, the largest *w*
-4           57         ``sat``, a saturated sample was added
-4           58         ``ovf``, a clamp or a saturation occurred
-4           59         ``merged``, the object absorbed another one
-4           60         ``cut``, a part with ``seg_join`` was added
-4           63 to 61   revolution tag of the newest segment added
-==========  =========  ====================================================
+==========  ====================================================
+Bits        Field
+==========  ====================================================
+25:0        m0, unsigned, saturating
+63:26       mx, 38 bits signed, saturating
+101:64      my, 38 bits signed, saturating
+111:102     count of samples, saturating at 1023
+119:112     revs, revolutions with a segment, saturating at 255
+127:120     0
+171:128     mxx, unsigned, saturating
+191:172     bits 20 to 1 of the anchor's x
+235:192     myy, unsigned, saturating
+255:236     bits 20 to 1 of the anchor's y
+300:256     mxy, 45 bits signed, saturating
+312:301     peak, the largest *w*
+313         ``sat``, a saturated sample was added
+314         ``ovf``, a clamp or a saturation occurred
+315         ``merged``, the object absorbed another one
+316         ``cut``, a part with ``seg_join`` was added
+319:317     revolution tag of the newest segment added
+==========  ====================================================
 
 The revolution tag is the linker's revolution count modulo 8. The flag ``ovf``
 is set by a segment's own ``seg_ovf``, by a clamped anchor offset, and by any
 field that saturates, including ``count`` and ``revs``.
+
+In the banks ``u_obj0`` to ``u_obj4``, addressed by object ID, the fields are
+arranged as given below. Each bank has its own datapath slice (section 4.6.1),
+and the arrangement keeps the data that a slice needs from other banks small.
+The five moments other than m0 are each wider than 32 bits, so no two of them
+share a bank and every bank holds one of them. Bank 4 holds m0 and mx, the
+only moments whose update needs no other bank's read data, and it stands
+beside the controller. Banks 0 to 3 face one channel. The anchor's halves lie
+beside the second moment of the same axis, where the offsets are formed.
+
+======  =========  ====================================================
+Bank    Bits       Field
+======  =========  ====================================================
+0       43:0       mxx
+0       63:44      bits 20 to 1 of the anchor's x
+1       43:0       myy
+1       63:44      bits 20 to 1 of the anchor's y
+2       37:0       my
+2       47:38      count
+2       55:48      revs
+2       58:56      revolution tag
+2       63:59      0
+3       44:0       mxy
+3       56:45      peak
+3       57         ``sat``
+3       58         ``ovf``
+3       59         ``merged``
+3       60         ``cut``
+3       63:61      0
+4       25:0       m0
+4       63:26      mx
+======  =========  ====================================================
 
 Link memory
 ~~~~~~~~~~~
@@ -134,9 +166,8 @@ Free IDs
 ~~~~~~~~
 
 A free ID is in one of three places. IDs that were never allocated are
-handed out first, in the order 0, 1, ..., 511, from a counter. An ID that is
-released, by a close or by a retirement (section 4.5.6), enters a quarantine of
-four entries. When a fifth ID is released, the oldest one leaves the
+handed out first, in the order 0, 1, ..., 511, from a counter. An ID released by a
+close enters a quarantine of four entries. When a fifth ID is released, the oldest one leaves the
 quarantine for the top of the free stack. An allocation takes the next never
 used ID, else the top of the stack, else the oldest ID in the quarantine. The
 free count is the sum of the three.
@@ -166,7 +197,8 @@ angle less 2\ :sup:`24`, then the previous table of revolution *R* - 1 at its
 own angle. Every entry carries its revolution tag and table index.
 
 The walker keeps the first four entries of the previous track in a window of
-registers, each with the root of its object and that root's last entry. The
+registers, each with the root of its object and that root's last entry, and
+the first two entries of the current table as wrap entries (section 4.4.5). The
 next entry of the previous table waits in a look-ahead register. A loader moves
 it into the window through a root lookup, which reads the link word of the
 stored ID and follows survivor links until it reaches a root word. The loader
@@ -195,9 +227,9 @@ horizon while the queue is empty only brings a resolution forward. It always
 falls between the same two tokens as without it, so the records, their order
 and the object IDs do not depend on it.
 
-The comparisons of every window entry, of the loader's entry and of the
-look-ahead entry with the head token are registered one cycle before the
-controller uses them. They are formed against the head and against the token
+The comparisons of every window entry, of every wrap entry, of the loader's
+entry and of the look-ahead entry with the head token are registered one cycle
+before the controller uses them. They are formed against the head and against the token
 behind it, and the flags follow their entries when the window pops or pushes,
 so they are valid for the head of the next cycle. The controller waits one
 cycle after a token enters an empty queue and after an index swap, because
@@ -227,10 +259,26 @@ token. So a defect whose track crosses the index within the tolerance gives
 one object, and the previous table is never read after it has become the
 current table.
 
-A segment near the end of a revolution is not matched against the start of its
-own revolution, which is one track inward of it across the index. A defect
-whose section on one track lies just after the index while its section on the
-next track lies just before it therefore gives two records.
+Wrap entries
+~~~~~~~~~~~~
+
+A segment near the end of revolution *R* lies one track outward of the start of
+the same revolution, across the index. The first two entries of the current
+table are therefore wrap entries, at their angle plus 2\ :sup:`24` in the
+frame. A segment *s* overlaps a wrap entry *e* when
+*e*.start + 2\ :sup:`24` - tolerance ≤ *s*.end. Entries are stored in angle
+order, so the overlapped wrap entries are a prefix. When both wrap entries and
+the third entry of the current table overlap *s*, *s* is matched against the
+two wrap entries only and DROP_SEAM counts one.
+
+A wrap entry is never resolved in its own revolution. At the index it becomes
+an entry of the previous table, and it is walked and resolved as any other in
+revolution *R* + 1. Every object named by a current-table entry is still open
+during *R*, because its last entry lies in that table. A wrap entry holds its
+start angle, the root of its object and that root's last entry, which follow
+merges and stores as those of the window do. So a defect whose section on one
+track lies just after the index and on the next track just before it gives one
+record.
 
 Segment processing
 ------------------
@@ -240,9 +288,13 @@ Roots and survivor
 
 The roots of a segment are, in order, the join object when ``seg_join`` is set
 and the previous token created or continued an object, then the roots of the
-overlapped window entries in walk order, each root taken once. The first root
+overlapped window entries in walk order, then those of the overlapped wrap
+entries in table order, each root taken once. The first root
 is the survivor *T*. A segment with ``seg_join`` whose first part was dropped is
-processed as a plain segment.
+processed as a plain segment. A close of the join object, recorded, dropped at
+the close queue or forced at an index, clears the join state, so a later part
+with ``seg_join`` is processed as a plain segment as well. A close is a resolve
+step of its own, so the clear reaches the decision of the next token.
 
 Cases
 ~~~~~
@@ -282,11 +334,11 @@ shifted source moments are the following.
 Each moment of *T* becomes the exact sum of its old value and the shifted
 source moment, saturated to its field. ``count`` adds and saturates at 1023, and
 ``peak`` takes the larger value. The flags ``sat``, ``ovf`` and ``cut`` are ORed.
-An update raises ``revs`` by one when the bank 4 tag differs from the current
+An update raises ``revs`` by one when the tag of *T* differs from the current
 tag and then sets the tag. A merge sets ``revs`` to the larger of the two values,
 keeps the tag of *T* and sets ``merged``. The link word of *A* becomes
-(absorbed, current tag, *T*), and every window entry whose root is *A* takes
-root *T* in the same cycle.
+(absorbed, current tag, *T*), and every window and wrap entry whose root is *A*
+takes root *T* in the same cycle.
 
 Close rule
 ~~~~~~~~~~
@@ -303,11 +355,11 @@ The close queue holds four IDs. Its head is read from the banks (a close read)
 once no operation on that ID is in flight, and the record is offered on
 ``cls_valid`` with ``cls_id`` and ``cls_obj`` straight from the read register,
 three cycles after the read is requested. A record that the finisher does not
-take at once is held in one output register, and ``cls_valid``, ``cls_id`` and
-``cls_obj`` hold until ``cls_ready``. One close read is in flight at a time, and
-the next one may be requested in the cycle in which a record arrives. A record
-that arrives while the output still holds another one is discarded and read
-again later. The ID leaves the close queue only when its record is taken into
+take at once is held in one of two output registers, and ``cls_valid``,
+``cls_id`` and ``cls_obj`` hold until ``cls_ready``. One close read is in flight
+at a time, and the next one may be requested in the cycle in which a record
+arrives. A record that arrives while both output registers are full is
+discarded and read again later. The ID leaves the close queue only when its record is taken into
 the output, so its bank word cannot have been reused. With a finisher that
 takes every record at once, the close path delivers one record every three
 cycles. A close that finds the close queue full waits
@@ -320,111 +372,208 @@ a drop or with fewer than five free IDs.
 Retirement of absorbed IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An absorbed ID stays reserved while table entries name it. After every plain
-segment, one that updates a single object without a merge, and after every
-dropped segment, the walker examines one link word, in ID order, wrapping
-after 511. Segments that open an object or merge objects take no step, because
-their link writes leave no port cycle for it. An absorbed word whose merge tag
+An absorbed ID stays reserved while table entries name it. The walker examines
+one link word, in ID order, wrapping after 511, in a sweep step after every
+plain segment (one that updates a single object without a merge) and after
+every segment dropped at a full table while never used IDs remain. Once the
+never used IDs are gone, a segment with no roots takes its step before its free
+count is checked, so that a retirement can serve its allocation. Segments that
+merge objects take no step, because their link writes leave no port cycle for
+it. A stream in which every segment opens or merges objects therefore still
+retires absorbed IDs, at one step for every opening, and while never used IDs
+remain no retirement is needed. An absorbed word whose merge tag
 is three or more revolutions old is written free and its ID is released. By
 then every entry stored under that ID, or under an ID linked to it, has been
 resolved.
 
-A sweeper reads the next word ahead and holds it. A held word that the
-controller writes is read again. Only a merge turns a word into an absorbed
-word, and it gives the word the current tag, so the outcome of a step does not
-depend on when the word was read. A close, an index swap and, once the never
-used IDs are gone, an allocation wait until the sweeper has finished the steps
-of all earlier segments, which keeps the order of releases equal to that of
-the model.
+A sweeper reads the next word ahead and holds it, and its read goes ahead of
+the loader's. A held word that the controller writes is replaced by the
+written word, and a word written while its read is in flight is read again.
+Only a merge turns a word into an absorbed word, and it gives the word the
+current tag, so the outcome of a step does not depend on when the word was
+read. A close, an index swap and, once the never used IDs are gone, an
+allocation wait until the sweeper has finished the steps of all earlier
+segments, which keeps the order of releases equal to that of the model. A
+step that ends in the same cycle on a held word that retires nothing does not
+hold them up.
 
 Bank pipeline
 -------------
 
-Operations and stages
+Operations and slices
 ~~~~~~~~~~~~~~~~~~~~~
 
 The banks run four kinds of operation. An update reads *T*, an allocation reads
-nothing, a merge reads *A* and a close read reads the closing ID. The
-controller and the close path request at most one operation per cycle. The
-request is registered, and the read follows in the next cycle (age 0), so no
-logic of the controller drives the macro pins. A read is not requested for a
-cycle in which age 7 writes. The stages by age in cycles after the read are
-given below.
+nothing, a merge reads *A* and a close read reads the closing ID. Updates,
+allocations and merges are datapath operations. The controller and the close
+path request at most one operation per cycle, and a datapath operation is
+never requested in the cycle after another one, because each shift product
+takes two cycles of its multiplier.
+
+Every bank has a slice of its own at its macro pins. A slice holds the request
+register that drives the macro, the read register, the operands, multipliers,
+adders and saturation of its own fields, and its result register. The signals
+between the controller, the token queue and the slices are listed below. The
+operation is the only signal that every slice takes, and each slice has its own
+registered copy of it. The source operands are the only wide transfers,
+because every shifted moment needs the source's m0 and a first moment.
+
+==========================================  =====  =====================  ==========  ===
+Signal                                      Width  From                   To          Age
+==========================================  =====  =====================  ==========  ===
+operation, one copy per slice               15     controller             each slice  0
+revolution tag, with the operation          3      controller             2           0
+dx and its clamp                            17     slice 0                0, 3, 4     3
+dy and its clamp                            17     slice 1                1, 3        3
+source m0 and mx                            64     queue slot, or bank 4  0, 1, 4     3
+source my                                   38     queue slot, or bank 2  1, 2, 3     3
+segment fields of the slice                 each   queue slot             own slice   3
+mx + m0·dx of the source                    43     slice 0                3           6, 7
+m0·dy of the source                         42     slice 1                2           6
+saturation hits                             1      slices 0, 1, 2, 4      3           9
+==========================================  =====  =====================  ==========  ===
+
+The operation holds its kind, the forwarding select, the enables, the address
+and the payload slot. The age is that at which the receiving slice uses the
+signal. A segment's fields reach the slices from its queue slot, so the
+pipeline carries no segment payload before age 3. The source operands, the
+revolution tag, m0·dy and the hit bits pass between registers with at most a
+multiplexer or an OR on the way. Two transfers have logic on their path and
+are timed as such: the offsets, which leave slices 0 and 1 after the anchor
+multiplexer, a 22-bit subtraction and the clamp of age 2, and mx + m0·dx,
+which leaves slice 0 from a register and enters the array of slice 3 at ages
+6 and 7. The unit timing check measures both, with and without a
+wire-load model (section 4.7.1).
+
+Stages
+~~~~~~
+
+The request is registered in each slice, and the read follows in the next
+cycle (age 0), so no logic of the controller drives the macro pins. A read is
+not requested for a cycle in which age 9 writes. An offset *d* is split as
+256·\ *d*\ :sub:`h` + *d*\ :sub:`l`, with *d*\ :sub:`h` its signed high byte and
+*d*\ :sub:`l` its unsigned low byte, and recoded into eight radix-4 digits of
+-2 to 2, four for each byte. A product *X*·\ *d* is formed in two cycles on one
+array of 3:2 counters: the four rows of *X*·\ *d*\ :sub:`h` in the first, then
+the partial sum times 256 with the four rows of *X*·\ *d*\ :sub:`l` and up to
+two further values in the second. A row is 0, *X* or 2·\ *X*, inverted for a
+negative digit, and one more row adds the ones that the inversions need. The result stays in carry-save form
+(a sum and a carry word) until a value is needed in binary, and the operands
+are held for both cycles. The stages by age in cycles after the read are given
+below.
 
 =====  ============================================================================
 Age    Work
 =====  ============================================================================
-0      read access, operation enters the pipeline
+0      bank access, a read of the operation or the write of age 9
 1      SRAM access
-2      read register, anchor of *T* and reference *P*, offset *d* with clamp
-3      products m0·dx and m0·dy, sums mx + m0·dx and 2·mx + m0·dx (and for y)
-4      products dx·(2·mx + m0·dx), dy·(2·my + m0·dy), dx·my, dy·(mx + m0·dx)
-5      shifted moments, each saturated one bit wider than its field
-6      add to the old value or the result register, saturation, result register
-7      write of the result register to the five banks
+2      read register; in slices 0 and 1 the anchor of *T*, the reference *P*
+       and the offset, clamped; in every slice the source fields and the old
+       value read, and the operands taken into held registers
+3      high byte of the first products: m0·dx in slices 0 and 4, m0·dy in
+       slice 1, my·dx in slice 3; in slices 0 and 1 the source and the old
+       value read are added
+4      low byte of the first products, with the source and the old value
+       read in slices 3 and 4
+5      first products resolved: 2·mx + m0·dx and mx + m0·dx in slice 0,
+       2·my + m0·dy and m0·dy in slice 1, the sums of slices 3 and 4
+6      high byte of the second products, dx·(2·mx + m0·dx) in slice 0,
+       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3
+7      low byte of the second products, with the base and the forwarded old
+       value
+8      exact sums resolved; in slices 2 and 4 the forwarded old value added
+9      saturation into the banks' write data and the result registers, small
+       fields, and the ``ovf`` bit from the saturation of every slice
 =====  ============================================================================
 
 A close read goes from the read register to the output at age 2 and takes no
-further part.
+further part. The arrays per slice and their rows are given below. Each array
+is used in two consecutive cycles by one operation, so an operation every
+other cycle keeps every one of them busy.
 
-An update that does not forward adds the sums m0, mxx, myy and mxy that it
-read to those of the segment at age 2, since no product needs them, and only
-its remaining fields are carried to the add at age 6. The sum is exact and is
-saturated to the field at the add. Saturating the shifted moment one bit wider
-first, as the other operations do, gives the same value and the same ``ovf``
-flag, because the old value always lies within its field.
+=====  ==========================  ==========================  =====================
+Slice  Ages 3 and 4                Ages 6 and 7                Rows in a cycle
+=====  ==========================  ==========================  =====================
+0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  9 and 9
+1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  9 and 9
+2      none                        none                        none
+3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    9 and 9
+4      m0 by a byte, 44 bits wide  none                        9
+=====  ==========================  ==========================  =====================
+
+Seven arrays, with four product rows of 27 to 44 bits each in a cycle, serve
+updates and merges alike, against six full multipliers with 3,536
+partial-product bits before.
+
+An update that does not forward takes the fields that it read as its old value:
+the moments enter the sums at ages 3 and 4, and in slices 2 and 3 ``count``,
+``revs`` (raised by one when the tag read differs from the current tag),
+``peak`` and the flags are combined with the segment's at age 2. An operation
+that forwards takes the old value of the operation before it, at age 7 in
+slices 0, 1 and 3 and at age 8 in slices 2 and 4, and combines its small fields
+with those of the result register at age 8. An allocation's old value is zero.
+Every moment is formed as the exact sum of the old value, the source moment and
+the products and saturated once, which is the rule of section 4.5.3.
+
+Each slice sets a hit bit at age 9 when one of its fields saturates, and the
+clamp of an offset travels with the operation to slice 3. The ``ovf`` bit of
+bank 3, as written and as kept in the result register, is the OR of the
+operation's own ``ovf`` and the hits of every slice.
 
 Forwarding and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The old value at the add is the result register when the datapath operation
-issued just before had the same target. Otherwise it is the value read at age
-0, or zero for an allocation. A merge is always issued right after the update
-or merge of its survivor, so it always forwards. A forwarded operation cancels
-the pending writes of older operations on its target at ages 1 to 6, which
-keeps a segment with one merge and one close to four bank accesses. Each
-bank slice takes the forwarding select and the enable of its result register
-from its own copy, registered at age 5, and synthesis keeps the five copies
-apart.
+An update or merge forwards when the datapath operation requested just before
+had the same target, and its old value is then the word of that operation. An
+allocation never forwards. A merge is always requested after the update or
+merge of its survivor, so it always forwards. Datapath operations are at least
+two cycles apart. An operation at age 7 therefore finds the one before it at
+age 9, where it takes the saturated word on its way to the banks, or later, in
+the result registers, which load at age 9 and hold until the next operation's
+age 9. A forwarded operation cancels the pending writes of older
+operations on its target at ages 0 to 8, which keeps a segment with one merge
+and one close to four bank accesses. Each slice takes the forwarding select and the enable
+of its result register from its own copy of the operation.
 
-The anchor of *T* at age 2 is that of the youngest operation on *T* at ages 3
-to 8, since the banks do not yet hold it. An operation at age 9 wrote in the
-cycle of the read, which the port rule excludes. Otherwise it is the read register, or
-for a merge the result register. This covers the second part of a cut run,
-whose object may have been allocated two cycles earlier.
+The anchor of *T* at age 2 is the following. An operation that forwards takes
+the anchor of the datapath operation before it, which slices 0 and 1 hold in
+a register from that operation's age 2. An allocation takes its own reference
+point. An update that does not forward takes the read register, because it is
+held until every write to *T* is visible. This covers the second part of a cut
+run, whose object may have been allocated two cycles earlier.
 
-An operation is held at its request in the cases below. The operations in
-the issue register and at ages 1 to 6 are those whose write will not yet be
-visible to its read.
+An operation is held at its request in the cases below. The operations at
+ages 0 to 8 are those whose write will not yet be visible to its read.
 
 =============  =============================================================
 Operation      Held while
 =============  =============================================================
 update         *T* is such a target and the update does not forward
 merge          *A* is such a target
-close read     the closing ID is such a target, or the output has no room
+close read     the closing ID is such a target, or another close read is in flight
 allocation     never
+any            the read would meet the write of age 9
+datapath       a datapath operation was requested in the cycle before
 =============  =============================================================
 
 Root lookups cannot see a stale link, because the controller writes the
-absorbed link and renames the window roots in the cycle in which it issues the
-merge, and the loader reads again a link written during its lookup.
+absorbed link and renames the window and wrap roots in the cycle in which it
+issues the merge, and the loader reads again a link written during its lookup.
 
-The merge hold cannot act on a stream in the order that the segment builder
-guarantees. A later segment that overlaps an entry *f* before an entry *e* in
-walk order also overlaps *e*, so
-an earlier segment that updated the root of *e* without overlapping *f* cannot
-exist, and the survivor of the later segment is the root that the earlier one
-updated. The hold is kept as a guard. The update hold
-does act, for example in the sequence A, B, A, C, A of consecutive segments.
+Both holds act. The update hold acts, for example, in the sequence A, B, A,
+C, A of consecutive segments. The merge hold acts when the survivor is the join
+object, which comes before every window root: a segment updates P, the first
+part of a cut run opens J, and the second part overlaps an entry of P, so J
+absorbs P while the update of P is still in flight.
 
 Controller and throughput
 -------------------------
 
 The controller takes one step per cycle. The loader, the free stack and the
 sweeper run beside it. They share the link memory, where the controller comes
-first. The loader comes next, unless the controller waits for a stack fill, a
-stack spill or a sweep step, which then go first. The steps are listed below.
+first. The sweeper's read of its next word comes next, then the loader, unless
+the controller waits for a stack fill, a stack spill or a sweep step, which
+then go first. The steps are listed below.
 
 ===========================  ======  ===================================================
 Step                         Cycles  Work
@@ -434,18 +583,36 @@ segment decision             1       roots, survivor and newest last entry regis
                                      and a passed head entry resolved if it closes
                                      nothing
 update                       1       update issued, store when no merge
-merge                        1       merge issued, absorbed link written
-store after merges           1       table and link writes
+store before merges          1       table and link writes of *T*
+merge                        1       merge issued, absorbed link written, renamed
+                                     entries take the last entry of *T*
+wait                         1       between two merges
 allocation                   1       allocation, table and link writes
 forced resolve               1       at an index with more than four tail entries
 index swap                   1       window aged, tables swapped
 ===========================  ======  ===================================================
 
 A segment that continues one object takes two controller cycles, the
-decision and the update, which are never in the same cycle. The bank hazard
-check and the link write therefore start from registered roots. The loader
-needs three cycles for each entry that it moves into the window. The link
-memory has one port, and its accesses are counted below.
+decision and the update, which are never in the same cycle. A segment that
+also merges one object takes four: the decision, the update, the store and
+the merge. The store lies between the update and the merge, in the cycle that
+the spacing of datapath operations leaves free, so it writes the root word of
+*T* before any absorbed link. A window or wrap entry that the merge renames
+takes the last entry of *T* that the store set. The bank hazard check and the
+link writes start from registered roots.
+
+The token queue has two parts. The start and end angles, ``seg_join``, the
+index flag and the payload slot of each token form a four-entry shift register
+whose entry 0 is the head. The controller and the registered flags therefore
+read the head and the token behind it from fixed registers, and no path of the
+walker starts at a queue pointer. The payload of a segment (290 bits) stays in
+one of four slots from its push until its update or allocation has passed age
+2, where the slices read it. A segment without a bank operation frees its slot
+when it leaves the queue. A push needs the slot at the write pointer to be
+free, and the queue is full otherwise.
+
+The loader needs three cycles for each entry that it moves into the window.
+The link memory has one port, and its accesses are counted below.
 
 =================================  ==========================================
 Work                               Link accesses
@@ -465,64 +632,133 @@ the stack registers. Over a window of *N* segment tokens at one every four
 cycles the horizon passes at most about *N* previous entries, and each of them
 is continued, merged or closed. The link memory then serves at most about 3\ *N*
 accesses in the 4\ *N* cycles, and the rest covers absorbed links, loader
-retries and the stack. The bank pipeline takes an update, a merge and a close
-read within four cycles.
+retries and the stack.
 
-The unit testbench measures the sustained rate with four token patterns that
-run over several revolutions, with more than 512 allocations where objects
-open. The results with ``cls_ready`` always high are given below. With
-``cls_ready`` low in about half of the cycles nothing is lost at four and five
-cycles either.
+The bank port serves the controller first. The close path requests a read in
+a cycle in which the controller requests none and the read meets no write.
+Counted from the request of a segment's update in cycle 0, a segment without a
+merge reads in cycle 1 and writes in cycle 10. With such segments four cycles
+apart, the reads fall in cycles 1 and the writes in cycles 2 modulo 4, so a
+close read requested in cycle 2 or 3 reads in cycle 3 or 0. A segment with a
+merge requests it in cycle 2, which reads in cycle 3 and writes in cycle 12,
+and its update's write is cancelled. With such segments four cycles apart the
+reads fall in cycles 1 and 3 and the writes in cycles 0 modulo 4, so a close
+read requested in cycle 1 reads in cycle 2. A segment takes at
+most three of its four port cycles, so one close read fits each segment,
+though it may slip by a few cycles where segments of both kinds alternate.
+
+The unit testbench measures the sustained rate with token patterns that run
+over several revolutions, with more than 512 allocations where objects open.
+The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
+rate given, are listed below for the RTL of commit 0e7f1ff; commit f10f42a changes only
+how the decision finds the newest last entry. They are the same
+with ``cls_ready`` always high and with it low in about half of the cycles.
 
 ==============================================  ===========  =========  =========
 Pattern (a segment every 3, 4 or 5 cycles)      3            4          5
 ==============================================  ===========  =========  =========
-each segment continues one object               166 lost     no drop    no drop
-each segment opens an object and one closes     82 lost      no drop    no drop
-opens, merges of pairs and closes, mixed        235 lost     no drop    no drop
-each segment bridges two objects                217 lost     no drop    no drop
+each segment continues one object               246 lost     no drop    no drop
+each segment opens an object and one closes     249 lost     no drop    no drop
+opens, merges of pairs and closes, mixed        389 lost     no drop    no drop
+each segment bridges two objects                224 lost     no drop    no drop
 ==============================================  ===========  =========  =========
+
+The patterns that pass more previous entries per segment lose tokens up to the
+rate that the loader sets, as given below.
+
+==================================================  ==============================
+Pattern                                             Tokens lost
+==================================================  ==============================
+each segment continues one object while the one     765 at 4 cycles, 600 at 5,
+beside it closes (two previous entries)             none at 6
+each segment bridges two objects while a third      151 at 4 cycles, 146 at 5,
+closes (three previous entries)                     74 at 9, none at 10
+a run cut every six samples over a track of the     none at 6 cycles
+same parts
+==================================================  ==============================
 
 The envelope inside which nothing is dropped is an average of one segment
 every four cycles over any window longer than the four tokens of the queue,
-whether the segments continue, open or merge objects, with one close per
-segment. Each absorbed link on a lookup adds three loader cycles. Closes must
+where each segment continues, opens or merges objects and carries at most one
+merge or one close, and the horizon passes at most four previous entries for
+every three segments. The loader moves one previous entry into the window
+every three cycles, and each absorbed link on its lookup adds three more. A
+segment that continues one object while the entry beside it closes passes two
+previous entries, and one that bridges two objects while a third closes passes
+three and takes five controller cycles (the closing resolve, the decision, the
+update, the store and the merge), so such segments stay inside the envelope
+at one every six and one every ten cycles. The
+parts of a run cut at ``max_run`` come every ``max_run`` samples, so below six
+samples they can arrive faster than one every four cycles on average, and the
+queue then drops them with DROP_QUEUE. The count of free IDs must also cover
+the absorbed IDs that are not yet retired, at most those of the last three
+revolutions. Closes must
 not outrun the finisher by more than the four entries of the close queue, so
 at the chip level a close every four cycles holds only for a burst of about
 six closes, and sustained closes are bound by the finisher's rate.
 
-Registers and cells
-~~~~~~~~~~~~~~~~~~~
+Registers, cells and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker are given below, counted from the RTL.
+The register groups of the linker at commit f10f42a are given below, counted
+from the unit synthesis.
 
-===============================================  ==========
-Group                                            Flop bits
-===============================================  ==========
-token queue, four entries of 339 bits            1,356
-read register, result register                   640
-old fields carried from age 2 to age 6           452
-segment payload at ages 0 to 2                   870
-operands, products and anchors at ages 3 to 8    about 1,800
-close output, one record                         330
-window, look-ahead, loader, free IDs, control    about 1,100
-===============================================  ==========
+=====================================================  ==========
+Group                                                  Flop bits
+=====================================================  ==========
+token queue, four angle entries and four payload       1,381
+slots of 290 bits
+bank slices: held operands, carry-save partial sums,   4,144
+carried values, exact sums, result registers
+read registers, requests and operation pipeline        440
+close output, two records                              660
+window, wrap entries, look-ahead, loader, free IDs,    about 1,100
+counters and control
+=====================================================  ==========
 
-A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library)
-gives the following totals. Buffers and ties are not counted.
+A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
+buffers and ties not counted) gives the totals below for the RTL before the
+rework (commit c782732) and after it (commit f10f42a).
 
 =====================================  ==========  ==========
 Figure                                 Before      After
 =====================================  ==========  ==========
-flops                                  7,454       6,547
-cells, flops included                  45,007      43,109
-cell area in um2                       756,765     715,679
+flops                                  6,598       7,725
+cells, flops included                  44,433      42,851
+bank datapath (``linker_banks``)       32,010      26,928
+token queue                            3,456       3,167
+controller, walker and close path      8,967       12,756
 =====================================  ==========  ==========
 
-The first column is the design with a free list, a two-record output and the
-full old value carried to the add. The six shift multipliers, with 3,536
-partial-product bits, make up most of the remaining cells, and the controller's
-decision logic most of the rest.
+The rework takes about 5,100 cells out of the bank datapath and puts about
+3,800 into the controller (wrap entries and seven root candidates, the second
+output register, the sweeper's read ahead), so the total falls by 4%. The
+arrays of 3:2 counters and the adders of the slices make up most of the cells.
+
+The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
+adder map, slow corner, 8.695 ns less 0.261 ns, 5% derate) reports the worst
+slacks below. Every path meets the period less the uncertainty. The script
+still reports a failure, because it asks for 1.2 ns more as an allowance for
+layout.
+
+======================  ==========  ===================================================
+Group                   Slack (ns)  Worst path
+======================  ==========  ===================================================
+register to register    0.037       carry word of slice 3's second product into the
+                                    exact sum of age 8
+input to register       1.349       ``cfg_tolerance`` to a wrap entry's overlap flag
+register to output      7.043       output register to ``cls_id``
+======================  ==========  ===================================================
+
+ABC maps every path for area up to its target of 7.2 ns, which the timing check
+sees as about 8.2 ns, so the slack of the slices' longest paths is close to
+zero whatever their depth. The worst path of the controller, the walker and
+the queue, into the free count, keeps 0.21 ns, and no path starts at a queue
+pointer. With the library's wire-load model ``10k`` the worst slack is
+-6.9 ns, and with ``200k``, which the library selects for the linker's area,
+-226 ns, because the netlist has no buffer trees for the selects of the
+sweeper, the close queue and the slices and other high fanouts. These figures
+only say that those nets need buffering.
 
 Counters
 --------
@@ -530,7 +766,8 @@ Counters
 The drop rules and counters of the core are given in the interface
 specification, section 3.3. The linker counts DROP_QUEUE, DROP_NOFREE,
 DROP_TABLE, DROP_CLOSE and DROP_SEAM, the last for forced resolutions at an
-index and for segments with a window overflow (sections 4.4.3 and 4.4.4).
+index and for segments with a window or wrap overflow (sections 4.4.3 to
+4.4.5).
 
 An index token that finds the queue full is held in a flag and enters the
 queue first when space frees, so an index is never lost. Segments that arrive
@@ -575,6 +812,19 @@ join                   cut runs at max_run and at the index, reused IDs
 murphi                 token sequences of the pipeline model-checking findings
 seam                   defect across the index within the tolerance, one record,
                        and six tail entries at an index (two forced resolutions)
+s4_mirror              a defect just after the index on one track and just before
+                       it on the next, one record; three entries near the start
+                       (DROP_SEAM); a wrap entry whose object is absorbed first
+join_close             the join object closes between two parts, at a resolve and
+                       at an index, with the table full
+merge_hold_join        the join object absorbs P while P's update is in flight
+sweep_opens            64 openings and 32 pairwise merges a revolution pair, for
+                       16 pairs, with no plain segment (DROP_NOFREE at 0)
+retire_ready           a retirement while five records wait for a finisher held
+                       off by ready tokens; the next allocation takes the
+                       retired ID
+tag_index              an index token right behind the first part of a run cut
+                       at the index
 saturate               moments and offsets that saturate and clamp
 retire                 sixty merges and the retirement of the absorbed IDs
 loader_race            a root looked up while the controller writes its last entry
@@ -598,17 +848,24 @@ rate_open_close        a segment every four cycles, each opening an object while
                        one closes, 1,500 allocations
 rate_merge_chain       a segment every four cycles at a tolerance of one sample,
                        each bridging two objects
+rate_cut               a run cut every six samples over a track of the same parts
+rate_continue_close    a segment every seven cycles, each continuing one object
+                       while the one beside it closes
+rate_merge_close       a segment every ten cycles, each bridging two objects
+                       while a third closes
 =====================  ===========================================================
 
-All 50 runs pass. The runs count the forwarded operations, holds, merges,
-forwarded anchors and retirements, and each of these occurs in at least one
-case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since the model does
-not predict them, except in the burst case.
+All 68 runs pass at commit f10f42a. The runs count the forwarded operations,
+holds, merges, forwarded anchors and retirements, and each of these occurs in
+at least one case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since
+the model does not predict them, except in the burst case. A token of kind 3
+holds ``cls_ready`` low until the next one.
 
 Faults put into a scratch copy of the RTL were found by the cases as follows.
 A fault that no case finds is a gap of the testbench. The first nine faults
 were put into the design with a free list, the next six into the free stack,
-and the last eight into the controller with registered flags.
+the next eight into the controller with registered flags, and the last four
+into the reworked linker.
 
 ==================================================  ==========================
 Fault                                               Result
@@ -639,5 +896,9 @@ loader flag not taken from the look-ahead entry     found (murphi, random3)
 update hold checks the last segment's survivor      found (r4_hold)
 merge hold checks the survivor                      found (rate_mixed,
                                                     rate_merge_chain)
+no merge hold                                       found (merge_hold_join)
+join state kept through a close                     found (join_close)
+no rename of a wrap entry's root at a merge         found (s4_mirror)
+retired ID not pushed onto the stack                found (retire)
 ==================================================  ==========================
 

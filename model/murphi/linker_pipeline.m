@@ -13,9 +13,9 @@ const
   CLOSE_ENTRIES  : 1;
 
   ANCHOR_STAGE   : 2;
-  ADD_STAGE      : 6;
-  WRITE_STAGE    : 7;
-  LAST_STAGE     : 8;
+  ADD_STAGE      : 7;
+  WRITE_STAGE    : 9;
+  LAST_STAGE     : 9;
 
   -- Each switch set to false removes one ordering rule, and each removal
   -- gives a counterexample.
@@ -51,7 +51,7 @@ type
     second_root : object_id;
   end;
 
-  operation_kind : enum { allocate, update, merge };
+  operation_kind : enum { allocate, update, merge, close_read };
 
   operation : record
     valid    : boolean;
@@ -92,6 +92,7 @@ var
   close_count   : 0..CLOSE_ENTRIES;
   merge_next    : pending_merge;
   last_datapath : object_reference;
+  last_anchor   : anchor_value;
   last_object   : object_reference;
   pipe          : array [stage] of operation;
   result        : record
@@ -241,12 +242,12 @@ end;
 -- Issue rules
 -- ----------------------------------------------------------------------------
 
--- Stages 0 to 6 before the clock edge are ages 1 to 7 when the issued
+-- Stages 0 to 8 before the clock edge are ages 1 to 9 when the issued
 -- operation reads, the operations whose write it cannot yet see.
 function target_in_flight(id : object_id) : boolean;
 begin
   return exists a : 0..WRITE_STAGE-1 do
-    pipe[a].valid & pipe[a].target = id
+    pipe[a].valid & pipe[a].kind != close_read & pipe[a].target = id
   end;
 end;
 
@@ -255,10 +256,17 @@ begin
   return last_datapath.valid & last_datapath.target = id;
 end;
 
--- A read never meets the write at age 7.
+-- A read never meets the write at age 9.
 function port_free() : boolean;
 begin
   return !(pipe[WRITE_STAGE-1].valid & pipe[WRITE_STAGE-1].writes);
+end;
+
+-- Each shift product takes two cycles of its multiplier, so datapath
+-- operations are at least two cycles apart.
+function spaced() : boolean;
+begin
+  return !(pipe[0].valid & pipe[0].kind != close_read);
 end;
 
 function head_kind() : operation_kind;
@@ -274,6 +282,9 @@ begin
   if merge_next.valid | queue_count = 0 | !queue[0].looked_up then
     return false;
   endif;
+  if !spaced() then
+    return false;
+  endif;
   if queue[0].kind = fresh then
     return true;
   endif;
@@ -286,7 +297,7 @@ end;
 
 function merge_ready() : boolean;
 begin
-  return merge_next.valid & port_free()
+  return merge_next.valid & port_free() & spaced()
          & !(HOLD_ABSORBED_ROOT & target_in_flight(merge_next.absorbed));
 end;
 
@@ -300,27 +311,20 @@ end;
 -- Pipeline stages
 -- ----------------------------------------------------------------------------
 
+-- An operation that forwards takes the anchor of the datapath operation
+-- before it, which passed this stage at least two cycles earlier.
 procedure select_anchor();
-var found : boolean;
 begin
   alias op : pipe[ANCHOR_STAGE] do
-    if op.valid & op.kind != allocate then
-      found := false;
-      if FORWARD_ANCHOR | op.kind = merge then
-        for a := ANCHOR_STAGE+1 to LAST_STAGE do
-          if !found & pipe[a].valid & pipe[a].target = op.target then
-            found := true;
-            op.anchor := pipe[a].anchor;
-          endif;
-        end;
+    if op.valid & op.kind != close_read then
+      if op.kind = allocate then
+        -- the anchor was set at issue
+      elsif op.forward & (FORWARD_ANCHOR | op.kind = merge) then
+        op.anchor := last_anchor;
+      else
+        op.anchor := op.own.anchor;
       endif;
-      if !found then
-        if op.kind = update then
-          op.anchor := op.own.anchor;
-        else
-          op.anchor := result.value.anchor;
-        endif;
-      endif;
+      last_anchor := op.anchor;
     endif;
   end;
 end;
@@ -329,7 +333,7 @@ procedure add();
 var running : bank_word;
 begin
   alias op : pipe[ADD_STAGE] do
-    if op.valid then
+    if op.valid & op.kind != close_read then
       if op.forward then
         running := result.value;
       elsif op.kind = allocate then
@@ -513,21 +517,26 @@ begin
   merge_next.valid := false;
 end;
 
-procedure issue_close();
+-- A close read passes through the pipeline without touching the anchor or the
+-- result register of the datapath operations around it.
+procedure issue_close(var op : operation);
 var id : object_id;
 var entry : 0..CLOSE_ENTRIES;
 begin
   id := close_queue[0];
   assert bank[id] = expected[id] "close read differs from the object";
+  op.valid := true;
+  op.kind := close_read;
+  op.target := id;
   owner[id] := free;
   undefine expected[id];
   push_free(id);
   entry := 1;
-  while entry < CLOSE_ENTRIES do
+  while entry < close_count do
     close_queue[entry-1] := close_queue[entry];
     entry := entry + 1;
   end;
-  undefine close_queue[CLOSE_ENTRIES-1];
+  undefine close_queue[close_count-1];
   close_count := close_count - 1;
 end;
 
@@ -548,7 +557,7 @@ begin
   case 2:
     issue_merge(op);
   case 3:
-    issue_close();
+    issue_close(op);
   endswitch;
 
   -- Edge
@@ -558,7 +567,11 @@ begin
   pipe[0] := op;
 
   -- Forwarding and cancelled writes
-  if op.valid then
+  if op.valid & op.kind = close_read then
+    op.forward := false;
+    op.writes := false;
+    pipe[0] := op;
+  elsif op.valid then
     op.forward := op.kind != allocate & forwards(op.target);
     op.writes := true;
     if op.kind = update then
@@ -568,7 +581,7 @@ begin
     endif;
     if op.forward then
       for a := 1 to WRITE_STAGE-1 do
-        if pipe[a].valid & pipe[a].target = op.target then
+        if pipe[a].valid & pipe[a].kind != close_read & pipe[a].target = op.target then
           pipe[a].writes := false;
         endif;
       end;
@@ -725,6 +738,7 @@ begin
   merge_next.valid := false;
   undefine last_datapath;
   last_datapath.valid := false;
+  undefine last_anchor;
   undefine last_object;
   last_object.valid := false;
   for a : stage do
@@ -770,10 +784,15 @@ cover "merge issued" pipe[0].valid & pipe[0].kind = merge;
 cover "update forwards a running sum"
   pipe[0].valid & pipe[0].kind = update & pipe[0].forward;
 cover "older write cancelled"
-  exists a : stage do pipe[a].valid & a < WRITE_STAGE & !pipe[a].writes end;
+  exists a : stage do
+    pipe[a].valid & pipe[a].kind != close_read & a < WRITE_STAGE & !pipe[a].writes
+  end;
+cover "close read between an update and its merge"
+  pipe[0].valid & pipe[0].kind = merge & pipe[1].valid & pipe[1].kind = close_read
+  & pipe[2].valid & pipe[2].kind = update & pipe[2].target = pipe[0].target;
 cover "second part follows its allocation"
-  pipe[0].valid & pipe[0].kind = update & pipe[1].valid & pipe[1].kind = allocate
-  & pipe[0].target = pipe[1].target;
+  pipe[0].valid & pipe[0].kind = update & pipe[2].valid & pipe[2].kind = allocate
+  & pipe[0].target = pipe[2].target;
 cover "close held behind a write"
   close_count > 0 & target_in_flight(close_queue[0]);
 cover "returned ID allocated again"

@@ -11,7 +11,7 @@ case $unit in
   coord)      files="rtl/coord.sv rtl/sync2.sv";     parameters="" ;;
   cordic_rot) files="rtl/cordic_rot.sv";             parameters="-G CORDIC_ITERATIONS=${CORDIC_ITERATIONS:-16} -G SIDEBAND_WIDTH=40" ;;
   segbuild)   files="rtl/segbuild.sv";               parameters="" ;;
-  linker)     files="rtl/linker.sv rtl/linker_banks.sv rtl/linker_queue.sv rtl/sram_sp_512x64.sv rtl/sram_sp_512x16.sv"
+  linker)     files="rtl/linker.sv rtl/linker_banks.sv rtl/linker_queue.sv rtl/linker_slice_square.sv rtl/linker_slice_first.sv rtl/linker_slice_cross.sv rtl/linker_slice_zero.sv rtl/linker_digit_mac.sv rtl/sram_sp_512x64.sv rtl/sram_sp_512x16.sv"
               parameters=""
               macros="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist" ;;
   finisher)   files="rtl/finisher_reciprocal.sv rtl/finisher_multiplier.sv rtl/finisher_shape.sv rtl/finisher.sv"
@@ -37,8 +37,10 @@ LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
 export TIMING_UNIT TIMING_FILES TIMING_PARAMETERS TIMING_BUILD LIBERTY TIMING_MACROS
 mkdir -p "$TIMING_BUILD"
 
-# Synthesis
-yosys -q -l "$TIMING_BUILD/yosys.log" -c scripts/timing/unit_synth.tcl > /dev/null
+# Synthesis, skipped with TIMING_REUSE=1 to time the last netlist again
+if [ "${TIMING_REUSE:-0}" != 1 ] || [ ! -f "$TIMING_BUILD/$unit.v" ]; then
+  yosys -q -l "$TIMING_BUILD/yosys.log" -c scripts/timing/unit_synth.tcl > /dev/null
+fi
 
 # Cells without buffers and ties
 cells=$(awk '$2 == "cells" || $3 == "cells" { total = $1 }

@@ -5,9 +5,9 @@
 
 module linker_tb;
 
-  localparam int MAX_TOKENS  = 4096;
+  localparam int MAX_TOKENS  = 8192;
   localparam int MAX_RECORDS = 4096;
-  localparam int MAX_OPS     = 8192;
+  localparam int MAX_OPS     = 16384;
   localparam int WATCHDOG    = 400000;
 
   logic clk = 1'b0;
@@ -107,7 +107,9 @@ module linker_tb;
   always @(posedge clk) begin
     lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
   end
-  assign cls_ready = (stall == 0) || (lfsr[3:0] >= 4'(stall));
+  // A ready token of the case holds the finisher off until the next one
+  logic ready_held = 1'b0;
+  assign cls_ready = !ready_held && ((stall == 0) || (lfsr[3:0] >= 4'(stall)));
 
   // Coverage of the hazard paths
   always @(posedge clk) begin
@@ -116,13 +118,8 @@ module linker_tb;
       holds += int'((dut.state == dut.STATE_UPDATE || dut.state == dut.STATE_MERGE) && !dut.control_issue);
       merges += int'(dut.merge_now);
       retires += int'(dut.sweeper == dut.SWEEPER_RELEASE && dut.sweep_finish);
-      for (int age = 3; age <= 8; age++) begin
-        if (dut.u_banks.stage_valid[age] && dut.u_banks.stage_valid[2] && dut.u_banks.stage_kind[2] != 2'd3
-            && dut.u_banks.stage_kind[age] != 2'd3 && dut.u_banks.stage_target[age] == dut.u_banks.stage_target[2]) begin
-          anchor_forwards++;
-          break;
-        end
-      end
+      anchor_forwards += int'(dut.u_banks.stage_valid[2] && dut.u_banks.stage_kind[2] != 2'd3
+                              && dut.u_banks.stage_forward[2]);
     end
   end
 
@@ -153,8 +150,8 @@ module linker_tb;
   logic         op_done;
   logic [8:0]   op_target;
   logic [319:0] op_words;
-  assign op_done   = dut.u_banks.stage_valid[7] && dut.u_banks.stage_kind[7] != 2'd3;
-  assign op_target = dut.u_banks.stage_target[7];
+  assign op_done   = dut.u_banks.stage_valid[9] && dut.u_banks.stage_kind[9] != 2'd3;
+  assign op_target = dut.u_banks.stage_target[9];
   assign op_words  = dut.u_banks.result_words;
 
   always @(posedge clk) begin
@@ -247,6 +244,8 @@ module linker_tb;
         @(posedge clk);
         #1;
         idle_inputs();
+      end else if (kind == 4'd3) begin
+        ready_held = !payload[0];
       end else begin
         hz_angle = payload[23:0];
       end

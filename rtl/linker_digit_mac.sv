@@ -1,0 +1,84 @@
+// ----------------------------------------------------------------------------
+// linker_digit_mac.sv : offset product by bytes, in carry-save form
+// ----------------------------------------------------------------------------
+module linker_digit_mac #(
+  parameter int WIDTH = 44
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             first,
+  input  logic             second,
+  input  logic [WIDTH-1:0] multiplicand,
+  input  logic [15:0]      offset,
+  input  logic [WIDTH-1:0] init_a,
+  input  logic [WIDTH-1:0] init_b,
+
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  // The offset is recoded into eight radix-4 digits, the high four in the first
+  // cycle and the low four in the second, which shifts the partial sum by eight
+  // and adds the two initial values. Sum and carry are never resolved here, so
+  // every cycle is a short chain of 3:2 counters.
+  localparam int ROWS = 9;
+
+  logic [8:0]       window;
+  logic [WIDTH-1:0] row [ROWS];
+  logic [WIDTH-1:0] tree_sum;
+  logic [WIDTH-1:0] tree_carry;
+
+  assign window = first ? offset[15:7] : {offset[7:0], 1'b0};
+
+  always_comb begin
+    logic [WIDTH-1:0] correction;
+    correction = '0;
+    for (int m = 0; m < 4; m++) begin
+      logic [2:0]       bits;
+      logic             one;
+      logic             two;
+      logic             negative;
+      logic [WIDTH-1:0] selected;
+      bits     = window[2*m +: 3];
+      one      = bits[1] ^ bits[0];
+      two      = (bits == 3'b011) || (bits == 3'b100);
+      negative = bits[2] && (bits != 3'b111);
+      selected = one ? multiplicand : (two ? (multiplicand << 1) : '0);
+      row[m]   = (negative ? ~selected : selected) << (2 * m);
+      correction[2 * m] = negative;
+    end
+    row[4] = correction;
+    row[5] = first ? '0 : (sum << 8);
+    row[6] = first ? '0 : (carry << 8);
+    row[7] = first ? '0 : init_a;
+    row[8] = first ? '0 : init_b;
+  end
+
+  // Rows reduced one at a time by 3:2 counters
+  always_comb begin
+    logic [WIDTH-1:0] partial_sum;
+    logic [WIDTH-1:0] partial_carry;
+    partial_sum   = row[0];
+    partial_carry = row[1];
+    for (int k = 2; k < ROWS; k++) begin
+      logic [WIDTH-1:0] next_sum;
+      next_sum      = partial_sum ^ partial_carry ^ row[k];
+      partial_carry = ((partial_sum & partial_carry) | (partial_sum & row[k]) | (partial_carry & row[k])) << 1;
+      partial_sum   = next_sum;
+    end
+    tree_sum   = partial_sum;
+    tree_carry = partial_carry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum   <= '0;
+      carry <= '0;
+    end else if (first || second) begin
+      sum   <= tree_sum;
+      carry <= tree_carry;
+    end
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+// ----------------------------------------------------------------------------
+// linker_slice_cross.sv : bank slice of mxy, peak and flags
+// ----------------------------------------------------------------------------
+module linker_slice_cross (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               request_valid,
+  input  logic [1:0]         request_kind,
+  input  logic               request_forward,
+
+  input  logic [63:0]        read_word,
+  input  logic signed [44:0] segment_mxy,
+  input  logic [11:0]        segment_peak,
+  input  logic               segment_sat,
+  input  logic               segment_ovf,
+  input  logic               segment_join,
+  input  logic signed [37:0] source_my,
+  input  logic signed [15:0] offset_x,
+  input  logic               clamped_x,
+  input  logic signed [15:0] offset_y,
+  input  logic               clamped_y,
+  input  logic signed [42:0] shifted_x,
+  input  logic               hit_others,
+
+  output logic [63:0]        write_word,
+  output logic [63:0]        result_word
+);
+
+  localparam logic [1:0] KIND_ALLOC  = 2'd0;
+  localparam logic [1:0] KIND_UPDATE = 2'd1;
+  localparam logic [1:0] KIND_MERGE  = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Operation, ages 0 to 9
+  // --------------------------------------------------------------------------
+  logic       stage_valid   [0:9];
+  logic [1:0] stage_kind    [0:9];
+  logic       stage_forward [0:9];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int age = 0; age <= 9; age++) begin
+        stage_valid[age]   <= 1'b0;
+        stage_kind[age]    <= KIND_ALLOC;
+        stage_forward[age] <= 1'b0;
+      end
+    end else begin
+      stage_valid[0]   <= request_valid;
+      stage_kind[0]    <= request_kind;
+      stage_forward[0] <= request_forward;
+      for (int age = 1; age <= 9; age++) begin
+        stage_valid[age]   <= stage_valid[age-1];
+        stage_kind[age]    <= stage_kind[age-1];
+        stage_forward[age] <= stage_forward[age-1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age 2: base (source with the read value folded in) and small fields
+  // --------------------------------------------------------------------------
+  logic               merge_2;
+  logic               fold_2;
+  logic signed [44:0] read_mxy;
+  logic [11:0]        read_peak;
+  logic [11:0]        source_peak;
+  logic [15:0]        fields_2;
+
+  assign merge_2     = stage_kind[2] == KIND_MERGE;
+  assign fold_2      = stage_kind[2] == KIND_UPDATE && !stage_forward[2];
+  assign read_mxy    = read_word[44:0];
+  assign read_peak   = read_word[56:45];
+  assign source_peak = merge_2 ? read_peak : segment_peak;
+
+  // Flags in bank order: cut, merged, ovf, sat
+  always_comb begin
+    fields_2[11:0] = (fold_2 && read_peak > source_peak) ? read_peak : source_peak;
+    fields_2[12]   = (merge_2 ? read_word[57] : segment_sat) || (fold_2 && read_word[57]);
+    fields_2[13]   = (merge_2 ? read_word[58] : segment_ovf) || (fold_2 && read_word[58])
+                  || clamped_x || clamped_y;
+    fields_2[14]   = fold_2 && read_word[59];
+    fields_2[15]   = (merge_2 ? read_word[60] : segment_join) || (fold_2 && read_word[60]);
+  end
+
+  logic [15:0] fields [3:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int age = 3; age <= 8; age++) begin
+        fields[age] <= '0;
+      end
+    end else begin
+      fields[3] <= fields_2;
+      for (int age = 4; age <= 8; age++) begin
+        fields[age] <= fields[age-1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ages 3 and 4: base + dx my, high byte first; age 5: resolved
+  // --------------------------------------------------------------------------
+  logic signed [37:0] my_held;
+  logic signed [15:0] dx_held;
+  logic signed [15:0] dy_held;
+  logic signed [44:0] source_held;
+  logic signed [44:0] read_held;
+  logic signed [15:0] dy_middle;
+  logic signed [15:0] dy_second;
+  logic [55:0]        cross_sum;
+  logic [55:0]        cross_carry;
+  logic signed [55:0] cross_value [6:7];
+
+  linker_digit_mac #(.WIDTH(56)) u_first_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .first        (stage_valid[3]),
+    .second       (stage_valid[4]),
+    .multiplicand (56'(my_held)),
+    .offset       (dx_held),
+    .init_a       (56'(source_held)),
+    .init_b       (56'(read_held)),
+    .sum          (cross_sum),
+    .carry        (cross_carry)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      my_held   <= '0;
+      dx_held   <= '0;
+      dy_held   <= '0;
+      source_held <= '0;
+      read_held   <= '0;
+      dy_middle <= '0;
+      dy_second <= '0;
+      cross_value[6]  <= '0;
+      cross_value[7]  <= '0;
+    end else begin
+      if (stage_valid[2]) begin
+        my_held   <= source_my;
+        dx_held   <= offset_x;
+        dy_held   <= offset_y;
+        source_held <= merge_2 ? read_mxy : segment_mxy;
+        read_held   <= fold_2 ? read_mxy : 45'sd0;
+      end
+      dy_middle <= dy_held;
+      if (stage_valid[5]) begin
+        dy_second <= dy_middle;
+      end
+      cross_value[6] <= cross_sum + cross_carry;
+      cross_value[7] <= cross_value[6];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ages 6 and 7: dy times mx + m0 dx, high byte first, with the rest added
+  // in the low byte's cycle
+  // --------------------------------------------------------------------------
+  logic [58:0] total_sum;
+  logic [58:0] total_carry;
+  logic [44:0] old_source;
+  logic [58:0] old_7;
+
+  // At two cycles the operation before is saturating at age 9 now
+  assign old_source = stage_valid[9] ? write_word[44:0] : result_word[44:0];
+  assign old_7      = stage_forward[7] ? 59'($signed(old_source)) : 59'd0;
+
+  linker_digit_mac #(.WIDTH(59)) u_second_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .first        (stage_valid[6]),
+    .second       (stage_valid[7]),
+    .multiplicand (59'(shifted_x)),
+    .offset       (dy_second),
+    .init_a       (59'(cross_value[7])),
+    .init_b       (old_7),
+    .sum          (total_sum),
+    .carry        (total_carry)
+  );
+
+  // --------------------------------------------------------------------------
+  // Age 8: the exact sum and the small fields
+  // --------------------------------------------------------------------------
+  logic signed [58:0] exact_9;
+  logic               forward_8;
+  logic [11:0]        peak_8;
+  logic [3:0]         flags_8;
+  logic [11:0]        peak_9;
+  logic [3:0]         flags_9;
+
+  assign forward_8     = stage_forward[8];
+
+  always_comb begin
+    peak_8     = fields[8][11:0];
+    flags_8    = fields[8][15:12];
+    flags_8[2] = flags_8[2] || stage_kind[8] == KIND_MERGE;
+    if (forward_8) begin
+      peak_8     = (result_word[56:45] > peak_8) ? result_word[56:45] : peak_8;
+      flags_8[0] = flags_8[0] || result_word[57];
+      flags_8[1] = flags_8[1] || result_word[58];
+      flags_8[2] = flags_8[2] || result_word[59];
+      flags_8[3] = flags_8[3] || result_word[60];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exact_9 <= '0;
+      peak_9  <= '0;
+      flags_9 <= '0;
+    end else begin
+      exact_9 <= total_sum + total_carry;
+      peak_9  <= peak_8;
+      flags_9 <= flags_8;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age 9: saturation; the ovf bit takes the hits of every slice of the operation
+  // --------------------------------------------------------------------------
+  logic over_9;
+
+  assign over_9     = exact_9[58:44] != {15{exact_9[58]}};
+  assign write_word = {3'd0, flags_9[3], flags_9[2], flags_9[1] || over_9 || hit_others, flags_9[0], peak_9,
+                       over_9 ? {exact_9[58], {44{!exact_9[58]}}} : exact_9[44:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_word <= '0;
+    end else if (stage_valid[9]) begin
+      result_word <= write_word;
+    end
+  end
+
+endmodule

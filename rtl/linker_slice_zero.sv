@@ -1,0 +1,162 @@
+// ----------------------------------------------------------------------------
+// linker_slice_zero.sv : bank slice of m0 and mx
+// ----------------------------------------------------------------------------
+module linker_slice_zero (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               request_valid,
+  input  logic [1:0]         request_kind,
+  input  logic               request_forward,
+
+  input  logic [63:0]        read_word,
+  input  logic [21:0]        segment_m0,
+  input  logic signed [33:0] segment_mx,
+  input  logic signed [15:0] offset,
+
+  output logic [63:0]        write_word,
+  output logic [63:0]        result_word,
+  output logic               hit
+);
+
+  localparam logic [1:0] KIND_ALLOC  = 2'd0;
+  localparam logic [1:0] KIND_UPDATE = 2'd1;
+  localparam logic [1:0] KIND_MERGE  = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Operation, ages 0 to 9
+  // --------------------------------------------------------------------------
+  logic       stage_valid   [0:9];
+  logic [1:0] stage_kind    [0:9];
+  logic       stage_forward [0:9];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int age = 0; age <= 9; age++) begin
+        stage_valid[age]   <= 1'b0;
+        stage_kind[age]    <= KIND_ALLOC;
+        stage_forward[age] <= 1'b0;
+      end
+    end else begin
+      stage_valid[0]   <= request_valid;
+      stage_kind[0]    <= request_kind;
+      stage_forward[0] <= request_forward;
+      for (int age = 1; age <= 9; age++) begin
+        stage_valid[age]   <= stage_valid[age-1];
+        stage_kind[age]    <= stage_kind[age-1];
+        stage_forward[age] <= stage_forward[age-1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age 2: source and old value
+  // --------------------------------------------------------------------------
+  logic               merge_2;
+  logic               fold_2;
+  logic [25:0]        read_m0;
+  logic signed [37:0] read_mx;
+  logic [25:0]        source_m0;
+  logic signed [37:0] source_mx;
+
+  assign merge_2   = stage_kind[2] == KIND_MERGE;
+  assign fold_2    = stage_kind[2] == KIND_UPDATE && !stage_forward[2];
+  assign read_m0   = read_word[25:0];
+  assign read_mx   = read_word[63:26];
+  assign source_m0 = merge_2 ? read_m0 : {4'd0, segment_m0};
+  assign source_mx = merge_2 ? read_mx : 38'(segment_mx);
+
+  // --------------------------------------------------------------------------
+  // Ages 3 and 4: mx + m0 dx, high byte first, the source and the read mx
+  // added in the low byte's cycle
+  // --------------------------------------------------------------------------
+  logic [25:0]        m0_held;
+  logic signed [15:0] offset_held;
+  logic signed [37:0] source_mx_held;
+  logic signed [37:0] old_mx_held;
+  logic [43:0]        mx_sum;
+  logic [43:0]        mx_carry;
+  logic [26:0]        base_m0 [3:8];
+  logic [43:0]        mx_carried [6:8];
+
+  linker_digit_mac #(.WIDTH(44)) u_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .first        (stage_valid[3]),
+    .second       (stage_valid[4]),
+    .multiplicand ({18'd0, m0_held}),
+    .offset       (offset_held),
+    .init_a       (44'(source_mx_held)),
+    .init_b       (44'(old_mx_held)),
+    .sum          (mx_sum),
+    .carry        (mx_carry)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_held        <= '0;
+      offset_held    <= '0;
+      source_mx_held <= '0;
+      old_mx_held    <= '0;
+      for (int age = 3; age <= 8; age++) begin
+        base_m0[age] <= '0;
+      end
+      for (int age = 6; age <= 8; age++) begin
+        mx_carried[age] <= '0;
+      end
+    end else begin
+      if (stage_valid[2]) begin
+        m0_held        <= source_m0;
+        offset_held    <= offset;
+        source_mx_held <= source_mx;
+        old_mx_held    <= fold_2 ? read_mx : 38'sd0;
+      end
+      base_m0[3] <= {1'b0, source_m0} + {1'b0, fold_2 ? read_m0 : 26'd0};
+      for (int age = 4; age <= 8; age++) begin
+        base_m0[age] <= base_m0[age-1];
+      end
+      mx_carried[6] <= mx_sum + mx_carry;
+      mx_carried[7] <= mx_carried[6];
+      mx_carried[8] <= mx_carried[7];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age 8: the forwarded old value, age 9: saturation
+  // --------------------------------------------------------------------------
+  logic [27:0]        total_m0;
+  logic signed [44:0] total_mx;
+  logic [27:0]        exact_m0_9;
+  logic signed [44:0] exact_mx_9;
+  logic               over_m0;
+  logic               over_mx;
+
+  assign total_m0 = {1'b0, base_m0[8]} + {2'd0, stage_forward[8] ? result_word[25:0] : 26'd0};
+  assign total_mx = 45'($signed(mx_carried[8])) + 45'(stage_forward[8] ? $signed(result_word[63:26]) : 38'sd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exact_m0_9 <= '0;
+      exact_mx_9 <= '0;
+    end else begin
+      exact_m0_9 <= total_m0;
+      exact_mx_9 <= total_mx;
+    end
+  end
+
+  assign over_m0    = exact_m0_9[27:26] != 2'b00;
+  assign over_mx    = exact_mx_9[44:37] != {8{exact_mx_9[44]}};
+  assign hit        = over_m0 || over_mx;
+  assign write_word = {over_mx ? {exact_mx_9[44], {37{!exact_mx_9[44]}}} : exact_mx_9[37:0],
+                       over_m0 ? {26{1'b1}} : exact_m0_9[25:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_word <= '0;
+    end else if (stage_valid[9]) begin
+      result_word <= write_word;
+    end
+  end
+
+endmodule
