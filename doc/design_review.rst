@@ -13,8 +13,8 @@ was worked through as a concrete case. The tables keep the failing case, its sev
 that the design carries, and the test or run that covers it. The plan as changed by the design
 work was reviewed again, which gave five more cases (S1 to S5, section 3). The first routed pass
 showed six faults (F1 to F6, section 4), and the corrected plan was read once more (V1 to V4,
-section 5), and the rework of the track linker after the first routed pass was reviewed from its
-specification, which gave ten more (L1 to L10, section 6).
+section 5). The rework of the track linker after the first routed pass was reviewed from its
+specification, which gave ten more cases (L1 to L10, section 6).
 
 Findings of the first review
 ============================
