@@ -40,7 +40,10 @@ module frontend (
       adc_en <= 1'b0;
       settle <= 2'd0;
     end else begin
-      adc_en <= 1'b1;
+      // The enable keeps its own state as input, so synthesis cannot merge it
+      // with another register that loads a constant 1 under this reset. It
+      // must stay a register of its own beside the converter pin.
+      adc_en <= adc_en || settle == 2'd0;
       if (adc_en && settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
