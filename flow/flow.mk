@@ -32,7 +32,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/f
                    flow/macros.tcl flow/macro_rows.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
                    $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
-PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
+PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl flow/converter_registers.tcl \
+                   flow/reset_tree.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh

@@ -9,5 +9,11 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Hooks
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_TCL)/converter_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/post_detail_place.tcl
+
+# The reset trees are built on the globally placed and stitched netlist,
+# before repair, which would otherwise split each reset net into chains of
+# its weakest buffer.
+export PRE_RESIZE_TCL         = $(FLOW_TCL)/reset_tree.tcl

@@ -1,0 +1,216 @@
+# ----------------------------------------------------------------------------
+# reset_tree.tcl : buffered trees on the asynchronous reset nets
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Liberty's fanout limit, so that repair finds nothing to split
+set fanout_limit 8
+
+# Wire capacitance of the placement estimate (fF per um) and the load that a
+# buffer of each strength drives at a slew near 0.2 ns at the slow corner. A
+# group above the strongest buffer's share is split, because its wire
+# resistance would slow the edge more than a further level does.
+set wire_cap    0.173
+set load_per_x  20.0
+set strengths   {2 4 8 16}
+
+# ----------------------------------------------------------------------------
+# Reset nets
+# ----------------------------------------------------------------------------
+# A reset net drives the asynchronous reset pins of more than fanout_limit
+# cells: the five release nets behind the test-mode bypass and the rst_n pad
+# net. Clock nets are left to the tree builder.
+set reset_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads 0
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    if { [[$iterm getMTerm] getName] in {RESET_B SET_B} && [[[$iterm getInst] getMaster] isSequential] } {
+      incr resets
+    }
+  }
+  if { $resets > 0 && $loads > $fanout_limit } {
+    lappend reset_nets $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# Centre of a node: a load pin's cell or a buffer
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Input capacitance of a load pin in fF, from the slow Liberty
+proc pin_cap { iterm } {
+  global pin_caps
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if { ![info exists pin_caps($key)] } {
+    set port [get_lib_pins -quiet */$key]
+    set pin_caps($key) [expr { $port eq "" ? 0.0 : 1000.0 * [get_property [lindex $port 0] capacitance] }]
+  }
+  return $pin_caps($key)
+}
+
+# Splits nodes {x y iterm} into spatial groups of at most limit nodes by
+# cutting the longer side of their box at a count that keeps groups full.
+proc split_nodes { nodes limit } {
+  set count [llength $nodes]
+  if { $count <= $limit } {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $nodes]
+  set groups [expr { ($count + $limit - 1) / $limit }]
+  set cut [expr { $count * ($groups / 2) / $groups }]
+  return [concat [split_nodes [lrange $sorted 0 [expr { $cut - 1 }]] $limit] \
+                 [split_nodes [lrange $sorted $cut end] $limit]]
+}
+
+# The member nearest to the group's centre, a legal spot clear of macros
+# and halos
+proc nearest { group target_x target_y } {
+  set best ""
+  foreach node $group {
+    lassign $node x y
+    set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc middle { group } {
+  set sum_x 0
+  set sum_y 0
+  foreach node $group {
+    incr sum_x [lindex $node 0]
+    incr sum_y [lindex $node 1]
+  }
+  return [nearest $group [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
+}
+
+# Pins and star wiring seen from a buffer at x y, in fF
+proc group_load { group buffer_x buffer_y } {
+  global wire_cap
+  set load 0.0
+  foreach node $group {
+    lassign $node x y iterm
+    set load [expr { $load + [pin_cap $iterm] + $wire_cap * (abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0 }]
+  }
+  return $load
+}
+
+# Groups of at most limit nodes, each within the strongest buffer's load
+proc make_groups { nodes limit } {
+  global load_per_x strengths
+  set groups {}
+  foreach group [split_nodes $nodes $limit] {
+    set size [llength $group]
+    if { $size > 1 && [group_load $group {*}[middle $group]] > [lindex $strengths end] * $load_per_x } {
+      set groups [concat $groups [make_groups $group [expr { ($size + 1) / 2 }]]]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+# A buffer at x y driving the group's pins, of the weakest strength that
+# takes the group's load
+proc add_buffer { name group buffer_x buffer_y } {
+  global block db load_per_x strengths buffers_made
+  set load [group_load $group $buffer_x $buffer_y]
+  set strength [lindex $strengths end]
+  foreach candidate $strengths {
+    if { $load <= $candidate * $load_per_x } {
+      set strength $candidate
+      break
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_$strength] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $output
+  foreach node $group {
+    set iterm [lindex $node 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr { $buffer_x - [$master getWidth] / 2 }] [expr { $buffer_y - [$master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr buffers_made
+  return [list $buffer_x $buffer_y [$buffer findITerm A]]
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# Loads are grouped bottom up, each group of at most fanout_limit pins behind
+# one buffer, until one group remains that a root buffer beside the driver can
+# take. The bypass gate or the pad then sees one short load.
+set tree 0
+set budget [expr { [lindex $strengths end] * $load_per_x }]
+foreach net $reset_nets {
+  set driver [$net getFirstOutput]
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend nodes [concat [centre [$iterm getInst]] $iterm]
+    }
+  }
+  set sinks [llength $nodes]
+
+  # The root stands at a core driver, or at the load nearest to a pad
+  set driver_inst [expr { $driver eq "NULL" ? "" : [$driver getInst] }]
+  if { $driver_inst ne "" && [[$driver_inst getMaster] getType] eq "CORE" } {
+    set spot [centre $driver_inst]
+  } elseif { $driver_inst ne "" } {
+    set spot [nearest $nodes {*}[centre $driver_inst]]
+  } else {
+    set spot [middle $nodes]
+  }
+
+  set buffers_made 0
+  set level 0
+  while { [llength $nodes] > $fanout_limit
+          || ([llength $nodes] > 1 && [group_load $nodes {*}$spot] > $budget) } {
+    set groups [make_groups $nodes $fanout_limit]
+    if { [llength $groups] >= [llength $nodes] && [llength $nodes] <= $fanout_limit } {
+      break
+    }
+    set next {}
+    set index 0
+    foreach group $groups {
+      lappend next [add_buffer reset_tree_${tree}_${level}_$index $group {*}[middle $group]]
+      incr index
+    }
+    set nodes $next
+    incr level
+  }
+  set root [add_buffer reset_tree_${tree}_root $nodes {*}$spot]
+  [lindex $root 2] connect $net
+  puts [format "Reset tree %d on %s: %d loads, %d levels, %d buffers, driven by %s" \
+    $tree [$net getName] $sinks [expr { $level + 1 }] $buffers_made \
+    [expr { $driver_inst ne "" ? [$driver_inst getName] : "a port" }]]
+  incr tree
+}
+puts "Reset trees: $tree nets"
