@@ -2,18 +2,22 @@
 # reset_tree.tcl : buffered trees on the asynchronous reset nets
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
-set db    [ord::get_db]
 
-# Liberty's fanout limit, so that repair finds nothing to split
-set fanout_limit 8
+# ORFS sources this file inside a procedure, so the settings that the helpers
+# read live in a namespace of their own.
+namespace eval reset_tree {
+  # Liberty's fanout limit, so that repair finds nothing to split
+  variable fanout_limit 8
 
-# Wire capacitance of the placement estimate (fF per um) and the load that a
-# buffer of each strength drives at a slew near 0.2 ns at the slow corner. A
-# group above the strongest buffer's share is split, because its wire
-# resistance would slow the edge more than a further level does.
-set wire_cap    0.173
-set load_per_x  20.0
-set strengths   {2 4 8 16}
+  # Wire capacitance of the placement estimate (fF per um) and the load that a
+  # buffer of each strength drives at a slew near 0.2 ns at the slow corner. A
+  # group above the strongest buffer's share is split, because its wire
+  # resistance would slow the edge more than a further level does.
+  variable wire_cap     0.173
+  variable load_per_x   20.0
+  variable strengths    {2 4 8 16}
+  variable buffers_made 0
+}
 
 # ----------------------------------------------------------------------------
 # Reset nets
@@ -37,7 +41,7 @@ foreach net [$block getNets] {
       incr resets
     }
   }
-  if { $resets > 0 && $loads > $fanout_limit } {
+  if { $resets > 0 && $loads > $reset_tree::fanout_limit } {
     lappend reset_nets $net
   }
 }
@@ -47,14 +51,14 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # Centre of a node: a load pin's cell or a buffer
-proc centre { inst } {
+proc reset_tree::centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 # Input capacitance of a load pin in fF, from the slow Liberty
-proc pin_cap { iterm } {
-  global pin_caps
+proc reset_tree::pin_cap { iterm } {
+  variable pin_caps
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
   if { ![info exists pin_caps($key)] } {
     set port [get_lib_pins -quiet */$key]
@@ -65,7 +69,7 @@ proc pin_cap { iterm } {
 
 # Splits nodes {x y iterm} into spatial groups of at most limit nodes by
 # cutting the longer side of their box at a count that keeps groups full.
-proc split_nodes { nodes limit } {
+proc reset_tree::split_nodes { nodes limit } {
   set count [llength $nodes]
   if { $count <= $limit } {
     return [list $nodes]
@@ -84,7 +88,7 @@ proc split_nodes { nodes limit } {
 
 # The member nearest to the group's centre, a legal spot clear of macros
 # and halos
-proc nearest { group target_x target_y } {
+proc reset_tree::nearest { group target_x target_y } {
   set best ""
   foreach node $group {
     lassign $node x y
@@ -97,7 +101,7 @@ proc nearest { group target_x target_y } {
   return $best
 }
 
-proc middle { group } {
+proc reset_tree::middle { group } {
   set sum_x 0
   set sum_y 0
   foreach node $group {
@@ -108,8 +112,8 @@ proc middle { group } {
 }
 
 # Pins and star wiring seen from a buffer at x y, in fF
-proc group_load { group buffer_x buffer_y } {
-  global wire_cap
+proc reset_tree::group_load { group buffer_x buffer_y } {
+  variable wire_cap
   set load 0.0
   foreach node $group {
     lassign $node x y iterm
@@ -119,8 +123,9 @@ proc group_load { group buffer_x buffer_y } {
 }
 
 # Groups of at most limit nodes, each within the strongest buffer's load
-proc make_groups { nodes limit } {
-  global load_per_x strengths
+proc reset_tree::make_groups { nodes limit } {
+  variable load_per_x
+  variable strengths
   set groups {}
   foreach group [split_nodes $nodes $limit] {
     set size [llength $group]
@@ -135,8 +140,10 @@ proc make_groups { nodes limit } {
 
 # A buffer at x y driving the group's pins, of the weakest strength that
 # takes the group's load
-proc add_buffer { name group buffer_x buffer_y } {
-  global block db load_per_x strengths buffers_made
+proc reset_tree::add_buffer { name group buffer_x buffer_y } {
+  variable load_per_x
+  variable strengths
+  variable buffers_made
   set load [group_load $group $buffer_x $buffer_y]
   set strength [lindex $strengths end]
   foreach candidate $strengths {
@@ -146,7 +153,8 @@ proc add_buffer { name group buffer_x buffer_y } {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_$strength] $name]
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$strength] $name]
   set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $output
   foreach node $group {
@@ -168,13 +176,13 @@ proc add_buffer { name group buffer_x buffer_y } {
 # one buffer, until one group remains that a root buffer beside the driver can
 # take. The bypass gate or the pad then sees one short load.
 set tree 0
-set budget [expr { [lindex $strengths end] * $load_per_x }]
+set budget [expr { [lindex $reset_tree::strengths end] * $reset_tree::load_per_x }]
 foreach net $reset_nets {
   set driver [$net getFirstOutput]
   set nodes {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
-      lappend nodes [concat [centre [$iterm getInst]] $iterm]
+      lappend nodes [concat [reset_tree::centre [$iterm getInst]] $iterm]
     }
   }
   set sinks [llength $nodes]
@@ -182,34 +190,34 @@ foreach net $reset_nets {
   # The root stands at a core driver, or at the load nearest to a pad
   set driver_inst [expr { $driver eq "NULL" ? "" : [$driver getInst] }]
   if { $driver_inst ne "" && [[$driver_inst getMaster] getType] eq "CORE" } {
-    set spot [centre $driver_inst]
+    set spot [reset_tree::centre $driver_inst]
   } elseif { $driver_inst ne "" } {
-    set spot [nearest $nodes {*}[centre $driver_inst]]
+    set spot [reset_tree::nearest $nodes {*}[reset_tree::centre $driver_inst]]
   } else {
-    set spot [middle $nodes]
+    set spot [reset_tree::middle $nodes]
   }
 
-  set buffers_made 0
+  set reset_tree::buffers_made 0
   set level 0
-  while { [llength $nodes] > $fanout_limit
-          || ([llength $nodes] > 1 && [group_load $nodes {*}$spot] > $budget) } {
-    set groups [make_groups $nodes $fanout_limit]
-    if { [llength $groups] >= [llength $nodes] && [llength $nodes] <= $fanout_limit } {
+  while { [llength $nodes] > $reset_tree::fanout_limit
+          || ([llength $nodes] > 1 && [reset_tree::group_load $nodes {*}$spot] > $budget) } {
+    set groups [reset_tree::make_groups $nodes $reset_tree::fanout_limit]
+    if { [llength $groups] >= [llength $nodes] && [llength $nodes] <= $reset_tree::fanout_limit } {
       break
     }
     set next {}
     set index 0
     foreach group $groups {
-      lappend next [add_buffer reset_tree_${tree}_${level}_$index $group {*}[middle $group]]
+      lappend next [reset_tree::add_buffer reset_tree_${tree}_${level}_$index $group {*}[reset_tree::middle $group]]
       incr index
     }
     set nodes $next
     incr level
   }
-  set root [add_buffer reset_tree_${tree}_root $nodes {*}$spot]
+  set root [reset_tree::add_buffer reset_tree_${tree}_root $nodes {*}$spot]
   [lindex $root 2] connect $net
   puts [format "Reset tree %d on %s: %d loads, %d levels, %d buffers, driven by %s" \
-    $tree [$net getName] $sinks [expr { $level + 1 }] $buffers_made \
+    $tree [$net getName] $sinks [expr { $level + 1 }] $reset_tree::buffers_made \
     [expr { $driver_inst ne "" ? [$driver_inst getName] : "a port" }]]
   incr tree
 }
