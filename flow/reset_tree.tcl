@@ -24,7 +24,7 @@ namespace eval reset_tree {
 # ----------------------------------------------------------------------------
 # A reset net drives the asynchronous reset pins of more than fanout_limit
 # cells: the five release nets behind the test-mode bypass and the rst_n pad
-# net. Clock nets are left to the tree builder.
+# net.
 set reset_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "SIGNAL" } {
@@ -43,6 +43,40 @@ foreach net [$block getNets] {
   }
   if { $resets > 0 && $loads > $reset_tree::fanout_limit } {
     lappend reset_nets $net
+  }
+}
+
+# The bypass gates that drive the release nets share the gated rst_n. That net
+# spans the chip once the gates have moved to their loads, so it is buffered
+# as well.
+set roots {}
+foreach net $reset_nets {
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    lappend roots [[$driver getInst] getName]
+  }
+}
+foreach name $roots {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || $net in $reset_nets } {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads [[$load getInst] getName]
+      }
+    }
+    set shared [expr { [llength $loads] > 1 }]
+    foreach load $loads {
+      if { $load ni $roots } {
+        set shared 0
+      }
+    }
+    if { $shared } {
+      lappend reset_nets $net
+    }
   }
 }
 
@@ -175,6 +209,13 @@ proc reset_tree::add_buffer { name group buffer_x buffer_y } {
 # Loads are grouped bottom up, each group of at most fanout_limit pins behind
 # one buffer, until one group remains that a root buffer beside the driver can
 # take. The bypass gate or the pad then sees one short load.
+set core_cells {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced] } {
+    lappend core_cells [reset_tree::centre $inst]
+  }
+}
+
 set tree 0
 set budget [expr { [lindex $reset_tree::strengths end] * $reset_tree::load_per_x }]
 foreach net $reset_nets {
@@ -187,12 +228,12 @@ foreach net $reset_nets {
   }
   set sinks [llength $nodes]
 
-  # The root stands at a core driver, or at the load nearest to a pad
+  # The root stands at a core driver, or at the core cell nearest to a pad
   set driver_inst [expr { $driver eq "NULL" ? "" : [$driver getInst] }]
   if { $driver_inst ne "" && [[$driver_inst getMaster] getType] eq "CORE" } {
     set spot [reset_tree::centre $driver_inst]
   } elseif { $driver_inst ne "" } {
-    set spot [reset_tree::nearest $nodes {*}[reset_tree::centre $driver_inst]]
+    set spot [reset_tree::nearest $core_cells {*}[reset_tree::centre $driver_inst]]
   } else {
     set spot [reset_tree::middle $nodes]
   }
@@ -213,6 +254,16 @@ foreach net $reset_nets {
     }
     set nodes $next
     incr level
+  }
+  # A group still too far from the root for one buffer gets repeaters on the
+  # way, each at the core cell nearest to the middle of what is left
+  set repeater 0
+  while { [reset_tree::group_load $nodes {*}$spot] > $budget && $repeater < 4 } {
+    lassign [reset_tree::middle $nodes] group_x group_y
+    set step [reset_tree::nearest $core_cells [expr { ([lindex $spot 0] + $group_x) / 2 }] \
+      [expr { ([lindex $spot 1] + $group_y) / 2 }]]
+    set nodes [list [reset_tree::add_buffer reset_tree_${tree}_repeater_$repeater $nodes {*}$step]]
+    incr repeater
   }
   set root [reset_tree::add_buffer reset_tree_${tree}_root $nodes {*}$spot]
   [lindex $root 2] connect $net
