@@ -466,7 +466,9 @@ synthesis merged with the enable register. Its output reaches ``en`` through two
 about 680 um from the converter's pins, against the 60 um of the floorplan. The clocks of all
 three registers arrive about 1.4 ns after the clock of ``u_adc/clk``, which is the macro skew
 of the clock check above. These paths must be fixed in the RTL or the flow and judged again on
-the routed chip.
+the routed chip. The enable now has a register of its own, and the flow fixes the 27 registers
+beside the pins. On the tree database of that flow every item passes (run record
+``reset_tree``).
 
 The bad input is a copy of ``4_cts.odb`` with six ``sg13g2_dlygate4sd3_1`` cells, placed 1 mm
 east of the converter, between ``u_adc/dout_a[5]`` and its capture register, and with

@@ -146,6 +146,19 @@ down. Each SRAM has a 20 um hard placement halo. All macros are snapped to the
 placement grid and fixed in the floorplan step, so the macro placer that
 follows finds no unfixed macro and leaves them (MPL-0017).
 
+Converter registers
+-------------------
+
+The 27 registers at the converter's digital pins are placed by
+``flow/converter_registers.tcl`` before global placement and fixed there. The
+script finds the converter by its master and each register by its connection:
+the register that drives ``en``, ``range_a`` or ``range_b``, and the register
+whose data input is a ``dout`` pin. A pin with no such register, or with more
+than one, stops the flow. Each register takes the row at its pin's height, at
+the first free site east of the 40 um halo, which puts its data or output pin
+about 45 um from the converter pin. The pins stand 6.72 um apart and the rows
+3.78 um, so no two registers share a row.
+
 Power grid
 ----------
 
@@ -194,6 +207,28 @@ root. The insertion delay must stay within 3.5 ns of the pad and the skew
 within 0.6 ns, the converter's clock pin included. After the tree is built the
 SDC is read again, so that the port budgets count from the mean clock arrival,
 and timing is repaired.
+
+Reset distribution
+------------------
+
+Each reset of ``rstgen`` leaves through the test-mode bypass gate that selects
+between its release register and ``rst_n``. The resulting nets reach every
+flop, so ``flow/reset_tree.tcl`` builds a buffered tree on each net that
+drives more than 8 asynchronous reset pins, and on the gated ``rst_n`` net
+that all bypass gates share. The step runs after global placement and scan
+stitching and before placement repair. The sinks are then placed and final,
+and repair finds every reset net within the fanout limit, so it adds none of
+its own minimum-strength buffers.
+
+The loads are split by position into groups of at most 8, each behind one
+buffer at the member nearest to the group's centre, until a single group
+remains. A root buffer beside the bypass gate drives it, or, for the
+``rst_n`` pad, beside the core cell nearest to the pad. A group whose
+estimated load (pins and star wiring at 0.173 fF/um) exceeds 320 fF is split
+further, and a long root wire gets repeaters. Each buffer is the weakest of
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` that drives its load at 20 fF per unit of
+strength. The buffers are named ``reset_tree_*`` and are legalized by the
+detailed placement that follows.
 
 Scan
 ----

@@ -120,8 +120,8 @@ proc reset_tree::split_nodes { nodes limit } {
                  [split_nodes [lrange $sorted $cut end] $limit]]
 }
 
-# The member nearest to the group's centre, a legal spot clear of macros
-# and halos
+# The member nearest to a point, which is a legal spot clear of macros and
+# halos
 proc reset_tree::nearest { group target_x target_y } {
   set best ""
   foreach node $group {
@@ -135,6 +135,7 @@ proc reset_tree::nearest { group target_x target_y } {
   return $best
 }
 
+# The member nearest to the group's centre
 proc reset_tree::middle { group } {
   set sum_x 0
   set sum_y 0
@@ -255,6 +256,7 @@ foreach net $reset_nets {
     set nodes $next
     incr level
   }
+
   # A group still too far from the root for one buffer gets repeaters on the
   # way, each at the core cell nearest to the middle of what is left
   set repeater 0

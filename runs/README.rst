@@ -86,6 +86,14 @@ unless the record says otherwise.
      - 13,278 (global route)
      - 58,224 router markers; 35,903 DRC markers
      - 2.12 cells
+   * - `reset_tree <reset_tree.rst>`_
+     - clock tree, with reset trees and fixed converter registers
+     - -5.84 (tree)
+     - -3,431 (tree)
+     - +0.05 (tree)
+     - not judged
+     - none
+     - 2.11 cells (tree)
 
 2. Other records
 ----------------
