@@ -68,7 +68,9 @@ foreach iterm [$converter getITerms] {
 # Each register takes the row at its pin's height, at the first free site east
 # of the halo. The registers are fixed before global placement, so the placer
 # builds the rest of the front end around them.
-proc overlaps { x0 x1 taken } {
+
+# End of the first taken span that x0 to x1 overlaps, or nothing
+proc overlap_end { x0 x1 taken } {
   foreach span $taken {
     lassign $span low high
     if { $x0 < $high && $low < $x1 } {
@@ -124,7 +126,7 @@ foreach entry [lsort -integer -index 0 $registers] {
   }
 
   set x [expr { [$area xMin] + (($halo_edge - [$area xMin] + $site - 1) / $site) * $site }]
-  while { [set blocked [overlaps $x [expr { $x + $width }] $taken]] ne "" } {
+  while { [set blocked [overlap_end $x [expr { $x + $width }] $taken]] ne "" } {
     set x [expr { [$area xMin] + (($blocked - [$area xMin] + $site - 1) / $site) * $site }]
   }
   if { $x + $width > [$area xMax] } {
