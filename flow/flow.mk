@@ -33,7 +33,8 @@ SYNTH_INPUTS     = flow/config.mk flow/synth.mk $(sort $(wildcard $(or $(RTL_DIR
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/floorplan_hooks.tcl flow/rows.tcl \
                    flow/macros.tcl flow/macro_rows.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl
-PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
+PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl flow/converter_registers.tcl \
+                   flow/reset_tree.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh

@@ -94,7 +94,6 @@ unless the record says otherwise.
      - 18,326 (trial)
      - none
      - 1.92 cells
-
    * - `tree_second <tree_second.rst>`_
      - clock tree and repair
      - -4.94 (tree)
@@ -103,6 +102,14 @@ unless the record says otherwise.
      - not judged
      - not judged
      - 2.10 cells (tree)
+   * - `reset_tree <reset_tree.rst>`_
+     - clock tree, with reset trees and fixed converter registers
+     - -5.84 (tree)
+     - -3,431 (tree)
+     - +0.05 (tree)
+     - not judged
+     - none
+     - 2.11 cells (tree)
 
 2. Other records
 ----------------
