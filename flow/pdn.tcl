@@ -31,10 +31,13 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0
 # Rails go straight up to TopMetal1. Metal5 stripes among the cells left the
 # rails near them without vias (PDN-0179), so Metal5 is used over the SRAMs only.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 40.0  -offset 10.0  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 80.0  -offset 10.0  -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0  -pitch 40.0  -offset 10.0  -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail stack is two cuts wide. A stack across the whole stripe took 27%
+# of the Metal2 and Metal4 tracks among the cells, while a rail draws tens
+# of microamperes at each stack.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
