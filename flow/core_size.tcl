@@ -67,29 +67,24 @@ set utilization [expr { $::env(CORE_TARGET_UTILIZATION) / 100.0 }]
 set placed_area [expr { $cell_area * (1.0 + $::env(PLACE_AREA_GROWTH) / 100.0) }]
 set side_cells  [expr { sqrt($placed_area / $utilization + $blocked) }]
 
-# Each half holds an edge row, a channel, an inner row and the converter's
-# half height with its halo.
-set channel $::env(CHANNEL_HEIGHT)
+# The north stack holds N1, the channel, N2 and N3 with their halos, and
+# the south stack S1 and u_rec above it. The north rows stand east of the
+# converter and its halo, so the widest of them sets the width.
+set ::channel_height [channel_height]
 lassign [macro_size $converter] converter_width converter_height
-set half_stack 0.0
-set row_width  0.0
 foreach {row orientation leaves} $::sram_rows {
   set row_height($row) 0.0
-  set width 0.0
+  set row_width($row)  0.0
   foreach leaf $leaves {
     lassign [macro_size [find_macro $leaf]] w h
     set row_height($row) [expr { max($row_height($row), $h) }]
-    set width [expr { $width + $w }]
+    set row_width($row)  [expr { $row_width($row) + $w }]
   }
-  set gap [expr { $row eq "N2" ? $::env(NORTH_PAIR_GAP) : 2 * $sram_halo }]
-  set width [expr { $width + $gap * ([llength $leaves] - 1) + 2 * $sram_halo }]
-  set row_width [expr { max($row_width, $width) }]
 }
-foreach {edge inner} {N1 N2 S1 S2} {
-  set stack [expr { $row_height($edge) + $channel + $row_height($inner) + $converter_halo + $converter_height / 2.0 }]
-  set half_stack [expr { max($half_stack, $stack) }]
-}
-set side_stack [expr { 2.0 * $half_stack }]
+set north_stack [expr { $row_height(N1) + $::channel_height + $row_height(N2) + $row_height(N3) + 3 * $sram_halo }]
+set south_stack [expr { $row_height(S1) + $row_height(S2) + 3 * $sram_halo }]
+set side_stack  [expr { $north_stack + $south_stack }]
+set side_rows   [expr { $converter_width + $converter_halo + $row_width(N2) + $::env(NORTH_PAIR_GAP) + 2 * $sram_halo }]
 
 # ----------------------------------------------------------------------------
 # Die and core boxes on the site grid
@@ -109,7 +104,7 @@ proc snap_up { value quantum dbu } {
   return [expr { int(ceil($value * $dbu / double($quantum))) * $quantum }]
 }
 
-set side   [expr { max($side_cells, $side_stack, $row_width) }]
+set side   [expr { max($side_cells, $side_stack, $side_rows) }]
 set core   [snap_up $side $quantum $dbu]
 set margin [snap_up [expr { $::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(CORE_PAD_CLEARANCE) }] $quantum $dbu]
 set die    [expr { $core + 2 * $margin }]
@@ -119,5 +114,29 @@ set ::env(CORE_AREA) [list [expr { $margin / double($dbu) }] [expr { $margin / d
                            [expr { ($margin + $core) / double($dbu) }] [expr { ($margin + $core) / double($dbu) }]]
 
 puts "Core size: cells [format %.0f $cell_area] um2 ($flops flops at scan area), macros and halos [format %.0f $blocked] um2"
-puts "Core size: side from cells [format %.1f $side_cells], stack [format %.1f $side_stack], rows [format %.1f $row_width] um"
+puts "Core size: side from cells [format %.1f $side_cells], stack [format %.1f $side_stack], rows [format %.1f $side_rows] um"
 puts "Core size: core [expr { $core / double($dbu) }] um, die [expr { $die / double($dbu) }] um"
+
+# ----------------------------------------------------------------------------
+# Die-area ceiling
+# ----------------------------------------------------------------------------
+
+# The locked limits hold the ceiling as the goal on die_area_um2
+set limits [open $::env(PROJECT_DIR)/signoff/beauly_chip.limits.toml]
+set ceiling ""
+set goal ""
+foreach line [split [read $limits] \n] {
+  regexp {^\s*figure\s*=\s*"(\w+)"} $line -> goal
+  if { $goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> ceiling] } {
+    break
+  }
+}
+close $limits
+if { $ceiling eq "" } {
+  utl::error FLW 902 "The limits hold no die_area_um2 ceiling."
+}
+set die_area [expr { pow($die / double($dbu), 2) }]
+if { $die_area > $ceiling } {
+  utl::error FLW 903 "Die area [format %.0f $die_area] um2 is above the ceiling of [format %.0f $ceiling] um2."
+}
+puts "Core size: die area [format %.0f $die_area] um2, ceiling [format %.0f $ceiling] um2"
