@@ -20,7 +20,8 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place cts route check-place check-floorplan check-floorplan-bad picture picture-final congestion final clean FORCE
+.PHONY: synth floorplan place cts route check-place check-floorplan check-floorplan-bad picture picture-final congestion \
+        grt-placed units-map grid-tracks final clean FORCE
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -29,7 +30,7 @@ SYNTH_INPUTS     = flow/config.mk flow/synth.mk $(sort $(wildcard $(or $(RTL_DIR
                    $(wildcard constraints/*.sdc) $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lib) \
                    $(SDC_FILE)
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/floorplan_hooks.tcl flow/rows.tcl \
-                   flow/macros.tcl flow/macro_rows.tcl flow/scan_swap.tcl flow/tracks.tcl \
+                   flow/macros.tcl flow/macro_rows.tcl flow/units.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/pdn.tcl flow/converter_straps.tcl \
                    $(wildcard $(or $(ADC_DIR),ip/beauly_adc)/*.lef)
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
@@ -145,6 +146,21 @@ picture-final: final
 
 congestion: place
 	openroad -python -no_init flow/congestion.py $(RESULTS)/3_place.odb $(RESULTS)/3_place_rudy.png
+
+# Tree and global route of the placed design, judged before the flow's
+# repair; the overflow is in the log and congestion_placed.rpt
+GRT_ITERATIONS ?= 30
+grt-placed: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/global_route_placed.tcl) RUN_LOG_NAME_STEM=5_1_grt_placed \
+	  GRT_ITERATIONS=$(GRT_ITERATIONS)
+
+units-map: place
+	FLOW_TCL=$(abspath flow) MAP_ODB=$(RESULTS)/3_place.odb MAP_PPM=$(RESULTS)/3_place_units.ppm \
+	  openroad -no_init -exit -threads 1 flow/unit_map.tcl
+	convert $(RESULTS)/3_place_units.ppm -filter point -resize 900x900 $(RESULTS)/3_place_units.png
+
+grid-tracks: place
+	scripts/layout/grid_tracks.tcl $(RESULTS)/2_floorplan.odb
 
 clean:
 	rm -rf $(WORK)
