@@ -68,10 +68,8 @@ set placed_area [expr { $cell_area * (1.0 + $::env(PLACE_AREA_GROWTH) / 100.0) }
 set side_cells  [expr { sqrt($placed_area / $utilization + $blocked) }]
 
 # The north stack holds N1, the channel, N2 and N3 with their halos, and
-# the south stack S1 and u_rec above it. The north rows stand east of the
-# converter and its halo, so the widest of them sets the width.
+# the south stack S1 and u_rec above it. N2 with its gap is the widest row.
 set ::channel_height [channel_height]
-lassign [macro_size $converter] converter_width converter_height
 foreach {row orientation leaves} $::sram_rows {
   set row_height($row) 0.0
   set row_width($row)  0.0
@@ -84,7 +82,7 @@ foreach {row orientation leaves} $::sram_rows {
 set north_stack [expr { $row_height(N1) + $::channel_height + $row_height(N2) + $row_height(N3) + 3 * $sram_halo }]
 set south_stack [expr { $row_height(S1) + $row_height(S2) + 3 * $sram_halo }]
 set side_stack  [expr { $north_stack + $south_stack }]
-set side_rows   [expr { $converter_width + $converter_halo + $row_width(N2) + $::env(NORTH_PAIR_GAP) + 2 * $sram_halo }]
+set side_rows   [expr { $row_width(N2) + $::env(NORTH_PAIR_GAP) + 2 * $sram_halo }]
 
 # ----------------------------------------------------------------------------
 # Die and core boxes on the site grid

@@ -112,12 +112,22 @@ foreach {name orientation leaves} $::sram_rows {
 if { ![info exists ::channel_height] } {
   set ::channel_height [channel_height]
 }
-set channel [expr { round($::channel_height * $dbu) }]
 
-# The north rows stand east of the converter's halo, centred on the rest of
-# the core. The pairs of N1 and N2 are centred on one line, N2 with its gap.
-set west   [expr { [[$converter getBBox] xMax] + $converter_halo }]
-set centre [expr { ($west + [$core xMax]) / 2 }]
+# The channel is held low enough that N2 and its halo clear the converter's
+# halo, so the north rows can be centred and leave open ends on both sides
+# of N2 as well as its gap. A channel that the slices overfill spills into
+# those ends.
+# Two rows are kept back for the snapping of N1 and N2 to the row grid.
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set converter_top [expr { [[$converter getBBox] yMax] + $converter_halo }]
+set highest [expr { [$core yMax] - $height(N1) - $height(N2) - $sram_halo - $converter_top - 2 * $row_height }]
+set channel [expr { min(round($::channel_height * $dbu), $highest) }]
+if { $channel < 2 * $sram_halo + 10 * $row_height } {
+  utl::error FLW 904 "The core leaves no channel between N1 and N2 above the converter."
+}
+puts [format "Channel: %.1f um derived, %.1f um used" $::channel_height [expr { $channel / double($dbu) }]]
+
+set centre [expr { ([$core xMin] + [$core xMax]) / 2 }]
 lassign $members(N1) obj0 obj1
 lassign $members(N2) obj2 obj3
 set x(N1) [list [expr { $centre - $sram_halo - [width_of $obj0] }] [expr { $centre + $sram_halo }]]
