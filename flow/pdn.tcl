@@ -34,10 +34,10 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_co
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 80.0  -offset 10.0  -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0  -pitch 40.0  -offset 10.0  -extend_to_core_ring
 
-# Each rail stack is two cuts wide. A stack across the whole stripe took 27%
+# Each rail stack is three cuts wide. A stack across the whole stripe took 27%
 # of the Metal2 and Metal4 tracks among the cells, while a rail draws tens
 # of microamperes at each stack.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
