@@ -18,6 +18,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # Global route only, with the overflow left reported
-global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_iter_step 5 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_placed.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_placed.odb
