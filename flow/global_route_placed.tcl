@@ -11,7 +11,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 
 # Layers and adjustments of the route stage
 source $::env(FASTROUTE_TCL)

@@ -114,9 +114,8 @@ if { ![info exists ::channel_height] } {
 }
 
 # The channel is held low enough that N2 and its halo clear the converter's
-# halo, so the north rows can be centred and leave open ends on both sides
-# of N2 as well as its gap. A channel that the slices overfill spills into
-# those ends.
+# halo, so that N2 can stand above it. A channel that the slices overfill
+# spills into the gap and the east end of N2.
 # Two rows are kept back for the snapping of N1 and N2 to the row grid.
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 set converter_top [expr { [[$converter getBBox] yMax] + $converter_halo }]
@@ -127,11 +126,13 @@ if { $channel < 2 * $sram_halo + 10 * $row_height } {
 }
 puts [format "Channel: %.1f um derived, %.1f um used" $::channel_height [expr { $channel / double($dbu) }]]
 
-set centre [expr { ([$core xMin] + [$core xMax]) / 2 }]
+# The bank cluster stands against the west edge, above the converter. West
+# of N2 the channel would only open into the pocket above the converter,
+# so all of the width that N2 leaves is given to its gap and its east end.
 lassign $members(N1) obj0 obj1
 lassign $members(N2) obj2 obj3
-set x(N1) [list [expr { $centre - $sram_halo - [width_of $obj0] }] [expr { $centre + $sram_halo }]]
-set x(N2) [list [expr { $centre - $pair_gap / 2 - [width_of $obj2] }] [expr { $centre + $pair_gap / 2 }]]
+set x(N1) [list [$core xMin] [expr { [$core xMin] + [width_of $obj0] + 2 * $sram_halo }]]
+set x(N2) [list [$core xMin] [expr { [$core xMin] + [width_of $obj2] + $pair_gap }]]
 
 # N3 stands under N2 clear of its gap, so the channel runs on through the
 # gap into the middle band between u_link and u_obj4.

@@ -8,6 +8,11 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Repair puts buffers on long wires wherever the wire runs, and a wire from
+# the bank channel to the west of the middle band runs over the converter.
+# Such a buffer can lie over 400 um from the nearest free row.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement 500
+
 # Hooks
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/post_detail_place.tcl
