@@ -49,14 +49,15 @@ proc bank_scope {} {
   return [join $scope .]
 }
 
-# Height of the north channel in um. The slices of the channel banks take
-# their share of the bank datapath's cell area, grown by placement repair,
-# at the target utilization, along the length of row N1 between its halos.
-# The two halos that face the channel are added.
+# Height of the north channel in um. The channel holds the registers of the
+# slices of the channel banks, their share of the bank datapath's register
+# area, grown by placement repair, at the target utilization, along the
+# length of row N1 between its halos. The two halos that face the channel
+# are added. The slices' arithmetic spreads from the channel's open ends.
 proc channel_height {} {
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set scope [bank_scope]
-  set area  [dict get [unit_areas [list $scope]] $scope]
+  set area  [dict get [unit_areas [list $scope] 1] $scope]
   set share [expr { double([llength $::channel_banks]) / [llength $::object_banks] }]
   set length [expr { 2.0 * $::env(SRAM_HALO) }]
   foreach leaf {u_obj0 u_obj1} {
@@ -64,6 +65,6 @@ proc channel_height {} {
   }
   set cells [expr { $share * $area * (1.0 + $::env(PLACE_AREA_GROWTH) / 100.0)
                     / ($::env(CORE_TARGET_UTILIZATION) / 100.0) / $length }]
-  puts [format "Channel: bank datapath %.0f um2 in %s, %.0f um of cells" $area $scope $cells]
+  puts [format "Channel: bank registers %.0f um2 in %s, %.0f um of cells" $area $scope $cells]
   return [expr { $cells + 2.0 * $::env(SRAM_HALO) }]
 }

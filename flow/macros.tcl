@@ -113,10 +113,9 @@ if { ![info exists ::channel_height] } {
   set ::channel_height [channel_height]
 }
 
-# The channel is held low enough that N2 and its halo clear the converter's
-# halo, so that N2 can stand above it. A channel that the slices overfill
-# spills into the gap and the east end of N2.
-# Two rows are kept back for the snapping of N1 and N2 to the row grid.
+# The channel is never so tall that N2 and its halo meet the converter's
+# halo, so the north rows can stand centred above it. Two rows are kept
+# back for the snapping of N1 and N2 to the row grid.
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 set converter_top [expr { [[$converter getBBox] yMax] + $converter_halo }]
 set highest [expr { [$core yMax] - $height(N1) - $height(N2) - $sram_halo - $converter_top - 2 * $row_height }]
@@ -126,13 +125,13 @@ if { $channel < 2 * $sram_halo + 10 * $row_height } {
 }
 puts [format "Channel: %.1f um derived, %.1f um used" $::channel_height [expr { $channel / double($dbu) }]]
 
-# The bank cluster stands against the west edge, above the converter. West
-# of N2 the channel would only open into the pocket above the converter,
-# so all of the width that N2 leaves is given to its gap and its east end.
+# N1 and N2 are centred, so N2's gap and both its ends open onto the middle
+# band, the west end over the converter.
+set centre [expr { ([$core xMin] + [$core xMax]) / 2 }]
 lassign $members(N1) obj0 obj1
 lassign $members(N2) obj2 obj3
-set x(N1) [list [$core xMin] [expr { [$core xMin] + [width_of $obj0] + 2 * $sram_halo }]]
-set x(N2) [list [$core xMin] [expr { [$core xMin] + [width_of $obj2] + $pair_gap }]]
+set x(N1) [list [expr { $centre - $sram_halo - [width_of $obj0] }] [expr { $centre + $sram_halo }]]
+set x(N2) [list [expr { $centre - $pair_gap / 2 - [width_of $obj2] }] [expr { $centre + $pair_gap / 2 }]]
 
 # N3 stands under N2 clear of its gap, so the channel runs on through the
 # gap into the middle band between u_link and u_obj4.

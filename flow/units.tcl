@@ -56,8 +56,8 @@ proc sort_units { units } {
 }
 
 # Standard-cell area of each unit in um2, flops at their scan twin's area and
-# buffers left out, as the core is sized
-proc unit_areas { units } {
+# buffers left out, as the core is sized, or of its registers alone
+proc unit_areas { units { registers_only 0 } } {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set dbu   [$block getDbUnitsPerMicron]
@@ -68,6 +68,9 @@ proc unit_areas { units } {
   foreach inst [array names ::unit_of] {
     set master [$inst getMaster]
     if { ![$master isCore] || [string match sg13g2_buf_* [$master getName]] } {
+      continue
+    }
+    if { $registers_only && ![$master isSequential] } {
       continue
     }
     set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
