@@ -171,3 +171,32 @@ foreach port $converter_pads {
 }
 
 remove_io_rows
+
+# ----------------------------------------------------------------------------
+# Routing blockages outside the I/O cells
+# ----------------------------------------------------------------------------
+# The band between the die edge and the I/O cells holds the bond pads and the
+# seal ring, and the converter span opens it to the core. Without a blockage
+# the router ran core nets around the die in that band, over the bond pad
+# exits (Pad.fR) and into the seal ring. The I/O cells block every layer
+# themselves, so the band and the span are closed on every routing layer.
+set band_edge [expr { round($io_offset * $dbu) }]
+set row_edge  [expr { round($row_start * $dbu) }]
+set die_edge  [[$block getDieArea] xMax]
+set band_boxes [list \
+  [list 0 0 $die_edge $band_edge] \
+  [list 0 [expr { $die_edge - $band_edge }] $die_edge $die_edge] \
+  [list 0 $band_edge $band_edge [expr { $die_edge - $band_edge }]] \
+  [list [expr { $die_edge - $band_edge }] $band_edge $die_edge [expr { $die_edge - $band_edge }]] \
+  [list $band_edge $span_low $row_edge $span_high]]
+set blocked_layers 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if { [$layer getType] ne "ROUTING" } {
+    continue
+  }
+  foreach box $band_boxes {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+  incr blocked_layers
+}
+puts "Pad ring: routing blocked outside the I/O cells on $blocked_layers layers"
