@@ -178,9 +178,11 @@ remove_io_rows
 # The band between the die edge and the I/O cells holds the bond pads and the
 # seal ring, and the converter span opens it to the core. Without a blockage
 # the router ran core nets around the die in that band, over the bond pad
-# exits (Pad.fR) and into the seal ring. The I/O cells block every layer
-# themselves, so the band and the span are closed on every routing layer.
-set band_edge [expr { round($io_offset * $dbu) }]
+# exits (Pad.fR) and into the seal ring. The band reaches halfway into the
+# I/O cells, because the north and east rows stand on whole microns, 0.48 um
+# inside the band's nominal edge, and the router used that sliver. The I/O
+# cells block every layer themselves and keep their pins at the core side.
+set band_edge [expr { round(($io_offset + $::env(IO_LENGTH) / 2.0) * $dbu) }]
 set row_edge  [expr { round($row_start * $dbu) }]
 set die_edge  [[$block getDieArea] xMax]
 set band_boxes [list \
