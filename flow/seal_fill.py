@@ -41,7 +41,6 @@ if not source_path or not target_path:
 top_name = globals().get("top", "beauly_chip")
 lef_paths = globals().get("lef", "").split()
 threads = int(globals().get("threads", "2"))
-converter_halo = float(globals().get("halo", "40"))
 
 # ----------------------------------------------------------------------------
 # Layers and patterns
@@ -54,22 +53,37 @@ EDGESEAL, DFPAD, NO_METAL_FILL, DIE_AREA = 39, 41, 160, (189, 4)
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 
-# Squares and pitches in um, and the distance kept from the layer's wires. A
-# second, smaller square fills what the first leaves between wires. Top metal
-# squares stand 3.2 um apart, because the kit's own fill found exactly 3.0 um
-# (TM1Fil.b) to give stray markers. The small Metal1 squares repeat at the row
-# height, so that one fits between the rails of each row of filler cells. The
-# rows start on that grid, since the die margin is a whole number of rows.
-#              square  pitch  small  pitch x  pitch y  spacing
+# Squares and pitches in um, and the distance kept from the layer's wires.
+# Top metal squares stand 3.2 um apart, because the kit's own fill found
+# exactly 3.0 um (TM1Fil.b) to give stray markers. There a smaller second
+# square takes the room that the first leaves.
+#              square  pitch  spacing  second  pitch
 PATTERN = {
-    "Metal1":    (4.0,   5.6,   2.0,   2.8,     3.78,    0.6),
-    "Metal2":    (4.0,   5.6,   2.0,   2.8,     2.8,     0.6),
-    "Metal3":    (4.0,   5.6,   2.0,   2.8,     2.8,     0.6),
-    "Metal4":    (4.0,   5.6,   2.0,   2.8,     2.8,     0.6),
-    "Metal5":    (4.0,   5.6,   2.0,   2.8,     2.8,     0.6),
-    "TopMetal1": (8.0,   11.2,  5.0,   8.2,     8.2,     3.2),
-    "TopMetal2": (8.0,   11.2,  5.0,   8.2,     8.2,     3.2),
+    "Metal1":    (4.0,   5.6,   0.42,    None,   None),
+    "Metal2":    (4.0,   5.6,   0.42,    None,   None),
+    "Metal3":    (4.0,   5.6,   0.42,    None,   None),
+    "Metal4":    (4.0,   5.6,   0.42,    None,   None),
+    "Metal5":    (4.0,   5.6,   0.42,    None,   None),
+    "TopMetal1": (8.0,   11.2,  3.2,     5.0,    8.2),
+    "TopMetal2": (8.0,   11.2,  3.2,     5.0,    8.2),
 }
+
+# Gap fill of the thin metals. The room that the squares leave, 0.42 um from
+# wires and squares (MFil.c, MFil.b), is cut into cells of these pitches with
+# 0.42 um between them, and every piece at least 1.0 um wide (MFil.a1) is
+# kept. Pieces stay under the 5 um of MFil.a2, since a cell is 2.38 um. The
+# Metal1 cells repeat at the row height, so their gaps fall on the rails and
+# the room between the rails of filler cells stays whole. The rows start on
+# that grid, since the die margin is a whole number of rows.
+#              pitch x  pitch y
+GAP_CELLS = {
+    "Metal1":    (2.8,     3.78),
+    "Metal2":    (2.8,     2.8),
+    "Metal3":    (2.8,     2.8),
+    "Metal4":    (2.8,     2.8),
+    "Metal5":    (2.8,     2.8),
+}
+GAP_SPACE, GAP_WIDTH = 0.42, 1.0
 
 # Front-end fill is a GatPoly square over an Activ square 0.2 um smaller on
 # every side (GFil.j asks 0.18).
@@ -84,6 +98,13 @@ PAD_ACTIV_CLEARANCE = 11.2 # Pad.d1R
 SEAL_MARGIN = 5.0          # Seal.b keeps drawn Activ 4.9 um off the ring
 STRAP_CLEARANCE = 5.0
 TILE = 340.0
+
+# The converter's halo is kept free of cells, but front-end fill stands in it.
+# Without it the 800 um window at the converter's north-west corner stays
+# under the 25% of AFil.g2 whatever the converter holds. Its layout is not
+# known here, so the fill keeps well clear of its outline, beyond every
+# front-end fill spacing (1.5 um at most).
+CONVERTER_CLEARANCE = 5.0
 
 # ----------------------------------------------------------------------------
 # Input
@@ -144,7 +165,7 @@ fill_area = seal_inside.sized(-um(SEAL_MARGIN))
 # Keep-outs of the placed cells
 # ----------------------------------------------------------------------------
 # Macros of the project's own LEF have no layout here, so their outlines come
-# from the LEF. They get no fill at all, and no front-end fill in their halo.
+# from the LEF. They get no fill at all.
 lef_sizes = {}
 for path in lef_paths:
     text = open(path).read()
@@ -155,7 +176,7 @@ for path in lef_paths:
 
 def spacing_rules(metal):
     """Layers that a metal's fill keeps clear of, with their distances."""
-    spacing = PATTERN[metal][-1]
+    spacing = PATTERN[metal][2]
     number = METALS[metal]
     trans_distance = 4.9 if metal.startswith("Top") else 1.0
     return [((number, 0), spacing), ((number, 2), spacing), ((number, 23), 0.0), ((number, 24), spacing),
@@ -236,13 +257,13 @@ grid_layout.dbu = layout.dbu
 grid_layer = grid_layout.layer(1, 0)
 
 
-def candidates(name, square, pitch_x, pitch_y):
-    """A cell holding one square per pitch over the whole die."""
-    unit = grid_layout.create_cell(f"{name}_{square}")
-    border_x = um((pitch_x - square) / 2)
-    border_y = um((pitch_y - square) / 2)
-    unit.shapes(grid_layer).insert(pya.Box(border_x, border_y, border_x + um(square), border_y + um(square)))
-    grid = grid_layout.create_cell(f"{name}_{square}_grid")
+def candidates(name, width, height, pitch_x, pitch_y):
+    """A cell holding one box per pitch over the whole die."""
+    unit = grid_layout.create_cell(f"{name}_{width}x{height}")
+    border_x = um((pitch_x - width) / 2)
+    border_y = um((pitch_y - height) / 2)
+    unit.shapes(grid_layer).insert(pya.Box(border_x, border_y, border_x + um(width), border_y + um(height)))
+    grid = grid_layout.create_cell(f"{name}_{width}x{height}_grid")
     columns = math.ceil(die.width() / um(pitch_x))
     rows = math.ceil(die.height() / um(pitch_y))
     grid.insert(pya.CellInstArray(unit.cell_index(), pya.Trans(die.left, die.bottom),
@@ -250,15 +271,20 @@ def candidates(name, square, pitch_x, pitch_y):
     return grid.begin_shapes_rec(grid_layer)
 
 
-def fill(name, squares, fixed):
+def fill(name, squares, fixed, gap_cells=None):
     """Squares that keep clear of the wires and of the fixed keep-outs.
 
     squares holds (square, pitch x, pitch y), largest first. Wires are the
     shapes of the top cell and its vias, kept at the distances of RULES.
-    fixed is a region that is already sized.
+    fixed is a region that is already sized. gap_cells, a pair of pitches,
+    adds the gap fill of the thin metals as the last region.
     """
-    step_x = math.lcm(*[um(pitch_x) for _, pitch_x, _ in squares])
-    step_y = math.lcm(*[um(pitch_y) for _, _, pitch_y in squares])
+    pitches_x = [um(pitch_x) for _, pitch_x, _ in squares]
+    pitches_y = [um(pitch_y) for _, _, pitch_y in squares]
+    if gap_cells:
+        pitches_x.append(um(gap_cells[0]))
+        pitches_y.append(um(gap_cells[1]))
+    step_x, step_y = math.lcm(*pitches_x), math.lcm(*pitches_y)
     reach = max(distance for _, distance in RULES[name]) + 1.0
     tiles = pya.TilingProcessor()
     tiles.dbu = layout.dbu
@@ -270,21 +296,31 @@ def fill(name, squares, fixed):
     tiles.tile_border(reach, reach)
     tiles.input("area", fill_area)
     tiles.input("fixed", fixed)
-    script = ["var room = _tile & area", "var keep = fixed"]
+    script = ["var room = _tile & area", "var wall = fixed"]
     for at, ((number, datatype), distance) in enumerate(RULES[name]):
         wires = top.begin_shapes_rec(layer(number, datatype))
         wires.unselect_cells(list(cells))
         tiles.input(f"s{at}", wires)
-        script.append(f"keep = keep + s{at}.sized({um(distance)})" if distance > 0 else f"keep = keep + s{at}")
+        script.append(f"wall = wall + s{at}.sized({um(distance)})" if distance > 0 else f"wall = wall + s{at}")
+    script += ["var keep = wall", "var taken = room - room"]
     gap = min(um(pitch - square) for square, *pitches in squares for pitch in pitches)
     results = []
     for at, (square, pitch_x, pitch_y) in enumerate(squares):
-        tiles.input(f"c{at}", candidates(name, square, pitch_x, pitch_y))
+        tiles.input(f"c{at}", candidates(name, square, square, pitch_x, pitch_y))
         script.append(f"var f{at} = c{at}.inside(room).not_interacting(keep)")
         script.append(f"keep = keep + f{at}.sized({gap})")
+        script.append(f"taken = taken + f{at}")
         results.append(pya.Region())
         tiles.output(f"o{at}", results[-1])
     script += [f"_output(o{at}, f{at})" for at in range(len(squares))]
+    if gap_cells:
+        half = um(GAP_WIDTH / 2)
+        pitch_x, pitch_y = gap_cells
+        tiles.input("cells", candidates(name, pitch_x - GAP_SPACE, pitch_y - GAP_SPACE, pitch_x, pitch_y))
+        script.append(f"var spare = room - wall - taken.sized({um(GAP_SPACE)})")
+        script.append(f"_output(gaps, (spare & cells).sized(-{half}).sized({half}))")
+        results.append(pya.Region())
+        tiles.output("gaps", results[-1])
     tiles.queue("; ".join(script))
     tiles.execute(f"fill {name}")
     return results
@@ -293,33 +329,34 @@ def fill(name, squares, fixed):
 coverage = {}
 
 
-def report(name, regions, square_sizes):
+def report(name, regions, shrink=0):
     count = sum(region.count() for region in regions)
-    area = sum(region.count() * um(size) ** 2 for region, size in zip(regions, square_sizes))
+    area = sum(region.sized(-shrink).area() for region in regions)
     coverage[name] = area / die.area() * 100
     if count == 0:
         fail(f"no {name} fill fits, so a keep-out is wrong")
-    note(f"{name:<10} {count:>8} squares, {coverage[name]:5.1f} % of the die, at {time.time() - started:4.0f} s")
+    note(f"{name:<10} {count:>8} shapes, {coverage[name]:5.1f} % of the die, at {time.time() - started:4.0f} s")
 
 
 # Activ and GatPoly
 fixed = boxes_of(keepouts["Activ"]) + pads.sized(um(PAD_ACTIV_CLEARANCE))
-fixed += analog.sized(um(converter_halo)) + analog_keepout
+fixed += analog.sized(um(CONVERTER_CLEARANCE)) + analog_keepout
 (poly,) = fill("Activ", [(FRONT_POLY, FRONT_PITCH, FRONT_PITCH)], fixed)
 top.shapes(layer(GATPOLY, 22)).insert(poly)
 top.shapes(layer(ACTIV, 22)).insert(poly.sized(-um((FRONT_POLY - FRONT_ACTIV) / 2)))
-report("Activ", [poly], [FRONT_ACTIV])
+report("Activ", [poly], um((FRONT_POLY - FRONT_ACTIV) / 2))
 coverage["GatPoly"] = coverage["Activ"] * (FRONT_POLY / FRONT_ACTIV) ** 2
 
 # Metals
 for metal, number in METALS.items():
-    square, pitch, small, small_pitch_x, small_pitch_y, spacing = PATTERN[metal]
+    square, pitch, spacing, second, second_pitch = PATTERN[metal]
     fixed = boxes_of(keepouts[metal]) + pads.sized(um(spacing))
     fixed += analog.sized(um(spacing)) + analog_keepout
-    squares = fill(metal, [(square, pitch, pitch), (small, small_pitch_x, small_pitch_y)], fixed)
-    for region in squares:
+    squares = [(square, pitch, pitch)] + ([(second, second_pitch, second_pitch)] if second else [])
+    shapes = fill(metal, squares, fixed, GAP_CELLS.get(metal))
+    for region in shapes:
         top.shapes(layer(number, 22)).insert(region)
-    report(metal, squares, [square, small])
+    report(metal, shapes)
 
 # ----------------------------------------------------------------------------
 # Output

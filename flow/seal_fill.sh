@@ -8,7 +8,6 @@ if [ $# -ne 2 ]; then
   exit 2
 fi
 flow=$(cd "$(dirname "$0")" && pwd)
-halo=$(sed -n 's/^export CONVERTER_HALO *= *//p' "$flow/floorplan.mk")
 
 # The kit's PCell library is found through these two
 export PDK=ihp-sg13g2
@@ -19,5 +18,5 @@ partial="${2%.gds}.partial.gds"
 rm -f "$2" "$partial"
 klayout -n sg13g2 -zz -r "$flow/seal_fill.py" \
   -rd gds_in="$1" -rd gds_out="$partial" -rd lef="$flow/../ip/beauly_adc/beauly_adc.lef" \
-  -rd halo="$halo" -rd threads="${SEAL_FILL_THREADS:-2}"
+  -rd threads="${SEAL_FILL_THREADS:-2}"
 mv "$partial" "$2"
