@@ -194,6 +194,7 @@ module linker (
   logic [9:0]  previous_count;
   logic [9:0]  read_index;
   logic        fill_busy;
+  logic        fill_capture;
   logic        peek_valid;
   logic [23:0] peek_start;
   logic [23:0] peek_end;
@@ -239,33 +240,52 @@ module linker (
   logic swap_now;
 
   assign loader_busy  = (loader != LOADER_IDLE);
-  assign more_entries = peek_valid || fill_busy || loader_busy || (read_index != previous_count);
-  assign fill_read    = linker_ready && !peek_valid && !fill_busy && (read_index != previous_count);
+  assign more_entries = peek_valid || fill_busy || fill_capture || loader_busy || (read_index != previous_count);
 
-  // Look-ahead register at the table pins
-  logic [63:0] previous_rdata;
-  assign previous_rdata = current_select ? table_rdata[0] : table_rdata[1];
+  // The next read goes out with the take of the look-ahead entry, so the
+  // pin register costs no loader cycle
+  assign fill_read = linker_ready && !fill_busy && !fill_capture && (!peek_valid || load_take)
+                  && (read_index != previous_count);
+
+  // Read registers at the table pins
+  logic [56:0] table_word [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_busy  <= 1'b0;
-      peek_valid <= 1'b0;
-      peek_start <= '0;
-      peek_end   <= '0;
-      peek_id    <= '0;
-      peek_index <= '0;
-      read_index <= '0;
+      table_word[0] <= '0;
+      table_word[1] <= '0;
     end else begin
-      fill_busy <= fill_read;
+      table_word[0] <= table_rdata[0][56:0];
+      table_word[1] <= table_rdata[1][56:0];
+    end
+  end
+
+  // Look-ahead register
+  logic [56:0] previous_word;
+  assign previous_word = current_select ? table_word[0] : table_word[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_busy    <= 1'b0;
+      fill_capture <= 1'b0;
+      peek_valid   <= 1'b0;
+      peek_start   <= '0;
+      peek_end     <= '0;
+      peek_id      <= '0;
+      peek_index   <= '0;
+      read_index   <= '0;
+    end else begin
+      fill_busy    <= fill_read;
+      fill_capture <= fill_busy;
       if (fill_read) begin
         read_index <= read_index + 10'd1;
         peek_index <= read_index[8:0];
       end
-      if (fill_busy) begin
+      if (fill_capture) begin
         peek_valid <= 1'b1;
-        peek_start <= previous_rdata[23:0];
-        peek_end   <= previous_rdata[47:24];
-        peek_id    <= previous_rdata[56:48];
+        peek_start <= previous_word[23:0];
+        peek_end   <= previous_word[47:24];
+        peek_id    <= previous_word[56:48];
       end else if (load_take) begin
         peek_valid <= 1'b0;
       end
@@ -389,7 +409,7 @@ module linker (
       end
       load_overlaps <= load_take ? peek_overlaps_now[head_moves] : load_overlaps_now[head_moves];
       peek_overlaps <= peek_overlaps_now[head_moves];
-      peek_settled  <= !fill_busy;
+      peek_settled  <= !fill_capture;
       usable        <= horizon_usable;
       flags_fresh   <= !((queue_pop && !queue_several) || (queue_empty && queue_push) || swap_now);
     end
