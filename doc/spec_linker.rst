@@ -206,6 +206,27 @@ works beside the controller and reads the link memory in cycles that the
 controller leaves free. A link word that the controller writes while the loader
 reads it is read again, so the window never holds a stale root.
 
+Each table has a read register at its pins, and the look-ahead register takes
+the previous table's entry from it one cycle later, so the select between the
+two tables lies between registers. The next read is requested in the cycle in
+which the loader takes the look-ahead entry, or once the look-ahead register is
+empty with no read in flight. The stages of a read are given below.
+
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+0      read requested at the table's pins
+1      SRAM access
+2      read register at the pins of each table
+3      look-ahead register, from the read register of the previous table; the
+       loader may take the entry
+4      overlap flag of the look-ahead entry registered, so that the decision
+       can use it
+=====  ======================================================================
+
+An entry taken in cycle 0 of the next read is followed in cycle 3 by the next
+one, which is the pace of the loader.
+
 Resolution and horizon
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -650,17 +671,17 @@ though it may slip by a few cycles where segments of both kinds alternate.
 The unit testbench measures the sustained rate with token patterns that run
 over several revolutions, with more than 512 allocations where objects open.
 The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
-rate given, are listed below for the RTL of commit 0e7f1ff; commit f10f42a changes only
-how the decision finds the newest last entry. They are the same
-with ``cls_ready`` always high and with it low in about half of the cycles.
+rate given, are listed below for the RTL of commit ab6d35a. They are the same
+with ``cls_ready`` always high and with it low in about half of the cycles,
+except where two figures are given (the second with ``cls_ready`` low).
 
 ==============================================  ===========  =========  =========
 Pattern (a segment every 3, 4 or 5 cycles)      3            4          5
 ==============================================  ===========  =========  =========
-each segment continues one object               246 lost     no drop    no drop
-each segment opens an object and one closes     249 lost     no drop    no drop
-opens, merges of pairs and closes, mixed        389 lost     no drop    no drop
-each segment bridges two objects                224 lost     no drop    no drop
+each segment continues one object               248 lost     no drop    no drop
+each segment opens an object and one closes     250, 262     no drop    no drop
+opens, merges of pairs and closes, mixed        393 lost     no drop    no drop
+each segment bridges two objects                226 lost     no drop    no drop
 ==============================================  ===========  =========  =========
 
 The patterns that pass more previous entries per segment lose tokens up to the
@@ -669,7 +690,7 @@ rate that the loader sets, as given below.
 ==================================================  ==============================
 Pattern                                             Tokens lost
 ==================================================  ==============================
-each segment continues one object while the one     765 at 4 cycles, 600 at 5,
+each segment continues one object while the one     766 at 4 cycles, 601 at 5,
 beside it closes (two previous entries)             none at 6
 each segment bridges two objects while a third      151 at 4 cycles, 146 at 5,
 closes (three previous entries)                     74 at 9, none at 10
