@@ -331,10 +331,13 @@ the RTL, and each has a unit case unless the table says otherwise.
      - With ``max_run`` at 2 a long run sends a part every 2 cycles, faster than the linker's
        envelope of one segment every four cycles.
      - serious
-     - The linker's envelope states that parts of a run cut below six samples can exceed it and
-       are counted in DROP_QUEUE. Raising ``max_run`` to 6 belongs to the ring and the segment
-       builder and is open.
-     - linker unit case ``rate_cut``; the ring change is not made
+     - The ring's RUN normalization stores max(``max_run``, ``min_run``, 6), and the segment
+       builder raises a ``max_run`` below 6 to 6, so the parts of a cut run come six or more
+       cycles apart. The last part can follow the one before it by two cycles, which the queue
+       absorbs.
+     - ring unit bench and chip run ``ring`` (a write of 2 reads back 6); chip run ``linker``
+       with every run cut at that ``max_run`` and a scratch of 400 samples over three
+       revolutions, DROP_QUEUE 0; linker unit case ``rate_cut``
    * - L2
      - The join object closes between two parts of a cut run, and a later part joins the
        released ID.

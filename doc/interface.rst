@@ -198,9 +198,11 @@ applied in this order:
 
 1. ``min_run`` = max(``min_run``, 1) and ``min_gap`` = max(``min_gap``, 1).
 2. If ``min_run`` + ``min_gap`` < 4, then ``min_gap`` = 4 − ``min_run``.
-3. ``max_run`` = max(``max_run``, ``min_run``, 2).
+3. ``max_run`` = max(``max_run``, ``min_run``, 6).
 
-A write of 0x0000_0101 therefore reads back 0x0002_0301.
+A write of 0x0000_0101 therefore reads back 0x0006_0301. The parts of a run cut at ``max_run``
+reach the linker every ``max_run`` samples, and rule 3 keeps them within the linker's envelope of
+one segment every four cycles.
 
 Drop rules
 ----------

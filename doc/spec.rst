@@ -180,8 +180,10 @@ Rates and envelope
 
 The front end, the coordinate unit, the CORDIC and the segment builder take one sample in every
 core cycle and do not stall. The segment builder emits at most one token per cycle. Because the
-ring holds ``MIN_RUN + MIN_GAP`` at 4 or more, it emits at most one segment in four cycles over
-any run of samples.
+ring holds ``MIN_RUN + MIN_GAP`` at 4 or more and ``MAX_RUN`` at 6 or more, it emits on average
+at most one segment in four cycles over any run of samples. The parts of a run cut at
+``MAX_RUN`` come six or more cycles apart, except that the last part can follow the one before
+it by two cycles.
 
 Every table and queue has a rule for running full, and each drop is counted in a ring register.
 The rules and their counters are given in the interface specification (section 3.3). The

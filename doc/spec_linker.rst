@@ -709,9 +709,10 @@ previous entries, and one that bridges two objects while a third closes passes
 three and takes five controller cycles (the closing resolve, the decision, the
 update, the store and the merge), so such segments stay inside the envelope
 at one every six and one every ten cycles. The
-parts of a run cut at ``max_run`` come every ``max_run`` samples, so below six
-samples they can arrive faster than one every four cycles on average, and the
-queue then drops them with DROP_QUEUE. The count of free IDs must also cover
+parts of a run cut at ``max_run`` come every ``max_run`` samples, and the RUN
+register holds ``max_run`` at six or more, so a cut run stays inside the
+envelope. Its last part can follow the one before it by two cycles, which the
+queue absorbs. The count of free IDs must also cover
 the absorbed IDs that are not yet retired, at most those of the last three
 revolutions. Closes must
 not outrun the finisher by more than the four entries of the close queue, so

@@ -386,7 +386,7 @@ angle of its last hot sample. Samples that are not hot add nothing to the sums.
 Gap samples between two parts belong to neither.
 
 The builder raises ``min_run`` and ``min_gap`` below 1 to 1 and ``max_run``
-below 2 to 2 before use. A part is *kept* when its ``seg_join`` is set or its
+below 6 to 6 before use, as the ring does on a write. A part is *kept* when its ``seg_join`` is set or its
 count is at least ``min_run``. A part that is not kept is dropped without a
 token.
 
@@ -471,7 +471,7 @@ cycle has a start angle at or above that cycle's horizon within the same
 revolution.
 
 Two tokens never fall into one cycle. A part that closes opens its successor no
-earlier than the next sample, and with ``max_run`` of 2 or more that part
+earlier than the next sample, and with ``max_run`` of 6 or more that part
 cannot close at its first sample unless the index follows it. The index token
 then takes the index sample's cycle, which no part can claim.
 

@@ -214,11 +214,13 @@ reset_core        ``core_reset`` twice in mid-traffic with records queued, a   R
 reset_out         ``out_reset`` with the port held at each of the eight        R6, R7       pass
                   words, then eight times while a backlog streams,
                   ``out_valid`` low in reset, 199 records whole and in order
-linker            R1 disc growing 6 samples a revolution over 8 revolutions    R1, S4       pass
+linker            R1 disc growing 6 samples a revolution over 8 revolutions    R1, S4, L1   pass
                   and two arms joined by one run at a tolerance of 4 samples,
                   a fork, a comb of teeth bridged pairwise, three defects
                   joined by one run, tilted defects, a defect just after the
-                  index on one track and just before it on the next
+                  index on one track and just before it on the next, a
+                  scratch of 400 samples over three revolutions; every run
+                  cut at the smallest ``max_run`` (a write of 2 reads back 6)
 interleave        tolerance of one sample: R1 unchanged chord, six columns of  R1, R4       pass
                   A B A segments 8 samples apart, a merge followed by a
                   segment of the survivor
@@ -242,8 +244,9 @@ tables            an object in two prongs with two objects between them, 508   R
 backpressure      ``out_ready`` low until 100 records wait, released; then     R7           pass
                   held until the FIFO overflows, lost records equal to
                   DROP_FIFO; random ``out_ready`` at 1/2
-ring              reset values, RUN normalization with 1 and 1 (R14), unused   R5, R14      pass
-                  bits, unknown addresses, read-only registers, a transfer
+ring              reset values, RUN normalization with 1 and 1 (R14) and       R5, R14, L1  pass
+                  ``max_run`` 2, 5 and 7 (L1), unused bits, unknown
+                  addresses, read-only registers, a transfer
                   and a snapshot held in flight by stopping ``clk_core``
                   with STATUS bits 2 and 3, consecutive loads, every
                   configuration register changed before a run of defects
@@ -457,7 +460,7 @@ frontend              four configurations of 3,000 samples, range changes, satur
                       the Icarus run with unknown converter data in reset
 coord                 the R3 periods, revolutions 1 and 200 samples longer, varied periods
 cordic_rot            4,096 vectors at 12, 16 and 18 iterations and the R2 revolution
-segbuild              34 scenarios of gaps, ``min_run``, ``max_run``, index cuts (R14) and random
+segbuild              35 scenarios of gaps, ``min_run``, ``max_run``, index cuts (R14) and random
                       streams
 samplepath            the four sample path units chained as in ``beauly_core``
 linker                token streams from the model, closed objects and bank operations compared;
@@ -465,7 +468,7 @@ linker                token streams from the model, closed objects and bank oper
 finisher              511 objects against the model, record interval, FIFO drops
 outpath               FIFO, port and reset generator: ``out_reset`` at each word, release phases,
                       ``core_reset`` on load cycles, back-pressure, ``rst_n`` in mid-record
-ringif                614 generated frames, a transfer held in flight, snapshot, every reset
+ringif                704 generated frames, a transfer held in flight, snapshot, every reset
 ====================  ============================================================================
 
 Running

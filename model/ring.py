@@ -68,7 +68,7 @@ def normalize_run(data):
     min_gap = max((data >> 8) & 0xFF, 1)
     if min_run + min_gap < 4:
         min_gap = 4 - min_run
-    max_run = max((data >> 16) & 0x3FF, min_run, 2)
+    max_run = max((data >> 16) & 0x3FF, min_run, 6)
     return (max_run << 16) | (min_gap << 8) | min_run
 
 

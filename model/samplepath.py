@@ -282,7 +282,7 @@ class SegmentBuilder:
         cfg = config(cfg)
         self.min_run = max(cfg['min_run'], 1)
         self.min_gap = max(cfg['min_gap'], 1)
-        self.max_run = max(cfg['max_run'], 2)
+        self.max_run = max(cfg['max_run'], 6)
         self.state = IDLE
         self.gap = 0
         self.rev_pending = 0

@@ -173,8 +173,9 @@ module ringif (
       run_min_gap = 8'd4 - run_min_run;
     end
     run_max_run = (frame_data[25:16] < {2'b00, run_min_run}) ? {2'b00, run_min_run} : frame_data[25:16];
-    if (run_max_run < 10'd2) begin
-      run_max_run = 10'd2;
+    // Cut parts below six samples would reach the linker faster than one every four cycles
+    if (run_max_run < 10'd6) begin
+      run_max_run = 10'd6;
     end
   end
 

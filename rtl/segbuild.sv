@@ -80,7 +80,7 @@ module segbuild (
 
   assign min_run = cfg_min_run == 8'd0 ? 8'd1 : cfg_min_run;
   assign min_gap = cfg_min_gap == 8'd0 ? 8'd1 : cfg_min_gap;
-  assign max_run = cfg_max_run < 10'd2 ? 10'd2 : cfg_max_run;
+  assign max_run = cfg_max_run < 10'd6 ? 10'd6 : cfg_max_run;
 
   // ----------------------------------------------------------------------------
   // Input register

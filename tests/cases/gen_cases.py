@@ -698,15 +698,19 @@ def one_record(timeline, config, name):
 
 
 def case_linker():
-    """Horizon cases at a tolerance of 4 samples, merges, forks, overlapping defects and a defect
-    on either side of the index one track apart."""
+    """Horizon cases at a tolerance of 4 samples, merges, forks, overlapping defects, a defect
+    on either side of the index one track apart, and every run cut at the smallest max_run."""
     period = 1024
     timeline, starts = layout(period, 16)
     rng = random.Random(53)
     script = Script(limit_us=260)
     records = Records()
 
+    # A max_run of 2 is stored as 6, so every run longer than six samples is sent in parts
     config = script.configure(track_writes(period, tolerance=4))
+    script.write_raw(ring.ADDRESS["RUN"], 0x0002_0202, 0x0006_0202)
+    script.registers["RUN"] = 0x0006_0202
+    config = ring.config_from_registers(script.registers)
     shapes = []
 
     # Disc growing 6 samples a revolution over eight revolutions
@@ -753,6 +757,14 @@ def case_linker():
     mirror.run(starts[13] + 1, 4, 700)
     mirror.run(starts[14] - 4, 4, 700)
     shapes.append(("mirror", mirror))
+
+    # Scratch of 400 samples over three revolutions, a part every six samples over a track of
+    # the same parts
+    scratch = timeline.blank()
+    for k in range(12, 15):
+        scratch.run(starts[k] + 150, 400, 700)
+    shapes.append(("scratch", scratch))
+
     unmatched = linker.WRAP_DEPTH
     linker.WRAP_DEPTH = 0
     if len(model(mirror, config, 0, len(mirror))[0]) != 2:
@@ -1075,8 +1087,10 @@ def case_ring():
         if name != "SAMPLES":
             script.read(name, 0)
 
-    # RUN raised to a sum of four and read back normalized
-    for data in (0x0000_0101, 0x0000_0000, 0x0000_0301, 0x0001_0104, 0x03FF_0000, 0xFFFF_FFFF):
+    # RUN raised to a sum of four and a max_run of six, and read back normalized
+    script.write_raw(ring.ADDRESS["RUN"], 0x0002_0202, 0x0006_0202)
+    for data in (0x0000_0101, 0x0000_0000, 0x0000_0301, 0x0001_0104, 0x0005_0202, 0x0007_0202,
+                 0x03FF_0000, 0xFFFF_FFFF):
         script.write("RUN", data)
 
     # Unused bits, unknown addresses and read-only registers
@@ -1293,7 +1307,7 @@ def case_coord():
     # ------------------------------------------------------------------------
     # A part of one hot sample spans max_run before its run ends, and is dropped
     restart, config = restart_with(script, {"RADIUS0": 0x00000, "PITCH": 0x000000,
-                                            "RUN": 0x0004_0602}, third_cut)
+                                            "RUN": 0x0006_0602}, third_cut)
     for k in range(40, 44):
         timeline.run(starts[k] + 100, 2 + k % 3, 700 + 40 * k)
         timeline.run(starts[k] + 300 - 4 * (k % 2), 6, 900)

@@ -22,7 +22,7 @@ def run_edges():
     values = []
     for min_run in (0, 1, 2, 3, 4, 255):
         for min_gap in (0, 1, 2, 3, 255):
-            for max_run in (0, 1, 2, 3, 254, 1023):
+            for max_run in (0, 1, 2, 3, 5, 6, 7, 254, 1023):
                 values.append((max_run << 16) | (min_gap << 8) | min_run)
     return values
 

@@ -49,8 +49,8 @@ def scenarios():
 
     # max_run cuts, with gaps at the cut
     text = '..' + '#' * 23 + '..' + '##.#.##.#.#.#' + '....' + '#' * 9 + '.' * 10
-    cases.append(({'min_run': 2, 'min_gap': 2, 'max_run': 5}, stream(pattern(text), seed=2)))
-    cases.append(({'min_run': 4, 'min_gap': 3, 'max_run': 4}, stream(pattern('...#.#..#.##.#...' + '#.' * 12 + '....'), seed=3)))
+    cases.append(({'min_run': 2, 'min_gap': 2, 'max_run': 6}, stream(pattern(text), seed=2)))
+    cases.append(({'min_run': 4, 'min_gap': 3, 'max_run': 7}, stream(pattern('...#.#..#.##.#...' + '#.' * 12 + '....'), seed=3)))
 
     # index cases around sample 20
     for min_run in (1, 2, 3):

@@ -5,7 +5,7 @@
 
 module ringif_tb;
 
-  localparam int FRAME_COUNT = 614;
+  localparam int FRAME_COUNT = 704;
   localparam int CONFIG_BITS = 154;
 
   // --------------------------------------------------------------------------
