@@ -370,13 +370,20 @@ module linker (
   assign candidate_horizon[1] = queue_second[CONTROL-1] ? 27'sh1000000 : $signed({3'd0, queue_second[23:0]});
   assign candidate_end[1]     = $signed({3'd0, queue_second[47:24]});
 
+  // The tolerance is applied once to each candidate rather than to every entry.
+  // No sum leaves the 27-bit range, so the comparisons are unchanged.
+  logic signed [26:0] reach_horizon [2];
+  logic signed [26:0] reach_end     [2];
+
   for (genvar c = 0; c < 2; c++) begin : g_candidate
-    assign load_passed_now[c]   = load_frame_end + tolerance < candidate_horizon[c];
-    assign load_overlaps_now[c] = load_frame_start - tolerance <= candidate_end[c];
-    assign peek_overlaps_now[c] = peek_frame_start - tolerance <= candidate_end[c];
+    assign reach_horizon[c]     = candidate_horizon[c] - tolerance;
+    assign reach_end[c]         = candidate_end[c] + tolerance;
+    assign load_passed_now[c]   = load_frame_end < reach_horizon[c];
+    assign load_overlaps_now[c] = load_frame_start <= reach_end[c];
+    assign peek_overlaps_now[c] = peek_frame_start <= reach_end[c];
     for (genvar w = 0; w < 4; w++) begin : g_entry
-      assign passed_now[c][w]   = frame_end[w] + tolerance < candidate_horizon[c];
-      assign overlaps_now[c][w] = frame_start[w] - tolerance <= candidate_end[c];
+      assign passed_now[c][w]   = frame_end[w] < reach_horizon[c];
+      assign overlaps_now[c][w] = frame_start[w] <= reach_end[c];
     end
   end
 
@@ -435,17 +442,17 @@ module linker (
   logic signed [26:0] wrap_key [3];
   logic signed [26:0] head_key;
 
-  assign head_key = $signed({3'b001, head_start}) - tolerance;
+  assign head_key = $signed({3'b001, head_start});
 
   for (genvar k = 0; k < 3; k++) begin : g_wrap
-    assign wrap_key[k]   = $signed({3'b001, wrap_start[k]}) - tolerance;
+    assign wrap_key[k]   = $signed({3'b001, wrap_start[k]});
     assign wrap_store[k] = store_now && current_count == 10'(k);
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_wrap_candidate
-    assign wrap_new_now[c] = head_key <= candidate_end[c];
+    assign wrap_new_now[c] = head_key <= reach_end[c];
     for (genvar k = 0; k < 3; k++) begin : g_entry
-      assign wrap_old_now[c][k] = wrap_key[k] <= candidate_end[c];
+      assign wrap_old_now[c][k] = wrap_key[k] <= reach_end[c];
     end
   end
 
