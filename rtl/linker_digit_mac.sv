@@ -21,8 +21,10 @@ module linker_digit_mac #(
   // The offset is recoded into eight radix-4 digits, the high four in the first
   // cycle and the low four in the second, which shifts the partial sum by eight
   // and adds the two initial values. Sum and carry are never resolved here, so
-  // every cycle is a short chain of 3:2 counters.
-  localparam int ROWS = 9;
+  // every cycle is a short chain of 3:2 counters. The ones that the inverted
+  // rows need sit in bits 0 to 6, where the shifted sum has zeros, so they
+  // share its row.
+  localparam int ROWS = 8;
 
   logic [8:0]       window;
   logic [WIDTH-1:0] row [ROWS];
@@ -48,11 +50,10 @@ module linker_digit_mac #(
       row[m]   = (negative ? ~selected : selected) << (2 * m);
       correction[2 * m] = negative;
     end
-    row[4] = correction;
-    row[5] = first ? '0 : (sum << 8);
-    row[6] = first ? '0 : (carry << 8);
-    row[7] = first ? '0 : init_a;
-    row[8] = first ? '0 : init_b;
+    row[4] = (first ? '0 : (sum << 8)) | correction;
+    row[5] = first ? '0 : (carry << 8);
+    row[6] = first ? '0 : init_a;
+    row[7] = first ? '0 : init_b;
   end
 
   // Rows reduced one at a time by 3:2 counters
