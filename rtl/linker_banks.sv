@@ -364,8 +364,7 @@ module linker_banks #(
     .request_forward (issue_forward),
     .read_word       (read_word[4]),
     .segment_m0      (segment_m0),
-    .segment_mx      (segment_mx),
-    .offset          (offset_x),
+    .source_term     (shifted_x),
     .write_word      (write_word[4]),
     .result_word     (result_word[4]),
     .hit             (hit[4])

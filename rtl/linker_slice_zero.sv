@@ -11,8 +11,7 @@ module linker_slice_zero (
 
   input  logic [63:0]        read_word,
   input  logic [21:0]        segment_m0,
-  input  logic signed [33:0] segment_mx,
-  input  logic signed [15:0] offset,
+  input  logic signed [42:0] source_term,
 
   output logic [63:0]        write_word,
   output logic [63:0]        result_word,
@@ -58,67 +57,44 @@ module linker_slice_zero (
   logic [25:0]        read_m0;
   logic signed [37:0] read_mx;
   logic [25:0]        source_m0;
-  logic signed [37:0] source_mx;
 
   assign merge_2   = stage_kind[2] == KIND_MERGE;
   assign fold_2    = stage_kind[2] == KIND_UPDATE && !stage_forward[2];
   assign read_m0   = read_word[25:0];
   assign read_mx   = read_word[63:26];
   assign source_m0 = merge_2 ? read_m0 : {4'd0, segment_m0};
-  assign source_mx = merge_2 ? read_mx : 38'(segment_mx);
 
   // --------------------------------------------------------------------------
-  // Ages 3 and 4: mx + m0 dx, high byte first, the source and the read mx
-  // added in the low byte's cycle
+  // Ages 3 to 7: m0 carried, the read mx carried to the sum with mx + m0 dx
   // --------------------------------------------------------------------------
-  logic [25:0]        m0_held;
-  logic signed [15:0] offset_held;
-  logic signed [37:0] source_mx_held;
-  logic signed [37:0] old_mx_held;
-  logic [43:0]        mx_sum;
-  logic [43:0]        mx_carry;
-  logic [26:0]        base_m0 [3:8];
-  logic [43:0]        mx_carried [6:8];
-
-  linker_digit_mac #(.WIDTH(44)) u_product (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .first        (stage_valid[3]),
-    .second       (stage_valid[4]),
-    .multiplicand ({18'd0, m0_held}),
-    .offset       (offset_held),
-    .init_a       (44'(source_mx_held)),
-    .init_b       (44'(old_mx_held)),
-    .sum          (mx_sum),
-    .carry        (mx_carry)
-  );
+  // Slice 0 forms mx + m0 dx of the source for slice 3, and this slice takes
+  // the same value at age 7 instead of forming it again
+  logic [26:0]        base_m0    [3:8];
+  logic signed [37:0] old_mx     [3:7];
+  logic signed [42:0] term_7;
+  logic [43:0]        mx_8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m0_held        <= '0;
-      offset_held    <= '0;
-      source_mx_held <= '0;
-      old_mx_held    <= '0;
       for (int age = 3; age <= 8; age++) begin
         base_m0[age] <= '0;
       end
-      for (int age = 6; age <= 8; age++) begin
-        mx_carried[age] <= '0;
+      for (int age = 3; age <= 7; age++) begin
+        old_mx[age] <= '0;
       end
+      term_7        <= '0;
+      mx_8          <= '0;
     end else begin
-      if (stage_valid[2]) begin
-        m0_held        <= source_m0;
-        offset_held    <= offset;
-        source_mx_held <= source_mx;
-        old_mx_held    <= fold_2 ? read_mx : 38'sd0;
-      end
       base_m0[3] <= {1'b0, source_m0} + {1'b0, fold_2 ? read_m0 : 26'd0};
       for (int age = 4; age <= 8; age++) begin
         base_m0[age] <= base_m0[age-1];
       end
-      mx_carried[6] <= mx_sum + mx_carry;
-      mx_carried[7] <= mx_carried[6];
-      mx_carried[8] <= mx_carried[7];
+      old_mx[3] <= fold_2 ? read_mx : 38'sd0;
+      for (int age = 4; age <= 7; age++) begin
+        old_mx[age] <= old_mx[age-1];
+      end
+      term_7        <= source_term;
+      mx_8          <= 44'(term_7) + 44'(old_mx[7]);
     end
   end
 
@@ -133,7 +109,7 @@ module linker_slice_zero (
   logic               over_mx;
 
   assign total_m0 = {1'b0, base_m0[8]} + {2'd0, stage_forward[8] ? result_word[25:0] : 26'd0};
-  assign total_mx = 45'($signed(mx_carried[8])) + 45'(stage_forward[8] ? $signed(result_word[63:26]) : 38'sd0);
+  assign total_mx = 45'($signed(mx_8)) + 45'(stage_forward[8] ? $signed(result_word[63:26]) : 38'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
