@@ -2,7 +2,8 @@
 // linker_digit_mac.sv : offset product by bytes, in carry-save form
 // ----------------------------------------------------------------------------
 module linker_digit_mac #(
-  parameter int WIDTH = 44
+  parameter int WIDTH              = 44,
+  parameter int MULTIPLICAND_WIDTH = WIDTH - 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,6 +27,14 @@ module linker_digit_mac #(
   // share its row.
   localparam int ROWS = 8;
 
+  // The multiplicand is the sign extension of its low MULTIPLICAND_WIDTH bits.
+  // Each row is cut to the width of twice that value with its sign bit
+  // inverted, which adds 2^(SELECT-1) for each row. The first cycle starts
+  // from the negated excess of both cycles, in the high bits of the sum row.
+  localparam int          SELECT = MULTIPLICAND_WIDTH + 1;
+  localparam logic [63:0] EXCESS = (64'd85 << MULTIPLICAND_WIDTH) + (64'd85 << (MULTIPLICAND_WIDTH - 8));
+  localparam logic [WIDTH-1:0] START = WIDTH'(-EXCESS);
+
   logic [8:0]       window;
   logic [WIDTH-1:0] row [ROWS];
   logic [WIDTH-1:0] tree_sum;
@@ -41,16 +50,18 @@ module linker_digit_mac #(
       logic             one;
       logic             two;
       logic             negative;
-      logic [WIDTH-1:0] selected;
-      bits     = window[2*m +: 3];
-      one      = bits[1] ^ bits[0];
-      two      = (bits == 3'b011) || (bits == 3'b100);
-      negative = bits[2] && (bits != 3'b111);
-      selected = one ? multiplicand : (two ? (multiplicand << 1) : '0);
-      row[m]   = (negative ? ~selected : selected) << (2 * m);
+      logic [SELECT-1:0] selected;
+      logic [SELECT-1:0] signed_row;
+      bits       = window[2*m +: 3];
+      one        = bits[1] ^ bits[0];
+      two        = (bits == 3'b011) || (bits == 3'b100);
+      negative   = bits[2] && (bits != 3'b111);
+      selected   = one ? multiplicand[SELECT-1:0] : (two ? {multiplicand[SELECT-2:0], 1'b0} : '0);
+      signed_row = negative ? ~selected : selected;
+      row[m]     = WIDTH'({~signed_row[SELECT-1], signed_row[SELECT-2:0]}) << (2 * m);
       correction[2 * m] = negative;
     end
-    row[4] = (first ? '0 : (sum << 8)) | correction;
+    row[4] = (first ? START : (sum << 8)) | correction;
     row[5] = first ? '0 : (carry << 8);
     row[6] = first ? '0 : init_a;
     row[7] = first ? '0 : init_b;

@@ -113,7 +113,7 @@ module linker_slice_cross (
   logic [55:0]        cross_carry;
   logic signed [55:0] cross_value [6:7];
 
-  linker_digit_mac #(.WIDTH(56)) u_first_product (
+  linker_digit_mac #(.WIDTH(56), .MULTIPLICAND_WIDTH(38)) u_first_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[3]),
@@ -167,7 +167,7 @@ module linker_slice_cross (
   assign old_source = stage_valid[9] ? write_word[44:0] : result_word[44:0];
   assign old_7      = stage_forward[7] ? 59'($signed(old_source)) : 59'd0;
 
-  linker_digit_mac #(.WIDTH(59)) u_second_product (
+  linker_digit_mac #(.WIDTH(59), .MULTIPLICAND_WIDTH(43)) u_second_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[6]),

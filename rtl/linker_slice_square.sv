@@ -149,7 +149,7 @@ module linker_slice_square #(
   logic [43:0]        m0_offset_sum;
   logic [43:0]        m0_offset_carry;
 
-  linker_digit_mac #(.WIDTH(44)) u_first_product (
+  linker_digit_mac #(.WIDTH(44), .MULTIPLICAND_WIDTH(27)) u_first_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[3]),
@@ -228,7 +228,7 @@ module linker_slice_square #(
   assign old_source = stage_valid[9] ? write_word[43:0] : result_word[43:0];
   assign old_7      = stage_forward[7] ? {15'd0, old_source} : 59'd0;
 
-  linker_digit_mac #(.WIDTH(59)) u_second_product (
+  linker_digit_mac #(.WIDTH(59), .MULTIPLICAND_WIDTH(43)) u_second_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[6]),
