@@ -27,16 +27,19 @@ module linker_slice_first (
   // --------------------------------------------------------------------------
   // Operation and its tag, ages 0 to 9
   // --------------------------------------------------------------------------
+  // Each field goes only as far as its last use, since the copies are kept
   logic       stage_valid   [0:9];
-  logic [1:0] stage_kind    [0:9];
-  logic       stage_forward [0:9];
-  logic [2:0] stage_tag     [0:9];
+  logic [1:0] stage_kind    [0:8];
+  logic       stage_forward [0:8];
+  logic [2:0] stage_tag     [0:8];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int age = 0; age <= 9; age++) begin
-        stage_valid[age]   <= 1'b0;
+        stage_valid[age] <= 1'b0;
+      end
+      for (int age = 0; age <= 8; age++) begin
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
         stage_tag[age]     <= '0;
@@ -47,7 +50,9 @@ module linker_slice_first (
       stage_forward[0] <= request_forward;
       stage_tag[0]     <= request_tag;
       for (int age = 1; age <= 9; age++) begin
-        stage_valid[age]   <= stage_valid[age-1];
+        stage_valid[age] <= stage_valid[age-1];
+      end
+      for (int age = 1; age <= 8; age++) begin
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
         stage_tag[age]     <= stage_tag[age-1];

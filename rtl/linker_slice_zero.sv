@@ -25,16 +25,21 @@ module linker_slice_zero (
   // --------------------------------------------------------------------------
   // Operation, ages 0 to 9
   // --------------------------------------------------------------------------
+  // Each field goes only as far as its last use, since the copies are kept
   logic       stage_valid   [0:9];
-  logic [1:0] stage_kind    [0:9];
-  logic       stage_forward [0:9];
+  logic [1:0] stage_kind    [0:2];
+  logic       stage_forward [0:8];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int age = 0; age <= 9; age++) begin
-        stage_valid[age]   <= 1'b0;
-        stage_kind[age]    <= KIND_ALLOC;
+        stage_valid[age] <= 1'b0;
+      end
+      for (int age = 0; age <= 2; age++) begin
+        stage_kind[age] <= KIND_ALLOC;
+      end
+      for (int age = 0; age <= 8; age++) begin
         stage_forward[age] <= 1'b0;
       end
     end else begin
@@ -42,8 +47,12 @@ module linker_slice_zero (
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
       for (int age = 1; age <= 9; age++) begin
-        stage_valid[age]   <= stage_valid[age-1];
-        stage_kind[age]    <= stage_kind[age-1];
+        stage_valid[age] <= stage_valid[age-1];
+      end
+      for (int age = 1; age <= 2; age++) begin
+        stage_kind[age] <= stage_kind[age-1];
+      end
+      for (int age = 1; age <= 8; age++) begin
         stage_forward[age] <= stage_forward[age-1];
       end
     end
