@@ -194,6 +194,7 @@ module linker (
   logic [9:0]  previous_count;
   logic [9:0]  read_index;
   logic        fill_busy;
+  logic        fill_capture;
   logic        peek_valid;
   logic [23:0] peek_start;
   logic [23:0] peek_end;
@@ -239,33 +240,52 @@ module linker (
   logic swap_now;
 
   assign loader_busy  = (loader != LOADER_IDLE);
-  assign more_entries = peek_valid || fill_busy || loader_busy || (read_index != previous_count);
-  assign fill_read    = linker_ready && !peek_valid && !fill_busy && (read_index != previous_count);
+  assign more_entries = peek_valid || fill_busy || fill_capture || loader_busy || (read_index != previous_count);
 
-  // Look-ahead register at the table pins
-  logic [63:0] previous_rdata;
-  assign previous_rdata = current_select ? table_rdata[0] : table_rdata[1];
+  // The next read goes out with the take of the look-ahead entry, so the
+  // pin register costs no loader cycle
+  assign fill_read = linker_ready && !fill_busy && !fill_capture && (!peek_valid || load_take)
+                  && (read_index != previous_count);
+
+  // Read registers at the table pins
+  logic [56:0] table_word [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_busy  <= 1'b0;
-      peek_valid <= 1'b0;
-      peek_start <= '0;
-      peek_end   <= '0;
-      peek_id    <= '0;
-      peek_index <= '0;
-      read_index <= '0;
+      table_word[0] <= '0;
+      table_word[1] <= '0;
     end else begin
-      fill_busy <= fill_read;
+      table_word[0] <= table_rdata[0][56:0];
+      table_word[1] <= table_rdata[1][56:0];
+    end
+  end
+
+  // Look-ahead register
+  logic [56:0] previous_word;
+  assign previous_word = current_select ? table_word[0] : table_word[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_busy    <= 1'b0;
+      fill_capture <= 1'b0;
+      peek_valid   <= 1'b0;
+      peek_start   <= '0;
+      peek_end     <= '0;
+      peek_id      <= '0;
+      peek_index   <= '0;
+      read_index   <= '0;
+    end else begin
+      fill_busy    <= fill_read;
+      fill_capture <= fill_busy;
       if (fill_read) begin
         read_index <= read_index + 10'd1;
         peek_index <= read_index[8:0];
       end
-      if (fill_busy) begin
+      if (fill_capture) begin
         peek_valid <= 1'b1;
-        peek_start <= previous_rdata[23:0];
-        peek_end   <= previous_rdata[47:24];
-        peek_id    <= previous_rdata[56:48];
+        peek_start <= previous_word[23:0];
+        peek_end   <= previous_word[47:24];
+        peek_id    <= previous_word[56:48];
       end else if (load_take) begin
         peek_valid <= 1'b0;
       end
@@ -350,13 +370,20 @@ module linker (
   assign candidate_horizon[1] = queue_second[CONTROL-1] ? 27'sh1000000 : $signed({3'd0, queue_second[23:0]});
   assign candidate_end[1]     = $signed({3'd0, queue_second[47:24]});
 
+  // The tolerance is applied once to each candidate rather than to every entry.
+  // No sum leaves the 27-bit range, so the comparisons are unchanged.
+  logic signed [26:0] reach_horizon [2];
+  logic signed [26:0] reach_end     [2];
+
   for (genvar c = 0; c < 2; c++) begin : g_candidate
-    assign load_passed_now[c]   = load_frame_end + tolerance < candidate_horizon[c];
-    assign load_overlaps_now[c] = load_frame_start - tolerance <= candidate_end[c];
-    assign peek_overlaps_now[c] = peek_frame_start - tolerance <= candidate_end[c];
+    assign reach_horizon[c]     = candidate_horizon[c] - tolerance;
+    assign reach_end[c]         = candidate_end[c] + tolerance;
+    assign load_passed_now[c]   = load_frame_end < reach_horizon[c];
+    assign load_overlaps_now[c] = load_frame_start <= reach_end[c];
+    assign peek_overlaps_now[c] = peek_frame_start <= reach_end[c];
     for (genvar w = 0; w < 4; w++) begin : g_entry
-      assign passed_now[c][w]   = frame_end[w] + tolerance < candidate_horizon[c];
-      assign overlaps_now[c][w] = frame_start[w] - tolerance <= candidate_end[c];
+      assign passed_now[c][w]   = frame_end[w] < reach_horizon[c];
+      assign overlaps_now[c][w] = frame_start[w] <= reach_end[c];
     end
   end
 
@@ -389,7 +416,7 @@ module linker (
       end
       load_overlaps <= load_take ? peek_overlaps_now[head_moves] : load_overlaps_now[head_moves];
       peek_overlaps <= peek_overlaps_now[head_moves];
-      peek_settled  <= !fill_busy;
+      peek_settled  <= !fill_capture;
       usable        <= horizon_usable;
       flags_fresh   <= !((queue_pop && !queue_several) || (queue_empty && queue_push) || swap_now);
     end
@@ -415,17 +442,17 @@ module linker (
   logic signed [26:0] wrap_key [3];
   logic signed [26:0] head_key;
 
-  assign head_key = $signed({3'b001, head_start}) - tolerance;
+  assign head_key = $signed({3'b001, head_start});
 
   for (genvar k = 0; k < 3; k++) begin : g_wrap
-    assign wrap_key[k]   = $signed({3'b001, wrap_start[k]}) - tolerance;
+    assign wrap_key[k]   = $signed({3'b001, wrap_start[k]});
     assign wrap_store[k] = store_now && current_count == 10'(k);
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_wrap_candidate
-    assign wrap_new_now[c] = head_key <= candidate_end[c];
+    assign wrap_new_now[c] = head_key <= reach_end[c];
     for (genvar k = 0; k < 3; k++) begin : g_entry
-      assign wrap_old_now[c][k] = wrap_key[k] <= candidate_end[c];
+      assign wrap_old_now[c][k] = wrap_key[k] <= reach_end[c];
     end
   end
 

@@ -34,15 +34,18 @@ module linker_slice_cross (
   // --------------------------------------------------------------------------
   // Operation, ages 0 to 9
   // --------------------------------------------------------------------------
+  // Each field goes only as far as its last use, since the copies are kept
   logic       stage_valid   [0:9];
-  logic [1:0] stage_kind    [0:9];
-  logic       stage_forward [0:9];
+  logic [1:0] stage_kind    [0:8];
+  logic       stage_forward [0:8];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int age = 0; age <= 9; age++) begin
-        stage_valid[age]   <= 1'b0;
+        stage_valid[age] <= 1'b0;
+      end
+      for (int age = 0; age <= 8; age++) begin
         stage_kind[age]    <= KIND_ALLOC;
         stage_forward[age] <= 1'b0;
       end
@@ -51,7 +54,9 @@ module linker_slice_cross (
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
       for (int age = 1; age <= 9; age++) begin
-        stage_valid[age]   <= stage_valid[age-1];
+        stage_valid[age] <= stage_valid[age-1];
+      end
+      for (int age = 1; age <= 8; age++) begin
         stage_kind[age]    <= stage_kind[age-1];
         stage_forward[age] <= stage_forward[age-1];
       end
@@ -113,7 +118,7 @@ module linker_slice_cross (
   logic [55:0]        cross_carry;
   logic signed [55:0] cross_value [6:7];
 
-  linker_digit_mac #(.WIDTH(56)) u_first_product (
+  linker_digit_mac #(.WIDTH(56), .MULTIPLICAND_WIDTH(38)) u_first_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[3]),
@@ -167,7 +172,7 @@ module linker_slice_cross (
   assign old_source = stage_valid[9] ? write_word[44:0] : result_word[44:0];
   assign old_7      = stage_forward[7] ? 59'($signed(old_source)) : 59'd0;
 
-  linker_digit_mac #(.WIDTH(59)) u_second_product (
+  linker_digit_mac #(.WIDTH(59), .MULTIPLICAND_WIDTH(43)) u_second_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[6]),

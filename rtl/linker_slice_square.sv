@@ -32,16 +32,21 @@ module linker_slice_square #(
   // --------------------------------------------------------------------------
   // Operation, ages 0 to 9
   // --------------------------------------------------------------------------
+  // Each field goes only as far as its last use, since the copies are kept
   logic       stage_valid   [0:9];
-  logic [1:0] stage_kind    [0:9];
-  logic       stage_forward [0:9];
+  logic [1:0] stage_kind    [0:2];
+  logic       stage_forward [0:7];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int age = 0; age <= 9; age++) begin
-        stage_valid[age]   <= 1'b0;
-        stage_kind[age]    <= KIND_ALLOC;
+        stage_valid[age] <= 1'b0;
+      end
+      for (int age = 0; age <= 2; age++) begin
+        stage_kind[age] <= KIND_ALLOC;
+      end
+      for (int age = 0; age <= 7; age++) begin
         stage_forward[age] <= 1'b0;
       end
     end else begin
@@ -49,8 +54,12 @@ module linker_slice_square #(
       stage_kind[0]    <= request_kind;
       stage_forward[0] <= request_forward;
       for (int age = 1; age <= 9; age++) begin
-        stage_valid[age]   <= stage_valid[age-1];
-        stage_kind[age]    <= stage_kind[age-1];
+        stage_valid[age] <= stage_valid[age-1];
+      end
+      for (int age = 1; age <= 2; age++) begin
+        stage_kind[age] <= stage_kind[age-1];
+      end
+      for (int age = 1; age <= 7; age++) begin
         stage_forward[age] <= stage_forward[age-1];
       end
     end
@@ -149,7 +158,7 @@ module linker_slice_square #(
   logic [43:0]        m0_offset_sum;
   logic [43:0]        m0_offset_carry;
 
-  linker_digit_mac #(.WIDTH(44)) u_first_product (
+  linker_digit_mac #(.WIDTH(44), .MULTIPLICAND_WIDTH(27)) u_first_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[3]),
@@ -228,7 +237,7 @@ module linker_slice_square #(
   assign old_source = stage_valid[9] ? write_word[43:0] : result_word[43:0];
   assign old_7      = stage_forward[7] ? {15'd0, old_source} : 59'd0;
 
-  linker_digit_mac #(.WIDTH(59)) u_second_product (
+  linker_digit_mac #(.WIDTH(59), .MULTIPLICAND_WIDTH(43)) u_second_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .first        (stage_valid[6]),
