@@ -187,15 +187,16 @@ remove_io_rows
 # I/O cells, because the north and east rows stand on whole microns, 0.48 um
 # inside the band's nominal edge, and the router used that sliver. The I/O
 # cells block every layer themselves and keep their pins at the core side.
+# The converter span is left out: its analog straps run through it on
+# TopMetal1, and converter_straps.tcl blocks the rest of the span around them.
 set band_edge [expr { round(($io_offset + $::env(IO_LENGTH) / 2.0) * $dbu) }]
-set row_edge  [expr { round($row_start * $dbu) }]
 set die_edge  [[$block getDieArea] xMax]
 set band_boxes [list \
   [list 0 0 $die_edge $band_edge] \
   [list 0 [expr { $die_edge - $band_edge }] $die_edge $die_edge] \
-  [list 0 $band_edge $band_edge [expr { $die_edge - $band_edge }]] \
-  [list [expr { $die_edge - $band_edge }] $band_edge $die_edge [expr { $die_edge - $band_edge }]] \
-  [list $band_edge $span_low $row_edge $span_high]]
+  [list 0 $band_edge $band_edge $span_low] \
+  [list 0 $span_high $band_edge [expr { $die_edge - $band_edge }]] \
+  [list [expr { $die_edge - $band_edge }] $band_edge $die_edge [expr { $die_edge - $band_edge }]]]
 set blocked_layers 0
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if { [$layer getType] ne "ROUTING" } {
