@@ -5,7 +5,8 @@ Reset trees and converter pin registers
 ------
 
 The flow of commit d7dc42a was run from synthesis through the tree stage
-(``make -f flow/flow.mk cts NUM_CORES=3``) into ``build/flow``. It differs
+(``make -f flow/flow.mk cts NUM_CORES=3``) into ``build/flow``. Later commits
+change only comments and names in its hooks. It differs
 from the first routed pass (``route_first``, ``signoff_first``) in one RTL
 line and two flow steps, described below. The reference is the first pass's
 tree database (``4_cts.odb`` of RTL 52a7828) and its placed database, which
@@ -60,7 +61,7 @@ inserted 11,035 buffers in 2,295 nets, and the placed design has 132,297
 instances against 134,249 in the first pass.
 
 The timing was read by ``scripts/layout/reset_report.tcl DATABASE MODE CORNER
-REPORT``, one OpenROAD session per mode and corner with only that corner's
+REPORT [-placement|-global_routing]``, one OpenROAD session per mode and corner with only that corner's
 libraries, the mode's SDC from ``constraints/`` and placement parasitics,
 with ideal clocks on the placed database and propagated clocks on the tree
 database. The script is a report for this record and gives no verdict. The
@@ -88,6 +89,34 @@ path of the tree database now runs from the pad through 17 cells::
    _455715_/Y (sg13g2_o21ai_1)          2.988   core reset bypass gate
    reset_tree_3_0_463/X (sg13g2_buf_4)  5.865
    ...payload_age2[214]$_DFF_PN0_/RESET_B  slack 1.898 (MET)
+
+The tree databases were also routed globally by the flow's global route step
+alone (``make -C $FLOW_HOME DESIGN_CONFIG=flow/config.mk
+WORK_HOME=build/flow NUM_CORES=3 do-5_1_grt``), which left 13,219
+overflowed edges in this run and 13,278 in the first. The report was then run
+with parasitics from that route (``-global_routing``).
+This estimate follows the wiring that the detailed router starts from, but
+not its detours. The first pass's figures there stand between its placement
+estimate and its sign-off run.
+
+==========  ======  =========================  ======================
+Mode        Corner  First pass, global route   This run, global route
+==========  ======  =========================  ======================
+func        slow    recovery -1.079 (272)      recovery +4.033
+func        slow    removal +1.096             removal +0.882
+func        fast    recovery +3.290            recovery +5.803
+func        fast    removal +0.364             removal +0.284
+shift       slow    recovery -5.616 (12,969)   recovery +1.571
+shift       fast    recovery +1.387            recovery +4.174
+==========  ======  =========================  ======================
+
+In the ``shift`` path of the global route the leaf buffer of the pad's tree
+drives 0.44 pF, because the shared bypass gate stands about 1 mm from the
+release registers that it groups with, and that gate then takes 1.25 ns. A
+limit of 800 um on every branch of a tree was tried in its own flow folder
+(``build/flow_reach``). It gave +0.58 ns in ``shift`` and +3.96 ns in ``func``
+at slow on the same estimate, because the extra splits added levels, so it
+was not kept.
 
 The worst slew and load on any reset net are listed below for both
 databases at the slow corner.

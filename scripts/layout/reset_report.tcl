@@ -7,17 +7,24 @@
 exec env LAYOUT_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 1 "$0"
 
 # A report for the run records, not a verdict. It loads one corner only, as
-# sign-off does, and uses placement parasitics.
+# sign-off does, and estimates parasitics from placement, or from the global
+# route when the database holds one and the fifth argument is -global_routing.
 proc stop { text } {
   puts "reset_report: $text"
   exit 1
 }
 
 set arguments [split [string trim [expr {[info exists ::env(LAYOUT_ARGS)] ? $::env(LAYOUT_ARGS) : ""}]] \n]
-if {[llength $arguments] != 4} {
-  stop "usage: reset_report.tcl DATABASE func|shift slow|fast REPORT"
+if {[llength $arguments] ni {4 5}} {
+  stop "usage: reset_report.tcl DATABASE func|shift slow|fast REPORT \[-placement|-global_routing\]"
 }
-lassign $arguments database mode corner report_file
+lassign $arguments database mode corner report_file parasitics
+if {$parasitics eq ""} {
+  set parasitics -placement
+}
+if {$parasitics ni {-placement -global_routing}} {
+  stop "no parasitics $parasitics"
+}
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set sdc  $root/constraints/$mode.sdc
 foreach file [list $database $sdc] {
@@ -62,7 +69,7 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 
 # ----------------------------------------------------------------------------
 # Reset nets
@@ -166,7 +173,7 @@ foreach kind {slew capacitance fanout} {
 # ----------------------------------------------------------------------------
 set out [open $report_file w]
 puts $out "reset_report.tcl on $database"
-puts $out "mode $mode, corner $corner, [expr {$tree_built ? "propagated" : "ideal"}] clocks, placement parasitics"
+puts $out "mode $mode, corner $corner, [expr {$tree_built ? "propagated" : "ideal"}] clocks, parasitics $parasitics"
 puts $out "[llength $nets] reset nets, $reset_pins reset pins"
 puts $out ""
 puts $out [join $lines \n]
