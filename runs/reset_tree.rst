@@ -6,12 +6,13 @@ Reset trees and converter pin registers
 
 The flow of commit d7dc42a was run from synthesis through the tree stage
 (``make -f flow/flow.mk cts NUM_CORES=3``) into ``build/flow``. Later commits
-change only comments and names in its hooks. It differs
-from the first routed pass (``route_first``, ``signoff_first``) in one RTL
-line and two flow steps, described below. The reference is the first pass's
-tree database (``4_cts.odb`` of RTL 52a7828) and its placed database, which
-the flow of commit c782732 rebuilt byte for byte (``3_place.odb``). Every
-figure below uses placement parasitics, so none of them is a sign-off figure.
+change only comments and names in its hooks. It differs from the first routed
+pass (``route_first``, ``signoff_first``) in one RTL line and two flow steps,
+described below. The reference is the first pass's tree database
+(``4_cts.odb`` of RTL 52a7828) and its placed database, which the flow of
+commit c782732 rebuilt byte for byte (``3_place.odb``). Every figure below
+rests on the placement or global-route estimate of the parasitics, so none
+of them is a sign-off figure.
 
 2. Reset distribution
 ---------------------
@@ -20,9 +21,9 @@ The first sign-off run missed recovery by 2.46 ns in ``func`` and 7.64 ns in
 ``shift``. Each reset of ``rstgen`` leaves through a test-mode bypass gate
 (``sg13g2_o21ai_1``) that selects between its release register and
 ``rst_n``. At global placement that gate drove the net alone, about 12,100
-loads for the core reset. Placement repair (``repair_design`` in ``3_4_place_resized``)
-then split every net over the Liberty fanout limit of 8, and its fanout
-repair inserts the kit's weakest buffer. The placement log of the first pass
+loads for the core reset. Placement repair (``repair_design`` in
+``3_4_place_resized``) then split every net over the Liberty fanout limit of
+8, and its fanout repair inserts the kit's weakest buffer. The placement log of the first pass
 shows the counts, which include those nets::
 
    [INFO RSZ-0035] Found 1436 fanout violations.
@@ -60,11 +61,11 @@ The seven trees hold 1,947 buffers (1,456 ``sg13g2_buf_4``, 387
 inserted 11,035 buffers in 2,295 nets, and the placed design has 132,297
 instances against 134,249 in the first pass.
 
-The timing was read by ``scripts/layout/reset_report.tcl DATABASE MODE CORNER
-REPORT [-placement|-global_routing]``, one OpenROAD session per mode and corner with only that corner's
-libraries, the mode's SDC from ``constraints/`` and placement parasitics,
-with ideal clocks on the placed database and propagated clocks on the tree
-database. The script is a report for this record and gives no verdict. The
+The timing was read by ``scripts/layout/reset_report.tcl DATABASE MODE
+CORNER REPORT [-placement|-global_routing]``, one OpenROAD session per mode
+and corner with only that corner's libraries, the mode's SDC from
+``constraints/`` and placement parasitics, with ideal clocks on the placed
+database and propagated clocks on the tree database. The script is a report for this record and gives no verdict. The
 worst slack of the 13,246 reset pins is given below in ns, with the number of
 failing endpoints where there are any.
 
@@ -91,11 +92,11 @@ path of the tree database now runs from the pad through 17 cells::
    ...payload_age2[214]$_DFF_PN0_/RESET_B  slack 1.898 (MET)
 
 The tree databases were also routed globally by the flow's global route step
-alone (``make -C $FLOW_HOME DESIGN_CONFIG=flow/config.mk
-WORK_HOME=build/flow NUM_CORES=3 do-5_1_grt``), which left 13,219
+alone (``make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk
+WORK_HOME=$PWD/build/flow NUM_CORES=3 do-5_1_grt``), which left 13,219
 overflowed edges in this run and 13,278 in the first. The report was then run
-with parasitics from that route (``-global_routing``).
-This estimate follows the wiring that the detailed router starts from, but
+with parasitics from that route (``-global_routing``). This estimate follows
+the wiring that the detailed router starts from, but
 not its detours. The first pass's figures there stand between its placement
 estimate and its sign-off run.
 
@@ -135,8 +136,9 @@ Nets over a limit             none                      none
 The first routed pass missed setup at ``en`` by 2.40 ns. Synthesis had
 merged the ``en`` register with ``u_core.u_cordic.g_angle[4].z_in[0]``, a
 CORDIC register that also resets to 0 and loads a constant 1 under the same
-reset, and placement put it far from the converter. The RTL change (commit 1650127, in ``frontend.sv``) gives the
-enable its own state as input, ``adc_en <= adc_en || settle == 2'd0``. The
+reset, and placement put it far from the converter. The RTL change (commit
+1650127, in ``frontend.sv``) gives the enable its own state as input,
+``adc_en <= adc_en || settle == 2'd0``. The
 value is the same in every state that the design reaches, but no other
 register has that input, so synthesis keeps it apart. A ``keep`` attribute on
 the register or on its wire does not stop Yosys from merging it, which was
@@ -179,7 +181,11 @@ The first routed pass, with extracted parasitics, gave ``en`` -2.40 ns,
 ``make -f flow/flow.mk check-place`` passes in both modes and
 ``make -f flow/flow.mk check-floorplan`` meets every target, with 51.7% of the
 free rows used, no cell in a halo, chains of 3314, 3309, 3312 and 3311 flops
-and 4 lockup latches.
+and 4 lockup latches. ``make floorplan-figures`` and ``make keepout`` pass on
+the placed database, ``make scan-shift`` passes on the tree database (every
+chain shifts its length), and ``signoff run --early`` on the placed database
+ends with ``SIGNOFF PARTIAL`` with its ``sdc``, ``constrained`` and
+``exceptions`` checks passed.
 
 The RTL change was checked for behaviour on the RTL of commit 1650127. The
 results are listed below.
@@ -204,15 +210,17 @@ both runs.
 5. What failed or went unchecked
 --------------------------------
 
-- Routing, extraction and sign-off were not run, so the recovery and
-  converter figures rest on the placement estimate. In the first pass the
-  routed sign-off figure was 2.7 ns (``func``) and 5.0 ns (``shift``) below the
-  tree database's estimate, mostly on buffers loaded to their limit. The tree
-  buffers of this run are loaded far below theirs, but the ``shift`` margin of
-  1.90 ns is not proven until the chip is routed. The open row
+- Detailed routing, extraction and sign-off were not run, so the recovery
+  and converter figures rest on estimates. In the first pass the sign-off
+  figure was 1.4 ns (``func``) and 2.0 ns (``shift``) below the global-route
+  estimate, mostly on buffers loaded to their limit. The tree buffers of this
+  run are loaded far below theirs, but the ``shift`` margin of 1.57 ns at the
+  global route is not proven until the chip is routed. The open row
   ``slack:recovery`` in ``signoff/pending`` stays until a whole sign-off run
   shows it closed.
-- The recovery paths are timed against the tree builder's clocks, whose macro
-  tree still reaches ``u_adc/clk`` ahead of the registers. The converter's
-  setup margin of about 0.65 ns at slow depends on that skew.
+- The converter's setup margin of about 0.65 ns at slow rests on the present
+  clock tree, which reaches ``u_adc/clk`` at 2.33 ns and its latest register
+  at 3.96 ns at slow (``make clock-tree`` on this tree database, which fails
+  on insertion and skew as in the first pass). Balancing the macro tree will
+  move it.
 - The reset report is not a check and has no bad input.
