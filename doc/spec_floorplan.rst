@@ -155,8 +155,9 @@ script finds the converter by its master and each register by its connection:
 the register that drives ``en``, ``range_a`` or ``range_b``, and the register
 whose data input is a ``dout`` pin. A pin with no such register, or with more
 than one, stops the flow. Each register takes the row at its pin's height, at
-the first free site east of the 40 um halo, which puts its data or output pin
-about 45 um from the converter pin. The pins stand 6.72 um apart and the rows
+the first free site east of the 40 um halo. A capture register's data input
+then stands 43 to 45 um from its converter pin, and the output of the enable
+and range registers 58 to 59 um. The pins stand 6.72 um apart and the rows
 3.78 um, so no two registers share a row.
 
 Power grid
