@@ -75,6 +75,9 @@ PATTERN = {
 # Metal1 cells repeat at the row height, so their gaps fall on the rails and
 # the room between the rails of filler cells stays whole. The rows start on
 # that grid, since the die margin is a whole number of rows.
+# Where two wires reach into a cell at opposite corners, the piece between
+# them can keep a neck or a notch that is too narrow corner to corner. Such a
+# piece fails its own width or space check and is dropped.
 #              pitch x  pitch y
 GAP_CELLS = {
     "Metal1":    (2.8,     3.78),
@@ -318,7 +321,10 @@ def fill(name, squares, fixed, gap_cells=None):
         pitch_x, pitch_y = gap_cells
         tiles.input("cells", candidates(name, pitch_x - GAP_SPACE, pitch_y - GAP_SPACE, pitch_x, pitch_y))
         script.append(f"var spare = room - wall - taken.sized({um(GAP_SPACE)})")
-        script.append(f"_output(gaps, (spare & cells).sized(-{half}).sized({half}))")
+        script.append(f"var pieces = (spare & cells).sized(-{half}).sized({half})")
+        script.append(f"var narrow = pieces.width_check({um(GAP_WIDTH)}).polygons(1)")
+        script.append(f"narrow = narrow + pieces.space_check({um(GAP_SPACE)}).polygons(1)")
+        script.append("_output(gaps, pieces.not_interacting(narrow))")
         results.append(pya.Region())
         tiles.output("gaps", results[-1])
     tiles.queue("; ".join(script))
