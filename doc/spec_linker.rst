@@ -115,8 +115,8 @@ arranged as given below. Each bank has its own datapath slice (section 4.6.1),
 and the arrangement keeps the data that a slice needs from other banks small.
 The five moments other than m0 are each wider than 32 bits, so no two of them
 share a bank and every bank holds one of them. Bank 4 holds m0 and mx, the
-only moments whose update needs no other bank's read data, and it stands
-beside the controller. Banks 0 to 3 face one channel. The anchor's halves lie
+only moments whose update needs from the other slices no more than mx + m0·dx,
+which slice 0 forms for slice 3 as well, and it stands beside the controller. Banks 0 to 3 face one channel. The anchor's halves lie
 beside the second moment of the same axis, where the offsets are formed.
 
 ======  =========  ====================================================
@@ -444,12 +444,13 @@ Signal                                      Width  From                   To    
 ==========================================  =====  =====================  ==========  ===
 operation, one copy per slice               15     controller             each slice  0
 revolution tag, with the operation          3      controller             2           0
-dx and its clamp                            17     slice 0                0, 3, 4     3
+dx and its clamp                            17     slice 0                0, 3        3
 dy and its clamp                            17     slice 1                1, 3        3
-source m0 and mx                            64     queue slot, or bank 4  0, 1, 4     3
+source m0 and mx                            64     queue slot, or bank 4  0, 1        3
 source my                                   38     queue slot, or bank 2  1, 2, 3     3
 segment fields of the slice                 each   queue slot             own slice   3
 mx + m0·dx of the source                    43     slice 0                3           6, 7
+mx + m0·dx of the source                    43     slice 0                4           6
 m0·dy of the source                         42     slice 1                2           6
 saturation hits                             1      slices 0, 1, 2, 4      3           9
 ==========================================  =====  =====================  ==========  ===
@@ -458,8 +459,8 @@ The operation holds its kind, the forwarding select, the enables, the address
 and the payload slot. The age is that at which the receiving slice uses the
 signal. A segment's fields reach the slices from its queue slot, so the
 pipeline carries no segment payload before age 3. The source operands, the
-revolution tag, m0·dy and the hit bits pass between registers with at most a
-multiplexer or an OR on the way. Two transfers have logic on their path and
+revolution tag, m0·dy, mx + m0·dx into slice 4 and the hit bits pass between
+registers with at most a multiplexer or an OR on the way. Two transfers have logic on their path and
 are timed as such: the offsets, which leave slices 0 and 1 after the anchor
 multiplexer, a 22-bit subtraction and the clamp of age 2, and mx + m0·dx,
 which leaves slice 0 from a register and enters the array of slice 3 at ages
@@ -478,7 +479,11 @@ not requested for a cycle in which age 9 writes. An offset *d* is split as
 array of 3:2 counters: the four rows of *X*·\ *d*\ :sub:`h` in the first, then
 the partial sum times 256 with the four rows of *X*·\ *d*\ :sub:`l` and up to
 two further values in the second. A row is 0, *X* or 2·\ *X*, inverted for a
-negative digit, and one more row adds the ones that the inversions need. The result stays in carry-save form
+negative digit, and is cut to the width of 2·\ *X* with its sign bit inverted.
+The ones that the inversions need lie in the low eight bits of the shifted
+partial sum, which are zero. In the first cycle that row holds instead the
+constant that takes off the excess of the inverted sign bits of both cycles,
+so an array has eight rows. The result stays in carry-save form
 (a sum and a carry word) until a value is needed in binary, and the operands
 are held for both cycles. The stages by age in cycles after the read are given
 below.
@@ -491,17 +496,17 @@ Age    Work
 2      read register; in slices 0 and 1 the anchor of *T*, the reference *P*
        and the offset, clamped; in every slice the source fields and the old
        value read, and the operands taken into held registers
-3      high byte of the first products: m0·dx in slices 0 and 4, m0·dy in
-       slice 1, my·dx in slice 3; in slices 0 and 1 the source and the old
-       value read are added
+3      high byte of the first products: m0·dx in slice 0, m0·dy in slice 1,
+       my·dx in slice 3; in slices 0 and 1 the source and the old value read
+       are added
 4      low byte of the first products, with the source and the old value
-       read in slices 3 and 4
+       read in slice 3
 5      first products resolved: 2·mx + m0·dx and mx + m0·dx in slice 0,
-       2·my + m0·dy and m0·dy in slice 1, the sums of slices 3 and 4
+       2·my + m0·dy and m0·dy in slice 1, the sum of slice 3
 6      high byte of the second products, dx·(2·mx + m0·dx) in slice 0,
        dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3
 7      low byte of the second products, with the base and the forwarded old
-       value
+       value; in slice 4 mx + m0·dx of slice 0 added to the old mx read
 8      exact sums resolved; in slices 2 and 4 the forwarded old value added
 9      saturation into the banks' write data and the result registers, small
        fields, and the ``ovf`` bit from the saturation of every slice
@@ -515,19 +520,19 @@ other cycle keeps every one of them busy.
 =====  ==========================  ==========================  =====================
 Slice  Ages 3 and 4                Ages 6 and 7                Rows in a cycle
 =====  ==========================  ==========================  =====================
-0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  9 and 9
-1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  9 and 9
+0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  8 and 8
+1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  8 and 8
 2      none                        none                        none
-3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    9 and 9
-4      m0 by a byte, 44 bits wide  none                        9
+3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    8 and 8
+4      none                        none                        none
 =====  ==========================  ==========================  =====================
 
-Seven arrays, with four product rows of 27 to 44 bits each in a cycle, serve
+Six arrays, with four product rows of 28 to 44 bits each in a cycle, serve
 updates and merges alike, against six full multipliers with 3,536
-partial-product bits before.
+partial-product bits before the rework of the linker.
 
 An update that does not forward takes the fields that it read as its old value:
-the moments enter the sums at ages 3 and 4, and in slices 2 and 3 ``count``,
+the moments enter the sums at ages 3 and 4 (mx at age 7), and in slices 2 and 3 ``count``,
 ``revs`` (raised by one when the tag read differs from the current tag),
 ``peak`` and the flags are combined with the segment's at age 2. An operation
 that forwards takes the old value of the operation before it, at age 7 in
@@ -722,63 +727,66 @@ six closes, and sustained closes are bound by the finisher's rate.
 Registers, cells and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker at commit f10f42a are given below, counted
-from the unit synthesis.
+The register groups of the linker at commit 1f4e957 are given below, counted
+by instance name in the netlist of the unit timing check.
 
 =====================================================  ==========
 Group                                                  Flop bits
 =====================================================  ==========
 token queue, four angle entries and four payload       1,381
 slots of 290 bits
-bank slices: held operands, carry-save partial sums,   4,144
+bank slices: held operands, carry-save partial sums,   4,007
 carried values, exact sums, result registers
-read registers, requests and operation pipeline        440
-close output, two records                              660
-window, wrap entries, look-ahead, loader, free IDs,    about 1,100
-counters and control
+bank read registers, requests and operation pipeline   493
+close output, two records                              644
+window, wrap entries, segment table read registers,    1,231
+look-ahead, loader, free IDs, counters and control
 =====================================================  ==========
 
 A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
 buffers and ties not counted) gives the totals below for the RTL before the
-rework (commit c782732) and after it (commit f10f42a).
+rework (commit c782732), after it (commit f10f42a) and at commit 1f4e957.
 
-=====================================  ==========  ==========
-Figure                                 Before      After
-=====================================  ==========  ==========
-flops                                  6,598       7,725
-cells, flops included                  44,433      42,851
-bank datapath (``linker_banks``)       32,010      26,928
-token queue                            3,456       3,167
-controller, walker and close path      8,967       12,756
-=====================================  ==========  ==========
+=====================================  ==========  ==========  ==========
+Figure                                 Before      After       1f4e957
+=====================================  ==========  ==========  ==========
+flops                                  6,598       7,725       7,756
+cells, flops included                  44,433      42,851      38,569
+bank datapath (``linker_banks``)       32,010      26,928      23,901
+token queue                            3,456       3,167       3,167
+controller, walker and close path      8,967       12,756      11,501
+=====================================  ==========  ==========  ==========
 
 The rework takes about 5,100 cells out of the bank datapath and puts about
 3,800 into the controller (wrap entries and seven root candidates, the second
-output register, the sweeper's read ahead), so the total falls by 4%. The
-arrays of 3:2 counters and the adders of the slices make up most of the cells.
+output register, the sweeper's read ahead), so the total falls by 4%. Commit
+1f4e957 takes a further 4,300: one array less, since slice 4 takes mx + m0·dx
+from slice 0, narrower rows in the others, and the tolerance applied to the
+two candidates of the walker's flags rather than to every entry. The arrays
+of 3:2 counters and the adders of the slices make up most of the cells.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
 adder map, slow corner, 8.695 ns less 0.261 ns, 5% derate) reports the worst
-slacks below. Every path meets the period less the uncertainty. The script
+slacks below at commit 1f4e957. Every path meets the period less the uncertainty. The script
 still reports a failure, because it asks for 1.2 ns more as an allowance for
 layout.
 
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    0.037       carry word of slice 3's second product into the
+register to register    0.248       sum word of slice 3's second product into the
                                     exact sum of age 8
-input to register       1.349       ``cfg_tolerance`` to a wrap entry's overlap flag
-register to output      7.043       output register to ``cls_id``
+input to register       1.674       ``cfg_tolerance`` to a window entry's overlap flag
+register to output      6.896       output register to ``cls_obj``
 ======================  ==========  ===================================================
 
 ABC maps every path for area up to its target of 7.2 ns, which the timing check
 sees as about 8.2 ns, so the slack of the slices' longest paths is close to
 zero whatever their depth. The worst path of the controller, the walker and
-the queue, into the free count, keeps 0.21 ns, and no path starts at a queue
-pointer. With the library's wire-load model ``10k`` the worst slack is
--6.9 ns, and with ``200k``, which the library selects for the linker's area,
--226 ns, because the netlist has no buffer trees for the selects of the
+the queue, into a window entry's resolution flag, keeps 0.86 ns, and no path
+starts at a queue pointer. At commit f10f42a, with the library's wire-load
+model ``10k`` the worst slack was -6.9 ns, and with ``200k``, which the
+library selects for the linker's area, -226 ns, because the netlist has no buffer trees for the selects of the
 sweeper, the close queue and the slices and other high fanouts. These figures
 only say that those nets need buffering.
 

@@ -160,3 +160,162 @@ S4 mirror defect                                two records         one record
   finding L1) is outside the linker and stays open.
 - Patterns that pass two or three previous entries per segment drop tokens at
   one segment every four cycles; the datasheet states their rate.
+
+6. Follow-up: table read registers, run-length bound and size
+-------------------------------------------------------------
+
+6.1 Segment table read registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record *Clock tree on the second floorplan* (section 5) found the read
+paths from ``u_seg1`` and ``u_seg0`` missing setup at the slow corner by 0.707
+and 0.334 ns, through the 1.84 ns select between the two tables into
+``peek_end``. That netlist came from the RTL before the rework. In the
+reworked RTL the object banks (``read_word``) and the link memory
+(``link_word``) take their SRAM outputs straight into registers, and the
+record memory feeds the output port's buffer through its load enable only, on
+the 20 ns clock. The segment tables still had the select
+(``previous_rdata``) ahead of the look-ahead register.
+
+Each table now has a 57-bit read register at its pins (``table_word``), and
+the look-ahead register takes the previous table's entry from it one cycle
+later (commit ab6d35a). The next read is issued in the cycle in which the
+loader takes the look-ahead entry, so an entry still follows the taken one
+three cycles later. The unit netlist (``scripts/timing/unit_sta.sh linker``,
+then the SRAM pins reported separately by the same timer setup) shows::
+
+    table_word[100]_reg/D (sg13g2_dfrbpq_1)    8.229    6.739    1.490 (MET)
+    u_seg0.u_macro/A_MEN (RM_IHPSG13_1P_512x64_c2_bm_bist)    7.927    5.631    2.295 (MET)
+
+The table outputs now meet their registers with the same 1.490 ns as the
+banks' read registers (no wire load). The enable of each table arrives 2.2 ns
+later than before, since it follows the loader's take, and keeps 2.3 ns.
+
+Every unit case passes with the same records and bank writes. The first entry
+after an index swap reaches the look-ahead register one cycle later than
+before, so hold counts and cycle counts of some cases moved by one or two.
+The rate patterns at a segment every four cycles still drop nothing. Above
+the envelope the losses changed by 1 to 13 tokens, and the linker datasheet
+gives the new figures.
+
+6.2 Run-length bound (review finding L1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring's RUN normalization now stores max(``max_run``, ``min_run``, 6), and
+the segment builder raises a ``max_run`` below 6 to 6, in the RTL and in both
+models (commit afe02b4). The ring unit vectors add writes of ``max_run`` 5, 6
+and 7 (704 frames), the chip run ``ring`` writes 0x0002_0202 and expects
+0x0006_0202, and the chip run ``linker`` now cuts every run at that
+``max_run``, with a scratch of 400 samples over three revolutions, one record
+and DROP_QUEUE 0. With the floor of 2 put back into ``ringif`` and
+``segbuild`` in a scratch copy, the chip runs ``linker`` and ``ring`` both
+failed, and they pass with the new rule.
+
+6.3 Size
+~~~~~~~~
+
+The linker and its submodules were synthesized alone with ``synth -flatten``
+and ``abc`` against the slow library, as in section 3. At commit ab6d35a the
+bank datapath took 26,928 cells, of which the seven offset arrays made up
+about 20,000, the token queue 3,167 and the controller about 12,950. Each
+step below keeps the unit bench bit exact (the same records, bank writes and
+cycle counts in all 68 runs) and the chip bench passing.
+
+=======  ================================================  ========  ======
+Commit   Change                                            Cells     Flops
+=======  ================================================  ========  ======
+f10f42a  rework, as in section 4                           42,851    7,725
+ab6d35a  read registers at the segment tables              43,050    7,840
+7da2736  tolerance applied once to each of the two         41,772    7,840
+         candidates instead of to 13 entries
+eb07aee  inversion ones moved into the shifted sum row,    41,355    7,842
+         eight rows per array instead of nine
+a7aeef3  mx + m0·dx for bank 4 taken from slice 0, which   39,328    7,782
+         forms it for slice 3, instead of a seventh array
+af4c452  Booth rows cut to the width of 2·X, the sign      38,815    7,782
+         excess of both cycles taken off in the first
+1f4e957  kept operation copies of the slices only to the   38,569    7,756
+         last age that reads them
+=======  ================================================  ========  ======
+
+The tolerance change is exact because no sum leaves the 27-bit frame. The two
+array changes alter only how the rows are split, so the sum and the carry
+words differ from before while their total does not. Before the linker bench,
+the array of commit af4c452 was compared with that of commit 7da2736 over
+200,000 random operand pairs, including the extreme multiplicands and
+offsets, at the three sizes in use (44 by 27, 56 by 38 and 59 by 43 bits),
+with no difference in the total. The same harness with a wrong multiplicand width gave about
+100,000 differences. That harness is not part of the repository.
+
+The shared product adds one 43-bit transfer, register to register, from slice
+0 to slice 4 at age 6, and slice 4 no longer takes dx. Its 17 wires are
+replaced by 43, from the north channel to row N3, which no placement has
+checked yet.
+
+The unit timing script gives the following at commit 1f4e957::
+
+    SUMMARY linker, slack in ns, margin 1.2, wire load none
+      register    0.248  u_banks.u_slice3.u_second_product.sum[2]_reg/Q -> u_banks.u_slice3.exact_9[58]_reg/D
+      input       1.674  cfg_tolerance[2] -> overlaps[1]_reg/D
+      output      6.896  hold_valid_reg/Q -> cls_obj[100]
+    TIMING FAIL
+    cells 39861 (buffers and ties excluded), flops 7756
+
+At commit ab6d35a the same script gave -0.042 ns on slice 0's exact sum, a
+path that the read registers did not touch, and at commit a7aeef3 +0.028 ns.
+ABC maps the slices for area up to its target, so their worst slack moves
+with any change of the netlist.
+
+6.4 Runs
+~~~~~~~~
+
+At commit 1f4e957 ``make unit`` passes every unit bench (the linker's 68
+runs), ``make bench`` passes the 12 chip runs with ``FIGURE msamples_per_s
+115.008``, and ``make rtl-lint`` is clean. The run ``signoff run
+signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage -j 4 --out
+build/signoff/bench`` on that commit ended ``SIGNOFF PARTIAL`` with design,
+bench, coverage and mutants passed::
+
+    PASS  bench        17 of 17 items passed, 14 s
+    PASS  coverage     3 of 3 items passed, 20 s
+    PASS  mutants      2 of 2 items passed, 377 s
+    figures: bench_msamples_per_s=115.01 bench_cycles=33838
+
+Lines are covered at 99.17% (2,517 of 2,538) and branches at 97.51% (939 of
+963). Mutants are caught at 27 of 30 (4 more proved equivalent) and 18 of 20
+in control logic (1 more proved equivalent). The three linker survivors are
+among those of section 3.
+
+The figures before and after the follow-up are given below.
+
+==============================================  ==================  ==================
+Figure                                          f10f42a             1f4e957
+==============================================  ==================  ==================
+cells, ``synth -flatten`` and ``abc``           42,851              38,569
+flops                                           7,725               7,756
+cells, unit timing script (Kogge-Stone map)     44,154              39,861
+unit timing, worst register path, slow          0.037 ns            0.248 ns
+worst controller path, slow                     0.21 ns             0.86 ns
+a segment every 4 cycles, four rate patterns    no drop             no drop
+a segment every 3 cycles, four rate patterns    224 to 389 lost     226 to 393 lost
+segment table outputs                           through the table   straight into
+                                                select              registers
+``max_run`` floor                               2                   6
+==============================================  ==================  ==================
+
+6.5 What failed or went unchecked in the follow-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The aim of about 25,000 cells is still missed: the linker stands at 38,569.
+  The six arrays, the payload slots of the token queue and the two output
+  registers make up most of it, and none of them can go without a change of
+  the datasheet.
+- The unit timing script still fails on its 1.2 ns layout allowance, and no
+  placement was run, so the table read paths, the new transfer from slice 0
+  to slice 4 and the wider wiring to row N3 are unchecked on a layout.
+- The link memory's address and enable come from the controller's decision
+  through logic, with 1.157 ns of slack at ``A_WEN`` in the unit netlist
+  without wire load. That is allowed, since only SRAM outputs must be
+  registered, but it is the tightest SRAM pin of the linker.
+- The array comparison harness of section 6.3 is not in the repository, and
+  the step of commit eb07aee alone was checked by the linker bench only.
