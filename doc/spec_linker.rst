@@ -676,8 +676,8 @@ though it may slip by a few cycles where segments of both kinds alternate.
 The unit testbench measures the sustained rate with token patterns that run
 over several revolutions, with more than 512 allocations where objects open.
 The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
-rate given, are listed below for the RTL of commit ab6d35a, and commit 1f4e957
-gives the same. They are the same
+rate given, are listed below for the RTL of commits ab6d35a and 1f4e957, which
+give the same figures. They are the same
 with ``cls_ready`` always high and with it low in about half of the cycles,
 except where two figures are given (the second with ``cls_ready`` low).
 
