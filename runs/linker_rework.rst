@@ -314,8 +314,9 @@ segment table outputs                           through the table   straight int
   placement was run, so the table read paths, the new transfer from slice 0
   to slice 4 and the wider wiring to row N3 are unchecked on a layout.
 - The link memory's address and enable come from the controller's decision
-  through logic, with 1.157 ns of slack at ``A_WEN`` in the unit netlist
-  without wire load. That is allowed, since only SRAM outputs must be
-  registered, but it is the tightest SRAM pin of the linker.
+  through logic, with 1.59 ns of slack at ``A_MEN`` in the unit netlist of
+  commit 1f4e957 without wire load (1.16 ns at ``A_WEN`` at commit f10f42a).
+  That is allowed, since only SRAM outputs must be registered, but it is the
+  tightest SRAM pin of the linker. The segment tables' enables keep 2.52 ns.
 - The array comparison harness of section 6.3 is not in the repository, and
   the step of commit eb07aee alone was checked by the linker bench only.
