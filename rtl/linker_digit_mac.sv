@@ -12,20 +12,25 @@ module linker_digit_mac #(
   input  logic             second,
   input  logic [WIDTH-1:0] multiplicand,
   input  logic [15:0]      offset,
-  input  logic [WIDTH-1:0] init_a,
-  input  logic [WIDTH-1:0] init_b,
+  input  logic [WIDTH-1:0] early,
+  input  logic [7:0]       early_low,
+  input  logic [WIDTH-1:0] late,
 
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] carry
 );
 
   // The offset is recoded into eight radix-4 digits, the high four in the first
-  // cycle and the low four in the second, which shifts the partial sum by eight
-  // and adds the two initial values. Sum and carry are never resolved here, so
-  // every cycle is a short chain of 3:2 counters. The ones that the inverted
-  // rows need sit in bits 0 to 6, where the shifted sum has zeros, so they
-  // share its row.
-  localparam int ROWS = 8;
+  // cycle and the low four in the second, which shifts the partial sum by eight.
+  // Sum and carry are never resolved here, so every cycle is a short chain of
+  // 3:2 counters. The ones that the inverted rows need sit in bits 0 to 6,
+  // where the shifted sum has zeros, so they share its row.
+  //
+  // The early value goes in without its low byte in the first cycle, and its
+  // low byte (early_low, the same bits) fills the zero low byte of the shifted
+  // carry in the second, so it takes no row of its own. The late value is
+  // added in the second cycle.
+  localparam int ROWS = 7;
 
   // The multiplicand is the sign extension of its low MULTIPLICAND_WIDTH bits.
   // Each row is cut to the width of twice that value with its sign bit
@@ -62,9 +67,8 @@ module linker_digit_mac #(
       correction[2 * m] = negative;
     end
     row[4] = (first ? START : (sum << 8)) | correction;
-    row[5] = first ? '0 : (carry << 8);
-    row[6] = first ? '0 : init_a;
-    row[7] = first ? '0 : init_b;
+    row[5] = first ? (early >> 8) : ((carry << 8) | WIDTH'(early_low));
+    row[6] = first ? '0 : late;
   end
 
   // Rows reduced one at a time by 3:2 counters

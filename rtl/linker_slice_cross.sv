@@ -116,7 +116,8 @@ module linker_slice_cross (
   logic signed [15:0] dy_second;
   logic [55:0]        cross_sum;
   logic [55:0]        cross_carry;
-  logic signed [55:0] cross_value [6:7];
+  logic signed [55:0] cross_6;
+  logic [7:0]         cross_low_7;
 
   linker_digit_mac #(.WIDTH(56), .MULTIPLICAND_WIDTH(38)) u_first_product (
     .clk          (clk),
@@ -125,8 +126,9 @@ module linker_slice_cross (
     .second       (stage_valid[4]),
     .multiplicand (56'(my_held)),
     .offset       (dx_held),
-    .init_a       (56'(source_held)),
-    .init_b       (56'(read_held)),
+    .early        (56'(source_held)),
+    .early_low    (source_held[7:0]),
+    .late         (56'(read_held)),
     .sum          (cross_sum),
     .carry        (cross_carry)
   );
@@ -140,8 +142,8 @@ module linker_slice_cross (
       read_held   <= '0;
       dy_middle <= '0;
       dy_second <= '0;
-      cross_value[6]  <= '0;
-      cross_value[7]  <= '0;
+      cross_6     <= '0;
+      cross_low_7 <= '0;
     end else begin
       if (stage_valid[2]) begin
         my_held   <= source_my;
@@ -154,8 +156,8 @@ module linker_slice_cross (
       if (stage_valid[5]) begin
         dy_second <= dy_middle;
       end
-      cross_value[6] <= cross_sum + cross_carry;
-      cross_value[7] <= cross_value[6];
+      cross_6     <= cross_sum + cross_carry;
+      cross_low_7 <= cross_6[7:0];
     end
   end
 
@@ -179,8 +181,9 @@ module linker_slice_cross (
     .second       (stage_valid[7]),
     .multiplicand (59'(shifted_x)),
     .offset       (dy_second),
-    .init_a       (59'(cross_value[7])),
-    .init_b       (old_7),
+    .early        (59'(cross_6)),
+    .early_low    (cross_low_7),
+    .late         (old_7),
     .sum          (total_sum),
     .carry        (total_carry)
   );

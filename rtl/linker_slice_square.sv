@@ -116,16 +116,18 @@ module linker_slice_square #(
   // --------------------------------------------------------------------------
   logic [43:0] source_3;
   logic [43:0] read_3;
-  logic [44:0] base_carry   [4:7];
+  logic [44:0] base_carry   [4:6];
+  logic [7:0]  base_low_7;
   logic [19:0] anchor_carry [3:9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_3 <= '0;
       read_3   <= '0;
-      for (int age = 4; age <= 7; age++) begin
+      for (int age = 4; age <= 6; age++) begin
         base_carry[age] <= '0;
       end
+      base_low_7 <= '0;
       for (int age = 3; age <= 9; age++) begin
         anchor_carry[age] <= '0;
       end
@@ -135,9 +137,10 @@ module linker_slice_square #(
       read_3          <= fold_2 ? read_second : 44'd0;
       base_carry[4]   <= {1'b0, source_3} + {1'b0, read_3};
       anchor_carry[3] <= anchor_2;
-      for (int age = 5; age <= 7; age++) begin
+      for (int age = 5; age <= 6; age++) begin
         base_carry[age] <= base_carry[age-1];
       end
+      base_low_7 <= base_carry[6][7:0];
       for (int age = 4; age <= 9; age++) begin
         anchor_carry[age] <= anchor_carry[age-1];
       end
@@ -165,8 +168,9 @@ module linker_slice_square #(
     .second       (stage_valid[4]),
     .multiplicand ({18'd0, m0_held}),
     .offset       (offset_held),
-    .init_a       (44'd0),
-    .init_b       (44'd0),
+    .early        (44'd0),
+    .early_low    (8'd0),
+    .late         (44'd0),
     .sum          (m0_offset_sum),
     .carry        (m0_offset_carry)
   );
@@ -244,8 +248,9 @@ module linker_slice_square #(
     .second       (stage_valid[7]),
     .multiplicand (59'(twice_held)),
     .offset       (offset_second),
-    .init_a       ({14'd0, base_carry[7]}),
-    .init_b       (old_7),
+    .early        ({14'd0, base_carry[6]}),
+    .early_low    (base_low_7),
+    .late         (old_7),
     .sum          (total_sum),
     .carry        (total_carry)
   );
