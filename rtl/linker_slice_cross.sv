@@ -110,7 +110,8 @@ module linker_slice_cross (
   logic signed [37:0] my_held;
   logic signed [15:0] dx_held;
   logic signed [15:0] dy_held;
-  logic signed [45:0] base_held;
+  logic signed [44:0] source_held;
+  logic signed [44:0] read_held;
   logic signed [15:0] dy_middle;
   logic signed [15:0] dy_second;
   logic [55:0]        cross_sum;
@@ -125,9 +126,9 @@ module linker_slice_cross (
     .second       (stage_valid[4]),
     .multiplicand (56'(my_held)),
     .offset       (dx_held),
-    .early        (56'(base_held)),
-    .early_low    (base_held[7:0]),
-    .late         (56'd0),
+    .early        (56'(source_held)),
+    .early_low    (source_held[7:0]),
+    .late         (56'(read_held)),
     .sum          (cross_sum),
     .carry        (cross_carry)
   );
@@ -137,7 +138,8 @@ module linker_slice_cross (
       my_held   <= '0;
       dx_held   <= '0;
       dy_held   <= '0;
-      base_held <= '0;
+      source_held <= '0;
+      read_held   <= '0;
       dy_middle <= '0;
       dy_second <= '0;
       cross_6     <= '0;
@@ -147,7 +149,8 @@ module linker_slice_cross (
         my_held   <= source_my;
         dx_held   <= offset_x;
         dy_held   <= offset_y;
-        base_held <= 46'(merge_2 ? read_mxy : segment_mxy) + 46'(fold_2 ? read_mxy : 45'sd0);
+        source_held <= merge_2 ? read_mxy : segment_mxy;
+        read_held   <= fold_2 ? read_mxy : 45'sd0;
       end
       dy_middle <= dy_held;
       if (stage_valid[5]) begin
