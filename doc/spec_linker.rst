@@ -478,12 +478,14 @@ not requested for a cycle in which age 9 writes. An offset *d* is split as
 -2 to 2, four for each byte. A product *X*·\ *d* is formed in two cycles on one
 array of 3:2 counters: the four rows of *X*·\ *d*\ :sub:`h` in the first, then
 the partial sum times 256 with the four rows of *X*·\ *d*\ :sub:`l` and up to
-two further values in the second. A row is 0, *X* or 2·\ *X*, inverted for a
-negative digit, and is cut to the width of 2·\ *X* with its sign bit inverted.
-The ones that the inversions need lie in the low eight bits of the shifted
-partial sum, which are zero. In the first cycle that row holds instead the
-constant that takes off the excess of the inverted sign bits of both cycles,
-so an array has eight rows. The result stays in carry-save form
+two further values in the second. A value that is known from the first cycle
+(the early value) enters there without its low byte, and the byte enters in
+the second cycle. A row is 0, *X* or 2·\ *X*, inverted for a negative digit,
+and is cut to the width of 2·\ *X* with its sign bit inverted. The ones that
+the inversions need and the early value's low byte lie in the low eight bits
+of the shifted partial sum and carry, which are zero. In the first cycle the
+sum's row holds instead the constant that takes off the excess of the
+inverted sign bits of both cycles, so an array has seven rows. The result stays in carry-save form
 (a sum and a carry word) until a value is needed in binary, and the operands
 are held for both cycles. The stages by age in cycles after the read are given
 below.
@@ -497,16 +499,16 @@ Age    Work
        and the offset, clamped; in every slice the source fields and the old
        value read, and the operands taken into held registers
 3      high byte of the first products: m0·dx in slice 0, m0·dy in slice 1,
-       my·dx in slice 3; in slices 0 and 1 the source and the old value read
-       are added
-4      low byte of the first products, with the source and the old value
-       read in slice 3
+       my·dx in slice 3 with the source mxy as early value; in slices 0 and
+       1 the source and the old value read are added into the base
+4      low byte of the first products, with the old value read in slice 3
 5      first products resolved: 2·mx + m0·dx and mx + m0·dx in slice 0,
        2·my + m0·dy and m0·dy in slice 1, the sum of slice 3
 6      high byte of the second products, dx·(2·mx + m0·dx) in slice 0,
-       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3
-7      low byte of the second products, with the base and the forwarded old
-       value; in slice 4 mx + m0·dx of slice 0 added to the old mx read
+       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3, each
+       with the base or the first sum of its slice as early value
+7      low byte of the second products, with the forwarded old value; in
+       slice 4 mx + m0·dx of slice 0 added to the old mx read
 8      exact sums resolved; in slices 2 and 4 the forwarded old value added
 9      saturation into the banks' write data and the result registers, small
        fields, and the ``ovf`` bit from the saturation of every slice
@@ -520,10 +522,10 @@ other cycle keeps every one of them busy.
 =====  ==========================  ==========================  =====================
 Slice  Ages 3 and 4                Ages 6 and 7                Rows in a cycle
 =====  ==========================  ==========================  =====================
-0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  8 and 8
-1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  8 and 8
+0      m0 by a byte, 44 bits wide  2·mx + m0·dx by a byte, 59  7 and 7
+1      m0 by a byte, 44 bits wide  2·my + m0·dy by a byte, 59  7 and 7
 2      none                        none                        none
-3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    8 and 8
+3      my by a byte, 56 bits wide  mx + m0·dx by a byte, 59    7 and 7
 4      none                        none                        none
 =====  ==========================  ==========================  =====================
 
@@ -676,7 +678,7 @@ though it may slip by a few cycles where segments of both kinds alternate.
 The unit testbench measures the sustained rate with token patterns that run
 over several revolutions, with more than 512 allocations where objects open.
 The tokens lost (DROP_QUEUE) at a segment every 3, 4 or 5 cycles, or at the
-rate given, are listed below for the RTL of commits ab6d35a and 1f4e957, which
+rate given, are listed below for the RTL of commits ab6d35a and 3231f75, which
 give the same figures. They are the same
 with ``cls_ready`` always high and with it low in about half of the cycles,
 except where two figures are given (the second with ``cls_ready`` low).
@@ -728,7 +730,7 @@ six closes, and sustained closes are bound by the finisher's rate.
 Registers, cells and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker at commit 1f4e957 are given below, counted
+The register groups of the linker at commit 3231f75 are given below, counted
 by instance name in the netlist of the unit timing check.
 
 =====================================================  ==========
@@ -736,7 +738,7 @@ Group                                                  Flop bits
 =====================================================  ==========
 token queue, four angle entries and four payload       1,381
 slots of 290 bits
-bank slices: held operands, carry-save partial sums,   4,007
+bank slices: held operands, carry-save partial sums,   3,887
 carried values, exact sums, result registers
 bank read registers, requests and operation pipeline   493
 close output, two records                              644
@@ -746,45 +748,48 @@ look-ahead, loader, free IDs, counters and control
 
 A Yosys synthesis (``synth -flatten``, then ``abc`` against the slow library,
 buffers and ties not counted) gives the totals below for the RTL before the
-rework (commit c782732), after it (commit f10f42a) and at commit 1f4e957.
+rework (commit c782732), after it (commit f10f42a) and at commit 3231f75. The
+controller is the total less the two parts synthesized alone.
 
 =====================================  ==========  ==========  ==========
-Figure                                 Before      After       1f4e957
+Figure                                 Before      After       3231f75
 =====================================  ==========  ==========  ==========
-flops                                  6,598       7,725       7,756
-cells, flops included                  44,433      42,851      38,569
-bank datapath (``linker_banks``)       32,010      26,928      23,901
+flops                                  6,598       7,725       7,636
+cells, flops included                  44,433      42,851      37,438
+bank datapath (``linker_banks``)       32,010      26,928      22,556
 token queue                            3,456       3,167       3,167
-controller, walker and close path      8,967       12,756      11,501
+controller, walker and close path      8,967       12,756      11,715
 =====================================  ==========  ==========  ==========
 
 The rework takes about 5,100 cells out of the bank datapath and puts about
 3,800 into the controller (wrap entries and seven root candidates, the second
 output register, the sweeper's read ahead), so the total falls by 4%. Commit
-1f4e957 takes a further 4,300: one array less, since slice 4 takes mx + m0·dx
-from slice 0, narrower rows in the others, and the tolerance applied to the
-two candidates of the walker's flags rather than to every entry. The arrays
+3231f75 takes a further 5,400: one array less, since slice 4 takes mx + m0·dx
+from slice 0, narrower rows and two rows less in the others, and the
+tolerance applied to the two candidates of the walker's flags rather than to
+every entry. The arrays
 of 3:2 counters and the adders of the slices make up most of the cells.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
 adder map, slow corner, 8.695 ns less 0.261 ns, 5% derate) reports the worst
-slacks below at commit 1f4e957. Every path meets the period less the uncertainty. The script
+slacks below at commit 3231f75. Every path meets the period less the uncertainty. The script
 still reports a failure, because it asks for 1.2 ns more as an allowance for
 layout.
 
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    0.248       sum word of slice 3's second product into the
-                                    exact sum of age 8
-input to register       1.674       ``cfg_tolerance`` to a window entry's overlap flag
-register to output      6.896       output register to ``cls_obj``
+register to register    0.225       payload slot select of slice 2 into its base of
+                                    age 3
+input to register       1.888       ``cfg_tolerance`` to a window entry's resolution
+                                    flag
+register to output      6.974       output register to ``cls_obj``
 ======================  ==========  ===================================================
 
 ABC maps every path for area up to its target of 7.2 ns, which the timing check
 sees as about 8.2 ns, so the slack of the slices' longest paths is close to
 zero whatever their depth. The worst path of the controller, the walker and
-the queue, into a window entry's resolution flag, keeps 0.86 ns, and no path
+the queue, into a window entry's resolution flag, keeps 0.89 ns, and no path
 starts at a queue pointer. At commit f10f42a, with the library's wire-load
 model ``10k`` the worst slack was -6.9 ns, and with ``200k``, which the
 library selects for the linker's area, -226 ns, because the netlist has no buffer trees for the selects of the

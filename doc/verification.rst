@@ -367,7 +367,7 @@ read ahead of the loader (which only costs cycles) and the inverted test of the 
 register. They have no better
 chip case yet.
 
-The same run on commit 1f4e957, after the segment table read registers, the raised ``max_run``
+The same run on commit 3231f75, after the segment table read registers, the raised ``max_run``
 and the size steps of the linker, caught 27 of 30 mutants over all modules (4 more proved
 equivalent) and 18 of 20 in control logic (1 more proved equivalent). Its linker survivors are
 a bit of a last-entry index in the search for the newest last entry, bit 177 of the token
@@ -416,11 +416,11 @@ the totals differ.
 ============  ========================  ========================  ========================  ========================
 Measure       Before                    After                     Linker rework             Linker follow-up
 ============  ========================  ========================  ========================  ========================
-lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)     99.2 % (2517 of 2538)
-branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)       97.5 % (939 of 963)
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)     99.2 % (2518 of 2539)
+branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)       97.5 % (937 of 961)
 ============  ========================  ========================  ========================  ========================
 
-The third and fourth columns are the runs on commits f10f42a and 1f4e957 named in the mutant
+The third and fourth columns are the runs on commits f10f42a and 3231f75 named in the mutant
 section.
 
 The cases added for coverage follow the specification: the saturated radius and the carry of

@@ -236,66 +236,77 @@ af4c452  Booth rows cut to the width of 2·X, the sign      38,815    7,782
          excess of both cycles taken off in the first
 1f4e957  kept operation copies of the slices only to the   38,569    7,756
          last age that reads them
+892aafa  early value of an array added without its low     37,438    7,636
+         byte in the first cycle, the byte in the zero
+         low byte of the shifted carry: seven rows
+154dc66  source and read value of mxy added at age 2 for   37,253    7,591
+         one row less in slice 3, reverted in 3231f75
 =======  ================================================  ========  ======
 
-The tolerance change is exact because no sum leaves the 27-bit frame. The two
+The tolerance change is exact because no sum leaves the 27-bit frame. The
 array changes alter only how the rows are split, so the sum and the carry
 words differ from before while their total does not. Before the linker bench,
-the array of commit af4c452 was compared with that of commit 7da2736 over
-200,000 random operand pairs, including the extreme multiplicands and
-offsets, at the three sizes in use (44 by 27, 56 by 38 and 59 by 43 bits),
-with no difference in the total. The same harness with a wrong multiplicand width gave about
-100,000 differences. That harness is not part of the repository.
+the arrays of commits af4c452 and 892aafa were each compared with that of
+commit 7da2736 over 200,000 random operand pairs, including the extreme
+multiplicands and offsets, at the three sizes in use (44 by 27, 56 by 38 and
+59 by 43 bits), with no difference in the total. The same harness with a
+wrong multiplicand width gave about 100,000 differences. That harness is not
+part of the repository.
+
+The step of commit 154dc66 passed both benches, but its 46-bit add after the
+read register at age 2 missed the unit timing check by 0.244 ns
+(``u_banks.u_slice3.stage_kind`` into ``base_held[44]``), so it was reverted.
 
 The shared product adds one 43-bit transfer, register to register, from slice
 0 to slice 4 at age 6, and slice 4 no longer takes dx. Its 17 wires are
 replaced by 43, from the north channel to row N3, which no placement has
 checked yet.
 
-The unit timing script gives the following at commit 1f4e957::
+The unit timing script gives the following at commit 3231f75::
 
     SUMMARY linker, slack in ns, margin 1.2, wire load none
-      register    0.248  u_banks.u_slice3.u_second_product.sum[2]_reg/Q -> u_banks.u_slice3.exact_9[58]_reg/D
-      input       1.674  cfg_tolerance[2] -> overlaps[1]_reg/D
-      output      6.896  hold_valid_reg/Q -> cls_obj[100]
+      register    0.225  u_banks.slot_copy[4]_reg/Q -> u_banks.u_slice2.base_my[231]_reg/D
+      input       1.888  cfg_tolerance[1] -> passed[3]_reg/D
+      output      6.974  hold_valid_reg/Q -> cls_obj[101]
     TIMING FAIL
-    cells 39861 (buffers and ties excluded), flops 7756
+    cells 38230 (buffers and ties excluded), flops 7636
 
 At commit ab6d35a the same script gave -0.042 ns on slice 0's exact sum, a
-path that the read registers did not touch, and at commit a7aeef3 +0.028 ns.
+path that the read registers did not touch, at commit a7aeef3 +0.028 ns and
+at commit 1f4e957 +0.248 ns.
 ABC maps the slices for area up to its target, so their worst slack moves
 with any change of the netlist.
 
 6.4 Runs
 ~~~~~~~~
 
-At commit 1f4e957 ``make unit`` passes every unit bench (the linker's 68
+At commit 3231f75 ``make unit`` passes every unit bench (the linker's 68
 runs), ``make bench`` passes the 12 chip runs with ``FIGURE msamples_per_s
 115.008``, and ``make rtl-lint`` is clean. The run ``signoff run
 signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage -j 4 --out
 build/signoff/bench`` on that commit ended ``SIGNOFF PARTIAL`` with design,
 bench, coverage and mutants passed::
 
-    PASS  bench        17 of 17 items passed, 14 s
-    PASS  coverage     3 of 3 items passed, 20 s
-    PASS  mutants      2 of 2 items passed, 377 s
+    PASS  bench        17 of 17 items passed, 15 s
+    PASS  coverage     3 of 3 items passed, 16 s
+    PASS  mutants      2 of 2 items passed, 368 s
     figures: bench_msamples_per_s=115.01 bench_cycles=33838
 
-Lines are covered at 99.17% (2,517 of 2,538) and branches at 97.51% (939 of
-963). Mutants are caught at 27 of 30 (4 more proved equivalent) and 18 of 20
+Lines are covered at 99.17% (2,518 of 2,539) and branches at 97.50% (937 of
+961). Mutants are caught at 27 of 30 (4 more proved equivalent) and 18 of 20
 in control logic (1 more proved equivalent). The three linker survivors are
 among those of section 3.
 
 The figures before and after the follow-up are given below.
 
 ==============================================  ==================  ==================
-Figure                                          f10f42a             1f4e957
+Figure                                          f10f42a             3231f75
 ==============================================  ==================  ==================
-cells, ``synth -flatten`` and ``abc``           42,851              38,569
-flops                                           7,725               7,756
-cells, unit timing script (Kogge-Stone map)     44,154              39,861
-unit timing, worst register path, slow          0.037 ns            0.248 ns
-worst controller path, slow                     0.21 ns             0.86 ns
+cells, ``synth -flatten`` and ``abc``           42,851              37,438
+flops                                           7,725               7,636
+cells, unit timing script (Kogge-Stone map)     44,154              38,230
+unit timing, worst register path, slow          0.037 ns            0.225 ns
+worst controller path, slow                     0.21 ns             0.89 ns
 a segment every 4 cycles, four rate patterns    no drop             no drop
 a segment every 3 cycles, four rate patterns    224 to 389 lost     226 to 393 lost
 segment table outputs                           through the table   straight into
@@ -306,7 +317,7 @@ segment table outputs                           through the table   straight int
 6.5 What failed or went unchecked in the follow-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The aim of about 25,000 cells is still missed: the linker stands at 38,569.
+- The aim of about 25,000 cells is still missed: the linker stands at 37,438.
   The six arrays, the payload slots of the token queue and the two output
   registers make up most of it, and none of them can go without a change of
   the datasheet.
@@ -314,9 +325,9 @@ segment table outputs                           through the table   straight int
   placement was run, so the table read paths, the new transfer from slice 0
   to slice 4 and the wider wiring to row N3 are unchecked on a layout.
 - The link memory's address and enable come from the controller's decision
-  through logic, with 1.59 ns of slack at ``A_MEN`` in the unit netlist of
-  commit 1f4e957 without wire load (1.16 ns at ``A_WEN`` at commit f10f42a).
-  That is allowed, since only SRAM outputs must be registered, but it is the
-  tightest SRAM pin of the linker. The segment tables' enables keep 2.52 ns.
+  through logic, with 1.41 ns of slack at ``A_WEN`` in the unit netlist of
+  commit 3231f75 without wire load (1.16 ns at commit f10f42a). That is
+  allowed, since only SRAM outputs must be registered, but it is the
+  tightest SRAM pin of the linker. The segment tables' enables keep 2.20 ns.
 - The array comparison harness of section 6.3 is not in the repository, and
   the step of commit eb07aee alone was checked by the linker bench only.

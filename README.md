@@ -87,8 +87,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The fill leaves the core's 800 um density windows under 25% on Metal1 to Metal5 and Activ.
 - The converter has no layout, so DRC and LVS see it as a black box.
 - The reworked linker (`runs/linker_rework.rst`) meets the period less the uncertainty at the
-  slow corner in its unit timing check, with 0.25 ns left where the check asks 1.2 ns for layout,
-  and stands at about 38,600 cells against its aim of about 25,000. The layout has not been
+  slow corner in its unit timing check, with 0.23 ns left where the check asks 1.2 ns for layout,
+  and stands at about 37,400 cells against its aim of about 25,000. The layout has not been
   rebuilt with it.
 - CI takes about 25 minutes (23.5 on a fresh clone of commit 798903c), above its 20-minute aim.
 
