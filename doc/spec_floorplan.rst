@@ -4,66 +4,128 @@ Floorplan, pad ring, power grid and clocks
 Floorplan
 ---------
 
-Beauly-DME is laid out flat as one square die. Data flows from west to east.
-The converter stands at mid-height on the west edge of the core, with the
-front end at its digital pins. The coordinate unit and the CORDIC fill the
-middle band east of it, followed by the segment builder and the linker control,
-and the finisher and output serializer by the east pads. The nine SRAMs stand
-in four rows along the north and south edges. Each pair of rows faces a logic
-channel that holds the datapath slices of the banks at their pins.
+Beauly-DME is laid out flat as one square die, and its units stand in the
+order of the data flow from west to east. The converter stands at mid-height
+on the west edge of the core with the front end at its digital pins. The
+coordinate unit and the CORDIC follow in the west of the middle band, then
+the segment builder and the linker, the finisher, and the record FIFO and
+output port by the east pads. The five object banks and ``u_link`` form one
+cluster in three rows along the north edge, above the converter, with the
+linker's bank slices at the bank pins. The segment tables stand against the
+south edge and ``u_rec`` at the east end of the south band.
 
 The floorplan is built by the scripts in ``flow/`` as hooks of
 OpenROAD-flow-scripts. Every macro and pad is found by its instance name or
-its master, and every position is computed from the die, the core and the
-macro sizes. No coordinate is typed in from a run.
+its master, and every position is computed from the die, the core, the macro
+sizes and the cell area of the netlist. No coordinate is typed in from a run.
+
+Buses between units
+-------------------
+
+The widths below are taken from the ports of ``beauly_core`` and its units,
+and from the SRAM wrappers. An SRAM link counts the data, address and enable
+pins of the macro. The floorplan gives the widest links the shortest length.
+
+.. list-table:: Buses between units and macros, widest first
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - link
+     - bits
+     - placement
+   * - linker bank slices and ``u_obj0`` to ``u_obj4``
+     - 5 x 140
+     - each 64-bit slice (read register, shift, forwarding, adder, write
+       register) at its own bank's pins, in the north channel or under N3
+   * - segment builder to linker queue
+     - 365
+     - segment builder between the CORDIC and the linker queue
+   * - linker to finisher (record, ID, handshake)
+     - 331
+     - finisher east of the bank cluster, beside ``u_obj4`` and the east end
+       of the channel
+   * - linker control to the five bank slices
+     - 315
+     - control in the middle band between the segment tables and N3, slices
+       reached through the gap and both ends of N2
+   * - linker and ``u_seg0``, ``u_seg1``
+     - 2 x 140
+     - registers at the table pins and one pipeline stage across the middle
+       band
+   * - ring interface configuration to the units
+     - 154
+     - held data of a synchronized handshake, placed freely
+   * - finisher to record FIFO
+     - 131
+     - both by ``u_rec`` at the east end of the south band
+   * - record FIFO and ``u_rec``
+     - 84
+     - at the macro pins
+   * - CORDIC to segment builder
+     - 82
+     - neighbours in the middle band
+   * - coordinate unit to CORDIC
+     - 60
+     - neighbours in the west of the middle band
+   * - record FIFO to output port
+     - 58
+     - by ``u_rec`` and the east pads
+   * - linker and ``u_link``
+     - 44
+     - ``u_link`` in row N3 with its pins toward the linker control
+   * - converter and front end
+     - 27
+     - capture, range and enable registers at the converter's pins
+   * - output port and its pads
+     - 18
+     - east edge
+   * - front end to coordinate unit
+     - 14
+     - neighbours at the west edge
+
+The units also return 240 bits of counters to the ring interface, which reads
+them through a snapshot handshake and places no demand on their length.
 
 Core and die size
 -----------------
 
-The core is square and sized by the larger of three lengths. The first comes
+The core is square and sized by the largest of three lengths. The first comes
 from the starting cell-row utilization of 53%, which is the standard-cell area
 of the placed scan netlist over the core area less the macros, their halos and
 the hard blockages. The floorplan hook takes the cell area from the synthesized
 netlist, counts every flop at the area of its scan twin and leaves out the
-buffers that ABC inserted, since the floorplan step removes them. The second
-length is the height of the macro stack, and the third is the width of the
-widest SRAM row with its halos.
+buffers that ABC inserted, since the floorplan step removes them. Placement
+repair adds buffers before the utilization is measured, so the cell area is
+grown by ``PLACE_AREA_GROWTH`` (7%, measured on the first placement). With
+cell area A, macro and halo area M and utilization U the side is
 
-The stack is derived from the macro heights below. Each half of the core holds
-an edge row, a channel, an inner row and the converter's half height with its
-halo, because the converter and its halo must clear rows N2 and S2.
+   side = sqrt(1.07 A / U + M)
 
-==========================  ===========  ===========
-Item                        North (um)   South (um)
-==========================  ===========  ===========
-Edge row (N1, S1)           191.34       191.34
-Channel                     130.00       130.00
-Inner row (N2, S2)          191.34       219.77
-Converter halo              40.00        40.00
-Half of the converter       300.00       300.00
-Half stack                  852.68       881.11
-==========================  ===========  ===========
+The second length is the stack of rows: N1, N2 and N3 with the channel and
+their halos in the north, and S1 with ``u_rec`` above it in the south. The
+third is the width of row N2, two 512x64 banks with their gap and outer halos
+(1728.96 um). The core is rounded up to a whole number of 30.24 um, the
+smallest length that holds whole sites (0.48 um) and whole rows (3.78 um).
+The floorplan step stops with an error when the die would exceed the locked
+die-area ceiling of 9,520,000 um2, read from the limits file.
 
-The taller south half sets the stack at 1762.22 um. The widest row is N2 at
-1728.96 um, which is two 784.48 um macros 120 um apart with a 20 um halo at
-each end.
-
-The channel height follows from the bank slices. The north channel carries the
-slices of ``u_obj0`` to ``u_obj3`` along a length of about 1700 um. With four
-slices of about 20,000 um2 (read and write registers, the shift products,
-forwarding mux and adders of one 64-bit bank) at 53%, the cells need about
-89 um, and the two SRAM halos of 20 um bring the channel to about 130 um edge
-to edge. The south channel uses the same height for ``u_obj4``, the segment
-tables and the record FIFO.
-
-Placement repair adds buffers before the utilization is measured, so the
-cell area is grown by ``PLACE_AREA_GROWTH`` (7%, measured on the first
-placement) before the core is sized.
+The height of the north channel follows from the registers of the bank
+slices. The cells of the linker's bank datapath are found by their instance
+path, the longest one that holds all five object banks
+(``u_core.u_linker.u_banks``). Synthesis keeps hierarchical names on registers
+and macros only, so every other cell is given the unit of the register or
+macro input that it feeds, the nearest first (``flow/units.tcl``). Four fifths
+of the datapath's register area, grown by 7% and placed at 53% along the length
+of row N1, give the cell height of the channel, and the two SRAM halos that
+face it are added. The slices' arithmetic spreads from the channel through
+the gap and both ends of N2. A channel sized for the whole datapath walls the
+slices in behind N2 (run record of the bank cluster rows). The channel is
+never so tall that N2 and its halo meet the converter's halo, so the north
+rows always stand centred above the converter.
 
 The die adds a fixed margin on every side. The margin is set by the pad ring
-and rounded up to 30.24 um, the smallest length that is a whole number of
-both the site width (0.48 um) and the row height (3.78 um), so that the core
-is exactly square on the placement grid.
+and rounded up to 30.24 um, so that the core is exactly square on the
+placement grid.
 
 ==========================  ==========  ==============================================
 Item                        Size (um)   Source
@@ -77,7 +139,7 @@ Margin, rounded             362.88      12 x 30.24 um
 
 The east edge carries 21 pads of 80 um between two corners of 180 um, so the
 die must be at least 2320 um wide. The figures of the current netlist are listed
-under its own heading below.
+under their own heading below.
 
 Pad ring
 --------
@@ -124,27 +186,60 @@ except its pins and a 0.5 um margin around each. The grid layers Metal5,
 TopMetal1 and TopMetal2 are also blocked over the halo, so that the power grid
 ends at the halo's edge. Signals still cross the halo on Metal2 to Metal4.
 
-The SRAMs stand in the rows below. Edge rows abut the core boundary, and inner
-rows stand one channel inside them. Rows are centred on the core, except S2,
-where ``u_rec`` closes the row at the east end. Every SRAM has its pins on
-the bottom edge in R0, so the orientations turn the pins toward the channels.
+The SRAMs stand in the rows below. Every SRAM has its pins on the bottom edge
+in R0, so the orientations turn the pins toward the logic that they serve.
+Each SRAM has a 20 um hard placement halo, and the rows are cut back by it.
 
-======  ======================  ===========  =====================================
+======  ======================  ===========  ==================================================
 Row     Macros, west to east    Orient.      Position
-======  ======================  ===========  =====================================
-N1      u_obj0, u_obj1          R0           against the north edge, pins down
-N2      u_obj2, u_obj3          MX           one channel below N1, 120 um apart
-Middle  u_link                  R0           below N2 at 62% of the core width
-S2      u_obj4, u_rec           R0           one channel above S1, east end
-S1      u_seg0, u_seg1          MX           against the south edge, pins up
-======  ======================  ===========  =====================================
+======  ======================  ===========  ==================================================
+N1      u_obj0, u_obj1          R0           against the north edge, centred, pins down
+N2      u_obj2, u_obj3          MX           one channel below N1, centred, 120 um apart
+N3      u_link, u_obj4          R0           halo to halo under N2, clear of its gap
+S1      u_seg0, u_seg1          MX           against the south edge, centred, pins up
+S2      u_rec                   MX           against the east edge above the S1 halos
+======  ======================  ===========  ==================================================
 
-``u_obj2`` and ``u_obj3`` stand 120 um apart, so that the north channel
-reaches the middle band on Metal2 to Metal4 and not only on TopMetal1 over the
-SRAMs. ``u_link`` faces the linker control in the middle band with its pins
-down. Each SRAM has a 20 um hard placement halo. All macros are snapped to the
-placement grid and fixed in the floorplan step, so the macro placer that
-follows finds no unfixed macro and leaves them (MPL-0017).
+The positions that the scripts derive for the current netlist are given
+with its figures below.
+
+Rows N1 and N2 face the north channel, which holds the slices of ``u_obj0`` to
+``u_obj3`` at their pins. ``u_obj2`` and ``u_obj3`` stand 120 um apart, so that
+the channel reaches the middle band on Metal2 to Metal4 and not only on
+TopMetal1 over the SRAMs. ``u_link`` stands under the east end of ``u_obj2`` and
+``u_obj4`` under the west end of ``u_obj3``, so the gap runs on between them
+into the middle band. Their pins face down to the linker control and the slice
+of ``u_obj4``, which holds the fields whose update needs no other bank's read
+data. The segment tables in S1 face up to the linker, which writes the
+current table and reads the previous one, and ``u_rec`` closes the south
+band at the east edge, with its pins facing the record FIFO and the output
+port. All macros are snapped to the placement grid
+and fixed in the floorplan step, so the macro placer that follows finds no
+unfixed macro and leaves them (MPL-0017).
+
+Placement of the units
+----------------------
+
+The netlist is flat, and the global placer is given no regions. The converter
+and the pads fix both ends of the data flow, and the SRAMs, fixed by script,
+fix the linker's place between them, so the placer orders the units by their
+connections. On the current netlist it places the front end and the
+coordinate unit in the south-west, the CORDIC and the segment builder in the
+west of the middle band, the linker's queue and control in its centre above
+the segment tables, the finisher in the east, and the record FIFO and output
+port at ``u_rec``. The bank slices fill the channel and wrap around both ends
+of N2. The linker's control, which writes and reads the segment tables,
+takes the place above them, and the segment builder stands north of the
+CORDIC. Only the capture, range and enable registers of the front end stand
+at the converter's pins, and the rest of the front end follows its
+configuration and counters toward the ring interface in the south-west.
+
+Fence regions (``dbRegion`` with ``dbGroup``) were tried for the converter's
+column, the segment builder and the linker's control. The global placer
+counts the area of every fixed macro of the die against each region and
+diverges (GPL-0017, GPL-0305), so regions cannot be used beside the SRAMs.
+The order is judged instead on a map of the placed cells by unit
+(``make -f flow/flow.mk units-map``).
 
 Power grid
 ----------
@@ -158,7 +253,7 @@ Layer         Use           Width um   Pitch um    Direction
 ============  ============  =========  ==========  ===========================
 Metal1        rails         0.44       3.78        horizontal, along the rows
 Metal5        SRAM straps   2.0        15.12       horizontal, over the SRAMs
-TopMetal1     stripes       5.0        40.0        vertical
+TopMetal1     stripes       5.0        80.0        vertical, in pairs 5 um apart
 TopMetal2     stripes       5.0        40.0        horizontal
 TopMetal1/2   core ring     10.0       (2.0 gap)   around the core
 ============  ============  =========  ==========  ===========================
@@ -170,12 +265,52 @@ cells left the rails near them without vias, so Metal5 is used over the SRAMs
 only, where it crosses their upright Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and is tied to TopMetal1 above.
 
+Each rail meets a TopMetal1 stripe of its own net every 80 um through a stack
+of Via1 to TopVia1 that is three cuts wide. The stacks leave metal on Metal2 to
+Metal5, which the signals have to route around. Their share is measured by
+``scripts/layout/grid_tracks.tcl`` on the floorplan database. A track counts as
+taken wherever a wire of default width on it would come within the layer's
+spacing of a supply shape among the standard-cell rows. The router's share
+counts a track as lost in a global-routing cell (15 Metal2 pitches, 7.2 um)
+wherever a shape takes any part of it there, which is how the global router
+derates its capacity. The table gives the share before and after the change,
+on two floorplans of the same 2358.72 um core. On the old floorplan the new
+grid gives the same shares within 0.1%.
+
+=========  ==========  ==============================  ==============================
+Layer      Direction   TopMetal1 at 40 um, stacks      TopMetal1 at 80 um, stacks
+                       across the 5 um stripe          three cuts wide
+                       (first routed pass)             (current floorplan)
+=========  ==========  ==============================  ==============================
+Metal2     vertical    27.2%                           4.0%
+Metal3     horizontal  3.6%                            1.2%
+Metal4     vertical    27.2%                           4.0%
+Metal5     horizontal  10.7%                           4.1%
+All four               16.5%                           3.3%
+=========  ==========  ==============================  ==============================
+
+Under the old grid every Metal2 and Metal4 track below a stripe met a stack at
+each rail of its net, 7.56 um apart, so a quarter of the vertical capacity among
+the cells was lost, and the congestion of the first routed pass was vertical.
+A rail segment of 80 um carries about 20 uA at each stack, which three cuts
+carry with a drop of well under a millivolt, and the TopMetal1 stripes are fed
+by TopMetal2 every 40 um, so the wider pitch does not move the static drop.
+The global router's own count agrees. On the floorplan and placement of the
+first routed pass, the new grid raised its Metal2 resources from 1,410,019 to
+1,656,368, Metal4 from 1,428,222 to 1,674,571 and TopMetal1 from 301,441 to
+363,293 before any derating, and the overflow of the placed design's global
+route after five rounds fell from 13,047 to 1,125.
+
 The grid stops at the converter's halo. Its digital supply pins ``dvdd`` and
 ``dvss`` lie on TopMetal1 at the east edge. Each TopMetal2 stripe of the grid
 that lies in front of one of them on its own net is carried across the halo,
 and a TopMetal1 stub from the pin meets it just outside the macro, with an
-array of TopVia2 cuts. The static drop at these pins is judged by sign-off
-against the 2% limit and is not derived here.
+array of TopVia2 cuts. A TopMetal2 stripe begins at the first TopMetal1 stripe
+of its net, and only stripes that begin within 80 um of the converter are
+carried across. The offset of the TopMetal1 pairs is therefore taken from the
+converter's east edge, so that one pair stands 5 um east of its halo, and
+three straps reach ``dvss`` and four ``dvdd``. The static drop at these pins is
+judged by sign-off against the 2% limit and is not derived here.
 
 Clock structure
 ---------------
@@ -216,31 +351,63 @@ so it holds the bit during the high phase.
 Figures of the current netlist
 ------------------------------
 
-The netlist is far larger than the plan's estimate (282,513 cells with
-14,154 flops, 2.06 mm2 of standard cells at scan area before placement), so
-the cell area sets the core, and the macro stack leaves a middle band much
-taller than the converter band. The figures below are measured by
-``scripts/check_floorplan.tcl`` on the first placed database, before the
-core was sized with the placement growth.
+The netlist of the frozen RTL is far larger than the plan's estimate
+(118,624 cells and 13,245 flops without buffers and ties), so the cell area
+sets the core. The sizes below are those that the floorplan step derived for
+it, from the log of ``make -f flow/flow.mk place`` at the commit that
+introduced this section.
 
-================================  ==============
+================================  ==========================================
 Figure                            Value
-================================  ==============
-Core side                         2419.2 um
-Die side                          3144.96 um
-Standard-cell area, placed        2.21 mm2
-Free row area                     4.02 mm2
-Utilization of the free rows      55.0%
+================================  ==========================================
+Cell area at scan area            1,796,133 um2
+Macros with their halos           1,886,842 um2
+Side from the cell area           2348.0 um
+Side from the row stack           1395.4 um
+Width of row N2                   1729.0 um
+Core side                         2358.72 um
+Die side                          3084.48 um
+Die area                          9,514,017 um2 (ceiling 9,520,000 um2)
+Register area of the bank slices  249,317 um2
+North channel                     290.3 um
+================================  ==========================================
+
+The macros stand as listed below, in um from the core's south-west corner.
+
+========  ======  ============  ============  ============  ============
+Macro     Orient  West (um)     South (um)    East (um)     North (um)
+========  ======  ============  ============  ============  ============
+u_adc     R0      0.00          876.96        400.00        1476.96
+u_obj0    R0      374.88        2165.94       1159.36       2357.28
+u_obj1    R0      1199.04       2165.94       1983.52       2357.28
+u_obj2    MX      334.56        1682.10       1119.04       1873.44
+u_obj3    MX      1239.36       1682.10       2023.84       1873.44
+u_link    R0      882.24        1451.52       1119.04       1642.86
+u_obj4    R0      1239.36       1451.52       2023.84       1642.86
+u_seg0    MX      374.88        0.00          1159.36       191.34
+u_seg1    MX      1199.04       0.00          1983.52       191.34
+u_rec     MX      1672.80       230.58        2358.29       450.35
+========  ======  ============  ============  ============  ============
+
+The placed database of that run was measured by
+``scripts/check_floorplan.tcl`` and ``scripts/layout/floorplan_figures.tcl``,
+with the results below. Every item of both checks passes.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Standard-cell area, placed        1.918 mm2
+Free row area                     3.732 mm2
+Utilization of the free rows      51.4%
 Gap between u_obj2 and u_obj3     120.32 um
 Cells in halos                    0
-Scan chain lengths                3539, 3552, 3525, 3538
-Lockup latches                    2
-================================  ==============
+Scan chain lengths                3311, 3312, 3312, 3310
+Lockup latches                    4
+================================  ==========================================
 
-Placement repair added 7.3% to the cell area, which put the utilization two
-points over the target. The core is therefore sized on the cell area grown
-by ``PLACE_AREA_GROWTH`` (7%), which gives a core of about 2460 um for this
-netlist.
+The global route of that placement, with the tree built but not repaired,
+ends with overflow. The figures are in the run record of the bank cluster
+rows, and no detailed route has been made on this floorplan.
 
 Checks
 ------
