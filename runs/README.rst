@@ -86,6 +86,14 @@ unless the record says otherwise.
      - 13,278 (global route)
      - 58,224 router markers; 35,903 DRC markers
      - 2.12 cells
+   * - `floorplan_rows <floorplan_rows.rst>`_
+     - global route of the placed design, five rounds
+     - not judged
+     - not judged
+     - not judged
+     - 4,845 (global route of the placement, five rounds)
+     - none
+     - 1.92 cells
 
 2. Other records
 ----------------
@@ -96,6 +104,11 @@ the cell count of the first synthesis by unit and the choice of
 before layout (``scripts/timing/unit_sta.sh``) before and after its fixes.
 The congestion picture of the third placement, a RUDY map of wiring demand
 made by ``flow/congestion.py``, is ``place_third_rudy.png``.
+``floorplan_rows.png``, ``floorplan_rows_rudy.png`` and
+``floorplan_rows_units.png`` are the placed layout, its RUDY map and its cells
+by unit on the floorplan of ``floorplan_rows``, and
+``floorplan_reference_units.png`` the cells by unit of the placement before
+it, made by ``flow/unit_map.tcl``.
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
 and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
 ``make -f flow/flow.mk picture-final``.
@@ -126,6 +139,9 @@ which restart from the saved database of the first stage whose inputs changed.
     make -f flow/flow.mk check-floorplan  # floorplan and scan targets
     make -f flow/flow.mk picture          # placed layout as a PNG
     make -f flow/flow.mk congestion       # RUDY map of the placed design as a PNG
+    make -f flow/flow.mk units-map        # placed cells coloured by unit as a PNG
+    make -f flow/flow.mk grid-tracks      # signal tracks taken by the grid's rail stacks
+    make -f flow/flow.mk grt-placed       # tree and global route of the placement, no repair
     make -f flow/flow.mk cts route final  # tree, routing, GDS with seal ring and fill
     make -f flow/flow.mk picture-final    # routed layout as a PNG
     make signoff SIGNOFF_FLAGS=--record   # whole sign-off run and the own checks
