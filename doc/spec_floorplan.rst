@@ -107,7 +107,7 @@ third is the width of row N2, two 512x64 banks with their gap and outer halos
 (1728.96 um). The core is rounded up to a whole number of 30.24 um, the
 smallest length that holds whole sites (0.48 um) and whole rows (3.78 um).
 The floorplan step stops with an error when the die would exceed the locked
-die-area ceiling of 9,520,000 um2, read from the limits file.
+die-area ceiling of 9,520,000 um2, which it reads from the locked limits.
 
 The height of the north channel follows from the registers of the bank
 slices. The cells of the linker's bank datapath are found by their instance
