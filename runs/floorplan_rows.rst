@@ -66,18 +66,23 @@ run 6        1,492     5,465     4,850     2,592     778        15,177     15.45
 final        581       1,147     1,694     1,011     412        4,845      14.99     9.94
 ===========  ========  ========  ========  ========  =========  =========  ========  ========
 
-Longer routes of thirty rounds were started on two of them and stopped
+Longer routes of thirty rounds were started on three of them and stopped
 early. The figures below are the sums of the router's congestion reports
 every five rounds, which list every overflowed edge when there are fewer
 than 20,000. A route of thirty rounds reaches different figures after five
 rounds than a route of five, because it spends its rounds differently.
 
-===========  ==========  ==========  ==========
-Run          5 rounds    10 rounds   15 rounds
-===========  ==========  ==========  ==========
-ref. + grid  1,816       333         not run
-run 5        6,640       2,668       2,570
-===========  ==========  ==========  ==========
+===========  ==========  ==========  ==========  ==========
+Run          5 rounds    10 rounds   15 rounds   20 rounds
+===========  ==========  ==========  ==========  ==========
+ref. + grid  1,816       333         not run     not run
+run 5        6,640       2,668       2,570       not run
+final        6,027       2,619       2,403       2,209
+===========  ==========  ==========  ==========  ==========
+
+The final route's rounds had slowed to ten minutes each by the twentieth, and
+it was stopped there. Of its 2,209 overflow, 469 lie on edges outside the core,
+where nets that find the core full detour through the pad ring.
 
 3. Diagnosis
 ------------
@@ -191,8 +196,9 @@ The floorplan step reported ``Channel: 290.3 um derived, 290.3 um used`` and
 5. What failed or went unchecked
 --------------------------------
 
-- Global routing does not end without overflow on the chosen floorplan of
-  today's netlist, and no detailed routing was started. The reference rows
+- Global routing does not end without overflow on the final floorplan of
+  today's netlist (4,845 after five rounds, 2,209 after twenty), and no
+  detailed routing was started. The reference rows
   with the new grid route with less overflow. They keep ``u_obj4`` in the
   south, which the design review found to put every 320-bit bank operation
   across the core, and they were not taken for that reason.
