@@ -69,8 +69,9 @@ final        581       1,147     1,694     1,011     412        4,845      14.99
 Longer routes of thirty rounds were started on three of them and stopped
 early. The figures below are the sums of the router's congestion reports
 every five rounds, which list every overflowed edge when there are fewer
-than 20,000. A route of thirty rounds reaches different figures after five
-rounds than a route of five, because it spends its rounds differently.
+than 20,000. The report after five rounds of a longer route is not the final
+report of a five-round route (6,027 against 4,845 on the final floorplan),
+so the two tables are compared only within themselves.
 
 ===========  ==========  ==========  ==========  ==========
 Run          5 rounds    10 rounds   15 rounds   20 rounds
