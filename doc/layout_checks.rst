@@ -710,7 +710,7 @@ step runs in KLayout with the kit's technology (``klayout -n sg13g2``) on two th
 
 The step fails and leaves no output when the top cell holds no die area (189/4), when the GDS
 already holds a seal ring, when a cell has neither a layout nor a LEF size, when the kit's PCell
-library is not loaded, and when a fill layer receives no square at all.
+library is not loaded, and when a fill layer receives no shape at all.
 
 Seal ring
 ---------
@@ -723,26 +723,35 @@ and 36.4 um inside the die edge. Its shapes are moved into the top cell. The bon
 Fill patterns
 -------------
 
-Fill squares are drawn on the filler datatype (22) of each layer, on a grid that starts at the
-die's lower left corner. The GatPoly square covers the Activ square with 0.2 um to spare on every
-side (GFil.j asks 0.18 um), so the two are drawn together. On the metals a second, smaller square
-takes the room that the first leaves between wires. The small Metal1 squares repeat at the row
-height of 3.78 um, which places one between the rails of each row wherever filler cells leave
-2.0 um free. The rows lie on that grid because the die margin is a whole number of rows. The
-patterns are listed below.
+Fill is drawn on the filler datatype (22) of each layer, on a grid that starts at the die's lower
+left corner. The GatPoly square covers the Activ square with 0.2 um to spare on every side
+(GFil.j asks 0.18 um), so the two are drawn together. On every metal a square pattern fills the
+open areas. Top metal squares stand 3.2 um apart, because the kit's own fill script uses 3.05 um
+rather than the minimum of 3.0 um (TM1Fil.b), which it found to give stray markers. There a
+second, smaller square takes the room that the first leaves. The squares are listed below.
 
 ================  ===========  ==========  ============  ============  ==============
 Layer             Square (um)  Pitch (um)  Second (um)   Pitch (um)    From wires (um)
 ================  ===========  ==========  ============  ============  ==============
-Activ             4.6          5.8
-GatPoly           5.0          5.8
-Metal1            4.0          5.6         2.0           2.8 by 3.78   0.6
-Metal2 to Metal5  4.0          5.6         2.0           2.8           0.6
+Activ             4.6          5.8                                     1.1
+GatPoly           5.0          5.8                                     1.1
+Metal1 to Metal5  4.0          5.6                                     0.42
 TopMetal1, 2      8.0          11.2        5.0           8.2           3.2
 ================  ===========  ==========  ============  ============  ==============
 
-Top metal squares stand 3.2 um apart. The kit's own fill script uses 3.05 um rather than the
-minimum of 3.0 um (TM1Fil.b), which it found to give stray markers.
+The routed core leaves few openings wide enough for a 4 um square, so Metal1 to Metal5 get a gap
+fill as well. The room left at 0.42 um from every wire and square is cut into cells of 2.38 um,
+0.42 um apart, and each piece of a cell that is at least 1.0 um wide is drawn. The pieces stand
+0.42 um from metal (MFil.c) and stay under 5.0 um (MFil.a2). Two wires that reach into one cell
+from opposite corners can leave a piece with a neck or a notch that is too narrow corner to
+corner, so every piece is checked for its own width of 1.0 um (MFil.a1) and space of 0.42 um
+(MFil.b), and dropped when it fails. The cells repeat at 2.8 um,
+and on Metal1 at the row height of 3.78 um in y, so that their gaps fall on the rails and the
+room between the rails of filler cells stays whole. The rows lie on that grid because the die
+margin is a whole number of rows.
+
+The fill is computed from the wires of the GDS that it is given, so each new route gets its own
+fill at the same distances.
 
 Keep-outs
 ---------
@@ -760,7 +769,7 @@ The keep-outs are listed below with the rule or reason for each.
 Keep-out                               Fill layers         Distance (um)  Rule or reason
 =====================================  ==================  =============  ===============================
 seal ring, inner edge                  all                 5.0            Seal.b (4.9)
-own layer, drawn, pin and slit         Metal1 to Metal5    0.6            MFil.c (0.42)
+own layer, drawn, pin and slit         Metal1 to Metal5    0.42           MFil.c
 own layer, drawn, pin and slit         TopMetal1, 2        3.2            TM1Fil.c, TM2Fil.c (3.0)
 TRANS                                  Metal1 to Metal5    1.0            MFil.d
 TRANS                                  TopMetal1, 2        4.9            TM1Fil.d, TM2Fil.d
@@ -771,60 +780,64 @@ PWell:block                            Activ, GatPoly      1.5            AFil.i
 outline of every cell                  Activ, GatPoly      0.5            no device layer over a cell
 bond pad opening (dfpad)               Activ, GatPoly      11.2           Pad.d1R
 bond pad opening (dfpad)               metals              as wires       no fill under a pad
-converter ``u_adc``, outline           all                 as wires       routing blockage on every layer
-converter ``u_adc``, halo              Activ, GatPoly      40             halo free of cells
+converter ``u_adc``, outline           metals              as wires       routing blockage on every layer
+converter ``u_adc``, outline           Activ, GatPoly      5.0            converter layout not known
 analog straps of the converter span    all                 5.0            no tap or filler cell under
                                                                           the strap path
 =====================================  ==================  =============  ===============================
 
 The converter rows follow the integration rules of the Beauly-DME converter integration notes
 (section Integration rules). The converter has no layout in the GDS, so its outline is read from
-``ip/beauly_adc/beauly_adc.lef`` and the halo from ``CONVERTER_HALO`` in ``flow/floorplan.mk``.
-The analog straps are the TopMetal2 wires of the top cell that reach into the macro.
+``ip/beauly_adc/beauly_adc.lef``. Its 40 um halo is free of cells, which a placement blockage
+ensures, but front-end fill stands in it. The fill keeps 5 um from the outline, beyond every
+front-end filler spacing of the kit, because the converter's own shapes near its edge are not
+known. Without fill in the halo the 800 um window at the converter's north-west corner
+((0, 1200) to (800, 2000)) would stay under the 25% of AFil.g2 even with the converter's layout
+in place at 25% Activ. The analog straps are the TopMetal2 wires of the top cell that reach into
+the macro.
 
 Results
 -------
 
-The routed database was not ready, so the step was run on the clock-tree database of the current
-netlist (``4_cts.odb``, 140,245 cells) with filler cells added to every row as the routing stage
-adds them (605,178 cells in all), streamed by ORFS ``do-gds``. It holds no signal wiring. The step
-took 131 s and 2.4 GB on two threads and added 1.25 million squares, which took the GDS from
-95 MB to 177 MB. The densities below were measured on the result by the kit's density deck
-(``run_drc.py --density_only``).
+The step was run on the GDS of the first routed layout (``6_final.gds`` of the run
+``signoff_first``), which holds 605,178 cells and the detailed router's wiring. It took 142 s on
+two threads. The densities below were measured on the result by the kit's density deck
+(``run_drc.py --density_only``), and the run record "Pad exits, seal ring and fill density on the
+first routed layout" gives the figures before the gap fill.
 
-=========  ========  ===========  ================  ==========================
+=========  ========  ===========  ================  ===================================
 Layer      Fill (%)  Density (%)  Global limit (%)  800 um windows
-=========  ========  ===========  ================  ==========================
-Activ      7.3       37.3         35 to 55          3 below 25 (AFil.g2)
-GatPoly    8.6       19.0         15 or more        no rule
-Metal1     12.7      40.8         35 to 60          1 below 25 (M1Fil.h)
-Metal2     30.0      41.3         35 to 60          pass
-Metal3     25.3      50.2         35 to 60          pass
-Metal4     25.4      51.0         35 to 60          pass
-Metal5     27.4      50.7         35 to 60          pass
-TopMetal1  8.1       42.2         25 to 70          no rule
+=========  ========  ===========  ================  ===================================
+Activ      7.6       37.6         35 to 55          2 below 25 (AFil.g2), lowest 17.1
+GatPoly    9.0       19.4         15 or more        no rule
+Metal1     17.9      46.0         35 to 60          1 below 25 (M1Fil.h), lowest 22.3
+Metal2     17.6      36.8         35 to 60          3 below 25 (M2Fil.h), lowest 20.5
+Metal3     14.1      46.0         35 to 60          1 below 25 (M3Fil.h), lowest 21.7
+Metal4     15.8      50.5         35 to 60          pass
+Metal5     25.0      52.9         35 to 60          pass
+TopMetal1  5.1       46.5         25 to 70          no rule
 TopMetal2  9.6       39.9         25 to 70          no rule
-=========  ========  ===========  ================  ==========================
+=========  ========  ===========  ================  ===================================
 
-Every failing window contains the converter. The macro is an empty box of 400 um by 600 um in
-this GDS and takes no fill, so the windows over it reach 11.5%, 19.9% and 23.5% of Activ and
-18.4% of Metal1. They can pass only once the converter's own layout, with its fill, is in the
-GDS.
+Every failing window contains the converter, which is an empty box of 400 um by 600 um in this
+GDS and takes no fill. It covers 20% to 37.5% of those windows, and the rest of each window lies
+between 27% and 40%. The windows pass once the converter's own layout, with its fill, is in the
+GDS. The converter then needs at most 21% Activ and 13% of each metal.
 
 The kit's main deck, restricted to its filler and seal ring tables (AFil, GFil, MFil, TM1Fil,
-TM2Fil and Seal rules), found no marker on the whole die in 21 minutes. The extra rule deck
-(``sg13g2_maximal.drc``) was run on three clips of the result: 700 um by 600 um at the west edge
-(span pads, straps, converter corner), 1000 um by 800 um at the south-west corner and 400 um
-square in the core. Its filler and seal ring rules marked only squares that the clip edge cuts.
+TM2Fil and Seal rules), found no marker on the whole die in 18 minutes. The extra rule deck
+(``sg13g2_maximal.drc``) was run on two clips of the result, 400 um square in the core and 600 um
+by 300 um over the converter's north-west corner, its halo and the strap span. Its filler rules
+marked only shapes that the clip edge cuts.
 
 Not checked
 -----------
 
-- The figures carry no signal wiring. Wiring takes room from the Metal2 to TopMetal1 fill and
-  adds to the density, and the run time grows with the number of wires.
-- The extra rule deck ran on the three clips only, not on the whole die.
+- The extra rule deck ran on the two clips only, not on the whole die.
 - No LVS was run with the fill in place.
-- The 800 um windows of AFil.g2 and M1Fil.h over the converter fail, as stated above.
+- The seven 800 um windows over the converter fail, as stated above.
+- The layout has not been routed again with the pad ring blockages, so the fill has not yet met
+  the wiring of a route that keeps out of the pad ring.
 
 Results on the final database
 =============================

@@ -113,6 +113,14 @@ order, and a strap that travels further turns nearer the converter, so that no
 two straps cross. The analog nets are special nets, so the router leaves them
 alone.
 
+No signal is routed outside the I/O cells. Routing blockages on every layer
+from Metal1 to TopMetal2 cover the band from the die edge to halfway into the
+I/O cells (230 um), which holds the seal ring and the bond pads, and the
+converter span from the die edge to the inner edge of the I/O row. The I/O
+cells obstruct every layer themselves and keep their pins on the core side. Without these blockages the first routed layout ran
+core nets around the die through the converter span and the band, where their
+wires met the bond pads (Pad.fR) and the seal ring (Seal.c1, Seal.d).
+
 Macros
 ------
 

@@ -43,7 +43,7 @@ measured it.
 | layers | signals Metal1 to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals on Metal2 to TopMetal1, grid as required | flow settings | met |
 | routing | no overflow, no DRC, no antenna | global overflow 13,278; 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers over 38 rules | whole sign-off run | missed |
 | LVS | clean | no opens, 2,993 shorts | whole sign-off run | missed |
-| seal ring and fill | present, density rules met | kit seal ring and fill on every layer; density windows of Metal1 to Metal5 and Activ below 25% in the core | `flow/seal_fill.py`, sign-off `drc` | present; density missed |
+| seal ring and fill | present, density rules met | kit seal ring and fill on every layer; 7 of the 800 um density windows below 25% (Activ 2, Metal1 1, Metal2 3, Metal3 1), each over the converter, which has no layout; global densities within limits | current `flow/seal_fill.py` on the first routed layout, kit density deck (`runs/finishing_first.rst`) | present; density missed |
 | power | no limit stated | 168.3 mW in `func` at typical | `signoff run --only power,ir` after commit 45397da | measured |
 | static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met |
 | cell count | about 31,000 cells (locked ceiling 62,000) | 118,620 cells without buffers and ties | whole sign-off run, `runs/cell_count.rst` | missed |
@@ -84,7 +84,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   fails on them, and its `routing` check counts them as signal nets above TopMetal1 although they
   are listed as analog ports. Both rows are the sign-off command's limits (`tool:` in
   `signoff/pending`), and `scripts/layout/analog_straps.tcl` stands in for them.
-- The fill leaves the core's 800 um density windows under 25% on Metal1 to Metal5 and Activ.
+- Seven 800 um density windows stay under 25%, each over the converter, whose black box holds no
+  shape and no fill. The rest of each window lies above 25% (`runs/finishing_first.rst`).
+- The pad ring blockages and the new fill have not been through a route and a sign-off run yet.
 - The converter has no layout, so DRC and LVS see it as a black box.
 - A defect whose section on one track lies just after the index and on the next track just before it
   gives two records (`doc/design_review.rst`, case S4).
