@@ -104,9 +104,9 @@ TILE = 340.0
 
 # The converter's halo is kept free of cells, but front-end fill stands in it.
 # Without it the 800 um window at the converter's north-west corner stays
-# under the 25% of AFil.g2 whatever the converter holds. Its layout is not
-# known here, so the fill keeps well clear of its outline, beyond every
-# front-end fill spacing (1.5 um at most).
+# under the 25% of AFil.g2 even with 25% Activ inside the converter. Its
+# layout is not known here, so the fill keeps well clear of its outline,
+# beyond every front-end fill spacing (1.5 um at most).
 CONVERTER_CLEARANCE = 5.0
 
 # ----------------------------------------------------------------------------
