@@ -101,6 +101,11 @@ and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
 ``make -f flow/flow.mk picture-final``.
 ``signoff.csv`` holds the figures of each whole sign-off run, written by the
 sign-off command's ``--record`` option.
+``finishing_first.rst`` traces the pad exit, seal ring and fill density
+markers of ``signoff_first`` to the router's wires in the pad ring and to the
+fill's distance from wires, and shows the fixes of ``flow/pad_ring.tcl`` and
+``flow/seal_fill.py`` on that layout with the kit's decks, without a new
+route.
 
 3. RTL freeze
 -------------
