@@ -255,6 +255,8 @@ copy stopped the step with its own error and left no output::
   gives. They need the converter's layout.
 - The 866 Pad.fR markers at the kit's bond pads and I/O cells stay. Only a
   bond pad with a solid 7 um exit, or the kit's own fix, removes them.
+- ``flow/pad_ring.tcl`` has not run in a new floorplan. Its blockage section
+  ran on ``4_cts.odb`` with the same variables, for the global route above.
 - The extra rule deck ran on clips only. No LVS was run with the new fill.
 - The density minima of Metal4 and Metal5 are known only to lie above 25%.
   A run of the density deck with its window limits raised to 100%, which
