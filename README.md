@@ -43,7 +43,7 @@ measured it.
 | layers | signals Metal1 to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals on Metal2 to TopMetal1, grid as required | flow settings | met |
 | routing | no overflow, no DRC, no antenna | global overflow 13,278; 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers over 38 rules | whole sign-off run | missed |
 | LVS | clean | no opens, 2,993 shorts | whole sign-off run | missed |
-| seal ring and fill | present, density rules met | kit seal ring and fill on every layer; density windows of Metal1 to Metal5 and Activ below 25% in the core | `flow/seal_fill.py`, sign-off `drc` | present; density missed |
+| seal ring and fill | present, density rules met | kit seal ring and fill on every layer; 7 of the 800 um density windows below 25% (Activ 2, Metal1 1, Metal2 3, Metal3 1), each over the converter, which has no layout; global densities within limits | current `flow/seal_fill.py` on the first routed layout, kit density deck (`runs/finishing_first.rst`) | present; density missed |
 | power | no limit stated | 168.3 mW in `func` at typical | `signoff run --only power,ir` after commit 45397da | measured |
 | static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met |
 | cell count | about 31,000 cells (locked ceiling 62,000) | 118,620 cells without buffers and ties | whole sign-off run, `runs/cell_count.rst` | missed |
@@ -84,7 +84,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   TopMetal1 wiring (`runs/analog_straps_tm1.rst`), but no routed layout has been judged with them,
   so both rows stay in `signoff/pending`. A global route left with overflow still cuts the
   converter's corners through its obstruction.
-- The fill leaves the core's 800 um density windows under 25% on Metal1 to Metal5 and Activ.
+- Seven 800 um density windows stay under 25%, each over the converter, whose black box holds no
+  shape and no fill. The rest of each window lies above 25% (`runs/finishing_first.rst`).
+- The pad ring blockages and the new fill have not been through a route and a sign-off run yet.
 - The converter has no layout, so DRC and LVS see it as a black box.
 - The reworked linker (`runs/linker_rework.rst`) meets the period less the uncertainty at the
   slow corner in its unit timing check, with 0.23 ns left where the check asks 1.2 ns for layout,
