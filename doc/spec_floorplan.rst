@@ -9,10 +9,10 @@ order of the data flow from west to east. The converter stands at mid-height
 on the west edge of the core with the front end at its digital pins. The
 coordinate unit and the CORDIC follow in the west of the middle band, then
 the segment builder and the linker, the finisher, and the record FIFO and
-output port by the east pads. The five object banks and ``u_link`` form one
-cluster in three rows along the north edge, above the converter, with the
-linker's bank slices at the bank pins. The segment tables stand against the
-south edge and ``u_rec`` at the east end of the south band.
+output port by the east pads. Four object banks face the north channel in
+two rows, ``u_link`` stands below them facing the linker control, and
+``u_obj4`` with ``u_rec`` closes the inner south row at its east end. The
+segment tables stand against the south edge.
 
 The floorplan is built by the scripts in ``flow/`` as hooks of
 OpenROAD-flow-scripts. Every macro and pad is found by its instance name or
@@ -36,18 +36,19 @@ pins of the macro. The floorplan gives the widest links the shortest length.
    * - linker bank slices and ``u_obj0`` to ``u_obj4``
      - 5 x 140
      - each 64-bit slice (read register, shift, forwarding, adder, write
-       register) at its own bank's pins, in the north channel or under N3
+       register) at its own bank's pins, in the north channel for ``u_obj0``
+       to ``u_obj3`` and in the south channel for ``u_obj4``
    * - segment builder to linker queue
      - 365
      - segment builder between the CORDIC and the linker queue
    * - linker to finisher (record, ID, handshake)
      - 331
-     - finisher east of the bank cluster, beside ``u_obj4`` and the east end
-       of the channel
+     - finisher in the east of the middle band, between the north channel
+       and ``u_obj4``
    * - linker control to the five bank slices
      - 315
-     - control in the middle band between the segment tables and N3, slices
-       reached through the gap and both ends of N2
+     - control in the middle band under ``u_link``, slices reached through
+       the gap and both ends of N2
    * - linker and ``u_seg0``, ``u_seg1``
      - 2 x 140
      - registers at the table pins and one pipeline stage across the middle
@@ -72,7 +73,7 @@ pins of the macro. The floorplan gives the widest links the shortest length.
      - by ``u_rec`` and the east pads
    * - linker and ``u_link``
      - 44
-     - ``u_link`` in row N3 with its pins toward the linker control
+     - ``u_link`` below N2 with its pins toward the linker control
    * - converter and front end
      - 27
      - capture, range and enable registers at the converter's pins
@@ -89,43 +90,52 @@ them through a snapshot handshake and places no demand on their length.
 Core and die size
 -----------------
 
-The core is square and sized by the largest of three lengths. The first comes
+The core is square and sized by the larger of three lengths. The first comes
 from the starting cell-row utilization of 53%, which is the standard-cell area
 of the placed scan netlist over the core area less the macros, their halos and
 the hard blockages. The floorplan hook takes the cell area from the synthesized
 netlist, counts every flop at the area of its scan twin and leaves out the
-buffers that ABC inserted, since the floorplan step removes them. Placement
-repair adds buffers before the utilization is measured, so the cell area is
-grown by ``PLACE_AREA_GROWTH`` (7%, measured on the first placement). With
-cell area A, macro and halo area M and utilization U the side is
+buffers that ABC inserted, since the floorplan step removes them. The second
+length is the height of the macro stack, and the third is the width of the
+widest SRAM row with its halos. The floorplan step stops with an error when
+the die would exceed the locked die-area ceiling of 9,520,000 um2, which it
+reads from the locked limits.
 
-   side = sqrt(1.07 A / U + M)
+The stack is derived from the macro heights below. Each half of the core holds
+an edge row, a channel, an inner row and the converter's half height with its
+halo, because the converter and its halo must clear rows N2 and S2.
 
-The second length is the stack of rows: N1, N2 and N3 with the channel and
-their halos in the north, and S1 with ``u_rec`` above it in the south. The
-third is the width of row N2, two 512x64 banks with their gap and outer halos
-(1728.96 um). The core is rounded up to a whole number of 30.24 um, the
-smallest length that holds whole sites (0.48 um) and whole rows (3.78 um).
-The floorplan step stops with an error when the die would exceed the locked
-die-area ceiling of 9,520,000 um2, which it reads from the locked limits.
+==========================  ===========  ===========
+Item                        North (um)   South (um)
+==========================  ===========  ===========
+Edge row (N1, S1)           191.34       191.34
+Channel                     130.00       130.00
+Inner row (N2, S2)          191.34       219.77
+Converter halo              40.00        40.00
+Half of the converter       300.00       300.00
+Half stack                  852.68       881.11
+==========================  ===========  ===========
 
-The height of the north channel follows from the registers of the bank
-slices. The cells of the linker's bank datapath are found by their instance
-path, the longest one that holds all five object banks
-(``u_core.u_linker.u_banks``). Synthesis keeps hierarchical names on registers
-and macros only, so every other cell is given the unit of the register or
-macro input that it feeds, the nearest first (``flow/units.tcl``). Four fifths
-of the datapath's register area, grown by 7% and placed at 53% along the length
-of row N1, give the cell height of the channel, and the two SRAM halos that
-face it are added. The slices' arithmetic spreads from the channel through
-the gap and both ends of N2. A channel sized for the whole datapath walls the
-slices in behind N2 (run record of the bank cluster rows). The channel is
-never so tall that N2 and its halo meet the converter's halo, so the north
-rows always stand centred above the converter.
+The taller south half sets the stack at 1762.22 um. The widest row is N2 at
+1728.96 um, which is two 784.48 um macros 120 um apart with a 20 um halo at
+each end.
+
+The channel height follows from the bank slices. The north channel carries the
+slices of ``u_obj0`` to ``u_obj3`` along a length of about 1700 um. With four
+slices of about 20,000 um2 (read and write registers, the shift products,
+forwarding mux and adders of one 64-bit bank) at 53%, the cells need about
+89 um, and the two SRAM halos of 20 um bring the channel to about 130 um edge
+to edge. The south channel uses the same height for ``u_obj4``, the segment
+tables and the record FIFO.
+
+Placement repair adds buffers before the utilization is measured, so the
+cell area is grown by ``PLACE_AREA_GROWTH`` (7%, measured on the first
+placement) before the core is sized.
 
 The die adds a fixed margin on every side. The margin is set by the pad ring
-and rounded up to 30.24 um, so that the core is exactly square on the
-placement grid.
+and rounded up to 30.24 um, the smallest length that is a whole number of
+both the site width (0.48 um) and the row height (3.78 um), so that the core
+is exactly square on the placement grid.
 
 ==========================  ==========  ==============================================
 Item                        Size (um)   Source
@@ -139,7 +149,7 @@ Margin, rounded             362.88      12 x 30.24 um
 
 The east edge carries 21 pads of 80 um between two corners of 180 um, so the
 die must be at least 2320 um wide. The figures of the current netlist are listed
-under their own heading below.
+under its own heading below.
 
 Pad ring
 --------
@@ -181,8 +191,8 @@ converter, so no signal passes the converter there.
 
 No signal is routed outside the I/O cells. Routing blockages on every layer
 from Metal1 to TopMetal2 cover the band from the die edge to halfway into the
-I/O cells (230 um), which holds the seal ring and the bond pads, and the
-converter span from the die edge to the inner edge of the I/O row. The I/O
+I/O cells (230 um), which holds the seal ring and the bond pads, except
+across the converter span, which keeps the blockages of its straps. The I/O
 cells obstruct every layer themselves and keep their pins on the core side. Without these blockages the first routed layout ran
 core nets around the die through the converter span and the band, where their
 wires met the bond pads (Pad.fR) and the seal ring (Seal.c1, Seal.d).
@@ -198,36 +208,37 @@ except its pins and a 0.5 um margin around each. The grid layers Metal5,
 TopMetal1 and TopMetal2 are also blocked over the halo, so that the power grid
 ends at the halo's edge. Signals still cross the halo on Metal2 to Metal4.
 
-The SRAMs stand in the rows below. Every SRAM has its pins on the bottom edge
-in R0, so the orientations turn the pins toward the logic that they serve.
-Each SRAM has a 20 um hard placement halo, and the rows are cut back by it.
+The SRAMs stand in the rows below. Edge rows abut the core boundary, and inner
+rows stand one channel inside them. Rows are centred on the core, except S2,
+where ``u_rec`` closes the row at the east end. Every SRAM has its pins on
+the bottom edge in R0, so the orientations turn the pins toward the channels.
 
-======  ======================  ===========  ==================================================
+======  ======================  ===========  =====================================
 Row     Macros, west to east    Orient.      Position
-======  ======================  ===========  ==================================================
-N1      u_obj0, u_obj1          R0           against the north edge, centred, pins down
-N2      u_obj2, u_obj3          MX           one channel below N1, centred, 120 um apart
-N3      u_link, u_obj4          R0           halo to halo under N2, clear of its gap
-S1      u_seg0, u_seg1          MX           against the south edge, centred, pins up
-S2      u_rec                   MX           against the east edge above the S1 halos
-======  ======================  ===========  ==================================================
+======  ======================  ===========  =====================================
+N1      u_obj0, u_obj1          R0           against the north edge, pins down
+N2      u_obj2, u_obj3          MX           one channel below N1, 120 um apart
+Middle  u_link                  R0           below N2 at 62% of the core width
+S2      u_obj4, u_rec           R0           one channel above S1, east end
+S1      u_seg0, u_seg1          MX           against the south edge, pins up
+======  ======================  ===========  =====================================
 
-The positions that the scripts derive for the current netlist are given
-with its figures below.
+``u_obj2`` and ``u_obj3`` stand 120 um apart, so that the north channel
+reaches the middle band on Metal2 to Metal4 and not only on TopMetal1 over the
+SRAMs. ``u_link`` faces the linker control in the middle band with its pins
+down. Each SRAM has a 20 um hard placement halo. All macros are snapped to the
+placement grid and fixed in the floorplan step, so the macro placer that
+follows finds no unfixed macro and leaves them (MPL-0017).
 
-Rows N1 and N2 face the north channel, which holds the slices of ``u_obj0`` to
-``u_obj3`` at their pins. ``u_obj2`` and ``u_obj3`` stand 120 um apart, so that
-the channel reaches the middle band on Metal2 to Metal4 and not only on
-TopMetal1 over the SRAMs. ``u_link`` stands under the east end of ``u_obj2`` and
-``u_obj4`` under the west end of ``u_obj3``, so the gap runs on between them
-into the middle band. Their pins face down to the linker control and the slice
-of ``u_obj4``, which holds the fields whose update needs no other bank's read
-data. The segment tables in S1 face up to the linker, which writes the
-current table and reads the previous one, and ``u_rec`` closes the south
-band at the east edge, with its pins facing the record FIFO and the output
-port. All macros are snapped to the placement grid
-and fixed in the floorplan step, so the macro placer that follows finds no
-unfixed macro and leaves them (MPL-0017).
+The corrected plan put the five object banks and ``u_link`` in one cluster of
+three northern rows (N1, N2 and N3, with ``u_obj4`` and ``u_link`` in N3 beside
+the linker control). That arrangement was built by script and judged by a
+global route of the placed design, against the rows above with the same grid
+and the same reworked netlist. After five rounds of the router the cluster
+left 74,991 overflow and 19.9 m of wire, and the rows above 8,722 and 17.5 m
+(run record of the reworked design's placement). The rows above are therefore
+kept. On the netlist before the linker rework the two arrangements gave 4,845
+and 1,125 (run record of the bank cluster rows).
 
 Placement of the units
 ----------------------
@@ -235,23 +246,13 @@ Placement of the units
 The netlist is flat, and the global placer is given no regions. The converter
 and the pads fix both ends of the data flow, and the SRAMs, fixed by script,
 fix the linker's place between them, so the placer orders the units by their
-connections. On the current netlist it places the front end and the
-coordinate unit in the south-west, the CORDIC and the segment builder in the
-west of the middle band, the linker's queue and control in its centre above
-the segment tables, the finisher in the east, and the record FIFO and output
-port at ``u_rec``. The bank slices fill the channel and wrap around both ends
-of N2. The linker's control, which writes and reads the segment tables,
-takes the place above them, and the segment builder stands north of the
-CORDIC. Only the capture, range and enable registers of the front end stand
-at the converter's pins, and the rest of the front end follows its
-configuration and counters toward the ring interface in the south-west.
+connections. The order is judged on a map of the placed cells by unit
+(``make -f flow/flow.mk units-map``).
 
 Fence regions (``dbRegion`` with ``dbGroup``) were tried for the converter's
 column, the segment builder and the linker's control. The global placer
 counts the area of every fixed macro of the die against each region and
 diverges (GPL-0017, GPL-0305), so regions cannot be used beside the SRAMs.
-The order is judged instead on a map of the placed cells by unit
-(``make -f flow/flow.mk units-map``).
 
 Converter registers
 -------------------

@@ -67,22 +67,29 @@ set utilization [expr { $::env(CORE_TARGET_UTILIZATION) / 100.0 }]
 set placed_area [expr { $cell_area * (1.0 + $::env(PLACE_AREA_GROWTH) / 100.0) }]
 set side_cells  [expr { sqrt($placed_area / $utilization + $blocked) }]
 
-# The north stack holds N1, the channel, N2 and N3 with their halos, and
-# the south stack S1 and u_rec above it. N2 with its gap is the widest row.
-set ::channel_height [channel_height]
+# Each half holds an edge row, a channel, an inner row and the converter's
+# half height with its halo.
+set channel $::env(CHANNEL_HEIGHT)
+lassign [macro_size $converter] converter_width converter_height
+set half_stack 0.0
+set row_width  0.0
 foreach {row orientation leaves} $::sram_rows {
   set row_height($row) 0.0
-  set row_width($row)  0.0
+  set width 0.0
   foreach leaf $leaves {
     lassign [macro_size [find_macro $leaf]] w h
     set row_height($row) [expr { max($row_height($row), $h) }]
-    set row_width($row)  [expr { $row_width($row) + $w }]
+    set width [expr { $width + $w }]
   }
+  set gap [expr { $row eq "N2" ? $::env(NORTH_PAIR_GAP) : 2 * $sram_halo }]
+  set width [expr { $width + $gap * ([llength $leaves] - 1) + 2 * $sram_halo }]
+  set row_width [expr { max($row_width, $width) }]
 }
-set north_stack [expr { $row_height(N1) + $::channel_height + $row_height(N2) + $row_height(N3) + 3 * $sram_halo }]
-set south_stack [expr { $row_height(S1) + $row_height(S2) + 3 * $sram_halo }]
-set side_stack  [expr { $north_stack + $south_stack }]
-set side_rows   [expr { $row_width(N2) + $::env(NORTH_PAIR_GAP) + 2 * $sram_halo }]
+foreach {edge inner} {N1 N2 S1 S2} {
+  set stack [expr { $row_height($edge) + $channel + $row_height($inner) + $converter_halo + $converter_height / 2.0 }]
+  set half_stack [expr { max($half_stack, $stack) }]
+}
+set side_stack [expr { 2.0 * $half_stack }]
 
 # ----------------------------------------------------------------------------
 # Die and core boxes on the site grid
@@ -102,7 +109,7 @@ proc snap_up { value quantum dbu } {
   return [expr { int(ceil($value * $dbu / double($quantum))) * $quantum }]
 }
 
-set side   [expr { max($side_cells, $side_stack, $side_rows) }]
+set side   [expr { max($side_cells, $side_stack, $row_width) }]
 set core   [snap_up $side $quantum $dbu]
 set margin [snap_up [expr { $::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(CORE_PAD_CLEARANCE) }] $quantum $dbu]
 set die    [expr { $core + 2 * $margin }]
@@ -112,7 +119,7 @@ set ::env(CORE_AREA) [list [expr { $margin / double($dbu) }] [expr { $margin / d
                            [expr { ($margin + $core) / double($dbu) }] [expr { ($margin + $core) / double($dbu) }]]
 
 puts "Core size: cells [format %.0f $cell_area] um2 ($flops flops at scan area), macros and halos [format %.0f $blocked] um2"
-puts "Core size: side from cells [format %.1f $side_cells], stack [format %.1f $side_stack], rows [format %.1f $side_rows] um"
+puts "Core size: side from cells [format %.1f $side_cells], stack [format %.1f $side_stack], rows [format %.1f $row_width] um"
 puts "Core size: core [expr { $core / double($dbu) }] um, die [expr { $die / double($dbu) }] um"
 
 # ----------------------------------------------------------------------------

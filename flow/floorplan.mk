@@ -6,6 +6,7 @@
 export CORE_TARGET_UTILIZATION = 53
 export PLACE_AREA_GROWTH       = 7
 export CORE_PAD_CLEARANCE      = 40
+export CHANNEL_HEIGHT          = 130
 export NORTH_PAIR_GAP          = 120
 export SRAM_HALO               = 20
 export CONVERTER_HALO          = 40

@@ -29,7 +29,9 @@ proc height_of { inst } {
 
 set sram_halo      [expr { round($::env(SRAM_HALO) * $dbu) }]
 set converter_halo [expr { round($::env(CONVERTER_HALO) * $dbu) }]
+set channel        [expr { round($::env(CHANNEL_HEIGHT) * $dbu) }]
 set pair_gap       [expr { round($::env(NORTH_PAIR_GAP) * $dbu) }]
+set core_width     [expr { [$core xMax] - [$core xMin] }]
 set middle         [expr { ([$core yMin] + [$core yMax]) / 2 }]
 
 # ----------------------------------------------------------------------------
@@ -109,63 +111,40 @@ foreach {name orientation leaves} $::sram_rows {
   set members($name) [lmap leaf $leaves { find_macro $leaf }]
   set height($name) [tcl::mathfunc::max {*}[lmap inst $members($name) { height_of $inst }]]
 }
-if { ![info exists ::channel_height] } {
-  set ::channel_height [channel_height]
-}
 
-# The channel is never so tall that N2 and its halo meet the converter's
-# halo, so the north rows can stand centred above it. Two rows are kept
-# back for the snapping of N1 and N2 to the row grid.
-set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
-set converter_top [expr { [[$converter getBBox] yMax] + $converter_halo }]
-set highest [expr { [$core yMax] - $height(N1) - $height(N2) - $sram_halo - $converter_top - 2 * $row_height }]
-set channel [expr { min(round($::channel_height * $dbu), $highest) }]
-if { $channel < 2 * $sram_halo + 10 * $row_height } {
-  utl::error FLW 904 "The core leaves no channel between N1 and N2 above the converter."
-}
-puts [format "Channel: %.1f um derived, %.1f um used" $::channel_height [expr { $channel / double($dbu) }]]
-
-# N1 and N2 are centred, so N2's gap and both its ends open onto the middle
-# band, the west end over the converter.
-set centre [expr { ([$core xMin] + [$core xMax]) / 2 }]
-lassign $members(N1) obj0 obj1
-lassign $members(N2) obj2 obj3
-set x(N1) [list [expr { $centre - $sram_halo - [width_of $obj0] }] [expr { $centre + $sram_halo }]]
-set x(N2) [list [expr { $centre - $pair_gap / 2 - [width_of $obj2] }] [expr { $centre + $pair_gap / 2 }]]
-
-# N3 stands under N2 clear of its gap, so the channel runs on through the
-# gap into the middle band between u_link and u_obj4.
-lassign $members(N3) link obj4
-set x(N3) [list [expr { [lindex $x(N2) 0] + [width_of $obj2] - [width_of $link] }] [lindex $x(N2) 1]]
-
+# Edge rows abut the core, inner rows stand one channel inside them
 set bottom(N1) [expr { [$core yMax] - $height(N1) }]
 set bottom(N2) [expr { $bottom(N1) - $channel - $height(N2) }]
-set bottom(N3) [expr { $bottom(N2) - 2 * $sram_halo - $height(N3) }]
-
-# S1 is centred against the south edge. u_rec closes the south band at the
-# east edge, above the S1 halos, by the output port.
-set length [expr { 2 * $sram_halo }]
-foreach inst $members(S1) {
-  incr length [width_of $inst]
-}
-set start [expr { [$core xMin] + ([$core xMax] - [$core xMin] - $length) / 2 }]
-set x(S1) [list $start [expr { $start + [width_of [lindex $members(S1) 0]] + 2 * $sram_halo }]]
-set x(S2) [list [expr { [$core xMax] - [width_of [lindex $members(S2) 0]] }]]
 set bottom(S1) [$core yMin]
-set bottom(S2) [expr { [$core yMin] + $height(S1) + 2 * $sram_halo }]
+set bottom(S2) [expr { [$core yMin] + $height(S1) + $channel }]
 
-set placed {}
-foreach name {N1 N2 N3 S1 S2} {
-  foreach inst $members($name) position $x($name) {
-    place_on_grid $inst $position $bottom($name) $orientation_of($name)
-    lappend placed $inst
+# Rows are centred, except that u_rec closes S2 at the east end
+foreach name {N1 N2 S1 S2} {
+  set gap [expr { $name eq "N2" ? $pair_gap : 2 * $sram_halo }]
+  set length [expr { $gap * ([llength $members($name)] - 1) }]
+  foreach inst $members($name) {
+    incr length [width_of $inst]
+  }
+  set x [expr { [$core xMin] + ($core_width - $length) / 2 }]
+  if { $name eq "S2" } {
+    set x [expr { [$core xMax] - $length }]
+  }
+  foreach inst $members($name) {
+    place_on_grid $inst $x $bottom($name) $orientation_of($name)
+    set x [expr { $x + [width_of $inst] + $gap }]
   }
 }
+
+# u_link stands in the middle band under N2, pins down toward the linker
+# control, which the placer puts beside it.
+set link [find_macro u_link]
+place_on_grid $link [expr { [$core xMin] + 0.62 * $core_width - [width_of $link] / 2 }] \
+  [expr { $bottom(N2) - 2 * $sram_halo - [height_of $link] }] R0
 
 # ----------------------------------------------------------------------------
 # SRAM halos
 # ----------------------------------------------------------------------------
-foreach inst $placed {
+foreach inst [concat $members(N1) $members(N2) $members(S2) $members(S1) $link] {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr { max([$box xMin] - $sram_halo, [$core xMin]) }] [expr { max([$box yMin] - $sram_halo, [$core yMin]) }] \
