@@ -235,8 +235,9 @@ three northern rows (N1, N2 and N3, with ``u_obj4`` and ``u_link`` in N3 beside
 the linker control). That arrangement was built by script and judged by a
 global route of the placed design, against the rows above with the same grid
 and the same reworked netlist. After five rounds of the router the cluster
-left 74,991 overflow and 19.9 m of wire, and the rows above 8,722 and 17.5 m
-(run record of the reworked design's placement). The rows above are therefore
+left 74,991 overflow and 19.9 m of wire, although the converter span was left
+open to routing in that run, and the rows above 8,722 and 17.5 m with the
+span blocked (run record of the reworked design's placement). The rows above are therefore
 kept. On the netlist before the linker rework the two arrangements gave 4,845
 and 1,125 (run record of the bank cluster rows).
 
