@@ -314,6 +314,12 @@ while { [llength $queue] } {
   }
 }
 
+# The analog nets are dont_touch in the layout, which forbids cutting the
+# converter from them. This database is a copy that is never written back.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 set removed 0
 foreach inst [$block getInsts] {
   if { ![info exists keep($inst)] } {
