@@ -216,10 +216,13 @@ run, the fix that the design now carries, and the run that covers it.
        band. Every 320-bit bank operation crossed 2.36 mm. Global overflow was 13,278 and setup
        -12.20 ns from the queue head to the loader.
      - serious
-     - The five banks and ``u_link`` form one cluster with the linker between them, each 64-bit
-       slice at its own bank's pins, and the units stand in data-flow order.
-     - placed congestion map and global route with no overflow; placed setup within 5% of the
-       period
+     - Each 64-bit slice of the reworked linker stands at its own bank's pins, and the grid's
+       rail stacks take 3.3% of the Metal2 to Metal5 tracks instead of 16.5%. The cluster rows
+       of the corrected plan were built and judged, but on the reworked netlist they left 74,991
+       global-route overflow against 8,722 for the first rows, which are kept.
+     - global route of the placed design (run records of the bank cluster rows and of the
+       reworked design's placement); still open: overflow 8,722 after five rounds and setup
+       -5.75 ns after the tree
    * - F2
      - The analog straps and the converter's analog pins were on TopMetal2, so sign-off
        ``routing:top_layer`` failed, and the straps were special wiring, which the sign-off
@@ -227,7 +230,8 @@ run, the fix that the design now carries, and the run that covers it.
      - serious
      - Analog pins and straps on TopMetal1, drawn as ordinary wiring, crossing the core ring on
        Metal5 or through an opening of the ring across the converter span.
-     - sign-off ``routing`` and ``parasitics``; the own strap check
+     - own strap check (passes on the floorplan and placed databases); sign-off ``routing`` and
+       ``parasitics``, not yet run on a routed layout
    * - F3
      - The planned size was far below what the specified arithmetic needs: 118,624 cells against
        31,000, with the linker's shift products neither shared between update and merge nor
@@ -235,8 +239,8 @@ run, the fix that the design now carries, and the run that covers it.
      - serious
      - Planned size 80,000 cells with a ceiling of 160,000; the linker's shift products
        time-shared over the envelope; die area bounded by its outline at RTL freeze.
-     - flow synthesis and unit counts in the cell-count record; sign-off ``size`` and the
-       die-area goal
+     - sign-off ``size`` (passes, 225,530 cells as the check counts them); the linker alone at
+       37,438 cells against its aim of 25,000 (run record of the linker rework), open
    * - F4
      - The clock gate was a discrete latch and AND. The tree builder treated the latch as a leaf
        and the AND as a node, so the enable reached the AND after its clock (gating setup
@@ -244,7 +248,8 @@ run, the fix that the design now carries, and the run that covers it.
      - serious
      - The kit's integrated clock-gating cell stands in the netlist behind the wrapper, with a
        behavioural model for simulation only.
-     - sign-off ``slack:gating_setup`` at every corner; chip bench and gate-level scan run
+     - gating setup at the tree stage +3.14 ns at slow (run record of the second tree); chip bench
+       and scan shift pass; sign-off ``slack:gating_setup`` not yet run on a routed layout
    * - F5
      - The scan stitcher did not pass through the project's clock gates, so the flops behind the
        ring interface's two gates counted as separate trees, and the lockup latches on cloned
@@ -252,7 +257,9 @@ run, the fix that the design now carries, and the run that covers it.
      - minor
      - The stitcher and the floorplan check pass through every clock gate, and lockups stand only
        where a chain changes tree.
-     - scan-shift simulation; own clock-tree check on ``clk_out`` and ``clk_ring``
+     - scan shift check (two lockup latches); own clock-tree check at the tree stage, ``clk_out``
+       skew 0.495 ns and ``clk_ring`` 0.026 ns at slow (run record of the reworked design's
+       placement)
    * - F6
      - The reset distribution was not a tree. Single-strength buffers carried the core reset's
        release to 13,245 flops (one drove 562 fF in 2.4 ns), so recovery failed by 2.46 ns in
@@ -260,7 +267,9 @@ run, the fix that the design now carries, and the run that covers it.
      - serious
      - A buffered reset tree from each release register, and from the ``rst_n`` pad through the
        test-mode bypass.
-     - sign-off ``slack:recovery`` in both modes
+     - recovery at the tree stage +3.70 ns in ``func`` and +1.90 ns in ``shift`` at slow (run
+       record of the reset trees, netlist before the linker rework); sign-off
+       ``slack:recovery`` not yet run on a routed layout
 
 Review of the corrected plan
 ============================
@@ -284,7 +293,8 @@ budgets and the geometry. The review gave four findings.
      - serious
      - No change to the setting, which stays twice the planned size. The die-area ceiling is the
        bound that binds.
-     - sign-off ``size`` and the die-area goal; the own utilization check
+     - sign-off ``size``; the die-area check of the floorplan step, which stops above the
+       ceiling (die 9,514,017 um2)
    * - V2
      - The corrected estimate did not follow from its parts. The flow's synthesis mapped 40% more
        cells than the unit syntheses (135,973 against 97,374), and sharing the shift products
@@ -293,7 +303,8 @@ budgets and the geometry. The review gave four findings.
      - The estimate is stated in unit-synthesis terms with the measured flow ratio. The linker's
        25,000 cells need its products spread over the envelope and a narrower pipeline as well as
        sharing.
-     - per-unit and flow counts in the cell-count record after the linker rework
+     - unit counts in the run record of the linker rework (linker 37,438 cells); the aim of
+       25,000 is missed
    * - V3
      - Five banks cannot face one channel. Three 512x64 banks with halos need 2,433 um of a
        2,359 um core row, so a channel faces at most four.
@@ -301,8 +312,9 @@ budgets and the geometry. The review gave four findings.
      - Rows N1 and N2 face the north channel with four slices. ``u_obj4`` and ``u_link`` stand
        in row N3 beside the linker control, and ``u_obj4`` holds the fields whose update needs
        no other bank's read data.
-     - placed congestion map and global route with no overflow; setup of the bank paths at
-       placement
+     - global route of the placed design: the four-bank channel and ``u_obj4`` in N3 routed worse
+       than the first rows on the reworked netlist (run record of the reworked design's
+       placement)
    * - V4
      - A Metal5 jumper under the ring is tight at the converter edge: 4.0 um between the ring's
        inner edge and the converter's west edge leave 1.24 um for the return via to TopMetal1.
