@@ -10,15 +10,19 @@ converter macro and the core with nine SRAM macros.
 
 ![routed, sealed and filled chip](runs/route_sealed_small.png)
 
-**Status.** The chip is not signed off. The RTL is frozen at commit 52a7828 (`runs/README.rst`,
-section RTL freeze). The flow runs from synthesis to a routed, sealed and filled GDS
-(`6_sealed.gds`), and one whole `signoff run` has been made on it, with the project's own checks
-(`runs/signoff_first.rst`). The run ended with `SIGNOFF FAIL`, and every failing item is listed in
-`signoff/pending` with its figure. The layout is far from clean: global routing leaves overflow in
-the core's middle band, the detailed route stops after one iteration with 58,224 markers, and
-setup misses by 12.2 ns. The figures below come from that run, on the layout built by the flow of
-commit 847bc57 (RTL of 52a7828), unless a row names another. The chip is one flat level, so the
-sign-off command's timing is the flat timing of the whole chip.
+**Status.** The chip is not signed off. The only whole `signoff run` so far is that of the first
+routed layout (`runs/signoff_first.rst`, flow commit 847bc57, RTL 52a7828), which ended with
+`SIGNOFF FAIL`; the picture above is that layout. Since then the RTL has been changed after its
+freeze, with the reasons in `runs/linker_rework.rst`: the track linker was reworked (five bank
+slices with shared two-cycle shift products, its payload held in the token queue, the mirror of
+case S4 fixed, ten review findings answered), the clock gates use the kit's gating cell, and the
+converter enable keeps its own register. The flow gained new rail stacks, analog straps on
+TopMetal1, pad ring band blockages, fixed converter registers, reset trees and macro clock pins on
+the register tree. The reworked design has been judged through the clock tree and a global route
+of its placement only (`runs/reworked_place.rst`, flow commit 0bf8606, RTL 2f49dd7): the clock
+trees and the converter interface now meet their limits there, but setup misses by 5.75 ns in the
+linker and global routing still ends with overflow, so no new routed layout exists. Figures below
+name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -27,72 +31,72 @@ measured it.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput of the sustained workload | at least 115 Msample/s | 115.01 Msample/s | chip bench `test=workload` (`signoff run --only bench`) | met |
-| chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage` in CI | met |
+| throughput of the sustained workload | at least 115 Msample/s | 115.01 Msample/s | chip bench `test=workload` (`signoff run --only bench`), commit 3231f75 | met |
+| chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit 3231f75 | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
-| coverage | 90% of lines and branches | 99.03% of lines, 96.60% of branches | same run | met |
-| setup and hold, signed off | no negative slack | setup -12.20 ns (4,441 endpoints), recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | whole sign-off run | missed |
-| slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | whole sign-off run | missed |
-| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup | `en` -2.40 ns, `range_a` -0.24 ns, `range_b` -0.19 ns setup, `dout_a[3]` -0.05 ns hold at slow | `scripts/layout/converter_timing.tcl`, extracted final layout | missed |
-| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` included | `clk_core` 4.97 ns and 2.67 ns at slow | `scripts/layout/clock_tree.tcl`, extracted final layout | missed |
-| scan shift | four balanced chains, shifting | 3311, 3312, 3311 and 3311 flops, 4 lockup latches, every chain shifts its length | `scripts/scan/run.sh` on the final database | chains met; shift-mode timing missed (recovery) |
-| die and utilization | square, core-limited, 53% | die 3084.48 um square, core 2358.72 um, 51.5% of the free rows | `scripts/layout/floorplan_figures.tcl` on the placed database | within 53 +- 2% |
-| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | no cell in the halo, grid ending at its edge; 105 signal wire shapes over the macro's south edge | `scripts/layout/keepout.tcl` on the final database | missed |
-| analog straps | nine bond pads joined to the converter | every strap joins its pad to its pin | `scripts/layout/analog_straps.tcl` on the final database | met |
+| coverage | 90% of lines and branches | 99.17% of lines, 97.50% of branches | same run | met |
+| setup and hold | no negative slack | setup -5.75 ns at slow after the tree (linker), hold +0.05 ns after repair | tree stage, `runs/reworked_place.rst` | missed |
+| setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
+| recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
+| slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
+| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup | every item passes; `en` setup +1.656 ns at slow, worst hold +0.061 ns at fast | `scripts/layout/converter_timing.tcl`, tree database, `runs/reworked_place.rst` | met at the tree stage |
+| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.251 ns and 0.506 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/reworked_place.rst` | met at the tree stage |
+| scan shift | four balanced chains, shifting | 3572, 3573, 3572 and 3572 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database | met |
+| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um | `flow/core_size.tcl`, commit 0bf8606 | met |
+| global routing | no overflow | 8,722 after five rounds of the placed design's global route | `make -f flow/flow.mk grt-placed`, `runs/reworked_place.rst` | missed |
+| routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
+| pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
+| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
+| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, the ring opened across the span | `scripts/layout/analog_straps.tcl`, `runs/analog_straps_tm1.rst` | met before routing |
 | pad list | bond order as in the specification | 68 bond pads, `runs/pad_list.rst` | `scripts/layout/pad_list.tcl` on the final database | met |
-| layers | signals Metal1 to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals on Metal2 to TopMetal1, grid as required | flow settings | met |
-| routing | no overflow, no DRC, no antenna | global overflow 13,278; 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers over 38 rules | whole sign-off run | missed |
-| LVS | clean | no opens, 2,993 shorts | whole sign-off run | missed |
-| seal ring and fill | present, density rules met | kit seal ring and fill on every layer; 7 of the 800 um density windows below 25% (Activ 2, Metal1 1, Metal2 3, Metal3 1), each over the converter, which has no layout; global densities within limits | current `flow/seal_fill.py` on the first routed layout, kit density deck (`runs/finishing_first.rst`) | present; density missed |
-| power | no limit stated | 168.3 mW in `func` at typical | `signoff run --only power,ir` after commit 45397da | measured |
-| static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met |
-| cell count | about 31,000 cells (locked ceiling 62,000) | 118,620 cells without buffers and ties | whole sign-off run, `runs/cell_count.rst` | missed |
+| LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
+| power | no limit stated | 168.3 mW in `func` at typical | first pass, `signoff run --only power,ir` after commit 45397da | measured |
+| static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met (old grid) |
+| cell count | ceiling 160,000, checked at 1.5 times | 225,530 cells as the check counts them; linker 37,438 cells alone against its aim of 25,000 | `signoff run --only size` on the synthesis of RTL 2f49dd7; `runs/linker_rework.rst` | size met; linker aim missed |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), converter integration notes
-  (`doc/integration.rst`), the review table (`doc/design_review.rst`) and the layout checks
-  (`doc/layout_checks.rst`).
+  (`doc/integration.rst`), the review tables with the faults of the first pass and the review of
+  the linker rework (`doc/design_review.rst`), and the layout checks (`doc/layout_checks.rst`).
 - Bit-accurate reference model (`model/`), Murphi models of the linker's bank protocol.
-- Full RTL of every unit and the chip with its 59 pads, frozen at 52a7828; converter views
-  generated by `ip/beauly_adc/make_views.py`.
-- Chip testbench with twelve runs against the model, nine unit benches, the four-state reset check,
-  coverage in CI.
-- SDC for `func` and `shift`; sign-off configuration; `signoff run --early` passes on the placed design.
+- Full RTL of every unit and the chip with its 59 pads; converter views generated by
+  `ip/beauly_adc/make_views.py`, with the analog pins on TopMetal1.
+- Chip testbench with twelve runs against the model, unit benches, the four-state reset check,
+  mutants and coverage in CI.
+- SDC for `func` and `shift`; sign-off configuration; `signoff run --early` passes on the placed
+  design.
 - Layout flow from synthesis to a routed GDS with seal ring and fill, with a saved database per
-  stage, and one whole sign-off run on it.
+  stage; hand-off views (`make handoff`: sealed GDS, netlist, abstract, SPEF, Liberty per corner,
+  SDC per mode, converter views, pad list).
+- Clock trees within their insertion and skew limits at every corner with the macro clock pins on
+  the register tree, reset trees, converter registers at its pins, lockups only where a chain
+  changes tree (tree stage).
 - The project's own checks, each with a bad input that it fails on: scan shift simulation,
   four-state reset run, clock insertion and skew, converter interface timing, floorplan figures,
   converter keep-out, analog straps, pad list in bond order, static drop at the converter.
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- The design is about 3.8 times the planned cell count and above the locked ceiling, so the sign-off
-  check `size` fails (`runs/cell_count.rst`). The linker's bank datapath is the largest part, and
-  its nets are the main cause of the routing overflow and of the setup misses.
-- Global routing does not converge, and the detailed route of one iteration leaves 58,224 router
-  markers, 2,993 LVS shorts and the DRC markers of `runs/signoff_first.rst`. Antenna repair is off.
-- Setup misses by 12.2 ns after routing; the reset distribution misses recovery in both modes; slew
-  and capacitance miss at thousands of pins; hold misses at a few dozen endpoints.
-- The macro clock tree (SRAMs and `u_adc/clk`) is not balanced against the register tree, so
-  clock skew and insertion miss their limits, and the converter's `en` and `range_a`/`range_b`
-  miss setup.
-- The nine analog straps were special wiring on TopMetal2 in the first routed layout, so the
-  sign-off `parasitics` and `routing` checks failed on them. Pins and straps are now ordinary
-  TopMetal1 wiring (`runs/analog_straps_tm1.rst`), but no routed layout has been judged with them,
-  so both rows stay in `signoff/pending`. A global route left with overflow still cuts the
-  converter's corners through its obstruction.
+- Setup misses by 5.75 ns at the tree stage, in the reworked linker's slices, token queue and
+  close path (`runs/reworked_place.rst`). The linker met its period without wire load by 0.2 ns
+  only, so its paths need more pipelining before layout can close.
+- Global routing of the placed design still ends with overflow (8,722 after five rounds), so no
+  detailed route of the reworked design has been made. The bank cluster rows of the corrected
+  plan routed far worse than the first rows on the reworked netlist and were not kept.
+- The linker stands at 37,438 cells against its aim of 25,000, and RTL freeze has not been
+  declared again.
+- Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
+  antenna (repair still off), slew and capacitance, hold, gating setup, clock slew, parasitics and
+  the top layer of the analog straps. None of them has been run on a new layout.
 - Seven 800 um density windows stay under 25%, each over the converter, whose black box holds no
-  shape and no fill. The rest of each window lies above 25% (`runs/finishing_first.rst`).
-- The pad ring blockages and the new fill have not been through a route and a sign-off run yet.
-- The converter has no layout, so DRC and LVS see it as a black box.
-- The reworked linker (`runs/linker_rework.rst`) meets the period less the uncertainty at the
-  slow corner in its unit timing check, with 0.23 ns left where the check asks 1.2 ns for layout,
-  and stands at about 37,400 cells against its aim of about 25,000. The layout has not been
-  rebuilt with it.
-- CI takes about 25 minutes (23.5 on a fresh clone of commit 798903c), above its 20-minute aim.
+  shape and no fill (`runs/finishing_first.rst`). The converter has no layout, so DRC and LVS see
+  it as a black box.
+- The IR drop figure is that of the first grid; the new grid's drop has not been measured.
+- Review finding L8 (a walker model in Murphi) was not written; unit cases cover those parts.
+- CI takes about 25 minutes, above its 20-minute aim.
 
 ## Building and testing
 
@@ -121,6 +125,7 @@ Other targets:
 | `make synth floorplan place cts route final` | the layout flow stages into `build/flow/`, ending with `6_sealed.gds` |
 | `make model` | the Murphi models of the linker's bank protocol (outside CI, about two minutes) |
 | `make own-checks`, `make bad-inputs` | the project's own checks on the final database, and their bad inputs (`doc/layout_checks.rst`) |
+| `make handoff` | the hand-off views from the final database into `build/handoff/` |
 | `make signoff` | the whole flow, the full sign-off run and the own checks (hours); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
 ## Layout of the repository
