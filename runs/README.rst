@@ -118,6 +118,14 @@ unless the record says otherwise.
      - 4,845 (global route of the placement, five rounds)
      - none
      - 1.92 cells
+   * - `reworked_place <reworked_place.rst>`_
+     - clock tree of the reworked RTL on the first rows; global route of the placed design
+     - -5.40 (tree)
+     - -4,784 (tree)
+     - +0.05 (tree)
+     - 8,722 (global route of the placement, five rounds)
+     - none
+     - 2.09 cells (tree)
 
 2. Other records
 ----------------

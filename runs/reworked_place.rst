@@ -26,10 +26,14 @@ first      SRAM rows of the first floorplan (``u_obj4`` with ``u_rec``          
            in the south), new grid, converter span blocked
 =========  ==================================================================  ==========
 
-The run ``first`` was made before the die-area check was added back to
-``flow/core_size.tcl`` and before the converter-side TopMetal1 stripe pair of
-``flow/pdn.tcl`` was merged. The check only prints and stops above the
-ceiling, and the stripe pair feeds the converter's supply straps.
+The run ``first`` was made in a scratch copy of the flow before the die-area
+check was added back to ``flow/core_size.tcl``. It was then repeated with the
+flow of commit 563416d from its synthesis: the tree stage ended at the same
+-5.40 ns and -4,783.66 ns, and the global route of the placement at the same
+8,722 overflow and 17.53 m of wire. The pictures of that run are
+``reworked_place.png`` (placed layout), ``reworked_place_rudy.png`` (RUDY map
+of wiring demand, ``flow/congestion.py``) and ``reworked_place_units.png``
+(cells by unit, ``flow/unit_map.tcl``).
 
 2. Global route
 ---------------
