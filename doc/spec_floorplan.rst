@@ -97,7 +97,11 @@ the hard blockages. The floorplan hook takes the cell area from the synthesized
 netlist, counts every flop at the area of its scan twin and leaves out the
 buffers that ABC inserted, since the floorplan step removes them. The second
 length is the height of the macro stack, and the third is the width of the
-widest SRAM row with its halos. The floorplan step stops with an error when
+widest SRAM row with its halos. The core side is a whole number of 30.24 um,
+the smallest length that holds whole sites and whole rows. The side from the
+cell area goes to the nearest such step, because rounding it up by as much as
+a step took the measured utilization below 51%, and the stack and the row
+width round up. The floorplan step stops with an error when
 the die would exceed the locked die-area ceiling of 9,520,000 um2, which it
 reads from the locked limits.
 
@@ -308,7 +312,7 @@ grid gives the same shares within 0.1%.
 =========  ==========  ==============================  ==============================
 Layer      Direction   TopMetal1 at 40 um, stacks      TopMetal1 at 80 um, stacks
                        across the 5 um stripe          three cuts wide
-                       (first routed pass)             (current floorplan)
+                       (first routed pass)             (bank cluster rows)
 =========  ==========  ==============================  ==============================
 Metal2     vertical    27.2%                           4.0%
 Metal3     horizontal  3.6%                            1.2%

@@ -109,8 +109,11 @@ proc snap_up { value quantum dbu } {
   return [expr { int(ceil($value * $dbu / double($quantum))) * $quantum }]
 }
 
-set side   [expr { max($side_cells, $side_stack, $row_width) }]
-set core   [snap_up $side $quantum $dbu]
+# The utilization side goes to the nearest step, since rounding it up by as
+# much as 30 um took the measured utilization under its 51% floor; the stack
+# and the rows are hard minimums and round up.
+set core [expr { max(int(round($side_cells * $dbu / double($quantum))) * $quantum, \
+                     [snap_up $side_stack $quantum $dbu], [snap_up $row_width $quantum $dbu]) }]
 set margin [snap_up [expr { $::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(CORE_PAD_CLEARANCE) }] $quantum $dbu]
 set die    [expr { $core + 2 * $margin }]
 

@@ -57,9 +57,9 @@ set grid_layers        {Metal1 Metal5 TopMetal1 TopMetal2}
 set macro_rows {
   N1 R0 {u_obj0 u_obj1}
   N2 MX {u_obj2 u_obj3}
-  N3 R0 {u_link u_obj4}
+  S2 R0 {u_obj4 u_rec}
   S1 MX {u_seg0 u_seg1}
-  S2 MX {u_rec}
+  middle R0 {u_link}
 }
 
 # Edge of each port, by name
@@ -141,7 +141,7 @@ foreach leaf [array names placed] {
   }
 }
 
-# Edge rows against their edges, N3 clear of the gap, u_rec on the east
+# Edge rows against their edges, u_rec on the east
 foreach {leaf edge} {u_obj0 north u_obj1 north u_seg0 south u_seg1 south u_rec east} {
   if { ![info exists placed($leaf)] } {
     continue
@@ -151,20 +151,6 @@ foreach {leaf edge} {u_obj0 north u_obj1 north u_seg0 south u_seg1 south u_rec e
                                east [expr { [$core xMax] - $x1 }]] $edge]
   if { $distance > $row_height } {
     fail macro "$leaf stands [expr { $distance / double($dbu) }] um from the $edge edge of the core"
-  }
-}
-if { [info exists placed(u_obj2)] && [info exists placed(u_obj3)] } {
-  set gap [list [lindex [box_of $placed(u_obj2)] 2] [lindex [box_of $placed(u_obj3)] 0]]
-  foreach leaf {u_link u_obj4} {
-    if { [info exists placed($leaf)] } {
-      lassign [box_of $placed($leaf)] x0 y0 x1 y1
-      if { $x0 < [lindex $gap 1] && [lindex $gap 0] < $x1 } {
-        fail macro "$leaf stands under the gap between u_obj2 and u_obj3"
-      }
-      if { $y1 > [lindex [box_of $placed(u_obj2)] 1] } {
-        fail macro "$leaf does not stand below row N2"
-      }
-    }
   }
 }
 
