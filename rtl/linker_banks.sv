@@ -150,7 +150,7 @@ module linker_banks #(
         access_enable  <= access_enable_next;
         access_write   <= write_next;
         access_address <= access_address_next;
-        slot_copy[b]   <= stage_slot[1];
+        slot_copy[b]   <= stage_slot[0];
         merge_copy[b]  <= stage_kind[1] == KIND_MERGE;
       end
     end
@@ -212,10 +212,15 @@ module linker_banks #(
   end
 
   // --------------------------------------------------------------------------
-  // Segment fields from the payload slot, at age 2
+  // Segment fields from the payload slot, registered at each slice for age 2
   // --------------------------------------------------------------------------
   // Payload, low bits first: x0 21, y0 21, m0 22, mx 34, my 34, mxx 44, myy 44,
   // mxy 45, peak 12, count 10, sat, ovf, join
+  //
+  // The slot is read at age 1 with each slice's own copy of the select. It
+  // holds the same value at age 2, because a claimed slot is not written
+  // before its release at age 2, and a merge, which claims none, takes no
+  // segment field.
   logic [PAYLOAD-1:0] payload [5];
 
   for (genvar b = 0; b < 5; b++) begin : g_payload
@@ -237,20 +242,39 @@ module linker_banks #(
   logic               segment_join;
   logic signed [33:0] segment_my_cross;
 
-  assign segment_x0       = payload[0][20:0];
-  assign segment_mxx      = payload[0][175:132];
-  assign segment_y0       = payload[1][41:21];
-  assign segment_myy      = payload[1][219:176];
-  assign segment_my       = payload[2][131:98];
-  assign segment_count    = payload[2][286:277];
-  assign segment_mxy      = payload[3][264:220];
-  assign segment_peak     = payload[3][276:265];
-  assign segment_sat      = payload[3][287];
-  assign segment_ovf      = payload[3][288];
-  assign segment_join     = payload[3][289];
-  assign segment_my_cross = payload[3][131:98];
-  assign segment_m0       = payload[4][63:42];
-  assign segment_mx       = payload[4][97:64];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_x0       <= '0;
+      segment_mxx      <= '0;
+      segment_y0       <= '0;
+      segment_myy      <= '0;
+      segment_my       <= '0;
+      segment_count    <= '0;
+      segment_mxy      <= '0;
+      segment_peak     <= '0;
+      segment_sat      <= 1'b0;
+      segment_ovf      <= 1'b0;
+      segment_join     <= 1'b0;
+      segment_my_cross <= '0;
+      segment_m0       <= '0;
+      segment_mx       <= '0;
+    end else begin
+      segment_x0       <= payload[0][20:0];
+      segment_mxx      <= payload[0][175:132];
+      segment_y0       <= payload[1][41:21];
+      segment_myy      <= payload[1][219:176];
+      segment_my       <= payload[2][131:98];
+      segment_count    <= payload[2][286:277];
+      segment_mxy      <= payload[3][264:220];
+      segment_peak     <= payload[3][276:265];
+      segment_sat      <= payload[3][287];
+      segment_ovf      <= payload[3][288];
+      segment_join     <= payload[3][289];
+      segment_my_cross <= payload[3][131:98];
+      segment_m0       <= payload[4][63:42];
+      segment_mx       <= payload[4][97:64];
+    end
+  end
 
   // Source operands: a merge's from the banks of the absorbed object, else the segment's
   logic [25:0]        source_m0;
