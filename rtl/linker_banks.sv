@@ -291,10 +291,8 @@ module linker_banks #(
   // Slices
   // --------------------------------------------------------------------------
   logic               request_valid;
-  logic signed [15:0] offset_x;
-  logic signed [15:0] offset_y;
-  logic               clamped_x;
-  logic               clamped_y;
+  logic signed [21:0] difference_x;
+  logic signed [21:0] difference_y;
   logic signed [42:0] shifted_x;
   logic signed [42:0] m0_offset_y;
   logic [63:0]        write_word  [5];
@@ -314,8 +312,7 @@ module linker_banks #(
     .segment_second    (segment_mxx),
     .source_m0         (source_m0),
     .source_first      (source_mx),
-    .offset            (offset_x),
-    .offset_clamped    (clamped_x),
+    .difference        (difference_x),
     .term              (shifted_x),
     .write_word        (write_word[0]),
     .result_word       (result_word[0]),
@@ -333,8 +330,7 @@ module linker_banks #(
     .segment_second    (segment_myy),
     .source_m0         (source_m0),
     .source_first      (source_my),
-    .offset            (offset_y),
-    .offset_clamped    (clamped_y),
+    .difference        (difference_y),
     .term              (m0_offset_y),
     .write_word        (write_word[1]),
     .result_word       (result_word[1]),
@@ -370,10 +366,8 @@ module linker_banks #(
     .segment_ovf     (segment_ovf),
     .segment_join    (segment_join),
     .source_my       (source_my_cross),
-    .offset_x        (offset_x),
-    .clamped_x       (clamped_x),
-    .offset_y        (offset_y),
-    .clamped_y       (clamped_y),
+    .difference_x    (difference_x),
+    .difference_y    (difference_y),
     .shifted_x       (shifted_x),
     .hit_others      (hit[0] || hit[1] || hit[2] || hit[4]),
     .write_word      (write_word[3]),

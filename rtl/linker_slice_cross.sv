@@ -16,10 +16,8 @@ module linker_slice_cross (
   input  logic               segment_ovf,
   input  logic               segment_join,
   input  logic signed [37:0] source_my,
-  input  logic signed [15:0] offset_x,
-  input  logic               clamped_x,
-  input  logic signed [15:0] offset_y,
-  input  logic               clamped_y,
+  input  logic signed [21:0] difference_x,
+  input  logic signed [21:0] difference_y,
   input  logic signed [42:0] shifted_x,
   input  logic               hit_others,
 
@@ -83,11 +81,31 @@ module linker_slice_cross (
   always_comb begin
     fields_2[11:0] = (fold_2 && read_peak > source_peak) ? read_peak : source_peak;
     fields_2[12]   = (merge_2 ? read_word[57] : segment_sat) || (fold_2 && read_word[57]);
-    fields_2[13]   = (merge_2 ? read_word[58] : segment_ovf) || (fold_2 && read_word[58])
-                  || clamped_x || clamped_y;
+    fields_2[13]   = (merge_2 ? read_word[58] : segment_ovf) || (fold_2 && read_word[58]);
     fields_2[14]   = fold_2 && read_word[59];
     fields_2[15]   = (merge_2 ? read_word[60] : segment_join) || (fold_2 && read_word[60]);
   end
+
+  // Offsets clamped at age 3 from the differences of slices 0 and 1, a cycle
+  // after their subtraction
+  function automatic logic [16:0] clamp(logic signed [21:0] difference);
+    if (difference > 22'sd32767) begin
+      return {1'b1, 16'sh7fff};
+    end else if (difference < -22'sd32768) begin
+      return {1'b1, 16'sh8000};
+    end
+    return {1'b0, difference[15:0]};
+  endfunction
+
+  logic signed [21:0] dx_difference;
+  logic signed [21:0] dy_difference;
+  logic               clamped_x;
+  logic               clamped_y;
+  logic signed [15:0] dx_held;
+  logic signed [15:0] dy_held;
+
+  assign {clamped_x, dx_held} = clamp(dx_difference);
+  assign {clamped_y, dy_held} = clamp(dy_difference);
 
   logic [15:0] fields [3:8];
 
@@ -98,7 +116,8 @@ module linker_slice_cross (
       end
     end else begin
       fields[3] <= fields_2;
-      for (int age = 4; age <= 8; age++) begin
+      fields[4] <= {fields[3][15:14], fields[3][13] || clamped_x || clamped_y, fields[3][12:0]};
+      for (int age = 5; age <= 8; age++) begin
         fields[age] <= fields[age-1];
       end
     end
@@ -108,8 +127,6 @@ module linker_slice_cross (
   // Ages 3 and 4: base + dx my, high byte first; age 5: resolved
   // --------------------------------------------------------------------------
   logic signed [37:0] my_held;
-  logic signed [15:0] dx_held;
-  logic signed [15:0] dy_held;
   logic signed [44:0] source_held;
   logic signed [44:0] read_held;
   logic signed [15:0] dy_middle;
@@ -136,8 +153,8 @@ module linker_slice_cross (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       my_held   <= '0;
-      dx_held   <= '0;
-      dy_held   <= '0;
+      dx_difference <= '0;
+      dy_difference <= '0;
       source_held <= '0;
       read_held   <= '0;
       dy_middle <= '0;
@@ -147,8 +164,8 @@ module linker_slice_cross (
     end else begin
       if (stage_valid[2]) begin
         my_held   <= source_my;
-        dx_held   <= offset_x;
-        dy_held   <= offset_y;
+        dx_difference <= difference_x;
+        dy_difference <= difference_y;
         source_held <= merge_2 ? read_mxy : segment_mxy;
         read_held   <= fold_2 ? read_mxy : 45'sd0;
       end

@@ -17,8 +17,7 @@ module linker_slice_square #(
   input  logic [25:0]        source_m0,
   input  logic signed [37:0] source_first,
 
-  output logic signed [15:0] offset,
-  output logic               offset_clamped,
+  output logic signed [21:0] difference,
   output logic signed [42:0] term,
   output logic [63:0]        write_word,
   output logic [63:0]        result_word,
@@ -66,7 +65,7 @@ module linker_slice_square #(
   end
 
   // --------------------------------------------------------------------------
-  // Age 2: anchor, offset and operands
+  // Age 2: anchor, offset difference and operands
   // --------------------------------------------------------------------------
   logic               alloc_2;
   logic               merge_2;
@@ -76,7 +75,6 @@ module linker_slice_square #(
   logic [19:0]        last_anchor;
   logic [19:0]        anchor_2;
   logic signed [20:0] reference_2;
-  logic signed [21:0] difference_2;
 
   assign alloc_2     = stage_kind[2] == KIND_ALLOC;
   assign merge_2     = stage_kind[2] == KIND_MERGE;
@@ -97,19 +95,7 @@ module linker_slice_square #(
   end
 
   assign reference_2  = merge_2 ? $signed({read_anchor, 1'b0}) : segment_reference;
-  assign difference_2 = 22'(reference_2) - $signed({anchor_2[19], anchor_2, 1'b0});
-
-  always_comb begin
-    offset_clamped = 1'b1;
-    if (difference_2 > 22'sd32767) begin
-      offset = 16'sh7fff;
-    end else if (difference_2 < -22'sd32768) begin
-      offset = -16'sh8000;
-    end else begin
-      offset         = difference_2[15:0];
-      offset_clamped = 1'b0;
-    end
-  end
+  assign difference   = 22'(reference_2) - $signed({anchor_2[19], anchor_2, 1'b0});
 
   // --------------------------------------------------------------------------
   // Carried values: the base (source with the read value folded in) and the anchor
@@ -154,9 +140,21 @@ module linker_slice_square #(
   // Ages 3 and 4: m0 times the offset, high byte first
   // --------------------------------------------------------------------------
   // The operands are held for both cycles, since operations come at most every
-  // other cycle
+  // other cycle. The difference is clamped to the offset only here, which
+  // takes the clamp out of the subtraction's cycle.
   logic [25:0]        m0_held;
+  logic signed [21:0] difference_held;
   logic signed [15:0] offset_held;
+
+  always_comb begin
+    if (difference_held > 22'sd32767) begin
+      offset_held = 16'sh7fff;
+    end else if (difference_held < -22'sd32768) begin
+      offset_held = -16'sh8000;
+    end else begin
+      offset_held = difference_held[15:0];
+    end
+  end
   logic signed [37:0] first_held;
   logic [43:0]        m0_offset_sum;
   logic [43:0]        m0_offset_carry;
@@ -202,8 +200,8 @@ module linker_slice_square #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m0_held       <= '0;
-      offset_held   <= '0;
+      m0_held         <= '0;
+      difference_held <= '0;
       first_held    <= '0;
       twice_held    <= '0;
       term_held     <= '0;
@@ -212,8 +210,8 @@ module linker_slice_square #(
       first_middle  <= '0;
     end else begin
       if (stage_valid[2]) begin
-        m0_held     <= source_m0;
-        offset_held <= offset;
+        m0_held         <= source_m0;
+        difference_held <= difference;
         first_held  <= source_first;
       end
       offset_middle <= offset_held;
