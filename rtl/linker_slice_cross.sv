@@ -208,7 +208,17 @@ module linker_slice_cross (
   // --------------------------------------------------------------------------
   // Age 8: the exact sum and the small fields
   // --------------------------------------------------------------------------
+  // The exact sum is split at bit 30 as a carry select. The high part is
+  // added both ways at age 8 and chosen by the low part's carry at age 9, so
+  // neither cycle holds a 59-bit carry chain.
   logic signed [58:0] exact_9;
+  logic [30:0]        low_9;
+  logic [28:0]        high_9;
+  logic [28:0]        high_carry_9;
+  logic [29:0]        high_carry_8;
+
+  assign high_carry_8 = {total_sum[58:30], 1'b1} + {total_carry[58:30], 1'b1};
+  assign exact_9      = {low_9[30] ? high_carry_9 : high_9, low_9[29:0]};
   logic               forward_8;
   logic [11:0]        peak_8;
   logic [3:0]         flags_8;
@@ -232,11 +242,15 @@ module linker_slice_cross (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      exact_9 <= '0;
+      low_9        <= '0;
+      high_9       <= '0;
+      high_carry_9 <= '0;
       peak_9  <= '0;
       flags_9 <= '0;
     end else begin
-      exact_9 <= total_sum + total_carry;
+      low_9        <= {1'b0, total_sum[29:0]} + {1'b0, total_carry[29:0]};
+      high_9       <= total_sum[58:30] + total_carry[58:30];
+      high_carry_9 <= high_carry_8[29:1];
       peak_9  <= peak_8;
       flags_9 <= flags_8;
     end
