@@ -19,6 +19,7 @@
     "rtl/linker_slice_cross.sv",
     "rtl/linker_slice_zero.sv",
     "rtl/linker_digit_mac.sv",
+    "rtl/linker_split_sum.sv",
     "rtl/linker_banks.sv",
     "rtl/linker.sv",
     "rtl/finisher_reciprocal.sv",

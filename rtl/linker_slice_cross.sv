@@ -159,7 +159,6 @@ module linker_slice_cross (
       read_held   <= '0;
       dy_middle <= '0;
       dy_second <= '0;
-      cross_6     <= '0;
       cross_low_7 <= '0;
     end else begin
       if (stage_valid[2]) begin
@@ -173,10 +172,18 @@ module linker_slice_cross (
       if (stage_valid[5]) begin
         dy_second <= dy_middle;
       end
-      cross_6     <= cross_sum + cross_carry;
       cross_low_7 <= cross_6[7:0];
     end
   end
+
+  linker_split_sum #(.WIDTH(56)) u_cross (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (cross_sum),
+    .b      (cross_carry),
+    .total  (cross_6)
+  );
 
   // --------------------------------------------------------------------------
   // Ages 6 and 7: dy times mx + m0 dx, high byte first, with the rest added
@@ -208,17 +215,7 @@ module linker_slice_cross (
   // --------------------------------------------------------------------------
   // Age 8: the exact sum and the small fields
   // --------------------------------------------------------------------------
-  // The exact sum is split at bit 30 as a carry select. The high part is
-  // added both ways at age 8 and chosen by the low part's carry at age 9, so
-  // neither cycle holds a 59-bit carry chain.
   logic signed [58:0] exact_9;
-  logic [30:0]        low_9;
-  logic [28:0]        high_9;
-  logic [28:0]        high_carry_9;
-  logic [29:0]        high_carry_8;
-
-  assign high_carry_8 = {total_sum[58:30], 1'b1} + {total_carry[58:30], 1'b1};
-  assign exact_9      = {low_9[30] ? high_carry_9 : high_9, low_9[29:0]};
   logic               forward_8;
   logic [11:0]        peak_8;
   logic [3:0]         flags_8;
@@ -226,6 +223,15 @@ module linker_slice_cross (
   logic [3:0]         flags_9;
 
   assign forward_8     = stage_forward[8];
+
+  linker_split_sum #(.WIDTH(59), .LOW(30)) u_exact (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (total_sum),
+    .b      (total_carry),
+    .total  (exact_9)
+  );
 
   always_comb begin
     peak_8     = fields[8][11:0];
@@ -242,15 +248,9 @@ module linker_slice_cross (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_9        <= '0;
-      high_9       <= '0;
-      high_carry_9 <= '0;
       peak_9  <= '0;
       flags_9 <= '0;
     end else begin
-      low_9        <= {1'b0, total_sum[29:0]} + {1'b0, total_carry[29:0]};
-      high_9       <= total_sum[58:30] + total_carry[58:30];
-      high_carry_9 <= high_carry_8[29:1];
       peak_9  <= peak_8;
       flags_9 <= flags_8;
     end

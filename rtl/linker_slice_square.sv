@@ -102,15 +102,25 @@ module linker_slice_square #(
   // --------------------------------------------------------------------------
   logic [43:0] source_3;
   logic [43:0] read_3;
-  logic [44:0] base_carry   [4:6];
+  logic [44:0] base_4;
+  logic [44:0] base_carry   [5:6];
   logic [7:0]  base_low_7;
   logic [19:0] anchor_carry [3:9];
+
+  linker_split_sum #(.WIDTH(45)) u_base (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      ({1'b0, source_3}),
+    .b      ({1'b0, read_3}),
+    .total  (base_4)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_3 <= '0;
       read_3   <= '0;
-      for (int age = 4; age <= 6; age++) begin
+      for (int age = 5; age <= 6; age++) begin
         base_carry[age] <= '0;
       end
       base_low_7 <= '0;
@@ -121,11 +131,9 @@ module linker_slice_square #(
     end else begin
       source_3        <= merge_2 ? read_second : segment_second;
       read_3          <= fold_2 ? read_second : 44'd0;
-      base_carry[4]   <= {1'b0, source_3} + {1'b0, read_3};
       anchor_carry[3] <= anchor_2;
-      for (int age = 5; age <= 6; age++) begin
-        base_carry[age] <= base_carry[age-1];
-      end
+      base_carry[5]   <= base_4;
+      base_carry[6]   <= base_carry[5];
       base_low_7 <= base_carry[6][7:0];
       for (int age = 4; age <= 9; age++) begin
         anchor_carry[age] <= anchor_carry[age-1];
@@ -198,13 +206,29 @@ module linker_slice_square #(
                          | (m0_offset_sum & m0_offset_carry)) << 1;
   assign term           = term_held;
 
+  linker_split_sum #(.WIDTH(43)) u_twice (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (stage_valid[5]),
+    .a      (twice_sum_5[42:0]),
+    .b      (twice_carry_5[42:0]),
+    .total  (twice_held)
+  );
+
+  linker_split_sum #(.WIDTH(43)) u_term (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (stage_valid[5]),
+    .a      (term_sum_5[42:0]),
+    .b      (term_carry_5[42:0]),
+    .total  (term_held)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m0_held         <= '0;
       difference_held <= '0;
       first_held    <= '0;
-      twice_held    <= '0;
-      term_held     <= '0;
       offset_middle <= '0;
       offset_second <= '0;
       first_middle  <= '0;
@@ -217,8 +241,6 @@ module linker_slice_square #(
       offset_middle <= offset_held;
       first_middle  <= first_held;
       if (stage_valid[5]) begin
-        twice_held    <= 43'(twice_sum_5 + twice_carry_5);
-        term_held     <= 43'(term_sum_5 + term_carry_5);
         offset_second <= offset_middle;
       end
     end
@@ -256,29 +278,16 @@ module linker_slice_square #(
   // --------------------------------------------------------------------------
   // Age 8: the exact sum, age 9: saturation
   // --------------------------------------------------------------------------
-  // The exact sum is split at bit 30 as a carry select. The high part is
-  // added both ways at age 8 and chosen by the low part's carry at age 9, so
-  // neither cycle holds a 59-bit carry chain.
   logic signed [58:0] exact_9;
-  logic [30:0]        low_9;
-  logic [28:0]        high_9;
-  logic [28:0]        high_carry_9;
-  logic [29:0]        high_carry_8;
 
-  assign high_carry_8 = {total_sum[58:30], 1'b1} + {total_carry[58:30], 1'b1};
-  assign exact_9      = {low_9[30] ? high_carry_9 : high_9, low_9[29:0]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_9        <= '0;
-      high_9       <= '0;
-      high_carry_9 <= '0;
-    end else begin
-      low_9        <= {1'b0, total_sum[29:0]} + {1'b0, total_carry[29:0]};
-      high_9       <= total_sum[58:30] + total_carry[58:30];
-      high_carry_9 <= high_carry_8[29:1];
-    end
-  end
+  linker_split_sum #(.WIDTH(59), .LOW(30)) u_exact (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (total_sum),
+    .b      (total_carry),
+    .total  (exact_9)
+  );
 
   // The bank takes the saturated word at age 9 straight from this logic, and
   // the result register keeps it for an operation that forwards

@@ -92,7 +92,6 @@ module linker_slice_zero (
         old_mx[age] <= '0;
       end
       term_7        <= '0;
-      mx_8          <= '0;
     end else begin
       base_m0[3] <= {1'b0, source_m0} + {1'b0, fold_2 ? read_m0 : 26'd0};
       for (int age = 4; age <= 8; age++) begin
@@ -103,30 +102,43 @@ module linker_slice_zero (
         old_mx[age] <= old_mx[age-1];
       end
       term_7        <= source_term;
-      mx_8          <= 44'(term_7) + 44'(old_mx[7]);
     end
   end
+
+  linker_split_sum #(.WIDTH(44)) u_mx (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (44'(term_7)),
+    .b      (44'(old_mx[7])),
+    .total  (mx_8)
+  );
 
   // --------------------------------------------------------------------------
   // Age 8: the forwarded old value, age 9: saturation
   // --------------------------------------------------------------------------
   logic [27:0]        total_m0;
-  logic signed [44:0] total_mx;
   logic [27:0]        exact_m0_9;
   logic signed [44:0] exact_mx_9;
   logic               over_m0;
   logic               over_mx;
 
   assign total_m0 = {1'b0, base_m0[8]} + {2'd0, stage_forward[8] ? result_word[25:0] : 26'd0};
-  assign total_mx = 45'($signed(mx_8)) + 45'(stage_forward[8] ? $signed(result_word[63:26]) : 38'sd0);
+
+  linker_split_sum #(.WIDTH(45)) u_exact_mx (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (45'($signed(mx_8))),
+    .b      (45'(stage_forward[8] ? $signed(result_word[63:26]) : 38'sd0)),
+    .total  (exact_mx_9)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       exact_m0_9 <= '0;
-      exact_mx_9 <= '0;
     end else begin
       exact_m0_9 <= total_m0;
-      exact_mx_9 <= total_mx;
     end
   end
 

@@ -11,7 +11,7 @@ case $unit in
   coord)      files="rtl/coord.sv rtl/sync2.sv";     parameters="" ;;
   cordic_rot) files="rtl/cordic_rot.sv";             parameters="-G CORDIC_ITERATIONS=${CORDIC_ITERATIONS:-16} -G SIDEBAND_WIDTH=40" ;;
   segbuild)   files="rtl/segbuild.sv";               parameters="" ;;
-  linker)     files="rtl/linker.sv rtl/linker_banks.sv rtl/linker_queue.sv rtl/linker_slice_square.sv rtl/linker_slice_first.sv rtl/linker_slice_cross.sv rtl/linker_slice_zero.sv rtl/linker_digit_mac.sv rtl/sram_sp_512x64.sv rtl/sram_sp_512x16.sv"
+  linker)     files="rtl/linker.sv rtl/linker_banks.sv rtl/linker_queue.sv rtl/linker_slice_square.sv rtl/linker_slice_first.sv rtl/linker_slice_cross.sv rtl/linker_slice_zero.sv rtl/linker_digit_mac.sv rtl/linker_split_sum.sv rtl/sram_sp_512x64.sv rtl/sram_sp_512x16.sv"
               parameters=""
               macros="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist" ;;
   finisher)   files="rtl/finisher_reciprocal.sv rtl/finisher_multiplier.sv rtl/finisher_shape.sv rtl/finisher.sv"

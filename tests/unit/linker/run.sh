@@ -17,7 +17,7 @@ verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
   "$ROOT/tests/unit/linker/linker_tb.sv" \
   "$ROOT/rtl/linker.sv" "$ROOT/rtl/linker_banks.sv" "$ROOT/rtl/linker_queue.sv" \
   "$ROOT/rtl/linker_slice_square.sv" "$ROOT/rtl/linker_slice_first.sv" "$ROOT/rtl/linker_slice_cross.sv" \
-  "$ROOT/rtl/linker_slice_zero.sv" "$ROOT/rtl/linker_digit_mac.sv" \
+  "$ROOT/rtl/linker_slice_zero.sv" "$ROOT/rtl/linker_digit_mac.sv" "$ROOT/rtl/linker_split_sum.sv" \
   "$ROOT/rtl/sram_sp_512x64.sv" "$ROOT/rtl/sram_sp_512x16.sv" \
   "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$BUILD/build.log" 2>&1 \
