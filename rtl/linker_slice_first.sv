@@ -69,7 +69,6 @@ module linker_slice_first (
   logic [9:0]         read_count;
   logic [7:0]         read_revs;
   logic [2:0]         read_tag;
-  logic signed [38:0] base_my_2;
   logic [10:0]        base_count_2;
   logic [8:0]         base_revs_2;
 
@@ -80,7 +79,6 @@ module linker_slice_first (
   assign read_revs  = read_word[55:48];
   assign read_tag   = read_word[58:56];
 
-  assign base_my_2    = 39'(merge_2 ? read_my : 38'(segment_my)) + 39'(fold_2 ? read_my : 38'sd0);
   assign base_count_2 = {1'b0, merge_2 ? read_count : segment_count} + {1'b0, fold_2 ? read_count : 10'd0};
 
   // An allocation counts its first revolution, an update that forwards counts
@@ -97,7 +95,11 @@ module linker_slice_first (
     end
   end
 
-  logic signed [38:0] base_my   [3:8];
+  // The my base is added at age 3 from registered operands, since it is not
+  // needed before age 8
+  logic signed [37:0] source_my_3;
+  logic signed [37:0] read_my_3;
+  logic signed [38:0] base_my   [4:8];
   logic [10:0]        base_count [3:8];
   logic [8:0]         base_revs  [3:8];
   logic signed [42:0] m0_offset_7;
@@ -105,8 +107,12 @@ module linker_slice_first (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      source_my_3 <= '0;
+      read_my_3   <= '0;
+      for (int age = 4; age <= 8; age++) begin
+        base_my[age] <= '0;
+      end
       for (int age = 3; age <= 8; age++) begin
-        base_my[age]    <= '0;
         base_count[age] <= '0;
         base_revs[age]  <= '0;
       end
@@ -117,11 +123,15 @@ module linker_slice_first (
         m0_offset_7 <= m0_offset;
       end
       m0_offset_8   <= m0_offset_7;
-      base_my[3]    <= base_my_2;
+      source_my_3   <= merge_2 ? read_my : 38'(segment_my);
+      read_my_3     <= fold_2 ? read_my : 38'sd0;
+      base_my[4]    <= 39'(source_my_3) + 39'(read_my_3);
       base_count[3] <= base_count_2;
       base_revs[3]  <= base_revs_2;
+      for (int age = 5; age <= 8; age++) begin
+        base_my[age] <= base_my[age-1];
+      end
       for (int age = 4; age <= 8; age++) begin
-        base_my[age]    <= base_my[age-1];
         base_count[age] <= base_count[age-1];
         base_revs[age]  <= base_revs[age-1];
       end
