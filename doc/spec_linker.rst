@@ -444,11 +444,11 @@ Signal                                      Width  From                   To    
 ==========================================  =====  =====================  ==========  ===
 operation, one copy per slice               15     controller             each slice  0
 revolution tag, with the operation          3      controller             2           0
-dx and its clamp                            17     slice 0                0, 3        3
-dy and its clamp                            17     slice 1                1, 3        3
-source m0 and mx                            64     queue slot, or bank 4  0, 1        3
-source my                                   38     queue slot, or bank 2  1, 2, 3     3
-segment fields of the slice                 each   queue slot             own slice   3
+difference of x from the anchor, unclamped  22     slice 0                0, 3        3
+difference of y from the anchor, unclamped  22     slice 1                1, 3        3
+source m0 and mx                            64     slice 4                0, 1        3
+source my                                   38     slice 2                1, 2, 3     3
+segment fields of the slice                 each   queue slot             own slice   2
 mx + m0·dx of the source                    43     slice 0                3           6, 7
 mx + m0·dx of the source                    43     slice 0                4           6
 m0·dy of the source                         42     slice 1                2           6
@@ -457,15 +457,22 @@ saturation hits                             1      slices 0, 1, 2, 4      3     
 
 The operation holds its kind, the forwarding select, the enables, the address
 and the payload slot. The age is that at which the receiving slice uses the
-signal. A segment's fields reach the slices from its queue slot, so the
-pipeline carries no segment payload before age 3. The source operands, the
-revolution tag, m0·dy, mx + m0·dx into slice 4 and the hit bits pass between
-registers with at most a multiplexer or an OR on the way. Two transfers have logic on their path and
-are timed as such: the offsets, which leave slices 0 and 1 after the anchor
-multiplexer, a 22-bit subtraction and the clamp of age 2, and mx + m0·dx,
-which leaves slice 0 from a register and enters the array of slice 3 at ages
-6 and 7. The unit timing check measures both, with and without a
-wire-load model (section 4.7.1).
+signal. Each slice reads its segment fields from the queue slot at age 1, with
+its own registered copy of the slot select, and registers them for age 2. A
+slot is claimed from the request until its release at age 2, so it cannot be
+written in between, and a merge, which claims no slot, takes no segment field.
+No slot select therefore drives the loads of more than one slice, and the
+pipeline carries no segment payload. A merge takes its source m0 and mx from
+the read register of bank 4 and its source my from that of bank 2, and the
+other operations take the segment's. The source operands, the revolution tag,
+m0·dy, mx + m0·dx into slice 4 and the hit bits pass between registers with at
+most a multiplexer or an OR on the way. Two transfers have logic on their path
+and are timed as such: the differences, which leave slices 0 and 1 after the
+anchor multiplexer and a 22-bit subtraction of age 2 and are clamped in each
+receiving slice at age 3, and mx + m0·dx, which leaves slice 0 through the
+carry select of its sum and enters the array of slice 3 at ages 6 and 7. The
+unit timing check measures both, with and without a wire-load model (section
+4.7.1).
 
 Stages
 ~~~~~~
@@ -487,31 +494,42 @@ of the shifted partial sum and carry, which are zero. In the first cycle the
 sum's row holds instead the constant that takes off the excess of the
 inverted sign bits of both cycles, so an array has seven rows. The result stays in carry-save form
 (a sum and a carry word) until a value is needed in binary, and the operands
-are held for both cycles. The stages by age in cycles after the read are given
-below.
+are held for both cycles. The wide sums of slices 0, 1, 3 and 4 are added in
+two halves in one cycle, the high half once with each carry in, and the next cycle selects
+the high half by the carry of the low half (a carry select across the
+register). The stages by age in cycles after the read are given below.
 
 =====  ============================================================================
 Age    Work
 =====  ============================================================================
 0      bank access, a read of the operation or the write of age 9
-1      SRAM access
-2      read register; in slices 0 and 1 the anchor of *T*, the reference *P*
-       and the offset, clamped; in every slice the source fields and the old
-       value read, and the operands taken into held registers
-3      high byte of the first products: m0·dx in slice 0, m0·dy in slice 1,
-       my·dx in slice 3 with the source mxy as early value; in slices 0 and
-       1 the source and the old value read are added into the base
-4      low byte of the first products, with the old value read in slice 3
-5      first products resolved: 2·mx + m0·dx and mx + m0·dx in slice 0,
-       2·my + m0·dy and m0·dy in slice 1, the sum of slice 3
-6      high byte of the second products, dx·(2·mx + m0·dx) in slice 0,
-       dy·(2·my + m0·dy) in slice 1 and dy·(mx + m0·dx) in slice 3, each
-       with the base or the first sum of its slice as early value
+1      SRAM access; each slice reads its segment fields from the payload slot
+2      read register and segment fields; in slices 0 and 1 the anchor of *T*,
+       the reference *P* and the difference *P* - anchor, unclamped; in every
+       slice the source fields and the old value read, and the operands
+       taken into held registers
+3      differences clamped to dx and dy in slices 0, 1 and 3, the clamp
+       taken into the ``ovf`` flag of slice 3; high byte of the first
+       products: m0·dx in slice 0, m0·dy in slice 1, my·dx in slice 3 with
+       the source mxy as early value; in slices 0 and 1 the source and the
+       old value read added in halves into the base, in slice 2 into the
+       base of my
+4      low byte of the first products, with the old value read in slice 3;
+       the base of slices 0 and 1 selected
+5      first products added in halves: 2·mx + m0·dx and mx + m0·dx in slice
+       0, 2·my + m0·dy and m0·dy in slice 1, the sum of slice 3
+6      first products selected; high byte of the second products,
+       dx·(2·mx + m0·dx) in slice 0, dy·(2·my + m0·dy) in slice 1 and
+       dy·(mx + m0·dx) in slice 3, each with the base or the first sum of
+       its slice as early value
 7      low byte of the second products, with the forwarded old value; in
-       slice 4 mx + m0·dx of slice 0 added to the old mx read
-8      exact sums resolved; in slices 2 and 4 the forwarded old value added
-9      saturation into the banks' write data and the result registers, small
-       fields, and the ``ovf`` bit from the saturation of every slice
+       slice 4 mx + m0·dx of slice 0 added in halves to the old mx read
+8      exact sums added in halves in slices 0, 1 and 3; in slice 2 the
+       forwarded old value added; in slice 4 the sum of age 7 selected and
+       the forwarded old value added in halves
+9      exact sums selected; saturation into the banks' write data and the
+       result registers, small fields, and the ``ovf`` bit from the
+       saturation of every slice
 =====  ============================================================================
 
 A close read goes from the read register to the output at age 2 and takes no
@@ -543,8 +561,9 @@ with those of the result register at age 8. An allocation's old value is zero.
 Every moment is formed as the exact sum of the old value, the source moment and
 the products and saturated once, which is the rule of section 4.5.3.
 
-Each slice sets a hit bit at age 9 when one of its fields saturates, and the
-clamp of an offset travels with the operation to slice 3. The ``ovf`` bit of
+Each slice sets a hit bit at age 9 when one of its fields saturates, and slice
+3 clamps the differences of slices 0 and 1 itself and keeps the clamp with its
+flags. The ``ovf`` bit of
 bank 3, as written and as kept in the result register, is the OR of the
 operation's own ``ovf`` and the hits of every slice.
 
@@ -769,26 +788,33 @@ from slice 0, narrower rows and two rows less in the others, and the
 tolerance applied to the two candidates of the walker's flags rather than to
 every entry. The arrays
 of 3:2 counters and the adders of the slices make up most of the cells.
+At commit 6b96d6f the same synthesis gives 39,849 cells and 8,327 flops, 2,411
+cells and 691 flops more than at commit 3231f75. The segment fields registered
+at the slices take 324 of the flops and the carry selects about 300.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
 adder map, slow corner, 8.695 ns less 0.261 ns, 5% derate) reports the worst
-slacks below at commit 3231f75. Every path meets the period less the uncertainty. The script
-still reports a failure, because it asks for 1.2 ns more as an allowance for
-layout.
+slacks below at commit 6b96d6f, with the segment fields registered at the
+slices, the clamp at age 3 and the carry selects of section 4.6.2. Every path
+keeps the 1.2 ns that the script asks for as an allowance for layout, and the
+script reports a pass. The unit netlist has 41,108 cells (buffers and ties
+excluded) and 8,327 flops.
 
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    0.225       payload slot select of slice 2 into its base of
-                                    age 3
-input to register       1.888       ``cfg_tolerance`` to a window entry's resolution
+register to register    1.272       sweeper's first flag into the free-ID logic
+input to register       2.427       ``cfg_tolerance`` to a window entry's resolution
                                     flag
-register to output      6.974       output register to ``cls_obj``
+register to output      6.789       output register to ``cls_obj``
 ======================  ==========  ===================================================
 
 ABC maps every path for area up to its target of 7.2 ns, which the timing check
-sees as about 8.2 ns, so the slack of the slices' longest paths is close to
-zero whatever their depth. The worst path of the controller, the walker and
+sees as about 8.2 ns, so a path keeps the allowance only when its logic,
+mapped for area, stays well under the target. Every carry chain of the slices
+is therefore cut to about 30 bits by the carry selects, and slice 2's base of
+my is added a cycle later. The controller's paths have no such margin by
+construction and move with any change of the netlist. The worst path of the controller, the walker and
 the queue, into a window entry's resolution flag, keeps 0.89 ns, and no path
 starts at a queue pointer. At commit f10f42a, with the library's wire-load
 model ``10k`` the worst slack was -6.9 ns, and with ``200k``, which the

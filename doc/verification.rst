@@ -374,6 +374,12 @@ a bit of a last-entry index in the search for the newest last entry, bit 177 of 
 payload and the sweeper's read ahead of the loader, all three from the earlier list. The other
 two are the finisher's saturation of ``u`` and the halted output port, listed below.
 
+The same run on commit 6b96d6f, after the bank slices were given margin for layout (segment
+fields registered at the slices, clamps at age 3, carry selects), caught 26 of 30 mutants over
+all modules (4 more proved equivalent) and 18 of 20 in control logic (1 more proved
+equivalent). Its draw holds one new survivor, slice 1's old value read (``read_3``) without
+reset, listed below. The other five are those of the run on commit 3231f75.
+
 The mutants that still survive are listed below with the reason.
 
 ===========================================  ==================================================
@@ -382,6 +388,9 @@ Mutant                                       Reason
 window ``aged`` flag without reset           A window slot always takes its flag from the push
                                              or the index swap before it is read, so the reset
                                              value is never used.
+old value read of a bank slice               The register loads in every cycle, and only the
+(``read_3``) without reset                   base of the operation that loaded it at age 2
+                                             reads it, so the reset value is never used.
 saturation value of the normalized           The difference of the central moments never
 difference ``u`` in the finisher             exceeds their sum, so ``u`` stays within 32768
                                              of 0 and never saturates.
@@ -413,15 +422,16 @@ signoff/beauly_chip.toml --only coverage -j 4``. Its figures are given below bes
 earlier run, on the RTL before the linker was reduced. The RTL changed between the two runs, so
 the totals differ.
 
-============  ========================  ========================  ========================  ========================
-Measure       Before                    After                     Linker rework             Linker follow-up
-============  ========================  ========================  ========================  ========================
-lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)     99.2 % (2518 of 2539)
-branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)       97.5 % (937 of 961)
-============  ========================  ========================  ========================  ========================
+============  ========================  ========================  ========================  ========================  ========================
+Measure       Before                    After                     Linker rework             Linker follow-up          Slice margin
+============  ========================  ========================  ========================  ========================  ========================
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)     99.2 % (2518 of 2539)     99.0 % (2542 of 2567)
+branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)       97.5 % (937 of 961)       97.3 % (943 of 969)
+============  ========================  ========================  ========================  ========================  ========================
 
-The third and fourth columns are the runs on commits f10f42a and 3231f75 named in the mutant
-section.
+The third to fifth columns are the runs on commits f10f42a, 3231f75 and 6b96d6f named in the
+mutant section. In the fifth, two branches of the offset clamp of slices 0 and 1 are missed,
+listed below.
 
 The cases added for coverage follow the specification: the saturated radius and the carry of
 the pitch into the upper base, a revolution of 480 samples (largest increment), objects at the
@@ -452,6 +462,12 @@ saturation of ``m0``, ``mx``, ``my``,        They need more than 2\ :sup:`26` of
 ``mxx`` and ``revs`` at the add, and a       one object, 256 revolutions, or offsets and sums
 signed field below its range                 near their limits. The linker unit bench covers
 (``linker_banks``)                           them (saturate).
+offset clamp of slices 0 and 1, two arms      The clamp now reads a register that only a
+(``linker_slice_square``)                    datapath operation loads. Before commit 658996e
+                                             it also ran in cycles without an operation, on
+                                             unrelated words, which reached these arms. No
+                                             chip run reaches them with an operation. The
+                                             linker unit bench clamps offsets (saturate).
 ``default`` arms of case statements          No state or kind reaches them.
 ===========================================  ==================================================
 

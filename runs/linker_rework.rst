@@ -331,3 +331,155 @@ segment table outputs                           through the table   straight int
   tightest SRAM pin of the linker. The segment tables' enables keep 2.20 ns.
 - The array comparison harness of section 6.3 is not in the repository, and
   the step of commit eb07aee alone was checked by the linker bench only.
+
+7. Layout margin of the bank slices
+-----------------------------------
+
+7.1 Cause
+~~~~~~~~~
+
+The tree of the reworked design on the kept floorplan (record *Placement,
+tree and global route of the reworked design*, section 3) missed setup by
+-5.75 ns at slow with placement parasitics, almost all in the linker. Its
+worst path ran from the payload slot select ``u_banks.slot_copy[6]`` through
+six ``sg13g2_buf_1`` fan-out buffers (3.1 ns), the source multiplexer and the
+offset subtraction and clamp of slice 1 (about 6 ns) into
+``u_slice1.offset_held``. The unit timing check of commit 3231f75 left 72
+register endpoints under its 1.2 ns layout allowance, in the groups below
+(worst path of each endpoint, no wire load).
+
+======================================================  =========  ==========
+Group                                                   Endpoints  Worst (ns)
+======================================================  =========  ==========
+payload slot select into the offsets (slices 0 and 3)   18         1.110
+payload slot select into slice 2's base of my           8          0.225
+exact sums of slices 0, 1 and 3, 59 bits, age 8         23         0.312
+first products of age 5, bases, sum of slice 3          15         0.843
+slices 2 and 4, forwarded old value and mx sum          5          0.969
+controller (queue level, sweeper)                       3          0.894
+======================================================  =========  ==========
+
+Every group but the controller's is one long carry chain between two
+registers. ABC maps such a chain for area up to its 7.2 ns target, so a
+59-bit sum comes out as 36 levels of ``a221oi`` and ``o21ai`` cells (7.6 ns),
+and the placed design adds its wires on top.
+
+7.2 Changes
+~~~~~~~~~~~
+
+No change moves the read, the write or the forwarding of an operation, so the
+write stays at age 9, an odd distance after the read, and the hazard and
+forwarding rules are unchanged. Each step below kept the linker unit bench
+bit exact: all 68 runs print the same lines as at commit 3231f75 (records,
+operations, cycles, forwards, holds, merges, anchors, retires), and the bench
+compares the banks with the model after every write. ``make unit bench
+rtl-lint`` passed on each commit. Slack and cells are those of
+``scripts/timing/unit_sta.sh linker`` (no wire load, buffers and ties not
+counted).
+
+=======  ==============================================  ==========  =========  ======  =====
+Commit   Change                                          Worst reg.  Endpoints  Cells   Flops
+                                                         slack (ns)  < 1.2 ns
+=======  ==============================================  ==========  =========  ======  =====
+3231f75  before                                          0.225       72         38,230  7,636
+25d8e4d  segment fields read from the slot at age 1,      0.390       not        38,652  7,960
+         with each slice's own slot select, and                      counted
+         registered at the slice
+658996e  difference registered at age 2, clamped at       -0.055      74         38,698  7,984
+         age 3 in slices 0, 1 and 3
+5ec807e  exact sums of slices 0, 1 and 3 split at bit     0.247       44         39,456  8,074
+         30, high half added with either carry at age
+         8 and selected at age 9
+3fdfd5f  the same carry select (``linker_split_sum``)     0.691       9          41,171  8,290
+         for the bases, the first products, the sum
+         of slice 3 and the two sums of slice 4
+6b96d6f  slice 2's base of my added at age 3 from         1.272       0          41,108  8,327
+         registered operands
+=======  ==============================================  ==========  =========  ======  =====
+
+The slot register is safe because a slot is claimed from its request until
+its release at age 2, so the queue cannot write it between the read at age 1
+and the use at age 2, and a merge, which claims no slot, takes no segment
+field. After the second step every offset path had left the list. The worst
+figure fell because ABC mapped the exact sums slower in that netlist, the
+variation noted in section 6.3. The carry selects cut every chain of the
+slices to 30 bits or less and add a 2:1 multiplexer at the start of the next
+cycle. Slice 2's base of my is only read at age 8, so it can be added a cycle
+later with no selection at all.
+
+The unit timing check now passes::
+
+    SUMMARY linker, slack in ns, margin 1.2, wire load none
+      register    1.272  sweep_first_reg/Q -> _67991_/D
+      input       2.427  cfg_tolerance[1] -> passed[3]_reg/D
+      output      6.789  hold_valid_reg/Q -> cls_obj[197]
+    TIMING PASS
+    cells 41108 (buffers and ties excluded), flops 8327
+
+7.3 Before and after
+~~~~~~~~~~~~~~~~~~~~
+
+The figures before (commit 3231f75) and after (commit 6b96d6f) are given
+below. The cells of ``synth -flatten`` and ``abc`` are counted as in section
+6.3, which gives the same 37,438 for commit 3231f75.
+
+==============================================  ==================  ==================
+Figure                                          3231f75             6b96d6f
+==============================================  ==================  ==================
+cells, ``synth -flatten`` and ``abc``           37,438              39,849
+flops                                           7,636               8,327
+cells, unit timing script (Kogge-Stone map)     38,230              41,108
+unit timing, worst register path, slow          0.225 ns            1.272 ns
+register endpoints under 1.2 ns                 72                  0
+unit timing check                               TIMING FAIL         TIMING PASS
+longest carry chain in a slice                  59 bits             30 bits
+loads of one slot select                        five slices         one slice
+a segment every 4 cycles, rate cases            no drop             no drop
+==============================================  ==================  ==================
+
+7.4 Runs
+~~~~~~~~
+
+At commit 6b96d6f ``make unit`` passes every unit bench (the linker's 68
+runs with unchanged lines), ``make bench`` passes the 12 chip runs with
+``FIGURE msamples_per_s 115.008``, and ``make rtl-lint`` is clean. The run
+``signoff run signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage
+-j 4 --out build/signoff/bench`` on that commit gave the lines below.
+
+    PASS  bench        17 of 17 items passed, 22 s
+    PASS  coverage     3 of 3 items passed, 23 s
+    PASS  mutants      2 of 2 items passed, 402 s
+    figures: bench_msamples_per_s=115.01 bench_cycles=33838
+    SIGNOFF PARTIAL beauly_chip (not signed off): 4 passed; not applicable: lock; ...
+
+Lines are covered at 99.03% (2,542 of 2,567) and branches at 97.32% (943 of
+969). Two arms of the offset clamp of slices 0 and 1 are no longer covered:
+the clamp now reads a register that only a datapath operation loads, and
+before it also ran on unrelated words in cycles without an operation, which
+reached them (the coverage run on commit 3231f75 misses no point in the
+slices). Mutants are caught at 26 of 30 (4 more proved equivalent) and 18 of
+20 in control logic (1 more proved equivalent). The draw changed with the
+RTL and holds one new survivor, slice 1's ``read_3`` without reset, whose
+reset value no operation reads. The verification plan lists both.
+
+7.5 What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No synthesis, placement or tree of the flow was run on the new RTL, so the
+  placed slack of -5.75 ns is not remeasured. The unit check gives every
+  register path of the linker 1.27 ns or more without wire load, which is
+  not a layout figure.
+- The close path (``hold_obj``), the queue's ``entry_control``, the window
+  entries and ``absorbed`` are among the worst placed endpoints but keep the
+  allowance in the unit check, and they were not changed. The close output
+  registers still take their enable from ``cls_ready`` across all 640 bits.
+- The coordinate unit's ``phase_carry`` and the finisher's ``scale_value``
+  were not pipelined.
+- The nearest paths to the allowance are the sweeper's first flag into the
+  free-ID logic (1.272 ns), slice 2's exact sum of my, a three-operand add
+  at age 8 that was not split (1.373 ns), and the SRAM outputs into the read
+  registers (1.490 ns). ABC's mapping moves such figures with any change of
+  the netlist, as the second step showed for the slices.
+- The losses above the envelope (a segment every three cycles) and the
+  Murphi pipeline model were not run again. The schedule of every operation
+  is unchanged, and every unit case gives the same cycle counts.

@@ -29,7 +29,7 @@ measured it.
 |---|---|---|---|---|
 | throughput of the sustained workload | at least 115 Msample/s | 115.01 Msample/s | chip bench `test=workload` (`signoff run --only bench`) | met |
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage` in CI | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 96.60% of branches | same run | met |
 | setup and hold, signed off | no negative slack | setup -12.20 ns (4,441 endpoints), recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | whole sign-off run | missed |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | whole sign-off run | missed |
@@ -88,10 +88,10 @@ Open (each is also in `runs/` or `signoff/pending`):
   shape and no fill. The rest of each window lies above 25% (`runs/finishing_first.rst`).
 - The pad ring blockages and the new fill have not been through a route and a sign-off run yet.
 - The converter has no layout, so DRC and LVS see it as a black box.
-- The reworked linker (`runs/linker_rework.rst`) meets the period less the uncertainty at the
-  slow corner in its unit timing check, with 0.23 ns left where the check asks 1.2 ns for layout,
-  and stands at about 37,400 cells against its aim of about 25,000. The layout has not been
-  rebuilt with it.
+- The reworked linker (`runs/linker_rework.rst`) keeps the 1.2 ns layout allowance of its unit
+  timing check on every register path at the slow corner (1.27 ns worst), and stands at about
+  39,800 cells against its aim of about 25,000. The layout has not been rebuilt with it, and the
+  tree of the RTL before the slices were pipelined missed setup by 5.75 ns.
 - CI takes about 25 minutes (23.5 on a fresh clone of commit 798903c), above its 20-minute aim.
 
 ## Building and testing
