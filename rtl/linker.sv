@@ -793,15 +793,12 @@ module linker (
   // record is taken in.
   logic         hold_valid;
   logic [8:0]   hold_id;
-  logic [319:0] hold_obj;
   logic         spare_valid;
   logic [8:0]   spare_id;
-  logic [319:0] spare_obj;
   logic         close_accept;
 
   assign cls_valid    = hold_valid || close_valid;
   assign cls_id       = hold_valid ? hold_id : close_id;
-  assign cls_obj      = hold_valid ? hold_obj : close_data;
   assign close_accept = close_valid && (!spare_valid || cls_ready);
   assign close_head   = close_queue[close_read_pointer + {1'b0, close_accept}];
   assign close_issue  = !control_issue && (close_level > {2'd0, close_accept})
@@ -1481,10 +1478,8 @@ module linker (
       close_inflight      <= '0;
       hold_valid          <= 1'b0;
       hold_id             <= '0;
-      hold_obj            <= '0;
       spare_valid         <= 1'b0;
       spare_id            <= '0;
-      spare_obj           <= '0;
       drop_queue_count    <= '0;
       drop_nofree_count   <= '0;
       drop_table_count    <= '0;
@@ -1662,18 +1657,51 @@ module linker (
       if (cls_ready && hold_valid) begin
         hold_valid  <= spare_valid || close_accept;
         hold_id     <= spare_valid ? spare_id : close_id;
-        hold_obj    <= spare_valid ? spare_obj : close_data;
         spare_valid <= spare_valid && close_accept;
         spare_id    <= close_id;
-        spare_obj   <= close_data;
       end else if (close_accept && !cls_ready && !hold_valid) begin
         hold_valid <= 1'b1;
         hold_id    <= close_id;
-        hold_obj   <= close_data;
       end else if (close_accept && !cls_ready) begin
         spare_valid <= 1'b1;
         spare_id    <= close_id;
-        spare_obj   <= close_data;
+      end
+    end
+  end
+
+  // Output records in five groups of 64 bits. Each group keeps its own copies
+  // of the two valid flags, loaded exactly as the flags above, so that no
+  // single flag drives the selects and enables of all 640 record bits.
+  for (genvar g = 0; g < 5; g++) begin : g_output
+    logic        hold_copy;
+    logic        spare_copy;
+    logic        accept_copy;
+    logic [63:0] hold_part;
+    logic [63:0] spare_part;
+    logic [63:0] close_part;
+
+    assign close_part          = close_data[64*g +: 64];
+    assign accept_copy         = close_valid && (!spare_copy || cls_ready);
+    assign cls_obj[64*g +: 64] = hold_copy ? hold_part : close_part;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_copy  <= 1'b0;
+        spare_copy <= 1'b0;
+        hold_part  <= '0;
+        spare_part <= '0;
+      end else if (cls_ready && hold_copy) begin
+        hold_copy  <= spare_copy || accept_copy;
+        hold_part  <= spare_copy ? spare_part : close_part;
+        spare_copy <= spare_copy && accept_copy;
+        spare_part <= close_part;
+      end else if (accept_copy && !cls_ready && !hold_copy) begin
+        hold_copy <= 1'b1;
+        hold_part <= close_part;
+      end else if (accept_copy && !cls_ready) begin
+        spare_copy <= 1'b1;
+        spare_part <= close_part;
       end
     end
   end
