@@ -260,7 +260,10 @@ module linker (
     end
   end
 
-  // Look-ahead register
+  // Look-ahead register. The read index steps in the cycle after its read,
+  // which keeps the loader's decision out of the increment. Nothing reads the
+  // index in that cycle, because no read can follow while fill_busy is set.
+  logic        index_step;
   logic [56:0] previous_word;
   assign previous_word = current_select ? table_word[0] : table_word[1];
 
@@ -274,12 +277,16 @@ module linker (
       peek_id      <= '0;
       peek_index   <= '0;
       read_index   <= '0;
+      index_step   <= 1'b0;
     end else begin
       fill_busy    <= fill_read;
       fill_capture <= fill_busy;
+      index_step   <= fill_read && !swap_now;
       if (fill_read) begin
-        read_index <= read_index + 10'd1;
         peek_index <= read_index[8:0];
+      end
+      if (index_step) begin
+        read_index <= read_index + 10'd1;
       end
       if (fill_capture) begin
         peek_valid <= 1'b1;
