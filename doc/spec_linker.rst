@@ -216,7 +216,7 @@ empty with no read in flight. The stages of a read are given below.
 Cycle  Work
 =====  ======================================================================
 0      read requested at the table's pins
-1      SRAM access
+1      SRAM access; the read index steps to the next entry
 2      read register at the pins of each table
 3      look-ahead register, from the read register of the previous table; the
        loader may take the entry
@@ -381,7 +381,10 @@ take at once is held in one of two output registers, and ``cls_valid``,
 at a time, and the next one may be requested in the cycle in which a record
 arrives. A record that arrives while both output registers are full is
 discarded and read again later. The ID leaves the close queue only when its record is taken into
-the output, so its bank word cannot have been reused. With a finisher that
+the output, so its bank word cannot have been reused. The output registers are
+built in five groups of 64 bits, one per bank, and each group holds its own
+copies of the two valid flags, loaded exactly as the flags themselves, which
+select its part of ``cls_obj``. With a finisher that
 takes every record at once, the close path delivers one record every three
 cycles. A close that finds the close queue full waits
 while the token queue has room. Once the token queue is full as well, the
@@ -749,7 +752,7 @@ six closes, and sustained closes are bound by the finisher's rate.
 Registers, cells and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register groups of the linker at commit 3231f75 are given below, counted
+The register groups of the linker at commit cec5a8c are given below, counted
 by instance name in the netlist of the unit timing check.
 
 =====================================================  ==========
@@ -757,10 +760,11 @@ Group                                                  Flop bits
 =====================================================  ==========
 token queue, four angle entries and four payload       1,381
 slots of 290 bits
-bank slices: held operands, carry-save partial sums,   3,887
+bank slices: held operands, carry-save partial sums,   4,254
 carried values, exact sums, result registers
-bank read registers, requests and operation pipeline   493
-close output, two records                              644
+bank read registers, requests, operation pipeline      817
+and segment fields
+close output, two records and the flag copies          654
 window, wrap entries, segment table read registers,    1,231
 look-ahead, loader, free IDs, counters and control
 =====================================================  ==========
@@ -788,25 +792,25 @@ from slice 0, narrower rows and two rows less in the others, and the
 tolerance applied to the two candidates of the walker's flags rather than to
 every entry. The arrays
 of 3:2 counters and the adders of the slices make up most of the cells.
-At commit 6b96d6f the same synthesis gives 39,849 cells and 8,327 flops, 2,411
-cells and 691 flops more than at commit 3231f75. The segment fields registered
+At commit cec5a8c the same synthesis gives 39,936 cells and 8,337 flops, 2,498
+cells and 701 flops more than at commit 3231f75. The segment fields registered
 at the slices take 324 of the flops and the carry selects about 300.
 
 The unit timing check (``scripts/timing/unit_sta.sh linker``, Kogge-Stone
 adder map, slow corner, 8.695 ns less 0.261 ns, 5% derate) reports the worst
-slacks below at commit 6b96d6f, with the segment fields registered at the
+slacks below at commit cec5a8c, with the segment fields registered at the
 slices, the clamp at age 3 and the carry selects of section 4.6.2. Every path
 keeps the 1.2 ns that the script asks for as an allowance for layout, and the
-script reports a pass. The unit netlist has 41,108 cells (buffers and ties
-excluded) and 8,327 flops.
+script reports a pass. The unit netlist has 41,392 cells (buffers and ties
+excluded) and 8,337 flops.
 
 ======================  ==========  ===================================================
 Group                   Slack (ns)  Worst path
 ======================  ==========  ===================================================
-register to register    1.272       sweeper's first flag into the free-ID logic
-input to register       2.427       ``cfg_tolerance`` to a window entry's resolution
+register to register    1.419       sweeper's first flag into the free-ID cache
+input to register       2.224       ``cfg_tolerance`` to a window entry's overlap
                                     flag
-register to output      6.789       output register to ``cls_obj``
+register to output      6.806       copy of the hold flag to ``cls_obj``
 ======================  ==========  ===================================================
 
 ABC maps every path for area up to its target of 7.2 ns, which the timing check

@@ -374,8 +374,8 @@ a bit of a last-entry index in the search for the newest last entry, bit 177 of 
 payload and the sweeper's read ahead of the loader, all three from the earlier list. The other
 two are the finisher's saturation of ``u`` and the halted output port, listed below.
 
-The same run on commit 6b96d6f, after the bank slices were given margin for layout (segment
-fields registered at the slices, clamps at age 3, carry selects), caught 26 of 30 mutants over
+The same run on commit cec5a8c, after the linker was given margin for layout (segment fields
+registered at the slices, clamps at age 3, carry selects, grouped close output registers), caught 26 of 30 mutants over
 all modules (4 more proved equivalent) and 18 of 20 in control logic (1 more proved
 equivalent). Its draw holds one new survivor, slice 1's old value read (``read_3``) without
 reset, listed below. The other five are those of the run on commit 3231f75.
@@ -425,11 +425,11 @@ the totals differ.
 ============  ========================  ========================  ========================  ========================  ========================
 Measure       Before                    After                     Linker rework             Linker follow-up          Slice margin
 ============  ========================  ========================  ========================  ========================  ========================
-lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)     99.2 % (2518 of 2539)     99.0 % (2542 of 2567)
-branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)       97.5 % (937 of 961)       97.3 % (943 of 969)
+lines         99.0 % (2224 of 2246)     99.1 % (2299 of 2320)     99.1 % (2502 of 2525)     99.2 % (2518 of 2539)     99.0 % (2556 of 2581)
+branches      96.9 % (801 of 827)       96.6 % (828 of 857)       97.5 % (943 of 967)       97.5 % (937 of 961)       97.3 % (950 of 976)
 ============  ========================  ========================  ========================  ========================  ========================
 
-The third to fifth columns are the runs on commits f10f42a, 3231f75 and 6b96d6f named in the
+The third to fifth columns are the runs on commits f10f42a, 3231f75 and cec5a8c named in the
 mutant section. In the fifth, two branches of the offset clamp of slices 0 and 1 are missed,
 listed below.
 

@@ -395,6 +395,11 @@ Commit   Change                                          Worst reg.  Endpoints  
          of slice 3 and the two sums of slice 4
 6b96d6f  slice 2's base of my added at age 3 from         1.272       0          41,108  8,327
          registered operands
+5aabfd9  close output registers in five groups of 64      0.998       2          41,219  8,337
+         bits, each with its own copies of the hold
+         and spare flags
+cec5a8c  segment table read index stepped in the cycle    1.419       0          41,392  8,337
+         after its read
 =======  ==============================================  ==========  =========  ======  =====
 
 The slot register is safe because a slot is claimed from its request until
@@ -407,53 +412,67 @@ slices to 30 bits or less and add a 2:1 multiplexer at the start of the next
 cycle. Slice 2's base of my is only read at age 8, so it can be added a cycle
 later with no selection at all.
 
+The close path's ``hold_obj`` made up 235 of the worst 3,000 placed
+endpoints. On ``4_cts.odb`` its worst path (-2.27 ns) runs from ``hold_valid``
+through two chains of ``sg13g2_buf_1`` fan-out buffers (about 6 ns) into the
+select of a record bit. The output registers are now five groups, one per
+bank, and each group loads its own copies of the two flags with the same
+rules, so a flag drives the selects and enables of 128 bits. The flags stay
+equal to their copies, since both start at zero and take the same inputs.
+That netlist mapped the read index of the segment tables slower (0.998 ns,
+from the sweeper's first flag through the loader's take into the index's
+increment). The index now steps in the cycle after its read, from a
+registered flag, which is exact because no read can follow while
+``fill_busy`` is set, and a swap in the read's cycle cancels the step.
+
 The unit timing check now passes::
 
     SUMMARY linker, slack in ns, margin 1.2, wire load none
-      register    1.272  sweep_first_reg/Q -> _67991_/D
-      input       2.427  cfg_tolerance[1] -> passed[3]_reg/D
-      output      6.789  hold_valid_reg/Q -> cls_obj[197]
+      register    1.419  sweep_first_reg/Q -> cache[27]_reg/D
+      input       2.224  cfg_tolerance[1] -> overlaps[2]_reg/D
+      output      6.806  g_output[0].hold_copy_reg/Q -> cls_obj[47]
     TIMING PASS
-    cells 41108 (buffers and ties excluded), flops 8327
+    cells 41392 (buffers and ties excluded), flops 8337
 
 7.3 Before and after
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures before (commit 3231f75) and after (commit 6b96d6f) are given
+The figures before (commit 3231f75) and after (commit cec5a8c) are given
 below. The cells of ``synth -flatten`` and ``abc`` are counted as in section
 6.3, which gives the same 37,438 for commit 3231f75.
 
 ==============================================  ==================  ==================
-Figure                                          3231f75             6b96d6f
+Figure                                          3231f75             cec5a8c
 ==============================================  ==================  ==================
-cells, ``synth -flatten`` and ``abc``           37,438              39,849
-flops                                           7,636               8,327
-cells, unit timing script (Kogge-Stone map)     38,230              41,108
-unit timing, worst register path, slow          0.225 ns            1.272 ns
+cells, ``synth -flatten`` and ``abc``           37,438              39,936
+flops                                           7,636               8,337
+cells, unit timing script (Kogge-Stone map)     38,230              41,392
+unit timing, worst register path, slow          0.225 ns            1.419 ns
 register endpoints under 1.2 ns                 72                  0
 unit timing check                               TIMING FAIL         TIMING PASS
 longest carry chain in a slice                  59 bits             30 bits
 loads of one slot select                        five slices         one slice
+record bits under one close output flag         640                 128
 a segment every 4 cycles, rate cases            no drop             no drop
 ==============================================  ==================  ==================
 
 7.4 Runs
 ~~~~~~~~
 
-At commit 6b96d6f ``make unit`` passes every unit bench (the linker's 68
+At commit cec5a8c ``make unit`` passes every unit bench (the linker's 68
 runs with unchanged lines), ``make bench`` passes the 12 chip runs with
 ``FIGURE msamples_per_s 115.008``, and ``make rtl-lint`` is clean. The run
 ``signoff run signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage
 -j 4 --out build/signoff/bench`` on that commit gave the lines below.
 
-    PASS  bench        17 of 17 items passed, 22 s
+    PASS  bench        17 of 17 items passed, 16 s
     PASS  coverage     3 of 3 items passed, 23 s
-    PASS  mutants      2 of 2 items passed, 402 s
+    PASS  mutants      2 of 2 items passed, 397 s
     figures: bench_msamples_per_s=115.01 bench_cycles=33838
     SIGNOFF PARTIAL beauly_chip (not signed off): 4 passed; not applicable: lock; ...
 
-Lines are covered at 99.03% (2,542 of 2,567) and branches at 97.32% (943 of
-969). Two arms of the offset clamp of slices 0 and 1 are no longer covered:
+Lines are covered at 99.03% (2,556 of 2,581) and branches at 97.34% (950 of
+976). Two arms of the offset clamp of slices 0 and 1 are no longer covered:
 the clamp now reads a register that only a datapath operation loads, and
 before it also ran on unrelated words in cycles without an operation, which
 reached them (the coverage run on commit 3231f75 misses no point in the
@@ -469,17 +488,17 @@ reset value no operation reads. The verification plan lists both.
   placed slack of -5.75 ns is not remeasured. The unit check gives every
   register path of the linker 1.27 ns or more without wire load, which is
   not a layout figure.
-- The close path (``hold_obj``), the queue's ``entry_control``, the window
-  entries and ``absorbed`` are among the worst placed endpoints but keep the
-  allowance in the unit check, and they were not changed. The close output
-  registers still take their enable from ``cls_ready`` across all 640 bits.
+- The queue's ``entry_control``, the window entries and ``absorbed`` are
+  among the worst placed endpoints but keep the allowance in the unit check,
+  and they were not changed. The close output groups still take their
+  enables from ``cls_ready``, which reaches all five groups.
 - The coordinate unit's ``phase_carry`` and the finisher's ``scale_value``
   were not pipelined.
 - The nearest paths to the allowance are the sweeper's first flag into the
-  free-ID logic (1.272 ns), slice 2's exact sum of my, a three-operand add
-  at age 8 that was not split (1.373 ns), and the SRAM outputs into the read
-  registers (1.490 ns). ABC's mapping moves such figures with any change of
-  the netlist, as the second step showed for the slices.
+  free-ID cache (1.419 ns) and the window count into the seam drop counter
+  (1.437 ns), both in the controller. ABC's mapping moves such figures by
+  0.2 to 0.4 ns with any change of the netlist, as the second and fifth steps
+  showed, so the controller's margin is not secured by its structure.
 - The losses above the envelope (a segment every three cycles) and the
   Murphi pipeline model were not run again. The schedule of every operation
   is unchanged, and every unit case gives the same cycle counts.

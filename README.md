@@ -89,8 +89,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The pad ring blockages and the new fill have not been through a route and a sign-off run yet.
 - The converter has no layout, so DRC and LVS see it as a black box.
 - The reworked linker (`runs/linker_rework.rst`) keeps the 1.2 ns layout allowance of its unit
-  timing check on every register path at the slow corner (1.27 ns worst), and stands at about
-  39,800 cells against its aim of about 25,000. The layout has not been rebuilt with it, and the
+  timing check on every register path at the slow corner (1.42 ns worst), and stands at about
+  39,900 cells against its aim of about 25,000. The layout has not been rebuilt with it, and the
   tree of the RTL before the slices were pipelined missed setup by 5.75 ns.
 - CI takes about 25 minutes (23.5 on a fresh clone of commit 798903c), above its 20-minute aim.
 
