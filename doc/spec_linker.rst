@@ -815,9 +815,9 @@ register to output      6.806       copy of the hold flag to ``cls_obj``
 
 ABC maps every path for area up to its target of 7.2 ns, which the timing check
 sees as about 8.2 ns, so a path keeps the allowance only when its logic,
-mapped for area, stays well under the target. Every carry chain of the slices
-is therefore cut to about 30 bits by the carry selects, and slice 2's base of
-my is added a cycle later. The controller's paths have no such margin by
+mapped for area, stays well under the target. The long carry chains of slices
+0, 1, 3 and 4 are therefore cut to about 30 bits by the carry selects, and
+slice 2's base of my is added a cycle later. The controller's paths have no such margin by
 construction and move with any change of the netlist. The worst path of the controller, the walker and
 the queue, into a window entry's resolution flag, keeps 0.89 ns, and no path
 starts at a queue pointer. At commit f10f42a, with the library's wire-load

@@ -407,9 +407,9 @@ its release at age 2, so the queue cannot write it between the read at age 1
 and the use at age 2, and a merge, which claims no slot, takes no segment
 field. After the second step every offset path had left the list. The worst
 figure fell because ABC mapped the exact sums slower in that netlist, the
-variation noted in section 6.3. The carry selects cut every chain of the
-slices to 30 bits or less and add a 2:1 multiplexer at the start of the next
-cycle. Slice 2's base of my is only read at age 8, so it can be added a cycle
+variation noted in section 6.3. The carry selects cut the long chains of
+slices 0, 1, 3 and 4 to 30 bits or less and add a 2:1 multiplexer at the
+start of the next cycle. Slice 2's base of my is only read at age 8, so it can be added a cycle
 later with no selection at all.
 
 The close path's ``hold_obj`` made up 235 of the worst 3,000 placed
@@ -450,7 +450,7 @@ cells, unit timing script (Kogge-Stone map)     38,230              41,392
 unit timing, worst register path, slow          0.225 ns            1.419 ns
 register endpoints under 1.2 ns                 72                  0
 unit timing check                               TIMING FAIL         TIMING PASS
-longest carry chain in a slice                  59 bits             30 bits
+longest two-operand carry chain in a slice      59 bits             30 bits
 loads of one slot select                        five slices         one slice
 record bits under one close output flag         640                 128
 a segment every 4 cycles, rate cases            no drop             no drop
