@@ -17,8 +17,7 @@ module linker_slice_square #(
   input  logic [25:0]        source_m0,
   input  logic signed [37:0] source_first,
 
-  output logic signed [15:0] offset,
-  output logic               offset_clamped,
+  output logic signed [21:0] difference,
   output logic signed [42:0] term,
   output logic [63:0]        write_word,
   output logic [63:0]        result_word,
@@ -66,7 +65,7 @@ module linker_slice_square #(
   end
 
   // --------------------------------------------------------------------------
-  // Age 2: anchor, offset and operands
+  // Age 2: anchor, offset difference and operands
   // --------------------------------------------------------------------------
   logic               alloc_2;
   logic               merge_2;
@@ -76,7 +75,6 @@ module linker_slice_square #(
   logic [19:0]        last_anchor;
   logic [19:0]        anchor_2;
   logic signed [20:0] reference_2;
-  logic signed [21:0] difference_2;
 
   assign alloc_2     = stage_kind[2] == KIND_ALLOC;
   assign merge_2     = stage_kind[2] == KIND_MERGE;
@@ -97,34 +95,32 @@ module linker_slice_square #(
   end
 
   assign reference_2  = merge_2 ? $signed({read_anchor, 1'b0}) : segment_reference;
-  assign difference_2 = 22'(reference_2) - $signed({anchor_2[19], anchor_2, 1'b0});
-
-  always_comb begin
-    offset_clamped = 1'b1;
-    if (difference_2 > 22'sd32767) begin
-      offset = 16'sh7fff;
-    end else if (difference_2 < -22'sd32768) begin
-      offset = -16'sh8000;
-    end else begin
-      offset         = difference_2[15:0];
-      offset_clamped = 1'b0;
-    end
-  end
+  assign difference   = 22'(reference_2) - $signed({anchor_2[19], anchor_2, 1'b0});
 
   // --------------------------------------------------------------------------
   // Carried values: the base (source with the read value folded in) and the anchor
   // --------------------------------------------------------------------------
   logic [43:0] source_3;
   logic [43:0] read_3;
-  logic [44:0] base_carry   [4:6];
+  logic [44:0] base_4;
+  logic [44:0] base_carry   [5:6];
   logic [7:0]  base_low_7;
   logic [19:0] anchor_carry [3:9];
+
+  linker_split_sum #(.WIDTH(45)) u_base (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      ({1'b0, source_3}),
+    .b      ({1'b0, read_3}),
+    .total  (base_4)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_3 <= '0;
       read_3   <= '0;
-      for (int age = 4; age <= 6; age++) begin
+      for (int age = 5; age <= 6; age++) begin
         base_carry[age] <= '0;
       end
       base_low_7 <= '0;
@@ -135,11 +131,9 @@ module linker_slice_square #(
     end else begin
       source_3        <= merge_2 ? read_second : segment_second;
       read_3          <= fold_2 ? read_second : 44'd0;
-      base_carry[4]   <= {1'b0, source_3} + {1'b0, read_3};
       anchor_carry[3] <= anchor_2;
-      for (int age = 5; age <= 6; age++) begin
-        base_carry[age] <= base_carry[age-1];
-      end
+      base_carry[5]   <= base_4;
+      base_carry[6]   <= base_carry[5];
       base_low_7 <= base_carry[6][7:0];
       for (int age = 4; age <= 9; age++) begin
         anchor_carry[age] <= anchor_carry[age-1];
@@ -154,9 +148,21 @@ module linker_slice_square #(
   // Ages 3 and 4: m0 times the offset, high byte first
   // --------------------------------------------------------------------------
   // The operands are held for both cycles, since operations come at most every
-  // other cycle
+  // other cycle. The difference is clamped to the offset only here, which
+  // takes the clamp out of the subtraction's cycle.
   logic [25:0]        m0_held;
+  logic signed [21:0] difference_held;
   logic signed [15:0] offset_held;
+
+  always_comb begin
+    if (difference_held > 22'sd32767) begin
+      offset_held = 16'sh7fff;
+    end else if (difference_held < -22'sd32768) begin
+      offset_held = -16'sh8000;
+    end else begin
+      offset_held = difference_held[15:0];
+    end
+  end
   logic signed [37:0] first_held;
   logic [43:0]        m0_offset_sum;
   logic [43:0]        m0_offset_carry;
@@ -200,27 +206,41 @@ module linker_slice_square #(
                          | (m0_offset_sum & m0_offset_carry)) << 1;
   assign term           = term_held;
 
+  linker_split_sum #(.WIDTH(43)) u_twice (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (stage_valid[5]),
+    .a      (twice_sum_5[42:0]),
+    .b      (twice_carry_5[42:0]),
+    .total  (twice_held)
+  );
+
+  linker_split_sum #(.WIDTH(43)) u_term (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (stage_valid[5]),
+    .a      (term_sum_5[42:0]),
+    .b      (term_carry_5[42:0]),
+    .total  (term_held)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m0_held       <= '0;
-      offset_held   <= '0;
+      m0_held         <= '0;
+      difference_held <= '0;
       first_held    <= '0;
-      twice_held    <= '0;
-      term_held     <= '0;
       offset_middle <= '0;
       offset_second <= '0;
       first_middle  <= '0;
     end else begin
       if (stage_valid[2]) begin
-        m0_held     <= source_m0;
-        offset_held <= offset;
+        m0_held         <= source_m0;
+        difference_held <= difference;
         first_held  <= source_first;
       end
       offset_middle <= offset_held;
       first_middle  <= first_held;
       if (stage_valid[5]) begin
-        twice_held    <= 43'(twice_sum_5 + twice_carry_5);
-        term_held     <= 43'(term_sum_5 + term_carry_5);
         offset_second <= offset_middle;
       end
     end
@@ -260,13 +280,14 @@ module linker_slice_square #(
   // --------------------------------------------------------------------------
   logic signed [58:0] exact_9;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      exact_9 <= '0;
-    end else begin
-      exact_9 <= total_sum + total_carry;
-    end
-  end
+  linker_split_sum #(.WIDTH(59), .LOW(30)) u_exact (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (total_sum),
+    .b      (total_carry),
+    .total  (exact_9)
+  );
 
   // The bank takes the saturated word at age 9 straight from this logic, and
   // the result register keeps it for an operation that forwards

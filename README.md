@@ -31,10 +31,10 @@ measured it.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput of the sustained workload | at least 115 Msample/s | 115.01 Msample/s | chip bench `test=workload` (`signoff run --only bench`), commit 3231f75 | met |
-| chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit 3231f75 | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
-| coverage | 90% of lines and branches | 99.17% of lines, 97.50% of branches | same run | met |
+| throughput of the sustained workload | at least 115 Msample/s | 115.01 Msample/s | chip bench `test=workload` (`signoff run --only bench`), commit cec5a8c | met |
+| chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
+| coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
 | setup and hold | no negative slack | setup -5.75 ns at slow after the tree (linker), hold +0.05 ns after repair | tree stage, `runs/reworked_place.rst` | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
