@@ -221,8 +221,8 @@ run, the fix that the design now carries, and the run that covers it.
        of the corrected plan were built and judged, but on the reworked netlist they left 74,991
        global-route overflow against 8,722 for the first rows, which are kept.
      - global route of the placed design (run records of the bank cluster rows and of the
-       reworked design's placement); still open: overflow 8,722 after five rounds and setup
-       -5.75 ns after the tree
+       reworked design's placement); still open: overflow 9,947 after five rounds and setup
+       -4.91 ns after the tree
    * - F2
      - The analog straps and the converter's analog pins were on TopMetal2, so sign-off
        ``routing:top_layer`` failed, and the straps were special wiring, which the sign-off
@@ -240,7 +240,7 @@ run, the fix that the design now carries, and the run that covers it.
      - Planned size 80,000 cells with a ceiling of 160,000; the linker's shift products
        time-shared over the envelope; die area bounded by its outline at RTL freeze.
      - sign-off ``size`` (passes, 225,530 cells as the check counts them); the linker alone at
-       37,438 cells against its aim of 25,000 (run record of the linker rework), open
+       39,936 cells against its aim of 25,000 (run record of the linker rework), open
    * - F4
      - The clock gate was a discrete latch and AND. The tree builder treated the latch as a leaf
        and the AND as a node, so the enable reached the AND after its clock (gating setup
@@ -258,7 +258,7 @@ run, the fix that the design now carries, and the run that covers it.
      - The stitcher and the floorplan check pass through every clock gate, and lockups stand only
        where a chain changes tree.
      - scan shift check (two lockup latches); own clock-tree check at the tree stage, ``clk_out``
-       skew 0.495 ns and ``clk_ring`` 0.026 ns at slow (run record of the reworked design's
+       skew 0.353 ns and ``clk_ring`` 0.147 ns at slow (run record of the reworked design's
        placement)
    * - F6
      - The reset distribution was not a tree. Single-strength buffers carried the core reset's
@@ -303,7 +303,7 @@ budgets and the geometry. The review gave four findings.
      - The estimate is stated in unit-synthesis terms with the measured flow ratio. The linker's
        25,000 cells need its products spread over the envelope and a narrower pipeline as well as
        sharing.
-     - unit counts in the run record of the linker rework (linker 37,438 cells); the aim of
+     - unit counts in the run record of the linker rework (linker 39,936 cells); the aim of
        25,000 is missed
    * - V3
      - Five banks cannot face one channel. Three 512x64 banks with halos need 2,433 um of a

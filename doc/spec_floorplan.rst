@@ -429,28 +429,25 @@ copy of the mux of its own, outside the balanced tree.
 Figures of the current netlist
 ------------------------------
 
-The netlist of the frozen RTL is far larger than the plan's estimate
-(118,624 cells and 13,245 flops without buffers and ties), so the cell area
-sets the core. The sizes below are those that the floorplan step derived for
-it, from the log of ``make -f flow/flow.mk place`` at the commit that
-introduced this section.
+The cell area sets the core. The sizes below are those that the floorplan
+step derived for the netlist of commit 666269b, from the log of
+``make -f flow/flow.mk place``.
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Cell area at scan area            1,796,133 um2
+Cell area at scan area            1,821,021 um2 (14,993 flops)
 Macros with their halos           1,886,842 um2
-Side from the cell area           2348.0 um
-Side from the row stack           1395.4 um
+Side from the cell area           2358.7 um
+Side from the row stack           1762.2 um
 Width of row N2                   1729.0 um
 Core side                         2358.72 um
 Die side                          3084.48 um
 Die area                          9,514,017 um2 (ceiling 9,520,000 um2)
-Register area of the bank slices  249,317 um2
-North channel                     290.3 um
 ================================  ==========================================
 
-The macros stand as listed below, in um from the core's south-west corner.
+The macros stand as listed below, in um from the core's south-west corner,
+read from the tree database of that run.
 
 ========  ======  ============  ============  ============  ============
 Macro     Orient  West (um)     South (um)    East (um)     North (um)
@@ -458,34 +455,35 @@ Macro     Orient  West (um)     South (um)    East (um)     North (um)
 u_adc     R0      0.00          876.96        400.00        1476.96
 u_obj0    R0      374.88        2165.94       1159.36       2357.28
 u_obj1    R0      1199.04       2165.94       1983.52       2357.28
-u_obj2    MX      334.56        1682.10       1119.04       1873.44
-u_obj3    MX      1239.36       1682.10       2023.84       1873.44
-u_link    R0      882.24        1451.52       1119.04       1642.86
-u_obj4    R0      1239.36       1451.52       2023.84       1642.86
+u_obj2    MX      334.56        1844.64       1119.04       2035.98
+u_obj3    MX      1239.36       1844.64       2023.84       2035.98
+u_link    R0      1344.00       1614.06       1580.80       1805.40
+u_obj4    R0      848.64        321.30        1633.12       512.64
 u_seg0    MX      374.88        0.00          1159.36       191.34
 u_seg1    MX      1199.04       0.00          1983.52       191.34
-u_rec     MX      1672.80       230.58        2358.29       450.35
+u_rec     R0      1672.80       321.30        2358.29       541.07
 ========  ======  ============  ============  ============  ============
 
 The placed database of that run was measured by
 ``scripts/check_floorplan.tcl`` and ``scripts/layout/floorplan_figures.tcl``,
-with the results below. Every item of both checks passes.
+and the tree database by the scan shift check, with the results below. Every
+item of these checks passes.
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Standard-cell area, placed        1.918 mm2
-Free row area                     3.732 mm2
-Utilization of the free rows      51.4%
+Standard-cell area, placed        1.970 mm2
+Free row area                     3.728 mm2
+Utilization of the free rows      52.8%
 Gap between u_obj2 and u_obj3     120.32 um
 Cells in halos                    0
-Scan chain lengths                3311, 3312, 3312, 3310
-Lockup latches                    4
+Scan chain lengths                3748, 3748, 3747, 3748
+Lockup latches                    2
 ================================  ==========================================
 
 The global route of that placement, with the tree built but not repaired,
-ends with overflow. The figures are in the run record of the bank cluster
-rows, and no detailed route has been made on this floorplan.
+ends with overflow (9,947 after five rounds, run record of the reworked
+design's placement), and no detailed route has been made on this floorplan.
 
 Checks
 ------

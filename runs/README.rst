@@ -120,10 +120,10 @@ unless the record says otherwise.
      - 1.92 cells
    * - `reworked_place <reworked_place.rst>`_
      - clock tree of the reworked RTL on the first rows; global route of the placed design
-     - -5.40 (tree)
-     - -4,784 (tree)
+     - -5.40 (tree); -4.58 at the landing state
+     - -4,784 (tree); -3,148 at the landing state
      - +0.05 (tree)
-     - 8,722 (global route of the placement, five rounds)
+     - 8,722; 9,947 at the landing state (global route of the placement, five rounds)
      - none
      - 2.09 cells (tree)
 

@@ -30,10 +30,10 @@ The run ``first`` was made in a scratch copy of the flow before the die-area
 check was added back to ``flow/core_size.tcl``. It was then repeated with the
 flow of commit 563416d from its synthesis: the tree stage ended at the same
 -5.40 ns and -4,783.66 ns, and the global route of the placement at the same
-8,722 overflow and 17.53 m of wire. The pictures of that run are
-``reworked_place.png`` (placed layout), ``reworked_place_rudy.png`` (RUDY map
-of wiring demand, ``flow/congestion.py``) and ``reworked_place_units.png``
-(cells by unit, ``flow/unit_map.tcl``).
+8,722 overflow and 17.53 m of wire. The pictures ``reworked_place.png``
+(placed layout), ``reworked_place_rudy.png`` (RUDY map of wiring demand,
+``flow/congestion.py``) and ``reworked_place_units.png`` (cells by unit,
+``flow/unit_map.tcl``) are those of the landing state (section 4).
 
 2. Global route
 ---------------
@@ -116,14 +116,59 @@ cluster rows, on an intermediate state of the linker follow-up (commit
 setup in the linker against the cluster, while they remove most of the
 overflow.
 
-4. What failed or went unchecked
+4. Landing state
+----------------
+
+Two changes followed the runs above. The core side from the cell area now
+goes to the nearest 30.24 um step instead of up (commit 4c28046), because the
+first rows at 2358.72 um measured 51.0% of the free rows in CI, on the edge
+of the 53 +- 2% target. On the RTL of 2f49dd7 that gave a 2328.48 um core at
+53.0%, whose global route left 12,949 overflow after five rounds. The
+linker's layout margin (commit cec5a8c, run record of the linker rework,
+section 7) then grew the cell area, and the core went back to 2358.72 um at
+52.8%. The flow of commit 666269b gave the figures below, from synthesis, in
+the same way as the runs above.
+
+=====================================================  ==================
+Figure                                                 666269b
+=====================================================  ==================
+core, die, utilization of the free rows                2358.72 um,
+                                                       3084.48 um, 52.8%
+global route of the placement, overflow after five     9,947, 18.05 m
+rounds, wire
+worst setup and total, flow log after the tree (slow)  -4.58 ns,
+                                                       -3,147.51 ns
+worst setup and total, OpenSTA (slow)                  -4.91 ns,
+                                                       -4,049.92 ns
+clock tree check, every item                           pass
+``clk_core`` insertion and skew at slow                3.301 ns, 0.535 ns
+``clk_out`` and ``clk_ring`` skew at slow              0.353 ns, 0.147 ns
+converter timing check, every item                     pass
+``en`` setup at slow, worst hold at fast               +1.635 ns, +0.033 ns
+scan shift check                                       pass, 2 lockups
+floorplan check and floorplan figures                  pass
+=====================================================  ==================
+
+The worst endpoints moved from the slices' offsets and the close path to the
+second products of slice 0 (-4.91 ns at ``u_slice0.u_second_product.sum``),
+the token queue's payload slots and control, the slices 3, 0 and 1, and the
+walker's window entries, wrap keys and ``best_last``. The layout margin of the
+unit timing script (1.2 ns) is far less than what the layout costs these
+paths, which cross the core between the north channel, the middle band and
+``u_obj4`` in the south.
+
+5. What failed or went unchecked
 --------------------------------
 
 - Placed timing misses the aim of 5% of the period (-0.43 ns) by about
-  5 ns, in the linker. The next step is RTL: pipeline the slices' sums and
-  the operation fan-out, and the token queue's payload path.
+  4.5 ns, in the linker. The layout margin added to the RTL (section 4) gained
+  0.8 ns only; the paths between the slices, the queue and the walker need
+  their placement held together, or more cycles.
 - Global routing of the kept floorplan still ends with overflow after five
-  rounds, so no detailed route was started.
+  rounds (9,947 at the landing state), so no detailed route was started. On
+  the run ``first`` a route of twenty rounds (stopped there) brought the sum
+  of its congestion report from 11,589 after five rounds to 6,515, 6,049 and
+  4,590 after ten, fifteen and twenty.
 - The tree stage's repair is still bounded to 10% of the failing endpoints
   (``flow/cts.mk``), which suits a design that misses by several ns.
 - The scan shift check failed on its first run on the tree database, because

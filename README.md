@@ -19,9 +19,9 @@ case S4 fixed, ten review findings answered), the clock gates use the kit's gati
 converter enable keeps its own register. The flow gained new rail stacks, analog straps on
 TopMetal1, pad ring band blockages, fixed converter registers, reset trees and macro clock pins on
 the register tree. The reworked design has been judged through the clock tree and a global route
-of its placement only (`runs/reworked_place.rst`, flow commit 0bf8606, RTL 2f49dd7): the clock
-trees and the converter interface now meet their limits there, but setup misses by 5.75 ns in the
-linker and global routing still ends with overflow, so no new routed layout exists. Figures below
+of its placement only (`runs/reworked_place.rst`, section 4, commit 666269b): the clock trees and
+the converter interface now meet their limits there, but setup misses by 4.91 ns in the linker and
+global routing still ends with overflow, so no new routed layout exists. Figures below
 name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
@@ -35,15 +35,15 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -5.75 ns at slow after the tree (linker), hold +0.05 ns after repair | tree stage, `runs/reworked_place.rst` | missed |
+| setup and hold | no negative slack | setup -4.91 ns at slow after the tree (linker), hold +0.05 ns after repair | tree stage, `runs/reworked_place.rst`, commit 666269b | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
-| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup | every item passes; `en` setup +1.656 ns at slow, worst hold +0.061 ns at fast | `scripts/layout/converter_timing.tcl`, tree database, `runs/reworked_place.rst` | met at the tree stage |
-| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.251 ns and 0.506 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/reworked_place.rst` | met at the tree stage |
-| scan shift | four balanced chains, shifting | 3572, 3573, 3572 and 3572 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database | met |
-| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um | `flow/core_size.tcl`, commit 0bf8606 | met |
-| global routing | no overflow | 8,722 after five rounds of the placed design's global route | `make -f flow/flow.mk grt-placed`, `runs/reworked_place.rst` | missed |
+| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup | every item passes; `en` setup +1.635 ns at slow, worst hold +0.033 ns at fast | `scripts/layout/converter_timing.tcl`, tree database, `runs/reworked_place.rst`, commit 666269b | met at the tree stage |
+| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.301 ns and 0.535 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/reworked_place.rst`, commit 666269b | met at the tree stage |
+| scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit 666269b | met |
+| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 52.8% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit 666269b | met |
+| global routing | no overflow | 9,947 after five rounds of the placed design's global route | `make -f flow/flow.mk grt-placed`, `runs/reworked_place.rst`, commit 666269b | missed |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -52,7 +52,7 @@ measured it.
 | LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
 | power | no limit stated | 168.3 mW in `func` at typical | first pass, `signoff run --only power,ir` after commit 45397da | measured |
 | static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met (old grid) |
-| cell count | ceiling 160,000, checked at 1.5 times | 225,530 cells as the check counts them; linker 37,438 cells alone against its aim of 25,000 | `signoff run --only size` on the synthesis of RTL 2f49dd7; `runs/linker_rework.rst` | size met; linker aim missed |
+| cell count | ceiling 160,000, checked at 1.5 times | 225,530 cells as the check counts them (RTL 2f49dd7); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
 
 ## What is closed and what is open
 
@@ -80,13 +80,14 @@ Closed:
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 5.75 ns at the tree stage, in the reworked linker's slices, token queue and
-  close path (`runs/reworked_place.rst`). The linker met its period without wire load by 0.2 ns
-  only, so its paths need more pipelining before layout can close.
-- Global routing of the placed design still ends with overflow (8,722 after five rounds), so no
+- Setup misses by 4.91 ns at the tree stage, in the reworked linker's slices, token queue and
+  walker (`runs/reworked_place.rst`), although the linker's unit timing now keeps its 1.2 ns
+  layout allowance. Its paths cross the core between the north channel, the middle band and
+  `u_obj4` in the south.
+- Global routing of the placed design still ends with overflow (9,947 after five rounds), so no
   detailed route of the reworked design has been made. The bank cluster rows of the corrected
   plan routed far worse than the first rows on the reworked netlist and were not kept.
-- The linker stands at 37,438 cells against its aim of 25,000, and RTL freeze has not been
+- The linker stands at 39,936 cells against its aim of 25,000, and RTL freeze has not been
   declared again.
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
   antenna (repair still off), slew and capacitance, hold, gating setup, clock slew, parasitics and
