@@ -239,7 +239,7 @@ run, the fix that the design now carries, and the run that covers it.
      - serious
      - Planned size 80,000 cells with a ceiling of 160,000; the linker's shift products
        time-shared over the envelope; die area bounded by its outline at RTL freeze.
-     - sign-off ``size`` (passes, 225,530 cells as the check counts them); the linker alone at
+     - sign-off ``size`` (passes, 232,980 cells as the check counts them at commit 666269b); the linker alone at
        39,936 cells against its aim of 25,000 (run record of the linker rework), open
    * - F4
      - The clock gate was a discrete latch and AND. The tree builder treated the latch as a leaf

@@ -52,7 +52,7 @@ measured it.
 | LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
 | power | no limit stated | 168.3 mW in `func` at typical | first pass, `signoff run --only power,ir` after commit 45397da | measured |
 | static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met (old grid) |
-| cell count | ceiling 160,000, checked at 1.5 times | 225,530 cells as the check counts them (RTL 2f49dd7); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
+| cell count | ceiling 160,000, checked at 1.5 times | 232,980 cells as the check counts them (commit 666269b); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
 
 ## What is closed and what is open
 
