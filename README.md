@@ -97,7 +97,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   it as a black box.
 - The IR drop figure is that of the first grid; the new grid's drop has not been measured.
 - Review finding L8 (a walker model in Murphi) was not written; unit cases cover those parts.
-- CI takes about 25 minutes, above its 20-minute aim.
+- CI takes about 22 minutes on a fresh clone (22.0 at commit 4c28046), above its 20-minute aim.
 
 ## Building and testing
 
