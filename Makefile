@@ -20,7 +20,7 @@ BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: all rtl-lint unit bench cases model synth floorplan place cts route final early \
         check-place check-floorplan signoff-bench signoff own-checks bad-inputs ci clean \
-        extract handoff seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
+        extract handoff views converter-views seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
 
 all: rtl-lint unit bench
 
@@ -196,9 +196,15 @@ seal-fill-bad:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# Sign-off compares the committed converter views with these
+ADC_BUILT := build/views/beauly_adc
+
+converter-views:
+	$(PYTHON_EXE) $(ADC)/make_views.py $(ADC_BUILT)
+
 # The whole run, then the own checks, which read some of its results. Give
 # SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv.
-signoff: final
+signoff: final converter-views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks bad-inputs PAD_LIST=runs/pad_list.rst || status=1; \

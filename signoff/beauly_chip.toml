@@ -56,6 +56,20 @@ lef   = "ip/beauly_adc/beauly_adc.lef"
 lib   = { slow = "ip/beauly_adc/beauly_adc_slow.lib", typical = "ip/beauly_adc/beauly_adc_typ.lib", fast = "ip/beauly_adc/beauly_adc_fast.lib" }
 model = ["tb/beauly_adc_pkg.sv", "ip/beauly_adc/beauly_adc.sv"]
 
+# The converter's views are generated from the analog team's note, and make
+# writes them again into build/views before the run.
+[[rebuilt]]
+committed = "ip/beauly_adc/beauly_adc.lef"
+built     = "build/views/beauly_adc/beauly_adc.lef"
+
+[[rebuilt]]
+committed = "ip/beauly_adc/beauly_adc_*.lib"
+built     = "build/views/beauly_adc/beauly_adc_*.lib"
+
+[[rebuilt]]
+committed = "ip/beauly_adc/beauly_adc_blackbox.v"
+built     = "build/views/beauly_adc/beauly_adc_blackbox.v"
+
 # ----------------------------------------------------------------------------
 # Ports and pads
 # ----------------------------------------------------------------------------

@@ -2,8 +2,7 @@
 # ----------------------------------------------------------------------------
 # make_views.py : converter LEF and Liberty views
 # ----------------------------------------------------------------------------
-"""Writes beauly_adc.lef and beauly_adc_{slow,typ,fast}.lib beside this script."""
-
+import argparse
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -125,7 +124,7 @@ def rect_text(rect):
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
-def write_lef():
+def write_lef(folder):
     digital = digital_pin_shapes()
     analog = analog_pin_shapes()
     lines = [
@@ -191,7 +190,7 @@ def write_lef():
             lines.append(f"      {rect_text(rect)}")
     lines += ["  END", "END beauly_adc", "", "END LIBRARY", ""]
 
-    with open(os.path.join(HERE, "beauly_adc.lef"), "w") as out:
+    with open(os.path.join(folder, "beauly_adc.lef"), "w") as out:
         out.write("\n".join(lines))
 
 
@@ -258,7 +257,7 @@ def output_bus(name):
     return lines
 
 
-def write_lib(corner):
+def write_lib(folder, corner):
     condition, voltage, temperature = CORNERS[corner]
     lines = [
         f"/* {HEADER} */",
@@ -340,14 +339,39 @@ def write_lib(corner):
         ]
     lines += ["  }", "}", ""]
 
-    with open(os.path.join(HERE, f"beauly_adc_{corner}.lib"), "w") as out:
+    with open(os.path.join(folder, f"beauly_adc_{corner}.lib"), "w") as out:
+        out.write("\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
+# Black-box netlist model
+# ----------------------------------------------------------------------------
+def write_blackbox(folder):
+    ports = [
+        "  input  wire        clk,",
+        "  input  wire        en,",
+        "  input  wire        range_a,",
+        "  input  wire        range_b,",
+        "  output wire [11:0] dout_a,",
+        "  output wire [11:0] dout_b,",
+    ]
+    ports += [f"  inout  wire        {name}," for name in list(SUPPLY_PINS) + ANALOG_PINS]
+    ports[-1] = ports[-1].rstrip(",")
+    lines = [f"// {HEADER}", "(* blackbox *)", "module beauly_adc ("] + ports + [");", "endmodule", ""]
+
+    with open(os.path.join(folder, "beauly_adc_blackbox.v"), "w") as out:
         out.write("\n".join(lines))
 
 
 def main():
-    write_lef()
+    parser = argparse.ArgumentParser(description="Writes the converter's LEF, Liberty and black-box views.")
+    parser.add_argument("folder", nargs="?", default=HERE, help="output folder, by default beside this script")
+    folder = parser.parse_args().folder
+    os.makedirs(folder, exist_ok=True)
+    write_lef(folder)
     for corner in CORNERS:
-        write_lib(corner)
+        write_lib(folder, corner)
+    write_blackbox(folder)
 
 
 if __name__ == "__main__":
