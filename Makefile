@@ -142,10 +142,14 @@ pad-list:
 	mkdir -p $(CHECKS)
 	scripts/layout/pad_list.tcl $(LAYOUT_DB) doc/spec_floorplan.rst $(PAD_LIST)
 
+# The bad copy must fail on exactly the items that it breaks
 pad-list-bad:
 	mkdir -p $(CHECKS)
 	tests/cases/pad_list/make_bad_pad_list.tcl $(LAYOUT_DB) $(CHECKS)/bad_pads.odb
-	! scripts/layout/pad_list.tcl $(CHECKS)/bad_pads.odb doc/spec_floorplan.rst $(CHECKS)/bad_pads.rst
+	! scripts/layout/pad_list.tcl $(CHECKS)/bad_pads.odb doc/spec_floorplan.rst $(CHECKS)/bad_pads.rst \
+	  > $(CHECKS)/bad_pads.log
+	diff <(sed -n 's/^FAIL \([^ ]*\) .*/\1/p' $(CHECKS)/bad_pads.log | sort) \
+	  <(sort tests/cases/pad_list/bad_pad_list.expected)
 
 # Clock and converter timing read the extracted layout, at slow, typical
 # and fast RC (extract.tcl), or placement parasitics when SPEF_DIR is -placement

@@ -242,7 +242,9 @@ section Pad ring). Bond 1 is the first pad east of the north-west corner, and th
 clockwise. Each ring pad is placed at its own bond pad, whose centre gives the position. The
 converter's nine bond pads stand alone in its span. In the specification's table, the converter
 span stands for these bond pads in the order of the converter's analog pins up its west edge.
-The items and their limits are listed below.
+Each bond pad takes one wire to the lead of the same number in the 68-lead QFN. The list gives
+for every lead its bond pad, signal, side, pad cell and supply domain, read from the layout, with
+the bond pad's centre. The items and their limits are listed below.
 
 =====================  ============================================================================
 Item                   Limit
@@ -250,6 +252,11 @@ Item                   Limit
 ``pad_count``          68 bond pads, 59 of them ring pads and 9 the converter's, and no ring pad
                        without a bond pad
 ``pad_nets``           every pad on the port or supply of its name
+``pad_cells``          ``sg13g2_IOPadIn`` on every input, ``sg13g2_IOPadOut30mA`` on every
+                       output, the cell of its supply on every supply pad, and a bare
+                       ``bondpad_70x70`` for each converter pad
+``pad_supplies``       ``iovdd``, ``iovss``, ``vdd`` and ``vss`` of every I/O cell on
+                       ``IOVDD``, ``IOVSS``, ``VDD`` and ``VSS``
 ``pad_order_EDGE``     the pads of each edge in the order of the specification's table (north and
                        south from west to east, east and west from south to north)
 =====================  ============================================================================
@@ -270,17 +277,21 @@ South  37 to 52     ``vss_3`` to ``vdd_2``
 West   53 to 68     ``iovdd_3`` to ``vss_5``, with the converter span at bonds 57 to 65
 =====  ===========  ==================================================================
 
-The bad input is a copy of ``3_place.odb`` in which ``ring_sdi`` and ``ring_load`` (with their
-bond pads) and the converter's bond pads of ``ina`` and ``refp`` have traded places, and
-``test_mode`` has lost its bond pad. The check failed on the four items that were broken::
+The bad input is a copy of a database with pads in which ``ring_sdi`` and ``ring_load`` (with
+their bond pads) and the converter's bond pads of ``ina`` and ``refp`` have traded places,
+``out_data[9]`` stands on an ``sg13g2_IOPadOut4mA``, the ``iovdd`` pin of ``stage_gate`` is open,
+and ``test_mode`` has lost its bond pad. ``make pad-list-bad`` requires the check to fail on
+exactly the six items that were broken, and it did on a copy of ``2_floorplan.odb``::
 
    FAIL pad_count 67 bond pads (58 ring pads, 9 converter pads), limit 68 (59 and 9), without a bond pad: u_pad_test_mode
    PASS pad_nets 0 pads on a net other than their name's
+   FAIL pad_cells 1 pads of another cell than their port's direction or supply needs, first: u_pad_out_data_9 is sg13g2_IOPadOut4mA, not sg13g2_IOPadOut30mA
+   FAIL pad_supplies 1 I/O cells without iovdd, iovss, vdd and vss on IOVDD, IOVSS, VDD and VSS, first: u_pad_stage_gate on iovdd - iovss IOVSS vdd VDD vss VSS
    FAIL pad_order_north 15 pads on the north edge against 15 in the datasheet, first difference at place 4: layout u_pad_ring_load, datasheet u_pad_ring_sdi
    PASS pad_order_east 21 pads on the east edge against 21 in the datasheet
    FAIL pad_order_south 15 pads on the south edge against 16 in the datasheet, first difference at place 10: layout u_pad_scan_out_0, datasheet u_pad_test_mode
    FAIL pad_order_west 16 pads on the west edge against 16 in the datasheet, first difference at place 10: layout u_pad_adc_ina, datasheet u_pad_adc_refp
-   pad_list: 4 of 6 items fail on .../bad_pad_list.odb
+   pad_list: 6 of 8 items fail on /tmp/bad_pads.odb
 
 Static drop at the converter's supply pins
 ------------------------------------------

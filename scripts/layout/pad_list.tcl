@@ -54,13 +54,34 @@ foreach inst [$block getInsts] {
   }
   set net [expr { $iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName] }]
 
+  # Supply domain from the nets on the cell's supply pins, pad side first
+  set rails {}
+  foreach pin {iovdd iovss vdd vss} {
+    set rail [$inst findITerm $pin]
+    lappend rails $pin [expr { $rail eq "NULL" || [$rail getNet] eq "NULL" ? "-" : [[$rail getNet] getName] }]
+  }
+  if { $bond eq $inst } {
+    set domain "converter analog"
+    set cell -
+  } elseif { [string match *IOVdd $master] || [string match *IOVss $master] } {
+    set domain "[dict get $rails iovdd]/[dict get $rails iovss] (I/O)"
+    set cell $master
+  } elseif { [string match *Vdd $master] || [string match *Vss $master] } {
+    set domain "[dict get $rails vdd]/[dict get $rails vss] (core)"
+    set cell $master
+  } else {
+    set domain "[dict get $rails iovdd]/[dict get $rails iovss], [dict get $rails vdd]/[dict get $rails vss]"
+    set cell $master
+  }
+
   set box [$bond getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set distances [list north [expr { [$die yMax] - $y }] east [expr { [$die xMax] - $x }] \
                       south [expr { $y - [$die yMin] }] west [expr { $x - [$die xMin] }]]
   set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-  lappend edge($side) [list $name $master $net $side $x $y [expr { $side in {north south} ? $x : $y }]]
+  lappend edge($side) [list $name $master $net $side $x $y [expr { $side in {north south} ? $x : $y }] \
+    [$bond getName] $cell $domain $rails]
 }
 
 # Each edge as the datasheet lists it: north and south from west to east,
@@ -78,24 +99,29 @@ foreach side {north east south west} {
 set ordered [concat $edge(north) [lreverse $edge(east)] [lreverse $edge(south)] $edge(west)]
 
 set channel [open $output w]
-set rule "=====  ====================  ====================  ================  =====  ========  ========"
+set rule "====  ===========================  ==============  =====  ===================  =======================  ========  ========"
 puts $channel "Pad list in bond order"
 puts $channel "======================"
 puts $channel ""
 puts $channel ".. Written by scripts/layout/pad_list.tcl from [file tail $database]."
 puts $channel ""
 puts $channel "The table below lists every bond pad of the die, counted clockwise from the"
-puts $channel "north-west corner. X and Y give the centre of the bond pad in um from the"
+puts $channel "north-west corner. Each bond pad takes one wire to the package lead of the"
+puts $channel "same number. The pad cell is the I/O cell behind the bond pad, and the"
+puts $channel "converter's bond pads have none. The supply domain gives the nets on the"
+puts $channel "cell's supply pins, and a signal pad's cell drives its bond pad from IOVDD"
+puts $channel "and meets the core on VDD. X and Y give the centre of the bond pad in um from the"
 puts $channel "lower left corner of the die."
 puts $channel ""
 puts $channel $rule
-puts $channel [format "%-5s  %-20s  %-20s  %-16s  %-5s  %8s  %8s" Bond Instance Master Net Side X Y]
+puts $channel [format "%-4s  %-27s  %-14s  %-5s  %-19s  %-23s  %8s  %8s" Lead "Bond pad" Signal Side "Pad cell" \
+  "Supply domain" X Y]
 puts $channel $rule
 set bond 0
 foreach entry $ordered {
-  lassign $entry name master net side x y
-  puts $channel [format "%-5d  %-20s  %-20s  %-16s  %-5s  %8.2f  %8.2f" [incr bond] $name $master $net $side \
-    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  lassign $entry name master net side x y position pad cell domain
+  puts $channel [format "%-4d  %-27s  %-14s  %-5s  %-19s  %-23s  %8.2f  %8.2f" [incr bond] $pad $net $side $cell \
+    $domain [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
 puts $channel $rule
 close $channel
@@ -122,6 +148,43 @@ foreach entry $ordered {
 }
 set first [expr { [llength $misnamed] ? ", first: [join [lrange $misnamed 0 4] {, }]" : "" }]
 report pad_nets [expr { [llength $misnamed] == 0 }] "[llength $misnamed] pads on a net other than their name's$first"
+
+# ----------------------------------------------------------------------------
+# Pad cells and supply domains
+# ----------------------------------------------------------------------------
+
+# Inputs pass sg13g2_IOPadIn and outputs sg13g2_IOPadOut30mA, which holds the
+# board's 10 pF. Supply pads carry the cell of their supply, and the
+# converter's pads are bare bond pads.
+set supply_cells {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
+set wrong_cells {}
+set wrong_rails {}
+foreach entry $ordered {
+  lassign $entry name master net side x y position pad cell domain rails
+  set port [$block findBTerm $net]
+  if { [string match u_pad_adc_* $name] } {
+    set expected bondpad_70x70
+  } elseif { [dict exists $supply_cells $net] } {
+    set expected [dict get $supply_cells $net]
+  } elseif { $port ne "NULL" && [$port getIoType] eq "INPUT" } {
+    set expected sg13g2_IOPadIn
+  } elseif { $port ne "NULL" && [$port getIoType] eq "OUTPUT" } {
+    set expected sg13g2_IOPadOut30mA
+  } else {
+    set expected "a port's pad"
+  }
+  if { $master ne $expected } {
+    lappend wrong_cells "$name is $master, not $expected"
+  }
+
+  if { $cell ne "-" && $rails ne {iovdd IOVDD iovss IOVSS vdd VDD vss VSS} } {
+    lappend wrong_rails "$name on [join $rails { }]"
+  }
+}
+report pad_cells [expr { [llength $wrong_cells] == 0 }] \
+  "[llength $wrong_cells] pads of another cell than their port's direction or supply needs" $wrong_cells
+report pad_supplies [expr { [llength $wrong_rails] == 0 }] \
+  "[llength $wrong_rails] I/O cells without iovdd, iovss, vdd and vss on IOVDD, IOVSS, VDD and VSS" $wrong_rails
 
 # ----------------------------------------------------------------------------
 # Order against the datasheet's pad ring table
@@ -195,7 +258,7 @@ foreach side {north east south west} {
 }
 
 if { $failures } {
-  puts "pad_list: $failures of 6 items fail on $database"
+  puts "pad_list: $failures of 8 items fail on $database"
   exit 1
 }
 puts "pad_list: the pad ring of $database matches the datasheet"

@@ -35,6 +35,14 @@ swap IO_BOND_u_pad_ring_sdi IO_BOND_u_pad_ring_load
 # pad_order_west: two bond pads of the converter span
 swap u_pad_adc_ina u_pad_adc_refp
 
+# pad_cells: a board output on a weaker pad of the same pins
+[$block findInst u_pad_out_data_9] swapMaster [[ord::get_db] findMaster sg13g2_IOPadOut4mA]
+puts "u_pad_out_data_9 on sg13g2_IOPadOut4mA"
+
+# pad_supplies: an input pad's I/O supply pin left open
+[[$block findInst u_pad_stage_gate] findITerm iovdd] disconnect
+puts "u_pad_stage_gate/iovdd disconnected"
+
 # pad_count: one ring pad without its bond pad
 odb::dbInst_destroy [$block findInst IO_BOND_u_pad_test_mode]
 puts "removed IO_BOND_u_pad_test_mode"
