@@ -1,9 +1,136 @@
-======================================
-Beauly-DME converter integration notes
-======================================
+=============================
+Beauly-DME integration notes
+=============================
 
 .. sectnum::
    :depth: 2
+
+Chip on the board
+=================
+
+Beauly-DME is one flat die, ``beauly_chip``, in a 68-lead QFN. It holds the 59-pad ring, the
+converter span of nine bond pads, the converter macro ``u_adc`` and the core. This chapter gives
+what the board and the package need. The pins and their functions are specified in the
+Beauly-DME interface specification.
+
+Bond order
+----------
+
+Every bond pad takes one wire to one lead, with no down-bond. The bonds are counted clockwise
+from the north-west corner of the die, seen from its top, and lead *n* is bonded to bond pad
+*n*. The usual QFN count runs counter-clockwise seen from the top, so the assembly's bond
+diagram must confirm this numbering before the board footprint is drawn from it. The edges fall
+on the leads listed below.
+
+=====  ===========  ==================================================================
+Edge   Leads        Pads
+=====  ===========  ==================================================================
+North  1 to 15      two core supply pairs, one I/O pair, ring, stage, reset and status
+East   16 to 36     one I/O pair, ``clk_out`` and the board output port
+South  37 to 52     two core supply pairs, one I/O pair, scan and test
+West   53 to 68     one I/O pair, two core supply pairs, ``clk_core``, and the converter
+                    span at leads 57 to 65
+=====  ===========  ==================================================================
+
+The full list, with the bond pad, signal, side, pad cell and supply domain of every lead, is
+written from the layout by ``scripts/layout/pad_list.tcl``, which also fails when the layout
+departs from the pad table of the specification. It stands in ``runs/pad_list.rst`` and in the
+hand-off views.
+
+Supply pads
+-----------
+
+The supplies are listed below. The voltage ranges are those of the sign-off corners.
+
+=============================  =========  ==============  ====================================
+Supply                         Nominal    Range           Pads, and what they feed
+=============================  =========  ==============  ====================================
+``VDD``, ``VSS``               1.2 V      1.08 to 1.32 V  six pairs, two on each of the north,
+                                                          south and west edges; core grid, core
+                                                          side of every I/O cell, converter
+                                                          ``dvdd`` and ``dvss``
+``IOVDD``, ``IOVSS``           3.3 V      3.0 to 3.6 V    four pairs, one on each edge; pad
+                                                          drivers and receivers
+``adc_avdd0``, ``adc_avss0``,  see below  see below       bare bond pads strapped to the
+``adc_avdd1``, ``adc_avss1``                              converter's analog pins, joined to no
+                                                          chip supply
+=============================  =========  ==============  ====================================
+
+The analog supplies are set by the analog team's note and are not handled by the digital
+design.
+
+The static drop is held within 2% of each rail. At the converter's digital supply pins, which
+draw 8 mA, the chip grid keeps 1.5% and leaves 0.5% to the macro (section Supplies of the
+integration rules below).
+
+Power-up and reset
+------------------
+
+The chip has no power-on reset of its own, and the design sets no order between ``VDD`` and
+``IOVDD``. The board brings it up as follows.
+
+1. ``rst_n`` is held low while the supplies rise, with ``test_mode`` and ``scan_en`` low. The
+   reset asserts asynchronously in all three clock domains, so the outputs are at their reset
+   levels as soon as the supplies are up: ``out_valid``, ``ring_sdo``, ``status_active`` and
+   ``status_error`` are low and the converter enable is low.
+2. ``clk_core``, ``clk_out`` and ``clk_ring`` are started, in any order. Each domain leaves
+   reset two edges of its own clock after ``rst_n`` rises, and a domain whose clock is stopped
+   stays in reset until its clock runs.
+3. ``rst_n`` is released. The first ring edge after the ring domain leaves reset shifts
+   normally, and loads are ignored only while that domain is in reset. The configuration is
+   written over the ring and reaches the core by the configuration transfer.
+4. The converter enable rises at the first core edge after the release, and the first two
+   conversions are discarded. Angles, and so ``status_active``, become valid at sample 64 of the
+   revolution that starts at the second ``stage_index`` pulse after the release.
+5. ``out_valid`` stays low until the first record is queued.
+
+The soft resets ``core_reset`` and ``out_reset`` in ``CTRL`` reset one domain alone and keep the
+configuration. Their effects at the pins are given in the interface specification (section
+Resets).
+
+Clocks and port budgets
+-----------------------
+
+The three clocks are asynchronous to each other and each enters on its own pad, at the periods
+of 8.695 ns (``clk_core``), 20 ns (``clk_out``) and 40 ns (``clk_ring``). The board budgets are
+counted from the pad edge of the clock, and the constraints take them as listed below. Every
+output drives 10 pF.
+
+===========================  ============  ===========  =========  ==========================
+Pins                         Clock         Board side   Chip side  Constraint
+===========================  ============  ===========  =========  ==========================
+``out_data``, ``out_valid``  ``clk_out``   8 ns         12 ns      output delay 8 ns (max),
+                                                                   0 ns (min)
+``out_ready``                ``clk_out``   12 ns, held  8 ns       input delay 12 ns (max),
+                                           2 ns                    2 ns (min)
+``ring_sdi``, ``ring_load``  ``clk_ring``  20 ns, held  20 ns      input delay 20 ns (max),
+                                           2 ns                    2 ns (min)
+``ring_sdo``                 ``clk_ring``  20 ns        20 ns      output delay 20 ns (max),
+                                                                   0 ns (min)
+===========================  ============  ===========  =========  ==========================
+
+The setup uncertainty is 3% of each period (0.261 ns on ``clk_core``, 0.6 ns on ``clk_out`` and
+1.2 ns on ``clk_ring``) and the hold uncertainty 50 ps. The output path of the board port runs
+from the ``clk_out`` pad through the test clock mux and the tree to the register and out through
+an ``sg13g2_IOPadOut30mA`` into 10 pF. The pad alone takes about 4.1 ns at the slow corner, and
+the whole path was estimated at 6 to 7 ns of the 12 ns. The clock trees keep insertion under
+3.5 ns and skew under 0.6 ns at every corner.
+
+The measured figures at these ports are listed below. They come from the release run, which
+has not been made yet. ``make signoff`` gives them in its timing report.
+
+===========================  ======  ===========  ===========  ===========
+Pins                         Corner  Setup slack  Hold slack   Result
+===========================  ======  ===========  ===========  ===========
+``out_data``, ``out_valid``  slow
+``out_data``, ``out_valid``  fast
+``out_ready``                slow
+``out_ready``                fast
+``ring_sdi``, ``ring_load``  slow
+``ring_sdi``, ``ring_load``  fast
+``ring_sdo``                 slow
+``ring_sdo``                 fast
+===========================  ======  ===========  ===========  ===========
 
 Converter macro
 ===============
@@ -105,6 +232,51 @@ The capture, range and enable registers are therefore placed within 60 um of the
 logic between pin and register except hold delay on the 24 capture inputs, which the early arc
 of 0 ns needs at the fast corner. The clock pin is a sink of the ``clk_core`` tree and is
 balanced with those registers.
+
+Measured at the pins
+--------------------
+
+``make converter-pins`` writes the timing and the static drop at the converter's pins as tables
+from the final extracted layout: ``scripts/layout/converter_timing.tcl`` at the slow and fast
+corners and ``scripts/layout/ir_converter.py`` on the grid results of the sign-off run, with
+8 mA drawn. The figures below come from the release run, which has not been made yet, so the
+tables hold no figures. The slack of each output is given with the sign-off derate (6.215 ns)
+and against 5.65 ns after ``u_adc/clk``, and the worst bit of each bus is listed.
+
+================  ======  ===========  ===========  ===========
+Pins              Corner  Setup slack  At 5.65 ns   Hold slack
+================  ======  ===========  ===========  ===========
+``dout_a[11:0]``  slow
+``dout_a[11:0]``  fast
+``dout_b[11:0]``  slow
+``dout_b[11:0]``  fast
+``en``            slow
+``en``            fast
+``range_a``       slow
+``range_a``       fast
+``range_b``       slow
+``range_b``       fast
+================  ======  ===========  ===========  ===========
+
+The arrival of the rising ``clk_core`` edge at ``u_adc/clk`` is compared below with its arrival
+at the 27 capture, range and enable registers, against the skew limit of 0.6 ns.
+
+======  =============  ===================  =================  ==========
+Corner  ``u_adc/clk``  Registers, earliest  Registers, latest  Apart
+======  =============  ===================  =================  ==========
+slow
+fast
+======  =============  ===================  =================  ==========
+
+The static drop at the digital supply pins is listed below, against the chip's share of
+18 mV (1.5% of 1.2 V).
+
+==============  ==========  =========  ============
+Pin             Drop (mV)   Drop (%)   Current (mA)
+==============  ==========  =========  ============
+``u_adc/dvdd``
+``u_adc/dvss``
+==============  ==========  =========  ============
 
 Assumptions for the analog team
 -------------------------------

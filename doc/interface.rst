@@ -354,6 +354,11 @@ below.
      - The read returns the held copy from the last snapshot.
    * - Counter read during a snapshot
      - The read returns 0, and STATUS bit 3 is set.
+   * - Counter step at the core edge that makes the snapshot copy
+     - The copy holds the count from before that edge. The step shows in the next snapshot.
+   * - SNAPSHOT write while the core is in ``core_reset``
+     - The copy is made, since the snapshot handshake is reset by ``rst_n`` only, and every
+       counter, held at 0 in reset, reads 0.
    * - Ring load while the ring domain is in reset
      - Ignored. The shift register holds 0.
    * - CTRL write during a configuration transfer
@@ -372,6 +377,10 @@ below.
        them all. An absorbed object is never closed itself, and its ID is freed later.
    * - A segment, close or record that finds its table or queue full
      - The drop rule of section 3.3 applies, and its counter counts the loss.
+   * - Record FIFO written by the core while the port reads it
+     - No entry is read and written at once. The port reads only records whose write pointer has
+       been published with their fourth word, and the core writes only into records that the port
+       has read, counted against a read pointer one cycle old.
    * - ``core_reset`` while the finisher writes a record
      - The record is lost and not counted. Published records stay queued.
    * - ``out_reset`` in the middle of a record

@@ -291,7 +291,7 @@ exactly the six items that were broken, and it did on a copy of ``2_floorplan.od
    PASS pad_order_east 21 pads on the east edge against 21 in the datasheet
    FAIL pad_order_south 15 pads on the south edge against 16 in the datasheet, first difference at place 10: layout u_pad_scan_out_0, datasheet u_pad_test_mode
    FAIL pad_order_west 16 pads on the west edge against 16 in the datasheet, first difference at place 10: layout u_pad_adc_ina, datasheet u_pad_adc_refp
-   pad_list: 6 of 8 items fail on /tmp/bad_pads.odb
+   pad_list: 6 of 8 items fail on .../bad_pads.odb
 
 Static drop at the converter's supply pins
 ------------------------------------------

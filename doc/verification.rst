@@ -283,6 +283,31 @@ record. The generator checks each of these on the model: the record list must ch
 reciprocal's test against three divisors slips by 64, when a segment takes the last entry of its
 last root instead of the newest, and when the sweep retires nothing.
 
+Reset cases
+-----------
+
+Each reset is tested alone, in mid-traffic, and with an access in the first cycle that its
+domain can take after the release. The runs that do so are listed below.
+
+==============  ============================  ===============================  ==================================
+Reset           In mid-traffic                First access after the release   Run
+==============  ============================  ===============================  ==================================
+``rst_n``       records queued and the port   a ring frame one idle ring       resets_pad, and the first frame of
+                held at word 3; a ring write  cycle after ``rst_n`` rises;     every run
+                during the reset is ignored   conversions start afresh
+``core_reset``  twice, with records queued    SAMPLES counted from the first   reset_core
+                and the port held; a          core cycle after the release;
+                THRESHOLD write during the    a SNAPSHOT frame right after
+                reset                         the clearing CTRL write
+``out_reset``   at each of the eight words    ``out_ready`` held high across   reset_out
+                with the port stalled, then   the release, so the first word
+                eight times while a backlog   offered is taken in its first
+                streams                       cycle
+==============  ============================  ===============================  ==================================
+
+No run asserts two resets at once apart from ``rst_n``, which acts on every domain, and in
+``resets_pad`` a second ``rst_n`` is given with ``test_mode`` set.
+
 Review findings
 ===============
 
