@@ -13,6 +13,10 @@ CONVERTER = "u_adc"
 PINS = {"dvdd": "power", "dvss": "ground"}
 CURRENT_MA = 8.0
 CURRENT_TOLERANCE = 0.1
+
+# The drop inside the macro adds to the chip's, so the chip grid keeps the
+# rail's limit less the share that the integration notes leave to the macro.
+MACRO_SHARE_PCT = 0.5
 LIMITS = pathlib.Path(__file__).resolve().parents[2] / "signoff" / "beauly_chip.limits.toml"
 
 
@@ -58,13 +62,15 @@ parser = argparse.ArgumentParser(description="Static drop and current at the con
 parser.add_argument("ir_folder", type=pathlib.Path, help="ir folder of a sign-off run (NET.voltage.csv, NET.current.csv)")
 parser.add_argument("--supply", type=float, default=1.2, help="supply of the analysed corner in V")
 parser.add_argument("--limits", type=pathlib.Path, default=LIMITS, help="limits file that holds ir_drop_pct")
+parser.add_argument("--table", type=pathlib.Path, help="reStructuredText table of the figures to write")
 arguments = parser.parse_args()
 supply = arguments.supply
 
 try:
-    limit_pct = float(tomllib.loads(arguments.limits.read_text())["limits"]["ir_drop_pct"])
+    rail_pct = float(tomllib.loads(arguments.limits.read_text())["limits"]["ir_drop_pct"])
 except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
     stop(f"no ir_drop_pct in {arguments.limits} ({error})")
+limit_pct = rail_pct - MACRO_SHARE_PCT
 
 # ----------------------------------------------------------------------------
 # Converter rows of the voltage files
@@ -95,6 +101,7 @@ for pin in PINS:
 # Drop at each pin
 # ----------------------------------------------------------------------------
 limit_mv = limit_pct / 100 * supply * 1e3
+figures = {}
 for pin, kind in PINS.items():
     entry = found[pin]
 
@@ -105,9 +112,11 @@ for pin, kind in PINS.items():
         stop(f"{entry['path']} falls to {entry['lowest']:.4f} V on a ground net")
 
     drop_mv = abs(entry["voltage"] - (supply if kind == "power" else 0.0)) * 1e3
+    figures[pin] = dict(voltage=entry["voltage"], drop_mv=drop_mv)
     report(f"ir_{pin}", drop_mv <= limit_mv,
            f"{drop_mv:.2f} mV ({100 * drop_mv / (supply * 1e3):.2f}% of {supply} V) at {CONVERTER}/{pin} "
-           f"({entry['x']:g}, {entry['y']:g}), limit {limit_mv:.1f} mV ({limit_pct:g}%)")
+           f"({entry['x']:g}, {entry['y']:g}), limit {limit_mv:.1f} mV ({limit_pct:g}%, the rail's {rail_pct:g}% "
+           f"less {MACRO_SHARE_PCT:g}% inside the macro)")
 
 # ----------------------------------------------------------------------------
 # Current into each pin
@@ -143,9 +152,29 @@ for pin in PINS:
 
     leaving = [current for first, second, current in segments if (first in strip) != (second in strip)]
     drawn_ma = sum(leaving) * 1e3
+    figures[pin]["current_ma"] = drawn_ma
     report(f"ir_current_{pin}", bool(leaving) and abs(drawn_ma - CURRENT_MA) <= CURRENT_TOLERANCE * CURRENT_MA,
            f"{drawn_ma:.2f} mA into {CONVERTER}/{pin} over {len(leaving)} segments, "
            f"expected {CURRENT_MA:g} mA +- {CURRENT_TOLERANCE:.0%}")
+
+if arguments.table:
+    rule = "=================  ==========  =========  ======  ==========  =========="
+    lines = [
+        "Static drop at the converter", "============================", "",
+        f".. Written by scripts/layout/ir_converter.py from {arguments.ir_folder}.", "",
+        f"The table below gives the static drop at each supply pin of ``{CONVERTER}`` from its rail at",
+        f"{supply:g} V, with the current drawn through the pin, against {limit_mv:.1f} mV ({limit_pct:g}%) and",
+        f"{CURRENT_MA:g} mA.", "",
+        rule, f"{'Pin':17s}  {'Voltage':>10s}  {'Drop':>9s}  {'Drop':>6s}  {'Current':>10s}  {'Result':>10s}",
+        f"{'':17s}  {'(V)':>10s}  {'(mV)':>9s}  {'(%)':>6s}  {'(mA)':>10s}  {'':>10s}", rule,
+    ]
+    for pin, figure in figures.items():
+        passed = figure["drop_mv"] <= limit_mv and abs(figure["current_ma"] - CURRENT_MA) <= CURRENT_TOLERANCE * CURRENT_MA
+        lines.append(f"{'``' + CONVERTER + '/' + pin + '``':17s}  {figure['voltage']:10.4f}  {figure['drop_mv']:9.2f}  "
+                     f"{100 * figure['drop_mv'] / (supply * 1e3):6.2f}  {figure['current_ma']:10.2f}  "
+                     f"{'pass' if passed else 'fail':>10s}")
+    lines += [rule, ""]
+    arguments.table.write_text("\n".join(lines))
 
 if failures:
     print(f"ir_converter: {failures} of 4 items fail on {arguments.ir_folder}")

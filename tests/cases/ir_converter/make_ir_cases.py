@@ -71,14 +71,30 @@ def damaged(source, folder):
         write(folder / path.name, columns, [list(row.values()) for row in rows])
 
 
+# Copy of a results folder that has lost the row of the converter's dvss pin
+def missing(source, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in source.glob("*.voltage.csv"):
+        columns, rows = read(path)
+        kept = [row for row in rows if not (row["Instance"].replace("\\", "") == "u_adc" and row["Terminal"] == "dvss")]
+        write(folder / path.name, columns, [list(row.values()) for row in kept])
+    for path in source.glob("*.current.csv"):
+        columns, rows = read(path)
+        write(folder / path.name, columns, [list(row.values()) for row in rows])
+
+
 parser = argparse.ArgumentParser(description="Good and damaged inputs of the converter's drop check.")
 parser.add_argument("--synthetic", type=pathlib.Path, help="folder to write a small good input into")
 parser.add_argument("--damage", nargs=2, type=pathlib.Path, metavar=("SOURCE", "BAD"),
                     help="results folder to copy, and the folder for its damaged copy")
+parser.add_argument("--missing", nargs=2, type=pathlib.Path, metavar=("SOURCE", "BAD"),
+                    help="results folder to copy, and the folder for its copy without the dvss row")
 arguments = parser.parse_args()
-if not arguments.synthetic and not arguments.damage:
-    parser.error("give --synthetic, --damage or both")
+if not (arguments.synthetic or arguments.damage or arguments.missing):
+    parser.error("give --synthetic, --damage, --missing or several")
 if arguments.synthetic:
     synthetic(arguments.synthetic)
 if arguments.damage:
     damaged(*arguments.damage)
+if arguments.missing:
+    missing(*arguments.missing)
