@@ -20,7 +20,8 @@ BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: all rtl-lint unit bench cases model synth floorplan place cts route final early \
         check-place check-floorplan signoff-bench signoff own-checks bad-inputs ci clean \
-        extract handoff views converter-views seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
+        extract handoff views converter-views converter-timing-corner-bad ir-converter-bad-synthetic \
+        converter-pins seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
 
 all: rtl-lint unit bench
 
@@ -176,14 +177,46 @@ clock-tree-bad converter-timing-bad: %-bad:
 	  grep -qF "FAIL $$item " $(CHECKS)/bad_$*.log || { echo "missed $$item"; exit 1; }; \
 	done
 
-# Static drop at the converter, from the sign-off run's grid results
-ir-converter:
-	scripts/layout/ir_converter.py $(SIGNOFF_OUT)/ir
+# A parasitics folder without the fast corner must stop the check
+converter-timing-bad: converter-timing-corner-bad
 
-ir-converter-bad:
+converter-timing-corner-bad:
+	rm -rf $(CHECKS)/spef_slow_only
+	mkdir -p $(CHECKS)/spef_slow_only
+	touch $(CHECKS)/spef_slow_only/slow.spef
+	! scripts/layout/converter_timing.tcl $(LAYOUT_DB) constraints/func.sdc $(CHECKS)/corner_bad.rpt \
+	  $(CHECKS)/spef_slow_only > $(CHECKS)/corner_bad.log
+	grep -q '^FAIL converter_timing cannot read .*/fast\.spef' $(CHECKS)/corner_bad.log
+
+# Static drop at the converter, from the sign-off run's grid results
+IR_FOLDER ?= $(SIGNOFF_OUT)/ir
+
+ir-converter:
 	mkdir -p $(CHECKS)
-	tests/cases/ir_converter/make_ir_cases.py --damage $(SIGNOFF_OUT)/ir $(CHECKS)/bad_ir
-	! scripts/layout/ir_converter.py $(CHECKS)/bad_ir
+	scripts/layout/ir_converter.py $(IR_FOLDER) --table $(CHECKS)/ir_converter.rst
+
+# A damaged copy must fail every item, and a copy without the dvss row must
+# stop the check
+ir-converter-bad:
+	rm -rf $(CHECKS)/bad_ir $(CHECKS)/bad_ir_pin
+	mkdir -p $(CHECKS)
+	tests/cases/ir_converter/make_ir_cases.py --damage $(IR_FOLDER) $(CHECKS)/bad_ir \
+	  --missing $(IR_FOLDER) $(CHECKS)/bad_ir_pin
+	! scripts/layout/ir_converter.py $(CHECKS)/bad_ir > $(CHECKS)/bad_ir.log
+	[ $$(grep -c '^FAIL ir_' $(CHECKS)/bad_ir.log) -eq 4 ]
+	! scripts/layout/ir_converter.py $(CHECKS)/bad_ir_pin > $(CHECKS)/bad_ir_pin.log
+	grep -q '^FAIL ir_read no row of u_adc/dvss' $(CHECKS)/bad_ir_pin.log
+
+# CI has no grid results, so its bad inputs are made from a small synthetic folder
+ir-converter-bad-synthetic:
+	rm -rf $(CHECKS)/ir_synthetic
+	mkdir -p $(CHECKS)
+	tests/cases/ir_converter/make_ir_cases.py --synthetic $(CHECKS)/ir_synthetic
+	$(MAKE) --no-print-directory ir-converter-bad IR_FOLDER=$(CHECKS)/ir_synthetic
+
+# Timing and drop at the converter's pins, as tables for the integration notes
+converter-pins: converter-timing ir-converter
+	cat $(CHECKS)/converter_timing.rst $(CHECKS)/ir_converter.rst > $(CHECKS)/converter_pins.rst
 
 # The seal ring and fill step seals a small chip and refuses three bad ones
 seal-fill-bad:
@@ -217,28 +250,34 @@ signoff: final converter-views
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Sealed GDS, netlist, abstract, parasitics, a Liberty view per corner and
-# the constraints of each mode from the final database, with the converter's
-# views and the pad list in bond order.
-HANDOFF    := build/handoff
+# From the final database: sealed and filled GDS, abstract, netlists with and
+# without physical-only cells, parasitics per corner, a Liberty model per
+# corner in a session of its own, the constraints of each mode as timed after
+# the tree, the converter's views and the pad list in bond order, with a
+# manifest of generators and commit.
+VIEWS      := build/views/beauly_chip
 FINAL_DB   := $(RESULTS)/6_final.odb
 
-handoff: final
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/beauly_adc
-	cp $(RESULTS)/6_sealed.gds $(HANDOFF)/beauly_chip.gds
-	scripts/handoff/views.tcl $(FINAL_DB) $(HANDOFF)
-	scripts/layout/extract.tcl $(FINAL_DB) $(HANDOFF)/spef
+views: final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/beauly_adc
+	cp $(RESULTS)/6_sealed.gds $(VIEWS)/beauly_chip.gds
+	scripts/handoff/views.tcl $(FINAL_DB) $(VIEWS)
+	scripts/layout/extract.tcl $(FINAL_DB) $(VIEWS)/spef
 	for corner in slow typ fast; do \
-	  scripts/handoff/timing_model.tcl $(FINAL_DB) constraints/func.sdc $(HANDOFF)/beauly_chip_$$corner.lib \
-	    $(HANDOFF)/spef || exit 1; \
+	  scripts/handoff/timing_model.tcl $(FINAL_DB) constraints/func.sdc $(VIEWS)/beauly_chip_$$corner.lib \
+	    $(VIEWS)/spef || exit 1; \
 	done
 	for mode in func shift; do \
-	  scripts/handoff/timing_model.tcl $(FINAL_DB) constraints/$$mode.sdc $(HANDOFF)/beauly_chip_$$mode.sdc \
-	    $(HANDOFF)/spef || exit 1; \
+	  scripts/handoff/timing_model.tcl $(FINAL_DB) constraints/$$mode.sdc $(VIEWS)/beauly_chip_$$mode.sdc \
+	    $(VIEWS)/spef || exit 1; \
 	done
-	cp $(ADC)/beauly_adc.lef $(ADC)/beauly_adc.sv $(ADC)/beauly_adc_*.lib $(HANDOFF)/beauly_adc/
-	scripts/layout/pad_list.tcl $(FINAL_DB) doc/spec_floorplan.rst $(HANDOFF)/pad_list.rst
+	cp $(ADC)/beauly_adc.lef $(ADC)/beauly_adc_*.lib $(ADC)/beauly_adc_blackbox.v $(ADC)/beauly_adc.sv \
+	  $(VIEWS)/beauly_adc/
+	scripts/layout/pad_list.tcl $(FINAL_DB) doc/spec_floorplan.rst $(VIEWS)/pad_list.rst
+	$(PYTHON_EXE) scripts/handoff/manifest.py $(VIEWS) $(FINAL_DB)
+
+handoff: views
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -248,8 +287,8 @@ handoff: final
 # database checks take the placed database, since CI ends at placement.
 CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
             fourstate fourstate-bad floorplan-figures floorplan-figures-bad keepout keepout-bad \
-            analog-straps analog-straps-bad \
-            pad-list pad-list-bad scan-shift scan-shift-bad seal-fill-bad $(addprefix unit-,$(UNITS))
+            analog-straps analog-straps-bad pad-list pad-list-bad converter-timing-bad \
+            ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad $(addprefix unit-,$(UNITS))
 
 ci:
 	@passed=0; failed=0; failures=""; \

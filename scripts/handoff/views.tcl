@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# views.tcl : hand-off netlist, abstract and mode constraints
+# views.tcl : hand-off netlists and abstract
 # ----------------------------------------------------------------------------
 # OpenROAD passes no arguments to a script, so the shell restarts this file
 # in OpenROAD with them in the environment. \
@@ -19,15 +19,47 @@ if {![file readable $database]} {
 file mkdir $folder
 read_db $database
 
-# Netlist and abstract
-write_verilog $folder/beauly_chip.v
+# ----------------------------------------------------------------------------
+# Physical-only masters
+# ----------------------------------------------------------------------------
+# Fill, decap, antenna, tap and end cells, pad fillers, corners and bond pads
+# take no part in the logic. The types are those of the kit's LEF.
+set physical_types {COVER* RING PAD_SPACER CORE_SPACER CORE_FEEDTHROUGH CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach type $physical_types {
+      if {[string match $type [$master getType]]} {
+        lappend physical [$master getName]
+        break
+      }
+    }
+  }
+}
+
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name in $physical} {
+    dict incr counts $name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and abstract
+# ----------------------------------------------------------------------------
+write_verilog -remove_cells $physical $folder/beauly_chip.v
+write_verilog -include_pwr_gnd $folder/beauly_chip_physical.v
 write_abstract_lef -bloat_occupied_layers $folder/beauly_chip.lef
 
-foreach file {beauly_chip.v beauly_chip.lef} {
+foreach file {beauly_chip.v beauly_chip_physical.v beauly_chip.lef} {
   if {![file exists $folder/$file] || [file size $folder/$file] == 0} {
     puts "FAIL views empty $folder/$file"
     exit 1
   }
   puts "PASS views $file"
 }
+set removed [lmap {name count} [dict get $counts] {format "%s %d" $name $count}]
+puts "views: beauly_chip.v leaves out [tcl::mathop::+ 0 {*}[dict values $counts]] physical-only instances\
+  ([join $removed {, }])"
 exit 0

@@ -69,8 +69,8 @@ Closed:
 - SDC for `func` and `shift`; sign-off configuration; `signoff run --early` passes on the placed
   design.
 - Layout flow from synthesis to a routed GDS with seal ring and fill, with a saved database per
-  stage; hand-off views (`make handoff`: sealed GDS, netlist, abstract, SPEF, Liberty per corner,
-  SDC per mode, converter views, pad list).
+  stage; the hand-off views target (`make views`, section Hand-off views), not yet run on a final
+  database of the reworked design.
 - Clock trees within their insertion and skew limits at every corner with the macro clock pins on
   the register tree, reset trees, converter registers at its pins, lockups only where a chain
   changes tree (tree stage).
@@ -126,8 +126,30 @@ Other targets:
 | `make synth floorplan place cts route final` | the layout flow stages into `build/flow/`, ending with `6_sealed.gds` |
 | `make model` | the Murphi models of the linker's bank protocol (outside CI, about two minutes) |
 | `make own-checks`, `make bad-inputs` | the project's own checks on the final database, and their bad inputs (`doc/layout_checks.rst`) |
-| `make handoff` | the hand-off views from the final database into `build/handoff/` |
+| `make views` (or `make handoff`) | the hand-off views from the final database into `build/views/beauly_chip/`, listed below |
+| `make converter-pins` | timing and static drop at the converter's pins as tables for the integration notes, after `make signoff` |
+| `make converter-views` | the converter's LEF, Liberty and black-box model written again into `build/views/beauly_adc/`, which sign-off compares with the committed ones |
 | `make signoff` | the whole flow, the full sign-off run and the own checks (hours); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+
+## Hand-off views
+
+`make views` builds the views below from the final database (`6_final.odb`) and the sealed GDS,
+each Liberty model in a session of its own, and writes `MANIFEST.txt` with the generator of each
+view, a digest, the commit and the database. It fails when a view is missing or empty.
+
+| view | file | generator |
+|---|---|---|
+| layout with seal ring and fill | `beauly_chip.gds` | `flow/seal_fill.sh` |
+| abstract | `beauly_chip.lef` | `scripts/handoff/views.tcl` |
+| netlist without physical-only cells | `beauly_chip.v` | `scripts/handoff/views.tcl` |
+| netlist with every cell and the supplies | `beauly_chip_physical.v` | `scripts/handoff/views.tcl` |
+| Liberty at slow, typical and fast | `beauly_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `scripts/handoff/timing_model.tcl` |
+| parasitics at each extraction corner | `spef/slow.spef`, `typ.spef`, `fast.spef` | `scripts/layout/extract.tcl` |
+| constraints of `func` and `shift`, clocks propagated as timed after the tree | `beauly_chip_func.sdc`, `beauly_chip_shift.sdc` | `scripts/handoff/timing_model.tcl` |
+| pad list in bond order | `pad_list.rst` | `scripts/layout/pad_list.tcl` |
+| converter LEF, Liberty at three corners, black-box and simulation models | `beauly_adc/` | `ip/beauly_adc/make_views.py`, and `beauly_adc.sv` by hand |
+
+No final database of the reworked design exists yet, so these views have not been built from it.
 
 ## Layout of the repository
 
