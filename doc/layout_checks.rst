@@ -297,12 +297,12 @@ Static drop at the converter's supply pins
 ------------------------------------------
 
 The converter's digital supply draws 8 mA, and the static drop at its pins ``dvdd`` and ``dvss``
-must stay within 2% of the supply, the ``ir_drop_pct`` of the chip's limits, which the script
-reads from the limits file. The script reads the ``ir`` folder of a whole sign-off run. It holds
+must stay within the chip's share of the ``ir_drop_pct`` of the chip's limits, which the script
+reads from the limits file (see below). The script reads the ``ir`` folder of a whole sign-off run. It holds
 one voltage file for each supply net, with a row for every instance pin (columns ``Instance``,
 ``Terminal``, ``Layer``, ``X location``, ``Y location``, ``Voltage``), and one current file with
 every grid segment (``Node0`` and ``Node1`` layer and location, ``Current`` in A). Sign-off solves
-the grid at the typical corner by default, so the supply is 1.2 V and the limit is 24 mV. A power
+the grid at the typical corner by default, so the supply is 1.2 V. A power
 net that peaks above its supply or below 90% of it, or a ground net below 0 V, means the folder
 was solved at another supply, and the script stops with ``ir_read``.
 
@@ -314,7 +314,7 @@ listed below.
 ========================================  ===================================================
 Item                                      Limit
 ========================================  ===================================================
-``ir_dvdd``, ``ir_dvss``                  24.0 mV (2% of 1.2 V) from the pin's rail
+``ir_dvdd``, ``ir_dvss``                  18.0 mV (1.5% of 1.2 V) from the pin's rail
 ``ir_current_dvdd``, ``ir_current_dvss``  8 mA +- 10% into the pin
 ========================================  ===================================================
 
@@ -322,35 +322,42 @@ The check is run after a whole sign-off run, and ``--supply`` gives another corn
 
    scripts/layout/ir_converter.py build/signoff/beauly_chip/ir
 
-Note that the converter's power may be counted twice in that run. Its Liberty carries the 8 mA
-as 9.6 mW of leakage, which OpenSTA reports for ``u_adc`` (9.60e-03 W on ``2_floorplan.odb``),
-and the sign-off command's help states that the configuration's ``macro_mw.beauly_adc`` of
-9.6 mW is added to each instance of the macro. The solver would then draw 19.2 mW (16 mA) through the converter's pins,
-the current items would fail, and the drop items would be judged on that larger load.
+The converter's power is counted once. Its Liberty views carry no leakage, and sign-off adds the
+configuration's ``macro_mw.beauly_adc`` of 9.6 mW to the instance, so the solver draws 8 mA
+through the converter's pins (section on the whole sign-off run below).
 
 No sign-off run existed, so the check was not run on a real folder, and on the missing folder it
 failed as it must::
 
    FAIL ir_read no NET.voltage.csv in build/signoff/beauly_chip/ir
 
+The limit is now the chip's share of the drop, 1.5% of the supply (18 mV at 1.2 V): the rail's
+2% less the 0.5% that the integration notes leave to the drop inside the macro. With
+``--table FILE`` the script also writes the drop and current at each pin as a table for the
+notes.
+
 The generator's synthetic folder holds a ``VDD`` and a ``VSS`` file with the converter pin at
 its place in the layout, 6 mV from its rail, fed by two stubs of 4 mA, next to a cell and a pad.
 The check passed on it::
 
-   PASS ir_dvdd 6.00 mV (0.50% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 24.0 mV (2%)
-   PASS ir_dvss 6.00 mV (0.50% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 24.0 mV (2%)
+   PASS ir_dvdd 6.00 mV (0.50% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
+   PASS ir_dvss 6.00 mV (0.50% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
    PASS ir_current_dvdd 8.00 mA into u_adc/dvdd over 2 segments, expected 8 mA +- 10%
    PASS ir_current_dvss 8.00 mA into u_adc/dvss over 2 segments, expected 8 mA +- 10%
 
-The bad input is a copy of a results folder with ``dvdd`` moved 30 mV down, ``dvss`` 30 mV up
-and every current doubled, as when the converter's power is counted twice. Made from the
-synthetic folder, it failed on every item::
+The bad inputs are copies of a results folder. In the first, ``dvdd`` is moved 30 mV down,
+``dvss`` 30 mV up and every current doubled, as when the converter's power is counted twice. The
+second has lost the row of ``u_adc/dvss``. ``make ir-converter-bad`` requires the first to fail
+on all four items and the second to stop the check, and CI runs it on the synthetic folder
+(``make ir-converter-bad-synthetic``), since it has no grid results. Made from the synthetic
+folder, they failed as listed::
 
-   FAIL ir_dvdd 36.00 mV (3.00% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 24.0 mV (2%)
-   FAIL ir_dvss 36.00 mV (3.00% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 24.0 mV (2%)
+   FAIL ir_dvdd 36.00 mV (3.00% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
+   FAIL ir_dvss 36.00 mV (3.00% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
    FAIL ir_current_dvdd 16.00 mA into u_adc/dvdd over 2 segments, expected 8 mA +- 10%
    FAIL ir_current_dvss 16.00 mA into u_adc/dvss over 2 segments, expected 8 mA +- 10%
-   ir_converter: 4 of 4 items fail on .../ir/bad
+   ir_converter: 4 of 4 items fail on .../bad_ir
+   FAIL ir_read no row of u_adc/dvss in the voltage files of .../bad_ir_pin
 
 Limitations
 -----------
@@ -490,10 +497,20 @@ Item                            Limit
                                 arc of ``en``, ``range_a`` and ``range_b`` at least 5.65 ns
 ``setup/CORNER/PIN``            slack of the worst path through the pin at least 0
 ``hold/CORNER/PIN``             slack of the worst path through the pin at least 0
+``valid/CORNER/PIN``            the judged setup path of an output passes ``u_adc/clk`` and the
+                                pin, so that its slack can be given against 5.65 ns
+``clock/CORNER``                the ``clk_core`` arrival at ``u_adc/clk`` within 0.6 ns of its
+                                arrival at every capture, range and enable register
 ``parasitics``                  every driver on the judged paths has parasitics (SPEF only)
 ==============================  ===============================================================
 
-A pin that does not exist, or has no timed path, fails its item. The check is run like the
+A pin that does not exist, or has no timed path, fails its item, and a parasitics folder that
+lacks a corner's SPEF stops the check before it reads the database. The setup slack of each
+output is also given against 5.65 ns after ``u_adc/clk``: the delay of the derated arc, taken
+from the path, is replaced by 5.65 ns. Besides its report the check writes
+``REPORT.rst``, with the slack of every pin at both corners and the clock arrivals, as tables
+for the integration notes. ``make converter-pins`` joins it with the drop table of
+``ir_converter.py``. The check is run like the
 clock check, with a folder that holds ``slow.spef`` and ``fast.spef`` for the routed chip::
 
    scripts/layout/converter_timing.tcl 4_cts.odb constraints/func.sdc converter_timing.rpt -placement
@@ -527,8 +544,10 @@ beside the pins. On the tree database of that flow every item passes (run record
 
 The bad input is a copy of ``4_cts.odb`` with six ``sg13g2_dlygate4sd3_1`` cells, placed 1 mm
 east of the converter, between ``u_adc/dout_a[5]`` and its capture register, and with
-``u_adc/range_b`` left open. The check failed on every item that the faults touch and exited
-with 1::
+``u_adc/range_b`` left open. (Six more delay cells now stand in front of the clock pin of the
+capture register of ``dout_b[7]``, and ``make converter-timing-bad`` also runs the check with a
+parasitics folder that holds ``slow.spef`` alone, which must stop it; see the end of this
+section.) The check failed on every item that the faults touch and exited with 1::
 
    FAIL setup/slow/dout_a[5] slack -4.305 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
    FAIL setup/slow/range_b no timed path
