@@ -281,7 +281,7 @@ The bad input is a copy of a database with pads in which ``ring_sdi`` and ``ring
 their bond pads) and the converter's bond pads of ``ina`` and ``refp`` have traded places,
 ``out_data[9]`` stands on an ``sg13g2_IOPadOut4mA``, the ``iovdd`` pin of ``stage_gate`` is open,
 and ``test_mode`` has lost its bond pad. ``make pad-list-bad`` requires the check to fail on
-exactly the six items that were broken, and it did on a copy of ``2_floorplan.odb``::
+exactly the six items that were broken, and it did on a copy of ``4_cts.odb``::
 
    FAIL pad_count 67 bond pads (58 ring pads, 9 converter pads), limit 68 (59 and 9), without a bond pad: u_pad_test_mode
    PASS pad_nets 0 pads on a net other than their name's
@@ -564,6 +564,42 @@ it, the check failed only on ``setup/slow/en`` (-0.354 ns). ``range_a`` and ``ra
 setup by 1.059 and 1.182 ns at the slow corner, and every data bit meets setup by at least
 1.517 ns and hold by at least 0.130 ns there (0.020 ns at the fast corner). The ``en`` pin is still driven by the merged CORDIC
 register through fanout buffers.
+
+The check was run again with the clock items, the slack against 5.65 ns and the tables, on
+``4_cts.odb`` of the base flow at commit eabaa6e with placement parasitics. Every item passed. The worst slack of each
+pin group is listed below in ns, with the output setup slack at 5.65 ns in parentheses.
+
+======================  ==============================  ==============================  ===========  ===========
+Pins                    Setup, slow                     Setup, fast                     Hold, slow   Hold, fast
+======================  ==============================  ==============================  ===========  ===========
+``dout_a``              1.644 (2.209), ``dout_a[11]``   1.921 (2.486), ``dout_a[11]``   0.162        0.053
+``dout_b``              1.656 (2.221), ``dout_b[4]``    1.930 (2.495), ``dout_b[4]``    0.155        0.044
+``en``                  1.578                           2.281                           0.778        0.256
+``range_a``             1.603                           2.293                           0.760        0.248
+``range_b``             2.182                           2.534                           0.246        0.028
+======================  ==============================  ==============================  ===========  ===========
+
+``u_adc/clk`` is reached 3.061 ns after the clock pad at the slow corner and 1.666 ns at the fast
+corner. The 27 interface registers are reached between 2.986 and 3.014 ns, and between 1.594
+and 1.624 ns, so the converter's clock pin stands at most 0.075 ns from any of them.
+
+The bad input made from the same database failed as listed below, and the run with a
+parasitics folder that holds ``slow.spef`` alone stopped before it read the database::
+
+   FAIL setup/slow/dout_a[5] slack -3.520 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
+   FAIL hold/slow/dout_b[7] slack -3.431 ns, u_core.u_frontend.capture_b[7]$_DFF_PN0_/D
+   FAIL setup/slow/range_b no timed path
+   FAIL hold/slow/range_b no timed path
+   FAIL setup/fast/dout_a[5] slack -0.446 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
+   FAIL hold/fast/dout_b[7] slack -1.511 ns, u_core.u_frontend.capture_b[7]$_DFF_PN0_/D
+   FAIL setup/fast/range_b no timed path
+   FAIL hold/fast/range_b no timed path
+   FAIL clock/slow u_adc/clk at 3.061 ns, 26 registers from 2.986 ns (u_core.u_frontend.capture_a[11]$_DFF_PN0_) to 6.587 ns (u_core.u_frontend.capture_b[7]$_DFF_PN0_), 3.526 ns apart at most, limit 0.6 ns
+   FAIL clock/fast u_adc/clk at 1.666 ns, 26 registers from 1.594 ns (u_core.u_frontend.capture_a[11]$_DFF_PN0_) to 3.176 ns (u_core.u_frontend.capture_b[7]$_DFF_PN0_), 1.510 ns apart at most, limit 0.6 ns
+   FAIL converter_timing cannot read .../spef_slow_only/fast.spef
+
+The capture register of ``dout_b[7]``, clocked 3.5 ns late, also fails hold, and
+``range_b``'s register drops out of the clock items, which count 26 registers.
 
 Parasitic extraction
 ====================
