@@ -12,7 +12,9 @@ bad input under ``tests/cases/``, under the check's name, on which it must fail.
 are listed below. ``make own-checks`` runs every check and ``make bad-inputs`` every bad input.
 The database checks take the final database unless ``LAYOUT_DB`` names another, and CI runs
 the four-state run, the floorplan figures, the keep-out, the analog straps, the pad list and the
-scan shift, with their bad inputs, on the placed database. The results of every check on the
+scan shift, with their bad inputs, on the placed database. CI also runs the bad inputs of the
+converter timing on the placed database and of the converter's drop on a synthetic folder,
+since their good runs need a clock tree and a sign-off run. The results of every check on the
 final database are given in the last section.
 
 =========================  ==========================================================  ==============
@@ -23,9 +25,11 @@ Target                     Check                                                
 ``floorplan-figures``      starting utilization, square and core-limited die           placed database
 ``keepout``                converter halo, routing and grid at its edge                database
 ``analog-straps``          each analog strap joins its bond pad to its converter pin   database
-``pad-list``               bond pads in bond order against the specification           database
+``pad-list``               bond pads in bond order, pad cells and supplies against     database
+                           the specification
 ``clock-tree``             clock insertion and skew at three corners                   extracted layout
-``converter-timing``       setup and hold at the converter's pins, slow and fast       extracted layout
+``converter-timing``       setup and hold at the converter's pins and the arrival at   extracted layout
+                           its clock pin, slow and fast
 ``ir-converter``           static drop and current at the converter's supply pins      sign-off run
 =========================  ==========================================================  ==============
 
