@@ -240,7 +240,8 @@ Measured at the pins
 from the final extracted layout: ``scripts/layout/converter_timing.tcl`` at the slow and fast
 corners and ``scripts/layout/ir_converter.py`` on the grid results of the sign-off run, with
 8 mA drawn. The figures below come from the release run, which has not been made yet, so the
-tables hold no figures. The slack of each output is given with the sign-off derate (6.215 ns)
+tables hold no figures. On the tree database, with placement parasitics, every timing item
+passed (Beauly-DME layout checks, section Converter interface timing). The slack of each output is given with the sign-off derate (6.215 ns)
 and against 5.65 ns after ``u_adc/clk``, and the worst bit of each bus is listed.
 
 ================  ======  ===========  ===========  ===========
