@@ -12,7 +12,9 @@ bad input under ``tests/cases/``, under the check's name, on which it must fail.
 are listed below. ``make own-checks`` runs every check and ``make bad-inputs`` every bad input.
 The database checks take the final database unless ``LAYOUT_DB`` names another, and CI runs
 the four-state run, the floorplan figures, the keep-out, the analog straps, the pad list and the
-scan shift, with their bad inputs, on the placed database. The results of every check on the
+scan shift, with their bad inputs, on the placed database. CI also runs the bad inputs of the
+converter timing on the placed database and of the converter's drop on a synthetic folder,
+since their good runs need a clock tree and a sign-off run. The results of every check on the
 final database are given in the last section.
 
 =========================  ==========================================================  ==============
@@ -23,9 +25,11 @@ Target                     Check                                                
 ``floorplan-figures``      starting utilization, square and core-limited die           placed database
 ``keepout``                converter halo, routing and grid at its edge                database
 ``analog-straps``          each analog strap joins its bond pad to its converter pin   database
-``pad-list``               bond pads in bond order against the specification           database
+``pad-list``               bond pads in bond order, pad cells and supplies against     database
+                           the specification
 ``clock-tree``             clock insertion and skew at three corners                   extracted layout
-``converter-timing``       setup and hold at the converter's pins, slow and fast       extracted layout
+``converter-timing``       setup and hold at the converter's pins and the arrival at   extracted layout
+                           its clock pin, slow and fast
 ``ir-converter``           static drop and current at the converter's supply pins      sign-off run
 =========================  ==========================================================  ==============
 
@@ -242,7 +246,9 @@ section Pad ring). Bond 1 is the first pad east of the north-west corner, and th
 clockwise. Each ring pad is placed at its own bond pad, whose centre gives the position. The
 converter's nine bond pads stand alone in its span. In the specification's table, the converter
 span stands for these bond pads in the order of the converter's analog pins up its west edge.
-The items and their limits are listed below.
+Each bond pad takes one wire to the lead of the same number in the 68-lead QFN. The list gives
+for every lead its bond pad, signal, side, pad cell and supply domain, read from the layout, with
+the bond pad's centre. The items and their limits are listed below.
 
 =====================  ============================================================================
 Item                   Limit
@@ -250,6 +256,11 @@ Item                   Limit
 ``pad_count``          68 bond pads, 59 of them ring pads and 9 the converter's, and no ring pad
                        without a bond pad
 ``pad_nets``           every pad on the port or supply of its name
+``pad_cells``          ``sg13g2_IOPadIn`` on every input, ``sg13g2_IOPadOut30mA`` on every
+                       output, the cell of its supply on every supply pad, and a bare
+                       ``bondpad_70x70`` for each converter pad
+``pad_supplies``       ``iovdd``, ``iovss``, ``vdd`` and ``vss`` of every I/O cell on
+                       ``IOVDD``, ``IOVSS``, ``VDD`` and ``VSS``
 ``pad_order_EDGE``     the pads of each edge in the order of the specification's table (north and
                        south from west to east, east and west from south to north)
 =====================  ============================================================================
@@ -270,28 +281,32 @@ South  37 to 52     ``vss_3`` to ``vdd_2``
 West   53 to 68     ``iovdd_3`` to ``vss_5``, with the converter span at bonds 57 to 65
 =====  ===========  ==================================================================
 
-The bad input is a copy of ``3_place.odb`` in which ``ring_sdi`` and ``ring_load`` (with their
-bond pads) and the converter's bond pads of ``ina`` and ``refp`` have traded places, and
-``test_mode`` has lost its bond pad. The check failed on the four items that were broken::
+The bad input is a copy of a database with pads in which ``ring_sdi`` and ``ring_load`` (with
+their bond pads) and the converter's bond pads of ``ina`` and ``refp`` have traded places,
+``out_data[9]`` stands on an ``sg13g2_IOPadOut4mA``, the ``iovdd`` pin of ``stage_gate`` is open,
+and ``test_mode`` has lost its bond pad. ``make pad-list-bad`` requires the check to fail on
+exactly the six items that were broken, and it did on a copy of ``4_cts.odb``::
 
    FAIL pad_count 67 bond pads (58 ring pads, 9 converter pads), limit 68 (59 and 9), without a bond pad: u_pad_test_mode
    PASS pad_nets 0 pads on a net other than their name's
+   FAIL pad_cells 1 pads of another cell than their port's direction or supply needs, first: u_pad_out_data_9 is sg13g2_IOPadOut4mA, not sg13g2_IOPadOut30mA
+   FAIL pad_supplies 1 I/O cells without iovdd, iovss, vdd and vss on IOVDD, IOVSS, VDD and VSS, first: u_pad_stage_gate on iovdd - iovss IOVSS vdd VDD vss VSS
    FAIL pad_order_north 15 pads on the north edge against 15 in the datasheet, first difference at place 4: layout u_pad_ring_load, datasheet u_pad_ring_sdi
    PASS pad_order_east 21 pads on the east edge against 21 in the datasheet
    FAIL pad_order_south 15 pads on the south edge against 16 in the datasheet, first difference at place 10: layout u_pad_scan_out_0, datasheet u_pad_test_mode
    FAIL pad_order_west 16 pads on the west edge against 16 in the datasheet, first difference at place 10: layout u_pad_adc_ina, datasheet u_pad_adc_refp
-   pad_list: 4 of 6 items fail on .../bad_pad_list.odb
+   pad_list: 6 of 8 items fail on .../bad_pads.odb
 
 Static drop at the converter's supply pins
 ------------------------------------------
 
 The converter's digital supply draws 8 mA, and the static drop at its pins ``dvdd`` and ``dvss``
-must stay within 2% of the supply, the ``ir_drop_pct`` of the chip's limits, which the script
-reads from the limits file. The script reads the ``ir`` folder of a whole sign-off run. It holds
+must stay within the chip's share of the ``ir_drop_pct`` of the chip's limits, which the script
+reads from the limits file (see below). The script reads the ``ir`` folder of a whole sign-off run. It holds
 one voltage file for each supply net, with a row for every instance pin (columns ``Instance``,
 ``Terminal``, ``Layer``, ``X location``, ``Y location``, ``Voltage``), and one current file with
 every grid segment (``Node0`` and ``Node1`` layer and location, ``Current`` in A). Sign-off solves
-the grid at the typical corner by default, so the supply is 1.2 V and the limit is 24 mV. A power
+the grid at the typical corner by default, so the supply is 1.2 V. A power
 net that peaks above its supply or below 90% of it, or a ground net below 0 V, means the folder
 was solved at another supply, and the script stops with ``ir_read``.
 
@@ -303,7 +318,7 @@ listed below.
 ========================================  ===================================================
 Item                                      Limit
 ========================================  ===================================================
-``ir_dvdd``, ``ir_dvss``                  24.0 mV (2% of 1.2 V) from the pin's rail
+``ir_dvdd``, ``ir_dvss``                  18.0 mV (1.5% of 1.2 V) from the pin's rail
 ``ir_current_dvdd``, ``ir_current_dvss``  8 mA +- 10% into the pin
 ========================================  ===================================================
 
@@ -311,35 +326,42 @@ The check is run after a whole sign-off run, and ``--supply`` gives another corn
 
    scripts/layout/ir_converter.py build/signoff/beauly_chip/ir
 
-Note that the converter's power may be counted twice in that run. Its Liberty carries the 8 mA
-as 9.6 mW of leakage, which OpenSTA reports for ``u_adc`` (9.60e-03 W on ``2_floorplan.odb``),
-and the sign-off command's help states that the configuration's ``macro_mw.beauly_adc`` of
-9.6 mW is added to each instance of the macro. The solver would then draw 19.2 mW (16 mA) through the converter's pins,
-the current items would fail, and the drop items would be judged on that larger load.
+The converter's power is counted once. Its Liberty views carry no leakage, and sign-off adds the
+configuration's ``macro_mw.beauly_adc`` of 9.6 mW to the instance, so the solver draws 8 mA
+through the converter's pins (section on the whole sign-off run below).
 
 No sign-off run existed, so the check was not run on a real folder, and on the missing folder it
 failed as it must::
 
    FAIL ir_read no NET.voltage.csv in build/signoff/beauly_chip/ir
 
+The limit is now the chip's share of the drop, 1.5% of the supply (18 mV at 1.2 V): the rail's
+2% less the 0.5% that the integration notes leave to the drop inside the macro. With
+``--table FILE`` the script also writes the drop and current at each pin as a table for the
+notes.
+
 The generator's synthetic folder holds a ``VDD`` and a ``VSS`` file with the converter pin at
 its place in the layout, 6 mV from its rail, fed by two stubs of 4 mA, next to a cell and a pad.
 The check passed on it::
 
-   PASS ir_dvdd 6.00 mV (0.50% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 24.0 mV (2%)
-   PASS ir_dvss 6.00 mV (0.50% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 24.0 mV (2%)
+   PASS ir_dvdd 6.00 mV (0.50% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
+   PASS ir_dvss 6.00 mV (0.50% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
    PASS ir_current_dvdd 8.00 mA into u_adc/dvdd over 2 segments, expected 8 mA +- 10%
    PASS ir_current_dvss 8.00 mA into u_adc/dvss over 2 segments, expected 8 mA +- 10%
 
-The bad input is a copy of a results folder with ``dvdd`` moved 30 mV down, ``dvss`` 30 mV up
-and every current doubled, as when the converter's power is counted twice. Made from the
-synthetic folder, it failed on every item::
+The bad inputs are copies of a results folder. In the first, ``dvdd`` is moved 30 mV down,
+``dvss`` 30 mV up and every current doubled, as when the converter's power is counted twice. The
+second has lost the row of ``u_adc/dvss``. ``make ir-converter-bad`` requires the first to fail
+on all four items and the second to stop the check, and CI runs it on the synthetic folder
+(``make ir-converter-bad-synthetic``), since it has no grid results. Made from the synthetic
+folder, they failed as listed::
 
-   FAIL ir_dvdd 36.00 mV (3.00% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 24.0 mV (2%)
-   FAIL ir_dvss 36.00 mV (3.00% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 24.0 mV (2%)
+   FAIL ir_dvdd 36.00 mV (3.00% of 1.2 V) at u_adc/dvdd (757.88, 1739.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
+   FAIL ir_dvss 36.00 mV (3.00% of 1.2 V) at u_adc/dvss (757.88, 1339.84), limit 18.0 mV (1.5%, the rail's 2% less 0.5% inside the macro)
    FAIL ir_current_dvdd 16.00 mA into u_adc/dvdd over 2 segments, expected 8 mA +- 10%
    FAIL ir_current_dvss 16.00 mA into u_adc/dvss over 2 segments, expected 8 mA +- 10%
-   ir_converter: 4 of 4 items fail on .../ir/bad
+   ir_converter: 4 of 4 items fail on .../bad_ir
+   FAIL ir_read no row of u_adc/dvss in the voltage files of .../bad_ir_pin
 
 Limitations
 -----------
@@ -479,10 +501,20 @@ Item                            Limit
                                 arc of ``en``, ``range_a`` and ``range_b`` at least 5.65 ns
 ``setup/CORNER/PIN``            slack of the worst path through the pin at least 0
 ``hold/CORNER/PIN``             slack of the worst path through the pin at least 0
+``valid/CORNER/PIN``            the judged setup path of an output passes ``u_adc/clk`` and the
+                                pin, so that its slack can be given against 5.65 ns
+``clock/CORNER``                the ``clk_core`` arrival at ``u_adc/clk`` within 0.6 ns of its
+                                arrival at every capture, range and enable register
 ``parasitics``                  every driver on the judged paths has parasitics (SPEF only)
 ==============================  ===============================================================
 
-A pin that does not exist, or has no timed path, fails its item. The check is run like the
+A pin that does not exist, or has no timed path, fails its item, and a parasitics folder that
+lacks a corner's SPEF stops the check before it reads the database. The setup slack of each
+output is also given against 5.65 ns after ``u_adc/clk``: the delay of the derated arc, taken
+from the path, is replaced by 5.65 ns. Besides its report the check writes
+``REPORT.rst``, with the slack of every pin at both corners and the clock arrivals, as tables
+for the integration notes. ``make converter-pins`` joins it with the drop table of
+``ir_converter.py``. The check is run like the
 clock check, with a folder that holds ``slow.spef`` and ``fast.spef`` for the routed chip::
 
    scripts/layout/converter_timing.tcl 4_cts.odb constraints/func.sdc converter_timing.rpt -placement
@@ -516,8 +548,10 @@ beside the pins. On the tree database of that flow every item passes (run record
 
 The bad input is a copy of ``4_cts.odb`` with six ``sg13g2_dlygate4sd3_1`` cells, placed 1 mm
 east of the converter, between ``u_adc/dout_a[5]`` and its capture register, and with
-``u_adc/range_b`` left open. The check failed on every item that the faults touch and exited
-with 1::
+``u_adc/range_b`` left open. (Six more delay cells now stand in front of the clock pin of the
+capture register of ``dout_b[7]``, and ``make converter-timing-bad`` also runs the check with a
+parasitics folder that holds ``slow.spef`` alone, which must stop it; see the end of this
+section.) The check failed on every item that the faults touch and exited with 1::
 
    FAIL setup/slow/dout_a[5] slack -4.305 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
    FAIL setup/slow/range_b no timed path
@@ -534,6 +568,42 @@ it, the check failed only on ``setup/slow/en`` (-0.354 ns). ``range_a`` and ``ra
 setup by 1.059 and 1.182 ns at the slow corner, and every data bit meets setup by at least
 1.517 ns and hold by at least 0.130 ns there (0.020 ns at the fast corner). The ``en`` pin is still driven by the merged CORDIC
 register through fanout buffers.
+
+The check was run again with the clock items, the slack against 5.65 ns and the tables, on
+``4_cts.odb`` of the base flow at commit eabaa6e with placement parasitics. Every item passed. The worst slack of each
+pin group is listed below in ns, with the output setup slack at 5.65 ns in parentheses.
+
+======================  ==============================  ==============================  ===========  ===========
+Pins                    Setup, slow                     Setup, fast                     Hold, slow   Hold, fast
+======================  ==============================  ==============================  ===========  ===========
+``dout_a``              1.644 (2.209), ``dout_a[11]``   1.921 (2.486), ``dout_a[11]``   0.162        0.053
+``dout_b``              1.656 (2.221), ``dout_b[4]``    1.930 (2.495), ``dout_b[4]``    0.155        0.044
+``en``                  1.578                           2.281                           0.778        0.256
+``range_a``             1.603                           2.293                           0.760        0.248
+``range_b``             2.182                           2.534                           0.246        0.028
+======================  ==============================  ==============================  ===========  ===========
+
+``u_adc/clk`` is reached 3.061 ns after the clock pad at the slow corner and 1.666 ns at the fast
+corner. The 27 interface registers are reached between 2.986 and 3.014 ns, and between 1.594
+and 1.624 ns, so the converter's clock pin stands at most 0.075 ns from any of them.
+
+The bad input made from the same database failed as listed below, and the run with a
+parasitics folder that holds ``slow.spef`` alone stopped before it read the database::
+
+   FAIL setup/slow/dout_a[5] slack -3.520 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
+   FAIL hold/slow/dout_b[7] slack -3.431 ns, u_core.u_frontend.capture_b[7]$_DFF_PN0_/D
+   FAIL setup/slow/range_b no timed path
+   FAIL hold/slow/range_b no timed path
+   FAIL setup/fast/dout_a[5] slack -0.446 ns, u_core.u_frontend.capture_a[5]$_DFF_PN0_/D
+   FAIL hold/fast/dout_b[7] slack -1.511 ns, u_core.u_frontend.capture_b[7]$_DFF_PN0_/D
+   FAIL setup/fast/range_b no timed path
+   FAIL hold/fast/range_b no timed path
+   FAIL clock/slow u_adc/clk at 3.061 ns, 26 registers from 2.986 ns (u_core.u_frontend.capture_a[11]$_DFF_PN0_) to 6.587 ns (u_core.u_frontend.capture_b[7]$_DFF_PN0_), 3.526 ns apart at most, limit 0.6 ns
+   FAIL clock/fast u_adc/clk at 1.666 ns, 26 registers from 1.594 ns (u_core.u_frontend.capture_a[11]$_DFF_PN0_) to 3.176 ns (u_core.u_frontend.capture_b[7]$_DFF_PN0_), 1.510 ns apart at most, limit 0.6 ns
+   FAIL converter_timing cannot read .../spef_slow_only/fast.spef
+
+The capture register of ``dout_b[7]``, clocked 3.5 ns late, also fails hold, and
+``range_b``'s register drops out of the clock items, which count 26 registers.
 
 Parasitic extraction
 ====================
