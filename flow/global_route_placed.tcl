@@ -7,8 +7,7 @@ load_design 3_place.odb 3_place.sdc
 # Tree as the flow's stage builds it, without its timing repair
 repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+clock_tree_synthesis {*}$::env(CTS_ARGS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)

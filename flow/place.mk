@@ -2,10 +2,14 @@
 # place.mk : global and detailed placement settings
 # ----------------------------------------------------------------------------
 
-# Scan is stitched after global placement, so timing-driven placement would
-# judge paths that are still being rewired.
+# Timing-driven global placement weights the nets of the worst func paths.
+# Scan is stitched after global placement, but the shift paths are short
+# and the func paths do not change with the scan order, so the weights hold.
+# Trial on the flow of 666269b (OpenSTA, placement parasitics, slow, before
+# the tree's repair): WNS -9.04 ns to -1.50 ns, TNS -10,599.70 ns to
+# -466.78 ns (record: runs/timing_driven_place.rst).
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair puts buffers on long wires wherever the wire runs, and a wire from

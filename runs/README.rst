@@ -126,6 +126,14 @@ unless the record says otherwise.
      - 8,722; 9,947 at the landing state (global route of the placement, five rounds)
      - none
      - 2.09 cells (tree)
+   * - `timing_driven_place <timing_driven_place.rst>`_
+     - clock tree with timing-driven placement; global route of the placed design
+     - -0.40 (tree)
+     - -0.59 (tree)
+     - +0.05 (tree)
+     - 598 (global route of the placement, fifteen rounds)
+     - none
+     - not judged
 
 2. Other records
 ----------------
