@@ -570,23 +570,27 @@ setup by 1.059 and 1.182 ns at the slow corner, and every data bit meets setup b
 register through fanout buffers.
 
 The check was run again with the clock items, the slack against 5.65 ns and the tables, on
-``4_cts.odb`` of the base flow at commit eabaa6e with placement parasitics. Every item passed. The worst slack of each
-pin group is listed below in ns, with the output setup slack at 5.65 ns in parentheses.
+``4_cts.odb`` of the flow of commit 03e4e52 (timing-driven placement, tree without macro
+obstructions) with placement parasitics. Every item passed. The worst slack of each pin group
+is listed below in ns, with the output setup slack at 5.65 ns in parentheses.
 
 ======================  ==============================  ==============================  ===========  ===========
 Pins                    Setup, slow                     Setup, fast                     Hold, slow   Hold, fast
 ======================  ==============================  ==============================  ===========  ===========
-``dout_a``              1.644 (2.209), ``dout_a[11]``   1.921 (2.486), ``dout_a[11]``   0.162        0.053
-``dout_b``              1.656 (2.221), ``dout_b[4]``    1.930 (2.495), ``dout_b[4]``    0.155        0.044
-``en``                  1.578                           2.281                           0.778        0.256
-``range_a``             1.603                           2.293                           0.760        0.248
-``range_b``             2.182                           2.534                           0.246        0.028
+``dout_a``              1.618 (2.183), ``dout_a[11]``   1.894 (2.459), ``dout_a[11]``   0.185        0.076
+``dout_b``              1.629 (2.194), ``dout_b[0]``    1.902 (2.467), ``dout_b[0]``    0.178        0.067
+``en``                  1.601                           2.304                           0.751        0.229
+``range_a``             1.626                           2.315                           0.733        0.220
+``range_b``             1.483                           2.256                           0.875        0.277
 ======================  ==============================  ==============================  ===========  ===========
 
-``u_adc/clk`` is reached 3.061 ns after the clock pad at the slow corner and 1.666 ns at the fast
+``u_adc/clk`` is reached 3.088 ns after the clock pad at the slow corner and 1.694 ns at the fast
 corner. The 27 interface registers are reached between 2.986 and 3.014 ns, and between 1.594
-and 1.624 ns, so the converter's clock pin stands at most 0.075 ns from any of them.
+and 1.625 ns, so the converter's clock pin stands at most 0.102 ns from any of them.
 
+The bad input below was made from the tree database of the same flow before its tree setting
+(run TD of the timing-driven placement record, obstruction-aware tree), on which the good
+check had also passed with ``u_adc/clk`` at most 0.075 ns from its registers.
 The bad input made from the same database failed as listed below, and the run with a
 parasitics folder that holds ``slow.spef`` alone stopped before it read the database::
 

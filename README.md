@@ -39,7 +39,7 @@ measured it.
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
-| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +1.578 ns at slow, data bits +2.209 ns against 5.65 ns, worst hold +0.028 ns at fast; `u_adc/clk` within 0.075 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit eabaa6e (`doc/layout_checks.rst`) | met at the tree stage |
+| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +1.601 ns at slow, data bits +2.183 ns against 5.65 ns, worst hold +0.067 ns at fast; `u_adc/clk` within 0.102 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit 03e4e52 (`doc/layout_checks.rst`) | met at the tree stage |
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.301 ns and 0.535 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/reworked_place.rst`, commit 666269b | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit 666269b | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 52.8% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit 666269b | met |
