@@ -4,23 +4,36 @@
 
 BUILD   ?= ../../build/murphi
 THREADS ?= 2
-MODELS  := linker_objects linker_pipeline
+MODELS  := linker_objects linker_pipeline linker_envelope
 
-PIPELINE_RULES := HOLD_OWN_ROOT HOLD_ABSORBED_ROOT LINK_AT_ISSUE FORWARD_ANCHOR HOLD_CLOSE_READ
+PIPELINE_RULES := HOLD_OWN_ROOT HOLD_ABSORBED_ROOT HOLD_CLOSE_READ HOLD_PORT SPACE_DATAPATH \
+                  LINK_AT_ISSUE FORWARD_ANCHOR CLAIM_SLOT ONE_CLOSE_READ KEEP_CLOSE_ID \
+                  ALLOC_AFTER_CLOSE JOIN_CLEAR
 OBJECT_RULES   := CONTINUE_ONLY_STORED
+
+# Rules whose removal no model run tells apart yet
+WEAK_RULES     := CANCEL_SUPERSEDED
 
 # Deadlock is checked by the liveness property instead of the stuttering
 # check, because an idle cycle legally repeats its state.
 RUMUR := rumur --threads $(THREADS) --deadlock-detection off --counterexample-trace diff
 
-.PHONY: all planned variant clean
-.PRECIOUS: $(BUILD)/%.c $(BUILD)/%
+.PHONY: all planned weak variant clean
+.PRECIOUS: $(BUILD)/%.c $(BUILD)/% $(BUILD)/linker_envelope.m
 
 # ----------------------------------------------------------------------------
 # Models with the rules as specified
 # ----------------------------------------------------------------------------
 
 all: $(MODELS:%=$(BUILD)/%.log)
+
+# The envelope run is the pipeline model with the envelope switch set
+$(BUILD)/linker_envelope.m: linker_pipeline.m
+	mkdir -p $(BUILD)
+	sed "s/^  ENVELOPE       : false;/  ENVELOPE       : true;/" $< > $@
+
+$(BUILD)/linker_envelope.c: $(BUILD)/linker_envelope.m
+	$(RUMUR) $< -o $@
 
 $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
@@ -48,7 +61,7 @@ variant:
 	fi
 	grep -A2 "error trace for" $(BUILD)/planned/$(NAME).log | grep -v "^$$"
 
-planned:
+planned: $(BUILD)/linker_envelope.m
 	for rule in $(PIPELINE_RULES); do \
 	  $(MAKE) --no-print-directory variant MODEL=linker_pipeline NAME=without_$$rule \
 	    EDIT="s/^  $$rule *: true;/  $$rule : false;/" || exit 1; \
@@ -59,6 +72,17 @@ planned:
 	done
 	$(MAKE) --no-print-directory variant MODEL=linker_objects NAME=retire_after_one_swap \
 	  EDIT="s/^  RETIRE_SWAPS  : 2;/  RETIRE_SWAPS  : 1;/"
+
+# Each weak rule is removed from both pipeline runs, and the target reports
+# what the runs found without failing.
+weak: $(BUILD)/linker_envelope.m
+	for rule in $(WEAK_RULES); do \
+	  for model in linker_pipeline $(BUILD)/linker_envelope; do \
+	    $(MAKE) --no-print-directory variant MODEL=$$model \
+	      NAME=weak_$$(basename $$model)_without_$$rule \
+	      EDIT="s/^  $$rule *: true;/  $$rule : false;/" || true; \
+	  done; \
+	done
 
 clean:
 	rm -rf $(BUILD)

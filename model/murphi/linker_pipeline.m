@@ -1,5 +1,5 @@
 -- ----------------------------------------------------------------------------
--- linker_pipeline.m : object-bank pipeline of the track linker
+-- linker_pipeline.m : controller, token queue and bank pipeline of the linker
 -- ----------------------------------------------------------------------------
 
 -- ----------------------------------------------------------------------------
@@ -7,110 +7,160 @@
 -- ----------------------------------------------------------------------------
 
 const
-  IDS            : 3;
-  SEGMENTS       : 5;
-  QUEUE_ENTRIES  : 2;
-  CLOSE_ENTRIES  : 1;
+  -- With the envelope set, segments come at most every four cycles, each
+  -- carries at most one merge or one close, the finisher is always ready and
+  -- the walker never keeps the controller waiting. Segments overlap and close
+  -- only objects of the previous revolution, which are open at the start, and
+  -- never used IDs remain for every allocation. No token may then be lost.
+  ENVELOPE       : false;
+  SEGMENT_GAP    : 4;
+  OLD_OBJECTS    : 2;
 
+  SEGMENTS       : 4;
+  IDS            : ENVELOPE ? OLD_OBJECTS + SEGMENTS : 3;
+  QUEUE_ENTRIES  : ENVELOPE ? 4 : 2;
+  CLOSE_ENTRIES  : 2;
+  QUARANTINE     : 1;
+  MAX_ROOTS      : 3;
+
+  SLOT_STAGE     : 1;
   ANCHOR_STAGE   : 2;
+  RECORD_STAGE   : 2;
+  RELEASE_STAGE  : 2;
+  FIRST_PRODUCT  : 3;
+  SECOND_PRODUCT : 6;
   ADD_STAGE      : 7;
   WRITE_STAGE    : 9;
-  LAST_STAGE     : 9;
 
-  -- Each switch set to false removes one ordering rule, and each removal
-  -- gives a counterexample.
+  -- Each switch set to false removes one rule of the controller or the
+  -- pipeline, and each removal must give a counterexample.
   HOLD_OWN_ROOT      : true;
   HOLD_ABSORBED_ROOT : true;
+  HOLD_CLOSE_READ    : true;
+  HOLD_PORT          : true;
+  SPACE_DATAPATH     : true;
   LINK_AT_ISSUE      : true;
   FORWARD_ANCHOR     : true;
-  HOLD_CLOSE_READ    : true;
+  CLAIM_SLOT         : true;
+  ONE_CLOSE_READ     : true;
+  KEEP_CLOSE_ID      : true;
+  ALLOC_AFTER_CLOSE  : true;
+  JOIN_CLEAR         : true;
+  CANCEL_SUPERSEDED  : true;
 
 type
   object_id      : 0..IDS-1;
   segment_number : 1..SEGMENTS;
-  anchor_value   : 0..SEGMENTS;
-  stage          : 0..LAST_STAGE;
+  payload_value  : 0..SEGMENTS;
+  anchor_value   : 0..SEGMENTS+OLD_OBJECTS;
+  slot_number    : 0..QUEUE_ENTRIES-1;
+  queue_level    : 0..QUEUE_ENTRIES;
+  close_level    : 0..CLOSE_ENTRIES;
+  stage          : 0..WRITE_STAGE;
+  root_count     : 0..MAX_ROOTS;
   segment_set    : array [segment_number] of boolean;
 
-  -- Anchor 0 is the content of a bank word that was never written.
+  -- Anchor 0 is the content of a bank word that was never written, and a
+  -- payload of 0 is a slot that the queue overwrote.
   bank_word : record
     anchor : anchor_value;
     sum    : segment_set;
     bad    : boolean;
   end;
 
-  token_kind : enum { fresh, join, single, bridge };
-
   token : record
-    number      : segment_number;
-    kind        : token_kind;
-    first       : object_id;
-    second      : object_id;
-    looked_up   : boolean;
-    first_root  : object_id;
-    second_root : object_id;
+    number : segment_number;
+    join   : boolean;
+    ids    : 0..2;
+    first  : object_id;
+    second : object_id;
+    slot   : slot_number;
   end;
 
   operation_kind : enum { allocate, update, merge, close_read };
 
   operation : record
-    valid    : boolean;
-    kind     : operation_kind;
-    target   : object_id;
-    absorbed : object_id;
-    number   : segment_number;
-    forward  : boolean;
-    writes   : boolean;
-    own      : bank_word;
-    anchor   : anchor_value;
+    valid   : boolean;
+    kind    : operation_kind;
+    target  : object_id;
+    source  : object_id;
+    slot    : slot_number;
+    forward : boolean;
+    writes  : boolean;
+    clash   : boolean;
+    number  : payload_value;
+    own     : bank_word;
+    anchor  : anchor_value;
   end;
+
+  controller_state : enum { idle, allocating, updating, storing, merging };
 
   owner_state : enum { free, live, absorbed, orphan, closing };
 
-  object_reference : record
-    valid  : boolean;
-    target : object_id;
-  end;
-
-  pending_merge : record
-    valid    : boolean;
-    target   : object_id;
-    absorbed : object_id;
-  end;
+  -- A check made at an event records its fault here for the invariants
+  fault_kind : enum { no_fault, taken_not_free, operation_not_live, record_wrong,
+                      record_order, record_lost };
 
 var
   -- Tables
-  bank        : array [object_id] of bank_word;
-  link        : array [object_id] of object_id;
-  free_list   : array [0..IDS-1] of object_id;
-  free_count  : 0..IDS;
+  bank          : array [object_id] of bank_word;
+  link          : array [object_id] of object_id;
 
-  -- Queues, controller and pipeline
+  -- Free IDs: never used ones, the stack and the quarantine of closed IDs
+  fresh_next    : 0..IDS;
+  stack         : array [0..IDS-1] of object_id;
+  stack_count   : 0..IDS;
+  quarantine    : array [0..QUARANTINE-1] of object_id;
+  quarantine_count : 0..QUARANTINE;
+
+  -- Token queue: angle entries in a shift register, payload in slots
   queue         : array [0..QUEUE_ENTRIES-1] of token;
-  queue_count   : 0..QUEUE_ENTRIES;
-  close_queue   : array [0..CLOSE_ENTRIES-1] of object_id;
-  close_count   : 0..CLOSE_ENTRIES;
-  merge_next    : pending_merge;
-  last_datapath : object_reference;
-  last_anchor   : anchor_value;
-  last_object   : object_reference;
+  queue_count   : queue_level;
+  payload       : array [slot_number] of payload_value;
+  queued        : array [slot_number] of boolean;
+  claimed       : array [slot_number] of boolean;
+  write_slot    : slot_number;
+  flags_fresh   : boolean;
+
+  -- Controller
+  state         : controller_state;
+  survivor      : object_id;
+  absorbed_ids  : array [0..MAX_ROOTS-2] of object_id;
+  merge_count   : 0..MAX_ROOTS-1;
+  merge_index   : 0..MAX_ROOTS-1;
+  hazard_id     : object_id;
+  datapath_last : boolean;
+  last_op_valid : boolean;
+  last_op       : object_id;
+  join_valid    : boolean;
+  join_id       : object_id;
+
+  -- Bank pipeline
   pipe          : array [stage] of operation;
-  result        : record
-    valid  : boolean;
-    target : object_id;
-    value  : bank_word;
-  end;
+  last_anchor   : anchor_value;
+  result        : bank_word;
+
+  -- Close path
+  close_queue   : array [0..CLOSE_ENTRIES-1] of object_id;
+  close_count   : close_level;
+  close_inflight : 0..CLOSE_ENTRIES+1;
+  hold_valid    : boolean;
+  spare_valid   : boolean;
 
   -- Segment source
-  next_number      : 1..SEGMENTS+1;
-  arrived          : boolean;
-  previous_dropped : boolean;
-  join_allowed     : boolean;
+  arriving      : boolean;
+  incoming      : token;
+  next_number   : 1..SEGMENTS+1;
+  gap           : 0..SEGMENT_GAP;
+  close_credit  : boolean;
+  lost          : boolean;
 
   -- Reference objects, updated in issue order
   owner         : array [object_id] of owner_state;
-  survivor      : array [object_id] of object_id;
+  merged_into   : array [object_id] of object_id;
   expected      : array [object_id] of bank_word;
+  stored_before : array [object_id] of boolean;
+  fault         : fault_kind;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -122,14 +172,6 @@ begin
   for n : segment_number do
     s[n] := false;
   end;
-  return s;
-end;
-
-function single_set(number : segment_number) : segment_set;
-var s : segment_set;
-begin
-  s := empty_set();
-  s[number] := true;
   return s;
 end;
 
@@ -163,7 +205,7 @@ begin
   r := id;
   for i : 1..IDS-1 do
     if owner[r] = absorbed | owner[r] = orphan then
-      r := survivor[r];
+      r := merged_into[r];
     endif;
   end;
   return r;
@@ -171,51 +213,61 @@ end;
 
 function referenceable(id : object_id) : boolean;
 begin
-  return owner[id] = live | owner[id] = absorbed;
+  return (owner[id] = live | owner[id] = absorbed) & (ENVELOPE -> stored_before[id]);
 end;
 
-function free_ids() : 0..IDS;
-var n : 0..IDS;
+function in_stack(id : object_id) : boolean;
 begin
-  n := 0;
-  for o : object_id do
-    if owner[o] = free then
-      n := n + 1;
-    endif;
-  end;
-  return n;
+  return exists i : 0..IDS-1 do i < stack_count & stack[i] = id end;
+end;
+
+function in_quarantine(id : object_id) : boolean;
+begin
+  return exists i : 0..QUARANTINE-1 do i < quarantine_count & quarantine[i] = id end;
+end;
+
+function in_close_queue(id : object_id) : boolean;
+begin
+  return exists i : 0..CLOSE_ENTRIES-1 do i < close_count & close_queue[i] = id end;
+end;
+
+function free_count() : 0..IDS;
+begin
+  return IDS - fresh_next + stack_count + quarantine_count;
+end;
+
+function datapath(op : operation) : boolean;
+begin
+  return op.valid & op.kind != close_read;
 end;
 
 function queue_refers_to(id : object_id) : boolean;
 begin
   return exists i : 0..QUEUE_ENTRIES-1 do
     i < queue_count
-    & (queue[i].kind = join
-       | (queue[i].kind != fresh & true_root(queue[i].first) = id)
-       | (queue[i].kind = bridge & true_root(queue[i].second) = id))
-  end;
+    & (queue[i].ids >= 1 & true_root(queue[i].first) = id
+       | queue[i].ids = 2 & true_root(queue[i].second) = id)
+  end
+  | arriving
+    & (incoming.ids >= 1 & true_root(incoming.first) = id
+       | incoming.ids = 2 & true_root(incoming.second) = id);
 end;
 
 function queue_holds(id : object_id) : boolean;
 begin
   return exists i : 0..QUEUE_ENTRIES-1 do
     i < queue_count
-    & ((queue[i].kind = single | queue[i].kind = bridge) & queue[i].first = id
-       | queue[i].kind = bridge & queue[i].second = id
-       | queue[i].looked_up & queue[i].kind != fresh & queue[i].first_root = id
-       | queue[i].looked_up & queue[i].kind = bridge & queue[i].second_root = id)
-  end;
+    & (queue[i].ids >= 1 & queue[i].first = id | queue[i].ids = 2 & queue[i].second = id)
+  end
+  | arriving & (incoming.ids >= 1 & incoming.first = id | incoming.ids = 2 & incoming.second = id);
 end;
 
 function pipe_holds(id : object_id) : boolean;
 begin
-  return (exists a : stage do
-            pipe[a].valid
-            & (pipe[a].target = id
-               | pipe[a].kind = merge & !isundefined(pipe[a].absorbed)
-                 & pipe[a].absorbed = id)
-          end)
-         | merge_next.valid & (merge_next.target = id | merge_next.absorbed = id);
+  return (exists a : stage do pipe[a].valid & pipe[a].target = id end)
+         | pipe[0].valid & pipe[0].kind = merge & pipe[0].source = id
+         | (state = updating | state = storing | state = merging) & (survivor = id | exists k : 0..MAX_ROOTS-2 do
+                                              k < merge_count & absorbed_ids[k] = id end);
 end;
 
 function pipe_empty() : boolean;
@@ -223,10 +275,17 @@ begin
   return forall a : stage do !pipe[a].valid end;
 end;
 
-procedure push_free(id : object_id);
+function quiet() : boolean;
 begin
-  free_list[free_count] := id;
-  free_count := free_count + 1;
+  return queue_count = 0 & !arriving & state = idle & pipe_empty() & close_count = 0
+         & close_inflight = 0 & !hold_valid & !spare_valid;
+end;
+
+procedure check(condition : boolean; kind : fault_kind);
+begin
+  if !condition & fault = no_fault then
+    fault := kind;
+  endif;
 end;
 
 procedure orphan_absorbed(id : object_id);
@@ -239,191 +298,295 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Issue rules
+-- Free IDs
 -- ----------------------------------------------------------------------------
 
--- Stages 0 to 8 before the clock edge are ages 1 to 9 when the issued
--- operation reads, the operations whose write it cannot yet see.
-function target_in_flight(id : object_id) : boolean;
+procedure push_stack(id : object_id);
 begin
-  return exists a : 0..WRITE_STAGE-1 do
-    pipe[a].valid & pipe[a].kind != close_read & pipe[a].target = id
+  for i := IDS-1 to 1 by -1 do
+    if i - 1 < stack_count then
+      stack[i] := stack[i-1];
+    endif;
   end;
+  stack[0] := id;
+  stack_count := stack_count + 1;
+  for i := stack_count to IDS-1 do
+    undefine stack[i];
+  end;
+end;
+
+procedure shift_quarantine();
+var i : 0..QUARANTINE;
+begin
+  i := 1;
+  while i < quarantine_count do
+    quarantine[i-1] := quarantine[i];
+    i := i + 1;
+  end;
+end;
+
+-- A closed ID waits in the quarantine and leaves it for the stack top once a
+-- later closed ID needs the room.
+procedure release_closed(id : object_id);
+begin
+  if quarantine_count = QUARANTINE then
+    push_stack(quarantine[0]);
+    shift_quarantine();
+    quarantine[QUARANTINE-1] := id;
+  else
+    quarantine[quarantine_count] := id;
+    quarantine_count := quarantine_count + 1;
+  endif;
+end;
+
+function next_free() : object_id;
+begin
+  if fresh_next < IDS then
+    return fresh_next;
+  elsif stack_count > 0 then
+    return stack[0];
+  endif;
+  return quarantine[0];
+end;
+
+procedure take_free();
+begin
+  if fresh_next < IDS then
+    fresh_next := fresh_next + 1;
+  elsif stack_count > 0 then
+    for i := 0 to IDS-2 do
+      if i + 1 < stack_count then
+        stack[i] := stack[i+1];
+      endif;
+    end;
+    stack_count := stack_count - 1;
+    for i := stack_count to IDS-1 do
+      undefine stack[i];
+    end;
+  else
+    shift_quarantine();
+    quarantine_count := quarantine_count - 1;
+    undefine quarantine[quarantine_count];
+  endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Hazard checks on the state before the edge
+-- ----------------------------------------------------------------------------
+
+-- The operations at ages 0 to 8 have writes that a read of the next cycle
+-- would not see.
+function busy(id : object_id) : boolean;
+begin
+  return exists a : 0..WRITE_STAGE-1 do datapath(pipe[a]) & pipe[a].target = id end;
+end;
+
+function write_next() : boolean;
+begin
+  return datapath(pipe[WRITE_STAGE-1]) & pipe[WRITE_STAGE-1].writes;
+end;
+
+function port_held() : boolean;
+begin
+  return HOLD_PORT & write_next();
+end;
+
+function spacing_held() : boolean;
+begin
+  return SPACE_DATAPATH & datapath_last;
 end;
 
 function forwards(id : object_id) : boolean;
 begin
-  return last_datapath.valid & last_datapath.target = id;
+  return last_op_valid & last_op = id;
 end;
 
--- A read never meets the write at age 9.
-function port_free() : boolean;
+function update_ready() : boolean;
 begin
-  return !(pipe[WRITE_STAGE-1].valid & pipe[WRITE_STAGE-1].writes);
-end;
-
--- Each shift product takes two cycles of its multiplier, so datapath
--- operations are at least two cycles apart.
-function spaced() : boolean;
-begin
-  return !(pipe[0].valid & pipe[0].kind != close_read);
-end;
-
-function head_kind() : operation_kind;
-begin
-  if queue[0].kind = fresh then
-    return allocate;
-  endif;
-  return update;
-end;
-
-function head_ready() : boolean;
-begin
-  if merge_next.valid | queue_count = 0 | !queue[0].looked_up then
-    return false;
-  endif;
-  if !spaced() then
-    return false;
-  endif;
-  if queue[0].kind = fresh then
-    return true;
-  endif;
-  if HOLD_OWN_ROOT & !forwards(queue[0].first_root)
-     & target_in_flight(queue[0].first_root) then
-    return false;
-  endif;
-  return port_free();
+  return !port_held() & !spacing_held()
+         & (forwards(hazard_id) | !(HOLD_OWN_ROOT & busy(hazard_id)));
 end;
 
 function merge_ready() : boolean;
 begin
-  return merge_next.valid & port_free() & spaced()
-         & !(HOLD_ABSORBED_ROOT & target_in_flight(merge_next.absorbed));
+  return !port_held() & !spacing_held() & !(HOLD_ABSORBED_ROOT & busy(hazard_id));
 end;
 
-function close_ready() : boolean;
+function alloc_ready() : boolean;
 begin
-  return close_count > 0 & port_free()
-         & !(HOLD_CLOSE_READ & target_in_flight(close_queue[0]));
+  return free_count() > 0 & !spacing_held()
+         & !(ALLOC_AFTER_CLOSE & in_close_queue(next_free()));
 end;
 
--- ----------------------------------------------------------------------------
--- Pipeline stages
--- ----------------------------------------------------------------------------
-
--- An operation that forwards takes the anchor of the datapath operation
--- before it, which passed this stage at least two cycles earlier.
-procedure select_anchor();
+function head_token_ready() : boolean;
 begin
-  alias op : pipe[ANCHOR_STAGE] do
-    if op.valid & op.kind != close_read then
-      if op.kind = allocate then
-        -- the anchor was set at issue
-      elsif op.forward & (FORWARD_ANCHOR | op.kind = merge) then
-        op.anchor := last_anchor;
-      else
-        op.anchor := op.own.anchor;
-      endif;
-      last_anchor := op.anchor;
-    endif;
-  end;
+  return state = idle & flags_fresh & queue_count > 0;
 end;
 
-procedure add();
-var running : bank_word;
+-- Roots of the head in candidate order: the join object, then the roots of
+-- the overlapped entries, each taken once.
+function head_root(position : 0..MAX_ROOTS-1) : object_id;
+var r : object_id;
+var n : 0..MAX_ROOTS;
 begin
-  alias op : pipe[ADD_STAGE] do
-    if op.valid & op.kind != close_read then
-      if op.forward then
-        running := result.value;
-      elsif op.kind = allocate then
-        running.anchor := op.number;
-        running.sum := empty_set();
-        running.bad := false;
-      else
-        running := op.own;
-      endif;
-
-      if op.anchor != running.anchor then
-        running.bad := true;
-      endif;
-      if op.kind = merge then
-        if overlap(running.sum, op.own.sum) | op.own.bad then
-          running.bad := true;
-        endif;
-        running.sum := join_sets(running.sum, op.own.sum);
-      else
-        if running.sum[op.number] then
-          running.bad := true;
-        endif;
-        running.sum[op.number] := true;
-      endif;
-
-      op.own := running;
-      result.valid := true;
-      result.target := op.target;
-      result.value := running;
-    endif;
-  end;
-end;
-
-procedure write_back();
-begin
-  alias op : pipe[WRITE_STAGE] do
-    if op.valid then
-      if op.writes then
-        bank[op.target] := op.own;
-      endif;
-      if op.kind = merge & !LINK_AT_ISSUE then
-        link[op.absorbed] := op.target;
-      endif;
-      undefine op.own;
-      undefine op.number;
-      undefine op.absorbed;
-      undefine op.forward;
-      undefine op.writes;
-    endif;
-  end;
-end;
-
-procedure look_up_head();
-begin
+  n := 0;
   alias t : queue[0] do
-    if queue_count > 0 & !t.looked_up then
-      t.looked_up := true;
-      if t.kind = join then
-        if last_object.valid then
-          t.first_root := last_object.target;
-        else
-          t.kind := fresh;
-        endif;
+    if t.join & join_valid then
+      if n = position then return join_id; endif;
+      n := n + 1;
+    endif;
+    if t.ids >= 1 then
+      r := lookup(t.first);
+      if !(t.join & join_valid & join_id = r) then
+        if n = position then return r; endif;
+        n := n + 1;
       endif;
-      if t.kind = single | t.kind = bridge then
-        t.first_root := lookup(t.first);
-      endif;
-      if t.kind = bridge then
-        t.second_root := lookup(t.second);
+    endif;
+    if t.ids = 2 then
+      r := lookup(t.second);
+      if !(t.join & join_valid & join_id = r) & r != lookup(t.first) then
+        if n = position then return r; endif;
+        n := n + 1;
       endif;
     endif;
   end;
+  return 0;
 end;
 
-procedure rename_roots(absorbed_id : object_id; survivor_id : object_id);
+function head_roots() : root_count;
+var n : root_count;
+var r : object_id;
 begin
-  for i : 0..QUEUE_ENTRIES-1 do
-    if i < queue_count & queue[i].looked_up & queue[i].kind != fresh then
-      if queue[i].first_root = absorbed_id then
-        queue[i].first_root := survivor_id;
+  n := 0;
+  alias t : queue[0] do
+    if t.join & join_valid then
+      n := n + 1;
+    endif;
+    if t.ids >= 1 then
+      r := lookup(t.first);
+      if !(t.join & join_valid & join_id = r) then
+        n := n + 1;
       endif;
-      if queue[i].kind = bridge & queue[i].second_root = absorbed_id then
-        queue[i].second_root := survivor_id;
+    endif;
+    if t.ids = 2 then
+      r := lookup(t.second);
+      if !(t.join & join_valid & join_id = r) & r != lookup(t.first) then
+        n := n + 1;
       endif;
     endif;
   end;
+  return n;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Close path on the state before the edge
+-- ----------------------------------------------------------------------------
+
+function close_valid() : boolean;
+begin
+  return pipe[RECORD_STAGE].valid & pipe[RECORD_STAGE].kind = close_read;
+end;
+
+function close_accept(ready : boolean) : boolean;
+begin
+  return close_valid() & (!spare_valid | ready);
+end;
+
+function close_head(ready : boolean) : 0..CLOSE_ENTRIES-1;
+begin
+  if close_accept(ready) & KEEP_CLOSE_ID then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function close_pending(ready : boolean) : boolean;
+begin
+  if close_accept(ready) & KEEP_CLOSE_ID then
+    return close_count > 1;
+  endif;
+  return close_count > 0;
+end;
+
+function close_issue_ready(ready : boolean) : boolean;
+begin
+  return close_pending(ready)
+         & !(ONE_CLOSE_READ & close_inflight != (close_valid() ? 1 : 0))
+         & !(HOLD_CLOSE_READ & busy(close_queue[close_head(ready)]))
+         & !port_held();
+end;
+
+procedure shift_close_queue();
+var i : 0..CLOSE_ENTRIES;
+begin
+  i := 1;
+  while i < close_count do
+    close_queue[i-1] := close_queue[i];
+    i := i + 1;
+  end;
+  close_count := close_count - 1;
+  undefine close_queue[close_count];
+end;
+
+-- ----------------------------------------------------------------------------
+-- Controller step
+-- ----------------------------------------------------------------------------
+
+-- Each action returns the operation that it requests, if any.
+procedure issue_allocation(var op : operation);
+var id : object_id;
+begin
+  id := next_free();
+  check(owner[id] = free, taken_not_free);
+  take_free();
+  op.valid := true;
+  op.kind := allocate;
+  op.target := id;
+  undefine op.source;
+  op.slot := queue[0].slot;
+  link[id] := id;
+  owner[id] := live;
+  expected[id].anchor := queue[0].number;
+  expected[id].sum := empty_set();
+  expected[id].sum[queue[0].number] := true;
+  expected[id].bad := false;
+  join_valid := true;
+  join_id := id;
+end;
+
+procedure issue_update(var op : operation);
+begin
+  check(owner[survivor] = live, operation_not_live);
+  op.valid := true;
+  op.kind := update;
+  op.target := survivor;
+  op.source := survivor;
+  op.slot := queue[0].slot;
+  expected[survivor].sum[queue[0].number] := true;
+end;
+
+procedure issue_merge(var op : operation);
+var a : object_id;
+begin
+  a := absorbed_ids[merge_index];
+  check(owner[survivor] = live & owner[a] = live, operation_not_live);
+  op.valid := true;
+  op.kind := merge;
+  op.target := survivor;
+  op.source := a;
+  undefine op.slot;
+  expected[survivor].sum := join_sets(expected[survivor].sum, expected[a].sum);
+  owner[a] := absorbed;
+  merged_into[a] := survivor;
+  undefine expected[a];
+  if LINK_AT_ISSUE then
+    link[a] := survivor;
+  endif;
 end;
 
 procedure pop_queue();
 begin
+  queued[queue[0].slot] := false;
   for i := 0 to QUEUE_ENTRIES-2 do
     queue[i] := queue[i+1];
   end;
@@ -431,284 +594,471 @@ begin
   queue_count := queue_count - 1;
 end;
 
-procedure take_free();
+procedure decide();
+var n : root_count;
 begin
-  for i := 0 to IDS-2 do
-    if i + 1 < free_count then
-      free_list[i] := free_list[i+1];
-    else
-      undefine free_list[i];
+  n := head_roots();
+  for k : 0..MAX_ROOTS-1 do
+    if k < n then
+      check(owner[head_root(k)] = live, operation_not_live);
     endif;
   end;
-  free_count := free_count - 1;
-end;
-
--- ----------------------------------------------------------------------------
--- Issue of segments, merges and close reads
--- ----------------------------------------------------------------------------
-
-procedure issue_segment(var op : operation);
-var t : token;
-var id : object_id;
-var first : object_id;
-var second : object_id;
-begin
-  t := queue[0];
-  op.valid := true;
-  op.kind := head_kind();
-  op.number := t.number;
-  pop_queue();
-
-  if op.kind = allocate then
-    if free_count = 0 then
-      op.valid := false;
-      last_object.valid := false;
-      return;
-    endif;
-    id := free_list[0];
-    take_free();
-    assert owner[id] = free "allocation of an owned ID";
-    op.target := id;
-    op.anchor := t.number;
-    link[id] := id;
-    owner[id] := live;
-    expected[id].anchor := t.number;
-    expected[id].sum := single_set(t.number);
-    expected[id].bad := false;
+  if n = 0 then
+    state := allocating;
   else
-    op.target := t.first_root;
-    if t.kind = join then
-      first := t.first_root;
-    else
-      first := true_root(t.first);
-    endif;
-    assert owner[first] = live "segment continues an object that is not live";
-    expected[first].sum[t.number] := true;
-    if t.kind = bridge & t.second_root != t.first_root then
-      second := true_root(t.second);
-      merge_next.valid := true;
-      merge_next.target := t.first_root;
-      merge_next.absorbed := t.second_root;
-      if second != first then
-        expected[first].sum := join_sets(expected[first].sum, expected[second].sum);
-        owner[second] := absorbed;
-        survivor[second] := first;
-        undefine expected[second];
+    survivor := head_root(0);
+    hazard_id := head_root(0);
+    merge_count := n - 1;
+    merge_index := 0;
+    for k : 0..MAX_ROOTS-2 do
+      if k + 1 < n then
+        absorbed_ids[k] := head_root(k + 1);
+      else
+        undefine absorbed_ids[k];
       endif;
-    endif;
+    end;
+    state := updating;
   endif;
-
-  last_object.valid := true;
-  last_object.target := op.target;
 end;
 
-procedure issue_merge(var op : operation);
+procedure finish_segment();
 begin
-  assert forwards(merge_next.target) "merge not issued right after its survivor";
-  op.valid := true;
-  op.kind := merge;
-  op.target := merge_next.target;
-  op.absorbed := merge_next.absorbed;
-  if LINK_AT_ISSUE then
-    link[op.absorbed] := op.target;
-    rename_roots(op.absorbed, op.target);
-  endif;
-  undefine merge_next;
-  merge_next.valid := false;
+  state := idle;
+  undefine survivor;
+  undefine absorbed_ids;
+  undefine hazard_id;
+  merge_count := 0;
+  merge_index := 0;
 end;
 
--- A close read passes through the pipeline without touching the anchor or the
--- result register of the datapath operations around it.
-procedure issue_close(var op : operation);
-var id : object_id;
-var entry : 0..CLOSE_ENTRIES;
+procedure close_object(id : object_id);
 begin
-  id := close_queue[0];
-  assert bank[id] = expected[id] "close read differs from the object";
-  op.valid := true;
-  op.kind := close_read;
-  op.target := id;
-  owner[id] := free;
-  undefine expected[id];
-  push_free(id);
-  entry := 1;
-  while entry < close_count do
-    close_queue[entry-1] := close_queue[entry];
-    entry := entry + 1;
-  end;
-  undefine close_queue[close_count-1];
-  close_count := close_count - 1;
+  orphan_absorbed(id);
+  release_closed(id);
+  if JOIN_CLEAR & join_valid & join_id = id then
+    join_valid := false;
+    undefine join_id;
+  endif;
+  if close_count = CLOSE_ENTRIES then
+    owner[id] := free;
+    undefine expected[id];
+    stored_before[id] := false;
+    lost := true;
+  else
+    owner[id] := closing;
+    close_queue[close_count] := id;
+    close_count := close_count + 1;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Clock
 -- ----------------------------------------------------------------------------
 
-procedure clock(choice : 0..3);
+-- action 0 lets the controller wait, 1 takes its step, 2 closes the object
+-- given by id in a resolve step; ready is the finisher's input.
+procedure clock(action : 0..2; id : object_id; ready : boolean);
 var op : operation;
+var close_op : operation;
+var control_issue : boolean;
+var control_kind : operation_kind;
+var accept : boolean;
+var valid_now : boolean;
+var issue_close : boolean;
+var done : boolean;
+var popped : boolean;
+var pushed : boolean;
+var full : boolean;
+var write_now : boolean;
+var word : bank_word;
 begin
   undefine op;
   op.valid := false;
+  undefine close_op;
+  close_op.valid := false;
+  done := false;
+  popped := false;
 
-  -- Issue on the state before the edge
-  switch choice
-  case 1:
-    issue_segment(op);
-  case 2:
-    issue_merge(op);
-  case 3:
-    issue_close(op);
+  -- Controller on the state before the edge
+  switch state
+  case idle:
+    if action = 2 then
+      close_object(id);
+    elsif action = 1 & head_token_ready() then
+      decide();
+    endif;
+  case allocating:
+    if free_count() = 0 then
+      join_valid := false;
+      undefine join_id;
+      done := true;
+    elsif alloc_ready() then
+      issue_allocation(op);
+      done := true;
+    endif;
+  case updating:
+    if update_ready() then
+      issue_update(op);
+      if merge_count = 0 then
+        join_valid := true;
+        join_id := survivor;
+        done := true;
+      else
+        hazard_id := absorbed_ids[0];
+        state := storing;
+      endif;
+    endif;
+  case storing:
+    join_valid := true;
+    join_id := survivor;
+    state := merging;
+  case merging:
+    if merge_ready() then
+      issue_merge(op);
+      if merge_index + 1 = merge_count then
+        done := true;
+      else
+        merge_index := merge_index + 1;
+        hazard_id := absorbed_ids[merge_index];
+      endif;
+    endif;
   endswitch;
+  control_issue := op.valid;
+  if control_issue then
+    control_kind := op.kind;
+  endif;
 
-  -- Edge
-  for a := LAST_STAGE to 1 by -1 do
+  -- Close path on the state before the edge
+  valid_now := close_valid();
+  accept := close_accept(ready);
+  issue_close := !control_issue & close_issue_ready(ready);
+  if issue_close then
+    close_op.valid := true;
+    close_op.kind := close_read;
+    close_op.target := close_queue[close_head(ready)];
+    close_op.source := close_op.target;
+    undefine close_op.slot;
+    if !KEEP_CLOSE_ID then
+      shift_close_queue();
+    endif;
+    op := close_op;
+  endif;
+
+  -- Records: checked as they are taken into the output, discarded when both
+  -- output registers are full and read again later
+  if valid_now then
+    alias r : pipe[RECORD_STAGE] do
+      if accept then
+        check(r.own = expected[r.target], record_wrong);
+        if KEEP_CLOSE_ID then
+          check(close_count > 0 & close_queue[0] = r.target, record_order);
+          if close_count > 0 then
+            shift_close_queue();
+          endif;
+        endif;
+        owner[r.target] := free;
+        undefine expected[r.target];
+        stored_before[r.target] := false;
+      else
+        check(in_close_queue(r.target), record_lost);
+      endif;
+    end;
+  endif;
+  close_inflight := close_inflight + (issue_close ? 1 : 0) - (valid_now ? 1 : 0);
+  if ready & hold_valid then
+    hold_valid := spare_valid | accept;
+    spare_valid := spare_valid & accept;
+  elsif accept & !ready & !hold_valid then
+    hold_valid := true;
+  elsif accept & !ready then
+    spare_valid := true;
+  endif;
+
+  -- Bank access of this cycle: the write of age 9, or the read of age 0
+  write_now := datapath(pipe[WRITE_STAGE]) & pipe[WRITE_STAGE].writes;
+  if datapath(pipe[WRITE_STAGE]) then
+    result := pipe[WRITE_STAGE].own;
+    if write_now then
+      bank[pipe[WRITE_STAGE].target] := pipe[WRITE_STAGE].own;
+    endif;
+  endif;
+  if pipe[0].valid & pipe[0].kind != allocate then
+    alias r : pipe[0] do
+      if write_now then
+        r.own.anchor := 0;
+        r.own.sum := empty_set();
+        r.own.bad := true;
+      else
+        r.own := bank[r.source];
+      endif;
+    end;
+  endif;
+
+  -- Segment fields from the payload slot at age 1
+  if datapath(pipe[SLOT_STAGE]) & pipe[SLOT_STAGE].kind != merge then
+    pipe[SLOT_STAGE].number := payload[pipe[SLOT_STAGE].slot];
+  endif;
+
+  -- Anchor at age 2: a forwarding operation takes that of the operation before it
+  alias r : pipe[ANCHOR_STAGE] do
+    if datapath(r) then
+      if r.kind = allocate then
+        r.anchor := r.number;
+      elsif r.forward & (FORWARD_ANCHOR | r.kind = merge) then
+        r.anchor := last_anchor;
+      else
+        r.anchor := r.own.anchor;
+      endif;
+      last_anchor := r.anchor;
+    endif;
+  end;
+
+  -- Each array serves one operation for two cycles
+  if datapath(pipe[FIRST_PRODUCT]) & datapath(pipe[FIRST_PRODUCT+1]) then
+    pipe[FIRST_PRODUCT].clash := true;
+    pipe[FIRST_PRODUCT+1].clash := true;
+  endif;
+  if datapath(pipe[SECOND_PRODUCT]) & datapath(pipe[SECOND_PRODUCT+1]) then
+    pipe[SECOND_PRODUCT].clash := true;
+    pipe[SECOND_PRODUCT+1].clash := true;
+  endif;
+
+  -- Add at age 7: the old value is the word read, or that of the operation
+  -- before, taken at its age 9 or from the result registers
+  alias r : pipe[ADD_STAGE] do
+    if datapath(r) then
+      if r.forward then
+        word := result;
+      elsif r.kind = allocate then
+        word.anchor := r.anchor;
+        word.sum := empty_set();
+        word.bad := false;
+      else
+        word := r.own;
+      endif;
+      if r.anchor != word.anchor | r.clash then
+        word.bad := true;
+      endif;
+      if r.kind = merge then
+        if overlap(word.sum, r.own.sum) | r.own.bad then
+          word.bad := true;
+        endif;
+        word.sum := join_sets(word.sum, r.own.sum);
+      elsif r.number = 0 then
+        word.bad := true;
+      else
+        if word.sum[r.number] then
+          word.bad := true;
+        endif;
+        word.sum[r.number] := true;
+      endif;
+      r.own := word;
+    endif;
+  end;
+
+  -- Queue: release at age 2, claim, pop, and push at the slot of the write
+  -- pointer, which takes the input in every cycle in which it is free
+  full := queued[write_slot] | claimed[write_slot];
+  if CLAIM_SLOT & pipe[RELEASE_STAGE].valid
+     & (pipe[RELEASE_STAGE].kind = allocate | pipe[RELEASE_STAGE].kind = update) then
+    claimed[pipe[RELEASE_STAGE].slot] := false;
+  endif;
+  if CLAIM_SLOT & control_issue & control_kind != merge then
+    claimed[queue[0].slot] := true;
+  endif;
+  if done then
+    pop_queue();
+    popped := true;
+    finish_segment();
+  endif;
+  pushed := false;
+  if arriving & !full then
+    incoming.slot := write_slot;
+    queue[queue_count] := incoming;
+    queue_count := queue_count + 1;
+    queued[write_slot] := true;
+    pushed := true;
+  elsif arriving then
+    lost := true;
+  endif;
+  if !full then
+    if arriving then
+      payload[write_slot] := incoming.number;
+    else
+      payload[write_slot] := 0;
+    endif;
+  endif;
+  if pushed then
+    write_slot := (write_slot + 1) % QUEUE_ENTRIES;
+  endif;
+  flags_fresh := !(popped & queue_count = 0 | pushed & queue_count = 1);
+
+  -- Edge of the pipeline, with every field dropped after its last use
+  for a := WRITE_STAGE to 1 by -1 do
     pipe[a] := pipe[a-1];
   end;
-  pipe[0] := op;
-
-  -- Forwarding and cancelled writes
-  if op.valid & op.kind = close_read then
-    op.forward := false;
-    op.writes := false;
-    pipe[0] := op;
-  elsif op.valid then
+  if pipe[RECORD_STAGE+1].valid & pipe[RECORD_STAGE+1].kind = close_read then
+    undefine pipe[RECORD_STAGE+1];
+    pipe[RECORD_STAGE+1].valid := false;
+  endif;
+  undefine pipe[1].source;
+  undefine pipe[RELEASE_STAGE+1].slot;
+  undefine pipe[ADD_STAGE+1].number;
+  undefine pipe[ADD_STAGE+1].anchor;
+  undefine pipe[ADD_STAGE+1].clash;
+  undefine pipe[ADD_STAGE+1].forward;
+  if !op.valid then
+    undefine op;
+    op.valid := false;
+  elsif op.kind = close_read then
+    undefine op.forward;
+    undefine op.writes;
+    undefine op.clash;
+  else
     op.forward := op.kind != allocate & forwards(op.target);
     op.writes := true;
-    if op.kind = update then
-      op.own := bank[op.target];
-    elsif op.kind = merge then
-      op.own := bank[op.absorbed];
-    endif;
-    if op.forward then
+    op.clash := false;
+    if op.forward & CANCEL_SUPERSEDED then
       for a := 1 to WRITE_STAGE-1 do
-        if pipe[a].valid & pipe[a].kind != close_read & pipe[a].target = op.target then
+        if datapath(pipe[a]) & pipe[a].target = op.target then
           pipe[a].writes := false;
         endif;
       end;
     endif;
-    pipe[0] := op;
-    last_datapath.valid := true;
-    last_datapath.target := op.target;
+    last_op_valid := true;
+    last_op := op.target;
   endif;
+  pipe[0] := op;
+  datapath_last := control_issue;
 
-  write_back();
-  add();
-  select_anchor();
-  look_up_head();
-  arrived := false;
+  -- Segment source
+  arriving := false;
+  undefine incoming;
+  if gap < SEGMENT_GAP then
+    gap := gap + 1;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Rules
 -- ----------------------------------------------------------------------------
 
-ruleset choice : 0..3 do
+function controller_can_act() : boolean;
+begin
+  return state != idle | head_token_ready();
+end;
+
+function may_close(id : object_id) : boolean;
+begin
+  return state = idle & flags_fresh & owner[id] = live & !queue_refers_to(id)
+         & (close_count < CLOSE_ENTRIES | queue_count = QUEUE_ENTRIES)
+         & (ENVELOPE -> close_credit & stored_before[id]);
+end;
+
+-- Outside the envelope the controller may also wait in any cycle, which
+-- stands for the walker's resolve steps and loader waits.
+ruleset step : boolean; ready : boolean do
   rule "clock"
-    (choice = 0)
-    | (choice = 1 & head_ready())
-    | (choice = 2 & merge_ready())
-    | (choice = 3 & close_ready())
+    (step -> controller_can_act())
+    & (!step -> !(ENVELOPE & controller_can_act()))
+    & (ENVELOPE -> ready)
   ==>
   begin
-    clock(choice);
+    clock(step ? 1 : 0, 0, ready);
   end;
 end;
 
--- Segment tokens from the walker, at most one per cycle
-procedure arrive(kind : token_kind; first : object_id; second : object_id);
-begin
-  arrived := true;
-  if queue_count = QUEUE_ENTRIES then
-    previous_dropped := true;
-  else
-    undefine queue[queue_count];
-    queue[queue_count].number := next_number;
-    queue[queue_count].kind := kind;
-    if kind = join & previous_dropped then
-      queue[queue_count].kind := fresh;
+-- A close is a resolve step of the walker for an object that no queued
+-- segment continues, and any such object can close.
+ruleset id : object_id; ready : boolean do
+  rule "clock with a close"
+    may_close(id) & (ENVELOPE -> ready)
+  ==>
+  begin
+    if ENVELOPE then
+      close_credit := false;
     endif;
-    if kind = single | kind = bridge then
-      queue[queue_count].first := first;
-    endif;
-    if kind = bridge then
-      queue[queue_count].second := second;
-    endif;
-    queue[queue_count].looked_up := false;
-    queue_count := queue_count + 1;
-    previous_dropped := false;
-  endif;
-  next_number := next_number + 1;
-  join_allowed := true;
+    clock(2, id, ready);
+  end;
 end;
 
-rule "fresh segment"
-  !arrived & next_number <= SEGMENTS
+-- Segment tokens, at most one per cycle. The walker's overlaps name any
+-- object that a table entry may still name.
+procedure arrive(join : boolean; ids : 0..2; first : object_id; second : object_id);
+begin
+  arriving := true;
+  undefine incoming;
+  incoming.number := next_number;
+  incoming.join := join;
+  incoming.ids := ids;
+  if ids >= 1 then
+    incoming.first := first;
+  endif;
+  if ids = 2 then
+    incoming.second := second;
+  endif;
+  next_number := next_number + 1;
+  gap := 0;
+  if ENVELOPE then
+    close_credit := ids = 0 | ids = 1 & !join;
+  endif;
+end;
+
+function may_arrive() : boolean;
+begin
+  return !arriving & next_number <= SEGMENTS & (ENVELOPE -> gap = SEGMENT_GAP);
+end;
+
+rule "segment without overlaps"
+  may_arrive()
 ==>
 begin
-  arrive(fresh, 0, 0);
+  arrive(false, 0, 0, 0);
 end;
 
 rule "second part of a cut run"
-  !arrived & next_number <= SEGMENTS & join_allowed
+  may_arrive() & next_number > 1
 ==>
 begin
-  arrive(join, 0, 0);
+  arrive(true, 0, 0, 0);
 end;
 
-ruleset first : object_id do
-  rule "segment continuing one object"
-    !arrived & next_number <= SEGMENTS & referenceable(first)
+ruleset first : object_id; join : boolean do
+  rule "segment overlapping one object"
+    may_arrive() & referenceable(first) & (join -> next_number > 1)
   ==>
   begin
-    arrive(single, first, 0);
+    arrive(join, 1, first, 0);
   end;
 end;
 
-ruleset first : object_id; second : object_id do
+-- A second part of a cut run that bridges two more objects merges twice,
+-- which the envelope leaves out.
+ruleset first : object_id; second : object_id; join : boolean do
   rule "segment bridging two objects"
-    !arrived & next_number <= SEGMENTS & first != second
-    & referenceable(first) & referenceable(second)
+    may_arrive() & first != second & referenceable(first) & referenceable(second)
+    & (join -> next_number > 1 & !ENVELOPE)
   ==>
   begin
-    arrive(bridge, first, second);
+    arrive(join, 2, first, second);
   end;
 end;
 
--- Close decided by the walker for an object that no queued segment continues
-ruleset id : object_id do
-  rule "close"
-    owner[id] = live & !queue_refers_to(id)
-    & !(merge_next.valid & (merge_next.target = id | merge_next.absorbed = id))
-  ==>
-  begin
-    join_allowed := false;
-    orphan_absorbed(id);
-    if close_count = CLOSE_ENTRIES then
-      owner[id] := free;
-      undefine expected[id];
-      push_free(id);
-    else
-      owner[id] := closing;
-      close_queue[close_count] := id;
-      close_count := close_count + 1;
-    endif;
-  end;
-end;
-
--- Absorbed IDs retire once no table entry, token or link refers to them
+-- Absorbed IDs retire once no table entry, token or link refers to them, and
+-- go straight to the stack top.
 ruleset id : object_id do
   rule "retire absorbed ID"
     (owner[id] = absorbed | owner[id] = orphan)
     & !queue_holds(id) & !pipe_holds(id)
     & !(exists o : object_id do
-          (owner[o] = absorbed | owner[o] = orphan) & survivor[o] = id
+          (owner[o] = absorbed | owner[o] = orphan) & merged_into[o] = id
         end)
   ==>
   begin
-    join_allowed := false;
     owner[id] := free;
-    undefine survivor[id];
-    push_free(id);
+    undefine merged_into[id];
+    stored_before[id] := false;
+    push_stack(id);
   end;
 end;
 
@@ -723,77 +1073,144 @@ begin
     bank[o].sum := empty_set();
     bank[o].bad := false;
     link[o] := o;
-    free_list[o] := o;
     owner[o] := free;
-    undefine survivor[o];
+    undefine merged_into[o];
     undefine expected[o];
+    stored_before[o] := false;
+    if ENVELOPE & o < OLD_OBJECTS then
+      bank[o].anchor := SEGMENTS + 1 + o;
+      owner[o] := live;
+      expected[o] := bank[o];
+      stored_before[o] := true;
+    endif;
   end;
-  free_count := IDS;
+  fresh_next := ENVELOPE ? OLD_OBJECTS : 0;
+  undefine stack;
+  stack_count := 0;
+  undefine quarantine;
+  quarantine_count := 0;
 
   undefine queue;
   queue_count := 0;
-  undefine close_queue;
-  close_count := 0;
-  undefine merge_next;
-  merge_next.valid := false;
-  undefine last_datapath;
-  last_datapath.valid := false;
-  undefine last_anchor;
-  undefine last_object;
-  last_object.valid := false;
+  for s : slot_number do
+    payload[s] := 0;
+    queued[s] := false;
+    claimed[s] := false;
+  end;
+  write_slot := 0;
+  flags_fresh := true;
+
+  state := idle;
+  undefine survivor;
+  undefine absorbed_ids;
+  merge_count := 0;
+  merge_index := 0;
+  undefine hazard_id;
+  datapath_last := false;
+  last_op_valid := false;
+  undefine last_op;
+  join_valid := false;
+  undefine join_id;
+
   for a : stage do
     undefine pipe[a];
     pipe[a].valid := false;
   end;
+  undefine last_anchor;
   undefine result;
-  result.valid := false;
 
+  undefine close_queue;
+  close_count := 0;
+  close_inflight := 0;
+  hold_valid := false;
+  spare_valid := false;
+
+  arriving := false;
+  undefine incoming;
   next_number := 1;
-  arrived := false;
-  previous_dropped := false;
-  join_allowed := false;
+  gap := SEGMENT_GAP;
+  close_credit := false;
+  lost := false;
+  fault := no_fault;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
 
-invariant "free list holds exactly the free IDs"
-  forall o : object_id do
-    (owner[o] = free)
-    = (exists i : 0..IDS-1 do i < free_count & free_list[i] = o end)
-  end
-  & free_count = free_ids();
+-- An allocation that takes an ID still in use gives two objects one bank word
+invariant "allocation takes a free ID"
+  fault != taken_not_free;
 
-invariant "close queue holds exactly the closing IDs"
+-- An operation on a closed, absorbed or free object corrupts another object
+invariant "operations act on open objects only"
+  fault != operation_not_live;
+
+-- A close read must see every write of the object before it
+invariant "records match the objects"
+  fault != record_wrong;
+
+-- The finisher takes the records in the order of the closes
+invariant "records follow the close order"
+  fault != record_order;
+
+-- A discarded record is read again only while its ID is still queued
+invariant "no record discarded for good"
+  fault != record_lost;
+
+-- Every free or closing ID is in exactly one free place, and nothing else is
+invariant "free IDs are exactly the free and closing ones"
   forall o : object_id do
-    (owner[o] = closing)
-    = (exists i : 0..CLOSE_ENTRIES-1 do i < close_count & close_queue[i] = o end)
+    ((owner[o] = free | owner[o] = closing)
+     = (o >= fresh_next | in_stack(o) | in_quarantine(o)))
+    & !(o >= fresh_next & (in_stack(o) | in_quarantine(o)))
+    & !(in_stack(o) & in_quarantine(o))
   end;
 
+-- A record is read only for a closing ID, in the order of the closes
+invariant "close queue holds exactly the closing IDs"
+  forall o : object_id do
+    (owner[o] = closing) = in_close_queue(o)
+  end;
+
+-- The forwarding, cancelled writes and holds leave the banks exact
 invariant "banks match the objects when idle"
-  (queue_count = 0 & !merge_next.valid & pipe_empty())
+  quiet()
   -> forall o : object_id do
-       (owner[o] = live | owner[o] = closing) -> bank[o] = expected[o]
+       owner[o] = live -> bank[o] = expected[o]
      end;
 
+-- The join state names an open object, or a closed one would take a segment
+invariant "join object is live"
+  join_valid -> owner[join_id] = live;
+
+-- Inside the envelope the queue absorbs every hold and nothing is dropped
+invariant "no token or record lost inside the envelope"
+  ENVELOPE -> !lost;
+
+-- No hold can last for ever, so the controller, queue and close path drain.
+-- The envelope run leaves this to the main run.
 liveness "pipeline and queues drain"
-  queue_count = 0 & close_count = 0 & !merge_next.valid & pipe_empty();
+  ENVELOPE | quiet();
 
 cover "merge issued" pipe[0].valid & pipe[0].kind = merge;
 cover "update forwards a running sum"
   pipe[0].valid & pipe[0].kind = update & pipe[0].forward;
 cover "older write cancelled"
-  exists a : stage do
-    pipe[a].valid & pipe[a].kind != close_read & a < WRITE_STAGE & !pipe[a].writes
-  end;
+  exists a : 1..WRITE_STAGE-1 do datapath(pipe[a]) & !pipe[a].writes end;
+cover "update held behind its own root" state = updating & !forwards(hazard_id) & busy(hazard_id);
+cover "merge held behind the absorbed root" state = merging & busy(hazard_id);
 cover "close read between an update and its merge"
   pipe[0].valid & pipe[0].kind = merge & pipe[1].valid & pipe[1].kind = close_read
   & pipe[2].valid & pipe[2].kind = update & pipe[2].target = pipe[0].target;
-cover "second part follows its allocation"
-  pipe[0].valid & pipe[0].kind = update & pipe[2].valid & pipe[2].kind = allocate
-  & pipe[0].target = pipe[2].target;
-cover "close held behind a write"
-  close_count > 0 & target_in_flight(close_queue[0]);
-cover "returned ID allocated again"
-  pipe[0].valid & pipe[0].kind = allocate & bank[pipe[0].target].anchor != 0;
+cover "join object absorbs another" state = merging & join_valid & survivor = join_id;
+cover "close held behind a write" close_count > 0 & busy(close_queue[0]);
+
+-- The envelope run has an always ready finisher, fresh IDs for every
+-- allocation and room in the queue, so it reaches none of these.
+cover "record discarded and read again"
+  ENVELOPE | close_valid() & spare_valid & hold_valid & close_count > 0;
+cover "allocation waits for a record"
+  ENVELOPE | state = allocating & free_count() > 0 & in_close_queue(next_free());
+cover "queue full at a slot that is only claimed"
+  ENVELOPE | claimed[write_slot] & !queued[write_slot];
