@@ -665,6 +665,8 @@ var control_kind : operation_kind;
 var accept : boolean;
 var valid_now : boolean;
 var issue_close : boolean;
+var close_ready : boolean;
+var close_target : object_id;
 var done : boolean;
 var popped : boolean;
 var pushed : boolean;
@@ -678,6 +680,14 @@ begin
   close_op.valid := false;
   done := false;
   popped := false;
+
+  -- Close path on the state before the edge
+  valid_now := close_valid();
+  accept := close_accept(ready);
+  close_ready := close_issue_ready(ready);
+  if close_ready then
+    close_target := close_queue[close_head(ready)];
+  endif;
 
   -- Controller on the state before the edge
   switch state
@@ -728,14 +738,12 @@ begin
     control_kind := op.kind;
   endif;
 
-  -- Close path on the state before the edge
-  valid_now := close_valid();
-  accept := close_accept(ready);
-  issue_close := !control_issue & close_issue_ready(ready);
+  -- A close read takes a cycle in which the controller requests nothing
+  issue_close := !control_issue & close_ready;
   if issue_close then
     close_op.valid := true;
     close_op.kind := close_read;
-    close_op.target := close_queue[close_head(ready)];
+    close_op.target := close_target;
     close_op.source := close_op.target;
     undefine close_op.slot;
     if !KEEP_CLOSE_ID then
