@@ -4,11 +4,13 @@
 
 BUILD   ?= ../../build/murphi
 THREADS ?= 2
-MODELS  := linker_objects linker_pipeline linker_envelope
+MODELS  := linker_objects linker_pipeline linker_envelope linker_walker
 
 PIPELINE_RULES := HOLD_OWN_ROOT HOLD_ABSORBED_ROOT HOLD_CLOSE_READ HOLD_PORT SPACE_DATAPATH \
                   LINK_AT_ISSUE FORWARD_ANCHOR CLAIM_SLOT ONE_CLOSE_READ KEEP_CLOSE_ID \
                   ALLOC_AFTER_CLOSE JOIN_CLEAR
+WALKER_RULES   := LOADER_REREAD RENAME_AT_MERGE STORE_BEFORE_MERGE STORE_SETS_LAST \
+                  WAIT_FOR_LOADER CLOSE_OWN_STEP JOIN_CLEAR
 OBJECT_RULES   := CONTINUE_ONLY_STORED
 
 # Rules whose removal no model run tells apart yet
@@ -66,6 +68,10 @@ planned: $(BUILD)/linker_envelope.m
 	  $(MAKE) --no-print-directory variant MODEL=linker_pipeline NAME=without_$$rule \
 	    EDIT="s/^  $$rule *: true;/  $$rule : false;/" || exit 1; \
 	done
+	for rule in $(WALKER_RULES); do \
+	  $(MAKE) --no-print-directory variant MODEL=linker_walker NAME=walker_without_$$rule \
+	    EDIT="s/^  $$rule *: true;/  $$rule : false;/" || exit 1; \
+	done
 	for rule in $(OBJECT_RULES); do \
 	  $(MAKE) --no-print-directory variant MODEL=linker_objects NAME=without_$$rule \
 	    EDIT="s/^  $$rule *: true;/  $$rule : false;/" || exit 1; \
@@ -80,7 +86,8 @@ weak: $(BUILD)/linker_envelope.m
 	  for model in linker_pipeline $(BUILD)/linker_envelope; do \
 	    $(MAKE) --no-print-directory variant MODEL=$$model \
 	      NAME=weak_$$(basename $$model)_without_$$rule \
-	      EDIT="s/^  $$rule *: true;/  $$rule : false;/" || true; \
+	      EDIT="s/^  $$rule *: true;/  $$rule : false;/" \
+	      || echo "$$rule removed from $$(basename $$model): no counterexample"; \
 	  done; \
 	done
 
