@@ -394,9 +394,16 @@ the RTL, and each has a unit case unless the table says otherwise.
      - The pipeline model could not take a second close-queue entry, left close reads out of the
        pipeline and had no walker.
      - minor
-     - Close reads are pipeline operations and the close-queue shift is bounded. No walker model
-       was written; unit cases cover the walker.
-     - Murphi pipeline model; linker unit cases ``loader_race``, ``s4_mirror``, ``join_close``
+     - Close reads are pipeline operations, with a close queue of two, two output registers and
+       a discarded record read again. The pipeline model follows the reworked controller, payload
+       slots, two-cycle products and write at age 9, and a run inside the envelope loses no
+       token. A walker model covers the window, loader re-reads, renames, the store before
+       merges, the join state and the close rule, but not the seam and the wrap entries. The
+       cancellation of superseded writes has no counterexample (linker bank protocol, section
+       5.5).
+     - ``make model`` (pipeline 212,417 states in 33 s, envelope 789,384 in 24 s, walker 263,608
+       in 14 s, rumur v2025.02.02) and ``make planned``; linker unit cases ``loader_race``,
+       ``s4_mirror``, ``join_close``
    * - L9
      - The revolution tag reached slice 2 from the controller rather than with the operation.
      - minor
