@@ -45,7 +45,7 @@ verifier on two threads with rumur v2025.02.02. ``make`` takes about 110 s with 
      - 263,608
      - 14 s
 
-The rules as first planned are run with ``make planned``, which takes about 10 minutes and
+The rules as first planned are run with ``make planned``, which takes about four minutes and
 fails unless every one of them gives a counterexample. ``make weak`` removes the rules that no
 run tells apart from their removal (section 5.5) and reports what the runs find.
 
