@@ -30,6 +30,8 @@ TD-A   TD, tree built with ``-no_obstruction_aware``                         tre
 TD-B   TD, ``CTS_BUF_DISTANCE = 200``                                        tree
 TD-C   TD-A, router adjustments 0.30 on Metal3 and 0.15 on Metal5            global route
 TD-D   TD-A, ``-routability_use_grt`` in global placement                    placement, failed
+TD-E   TD-C, the coordinate unit's cells in an inclusive region south and       placement, failed
+       east of the converter (x 363 to 1150 um, then to 1500 um)
 =====  ===================================================================  ============
 
 3. Placement and tree
@@ -138,3 +140,11 @@ The pictures are those of TD (and TD-A, whose placement is the same):
 TD-D, global placement with the global router's congestion in place of the
 RUDY map (``-routability_use_grt``), stopped in its timing-driven pass with
 RSZ-0074 (no route tree for a net) after 14 minutes, and was not pursued.
+
+TD-E put the 7,379 cells of the coordinate unit (its registers and the logic
+feeding them) into an inclusive region that holds the converter and the core
+south and east of it, so that the unit would stand on one side of the
+converter. With the region 1150 um wide, global placement warned that the
+target density was too low for the region's free area and then stopped on
+divergence (GPL-0307); 1500 um wide, it stopped with an invalid step length
+(GPL-0305). The region was not kept.
