@@ -174,6 +174,15 @@ setup misses of ``route_first`` in the linker banks, the linker controller
 and the segment builder are such reasons. The linker's were taken up in
 ``linker_rework.rst``; the segment builder's are left for a later pass.
 
+The RTL is frozen again at commit cec5a8c, the last change of the linker
+rework, whose reasons are in ``linker_rework.rst``. At that commit the chip
+bench passes its twelve runs with the workload at 115.01 Msample/s, the
+mutant scores are 26 of 30 and 18 of 20, and the coverage is 99.03% of lines
+and 97.34% of branches (``signoff run --only lock,design,bench,mutants,coverage``);
+the Murphi envelope run of the reworked pipeline loses no token or record at
+one segment every four cycles (``doc/spec_protocol.rst``). The linker's aim of
+about 25,000 cells is not met: it stands at 39,936 cells, and is left open.
+
 4. Rebuilding
 -------------
 

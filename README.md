@@ -91,8 +91,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   converter to cells south of it; so no detailed route of the reworked design has been made.
   An inclusive region for the coordinate unit south of the converter made global placement
   diverge (GPL-0307 and GPL-0305) and was not kept.
-- The linker stands at 39,936 cells against its aim of 25,000, and RTL freeze has not been
-  declared again.
+- The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
+  commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
   antenna (repair still off), slew and capacitance, hold, gating setup, clock slew, parasitics and
   the top layer of the analog straps. None of them has been run on a new layout.
