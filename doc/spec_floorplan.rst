@@ -212,6 +212,15 @@ except its pins and a 0.5 um margin around each. The grid layers Metal5,
 TopMetal1 and TopMetal2 are also blocked over the halo, so that the power grid
 ends at the halo's edge. Signals still cross the halo on Metal2 to Metal4.
 
+A second hard placement blockage fills the pocket between the converter's
+north halo and the halo of row N2, from the core's west edge to the east edge
+of the converter's halo (440 by 308 um). Cells placed there were joined to
+cells south of the converter, and the placer counted their nets straight
+through it, while the router had to take them round its east edge. The pocket
+costs 2 points of utilization (54.4% of the free rows) and took the overflow
+of the placement's global route after fifteen rounds from 598 to 308 (run
+record of the timing-driven placement).
+
 The SRAMs stand in the rows below. Edge rows abut the core boundary, and inner
 rows stand one channel inside them. Rows are centred on the core, except S2,
 where ``u_rec`` closes the row at the east end. Every SRAM has its pins on
@@ -258,6 +267,8 @@ Fence regions (``dbRegion`` with ``dbGroup``) were tried for the converter's
 column, the segment builder and the linker's control. The global placer
 counts the area of every fixed macro of the die against each region and
 diverges (GPL-0017, GPL-0305), so regions cannot be used beside the SRAMs.
+An inclusive region for the coordinate unit south and east of the converter
+diverged in the same way (GPL-0307, GPL-0305).
 
 Converter registers
 -------------------

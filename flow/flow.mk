@@ -20,7 +20,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place cts route check-place check-floorplan check-floorplan-bad picture picture-final congestion \
+.PHONY: synth floorplan place cts grt route check-place check-floorplan check-floorplan-bad picture picture-final congestion \
         grt-placed units-map grid-tracks final clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -78,6 +78,7 @@ synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
 final:     $(RESULTS)/6_sealed.gds
 
@@ -94,8 +95,16 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
+
+# Detailed routing starts only on a global route without overflow. The last
+# congestion report of the stage's log gives the total.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@overflow=$$(sed -n 's|^Total .* / *\([0-9][0-9]*\)$$|\1|p' $(LOGS)/5_1_grt.log | tail -1); \
+	if [ -z "$$overflow" ]; then echo "no congestion report in $(LOGS)/5_1_grt.log"; exit 1; fi; \
+	if [ "$$overflow" -ne 0 ]; then echo "global route left $$overflow overflow"; exit 1; fi
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
 # copy of it, in the same top cell, by the project's own step.

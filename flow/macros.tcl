@@ -150,3 +150,13 @@ foreach inst [concat $members(N1) $members(N2) $members(S2) $members(S1) $link] 
     [expr { max([$box xMin] - $sram_halo, [$core xMin]) }] [expr { max([$box yMin] - $sram_halo, [$core yMin]) }] \
     [expr { min([$box xMax] + $sram_halo, [$core xMax]) }] [expr { min([$box yMax] + $sram_halo, [$core yMax]) }]
 }
+
+# ----------------------------------------------------------------------------
+# Pocket north of the converter
+# ----------------------------------------------------------------------------
+# Cells between the converter and N2 were joined to cells south of the
+# converter, and their nets, counted straight through it by the placer, had
+# to be routed round its east edge. The pocket is blocked instead.
+set adc [$converter getBBox]
+odb::dbBlockage_create $block [$core xMin] [expr { [$adc yMax] + $converter_halo }] \
+  [expr { [$adc xMax] + $converter_halo }] [expr { $bottom(N2) - $sram_halo }]

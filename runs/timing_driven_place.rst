@@ -22,17 +22,21 @@ Every run below started from the synthesis of the flow of this record, with
 eight threads for the flow stages and four for the trials, in scratch copies
 of the build folder where a trial changed one setting.
 
-=====  ===================================================================  ============
-Run    Change                                                               Stage judged
-=====  ===================================================================  ============
-TD     ``GPL_TIMING_DRIVEN = 1`` (placement)                                 placement, tree
-TD-A   TD, tree built with ``-no_obstruction_aware``                         tree, global route
-TD-B   TD, ``CTS_BUF_DISTANCE = 200``                                        tree
-TD-C   TD-A, router adjustments 0.30 on Metal3 and 0.15 on Metal5            global route
-TD-D   TD-A, ``-routability_use_grt`` in global placement                    placement, failed
-TD-E   TD-C, the coordinate unit's cells in an inclusive region south and       placement, failed
-       east of the converter (x 363 to 1150 um, then to 1500 um)
-=====  ===================================================================  ============
+=====  ============================================================  =======================
+Run    Change                                                        Stage judged
+=====  ============================================================  =======================
+TD     ``GPL_TIMING_DRIVEN = 1`` (placement)                         placement, tree
+TD-A   TD, tree built with ``-no_obstruction_aware``                 tree, global route
+TD-B   TD, ``CTS_BUF_DISTANCE = 200``                                tree
+TD-C   TD-A, router adjustments 0.30 on Metal3 and 0.15 on Metal5    global route
+TD-D   TD-A, ``-routability_use_grt`` in global placement            placement, failed
+TD-E   TD-C, the coordinate unit's cells in an inclusive region      placement, failed
+       south and east of the converter (x 363 to 1150 um, then to
+       1500 um)
+TD-F   TD-C, hard placement blockage over the pocket north of the    placement, global route
+       converter (x 363 to 803 um, y 1880 to 2188 um), made before
+       global placement
+=====  ============================================================  =======================
 
 3. Placement and tree
 ---------------------
@@ -148,3 +152,30 @@ converter. With the region 1150 um wide, global placement warned that the
 target density was too low for the region's free area and then stopped on
 divergence (GPL-0307); 1500 um wide, it stopped with an invalid step length
 (GPL-0305). The region was not kept.
+
+TD-F blocks the pocket between the converter's north halo and the halo of
+row N2, where the northern part of the coordinate unit stood. The figures of
+its placement and of the global route of its placement are below, with
+TD-C's for comparison.
+
+=====================================================  ============  ============
+Figure                                                 TD-C          TD-F
+=====================================================  ============  ============
+utilization of the free rows                           52.4%         54.4%
+placement: worst setup, OpenSTA                        -1.50 ns      -1.36 ns
+placement: total negative slack, OpenSTA               -466.78       -460.28
+report sum after 5 rounds                              3,843         3,200
+report sum after 10 rounds                             969           460
+report sum after 15 rounds                             649           289
+router total after 15 rounds                           598           308
+wire                                                   19.07 m       18.92 m
+gcells inside the converter with a wire, 10 rounds     not counted   98
+=====================================================  ============  ============
+
+No 200 um tile of TD-F holds more than 51 of the overflow after ten rounds.
+The rest lies at the ends of the channel between rows S1 and S2 (x 1200 to
+1400 um and 1800 to 2000 um, y 400 to 1000 um), whose SRAM pins all face the
+channel and whose east end is closed by ``u_rec``, and still in the column
+east of the converter. The blockage went into the floorplan
+(``flow/macros.tcl``), where it also stands in the free-row count of the
+floorplan check.
