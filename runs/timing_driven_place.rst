@@ -179,3 +179,26 @@ channel and whose east end is closed by ``u_rec``, and still in the column
 east of the converter. The blockage went into the floorplan
 (``flow/macros.tcl``), where it also stands in the free-row count of the
 floorplan check.
+
+5. Flow of commit 9d4db60
+-------------------------
+
+The flow with the pocket blocked in the floorplan was run from the synthesis
+of the flows above (eight threads). The blockage made in the floorplan moves
+the tap cells as well, so the placement is not that of TD-F.
+
+=====================================================  ============
+Figure                                                 9d4db60
+=====================================================  ============
+utilization of the free rows                           54.4%
+placement: worst setup and total, OpenSTA              -1.58 ns, -499.62
+tree: worst setup and total, flow log                  -0.27 ns, -0.45
+tree: worst setup and total, OpenSTA, propagated       -0.60 ns, -24.77
+tree: worst hold after repair, flow log; hold buffers  +0.05 ns; 349
+``clk_core`` insertion and skew at slow                3.291 ns, 0.488 ns
+clock tree check, every item                           pass
+converter timing check, every item                     pass
+scan shift check                                       pass; chains of 3748, 3762,
+                                                       3733 and 3748 flops, 2 lockups
+floorplan figures check                                pass
+=====================================================  ============

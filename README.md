@@ -19,11 +19,11 @@ case S4 fixed, ten review findings answered), the clock gates use the kit's gati
 converter enable keeps its own register. The flow gained new rail stacks, analog straps on
 TopMetal1, pad ring band blockages, fixed converter registers, reset trees and macro clock pins on
 the register tree. The reworked design has been judged through the clock tree and a global route
-of its placement only (`runs/timing_driven_place.rst`, commit 03e4e52). With timing-driven
-placement and the tree built without macro obstructions, setup misses by 0.40 ns after the
-tree, the clock trees and the converter interface meet their limits there, and the global route
-of the placement ends with 598 overflow after fifteen rounds, most of it beside the converter,
-so no new routed layout exists. Figures below
+of its placement only (`runs/timing_driven_place.rst`, commit 9d4db60). With timing-driven
+placement, the tree built without macro obstructions and the pocket north of the converter
+blocked, setup misses by 0.27 ns after the tree, the clock trees and the converter interface
+meet their limits there, and the global route of the placement still ends with overflow (308
+after fifteen rounds), so no new routed layout exists. Figures below
 name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
@@ -37,15 +37,15 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.40 ns at slow after the tree (flow log; -0.69 ns in OpenSTA with propagated clocks), hold +0.05 ns after repair; -1.50 ns at placement against its -0.43 ns target | tree stage, `runs/timing_driven_place.rst`, commit 03e4e52 | missed |
+| setup and hold | no negative slack | setup -0.27 ns at slow after the tree (flow log; -0.60 ns in OpenSTA with propagated clocks), hold +0.05 ns after repair; -1.58 ns at placement against its -0.43 ns target | tree stage, `runs/timing_driven_place.rst`, commit 9d4db60 | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
 | converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +1.601 ns at slow, data bits +2.183 ns against 5.65 ns, worst hold +0.067 ns at fast; `u_adc/clk` within 0.102 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit 03e4e52 (`doc/layout_checks.rst`) | met at the tree stage |
-| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.276 ns and 0.457 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/timing_driven_place.rst`, commit 03e4e52 | met at the tree stage |
-| scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit 03e4e52 | met |
-| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 52.4% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit 03e4e52 | met |
-| global routing | no overflow | 598 after fifteen rounds of the placed design's global route, 197 gcells of it inside the converter | `make -f flow/flow.mk grt-placed`, `runs/timing_driven_place.rst`, commit 03e4e52 | missed |
+| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.291 ns and 0.488 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/timing_driven_place.rst`, commit 9d4db60 | met at the tree stage |
+| scan shift | four balanced chains, shifting | 3748, 3762, 3733 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit 9d4db60 | met |
+| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.4% of the free rows with the pocket north of the converter blocked | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit 9d4db60 | met |
+| global routing | no overflow | 308 after fifteen rounds of the placed design's global route with the pocket north of the converter blocked (598 without) | `make -f flow/flow.mk grt-placed`, run TD-F of `runs/timing_driven_place.rst` (flow of 9d4db60 with the blockage made before global placement) | missed |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -83,14 +83,14 @@ Closed:
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 0.40 ns at the tree stage (flow log; -0.69 ns in OpenSTA with propagated
-  clocks), from a configuration register through the linker's overlap logic, and by 1.50 ns at
-  the placement itself against its -0.43 ns target (`runs/timing_driven_place.rst`).
-- Global routing of the placed design still ends with overflow (598 after fifteen rounds), most
-  of it in the column east of the converter and inside it, from nets that join cells north of the
-  converter to cells south of it; so no detailed route of the reworked design has been made.
-  An inclusive region for the coordinate unit south of the converter made global placement
-  diverge (GPL-0307 and GPL-0305) and was not kept.
+- Setup misses by 0.27 ns at the tree stage (flow log; -0.60 ns in OpenSTA with propagated
+  clocks), and by 1.58 ns at the placement itself against its -0.43 ns target
+  (`runs/timing_driven_place.rst`).
+- Global routing of the placed design still ends with overflow (308 after fifteen rounds with
+  the pocket north of the converter blocked), at the ends of the channel between rows S1 and S2
+  and in the column east of the converter; so no detailed route of the reworked design has been
+  made. An inclusive region for the coordinate unit south of the converter made global
+  placement diverge (GPL-0307 and GPL-0305) and was not kept.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
@@ -102,7 +102,9 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The IR drop figure is that of the first grid; the new grid's drop has not been measured.
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
-- CI takes about 22 minutes on a fresh clone (22.0 at commit 4c28046), above its 20-minute aim.
+- CI takes about 22 minutes on a fresh clone of an idle machine (22.0 at commit 4c28046), above its
+  20-minute aim; at commit b04902b it took 55.5 minutes (30 passed, 0 failed) while a global route
+  shared the cores.
 
 ## Building and testing
 
