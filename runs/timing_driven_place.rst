@@ -202,3 +202,33 @@ scan shift check                                       pass; chains of 3748, 376
                                                        3733 and 3748 flops, 2 lockups
 floorplan figures check                                pass
 =====================================================  ============
+
+6. Global-route stage
+---------------------
+
+The flow's global-route stage (``make -f flow/flow.mk grt``) routes the tree
+database with forty rip-up rounds, then repairs the design and timing on
+global-route parasitics and the antennas, with incremental routes after each.
+It was run on the tree of the flow of 03e4e52 with the route settings of
+9d4db60 (run TD-C, eight threads), and on the flow of 9d4db60 itself. The
+figures are the sums of the congestion reports after the round named, and
+the router's final figure after forty rounds.
+
+=====================================================  ============  ============
+Figure                                                 TD-C          9d4db60
+=====================================================  ============  ============
+report sum after 10 rounds                             813           509
+report sum after 20 rounds                             918           521
+report sum after 30 rounds                             420           not reached
+router total after 40 rounds                           428           not reached
+wire after 40 rounds                                   20.23 m       not reached
+=====================================================  ============  ============
+
+The stage routes the tree database, whose clock tree, repair and 323 to 349
+hold buffers the placement's route does not carry, and its overflow stays
+above that of the placement's route (308 after fifteen rounds for TD-F). The
+rounds do not converge steadily: the total rose between the tenth and the
+twentieth round of both runs. Neither run reached zero, so the gate of
+``flow/flow.mk`` keeps detailed routing from starting. The repair of TD-C on
+global-route parasitics had not ended when this record was written, and
+the stage of 9d4db60 had not ended its rounds.
