@@ -103,8 +103,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
 - CI takes about 22 minutes on a fresh clone of an idle machine (22.0 at commit 4c28046), above its
-  20-minute aim; at commit b04902b it took 55.5 minutes (30 passed, 0 failed) while a global route
-  shared the cores.
+  20-minute aim; at commits b04902b and 9d4db60 it took 55.5 and 51.2 minutes (30 passed, 0 failed
+  each) while global routes shared the cores.
 
 ## Building and testing
 
