@@ -47,8 +47,7 @@ if {$parasitics ne "-placement"} {
 # ----------------------------------------------------------------------------
 # Arrival at every sink
 # ----------------------------------------------------------------------------
-# Only the rising edge of each clock at its source is kept. A path tag reads
-# "index corner transition clock edge (clock prop) ...".
+# Only the rising edge of each clock at its source is kept.
 set arrival [dict create]
 set reached [dict create]
 set sinks   {}
@@ -60,20 +59,11 @@ foreach pin [all_registers -clock_pins] {
   }
   set name [get_full_name $pin]
   lappend sinks $name
-  set vertex [lindex [sta::Pin_vertices $pin] 0]
-  foreach transition {rise fall} {
-    set paths [sta::Vertex_path_iterator $vertex $transition max]
-    while {[sta::VertexPathIterator_has_next $paths]} {
-      set path [sta::VertexPathIterator_next $paths]
-      if {[regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock prop\)} [sta::Path_tag $path] -> corner clock]} {
-        set time [expr {[sta::Path_arrival $path] * 1e9}]
-        if {![dict exists $arrival $clock $corner $name] || $time > [dict get $arrival $clock $corner $name]} {
-          dict set arrival $clock $corner $name $time
-        }
-        dict set reached $corner $name 1
-      }
+  dict for {clock times} [clock_arrivals $pin] {
+    dict for {corner time} $times {
+      dict set arrival $clock $corner $name $time
+      dict set reached $corner $name 1
     }
-    sta::VertexPathIterator_finish $paths
   }
 }
 

@@ -52,25 +52,13 @@ item [expr {[llength $short] == 0}] liberty \
 # ----------------------------------------------------------------------------
 # Clock arrival
 # ----------------------------------------------------------------------------
-# Latest arrival of the rising clk_core edge at a clock pin of one corner, in
-# ns. A path tag reads "index corner transition clock edge (clock prop) ...".
+# Latest arrival of the rising clk_core edge at a clock pin of one corner, in ns
 proc clock_arrival { pin corner } {
-  set latest ""
-  set vertex [lindex [sta::Pin_vertices $pin] 0]
-  foreach transition {rise fall} {
-    set paths [sta::Vertex_path_iterator $vertex $transition max]
-    while {[sta::VertexPathIterator_has_next $paths]} {
-      set path [sta::VertexPathIterator_next $paths]
-      if {[regexp {^\d+ (\S+) \S+ clk_core \^ \(clock prop\)} [sta::Path_tag $path] -> scene] && $scene eq $corner} {
-        set time [expr {[sta::Path_arrival $path] * 1e9}]
-        if {$latest eq "" || $time > $latest} {
-          set latest $time
-        }
-      }
-    }
-    sta::VertexPathIterator_finish $paths
+  set arrivals [clock_arrivals $pin]
+  if {[dict exists $arrivals clk_core $corner]} {
+    return [dict get $arrivals clk_core $corner]
   }
-  return $latest
+  return ""
 }
 
 set register_clocks [dict create]

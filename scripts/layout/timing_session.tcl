@@ -17,6 +17,28 @@ proc item { passed name text } {
   lappend report $line
 }
 
+# Latest arrival in ns of the rising edge of each clock at a pin, as a dict by
+# clock and corner. A path tag reads "index corner transition clock edge
+# (clock prop) ...".
+proc clock_arrivals { pin } {
+  set arrival [dict create]
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  foreach transition {rise fall} {
+    set paths [sta::Vertex_path_iterator $vertex $transition max]
+    while {[sta::VertexPathIterator_has_next $paths]} {
+      set path [sta::VertexPathIterator_next $paths]
+      if {[regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock prop\)} [sta::Path_tag $path] -> corner clock]} {
+        set time [expr {[sta::Path_arrival $path] * 1e9}]
+        if {![dict exists $arrival $clock $corner] || $time > [dict get $arrival $clock $corner]} {
+          dict set arrival $clock $corner $time
+        }
+      }
+    }
+    sta::VertexPathIterator_finish $paths
+  }
+  return $arrival
+}
+
 proc stop { text } {
   puts "FAIL $::check $text"
   exit 1
