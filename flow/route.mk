@@ -5,16 +5,16 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Setup and hold are repaired again on global-route parasitics, which read
-# worse than placement's on the long nets between the bank rows.
+# worse than placement's.
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Plain fill cells only: the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# The rip-up rounds are what remove the last overflow beside the converter,
-# where nets from the cells north and south of it must go round its east
-# edge (runs/timing_driven_place.rst). Overflow left after them is reported
-# and stops the flow before detailed routing (flow.mk).
+# Forty rip-up rounds. They did not remove the overflow in the runs of
+# runs/timing_driven_place.rst, where it did not fall steadily from round to
+# round (428 left after forty). Overflow left is reported and stops the flow
+# before detailed routing (flow.mk).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Antenna repair on the global route, with diodes; the detailed router's own
