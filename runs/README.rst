@@ -127,11 +127,13 @@ unless the record says otherwise.
      - none
      - 2.09 cells (tree)
    * - `timing_driven_place <timing_driven_place.rst>`_
-     - clock tree with timing-driven placement; global route of the placed design
-     - -0.40 (tree)
-     - -0.59 (tree)
+     - clock tree with timing-driven placement; global route of the placed design and of the
+       tree (global-route stage)
+     - -0.40 (tree, 03e4e52); -0.27 (tree, 9d4db60)
+     - -0.59 (tree, 03e4e52); -0.45 (tree, 9d4db60)
      - +0.05 (tree)
-     - 598 (global route of the placement, fifteen rounds)
+     - 598 (placement, fifteen rounds); 308 with the pocket north of the converter blocked;
+       428 (global-route stage, forty rounds, 03e4e52)
      - none
      - not judged
 

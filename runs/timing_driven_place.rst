@@ -203,6 +203,10 @@ scan shift check                                       pass; chains of 3748, 376
 floorplan figures check                                pass
 =====================================================  ============
 
+The placed layout of this flow and its RUDY map are
+``timing_driven_place_pocket.png`` and ``timing_driven_place_pocket_rudy.png``
+(``make -f flow/flow.mk picture congestion`` on its build).
+
 6. Global-route stage
 ---------------------
 
