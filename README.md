@@ -102,9 +102,10 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The IR drop figure is that of the first grid; the new grid's drop has not been measured.
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
-- CI takes about 22 minutes on a fresh clone of an idle machine (22.0 at commit 4c28046), above its
-  20-minute aim; at commits b04902b and 9d4db60 it took 55.5 and 51.2 minutes (30 passed, 0 failed
-  each) while global routes shared the cores.
+- CI took 22.0 minutes on a fresh clone at commit 4c28046. Since timing-driven placement it takes
+  about an hour: 59.5 minutes at commit 35c610a on an otherwise idle machine (30 passed, 0 failed),
+  and 55.5 and 51.2 minutes at b04902b and 9d4db60 while global routes shared the cores, far above
+  its 20-minute aim. Where the time goes inside the placement step has not been measured.
 
 ## Building and testing
 
