@@ -204,10 +204,13 @@ wires met the bond pads (Pad.fR) and the seal ring (Seal.c1, Seal.d).
 Macros
 ------
 
-The converter ``u_adc`` is placed R0 with its west edge on the core's west
-boundary and its centre at mid-height, which puts its digital pins on the east
-edge facing the front end. A hard placement blockage covers it and a 40 um
-halo. Routing blockages cover it on every layer from Metal1 to TopMetal2,
+The converter ``u_adc`` is placed R0 at mid-height, which puts its digital
+pins on the east edge facing the front end. Its west edge stands 2.40 um (five
+sites) east of the core's west boundary. That is the least offset that ends
+its body's routing blockage west of a global-routing cell boundary and puts
+its east pins in the next cell, since a pin in a cell that the body fills has
+no horizontal track to leave by (run record of global-route capacity). A hard
+placement blockage covers it and a 40 um halo, from the core's west boundary. Routing blockages cover it on every layer from Metal1 to TopMetal2,
 except its pins and a 0.5 um margin around each. The grid layers Metal5,
 TopMetal1 and TopMetal2 are also blocked over the halo, so that the power grid
 ends at the halo's edge. Signals still cross the halo on Metal2 to Metal4.

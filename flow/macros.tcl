@@ -38,21 +38,56 @@ set middle         [expr { ([$core yMin] + [$core yMax]) / 2 }]
 # Converter
 # ----------------------------------------------------------------------------
 
-# West edge on the core boundary, at mid-height, digital pins facing east
+# West edge at the core boundary, at mid-height, digital pins facing east
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "beauly_adc" } {
     set converter $inst
   }
 }
-place_on_grid $converter [$core xMin] [expr { $middle - [height_of $converter] / 2 }] R0
+
+# The converter stands the fewest sites east of the core boundary that put
+# its body's blockage (below) west of a global-routing cell boundary and its
+# east signal pins east of it. With the body in the pins' own cell, that cell
+# had no horizontal capacity, and each pin net counted one overflow there (run
+# record of global-route capacity, section 1). Routing cells are 7.2 um, 15
+# Metal2 pitches, from the die origin (GRT-0023). The supply pins on the east
+# edge join the grid, not the router.
+set gcell  [expr { round(7.2 * $dbu) }]
+set margin [expr { round(0.5 * $dbu) }]
+set master [$converter getMaster]
+set pin_depth 0
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if { [$shape xMin] > 0 } {
+        set pin_depth [expr { max($pin_depth, [$master getWidth] - [$shape xMin]) }]
+      }
+    }
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set converter_x {}
+for { set step 0 } { $step * $site_width < $gcell } { incr step } {
+  set east [expr { [$core xMin] + $step * $site_width + [$master getWidth] }]
+  set boundary [expr { (($east - $pin_depth) / $gcell) * $gcell }]
+  if { $east - $pin_depth - $margin <= $boundary } {
+    set converter_x [expr { [$core xMin] + $step * $site_width }]
+    break
+  }
+}
+if { $converter_x eq {} } {
+  utl::error FLW 902 "No converter position puts its east pins in a routing cell of their own."
+}
+place_on_grid $converter $converter_x [expr { $middle - [height_of $converter] / 2 }] R0
 set box [$converter getBBox]
-odb::dbBlockage_create $block [$box xMin] [expr { [$box yMin] - $converter_halo }] \
+odb::dbBlockage_create $block [$core xMin] [expr { [$box yMin] - $converter_halo }] \
   [expr { [$box xMax] + $converter_halo }] [expr { [$box yMax] + $converter_halo }]
 
 # Routing blockages cover the macro on every layer. Only a pin and a margin
 # of 0.5 um around it stay open in the strip along each edge that has pins.
-set margin [expr { round(0.5 * $dbu) }]
-set master [$converter getMaster]
 foreach layer [$tech getLayers] {
   if { [$layer getType] ne "ROUTING" } {
     continue

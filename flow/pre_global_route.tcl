@@ -3,14 +3,14 @@
 # ----------------------------------------------------------------------------
 # The floorplan's adjustments (fastroute.tcl) are also read by the placer,
 # which inflates cells by them, so they stay there as placement used them.
-# Metal2 keeps the largest derating, since a crowded Metal2 slows detailed
-# routing. On the timing-driven placement, Metal3 at 0.30 and Metal5 at 0.15
-# left 3,843 overflow after five rounds against 8,684 at 0.50 and 0.30
-# (runs/timing_driven_place.rst).
-set_global_routing_layer_adjustment Metal2    0.25
-set_global_routing_layer_adjustment Metal3    0.30
+# The router gets nearly every track. On the tree database of the flow of
+# 9d4db60, 0.25, 0.30, 0, 0.15 and 0 left 521 overflow after twenty rounds,
+# and 0.10 on Metal2 and Metal3 with none above left 15 after thirty, all but
+# one at the converter's pins (run record of global-route capacity).
+set_global_routing_layer_adjustment Metal2    0.10
+set_global_routing_layer_adjustment Metal3    0.10
 set_global_routing_layer_adjustment Metal4    0.00
-set_global_routing_layer_adjustment Metal5    0.15
+set_global_routing_layer_adjustment Metal5    0.00
 set_global_routing_layer_adjustment TopMetal1 0.00
 
 # Clock nets at default width and spacing

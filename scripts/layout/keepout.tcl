@@ -68,8 +68,8 @@ if { $converter eq "NULL" || [[$converter getMaster] getName] ne "beauly_adc" } 
 }
 set outline [box_of [$converter getBBox]]
 
-# The converter's west edge is on the core boundary, and the core ring
-# outside it is no part of the halo.
+# The converter's west edge is within one routing cell of the core boundary,
+# and the core ring outside the core is no part of the halo.
 lassign [grow $outline [expr { $halo_width * $dbu }]] x0 y0 x1 y1
 set core [$block getCoreArea]
 set halo [list [expr { max($x0, [$core xMin]) }] [expr { max($y0, [$core yMin]) }] \
