@@ -235,13 +235,17 @@ Row     Macros, west to east    Orient.      Position
 N1      u_obj0, u_obj1          R0           against the north edge, pins down
 N2      u_obj2, u_obj3          MX           one channel below N1, 120 um apart
 Middle  u_link                  R0           below N2 at 62% of the core width
-S2      u_obj4, u_rec           R0           one channel above S1, east end
+S2      u_obj4, u_rec           R0           one channel above S1, east end, 120 um
+                                                 apart
 S1      u_seg0, u_seg1          MX           against the south edge, pins up
 ======  ======================  ===========  =====================================
 
 ``u_obj2`` and ``u_obj3`` stand 120 um apart, so that the north channel
 reaches the middle band on Metal2 to Metal4 and not only on TopMetal1 over the
-SRAMs. ``u_link`` faces the linker control in the middle band with its pins
+SRAMs. ``u_obj4`` and ``u_rec`` stand 120 um apart for the same reason. With
+them 40 um apart, the south channel between S1 and S2 opened only at its west
+end, and every overflow left by the global route of the tree database lay in
+that mouth (run record of global-route capacity, section 6). ``u_link`` faces the linker control in the middle band with its pins
 down. Each SRAM has a 20 um hard placement halo. All macros are snapped to the
 placement grid and fixed in the floorplan step, so the macro placer that
 follows finds no unfixed macro and leaves them (MPL-0017).
@@ -460,19 +464,22 @@ Die side                          3084.48 um
 Die area                          9,514,017 um2 (ceiling 9,520,000 um2)
 ================================  ==========================================
 
-The macros stand as listed below, in um from the core's south-west corner,
-read from the tree database of that run.
+The macros stand as listed below, in um from the core's south-west corner.
+The figures were read from the tree database of that run, except those of
+``u_adc`` and ``u_obj4``, which come from the floorplan of the flow that first
+placed the converter off the core edge and opened S2 to 120 um (run record of
+global-route capacity).
 
 ========  ======  ============  ============  ============  ============
 Macro     Orient  West (um)     South (um)    East (um)     North (um)
 ========  ======  ============  ============  ============  ============
-u_adc     R0      0.00          876.96        400.00        1476.96
+u_adc     R0      2.40          876.96        402.40        1476.96
 u_obj0    R0      374.88        2165.94       1159.36       2357.28
 u_obj1    R0      1199.04       2165.94       1983.52       2357.28
 u_obj2    MX      334.56        1844.64       1119.04       2035.98
 u_obj3    MX      1239.36       1844.64       2023.84       2035.98
 u_link    R0      1344.00       1614.06       1580.80       1805.40
-u_obj4    R0      848.64        321.30        1633.12       512.64
+u_obj4    R0      768.48        321.30        1552.96       512.64
 u_seg0    MX      374.88        0.00          1159.36       191.34
 u_seg1    MX      1199.04       0.00          1983.52       191.34
 u_rec     R0      1672.80       321.30        2358.29       541.07

@@ -81,7 +81,7 @@ foreach {row orientation leaves} $::sram_rows {
     set row_height($row) [expr { max($row_height($row), $h) }]
     set width [expr { $width + $w }]
   }
-  set gap [expr { $row eq "N2" ? $::env(NORTH_PAIR_GAP) : 2 * $sram_halo }]
+  set gap [expr { $row in {N2 S2} ? $::env(NORTH_PAIR_GAP) : 2 * $sram_halo }]
   set width [expr { $width + $gap * ([llength $leaves] - 1) + 2 * $sram_halo }]
   set row_width [expr { max($row_width, $width) }]
 }

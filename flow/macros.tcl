@@ -155,7 +155,7 @@ set bottom(S2) [expr { [$core yMin] + $height(S1) + $channel }]
 
 # Rows are centred, except that u_rec closes S2 at the east end
 foreach name {N1 N2 S1 S2} {
-  set gap [expr { $name eq "N2" ? $pair_gap : 2 * $sram_halo }]
+  set gap [expr { $name in {N2 S2} ? $pair_gap : 2 * $sram_halo }]
   set length [expr { $gap * ([llength $members($name)] - 1) }]
   foreach inst $members($name) {
     incr length [width_of $inst]

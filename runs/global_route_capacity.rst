@@ -91,12 +91,69 @@ and its east pins east of it (``flow/macros.tcl``), and the converter's halo
 blockage now starts at the core boundary, so the 2.40 um strip west of it
 holds no cells.
 
-5. Not checked here
+5. Flow of 1ccaf8f
+------------------
+
+The flow was run again from the floorplan with both changes, with eight
+threads and thirteen for the global-route stage. Figures from OpenSTA (slow, placement parasitics) and the
+flow's logs:
+
+=============================================  ====================================
+Figure                                         Flow of 1ccaf8f
+=============================================  ====================================
+converter west edge                            365.28 um (2.40 um east of the core)
+utilization of the free rows                   54.6%
+placement: worst setup, OpenSTA                -1.50 ns, total -420.29 ns
+tree: worst setup, flow log                    -0.01 ns, total -0.01 ns
+tree: worst hold after repair, flow log        +0.05 ns, 379 hold buffers
+clock tree check, ``clk_core`` at slow         3.382 ns insertion, 0.612 ns skew:
+                                               FAIL (limit 0.6 ns)
+converter timing check                         every item passes
+scan shift check                               3748, 3759, 3736 and 3748 flops,
+                                               2 lockups, every chain passes
+floorplan, keep-out and strap checks           every item passes (placed database)
+=============================================  ====================================
+
+Its global-route stage left 134 overflow after ten rounds, 62 after twenty,
+117 after thirty and 100 after forty. None of it was at the converter any
+more. All 100 lay in the column x 1200 to 1300 um, y 500 to 800 um, where the
+channel between rows S1 and S2 opens to the west at the west end of
+``u_obj4``. That channel was 1,530 um long from this mouth to the core's east
+edge, with ``u_seg0`` and ``u_seg1`` below and ``u_obj4`` and ``u_rec`` above,
+40 um apart, and the pins of all four SRAMs face it. Of the 1,140 net names
+listed at the overflowing gcells, 514 were the linker's.
+
+6. The south channel
+--------------------
+
+Three floorplans were placed from the synthesis of 1ccaf8f, each with four
+threads, and judged by the global route of the placement
+(``make -f flow/flow.mk grt-placed``, thirty rounds at most).
+
+=====  =====================================================  =========  =========  =========
+Run    Change                                                 10 rounds  20 rounds  end
+=====  =====================================================  =========  =========  =========
+S-A    row S2 turned MX, pins facing the middle band          879        stopped    stopped
+S-B    S-A, ``u_obj4`` and ``u_rec`` 120 um apart             727        stopped    stopped
+S-C    ``u_obj4`` and ``u_rec`` 120 um apart, S2 left R0      99         1          0
+=====  =====================================================  =========  =========  =========
+
+Turning S2 made the route worse, since the cells at the banks' pins then
+moved into the middle band, the most crowded area of the core, and the
+channel still held the segment tables' cells. Opening S2 in the middle gives
+the channel a second way out on Metal2 and Metal4, 120 um wide in place of
+40 um, and the placement's route fell to 5 after fifteen rounds, 1 after twenty
+and none at its end. S-A and S-B were stopped after their tenth round. The flow takes S-C: row S2 uses the 120 um
+pair gap of row N2 (``flow/macros.tcl`` and ``flow/core_size.tcl``), which
+moves ``u_obj4`` 80 um west (768.48 um from the core's west edge). The core
+does not change, since row N2 stays the widest row. Utilization is 54.5% of
+the free rows, and the floorplan, keep-out and strap checks pass on the
+placed database of S-C.
+
+7. Not checked here
 -------------------
 
-Trial C moved the converter in the tree database without placing again, so
-the cells in the 2.40 um that its halo gained were left where they were. The
-flow's placement, tree and global-route stage with repair and antenna repair
-on the new floorplan are recorded in section 6. A larger share of Metal2 and
-Metal3 for the router may slow detailed routing, which the stock adjustments
-were set to avoid. No detailed route was judged in this record.
+Trial C moved the converter in the tree database without placing again. A
+larger share of Metal2 and Metal3 for the router may slow detailed routing,
+which the stock adjustments were set to avoid. No detailed route was judged
+in this record.
