@@ -136,6 +136,15 @@ unless the record says otherwise.
        428 (global-route stage, forty rounds, 03e4e52)
      - none
      - not judged
+   * - `global_route_capacity <global_route_capacity.rst>`_
+     - global route of the tree with the router's capacity, the converter off the core edge and
+       row S2 opened (first route of the global-route stage)
+     - -0.01 (tree, 1ccaf8f); -0.67 (tree, e007da0)
+     - -0.01 (tree, 1ccaf8f); -0.67 (tree, e007da0)
+     - +0.05 (tree)
+     - 100 (global-route stage, forty rounds, 1ccaf8f); 0 after seventeen rounds (e007da0)
+     - none
+     - not judged
 
 2. Other records
 ----------------

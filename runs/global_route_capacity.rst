@@ -150,7 +150,56 @@ does not change, since row N2 stays the widest row. Utilization is 54.5% of
 the free rows, and the floorplan, keep-out and strap checks pass on the
 placed database of S-C.
 
-7. Not checked here
+7. Flow of e007da0
+------------------
+
+The flow of e007da0 (run S-C taken on through the tree and the global-route
+stage, eight threads, ten for the stage) gave the figures below. Placement and
+tree figures are read as in section 5.
+
+=============================================  ====================================
+Figure                                         Flow of e007da0
+=============================================  ====================================
+utilization of the free rows                   54.5%
+placement: worst setup, OpenSTA                -1.84 ns, total -828.63 ns
+tree: worst setup, flow log                    -0.67 ns at ``u_link/A_ADDR[6]``
+tree: worst hold after repair, flow log        +0.05 ns, 322 hold buffers
+clock tree check, ``clk_core``                 3.247, 2.405 and 1.926 ns insertion,
+                                               0.442, 0.437 and 0.439 ns skew at
+                                               slow, typical and fast: every item
+                                               passes
+converter timing check                         every item passes; ``en`` +2.292 ns
+                                               at slow, worst hold +0.036 ns at
+                                               fast, ``u_adc/clk`` within 0.062 ns
+                                               of its 27 registers
+scan shift check                               3748, 3748, 3747 and 3748 flops,
+                                               2 lockups, every chain passes
+global-route stage, first global route         99 after ten rounds, none after
+                                               seventeen (13 min 56 s)
+=============================================  ====================================
+
+The stage's first global route ended with no overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2         1071662        582162           54.32%             0 /  0 /  0
+    Metal3         1288137        565419           43.89%             0 /  0 /  0
+    Metal4         1257807        617043           49.06%             0 /  0 /  0
+    Metal5         1592225        252456           15.86%             0 /  0 /  0
+    TopMetal1       281296         88517           31.47%             0 /  0 /  0
+    Total          5491127       2105597           38.35%             0 /  0 /  0
+
+The placement's setup grew worse by 0.34 ns with the 120 um gap in S2, and
+the tree stage's repair left one endpoint, the address of ``u_link``, at
+-0.67 ns. The stage's repair on global-route parasitics runs after this
+route.
+
+The placed layout and its RUDY map (tiles of 20 um) of this flow are
+``global_route_capacity.png`` and ``global_route_capacity_rudy.png``, drawn by
+``make -f flow/flow.mk picture congestion``. The map shows the 120 um gap in
+row S2 carrying wires from the south channel to the middle band. Its 99th
+percentile is 10.06 um of wire per um2, and its peak 12.67.
+
+8. Not checked here
 -------------------
 
 Trial C moved the converter in the tree database without placing again. A

@@ -18,13 +18,13 @@ slices with shared two-cycle shift products, its payload held in the token queue
 case S4 fixed, ten review findings answered), the clock gates use the kit's gating cell, and the
 converter enable keeps its own register. The flow gained new rail stacks, analog straps on
 TopMetal1, pad ring band blockages, fixed converter registers, reset trees and macro clock pins on
-the register tree. The reworked design has been judged through the clock tree and a global route
-of its placement only (`runs/timing_driven_place.rst`, commit 9d4db60). With timing-driven
-placement, the tree built without macro obstructions and the pocket north of the converter
-blocked, setup misses by 0.27 ns after the tree, the clock trees and the converter interface
-meet their limits there, and the global route of the placement still ends with overflow (308
-after fifteen rounds), so no new routed layout exists. Figures below
-name their run; rows marked "first pass" come from the first whole sign-off run.
+the register tree. The reworked design has been judged through the clock tree and the first
+global route of its global-route stage (`runs/global_route_capacity.rst`, flow of commit e007da0).
+With the router given nearly every track, the converter standing five sites off the core edge and
+`u_obj4` and `u_rec` 120 um apart, that global route ends with no overflow for the first time.
+Setup misses by 0.67 ns at one SRAM address after the tree, and the clock trees, converter
+interface and scan chains meet their limits there. No routed layout of the reworked design exists
+yet. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -37,15 +37,15 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.27 ns at slow after the tree (flow log; -0.60 ns in OpenSTA with propagated clocks), hold +0.05 ns after repair; -1.58 ns at placement against its -0.43 ns target | tree stage, `runs/timing_driven_place.rst`, commit 9d4db60 | missed |
+| setup and hold | no negative slack | setup -0.67 ns at slow after the tree (flow log, one endpoint, `u_link/A_ADDR[6]`), hold +0.05 ns after repair; -1.84 ns at placement against its -0.43 ns target | tree stage, `runs/global_route_capacity.rst`, commit e007da0 | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
-| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +1.601 ns at slow, data bits +2.183 ns against 5.65 ns, worst hold +0.067 ns at fast; `u_adc/clk` within 0.102 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit 03e4e52 (`doc/layout_checks.rst`) | met at the tree stage |
-| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.291 ns and 0.488 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/timing_driven_place.rst`, commit 9d4db60 | met at the tree stage |
-| scan shift | four balanced chains, shifting | 3748, 3762, 3733 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit 9d4db60 | met |
-| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.4% of the free rows with the pocket north of the converter blocked | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit 9d4db60 | met |
-| global routing | no overflow | 308 after fifteen rounds of the placed design's global route with the pocket north of the converter blocked (598 without) | `make -f flow/flow.mk grt-placed`, run TD-F of `runs/timing_driven_place.rst` (flow of 9d4db60 with the blockage made before global placement) | missed |
+| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +2.292 ns at slow, data bits +1.712 ns, worst hold +0.036 ns at fast; `u_adc/clk` within 0.062 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit e007da0 | met at the tree stage |
+| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
+| scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
+| die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
+| global routing | no overflow | none after seventeen rounds of the first global route of the global-route stage (99 after ten); the stage's repair and antenna repair follow it | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, commit e007da0 | met at the stage's first route |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -83,14 +83,12 @@ Closed:
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 0.27 ns at the tree stage (flow log; -0.60 ns in OpenSTA with propagated
-  clocks), and by 1.58 ns at the placement itself against its -0.43 ns target
-  (`runs/timing_driven_place.rst`).
-- Global routing of the placed design still ends with overflow (308 after fifteen rounds with
-  the pocket north of the converter blocked), at the ends of the channel between rows S1 and S2
-  and in the column east of the converter; so no detailed route of the reworked design has been
-  made. An inclusive region for the coordinate unit south of the converter made global
-  placement diverge (GPL-0307 and GPL-0305) and was not kept.
+- Setup misses by 0.67 ns at the tree stage (flow log, the address of `u_link`), and by 1.84 ns
+  at the placement itself against its -0.43 ns target (`runs/global_route_capacity.rst`).
+- The global-route stage's first route has no overflow (flow of e007da0), but its repair on
+  global-route parasitics and its antenna repair had not ended when these figures were taken, so
+  the gate before detailed routing has not yet been passed and no detailed route of the reworked
+  design exists. The gate's make rule has not yet run on a finished stage log.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
