@@ -21,7 +21,7 @@ BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 .PHONY: all rtl-lint unit bench cases model synth floorplan place cts route final early \
         check-place check-floorplan signoff-bench signoff own-checks bad-inputs ci clean \
         extract handoff views converter-views converter-timing-corner-bad ir-converter-bad-synthetic \
-        converter-pins seal-fill-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
+        converter-pins seal-fill-bad grt-gate-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
 
 all: rtl-lint unit bench
 
@@ -219,6 +219,17 @@ converter-pins: converter-timing ir-converter
 	cat $(CHECKS)/converter_timing.rst $(CHECKS)/ir_converter.rst > $(CHECKS)/converter_pins.rst
 
 # The seal ring and fill step seals a small chip and refuses three bad ones
+# The gate before detailed routing passes a clean stage log and stops on
+# every kind of overflow report
+grt-gate-bad:
+	rm -rf $(CHECKS)/grt_gate
+	tests/cases/grt_gate/make_logs.sh $(CHECKS)/grt_gate
+	flow/grt_gate.sh $(CHECKS)/grt_gate/good/5_1_grt.log $(CHECKS)/grt_gate/good
+	for kind in overflow no_table warning report; do \
+	  ! flow/grt_gate.sh $(CHECKS)/grt_gate/$$kind/5_1_grt.log $(CHECKS)/grt_gate/$$kind || exit 1; \
+	done
+	! flow/grt_gate.sh $(CHECKS)/grt_gate/missing.log $(CHECKS)/grt_gate
+
 seal-fill-bad:
 	mkdir -p $(CHECKS)/seal_fill
 	$(PYTHON_EXE) tests/cases/seal_fill/make_chip.py $(CHECKS)/seal_fill/good.gds good
@@ -288,7 +299,7 @@ handoff: views
 CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
             fourstate fourstate-bad floorplan-figures floorplan-figures-bad keepout keepout-bad \
             analog-straps analog-straps-bad pad-list pad-list-bad converter-timing-bad \
-            ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad $(addprefix unit-,$(UNITS))
+            ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad grt-gate-bad $(addprefix unit-,$(UNITS))
 
 ci:
 	@passed=0; failed=0; failures=""; \

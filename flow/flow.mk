@@ -12,6 +12,7 @@ PLATFORM   = ihp-sg13g2
 WORK       = $(abspath $(FLOW_DIR))
 RESULTS    = $(WORK)/results/$(PLATFORM)/beauly_chip/base
 LOGS       = $(WORK)/logs/$(PLATFORM)/beauly_chip/base
+REPORTS    = $(WORK)/reports/$(PLATFORM)/beauly_chip/base
 OBJECTS    = $(WORK)/objects/$(PLATFORM)/beauly_chip/base
 STAMPS     = $(WORK)/stamps
 
@@ -96,14 +97,12 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	rm -f $(REPORTS)/congestion_post_*.rpt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
 
-# Detailed routing starts only on a global route without overflow. The last
-# congestion report of the stage's log gives the total.
+# Detailed routing starts only on a global route without overflow
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	@overflow=$$(sed -n 's|^Total .* / *\([0-9][0-9]*\)$$|\1|p' $(LOGS)/5_1_grt.log | tail -1); \
-	if [ -z "$$overflow" ]; then echo "no congestion report in $(LOGS)/5_1_grt.log"; exit 1; fi; \
-	if [ "$$overflow" -ne 0 ]; then echo "global route left $$overflow overflow"; exit 1; fi
+	flow/grt_gate.sh $(LOGS)/5_1_grt.log $(REPORTS)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a

@@ -88,7 +88,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The global-route stage's first route has no overflow (flow of e007da0), but its repair on
   global-route parasitics and its antenna repair had not ended when these figures were taken, so
   the gate before detailed routing has not yet been passed and no detailed route of the reworked
-  design exists. The gate's make rule has not yet run on a finished stage log.
+  design exists. The gate (`flow/grt_gate.sh`) fails on each of its bad logs and on a real stage
+  log with overflow, and has not yet run on a finished stage log without overflow.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
@@ -119,7 +120,8 @@ It runs the RTL lint, `signoff run signoff/beauly_chip.toml --only lock,design,b
 the layout flow through placement with its checks (unconstrained endpoints, unmatched constraints,
 illegal macros, unconnected supplies), `signoff run --early` on the placed database, the project's
 floorplan and scan check, the four-state run, the own database checks on the placed database with
-their bad inputs, the seal ring and fill step's bad inputs and every unit bench, and ends with a line
+their bad inputs, the seal ring and fill step's bad inputs, the bad stage logs of the gate before detailed routing
+(`flow/grt_gate.sh`) and every unit bench, and ends with a line
 `N passed, N failed`.
 
 Other targets:
