@@ -126,7 +126,7 @@ Converter keep-out
 
 The converter ``u_adc`` needs a 40 um halo free of cells, no signal routing over the macro and
 the power grid ending at its edge. The halo is the converter's outline grown by 40 um and cut
-at the core boundary, since the converter's west edge lies on it. Pin shapes are read in die
+at the core boundary, since the converter's west edge lies within 7.2 um of it. Pin shapes are read in die
 coordinates from the placed instance, and each is grown by the 0.5 um that the LEF leaves open
 around it. A shape over the outline may only lie on a pin of its own net. The items and their
 limits are listed below, the strap items as the least count.

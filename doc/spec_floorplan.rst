@@ -515,7 +515,8 @@ unconnected supply pin. ``scripts/check_floorplan.tcl`` holds the placed
 design and the flow's settings to the targets of this section: utilization
 within two points of 53%, cells outside every halo, routing blockages over the
 converter, the grid ending at its halo, pin sides, macro orientations and
-positions, the four chains with a lockup latch at every change of clock tree
+positions (the converter within one routing cell of the core boundary, with
+its east signal pins in a cell that its body does not reach), the four chains with a lockup latch at every change of clock tree
 and at no other place, and the routing layers.
 The bad input in ``tests/cases/floorplan`` carries one fault for each target
 and must fail the check on every one (``make -f flow/flow.mk

@@ -107,8 +107,31 @@ lassign [box_of $converter] cx0 cy0 cx1 cy1
 if { [$converter getOrient] ne "R0" } {
   fail orientation "u_adc is [$converter getOrient], its digital pins must face east (R0)"
 }
-if { $cx0 != [$core xMin] } {
-  fail converter "u_adc west edge [expr { $cx0 / double($dbu) }] is not on the core boundary"
+
+# West edge within one global-routing cell (7.2 um from the die origin) of the
+# core boundary, and the east signal pins in a cell that the body's blockage,
+# which ends 0.5 um short of the pins, does not reach
+set gcell [um 7.2]
+if { $cx0 < [$core xMin] || $cx0 >= [$core xMin] + $gcell } {
+  fail converter "u_adc west edge [expr { $cx0 / double($dbu) }] is not within 7.2 um of the core boundary"
+}
+set pin_depth 0
+foreach mterm [[$converter getMaster] getMTerms] {
+  if { [$mterm getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if { [$shape xMin] > 0 } {
+        set pin_depth [expr { max($pin_depth, [[$converter getMaster] getWidth] - [$shape xMin]) }]
+      }
+    }
+  }
+}
+set pin_cell [expr { (($cx1 - $pin_depth) / $gcell) * $gcell }]
+if { $cx1 - $pin_depth - [um 0.5] > $pin_cell } {
+  fail converter "u_adc body ends at [expr { ($cx1 - $pin_depth - [um 0.5]) / double($dbu) }] um,\
+    inside the routing cell of its east pins from [expr { $pin_cell / double($dbu) }] um"
 }
 set core_middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
 if { abs(($cy0 + $cy1) / 2 - $core_middle) > $row_height } {

@@ -99,4 +99,15 @@ set pin [odb::dbBPin_create [$block findBTerm scan_en]]
 odb::dbBox_create $pin $layer {*}$rect
 $pin setPlacementStatus FIRM
 
+# converter: u_adc moved back onto the core boundary, so that its body's
+# blockage reaches into the routing cell of its east pins
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "beauly_adc" } {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [[$block getCoreArea] xMin] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
 write_db $::env(BAD_ODB)
