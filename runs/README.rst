@@ -139,10 +139,11 @@ unless the record says otherwise.
    * - `global_route_capacity <global_route_capacity.rst>`_
      - global route of the tree with the router's capacity, the converter off the core edge and
        row S2 opened (first route of the global-route stage)
-     - -0.01 (tree, 1ccaf8f); -0.67 (tree, e007da0)
-     - -0.01 (tree, 1ccaf8f); -0.67 (tree, e007da0)
-     - +0.05 (tree)
-     - 100 (global-route stage, forty rounds, 1ccaf8f); 0 after seventeen rounds (e007da0)
+     - -0.01 (tree, 1ccaf8f); -0.67 (tree, e007da0); -0.369 (global route, e007da0)
+     - -0.01 (tree, 1ccaf8f); -0.67 (tree, e007da0); -1.5 (global route, e007da0)
+     - +0.05 (tree); +0.050 (global route)
+     - 100 (global-route stage, forty rounds, 1ccaf8f); 0 after seventeen rounds and after
+       repair (e007da0)
      - none
      - not judged
 

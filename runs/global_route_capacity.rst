@@ -190,8 +190,33 @@ The stage's first global route ended with no overflow on any layer::
 
 The placement's setup grew worse by 0.34 ns with the 120 um gap in S2, and
 the tree stage's repair left one endpoint, the address of ``u_link``, at
--0.67 ns. The stage's repair on global-route parasitics runs after this
-route.
+-0.67 ns.
+
+The rest of the stage ran on global-route parasitics at slow, 77 minutes in
+all. Its figures, from the stage's log:
+
+=============================================  ====================================
+Step                                           Result
+=============================================  ====================================
+repair of slew, capacitance and fan-out        709 capacitance misses found, 1,050
+                                               buffers in 981 nets, 198 cells
+                                               resized (15 min)
+setup repair                                   1,718 endpoints failing, worst
+                                               -0.730 ns; left 6, worst -0.369 ns
+                                               at ``u_linker.overlaps[1]`` (38 min
+                                               with the hold repair)
+hold repair                                    258 endpoints, 58 buffers, worst
+                                               +0.050 ns after
+antenna repair                                 2,783 nets over the ratio, 4,558
+                                               diodes, then 348 jumpers for the
+                                               312 left; 0 nets and 0 pins over
+                                               the ratio at the end
+incremental routes after each repair           no ``GRT-0115`` and no congestion
+                                               report written
+=============================================  ====================================
+
+The gate (``flow/grt_gate.sh``) passed on this stage's log, and detailed
+routing started from ``5_1_grt.odb`` with seven threads.
 
 The placed layout and its RUDY map (tiles of 20 um) of this flow are
 ``global_route_capacity.png`` and ``global_route_capacity_rudy.png``, drawn by
@@ -204,5 +229,7 @@ percentile is 10.06 um of wire per um2, and its peak 12.67.
 
 Trial C moved the converter in the tree database without placing again. A
 larger share of Metal2 and Metal3 for the router may slow detailed routing,
-which the stock adjustments were set to avoid. No detailed route was judged
-in this record.
+which the stock adjustments were set to avoid. The setup repair on
+global-route parasitics left six endpoints failing (worst -0.369 ns). The
+4,558 diodes and 348 jumpers have not yet been judged by sign-off's antenna
+check or the kit's deck.

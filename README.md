@@ -18,12 +18,12 @@ slices with shared two-cycle shift products, its payload held in the token queue
 case S4 fixed, ten review findings answered), the clock gates use the kit's gating cell, and the
 converter enable keeps its own register. The flow gained new rail stacks, analog straps on
 TopMetal1, pad ring band blockages, fixed converter registers, reset trees and macro clock pins on
-the register tree. The reworked design has been judged through the clock tree and the first
-global route of its global-route stage (`runs/global_route_capacity.rst`, flow of commit e007da0).
-With the router given nearly every track, the converter standing five sites off the core edge and
-`u_obj4` and `u_rec` 120 um apart, that global route ends with no overflow for the first time.
-Setup misses by 0.67 ns at one SRAM address after the tree, and the clock trees, converter
-interface and scan chains meet their limits there. No routed layout of the reworked design exists
+the register tree. The reworked design has been judged through its global-route stage
+(`runs/global_route_capacity.rst`, flow of commit e007da0). With the router given nearly every
+track, the converter standing five sites off the core edge and `u_obj4` and `u_rec` 120 um apart,
+that stage ends with no overflow for the first time, and with no net over the antenna ratio.
+Setup misses by 0.369 ns at six endpoints there, and the clock trees, converter interface and
+scan chains meet their limits at the tree stage. No routed layout of the reworked design exists
 yet. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
@@ -37,7 +37,7 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.67 ns at slow after the tree (flow log, one endpoint, `u_link/A_ADDR[6]`), hold +0.05 ns after repair; -1.84 ns at placement against its -0.43 ns target | tree stage, `runs/global_route_capacity.rst`, commit e007da0 | missed |
+| setup and hold | no negative slack | setup -0.369 ns at slow after the repair on global-route parasitics (6 endpoints), hold +0.050 ns; -0.67 ns after the tree (one endpoint, `u_link/A_ADDR[6]`); -1.84 ns at placement against its -0.43 ns target | global-route stage and tree stage, `runs/global_route_capacity.rst`, commit e007da0 | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
@@ -45,7 +45,7 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none after seventeen rounds of the first global route of the global-route stage (99 after ten); the stage's repair and antenna repair follow it | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, commit e007da0 | met at the stage's first route |
+| global routing | no overflow | none: the stage's first route after seventeen rounds (99 after ten), and no congestion in the incremental routes after repair and antenna repair; the gate before detailed routing passed | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, commit e007da0 | met |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -85,11 +85,10 @@ Open (each is also in `runs/` or `signoff/pending`):
 
 - Setup misses by 0.67 ns at the tree stage (flow log, the address of `u_link`), and by 1.84 ns
   at the placement itself against its -0.43 ns target (`runs/global_route_capacity.rst`).
-- The global-route stage's first route has no overflow (flow of e007da0), but its repair on
-  global-route parasitics and its antenna repair had not ended when these figures were taken, so
-  the gate before detailed routing has not yet been passed and no detailed route of the reworked
-  design exists. The gate (`flow/grt_gate.sh`) fails on each of its bad logs and on a real stage
-  log with overflow, and has not yet run on a finished stage log without overflow.
+- The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
+  4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Its gate passed, and
+  detailed routing was started on it with seven threads; no detailed route of the reworked design
+  has ended yet, so there is no routed layout, ECO stage or sign-off run of it.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
