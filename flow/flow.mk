@@ -100,10 +100,12 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	rm -f $(REPORTS)/congestion_post_*.rpt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
 
-# Detailed routing starts only on a global route without overflow
+# Detailed routing starts only on a global route without overflow. Its hook
+# is given here, not in route.mk, whose hash restarts the global route.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	flow/grt_gate.sh $(LOGS)/5_1_grt.log $(REPORTS)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/pre_detail_route.tcl) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
 # copy of it, in the same top cell, by the project's own step.
