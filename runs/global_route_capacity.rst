@@ -215,8 +215,14 @@ incremental routes after each repair           no ``GRT-0115`` and no congestion
                                                report written
 =============================================  ====================================
 
-The gate (``flow/grt_gate.sh``) passed on this stage's log, and detailed
-routing started from ``5_1_grt.odb`` with seven threads.
+The gate (``flow/grt_gate.sh``) passed on this stage's log. The flow's
+detailed-route step then stopped within seven seconds with "Global routing
+failed", because ``grt::have_routes`` reads 0 after ``read_db`` on the saved
+database, although every net has its guides there (checked on the first
+20,000 nets). Reading ``route.guide`` back with ``read_guides`` makes it read
+1. The route rule now passes a hook that does so
+(``flow/pre_detail_route.tcl``), and detailed routing was started again with
+seven threads. It had not ended when this record was written.
 
 The placed layout and its RUDY map (tiles of 20 um) of this flow are
 ``global_route_capacity.png`` and ``global_route_capacity_rudy.png``, drawn by

@@ -87,8 +87,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   at the placement itself against its -0.43 ns target (`runs/global_route_capacity.rst`).
 - The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
   4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Its gate passed, and
-  detailed routing was started on it with seven threads; no detailed route of the reworked design
-  has ended yet, so there is no routed layout, ECO stage or sign-off run of it.
+  detailed routing was started on it with seven threads (after a hook that reads the guide file
+  back, since the saved database reads as having no routes); no detailed route of the reworked
+  design has ended yet, so there is no routed layout, ECO stage or sign-off run of it.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
