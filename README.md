@@ -103,8 +103,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   no run finds a counterexample without the cancellation of superseded writes.
 - CI took 22.0 minutes on a fresh clone at commit 4c28046. Since timing-driven placement it takes
   about an hour: 59.5 minutes at commit 35c610a on an otherwise idle machine (30 passed, 0 failed),
-  and 55.5 and 51.2 minutes at b04902b and 9d4db60 while global routes shared the cores, far above
-  its 20-minute aim. Where the time goes inside the placement step has not been measured.
+  and 68.6 minutes at 444f4cd while a global route and a detailed route shared the cores (31 passed,
+  0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
+  measured.
 
 ## Building and testing
 
