@@ -218,7 +218,6 @@ ir-converter-bad-synthetic:
 converter-pins: converter-timing ir-converter
 	cat $(CHECKS)/converter_timing.rst $(CHECKS)/ir_converter.rst > $(CHECKS)/converter_pins.rst
 
-# The seal ring and fill step seals a small chip and refuses three bad ones
 # The gate before detailed routing passes a clean stage log and stops on
 # every kind of overflow report
 grt-gate-bad:
@@ -230,6 +229,7 @@ grt-gate-bad:
 	done
 	! flow/grt_gate.sh $(CHECKS)/grt_gate/missing.log $(CHECKS)/grt_gate
 
+# The seal ring and fill step seals a small chip and refuses three bad ones
 seal-fill-bad:
 	mkdir -p $(CHECKS)/seal_fill
 	$(PYTHON_EXE) tests/cases/seal_fill/make_chip.py $(CHECKS)/seal_fill/good.gds good

@@ -38,7 +38,7 @@ set middle         [expr { ([$core yMin] + [$core yMax]) / 2 }]
 # Converter
 # ----------------------------------------------------------------------------
 
-# West edge at the core boundary, at mid-height, digital pins facing east
+# Converter by the west core boundary, at mid-height, digital pins facing east
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "beauly_adc" } {
     set converter $inst

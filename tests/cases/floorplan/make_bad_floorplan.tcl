@@ -103,9 +103,8 @@ $pin setPlacementStatus FIRM
 # blockage reaches into the routing cell of its east pins
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "beauly_adc" } {
-    lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
-    $inst setLocation [[$block getCoreArea] xMin] $y
+    $inst setLocation [[$block getCoreArea] xMin] [lindex [$inst getLocation] 1]
     $inst setPlacementStatus FIRM
   }
 }
