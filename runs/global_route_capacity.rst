@@ -230,8 +230,65 @@ The placed layout and its RUDY map (tiles of 20 um) of this flow are
 row S2 carrying wires from the south channel to the middle band. Its 99th
 percentile is 10.06 um of wire per um2, and its peak 12.67.
 
-8. Not checked here
--------------------
+8. Detailed routing of the flow of e007da0
+-------------------------------------------
+
+The first detailed route (seven threads) took 10 min 45 s for pin access and
+was at 10% of its first iteration 39 minutes after it began routing. It was
+ended at about 17% by the end of the working session, 65 minutes into
+routing. Its log held 933,379 marker lines, every one of them on Metal2.
+Of the first 400,000, 90% are 0.20 um wide and centred exactly between two
+Metal2 tracks (0.48 um pitch from the die origin), and 9% are 0.29 um wide
+and centred there too, with lengths up to 50 um. The same pair of nets came
+back thousands of times (8,301 times for one pair), each with the router's
+warning that it found no two grid points to put the marker's cost on, so the
+router's workers ran their rounds out on markers they could not price. The
+cells under 598 distinct markers of 0.20 um were read from the database: 158
+lie in ``sg13g2_sdfrbpq_1``, most of them 2.16 or 0.72 um from its west edge,
+over its D and SCE pins, 110 in ``sg13g2_xnor2_1``, 70 in ``sg13g2_xor2_1``
+and the rest in 21 other cells. Those pins leave no room for an on-track
+via beside their neighbours, which suggests that the router reaches them
+between tracks; its access points were not read. The
+router also reported 84 pins without an access point (DRT-1231). Of the 58
+whose cells were found by name, 54 stand within 7 um west of a multiple of
+100.8 um and four just west of 50.4 um, that is at the edges of the router's
+first-iteration workers (seven routing cells), so they are taken as an effect
+of the workers' boxes rather than of the placement, to be read again in the
+later iterations, whose workers are offset.
+
+Detailed routing was started again on the same database with fourteen
+threads, to learn its full run time and its markers after the first
+iteration.
+
+9. Larger adjustments for the router
+------------------------------------
+
+The sign-off tool's notes on closing (``signoff help closing``, section on
+this kit at size) report that crowding Metal2 slows detailed routing, and that adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above
+took under half the time of a flat 0.2. Three such settings were tried as a
+global route alone (pin access, then thirty rounds) on the tree database of
+e007da0, with four threads each.
+
+=====  ===============================================  ===================
+Trial  Metal2, Metal3, Metal4, Metal5, TopMetal1         overflow after ten
+                                                         rounds
+=====  ===============================================  ===================
+D-1    0.65, 0.50, 0.15, 0.15, 0.15                      31,000
+D-2    0.50, 0.35, 0.10, 0.10, 0.10                      18,325
+D-3    0.65, 0.30, 0.05, 0.05, 0.05                      22,401
+=====  ===============================================  ===================
+
+The flow's own adjustments (0.10, 0.10 and none above) gave 99 after ten
+rounds on this floorplan (section 7). In every trial 74 to 81% of the
+overflow was vertical and inside the core (14,762 of 18,325 in D-2), and most
+of the rest lay in the pad ring's band. Vertical tracks are the core's
+shortage, since the four SRAM rows leave only TopMetal1 upright over them,
+so the router's share of Metal2 cannot be taken back without more vertical
+room in the floorplan. The trials were stopped after ten rounds, at about
+three minutes a round, and the flow keeps its adjustments.
+
+10. Not checked here
+--------------------
 
 Trial C moved the converter in the tree database without placing again. A
 larger share of Metal2 and Metal3 for the router may slow detailed routing,
