@@ -219,10 +219,10 @@ The gate (``flow/grt_gate.sh``) passed on this stage's log. The flow's
 detailed-route step then stopped within seven seconds with "Global routing
 failed", because ``grt::have_routes`` reads 0 after ``read_db`` on the saved
 database, although every net has its guides there (checked on the first
-20,000 nets). Reading ``route.guide`` back with ``read_guides`` makes it read
-1. The route rule now passes a hook that does so
+20,000 nets). Reading ``route.guide`` back with ``read_guides`` makes it
+read 1. The route rule now passes a hook that does so
 (``flow/pre_detail_route.tcl``), and detailed routing was started again with
-seven threads. It had not ended when this record was written.
+seven threads (section 8).
 
 The placed layout and its RUDY map (tiles of 20 um) of this flow are
 ``global_route_capacity.png`` and ``global_route_capacity_rudy.png``, drawn by
@@ -242,23 +242,55 @@ Metal2 tracks (0.48 um pitch from the die origin), and 9% are 0.29 um wide
 and centred there too, with lengths up to 50 um. The same pair of nets came
 back thousands of times (8,301 times for one pair), each with the router's
 warning that it found no two grid points to put the marker's cost on, so the
-router's workers ran their rounds out on markers they could not price. The
-cells under 598 distinct markers of 0.20 um were read from the database: 158
-lie in ``sg13g2_sdfrbpq_1``, most of them 2.16 or 0.72 um from its west edge,
-over its D and SCE pins, 110 in ``sg13g2_xnor2_1``, 70 in ``sg13g2_xor2_1``
-and the rest in 21 other cells. Those pins leave no room for an on-track
-via beside their neighbours, which suggests that the router reaches them
-between tracks; its access points were not read. The
-router also reported 84 pins without an access point (DRT-1231). Of the 58
-whose cells were found by name, 54 stand within 7 um west of a multiple of
-100.8 um and four just west of 50.4 um, that is at the edges of the router's
-first-iteration workers (seven routing cells), so they are taken as an effect
-of the workers' boxes rather than of the placement, to be read again in the
-later iterations, whose workers are offset.
+router's workers ran their rounds out on markers they could not price. Their
+cause, wires left in the database by the global-route stage, is given at
+the end of this section. The router also reported 84 pins without an access
+point (DRT-1231). Of the 58 whose cells were found by name, 54 stand within
+7 um west of a multiple of 100.8 um and four just west of 50.4 um, that is at
+the edges of the router's first-iteration workers (seven routing cells).
 
 Detailed routing was started again on the same database with fourteen
-threads, to learn its full run time and its markers after the first
-iteration.
+threads (flow's route step, run by hand on the folder of e007da0). Pin access
+took 5 min 35 s, and the first iteration reached 10% after 16 min 48 s and
+20% after 32 min 45 s, about 2.3 times the rate of seven threads, which puts
+the whole first iteration near 2 h 50 min. Nine minutes later the step
+stopped with DRT-1231 ("Pin ... does not have access point"), which the
+router had printed for 109 pins since its start without stopping; 83 of them
+are among the 84 of the seven-thread run, so the error belongs to the pins
+and not to the thread count.
+
+Three runs of the router alone on the same database (six to fourteen
+threads, stopped once the errors had shown) did not remove the errors:
+
+- With its cell grid moved by 0.24 um in x and 0.21 um in y, so that the
+  workers' edges moved off the tracks, 13 of the first 20 pins were the same.
+  The narrow pins that had failed (the Y pin of ``sg13g2_nand2_1``) dropped
+  out, and the wide ones (``sg13g2_buf_16`` X, ``sg13g2_a22oi_1`` A1, the
+  scan flops' SCD) stayed, with new narrow pins by the moved edges.
+- With at least three access points a pin (``-min_access_points 3``), the
+  first 16 pins were all among the 109.
+- Pin access run alone on the database gives every signal pin a preferred
+  access point, those 109 included.
+
+A global route run again on the saved database routed only 30,323 of its
+132,028 nets, and found the Metal2 resources halved. The database holds
+wires: 103,355 signal nets have one, against 9 on the tree database (the
+converter's straps) and 9 on a global route of the placement saved alone.
+A later step of the global-route stage therefore writes the global routes as
+wires, along the routing cells' centres, 3.6 um into each 7.2 um cell, which
+is exactly halfway between two Metal2 tracks. These are the markers of the
+two detailed routes above: wires between the tracks, overlapping for tens of
+microns where several nets share a cell's centre line. The antenna repair
+and check, which measure wires, are the likely step; it was not isolated.
+
+The detailed-route hook (``flow/pre_detail_route.tcl``) now removes every
+wire that is not FIXED before detailed routing, which keeps the nine straps.
+On the same database (twelve threads) it removed the wires of 103,346 nets.
+The router then printed neither DRT-1231 nor the marker warnings, and
+reached 10% of its first iteration with no violations after 17 min 38 s,
+about the rate of the fourteen-thread run before, so the whole first
+iteration still takes near three hours. The hook has a stage hash of its own
+in ``flow/flow.mk``.
 
 9. Larger adjustments for the router
 ------------------------------------
@@ -290,9 +322,11 @@ three minutes a round, and the flow keeps its adjustments.
 10. Not checked here
 --------------------
 
-Trial C moved the converter in the tree database without placing again. A
-larger share of Metal2 and Metal3 for the router may slow detailed routing,
-which the stock adjustments were set to avoid. The setup repair on
+Trial C moved the converter in the tree database without placing again. No
+detailed route has ended, so the router's violations after its first
+iteration, the routed timing and every check of a routed layout are still
+unknown. The step of the global-route stage that writes the wires was not
+isolated. The setup repair on
 global-route parasitics left six endpoints failing (worst -0.369 ns). The
 4,558 diodes and 348 jumpers have not yet been judged by sign-off's antenna
 check or the kit's deck.
