@@ -21,7 +21,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place cts grt route check-place check-floorplan check-floorplan-bad picture picture-final congestion \
+.PHONY: synth floorplan place cts grt route eco check-place check-floorplan check-floorplan-bad picture picture-final congestion \
         grt-placed units-map grid-tracks final clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -39,6 +39,8 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
                    flow/reset_tree.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl
+DROUTE_INPUTS    = flow/pre_detail_route.tcl
+ECO_INPUTS       = flow/eco.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------
@@ -69,7 +71,13 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS) $<)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/droute.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$@,$(DROUTE_INPUTS) $<)
+
+$(STAMPS)/eco.hash: $(STAMPS)/droute.hash FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $<)
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,$@,$(FINAL_INPUTS) $<)
 
 # ----------------------------------------------------------------------------
@@ -81,6 +89,7 @@ place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
+eco:       $(RESULTS)/6_1_fill.odb
 final:     $(RESULTS)/6_sealed.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
@@ -101,11 +110,17 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
 
 # Detailed routing starts only on a global route without overflow. Its hook
-# is given here, not in route.mk, whose hash restarts the global route.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+# has a hash of its own, so that a change to it restarts detailed routing
+# and not the global route.
+$(RESULTS)/5_route.odb: $(STAMPS)/droute.hash $(RESULTS)/5_1_grt.odb
 	flow/grt_gate.sh $(LOGS)/5_1_grt.log $(REPORTS)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/pre_detail_route.tcl) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The last misses are repaired on the routed database with extracted
+# parasitics, and the result takes the place of the flow's fill stage.
+$(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
 # copy of it, in the same top cell, by the project's own step.
@@ -113,8 +128,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # cell stays empty in the flow's GDS, as the SRAMs' bit-cell kits do.
 GDS_ALLOW_EMPTY = beauly_adc|RM_IHPSG13_[0-9]P_BITKIT_16x2_.*
 
-$(RESULTS)/6_sealed.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+$(RESULTS)/6_sealed.gds: $(STAMPS)/final.hash | $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report elapsed
 	$(ORFS) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' do-gds
 	flow/seal_fill.sh $(RESULTS)/6_final.gds $@
 

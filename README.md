@@ -23,8 +23,12 @@ the register tree. The reworked design has been judged through its global-route 
 track, the converter standing five sites off the core edge and `u_obj4` and `u_rec` 120 um apart,
 that stage ends with no overflow for the first time, and with no net over the antenna ratio.
 Setup misses by 0.369 ns at six endpoints there, and the clock trees, converter interface and
-scan chains meet their limits at the tree stage. No routed layout of the reworked design exists
-yet. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
+scan chains meet their limits at the tree stage. The stage's saved database also held its global
+routes as wires between the tracks, which slowed the detailed router and stopped it (DRT-1231)
+20% into its first iteration; the detailed-route hook now removes them, and the router then ran
+without those errors, at a rate that puts its first iteration near three hours on twelve to
+fourteen threads. No detailed route of the reworked design has ended yet, so no routed layout
+exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -86,10 +90,14 @@ Open (each is also in `runs/` or `signoff/pending`):
 - Setup misses by 0.67 ns at the tree stage (flow log, the address of `u_link`), and by 1.84 ns
   at the placement itself against its -0.43 ns target (`runs/global_route_capacity.rst`).
 - The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
-  4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Its gate passed, and
-  detailed routing was started on it with seven threads (after a hook that reads the guide file
-  back, since the saved database reads as having no routes); no detailed route of the reworked
-  design has ended yet, so there is no routed layout, ECO stage or sign-off run of it.
+  4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Detailed routing on it
+  stopped with DRT-1231 until the hook removed the wires that the stage leaves in its database
+  (`runs/global_route_capacity.rst`, section 8); the first iteration alone takes near three hours,
+  and no detailed route has ended, so there is no routed layout or sign-off run of the reworked
+  design. The repair stage on the routed database (`flow/eco.tcl`) has been run only as far as the
+  start of its detailed route, on a global-route database, to check the script.
+- The router's larger adjustments that would spare Metal2 (0.65, 0.50 and 0.15 above) left 18,325
+  to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
@@ -132,7 +140,7 @@ Other targets:
 | `make bench` | the chip testbench, twelve runs against the reference model |
 | `make unit` | the unit benches under `tests/unit/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth floorplan place cts route final` | the layout flow stages into `build/flow/`, ending with `6_sealed.gds` |
+| `make synth floorplan place cts route eco final` | the layout flow stages into `build/flow/`, with the repair on the routed database (`flow/eco.tcl`) before the final stage, ending with `6_sealed.gds` |
 | `make model` | the Murphi models of the linker's bank protocol (outside CI, about two minutes); `make -C model/murphi planned` checks that each planned rule gives a counterexample |
 | `make own-checks`, `make bad-inputs` | the project's own checks on the final database, and their bad inputs (`doc/layout_checks.rst`) |
 | `make views` (or `make handoff`) | the hand-off views from the final database into `build/views/beauly_chip/`, listed below |
