@@ -287,10 +287,28 @@ The detailed-route hook (``flow/pre_detail_route.tcl``) now removes every
 wire that is not FIXED before detailed routing, which keeps the nine straps.
 On the same database (twelve threads) it removed the wires of 103,346 nets.
 The router then printed neither DRT-1231 nor the marker warnings, and
-reached 10% of its first iteration with no violations after 17 min 38 s,
-about the rate of the fourteen-thread run before, so the whole first
-iteration still takes near three hours. The hook has a stage hash of its own
-in ``flow/flow.mk``.
+reached 10% of its first iteration with no violations after 17 min 38 s.
+The whole first iteration took 2 h 30 min (the last hour beside a CI run)
+and ended with 514,844 violations, worse than the first pass's 204,690 on a
+global route with 13,278 overflow:
+
+==============  =========  =========  =========  =========  =========  =========
+Kind            Metal2     Metal3     Metal4     Metal5     TopMetal1  Vias
+==============  =========  =========  =========  =========  =========  =========
+Short           281,743    72,725     18,067     11,533     11,670     7,876
+Metal spacing   53,872     4,076      3,839      2,879      4,764      0
+Recheck         20,192     8,693      5,734      4,920      1          0
+Other           17         0          0          0          1,476      536
+==============  =========  =========  =========  =========  =========  =========
+
+Its wire length is 14.50 m, 4.81 m of it on Metal2. The detailed router
+cannot fit on Metal2 what the global router, given 90% of Metal2, accepted,
+while the router's share of Metal2 cannot be cut without overflow (section
+9). The floorplan's vertical room is therefore the limit, and the run was not
+taken further. The hook has a stage hash of its own in ``flow/flow.mk``.
+The flow of 97dfa51 in the build folder reproduced the global-route stage of
+e007da0 to the figure (no overflow after seventeen rounds, 1,050 and 58
+buffers, 4,558 diodes and 348 jumpers, 0 antenna nets, 80.6 minutes).
 
 9. Larger adjustments for the router
 ------------------------------------

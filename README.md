@@ -25,10 +25,10 @@ that stage ends with no overflow for the first time, and with no net over the an
 Setup misses by 0.369 ns at six endpoints there, and the clock trees, converter interface and
 scan chains meet their limits at the tree stage. The stage's saved database also held its global
 routes as wires between the tracks, which slowed the detailed router and stopped it (DRT-1231)
-20% into its first iteration; the detailed-route hook now removes them, and the router then ran
-without those errors, at a rate that puts its first iteration near three hours on twelve to
-fourteen threads. No detailed route of the reworked design has ended yet, so no routed layout
-exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
+20% into its first iteration; the detailed-route hook now removes them. The router's first iteration then ran without
+those errors in 2 h 30 min on twelve threads and left 514,844 violations, 281,743 of them Metal2
+shorts, so the floorplan's vertical room, not the router's settings, limits routing. No routed
+layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -92,8 +92,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
   4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Detailed routing on it
   stopped with DRT-1231 until the hook removed the wires that the stage leaves in its database
-  (`runs/global_route_capacity.rst`, section 8); the first iteration alone takes near three hours,
-  and no detailed route has ended, so there is no routed layout or sign-off run of the reworked
+  (`runs/global_route_capacity.rst`, section 8); its first iteration then left 514,844 violations,
+  mostly Metal2 shorts, and no detailed route has ended, so there is no routed layout or sign-off run of the reworked
   design. The repair stage on the routed database (`flow/eco.tcl`) has been run only as far as the
   start of its detailed route, on a global-route database, to check the script.
 - The router's larger adjustments that would spare Metal2 (0.65, 0.50 and 0.15 above) left 18,325
@@ -111,8 +111,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   no run finds a counterexample without the cancellation of superseded writes.
 - CI took 22.0 minutes on a fresh clone at commit 4c28046. Since timing-driven placement it takes
   about an hour: 59.5 minutes at commit 35c610a on an otherwise idle machine (30 passed, 0 failed),
-  and 68.6 minutes at 444f4cd while a global route and a detailed route shared the cores (31 passed,
-  0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
+  68.6 minutes at 444f4cd while a global route and a detailed route shared the cores (31 passed,
+  0 failed), and 61.2 minutes at 97dfa51 beside a detailed route (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
 ## Building and testing
