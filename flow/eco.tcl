@@ -8,10 +8,8 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The saved database reads as unrouted to the global router, so the guides
-# of the detailed route are read back for the incremental routes below.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-read_guides $::env(RESULTS_DIR)/route.guide
+# The incremental routes below start from the global-route stage's guides
+source $::env(FLOW_TCL)/read_guides.tcl
 
 proc report_state { label } {
   puts "ECO $label"

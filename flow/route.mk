@@ -27,6 +27,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Router-only layer adjustments (see the hook)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/pre_global_route.tcl
+
+# The stage's route wires are removed before its database is saved
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_global_route.tcl
 # ----------------------------------------------------------------------------
 # Finishing settings
 # ----------------------------------------------------------------------------
