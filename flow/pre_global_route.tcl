@@ -3,12 +3,23 @@
 # ----------------------------------------------------------------------------
 # The floorplan's adjustments (fastroute.tcl) are also read by the placer,
 # which inflates cells by them, so they stay there as placement used them.
-# The router gets nearly every track. On the tree database of the flow of
-# 9d4db60, 0.25, 0.30, 0, 0.15 and 0 left 521 overflow after twenty rounds,
-# and 0.10 on Metal2 and Metal3 with none above left 15 after thirty, all but
-# one at the converter's pins (run record of global-route capacity).
-set_global_routing_layer_adjustment Metal2    0.10
-set_global_routing_layer_adjustment Metal3    0.10
+# The router leaves a quarter of Metal2 and a twentieth of Metal3 to the
+# detailed router, which needs them for the pin access of nets that end in a
+# routing cell; the router's own capacity counts only routes across cell
+# edges. Metal4 to TopMetal1 are given whole, since vertical tracks are the
+# core's shortage and derating Metal4 and TopMetal1 overflowed. Global route
+# alone on the tree database of 97dfa51, thirty rounds at most (run record of
+# global-route capacity, section 11):
+#   0.10, 0.10, 0, 0, 0 (before)  no overflow, the stage's guides then had
+#                                 14,708 core cells with more than 22 nets
+#                                 on Metal2, and detailed routing of the
+#                                 same stage left 514,844 violations after
+#                                 its first iteration
+#   0.25, 0.05, 0, 0, 0 (taken)   no overflow after 25 rounds, 4,529 cells
+#   0.30, 0.10, 0, 0, 0           2 left after 30 rounds, 4,694 cells
+#   0.40, 0.10, 0, 0, 0           103 left after 30 rounds, 3,832 cells
+set_global_routing_layer_adjustment Metal2    0.25
+set_global_routing_layer_adjustment Metal3    0.05
 set_global_routing_layer_adjustment Metal4    0.00
 set_global_routing_layer_adjustment Metal5    0.00
 set_global_routing_layer_adjustment TopMetal1 0.00
