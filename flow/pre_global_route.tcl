@@ -9,7 +9,7 @@
 # edges. Metal4 to TopMetal1 are given whole, since vertical tracks are the
 # core's shortage and derating Metal4 and TopMetal1 overflowed. Global route
 # alone on the tree database of 97dfa51, thirty rounds at most (run record of
-# global-route capacity, section 11):
+# global-route capacity, section 10):
 #   0.10, 0.10, 0, 0, 0 (before)  no overflow, the stage's guides then had
 #                                 14,708 core cells with more than 22 nets
 #                                 on Metal2, and detailed routing of the

@@ -337,13 +337,71 @@ so the router's share of Metal2 cannot be taken back without more vertical
 room in the floorplan. The trials were stopped after ten rounds, at about
 three minutes a round, and the flow keeps its adjustments.
 
-10. Not checked here
+10. The router's share of Metal2, with Metal4 and above whole
+-------------------------------------------------------------
+
+The global router counts a track as used only where a route crosses a cell
+edge, so pin access in a cell, and nets that stay inside one, do not count
+against the cell's capacity; the detailed router has to fit them as well.
+``scripts/layout/guide_density.py`` counts, for every 7.2 um routing cell of
+the core, the nets whose guides cover it on each layer. In the guides of the
+global-route stage of 97dfa51 (adjustments 0.10, 0.10 and none above), the
+mean on Metal2 is 11.1 nets a cell against 15 tracks, but 14,708 cells carry
+more than 22 and the worst 54. Most of them form one column east of the
+converter's halo, x 806 to 1210 um and y 860 to 1910 um, which is also the
+converter's height: the cells there stand at 65.6% (16,070 cells, 50,031
+signal pins, mostly CORDIC, segment builder, linker and coordinate unit
+registers among the named ones), and every vertical route between the south
+west and the north west of the core passes there. Where the first iteration
+of section 8 left its Metal2 shorts is not known, since that run wrote no
+marker file before it was stopped.
+
+The trials of section 9 derated Metal4 to TopMetal1 as well, and those
+layers carry the vertical routes that Metal2 gives up. Three trials derated
+Metal2 and Metal3 only. Each ran as a global route alone (pin access, then
+thirty rounds at most) on the tree database of 97dfa51, four threads each,
+with the guides counted as above.
+
+=====  =========================  ==============  ===========================
+Trial  Metal2, Metal3, above       Overflow        Core cells over 22 on Metal2
+                                                   (p99, worst)
+=====  =========================  ==============  ===========================
+E-1    0.25, 0.05, 0               165 after 10,   4,529 (26, 36)
+                                   none after 25
+E-2    0.30, 0.10, 0               264 after 10,   4,694 (26, 35)
+                                   2 after 30
+E-3    0.40, 0.10, 0               382 after 10,   3,832 (25, 35)
+                                   103 after 30
+=====  =========================  ==============  ===========================
+
+Trial E-1's final usage is 58.9% of Metal2, 47.6% of Metal3, 52.6% of Metal4,
+17.8% of Metal5 and 32.9% of TopMetal1. A detailed route of the tree
+database on trial E-1's guides (``detailed_route`` alone, seven threads) was
+started to compare with section 8. After half of its first iteration it
+counted 50,502 violations in 1 h 10 min; the run of section 8 counted
+122,094 at the same point in 1 h 18 min on twelve threads. That run was on
+the stage's database, with its repair buffers and diodes, and this one is
+not, so the comparison is indicative only. The flow now uses trial E-1's
+adjustments (``flow/pre_global_route.tcl``).
+
+This revises section 9 and the end of section 8: the router's share of
+Metal2 can be cut without overflow when Metal4 and TopMetal1 stay whole, so
+the router's settings, and not only the floorplan's vertical room, limited
+the detailed route of section 8.
+
+The global-route stage also now removes its own route wires after writing
+its guides and before saving (``flow/post_global_route.tcl``), so that every
+reader of its database sees only the nine converter straps, and the
+detailed-route hook stops (FLW-0910) on any wire that is not FIXED. On the
+saved database of 97dfa51 that check failed, naming 103,346 nets, and passed
+once the new hook had run.
+
+11. Not checked here
 --------------------
 
 Trial C moved the converter in the tree database without placing again. No
-detailed route has ended, so the router's violations after its first
-iteration, the routed timing and every check of a routed layout are still
-unknown. The step of the global-route stage that writes the wires was not
+detailed route has ended, so the routed timing and every check of a routed
+layout are still unknown. The step of the global-route stage that writes the wires was not
 isolated. The setup repair on
 global-route parasitics left six endpoints failing (worst -0.369 ns). The
 4,558 diodes and 348 jumpers have not yet been judged by sign-off's antenna

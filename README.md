@@ -25,10 +25,13 @@ that stage ends with no overflow for the first time, and with no net over the an
 Setup misses by 0.369 ns at six endpoints there, and the clock trees, converter interface and
 scan chains meet their limits at the tree stage. The stage's saved database also held its global
 routes as wires between the tracks, which slowed the detailed router and stopped it (DRT-1231)
-20% into its first iteration; the detailed-route hook now removes them. The router's first iteration then ran without
+20% into its first iteration; the stage now removes them before it saves. The router's first iteration then ran without
 those errors in 2 h 30 min on twelve threads and left 514,844 violations, 281,743 of them Metal2
-shorts, so the floorplan's vertical room, not the router's settings, limits routing. No routed
-layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
+shorts. The global router had kept 90% of Metal2 for itself, while pin access inside each
+routing cell, which it does not count, crowds Metal2 most in a column east of the converter. It
+now leaves the detailed router a quarter of Metal2 and a twentieth of Metal3, with Metal4 and
+above whole, and still routes without overflow on the tree database of 97dfa51
+(`runs/global_route_capacity.rst`, section 10). No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -98,6 +101,10 @@ Open (each is also in `runs/` or `signoff/pending`):
   start of its detailed route, on a global-route database, to check the script.
 - The router's larger adjustments that would spare Metal2 (0.65, 0.50 and 0.15 above) left 18,325
   to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
+  With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 routed without overflow on the
+  tree database, and the flow now uses them (section 10). A detailed route on those guides was
+  only run through half of its first iteration (50,502 violations, against 122,094 at that point
+  before), and the flow's global-route stage with them has not yet been judged.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
