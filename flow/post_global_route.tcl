@@ -9,28 +9,9 @@
 # global-route capacity, section 8), so they are removed here, after the
 # stage has written its guides and before it writes its database. Only the
 # converter straps, drawn FIXED in the floorplan, are kept.
-set block [ord::get_db_block]
-set removed 0
-set kept 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [$net isSpecial] || $wire eq "NULL" } {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set fixed 0
-  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION } {
-      set fixed [expr { [$decoder getWireType] eq "FIXED" }]
-      break
-    }
-  }
-  if { $fixed } {
-    incr kept
-  } else {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
+source $::env(FLOW_TCL)/route_wires.tcl
+set loose [loose_wire_nets [ord::get_db_block]]
+foreach net $loose {
+  odb::dbWire_destroy [$net getWire]
 }
-puts "Global-route wires removed from $removed nets, fixed wires kept on $kept nets"
+puts "Global-route wires removed from [llength $loose] nets"
