@@ -384,6 +384,31 @@ the stage's database, with its repair buffers and diodes, and this one is
 not, so the comparison is indicative only. The flow now uses trial E-1's
 adjustments (``flow/pre_global_route.tcl``).
 
+The flow's global-route stage was then run with these adjustments (flow of
+2ab83e9, eight threads; the stage's own hook of c930bc8 is read at its end).
+Its figures so far are given below against the same stage at the old
+adjustments (flow of 97dfa51, section 8).
+
+===================================  ==================  ==================
+Step                                 0.10, 0.10, 0       0.25, 0.05, 0
+===================================  ==================  ==================
+First route, overflow after 10       99                  148
+First route, rounds to none          17                  24
+First route, time                    13 min 42 s         31 min 56 s
+Wire length, first route             17.77 m             18.90 m
+Slew and capacitance buffers         1,050               1,359
+Setup before repair (endpoints)      -3.021 ns (1,718)   -5.685 ns (1,949)
+Setup after repair (endpoints)       -0.369 ns (6)       -3.048 ns (72)
+Hold before repair (endpoints)       -0.384 ns (258)     -2.491 ns (564)
+===================================  ==================  ==================
+
+The worst setup endpoint moved from ``u_core.u_linker.overlaps[1]`` to
+``u_core.u_linker.u_banks.close_data[45]``, and the worst hold endpoint is
+an input of ``u_obj4`` (``A_DIN[36]``). The paths were not read, so whether
+longer routes of a few nets, or of a clock net, cause the loss is not known.
+It is the first thing to examine on this stage's database before detailed
+routing.
+
 This revises section 9 and the end of section 8: the router's share of
 Metal2 can be cut without overflow when Metal4 and TopMetal1 stay whole, so
 the router's settings, and not only the floorplan's vertical room, limited

@@ -31,7 +31,10 @@ shorts. The global router had kept 90% of Metal2 for itself, while pin access in
 routing cell, which it does not count, crowds Metal2 most in a column east of the converter. It
 now leaves the detailed router a quarter of Metal2 and a twentieth of Metal3, with Metal4 and
 above whole, and still routes without overflow on the tree database of 97dfa51
-(`runs/global_route_capacity.rst`, section 10). No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
+(`runs/global_route_capacity.rst`, section 10). In the flow's global-route stage with that
+setting (flow of 2ab83e9) the first route ends with no overflow after 24 rounds, but setup after
+repair falls to -3.048 ns at 72 endpoints (from -0.369 ns at 6), and hold before its repair to
+-2.491 ns, for reasons not yet read from the paths. No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -103,8 +106,11 @@ Open (each is also in `runs/` or `signoff/pending`):
   to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
   With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 routed without overflow on the
   tree database, and the flow now uses them (section 10). A detailed route on those guides was
-  only run through half of its first iteration (50,502 violations, against 122,094 at that point
-  before), and the flow's global-route stage with them has not yet been judged.
+  run through 90% of its first iteration only (148,845 violations at 80%, against 357,929 at
+  that point before). The flow's global-route stage with them ends its first route without
+  overflow, but its setup after repair is -3.048 ns at 72 endpoints against -0.369 ns at 6 with
+  the old setting, and its hold before repair -2.491 ns against -0.384 ns (section 10); the cause
+  has not been read from the paths.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
