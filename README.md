@@ -125,7 +125,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - CI took 22.0 minutes on a fresh clone at commit 4c28046. Since timing-driven placement it takes
   about an hour: 59.5 minutes at commit 35c610a on an otherwise idle machine (30 passed, 0 failed),
   68.6 minutes at 444f4cd while a global route and a detailed route shared the cores (31 passed,
-  0 failed), and 61.2 minutes at 97dfa51 beside a detailed route (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
+  0 failed), 61.2 minutes at 97dfa51 beside a detailed route (31 passed, 0 failed), and 65.4 minutes at c930bc8
+  beside a global-route stage and a detailed route (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
 ## Building and testing
