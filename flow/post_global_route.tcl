@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 # By the end of the stage the database holds most global routes as wires
 # along the routing cells' centres, between the tracks. A global route alone
-# leaves none, so a later step of the stage writes them, most likely the
-# antenna repair and check, which measure wires. The detailed router took
-# them as its own routing to repair and stopped with DRT-1231 (run record of
-# global-route capacity, section 8), so they are removed here, after the
-# stage has written its guides and before it writes its database. Only the
-# converter straps, drawn FIXED in the floorplan, are kept.
+# leaves none, and the antenna repair already warns that its routing source
+# is detailed routing (GRT-0121), so a step between the two writes them; it
+# has not been isolated. The detailed router took them as its own routing to
+# repair and stopped with DRT-1231 (run record of global-route capacity,
+# section 8), so they are removed here, after the stage has written its
+# guides and before it writes its database. Only the converter straps, drawn
+# FIXED in the floorplan, are kept.
 source $::env(FLOW_TCL)/route_wires.tcl
 set loose [loose_wire_nets [ord::get_db_block]]
 foreach net $loose {

@@ -7,17 +7,21 @@
 # detailed router, which needs them for the pin access of nets that end in a
 # routing cell; the router's own capacity counts only routes across cell
 # edges. Metal4 to TopMetal1 are given whole, since vertical tracks are the
-# core's shortage and derating Metal4 and TopMetal1 overflowed. Global route
-# alone on the tree database of 97dfa51, thirty rounds at most (run record of
+# core's shortage and derating Metal4 and TopMetal1 overflowed. Core cells
+# with more than 22 nets' guides on Metal2, and overflow (run record of
 # global-route capacity, section 10):
-#   0.10, 0.10, 0, 0, 0 (before)  no overflow, the stage's guides then had
-#                                 14,708 core cells with more than 22 nets
-#                                 on Metal2, and detailed routing of the
-#                                 same stage left 514,844 violations after
-#                                 its first iteration
+#   0.10, 0.10, 0, 0, 0 (before)  the stage of e007da0, reproduced by
+#                                 97dfa51, no overflow, 14,708 cells;
+#                                 detailed routing of its database left
+#                                 514,844 violations after its first
+#                                 iteration
+# and global route alone on the tree database of 97dfa51, thirty rounds at
+# most:
 #   0.25, 0.05, 0, 0, 0 (taken)   no overflow after 25 rounds, 4,529 cells
 #   0.30, 0.10, 0, 0, 0           2 left after 30 rounds, 4,694 cells
 #   0.40, 0.10, 0, 0, 0           103 left after 30 rounds, 3,832 cells
+# In the stage, setup after repair then read -3.048 ns against -0.369 ns
+# with the old setting, for reasons not yet read from the paths.
 set_global_routing_layer_adjustment Metal2    0.25
 set_global_routing_layer_adjustment Metal3    0.05
 set_global_routing_layer_adjustment Metal4    0.00

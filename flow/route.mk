@@ -30,6 +30,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/pre_global_route.tcl
 
 # The stage's route wires are removed before its database is saved
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_global_route.tcl
+
 # ----------------------------------------------------------------------------
 # Finishing settings
 # ----------------------------------------------------------------------------

@@ -414,6 +414,15 @@ Metal2 can be cut without overflow when Metal4 and TopMetal1 stay whole, so
 the router's settings, and not only the floorplan's vertical room, limited
 the detailed route of section 8.
 
+The log of the stage of 97dfa51 shows where the wires come from more
+closely than section 8 said. Its antenna repair begins with "repair_antennas
+should perform only one iteration when the routing source is detailed
+routing" (GRT-0121), so the wires were already there when it started, and
+that repair, with its 4,558 diodes and 348 jumpers, measured them and not the
+global routes. They are therefore written between the first global route
+and the antenna repair, by the repair steps or their incremental routes;
+the step has not been isolated.
+
 The global-route stage also now removes its own route wires after writing
 its guides and before saving (``flow/post_global_route.tcl``), so that every
 reader of its database sees only the nine converter straps, and the
