@@ -418,8 +418,8 @@ The log of the stage of 97dfa51 shows where the wires come from more
 closely than section 8 said. Its antenna repair begins with "repair_antennas
 should perform only one iteration when the routing source is detailed
 routing" (GRT-0121), so the wires were already there when it started, and
-that repair, with its 4,558 diodes and 348 jumpers, measured them and not the
-global routes. They are therefore written between the first global route
+that repair, with its 4,558 diodes and 348 jumpers, most likely measured
+them rather than the global routes; that was not checked in the tool. They are therefore written between the first global route
 and the antenna repair, by the repair steps or their incremental routes;
 the step has not been isolated.
 

@@ -111,6 +111,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   overflow, but its setup after repair is -3.048 ns at 72 endpoints against -0.369 ns at 6 with
   the old setting, and its hold before repair -2.491 ns against -0.384 ns (section 10); the cause
   has not been read from the paths.
+- The global-route stage's antenna repair warns that its routing source is detailed routing
+  (GRT-0121), so it most likely judged the stage's leftover route wires, not the global routes;
+  its diodes and jumpers are unproven until the step that writes those wires is found.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
