@@ -376,12 +376,27 @@ E-3    0.40, 0.10, 0               382 after 10,   3,832 (25, 35)
 
 Trial E-1's final usage is 58.9% of Metal2, 47.6% of Metal3, 52.6% of Metal4,
 17.8% of Metal5 and 32.9% of TopMetal1. A detailed route of the tree
-database on trial E-1's guides (``detailed_route`` alone, seven threads) was
-started to compare with section 8. After half of its first iteration it
-counted 50,502 violations in 1 h 10 min; the run of section 8 counted
-122,094 at the same point in 1 h 18 min on twelve threads. That run was on
-the stage's database, with its repair buffers and diodes, and this one is
-not, so the comparison is indicative only. The flow now uses trial E-1's
+database on trial E-1's guides (``detailed_route`` alone, seven threads,
+beside the other runs of this section and a CI run) was compared with
+section 8. Its first iteration took 2 h 47 min and ended with 228,951
+violations, against 514,844 in 2 h 30 min on twelve threads. That run was
+on the stage's database, with its repair buffers and diodes, and this one is
+not, so the comparison is indicative only.
+
+==============  =========  =========  =========  =========  =========  =========
+Kind            Metal2     Metal3     Metal4     Metal5     TopMetal1  Vias
+==============  =========  =========  =========  =========  =========  =========
+Short           88,016     24,411     18,183     15,144     7,924      3,583
+Metal spacing   25,771     963        3,494      4,040      3,560      0
+Recheck         13,884     7,823      5,088      5,304      2          0
+Other           13         0          0          0          1,419      61
+==============  =========  =========  =========  =========  =========  =========
+
+The vias column holds the cut layers' shorts and spacing, and 268 rechecks
+on Metal1 come besides. Its wire length is 16.40 m: 4.05 m on
+Metal2, 4.79 m on Metal3, 4.97 m on Metal4, 2.10 m on Metal5 and 0.50 m on
+TopMetal1, against 4.81, 4.16, 3.88, 1.02 and 0.64 m in section 8. The run's
+second iteration was still going at the stop, so it has no routed database. The flow now uses trial E-1's
 adjustments (``flow/pre_global_route.tcl``).
 
 The flow's global-route stage was then run with these adjustments (flow of

@@ -106,8 +106,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
   With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 routed without overflow on the
   tree database, and the flow now uses them (section 10). A detailed route on those guides was
-  run through 90% of its first iteration only (148,845 violations at 80%, against 357,929 at
-  that point before). The flow's global-route stage with them ends its first route without
+  run through its first iteration only, which ended with 228,951 violations (88,016 Metal2
+  shorts) against 514,844 (281,743) before. The flow's global-route stage with them ends its first route without
   overflow, but its setup after repair is -3.048 ns at 72 endpoints against -0.369 ns at 6 with
   the old setting, and its hold before repair -2.491 ns against -0.384 ns (section 10); the cause
   has not been read from the paths.
