@@ -202,7 +202,7 @@ repair of slew, capacitance and fan-out        709 capacitance misses found, 1,0
                                                buffers in 981 nets, 198 cells
                                                resized (15 min)
 setup repair                                   1,718 endpoints failing, worst
-                                               -0.730 ns; left 6, worst -0.369 ns
+                                               -3.021 ns; left 6, worst -0.369 ns
                                                at ``u_linker.overlaps[1]`` (38 min
                                                with the hold repair)
 hold repair                                    258 endpoints, 58 buffers, worst
