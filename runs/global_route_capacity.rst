@@ -422,7 +422,9 @@ The worst setup endpoint moved from ``u_core.u_linker.overlaps[1]`` to
 an input of ``u_obj4`` (``A_DIN[36]``). The paths were not read, so whether
 longer routes of a few nets, or of a clock net, cause the loss is not known.
 It is the first thing to examine on this stage's database before detailed
-routing.
+routing. The hold repair had reached -1.828 ns after 281 buffers in 70
+rounds when the stop ended the run, so the stage's antenna repair and its
+saved database do not exist for this setting.
 
 This revises section 9 and the end of section 8: the router's share of
 Metal2 can be cut without overflow when Metal4 and TopMetal1 stay whole, so
