@@ -110,7 +110,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   shorts) against 514,844 (281,743) before. The flow's global-route stage with them ends its first route without
   overflow, but its setup after repair is -3.048 ns at 72 endpoints against -0.369 ns at 6 with
   the old setting, and its hold before repair -2.491 ns against -0.384 ns (section 10); the cause
-  has not been read from the paths.
+  has not been read from the paths. That stage was ended during its hold repair, so it has no
+  antenna repair or saved database.
 - The global-route stage's antenna repair warns that its routing source is detailed routing
   (GRT-0121), so it most likely judged the stage's leftover route wires, not the global routes;
   its diodes and jumpers are unproven until the step that writes those wires is found.
