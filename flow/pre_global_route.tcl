@@ -11,15 +11,15 @@
 # with more than 22 nets' guides on Metal2, and overflow (run record of
 # global-route capacity, section 10):
 #   0.10, 0.10, 0, 0, 0 (before)  the stage of e007da0, reproduced by
-#                                 97dfa51, no overflow, 14,708 cells;
+#                                 97dfa51, no overflow, 6,600 cells;
 #                                 detailed routing of its database left
 #                                 514,844 violations after its first
 #                                 iteration
 # and global route alone on the tree database of 97dfa51, thirty rounds at
 # most:
-#   0.25, 0.05, 0, 0, 0 (taken)   no overflow after 25 rounds, 4,529 cells
-#   0.30, 0.10, 0, 0, 0           2 left after 30 rounds, 4,694 cells
-#   0.40, 0.10, 0, 0, 0           103 left after 30 rounds, 3,832 cells
+#   0.25, 0.05, 0, 0, 0 (taken)   no overflow after 25 rounds, 213 cells
+#   0.30, 0.10, 0, 0, 0           2 left after 30 rounds, 118 cells
+#   0.40, 0.10, 0, 0, 0           103 left after 30 rounds, 53 cells
 # In the stage, setup after repair then read -3.048 ns against -0.369 ns
 # with the old setting, for reasons not yet read from the paths.
 set_global_routing_layer_adjustment Metal2    0.25

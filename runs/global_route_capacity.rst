@@ -346,8 +346,9 @@ against the cell's capacity; the detailed router has to fit them as well.
 ``scripts/layout/guide_density.py`` counts, for every 7.2 um routing cell of
 the core, the nets whose guides cover it on each layer. In the guides of the
 global-route stage of 97dfa51 (adjustments 0.10, 0.10 and none above), the
-mean on Metal2 is 11.1 nets a cell against 15 tracks, but 14,708 cells carry
-more than 22 and the worst 54. Most of them form one column east of the
+mean on Metal2 is 9.5 nets a cell against 15 tracks, but 29,619 cells carry
+more than 15, 6,600 more than 22, and the worst 47. Each net counts once in a
+cell, however many of its guides overlap there. Most of them form one column east of the
 converter's halo, x 806 to 1210 um and y 860 to 1910 um, which is also the
 converter's height: the cells there stand at 65.6% (16,070 cells, 50,031
 signal pins, mostly CORDIC, segment builder, linker and coordinate unit
@@ -366,15 +367,16 @@ with the guides counted as above.
 Trial  Metal2, Metal3, above       Overflow        Core cells over 22 on Metal2
                                                    (p99, worst)
 =====  =========================  ==============  ===========================
-E-1    0.25, 0.05, 0               165 after 10,   4,529 (26, 36)
+E-1    0.25, 0.05, 0               165 after 10,   213 (20, 27)
                                    none after 25
-E-2    0.30, 0.10, 0               264 after 10,   4,694 (26, 35)
+E-2    0.30, 0.10, 0               264 after 10,   118 (20, 27)
                                    2 after 30
-E-3    0.40, 0.10, 0               382 after 10,   3,832 (25, 35)
+E-3    0.40, 0.10, 0               382 after 10,   53 (19, 28)
                                    103 after 30
 =====  =========================  ==============  ===========================
 
-Trial E-1's final usage is 58.9% of Metal2, 47.6% of Metal3, 52.6% of Metal4,
+Cells with more than 15 nets on Metal2 number 13,190, 12,067 and 9,604 in
+trials E-1 to E-3. Trial E-1's final usage is 58.9% of Metal2, 47.6% of Metal3, 52.6% of Metal4,
 17.8% of Metal5 and 32.9% of TopMetal1. A detailed route of the tree
 database on trial E-1's guides (``detailed_route`` alone, seven threads,
 beside the other runs of this section and a CI run) was compared with

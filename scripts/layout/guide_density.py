@@ -23,31 +23,36 @@ LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 
 def read_guides(path, cell):
     counts = {layer: {} for layer in LAYERS}
-    inside = False
+    covered = None
     with open(path) as guide:
         for number, line in enumerate(guide, 1):
             fields = line.split()
             if not fields:
                 continue
             if fields == ["("]:
-                inside = True
+                covered = {layer: set() for layer in LAYERS}
                 continue
-            if fields == [")"]:
-                inside = False
+            if fields == [")"] and covered is not None:
+                # A net counts once in a cell, however many of its guides overlap there
+                for layer, cells in covered.items():
+                    grid = counts[layer]
+                    for key in cells:
+                        grid[key] = grid.get(key, 0) + 1
+                covered = None
                 continue
-            if not inside and len(fields) == 1:
+            if covered is None and len(fields) == 1:
                 continue
-            if inside and len(fields) == 5 and fields[4] in counts:
+            if covered is not None and len(fields) == 5 and fields[4] in covered:
                 try:
                     x0, y0, x1, y1 = (int(value) for value in fields[:4])
                 except ValueError:
                     sys.exit(f"{path}:{number}: unparsed rectangle: {line.strip()}")
-                grid = counts[fields[4]]
-                for y in range(y0 // cell, (y1 - 1) // cell + 1):
-                    for x in range(x0 // cell, (x1 - 1) // cell + 1):
-                        grid[(x, y)] = grid.get((x, y), 0) + 1
+                covered[fields[4]].update((x, y) for y in range(y0 // cell, (y1 - 1) // cell + 1)
+                                          for x in range(x0 // cell, (x1 - 1) // cell + 1))
                 continue
             sys.exit(f"{path}:{number}: unparsed line: {line.strip()}")
+    if covered is not None:
+        sys.exit(f"{path}: the last net's guides are not closed")
     return counts
 
 
