@@ -146,6 +146,16 @@ unless the record says otherwise.
        repair (e007da0)
      - none
      - not judged
+   * - `global_route_capacity <global_route_capacity.rst>`_, section 10
+     - router share of Metal2 and Metal3 (0.25, 0.05): three global routes alone on the tree of
+       97dfa51, one detailed-route iteration on the taken guides, and the global-route stage of
+       2ab83e9 ended during its hold repair
+     - -3.048 (global route, 2ab83e9)
+     - -131.8 (global route, 2ab83e9)
+     - -2.491 before hold repair; -1.828 when the run ended
+     - 0 after 25 rounds (alone) and after 24 (stage's first route)
+     - 228,951 after the first detailed-route iteration (tree database)
+     - not judged
 
 2. Other records
 ----------------

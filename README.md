@@ -47,7 +47,7 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.369 ns at slow after the repair on global-route parasitics (6 endpoints), hold +0.050 ns; -0.67 ns after the tree (one endpoint, `u_link/A_ADDR[6]`); -1.84 ns at placement against its -0.43 ns target | global-route stage and tree stage, `runs/global_route_capacity.rst`, commit e007da0 | missed |
+| setup and hold | no negative slack | setup -0.369 ns at slow after the repair on global-route parasitics (6 endpoints), hold +0.050 ns; -0.67 ns after the tree (one endpoint, `u_link/A_ADDR[6]`); -1.84 ns at placement against its -0.43 ns target | global-route stage and tree stage, `runs/global_route_capacity.rst`, commit e007da0; with the router share of 2ab83e9 the global-route stage read -3.048 ns at 72 endpoints after setup repair (section 10) | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
@@ -55,7 +55,7 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none: the stage's first route after seventeen rounds (99 after ten), and no congestion in the incremental routes after repair and antenna repair; the gate before detailed routing passed | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, commit e007da0 | met |
+| global routing | no overflow | none: the stage's first route after seventeen rounds (99 after ten), and no congestion in the incremental routes after repair and antenna repair; the gate before detailed routing passed; with the router share of 2ab83e9 the stage's first route also ends without overflow (24 rounds), and that stage ended before its gate | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, commit e007da0; section 10 for 2ab83e9 | met at e007da0 |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
