@@ -28,6 +28,19 @@ set_global_routing_layer_adjustment Metal4    0.00
 set_global_routing_layer_adjustment Metal5    0.00
 set_global_routing_layer_adjustment TopMetal1 0.00
 
+# Clock nets on Metal4 to TopMetal1
+# Routed with the signals, the clock nets took the same detours through the
+# crowded vertical layers, on Metal2 too, whose resistance per um is four
+# times Metal4's. In a global route alone on the tree database of a454abe
+# (run record of global-route capacity, section 11) the SRAM clock pins then
+# arrived 2.82 to 3.61 ns after the clock port, against 2.49 to 2.86 ns with
+# the clock range set to Metal4 to TopMetal1, and the worst hold before repair
+# read -1.301 ns against -0.913 ns. The guides of one clock net still
+# covered Metal2, so how the router applies the range to guides is not
+# established; the arrivals were measured.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock Metal4-$::env(MAX_ROUTING_LAYER)
+
 # Clock nets at default width and spacing
 # With overflow left, the router takes the tree's wide-spacing rules off one
 # clock net per round of its iterations, and each round costs several
