@@ -8,7 +8,21 @@
 # Trial on the flow of 666269b (OpenSTA, placement parasitics, slow, before
 # the tree's repair): WNS -9.04 ns to -1.50 ns, TNS -10,599.70 ns to
 # -466.78 ns (record: runs/timing_driven_place.rst).
-export PLACE_DENSITY          = 0.60
+#
+# Target density. Spreading the cells lengthened the nets, and the global
+# route then took longer detours through the crowded vertical layers. Each
+# placement of the same floorplan, then a global route alone of its tree
+# (run record of global-route capacity, section 11):
+#   0.57                 HPWL 12.71 m, 169 overflow after 30 rounds, 21.18 m
+#   0.70, 1-site padding HPWL 12.66 m, 114 overflow after 30 rounds, 21.14 m
+#   0.60 (before)        HPWL 11.96 m, none after 23 rounds, 18.73 m,
+#                        setup -10.29 ns and hold -1.30 ns on its routes
+#   0.66 (taken)         HPWL 11.51 m, none after 16 rounds, 17.92 m,
+#                        setup -6.00 ns and hold -0.16 ns on its routes
+# (the last with the clock range of pre_global_route.tcl). The column east of
+# the converter grows denser (69.6% of its rows after the tree, from 64.1%),
+# and the cells with more than 22 nets' guides on Metal2 from 198 to 318.
+export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
