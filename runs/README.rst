@@ -156,6 +156,16 @@ unless the record says otherwise.
      - 0 after 25 rounds (alone) and after 24 (stage's first route)
      - 228,951 after the first detailed-route iteration (tree database)
      - not judged
+   * - `global_route_capacity <global_route_capacity.rst>`_, section 11
+     - rebuild of a454abe; paths on global-route parasitics; placement density 0.57, 0.70 with
+       padding and 0.66 (taken), and the clock range, each by a global route alone; the step
+       that leaves the wires
+     - -6.000 before repair (0.66, global route alone); -1.561 at placement (dca527c)
+     - -1,402.2 before repair (0.66, global route alone)
+     - -0.157 before repair (0.66, global route alone)
+     - 0 after 16 rounds (0.66, alone); 169 and 114 after 30 (0.57, padding)
+     - 231,761 after the first detailed-route iteration (tree database of a454abe)
+     - not judged
 
 2. Other records
 ----------------
@@ -172,7 +182,10 @@ made by ``flow/congestion.py``, is ``place_third_rudy.png``.
 ``floorplan_rows_units.png`` are the placed layout, its RUDY map and its cells
 by unit on the floorplan of ``floorplan_rows``, and
 ``floorplan_reference_units.png`` the cells by unit of the placement before
-it, made by ``flow/unit_map.tcl``.
+it, made by ``flow/unit_map.tcl``. ``place_density_066.png``,
+``place_density_066_rudy.png`` and ``place_density_066_units.png`` are the
+same three pictures of the placement at a target density of 0.66 (flow of
+dca527c).
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
 and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
 ``make -f flow/flow.mk picture-final``.

@@ -449,13 +449,141 @@ detailed-route hook stops (FLW-0910) on any wire that is not FIXED. On the
 saved database of 97dfa51 that check failed, naming 103,346 nets, and passed
 once the new hook had run.
 
-11. Not checked here
+11. Rebuild, timing at global route, and the wires' source
+-----------------------------------------------------------
+
+The build cache did not survive the last session, so the flow of a454abe was
+run again from synthesis on a new machine of the same kind (eight threads).
+Synthesis, floorplan, placement and the tree took 20 min 35 s together. The
+tree stage reproduced section 7: setup -0.67 ns at one endpoint
+(``u_link/A_ADDR[6]``), hold +0.05 ns after 322 hold buffers, 133,226
+cells. A fresh clone of a454abe passed CI on this machine (31 passed, 0
+failed, 43 min 48 s, beside the runs below).
+
+**Timing on global-route parasitics.** A global route alone on that tree
+database (pin access, thirty rounds at most, three threads, scratch script
+read with the flow's floorplan and router hooks), followed by the parasitic
+estimate from the routes and OpenSTA at both corners, before any repair:
+
+===================================  ==================  ==================
+Step                                 0.10, 0.10, 0       0.25, 0.05, 0
+===================================  ==================  ==================
+Rounds to no overflow                18                  23
+Route time                           12 min 42 s         19 min 42 s
+Wire length                          17.84 m             18.73 m
+Usage Metal2 / Metal3 / Metal4       56.3 / 45.2 / 48.0% 59.2 / 47.3 / 52.0%
+Usage Metal5 / TopMetal1             14.4 / 27.1%        17.0 / 32.2%
+Setup, placement parasitics          -0.672 ns           -0.672 ns
+Setup, route parasitics              -6.670 ns           -10.292 ns
+Hold, route parasitics               -0.893 ns           -1.301 ns
+SRAM clock pins, arrival at slow     2.69 to 3.41 ns     2.82 to 3.61 ns
+===================================  ==================  ==================
+
+The guides of the second column give 208 core cells with more than 22 nets
+on Metal2 and 13,382 with more than 15 (``scripts/layout/guide_density.py``),
+against 213 and 13,190 for trial E-1 of section 10 on the tree of 97dfa51.
+
+The paths were read (``report_checks`` with the clock paths expanded). The
+worst setup paths run from the token queue (``u_queue.second``,
+``u_queue.head``) to ``overlaps`` and ``load_overlaps``. On the worst of the
+second column a ``sdfrbpq_1`` output drives 0.48 pF with a slew of 2.99 ns,
+and a ``nand2b_1`` 0.78 pF with 7.29 ns; on the worst of the first column
+the same flop type drives 0.31 pF and a ``nand2_1`` 0.41 pF. The placement
+estimate had short wires there. These are the nets that the flow's slew and
+capacitance repair buffers first, which is why the stage's figure after
+that repair (section 10) is smaller. The worst hold
+paths are register to register inside the linker (``u_slice4.base_m0`` to
+``u_slice4.exact_m0_9``): the capture clock arrives 1.76 ns after the launch
+clock. Its branch runs through ``clkbuf_9_69__f``, whose net spans from
+y = 586 to 971 um (about 500 um of half-perimeter) and carries 0.58 pF on
+the new adjustments, with 1.38 mm of guides (864 um of them on Metal2),
+against 1.33 mm (252 um on Metal2) on the old (Metal1 left out of both).
+These paths point to the routes' length as the loss at global route, on clock nets as on data nets: the router,
+finding Metal2 and Metal4 crowded, takes long detours, and Metal2's
+resistance per um in the platform's layer table is four times Metal4's. The
+SRAM clock pins arrive 0.08 to 0.41 ns later on the new adjustments (0.28 ns
+at ``u_obj4``), which agrees with the hold misses at ``u_obj4``'s inputs that
+section 10 reported.
+
+**Clock nets on the upper layers.** The same global route with
+``set_routing_layers -clock Metal4-TopMetal1`` gave
+the SRAM clock pins 2.49 to 2.86 ns, worst setup -8.771 ns and worst hold
+-0.913 ns, total negative setup slack -3,250.6 ns against -2,818.6 ns,
+23 rounds, 18.76 m. The guides of the clock net above still cover 1,066 um
+of Metal2. That net drives a register and a clock load besides four
+buffers; how the router chooses the nets that the range applies to was not
+read from its source. The router hook now gives the
+clock nets this range (``flow/pre_global_route.tcl``).
+
+**Placement density.** The placer's target (0.60) rose to 0.64 with its
+timing-driven repair, and the core's cells filled 52.1% of the row area
+after placement and 56.8% after the tree (3,208 clock buffers and 322 hold
+buffers), the column east of the converter 59.1% and 64.1% (own count in
+100 um bins). Three placements were made from the same floorplan (three
+threads each) and routed alone as above:
+
+==========================  =========  =========  =========  =========
+Placement                   0.60       0.57       0.70 with  0.66
+                            (flow)                padding
+==========================  =========  =========  =========  =========
+HPWL after the tree         11.96 m    12.71 m    12.66 m    11.51 m
+Setup at placement          -1.489 ns  not run    not run    -1.561 ns
+Setup after the tree        -0.67 ns   -0.54 ns   -0.39 ns   -0.87 ns
+Column density, tree        64.1%      61.8%      62.5%      69.6%
+Overflow after 30 rounds    none (23)  169        114        none (16)
+Wire length                 18.73 m    21.18 m    21.14 m    17.92 m
+Setup, route parasitics     -10.29 ns  -23.13 ns  -10.68 ns  -6.00 ns
+Hold, route parasitics      -1.30 ns   -2.90 ns   -1.80 ns   -0.16 ns
+Metal2 cells over 22 nets   208        not run    not run    318
+==========================  =========  =========  =========  =========
+
+Setup at placement is OpenSTA on the flow's placed database with its own
+SDC and placement parasitics (total -606.6 ns at 0.60, -182.3 ns at 0.66);
+it is not the reading of section 7 (-1.84 ns), whose SDC was not
+repeated here. The padding was one site on each side of every cell, in global and
+detailed placement. Spreading the cells lengthened the nets, and both
+longer placements routed worse: the overflow and the detours grew faster
+than the column's density fell. The denser placement went the other way:
+3.7% less HPWL, no overflow after 16 rounds, 4.3% less route, and setup and
+hold on its routes 4.3 ns and 1.1 ns better, for a tree-stage setup 0.20 ns
+worse and a denser column (318 core cells with more than 22 nets on Metal2,
+15,357 with more than 15, against 198 and 13,506 for the 0.60 placement
+with the clock range). The fourth column was routed with the clock range
+above and the others without it; the clock range alone moved the 0.60
+placement's figures by 1.5 ns of setup, 0.4 ns of hold and 0.03 m, so most
+of the fourth column's gain is the placement's. The flow now places at 0.66
+(``flow/place.mk``). The router's report of three clock leaf nets in the
+fourth column shows them on Metal2 and Metal3 only, so the range does not
+reach the tree's leaf nets; which of the upper nets it moved was not read
+from the router.
+
+The 0.66 placement's pictures are ``place_density_066.png``,
+``place_density_066_rudy.png`` (99th percentile 10.72 um of wire per um2,
+peak 14.04) and ``place_density_066_units.png``, drawn by ``make picture``,
+``make congestion`` and ``make units-map`` on the flow of dca527c.
+
+**The wires' source.** A scratch run took the tree database through the
+stage's steps one at a time and counted the signal nets with wires that are
+not FIXED after each: none after the global route, the parasitic estimate,
+an incremental route (start, detailed placement, end) or
+``check_antennas``; 110,469 after ``repair_antennas -iterations 1``, which
+found 2,776 violations and inserted 4,764 diodes. The antenna repair turns
+the global routes into wires to measure them and leaves the wires in the
+database. So its diodes were judged on the global routes themselves, in
+wire form, and not on something else; ``check_antennas`` run before it
+found no violation only because there was no wire to measure. The stage's
+own hook that removes the wires stays, and its comment now names the step.
+
+**Not taken.** ``global_route -use_cugr`` stopped in its pattern routing
+with a failed assertion in ``selectAccessPoints`` on the converter net
+``adc_inb`` (signal 6), so the second router could not be compared.
+
+12. Not checked here
 --------------------
 
 Trial C moved the converter in the tree database without placing again. No
 detailed route has ended, so the routed timing and every check of a routed
-layout are still unknown. The step of the global-route stage that writes the wires was not
-isolated. The setup repair on
+layout are still unknown. The setup repair on
 global-route parasitics left six endpoints failing (worst -0.369 ns). The
 4,558 diodes and 348 jumpers have not yet been judged by sign-off's antenna
 check or the kit's deck.

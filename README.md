@@ -31,10 +31,19 @@ shorts. The global router had kept 90% of Metal2 for itself, while pin access in
 routing cell, which it does not count, crowds Metal2 most in a column east of the converter. It
 now leaves the detailed router a quarter of Metal2 and a twentieth of Metal3, with Metal4 and
 above whole, and still routes without overflow on the tree database of 97dfa51
-(`runs/global_route_capacity.rst`, section 10). In the flow's global-route stage with that
-setting (flow of 2ab83e9) the first route ends with no overflow after 24 rounds, but setup after
-repair falls to -3.048 ns at 72 endpoints (from -0.369 ns at 6), and hold before its repair to
--2.491 ns, for reasons not yet read from the paths. No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
+(`runs/global_route_capacity.rst`, section 10). The flow was rebuilt from synthesis on a new
+machine at commit a454abe and reproduced the tree stage figure for figure (section 11). The paths
+on global-route parasitics show why setup and hold fall there: the router, short of vertical
+tracks, detours data and clock nets alike, and the repair starts from nets of up to 0.78 pF on
+single-strength drivers and from clock branches with 1.8 ns of skew. A placement at a target
+density of 0.66 (was 0.60) gives 3.7% less wire at placement and routes alone without overflow in
+16 rounds, with setup and hold before repair 4.3 ns and 1.1 ns better; placements spread more
+thinly routed worse. The flow now places at 0.66 and gives the clock nets Metal4 to TopMetal1 at
+global route (commits fd18320 and dca527c). The antenna repair was found to be the step that
+leaves the global routes in the database as wires. A first detailed-route iteration on the
+0.25/0.05 guides of the 0.60 placement took 1 h 42 min on eight threads and left 231,761
+violations (90,163 Metal2 shorts), about what section 10 found.
+No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -93,8 +102,10 @@ Closed:
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 0.67 ns at the tree stage (flow log, the address of `u_link`), and by 1.84 ns
-  at the placement itself against its -0.43 ns target (`runs/global_route_capacity.rst`).
+- Setup misses by 0.87 ns at five endpoints at the tree stage of dca527c (0.67 ns at one before
+  the denser placement; flow log, the address of `u_link`), and at the placement itself by
+  1.561 ns on the flow's own SDC (1.489 ns before the denser placement, read the same way; 1.84 ns
+  in the reading of section 7) against its -0.43 ns target (`runs/global_route_capacity.rst`).
 - The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
   4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Detailed routing on it
   stopped with DRT-1231 until the hook removed the wires that the stage leaves in its database
@@ -104,17 +115,18 @@ Open (each is also in `runs/` or `signoff/pending`):
   start of its detailed route, on a global-route database, to check the script.
 - The router's larger adjustments that would spare Metal2 (0.65, 0.50 and 0.15 above) left 18,325
   to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
-  With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 routed without overflow on the
-  tree database, and the flow now uses them (section 10). A detailed route on those guides was
-  run through its first iteration only, which ended with 228,951 violations (88,016 Metal2
-  shorts) against 514,844 (281,743) before. The flow's global-route stage with them ends its first route without
-  overflow, but its setup after repair is -3.048 ns at 72 endpoints against -0.369 ns at 6 with
-  the old setting, and its hold before repair -2.491 ns against -0.384 ns (section 10); the cause
-  has not been read from the paths. That stage was ended during its hold repair, so it has no
-  antenna repair or saved database.
-- The global-route stage's antenna repair warns that its routing source is detailed routing
-  (GRT-0121), so it most likely judged the stage's leftover route wires, not the global routes;
-  its diodes and jumpers are unproven until the step that writes those wires is found.
+  With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 route without overflow, and the
+  flow uses them (section 10). Detailed routing on those guides was run through its first
+  iteration only: 228,951 violations on the tree of 97dfa51 and 231,761 on that of a454abe
+  (section 11). The global-route stage with them and the old placement (flow of a454abe, rebuilt)
+  read -3.048 ns at 72 endpoints after setup repair, and its hold repair stood at -1.781 ns after
+  570 rounds, at an input of `u_obj4`, when it was stopped; the paths before repair show detoured
+  data and clock nets (section 11). The denser placement and the clock range of dca527c are
+  judged so far by a global route alone; see section 11 for the stage of dca527c.
+- The antenna repair turns the global routes into wires to measure them and leaves the wires in
+  the database (110,469 nets on the tree of a454abe); the stage removes them before it saves. Its
+  diodes and jumpers were thus judged on the global routes, but not yet by sign-off's antenna
+  check or the kit's deck.
 - The linker stands at 39,936 cells against its aim of 25,000. RTL freeze was declared again at
   commit cec5a8c with that aim missed (`runs/README.rst`, section 3).
 - Every sign-off item of `signoff/pending` comes from the first routed layout: routing, DRC, LVS,
@@ -130,7 +142,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   about an hour: 59.5 minutes at commit 35c610a on an otherwise idle machine (30 passed, 0 failed),
   68.6 minutes at 444f4cd while a global route and a detailed route shared the cores (31 passed,
   0 failed), 61.2 minutes at 97dfa51 beside a detailed route (31 passed, 0 failed), and 65.4 minutes at c930bc8
-  beside a global-route stage and a detailed route (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
+  beside a global-route stage and a detailed route (31 passed, 0 failed), and 43.8 minutes at
+  a454abe on a new machine of the same kind beside a placement and a global route (31 passed,
+  0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
 ## Building and testing
