@@ -551,7 +551,13 @@ worse and a denser column (318 core cells with more than 22 nets on Metal2,
 with the clock range). The fourth column was routed with the clock range
 above and the others without it; the clock range alone moved the 0.60
 placement's figures by 1.5 ns of setup, 0.4 ns of hold and 0.03 m, so most
-of the fourth column's gain is the placement's. The flow now places at 0.66
+of the fourth column's gain is the placement's. A fifth placement at 0.72, routed with the
+clock range, gave 11.00 m of HPWL, -0.81 ns at the tree, no overflow after
+18 rounds, 17.41 m of route, -5.168 ns of setup but -0.974 ns of hold on its
+routes, a column 75.8% full after the tree and 471 core cells with more than
+22 nets on Metal2 (16,743 with more than 15); it was not taken, since its
+local crowding on Metal2, which the detailed router has to fit, rose by half
+again over 0.66 for 0.8 ns of setup. The flow now places at 0.66
 (``flow/place.mk``). The router's report of three clock leaf nets in the
 fourth column shows them on Metal2 and Metal3 only, so the range does not
 reach the tree's leaf nets; which of the upper nets it moved was not read
