@@ -568,6 +568,50 @@ The 0.66 placement's pictures are ``place_density_066.png``,
 peak 14.04) and ``place_density_066_units.png``, drawn by ``make picture``,
 ``make congestion`` and ``make units-map`` on the flow of dca527c.
 
+**The global-route stage of dca527c.** The flow of dca527c was run from
+placement (three threads to the tree, reproducing the 0.66 trial's HPWL of
+11,370,448.5 um after detailed placement, and six for the global-route
+stage). Against the same stage of a454abe (rebuilt, eight threads), which
+reproduced section 10's figures to the end of its setup repair:
+
+===================================  ==================  ==================
+Step                                 a454abe             dca527c
+===================================  ==================  ==================
+Tree: setup, hold buffers            -0.67 ns, 322       -0.87 ns, 248
+First route, rounds to none          24                  21
+First route, time                    19 min 21 s         26 min 36 s
+Wire length, first route             18.90 m             18.23 m
+Slew and capacitance buffers         1,359               1,235
+Setup before repair (endpoints)      -5.685 ns (1,949)   -4.588 ns (1,518)
+Setup after repair (endpoints)       -3.048 ns (72)      -0.530 ns (5)
+Hold before repair (endpoints)       -2.491 ns (564)     112 endpoints
+Hold after repair                    -1.781 ns after     +0.051 ns, 21
+                                     570 rounds, stopped buffers
+Antenna repair                       not reached         2,459 nets, 3,983
+                                                         diodes; 267 nets,
+                                                         327 jumpers; 0 left
+Wires removed by the stage's hook    not reached         103,124 nets
+Stage time                           (stopped)           61 min 18 s
+===================================  ==================  ==================
+
+The worst setup endpoint after repair is ``u_banks.close_data[26]``. The
+gate before detailed routing (``flow/grt_gate.sh``) passes on the stage's
+log. The stage's database was not routed in detail in this session.
+
+**Detailed routing, second iteration.** The first detailed-route iteration
+on the 0.25/0.05 guides of the 0.60 placement (tree database of a454abe,
+``detailed_route`` alone, eight threads) took 1 h 42 min and left 231,761
+violations (Metal2: 90,163 shorts, 26,004 spacing, 15,333 rechecks), against
+228,951 in section 10; its wire was 16.27 m. The second iteration took
+47 min 23 s and left 150,859. The report file written at its end lists
+20,075 markers, 86% of them on Metal2 (9,338 spacing, 7,996 shorts); 8,008
+of them (40%) lie in the column east of the converter (x 806 to 1210 um,
+y 860 to 1910 um), which is 7.6% of the core. The 100 um columns from
+x = 800 to 1200 um hold 2,076 to 2,634 markers each, the others 59 to 942.
+That column is where the next change belongs: the denser placement taken
+above fills it further (69.6% of its rows after the tree), and its effect
+on the detailed route has not been measured.
+
 **The wires' source.** A scratch run took the tree database through the
 stage's steps one at a time and counted the signal nets with wires that are
 not FIXED after each: none after the global route, the parasitic estimate,
@@ -589,7 +633,9 @@ with a failed assertion in ``selectAccessPoints`` on the converter net
 
 Trial C moved the converter in the tree database without placing again. No
 detailed route has ended, so the routed timing and every check of a routed
-layout are still unknown. The setup repair on
-global-route parasitics left six endpoints failing (worst -0.369 ns). The
-4,558 diodes and 348 jumpers have not yet been judged by sign-off's antenna
-check or the kit's deck.
+layout are still unknown; the stage database of dca527c was not routed in
+detail. The placement density trials were judged by a global route alone,
+one placement each, and the detailed route was run only on the 0.60
+placement. The diodes and jumpers of the stage of dca527c have not been
+judged by sign-off's antenna check or the kit's deck. The clock range's
+effect on each clock net was read for three leaf nets only.

@@ -39,10 +39,14 @@ single-strength drivers and from clock branches with 1.8 ns of skew. A placement
 density of 0.66 (was 0.60) gives 3.7% less wire at placement and routes alone without overflow in
 16 rounds, with setup and hold before repair 4.3 ns and 1.1 ns better; placements spread more
 thinly routed worse. The flow now places at 0.66 and gives the clock nets Metal4 to TopMetal1 at
-global route (commits fd18320 and dca527c). The antenna repair was found to be the step that
+global route (commits fd18320 and dca527c). Its global-route stage (flow of dca527c) ends with no
+overflow, setup -0.530 ns at five endpoints after repair (from -3.048 ns at 72 with the old
+placement), hold met and no net over the antenna ratio, in 61 minutes. The antenna repair was found to be the step that
 leaves the global routes in the database as wires. A first detailed-route iteration on the
 0.25/0.05 guides of the 0.60 placement took 1 h 42 min on eight threads and left 231,761
-violations (90,163 Metal2 shorts), about what section 10 found.
+violations (90,163 Metal2 shorts), about what section 10 found; its second iteration left
+150,859, and 40% of the markers of its report lie in the column east of the converter, 7.6% of
+the core.
 No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
@@ -56,7 +60,7 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.369 ns at slow after the repair on global-route parasitics (6 endpoints), hold +0.050 ns; -0.67 ns after the tree (one endpoint, `u_link/A_ADDR[6]`); -1.84 ns at placement against its -0.43 ns target | global-route stage and tree stage, `runs/global_route_capacity.rst`, commit e007da0; with the router share of 2ab83e9 the global-route stage read -3.048 ns at 72 endpoints after setup repair (section 10) | missed |
+| setup and hold | no negative slack | setup -0.530 ns at slow after the repair on global-route parasitics (5 endpoints), hold +0.051 ns; -0.87 ns after the tree (5 endpoints, `u_link/A_ADDR[6]`); -1.561 ns at placement on the flow's SDC against its -0.43 ns target | global-route stage and tree stage of dca527c, `runs/global_route_capacity.rst`, section 11 (e007da0: -0.369 ns at 6 endpoints at global route; a454abe with the same router share: -3.048 ns at 72) | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
@@ -64,7 +68,7 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none: the stage's first route after seventeen rounds (99 after ten), and no congestion in the incremental routes after repair and antenna repair; the gate before detailed routing passed; with the router share of 2ab83e9 the stage's first route also ends without overflow (24 rounds), and that stage ended before its gate | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, commit e007da0; section 10 for 2ab83e9 | met at e007da0 |
+| global routing | no overflow | none: the stage's first route after 21 rounds, and no congestion in the incremental routes after repair and antenna repair (3,983 diodes, 327 jumpers, 0 nets left over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, section 11, commit dca527c | met at dca527c |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -116,13 +120,15 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The router's larger adjustments that would spare Metal2 (0.65, 0.50 and 0.15 above) left 18,325
   to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
   With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 route without overflow, and the
-  flow uses them (section 10). Detailed routing on those guides was run through its first
-  iteration only: 228,951 violations on the tree of 97dfa51 and 231,761 on that of a454abe
-  (section 11). The global-route stage with them and the old placement (flow of a454abe, rebuilt)
+  flow uses them (section 10). Detailed routing on those guides was run for one or two
+  iterations only: 228,951 violations after the first on the tree of 97dfa51, and 231,761 after
+  the first and 150,859 after the second on that of a454abe (section 11). The global-route stage with them and the old placement (flow of a454abe, rebuilt)
   read -3.048 ns at 72 endpoints after setup repair, and its hold repair stood at -1.781 ns after
   570 rounds, at an input of `u_obj4`, when it was stopped; the paths before repair show detoured
-  data and clock nets (section 11). The denser placement and the clock range of dca527c are
-  judged so far by a global route alone; see section 11 for the stage of dca527c.
+  data and clock nets (section 11). With the denser placement and the clock range (flow of
+  dca527c) the stage ends at -0.530 ns at five endpoints with hold met and no net over the antenna
+  ratio; its database has not been routed in detail, and the detailed route's markers crowd the
+  column east of the converter, which that placement fills further.
 - The antenna repair turns the global routes into wires to measure them and leaves the wires in
   the database (110,469 nets on the tree of a454abe); the stage removes them before it saves. Its
   diodes and jumpers were thus judged on the global routes, but not yet by sign-off's antenna
