@@ -608,9 +608,17 @@ violations (Metal2: 90,163 shorts, 26,004 spacing, 15,333 rechecks), against
 of them (40%) lie in the column east of the converter (x 806 to 1210 um,
 y 860 to 1910 um), which is 7.6% of the core. The 100 um columns from
 x = 800 to 1200 um hold 2,076 to 2,634 markers each, the others 59 to 942.
-That column is where the next change belongs: the denser placement taken
-above fills it further (69.6% of its rows after the tree), and its effect
-on the detailed route has not been measured.
+The report is not a full count: its markers lie within about 40 um of the
+multiples of 100.8 um in x, and none in the remaining 40% of each period,
+which follows the router's work regions of that iteration; so the column's
+share is read as relative, the period being the same across the core.
+``scripts/layout/marker_map.py`` counts the report by layer, kind, window
+and bin and draws ``route_markers_a454abe.png`` (25 um bins, darker is more
+markers, north up); it stops on an unparsed line, a marker without a box and
+an empty report, which were each tried once. That column is where the next
+change belongs: the denser placement taken above fills it further (69.6% of
+its rows after the tree), and its effect on the detailed route has not been
+measured.
 
 **The wires' source.** A scratch run took the tree database through the
 stage's steps one at a time and counted the signal nets with wires that are

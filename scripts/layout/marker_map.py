@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Detailed-route markers by layer, kind and place, from the router's report.
+
+Reads the file that `detailed_route -output_drc` writes and counts its markers
+by layer and kind, in a window of the core and in bins of the die, and draws
+the bins as a grey-scale PNG (darker is more markers, north up).
+
+    marker_map.py REPORT [--bin 100] [--window X0 Y0 X1 Y1] [--png FILE]
+                  [--die 3084.48]
+
+Coordinates are in um. A line that is neither a violation type, a source
+list nor a box on a layer stops the report with an error, as does a report
+with no marker or a marker without a box.
+"""
+
+import argparse
+import collections
+import re
+import sys
+import zlib
+import struct
+
+TYPE = re.compile(r"\s*violation type:\s*(.+?)\s*$")
+SOURCES = re.compile(r"\s*srcs:")
+BOX = re.compile(r"\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) "
+                 r"on Layer (\S+)\s*$")
+
+
+def read_markers(path):
+    markers = []
+    kind = None
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            if not line.strip():
+                continue
+            match = TYPE.match(line)
+            if match:
+                if kind is not None:
+                    sys.exit(f"{path}:{number}: marker '{kind}' has no box")
+                kind = match.group(1)
+                continue
+            if SOURCES.match(line):
+                continue
+            match = BOX.match(line)
+            if match and kind is not None:
+                x0, y0, x1, y1 = (float(match.group(i)) for i in range(1, 5))
+                markers.append((kind, match.group(5), (x0 + x1) / 2, (y0 + y1) / 2))
+                kind = None
+                continue
+            sys.exit(f"{path}:{number}: unparsed line: {line.strip()}")
+    if kind is not None:
+        sys.exit(f"{path}: the last marker '{kind}' has no box")
+    if not markers:
+        sys.exit(f"{path}: no marker found")
+    return markers
+
+
+def write_png(path, pixels, width, height):
+    raw = b"".join(b"\x00" + bytes(pixels[row * width:(row + 1) * width]) for row in range(height))
+
+    def chunk(tag, data):
+        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data))
+
+    with open(path, "wb") as png:
+        png.write(b"\x89PNG\r\n\x1a\n")
+        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 0, 0, 0, 0)))
+        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        png.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("report")
+    parser.add_argument("--bin", type=float, default=100.0)
+    parser.add_argument("--window", type=float, nargs=4, default=(806.0, 860.0, 1210.0, 1910.0))
+    parser.add_argument("--png")
+    parser.add_argument("--die", type=float, default=3084.48)
+    args = parser.parse_args()
+
+    markers = read_markers(args.report)
+    layers = collections.Counter(layer for _, layer, _, _ in markers)
+    kinds = collections.Counter((kind, layer) for kind, layer, _, _ in markers)
+    wx0, wy0, wx1, wy1 = args.window
+    inside = sum(1 for _, _, x, y in markers if wx0 <= x < wx1 and wy0 <= y < wy1)
+
+    print(f"report {args.report}: {len(markers)} markers")
+    print(f"window {args.window} um: {inside} markers ({100.0 * inside / len(markers):.1f}%)")
+    print("by layer: " + ", ".join(f"{layer} {count}" for layer, count in layers.most_common()))
+    print("by kind and layer:")
+    for (kind, layer), count in kinds.most_common(10):
+        print(f"  {kind:20} {layer:10} {count:8d}")
+
+    size = int(args.die // args.bin) + 1
+    bins = collections.Counter((int(x // args.bin), int(y // args.bin)) for _, _, x, y in markers)
+    print(f"bins of {args.bin} um with the most markers (lower left corner in um):")
+    for (bx, by), count in bins.most_common(10):
+        print(f"  {bx * args.bin:7.1f} {by * args.bin:7.1f} {count:6d}")
+
+    if args.png:
+        scale = 4
+        peak = max(bins.values())
+        width = height = size * scale
+        pixels = [255] * (width * height)
+        for (bx, by), count in bins.items():
+            if not (0 <= bx < size and 0 <= by < size):
+                continue
+            shade = 255 - int(255 * count / peak)
+            for dy in range(scale):
+                row = (size - 1 - by) * scale + dy
+                for dx in range(scale):
+                    pixels[row * width + bx * scale + dx] = shade
+        write_png(args.png, pixels, width, height)
+        print(f"map {args.png}: {size} x {size} bins, black is {peak} markers")
+
+
+if __name__ == "__main__":
+    main()
