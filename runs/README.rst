@@ -185,7 +185,9 @@ by unit on the floorplan of ``floorplan_rows``, and
 it, made by ``flow/unit_map.tcl``. ``place_density_066.png``,
 ``place_density_066_rudy.png`` and ``place_density_066_units.png`` are the
 same three pictures of the placement at a target density of 0.66 (flow of
-dca527c).
+dca527c). ``route_markers_a454abe.png`` maps the markers of a second
+detailed-route iteration on the 0.60 placement, drawn by
+``scripts/layout/marker_map.py``.
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
 and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
 ``make -f flow/flow.mk picture-final``.

@@ -608,8 +608,8 @@ violations (Metal2: 90,163 shorts, 26,004 spacing, 15,333 rechecks), against
 of them (40%) lie in the column east of the converter (x 806 to 1210 um,
 y 860 to 1910 um), which is 7.6% of the core. The 100 um columns from
 x = 800 to 1200 um hold 2,076 to 2,634 markers each, the others 59 to 942.
-The report is not a full count: its markers lie within about 40 um of the
-multiples of 100.8 um in x, and none in the remaining 40% of each period,
+The report is not a full count: in x its markers lie from about 20 um below
+to 40 um above each multiple of 100.8 um, and almost none in the 40 um between,
 which follows the router's work regions of that iteration; so the column's
 share is read as relative, the period being the same across the core.
 ``scripts/layout/marker_map.py`` counts the report by layer, kind, window
