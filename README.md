@@ -150,7 +150,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   0 failed), 61.2 minutes at 97dfa51 beside a detailed route (31 passed, 0 failed), and 65.4 minutes at c930bc8
   beside a global-route stage and a detailed route (31 passed, 0 failed), and 43.8 minutes at
   a454abe on a new machine of the same kind beside a placement and a global route (31 passed,
-  0 failed), and 50.7 minutes at dca527c beside a detailed route and three global routes
+  0 failed), and 50.7 minutes at dca527c beside a detailed route, two placements and two global routes
   (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
