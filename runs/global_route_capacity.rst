@@ -615,8 +615,19 @@ share is read as relative, the period being the same across the core.
 ``scripts/layout/marker_map.py`` counts the report by layer, kind, window
 and bin and draws ``route_markers_a454abe.png`` (25 um bins, darker is more
 markers, north up); it stops on an unparsed line, a marker without a box and
-an empty report, which were each tried once. That column is where the next
-change belongs: the denser placement taken above fills it further (69.6% of
+an empty report, which were each tried once. One trial relieved the column at 0.66: a placement blockage over it
+(x 806 to 1210, y 860 to 1910 um) with a maximum density of 55%, made before
+global placement and removed after it, in a scratch copy of the placement
+hooks. The placer counted 45% of the column as fixed (189,373 um2 more fixed
+area, utilization 58.1%), so the column held 43.9% of its rows after
+placement and 48.5% after the tree (69.6% without). HPWL was 11.82 m, setup
+-0.70 ns at the tree; a global route alone (clock range, three threads) ended
+without overflow after 22 rounds with 18.04 m, 227 core cells with more than
+22 nets on Metal2 (13,129 with more than 15), and setup -10.567 ns and hold
+-0.424 ns on its routes. The column's crowding on Metal2 fell to about that
+of the 0.60 placement, and the setup before repair fell back to it too; a
+milder limit was not tried, and the trial was not taken. That column is
+where the next change belongs: the denser placement taken above fills it further (69.6% of
 its rows after the tree), and its effect on the detailed route has not been
 measured.
 

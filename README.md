@@ -151,6 +151,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   beside a global-route stage and a detailed route (31 passed, 0 failed), and 43.8 minutes at
   a454abe on a new machine of the same kind beside a placement and a global route (31 passed,
   0 failed), and 50.7 minutes at dca527c beside a detailed route, two placements and two global routes
+  (31 passed, 0 failed), and 38.7 minutes at 0fb1041 beside a detailed route and a placement
   (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
