@@ -158,7 +158,8 @@ unless the record says otherwise.
      - not judged
    * - `global_route_capacity <global_route_capacity.rst>`_, section 11
      - rebuild of a454abe; paths on global-route parasitics; placement density 0.57, 0.70 with
-       padding and 0.66 (taken), and the clock range, each by a global route alone; the step
+       padding, 0.66 (taken), 0.72 and 0.66 with a column blockage, and the clock range, each by
+       a global route alone; the global-route stage of dca527c; two detailed-route iterations; the step
        that leaves the wires
      - -6.000 before repair (0.66, global route alone); -1.561 at placement (dca527c)
      - -1,402.2 before repair (0.66, global route alone)
