@@ -161,11 +161,14 @@ unless the record says otherwise.
        padding, 0.66 (taken), 0.72 and 0.66 with a column blockage, and the clock range, each by
        a global route alone; the global-route stage of dca527c; two detailed-route iterations; the step
        that leaves the wires
-     - -6.000 before repair (0.66, global route alone); -1.561 at placement (dca527c)
-     - -1,402.2 before repair (0.66, global route alone)
-     - -0.157 before repair (0.66, global route alone)
-     - 0 after 16 rounds (0.66, alone); 169 and 114 after 30 (0.57, padding)
-     - 231,761 after the first detailed-route iteration (tree database of a454abe)
+     - -0.530 after repair (global-route stage, dca527c); -6.000 before repair (0.66, global
+       route alone); -1.561 at placement (dca527c)
+     - -0.7 after repair (stage, dca527c); -1,402.2 before repair (0.66, alone)
+     - +0.051 after repair (stage, dca527c); -0.157 before repair (0.66, alone)
+     - 0 after 21 rounds (stage, dca527c) and 16 (0.66, alone); 169 and 114 after 30 (0.57,
+       padding)
+     - 231,761 after the first detailed-route iteration and 150,859 after the second (tree
+       database of a454abe)
      - not judged
 
 2. Other records
