@@ -16,9 +16,8 @@ with no marker or a marker without a box.
 import argparse
 import collections
 import re
+import subprocess
 import sys
-import zlib
-import struct
 
 TYPE = re.compile(r"\s*violation type:\s*(.+?)\s*$")
 SOURCES = re.compile(r"\s*srcs:")
@@ -55,19 +54,6 @@ def read_markers(path):
     return markers
 
 
-def write_png(path, pixels, width, height):
-    raw = b"".join(b"\x00" + bytes(pixels[row * width:(row + 1) * width]) for row in range(height))
-
-    def chunk(tag, data):
-        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data))
-
-    with open(path, "wb") as png:
-        png.write(b"\x89PNG\r\n\x1a\n")
-        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 0, 0, 0, 0)))
-        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        png.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("report")
@@ -97,19 +83,15 @@ def main():
         print(f"  {bx * args.bin:7.1f} {by * args.bin:7.1f} {count:6d}")
 
     if args.png:
-        scale = 4
+        # One grey pixel a bin, scaled up by ImageMagick as flow/congestion.py does
         peak = max(bins.values())
-        width = height = size * scale
-        pixels = [255] * (width * height)
-        for (bx, by), count in bins.items():
-            if not (0 <= bx < size and 0 <= by < size):
-                continue
-            shade = 255 - int(255 * count / peak)
-            for dy in range(scale):
-                row = (size - 1 - by) * scale + dy
-                for dx in range(scale):
-                    pixels[row * width + bx * scale + dx] = shade
-        write_png(args.png, pixels, width, height)
+        level = bytes(255 - int(255 * bins.get((bx, by), 0) / peak)
+                      for by in range(size - 1, -1, -1) for bx in range(size))
+        with open(args.png + ".pgm", "wb") as image:
+            image.write(f"P5 {size} {size} 255\n".encode())
+            image.write(level)
+        subprocess.run(["convert", args.png + ".pgm", "-filter", "point", "-resize", f"{size * 4}x{size * 4}",
+                        args.png], check=True)
         print(f"map {args.png}: {size} x {size} bins, black is {peak} markers")
 
 
