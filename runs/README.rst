@@ -195,6 +195,9 @@ detailed-route iteration on the 0.60 placement, drawn by
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
 and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
 ``make -f flow/flow.mk picture-final``.
+``ir_new_grid.rst`` gives the static drop of the current grid, measured by
+the sign-off drop check and OpenROAD's solver on the global-route stage
+database of dca527c, with what that database leaves out.
 ``signoff.csv`` holds the figures of each whole sign-off run, written by the
 sign-off command's ``--record`` option.
 ``finishing_first.rst`` traces the pad exit, seal ring and fill density

@@ -76,7 +76,7 @@ measured it.
 | pad list | bond order as in the specification | 68 bond pads, `runs/pad_list.rst` | `scripts/layout/pad_list.tcl` on the final database | met |
 | LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
 | power | no limit stated | 168.3 mW in `func` at typical | first pass, `signoff run --only power,ir` after commit 45397da | measured |
-| static IR drop | within 2% per rail, 8 mA at the converter | 0.93% at `u_adc/dvdd`, 8.00 mA into each converter supply pin | same run and `scripts/layout/ir_converter.py` | met (old grid) |
+| static IR drop | within 2% per rail, 8 mA at the converter | new grid: 1.08% on VDD and 0.96% on VSS, worst at `u_adc/dvdd` and `u_adc/dvss`, 8.00 mA into each, at typical on the workload's 161 mW; old grid: 0.93% at `u_adc/dvdd` | `signoff run --only power,ir` and `make ir-converter` on a copy of the global-route stage database of dca527c with its supply pins joined (`runs/ir_new_grid.rst`); old grid: first pass | met before routing (new grid) |
 | cell count | ceiling 160,000, checked at 1.5 times | 232,980 cells as the check counts them (commit 666269b); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
 
 ## What is closed and what is open
@@ -141,7 +141,12 @@ Open (each is also in `runs/` or `signoff/pending`):
 - Seven 800 um density windows stay under 25%, each over the converter, whose black box holds no
   shape and no fill (`runs/finishing_first.rst`). The converter has no layout, so DRC and LVS see
   it as a black box.
-- The IR drop figure is that of the first grid; the new grid's drop has not been measured.
+- The new grid's drop (1.08% on VDD, 0.96% on VSS at typical) was measured on the global-route
+  stage database of dca527c, without signal wires, fill or later repair buffers, and only after
+  joining the supply pins that the stage leaves open on its 3,983 diodes and 1,574 buffers;
+  sign-off's drop check stops on the stage database as saved (`runs/ir_new_grid.rst`). With the
+  flow's own vectorless power at slow (763.7 mW) OpenROAD's solver gives about four times the
+  limit, and the database carries the flow's wire resistances in place of the kit's.
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
 - CI took 22.0 minutes on a fresh clone at commit 4c28046. Since timing-driven placement it takes
