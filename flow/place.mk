@@ -23,6 +23,20 @@
 # the converter grows denser (69.6% of its rows after the tree, from 64.1%),
 # and the cells with more than 22 nets' guides on Metal2 from 198 to 318.
 export PLACE_DENSITY          = 0.66
+
+# The column east of the converter, between the south macro row and the
+# converter's north edge, drew 40% of the detailed router's markers at 0.60
+# and fills further at 0.66. Global placement sees it through a partial
+# blockage (um, maximum density in percent), which is removed after global
+# placement. Each limit was placed, then judged by a global route alone of
+# its tree and by the violations at 30% of a first detailed-route iteration
+# (run record of global-route capacity, section 12):
+#   none                 column 69.6% full after the tree, 53,031 violations
+#   85 (taken)           column 63.0%, 47,038 violations, tree setup -0.26 ns
+#   75                   column 58.3%, least Metal2 crowding, tree -0.95 ns
+#   55                   column 48.5%, setup -10.57 ns on its routes
+export COLUMN_WINDOW          = 806 860 1210 1910
+export COLUMN_MAX_DENSITY     = 85
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

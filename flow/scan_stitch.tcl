@@ -1,6 +1,13 @@
 # ----------------------------------------------------------------------------
 # scan_stitch.tcl : four balanced scan chains stitched by location
 # ----------------------------------------------------------------------------
+
+# The column's partial blockage holds during global placement only
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set chains 4
