@@ -170,6 +170,19 @@ unless the record says otherwise.
      - 231,761 after the first detailed-route iteration and 150,859 after the second (tree
        database of a454abe)
      - not judged
+   * - `global_route_capacity <global_route_capacity.rst>`_, section 12
+     - column east of the converter held at 85% (taken) and 75% in global placement, each by a
+       global route alone; the global-route stage of 4ddcb35; 30% of a first detailed-route
+       iteration on each, on the stage database of dca527c with its diodes removed and with a
+       fresh global route
+     - -0.517 after repair (global-route stage, 4ddcb35); -0.24 (tree, 4ddcb35); -1.015 at
+       placement (4ddcb35)
+     - -12.4 after repair (stage, 4ddcb35); -106.1 at placement (4ddcb35)
+     - -0.285 after repair (stage, 4ddcb35)
+     - 0 after 23 rounds (stage, 4ddcb35), 16 (85%, alone) and 15 (75%, alone)
+     - at 30% of the first iteration: 47,038 (85%), 47,533 (75%), 53,031 (dca527c, alone),
+       93,173 (stage of dca527c), 56,046 (its fresh route)
+     - not judged
 
 2. Other records
 ----------------
@@ -189,7 +202,9 @@ by unit on the floorplan of ``floorplan_rows``, and
 it, made by ``flow/unit_map.tcl``. ``place_density_066.png``,
 ``place_density_066_rudy.png`` and ``place_density_066_units.png`` are the
 same three pictures of the placement at a target density of 0.66 (flow of
-dca527c). ``route_markers_a454abe.png`` maps the markers of a second
+dca527c). ``place_column_085.png``, ``place_column_085_rudy.png`` and
+``place_column_085_units.png`` are the same three pictures with the column
+east of the converter held at 85% (flow of 4ddcb35). ``route_markers_a454abe.png`` maps the markers of a second
 detailed-route iteration on the 0.60 placement, drawn by
 ``scripts/layout/marker_map.py``.
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed

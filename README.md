@@ -46,7 +46,14 @@ leaves the global routes in the database as wires. A first detailed-route iterat
 0.25/0.05 guides of the 0.60 placement took 1 h 42 min on eight threads and left 231,761
 violations (90,163 Metal2 shorts), about what section 10 found; its second iteration left
 150,859, and 40% of the markers of its report lie in the column east of the converter, 7.6% of
-the core.
+the core. Holding that column at 85% density during global placement (commit 4ddcb35) empties a
+tenth of it, lifts setup to -0.24 ns after the tree and -1.015 ns at placement (from -0.87 and
+-1.561 ns), and cuts the violations in the first 30% of a detailed-route iteration by 11%. The
+global-route stage with it ends with no overflow, setup -0.517 ns at six endpoints and no net over
+the antenna ratio, but its hold repair leaves -0.285 ns at one scan input. The same 30% count found
+that the stage's own additions, not the placement, nearly double the detailed router's violations
+(93,173 on the stage database of dca527c against 53,031 on a global route alone of its tree), and
+that the antenna diodes are not the cause (`runs/global_route_capacity.rst`, section 12).
 No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
 
 ## Targets and results
@@ -60,7 +67,7 @@ measured it.
 | chip bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage`, commit cec5a8c | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.34% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.530 ns at slow after the repair on global-route parasitics (5 endpoints), hold +0.051 ns; -0.87 ns after the tree (5 endpoints, `u_link/A_ADDR[6]`); -1.561 ns at placement on the flow's SDC against its -0.43 ns target | global-route stage and tree stage of dca527c, `runs/global_route_capacity.rst`, section 11 (e007da0: -0.369 ns at 6 endpoints at global route; a454abe with the same router share: -3.048 ns at 72) | missed |
+| setup and hold | no negative slack | setup -0.517 ns at slow after the repair on global-route parasitics (6 endpoints, `u_linker.load_overlaps`), hold repair left at -0.285 ns (`u_linker.table_word[104]/SCD`, 0.05 ns margin); -0.24 ns after the tree (flow log); -1.015 ns at placement on the flow's SDC against its -0.43 ns target | global-route stage, tree stage and placement of 4ddcb35, `runs/global_route_capacity.rst`, section 12 (dca527c: -0.530 ns at 5 endpoints at global route with hold met, -0.87 ns at the tree, -1.561 ns at placement) | missed |
 | setup and hold, signed off | no negative slack | setup -12.20 ns, recovery -2.46 ns, hold -0.31 ns in `func` at slow; recovery -7.64 ns in `shift` | first pass, whole sign-off run | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 3,949 pins over slew, 1,738 over capacitance at slow | first pass, whole sign-off run | missed |
@@ -68,7 +75,7 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none: the stage's first route after 21 rounds, and no congestion in the incremental routes after repair and antenna repair (3,983 diodes, 327 jumpers, 0 nets left over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, section 11, commit dca527c | met at dca527c |
+| global routing | no overflow | none: the stage's first route after 23 rounds (18.15 m), and no congestion in the incremental routes after repair and antenna repair (4,116 diodes, 308 jumpers, 0 nets left over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, section 12, commit 4ddcb35 | met at 4ddcb35 |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -106,10 +113,12 @@ Closed:
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 0.87 ns at five endpoints at the tree stage of dca527c (0.67 ns at one before
-  the denser placement; flow log, the address of `u_link`), and at the placement itself by
-  1.561 ns on the flow's own SDC (1.489 ns before the denser placement, read the same way; 1.84 ns
-  in the reading of section 7) against its -0.43 ns target (`runs/global_route_capacity.rst`).
+- Setup misses by 0.24 ns at the tree stage of 4ddcb35 (0.87 ns at dca527c; flow log), and at
+  the placement itself by 1.015 ns on the flow's own SDC (1.561 ns at dca527c, read the same way;
+  1.84 ns in the reading of section 7) against its -0.43 ns target
+  (`runs/global_route_capacity.rst`, section 12). The global-route stage of 4ddcb35 leaves setup
+  at -0.517 ns (six endpoints) and a hold miss of -0.285 ns at a scan input of the linker, which
+  its hold repair did not mend; hold on that stage has not been read by a separate timing run.
 - The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
   4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Detailed routing on it
   stopped with DRT-1231 until the hook removed the wires that the stage leaves in its database
@@ -128,7 +137,15 @@ Open (each is also in `runs/` or `signoff/pending`):
   data and clock nets (section 11). With the denser placement and the clock range (flow of
   dca527c) the stage ends at -0.530 ns at five endpoints with hold met and no net over the antenna
   ratio; its database has not been routed in detail, and the detailed route's markers crowd the
-  column east of the converter, which that placement fills further.
+  column east of the converter, which that placement fills further. The flow now holds that
+  column at 85% (4ddcb35). No detailed route has been run past 30% of its first iteration on
+  either stage database.
+- The guides that the global-route stage writes are worse than a fresh global route of the same
+  database: 93,173 against 56,046 violations at 30% of the first detailed-route iteration
+  (stage of dca527c), with 13% more guide area on Metal2 and a third less on Metal4. The antenna
+  repair alone, after a global route of the tree, raises the count from 53,031 to 74,217; the
+  rest comes with the incremental routes after the repairs, which were not isolated. The stage
+  still writes its own guides (`runs/global_route_capacity.rst`, section 12).
 - The antenna repair turns the global routes into wires to measure them and leaves the wires in
   the database (110,469 nets on the tree of a454abe); the stage removes them before it saves. Its
   diodes and jumpers were thus judged on the global routes, but not yet by sign-off's antenna
@@ -157,7 +174,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   a454abe on a new machine of the same kind beside a placement and a global route (31 passed,
   0 failed), and 50.7 minutes at dca527c beside a detailed route, two placements and two global routes
   (31 passed, 0 failed), and 38.7 minutes at 0fb1041 beside a detailed route and a placement
-  (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
+  (31 passed, 0 failed), and 43.4 minutes at 4ddcb35 beside a global-route stage and two detailed
+  routes (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
 ## Building and testing
