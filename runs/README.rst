@@ -181,7 +181,8 @@ unless the record says otherwise.
      - -0.285 after repair (stage, 4ddcb35)
      - 0 after 23 rounds (stage, 4ddcb35), 16 (85%, alone) and 15 (75%, alone)
      - at 30% of the first iteration: 47,038 (85%), 47,533 (75%), 53,031 (dca527c, alone),
-       93,173 (stage of dca527c), 56,046 (its fresh route)
+       93,173 (stage of dca527c), 56,046 (its fresh route), 89,210 (stage of 4ddcb35), 50,136
+       (its fresh route)
      - not judged
 
 2. Other records

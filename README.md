@@ -142,7 +142,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   either stage database.
 - The guides that the global-route stage writes are worse than a fresh global route of the same
   database: 93,173 against 56,046 violations at 30% of the first detailed-route iteration
-  (stage of dca527c), with 13% more guide area on Metal2 and a third less on Metal4. The antenna
+  (stage of dca527c), and 89,210 against 50,136 on the stage of 4ddcb35, with 13% more guide area on Metal2 and a third less on Metal4. The antenna
   repair alone, after a global route of the tree, raises the count from 53,031 to 74,217; the
   rest comes with the incremental routes after the repairs, which were not isolated. The stage
   still writes its own guides (`runs/global_route_capacity.rst`, section 12).
