@@ -29,7 +29,12 @@ if grep -q 'GRT-0115' "$log"; then
   echo "grt_gate: a global route in $log finished with congestion (GRT-0115)"
   exit 1
 fi
+# A name ending in -N is the snapshot of round N of a route's rip-up, which
+# later rounds may clear, so only the reports of finished routes count.
 for report in "$reports"/congestion_post_*.rpt; do
+  if [[ "$report" =~ -[0-9]+\.rpt$ ]]; then
+    continue
+  fi
   if [ -e "$report" ] && grep -q 'overflow:' "$report"; then
     echo "grt_gate: overflow in $report"
     exit 1

@@ -18,3 +18,23 @@ foreach net $loose {
   odb::dbWire_destroy [$net getWire]
 }
 puts "Global-route wires removed from [llength $loose] nets"
+
+# Guides from a fresh global route
+# The guides written by the stage come from the incremental routes after
+# each repair and from the antenna repair. They hold more Metal2 and less
+# Metal4 than a global route of the same cells, and the detailed router
+# found 89,210 violations at 30% of its first iteration with them, against
+# 50,136 with a fresh global route of the stage database of 4ddcb35 (run
+# record of global-route capacity, section 12). The guides are therefore
+# written again from one global route of the repaired netlist, diodes in
+# place. Its antenna ratios are reported for the detailed-route stage.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guides.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_guides.log
+
+set loose [loose_wire_nets [ord::get_db_block]]
+foreach net $loose {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "Wires of the guides' route removed from [llength $loose] nets"

@@ -16,6 +16,8 @@ table() {
 
 # Clean stage: one table, incremental routes without warnings
 { table 0 0; echo "Took 36 seconds: global_route -end_incremental"; } > "$out"/good/5_1_grt.log
+printf 'violation type: Horizontal congestion\n\tcomment: capacity:0 usage:1 overflow:1\n' \
+  > "$out"/good/congestion_post_guides-10.rpt
 
 # Overflow in the last table, after a clean first one
 { table 0 0; table 12 12; } > "$out"/overflow/5_1_grt.log
