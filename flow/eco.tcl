@@ -11,11 +11,29 @@ set_propagated_clock [all_clocks]
 # The incremental routes below start from the global-route stage's guides
 source $::env(FLOW_TCL)/read_guides.tcl
 
+# Extraction at each timing corner
+# The kit's rules describe the typical process only. Slow and fast take every
+# resistance and capacitance 11% up and down, as the layout checks' own
+# extraction does (scripts/layout/extract.tcl).
+define_process_corner -ext_model_index 0 X
+proc extract_corners { label } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach {corner factor} {slow 1.11 fast 0.89} {
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    set spef $::env(RESULTS_DIR)/5_4_eco_${label}_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+}
+
 proc report_state { label } {
   puts "ECO $label"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
+  foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -digits 3
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -36,10 +54,19 @@ proc net_pins { block } {
   return $pins
 }
 
+# Master of every placed cell, to find the new and resized ones
+proc cell_masters { block } {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_corners before
 report_state "before repair"
 
 # ----------------------------------------------------------------------------
@@ -49,11 +76,27 @@ set block [ord::get_db_block]
 set before [net_pins $block]
 
 remove_fillers
+set masters [cell_masters $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 200 -verbose
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
+
+# Only new and resized cells are legalized. Every other cell is locked, so
+# that its routed nets keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net whose pins were added, removed or moved are redrawn
@@ -71,7 +114,19 @@ dict for {name terms} $after {
 puts "ECO nets redrawn: $touched"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$drt_args
+
+# Antennas on the routed wires
+# The global-route stage repairs antennas on its own routes, but the guides
+# are written again from a fresh global route, so the routed wires are
+# checked and repaired here, up to three rounds.
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$drt_args
+  incr rounds
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -79,7 +134,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_corners after
 report_state "after repair"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
