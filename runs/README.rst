@@ -184,6 +184,16 @@ unless the record says otherwise.
        93,173 (stage of dca527c), 56,046 (its fresh route), 89,210 (stage of 4ddcb35), 50,136
        (its fresh route)
      - not judged
+   * - `route_second <route_second.rst>`_
+     - global-route stage of cf2e6c1 with guides from a fresh route; detailed routing of it on
+       thirteen threads, not ended
+     - -0.517 after repair (global-route stage)
+     - -12.4 after repair (global-route stage)
+     - -0.285 after repair (global-route stage)
+     - 0 after 23 rounds (stage's first route) and 16 (route for the guides)
+     - 223,397 after the first detailed-route iteration, 148,546 after the second and 11,126
+       after the ninth (iteration 8); not ended
+     - not judged
 
 2. Other records
 ----------------

@@ -12,49 +12,22 @@ converter macro and the core with nine SRAM macros.
 
 **Status.** The chip is not signed off. The only whole `signoff run` so far is that of the first
 routed layout (`runs/signoff_first.rst`, flow commit 847bc57, RTL 52a7828), which ended with
-`SIGNOFF FAIL`; the picture above is that layout. Since then the RTL has been changed after its
-freeze, with the reasons in `runs/linker_rework.rst`: the track linker was reworked (five bank
-slices with shared two-cycle shift products, its payload held in the token queue, the mirror of
-case S4 fixed, ten review findings answered), the clock gates use the kit's gating cell, and the
-converter enable keeps its own register. The flow gained new rail stacks, analog straps on
-TopMetal1, pad ring band blockages, fixed converter registers, reset trees and macro clock pins on
-the register tree. The reworked design has been judged through its global-route stage
-(`runs/global_route_capacity.rst`, flow of commit e007da0). With the router given nearly every
-track, the converter standing five sites off the core edge and `u_obj4` and `u_rec` 120 um apart,
-that stage ends with no overflow for the first time, and with no net over the antenna ratio.
-Setup misses by 0.369 ns at six endpoints there, and the clock trees, converter interface and
-scan chains meet their limits at the tree stage. The stage's saved database also held its global
-routes as wires between the tracks, which slowed the detailed router and stopped it (DRT-1231)
-20% into its first iteration; the stage now removes them before it saves. The router's first iteration then ran without
-those errors in 2 h 30 min on twelve threads and left 514,844 violations, 281,743 of them Metal2
-shorts. The global router had kept 90% of Metal2 for itself, while pin access inside each
-routing cell, which it does not count, crowds Metal2 most in a column east of the converter. It
-now leaves the detailed router a quarter of Metal2 and a twentieth of Metal3, with Metal4 and
-above whole, and still routes without overflow on the tree database of 97dfa51
-(`runs/global_route_capacity.rst`, section 10). The flow was rebuilt from synthesis on a new
-machine at commit a454abe and reproduced the tree stage figure for figure (section 11). The paths
-on global-route parasitics show why setup and hold fall there: the router, short of vertical
-tracks, detours data and clock nets alike, and the repair starts from nets of up to 0.78 pF on
-single-strength drivers and from clock branches with 1.8 ns of skew. A placement at a target
-density of 0.66 (was 0.60) gives 3.7% less wire at placement and routes alone without overflow in
-16 rounds, with setup and hold before repair 4.3 ns and 1.1 ns better; placements spread more
-thinly routed worse. The flow now places at 0.66 and gives the clock nets Metal4 to TopMetal1 at
-global route (commits fd18320 and dca527c). Its global-route stage (flow of dca527c) ends with no
-overflow, setup -0.530 ns at five endpoints after repair (from -3.048 ns at 72 with the old
-placement), hold met and no net over the antenna ratio, in 61 minutes. The antenna repair was found to be the step that
-leaves the global routes in the database as wires. A first detailed-route iteration on the
-0.25/0.05 guides of the 0.60 placement took 1 h 42 min on eight threads and left 231,761
-violations (90,163 Metal2 shorts), about what section 10 found; its second iteration left
-150,859, and 40% of the markers of its report lie in the column east of the converter, 7.6% of
-the core. Holding that column at 85% density during global placement (commit 4ddcb35) empties a
-tenth of it, lifts setup to -0.24 ns after the tree and -1.015 ns at placement (from -0.87 and
--1.561 ns), and cuts the violations in the first 30% of a detailed-route iteration by 11%. The
-global-route stage with it ends with no overflow, setup -0.517 ns at six endpoints and no net over
-the antenna ratio, but its hold repair leaves -0.285 ns at one scan input. The same 30% count found
-that the stage's own additions, not the placement, nearly double the detailed router's violations
-(93,173 on the stage database of dca527c against 53,031 on a global route alone of its tree), and
-that the antenna diodes are not the cause (`runs/global_route_capacity.rst`, section 12).
-No routed layout of the reworked design exists. Figures below name their run; rows marked "first pass" come from the first whole sign-off run.
+`SIGNOFF FAIL`; the picture above is that layout. The RTL was changed after its freeze for the
+reasons in `runs/linker_rework.rst` (the track linker in five bank slices, the kit's clock-gating
+cell, the converter enable in its own register) and frozen again at cec5a8c. The flow gained rail
+stacks, analog straps on TopMetal1, pad ring blockages, fixed converter registers, reset trees,
+macro clock pins on the register tree, a denser placement (0.66) with the column east of the
+converter held at 85%, and clock nets on Metal4 to TopMetal1 at global route
+(`runs/global_route_capacity.rst`). Its global-route stage ends with no overflow, setup -0.517 ns at
+six endpoints, a hold miss of -0.285 ns at one scan input and no net over the antenna ratio, and it
+now writes its guides from a fresh global route after every repair (commit cf2e6c1), since the
+guides of its incremental routes nearly doubled the detailed router's early violations. The first
+detailed route of the reworked design (flow of cf2e6c1, thirteen threads) left 223,397 violations
+after its first iteration (64 min), mostly Metal2 shorts, and 11,126 after its ninth (4 h 38 min in
+all), and was still running when these figures were taken (`runs/route_second.rst`). No routed layout of the
+reworked design exists yet, so the routed timing, the repair stage on the routed database and
+every check of a routed layout are still to come. Figures below name their run; rows marked
+"first pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -75,7 +48,8 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none: the stage's first route after 23 rounds (18.15 m), and no congestion in the incremental routes after repair and antenna repair (4,116 diodes, 308 jumpers, 0 nets left over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/global_route_capacity.rst`, section 12, commit 4ddcb35 | met at 4ddcb35 |
+| global routing | no overflow | none: the stage's first route after 23 rounds (18.15 m), no congestion in the incremental routes after repair and antenna repair (4,116 diodes, 308 jumpers, 0 nets left over the ratio), and the route for the guides after 16 rounds (18.09 m, 0 nets over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/route_second.rst`, section 1, commit cf2e6c1 | met at cf2e6c1 |
+| detailed routing | no violation | 223,397 after the first iteration, 148,546 after the second, 11,126 after the ninth; run not ended | `make -f flow/flow.mk route`, `runs/route_second.rst`, section 2, commit cf2e6c1 | open |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -118,34 +92,28 @@ Open (each is also in `runs/` or `signoff/pending`):
   1.84 ns in the reading of section 7) against its -0.43 ns target
   (`runs/global_route_capacity.rst`, section 12). The global-route stage of 4ddcb35 leaves setup
   at -0.517 ns (six endpoints) and a hold miss of -0.285 ns at a scan input of the linker, which
-  its hold repair did not mend; hold on that stage has not been read by a separate timing run.
-- The global-route stage of the flow of e007da0 ends with no overflow, zero antenna nets after
-  4,558 diodes and 348 jumpers, and setup 0.369 ns short at six endpoints. Detailed routing on it
-  stopped with DRT-1231 until the hook removed the wires that the stage leaves in its database
-  (`runs/global_route_capacity.rst`, section 8); its first iteration then left 514,844 violations,
-  mostly Metal2 shorts, and no detailed route has ended, so there is no routed layout or sign-off run of the reworked
-  design. The repair stage on the routed database (`flow/eco.tcl`) has been run only as far as the
-  start of its detailed route, on a global-route database, to check the script.
-- The router's larger adjustments that would spare Metal2 (0.65, 0.50 and 0.15 above) left 18,325
-  to 31,000 overflow after ten rounds, mostly vertical in the core (section 9 of the same record).
-  With Metal4 and above whole, 0.25 on Metal2 and 0.05 on Metal3 route without overflow, and the
-  flow uses them (section 10). Detailed routing on those guides was run for one or two
-  iterations only: 228,951 violations after the first on the tree of 97dfa51, and 231,761 after
-  the first and 150,859 after the second on that of a454abe (section 11). The global-route stage with them and the old placement (flow of a454abe, rebuilt)
-  read -3.048 ns at 72 endpoints after setup repair, and its hold repair stood at -1.781 ns after
-  570 rounds, at an input of `u_obj4`, when it was stopped; the paths before repair show detoured
-  data and clock nets (section 11). With the denser placement and the clock range (flow of
-  dca527c) the stage ends at -0.530 ns at five endpoints with hold met and no net over the antenna
-  ratio; its database has not been routed in detail, and the detailed route's markers crowd the
-  column east of the converter, which that placement fills further. The flow now holds that
-  column at 85% (4ddcb35). No detailed route has been run past 30% of its first iteration on
-  either stage database.
-- The guides that the global-route stage writes are worse than a fresh global route of the same
-  database: 93,173 against 56,046 violations at 30% of the first detailed-route iteration
-  (stage of dca527c), and 89,210 against 50,136 on the stage of 4ddcb35, with 13% more guide area on Metal2 and a third less on Metal4. The antenna
-  repair alone, after a global route of the tree, raises the count from 53,031 to 74,217; the
-  rest comes with the incremental routes after the repairs, which were not isolated. The stage
-  still writes its own guides (`runs/global_route_capacity.rst`, section 12).
+  its hold repair did not mend. That path runs straight from the Q pin of the previous flop and
+  meets hold by 0.333 ns at fast when read without wire parasitics, so the miss comes from the
+  clock arrivals on the global routes; it is left to the repair stage on the routed database.
+- No detailed route of the reworked design has ended. The flow of cf2e6c1 left 223,397
+  violations after the first iteration (57% of them on Metal2) and 11,126 after the ninth,
+  falling by a fifth or less an iteration from the sixth on, and was still running when these figures were taken (`runs/route_second.rst`). The
+  guide density does not explain them: no routing cell holds more than 27 nets' guides on Metal2.
+  The markers have not yet been mapped on this route. Earlier single iterations on other guides
+  left 204,690 (first pass, with overflow) to 514,844 violations (`runs/global_route_capacity.rst`,
+  sections 8 to 11), and larger router adjustments that spare Metal2 (0.65, 0.50, 0.15) overflowed
+  in the core's vertical layers (section 9).
+- TopMetal1's tracks stand 2.28 um apart, as the tech LEF's pitch gives, while its width and
+  spacing need 3.28 um, so neighbouring tracks cannot both carry wires. TopMetal1 holds 3% of the
+  wire and 11,922 markers after the first iteration. A wider track pitch has not been tried
+  (`runs/route_second.rst`, section 3).
+- The repair stage on the routed database (`flow/eco.tcl`) has run only as far as the start of
+  its detailed route, on a stand-in without wires, to check the script.
+- The stage's guides are now written from a fresh global route after every repair, which cut the
+  violations at 30% of the first iteration from 89,210 to 50,136 on the stage of 4ddcb35; the
+  stage's own incremental guides held 13% more Metal2 and a third less Metal4
+  (`runs/global_route_capacity.rst`, section 12). The whole first iteration on such guides still
+  ended above 200,000.
 - The antenna repair turns the global routes into wires to measure them and leaves the wires in
   the database (110,469 nets on the tree of a454abe); the stage removes them before it saves. Its
   diodes and jumpers were thus judged on the global routes, but not yet by sign-off's antenna
@@ -175,7 +143,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   0 failed), and 50.7 minutes at dca527c beside a detailed route, two placements and two global routes
   (31 passed, 0 failed), and 38.7 minutes at 0fb1041 beside a detailed route and a placement
   (31 passed, 0 failed), and 43.4 minutes at 4ddcb35 beside a global-route stage and two detailed
-  routes (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
+  routes (31 passed, 0 failed), and 47.1 minutes at cf2e6c1 beside a thirteen-thread detailed
+  route (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
   measured.
 
 ## Building and testing
