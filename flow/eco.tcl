@@ -11,14 +11,15 @@ set_propagated_clock [all_clocks]
 # The incremental routes below start from the global-route stage's guides
 source $::env(FLOW_TCL)/read_guides.tcl
 
-# Extraction at each timing corner
-# The kit's rules describe the typical process only. Slow and fast take every
-# resistance and capacitance 11% up and down, as the layout checks' own
-# extraction does (scripts/layout/extract.tcl).
+# Extraction at each timing corner, scaled as the layout checks scale it
+source $::env(PROJECT_DIR)/scripts/layout/rc_corners.tcl
 define_process_corner -ext_model_index 0 X
 proc extract_corners { label } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach {corner factor} {slow 1.11 fast 0.89} {
+  foreach {corner factor} $::rc_corners {
+    if { $corner eq "typ" } {
+      continue
+    }
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     set spef $::env(RESULTS_DIR)/5_4_eco_${label}_$corner.spef
     write_spef $spef
@@ -66,7 +67,12 @@ proc cell_masters { block } {
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-extract_corners before
+# Extraction leaves wires that the detailed router then rejects as
+# non-orthogonal (DRT-1010), so the routed database is extracted by a run of
+# its own before this stage, and here only after the result is saved.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
 report_state "before repair"
 
 # ----------------------------------------------------------------------------
@@ -113,8 +119,11 @@ dict for {name terms} $after {
 }
 puts "ECO nets redrawn: $touched"
 
+# The router goes on from the route stage's wires, which it keeps, and routes
+# the redrawn nets. It stops after iteration 3 of its schedule for the same
+# reason as the route stage (flow/pre_detail_route.tcl).
 global_route -end_incremental -allow_congestion
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 3 -verbose 1]
 detailed_route {*}$drt_args
 
 # Antennas on the routed wires
@@ -134,9 +143,9 @@ global_connect
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-extract_corners after
-report_state "after repair"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+extract_corners after
+report_state "after repair"

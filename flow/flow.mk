@@ -40,7 +40,7 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_wires.tcl
 DROUTE_INPUTS    = flow/pre_detail_route.tcl flow/read_guides.tcl flow/route_wires.tcl
-ECO_INPUTS       = flow/eco.tcl flow/read_guides.tcl
+ECO_INPUTS       = flow/eco.tcl flow/read_guides.tcl scripts/layout/extract.tcl scripts/layout/rc_corners.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------
@@ -120,7 +120,9 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute.hash $(RESULTS)/5_1_grt.odb
 # The last misses are repaired on the routed database with extracted
 # parasitics, and the result takes the place of the flow's fill stage.
 $(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash $(RESULTS)/5_route.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	scripts/layout/extract.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_spef
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(RESULTS)/5_4_eco_spef run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
 # copy of it, in the same top cell, by the project's own step.

@@ -39,16 +39,9 @@ if {$routed == 0} {
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# The kit's rules describe the typical process only. The slow and fast files
-# scale every resistance and capacitance by 11% up and down, the spread of
-# the RC corners that sign-off takes about nominal. adjust_rc scales the
-# extracted values each time, not the last scaled ones.
-set corners {
-  typ  1.00
-  slow 1.11
-  fast 0.89
-}
-foreach {corner factor} $corners {
+# adjust_rc scales the extracted values each time, not the last scaled ones
+source [file join [file dirname [info script]] rc_corners.tcl]
+foreach {corner factor} $rc_corners {
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $folder/$corner.spef
   if {[file size $folder/$corner.spef] == 0} {
