@@ -301,19 +301,28 @@ CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
             analog-straps analog-straps-bad pad-list pad-list-bad converter-timing-bad \
             ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad grt-gate-bad $(addprefix unit-,$(UNITS))
 
+# Steps that read only the sources run beside the flow, and every other step
+# waits for place. The flow's steps share its stamps and run one at a time.
+# Beside the flow's NUM_CORES (8), two steps take at most six threads (the
+# sign-off run's four and two), so CI stays within 15 cores. Each step's log
+# is kept in build/ci and printed in step order at the end.
+CI_FLOW   := place check-place early check-floorplan
+CI_SOURCE := rtl-lint signoff-bench fourstate fourstate-bad ir-converter-bad-synthetic seal-fill-bad \
+             grt-gate-bad $(addprefix unit-,$(UNITS))
+CI_JOBS   ?= 2
+
+# The four-state and scan runs share build/sim_models, and both four-state
+# runs write build/fourstate, so these run one at a time. The two sign-off
+# runs write beside each other in build/signoff and are kept apart as well.
+CI_SHARED := fourstate,fourstate-bad,scan-shift,scan-shift-bad signoff-bench,early
+
+# The longest steps start first among those that are ready
+CI_FIRST  := signoff-bench scan-shift scan-shift-bad
+
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step LAYOUT_DB=$(PLACED); then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
-	  fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@CI_STEPS='$(CI_STEPS)' CI_FLOW='$(CI_FLOW)' CI_SOURCE='$(CI_SOURCE)' CI_SHARED='$(CI_SHARED)' \
+	  CI_FIRST='$(CI_FIRST)' CI_JOBS='$(CI_JOBS)' \
+	  scripts/ci_steps.sh $(MAKE) --no-print-directory LAYOUT_DB=$(PLACED)
 
 clean:
 	rm -rf build/lint build/bench build/signoff build/flow

@@ -163,7 +163,10 @@ illegal macros, unconnected supplies), `signoff run --early` on the placed datab
 floorplan and scan check, the four-state run, the own database checks on the placed database with
 their bad inputs, the seal ring and fill step's bad inputs, the bad stage logs of the gate before detailed routing
 (`flow/grt_gate.sh`) and every unit bench, and ends with a line
-`N passed, N failed`.
+`N passed, N failed`. The steps that read only the sources run beside the flow, two at a time
+(`CI_JOBS`), and the steps on the placed database follow placement. Each step's output is kept in
+`build/ci/STEP.log` and printed whole, in step order, once all have ended, and `build/ci/steps.txt`
+gives each step's exit status, start and duration in seconds.
 
 Other targets:
 
