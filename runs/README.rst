@@ -194,6 +194,17 @@ unless the record says otherwise.
      - 223,397 after the first detailed-route iteration, 148,546 after the second and 11,126
        after the ninth (iteration 8); not ended
      - not judged
+   * - `route_third <route_third.rst>`_
+     - route stage of cf7065e (router iterations 0 to 5 on the global-route stage of cf2e6c1),
+       repair stage started, not ended; trial of row S2 turned and TopMetal1 tracks at 3.28 um
+       to the first global route
+     - -4.664 routed, before repair; -3.445 after setup repair (43 endpoints)
+     - -1,200.4 routed, before repair; -149.7 after setup repair
+     - -0.107 routed, before repair; +0.031 after hold repair on estimated nets
+     - 0 (stage of cf2e6c1); trial: 8 after 40 rounds with TopMetal1 at 3.28 um, none with
+       S2 turned alone
+     - 23,071 after iteration 5 (17,022 in the marker report)
+     - not judged
 
 2. Other records
 ----------------
@@ -218,6 +229,9 @@ dca527c). ``place_column_085.png``, ``place_column_085_rudy.png`` and
 east of the converter held at 85% (flow of 4ddcb35). ``route_markers_a454abe.png`` maps the markers of a second
 detailed-route iteration on the 0.60 placement, drawn by
 ``scripts/layout/marker_map.py``.
+``route_third.png`` is the layout saved by the route stage of cf7065e after
+router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
+``route_third_markers.png`` maps its 17,022 markers in bins of 100 um.
 ``route_sealed.png`` and ``route_sealed_small.png`` are the routed, sealed
 and filled layout of ``signoff_first`` at 1600 and 500 pixels, drawn by
 ``make -f flow/flow.mk picture-final``.

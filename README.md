@@ -21,12 +21,14 @@ converter held at 85%, and clock nets on Metal4 to TopMetal1 at global route
 (`runs/global_route_capacity.rst`). Its global-route stage ends with no overflow, setup -0.517 ns at
 six endpoints, a hold miss of -0.285 ns at one scan input and no net over the antenna ratio, and it
 now writes its guides from a fresh global route after every repair (commit cf2e6c1), since the
-guides of its incremental routes nearly doubled the detailed router's early violations. The first
-detailed route of the reworked design (flow of cf2e6c1, thirteen threads) left 223,397 violations
-after its first iteration (64 min), mostly Metal2 shorts, and 11,126 after its ninth (4 h 38 min in
-all), and was still running when these figures were taken (`runs/route_second.rst`). No routed layout of the
-reworked design exists yet, so the routed timing, the repair stage on the routed database and
-every check of a routed layout are still to come. Figures below name their run; rows marked
+guides of its incremental routes nearly doubled the detailed router's early violations. Detailed routing
+runs in two parts that each fit a working session: the route stage stops after router iteration 5,
+and the repair stage goes on from its wires (commit cf7065e). The route stage of cf7065e left
+23,071 violations, mostly Metal2 shorts and spacing, in 3 h 01 min, and routed timing on its
+extracted wires read -4.664 ns of setup and -0.107 ns of hold at slow before repair, -3.445 ns and
++0.031 ns after it (`runs/route_third.rst`). The repair stage's own route had not ended when these
+figures were taken, so there is no routed layout without markers, no GDS and no check of a routed
+layout of the reworked design yet. Figures below name their run; rows marked
 "first pass" come from the first whole sign-off run.
 
 ## Targets and results
@@ -49,7 +51,8 @@ measured it.
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
 | global routing | no overflow | none: the stage's first route after 23 rounds (18.15 m), no congestion in the incremental routes after repair and antenna repair (4,116 diodes, 308 jumpers, 0 nets left over the ratio), and the route for the guides after 16 rounds (18.09 m, 0 nets over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/route_second.rst`, section 1, commit cf2e6c1 | met at cf2e6c1 |
-| detailed routing | no violation | 223,397 after the first iteration, 148,546 after the second, 11,126 after the ninth; run not ended | `make -f flow/flow.mk route`, `runs/route_second.rst`, section 2, commit cf2e6c1 | open |
+| detailed routing | no violation | 23,071 after router iteration 5, where the route stage stops (17,022 in the marker report); the repair stage's continuation not ended | `make -f flow/flow.mk route`, `runs/route_third.rst`, section 5, commit cf7065e | open |
+| routed timing | no negative slack | setup -4.664 ns, hold -0.107 ns at slow on the extracted route stage before repair; setup -3.445 ns (43 endpoints) and hold +0.031 ns after the repair stage's timing repair, before its route | repair stage log (`5_4_eco.log`), `runs/route_third.rst`, section 5, commit cf7065e | missed |
 | routing, DRC, antenna | no violation | 58,224 router markers; 2,292 antenna nets; 35,903 DRC markers | first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
@@ -95,20 +98,29 @@ Open (each is also in `runs/` or `signoff/pending`):
   its hold repair did not mend. That path runs straight from the Q pin of the previous flop and
   meets hold by 0.333 ns at fast when read without wire parasitics, so the miss comes from the
   clock arrivals on the global routes; it is left to the repair stage on the routed database.
-- No detailed route of the reworked design has ended. The flow of cf2e6c1 left 223,397
-  violations after the first iteration (57% of them on Metal2) and 11,126 after the ninth,
-  falling by a fifth or less an iteration from the sixth on, and was still running when these figures were taken (`runs/route_second.rst`). The
-  guide density does not explain them: no routing cell holds more than 27 nets' guides on Metal2.
-  The markers have not yet been mapped on this route. Earlier single iterations on other guides
+- No detailed route of the reworked design has ended without markers. The flow of cf2e6c1 left
+  223,397 violations after the first iteration and 11,126 after the ninth, falling by a fifth or
+  less an iteration from the sixth on (`runs/route_second.rst`). The route stage now stops after
+  iteration 5 (23,071) and the repair stage goes on from its wires; on the flow's small example
+  design such a second part kept the wires it found and ended clean, but its cost on the chip is
+  not known (`runs/route_third.rst`). The markers of iteration 5 crowd at the north-west corner
+  of `u_obj4`, at the north end of the column east of the converter and in the east of the middle
+  band. Row S2 leaves the south band two openings, which carry about 3.5 to 3.8 nets per um across
+  its line on the vertical layers (3,136 nets), and the markers follow neither pin nor guide
+  density closely. Earlier single iterations on other guides
   left 204,690 (first pass, with overflow) to 514,844 violations (`runs/global_route_capacity.rst`,
   sections 8 to 11), and larger router adjustments that spare Metal2 (0.65, 0.50, 0.15) overflowed
   in the core's vertical layers (section 9).
 - TopMetal1's tracks stand 2.28 um apart, as the tech LEF's pitch gives, while its width and
   spacing need 3.28 um, so neighbouring tracks cannot both carry wires. TopMetal1 holds 3% of the
-  wire and 11,922 markers after the first iteration. A wider track pitch has not been tried
-  (`runs/route_second.rst`, section 3).
-- The repair stage on the routed database (`flow/eco.tcl`) has run only as far as the start of
-  its detailed route, on a stand-in without wires, to check the script.
+  wire and 11,922 markers after the first iteration, but 26 after the sixth. A trial with the
+  tracks 3.28 um apart and row S2 turned pins up left 8 overflow after 40 rounds of the first
+  global route and 2.3 m more wire, the router using half as much TopMetal1; S2 turned alone
+  changed nothing. Neither was taken (`runs/route_third.rst`, section 4).
+- The repair stage on the routed database (`flow/eco.tcl`) has run to its end only on the flow's
+  small example design. On the chip it repaired timing and was in its route at the end of the
+  session. Extraction inside the stage left wires the router rejected (DRT-1010), so the stage now
+  reads SPEF from a separate extraction run.
 - The stage's guides are now written from a fresh global route after every repair, which cut the
   violations at 30% of the first iteration from 89,210 to 50,136 on the stage of 4ddcb35; the
   stage's own incremental guides held 13% more Metal2 and a third less Metal4
@@ -144,8 +156,10 @@ Open (each is also in `runs/` or `signoff/pending`):
   (31 passed, 0 failed), and 38.7 minutes at 0fb1041 beside a detailed route and a placement
   (31 passed, 0 failed), and 43.4 minutes at 4ddcb35 beside a global-route stage and two detailed
   routes (31 passed, 0 failed), and 47.1 minutes at cf2e6c1 beside a thirteen-thread detailed
-  route (31 passed, 0 failed), far above its 20-minute aim. Where the time goes inside the placement step has not been
-  measured.
+  route (31 passed, 0 failed). The steps that need no placement now run beside it
+  (`scripts/ci_steps.sh`), and CI took 35.4 minutes at a7a9cfc held to two cores beside a
+  thirteen-thread detailed route (31 passed, 0 failed), of which placement took about 28 minutes.
+  An unloaded run has not been timed, and the 20-minute aim is not yet shown to be met.
 
 ## Building and testing
 
