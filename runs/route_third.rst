@@ -186,9 +186,13 @@ long net to a ``sg13g2_buf_8``, a net that the router had detoured; the
 repair sized it up but left the path at -3.445 ns. The hold repair ran on
 estimated parasitics for the nets it made (EST-0027, wire-load models), so
 its figures are to be read again on the extracted result. The router's
-first iteration on the redrawn nets counted 59,682 violations at 40% of its
-work, against 23,071 at the end of the route stage, so the count does not
-carry over unchanged into a second part. It was still in that iteration when this record was
+first iteration on the redrawn nets ran track assignment on 412,371
+vertical and 611,726 horizontal wires and counted 59,682 violations at 40%
+of its work and 115,249 at 60%, against 23,071 at the end of the route stage
+and 94,383 at 60% of the route stage's own first iteration. On the chip the
+second part thus seems to route every net again rather than go on from the
+wires it finds, unlike the small example design, and the two parts may not
+save the time they were meant to. It was still in that iteration when this record was
 written, and the stage will not end before the end of this work session.
 
 6. What failed or went unchecked
@@ -197,8 +201,9 @@ written, and the stage will not end before the end of this work session.
 The route stage leaves 23,071 violations by design of its iteration limit,
 and the repair stage had not ended, so there is still no routed layout
 without markers, no result of the repair stage, no GDS and no sign-off run
-of the reworked design. The continuation of a route was checked on the
-small example design only, and its cost on the chip is not yet known. The
+of the reworked design. The continuation of a route kept its wires on the
+small example design only, and on the chip its first iteration looked like
+a new route (section 5), which was not settled before the session ended. The
 routed timing above comes from a layout with shorts, whose extraction
 merges shorted nets, so it is a guide and not a sign-off figure. Timing at
 fast was reported by the stage but not read. The antenna ratio of the routed

@@ -102,8 +102,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   223,397 violations after the first iteration and 11,126 after the ninth, falling by a fifth or
   less an iteration from the sixth on (`runs/route_second.rst`). The route stage now stops after
   iteration 5 (23,071) and the repair stage goes on from its wires; on the flow's small example
-  design such a second part kept the wires it found and ended clean, but its cost on the chip is
-  not known (`runs/route_third.rst`). The markers of iteration 5 crowd at the north-west corner
+  design such a second part kept the wires it found and ended clean, but on the chip its first
+  iteration counted 115,249 violations at 60% of its work, like a new route, so the split may not
+  save time (`runs/route_third.rst`). The markers of iteration 5 crowd at the north-west corner
   of `u_obj4`, at the north end of the column east of the converter and in the east of the middle
   band. Row S2 leaves the south band two openings, which carry about 3.5 to 3.8 nets per um across
   its line on the vertical layers (3,136 nets), and the markers follow neither pin nor guide
