@@ -119,9 +119,10 @@ dict for {name terms} $after {
 }
 puts "ECO nets redrawn: $touched"
 
-# The router goes on from the route stage's wires, which it keeps, and routes
-# the redrawn nets. It stops after iteration 3 of its schedule for the same
-# reason as the route stage (flow/pre_detail_route.tcl).
+# The router starts from the route stage's wires and the redrawn nets. It
+# stops after iteration 3 of its schedule for the same reason as the route
+# stage (flow/pre_detail_route.tcl). On the chip its first iteration counted
+# violations like a new route (run record of the third detailed route).
 global_route -end_incremental -allow_congestion
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 3 -verbose 1]
 detailed_route {*}$drt_args
