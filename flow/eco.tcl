@@ -11,22 +11,6 @@ set_propagated_clock [all_clocks]
 # The incremental routes below start from the global-route stage's guides
 source $::env(FLOW_TCL)/read_guides.tcl
 
-# Extraction at each timing corner, scaled as the layout checks scale it
-source $::env(PROJECT_DIR)/scripts/layout/rc_corners.tcl
-define_process_corner -ext_model_index 0 X
-proc extract_corners { label } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach {corner factor} $::rc_corners {
-    if { $corner eq "typ" } {
-      continue
-    }
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    set spef $::env(RESULTS_DIR)/5_4_eco_${label}_$corner.spef
-    write_spef $spef
-    read_spef -corner $corner $spef
-  }
-}
-
 proc report_state { label } {
   puts "ECO $label"
   report_worst_slack -max -digits 3
@@ -148,5 +132,17 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-extract_corners after
+# Extraction at each timing corner, scaled as the layout checks scale it
+source $::env(PROJECT_DIR)/scripts/layout/rc_corners.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach {corner factor} $rc_corners {
+  if { $corner eq "typ" } {
+    continue
+  }
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set spef $::env(RESULTS_DIR)/5_4_eco_after_$corner.spef
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
 report_state "after repair"
