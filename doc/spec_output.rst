@@ -111,14 +111,21 @@ quantities of the moment phase are defined below.
        2^(44 - 2h)
      - 44, 44, 45 signed
    * - ``Cxx``, ``Cyy``
-     - ``max(0, Exx - Mx * Mx)``, ``max(0, Eyy - My * My)``
+     - ``Exx - Mx * Mx`` and ``Eyy - My * My``, or 0 when below 2^24
      - 44
    * - ``Cxy``
-     - ``Exy - Mx * My``
+     - ``Exy - Mx * My``, or 0 from -2^24 to 2^24 - 1
      - 48 signed
    * - ``S``, ``U``, ``V``
      - ``Cxx + Cyy``, ``Cxx - Cyy``, ``2 Cxy``
      - 45, 45 signed, 49 signed
+
+The means and the second moments about the anchor are rounded separately, so an object
+without spread leaves a remainder in ``Cxx``, ``Cyy`` and ``Cxy``. For exact sums the remainder
+is below 15 x 2^20 + 4 at any offset from the anchor, and below 2^22 at an offset of 0 or 1.
+The limit of 2^24 clears it, so such an object has ``S`` = 0. The rounding error of every
+central moment has the same bound, so a real spread is cleared only where it lies within that
+error.
 
 The centroid is the anchor plus the mean, in units of 0.0625 um, rounded half up and saturated.
 With ``q = 22 - h`` it is ``sat(4 ax + ((4 Mx + 2^(q-1)) >> q), 24)``, where the rounding term
@@ -345,9 +352,9 @@ replaces.
      - flops
      - area (um2)
    * - ``finisher``
-     - 13,651
+     - 13,654
      - 1,601
-     - 209,600
+     - 209,900
    * - ``recfifo``
      - 832
      - 195
@@ -386,8 +393,9 @@ cover are listed below.
      - cases
      - covers
    * - ``tests/unit/finisher/run.sh``
-     - 511 objects against the model. They include sampled objects of 1 to 60 samples and up to
-       30,000 LSB across, lines, single samples, ``m0`` = 0, saturated sums, anchors at the
+     - 528 objects against the model. They include sampled objects of 1 to 60 samples and up to
+       30,000 LSB across, lines, single samples at every parity of the anchor, moments at the
+       limit below which they are cleared, ``m0`` = 0, saturated sums, anchors at the
        coordinate limits and arbitrary bank contents. Back-to-back objects measure the record
        interval, and random gaps, a busy FIFO and drops with ``rec_full`` high are checked
        against RECORDS and DROP_FIFO.

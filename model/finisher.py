@@ -10,6 +10,9 @@ CORDIC_ITERATIONS = 10
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20)
 HALF_TURN = 1 << 15
 
+# A central moment within this of 0 is a rounding remainder and reads as 0
+SPREAD_FLOOR = 1 << 24
+
 FLAG_BITS = {"sat": 57, "ovf": 58, "merged": 59, "cut": 60}
 
 
@@ -103,9 +106,12 @@ def moments(fields):
     eyy = (myy_operand * recip) >> product_shift
     exy = (mxy_operand * recip) >> product_shift
 
-    cxx = max(0, exx - mean_x * mean_x)
-    cyy = max(0, eyy - mean_y * mean_y)
+    cxx = exx - mean_x * mean_x
+    cyy = eyy - mean_y * mean_y
     cxy = exy - mean_x * mean_y
+    cxx = cxx if cxx >= SPREAD_FLOOR else 0
+    cyy = cyy if cyy >= SPREAD_FLOOR else 0
+    cxy = cxy if not -SPREAD_FLOOR <= cxy < SPREAD_FLOOR else 0
     return {
         "exponent": exponent, "recip": recip, "half": half,
         "mean_x": mean_x, "mean_y": mean_y, "cxx": cxx, "cyy": cyy, "cxy": cxy,

@@ -260,6 +260,7 @@ module finisher (
   logic signed [47:0] cyy;
   logic signed [47:0] cxy;
   logic signed [47:0] clamped_yy;
+  logic signed [47:0] clamped_xy;
   logic signed [7:0]  norm_shift;
   logic               norm_zero;
   logic signed [16:0] norm_u;
@@ -303,7 +304,7 @@ module finisher (
           scale_amount <= 8'(bit_length(cxx[46:0])) - 8'sd15;
         end
         4'd12: begin
-          scale_value  <= 50'(cxy);
+          scale_value  <= 50'(clamped_xy);
           scale_amount <= norm_shift - 8'sd1;
         end
         4'd13: begin
@@ -360,7 +361,11 @@ module finisher (
   // --------------------------------------------------------------------------
   // Means and central moments
   // --------------------------------------------------------------------------
-  assign clamped_yy   = cyy[47] ? 48'sd0 : cyy;
+  // Central moments within 2^24 of zero are cleared. The means and second
+  // moments are rounded apart, and leave a remainder below that for an
+  // object without spread.
+  assign clamped_yy   = (cyy[47] | (cyy[46:24] == 23'd0)) ? 48'sd0 : cyy;
+  assign clamped_xy   = (cxy[47:24] == {24{cxy[47]}}) ? 48'sd0 : cxy;
   assign less_xx      = cxx - product[47:0];
   assign less_xy      = cxy - product[47:0];
   assign sum_s        = cxx + clamped_yy;
@@ -393,7 +398,7 @@ module finisher (
           cyy <= less_xx;
         end
         4'd9: begin
-          cxx <= cyy[47] ? 48'sd0 : cyy;
+          cxx <= clamped_yy;
           cyy <= less_xx;
         end
         4'd10: begin

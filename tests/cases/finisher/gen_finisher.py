@@ -51,6 +51,25 @@ def saturated_object():
     }
 
 
+def limit_object(target, name, value, **others):
+    """Zero means and m0 in [2^25, 2^26), with m0 chosen so that the second moment
+    name about the anchor is exactly target in the moment phase."""
+    recip = 32 * target // value
+    while (value * recip) >> 5 != target:
+        recip += 1
+    fields = {
+        "m0": ((1 << 49) - 1) // recip, "mx": 0, "my": 0, "mxx": 0, "myy": 0, "mxy": 0,
+        "count": 1023, "revs": 1, "peak": 4095, "anchor_x": 0, "anchor_y": 0, "flags": dict(NO_FLAGS),
+    }
+    fields.update(others)
+    fields[name] = value
+
+    # With h = 0 and e = 25 each second moment is floor(value * recip / 32)
+    assert finisher.reciprocal(fields["m0"]) == (25, recip)
+    assert max(fields["mxx"], fields["myy"]).bit_length() <= 23
+    return fields
+
+
 def objects(rng):
     result = []
 
@@ -66,6 +85,25 @@ def objects(rng):
     result.append(saturated_object())
     result.append(dict(saturated_object(), m0=1))
     result.append(dict(saturated_object(), mxx=0, myy=0))
+
+    # Objects without spread, at odd and even coordinates and away from the anchor
+    for x, y, level in ((33748, 20439, 2240), (1001, 2001, 2832), (-3, 40, 1), (78, -77, 4095)):
+        result.append(finisher.fields_from_samples([(x, y, level)], x & ~1, y & ~1))
+    result.append(finisher.fields_from_samples([(-501, 7, level) for level in (4095, 1, 2000, 3333)] * 255, -502, 6))
+    result.append(finisher.fields_from_samples([(1037, -2005, 900)] * 3, 1000, -2000))
+
+    # Spread along one axis only
+    result.append(finisher.fields_from_samples([(301, 10 + i, 500) for i in range(40)], 300, 10))
+    result.append(finisher.fields_from_samples([(301, 11, 4095)] * 200 + [(301, 12, 50)], 300, 10))
+    result.append(finisher.fields_from_samples([(11, 301, 4095)] * 300 + [(12, 301, 7)], 10, 300))
+
+    # Central moments on either side of the clearing limit
+    limit = finisher.SPREAD_FLOOR
+    for target, value in ((limit, 64), (limit - 1, 63)):
+        result.append(limit_object(target, "mxx", value))
+        result.append(limit_object(target, "myy", value))
+    for target, value in ((limit, 64), (limit - 1, 63), (-limit, -64), (-limit - 1, -63)):
+        result.append(limit_object(target, "mxy", value, mxx=4096, myy=4096))
 
     # Objects of every size
     for _ in range(400):
