@@ -356,10 +356,21 @@ Each moment of *T* becomes the exact sum of its old value and the shifted
 source moment, saturated to its field. ``count`` adds and saturates at 1023, and
 ``peak`` takes the larger value. The flags ``sat``, ``ovf`` and ``cut`` are ORed.
 An update raises ``revs`` by one when the tag of *T* differs from the current
-tag and then sets the tag. A merge sets ``revs`` to the larger of the two values,
-keeps the tag of *T* and sets ``merged``. The link word of *A* becomes
-(absorbed, current tag, *T*), and every window and wrap entry whose root is *A*
-takes root *T* in the same cycle.
+tag and then sets the tag. A merge follows the update of *T*, so *T* already
+counts the current revolution. The merge raises the ``revs`` of *A* by one in
+the same way when the tag of *A* differs from the current tag, sets ``revs``
+to the larger of the two values, keeps the tag of *T* and sets ``merged``. The
+link word of *A* becomes (absorbed, current tag, *T*), and every window and
+wrap entry whose root is *A* takes root *T* in the same cycle.
+
+A merged object thus counts the current revolution on top of the larger of the
+two counts before it. When each of the two objects has a segment in every
+revolution from its first to the previous one, this is the number of
+revolutions with a segment, because the earlier revolutions of the smaller
+object are then among those of the larger. An object continued through a seam
+entry can lack a segment in the revolution between, and a merge with it can
+then fall short by the revolutions that only the smaller object had. The count
+never exceeds the number of revolutions with a segment.
 
 Close rule
 ~~~~~~~~~~
@@ -560,7 +571,9 @@ the moments enter the sums at ages 3 and 4 (mx at age 7), and in slices 2 and 3 
 ``peak`` and the flags are combined with the segment's at age 2. An operation
 that forwards takes the old value of the operation before it, at age 7 in
 slices 0, 1 and 3 and at age 8 in slices 2 and 4, and combines its small fields
-with those of the result register at age 8. An allocation's old value is zero.
+with those of the result register at age 8. A merge raises the ``revs`` that it
+reads from *A* at age 2 and takes the larger value at age 8. An allocation's
+old value is zero.
 Every moment is formed as the exact sum of the old value, the source moment and
 the products and saturated once, which is the rule of section 4.5.3.
 
@@ -884,6 +897,11 @@ s4_mirror              a defect just after the index on one track and just befor
 join_close             the join object closes between two parts, at a resolve and
                        at an index, with the table full
 merge_hold_join        the join object absorbs P while P's update is in flight
+revs_merge             merges in which the absorbed object has more revolutions
+                       than the survivor, through window entries, by the join
+                       object of a cut run and with two absorbed objects, the
+                       merge of an object already continued in the revolution,
+                       and two merges at 255 revolutions, one of them saturating
 sweep_opens            64 openings and 32 pairwise merges a revolution pair, for
                        16 pairs, with no plain segment (DROP_NOFREE at 0)
 retire_ready           a retirement while five records wait for a finisher held
@@ -930,7 +948,7 @@ holds ``cls_ready`` low until the next one.
 Faults put into a scratch copy of the RTL were found by the cases as follows.
 A fault that no case finds is a gap of the testbench. The first nine faults
 were put into the design with a free list, the next six into the free stack,
-the next eight into the controller with registered flags, and the last four
+the next eight into the controller with registered flags, and the last six
 into the reworked linker.
 
 ==================================================  ==========================
@@ -966,5 +984,9 @@ no merge hold                                       found (merge_hold_join)
 join state kept through a close                     found (join_close)
 no rename of a wrap entry's root at a merge         found (s4_mirror)
 retired ID not pushed onto the stack                found (retire)
+merge takes the larger count without raising the    found (revs_merge, murphi,
+absorbed one                                        r8_particles)
+merge raises the absorbed count also when its tag   found (revs_merge)
+is current
 ==================================================  ==========================
 

@@ -132,18 +132,20 @@ def combine(old, source, ref_x, ref_y, kind, tag):
         count = COUNT_MAX
         overflow = True
     new['count'] = count
+    # The survivor's update has counted this revolution, so an absorbed object
+    # without a segment in it counts the revolution as well
     if kind == 'merge':
-        new['revs'] = max(old['revs'], source['revs'])
+        revs = max(old['revs'], source['revs'] + int(source['tag'] != tag))
         new['merged'] = 1
     else:
         revs = old['revs']
         if kind == 'alloc' or old['tag'] != tag:
             revs += 1
-        if revs > REVS_MAX:
-            revs = REVS_MAX
-            overflow = True
-        new['revs'] = revs
         new['tag'] = tag
+    if revs > REVS_MAX:
+        revs = REVS_MAX
+        overflow = True
+    new['revs'] = revs
     new['peak'] = max(old['peak'], source['peak'])
     new['sat'] = old['sat'] | source['sat']
     new['cut'] = old['cut'] | source['cut']

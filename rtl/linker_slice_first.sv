@@ -82,11 +82,10 @@ module linker_slice_first (
   assign base_count_2 = {1'b0, merge_2 ? read_count : segment_count} + {1'b0, fold_2 ? read_count : 10'd0};
 
   // An allocation counts its first revolution, an update that forwards counts
-  // its own at age 8 against the forwarded tag
+  // its own at age 8 against the forwarded tag. A merge raises the absorbed
+  // count in the same way, since the survivor already counts this revolution.
   always_comb begin
-    if (merge_2) begin
-      base_revs_2 = {1'b0, read_revs};
-    end else if (fold_2) begin
+    if (merge_2 || fold_2) begin
       base_revs_2 = {1'b0, read_revs} + {8'd0, read_tag != stage_tag[2]};
     end else if (stage_kind[2] == KIND_ALLOC) begin
       base_revs_2 = 9'd1;
@@ -168,7 +167,7 @@ module linker_slice_first (
 
   always_comb begin
     if (merge_8) begin
-      total_revs = {1'b0, (old_revs > base_revs[8][7:0]) ? old_revs : base_revs[8][7:0]};
+      total_revs = ({1'b0, old_revs} > base_revs[8]) ? {1'b0, old_revs} : base_revs[8];
     end else if (forward_8) begin
       total_revs = {1'b0, old_revs} + {8'd0, old_tag != stage_tag[8]};
     end else begin

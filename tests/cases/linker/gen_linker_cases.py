@@ -189,6 +189,33 @@ def case_merge_hold_join():
     return 0, finish(tokens)
 
 
+def case_revs_merge():
+    # Merges in which the absorbed object has more revolutions than the survivor: by a
+    # window entry, by the join object of a cut run, with the absorbed object continued
+    # earlier in the same revolution, with two absorbed objects, and at 255 revolutions
+    plan = {0: [(162, 165), (310, 315), (500, 530), (740, 745)],
+            1: [(150, 153), (162, 165), (310, 315), (500, 504), (525, 530), (720, 725), (740, 745)],
+            2: [(150, 165), (300, 305), (306, 313), (500, 504), (510, 514), (525, 530),
+                (700, 705), (720, 725), (740, 745)],
+            3: [(500, 504), (508, 527), (700, 745)]}
+    tokens = []
+    for revolution in range(256):
+        runs = list(plan.get(revolution, []))
+        if revolution < 255:
+            runs.append((900, 901))
+        if 1 <= revolution < 255:
+            runs.append((1000, 1001))
+        if revolution == 254:
+            runs += [(890, 895), (990, 995)]
+        if revolution == 255:
+            runs += [(890, 905), (990, 1005)]
+        for first, last in sorted(runs):
+            join = int((first, last) == (306, 313))
+            tokens.append(segment(first, last, first // 2, 6 * revolution, join=join, gap=(1 if join else 14)))
+        tokens.append(index())
+    return 0, finish(tokens)
+
+
 def case_sweep_opens():
     # Objects open and are merged pairwise, and no segment is plain, so only the sweep
     # steps of the openings retire the absorbed IDs
@@ -468,6 +495,7 @@ CASES = {
     'rate_merge_chain': lambda: case_rate_merge_chain(3),
     'join_close': case_join_close,
     'merge_hold_join': case_merge_hold_join,
+    'revs_merge': case_revs_merge,
     'sweep_opens': case_sweep_opens,
     'retire_ready': case_retire_ready,
     'tag_index': case_tag_index,
