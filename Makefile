@@ -296,7 +296,7 @@ handoff: views
 
 # Every step runs even after a failure, so one CI run reports them all. The
 # database checks take the placed database, since CI ends at placement.
-CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
+CI_STEPS := rtl-lint signoff-bench bench place check-place early check-floorplan \
             fourstate fourstate-bad floorplan-figures floorplan-figures-bad keepout keepout-bad \
             analog-straps analog-straps-bad pad-list pad-list-bad converter-timing-bad \
             ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad grt-gate-bad $(addprefix unit-,$(UNITS))
@@ -307,7 +307,7 @@ CI_STEPS := rtl-lint signoff-bench place check-place early check-floorplan \
 # sign-off run's four and two), so CI stays within 15 cores. Each step's log
 # is kept in build/ci and printed in step order at the end.
 CI_FLOW   := place check-place early check-floorplan
-CI_SOURCE := rtl-lint signoff-bench fourstate fourstate-bad ir-converter-bad-synthetic seal-fill-bad \
+CI_SOURCE := rtl-lint signoff-bench bench fourstate fourstate-bad ir-converter-bad-synthetic seal-fill-bad \
              grt-gate-bad $(addprefix unit-,$(UNITS))
 CI_JOBS   ?= 2
 

@@ -124,6 +124,8 @@ Code        Command             Action
 0x11        LOAD                one load cycle
 0x12        EXPECT              compare the captured frame, data under the mask
 0x13        MASK                data mask for the next EXPECT
+0x14        EXPECT_FIELD        compare a field of the last record received, from bit sub,
+                                [39:32] its width, [31:0] its value
 0x15        MARK                keep the captured value and the time of the last SNAPSHOT load
 0x16        FIGURE_RATE         print ``FIGURE msamples_per_s`` from marks 0 and 1
 0x17        EXPECT_SAMPLES      captured SAMPLES against the conversions since the last start
@@ -186,9 +188,11 @@ that it simulated.
 Runs
 ====
 
-The twelve runs are listed below with the review findings that they cover at chip level and
-their result on the RTL as it stands. All twelve take about 6 seconds together, after a build of
-about 20 seconds.
+The fourteen runs are listed below with the review findings that they cover at chip level and
+their result on the RTL as it stands. All fourteen take about 6 seconds together, after a build of
+about 20 seconds. Sign-off takes at most twelve runs of a testbench, so its bench, mutant and
+coverage checks run the first twelve, as ``design.json`` lists them. ``one_sample`` and
+``merge_revs`` run in ``make bench``, which CI runs beside them.
 
 ================  ===========================================================  ===========  ======
 Run               Cases                                                        Findings     Result
@@ -262,6 +266,19 @@ coord             revolutions 1 and 200 samples longer than the one before     R
                   configuration: offsets past their clamps with six tail
                   entries at one index, the radius at its limit, and the
                   wafer centre with a revolution of 480 samples
+one_sample        ``min_run`` 1 and RADIUS0 0x9A1B, revolutions of 1,500       none         pass
+                  samples, one sample of level 2,496 on collector A at sample
+                  130 of the revolution of the third index, at an odd y, and
+                  level 0 elsewhere; the record must read area 2240, count 1,
+                  revolutions 1, centroid 134992 and 81756, elongation 0 and
+                  orientation 0, which the generator checks on the model and
+                  the testbench on the received record
+merge_revs        ``min_run`` 1, revolutions of 1,200 samples at level 1,500   none         pass
+                  on collector A: object A at samples 162 to 165 in the
+                  revolutions of the fourth and fifth index, object T at 150
+                  to 153 in the fifth, one run from 150 to 165 in the sixth
+                  that joins both; the merged record must read area 34,832,
+                  count 28 and revolutions 3, checked as in one_sample
 ================  ===========================================================  ===========  ======
 
 The close bursts of the envelope run fill the linker's close queue while the finisher takes one
@@ -513,8 +530,8 @@ segbuild              35 scenarios of gaps, ``min_run``, ``max_run``, index cuts
                       streams
 samplepath            the four sample path units chained as in ``beauly_core``
 linker                token streams from the model, closed objects and bank operations compared;
-                      34 cases, each with the finisher always ready and ready half the time
-finisher              511 objects against the model, record interval, FIFO drops
+                      35 cases, each with the finisher always ready and ready half the time
+finisher              528 objects against the model, record interval, FIFO drops
 outpath               FIFO, port and reset generator: ``out_reset`` at each word, release phases,
                       ``core_reset`` on load cycles, back-pressure, ``rst_n`` in mid-record
 ringif                704 generated frames, a transfer held in flight, snapshot, every reset
@@ -524,7 +541,7 @@ Running
 =======
 
 ``tb/run_bench.sh`` builds the testbench with Verilator into ``build/bench`` and runs the
-listed runs, or all twelve, with ``+period_ns=8.695``, and prints a table of results. Verilator
+listed runs, or all fourteen, with ``+period_ns=8.695``, and prints a table of results. Verilator
 needs ``FUNCTIONAL`` defined for the kit's SRAM models, and ``-Wno-ASSIGNIN`` for the kit's
 input pad model, whose pad pin is an inout on a chip input. The kit's cell files are read as
 libraries, so that the gating cell ``sg13g2_slgcp_1`` of ``clkgate`` takes its model from

@@ -33,6 +33,7 @@ module beauly_chip_tb;
   localparam logic [7:0] OP_LOAD           = 8'h11;
   localparam logic [7:0] OP_EXPECT         = 8'h12;
   localparam logic [7:0] OP_MASK           = 8'h13;
+  localparam logic [7:0] OP_EXPECT_FIELD   = 8'h14;
   localparam logic [7:0] OP_MARK           = 8'h15;
   localparam logic [7:0] OP_FIGURE_RATE    = 8'h16;
   localparam logic [7:0] OP_EXPECT_SAMPLES = 8'h17;
@@ -319,6 +320,7 @@ module beauly_chip_tb;
   int           records_lost    = 0;
   int           words_seen      = 0;
   logic [127:0] record_words    = '0;
+  logic [127:0] last_record     = '0;
   int           ready_mode      = READY_HIGH;
   int           ready_stall_at  = 0;
   int           ready_density   = 128;
@@ -346,6 +348,7 @@ module beauly_chip_tb;
 
   function automatic void take_record(input logic [127:0] record);
     records_seen++;
+    last_record = record;
     while (expected_next < expected_count && expected_tags[expected_next] == TAG_MAY
            && expected_records[expected_next] != record) begin
       records_lost++;
@@ -520,6 +523,7 @@ module beauly_chip_tb;
     longint      expected_samples;
     int unsigned frozen_at;
     int          boundary_records;
+    logic [127:0] field;
 
     for (int line = 0; line < MAX_SCRIPT_LINES; line++) begin
       op    = script[line][63:56];
@@ -591,6 +595,14 @@ module beauly_chip_tb;
                 && (ring_captured[31:0] & expect_mask) == (value[31:0] & expect_mask),
                 $sformatf("ring read %h, expected %h mask %h", ring_captured, value[39:0], expect_mask));
           expect_mask = 32'hFFFF_FFFF;
+        end
+
+        // A field of the last record received, at bit sub, width in value[39:32]
+        OP_EXPECT_FIELD: begin
+          field = (last_record >> sub) & ((128'd1 << value[39:32]) - 128'd1);
+          check(records_seen > 0 && field == 128'(value[31:0]),
+                $sformatf("record %0d bits %0d up, width %0d, read %0d, expected %0d",
+                          records_seen, sub, value[39:32], field, value[31:0]));
         end
 
         OP_MARK: begin

@@ -32,11 +32,11 @@ RING_SYNC_CYCLES = 1
 OP = {
     "END": 0x00, "WAIT_CONV": 0x01, "WAIT_CORE": 0x02, "WAIT_RECORDS": 0x03,
     "WAIT_OUT": 0x04, "WAIT_STALL": 0x05, "WAIT_BOUNDARY": 0x06, "LIMIT": 0x0F,
-    "FRAME": 0x10, "LOAD": 0x11, "EXPECT": 0x12, "MASK": 0x13, "MARK": 0x15,
-    "FIGURE_RATE": 0x16, "EXPECT_SAMPLES": 0x17, "EXPECT_LOST": 0x18, "RING_IDLE": 0x19,
-    "READY": 0x20, "RESET_ASSERT": 0x30, "RESET_RELEASE": 0x31, "EXPECT_FROZEN": 0x32,
-    "EXPECT_RUNNING": 0x33, "EXPECT_PINS": 0x34, "EXPECT_QUIET": 0x35, "CORE_CLOCK": 0x40,
-    "TEST_MODE": 0x41,
+    "FRAME": 0x10, "LOAD": 0x11, "EXPECT": 0x12, "MASK": 0x13, "EXPECT_FIELD": 0x14,
+    "MARK": 0x15, "FIGURE_RATE": 0x16, "EXPECT_SAMPLES": 0x17, "EXPECT_LOST": 0x18,
+    "RING_IDLE": 0x19, "READY": 0x20, "RESET_ASSERT": 0x30, "RESET_RELEASE": 0x31,
+    "EXPECT_FROZEN": 0x32, "EXPECT_RUNNING": 0x33, "EXPECT_PINS": 0x34, "EXPECT_QUIET": 0x35,
+    "CORE_CLOCK": 0x40, "TEST_MODE": 0x41,
 }
 
 READY_HIGH = 0
@@ -50,6 +50,13 @@ TAG_BARRIER = 0x02
 TAG_END = 0xFF
 
 BACKGROUND = 24
+
+# Record fields: low bit and width
+RECORD_FIELDS = {
+    "x": (104, 24), "y": (80, 24), "area": (56, 24), "elongation": (48, 8),
+    "orientation": (40, 8), "peak": (28, 12), "count": (18, 10), "revs": (10, 8),
+    "id": (1, 9), "overflow": (0, 1),
+}
 
 
 # ============================================================================
@@ -1323,6 +1330,90 @@ def case_coord():
     return timeline, script, records
 
 
+def record_field(record, name):
+    low, width = RECORD_FIELDS[name]
+    return (record >> low) & ((1 << width) - 1)
+
+
+def figure_mismatches(record, figures):
+    mismatches = []
+    for name, value in figures.items():
+        expected = value & ((1 << RECORD_FIELDS[name][1]) - 1)
+        if record_field(record, name) != expected:
+            mismatches.append("%s %d, expected %d" % (name, record_field(record, name), expected))
+    return mismatches
+
+
+def check_figures(script, records, figures, name):
+    """The single record of a case against figures worked out from the datasheet.
+
+    The model's record must show them, and the testbench checks them again on the record it
+    receives, so that a fault shared by the model and the RTL still fails the run.
+    """
+    if len(records) != 1:
+        raise ValueError("%s gives %d records" % (name, len(records)))
+    mismatches = figure_mismatches(records[0], figures)
+    if mismatches:
+        raise ValueError("%s record: %s" % (name, ", ".join(mismatches)))
+    script.wait_records(1)
+    for field, value in figures.items():
+        low, width = RECORD_FIELDS[field]
+        script.add("EXPECT_FIELD", (width << 32) | (value & ((1 << width) - 1)), low)
+
+
+def case_one_sample():
+    """A single sample above threshold at an odd y with min_run 1: no spread, so elongation and
+    orientation 0."""
+    script = Script(limit_us=120)
+    records = Records()
+
+    config = script.configure({"RUN": 0x0000_0301, "RADIUS0": 0x0000_9A1B})
+
+    period = 1500
+    timeline, starts = layout(period, 4, first=script.conversion_now() + 300)
+    timeline.run(0, len(timeline), 0)
+
+    # The only level, in the revolution of the third index
+    timeline.set(starts[2] + 130, 2496, 0)
+
+    expected, counters, closes = model(timeline, config, 0, len(timeline))
+    records.must(expected)
+
+    final_counters(script, timeline, closes, counters)
+    check_figures(script, expected, {"area": 2240, "count": 1, "revs": 1, "x": 134992,
+                                     "y": 81756, "elongation": 0, "orientation": 0},
+                  "one sample")
+    script.end()
+    return timeline, script, records
+
+
+def case_merge_revs():
+    """Object T, seen in one revolution, absorbs object A, seen in two, in a third revolution:
+    the merged object has segments in three revolutions."""
+    script = Script(limit_us=160)
+    records = Records()
+
+    config = script.configure({"RUN": 0x0000_0301})
+
+    period = 1200
+    timeline, starts = layout(period, 7, first=script.conversion_now() + 300)
+    timeline.run(0, len(timeline), 0)
+
+    # A in the revolutions of the fourth and fifth index, T in the fifth, both joined in the sixth
+    for k in (3, 4):
+        timeline.run(starts[k] + 162, 4, 1500, 0)
+    timeline.run(starts[4] + 150, 4, 1500, 0)
+    timeline.run(starts[5] + 150, 16, 1500, 0)
+
+    expected, counters, closes = model(timeline, config, 0, len(timeline))
+    records.must(expected)
+
+    final_counters(script, timeline, closes, counters)
+    check_figures(script, expected, {"area": 34832, "count": 28, "revs": 3}, "merge over revs")
+    script.end()
+    return timeline, script, records
+
+
 CASES = {
     "workload": case_workload,
     "resets_pad": case_resets_pad,
@@ -1336,6 +1427,8 @@ CASES = {
     "ring": case_ring,
     "range": case_range,
     "coord": case_coord,
+    "one_sample": case_one_sample,
+    "merge_revs": case_merge_revs,
 }
 
 
