@@ -15,7 +15,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 UNIT_RUNS  := $(sort $(wildcard tests/unit/*/run.sh))
 UNITS      := $(patsubst tests/unit/%/run.sh,%,$(UNIT_RUNS))
 OWN_CHECKS := fourstate scan-shift floorplan-figures keepout analog-straps pad-list clock-tree converter-timing \
-              ir-converter
+              ir-converter ring-chain
 BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: all rtl-lint unit bench cases model synth floorplan place cts route eco final early \
@@ -229,6 +229,23 @@ grt-gate-bad:
 	done
 	! flow/grt_gate.sh $(CHECKS)/grt_gate/missing.log $(CHECKS)/grt_gate
 
+# Two chips chained on one clk_ring close with the board's allowance
+ring-chain:
+	scripts/timing/ring_chain.tcl constraints/func.sdc
+
+# The old ring_sdo budget fails both items, and a missing or unreadable
+# constraint line, or no file at all, stops the check
+ring-chain-bad:
+	rm -rf $(CHECKS)/ring_chain
+	tests/cases/ring_chain/make_bad_ring_chain.sh constraints/func.sdc $(CHECKS)/ring_chain
+	! scripts/timing/ring_chain.tcl $(CHECKS)/ring_chain/old_budget.sdc > $(CHECKS)/ring_chain/old_budget.log
+	grep -q '^FAIL ring_chain_setup ' $(CHECKS)/ring_chain/old_budget.log
+	grep -q '^FAIL ring_chain_hold ' $(CHECKS)/ring_chain/old_budget.log
+	for kind in missing unparsable unbalanced absent; do \
+	  ! scripts/timing/ring_chain.tcl $(CHECKS)/ring_chain/$$kind.sdc > $(CHECKS)/ring_chain/$$kind.log || exit 1; \
+	  grep -q '^FAIL ring_chain_read ' $(CHECKS)/ring_chain/$$kind.log || { echo "$$kind: no read failure"; exit 1; }; \
+	done
+
 # The seal ring and fill step seals a small chip and refuses three bad ones
 seal-fill-bad:
 	mkdir -p $(CHECKS)/seal_fill
@@ -299,7 +316,8 @@ handoff: views
 CI_STEPS := rtl-lint signoff-bench bench place check-place early check-floorplan \
             fourstate fourstate-bad floorplan-figures floorplan-figures-bad keepout keepout-bad \
             analog-straps analog-straps-bad pad-list pad-list-bad converter-timing-bad \
-            ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad grt-gate-bad $(addprefix unit-,$(UNITS))
+            ir-converter-bad-synthetic scan-shift scan-shift-bad seal-fill-bad grt-gate-bad ring-chain ring-chain-bad \
+            $(addprefix unit-,$(UNITS))
 
 # Steps that read only the sources run beside the flow, and every other step
 # waits for place. The flow's steps share its stamps and run one at a time.
@@ -308,7 +326,7 @@ CI_STEPS := rtl-lint signoff-bench bench place check-place early check-floorplan
 # is kept in build/ci and printed in step order at the end.
 CI_FLOW   := place check-place early check-floorplan
 CI_SOURCE := rtl-lint signoff-bench bench fourstate fourstate-bad ir-converter-bad-synthetic seal-fill-bad \
-             grt-gate-bad $(addprefix unit-,$(UNITS))
+             grt-gate-bad ring-chain ring-chain-bad $(addprefix unit-,$(UNITS))
 CI_JOBS   ?= 2
 
 # The four-state and scan runs share build/sim_models, and both four-state

@@ -69,8 +69,13 @@ set ring_inputs [get_ports {ring_sdi ring_load}]
 
 set_input_delay  -clock clk_ring -max 20.0 $ring_inputs
 set_input_delay  -clock clk_ring -min 2.0  $ring_inputs
-set_output_delay -clock clk_ring -max 20.0 [get_ports ring_sdo]
-set_output_delay -clock clk_ring -min 0.0  [get_ports ring_sdo]
+
+# ring_sdo must be valid within 16 ns and held 3 ns after the clk_ring edge.
+# Against the next chip's ring_sdi budget of 20 ns and 2 ns, that leaves the
+# board 4 ns of setup and 1 ns of hold for the trace and the clock skew between
+# chips on one ring.
+set_output_delay -clock clk_ring -max 24.0 [get_ports ring_sdo]
+set_output_delay -clock clk_ring -min -3.0 [get_ports ring_sdo]
 
 # ----------------------------------------------------------------------------
 # Asynchronous ports

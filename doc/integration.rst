@@ -105,9 +105,12 @@ Pins                         Clock         Board side   Chip side  Constraint
                                            2 ns                    2 ns (min)
 ``ring_sdi``, ``ring_load``  ``clk_ring``  20 ns, held  20 ns      input delay 20 ns (max),
                                            2 ns                    2 ns (min)
-``ring_sdo``                 ``clk_ring``  20 ns        20 ns      output delay 20 ns (max),
-                                                                   0 ns (min)
+``ring_sdo``                 ``clk_ring``  24 ns        16 ns,     output delay 24 ns (max),
+                                                        held 3 ns  -3 ns (min)
 ===========================  ============  ===========  =========  ==========================
+
+The board side of ``ring_sdo`` is the next chip's ``ring_sdi`` budget with 4 ns of setup and 1 ns
+of hold for the trace and the ``clk_ring`` skew between chained chips.
 
 The setup uncertainty is 3% of each period (0.261 ns on ``clk_core``, 0.6 ns on ``clk_out`` and
 1.2 ns on ``clk_ring``) and the hold uncertainty 50 ps. The output path of the board port runs

@@ -80,7 +80,8 @@ out_ready                  clk_out     valid by 12 ns after the rising edge, hel
                                        after the next
 ring_sdi, ring_load        clk_ring    valid by 20 ns after the rising edge, held 2 ns
                                        after the next
-ring_sdo                   clk_ring    valid within 20 ns of the rising edge
+ring_sdo                   clk_ring    valid within 16 ns of the rising edge, held 3 ns
+                                       after the next
 scan_in                    clk_core    in shift mode, valid by 10 ns after the edge,
                                        held 2 ns
 scan_out                   clk_core    in shift mode, valid within 20 ns
@@ -88,6 +89,10 @@ scan_en, test_mode         none        static, 1 in shift mode and 0 in function
 stage_index, stage_gate    none        asynchronous, each level held 3 core cycles or more
 status_active, _error      none        registered levels in the core domain
 =========================  ==========  =================================================
+
+Between two chained chips on one ``clk_ring``, the ``ring_sdo`` budget of the first and the
+``ring_sdi`` budget of the next leave the board 4 ns of setup and 1 ns of hold for the trace and
+the clock skew between the chips.
 
 In test mode (``test_mode`` = 1) the ``clk_core`` pad clocks all three domains, and scan shift
 runs through four chains from ``scan_in`` to ``scan_out``.

@@ -31,6 +31,8 @@ Target                     Check                                                
 ``converter-timing``       setup and hold at the converter's pins and the arrival at   extracted layout
                            its clock pin, slow and fast
 ``ir-converter``           static drop and current at the converter's supply pins      sign-off run
+``ring-chain``             two chips chained on one ``clk_ring`` close with the        constraints
+                           board's 4 ns of setup and 1 ns of hold
 =========================  ==========================================================  ==============
 
 Each target has a bad-input target of the same name with ``-bad`` added. The four-state run is

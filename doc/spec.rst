@@ -255,8 +255,10 @@ with 5% derate and 3% setup uncertainty. Every budget counts from the pad edge o
      - The inputs are valid 20 ns after the ``clk_ring`` pad edge and go straight into the shift
        register and the load decode.
    * - ``ring_sdo``
-     - 20 ns
-     - The pin comes straight from bit 39 of the shift register.
+     - 16 ns less 1.2 ns uncertainty, held 3 ns
+     - The pin comes straight from bit 39 of the shift register. The output pad into 10 pF
+       takes about 1.5 ns at the fast corner, so the ``clk_ring`` insertion and the register
+       must give the rest of the 3 ns hold.
    * - crossings and asynchronous inputs
      - 8 ns
      - Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 8 ns.

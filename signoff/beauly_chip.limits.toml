@@ -76,7 +76,8 @@ against = "pin"
 [[timing.port]]
 name = "ring_sdo"
 modes = ["func"]
-output_ns = [0.0, 20.0]              # valid within 20 ns of the 40 ns cycle
+output_ns = [-3.0, 24.0]             # valid within 16 ns and held 3 ns: the next chip's ring_sdi
+                                     # needs 20 ns and 2 ns, and the board keeps 4 ns and 1 ns
 load_ff = 10000
 against = "pin"
 
