@@ -65,8 +65,10 @@ IOVDD, IOVSS                                  all    pad ring supply, one pair p
 Clocks and pin timing
 ---------------------
 
-The three clocks are asynchronous to each other. Every output drives 10 pF. The clocks and
-the timing at the pins are listed below, each budget counted from the pad edge of its clock.
+The three clocks are asynchronous to each other. A clock may stop or run slower. The logic on
+it waits, and the handshakes across it complete once it runs. Every output drives 10 pF. The
+clocks and the timing at the pins are listed below, each budget counted from the pad edge of its
+clock.
 
 =========================  ==========  =================================================
 Pins                       Clock       Timing at the pads
@@ -119,12 +121,13 @@ given in the datasheet (section 2.2). The effects at the pins are listed below.
        loads are ignored.
      - The first ring edge after the ring domain leaves reset shifts normally.
    * - ``core_reset``
-     - The core enters reset 4 to 5 core cycles after the load that sets the bit. The converter
-       enable and both status pins go low and the core counters restart from 0, which the ring
-       shows after the next snapshot. The configuration and the queued records are kept. A
-       record that the finisher has not yet published to the FIFO is lost and not counted.
-     - The core leaves reset 4 to 5 core cycles after the load that clears the bit.
-       ``status_active`` stays low until angles are valid again (section 4).
+     - The core enters reset at the fourth or fifth core edge after the load that sets the bit.
+       The converter enable and both status pins go low and the core counters restart from 0,
+       which the ring shows after the next snapshot. The configuration and the queued records
+       are kept. A record that the finisher has not yet published to the FIFO is lost and not
+       counted.
+     - The core leaves reset at the fourth or fifth core edge after the load that clears the
+       bit. ``status_active`` stays low until angles are valid again (section 4).
    * - ``out_reset``
      - The port loads no further record. Once the record on the bus is complete (its eighth word
        accepted), or at once when the port is idle, the port accepts the reset, and the output
@@ -195,8 +198,10 @@ Address  Register      Access  Fields                                           
 0x1A     DROP_SEAM     RO      [15:0] forced resolutions, window overflows      0x0000_0000
 =======  ============  ======  ===============================================  ===========
 
-REVOLUTIONS saturates at 65535. STATUS bits 0 and 1 are ``status_active`` and ``status_error``
-passed through a two-register synchronizer in the ring domain.
+SAMPLES and SATURATED count a sample two core cycles after its capture, and REVOLUTIONS counts
+an index four cycles after. REVOLUTIONS saturates at 65535. STATUS bits 0 and 1 are
+``status_active`` and ``status_error`` passed through a two-register synchronizer in the ring
+domain.
 
 A write to RUN is normalized before it is stored, and reads back normalized. The rules are
 applied in this order:
@@ -289,10 +294,12 @@ timing and the assumptions made for it are given in the converter integration no
 
 ``stage_index`` and ``stage_gate`` pass two-register synchronizers. A rising edge of
 ``stage_index`` seen by the first synchronizer register at core edge E marks the sample
-captured from the converter at edge E as the first sample of a revolution. ``stage_gate``
-takes effect with the same alignment. Angles, and so ``status_active``, become valid at sample
-64 of the revolution that starts at the second index pulse after a core reset. The datasheet
-(section 3, Sample path) gives the processing rules.
+captured from the converter at edge E as the first sample of a revolution (sample 0).
+``stage_gate`` takes effect with the same alignment. Revolutions must be 2\ :sup:`10` to
+2\ :sup:`24` samples long. Outside that range the behaviour is free. Angles become valid at
+sample 64 of the revolution that starts at the second index pulse after a core reset, and
+``status_active`` rises five core cycles after sample 64 is captured. The datasheet (section 3,
+Sample path) gives the processing rules.
 
 Board output port
 =================

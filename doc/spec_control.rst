@@ -144,8 +144,9 @@ Output              Domain        Built from
 ``rst_core_cfg_n`` resets the core copy of the configuration, the core side of both
 handshakes, the soft-reset synchronizers and the FIFO write pointer. ``rst_out_ptr_n`` resets
 the FIFO read pointer, its synchronizer, the ``out_reset`` synchronizer and
-``out_reset_taken``. ``core_reset`` reaches ``rst_core_n`` four core edges after it changes in
-the ring domain, and the core domain stays in reset while the bit is set.
+``out_reset_taken``. ``core_reset`` reaches ``rst_core_n`` at the fourth or fifth core edge
+after the load that changes it in the ring domain, and the core domain stays in reset while the
+bit is set.
 
 The output domain is reset only between records. The synchronized ``out_reset`` level is
 passed to the output port as ``out_reset_request``. The port finishes its record and then
