@@ -12,9 +12,7 @@ if { $loose } {
 source $::env(FLOW_TCL)/read_guides.tcl
 
 # Router iterations 0 to 5
-# The router needed 4 h 38 min for its first nine iterations on the stage of
-# cf2e6c1 and was not done, which is longer than this stage can be given in
-# one working session. It therefore stops after iteration 5 and saves its
-# wires with the markers left. The repair stage reads those wires and goes on
-# routing from them, and the markers left after it stay open.
+# The whole detailed route does not fit in one working session, so this stage
+# stops after iteration 5 and saves its wires with the markers left. The
+# repair stage gives those wires to the router again.
 set ::env(DETAILED_ROUTE_END_ITERATION) 5
