@@ -205,6 +205,18 @@ unless the record says otherwise.
        S2 turned alone
      - 23,071 after iteration 5 (17,022 in the marker report)
      - not judged
+   * - `repairs_shape_revs_ring <repairs_shape_revs_ring.rst>`_
+     - new layout run after the shape, merge and ring repairs: stages of 258bc4f to global route,
+       route stage of 4037b93 (router iterations 0 to 5), repair stage started, not ended;
+       sign-off of the route stage with ``--only``
+     - -0.349 at global route (7 endpoints); -2.974 routed, before repair; -0.370 after setup
+       repair (21 endpoints); -3.071 in sign-off of the route stage
+     - -6,855 routed, before repair; -10.7 after setup repair
+     - met at global route; -0.097 routed, before repair; +0.033 after hold repair on estimated
+       nets; -0.122 at fast in sign-off of the route stage
+     - 0
+     - 18,551 after iteration 5 (15,586 in the marker report)
+     - not judged
 
 2. Other records
 ----------------
@@ -229,6 +241,10 @@ dca527c). ``place_column_085.png``, ``place_column_085_rudy.png`` and
 east of the converter held at 85% (flow of 4ddcb35). ``route_markers_a454abe.png`` maps the markers of a second
 detailed-route iteration on the 0.60 placement, drawn by
 ``scripts/layout/marker_map.py``.
+``route_fourth.png`` is the layout saved by the route stage of 4037b93 after
+router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
+``route_fourth_markers.png`` maps its 15,586 markers in bins of 100 um,
+drawn by ``scripts/layout/marker_map.py`` and scaled to 640 pixels.
 ``route_third.png`` is the layout saved by the route stage of cf7065e after
 router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
 ``route_third_markers.png`` maps its 17,022 markers in bins of 100 um.
