@@ -192,6 +192,10 @@ antenna                        open      2,139 nets over the ratio
 grid                           fail      828,224 filler supply pins on no net, since
                                          the route stage fills after its last
                                          global_connect
+routing                        fail      17,643 markers (Metal2 shorts 9,614 and
+                                         spacing 5,021), 4,061 shorts, no open net;
+                                         no net above TopMetal1, so the analog
+                                         straps' top-layer row has been removed
 frozen                         n/a       nothing listed
 =============================  ========  ==========================================
 

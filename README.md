@@ -52,10 +52,10 @@ measured it.
 | global routing | no overflow | none: the stage's first route after 23 rounds (18.15 m), no congestion in the incremental routes after repair and antenna repair (4,116 diodes, 308 jumpers, 0 nets left over the ratio), and the route for the guides after 16 rounds (18.09 m, 0 nets over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/route_second.rst`, section 1, commit cf2e6c1 | met at cf2e6c1 |
 | detailed routing | no violation | 18,551 after router iteration 5, where the route stage stops (15,586 in the marker report); the repair stage's route not ended | `make -f flow/flow.mk route`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 4037b93 | open |
 | routed timing | no negative slack | setup -2.974 ns, hold -0.097 ns at slow on the extracted route stage before repair; setup -0.370 ns (21 endpoints) and hold +0.033 ns after the repair stage's timing repair, before its route | repair stage log (`5_4_eco.log`), `runs/repairs_shape_revs_ring.rst`, section 6, commit 4037b93 | missed |
-| routing, DRC, antenna | no violation | 2,139 antenna nets on the route stage (4037b93, sign-off); first pass: 58,224 router markers, 35,903 DRC markers | sign-off of the route stage; first pass, whole sign-off run | missed |
+| routing, DRC, antenna | no violation | 17,643 router markers, 4,061 shorts, no open net and 2,139 antenna nets on the route stage (4037b93, sign-off); DRC not run on it (first pass: 35,903 markers) | sign-off of the route stage; first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
-| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, the ring opened across the span | `scripts/layout/analog_straps.tcl`, `runs/analog_straps_tm1.rst` | met before routing |
+| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, the ring opened across the span; no net above TopMetal1, but 34 TopMetal1 shorts of the `adc_avdd0` strap against obstructions at x 216 to 280 um, y 1,822 to 1,862 um | `scripts/layout/analog_straps.tcl`, `runs/analog_straps_tm1.rst`; sign-off of the route stage of 4037b93 | shorts open |
 | pad list | bond order as in the specification | 68 bond pads, `runs/pad_list.rst` | `scripts/layout/pad_list.tcl` on the final database | met |
 | LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
 | power | no limit stated | 168.3 mW in `func` at typical | first pass, `signoff run --only power,ir` after commit 45397da | measured |
@@ -126,8 +126,8 @@ Open (each is also in `runs/` or `signoff/pending`):
 - The repair stage on the routed database (`flow/eco.tcl`) has run to its end only on the flow's
   small example design; on the chip its route has not ended in any run.
 - `signoff/pending` gives the route stage's figures for every item that its sign-off judged
-  (slack, electrical, clocks, antenna, grid), and the first pass's for routing, DRC, LVS and the
-  top layer of the analog straps, which have not been judged on a new layout.
+  (slack, electrical, clocks, antenna, grid, routing), and the first pass's for DRC and LVS, which have
+  not been judged on a new layout.
 - The finisher clears a central moment within 2^24 of zero, so a real spread below about
   29 x 2^20 on the moment phase's scale can read 0, and an object with U = V = 0 and S > 0 reads
   orientation 71. A merge can count too few revolutions after a gap through a seam entry, which
