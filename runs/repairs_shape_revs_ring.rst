@@ -111,7 +111,8 @@ global-route stage         38 min                no overflow, 17.32 m of
                                                  endpoints
                                                  (``u_linker.overlaps[2]``),
                                                  68 hold buffers, 2,352
-                                                 antenna nets to 0
+                                                 antenna nets to 0 (3,780
+                                                 diodes, 277 jumpers)
 =========================  ====================  ==========================
 
 Against the global-route stage of 4ddcb35 (setup -0.517 ns at six endpoints,

@@ -49,7 +49,7 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none: the stage's first route after 23 rounds (18.15 m), no congestion in the incremental routes after repair and antenna repair (4,116 diodes, 308 jumpers, 0 nets left over the ratio), and the route for the guides after 16 rounds (18.09 m, 0 nets over the ratio); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/route_second.rst`, section 1, commit cf2e6c1 | met at cf2e6c1 |
+| global routing | no overflow | none: the stage's first route after 16 rounds (17.35 m), antenna repair (3,780 diodes, 277 jumpers, 2,352 nets to 0 over the ratio) and the route for the guides after 13 rounds (17.32 m); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 258bc4f | met at 258bc4f |
 | detailed routing | no violation | 18,551 after router iteration 5, where the route stage stops (15,586 in the marker report); the repair stage's route not ended | `make -f flow/flow.mk route`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 4037b93 | open |
 | routed timing | no negative slack | setup -2.974 ns, hold -0.097 ns at slow on the extracted route stage before repair; setup -0.370 ns (21 endpoints) and hold +0.033 ns after the repair stage's timing repair, before its route | repair stage log (`5_4_eco.log`), `runs/repairs_shape_revs_ring.rst`, section 6, commit 4037b93 | missed |
 | routing, DRC, antenna | no violation | 17,643 router markers, 4,061 shorts, no open net and 2,139 antenna nets on the route stage (4037b93, sign-off); DRC not run on it (first pass: 35,903 markers) | sign-off of the route stage; first pass, whole sign-off run | missed |
