@@ -160,9 +160,13 @@ from ``u_coord.period[11]`` through an ``inv_1`` of 3.59 ns on a detoured
 net. Its design repair inserted 630 buffers in 1,858 nets and resized 598
 cells, its setup repair ended at -0.370 ns (21 endpoints,
 ``u_slice1.u_second_product.carry[44]``) and its hold repair at +0.033 ns with
-52 buffers on estimated parasitics, and 3,775 nets were redrawn. Its route
-was still running when this record was written, so there is no repaired
-routed database, no GDS and no whole sign-off run of this layout.
+52 buffers on estimated parasitics, and 3,775 nets were redrawn. Its router's
+first iteration counted 49,815 violations at 30% of its work, against 45,103
+at the same point of the route stage's first iteration and 18,551 at the
+route stage's end, so it routes the chip again rather than going on from the
+saved wires. It was still in that iteration when this record was written, so
+there is no repaired routed database, no GDS and no whole sign-off run of
+this layout.
 
 In place of that, sign-off judged the route stage's database as if it were
 the final one (``signoff run --only`` with ``-D results`` on a folder whose

@@ -101,9 +101,10 @@ Open (each is also in `runs/` or `signoff/pending`):
   (iteration 5), a tenth to a fifth fewer than the route of cf2e6c1 at each iteration; 26.6% of
   its markers lie in the column east of the converter, and the fullest bins lie at the
   north-west corner of `u_obj4` and in the east of the middle band, as before. The repair stage
-  gives the route stage's wires to the router again; on the chip its first iteration counted
-  115,249 violations at 60% of its work in the run of cf7065e, like a new route, so the split may
-  not save time (`runs/route_third.rst`). Row S2 leaves the south band two openings, which carry
+  gives the route stage's wires to the router again, but its first iteration counted 49,815
+  violations at 30% of its work, against 45,103 at the same point of the route stage's first
+  iteration and 18,551 at the route stage's end, so on the chip it routes again rather than going
+  on, and the split into two parts does not save time. Row S2 leaves the south band two openings, which carry
   about 3.5 to 3.8 nets per um across its line on the vertical layers (3,136 nets), and the
   markers follow neither pin nor guide density closely. Larger router adjustments that spare
   Metal2 (0.65, 0.50, 0.15) overflowed in the core's vertical layers
