@@ -96,8 +96,9 @@ so they were taken in by a new layout run of the whole flow from synthesis,
 with the flow of commit 258bc4f (the stages to global route) and the route
 stage of commit 4037b93, whose only change is a comment in its hook. The run
 used seven threads to global route and fourteen for detailed routing, on a
-new machine of the same kind, which took under half the time of the earlier
-one for each stage.
+new machine of the same kind. Placement and the tree took about two thirds of
+the earlier machine's time, the global-route stage 38 min against 55 to 65,
+and the first router iteration 39 min against 51.
 
 =========================  ====================  ==========================
 Stage                      time                  figures
@@ -184,8 +185,10 @@ gatesim, size, equiv, rtl,     pass      every item
 structure, crossings, macros,
 rebuilt, placement, corners,
 sdc, constrained, exceptions
-parasitics                     pass      every loaded net annotated; its pending row
-                                         has been removed
+parasitics                     fail      every loaded net annotated; the only item
+                                         that failed was its pending row, under
+                                         which nothing failed, and that row has
+                                         been removed
 slack                          fail      setup -3.071 ns at slow in func (1,786
                                          endpoints), hold -0.122 ns at fast,
                                          recovery -4.251 ns in shift;

@@ -104,7 +104,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   gives the route stage's wires to the router again, but its first iteration counted 49,815
   violations at 30% of its work, against 45,103 at the same point of the route stage's first
   iteration and 18,551 at the route stage's end, so on the chip it routes again rather than going
-  on, and the split into two parts does not save time. Row S2 leaves the south band two openings, which carry
+  on, and the split into two parts does not save time. The repair stage has run to its end only
+  on the flow's small example design. Row S2 leaves the south band two openings, which carry
   about 3.5 to 3.8 nets per um across its line on the vertical layers (3,136 nets), and the
   markers follow neither pin nor guide density closely. Larger router adjustments that spare
   Metal2 (0.65, 0.50, 0.15) overflowed in the core's vertical layers
@@ -124,8 +125,6 @@ Open (each is also in `runs/` or `signoff/pending`):
   stage's own incremental guides held 13% more Metal2 and a third less Metal4
   (`runs/global_route_capacity.rst`, section 12). The whole first iteration on such guides still
   ended above 200,000.
-- The repair stage on the routed database (`flow/eco.tcl`) has run to its end only on the flow's
-  small example design; on the chip its route has not ended in any run.
 - `signoff/pending` gives the route stage's figures for every item that its sign-off judged
   (slack, electrical, clocks, antenna, grid, routing), and the first pass's for DRC and LVS, which have
   not been judged on a new layout.
@@ -164,8 +163,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the RTL lint, `signoff run signoff/beauly_chip.toml --only lock,design,bench,mutants,coverage`,
-`make bench`, the ring budget check, the layout flow through placement with its checks (unconstrained endpoints, unmatched constraints,
-illegal macros, unconnected supplies), `signoff run --early` on the placed database, the project's
+`make bench`, the ring budget check, the layout flow through placement with its checks
+(unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the placed database, the project's
 floorplan and scan check, the four-state run, the own database checks on the placed database with
 their bad inputs, the seal ring and fill step's bad inputs, the bad stage logs of the gate before detailed routing
 (`flow/grt_gate.sh`) and every unit bench, and ends with a line
