@@ -2,7 +2,7 @@
 # eco.tcl : repair on the routed database, extracted parasitics
 # ----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_2_route_end.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -10,6 +10,8 @@ set_propagated_clock [all_clocks]
 
 # The incremental routes below start from the global-route stage's guides
 source $::env(FLOW_TCL)/read_guides.tcl
+source $::env(FLOW_TCL)/drt_steps.tcl
+source $::env(FLOW_TCL)/strap_clearance.tcl
 
 proc report_state { label } {
   puts "ECO $label"
@@ -48,6 +50,34 @@ proc cell_masters { block } {
   return $masters
 }
 
+# Wires of every net whose pins were added, removed or moved since BEFORE
+# are removed, so that the router draws them again. Returns their number.
+proc redraw_changed { block before } {
+  set touched 0
+  dict for {name terms} [net_pins $block] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $terms } {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  return $touched
+}
+
+# The router goes on from the wires kept (flow/drt_steps.tcl), so that only
+# the redrawn nets and the places near their markers are routed again.
+proc eco_route { label } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -single_step_dr
+  set left [drt_route_on $label]
+  drt::step_end
+  if { ![design_is_routed] } {
+    utl::error FLW 912 "Nets are left unrouted after the repair stage's route ($label)."
+  }
+  return $left
+}
+
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
@@ -63,6 +93,7 @@ report_state "before repair"
 # Repair
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
+strap_clearance $block
 set before [net_pins $block]
 
 remove_fillers
@@ -70,7 +101,9 @@ set masters [cell_masters $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 200 -verbose
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
+# Hold is repaired to a margin of 0.05 ns, since the stage's own extraction
+# is not sign-off's and its first run, at 0.03 ns, was never judged by it.
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 
 # Only new and resized cells are legalized. Every other cell is locked, so
 # that its routed nets keep their wires.
@@ -89,37 +122,28 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins were added, removed or moved are redrawn
-set after [net_pins $block]
-set touched 0
-dict for {name terms} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $terms } {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "ECO nets redrawn: $touched"
-
-# The router starts from the route stage's wires and the redrawn nets. It
-# stops after iteration 3 of its schedule for the same reason as the route
-# stage (flow/pre_detail_route.tcl). On the chip its first iteration counted
-# violations like a new route (run record of the third detailed route).
+puts "ECO nets redrawn: [redraw_changed $block $before]"
 global_route -end_incremental -allow_congestion
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 3 -verbose 1]
-detailed_route {*}$drt_args
+puts "ECO route: [eco_route repair] violations left"
 
 # Antennas on the routed wires
 # The global-route stage repairs antennas on its own routes, but the guides
 # are written again from a fresh global route, so the routed wires are
-# checked and repaired here, up to three rounds.
+# checked and repaired here, up to three rounds, with diodes only, so that
+# the wires change only where a net gains a pin. The nets that take a diode,
+# and those of cells that its placement moved, are routed again. The ratio
+# margin of 10% covers the difference between this check's count and
+# sign-off's, which agreed on the route stage (2,139 nets each).
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$drt_args
   incr rounds
+  set before [net_pins $block]
+  global_route -start_incremental
+  repair_antennas -diode_only -ratio_margin 10
+  check_placement -verbose
+  puts "ECO antenna round $rounds, nets redrawn: [redraw_changed $block $before]"
+  global_route -end_incremental -allow_congestion
+  puts "ECO antenna round $rounds route: [eco_route "antenna round $rounds"] violations left"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -21,7 +21,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place cts grt route eco check-place check-floorplan check-floorplan-bad picture picture-final congestion \
+.PHONY: synth floorplan place cts grt route route-end eco check-place check-floorplan check-floorplan-bad picture picture-final congestion \
         grt-placed units-map grid-tracks final clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -40,7 +40,8 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_wires.tcl
 DROUTE_INPUTS    = flow/pre_detail_route.tcl flow/read_guides.tcl flow/route_wires.tcl
-ECO_INPUTS       = flow/eco.tcl flow/read_guides.tcl scripts/layout/extract.tcl scripts/layout/rc_corners.tcl
+ROUTE_END_INPUTS = flow/route_end.tcl flow/drt_steps.tcl flow/read_guides.tcl
+ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/strap_clearance.tcl flow/read_guides.tcl scripts/layout/extract.tcl scripts/layout/rc_corners.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------
@@ -74,7 +75,10 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/droute.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$@,$(DROUTE_INPUTS) $<)
 
-$(STAMPS)/eco.hash: $(STAMPS)/droute.hash FORCE
+$(STAMPS)/route_end.hash: $(STAMPS)/droute.hash FORCE
+	$(call stamp,$@,$(ROUTE_END_INPUTS) $<)
+
+$(STAMPS)/eco.hash: $(STAMPS)/route_end.hash FORCE
 	$(call stamp,$@,$(ECO_INPUTS) $<)
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
@@ -89,6 +93,7 @@ place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
+route-end: $(RESULTS)/5_2_route_end.odb
 eco:       $(RESULTS)/6_1_fill.odb
 final:     $(RESULTS)/6_sealed.gds
 
@@ -117,10 +122,14 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute.hash $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/pre_detail_route.tcl) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The router goes on from the route stage's wires to its end
+$(RESULTS)/5_2_route_end.odb: $(STAMPS)/route_end.hash $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/route_end.tcl) RUN_LOG_NAME_STEM=5_2_route_end
+
 # The last misses are repaired on the routed database with extracted
 # parasitics, and the result takes the place of the flow's fill stage.
-$(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash $(RESULTS)/5_route.odb
-	scripts/layout/extract.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_spef
+$(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash $(RESULTS)/5_2_route_end.odb
+	scripts/layout/extract.tcl $(RESULTS)/5_2_route_end.odb $(RESULTS)/5_4_eco_spef
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(RESULTS)/5_4_eco_spef run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco
 
