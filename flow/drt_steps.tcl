@@ -15,62 +15,46 @@
 #
 # A step is {size offset maze_end_iter drc_cost marker_cost fixed_shape_cost
 # marker_decay ripup_mode follow_guide}; ripup_mode 0 rips up nets at the
-# markers, 3 is the incremental step. The schedule below is the project's:
-# the router's costs of 8 (shape and DRC) and 32 (marker), raised every seven
-# steps, the window offset stepped through 0 to -6, and smaller windows with
-# more maze rounds at the end. It has no step that rips up every net.
+# markers, 3 is the incremental step. The schedule below is the project's,
+# from the router's costs of 8 (shape and DRC) and 32 (marker). It has no
+# step that rips up every net. On the route stage's database of 4037b93 the
+# first such step (offset 0, costs 8 and 32) took 22 min at 11 threads and
+# left 14,657 violations of 18,599, and the second was at 13,720 at 70% of
+# its work, so the costs now rise from chunk to chunk.
 
 set ::drt_incremental_step {7 0 3 8 32 8 0.95 3 true}
 
-proc ::drt_schedule {} {
+# The three steps of one chunk of the route's end (flow/route_end.tcl): the
+# window at offsets 0, -2 and -4, the DRC cost doubled from chunk to chunk
+# from 8, the marker cost from 32 every second chunk, sixteen maze rounds
+# from the fourth chunk on and windows of five gcells from the seventh.
+proc ::drt_chunk_steps { chunk } {
+  set drc    [expr { 8 << min($chunk, 8) }]
+  set marker [expr { 32 << min($chunk / 2, 5) }]
+  set maze   [expr { $chunk >= 3 ? 16 : 8 }]
+  set size   [expr { $chunk >= 6 ? 5 : 7 }]
   set steps {}
-  foreach {size maze drc marker} {
-    7  8   8   32
-    7  8  16   32
-    7  8  32   32
-    7 16  64   64
-    5 16 128  128
-    5 32 256  256
-    3 32 512  512
-  } {
-    foreach offset {0 -1 -2 -3 -4 -5 -6} {
-      if { $offset <= -$size } {
-        continue
-      }
-      lappend steps [list $size $offset $maze $drc $marker 8 0.95 0 false]
-    }
+  foreach offset {0 -2 -4} {
+    lappend steps [list $size $offset $maze $drc $marker 8 0.95 0 false]
   }
   return $steps
 }
 
-# Runs the incremental step, then the schedule until no violation is left or
-# until eight steps in a row bring no new lowest count. Returns the count.
-proc ::drt_route_on { label } {
+# Runs the incremental step, then the given steps until no violation is
+# left. Returns the count.
+proc ::drt_route_on { label steps } {
   set t0 [clock seconds]
   drt::step_dr {*}$::drt_incremental_step
   set count [drt::detailed_route_num_drvs]
   puts "DRT-STEPS $label incremental: $count violations, [expr {[clock seconds] - $t0}] s"
-  set best $count
-  set stale 0
-  set index 0
-  foreach step [drt_schedule] {
-    if { $count == 0 || $stale >= 8 } {
+  foreach step $steps {
+    if { $count == 0 } {
       break
     }
     set t0 [clock seconds]
     drt::step_dr {*}$step
     set count [drt::detailed_route_num_drvs]
-    puts "DRT-STEPS $label step $index {$step}: $count violations, [expr {[clock seconds] - $t0}] s"
-    if { $count < $best } {
-      set best $count
-      set stale 0
-    } else {
-      incr stale
-    }
-    incr index
-  }
-  if { $count > 0 } {
-    puts "DRT-STEPS $label ended with $count violations after $index steps"
+    puts "DRT-STEPS $label step {$step}: $count violations, [expr {[clock seconds] - $t0}] s"
   }
   return $count
 }

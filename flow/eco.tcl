@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
 # eco.tcl : repair on the routed database, extracted parasitics
 # ----------------------------------------------------------------------------
+# The stage repairs timing, design rules and antennas on the route stage's
+# wires and routes the nets it changed, and the route's end then clears the
+# markers of both (flow/route_end.tcl). Run before the route's end, the
+# repairs cost no second pass of the router over the whole chip.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_end.odb 5_1_grt.sdc
+load_design 5_2_route.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -12,17 +16,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_TCL)/read_guides.tcl
 source $::env(FLOW_TCL)/drt_steps.tcl
 source $::env(FLOW_TCL)/strap_clearance.tcl
-
-proc report_state { label } {
-  puts "ECO $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  foreach corner {slow fast} {
-    report_checks -path_delay min_max -corner $corner -digits 3
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source $::env(FLOW_TCL)/timing_state.tcl
 
 # Pins and places of every signal net, to find the nets an edit touched
 proc net_pins { block } {
@@ -66,11 +60,11 @@ proc redraw_changed { block before } {
   return $touched
 }
 
-# The router goes on from the wires kept (flow/drt_steps.tcl), so that only
-# the redrawn nets and the places near their markers are routed again.
+# The router's incremental step (flow/drt_steps.tcl) draws the redrawn nets
+# and keeps every other wire; the markers are left to the route's end.
 proc eco_route { label } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -single_step_dr
-  set left [drt_route_on $label]
+  set left [drt_route_on $label {}]
   drt::step_end
   if { ![design_is_routed] } {
     utl::error FLW 912 "Nets are left unrouted after the repair stage's route ($label)."
@@ -87,7 +81,7 @@ proc eco_route { label } {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
-report_state "before repair"
+report_state "ECO before repair"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -96,7 +90,6 @@ set block [ord::get_db_block]
 strap_clearance $block
 set before [net_pins $block]
 
-remove_fillers
 set masters [cell_masters $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -132,8 +125,8 @@ puts "ECO route: [eco_route repair] violations left"
 # checked and repaired here, up to three rounds, with diodes only, so that
 # the wires change only where a net gains a pin. The nets that take a diode,
 # and those of cells that its placement moved, are routed again. The ratio
-# margin of 10% covers the difference between this check's count and
-# sign-off's, which agreed on the route stage (2,139 nets each).
+# margin of 10% leaves room for the wires that the route's end still moves.
+# This check and sign-off's counted the same 2,139 nets on the route stage.
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   incr rounds
@@ -146,27 +139,8 @@ while { [check_antennas] && $rounds < 3 } {
   puts "ECO antenna round $rounds route: [eco_route "antenna round $rounds"] violations left"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Extraction at each timing corner, scaled as the layout checks scale it
-source $::env(PROJECT_DIR)/scripts/layout/rc_corners.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach {corner factor} $rc_corners {
-  if { $corner eq "typ" } {
-    continue
-  }
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  set spef $::env(RESULTS_DIR)/5_4_eco_after_$corner.spef
-  write_spef $spef
-  read_spef -corner $corner $spef
-}
-report_state "after repair"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

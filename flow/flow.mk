@@ -21,7 +21,7 @@ OVERRIDES  = $(foreach name,RTL_DIR ADC_DIR SDC_FILE,$(if $($(name)),$(name)=$($
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) $(OVERRIDES)
 
-.PHONY: synth floorplan place cts grt route route-end eco check-place check-floorplan check-floorplan-bad picture picture-final congestion \
+.PHONY: synth floorplan place cts grt route eco route-end finish check-place check-floorplan check-floorplan-bad picture picture-final congestion \
         grt-placed units-map grid-tracks final clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -40,8 +40,10 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_wires.tcl
 DROUTE_INPUTS    = flow/pre_detail_route.tcl flow/read_guides.tcl flow/route_wires.tcl
+ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/strap_clearance.tcl flow/timing_state.tcl flow/read_guides.tcl \
+                   scripts/layout/extract.tcl
 ROUTE_END_INPUTS = flow/route_end.tcl flow/drt_steps.tcl flow/read_guides.tcl
-ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/strap_clearance.tcl flow/read_guides.tcl scripts/layout/extract.tcl scripts/layout/rc_corners.tcl
+FINISH_INPUTS    = flow/route_finish.tcl flow/timing_state.tcl scripts/layout/rc_corners.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------
@@ -53,7 +55,7 @@ FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 define stamp
 @mkdir -p $(STAMPS)
 @cat $(2) | sha256sum > $(1).new
-@echo '$(OVERRIDES)' >> $(1).new
+@echo '$(OVERRIDES)$(if $(3), $(3))' >> $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
 endef
 
@@ -75,26 +77,40 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/droute.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$@,$(DROUTE_INPUTS) $<)
 
-$(STAMPS)/route_end.hash: $(STAMPS)/droute.hash FORCE
-	$(call stamp,$@,$(ROUTE_END_INPUTS) $<)
-
-$(STAMPS)/eco.hash: $(STAMPS)/route_end.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/droute.hash FORCE
 	$(call stamp,$@,$(ECO_INPUTS) $<)
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+# Every chunk of the route's end shares one stamp. The number of chunks is
+# part of the finishing stamp only, so that raising it adds chunks and keeps
+# those already routed.
+$(STAMPS)/route_end.hash: $(STAMPS)/eco.hash FORCE
+	$(call stamp,$@,$(ROUTE_END_INPUTS) $<)
+
+$(STAMPS)/finish.hash: $(STAMPS)/route_end.hash FORCE
+	$(call stamp,$@,$(FINISH_INPUTS) $<,ROUTE_END_CHUNKS=$(ROUTE_END_CHUNKS))
+
+$(STAMPS)/final.hash: $(STAMPS)/finish.hash FORCE
 	$(call stamp,$@,$(FINAL_INPUTS) $<)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# The route's end runs in chunks of three router steps (flow/route_end.tcl);
+# the number of chunks is that of the layout in the run records. With none,
+# the finishing step reads the repair stage's database.
+ROUTE_END_CHUNKS ?= 2
+ROUTE_END_IDS    := $(shell seq 0 $$(( $(ROUTE_END_CHUNKS) - 1 )))
+ROUTE_END_LAST   := $(if $(ROUTE_END_IDS),$(RESULTS)/5_5_route_end_$(lastword $(ROUTE_END_IDS)).odb,$(RESULTS)/5_4_eco.odb)
+
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
-route-end: $(RESULTS)/5_2_route_end.odb
-eco:       $(RESULTS)/6_1_fill.odb
+eco:       $(RESULTS)/5_4_eco.odb
+route-end: $(ROUTE_END_LAST)
+finish:    $(RESULTS)/6_1_fill.odb
 final:     $(RESULTS)/6_sealed.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
@@ -122,16 +138,27 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute.hash $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/pre_detail_route.tcl) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The router goes on from the route stage's wires to its end
-$(RESULTS)/5_2_route_end.odb: $(STAMPS)/route_end.hash $(RESULTS)/5_route.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/route_end.tcl) RUN_LOG_NAME_STEM=5_2_route_end
-
-# The last misses are repaired on the routed database with extracted
-# parasitics, and the result takes the place of the flow's fill stage.
-$(RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash $(RESULTS)/5_2_route_end.odb
-	scripts/layout/extract.tcl $(RESULTS)/5_2_route_end.odb $(RESULTS)/5_4_eco_spef
+# The last misses are repaired on the route stage's wires with extracted
+# parasitics, and the nets changed are routed again (flow/eco.tcl).
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash $(RESULTS)/5_route.odb
+	scripts/layout/extract.tcl $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_spef
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(RESULTS)/5_4_eco_spef run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco
+
+# Each chunk of the route's end reads the one before, so a run that stops
+# keeps the chunks it saved.
+
+define route_end_chunk
+$(RESULTS)/5_5_route_end_$(1).odb: $(STAMPS)/route_end.hash $(2)
+	$$(ORFS) NUM_CORES=$$(ROUTE_CORES) ROUTE_END_CHUNK=$(1) ROUTE_END_FROM=$(notdir $(2)) \
+	  run RUN_SCRIPT=$$(abspath flow/route_end.tcl) RUN_LOG_NAME_STEM=5_5_route_end_$(1)
+endef
+$(foreach id,$(ROUTE_END_IDS),$(eval $(call route_end_chunk,$(id),$(if $(filter 0,$(id)),$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_5_route_end_$(shell expr $(id) - 1).odb))))
+
+# Fill, supply pins and routed timing, in place of the flow's fill stage
+$(RESULTS)/6_1_fill.odb: $(STAMPS)/finish.hash $(ROUTE_END_LAST)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ROUTE_END_LAST=$(notdir $(ROUTE_END_LAST)) run \
+	  RUN_SCRIPT=$(abspath flow/route_finish.tcl) RUN_LOG_NAME_STEM=6_1_fill
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a
 # copy of it, in the same top cell, by the project's own step.
