@@ -1,12 +1,15 @@
 # ----------------------------------------------------------------------------
 # eco.tcl : repair on the routed database, extracted parasitics
 # ----------------------------------------------------------------------------
-# The stage repairs timing, design rules and antennas on the route stage's
-# wires and routes the nets it changed, and the route's end then clears the
-# markers of both (flow/route_end.tcl). Run before the route's end, the
-# repairs cost no second pass of the router over the whole chip.
+# The stage repairs timing, design rules and antennas on the wires of the
+# route's end (ECO_FROM) and routes the nets it changed with the router's
+# incremental step. That step routes again every window that holds a
+# changed net: on the chip, 3,841 nets redrawn after the repairs spread over
+# most windows, and the step had counted 115,547 violations at 60% of its
+# work when it was stopped (run record of the route's end), as a new route
+# does. The stage therefore serves a repair that touches few nets.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(ECO_FROM) 5_1_grt.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -15,7 +18,6 @@ set_propagated_clock [all_clocks]
 # The incremental routes below start from the global-route stage's guides
 source $::env(FLOW_TCL)/read_guides.tcl
 source $::env(FLOW_TCL)/drt_steps.tcl
-source $::env(FLOW_TCL)/strap_clearance.tcl
 source $::env(FLOW_TCL)/timing_state.tcl
 
 # Pins and places of every signal net, to find the nets an edit touched
@@ -60,11 +62,11 @@ proc redraw_changed { block before } {
   return $touched
 }
 
-# The router's incremental step (flow/drt_steps.tcl) draws the redrawn nets
-# and keeps every other wire; the markers are left to the route's end.
+# The router's incremental step (flow/drt_steps.tcl) draws the redrawn nets,
+# and the steps of the route's end's first chunk clear their markers.
 proc eco_route { label } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -single_step_dr
-  set left [drt_route_on $label {}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -verbose 1 -single_step_dr
+  set left [drt_route_on $label [drt_chunk_steps 0]]
   drt::step_end
   if { ![design_is_routed] } {
     utl::error FLW 912 "Nets are left unrouted after the repair stage's route ($label)."
@@ -87,7 +89,6 @@ report_state "ECO before repair"
 # Repair
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
-strap_clearance $block
 set before [net_pins $block]
 
 set masters [cell_masters $block]
@@ -142,5 +143,5 @@ while { [check_antennas] && $rounds < 3 } {
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb

@@ -40,10 +40,10 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
 ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_wires.tcl
 DROUTE_INPUTS    = flow/pre_detail_route.tcl flow/read_guides.tcl flow/route_wires.tcl
-ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/strap_clearance.tcl flow/timing_state.tcl flow/read_guides.tcl \
+ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/timing_state.tcl flow/read_guides.tcl \
                    scripts/layout/extract.tcl
 ROUTE_END_INPUTS = flow/route_end.tcl flow/drt_steps.tcl flow/read_guides.tcl
-FINISH_INPUTS    = flow/route_finish.tcl flow/timing_state.tcl scripts/layout/rc_corners.tcl
+FINISH_INPUTS    = flow/route_finish.tcl flow/timing_state.tcl flow/strap_clearance.tcl scripts/layout/rc_corners.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------
@@ -77,17 +77,17 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/droute.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$@,$(DROUTE_INPUTS) $<)
 
-$(STAMPS)/eco.hash: $(STAMPS)/droute.hash FORCE
-	$(call stamp,$@,$(ECO_INPUTS) $<)
-
 # Every chunk of the route's end shares one stamp. The number of chunks is
-# part of the finishing stamp only, so that raising it adds chunks and keeps
+# part of the later stamps only, so that raising it adds chunks and keeps
 # those already routed.
-$(STAMPS)/route_end.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/route_end.hash: $(STAMPS)/droute.hash FORCE
 	$(call stamp,$@,$(ROUTE_END_INPUTS) $<)
 
-$(STAMPS)/finish.hash: $(STAMPS)/route_end.hash FORCE
-	$(call stamp,$@,$(FINISH_INPUTS) $<,ROUTE_END_CHUNKS=$(ROUTE_END_CHUNKS))
+$(STAMPS)/eco.hash: $(STAMPS)/route_end.hash FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $<,ROUTE_END_CHUNKS=$(ROUTE_END_CHUNKS))
+
+$(STAMPS)/finish.hash: $(STAMPS)/eco.hash FORCE
+	$(call stamp,$@,$(FINISH_INPUTS) $<,ROUTE_END_CHUNKS=$(ROUTE_END_CHUNKS) ROUTE_REPAIR=$(ROUTE_REPAIR))
 
 $(STAMPS)/final.hash: $(STAMPS)/finish.hash FORCE
 	$(call stamp,$@,$(FINAL_INPUTS) $<)
@@ -97,10 +97,14 @@ $(STAMPS)/final.hash: $(STAMPS)/finish.hash FORCE
 # ----------------------------------------------------------------------------
 # The route's end runs in chunks of three router steps (flow/route_end.tcl);
 # the number of chunks is that of the layout in the run records. With none,
-# the finishing step reads the repair stage's database.
-ROUTE_END_CHUNKS ?= 2
+# the next stage reads the route stage's database.
+ROUTE_END_CHUNKS ?= 1
 ROUTE_END_IDS    := $(shell seq 0 $$(( $(ROUTE_END_CHUNKS) - 1 )))
-ROUTE_END_LAST   := $(if $(ROUTE_END_IDS),$(RESULTS)/5_5_route_end_$(lastword $(ROUTE_END_IDS)).odb,$(RESULTS)/5_4_eco.odb)
+ROUTE_END_LAST   := $(if $(ROUTE_END_IDS),$(RESULTS)/5_5_route_end_$(lastword $(ROUTE_END_IDS)).odb,$(RESULTS)/5_2_route.odb)
+
+# The repair stage on the route's end is run where ROUTE_REPAIR is 1
+ROUTE_REPAIR     ?= 0
+FINISH_FROM      := $(if $(filter 1,$(ROUTE_REPAIR)),$(RESULTS)/5_6_eco.odb,$(ROUTE_END_LAST))
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -108,8 +112,8 @@ place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_route.odb
-eco:       $(RESULTS)/5_4_eco.odb
 route-end: $(ROUTE_END_LAST)
+eco:       $(RESULTS)/5_6_eco.odb
 finish:    $(RESULTS)/6_1_fill.odb
 final:     $(RESULTS)/6_sealed.gds
 
@@ -138,26 +142,25 @@ $(RESULTS)/5_route.odb: $(STAMPS)/droute.hash $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/pre_detail_route.tcl) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The last misses are repaired on the route stage's wires with extracted
-# parasitics, and the nets changed are routed again (flow/eco.tcl).
-$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash $(RESULTS)/5_route.odb
-	scripts/layout/extract.tcl $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_spef
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(RESULTS)/5_4_eco_spef run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco
-
 # Each chunk of the route's end reads the one before, so a run that stops
 # keeps the chunks it saved.
-
 define route_end_chunk
 $(RESULTS)/5_5_route_end_$(1).odb: $(STAMPS)/route_end.hash $(2)
-	$$(ORFS) NUM_CORES=$$(ROUTE_CORES) ROUTE_END_CHUNK=$(1) ROUTE_END_FROM=$(notdir $(2)) \
+	$$(ORFS) NUM_CORES=$$(ROUTE_CORES) ROUTE_END_CHUNK=$(1) ROUTE_END_FROM=$(notdir $(3)) \
 	  run RUN_SCRIPT=$$(abspath flow/route_end.tcl) RUN_LOG_NAME_STEM=5_5_route_end_$(1)
 endef
-$(foreach id,$(ROUTE_END_IDS),$(eval $(call route_end_chunk,$(id),$(if $(filter 0,$(id)),$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_5_route_end_$(shell expr $(id) - 1).odb))))
+$(foreach id,$(ROUTE_END_IDS),$(eval $(call route_end_chunk,$(id),$(if $(filter 0,$(id)),$(RESULTS)/5_route.odb,$(RESULTS)/5_5_route_end_$(shell expr $(id) - 1).odb),$(if $(filter 0,$(id)),$(RESULTS)/5_2_route.odb,$(RESULTS)/5_5_route_end_$(shell expr $(id) - 1).odb))))
+
+# The last misses are repaired on the routed wires with extracted parasitics,
+# and the nets changed are routed again (flow/eco.tcl).
+$(RESULTS)/5_6_eco.odb: $(STAMPS)/eco.hash $(ROUTE_END_LAST)
+	scripts/layout/extract.tcl $(ROUTE_END_LAST) $(RESULTS)/5_6_eco_spef
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_FROM=$(notdir $(ROUTE_END_LAST)) ECO_SPEF_DIR=$(RESULTS)/5_6_eco_spef \
+	  run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_6_eco
 
 # Fill, supply pins and routed timing, in place of the flow's fill stage
-$(RESULTS)/6_1_fill.odb: $(STAMPS)/finish.hash $(ROUTE_END_LAST)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) ROUTE_END_LAST=$(notdir $(ROUTE_END_LAST)) run \
+$(RESULTS)/6_1_fill.odb: $(STAMPS)/finish.hash $(FINISH_FROM)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ROUTE_END_LAST=$(notdir $(FINISH_FROM)) run \
 	  RUN_SCRIPT=$(abspath flow/route_finish.tcl) RUN_LOG_NAME_STEM=6_1_fill
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a

@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------------
 # route_end.tcl : one chunk of detailed routing from the wires saved
 # ----------------------------------------------------------------------------
-# The route stage stops after router iteration 5 (flow/pre_detail_route.tcl)
-# and the repair stage adds its buffers, resized cells and diodes to those
-# wires (flow/eco.tcl). The router then goes on around the markers only
+# The route stage stops after router iteration 5 (flow/pre_detail_route.tcl).
+# The router then goes on from its wires around the markers only
 # (flow/drt_steps.tcl), in chunks of three steps, each a run of its own that
 # reads the chunk before and saves its result, so that a route that does not
 # fit one working session goes on from the last chunk saved. Chunk
