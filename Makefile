@@ -18,7 +18,7 @@ OWN_CHECKS := fourstate scan-shift floorplan-figures keepout analog-straps pad-l
               ir-converter ring-chain
 BAD_INPUTS := $(addsuffix -bad,$(OWN_CHECKS))
 
-.PHONY: all rtl-lint unit bench cases model synth floorplan place cts route eco final early \
+.PHONY: all rtl-lint unit bench cases model synth floorplan place cts grt route route-end eco finish final early \
         check-place check-floorplan signoff-bench signoff own-checks bad-inputs ci clean \
         extract handoff views converter-views converter-timing-corner-bad ir-converter-bad-synthetic \
         converter-pins seal-fill-bad grt-gate-bad $(OWN_CHECKS) $(BAD_INPUTS) $(addprefix unit-,$(UNITS))
@@ -60,7 +60,7 @@ model:
 # ----------------------------------------------------------------------------
 # Layout flow
 # ----------------------------------------------------------------------------
-synth floorplan place cts route eco final check-place check-floorplan:
+synth floorplan place cts grt route route-end eco finish final check-place check-floorplan:
 	$(MAKE) -f flow/flow.mk $@
 
 # ----------------------------------------------------------------------------

@@ -98,7 +98,7 @@ $(STAMPS)/final.hash: $(STAMPS)/finish.hash FORCE
 # The route's end runs in chunks of three router steps (flow/route_end.tcl);
 # the number of chunks is that of the layout in the run records. With none,
 # the next stage reads the route stage's database.
-ROUTE_END_CHUNKS ?= 1
+ROUTE_END_CHUNKS ?= 3
 ROUTE_END_IDS    := $(shell seq 0 $$(( $(ROUTE_END_CHUNKS) - 1 )))
 ROUTE_END_LAST   := $(if $(ROUTE_END_IDS),$(RESULTS)/5_5_route_end_$(lastword $(ROUTE_END_IDS)).odb,$(RESULTS)/5_2_route.odb)
 
