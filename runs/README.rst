@@ -217,6 +217,17 @@ unless the record says otherwise.
      - 0
      - 18,551 after iteration 5 (15,586 in the marker report)
      - not judged
+   * - `route_end_first <route_end_first.rst>`_
+     - route's end in three chunks on the route stage of 4037b93 (flow of e0d6ef8 and 79b2081),
+       finishing step, GDS with seal ring and fill; repair stage on the route stage stopped in its
+       route; sign-off of the final database with ``--only``
+     - -2.966 routed (finishing step); -3.058 in sign-off; -0.370 after the stopped repair
+       stage's setup repair
+     - -6,927 routed (finishing step)
+     - -0.107 routed; -0.133 at fast in sign-off
+     - 0
+     - 2,505 after the third chunk (2,368 in sign-off's check)
+     - not judged
 
 2. Other records
 ----------------
@@ -245,6 +256,12 @@ detailed-route iteration on the 0.60 placement, drawn by
 router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
 ``route_fourth_markers.png`` maps its 15,586 markers in bins of 100 um,
 drawn by ``scripts/layout/marker_map.py`` and scaled to 640 pixels.
+``route_end_sealed.png`` and ``route_end_sealed_small.png`` are the routed,
+sealed and filled layout of ``route_end_first`` at 1600 and 500 pixels, drawn
+by ``make -f flow/flow.mk picture-final``, and ``route_end_markers.png`` and
+``route_end_markers_last.png`` map the router's markers after its first and
+third chunk in bins of 100 um (``scripts/layout/marker_map.py``, scaled to
+640 pixels).
 ``route_third.png`` is the layout saved by the route stage of cf7065e after
 router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
 ``route_third_markers.png`` maps its 17,022 markers in bins of 100 um.
@@ -299,6 +316,6 @@ which restart from the saved database of the first stage whose inputs changed.
     make -f flow/flow.mk units-map        # placed cells coloured by unit as a PNG
     make -f flow/flow.mk grid-tracks      # signal tracks taken by the grid's rail stacks
     make -f flow/flow.mk grt-placed       # tree and global route of the placement, no repair
-    make -f flow/flow.mk cts route final  # tree, routing, GDS with seal ring and fill
+    make -f flow/flow.mk final            # tree, routing, the route's end, GDS with seal ring and fill
     make -f flow/flow.mk picture-final    # routed layout as a PNG
     make signoff SIGNOFF_FLAGS=--record   # whole sign-off run and the own checks

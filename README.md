@@ -8,26 +8,27 @@ span several revolutions of the spiral scan, and sends one 128-bit record for ea
 chip is one flat level, `beauly_chip`: a 59-pad ring, the converter span of nine bond pads, the
 converter macro and the core with nine SRAM macros.
 
-![routed, sealed and filled chip](runs/route_sealed_small.png)
+![routed, sealed and filled chip](runs/route_end_sealed_small.png)
 
 **Status.** The chip is not signed off. The only whole `signoff run` so far is that of the first
 routed layout (`runs/signoff_first.rst`, flow commit 847bc57, RTL 52a7828), which ended with
-`SIGNOFF FAIL`; the picture above is that layout. After the RTL freeze of cec5a8c, three repairs
-were taken in (`runs/repairs_shape_revs_ring.rst`): the finisher clears central moments within
-2^24 of zero, so an object without spread reads elongation 0 and orientation 0 (914de47); a
-merge counts the current revolution on top of the larger of the two earlier counts (c77c60c);
-and `ring_sdo` is held to 16 ns valid and 3 ns hold against `clk_ring` (f64f425), with the
-interface gaps closed in 258bc4f. A new layout run of the whole flow from these sources (stages
-of 258bc4f to global route, route stage of 4037b93) ended global routing with no overflow, setup
--0.349 ns at seven endpoints and hold met, and its route stage left 18,551 violations after
-router iteration 5 (23,071 in the route of cf7065e), mostly Metal2 shorts and spacing. The
-repair stage on its wires repaired setup to -0.370 ns (21 endpoints) and hold to +0.033 ns on
-its own extraction, and its route had not ended when these figures were taken, so there is no
-routed layout without markers and no GDS of this design. Sign-off judged the route stage's
-database in place of the final one (`signoff run --only`, commit 4037b93): the logic checks pass,
-and setup (-3.071 ns), hold (-0.122 ns), recovery in `shift`, slew, capacitance, clock slew,
-antennas and the fill cells' supply pins fail, as `signoff/pending` lists. Figures below name
-their run; rows marked "first pass" come from the first whole sign-off run.
+`SIGNOFF FAIL`. After the RTL freeze of cec5a8c, three repairs were taken in
+(`runs/repairs_shape_revs_ring.rst`): the finisher clears central moments within 2^24 of zero, so
+an object without spread reads elongation 0 and orientation 0 (914de47); a merge counts the
+current revolution on top of the larger of the two earlier counts (c77c60c); and `ring_sdo` is
+held to 16 ns valid and 3 ns hold against `clk_ring` (f64f425), with the interface gaps closed in
+258bc4f. A new layout of the whole flow from these sources (stages of 258bc4f to global route,
+route stage of 4037b93) now has a GDS with seal ring and fill (picture above): the router goes on
+from the route stage's wires in saved chunks of three steps (`flow/route_end.tcl`), and three
+chunks took its 18,599 violations to 2,505 (2,368 in sign-off's own check) (`runs/route_end_first.rst`). That layout is not
+clean and not repaired: the repair stage's route of the 3,841 nets that its timing repair
+changed counted violations like a new route, so it is left out of this run. Sign-off judged the
+final database with `--only` runs (flow of commit 79b2081): the logic checks, grid, power and drop pass, and routing, antennas,
+setup (-3.058 ns), hold (-0.133 ns), recovery in `shift`, slew, capacitance and clock slew stay
+open, as `signoff/pending` lists; LVS on it had not ended when these figures were written, so its pending rows keep the first
+pass's figures. DRC was not run on it (the
+first pass's DRC took over three hours). Figures below name their run; rows marked "first
+pass" come from the first whole sign-off run.
 
 ## Targets and results
 
@@ -41,25 +42,25 @@ measured it.
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.44% of branches | same run | met |
 | setup and hold | no negative slack | setup -0.349 ns at slow after the repair on global-route parasitics (7 endpoints, `u_linker.overlaps[2]`), hold met with its 0.05 ns margin (68 buffers); -0.51 ns after the tree (flow log) | global-route stage and tree stage of 258bc4f, `runs/repairs_shape_revs_ring.rst`, section 5 | missed |
-| setup and hold, signed off | no negative slack | setup -3.071 ns at slow in `func` (1,786 endpoints), hold -0.122 ns at fast, recovery met in `func` and -4.251 ns in `shift`, gating setup met | sign-off of the route stage of 4037b93 before the repair stage (`signoff run --only`), `runs/repairs_shape_revs_ring.rst`, section 6; first pass: setup -12.20 ns | missed |
+| setup and hold, signed off | no negative slack | setup -3.058 ns at slow in `func` (1,797 endpoints), hold -0.133 ns at fast (44 endpoints), recovery met in `func` and -4.300 ns in `shift`, gating setup met | sign-off of the final database of the route's end (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass: setup -12.20 ns | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
-| slew and capacitance | Liberty limits | 1,996 pins over slew, 1,290 over capacitance at slow | sign-off of the route stage of 4037b93, before the repair stage's design repair | missed |
-| ring output budget | `ring_sdo` valid within 16 ns, held 3 ns, at every corner | setup +3.661, +7.814 and +10.030 ns, hold +5.901, +2.368 and +0.618 ns at slow, typical and fast in `func` | sign-off of the route stage of 4037b93, `runs/repairs_shape_revs_ring.rst`, section 6; `make ring-chain` | met on the route stage |
+| slew and capacitance | Liberty limits | 2,007 pins over slew, 1,291 over capacitance at slow | sign-off of the final database of the route's end (`signoff run --only`), `runs/route_end_first.rst`, section 6; no repair after routing | missed |
+| ring output budget | `ring_sdo` valid within 16 ns, held 3 ns, at every corner | setup +3.661, +7.814 and +10.030 ns, hold +5.901, +2.368 and +0.618 ns at slow, typical and fast in `func` | sign-off of the route stage of 4037b93, `runs/repairs_shape_revs_ring.rst`, section 6; `make ring-chain`; on the final database only `status_error` misses its output budget in `func` (setup -0.023 ns) | met on the route stage |
 | converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +2.292 ns at slow, data bits +1.712 ns, worst hold +0.036 ns at fast; `u_adc/clk` within 0.062 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit e007da0 | met at the tree stage |
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
 | global routing | no overflow | none: the stage's first route after 16 rounds (17.35 m), antenna repair (3,780 diodes, 277 jumpers, 2,352 nets to 0 over the ratio) and the route for the guides after 13 rounds (17.32 m); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 258bc4f | met at 258bc4f |
-| detailed routing | no violation | 18,551 after router iteration 5, where the route stage stops (15,586 in the marker report); the repair stage's route not ended | `make -f flow/flow.mk route`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 4037b93 | open |
-| routed timing | no negative slack | setup -2.974 ns, hold -0.097 ns at slow on the extracted route stage before repair; setup -0.370 ns (21 endpoints) and hold +0.033 ns after the repair stage's timing repair, before its route | repair stage log (`5_4_eco.log`), `runs/repairs_shape_revs_ring.rst`, section 6, commit 4037b93 | missed |
-| routing, DRC, antenna | no violation | 17,643 router markers, 4,061 shorts, no open net and 2,139 antenna nets on the route stage (4037b93, sign-off); DRC not run on it (first pass: 35,903 markers) | sign-off of the route stage; first pass, whole sign-off run | missed |
+| detailed routing | no violation | 2,505 after the route stage (18,551 after its iteration 5) and three chunks of the route's end (9,929, 3,721 and 2,505 left after each); 78% of them in two places, south of the converter's south-east corner and at (1,000 to 1,200, 600 to 1,000) um | `make -f flow/flow.mk route-end`, `runs/route_end_first.rst`, section 5, commit e0d6ef8 | open |
+| routed timing | no negative slack | setup -2.966 ns (TNS -6,927 ns), hold -0.107 ns at slow on the final database's own extraction, without the repair stage; the repair stage on the route stage read -0.370 ns and +0.050 ns after its repairs, before its route was stopped | finishing step log (`6_1_fill.log`) and repair stage log (`5_4_eco.log`), `runs/route_end_first.rst`, sections 3 and 6 | missed |
+| routing, DRC, antenna | no violation | 2,368 router markers, 807 shorts, no open net, no strap short and 2,134 antenna nets on the final database; DRC not run on it (first pass: 35,903 markers) | sign-off of the final database of the route's end (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
-| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | 105 signal wire shapes over the macro's south edge | first pass, `scripts/layout/keepout.tcl` | missed |
-| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, the ring opened across the span; no net above TopMetal1, but 34 TopMetal1 shorts of the `adc_avdd0` strap against obstructions at x 216 to 280 um, y 1,822 to 1,862 um | `scripts/layout/analog_straps.tcl`, `runs/analog_straps_tm1.rst`; sign-off of the route stage of 4037b93 | shorts open |
-| pad list | bond order as in the specification | 68 bond pads, `runs/pad_list.rst` | `scripts/layout/pad_list.tcl` on the final database | met |
+| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | every item passes: no cell within 40 um, no wire over the macro off its pins (37 land on them), no wire of another net in the span, no supply shape inside the macro but its pin stubs, no stripe in the halo off the supply straps | `scripts/layout/keepout.tcl` on the final database of this run (`make keepout`), `runs/route_end_first.rst`, section 6 | met |
+| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, each one piece of 20 um TopMetal1 touching no other analog net; no strap short in sign-off's routing check once the finishing step cut the span blockages back | `scripts/layout/analog_straps.tcl` on the final database (`make analog-straps`), `runs/route_end_first.rst`, section 6 | met |
+| pad list | bond order as in the specification | 68 bond pads, every edge in datasheet order, every I/O cell on its four supplies | `scripts/layout/pad_list.tcl` on the final database of this run | met |
 | LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
-| power | no limit stated | 168.3 mW in `func` at typical | first pass, `signoff run --only power,ir` after commit 45397da | measured |
-| static IR drop | within 2% per rail, 8 mA at the converter | new grid: 1.08% on VDD and 0.96% on VSS, worst at `u_adc/dvdd` and `u_adc/dvss`, 8.00 mA into each, at typical on the workload's 161 mW; old grid: 0.93% at `u_adc/dvdd` | `signoff run --only power,ir` and `make ir-converter` on a copy of the global-route stage database of dca527c with its supply pins joined (`runs/ir_new_grid.rst`); old grid: first pass | met before routing (new grid) |
+| power | no limit stated | 166 mW in `func`, as the drop check's solver gives the total | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6 | measured |
+| static IR drop | within 2% per rail, 8 mA at the converter | 1.23% on VDD and 1.00% on VSS, the check passes | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; `make ir-converter` not run on it | met |
 | cell count | ceiling 160,000, checked at 1.5 times | 232,980 cells as the check counts them (commit 666269b); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
 
 ## What is closed and what is open
@@ -93,27 +94,42 @@ Open (each is also in `runs/` or `signoff/pending`):
 
 - Setup misses by 0.51 ns at the tree stage of 258bc4f and by 0.349 ns at seven endpoints of the
   linker at its global-route stage, where hold is met (`runs/repairs_shape_revs_ring.rst`,
-  section 5). Routed and extracted, the route stage reads -2.974 ns before the repair stage and
-  -0.370 ns after its setup repair; sign-off of the route stage reads -3.071 ns, mostly on nets
-  detoured by the route (section 6).
-- No detailed route of the reworked design has ended without markers. The route stage of
-  4037b93 left 211,789 violations after the first iteration and 18,551 after the sixth
-  (iteration 5), a tenth to a fifth fewer than the route of cf2e6c1 at each iteration; 26.6% of
-  its markers lie in the column east of the converter, and the fullest bins lie at the
-  north-west corner of `u_obj4` and in the east of the middle band, as before. The repair stage
-  gives the route stage's wires to the router again, but its first iteration counted 49,815
-  violations at 30% of its work, against 45,103 at the same point of the route stage's first
-  iteration and 18,551 at the route stage's end, so on the chip it routes again rather than going
-  on, and the split into two parts does not save time. The repair stage has run to its end only
-  on the flow's small example design. Row S2 leaves the south band two openings, which carry
-  about 3.5 to 3.8 nets per um across its line on the vertical layers (3,136 nets), and the
-  markers follow neither pin nor guide density closely. Larger router adjustments that spare
-  Metal2 (0.65, 0.50, 0.15) overflowed in the core's vertical layers
+  section 5). Routed and extracted, the final database reads -2.966 ns and hold -0.107 ns at
+  slow without any repair after routing, mostly on nets detoured by the route
+  (`runs/route_end_first.rst`, section 6).
+- The repair on the routed database is not in the layout. On the route stage's wires it took
+  setup to -0.370 ns and hold to +0.050 ns, but 3,841 nets changed, and the router's incremental
+  step routes again every window that holds a changed net: it had counted 115,547 violations at
+  60% of its work, like a new route, when it was stopped (section 3). A repair at that scale
+  therefore costs a whole route; either the misses are met before detailed routing with the
+  margin that routing takes (about 2.6 ns of setup on the worst paths here), or the repair must
+  touch few nets. The stage stays in the flow behind `ROUTE_REPAIR=1`, and has not run to its end
+  on the chip.
+- No detailed route of the reworked design has ended without markers. The route's end goes on
+  from the route stage's wires in saved chunks of three router steps; after three chunks 2,505
+  markers are left, 36% of them south of the converter's south-east corner (700 to 900 um in x,
+  1,100 to 1,200 um in y) and 42% between (1,000, 600) and (1,200, 1,000) um, and the last steps
+  took a tenth each (`runs/route_end_first.rst`, section 5). Those two places have not been
+  traced to their routing demand. Row S2 leaves the south band two openings, which carry about
+  3.5 to 3.8 nets per um across its line on the vertical layers (3,136 nets). Larger router
+  adjustments that spare Metal2 (0.65, 0.50, 0.15) overflowed in the core's vertical layers
   (`runs/global_route_capacity.rst`, section 9).
-- Antenna repair runs at global route only. On the routed wires of the route stage, 2,139 nets
-  break the ratio (worst 306.7 on Metal3), and the route stage fills after its last
-  `global_connect`, which leaves 828,224 filler supply pins on no net until the repair stage
-  connects them.
+- Antennas are repaired at global route only. On the final database's wires 2,134 nets break the
+  ratio (worst 306.7 on Metal3); the repair stage's diode rounds would route the nets that take a
+  diode again, and have not run.
+- The floorplan's converter span blockages (`flow/converter_straps.tcl`) keep clear of only the
+  last segment of each analog strap: on the route stage they lay over the other three segments of
+  all nine straps. Where the script's collection of the metal in the span loses those segments
+  has not been traced. The finishing step cuts them back to 2 um around every segment
+  (`flow/strap_clearance.tcl`), after which sign-off's routing check counted no strap short; the
+  floorplan itself is to be mended at its next run, which restarts every stage after it.
+- The own clock-tree check fails on the final database (`make clock-tree`): routed and extracted,
+  the insertion at slow reaches 3.916 ns at `u_linker.u_banks.close_data[86]` against 3.5 ns and
+  the skew 1.320 ns at slow, 0.958 ns at typical and 0.729 ns at fast against 0.6 ns. It passed at
+  the tree stage with placement parasitics; the routed leaf nets are detoured.
+- The route stage's hook (`flow/pre_detail_route.tcl`) still says that the repair stage takes its
+  wires; the route's end now does. The hook is an input of the route stage, so the comment is
+  left until that stage runs again.
 - TopMetal1's tracks stand 2.28 um apart, as the tech LEF's pitch gives, while its width and
   spacing need 3.28 um, so neighbouring tracks cannot both carry wires. TopMetal1 holds 3% of the
   wire and 11,922 markers after the first iteration, but 26 after the sixth. A trial with the
@@ -125,9 +141,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   stage's own incremental guides held 13% more Metal2 and a third less Metal4
   (`runs/global_route_capacity.rst`, section 12). The whole first iteration on such guides still
   ended above 200,000.
-- `signoff/pending` gives the route stage's figures for every item that its sign-off judged
-  (slack, electrical, clocks, antenna, grid, routing), and the first pass's for DRC and LVS, which have
-  not been judged on a new layout.
+- `signoff/pending` gives the final database's figures for every item that its `--only` runs
+  judged, and the first pass's for DRC, which has not run on a new layout.
 - The finisher clears a central moment within 2^24 of zero, so a real spread below about
   29 x 2^20 on the moment phase's scale can read 0, and an object with U = V = 0 and S > 0 reads
   orientation 71. A merge can count too few revolutions after a gap through a seam entry, which
@@ -149,8 +164,8 @@ Open (each is also in `runs/` or `signoff/pending`):
   limit, and the database carries the flow's wire resistances in place of the kit's.
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
-- CI took 15.8 minutes on a fresh clone at commit 258bc4f, on four cores beside a seven-thread
-  global route (34 passed, 0 failed). An unloaded run has not been timed.
+- CI took 17.2 minutes on a fresh clone at commit 79b2081, on two cores (`NUM_CORES=2 CI_JOBS=1`)
+  beside a fourteen-thread route (34 passed, 0 failed). An unloaded run has not been timed.
 
 ## Building and testing
 
@@ -180,7 +195,7 @@ Other targets:
 | `make bench` | the chip testbench, fourteen runs against the reference model |
 | `make unit` | the unit benches under `tests/unit/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth floorplan place cts route eco final` | the layout flow stages into `build/flow/`, with the repair on the routed database (`flow/eco.tcl`) before the final stage, ending with `6_sealed.gds` |
+| `make synth floorplan place cts grt route route-end eco finish final` | the layout flow stages into `build/flow/`: the route stage stops after router iteration 5, the route's end goes on from its wires in chunks of three router steps (`ROUTE_END_CHUNKS`), the repair on the routed database (`flow/eco.tcl`) runs where `ROUTE_REPAIR=1`, and the finishing step fills and joins the supply pins; `final` ends with `6_sealed.gds` and builds every stage before it |
 | `make model` | the Murphi models of the linker's bank protocol (outside CI, about two minutes); `make -C model/murphi planned` checks that each planned rule gives a counterexample |
 | `make own-checks`, `make bad-inputs` | the project's own checks on the final database, and their bad inputs (`doc/layout_checks.rst`) |
 | `make views` (or `make handoff`) | the hand-off views from the final database into `build/views/beauly_chip/`, listed below |
@@ -206,7 +221,8 @@ view, a digest, the commit and the database. It fails when a view is missing or 
 | pad list in bond order | `pad_list.rst` | `scripts/layout/pad_list.tcl` |
 | converter LEF, Liberty at three corners, black-box and simulation models | `beauly_adc/` | `ip/beauly_adc/make_views.py`, and `beauly_adc.sv` by hand |
 
-No final database of the reworked design exists yet, so these views have not been built from it.
+The final database of `runs/route_end_first.rst` still holds router markers and timing misses,
+so these views have not been built from it.
 
 ## Layout of the repository
 
