@@ -164,14 +164,16 @@ slack                          open      setup -3.058 ns at slow in func (1,797
 electrical                     open      2,007 pins over slew and 1,291 over
                                          capacitance at slow
 clocks                         open      466.4 ps of clock slew at 4 pins at typical
-lvs                            none      the run had not ended when this record was
-                                         written; the pending rows keep the first
-                                         pass's figures
+lvs                            open      no open net, 146 shorts (first pass:
+                                         2,993), one wire touching the inner Metal3
+                                         of an RM_IHPSG13_1P_512x64_c2_bm_bist at
+                                         (1131.43, 874.76) um; 54 min at 4 threads
 drc                            not run
 =============================  ========  ==========================================
 
-The drop check's solver gives 166 mW in all and a drop of 1.23% on VDD and
-1.00% on VSS. Every open item stands in ``signoff/pending`` with these
+The power check gives 178.5 mW in func at typical (83.6 mW in the clock
+network, 9.8 mW in the macros), and the drop check 1.23% on VDD and 1.00% on
+VSS. Every open item stands in ``signoff/pending`` with these
 figures. The own
 checks on the final database: ``make keepout``, ``make analog-straps``,
 ``make pad-list`` and ``make converter-timing`` pass every item. ``make

@@ -25,8 +25,8 @@ clean and not repaired: the repair stage's route of the 3,841 nets that its timi
 changed counted violations like a new route, so it is left out of this run. Sign-off judged the
 final database with `--only` runs (flow of commit 79b2081): the logic checks, grid, power and drop pass, and routing, antennas,
 setup (-3.058 ns), hold (-0.133 ns), recovery in `shift`, slew, capacitance and clock slew stay
-open, as `signoff/pending` lists; LVS on it had not ended when these figures were written, so its pending rows keep the first
-pass's figures. DRC was not run on it (the
+open, as `signoff/pending` lists; LVS finds no open net, 146 shorts and one wire at an SRAM's
+inner Metal3. DRC was not run on it (the
 first pass's DRC took over three hours). Figures below name their run; rows marked "first
 pass" come from the first whole sign-off run.
 
@@ -58,8 +58,8 @@ measured it.
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | every item passes: no cell within 40 um, no wire over the macro off its pins (37 land on them), no wire of another net in the span, no supply shape inside the macro but its pin stubs, no stripe in the halo off the supply straps | `scripts/layout/keepout.tcl` on the final database of this run (`make keepout`), `runs/route_end_first.rst`, section 6 | met |
 | analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, each one piece of 20 um TopMetal1 touching no other analog net; no strap short in sign-off's routing check once the finishing step cut the span blockages back | `scripts/layout/analog_straps.tcl` on the final database (`make analog-straps`), `runs/route_end_first.rst`, section 6 | met |
 | pad list | bond order as in the specification | 68 bond pads, every edge in datasheet order, every I/O cell on its four supplies | `scripts/layout/pad_list.tcl` on the final database of this run | met |
-| LVS | clean | no opens, 2,993 shorts | first pass, whole sign-off run | missed |
-| power | no limit stated | 166 mW in `func`, as the drop check's solver gives the total | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6 | measured |
+| LVS | clean | no opens, 146 shorts, one wire touching the inner Metal3 of an `RM_IHPSG13_1P_512x64_c2_bm_bist` | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; first pass: 2,993 shorts | missed |
+| power | no limit stated | 178.5 mW in `func` at typical, 9.8 mW of it in the macros and 83.6 mW in the clock network | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6 | measured |
 | static IR drop | within 2% per rail, 8 mA at the converter | 1.23% on VDD and 1.00% on VSS, the check passes | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; `make ir-converter` not run on it | met |
 | cell count | ceiling 160,000, checked at 1.5 times | 232,980 cells as the check counts them (commit 666269b); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
 
@@ -142,7 +142,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   (`runs/global_route_capacity.rst`, section 12). The whole first iteration on such guides still
   ended above 200,000.
 - `signoff/pending` gives the final database's figures for every item that its `--only` runs
-  judged, and the first pass's for DRC, which has not run on a new layout.
+  judged, LVS included, and the first pass's for DRC, which has not run on a new layout.
 - The finisher clears a central moment within 2^24 of zero, so a real spread below about
   29 x 2^20 on the moment phase's scale can read 0, and an object with U = V = 0 and S > 0 reads
   orientation 71. A merge can count too few revolutions after a gap through a seam entry, which
