@@ -9,16 +9,12 @@
 # work when it was stopped (run record of the route's end), as a new route
 # does. The stage therefore serves a repair that touches few nets.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_FROM) 5_1_grt.sdc
-
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_TCL)/timing_state.tcl
+load_routed $::env(ECO_FROM)
 
 # The incremental routes below start from the global-route stage's guides
 source $::env(FLOW_TCL)/read_guides.tcl
 source $::env(FLOW_TCL)/drt_steps.tcl
-source $::env(FLOW_TCL)/timing_state.tcl
 
 # Pins and places of every signal net, to find the nets an edit touched
 proc net_pins { block } {

@@ -160,7 +160,7 @@ $(RESULTS)/5_6_eco.odb: $(STAMPS)/eco.hash $(ROUTE_END_LAST)
 
 # Fill, supply pins and routed timing, in place of the flow's fill stage
 $(RESULTS)/6_1_fill.odb: $(STAMPS)/finish.hash $(FINISH_FROM)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) ROUTE_END_LAST=$(notdir $(FINISH_FROM)) run \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FINISH_FROM=$(notdir $(FINISH_FROM)) run \
 	  RUN_SCRIPT=$(abspath flow/route_finish.tcl) RUN_LOG_NAME_STEM=6_1_fill
 
 # The flow's GDS holds cells and wires. Seal ring and fill are drawn into a

@@ -8,9 +8,9 @@
 # over the other three segments of all nine straps, and sign-off's routing
 # check counted 34 shorts of the adc_avdd0 strap against them (run record of
 # the repairs of shape, revolutions and ring budget, section 6). The blockages
-# are cut back here, in the finishing step, to 2 um around every segment, so that each strap stands
-# in its own clear lane and no signal wire fits beside it (a TopMetal1 wire
-# needs 1.64 um and 1.64 um of spacing on each side).
+# are cut back here, in the finishing step, to 2 um around every segment, so
+# that each strap stands in its own clear lane and no signal wire fits beside
+# it (a TopMetal1 wire needs 1.64 um and 1.64 um of spacing on each side).
 proc ::strap_clearance { block } {
   set tech  [[ord::get_db] getTech]
   set top1  [$tech findLayer TopMetal1]
