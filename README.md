@@ -42,25 +42,25 @@ measured it.
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.44% of branches | same run | met |
 | setup and hold | no negative slack | setup -0.349 ns at slow after the repair on global-route parasitics (7 endpoints, `u_linker.overlaps[2]`), hold met with its 0.05 ns margin (68 buffers); -0.51 ns after the tree (flow log) | global-route stage and tree stage of 258bc4f, `runs/repairs_shape_revs_ring.rst`, section 5 | missed |
-| setup and hold, signed off | no negative slack | setup -3.058 ns at slow in `func` (1,797 endpoints), hold -0.133 ns at fast (44 endpoints), recovery met in `func` and -4.300 ns in `shift`, gating setup met | sign-off of the final database of the route's end (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass: setup -12.20 ns | missed |
+| setup and hold, signed off | no negative slack | setup -3.058 ns at slow in `func` (1,797 endpoints), hold -0.133 ns at fast (44 endpoints), recovery met in `func` and -4.300 ns in `shift`, gating setup met | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass: setup -12.20 ns | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
-| slew and capacitance | Liberty limits | 2,007 pins over slew, 1,291 over capacitance at slow | sign-off of the final database of the route's end (`signoff run --only`), `runs/route_end_first.rst`, section 6; no repair after routing | missed |
+| slew and capacitance | Liberty limits | 2,007 pins over slew, 1,291 over capacitance at slow | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only`), `runs/route_end_first.rst`, section 6; no repair after routing | missed |
 | ring output budget | `ring_sdo` valid within 16 ns, held 3 ns, at every corner | setup +3.661, +7.814 and +10.030 ns, hold +5.901, +2.368 and +0.618 ns at slow, typical and fast in `func` | sign-off of the route stage of 4037b93, `runs/repairs_shape_revs_ring.rst`, section 6; `make ring-chain`; on the final database only `status_error` misses its output budget in `func` (setup -0.023 ns) | met on the route stage |
-| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +2.292 ns at slow, data bits +1.712 ns, worst hold +0.036 ns at fast; `u_adc/clk` within 0.062 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit e007da0 | met at the tree stage |
-| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | `clk_core` 3.247 ns and 0.442 ns at slow, every corner and clock passes | `scripts/layout/clock_tree.tcl`, tree database, `runs/global_route_capacity.rst`, commit e007da0 | met at the tree stage |
+| converter interface | data valid 5.65 ns after its clock, range and enable 5.65 ns setup, clock pin matched to the capture registers | every item passes; `en` setup +2.292 ns at slow, data bits +1.712 ns, worst hold +0.036 ns at fast; `u_adc/clk` within 0.062 ns of its 27 registers | `scripts/layout/converter_timing.tcl`, tree database with placement parasitics, commit e007da0 | met at the tree stage; every item passes again on the final database (`make converter-timing`, flow of 79b2081) |
+| clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | routed and extracted: `clk_core` insertion 3.916 ns at slow at `u_linker.u_banks.close_data[86]`, skew 1.320, 0.958 and 0.729 ns at slow, typical and fast (four items fail); at the tree stage 3.247 ns and 0.442 ns, every item passing | `scripts/layout/clock_tree.tcl` (`make clock-tree`) on the final database, flow of 79b2081, `runs/route_end_first.rst`, section 6; tree database of e007da0, `runs/global_route_capacity.rst` | missed on the routed layout |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
 | global routing | no overflow | none: the stage's first route after 16 rounds (17.35 m), antenna repair (3,780 diodes, 277 jumpers, 2,352 nets to 0 over the ratio) and the route for the guides after 13 rounds (17.32 m); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 258bc4f | met at 258bc4f |
 | detailed routing | no violation | 2,505 after the route stage (18,551 after its iteration 5) and three chunks of the route's end (9,929, 3,721 and 2,505 left after each); 78% of them in two places, south of the converter's south-east corner and at (1,000 to 1,200, 600 to 1,000) um | `make -f flow/flow.mk route-end`, `runs/route_end_first.rst`, section 5, commit e0d6ef8 | open |
-| routed timing | no negative slack | setup -2.966 ns (TNS -6,927 ns), hold -0.107 ns at slow on the final database's own extraction, without the repair stage; the repair stage on the route stage read -0.370 ns and +0.050 ns after its repairs, before its route was stopped | finishing step log (`6_1_fill.log`) and repair stage log (`5_4_eco.log`), `runs/route_end_first.rst`, sections 3 and 6 | missed |
-| routing, DRC, antenna | no violation | 2,368 router markers, 807 shorts, no open net, no strap short and 2,134 antenna nets on the final database; DRC not run on it (first pass: 35,903 markers) | sign-off of the final database of the route's end (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass, whole sign-off run | missed |
+| routed timing | no negative slack | setup -2.966 ns (TNS -6,927 ns), hold -0.107 ns at slow on the final database's own extraction, without the repair stage; the repair stage on the route stage read -0.370 ns and +0.050 ns after its repairs, before its route was stopped | finishing step log (`6_1_fill.log`, flow of 79b2081) and repair stage log (`5_4_eco.log`, flow of 045c12a), `runs/route_end_first.rst`, sections 3 and 6 | missed |
+| routing, DRC, antenna | no violation | 2,368 router markers, 807 shorts, no open net, no strap short and 2,134 antenna nets on the final database; DRC not run on it (first pass: 35,903 markers) | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
-| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | every item passes: no cell within 40 um, no wire over the macro off its pins (37 land on them), no wire of another net in the span, no supply shape inside the macro but its pin stubs, no stripe in the halo off the supply straps | `scripts/layout/keepout.tcl` on the final database of this run (`make keepout`), `runs/route_end_first.rst`, section 6 | met |
-| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, each one piece of 20 um TopMetal1 touching no other analog net; no strap short in sign-off's routing check once the finishing step cut the span blockages back | `scripts/layout/analog_straps.tcl` on the final database (`make analog-straps`), `runs/route_end_first.rst`, section 6 | met |
-| pad list | bond order as in the specification | 68 bond pads, every edge in datasheet order, every I/O cell on its four supplies | `scripts/layout/pad_list.tcl` on the final database of this run | met |
-| LVS | clean | no opens, 146 shorts, one wire touching the inner Metal3 of an `RM_IHPSG13_1P_512x64_c2_bm_bist` | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; first pass: 2,993 shorts | missed |
-| power | no limit stated | 178.5 mW in `func` at typical, 9.8 mW of it in the macros and 83.6 mW in the clock network | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6 | measured |
-| static IR drop | within 2% per rail, 8 mA at the converter | 1.23% on VDD and 1.00% on VSS, the check passes | sign-off of the final database of the route's end (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; `make ir-converter` not run on it | met |
+| converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | every item passes: no cell within 40 um, no wire over the macro off its pins (37 land on them), no wire of another net in the span, no supply shape inside the macro but its pin stubs, no stripe in the halo off the supply straps | `scripts/layout/keepout.tcl` on the final database, flow of 79b2081 (`make keepout`), `runs/route_end_first.rst`, section 6 | met |
+| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, each one piece of 20 um TopMetal1 touching no other analog net; no strap short in sign-off's routing check once the finishing step cut the span blockages back | `scripts/layout/analog_straps.tcl` on the final database, flow of 79b2081 (`make analog-straps`), `runs/route_end_first.rst`, section 6 | met |
+| pad list | bond order as in the specification | 68 bond pads, every edge in datasheet order, every I/O cell on its four supplies | `scripts/layout/pad_list.tcl` on the final database, flow of 79b2081 | met |
+| LVS | clean | no opens, 146 shorts, one wire touching the inner Metal3 of an `RM_IHPSG13_1P_512x64_c2_bm_bist` | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; first pass: 2,993 shorts | missed |
+| power | no limit stated | 178.5 mW in `func` at typical, 9.8 mW of it in the macros and 83.6 mW in the clock network | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6 | measured |
+| static IR drop | within 2% per rail, 8 mA at the converter | 1.23% on VDD and 1.00% on VSS, the check passes | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; `make ir-converter` not run on it | met |
 | cell count | ceiling 160,000, checked at 1.5 times | 232,980 cells as the check counts them (commit 666269b); linker 39,936 cells alone at commit cec5a8c against its aim of 25,000 | `signoff run --only size`; `runs/linker_rework.rst` | size met; linker aim missed |
 
 ## What is closed and what is open
