@@ -132,15 +132,17 @@ def combine(old, source, ref_x, ref_y, kind, tag):
         count = COUNT_MAX
         overflow = True
     new['count'] = count
-    # The survivor's update has counted this revolution, so an absorbed object
-    # without a segment in it counts the revolution as well
+    # revs spans the first to the last revolution with a segment. The survivor's
+    # update has reached the current revolution, so the absorbed span is
+    # extended to it and the longer span kept.
     if kind == 'merge':
-        revs = max(old['revs'], source['revs'] + int(source['tag'] != tag))
+        revs = max(old['revs'], source['revs'] + (tag - source['tag']) % TAG_MODULUS)
         new['merged'] = 1
+    elif kind == 'alloc':
+        revs = 1
+        new['tag'] = tag
     else:
-        revs = old['revs']
-        if kind == 'alloc' or old['tag'] != tag:
-            revs += 1
+        revs = old['revs'] + (tag - old['tag']) % TAG_MODULUS
         new['tag'] = tag
     if revs > REVS_MAX:
         revs = REVS_MAX

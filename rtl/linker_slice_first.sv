@@ -81,12 +81,13 @@ module linker_slice_first (
 
   assign base_count_2 = {1'b0, merge_2 ? read_count : segment_count} + {1'b0, fold_2 ? read_count : 10'd0};
 
-  // An allocation counts its first revolution, an update that forwards counts
-  // its own at age 8 against the forwarded tag. A merge raises the absorbed
-  // count in the same way, since the survivor already counts this revolution.
+  // revs spans the first to the last revolution with a segment, so an update
+  // adds the age of the tag read, two through a seam entry. A merge extends the
+  // absorbed span to the current revolution in the same way, which the
+  // survivor's span already reaches, and keeps the longer of the two.
   always_comb begin
     if (merge_2 || fold_2) begin
-      base_revs_2 = {1'b0, read_revs} + {8'd0, read_tag != stage_tag[2]};
+      base_revs_2 = {1'b0, read_revs} + {6'd0, 3'(stage_tag[2] - read_tag)};
     end else if (stage_kind[2] == KIND_ALLOC) begin
       base_revs_2 = 9'd1;
     end else begin
@@ -169,7 +170,7 @@ module linker_slice_first (
     if (merge_8) begin
       total_revs = ({1'b0, old_revs} > base_revs[8]) ? {1'b0, old_revs} : base_revs[8];
     end else if (forward_8) begin
-      total_revs = {1'b0, old_revs} + {8'd0, old_tag != stage_tag[8]};
+      total_revs = {1'b0, old_revs} + {6'd0, 3'(stage_tag[8] - old_tag)};
     end else begin
       total_revs = base_revs[8];
     end
