@@ -321,7 +321,8 @@ Bits       Width  Field
                   counter-clockwise from +x
 39:28      12     peak sample weight
 27:18      10     sample count, saturating at 1023
-17:10      8      revolutions with a segment, saturating at 255
+17:10      8      revolutions from the first segment to the last, saturating
+                  at 255
 9:1        9      object ID
 0          1      overflow, a moment or offset was clamped or saturated
 =========  =====  =================================================================

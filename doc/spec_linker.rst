@@ -91,7 +91,7 @@ Bits        Field
 63:26       mx, 38 bits signed, saturating
 101:64      my, 38 bits signed, saturating
 111:102     count of samples, saturating at 1023
-119:112     revs, revolutions with a segment, saturating at 255
+119:112     revs, revolutions from the first segment to the last, saturating at 255
 127:120     0
 171:128     mxx, unsigned, saturating
 191:172     bits 20 to 1 of the anchor's x
@@ -355,22 +355,23 @@ shifted source moments are the following.
 Each moment of *T* becomes the exact sum of its old value and the shifted
 source moment, saturated to its field. ``count`` adds and saturates at 1023, and
 ``peak`` takes the larger value. The flags ``sat``, ``ovf`` and ``cut`` are ORed.
-An update raises ``revs`` by one when the tag of *T* differs from the current
-tag and then sets the tag. A merge follows the update of *T*, so *T* already
-counts the current revolution. The merge raises the ``revs`` of *A* by one in
-the same way when the tag of *A* differs from the current tag, sets ``revs``
-to the larger of the two values, keeps the tag of *T* and sets ``merged``. The
-link word of *A* becomes (absorbed, current tag, *T*), and every window and
-wrap entry whose root is *A* takes root *T* in the same cycle.
+``revs`` counts the revolutions from the object's first segment to its last,
+both included, so a revolution between two segments counts whether or not it
+holds a segment. An allocation sets ``revs`` to 1. An update adds the age of
+the tag of *T*, the current tag less the tag read, modulo 8, and then sets the
+tag. The age is 1 for a continuation from the previous revolution, 2 through a
+seam entry and 0 when *T* already has a segment in the current revolution. A
+merge follows the update of *T*, so the span of *T* already ends at the
+current revolution. The merge adds the age of the tag of *A* to the ``revs`` of
+*A* in the same way, sets ``revs`` to the larger of the two values, keeps the
+tag of *T* and sets ``merged``. The link word of *A* becomes (absorbed, current
+tag, *T*), and every window and wrap entry whose root is *A* takes root *T* in
+the same cycle.
 
-A merged object thus counts the current revolution on top of the larger of the
-two counts before it. When each of the two objects has a segment in every
-revolution from its first to the previous one, this is the number of
-revolutions with a segment, because the earlier revolutions of the smaller
-object are then among those of the larger. An object continued through a seam
-entry can lack a segment in the revolution between, and a merge with it can
-then fall short by the revolutions that only the smaller object had. The count
-never exceeds the number of revolutions with a segment.
+Both spans end at the current revolution, so the span of the merged object is
+exactly the longer of the two. A live object's tag is at most two revolutions
+old, because every entry that can name it is a window, seam or wrap entry, so
+the age modulo 8 is exact.
 
 Close rule
 ~~~~~~~~~~
@@ -567,12 +568,13 @@ partial-product bits before the rework of the linker.
 
 An update that does not forward takes the fields that it read as its old value:
 the moments enter the sums at ages 3 and 4 (mx at age 7), and in slices 2 and 3 ``count``,
-``revs`` (raised by one when the tag read differs from the current tag),
+``revs`` (raised by the age of the tag read),
 ``peak`` and the flags are combined with the segment's at age 2. An operation
 that forwards takes the old value of the operation before it, at age 7 in
 slices 0, 1 and 3 and at age 8 in slices 2 and 4, and combines its small fields
-with those of the result register at age 8. A merge raises the ``revs`` that it
-reads from *A* at age 2 and takes the larger value at age 8. An allocation's
+with those of the result register at age 8, where an update raises ``revs`` by
+the age of the forwarded tag. A merge raises the ``revs`` that it reads from
+*A* by the age of its tag at age 2 and takes the larger value at age 8. An allocation's
 old value is zero.
 Every moment is formed as the exact sum of the old value, the source moment and
 the products and saturated once, which is the rule of section 4.5.3.

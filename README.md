@@ -145,8 +145,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   judged, LVS included, and the first pass's for DRC, which has not run on a new layout.
 - The finisher clears a central moment within 2^24 of zero, so a real spread below about
   29 x 2^20 on the moment phase's scale can read 0, and an object with U = V = 0 and S > 0 reads
-  orientation 71. A merge can count too few revolutions after a gap through a seam entry, which
-  no case drives. The finisher's unit timing at slow (0.541 ns of register slack) stays below
+  orientation 71. The finisher's unit timing at slow (0.541 ns of register slack) stays below
   its script's 1.2 ns layout margin, as before the repair.
 - The antenna repair turns the global routes into wires to measure them and leaves the wires in
   the database (110,469 nets on the tree of a454abe); the stage removes them before it saves. Its
