@@ -14,5 +14,5 @@ source $::env(FLOW_TCL)/read_guides.tcl
 # Router iterations 0 to 5
 # The whole detailed route does not fit in one working session, so this stage
 # stops after iteration 5 and saves its wires with the markers left. The
-# repair stage gives those wires to the router again.
+# route's end (flow/route_end.tcl) goes on from those wires in saved chunks.
 set ::env(DETAILED_ROUTE_END_ITERATION) 5
