@@ -197,11 +197,26 @@ foreach entry $pads {
     lappend metal [list [$layer getName] [list [$pad_box xMin] [$pad_box yMin] [$pad_box xMax] [$pad_box yMax]]]
   }
 }
-foreach net [$block getNets] {
-  set shapes {}
-  foreach swire [$net getSWires] {
-    lappend shapes {*}[$swire getWires]
+# A shape as {layers box}, a via on both its layers
+proc metal_entry { shape } {
+  if { [$shape isVia] } {
+    set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia] }]
+    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  } else {
+    set layers [list [[$shape getTechLayer] getName]]
   }
+  return [list $layers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+}
+
+foreach net [$block getNets] {
+  set entries {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      lappend entries [metal_entry $shape]
+    }
+  }
+  # The iterator fills one shape object at each step, so each shape is read
+  # before the next step
   if { [$net getWire] ne "NULL" } {
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
@@ -209,23 +224,16 @@ foreach net [$block getNets] {
     $paths begin [$net getWire]
     while { [$paths getNextPath $path] } {
       while { [$paths getNextShape $step] } {
-        lappend shapes [odb::dbWirePathShape_shape_get $step]
+        lappend entries [metal_entry [odb::dbWirePathShape_shape_get $step]]
       }
     }
   }
-  foreach shape $shapes {
-    set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    if { ![overlaps $shape_box $span] } {
-      continue
-    }
-    if { [$shape isVia] } {
-      set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia] }]
-      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-    } else {
-      set layers [list [[$shape getTechLayer] getName]]
-    }
-    foreach layer $layers {
-      lappend metal [list $layer $shape_box]
+  foreach entry $entries {
+    lassign $entry layers shape_box
+    if { [overlaps $shape_box $span] } {
+      foreach layer $layers {
+        lappend metal [list $layer $shape_box]
+      }
     }
   }
 }

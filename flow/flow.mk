@@ -43,7 +43,7 @@ DROUTE_INPUTS    = flow/pre_detail_route.tcl flow/read_guides.tcl flow/route_wir
 ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/timing_state.tcl flow/read_guides.tcl \
                    scripts/layout/extract.tcl
 ROUTE_END_INPUTS = flow/route_end.tcl flow/drt_steps.tcl flow/read_guides.tcl
-FINISH_INPUTS    = flow/route_finish.tcl flow/timing_state.tcl flow/strap_clearance.tcl scripts/layout/rc_corners.tcl
+FINISH_INPUTS    = flow/route_finish.tcl flow/timing_state.tcl scripts/layout/rc_corners.tcl
 FINAL_INPUTS     = flow/seal_fill.py flow/seal_fill.sh
 
 # ----------------------------------------------------------------------------

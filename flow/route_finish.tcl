@@ -2,18 +2,16 @@
 # route_finish.tcl : fill, supply pins and routed timing after the route's end
 # ----------------------------------------------------------------------------
 # Reads the last chunk of the route's end, or the repair stage's database
-# (FINISH_FROM), cuts the converter span's blockages back from the analog
-# straps, fills the rows, joins every cell's supply pins, fill included, and
-# writes the database that takes the place of the flow's fill stage.
+# (FINISH_FROM), fills the rows, joins every cell's supply pins, fill
+# included, and writes the database that takes the place of the flow's fill
+# stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_TCL)/timing_state.tcl
-source $::env(FLOW_TCL)/strap_clearance.tcl
 load_routed $::env(FINISH_FROM)
 
 if { ![design_is_routed] } {
   utl::error FLW 916 "Nets are unrouted in $::env(FINISH_FROM)."
 }
-strap_clearance [ord::get_db_block]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -1,16 +1,13 @@
 # ----------------------------------------------------------------------------
 # strap_clearance.tcl : converter span blockages cut back from the straps
 # ----------------------------------------------------------------------------
-# The floorplan fills the span between the die edge and the converter with
-# routing blockages 2 um clear of the metal in it (flow/converter_straps.tcl).
-# Of each analog strap it kept clear only the last segment, the one into the
-# converter pin: on the route stage of 4037b93 the TopMetal1 blockages lay
-# over the other three segments of all nine straps, and sign-off's routing
-# check counted 34 shorts of the adc_avdd0 strap against them (run record of
-# the repairs of shape, revolutions and ring budget, section 6). The blockages
-# are cut back here, in the finishing step, to 2 um around every segment, so
-# that each strap stands in its own clear lane and no signal wire fits beside
-# it (a TopMetal1 wire needs 1.64 um and 1.64 um of spacing on each side).
+# Metal change for the layout of the route's end run (flow of 79b2081), whose
+# floorplan kept the converter span's routing blockages clear of only the
+# last segment of each analog strap: sign-off's routing check counted 34
+# shorts of the adc_avdd0 strap against the TopMetal1 blockages over the
+# other three. Its finishing step cut every TopMetal1 blockage back to 2 um
+# around each strap segment with this proc. flow/converter_straps.tcl now
+# keeps every segment clear, so the build no longer calls it.
 proc ::strap_clearance { block } {
   set tech  [[ord::get_db] getTech]
   set top1  [$tech findLayer TopMetal1]
