@@ -904,6 +904,13 @@ revs_merge             merges in which the absorbed object has more revolutions
                        object of a cut run and with two absorbed objects, the
                        merge of an object already continued in the revolution,
                        and two merges at 255 revolutions, one of them saturating
+revs_seam              merges through seam entries at a tolerance of 40 samples:
+                       the survivor through a seam entry absorbing an object of
+                       the previous revolution, over three revolutions (the tag
+                       wrapping) and over four; the absorbed object through the
+                       second seam entry with the longer span; a continuation
+                       through a seam entry without a merge, revs rising by two;
+                       both merges near 255 revolutions, one of them saturating
 sweep_opens            64 openings and 32 pairwise merges a revolution pair, for
                        16 pairs, with no plain segment (DROP_NOFREE at 0)
 retire_ready           a retirement while five records wait for a finisher held
@@ -941,7 +948,7 @@ rate_merge_close       a segment every ten cycles, each bridging two objects
                        while a third closes
 =====================  ===========================================================
 
-All 68 runs pass at commit f10f42a. The runs count the forwarded operations,
+All 72 runs pass on the RTL of commit f679e33. The runs count the forwarded operations,
 holds, merges, forwarded anchors and retirements, and each of these occurs in
 at least one case. DROP_QUEUE and DROP_CLOSE are checked at zero only, since
 the model does not predict them, except in the burst case. A token of kind 3
@@ -950,8 +957,8 @@ holds ``cls_ready`` low until the next one.
 Faults put into a scratch copy of the RTL were found by the cases as follows.
 A fault that no case finds is a gap of the testbench. The first nine faults
 were put into the design with a free list, the next six into the free stack,
-the next eight into the controller with registered flags, and the last six
-into the reworked linker.
+the next eight into the controller with registered flags, the next six into
+the reworked linker and the last three into the span rule of ``revs``.
 
 ==================================================  ==========================
 Fault                                               Result
@@ -990,5 +997,11 @@ merge takes the larger count without raising the    found (revs_merge, murphi,
 absorbed one                                        r8_particles)
 merge raises the absorbed count also when its tag   found (revs_merge)
 is current
+merge raises the absorbed count by one for an       found (revs_seam)
+older tag, not by the age of the tag
+update read from the banks raises the count by      found (revs_seam, seam)
+one for an older tag, not by the age of the tag
+forwarded update raises the count by one for an     found (revs_seam)
+older tag, not by the age of the tag
 ==================================================  ==========================
 

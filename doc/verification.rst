@@ -188,11 +188,12 @@ that it simulated.
 Runs
 ====
 
-The fourteen runs are listed below with the review findings that they cover at chip level and
-their result on the RTL as it stands. All fourteen take about 6 seconds together, after a build of
+The sixteen runs are listed below with the review findings that they cover at chip level and
+their result on the RTL as it stands. All sixteen take about 8 seconds together, after a build of
 about 20 seconds. Sign-off takes at most twelve runs of a testbench, so its bench, mutant and
-coverage checks run the first twelve, as ``design.json`` lists them. ``one_sample`` and
-``merge_revs`` run in ``make bench``, which CI runs beside them.
+coverage checks run the first twelve, as ``design.json`` lists them. ``one_sample``,
+``merge_revs``, ``seam_revs`` and ``seam_revs_four`` run in ``make bench``, which CI runs beside
+them.
 
 ================  ===========================================================  ===========  ======
 Run               Cases                                                        Findings     Result
@@ -279,6 +280,18 @@ merge_revs        ``min_run`` 1, revolutions of 1,200 samples at level 1,500   n
                   to 153 in the fifth, one run from 150 to 165 in the sixth
                   that joins both; the merged record must read area 34,832,
                   count 28 and revolutions 3, checked as in one_sample
+seam_revs         ``min_run`` 1, TOLERANCE 0x0006_6648 (about 40 samples),     none         pass
+                  revolutions of 1,600 samples at level 1,500 on collector
+                  A: object X at samples 1,590 and 1,591 in the revolution
+                  of the third index, within the tolerance of the index, so
+                  its entry becomes a seam entry at the fifth; object Y at
+                  40 and 41 in the fourth; one run from 2 to 45 in the
+                  fifth that continues X through its seam entry and absorbs
+                  Y; the merged record must read area 59,712, count 48 and
+                  revolutions 3, checked as in one_sample
+seam_revs_four    as seam_revs, with X also at samples 1,590 and 1,591 in      none         pass
+                  the revolution of the second index; the record must read
+                  area 62,200, count 50 and revolutions 4
 ================  ===========================================================  ===========  ======
 
 The close bursts of the envelope run fill the linker's close queue while the finisher takes one
@@ -530,7 +543,7 @@ segbuild              35 scenarios of gaps, ``min_run``, ``max_run``, index cuts
                       streams
 samplepath            the four sample path units chained as in ``beauly_core``
 linker                token streams from the model, closed objects and bank operations compared;
-                      35 cases, each with the finisher always ready and ready half the time
+                      36 cases, each with the finisher always ready and ready half the time
 finisher              528 objects against the model, record interval, FIFO drops
 outpath               FIFO, port and reset generator: ``out_reset`` at each word, release phases,
                       ``core_reset`` on load cycles, back-pressure, ``rst_n`` in mid-record
@@ -541,7 +554,7 @@ Running
 =======
 
 ``tb/run_bench.sh`` builds the testbench with Verilator into ``build/bench`` and runs the
-listed runs, or all fourteen, with ``+period_ns=8.695``, and prints a table of results. Verilator
+listed runs, or all sixteen, with ``+period_ns=8.695``, and prints a table of results. Verilator
 needs ``FUNCTIONAL`` defined for the kit's SRAM models, and ``-Wno-ASSIGNIN`` for the kit's
 input pad model, whose pad pin is an inout on a chip input. The kit's cell files are read as
 libraries, so that the gating cell ``sg13g2_slgcp_1`` of ``clkgate`` takes its model from

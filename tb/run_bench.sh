@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 period_ns=8.695
 runs=(workload resets_pad reset_core reset_out linker interleave envelope tables backpressure ring
-      range coord one_sample merge_revs)
+      range coord one_sample merge_revs seam_revs seam_revs_four)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -1414,6 +1414,43 @@ def case_merge_revs():
     return timeline, script, records
 
 
+def seam_merge(earlier, figures, name):
+    """Object X ends 9 samples before the index, within the tolerance, and object Y opens in the
+    next revolution. One run in the revolution after that continues X through its seam entry and
+    absorbs Y, so the merged object spans the revolutions from X's first segment to that run."""
+    script = Script(limit_us=200)
+    records = Records()
+
+    config = script.configure({"RUN": 0x00FF_0301, "TOLERANCE": 0x0006_6648})
+
+    period = 1600
+    timeline, starts = layout(period, 7, first=script.conversion_now() + 300)
+    timeline.run(0, len(timeline), 0)
+
+    # X in the revolutions given and in that of the third index, Y in the fourth, the run in
+    # the fifth
+    for k in earlier + (2,):
+        timeline.run(starts[k] + 1590, 2, 1500, 0)
+    timeline.run(starts[3] + 40, 2, 1500, 0)
+    timeline.run(starts[4] + 2, 44, 1500, 0)
+
+    expected, counters, closes = model(timeline, config, 0, len(timeline))
+    records.must(expected)
+
+    final_counters(script, timeline, closes, counters)
+    check_figures(script, expected, figures, name)
+    script.end()
+    return timeline, script, records
+
+
+def case_seam_revs():
+    return seam_merge((), {"area": 59712, "count": 48, "revs": 3}, "seam revs")
+
+
+def case_seam_revs_four():
+    return seam_merge((1,), {"area": 62200, "count": 50, "revs": 4}, "seam revs over four")
+
+
 CASES = {
     "workload": case_workload,
     "resets_pad": case_resets_pad,
@@ -1429,6 +1466,8 @@ CASES = {
     "coord": case_coord,
     "one_sample": case_one_sample,
     "merge_revs": case_merge_revs,
+    "seam_revs": case_seam_revs,
+    "seam_revs_four": case_seam_revs_four,
 }
 
 

@@ -7,7 +7,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/unit/linker}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CASES=${CASES:-"basic r1_disc r1_arms r1_chord r4_alternate r4_merge_survivor r4_hold join murphi seam s4_mirror saturate retire burst loader_race unstored_close join_close merge_hold_join revs_merge sweep_opens retire_ready tag_index r8_particles r8_dense random1 random2 random3 stack rate_continue rate_mixed rate_open_close rate_merge_chain rate_cut rate_continue_close rate_merge_close"}
+CASES=${CASES:-"basic r1_disc r1_arms r1_chord r4_alternate r4_merge_survivor r4_hold join murphi seam s4_mirror saturate retire burst loader_race unstored_close join_close merge_hold_join revs_merge revs_seam sweep_opens retire_ready tag_index r8_particles r8_dense random1 random2 random3 stack rate_continue rate_mixed rate_open_close rate_merge_chain rate_cut rate_continue_close rate_merge_close"}
 
 # Build
 mkdir -p "$BUILD"
