@@ -143,11 +143,12 @@ foreach entry [lsort -integer -index 0 $registers] {
 puts "Converter registers: [llength $registers] fixed east of the halo edge at [expr { double($halo_edge) / $dbu }] um"
 
 # ----------------------------------------------------------------------------
-# Column east of the converter
+# Thinned windows
 # ----------------------------------------------------------------------------
-# Held thinner during global placement only (flow/scan_stitch.tcl removes it)
-lassign $::env(COLUMN_WINDOW) x0 y0 x1 y1
-set column [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-  [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
-$column setMaxDensity $::env(COLUMN_MAX_DENSITY)
-puts "Column blockage ($::env(COLUMN_WINDOW)) um at [$column getMaxDensity]% density"
+# Held thinner during global placement only (flow/scan_stitch.tcl removes them)
+foreach {x0 y0 x1 y1 density} $::env(DENSITY_WINDOWS) {
+  set window [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+  $window setMaxDensity $density
+  puts "Partial blockage ($x0 $y0 $x1 $y1) um at [$window getMaxDensity]% density"
+}

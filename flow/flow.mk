@@ -38,7 +38,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/core_size.tcl flow/pad_ring.tcl flow/f
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/post_detail_place.tcl flow/converter_registers.tcl \
                    flow/reset_tree.tcl
 CTS_INPUTS       = flow/cts.mk flow/post_cts.tcl flow/macro_clock_pins.tcl
-ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_wires.tcl
+ROUTE_INPUTS     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_wires.tcl \
+                   flow/timing_state.tcl
 DROUTE_INPUTS    = flow/pre_detail_route.tcl flow/read_guides.tcl flow/route_wires.tcl
 ECO_INPUTS       = flow/eco.tcl flow/drt_steps.tcl flow/timing_state.tcl flow/read_guides.tcl \
                    scripts/layout/extract.tcl

@@ -35,8 +35,27 @@ export PLACE_DENSITY          = 0.66
 #   85 (taken)           column 63.0%, 47,038 violations, tree setup -0.26 ns
 #   75                   column 58.3%, least Metal2 crowding, tree -0.95 ns
 #   55                   column 48.5%, setup -10.57 ns on its routes
-export COLUMN_WINDOW          = 806 860 1210 1910
-export COLUMN_MAX_DENSITY     = 85
+#
+# The route's end left 78% of its last markers in two passages for vertical
+# wires, mostly Metal2 shorts where pin access shares the tracks: south of the
+# converter's south-east corner and past the west end of the south bank row
+# (run record of the route's end, section 5). Both are held thinner, and the
+# column is split around them, since partial blockages must not overlap. Each
+# limit was placed and judged by the global-route stage, setup at slow on the
+# guides' route before and after its repair (run record of the thinned
+# passages, section 2):
+#   none                 passages 63.2% and 46.5% full, tree -1.09 ns, the
+#                        stage's repair stopped at -3.04 ns and its
+#                        legalization failed (DPL-0036)
+#   60                   42.4% and 27.8%, tree -0.80 ns, 17.60 m of guides,
+#                        -1.773 ns before and -0.541 ns after
+#   50 (taken)           35.3% and 23.7%, tree -0.28 ns, 17.94 m of guides,
+#                        -3.615 ns before and -0.034 ns after
+# Windows in um, x0 y0 x1 y1 and maximum density in percent.
+export DENSITY_WINDOWS        = 806 1260 1210 1910 85 \
+                                806  860  960 1000 85 \
+                                690 1000 1210 1260 50 \
+                                960  560 1210 1000 50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

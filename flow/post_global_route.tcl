@@ -30,6 +30,26 @@ puts "Global-route wires removed from [llength $loose] nets"
 # place. Its antenna ratios are reported for the detailed-route stage.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guides.rpt
+
+# Repair on the guides' route
+# The stage's repairs timed routes that the guides no longer follow, and the
+# fresh route detours some nets around the south macro rows. On the stage
+# database of 4037b93 it read setup -1.797 ns (TNS -840.7 ns) at slow, where
+# the stage had reported -0.349 ns, and one net of 466 um bounding box took
+# 2.4 mm of guides. The netlist is therefore repaired once more on that
+# route, and only the nets that the repair changes are routed again.
+source $::env(FLOW_TCL)/timing_state.tcl
+estimate_parasitics -global_routing
+report_state "Guides' route before repair"
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guides_repair.rpt
+estimate_parasitics -global_routing
+report_state "Guides' route after repair"
+
 write_guides $::env(RESULTS_DIR)/route.guide
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_guides.log
 
