@@ -43,19 +43,26 @@ export PLACE_DENSITY          = 0.66
 # column is split around them, since partial blockages must not overlap. Each
 # limit was placed and judged by the global-route stage, setup at slow on the
 # guides' route before and after its repair (run record of the thinned
-# passages, section 2):
+# passages, sections 2 to 5):
 #   none                 passages 63.2% and 46.5% full, tree -1.09 ns, the
 #                        stage's repair stopped at -3.04 ns and its
 #                        legalization failed (DPL-0036)
 #   60                   42.4% and 27.8%, tree -0.80 ns, 17.60 m of guides,
 #                        -1.773 ns before and -0.541 ns after
-#   50 (taken)           35.3% and 23.7%, tree -0.28 ns, 17.94 m of guides,
+#   50                   35.3% and 23.7%, tree -0.28 ns, 17.94 m of guides,
 #                        -3.615 ns before and -0.034 ns after
+# At 50% the cells held out went just east of passage 1, north of u_obj4,
+# whose bins filled to 85%, and the route stage's first two iterations left
+# 23% and 42% more violations than those of 4037b93, 88% on Metal2. That
+# band is now held at 75% as well:
+#   50, band at 75%      35.5% and 23.0%, the band 56.4% (74.0% without its
+#   (taken)              window), tree -0.36 ns
 # Windows in um, x0 y0 x1 y1 and maximum density in percent.
 export DENSITY_WINDOWS        = 806 1260 1210 1910 85 \
                                 806  860  960 1000 85 \
                                 690 1000 1210 1260 50 \
-                                960  560 1210 1000 50
+                                960  560 1210 1000 50 \
+                               1210  880 1600 1200 75
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
