@@ -38,15 +38,23 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
 # the stage had reported -0.349 ns, and one net of 466 um bounding box took
 # 2.4 mm of guides. The netlist is therefore repaired once more on that
 # route, and only the nets that the repair changes are routed again.
+# The steps follow the stage's own, in which the resizer routes the nets that
+# it changes itself and an incremental route serves only the legalization
+# after it. With the repairs inside one incremental route, the stage on the
+# placement of 5ec3eed stopped on GRT-0228 (an edge usage of 65535).
 source $::env(FLOW_TCL)/timing_state.tcl
 estimate_parasitics -global_routing
 report_state "Guides' route before repair"
-global_route -start_incremental
 repair_design_helper
-repair_timing_helper
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guides_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guides_timing.rpt
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guides_repair.rpt
 estimate_parasitics -global_routing
 report_state "Guides' route after repair"
 
