@@ -228,6 +228,17 @@ unless the record says otherwise.
      - 0
      - 2,505 after the third chunk (2,368 in sign-off's check)
      - not judged
+   * - `route_passages <route_passages.rst>`_
+     - RTL of f679e33; three placements with the passages thinned, judged at global route; the
+       global-route stage repairing on the guides' route; route stage of the 50% placement
+       stopped after iteration 1; the band east of passage 1 at 75% (flow of 5ec3eed and
+       2605503) to global route, route stage started
+     - -0.595 on the guides' route after repair (-2.894 before); -0.034 for the 50% placement
+     - -1.70 on the guides' route after repair
+     - +0.036 on the guides' route after repair
+     - 0
+     - 50% placement: 260,295 after router iteration 0, 190,992 after iteration 1
+     - not judged
 
 2. Other records
 ----------------
@@ -262,6 +273,9 @@ by ``make -f flow/flow.mk picture-final``, and ``route_end_markers.png`` and
 ``route_end_markers_last.png`` map the router's markers after its first and
 third chunk in bins of 100 um (``scripts/layout/marker_map.py``, scaled to
 640 pixels).
+``route_passages_place.png`` and ``route_passages_rudy.png`` are the placement
+and its RUDY map with the passages and the band held thinner (flow of
+5ec3eed).
 ``route_third.png`` is the layout saved by the route stage of cf7065e after
 router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
 ``route_third_markers.png`` maps its 17,022 markers in bins of 100 um.

@@ -12,23 +12,21 @@ converter macro and the core with nine SRAM macros.
 
 **Status.** The chip is not signed off. The only whole `signoff run` so far is that of the first
 routed layout (`runs/signoff_first.rst`, flow commit 847bc57, RTL 52a7828), which ended with
-`SIGNOFF FAIL`. After the RTL freeze of cec5a8c, three repairs were taken in
-(`runs/repairs_shape_revs_ring.rst`): the finisher clears central moments within 2^24 of zero, so
-an object without spread reads elongation 0 and orientation 0 (914de47); a merge counts the
-current revolution on top of the larger of the two earlier counts (c77c60c); and `ring_sdo` is
-held to 16 ns valid and 3 ns hold against `clk_ring` (f64f425), with the interface gaps closed in
-258bc4f. A new layout of the whole flow from these sources (stages of 258bc4f to global route,
-route stage of 4037b93) now has a GDS with seal ring and fill (picture above): the router goes on
-from the route stage's wires in saved chunks of three steps (`flow/route_end.tcl`), and three
-chunks took its 18,599 violations to 2,505 (2,368 in sign-off's own check) (`runs/route_end_first.rst`). That layout is not
-clean and not repaired: the repair stage's route of the 3,841 nets that its timing repair
-changed counted violations like a new route, so it is left out of this run. Sign-off judged the
-final database with `--only` runs (flow of commit 79b2081): the logic checks, grid, power and drop pass, and routing, antennas,
-setup (-3.058 ns), hold (-0.133 ns), recovery in `shift`, slew, capacitance and clock slew stay
-open, as `signoff/pending` lists; LVS finds no open net, 146 shorts and one wire at an SRAM's
-inner Metal3. DRC was not run on it (the
-first pass's DRC took over three hours). Figures below name their run; rows marked "first
-pass" come from the first whole sign-off run.
+`SIGNOFF FAIL`. After the RTL freeze of cec5a8c, four repairs were taken in: the finisher clears
+central moments within 2^24 of zero, so an object without spread reads elongation 0 and
+orientation 0 (914de47); `revs` counts the revolutions from an object's first segment to its
+last, which a merge forms exactly, also through a seam entry (f679e33); and `ring_sdo` is held to
+16 ns valid and 3 ns hold against `clk_ring` (f64f425), with the interface gaps closed in
+258bc4f. The last layout with a GDS (picture above) holds the first, third and an earlier form
+of the second: its route's end took the route stage's 18,599 violations to 2,505 in three chunks
+(`runs/route_end_first.rst`), and sign-off judged its final database with `--only` runs (flow
+of 79b2081): the logic checks, grid, power and drop pass, and routing, antennas, setup
+(-3.058 ns), hold (-0.133 ns), recovery in `shift`, slew, capacitance and clock slew stay open,
+as `signoff/pending` lists; LVS finds no open net and 146 shorts. DRC was not run on it. The
+layout of the current sources (`runs/route_passages.rst`) thins the two passages that held most
+of those markers and repairs on the guides' global route; it has reached the route stage, and
+has no routed database yet. Figures below name their run; rows marked "first pass" come from the
+first whole sign-off run.
 
 ## Targets and results
 
@@ -41,7 +39,7 @@ measured it.
 | chip bench | every run passes | 12 of 12 in sign-off (its limit of twelve), 14 of 14 in `make bench` | `signoff run --only lock,design,bench,mutants,coverage` and `make bench`, CI at commit 258bc4f | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.44% of branches | same run | met |
-| setup and hold | no negative slack | setup -0.349 ns at slow after the repair on global-route parasitics (7 endpoints, `u_linker.overlaps[2]`), hold met with its 0.05 ns margin (68 buffers); -0.51 ns after the tree (flow log) | global-route stage and tree stage of 258bc4f, `runs/repairs_shape_revs_ring.rst`, section 5 | missed |
+| setup and hold | no negative slack | setup -0.595 ns (TNS -1.70 ns) and hold +0.036 ns at slow on the guides' global route after the stage's repair on it (-2.894 ns before that repair); -0.36 ns after the tree (flow log) | global-route stage and tree stage of 5ec3eed and 2605503, `runs/route_passages.rst`, section 5 | missed |
 | setup and hold, signed off | no negative slack | setup -3.058 ns at slow in `func` (1,797 endpoints), hold -0.133 ns at fast (44 endpoints), recovery met in `func` and -4.300 ns in `shift`, gating setup met | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass: setup -12.20 ns | missed |
 | recovery | no negative slack | +3.70 ns in `func`, +1.90 ns in `shift` at slow after the tree | reset trees, `runs/reset_tree.rst` (netlist before the linker rework) | met at the tree stage |
 | slew and capacitance | Liberty limits | 2,007 pins over slew, 1,291 over capacitance at slow | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only`), `runs/route_end_first.rst`, section 6; no repair after routing | missed |
@@ -50,13 +48,13 @@ measured it.
 | clock insertion and skew | at most 3.5 ns, skew within 0.6 ns, `u_adc/clk` and SRAMs included | routed and extracted: `clk_core` insertion 3.916 ns at slow at `u_linker.u_banks.close_data[86]`, skew 1.320, 0.958 and 0.729 ns at slow, typical and fast (four items fail); at the tree stage 3.247 ns and 0.442 ns, every item passing | `scripts/layout/clock_tree.tcl` (`make clock-tree`) on the final database, flow of 79b2081, `runs/route_end_first.rst`, section 6; tree database of e007da0, `runs/global_route_capacity.rst` | missed on the routed layout |
 | scan shift | four balanced chains, shifting | 3748, 3748, 3747 and 3748 flops, 2 lockup latches, every chain shifts its length | `scripts/scan/run.sh`, tree database, commit e007da0 | met |
 | die and utilization | square, core-limited, 53%, die at most 9.52 mm2 | die 3084.48 um square (9,514,017 um2), core 2358.72 um, 54.5% of the free rows | `flow/core_size.tcl` and `scripts/layout/floorplan_figures.tcl`, commit e007da0 | met |
-| global routing | no overflow | none: the stage's first route after 16 rounds (17.35 m), antenna repair (3,780 diodes, 277 jumpers, 2,352 nets to 0 over the ratio) and the route for the guides after 13 rounds (17.32 m); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/repairs_shape_revs_ring.rst`, section 5, commit 258bc4f | met at 258bc4f |
+| global routing | no overflow | none: the stage's first route (17.57 m), antenna repair (2,430 nets to 0 over the ratio) and the route for the guides with its repair (17.53 m); the gate before detailed routing passes | `make -f flow/flow.mk grt`, `runs/route_passages.rst`, section 5, commits 5ec3eed and 2605503 | met |
 | detailed routing | no violation | 2,505 after the route stage (18,551 after its iteration 5) and three chunks of the route's end (9,929, 3,721 and 2,505 left after each); 78% of them in two places, south of the converter's south-east corner and at (1,000 to 1,200, 600 to 1,000) um | `make -f flow/flow.mk route-end`, `runs/route_end_first.rst`, section 5, commit e0d6ef8 | open |
 | routed timing | no negative slack | setup -2.966 ns (TNS -6,927 ns), hold -0.107 ns at slow on the final database's own extraction, without the repair stage; the repair stage on the route stage read -0.370 ns and +0.050 ns after its repairs, before its route was stopped | finishing step log (`6_1_fill.log`, flow of 79b2081) and repair stage log (`5_4_eco.log`, flow of 045c12a), `runs/route_end_first.rst`, sections 3 and 6 | missed |
 | routing, DRC, antenna | no violation | 2,368 router markers, 807 shorts, no open net, no strap short and 2,134 antenna nets on the final database; DRC not run on it (first pass: 35,903 markers) | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only`), `runs/route_end_first.rst`, section 6; first pass, whole sign-off run | missed |
 | pad exits, seal ring and fill | kit rules | Pad.fR and seal ring markers gone on the first-pass layout with the new blockages and fill; 7 of 48 density windows left, each over the converter's empty black box | kit deck groups, `runs/finishing_first.rst` | not yet on a new route |
 | converter keep-out | 40 um halo free of cells, no signal over the macro, grid ending at its edge | every item passes: no cell within 40 um, no wire over the macro off its pins (37 land on them), no wire of another net in the span, no supply shape inside the macro but its pin stubs, no stripe in the halo off the supply straps | `scripts/layout/keepout.tcl` on the final database, flow of 79b2081 (`make keepout`), `runs/route_end_first.rst`, section 6 | met |
-| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, each one piece of 20 um TopMetal1 touching no other analog net; no strap short in sign-off's routing check once the finishing step cut the span blockages back | `scripts/layout/analog_straps.tcl` on the final database, flow of 79b2081 (`make analog-straps`), `runs/route_end_first.rst`, section 6 | met |
+| analog straps | nine bond pads joined on TopMetal1 as ordinary wiring | 9 of 9 straps, each one piece of 20 um TopMetal1 touching no other analog net; no strap short in sign-off's routing check once the finishing step cut the span blockages back; the floorplan of 1a8cb20 on keeps every span blockage clear of the straps, so the finishing step no longer cuts them | `scripts/layout/analog_straps.tcl` on the final database, flow of 79b2081 (`make analog-straps`), `runs/route_end_first.rst`, section 6 | met |
 | pad list | bond order as in the specification | 68 bond pads, every edge in datasheet order, every I/O cell on its four supplies | `scripts/layout/pad_list.tcl` on the final database, flow of 79b2081 | met |
 | LVS | clean | no opens, 146 shorts, one wire touching the inner Metal3 of an `RM_IHPSG13_1P_512x64_c2_bm_bist` | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6; first pass: 2,993 shorts | missed |
 | power | no limit stated | 178.5 mW in `func` at typical, 9.8 mW of it in the macros and 83.6 mW in the clock network | sign-off of the final database of the route's end, flow of 79b2081 (`signoff run --only power,ir,lvs`), `runs/route_end_first.rst`, section 6 | measured |
@@ -92,44 +90,39 @@ Closed:
 
 Open (each is also in `runs/` or `signoff/pending`):
 
-- Setup misses by 0.51 ns at the tree stage of 258bc4f and by 0.349 ns at seven endpoints of the
-  linker at its global-route stage, where hold is met (`runs/repairs_shape_revs_ring.rst`,
-  section 5). Routed and extracted, the final database reads -2.966 ns and hold -0.107 ns at
-  slow without any repair after routing, mostly on nets detoured by the route
+- Setup misses by 0.36 ns after the tree and by 0.595 ns on the guides' global route after the
+  global-route stage's repair, where hold is met (`runs/route_passages.rst`, section 5). The last
+  routed and extracted database, that of 4037b93, read -2.966 ns and hold -0.107 ns at slow
+  without any repair after routing, mostly on nets detoured by the route
   (`runs/route_end_first.rst`, section 6).
 - The repair on the routed database is not in the layout. On the route stage's wires it took
   setup to -0.370 ns and hold to +0.050 ns, but 3,841 nets changed, and the router's incremental
   step routes again every window that holds a changed net: it had counted 115,547 violations at
   60% of its work, like a new route, when it was stopped (section 3). A repair at that scale
   therefore costs a whole route; either the misses are met before detailed routing with the
-  margin that routing takes (about 2.6 ns of setup on the worst paths here), or the repair must
-  touch few nets. The stage stays in the flow behind `ROUTE_REPAIR=1`, and has not run to its end
-  on the chip.
+  margin that routing takes, or the repair must touch few nets. Of the 2.6 ns lost from the
+  global-route stage to the routed chip of 4037b93, 1.45 ns came from the fresh global route that
+  the guides follow, which the stage had not timed (-1.797 ns against -0.349 ns); the stage now
+  repairs on that route (`runs/route_passages.rst`, section 3), and what routing then takes has
+  not been measured. The repair stage stays in the flow behind `ROUTE_REPAIR=1`, and has not run
+  to its end on the chip.
 - No detailed route of the reworked design has ended without markers. The route's end goes on
-  from the route stage's wires in saved chunks of three router steps; after three chunks 2,505
-  markers are left, 36% of them south of the converter's south-east corner (700 to 900 um in x,
-  1,100 to 1,200 um in y) and 42% between (1,000, 600) and (1,200, 1,000) um, and the last steps
-  took a tenth each (`runs/route_end_first.rst`, section 5). Those two places have not been
-  traced to their routing demand. Row S2 leaves the south band two openings, which carry about
-  3.5 to 3.8 nets per um across its line on the vertical layers (3,136 nets). Larger router
-  adjustments that spare Metal2 (0.65, 0.50, 0.15) overflowed in the core's vertical layers
-  (`runs/global_route_capacity.rst`, section 9).
+  from the route stage's wires in saved chunks of three router steps; on the layout of 4037b93,
+  after three chunks, 2,505 markers were left, 78% of them in two passages for vertical wires,
+  south of the converter's south-east corner and past the west end of the south bank row, which
+  the nets between the south channel and the middle band go around (`runs/route_end_first.rst`,
+  section 5). Placement now holds both passages at 50% and the band east of them at 75%
+  (`flow/place.mk`). With the passages alone the cells pushed out of them filled that band to
+  85%, and the route stage's first two iterations left 23% and 42% more violations than on
+  4037b93, so that route was stopped (`runs/route_passages.rst`, section 4). Whether the band's
+  window brings the counts under those of 4037b93 is not yet known.
 - Antennas are repaired at global route only. On the final database's wires 2,134 nets break the
   ratio (worst 306.7 on Metal3); the repair stage's diode rounds would route the nets that take a
   diode again, and have not run.
-- The floorplan's converter span blockages (`flow/converter_straps.tcl`) keep clear of only the
-  last segment of each analog strap: on the route stage they lay over the other three segments of
-  all nine straps. Where the script's collection of the metal in the span loses those segments
-  has not been traced. The finishing step cuts them back to 2 um around every segment
-  (`flow/strap_clearance.tcl`), after which sign-off's routing check counted no strap short; the
-  floorplan itself is to be mended at its next run, which restarts every stage after it.
 - The own clock-tree check fails on the final database (`make clock-tree`): routed and extracted,
   the insertion at slow reaches 3.916 ns at `u_linker.u_banks.close_data[86]` against 3.5 ns and
   the skew 1.320 ns at slow, 0.958 ns at typical and 0.729 ns at fast against 0.6 ns. It passed at
   the tree stage with placement parasitics; the routed leaf nets are detoured.
-- The route stage's hook (`flow/pre_detail_route.tcl`) still says that the repair stage takes its
-  wires; the route's end now does. The hook is an input of the route stage, so the comment is
-  left until that stage runs again.
 - TopMetal1's tracks stand 2.28 um apart, as the tech LEF's pitch gives, while its width and
   spacing need 3.28 um, so neighbouring tracks cannot both carry wires. TopMetal1 holds 3% of the
   wire and 11,922 markers after the first iteration, but 26 after the sixth. A trial with the
