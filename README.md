@@ -154,6 +154,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   sign-off's drop check stops on the stage database as saved (`runs/ir_new_grid.rst`). With the
   flow's own vectorless power at slow (763.7 mW) OpenROAD's solver gives about four times the
   limit, and the database carries the flow's wire resistances in place of the kit's.
+- The linker unit case `s4_mirror` has expected files whose header names
+  `tests/cases/linker/gen_linker_cases.py`, but that script has no such case, so they cannot be
+  regenerated; its token file fed through the current model gives the committed records.
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
 - CI took 17.2 minutes on a fresh clone at commit 79b2081, on two cores (`NUM_CORES=2 CI_JOBS=1`)
