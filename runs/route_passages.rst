@@ -175,4 +175,28 @@ congestion``).
 6. Route stage of the taken placement
 -------------------------------------
 
-The route stage started on this database at 14 threads.
+The route stage started on this database at 14 threads. Its first router
+iteration counted violations as follows, against the same points of the
+route stages of 4037b93 and of the 50% placement:
+
+=====================  ========  ===========  ===================
+Iteration 0 at         4037b93   50%          50%, band at 75%
+=====================  ========  ===========  ===================
+30% of its work        45,103    56,907       51,311
+60%                    88,177    110,801      100,498
+80%                    135,130   171,035      153,341
+=====================  ========  ===========  ===================
+
+The band's window took back about half of what the passages alone had added,
+and the counts stay 13% to 14% above those of 4037b93. The stage was still
+in that iteration when this record was written, so none of its later
+iterations, no route's end, finishing step, GDS or sign-off belong to this
+run yet.
+
+7. Not run
+----------
+
+Routed timing, the route's end, the finishing step, the final stage, DRC,
+LVS and every sign-off check were not run on the current sources. The
+figures of the last final database, that of 4037b93 with the route's end of
+79b2081, stay in ``signoff/pending``.
