@@ -36,7 +36,7 @@ measured it.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput of the sustained workload | at least 115 Msample/s | 115.01 Msample/s | chip bench `test=workload` (`signoff run --only bench`), CI at commit 258bc4f | met |
-| chip bench | every run passes | 12 of 12 in sign-off (its limit of twelve), 14 of 14 in `make bench` | `signoff run --only lock,design,bench,mutants,coverage` and `make bench`, CI at commit 258bc4f | met |
+| chip bench | every run passes | 12 of 12 in sign-off (its limit of twelve), 16 of 16 in `make bench` | `signoff run --only lock,design,bench,mutants,coverage` and `make bench`, CI at commits f86c7e5 and 38e7dec | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same run | met |
 | coverage | 90% of lines and branches | 99.03% of lines, 97.44% of branches | same run | met |
 | setup and hold | no negative slack | setup -0.595 ns (TNS -1.70 ns) and hold +0.036 ns at slow on the guides' global route after the stage's repair on it (-2.894 ns before that repair); -0.36 ns after the tree (flow log) | global-route stage and tree stage of 5ec3eed and 2605503, `runs/route_passages.rst`, section 5 | missed |
@@ -161,8 +161,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   regenerated; its token file fed through the current model gives the committed records.
 - The Murphi walker model leaves out the seam and the wrap entries, which unit cases cover, and
   no run finds a counterexample without the cancellation of superseded writes.
-- CI took 17.2 minutes on a fresh clone at commit 79b2081, on two cores (`NUM_CORES=2 CI_JOBS=1`)
-  beside a fourteen-thread route (34 passed, 0 failed). An unloaded run has not been timed.
+- CI took 22.2 minutes on a fresh clone at commit 38e7dec, on two cores (`NUM_CORES=2 CI_JOBS=1`)
+  beside a fourteen-thread route, and 17.9 minutes at commit f86c7e5 on four cores beside three
+  global routes (34 passed, 0 failed each). An unloaded run has not been timed.
 
 ## Building and testing
 
