@@ -237,7 +237,8 @@ unless the record says otherwise.
      - -1.70 on the guides' route after repair
      - +0.036 on the guides' route after repair
      - 0
-     - 50% placement: 260,295 after router iteration 0, 190,992 after iteration 1
+     - 50% placement: 260,295 after router iteration 0, 190,992 after iteration 1; band at
+       75%: 236,930 after iteration 0
      - not judged
 
 2. Other records

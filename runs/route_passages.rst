@@ -185,13 +185,13 @@ Iteration 0 at         4037b93   50%          50%, band at 75%
 30% of its work        45,103    56,907       51,311
 60%                    88,177    110,801      100,498
 80%                    135,130   171,035      153,341
+end of the iteration   211,789   260,295      236,930
 =====================  ========  ===========  ===================
 
 The band's window took back about half of what the passages alone had added,
-and the counts stay 13% to 14% above those of 4037b93. The stage was still
-in that iteration when this record was written, so none of its later
-iterations, no route's end, finishing step, GDS or sign-off belong to this
-run yet.
+and the counts stay 12% to 14% above those of 4037b93. The stage was in its
+iteration 1 when this record was written, so none of its later iterations,
+no route's end, finishing step, GDS or sign-off belong to this run yet.
 
 7. Not run
 ----------

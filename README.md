@@ -115,9 +115,9 @@ Open (each is also in `runs/` or `signoff/pending`):
   (`flow/place.mk`). With the passages alone the cells pushed out of them filled that band to
   85%, and the route stage's first two iterations left 23% and 42% more violations than on
   4037b93, so that route was stopped (`runs/route_passages.rst`, section 4). With the band's
-  window the first iteration stood 13% to 14% above 4037b93 at 30%, 60% and 80% of its work
-  (section 6), so the thinned passages have not yet shown a gain. That route stage was still in
-  its first iteration when these figures were taken.
+  window the first iteration stood 12% to 14% above 4037b93 at 30%, 60% and 80% of its work and
+  at its end (236,930 against 211,789; section 6), so the thinned passages have not yet shown a
+  gain. That route stage was in its second iteration when these figures were taken.
 - Antennas are repaired at global route only. On the final database's wires 2,134 nets break the
   ratio (worst 306.7 on Metal3); the repair stage's diode rounds would route the nets that take a
   diode again, and have not run.
