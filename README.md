@@ -12,7 +12,7 @@ converter macro and the core with nine SRAM macros.
 
 **Status.** The chip is not signed off. The only whole `signoff run` so far is that of the first
 routed layout (`runs/signoff_first.rst`, flow commit 847bc57, RTL 52a7828), which ended with
-`SIGNOFF FAIL`. After the RTL freeze of cec5a8c, four repairs were taken in: the finisher clears
+`SIGNOFF FAIL`. After the RTL freeze of cec5a8c, three repairs were taken in: the finisher clears
 central moments within 2^24 of zero, so an object without spread reads elongation 0 and
 orientation 0 (914de47); `revs` counts the revolutions from an object's first segment to its
 last, which a merge forms exactly, also through a seam entry (f679e33); and `ring_sdo` is held to
@@ -111,7 +111,7 @@ Open (each is also in `runs/` or `signoff/pending`):
   after three chunks, 2,505 markers were left, 78% of them in two passages for vertical wires,
   south of the converter's south-east corner and past the west end of the south bank row, which
   the nets between the south channel and the middle band go around (`runs/route_end_first.rst`,
-  section 5). Placement now holds both passages at 50% and the band east of them at 75%
+  section 5). Placement now holds both passages at 50% and the band east of passage 1 at 75%
   (`flow/place.mk`). With the passages alone the cells pushed out of them filled that band to
   85%, and the route stage's first two iterations left 23% and 42% more violations than on
   4037b93, so that route was stopped (`runs/route_passages.rst`, section 4). With the band's
