@@ -232,13 +232,15 @@ unless the record says otherwise.
      - RTL of f679e33; three placements with the passages thinned, judged at global route; the
        global-route stage repairing on the guides' route; route stage of the 50% placement
        stopped after iteration 1; the band east of passage 1 at 75% (flow of 5ec3eed and
-       2605503) to global route, route stage started
-     - -0.595 on the guides' route after repair (-2.894 before); -0.034 for the 50% placement
-     - -1.70 on the guides' route after repair
-     - +0.036 on the guides' route after repair
+       2605503): route stage, one chunk of the route's end, finishing step, GDS with seal ring
+       and fill, sign-off of the final database with ``--only``
+     - -1.679 routed (finishing step); -0.595 on the guides' route after repair (-2.894
+       before); -0.034 for the 50% placement
+     - -569.4 routed (finishing step); -1.70 on the guides' route after repair
+     - -0.083 routed; +0.036 on the guides' route after repair
      - 0
-     - 50% placement: 260,295 after router iteration 0, 190,992 after iteration 1; band at
-       75%: 236,930 after iteration 0
+     - 31,540 after iteration 5 and 18,360 after one chunk (15,051 in the marker report); 50%
+       placement: 260,295 after iteration 0, 190,992 after iteration 1
      - not judged
 
 2. Other records
@@ -276,7 +278,11 @@ third chunk in bins of 100 um (``scripts/layout/marker_map.py``, scaled to
 640 pixels).
 ``route_passages_place.png`` and ``route_passages_rudy.png`` are the placement
 and its RUDY map with the passages and the band held thinner (flow of
-5ec3eed).
+5ec3eed), ``route_passages_sealed.png`` and ``route_passages_sealed_small.png``
+its routed, sealed and filled layout at 1600 and 500 pixels (``flow/picture.py``
+on ``6_sealed.gds``), and ``route_passages_markers.png`` maps the router's
+markers after the one chunk of its route's end in bins of 100 um
+(``scripts/layout/marker_map.py``, scaled to 640 pixels).
 ``route_third.png`` is the layout saved by the route stage of cf7065e after
 router iteration 5, drawn by ``flow/picture.py`` from its DEF, and
 ``route_third_markers.png`` maps its 17,022 markers in bins of 100 um.

@@ -109,16 +109,16 @@ The route stage started on this database at 14 threads and was stopped after
 its iteration 1, because every count stood well above that of the layout of
 4037b93 (route stage of the route's end, 14 threads):
 
-==========================  ===============  ===============
-Router figure               4037b93          50% windows
-==========================  ===============  ===============
-iteration 0 at 30%          45,103           56,907
-after iteration 0           211,789 (39 min) 260,295 (45 min)
-after iteration 1           134,840 (19 min) 190,992 (25 min)
-Metal2 shorts after 1       85,598           123,236
-Metal2 spacing after 1      34,037           45,431
-wire after iteration 1      14.80 m          15.04 m
-==========================  ===============  ===============
+==========================  ================  ================
+Router figure               4037b93           50% windows
+==========================  ================  ================
+iteration 0 at 30%          45,103            56,907
+after iteration 0           211,789 (39 min)  260,295 (45 min)
+after iteration 1           134,840 (19 min)  190,992 (25 min)
+Metal2 shorts after 1       85,598            123,236
+Metal2 spacing after 1      34,037            45,431
+wire after iteration 1      14.80 m           15.04 m
+==========================  ================  ================
 
 The cells that the windows held out of the passages went next to them. Cell
 area per 100 um bin on the tree database, against the layout of 4037b93,
@@ -175,28 +175,227 @@ congestion``).
 6. Route stage of the taken placement
 -------------------------------------
 
-The route stage started on this database at 14 threads. Its first router
-iteration counted violations as follows, against the same points of the
-route stages of 4037b93 and of the 50% placement:
+The route stage ran on this database at 14 threads (flow of 2605503, 2 h
+36 min). Its router iterations counted violations as follows, against the
+route stages of 4037b93 and of the 50% placement (stopped after its
+iteration 1):
 
-=====================  ========  ===========  ===================
-Iteration 0 at         4037b93   50%          50%, band at 75%
-=====================  ========  ===========  ===================
-30% of its work        45,103    56,907       51,311
-60%                    88,177    110,801      100,498
-80%                    135,130   171,035      153,341
-end of the iteration   211,789   260,295      236,930
-=====================  ========  ===========  ===================
+===========================  ================  ===========  ================
+Router figure                4037b93           50%          50%, band at 75%
+===========================  ================  ===========  ================
+iteration 0 at 30%           45,103            56,907       51,311
+iteration 0 at 60%           88,177            110,801      100,498
+iteration 0 at 80%           135,130           171,035      153,341
+after iteration 0            211,789           260,295      236,930 (40 min)
+after iteration 1            134,840           190,992      162,734 (20 min)
+after iteration 2            120,899           not run      147,629 (17 min)
+after iteration 3            50,699            not run      70,565 (31 min)
+after iteration 4            28,475            not run      43,265 (25 min)
+after iteration 5            18,551            not run      31,540 (20 min)
+markers in the report        15,586            not run      19,587
+wire                         14.81 m           not run      14.85 m
+===========================  ================  ===========  ================
 
-The band's window took back about half of what the passages alone had added,
-and the counts stay 12% to 14% above those of 4037b93. The stage was in its
-iteration 1 when this record was written, so none of its later iterations,
-no route's end, finishing step, GDS or sign-off belong to this run yet.
+The gap to 4037b93 grew from 12% after iteration 0 to 70% after iteration
+5, so the later iterations, which route again only around the markers,
+cleared less of this layout's violations.
 
-7. Not run
+7. Route's end and finishing step
+---------------------------------
+
+One chunk of the route's end (``ROUTE_END_CHUNKS=1``, the flow's default
+being three) ran on the route stage's wires at 14 threads, with the costs of
+chunk 0 (8 and 32), in 53 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - incremental step
+     - steps at offsets 0, -2, -4
+     - left
+   * - 4037b93
+     - 18,599 (88 s)
+     - 14,657, 12,531, 9,929
+     - 9,929
+   * - taken
+     - 31,600 (89 s)
+     - 25,500 (15 min), 21,655 (18 min), 18,360 (18 min)
+     - 18,360 (15,051 in the report)
+
+The markers of the router's reports (``marker_map.py --window``) fall as
+follows in the two passages, in the column east of the converter, and in the
+100 um bin at (2,400 to 2,500, 2,100 to 2,200) um, the south-east corner of
+``u_obj3``, where the wires from the north channel to the middle band turn
+round that row's east end:
+
+==========================  ==============  ==============  =========  ==========
+Window                      4037b93,        4037b93,        taken,     taken,
+                            chunk 0         chunk 2         route      chunk 0
+                                                            stage
+==========================  ==============  ==============  =========  ==========
+passage 1                   1,378           966             555        310
+passage 2                   2,196           1,054           261        179
+column east of converter    3,198           1,146           4,050      2,693
+corner of ``u_obj3``        134             9               2,430      2,400
+whole report                9,929           2,505           19,587     15,051
+==========================  ==============  ==============  =========  ==========
+
+On the route stage of 4037b93 the two passages held 1,496 and 2,403 markers,
+the column 4,150 and the corner of ``u_obj3`` 267. The windows thus took the
+markers of both passages down by seven to twelve times, and the corner of ``u_obj3`` rose
+nine-fold, with 1,288 Metal2 shorts, 477 Metal2 spacing, 238 Metal4 and 182
+Metal5 shorts at the route stage; the steps of chunk 0 took it only to
+2,400.
+Its cells are fewer than on 4037b93 (65.2% of the bin against 74.0% on the
+tree database), but the guides carry more wire through it, as guide area per
+area of the bin:
+
+===========  =======  =======  =======  =======  =========
+Layout       Metal2   Metal3   Metal4   Metal5   TopMetal1
+===========  =======  =======  =======  =======  =========
+4037b93      16.85    15.29    12.55    6.86     1.66
+taken        19.78    15.99    14.86    12.96    1.87
+===========  =======  =======  =======  =======  =========
+
+The named nets among its markers belong to ``u_slice3``, the finisher and
+the linker's ``close_data``. Like passage 2, this corner lies at the end of
+a bank row whose SRAMs face their pins into a channel (``u_obj3`` faces the
+north channel, ``u_obj4`` the south one), so that the nets between that
+channel's slice logic and the middle band go round the row's end; passage 1
+lies south of the converter's south-east corner. With cells held out of the
+two passages, the global router took more wire through the third place;
+this run does not tell whether the windows or the repair on the guides'
+route moved it there. A floorplan with the bank rows' pins facing the middle
+band, which would take those nets off the rows' ends, is a change of the
+floorplan's specification and has not been tried on detailed routing.
+
+The finishing step (5 min) placed 404,210 fill cells, read 2,071 nets over
+the antenna ratio and gave setup -1.679 ns (TNS -569.4 ns) and hold
+-0.083 ns at slow on its own extraction, against -2.966 ns (TNS -6,927 ns)
+and -0.107 ns on the final database of 4037b93. The worst path,
+``u_finisher.moment_busy`` to ``u_finisher.anchor_x[19]``, loses 1.05 ns,
+1.11 ns and 1.15 ns on three single-strength drivers (``inv_1``, ``inv_1``,
+``buf_1``) of long routed nets. The repair after routing (``ROUTE_REPAIR``)
+did not run. The report and GDS took 6 min and the seal ring and fill about
+3 min. ``route_passages_sealed.png`` and ``route_passages_sealed_small.png``
+draw the sealed and filled GDS (``flow/picture.py``, as ``make -f
+flow/flow.mk picture-final`` draws it), and ``route_passages_markers.png``
+maps the markers after chunk 0 (``scripts/layout/marker_map.py``, bins of
+100 um, scaled to 640 pixels, black is 2,400).
+
+8. Sign-off of the final database
+---------------------------------
+
+Sign-off judged the final database in five ``signoff run --only`` runs side
+by side (3, 2, 2, 2 and 4 threads), with the open items as they stood for
+the final database of 4037b93:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - final database of 4037b93
+     - this layout
+   * - lock, design, bench, coverage, mutants
+     - pass
+     - pass (7 min 25 s)
+   * - gatesim, size, structure, crossings, equiv, grid, macros, rebuilt
+     - pass
+     - pass
+   * - rtl
+     - pass
+     - fail: 2,776 of 15,007 registers and 50 of 2,405 macro inputs unmatched or differing (below)
+   * - placement, corners, parasitics, sdc, constrained, exceptions
+     - pass
+     - pass
+   * - setup
+     - -3.058 ns at slow in ``func``, 1,797 endpoints
+     - -1.744 ns at slow in ``func``, 1,570 endpoints (TNS -616.6 ns)
+   * - hold
+     - -0.133 ns at fast, 44 endpoints
+     - -0.137 ns at fast, 14 endpoints; -0.012 ns at typical, 1 endpoint
+   * - recovery in ``shift``
+     - -4.300 ns, 14,195 endpoints
+     - -0.779 ns, 69 endpoints
+   * - outputs
+     - ``ring_sdo`` -0.492 ns in ``shift``; ``status_error`` -0.023 ns in ``func``
+     - ``ring_sdo`` -0.296 ns in ``shift``; ``func`` meets every output
+   * - slew at slow, typical, fast
+     - 2,007, 95 and 17 pins
+     - 752, 16 and 2 pins
+   * - capacitance at slow, typical, fast
+     - 1,291, 859 and 487 pins
+     - 1,036, 639 and 279 pins
+   * - clock slew
+     - 4 pins over at typical
+     - pass (the open item has no miss left)
+   * - antenna
+     - 2,134 nets
+     - 2,071 nets
+   * - router markers
+     - 2,368 over 9 rules
+     - 17,460 over 15 rules (Metal2 shorts 8,227, Metal2 spacing 4,006, Metal4 shorts 2,021)
+   * - shorts in the trace
+     - 807
+     - 4,214; no open net
+   * - power, ir
+     - pass
+     - pass; static drop 1.15% on VDD and 1.05% on VSS
+   * - LVS
+     - 146 shorts, no open
+     - not ended (below)
+   * - DRC
+     - not run
+     - not ended (above)
+
+The ``rtl`` check proves next states under a pairing of the RTL's registers
+with the netlist's. On this netlist 166 registers of the RTL and 23 of the
+netlist were left without a partner, among them ``u_linker.cache_count[0]``
+to ``[2]`` and ``u_linker.close_inflight``, although the synthesized netlist
+holds registers of those names (``u_core.u_linker.cache_count[0]$_DFFE_PN0P_``)
+as the netlist of 4037b93 does, where every register was paired. 51
+registers read as differing (``u_linker.cache``, ``sweep_pointer``,
+``sweeper``, ``sweeps_owed`` and ``u_banks.merge_copy``), 2,725 as unmatched
+and 12 as undecided. The bench passes on the synthesized and the final
+netlist (``gatesim``), and the final netlist is proved equal to the
+synthesized one (``equiv``). The RTL changed since 4037b93 only in
+``linker_slice_first``; why the pairing failed was not found, so the item
+stays open and is not put down to the check.
+
+The project's own checks on this final database: the pad list and the
+analog straps pass, and so does the converter's interface timing
+(``make converter-timing``). The keep-out fails on one item: two Metal2
+shapes of ``u_slice2.base_my[1]`` lie over the converter's south-east corner
+at (765.26, 1239.32) um, off its pins. The clock tree fails as on 4037b93:
+``clk_core`` reaches 3.794 ns at slow at ``u_linker.u_queue.slot_payload[199]``
+against 3.5 ns, and its skew is 1.291, 0.939 and 0.690 ns at slow, typical
+and fast against 0.6 ns.
+
+9. Not run
 ----------
 
-Routed timing, the route's end, the finishing step, the final stage, DRC,
-LVS and every sign-off check were not run on the current sources. The
-figures of the last final database, that of 4037b93 with the route's end of
-79b2081, stay in ``signoff/pending``.
+Chunks 1 and 2 of the route's end, the repair after routing and its antenna
+diodes were not run on this layout. The run of power, drop and LVS
+(``signoff run --only power,ir,lvs``, two threads) was killed by the kernel
+for want of memory 30 minutes after its start, while LVS extracted the GDS
+beside the DRC run (12 GB), CI and two other sign-off runs; power and drop
+had passed, and LVS did not end, so the open items for LVS still give the
+figures of 4037b93. It was not started again, since it takes about 55
+minutes. DRC (``signoff run --only drc``, two threads) was started on the
+sealed GDS beside the other runs and had not ended when this record was
+written, 70 minutes after its start; the first
+pass's took 3 h 18 min. The kit's deck has therefore not judged this layout,
+and the open item for DRC still gives the first pass's markers.
+
+No whole sign-off run was made. The ``goals`` check needs the figures of a
+whole run and stopped with an error in the ``--only`` run, and the
+``record`` check compares with ``runs/signoff.csv``, which only a whole run
+with ``--record`` writes: it failed on the synthesized cell count (230,460
+against 244,760 of the first whole run), and its other figures were not
+compared. The five ``--only`` runs read the open items as they stood for
+4037b93. With the open items rewritten for this layout, the timing group
+and the logic group (without ``levels``, ``goals``, ``faults`` and
+``record``) were run again and ended with ``SIGNOFF PARTIAL``, every
+failure on an open item (the clock slew's item, which had no miss left, is
+removed).
