@@ -243,13 +243,12 @@ whole report                9,929           2,505           19,587     15,051
 
 On the route stage of 4037b93 the two passages held 1,496 and 2,403 markers,
 the column 4,150 and the corner of ``u_obj3`` 267. The windows thus took the
-markers of both passages down by seven to twelve times, and the corner of ``u_obj3`` rose
-nine-fold, with 1,288 Metal2 shorts, 477 Metal2 spacing, 238 Metal4 and 182
-Metal5 shorts at the route stage; the steps of chunk 0 took it only to
-2,400.
-Its cells are fewer than on 4037b93 (65.2% of the bin against 74.0% on the
-tree database), but the guides carry more wire through it, as guide area per
-area of the bin:
+markers of both passages down by seven to twelve times, and the corner of
+``u_obj3`` rose nine-fold, with 1,288 Metal2 shorts, 477 Metal2 spacing, 238
+Metal4 and 182 Metal5 shorts at the route stage; the steps of chunk 0 took it
+only to 2,400. Its cells are fewer than on 4037b93 (65.2% of the bin against
+74.0% on the tree database), but the guides carry more wire through it, as
+guide area per area of the bin:
 
 ===========  =======  =======  =======  =======  =========
 Layout       Metal2   Metal3   Metal4   Metal5   TopMetal1

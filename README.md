@@ -148,11 +148,12 @@ Open (each is also in `runs/` or `signoff/pending`):
   (`runs/global_route_capacity.rst`, section 12). The whole first iteration on such guides still
   ended above 200,000.
 - `signoff/pending` gives the figures of the final database of the layout with thinned passages
-  for every item that its `--only` runs judged, while LVS and DRC keep the figures of earlier layouts: on this layout the LVS run was killed for want of memory before it ended, and DRC had not ended. The `record` check compares
-  with `runs/signoff.csv`, which holds the first whole run's figures and is written only by a
-  whole run with `--record`, so it fails on the synthesized cell count (230,460 against 244,760);
-  its other figures were not compared. The `goals` check needs the figures of a whole run and
-  stops with an error in an `--only` run.
+  for every item that its `--only` runs judged, while LVS and DRC keep the figures of earlier
+  layouts: on this layout the LVS run was killed for want of memory before it ended, and DRC had
+  not ended. The `record` check compares with `runs/signoff.csv`, which holds the first whole
+  run's figures and is written only by a whole run with `--record`, so it fails on the synthesized
+  cell count (230,460 against 244,760); its other figures were not compared. The `goals` check
+  needs the figures of a whole run and stops with an error in an `--only` run.
 - The finisher clears a central moment within 2^24 of zero, so a real spread below about
   29 x 2^20 on the moment phase's scale can read 0, and an object with U = V = 0 and S > 0 reads
   orientation 71. The finisher's unit timing at slow (0.541 ns of register slack) stays below
